@@ -1,0 +1,69 @@
+// Read filter constants and types
+package rf_pkg;
+
+  // sizes
+  localparam int CHANNELS    = 2048;
+  localparam int TARGETS     = 16;
+  localparam int LEVELS      = 384;
+  localparam int MAX_EVENTS  = 512;
+  localparam int CHUNK       = 64;
+  localparam int COST_BITS   = 12;
+  localparam int INF         = 4095;
+  localparam int LEVEL_BITS  = 8;
+  localparam int WEIGHT_BITS = 2;
+
+  localparam int CHANNEL_BITS = 11;
+  localparam int TARGET_BITS  = 4;
+  localparam int COUNT_BITS   = 10;
+  localparam int READ_BITS    = 16;
+
+  // history events loaded ahead of a chunk
+  function automatic int history(input int band_width);
+    return ((band_width + 3) / 4) * 4;
+  endfunction
+
+  // 128-bit beats in one band state
+  function automatic int state_beats(input int band_width);
+    return (2 * band_width * COST_BITS + 64 + 127) / 128;
+  endfunction
+
+  // event kinds from the segmenter
+  typedef enum logic [1:0] {
+    EV_START   = 2'd0,
+    EV_EVENT   = 2'd1,
+    EV_END     = 2'd2,
+    EV_TIMEOUT = 2'd3
+  } event_kind_t;
+
+  // job outcome status
+  typedef enum logic [1:0] {
+    JOB_PAUSED  = 2'd0,
+    JOB_PASSED  = 2'd1,
+    JOB_STOPPED = 2'd2
+  } job_status_t;
+
+  // decision field of a record
+  typedef enum logic [1:0] {
+    DEC_UNDECIDED = 2'd0,
+    DEC_KEEP      = 2'd1,
+    DEC_EJECT     = 2'd2,
+    DEC_EPOCH     = 2'd3
+  } decision_t;
+
+  // reason field of a record
+  typedef enum logic [2:0] {
+    REASON_PASS    = 3'd0,
+    REASON_STOP    = 3'd1,
+    REASON_LIMIT   = 3'd2,
+    REASON_END     = 3'd3,
+    REASON_TIMEOUT = 3'd4,
+    REASON_OVERRUN = 3'd5,
+    REASON_DISABLED = 3'd6,
+    REASON_LOST    = 3'd7
+  } reason_t;
+
+  // memory map, byte addresses
+  localparam logic [23:0] STATE_BASE = 24'h000000;
+  localparam logic [23:0] EVENT_BASE = 24'h800000;
+
+endpackage
