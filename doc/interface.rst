@@ -354,12 +354,12 @@ Addresses are byte addresses of 32-bit registers.
      - ``TARGET_MASK_0``
      - RW
      - 0
-     - 15:0 live targets of bank 0, refused while bank 0 is bound
+     - 15:0 live targets of bank 0, refused while bank 0 is bound or active
    * - ``0x000018``
      - ``TARGET_MASK_1``
      - RW
      - 0
-     - 15:0 live targets of bank 1, refused while bank 1 is bound
+     - 15:0 live targets of bank 1, refused while bank 1 is bound or active
    * - ``0x00001C``
      - ``TRACE_CONTROL``
      - RW

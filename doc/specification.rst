@@ -129,7 +129,7 @@ ready and is appended to the ready-chunk FIFO. A read end raises no chunk. A
 read's partial last chunk takes no jobs. The read's *aligned horizon* is
 therefore ``A = 64·floor(min(E, 512)/64)`` for a read of ``E`` events.
 
-A new read takes a free entry of its channel. If both entries are still
+A new read takes entry 0 if it is free, otherwise entry 1. If both entries are still
 held by earlier reads, the new read is aborted at once as undecided with
 reason ``overrun``, and none of its events are queued. If a chunk finds the
 ready-chunk FIFO full, its read is aborted in the same way.
@@ -210,6 +210,12 @@ If ``i < 0``, ``j < 0`` or ``j >= 384``, the cell is ``INF``. Otherwise it is
 ``e[a[s] − W + 1]`` to ``e[a[s]]`` and the levels ``r[b[s]]`` to
 ``r[b[s] + W − 1]``.
 
+Until ``a = W − 1`` both band ends are ``INF``, so the first steps slide
+the band along the events, and the event count of a band starts at
+``W/2 + 2`` while only the first cells are aligned. A threshold table must
+allow for this offset (about 34 events at W = 64 and 37 at W = 70), so its
+pass levels for small counts should be 0.
+
 Pass and stop
 ~~~~~~~~~~~~~
 
@@ -264,10 +270,14 @@ has been carried past ``A_c``. The rules are applied in order:
    read is undecided with reason ``end`` (or ``timeout``).
 
 In 3 and 4 the candidate is the live target with the lowest cost after the
-chunk (the lowest index on equal costs) and the event count is ``A_c``. A
-read that ends with ``A = 0`` is undecided at its end with no candidate,
-cost 4,095 and event count 0. A read whose bank has no live target is
-treated likewise at its first chunk.
+chunk (the lowest index on equal costs) and the event count is ``A_c``. If
+the read's last full chunk was aligned before the read ended, rule 4 is
+applied at the read end. A read that ends with ``A = 0`` is undecided at its
+end with reason ``end``, no candidate, cost 4,095 and event count 0. A read
+whose bank has no live target is undecided at its first chunk with reason
+``stop``, no candidate, cost 4,095 and event count 0. Records of aborted
+reads (reasons ``overrun``, ``disabled`` and ``lost``) carry no candidate,
+cost 4,095 and event count 0.
 
 Because the candidate is the earliest pass over all counts, and no target
 can pass at a count that another target has not yet reached, the decision is
@@ -384,3 +394,162 @@ stays below 832.
      - status (0 step, 1 passed here, 2 stopped here)
 
 Steps after a pass or stop are not written.
+
+Host tables and channel settings
+--------------------------------
+
+Target windows, target masks and the threshold table live in two banks. You
+load the inactive bank and commit it, which makes it the active bank. Each
+read binds to the bank that is active when the read starts, and keeps it
+until its entry is ``free``. Writes to a bank are refused while it is active
+or while any entry is bound to it. A commit that names the active bank
+changes nothing, so commits can be repeated safely. A commit and a read start
+in the same cycle take effect in that order.
+
+A channel's open-pore level, offset and scale can be written only while the
+channel is disabled. Disabling a channel aborts its unresolved reads (open
+or ended) as undecided with reason ``disabled`` and puts the channel in
+phase ``unknown``. The match action can be changed at any time and applies
+to decisions made after the change.
+
+Read timeout
+------------
+
+``READ_TIMEOUT`` counts samples. A read that already holds ``TO`` samples
+when its next sample arrives ends by timeout at that sample (segmenter rule
+4). This is a read end in every respect: the full chunks completed before
+it are aligned and their outcome applies, and the read is undecided with
+reason ``timeout`` only if they give no decision. The decision therefore
+does not depend on how long the chunks waited, and the bit-exact model
+gives the same record. The channel then waits for an open-pore sample
+before its next read can start, so a clogged pore cannot hold a bank for
+ever.
+
+Overrun
+-------
+
+At the specified load no overrun occurs. Above it, a new read that finds
+both entries of its channel held, or a chunk that finds the ready-chunk
+FIFO full, aborts that read as undecided with reason ``overrun`` and
+increments ``OVERRUNS``. The channel goes on with its other read and with
+later reads, and the design never hangs.
+
+Domain resets
+-------------
+
+Every clock domain can be reset alone by the host (``DOMAIN_RESET``), by
+the loss of its PLL's lock and, for the link, by the link monitor. No port
+accepts a transfer while the logic behind it is in reset, and every async
+FIFO holds both sides empty until both sides are out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - What a reset of that domain alone does
+   * - link
+     - The receiver loses word and row alignment, and a partly received row
+       is discarded. The link monitor declares the link down, which aborts
+       every open read with reason ``lost`` and puts every channel in phase
+       ``unknown``. Ended reads keep their queued chunks and are decided
+       normally. After the reset the receiver realigns on the frame pair,
+       and samples reach the segmenter again within 10 ms of relock.
+   * - core
+     - All of ``read_filter`` except the link capture is cleared: channel
+       phases, the per-read table, the ready-chunk FIFO, both lanes and the
+       record counter. The memory port's core side is cleared too, and the
+       SDRAM controller cancels its current and queued requests and empties
+       its data path while refresh goes on, so no stale read beat can reach
+       the reopened port. The port reopens only when the controller reports
+       idle. The host port keeps answering, with status 3 for core
+       registers. The first record after the reset is an epoch marker.
+   * - memory
+     - The SDRAM contents are lost and the controller reinitializes the
+       part. The core side of the memory port, the state swap, the event
+       staging and the ready-chunk FIFO are cleared, every job in flight is
+       dropped, and every unresolved read, open or ended, is aborted with
+       reason ``lost``. A read that starts after the memory port is up again
+       is handled normally.
+   * - Ethernet receive
+     - Frames in reception are lost. Commands not yet received are lost and
+       the host repeats them (commands are idempotent).
+   * - Ethernet transmit
+     - Replies and records waiting in the host port are lost. Records keep
+       their numbers, so the host sees the loss as a gap in the record
+       numbers.
+
+Link loss and relock
+--------------------
+
+The link monitor runs in the core domain and watches a toggle that the
+receiver flips on every eighth word marker. It declares the link down after
+1 µs without a toggle or when the link PLL loses lock. It then holds the
+link domain in reset for at least 10 µs and until the link PLL has been
+locked for 100 µs, and re-arms its 1 µs watch at the first marker after
+release. A host reset of the link domain trips the monitor in the same way,
+and the monitor releases on lock alone, so the link cannot stay down for
+good. Open reads at a loss are aborted and not resumed.
+
+Full load
+---------
+
+Full load is 2,048 enabled channels, each producing one event per five
+samples, with read starts independent between channels. A read can start
+only at an open-pore to blocked transition, so no reset or relock can
+synchronize the channels. A burst of every channel completing a chunk in
+the same instant would take about 37 ms to clear, which is above the 20 ms
+decision bound, and is outside the specified load.
+
+Sizes and margins
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Samples
+     - 2,048 × 5 kHz
+     - 10.24 M/s, 163.8 Mb/s
+   * - Link load
+     - 2,049 words × 4 cycles of 20,000 link cycles per row
+     - 41%
+   * - Events, worst
+     - 10.24 M/s ÷ 5
+     - 2.048 M/s
+   * - Steps per read and target, most
+     - 512 events + (384 − 64) levels, from ``a + b = s − 2``
+     - 832, 104 per chunk
+   * - Band steps
+     - 2.048 M × 832/512 × 16
+     - 53.2 M/s
+   * - Jobs
+     - 2.048 M ÷ 64 × 16
+     - 512,000/s
+   * - Lane load
+     - 512,000 × (104 + 10) ÷ (2 × 50 M)
+     - 58%
+   * - Steps in one first chunk, most
+     - 63 + 320 − 1
+     - 382
+   * - Memory traffic
+     - 512,000 × 416 B + 32,000 × 256 B + 2.048 M × 2 B
+     - 225 MB/s of 373 MB/s usable
+   * - SDRAM time
+     - state 61.4 M, event writes 5.1 M, chunk reads 2.4 M, refresh
+       0.6 M cycles/s
+     - 52% of 133.3 M
+   * - Chunk service
+     - 16 × 114 cycles ÷ 2 lanes at 50 MHz
+     - 18.2 µs
+   * - Decision latency, worst at full load
+     - 1,024 chunks queued × 18.2 µs + 100 µs flush + 20 µs
+     - 18.8 ms of 20 ms
+   * - Block RAMs
+     - see the run record of the full-size build
+     - 208 available
+
+The memory port is 128 bits wide at 50 MHz (800 MB/s), because 32 bits at
+50 MHz would carry only 200 MB/s. The ready-chunk FIFO holds 1,024 chunks,
+which is the most that can wait without breaking the 20 ms bound.

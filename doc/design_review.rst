@@ -1,0 +1,94 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through
+it. Each row gives the failing case, its severity, the fix that the design
+now carries, and the test or run in this repository that covers it. A test
+that does not exist yet is marked as not written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The forwarded clock stops mid-row while the link PLL keeps running,
+       so a monitor fed by the PLL never trips. A 2 µs host reset of the link
+       trips the monitor, lock never drops, and a release that waits for
+       relock never comes.
+     - high
+     - The monitor watches received word markers, holds the link reset at
+       least 10 µs and releases on lock alone.
+     - TBD
+   * - R2
+     - A memory reset after 5 of 13 beats of a state store leaves 8 beats
+       to be pushed into the emptied FIFO, which shifts every later access.
+     - high
+     - A memory reset also clears the core side of the port and the state
+       swap. A write enters the port with all its beats.
+     - TBD
+   * - R3
+     - An Ethernet transmit or core reset drops queued records and the
+       datagram numbering shows no gap.
+     - high
+     - Record numbers are assigned in the core domain and each datagram
+       carries its first record's number. A core reset starts a new epoch
+       with a marker record.
+     - TBD
+   * - R4
+     - An ended read's late pass ejects the next molecule, and a disabled
+       channel's queued jobs give a second record.
+     - high
+     - The per-read table holds read number and state, gives one record per
+       read, and ejects only while the read is open.
+     - TBD
+   * - R5
+     - 25 Mb/s Manchester needs 50 M half-bits/s, but the divided clock
+       changes 25 M times/s.
+     - medium
+     - The eject line runs at 12.5 Mb/s, one half-bit per divided cycle.
+     - TBD
+   * - R6
+     - A paused 70-cell band spans events 58 to 127, but a chunk buffer
+       with only the previous 64 events starts at 64.
+     - high
+     - The chunk buffer holds the chunk and the previous W events rounded
+       up to four (64 or 72).
+     - TBD
+   * - R7
+     - 10-event reads on every channel give 2.98 M jobs/s, far above the
+       budget, if partial chunks are aligned.
+     - high
+     - Only full chunks are aligned. A read's partial chunk takes no jobs.
+     - TBD
+   * - R8
+     - Loading 64 reference levels one per cycle makes the job switch 64
+       cycles and the lane load above 90%.
+     - high
+     - Levels sit in 8 interleaved columns and both shift registers are
+       preloaded from shadows during the previous job.
+     - TBD
+   * - R9
+     - Target, step, indices, move and cost make a 45-bit trace entry.
+     - medium
+     - The address carries target and step, and the entry holds the rest in
+       36 bits.
+     - TBD
+   * - R10
+     - Step counts per chunk and the band's behaviour at the matrix edges
+       are open.
+     - medium
+     - Ties move toward the events, 4,095 is infinity, and past the last
+       level only event moves are made. Overflows abort the newest read with
+       reason overrun.
+     - TBD
+   * - R11
+     - A clogged pore keeps a read open, so its bank can never be
+       rewritten. A table can make a target pass and stop at one count.
+     - low
+     - A host read timeout ends long reads. The pass test comes first.
+     - TBD
