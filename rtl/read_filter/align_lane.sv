@@ -59,4 +59,730 @@ module align_lane
   output logic         busy
 );
 
+  localparam int W        = BAND_WIDTH;
+  localparam int HIST     = history(BAND_WIDTH);
+  localparam int CB       = COST_BITS;
+  localparam int STATE    = 2 * W * CB + 64;
+  localparam int BLOCKS   = (W + 2 + 7) / 8;
+  localparam int LAST_ROW = (HIST + CHUNK - 1) / 8;
+  localparam int REF_ROWS = LEVELS / 8;
+
+  typedef logic [CB-1:0] cost_t;
+  localparam cost_t INF_COST = cost_t'(INF);
+
+  // job context, one per job in the lane
+  typedef struct packed {
+    logic [15:0] tag;
+    logic [9:0]  horizon;
+    logic        bank;
+    logic [3:0]  target;
+    logic [1:0]  slot;
+    logic        trace;
+    logic        resolved;
+    job_status_t status;
+    logic [9:0]  count;
+    cost_t       cost;
+    cost_t       last_minimum;
+  } context_t;
+
+  // ---------------------------------------------------------------------
+  // shadow of the next job
+  // ---------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    SHADOW_FREE, SHADOW_BEATS, SHADOW_SETUP, SHADOW_FETCH, SHADOW_MOVE, SHADOW_READY
+  } shadow_state_t;
+
+  shadow_state_t       shadow_state;
+  logic [15:0]         shadow_tag;
+  logic [9:0]          shadow_horizon;
+  logic                shadow_bank;
+  logic [3:0]          shadow_target;
+  logic [1:0]          shadow_slot;
+  logic                shadow_trace;
+  logic [STATE-1:0]    shadow_flat;
+  logic [4:0]          shadow_beat;
+  logic                shadow_move, shadow_pause;
+
+  logic [8:0]          shadow_events    [BLOCKS*8];
+  logic [7:0]          shadow_event_ring[32];
+  logic [10:0]         shadow_levels    [BLOCKS*8];
+  logic [9:0]          shadow_level_ring[32];
+
+  logic                job_fire;
+  logic                beat_fire;
+  logic [4:0]          beat_index;
+  logic                load_now;
+
+  assign job_ready = (shadow_state == SHADOW_FREE);
+  assign job_fire  = job_valid && job_ready;
+  assign beat_index = job_fire ? 5'd0 : shadow_beat;
+  assign beat_fire = state_load_valid && (job_fire ? !job_first : shadow_state == SHADOW_BEATS)
+                  && beat_index < 5'(BEATS);
+
+  // initial bands 1 and 0 of a first chunk
+  function automatic logic [STATE-1:0] start_state();
+    logic [STATE-1:0] flat;
+    flat = '1;
+    flat[(W + W/2)*CB +: CB] = '0;
+    flat[2*W*CB +: 64] = '0;
+    flat[2*W*CB +: 10]      = 10'(W/2);
+    flat[2*W*CB + 10 +: 10] = 10'(-W/2 - 1);
+    flat[2*W*CB + 33 +: 12] = INF_COST;
+    return flat;
+  endfunction
+
+  // header fields of the shadow
+  logic signed [10:0]  shadow_a, shadow_b;
+  cost_t               shadow_cost;
+  logic                shadow_last_move;
+  assign shadow_a = 11'(signed'(shadow_flat[2*W*CB +: 10]));
+  assign shadow_b = 11'(signed'(shadow_flat[2*W*CB + 10 +: 10]));
+  assign shadow_last_move = shadow_flat[2*W*CB + 20];
+  assign shadow_cost = shadow_flat[2*W*CB + 33 +: 12];
+
+  // collect descriptor and state beats
+  always_ff @(posedge clk) begin
+    if (job_fire) begin
+      shadow_tag     <= job_tag;
+      shadow_horizon <= job_horizon;
+      shadow_bank    <= job_bank;
+      shadow_target  <= job_target;
+      shadow_slot    <= job_slot;
+      shadow_trace   <= job_trace;
+      if (job_first) shadow_flat <= start_state();
+    end
+    if (beat_fire)
+      for (int bit_index = 0; bit_index < 128; bit_index++)
+        if (int'(beat_index) * 128 + bit_index < STATE)
+          shadow_flat[int'(beat_index) * 128 + bit_index] <= state_load_data[bit_index];
+  end
+
+  // fetch plan of the shadow windows
+  logic signed [11:0] event_base;       // event index of slot offset 0
+  logic [5:0]         event_row_first, event_row_last, event_row_issue;
+  logic [2:0]         event_shift;
+  logic [7:0]         event_head_start;
+  logic signed [7:0]  level_row_first, level_row_last, level_row_issue;
+  logic [2:0]         level_shift;
+  logic signed [10:0] level_head_start;
+  logic               event_issue_done, level_issue_done;
+  logic [1:0]         event_pending, level_pending;
+
+  logic               live_event_request, live_level_request;
+  logic               shadow_event_request, shadow_level_request;
+
+  // chunk buffer and target store returns
+  logic               chunk_return_valid, chunk_return_live;
+  logic [5:0]         chunk_return_row;
+  logic [4:0]         chunk_return_relative;
+  logic [7:0]         chunk_return_mask;
+  logic [63:0]        chunk_row;
+  logic [1:0]         store_return_valid, store_return_live;
+  logic signed [7:0]  store_return_row [2];
+  logic [4:0]         store_return_relative [2];
+  logic [7:0]         store_return_mask [2];
+
+  assign shadow_event_request = shadow_state == SHADOW_FETCH && !event_issue_done && !live_event_request;
+  assign shadow_level_request = shadow_state == SHADOW_FETCH && !level_issue_done && !live_level_request;
+
+  // valid slot offsets of the events of a job
+  function automatic logic event_valid(input logic signed [11:0] offset,
+                                       input logic signed [11:0] base);
+    return (offset + base >= 0) && (offset < 12'(HIST + CHUNK));
+  endfunction
+
+  function automatic logic level_valid(input logic signed [11:0] index);
+    return (index >= 0) && (index < 12'(LEVELS));
+  endfunction
+
+  // Work out the valid events and levels of a shadow row when it is
+  // requested, to keep that arithmetic off the return path.
+  logic [7:0] event_issue_mask, level_issue_mask;
+  always_comb
+    for (int u = 0; u < 8; u++) begin
+      event_issue_mask[u] = event_valid(12'(int'(event_row_issue) * 8 + u), event_base);
+      level_issue_mask[u] = level_valid(12'(level_row_issue) * 12'sd8 + 12'(u));
+    end
+
+  // place a returned row into the aligned shadow window
+  logic [8:0]  event_rotated[8];
+  logic [10:0] level_rotated[8];
+  always_comb
+    for (int v = 0; v < 8; v++) begin
+      event_rotated[v] = {chunk_return_mask[(v + int'(event_shift)) % 8],
+                          chunk_row[((v + int'(event_shift)) % 8)*8 +: 8]};
+      level_rotated[v] = {store_return_mask[1][(v + int'(level_shift)) % 8],
+                          ref_rd_data[((v + int'(level_shift)) % 8)*10 +: 10]};
+    end
+
+  always_ff @(posedge clk) begin
+    if (chunk_return_valid && !chunk_return_live) begin
+      for (int t = 0; t < BLOCKS*8; t++)
+        if ((int'(chunk_return_relative) == t / 8 && (t % 8) < 8 - int'(event_shift))
+         || (int'(chunk_return_relative) == t / 8 + 1 && (t % 8) >= 8 - int'(event_shift)))
+          shadow_events[t] <= event_rotated[t % 8];
+      for (int u = 0; u < 8; u++)
+        shadow_event_ring[{chunk_return_row[1:0], 3'(u)}] <= chunk_row[u*8 +: 8];
+    end
+    if (store_return_valid[1] && !store_return_live[1]) begin
+      for (int t = 0; t < BLOCKS*8; t++)
+        if ((int'(store_return_relative[1]) == t / 8 && (t % 8) < 8 - int'(level_shift))
+         || (int'(store_return_relative[1]) == t / 8 + 1 && (t % 8) >= 8 - int'(level_shift)))
+          shadow_levels[t] <= level_rotated[t % 8];
+      for (int u = 0; u < 8; u++)
+        shadow_level_ring[{store_return_row[1][1:0], 3'(u)}] <= ref_rd_data[u*10 +: 10];
+    end
+  end
+
+  // shadow sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_state <= SHADOW_FREE;
+      shadow_beat  <= '0;
+    end else begin
+      case (shadow_state)
+        SHADOW_FREE:
+          if (job_fire) begin
+            if (job_first) shadow_state <= SHADOW_SETUP;
+            else           shadow_state <= SHADOW_BEATS;
+            shadow_beat <= beat_fire ? 5'd1 : 5'd0;
+          end
+        SHADOW_BEATS:
+          if (beat_fire) begin
+            shadow_beat <= shadow_beat + 5'd1;
+            if (shadow_beat == 5'(BEATS - 1)) shadow_state <= SHADOW_SETUP;
+          end
+        SHADOW_SETUP:
+          shadow_state <= SHADOW_FETCH;
+        SHADOW_FETCH:
+          if (event_issue_done && level_issue_done && event_pending == 0 && level_pending == 0
+              && !chunk_return_valid && store_return_valid == 0)
+            shadow_state <= SHADOW_MOVE;
+        SHADOW_MOVE:
+          shadow_state <= SHADOW_READY;
+        SHADOW_READY:
+          if (load_now) shadow_state <= SHADOW_FREE;
+        default:
+          shadow_state <= SHADOW_FREE;
+      endcase
+    end
+  end
+
+  // plan the window fetches once the header is in
+  always_ff @(posedge clk) begin
+    if (shadow_state == SHADOW_SETUP) begin
+      logic signed [11:0] base, start;
+      logic signed [11:0] level_head;
+      base  = 12'(shadow_horizon) - 12'sd64 - 12'(HIST);
+      start = 12'(shadow_a) - 12'(W - 1) - base;
+      event_base       <= base;
+      event_row_first  <= 6'(start >>> 3);
+      event_row_issue  <= 6'(start >>> 3);
+      event_shift      <= start[2:0];
+      event_head_start <= 8'(start + 12'(W + 2));
+      event_row_last   <= 6'(((start + 12'(W + 2)) >>> 3) + 12'sd2);
+      level_head = 12'(shadow_b) + 12'(W + 2);
+      level_row_first  <= 8'(shadow_b >>> 3);
+      level_row_issue  <= 8'(shadow_b >>> 3);
+      level_shift      <= shadow_b[2:0];
+      level_head_start <= 11'(level_head);
+      level_row_last   <= 8'((level_head >>> 3) + 12'sd2);
+      event_issue_done <= 1'b0;
+      level_issue_done <= 1'b0;
+    end else if (shadow_state == SHADOW_FETCH) begin
+      if (shadow_event_request) begin
+        event_row_issue <= event_row_issue + 6'd1;
+        if (event_row_issue == event_row_last) event_issue_done <= 1'b1;
+      end
+      if (shadow_level_request) begin
+        level_row_issue <= level_row_issue + 8'sd1;
+        if (level_row_issue == level_row_last) level_issue_done <= 1'b1;
+      end
+    end
+  end
+
+  // requests still out for the shadow
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_pending <= '0;
+      level_pending <= '0;
+    end else begin
+      event_pending <= event_pending + 2'(shadow_event_request)
+                     - 2'(chunk_return_valid && !chunk_return_live);
+      level_pending <= level_pending + 2'(shadow_level_request)
+                     - 2'(store_return_valid[1] && !store_return_live[1]);
+    end
+  end
+
+  // first move of the shadow
+  always_ff @(posedge clk)
+    if (shadow_state == SHADOW_MOVE) begin
+      logic reference_move;
+      reference_move = !(shadow_b >= 11'(LEVELS - W))
+                     && shadow_flat[(W-1)*CB +: CB] < shadow_flat[0 +: CB];
+      shadow_move  <= reference_move;
+      shadow_pause <= !reference_move && (shadow_a + 11'sd1 >= signed'({1'b0, shadow_horizon}));
+    end
+
+  // aligned shadow windows in array order
+  logic [(W+2)*9-1:0]  load_events;
+  logic [(W+2)*11-1:0] load_references;
+  for (genvar j = 0; j < W + 2; j++) begin : load_windows
+    assign load_events[j*9 +: 9]      = shadow_events[W + 1 - j];
+    assign load_references[j*11 +: 11] = shadow_levels[j];
+  end
+
+  // ---------------------------------------------------------------------
+  // running job and array
+  // ---------------------------------------------------------------------
+
+  context_t [1:0]      contexts;
+  logic                run_valid, run_id;
+  logic                retire_valid, retire_id;
+  logic                next_id;
+  logic                load_next, load_q;
+  logic                kill;
+  logic                run, move, last_move, gate_enable, gated_clk;
+  logic [W*CB-1:0]     band, previous;
+  logic signed [10:0]  a, b;
+  logic                move_out;
+
+  // Each of the three views below reads only some fields of a context.
+  /* verilator lint_off UNUSEDSIGNAL */
+  context_t            running, exit_context, retiring;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign running = contexts[run_id];
+
+  // Decide a load one cycle ahead from registered state only, so that the
+  // load select never waits on the move comparator.
+  assign move_out  = run_valid && !run && !retire_valid && !load_q;
+  assign load_next = shadow_state == SHADOW_READY && !load_q
+                  && (!run_valid || move_out);
+  assign load_now  = load_q;
+
+  logic horizon_event, horizon_reference, end_event, end_reference;
+  assign horizon_event     = a + 11'sd2 >= signed'({1'b0, running.horizon});
+  assign horizon_reference = a + 11'sd1 >= signed'({1'b0, running.horizon});
+  assign end_event         = b >= 11'(LEVELS - W);
+  assign end_reference     = b + 11'sd1 >= 11'(LEVELS - W);
+
+  logic [8:0]  event_head;
+  logic [10:0] reference_head;
+
+  clock_gate array_gate (
+    .clk_in      (clk),
+    .enable      (gate_enable),
+    .test_enable (1'b0),
+    .clk_out     (gated_clk)
+  );
+
+  align_array #(.BAND_WIDTH(W)) array (
+    .clk               (clk),
+    .gated_clk         (gated_clk),
+    .rst_n             (rst_n),
+    .load_next         (load_next),
+    .kill              (kill),
+    .horizon_event     (horizon_event),
+    .horizon_reference (horizon_reference),
+    .end_event         (end_event),
+    .end_reference     (end_reference),
+    .load_band         (shadow_flat[0 +: W*CB]),
+    .load_previous     (shadow_flat[W*CB +: W*CB]),
+    .load_last_move    (shadow_last_move),
+    .load_move         (shadow_move),
+    .load_pause        (shadow_pause),
+    .load_events       (load_events),
+    .load_references   (load_references),
+    .event_head        (event_head),
+    .reference_head    (reference_head),
+    .run               (run),
+    .move              (move),
+    .last_move         (last_move),
+    .gate_enable       (gate_enable),
+    .band              (band),
+    .previous          (previous)
+  );
+
+  always_ff @(posedge clk)
+    if (!rst_n) load_q <= 1'b0;
+    else        load_q <= load_next;
+
+  // band origin
+  always_ff @(posedge clk)
+    if (load_q) begin
+      a <= shadow_a;
+      b <= shadow_b;
+    end else if (run) begin
+      a <= a + 11'(!move);
+      b <= b + 11'(move);
+    end
+
+  // ---------------------------------------------------------------------
+  // live windows: event and level rings behind the array
+  // ---------------------------------------------------------------------
+
+  logic [7:0]         event_ring[32];
+  logic [9:0]         level_ring[32];
+  logic [7:0]         event_head_offset;
+  logic [5:0]         event_row_fetch;
+  logic signed [10:0] level_head_index;
+  logic signed [7:0]  level_row_fetch;
+  logic signed [11:0] live_base;
+
+  assign live_base = 12'(running.horizon) - 12'sd64 - 12'(HIST);
+
+  assign event_head = {event_valid(12'(event_head_offset), live_base),
+                       event_ring[event_head_offset[4:0]]};
+  assign reference_head = {level_valid(12'(level_head_index)),
+                           level_ring[level_head_index[4:0]]};
+
+  assign live_event_request = run_valid && !load_q && event_row_fetch <= 6'(LAST_ROW)
+                           && {event_row_fetch, 3'b000} <= 9'(event_head_offset) + 9'd24;
+  assign live_level_request = run_valid && !load_q && level_row_fetch < 8'(REF_ROWS)
+                           && 12'(level_row_fetch) * 12'sd8 <= 12'(level_head_index) + 12'sd24;
+
+  always_ff @(posedge clk) begin
+    if (load_q) begin
+      event_head_offset <= event_head_start;
+      event_row_fetch   <= event_row_last + 6'd1;
+      level_head_index  <= level_head_start;
+      level_row_fetch   <= level_row_last + 8'sd1;
+      for (int u = 0; u < 32; u++) begin
+        event_ring[u] <= shadow_event_ring[u];
+        level_ring[u] <= shadow_level_ring[u];
+      end
+    end else begin
+      if (run && !move)  event_head_offset <= event_head_offset + 8'd1;
+      if (run && move)   level_head_index  <= level_head_index + 11'sd1;
+      if (live_event_request) event_row_fetch <= event_row_fetch + 6'd1;
+      if (live_level_request) level_row_fetch <= level_row_fetch + 8'sd1;
+      if (chunk_return_valid && chunk_return_live)
+        for (int u = 0; u < 8; u++)
+          event_ring[{chunk_return_row[1:0], 3'(u)}] <= chunk_row[u*8 +: 8];
+      if (store_return_valid[1] && store_return_live[1])
+        for (int u = 0; u < 8; u++)
+          level_ring[{store_return_row[1][1:0], 3'(u)}] <= ref_rd_data[u*10 +: 10];
+    end
+  end
+
+  // chunk buffer
+  logic       chunk_rd_en;
+  logic [5:0] chunk_rd_row;
+  logic [1:0] chunk_rd_slot;
+
+  assign chunk_rd_en   = live_event_request || shadow_event_request;
+  assign chunk_rd_row  = live_event_request ? event_row_fetch : event_row_issue;
+  assign chunk_rd_slot = live_event_request ? running.slot : shadow_slot;
+
+  ram_1r1w #(.WIDTH(64), .DEPTH(128)) chunk_buffer (
+    .wr_clk  (clk),
+    .wr_en   (chunk_wr_en),
+    .wr_addr (chunk_wr_addr),
+    .wr_data (chunk_wr_data),
+    .rd_clk  (clk),
+    .rd_en   (chunk_rd_en),
+    .rd_addr ({chunk_rd_slot, chunk_rd_row[4:0]}),
+    .rd_data (chunk_row)
+  );
+
+  // Drop live returns that are still in flight when a job is loaded,
+  // because they belong to the windows of the job that left.
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      chunk_return_valid <= 1'b0;
+      store_return_valid <= '0;
+    end else begin
+      chunk_return_valid    <= chunk_rd_en;
+      chunk_return_live     <= live_event_request;
+      chunk_return_row      <= chunk_rd_row;
+      chunk_return_relative <= 5'(event_row_issue - event_row_first);
+      chunk_return_mask     <= event_issue_mask;
+      store_return_valid[0] <= live_level_request || shadow_level_request;
+      store_return_live[0]  <= live_level_request;
+      store_return_row[0]   <= live_level_request ? level_row_fetch : level_row_issue;
+      store_return_relative[0] <= 5'(level_row_issue - level_row_first);
+      store_return_mask[0]  <= level_issue_mask;
+      store_return_relative[1] <= store_return_relative[0];
+      store_return_mask[1]  <= store_return_mask[0];
+      store_return_valid[1] <= store_return_valid[0] && !(store_return_live[0] && load_q);
+      store_return_live[1]  <= store_return_live[0];
+      store_return_row[1]   <= store_return_row[0];
+    end
+
+  // target store reads
+  logic signed [7:0] level_row;
+  assign level_row   = live_level_request ? level_row_fetch : level_row_issue;
+  assign ref_rd_en   = (live_level_request || shadow_level_request)
+                    && level_row >= 0 && level_row < 8'(REF_ROWS);
+  assign ref_rd_addr = live_level_request ? {running.bank, running.target, level_row[5:0]}
+                                          : {shadow_bank, shadow_target, level_row[5:0]};
+
+  // ---------------------------------------------------------------------
+  // band minimum, pass and stop
+  // ---------------------------------------------------------------------
+
+  logic signed [10:0] step_a, step_b;
+  assign step_a = a + 11'(!move);
+  assign step_b = b + 11'(move);
+
+  assign thr_rd_en   = run;
+  assign thr_rd_addr = {running.bank, step_a[8:0]};
+
+  // stage 0, step made
+  logic               stage0_valid, stage0_id, stage0_move;
+  logic signed [10:0] stage0_a, stage0_b;
+
+  always_ff @(posedge clk)
+    if (!rst_n) stage0_valid <= 1'b0;
+    else begin
+      stage0_valid <= run;
+      stage0_id    <= run_id;
+      stage0_move  <= move;
+      stage0_a     <= step_a;
+      stage0_b     <= step_b;
+    end
+
+  // Reduce the band four to one per stage, two compare levels each, and
+  // test the threshold against the last four partial minima.
+  localparam int QUADS  = (W + 3) / 4;
+  localparam int PAIRS  = (QUADS + 3) / 4;
+
+  function automatic cost_t min2(input cost_t w0, input cost_t w1);
+    return (w1 < w0) ? w1 : w0;
+  endfunction
+
+  function automatic cost_t min4(input cost_t w0, input cost_t w1, input cost_t w2, input cost_t w3);
+    cost_t low0, low1;
+    low0 = (w1 < w0) ? w1 : w0;
+    low1 = (w3 < w2) ? w3 : w2;
+    return (low1 < low0) ? low1 : low0;
+  endfunction
+
+  // stage 1, minima of four cells
+  logic               stage1_valid, stage1_id, stage1_move;
+  logic signed [10:0] stage1_a, stage1_b;
+  cost_t              quad_minimum[QUADS];
+
+  always_ff @(posedge clk)
+    if (!rst_n) stage1_valid <= 1'b0;
+    else begin
+      stage1_valid <= stage0_valid;
+      stage1_id    <= stage0_id;
+      stage1_move  <= stage0_move;
+      stage1_a     <= stage0_a;
+      stage1_b     <= stage0_b;
+      for (int q = 0; q < QUADS; q++) begin
+        cost_t cells[4];
+        for (int k = 0; k < 4; k++)
+          cells[k] = (4*q + k < W) ? band[(4*q + k)*CB +: CB] : INF_COST;
+        quad_minimum[q] <= min4(cells[0], cells[1], cells[2], cells[3]);
+      end
+    end
+
+  // stage 2, minima of up to sixteen cells, threshold data in
+  logic               stage2_valid, stage2_id, stage2_move;
+  logic signed [10:0] stage2_a, stage2_b;
+  cost_t              part_minimum[4];
+  cost_t              stage2_pass_level, stage2_bound;
+
+  always_ff @(posedge clk)
+    if (!rst_n) stage2_valid <= 1'b0;
+    else begin
+      stage2_valid      <= stage1_valid;
+      stage2_id         <= stage1_id;
+      stage2_move       <= stage1_move;
+      stage2_a          <= stage1_a;
+      stage2_b          <= stage1_b;
+      stage2_pass_level <= thr_rd_data[11:0];
+      stage2_bound      <= thr_rd_data[23:12];
+      for (int g = 0; g < 4; g++) begin
+        cost_t quads[8];
+        for (int q = 0; q < 8; q++)
+          quads[q] = (q < PAIRS && g * PAIRS + q < QUADS) ? quad_minimum[g * PAIRS + q] : INF_COST;
+        if (PAIRS <= 4) part_minimum[g] <= min4(quads[0], quads[1], quads[2], quads[3]);
+        else            part_minimum[g] <= min2(min4(quads[0], quads[1], quads[2], quads[3]),
+                                                min4(quads[4], quads[5], quads[6], quads[7]));
+      end
+    end
+
+  // stage 3, band minimum against the threshold table
+  logic               stage3_valid, stage3_id, stage3_move, stage3_pass, stage3_stop;
+  logic signed [10:0] stage3_a, stage3_b;
+  cost_t              stage3_minimum;
+
+  always_ff @(posedge clk)
+    if (!rst_n) stage3_valid <= 1'b0;
+    else begin
+      logic below_pass, above_bound;
+      below_pass  = 1'b0;
+      above_bound = 1'b1;
+      for (int g = 0; g < 4; g++) begin
+        below_pass  = below_pass  | (part_minimum[g] < stage2_pass_level);
+        above_bound = above_bound & (part_minimum[g] > stage2_bound);
+      end
+      stage3_valid   <= stage2_valid;
+      stage3_id      <= stage2_id;
+      stage3_move    <= stage2_move;
+      stage3_a       <= stage2_a;
+      stage3_b       <= stage2_b;
+      stage3_minimum <= min4(part_minimum[0], part_minimum[1], part_minimum[2], part_minimum[3]);
+      stage3_pass    <= below_pass;
+      stage3_stop    <= !below_pass && above_bound;
+    end
+
+  // step results
+  logic     exit_live;
+  logic     exit_end;
+  assign exit_context = contexts[stage3_id];
+  assign exit_live    = stage3_valid && !exit_context.resolved;
+  assign exit_end     = exit_live && (stage3_pass || stage3_stop);
+  assign kill         = exit_end && run_valid && run_id == stage3_id && run;
+
+  always_ff @(posedge clk)
+    if (!rst_n) trace_valid <= 1'b0;
+    else begin
+      trace_valid <= exit_live && exit_context.trace;
+      trace_addr  <= {exit_context.target, 10'(stage3_a + stage3_b)};
+      trace_data  <= {stage3_pass ? 3'd1 : stage3_stop ? 3'd2 : 3'd0,
+                      stage3_minimum, stage3_move, stage3_b[9:0], stage3_a[9:0]};
+    end
+
+  // ---------------------------------------------------------------------
+  // job contexts, retirement, state store and outcome
+  // ---------------------------------------------------------------------
+
+  logic retire_pending;
+  logic store_active, store_done;
+  logic [4:0] store_beat;
+  logic outcome_q;
+
+  assign retire_pending = (stage0_valid && stage0_id == retire_id)
+                       || (stage1_valid && stage1_id == retire_id)
+                       || (stage2_valid && stage2_id == retire_id)
+                       || (stage3_valid && stage3_id == retire_id);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_valid    <= 1'b0;
+      run_id       <= 1'b0;
+      retire_valid <= 1'b0;
+      retire_id    <= 1'b0;
+      next_id      <= 1'b0;
+    end else begin
+      // hand an ended job to retirement
+      if (move_out) begin
+        run_valid    <= 1'b0;
+        retire_valid <= 1'b1;
+        retire_id    <= run_id;
+      end
+
+      // start the next job
+      if (load_q) begin
+        run_valid <= 1'b1;
+        run_id    <= next_id;
+        next_id   <= !next_id;
+      end
+
+      if (outcome_q && outcome_ready) retire_valid <= 1'b0;
+    end
+  end
+
+  // record step results and new jobs
+  for (genvar i = 0; i < 2; i++) begin : context_update
+    always_ff @(posedge clk)
+      if (!rst_n) contexts[i].resolved <= 1'b0;
+      else if (load_q && next_id == 1'(i)) begin
+        contexts[i].tag          <= shadow_tag;
+        contexts[i].horizon      <= shadow_horizon;
+        contexts[i].bank         <= shadow_bank;
+        contexts[i].target       <= shadow_target;
+        contexts[i].slot         <= shadow_slot;
+        contexts[i].trace        <= shadow_trace;
+        contexts[i].resolved     <= 1'b0;
+        contexts[i].status       <= JOB_PAUSED;
+        contexts[i].count        <= shadow_horizon;
+        contexts[i].cost         <= shadow_cost;
+        contexts[i].last_minimum <= shadow_cost;
+      end else if (exit_live && stage3_id == 1'(i)) begin
+        contexts[i].last_minimum <= stage3_minimum;
+        if (stage3_pass || stage3_stop) begin
+          contexts[i].resolved <= 1'b1;
+          if (stage3_pass) contexts[i].status <= JOB_PASSED;
+          else             contexts[i].status <= JOB_STOPPED;
+          contexts[i].count    <= 10'(stage3_a + 11'sd1);
+          contexts[i].cost     <= stage3_minimum;
+        end
+      end
+  end
+
+  // capture the band of an ended job
+  cost_t              store_band    [W];
+  cost_t              store_previous[W];
+  logic [9:0]         store_a, store_b;
+  logic               store_move;
+
+  always_ff @(posedge clk)
+    if (move_out) begin
+      for (int k = 0; k < W; k++) begin
+        store_band[k]     <= band[k*CB +: CB];
+        store_previous[k] <= previous[k*CB +: CB];
+      end
+      store_a    <= a[9:0];
+      store_b    <= b[9:0];
+      store_move <= last_move;
+    end
+
+  // pack the band state, little end first
+  logic [BEATS*128-1:0] store_flat;
+  logic [9:0]           retiring_horizon;
+  cost_t                retiring_minimum;
+  assign retiring         = contexts[retire_id];
+  assign retiring_horizon = retiring.horizon;
+  assign retiring_minimum = retiring.last_minimum;
+  always_comb begin
+    store_flat = '0;
+    for (int k = 0; k < W; k++) begin
+      store_flat[k*CB +: CB]       = store_band[k];
+      store_flat[(W + k)*CB +: CB] = store_previous[k];
+    end
+    store_flat[2*W*CB +: 10]      = store_a;
+    store_flat[2*W*CB + 10 +: 10] = store_b;
+    store_flat[2*W*CB + 20]       = store_move;
+    store_flat[2*W*CB + 21 +: 2]  = 2'(JOB_PAUSED);
+    store_flat[2*W*CB + 23 +: 10] = retiring_horizon;
+    store_flat[2*W*CB + 33 +: 12] = retiring_minimum;
+  end
+
+  assign store_active      = retire_valid && !retire_pending && !retiring.resolved && !store_done;
+  assign state_store_valid = store_active;
+  assign state_store_data  = store_flat[int'(store_beat)*128 +: 128];
+  assign state_store_last  = store_beat == 5'(BEATS - 1);
+  assign state_store_tag   = retiring.tag;
+
+  always_ff @(posedge clk)
+    if (!rst_n || move_out) begin
+      store_beat <= '0;
+      store_done <= 1'b0;
+    end else if (store_active && state_store_ready) begin
+      store_beat <= store_beat + 5'd1;
+      if (state_store_last) store_done <= 1'b1;
+    end
+
+  // Hold back the outcome of a paused job until its last state beat is
+  // taken, so that a later load of the same slot always follows the store.
+  always_ff @(posedge clk)
+    if (!rst_n) outcome_q <= 1'b0;
+    else if (outcome_q) outcome_q <= !outcome_ready;
+    else outcome_q <= retire_valid && !retire_pending && (retiring.resolved || store_done);
+
+  assign outcome_valid  = outcome_q;
+  assign outcome_tag    = retiring.tag;
+  assign outcome_status = retiring.status;
+  assign outcome_count  = retiring.count;
+  assign outcome_cost   = retiring.resolved ? retiring.cost : retiring.last_minimum;
+
+  assign busy = shadow_state != SHADOW_FREE || run_valid || retire_valid;
+
 endmodule

@@ -9,13 +9,6 @@ package rf_pkg;
   localparam int CHUNK       = 64;
   localparam int COST_BITS   = 12;
   localparam int INF         = 4095;
-  localparam int LEVEL_BITS  = 8;
-  localparam int WEIGHT_BITS = 2;
-
-  localparam int CHANNEL_BITS = 11;
-  localparam int TARGET_BITS  = 4;
-  localparam int COUNT_BITS   = 10;
-  localparam int READ_BITS    = 16;
 
   // history events loaded ahead of a chunk
   function automatic int history(input int band_width);

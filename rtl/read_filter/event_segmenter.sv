@@ -1,0 +1,348 @@
+// Event segmenter
+module event_segmenter
+  import rf_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  input  logic        sample_valid,
+  output logic        sample_ready,
+  input  logic [10:0] sample_channel,
+  input  logic [15:0] sample_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Rows always arrive whole and in channel order, so the row start is
+  // not needed here.
+  input  logic        sample_row_start,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [15:0] event_threshold,
+  input  logic [23:0] read_timeout,
+  input  logic        link_lost,
+  input  logic        host_disable_valid,
+  input  logic [10:0] host_disable_channel,
+
+  output logic [10:0] seg_rd_channel,
+  input  logic        seg_rd_enable,
+  input  logic [15:0] seg_rd_open_level,
+
+  output logic        seg_valid,
+  input  logic        seg_ready,
+  output event_kind_t seg_kind,
+  output logic [10:0] seg_channel,
+  output logic [15:0] seg_mean
+);
+
+  localparam int QUEUE_DEPTH = 16;
+
+  typedef enum logic [1:0] {
+    PHASE_UNKNOWN = 2'd0,
+    PHASE_OPEN    = 2'd1,
+    PHASE_READ    = 2'd2
+  } phase_t;
+
+  typedef struct packed {
+    phase_t      phase;
+    logic [7:0]  n;
+    logic [23:0] sum;
+    logic [23:0] count;
+  } channel_state_t;
+
+  typedef struct packed {
+    event_kind_t kind;
+    logic [10:0] channel;
+    logic [15:0] mean;
+  } record_t;
+
+  // rounded reciprocal R[n] for n from 5
+  function automatic logic [13:0] reciprocal(input int n);
+    if (n < 5) return 14'd0;
+    return 14'(((1 << 17) + n) / (2 * n));
+  endfunction
+
+  logic [13:0] recip_table [256];
+
+  for (genvar i = 0; i < 256; i++) begin : g_recip
+    assign recip_table[i] = reciprocal(i);
+  end
+
+  // ---------------------------------------------------------------- clearing
+
+  logic        clear_pending;
+  logic        clearing;
+  logic [10:0] clear_index;
+  logic        s1_valid, s2_valid, s3_valid;
+
+  // clear every channel after reset and after a link loss
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) begin
+      clear_pending <= 1'b1;
+      clearing      <= 1'b0;
+      clear_index   <= '0;
+    end else if (link_lost) begin
+      clear_pending <= 1'b1;
+      clearing      <= 1'b0;
+      clear_index   <= '0;
+    end else if (clear_pending) begin
+      if (!s1_valid && !s2_valid && !s3_valid) begin
+        clear_pending <= 1'b0;
+        clearing      <= 1'b1;
+      end
+    end else if (clearing) begin
+      clear_index <= clear_index + 11'd1;
+      if (clear_index == 11'(CHANNELS - 1)) clearing <= 1'b0;
+    end
+
+  // A disabled channel is put in phase unknown at once, because it may be
+  // enabled again before its next sample arrives.
+  logic        restart_pending;
+  logic [10:0] restart_channel;
+  logic        restart_write;
+
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) begin
+      restart_pending <= 1'b0;
+      restart_channel <= '0;
+    end else if (host_disable_valid) begin
+      restart_pending <= 1'b1;
+      restart_channel <= host_disable_channel;
+    end else if (restart_write) begin
+      restart_pending <= 1'b0;
+    end
+
+  assign restart_write = restart_pending && !clearing && !s1_valid && !s2_valid && !s3_valid;
+
+  // ---------------------------------------------------------------- stage 0
+
+  logic [4:0] queue_count;
+  logic       take;
+  logic       room;
+
+  logic [2:0] in_flight;
+
+  // reserve two records for every sample not yet queued
+  assign in_flight    = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'd1;
+  assign room         = 6'(queue_count) + {2'd0, in_flight, 1'b0} <= 6'(QUEUE_DEPTH);
+  assign sample_ready = rst_core_n && !clear_pending && !clearing && !link_lost && room
+                        && !restart_pending && !host_disable_valid;
+  assign take         = sample_valid && sample_ready;
+
+  channel_state_t state_rd, state_wr;
+  logic           state_wr_en;
+  logic [10:0]    state_wr_addr;
+
+  ram_1r1w #(.WIDTH($bits(channel_state_t)), .DEPTH(CHANNELS)) state_ram (
+    .wr_clk  (clk_core),
+    .wr_en   (state_wr_en),
+    .wr_addr (state_wr_addr),
+    .wr_data (state_wr),
+    .rd_clk  (clk_core),
+    .rd_en   (take),
+    .rd_addr (sample_channel),
+    .rd_data (state_rd)
+  );
+
+  assign seg_rd_channel = sample_channel;
+
+  logic [10:0] s1_channel;
+  logic [15:0] s1_sample;
+
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) begin
+      s1_valid   <= 1'b0;
+      s1_channel <= '0;
+      s1_sample  <= '0;
+    end else begin
+      s1_valid <= take;
+      if (take) begin
+        s1_channel <= sample_channel;
+        s1_sample  <= sample_data;
+      end
+    end
+
+  // ---------------------------------------------------------------- stage 1
+
+  // register the state and settings as they leave the RAMs
+  channel_state_t s2_state_rd;
+  logic [10:0]    s2_channel;
+  logic [15:0]    s2_sample;
+  logic [15:0]    s2_open_level;
+  logic           s2_enable;
+
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) begin
+      s2_valid      <= 1'b0;
+      s2_state_rd   <= '0;
+      s2_channel    <= '0;
+      s2_sample     <= '0;
+      s2_open_level <= '0;
+      s2_enable     <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid;
+      if (s1_valid) begin
+        s2_state_rd   <= state_rd;
+        s2_channel    <= s1_channel;
+        s2_sample     <= s1_sample;
+        s2_open_level <= seg_rd_open_level;
+        s2_enable     <= seg_rd_enable;
+      end
+    end
+
+  // ---------------------------------------------------------------- stage 2
+
+  logic           blocked;
+  logic [23:0]    sample_times_n, threshold_times_n;
+  logic [24:0]    deviation;
+  logic           far;
+  logic           timed_out;
+  logic           long_enough;
+  logic [23:0]    count_next;
+  channel_state_t state_next;
+  logic           first_valid, second_valid;
+  event_kind_t    first_kind, second_kind;
+
+  assign blocked           = s2_sample < s2_open_level;
+  assign sample_times_n    = 24'(s2_sample) * 24'(s2_state_rd.n);
+  assign threshold_times_n = 24'(event_threshold) * 24'(s2_state_rd.n);
+  assign deviation         = sample_times_n >= s2_state_rd.sum ? 25'(sample_times_n - s2_state_rd.sum)
+                                                               : 25'(s2_state_rd.sum - sample_times_n);
+  assign far               = deviation > 25'(threshold_times_n);
+  assign timed_out         = read_timeout != 24'd0 && s2_state_rd.count >= read_timeout;
+  assign long_enough       = s2_state_rd.n >= 8'd5;
+  assign count_next        = s2_state_rd.count == 24'hFFFFFF ? s2_state_rd.count : s2_state_rd.count + 24'd1;
+
+  // apply the first rule that holds
+  always_comb begin
+    state_next       = s2_state_rd;
+    first_valid      = 1'b0;
+    first_kind       = EV_EVENT;
+    second_valid     = 1'b0;
+    second_kind      = EV_END;
+    if (!s2_enable) begin
+      state_next.phase = PHASE_UNKNOWN;
+    end else begin
+      case (s2_state_rd.phase)
+        PHASE_UNKNOWN:
+          if (!blocked) state_next.phase = PHASE_OPEN;
+        PHASE_OPEN:
+          if (blocked) begin
+            first_valid      = 1'b1;
+            first_kind       = EV_START;
+            state_next.phase = PHASE_READ;
+            state_next.n     = 8'd1;
+            state_next.sum   = 24'(s2_sample);
+            state_next.count = 24'd1;
+          end
+        PHASE_READ:
+          if (!blocked) begin
+            first_valid      = long_enough;
+            second_valid     = 1'b1;
+            second_kind      = EV_END;
+            state_next.phase = PHASE_OPEN;
+          end else if (timed_out) begin
+            first_valid      = long_enough;
+            second_valid     = 1'b1;
+            second_kind      = EV_TIMEOUT;
+            state_next.phase = PHASE_UNKNOWN;
+          end else if ((long_enough && far) || s2_state_rd.n == 8'd255) begin
+            first_valid      = 1'b1;
+            state_next.n     = 8'd1;
+            state_next.sum   = 24'(s2_sample);
+            state_next.count = count_next;
+          end else begin
+            state_next.n     = s2_state_rd.n + 8'd1;
+            state_next.sum   = s2_state_rd.sum + 24'(s2_sample);
+            state_next.count = count_next;
+          end
+        default:
+          state_next.phase = PHASE_UNKNOWN;
+      endcase
+    end
+  end
+
+  logic           s3_first_valid, s3_second_valid;
+  event_kind_t    s3_first_kind, s3_second_kind;
+  logic [10:0]    s3_channel;
+  logic [23:0]    s3_sum;
+  logic [13:0]    s3_recip;
+  channel_state_t s3_state;
+
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) begin
+      s3_valid        <= 1'b0;
+      s3_first_valid  <= 1'b0;
+      s3_second_valid <= 1'b0;
+    end else begin
+      s3_valid        <= s2_valid;
+      s3_first_valid  <= s2_valid && first_valid;
+      s3_second_valid <= s2_valid && second_valid;
+      if (s2_valid) begin
+        s3_first_kind  <= first_kind;
+        s3_second_kind <= second_kind;
+        s3_channel     <= s2_channel;
+        s3_sum         <= s2_state_rd.sum;
+        s3_recip       <= recip_table[s2_state_rd.n];
+        s3_state       <= state_next;
+      end
+    end
+
+  // ---------------------------------------------------------------- stage 3
+
+  logic [15:0] mean;
+  logic [15:0] fraction_unused;
+
+  // The product is 38 bits, but the mean fits 16 bits, so the sum never
+  // reaches bit 32 and the upper bits are left out.
+  assign {mean, fraction_unused} = 32'(s3_sum) * 32'(s3_recip) + 32'd32768;
+
+  // write back, clear or restart
+  assign state_wr_en   = clearing || restart_write || s3_valid;
+  assign state_wr_addr = clearing ? clear_index : restart_write ? restart_channel : s3_channel;
+  assign state_wr      = clearing || restart_write ? '0 : s3_state;
+
+  // ---------------------------------------------------------------- queue
+
+  record_t     queue [QUEUE_DEPTH];
+  logic [3:0]  queue_head, queue_tail;
+  record_t     first_record, second_record;
+  logic        pop;
+  logic [1:0]  pushed;
+
+  always_comb begin
+    first_record  = {s3_first_kind, s3_channel, s3_first_kind == EV_EVENT ? mean : 16'd0};
+    second_record = {s3_second_kind, s3_channel, 16'd0};
+    pushed        = 2'(s3_first_valid) + 2'(s3_second_valid);
+  end
+
+  assign pop = seg_valid && seg_ready;
+
+  // push the first record ahead of the second
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) begin
+      for (int i = 0; i < QUEUE_DEPTH; i++) queue[i] <= '0;
+    end else begin
+      if (s3_first_valid)
+        queue[queue_tail] <= first_record;
+      if (s3_second_valid)
+        queue[s3_first_valid ? queue_tail + 4'd1 : queue_tail] <= second_record;
+    end
+
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      queue_tail  <= queue_tail + 4'(pushed);
+      queue_head  <= queue_head + 4'(pop);
+      queue_count <= queue_count + 5'(pushed) - 5'(pop);
+    end
+
+  record_t head;
+
+  assign head        = queue[queue_head];
+  assign seg_valid   = queue_count != 5'd0;
+  assign seg_kind    = head.kind;
+  assign seg_channel = head.channel;
+  assign seg_mean    = head.mean;
+
+endmodule

@@ -1,0 +1,384 @@
+// RGMII host model
+`timescale 1ns / 1ps
+module rgmii_host (
+  output logic       rgmii_rxc,
+  output logic       rgmii_rx_ctl,
+  output logic [3:0] rgmii_rxd,
+  input  logic       rgmii_txc,
+  input  logic       rgmii_tx_ctl,
+  input  logic [3:0] rgmii_txd
+);
+
+  localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_10;
+  localparam logic [31:0] HOST_IP   = 32'hC0A80A01;
+  localparam logic [31:0] DEVICE_IP = 32'hC0A80A02;
+  localparam logic [15:0] HOST_PORT = 16'd40000;
+  localparam int          MAX_WORDS = 256;
+
+  // results
+  int     errors = 0;
+  int     frames_in = 0;
+  int     frames_out = 0;
+  int     datagrams = 0;
+  int     records = 0;
+  int     gaps = 0;
+  int     gap_records = 0;
+  int     epochs = 0;
+  int     retries = 0;
+  int     log_file = 0;
+  longint next_record = 0;
+  real    ppm = 0.0;
+
+  logic [47:0] device_mac = '0;
+  bit          device_mac_known = 1'b0;
+
+  // command buffers shared with the testbench
+  logic [31:0] command_words[MAX_WORDS];
+  logic [31:0] reply_words[MAX_WORDS];
+  logic [31:0] sequence_number = 32'd1;
+  bit          reply_seen = 1'b0;
+  logic [31:0] reply_sequence;
+  logic [7:0]  reply_opcode;
+  logic [7:0]  reply_status;
+  logic [31:0] reply_address;
+  logic [31:0] reply_count;
+
+  task automatic report(input string message);
+    errors++;
+    if (errors <= 40) $display("rgmii_host: error at %0t ns: %s", $realtime, message);
+    if (log_file != 0) $fdisplay(log_file, "host_error %s", message);
+  endtask
+
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] value;
+    value = crc;
+    for (int i = 0; i < 8; i++)
+      value = (value[0] ^ data[i]) ? (value >> 1) ^ 32'hEDB88320 : value >> 1;
+    return value;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // transmit to the device, 125 MHz, clock 2 ns after the data
+  // ---------------------------------------------------------------
+
+  int wire_bytes[$];
+
+  initial begin
+    realtime quarter;
+    rgmii_rxc = 1'b0;
+    rgmii_rx_ctl = 1'b0;
+    rgmii_rxd = 4'h0;
+    forever begin
+      int value;
+      quarter = 2.0 * (1.0 + ppm * 1.0e-6);
+      value = (wire_bytes.size() > 0) ? wire_bytes.pop_front() : -1;
+      rgmii_rx_ctl = value >= 0;
+      rgmii_rxd = (value >= 0) ? 4'(value & 15) : 4'h0;
+      #(quarter) rgmii_rxc = 1'b1;
+      #(quarter);
+      rgmii_rxd = (value >= 0) ? 4'((value >> 4) & 15) : 4'h0;
+      #(quarter) rgmii_rxc = 1'b0;
+      #(quarter);
+    end
+  end
+
+  task automatic send_frame(input logic [7:0] frame[], input int length);
+    logic [31:0] crc;
+    int          padded;
+    padded = length < 60 ? 60 : length;
+    for (int i = 0; i < 7; i++) wire_bytes.push_back(8'h55);
+    wire_bytes.push_back(8'hD5);
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < padded; i++) begin
+      logic [7:0] data;
+      data = (i < length) ? frame[i] : 8'h00;
+      wire_bytes.push_back(int'(data));
+      crc = crc32_byte(crc, data);
+    end
+    crc = ~crc;
+    for (int i = 0; i < 4; i++) wire_bytes.push_back(int'(crc[8*i +: 8]));
+    for (int i = 0; i < 12; i++) wire_bytes.push_back(-1);
+    frames_out++;
+  endtask
+
+  function automatic logic [15:0] ip_checksum(input logic [7:0] header[], input int offset);
+    logic [31:0] sum;
+    sum = 0;
+    for (int i = 0; i < 20; i += 2) sum += {header[offset + i], header[offset + i + 1]};
+    while (sum[31:16] != 0) sum = sum[15:0] + sum[31:16];
+    return ~sum[15:0];
+  endfunction
+
+  task automatic put16(inout logic [7:0] frame[], input int offset, input logic [15:0] value);
+    frame[offset] = value[15:8];
+    frame[offset + 1] = value[7:0];
+  endtask
+
+  task automatic put32(inout logic [7:0] frame[], input int offset, input logic [31:0] value);
+    for (int i = 0; i < 4; i++) frame[offset + i] = value[31 - 8*i -: 8];
+  endtask
+
+  task automatic send_arp_request();
+    logic [7:0] frame[];
+    frame = new[42];
+    for (int i = 0; i < 6; i++) frame[i] = 8'hFF;
+    for (int i = 0; i < 6; i++) frame[6 + i] = HOST_MAC[47 - 8*i -: 8];
+    put16(frame, 12, 16'h0806);
+    put16(frame, 14, 16'h0001);
+    put16(frame, 16, 16'h0800);
+    frame[18] = 8'd6;
+    frame[19] = 8'd4;
+    put16(frame, 20, 16'h0001);
+    for (int i = 0; i < 6; i++) frame[22 + i] = HOST_MAC[47 - 8*i -: 8];
+    put32(frame, 28, HOST_IP);
+    for (int i = 0; i < 6; i++) frame[32 + i] = 8'h00;
+    put32(frame, 38, DEVICE_IP);
+    send_frame(frame, 42);
+  endtask
+
+  task automatic send_command(input logic [7:0] opcode, input logic [31:0] address, input int count,
+                              input int data_words);
+    logic [7:0] frame[];
+    int         udp_length;
+    int         length;
+    udp_length = 8 + 16 + 4 * data_words;
+    length = 14 + 20 + udp_length;
+    frame = new[length];
+    for (int i = 0; i < 6; i++) frame[i] = device_mac[47 - 8*i -: 8];
+    for (int i = 0; i < 6; i++) frame[6 + i] = HOST_MAC[47 - 8*i -: 8];
+    put16(frame, 12, 16'h0800);
+
+    // IPv4 header
+    frame[14] = 8'h45;
+    frame[15] = 8'h00;
+    put16(frame, 16, 16'(20 + udp_length));
+    put16(frame, 18, 16'(sequence_number));
+    put16(frame, 20, 16'h4000);
+    frame[22] = 8'd64;
+    frame[23] = 8'd17;
+    put16(frame, 24, 16'h0000);
+    put32(frame, 26, HOST_IP);
+    put32(frame, 30, DEVICE_IP);
+    put16(frame, 24, ip_checksum(frame, 14));
+
+    // UDP header and command
+    put16(frame, 34, HOST_PORT);
+    put16(frame, 36, 16'd5000);
+    put16(frame, 38, 16'(udp_length));
+    put16(frame, 40, 16'h0000);
+    put16(frame, 42, 16'h4C43);
+    frame[44] = opcode;
+    frame[45] = 8'h00;
+    put32(frame, 46, sequence_number);
+    put32(frame, 50, address);
+    put32(frame, 54, 32'(count));
+    for (int i = 0; i < data_words; i++) put32(frame, 58 + 4 * i, command_words[i]);
+    send_frame(frame, length);
+  endtask
+
+  // resolve the device address
+  task automatic arp(output bit ok);
+    ok = 1'b0;
+    for (int attempt = 0; attempt < 3 && !device_mac_known; attempt++) begin
+      send_arp_request();
+      for (int wait_us = 0; wait_us < 100 && !device_mac_known; wait_us++) #1000;
+    end
+    ok = device_mac_known;
+    if (!ok) report("no ARP reply");
+  endtask
+
+  // Send a command and wait for the reply with its sequence number. A
+  // command whose reply is lost is sent again, because commands are
+  // idempotent.
+  task automatic command(input logic [7:0] opcode, input logic [31:0] address, input int count,
+                         output int status, output int done, input int timeout_us = 2000,
+                         input int attempts = 3);
+    int data_words;
+    status = -1;
+    done = 0;
+    data_words = (opcode == 8'd2) ? count : 0;
+    for (int attempt = 0; attempt < attempts && status < 0; attempt++) begin
+      if (attempt > 0) retries++;
+      reply_seen = 1'b0;
+      send_command(opcode, address, count, data_words);
+      for (int waited = 0; waited < timeout_us * 10 && !reply_seen; waited++) #100;
+      if (reply_seen) begin
+        if (reply_opcode != opcode || reply_address != address)
+          report($sformatf("reply %0d to 0x%06h for command %0d to 0x%06h", reply_opcode,
+                           reply_address, opcode, address));
+        status = int'(reply_status);
+        done = int'(reply_count);
+      end
+    end
+    sequence_number++;
+    if (status < 0) report($sformatf("no reply to command %0d at 0x%06h", opcode, address));
+  endtask
+
+  // ---------------------------------------------------------------
+  // receive from the device
+  // ---------------------------------------------------------------
+
+  logic [7:0] rx_frame[$];
+  logic [3:0] low_nibble;
+  bit         in_frame = 1'b0;
+
+  always @(posedge rgmii_txc) begin
+    low_nibble = rgmii_txd;
+    if (rgmii_tx_ctl) in_frame = 1'b1;
+    else if (in_frame) begin
+      in_frame = 1'b0;
+      handle_frame();
+      rx_frame.delete();
+    end
+  end
+
+  always @(negedge rgmii_txc)
+    if (in_frame && rgmii_tx_ctl) rx_frame.push_back({rgmii_txd, low_nibble});
+
+  function automatic logic [15:0] get16(input int offset);
+    return {rx_frame[offset], rx_frame[offset + 1]};
+  endfunction
+
+  function automatic logic [31:0] get32(input int offset);
+    return {rx_frame[offset], rx_frame[offset + 1], rx_frame[offset + 2], rx_frame[offset + 3]};
+  endfunction
+
+  task automatic handle_frame();
+    int          start;
+    int          length;
+    logic [31:0] crc;
+    logic [31:0] fcs;
+    logic [7:0]  header[];
+
+    // preamble, start delimiter and FCS
+    start = 0;
+    while (start < rx_frame.size() && rx_frame[start] == 8'h55) start++;
+    if (start != 7 || start >= rx_frame.size() || rx_frame[start] != 8'hD5) begin
+      report($sformatf("frame of %0d bytes with a bad preamble", rx_frame.size()));
+      return;
+    end
+    start++;
+    for (int i = 0; i < start; i++) void'(rx_frame.pop_front());
+    length = rx_frame.size() - 4;
+    if (length < 60) begin
+      report($sformatf("runt frame of %0d bytes", length));
+      return;
+    end
+    crc = 32'hFFFFFFFF;
+    for (int i = 0; i < length; i++) crc = crc32_byte(crc, rx_frame[i]);
+    crc = ~crc;
+    fcs = {rx_frame[length + 3], rx_frame[length + 2], rx_frame[length + 1], rx_frame[length]};
+    if (crc != fcs) begin
+      report("frame with a bad FCS");
+      return;
+    end
+    frames_in++;
+    if ({rx_frame[0], rx_frame[1], rx_frame[2], rx_frame[3], rx_frame[4], rx_frame[5]} != HOST_MAC) begin
+      report("frame to another address");
+      return;
+    end
+
+    // ARP reply
+    if (get16(12) == 16'h0806) begin
+      if (get16(20) == 16'h0002 && get32(28) == DEVICE_IP) begin
+        device_mac = {rx_frame[22], rx_frame[23], rx_frame[24], rx_frame[25], rx_frame[26], rx_frame[27]};
+        device_mac_known = 1'b1;
+        if (device_mac != 48'h02_4C_56_4E_54_01)
+          report($sformatf("ARP reply with station address %012h", device_mac));
+      end else begin
+        report("unexpected ARP frame");
+      end
+      return;
+    end
+
+    if (get16(12) != 16'h0800 || rx_frame[14] != 8'h45 || rx_frame[23] != 8'd17) begin
+      report("frame that is not IPv4 UDP");
+      return;
+    end
+    header = new[20];
+    for (int i = 0; i < 20; i++) header[i] = rx_frame[14 + i];
+    if (ip_checksum(header, 0) != 16'h0000) report("bad IPv4 header checksum");
+    if (get32(26) != DEVICE_IP || get32(30) != HOST_IP) report("IPv4 addresses");
+    if (34 + int'(get16(38)) > length) begin
+      report("UDP length beyond the frame");
+      return;
+    end
+
+    if (get16(34) == 16'd5000 && get16(36) == HOST_PORT) handle_reply();
+    else if (get16(34) == 16'd5001) handle_decisions(int'(get16(38)) - 8);
+    else report($sformatf("UDP from port %0d to %0d", get16(34), get16(36)));
+  endtask
+
+  task automatic handle_reply();
+    if (get16(42) != 16'h4C43) begin
+      report("reply without the LC magic");
+      return;
+    end
+    reply_opcode   = rx_frame[44];
+    reply_status   = rx_frame[45];
+    reply_sequence = get32(46);
+    reply_address  = get32(50);
+    reply_count    = get32(54);
+    if (reply_sequence != sequence_number) begin
+      report($sformatf("reply with sequence number %0d, expected %0d", reply_sequence, sequence_number));
+      return;
+    end
+    if (reply_opcode == 8'd1)
+      for (int i = 0; i < int'(reply_count) && i < MAX_WORDS; i++) reply_words[i] = get32(58 + 4 * i);
+    reply_seen = 1'b1;
+  endtask
+
+  task automatic handle_decisions(input int payload);
+    int          count;
+    logic [31:0] first;
+    if (get16(42) != 16'h4C44) begin
+      report("decision datagram without the LD magic");
+      return;
+    end
+    count = int'(get16(44));
+    first = get32(46);
+    if (count < 1 || count > 64 || payload != 8 + 16 * count) begin
+      report($sformatf("decision datagram of %0d records in %0d bytes", count, payload));
+      return;
+    end
+    datagrams++;
+
+    if (get32(50) != first) report($sformatf("datagram of first record %0d starts with record %0d", first, get32(50)));
+
+    // Record numbers run on from the last record, restart at an epoch
+    // marker, or skip forward over records that were lost.
+    for (int i = 0; i < count; i++) begin
+      int          offset;
+      logic [31:0] number;
+      logic [31:0] word1;
+      logic [31:0] word2;
+      logic [31:0] stamp;
+      offset = 50 + 16 * i;
+      number = get32(offset);
+      word1  = get32(offset + 4);
+      word2  = get32(offset + 8);
+      stamp  = get32(offset + 12);
+      if (word2[2:0] != 3'b000) report("record word 2 bits 2:0 set");
+      if (word1[4:3] == 2'd3) begin
+        epochs++;
+        if (number != 0 || word1 != 32'h18 || word2 != 0) report("malformed epoch marker");
+        if (log_file != 0) $fdisplay(log_file, "epoch %0d", longint'($realtime));
+      end else begin
+        if (next_record >= 0 && longint'(number) > next_record) begin
+          gaps++;
+          gap_records += int'(longint'(number) - next_record);
+          if (log_file != 0) $fdisplay(log_file, "gap %0d %0d", next_record, number);
+        end else if (next_record >= 0 && longint'(number) < next_record) begin
+          report($sformatf("record %0d after record %0d", number, next_record - 1));
+        end
+        records++;
+        if (log_file != 0)
+          $fdisplay(log_file, "record %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", number,
+                    word1[31:16], word1[15:5], word1[4:3], word1[2:0], word2[31:28], word2[27],
+                    word2[26], word2[25], word2[24:15], word2[14:3], stamp);
+      end
+      next_record = longint'(number) + 1;
+    end
+  endtask
+
+endmodule
