@@ -365,6 +365,11 @@ Addresses are byte addresses of 32-bit registers.
      - RW
      - 0
      - 10:0 channel, 16 arm (write 1), reads back 16 armed and 17 done
+   * - ``0x000020``
+     - ``BANK_COMMIT``
+     - WO
+     - 0
+     - 0 bank to make active (the bank commit command writes here)
    * - ``0x000040`` to ``0x00007C``
      - counters
      - RO

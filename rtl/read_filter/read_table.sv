@@ -167,13 +167,16 @@ module read_table
   // Stall: an op that chooses its entry from the channel word (start, event,
   // end) waits one cycle in C while E holds an op of the same channel, because
   // E may move the open entry or free one.
-  // Bypass: the last two channel writes are forwarded into C and the last one
-  // into E; the last entry write is forwarded into E. These cover every write
-  // made between a read and its use, so ops on one entry or channel can follow
-  // each other on every cycle apart from the stall above.
+  // Bypass: the last channel write is forwarded into C and into E, and the
+  // last entry write into E. One channel write is enough even after the stall,
+  // because an op that writes the channel word has already taken in the write
+  // before it. Ops on one entry or channel can therefore follow each other on
+  // every cycle apart from the stall above.
   // A link loss or memory reset sweeps all 4,096 entries ahead of every other
-  // request. Events and other requests alternate when both wait, so outcomes,
-  // chunk requests and host disables hold an event back for one cycle each.
+  // request. A host disable goes ahead of events (two cycles, one per entry),
+  // so no event that arrives after it is applied before it. Events and other
+  // requests alternate when both wait, so an outcome, overrun or chunk request
+  // holds an event back for one cycle.
   // -------------------------------------------------------------------------
 
   // credits for the output queues
@@ -210,6 +213,7 @@ module read_table
   logic        link_pending;
   logic        mem_up_q;
   logic        mem_fall;
+  logic        initializing;
   logic        epoch_pending;
 
   // host disables, two ops each
@@ -236,24 +240,32 @@ module read_table
   assign store_room  = 4'(store_count) + 4'(c_valid && c_op.kind == OP_EVENT)
                        + 4'(e_valid && e_op.kind == OP_EVENT) < 4'(STORE_DEPTH);
 
-  assign mem_fall  = mem_up_q && !mem_up;
+  assign mem_fall     = mem_up_q && !mem_up;
+  assign initializing = sweep_active && sweep_kind == SWEEP_INIT;
   assign stall_c   = c_valid && is_event_op(c_op.kind) && e_valid && e_op.channel == c_op.channel;
   assign advance_c = c_valid && !stall_c;
   assign pipe_free = !c_valid || !stall_c;
   assign take_any  = rst_n && pipe_free && record_room;
 
+  // A sweep that is due holds back every other request, so nothing is admitted
+  // between two sweeps. A reset or link loss during the first sweep after reset
+  // needs no sweep of its own.
+  logic sweep_due;
+
+  assign sweep_due = sweep_active || mem_pending || link_pending;
+
   always_comb begin
     want_event = ev_valid && store_room;
     want_other = disable_count != 0 || overrun_valid || outcome_valid || chunk_req_valid;
-    pick_event = want_event && (!want_other || !last_was_event) && !disable_half;
+    pick_event = want_event && (!want_other || !last_was_event) && disable_count == 0;
 
     grant_sweep   = take_any && sweep_active;
-    grant_event   = take_any && !sweep_active && pick_event;
-    grant_disable = take_any && !sweep_active && !pick_event && disable_count != 0;
-    grant_overrun = take_any && !sweep_active && !pick_event && disable_count == 0 && overrun_valid;
-    grant_outcome = take_any && !sweep_active && !pick_event && disable_count == 0 && !overrun_valid
+    grant_event   = take_any && !sweep_due && pick_event;
+    grant_disable = take_any && !sweep_due && !pick_event && disable_count != 0;
+    grant_overrun = take_any && !sweep_due && !pick_event && disable_count == 0 && overrun_valid;
+    grant_outcome = take_any && !sweep_due && !pick_event && disable_count == 0 && !overrun_valid
                     && outcome_valid;
-    grant_chunk   = take_any && !sweep_active && !pick_event && disable_count == 0 && !overrun_valid
+    grant_chunk   = take_any && !sweep_due && !pick_event && disable_count == 0 && !overrun_valid
                     && !outcome_valid && chunk_req_valid;
     admit = grant_sweep || grant_event || grant_disable || grant_overrun || grant_outcome || grant_chunk;
   end
@@ -340,8 +352,9 @@ module read_table
         sweep_kind   <= sweep_kind_t'(mem_pending ? SWEEP_MEM : SWEEP_LINK);
         sweep_index  <= '0;
       end
-      mem_pending  <= mem_fall || (mem_pending && !(!sweep_active && !grant_sweep));
-      link_pending <= link_lost
+      mem_pending  <= (mem_fall && !initializing)
+                      || (mem_pending && !(!sweep_active && !grant_sweep));
+      link_pending <= (link_lost && !initializing)
                       || (link_pending && !(!sweep_active && !grant_sweep && !mem_pending));
 
       // queue disables, one op per entry
@@ -395,30 +408,24 @@ module read_table
     .rd_data (entry_rd_data)
   );
 
-  logic        channel_hist_valid [2];
-  logic [10:0] channel_hist_addr  [2];
-  channel_t    channel_hist_data  [2];
+  logic        channel_hist_valid;
+  logic [10:0] channel_hist_addr;
+  channel_t    channel_hist_data;
   logic        entry_hist_valid;
   logic [11:0] entry_hist_addr;
   entry_t      entry_hist_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      channel_hist_valid[0] <= 1'b0;
-      channel_hist_valid[1] <= 1'b0;
-      entry_hist_valid      <= 1'b0;
+      channel_hist_valid <= 1'b0;
+      entry_hist_valid   <= 1'b0;
     end else begin
-      if (e_valid && channel_write) begin
-        channel_hist_valid[1] <= channel_hist_valid[0];
-        channel_hist_valid[0] <= 1'b1;
-      end
-      if (e_valid && entry_write) entry_hist_valid <= 1'b1;
+      if (e_valid && channel_write) channel_hist_valid <= 1'b1;
+      if (e_valid && entry_write)   entry_hist_valid   <= 1'b1;
     end
     if (e_valid && channel_write) begin
-      channel_hist_addr[1] <= channel_hist_addr[0];
-      channel_hist_data[1] <= channel_hist_data[0];
-      channel_hist_addr[0] <= e_op.channel;
-      channel_hist_data[0] <= channel_next;
+      channel_hist_addr <= e_op.channel;
+      channel_hist_data <= channel_next;
     end
     if (e_valid && entry_write) begin
       entry_hist_addr <= e_index;
@@ -431,8 +438,7 @@ module read_table
   // -------------------------------------------------------------------------
   always_comb begin
     c_channel = channel_t'(channel_rd_data);
-    if (channel_hist_valid[1] && channel_hist_addr[1] == c_op.channel) c_channel = channel_hist_data[1];
-    if (channel_hist_valid[0] && channel_hist_addr[0] == c_op.channel) c_channel = channel_hist_data[0];
+    if (channel_hist_valid && channel_hist_addr == c_op.channel) c_channel = channel_hist_data;
 
     // take the lowest free entry at a start, the open entry for an event
     case (c_op.kind)
@@ -484,7 +490,7 @@ module read_table
     entry_now = entry_t'(entry_rd_data);
     if (entry_hist_valid && entry_hist_addr == e_index) entry_now = entry_hist_data;
     channel_now = e_channel_in;
-    if (channel_hist_valid[0] && channel_hist_addr[0] == e_op.channel) channel_now = channel_hist_data[0];
+    if (channel_hist_valid && channel_hist_addr == e_op.channel) channel_now = channel_hist_data;
   end
 
   // trace state
@@ -625,6 +631,7 @@ module read_table
             entry_write      = 1'b1;
             if (entry_now.queued == 0) begin
               resolve    = 1'b1;
+              free_entry = 1'b1;
               res_reason = reason_t'(e_op.flag ? REASON_TIMEOUT : REASON_END);
               res_count  = {entry_now.events[9:6], 6'd0};
               if (entry_now.best_valid) begin
@@ -641,7 +648,7 @@ module read_table
             channel_next.open_valid = 1'b0;
             channel_write           = 1'b1;
           end
-          if (e_op.kind == OP_LINK ? entry_now.state == ST_OPEN : unresolved) begin
+          if (unresolved) begin
             resolve    = 1'b1;
             res_reason = reason_t'(e_op.kind == OP_DISABLE ? REASON_DISABLED : REASON_LOST);
           end

@@ -22,8 +22,8 @@ module trace_capture (
   input  logic        trace_done
 );
 
-  localparam int BANKS = 8;
-  localparam int HALF  = 8192;
+  localparam int TARGETS = 16;
+  localparam int STEPS   = 1024;
 
   // register lane entries, kept only while armed
   logic        write_0, write_1;
@@ -44,81 +44,36 @@ module trace_capture (
     write_data_1 <= trace_data_1;
   end
 
-  // Clear the whole memory when a capture is armed, so entries that the traced
-  // read never writes read back as 0. Port A clears the lower half and port B
-  // the upper half, each in cycles that its lane leaves free.
-  logic        armed_q;
-  logic        clearing;
-  logic [12:0] clear_addr_0, clear_addr_1;
-  logic        clear_0, clear_1;
-  logic        clear_end_0, clear_end_1;
-
-  assign clear_0 = clearing && !write_0 && !clear_end_0;
-  assign clear_1 = clearing && !write_1 && !clear_end_1;
+  // Clear every target bank when a capture is armed, so steps that the traced
+  // read never makes read back as 0. A bank is cleared in cycles that no lane
+  // writes it.
+  logic              armed_q;
+  logic              clearing;
+  logic [TARGETS-1:0] clear_pending;
+  logic [9:0]        clear_addr [TARGETS];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      armed_q      <= 1'b0;
-      clearing     <= 1'b0;
-      clear_addr_0 <= '0;
-      clear_addr_1 <= '0;
-      clear_end_0  <= 1'b0;
-      clear_end_1  <= 1'b0;
-    end else begin
-      armed_q <= trace_armed;
-      if (trace_armed && !armed_q) begin
-        clearing     <= 1'b1;
-        clear_addr_0 <= '0;
-        clear_addr_1 <= '0;
-        clear_end_0  <= 1'b0;
-        clear_end_1  <= 1'b0;
-      end else begin
-        if (clear_0) begin
-          clear_addr_0 <= clear_addr_0 + 13'd1;
-          if (clear_addr_0 == 13'(HALF - 1)) clear_end_0 <= 1'b1;
-        end
-        if (clear_1) begin
-          clear_addr_1 <= clear_addr_1 + 13'd1;
-          if (clear_addr_1 == 13'(HALF - 1)) clear_end_1 <= 1'b1;
-        end
-        if (clear_end_0 && clear_end_1) clearing <= 1'b0;
-      end
-    end
+    if (!rst_n) armed_q <= 1'b0;
+    else        armed_q <= trace_armed;
   end
 
+  assign clearing = clear_pending != 0;
+
   // Host reads see the memory only once the capture is done; before that they
-  // return 0, which also covers the RAM contents left from power-up. A lane
-  // entry registered in the last armed cycle delays a read by one cycle.
+  // return 0, which also covers the RAM contents left from power-up.
   logic        read_pending;
   logic [13:0] read_addr;
   logic        read_memory;
   logic        read_zero;
 
-  assign read_memory = read_pending && trace_done && !write_0;
+  assign read_memory = read_pending && trace_done;
   assign read_zero   = read_pending && !trace_done;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)                           read_pending <= 1'b0;
-    else if (trace_rd_valid)              read_pending <= 1'b1;
-    else if (read_memory || read_zero)    read_pending <= 1'b0;
+    if (!rst_n)                        read_pending <= 1'b0;
+    else if (trace_rd_valid)           read_pending <= 1'b1;
+    else if (read_memory || read_zero) read_pending <= 1'b0;
     if (trace_rd_valid) read_addr <= trace_rd_addr;
-  end
-
-  // port A: lane 0, lower-half clear, host read; port B: lane 1, upper-half clear
-  logic [13:0] port_addr_0, port_addr_1;
-  logic [35:0] port_data_0, port_data_1;
-  logic        port_write_0, port_write_1;
-  logic        port_use_0, port_use_1;
-
-  always_comb begin
-    port_write_0 = write_0 || clear_0;
-    port_use_0   = port_write_0 || read_memory;
-    port_addr_0  = write_0 ? write_addr_0 : clear_0 ? {1'b0, clear_addr_0} : read_addr;
-    port_data_0  = write_0 ? write_data_0 : '0;
-    port_write_1 = write_1 || clear_1;
-    port_use_1   = port_write_1;
-    port_addr_1  = write_1 ? write_addr_1 : {1'b1, clear_addr_1};
-    port_data_1  = write_1 ? write_data_1 : '0;
   end
 
   // gate the memory clock to cycles with a write or read
@@ -126,42 +81,57 @@ module trace_capture (
 
   clock_gate u_gate (
     .clk_in      (clk),
-    .enable      (port_use_0 || port_use_1),
+    .enable      (write_0 || write_1 || clearing || read_memory),
     .test_enable (1'b0),
     .clk_out     (clk_memory)
   );
 
-  // eight banks of 2,048 entries
-  logic [35:0] bank_data [BANKS];
+  // One bank per target. The two lanes never hold jobs of the same target of
+  // the traced read, so each bank takes at most one lane write per cycle and
+  // the pair of banks written acts as one write port per lane.
+  logic [35:0] bank_data [TARGETS];
 
-  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic select_0, select_1;
+  for (genvar target = 0; target < TARGETS; target++) begin : g_target
+    logic       lane_0, lane_1, clear_here, write_here;
+    logic [9:0] write_addr;
+    logic [35:0] write_data;
 
-    assign select_0 = port_use_0 && port_addr_0[13:11] == 3'(bank);
-    assign select_1 = port_use_1 && port_addr_1[13:11] == 3'(bank);
+    assign lane_0     = write_0 && write_addr_0[13:10] == 4'(target);
+    assign lane_1     = write_1 && write_addr_1[13:10] == 4'(target);
+    assign clear_here = clear_pending[target] && !lane_0 && !lane_1;
+    assign write_here = lane_0 || lane_1 || clear_here;
+    assign write_addr = lane_0 ? write_addr_0[9:0] : lane_1 ? write_addr_1[9:0] : clear_addr[target];
+    assign write_data = lane_0 ? write_data_0 : lane_1 ? write_data_1 : '0;
 
-    // port B only writes, so its read data is left open
-    /* verilator lint_off PINCONNECTEMPTY */
-    ram_2rw #(.WIDTH(36), .DEPTH(2048)) u_entries (
-      .clk       (clk_memory),
-      .a_en      (select_0),
-      .a_wr_en   (port_write_0),
-      .a_addr    (port_addr_0[10:0]),
-      .a_wr_data (port_data_0),
-      .a_rd_data (bank_data[bank]),
-      .b_en      (select_1),
-      .b_wr_en   (port_write_1),
-      .b_addr    (port_addr_1[10:0]),
-      .b_wr_data (port_data_1),
-      .b_rd_data ()
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        clear_pending[target] <= 1'b0;
+        clear_addr[target]    <= '0;
+      end else if (trace_armed && !armed_q) begin
+        clear_pending[target] <= 1'b1;
+        clear_addr[target]    <= '0;
+      end else if (clear_here) begin
+        clear_addr[target] <= clear_addr[target] + 10'd1;
+        if (clear_addr[target] == 10'(STEPS - 1)) clear_pending[target] <= 1'b0;
+      end
+    end
+
+    ram_1r1w #(.WIDTH(36), .DEPTH(STEPS)) u_steps (
+      .wr_clk  (clk_memory),
+      .wr_en   (write_here),
+      .wr_addr (write_addr),
+      .wr_data (write_data),
+      .rd_clk  (clk_memory),
+      .rd_en   (read_memory && read_addr[13:10] == 4'(target)),
+      .rd_addr (read_addr[9:0]),
+      .rd_data (bank_data[target])
     );
-    /* verilator lint_on PINCONNECTEMPTY */
   end
 
   // return the read data
   logic       read_issued;
   logic       read_cleared;
-  logic [2:0] read_bank;
+  logic [3:0] read_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,7 +146,7 @@ module trace_capture (
       if (read_issued)       trace_rd_data <= bank_data[read_bank];
       else if (read_cleared) trace_rd_data <= '0;
     end
-    if (read_memory) read_bank <= read_addr[13:11];
+    if (read_memory) read_bank <= read_addr[13:10];
   end
 
 endmodule
