@@ -1,0 +1,40 @@
+# Murphi models of the state swap and the per-read table
+
+BUILD ?= ../build/murphi
+TIMEOUT ?= 300
+RUN = BUILD=$(BUILD) TIMEOUT=$(TIMEOUT) ./run_model.sh
+BROKEN = BUILD=$(BUILD) TIMEOUT=$(TIMEOUT) THREADS=1 ./run_model.sh
+
+TWO_CHANNELS = s/CHANNELS: 1;/CHANNELS: 2;/; s/READS: 2;/READS: 1;/; s/CHUNKS: 3;/CHUNKS: 2;/
+MEMORY_RESET = s/MEMORY_RESETS: 0;/MEMORY_RESETS: 1;/; s/COMMITS: 1;/COMMITS: 0;/
+LINK_LOSS = s/LINK_LOSSES: 0;/LINK_LOSSES: 1;/; s/COMMITS: 1;/COMMITS: 0;/; s/DISABLES: 1;/DISABLES: 0;/
+
+.PHONY: all check broken clean
+
+all: check broken
+
+# run each model as written
+check:
+	$(RUN) state_swap.m state_swap pass
+	$(RUN) state_swap.m state_swap_two_channels pass '$(TWO_CHANNELS)'
+	$(RUN) read_table.m read_table pass
+	$(RUN) read_table.m read_table_memory_reset pass '$(MEMORY_RESET)'
+	$(RUN) read_table.m read_table_link_loss pass '$(LINK_LOSS)'
+
+# drop one rule at a time, every run must find an error
+broken:
+	$(BROKEN) state_swap.m no_slot_hold_to_store fail 's/SLOT_HELD_TO_STORE: true/SLOT_HELD_TO_STORE: false/'
+	$(BROKEN) state_swap.m no_strict_ready_order fail 's/STRICT_READY_ORDER: true/STRICT_READY_ORDER: false/'
+	$(BROKEN) state_swap.m no_engine_reset fail 's/RESET_CLEARS_ENGINE: true/RESET_CLEARS_ENGINE: false/'
+	$(BROKEN) state_swap.m no_abort_while_down fail 's/ABORT_START_WHILE_DOWN: true/ABORT_START_WHILE_DOWN: false/'
+	$(BROKEN) state_swap.m swap_no_decide_at_end fail 's/DECIDE_AT_END: true/DECIDE_AT_END: false/'
+	$(BROKEN) read_table.m no_forward fail 's/FORWARD: true/FORWARD: false/'
+	$(BROKEN) read_table.m table_no_decide_at_end fail 's/DECIDE_AT_END: true/DECIDE_AT_END: false/'
+	$(BROKEN) read_table.m no_chunk_after_end fail 's/CHUNK_AFTER_END: true/CHUNK_AFTER_END: false/'
+	$(BROKEN) read_table.m no_count_dropped fail 's/COUNT_DROPPED: true/COUNT_DROPPED: false/'
+	$(BROKEN) read_table.m release_at_decision fail 's/RELEASE_AT_FREE: true/RELEASE_AT_FREE: false/'
+	$(BROKEN) read_table.m bind_at_read fail 's/BIND_AT_WRITE: true/BIND_AT_WRITE: false/'
+	$(BROKEN) read_table.m events_before_start fail 's/START_BEFORE_EVENTS: true/START_BEFORE_EVENTS: false/'
+
+clean:
+	rm -rf $(BUILD)
