@@ -174,7 +174,7 @@ module align_lane
 
   // chunk buffer and target store returns
   logic               chunk_return_valid, chunk_return_live;
-  logic [5:0]         chunk_return_row;
+  logic [1:0]         chunk_return_row;
   logic [4:0]         chunk_return_relative;
   logic [7:0]         chunk_return_mask;
   logic [63:0]        chunk_row;
@@ -201,19 +201,26 @@ module align_lane
   logic [7:0] event_issue_mask, level_issue_mask;
   always_comb
     for (int u = 0; u < 8; u++) begin
-      event_issue_mask[u] = event_valid(12'(int'(event_row_issue) * 8 + u), event_base);
-      level_issue_mask[u] = level_valid(12'(level_row_issue) * 12'sd8 + 12'(u));
+      event_issue_mask[u] = event_valid(12'({event_row_issue, 3'(u)}), event_base);
+      level_issue_mask[u] = level_valid((12'(level_row_issue) <<< 3) + 12'(u));
     end
 
   // place a returned row into the aligned shadow window
   logic [8:0]  event_rotated[8];
   logic [10:0] level_rotated[8];
+  // Select each rotation with constant part selects, because a variable
+  // offset scaled by the field width is otherwise built as a multiplier.
   always_comb
     for (int v = 0; v < 8; v++) begin
-      event_rotated[v] = {chunk_return_mask[(v + int'(event_shift)) % 8],
-                          chunk_row[((v + int'(event_shift)) % 8)*8 +: 8]};
-      level_rotated[v] = {store_return_mask[1][(v + int'(level_shift)) % 8],
-                          ref_rd_data[((v + int'(level_shift)) % 8)*10 +: 10]};
+      event_rotated[v] = 'x;
+      level_rotated[v] = 'x;
+      for (int shift = 0; shift < 8; shift++) begin
+        if (event_shift == 3'(shift))
+          event_rotated[v] = {chunk_return_mask[(v + shift) % 8], chunk_row[((v + shift) % 8)*8 +: 8]};
+        if (level_shift == 3'(shift))
+          level_rotated[v] = {store_return_mask[1][(v + shift) % 8],
+                              ref_rd_data[((v + shift) % 8)*10 +: 10]};
+      end
     end
 
   always_ff @(posedge clk) begin
@@ -223,7 +230,7 @@ module align_lane
          || (int'(chunk_return_relative) == t / 8 + 1 && (t % 8) >= 8 - int'(event_shift)))
           shadow_events[t] <= event_rotated[t % 8];
       for (int u = 0; u < 8; u++)
-        shadow_event_ring[{chunk_return_row[1:0], 3'(u)}] <= chunk_row[u*8 +: 8];
+        shadow_event_ring[{chunk_return_row, 3'(u)}] <= chunk_row[u*8 +: 8];
     end
     if (store_return_valid[1] && !store_return_live[1]) begin
       for (int t = 0; t < BLOCKS*8; t++)
@@ -441,7 +448,7 @@ module align_lane
   assign live_event_request = run_valid && !load_q && event_row_fetch <= 6'(LAST_ROW)
                            && {event_row_fetch, 3'b000} <= 9'(event_head_offset) + 9'd24;
   assign live_level_request = run_valid && !load_q && level_row_fetch < 8'(REF_ROWS)
-                           && 12'(level_row_fetch) * 12'sd8 <= 12'(level_head_index) + 12'sd24;
+                           && (12'(level_row_fetch) <<< 3) <= 12'(level_head_index) + 12'sd24;
 
   always_ff @(posedge clk) begin
     if (load_q) begin
@@ -460,7 +467,7 @@ module align_lane
       if (live_level_request) level_row_fetch <= level_row_fetch + 8'sd1;
       if (chunk_return_valid && chunk_return_live)
         for (int u = 0; u < 8; u++)
-          event_ring[{chunk_return_row[1:0], 3'(u)}] <= chunk_row[u*8 +: 8];
+          event_ring[{chunk_return_row, 3'(u)}] <= chunk_row[u*8 +: 8];
       if (store_return_valid[1] && store_return_live[1])
         for (int u = 0; u < 8; u++)
           level_ring[{store_return_row[1][1:0], 3'(u)}] <= ref_rd_data[u*10 +: 10];
@@ -469,11 +476,11 @@ module align_lane
 
   // chunk buffer
   logic       chunk_rd_en;
-  logic [5:0] chunk_rd_row;
+  logic [4:0] chunk_rd_row;
   logic [1:0] chunk_rd_slot;
 
   assign chunk_rd_en   = live_event_request || shadow_event_request;
-  assign chunk_rd_row  = live_event_request ? event_row_fetch : event_row_issue;
+  assign chunk_rd_row  = live_event_request ? event_row_fetch[4:0] : event_row_issue[4:0];
   assign chunk_rd_slot = live_event_request ? running.slot : shadow_slot;
 
   ram_1r1w #(.WIDTH(64), .DEPTH(128)) chunk_buffer (
@@ -483,7 +490,7 @@ module align_lane
     .wr_data (chunk_wr_data),
     .rd_clk  (clk),
     .rd_en   (chunk_rd_en),
-    .rd_addr ({chunk_rd_slot, chunk_rd_row[4:0]}),
+    .rd_addr ({chunk_rd_slot, chunk_rd_row}),
     .rd_data (chunk_row)
   );
 
@@ -496,7 +503,7 @@ module align_lane
     end else begin
       chunk_return_valid    <= chunk_rd_en;
       chunk_return_live     <= live_event_request;
-      chunk_return_row      <= chunk_rd_row;
+      chunk_return_row      <= chunk_rd_row[1:0];
       chunk_return_relative <= 5'(event_row_issue - event_row_first);
       chunk_return_mask     <= event_issue_mask;
       store_return_valid[0] <= live_level_request || shadow_level_request;
