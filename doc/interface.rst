@@ -35,9 +35,12 @@ initial value ``0xFFFF``, no reflection and no final XOR, over the 2,048
 sample words, each word most significant bit first. The receiver needs no
 idle words between rows.
 
-A row whose CRC fails, or which is cut short by a new row start, is dropped
-whole and counted in ``ROWS_DROPPED``. The segmenter sees no sample of a
-dropped row.
+The receiver passes rows to the core through a bridge of two rows. A row
+whose CRC fails, which is cut short by a new row start, or which starts
+while both rows of the bridge are still unread, is dropped whole and counted
+in ``ROWS_DROPPED``. The segmenter sees no sample of a dropped row. Rows
+that arrive while the bridge is closed for a reset are neither passed on nor
+counted.
 
 Eject line
 ----------
@@ -64,20 +67,40 @@ first:
    * - 7:0
      - CRC-8, polynomial ``0x07``, initial value 0, over bits 35 to 8
 
-Ejects are sent in decision order from a queue of 64 frames. An eject that
-finds the queue full is not sent, its record's eject-sent flag is 0 and
-``EJECTS_DROPPED`` counts it.
+Ejects are sent in decision order from a queue of 64 frames. The record's
+eject-sent flag is 1 when the frame has entered the queue, and
+``EJECTS_SENT`` counts a frame once its last half-bit has been sent. An
+eject that finds the queue full is not sent, its record's eject-sent flag is
+0 and ``EJECTS_DROPPED`` counts it. The line is low from the first cycle of
+a core reset, and frames still in the queue are lost.
 
 Host port
 ---------
 
 The host port is a gigabit Ethernet MAC on RGMII with the station address
 and IPv4 address in ``MAC_ADDRESS`` and ``IP_ADDRESS`` (reset values
-``02:4C:56:4E:54:01`` and ``192.168.10.2``). It answers ARP requests for its
-IPv4 address and accepts IPv4 UDP datagrams to port 5000 with no IP options
-and no fragments. Frames with a bad FCS, a bad IPv4 header checksum or any
-other address are dropped. The UDP checksum is not checked on receive and
-is sent as 0.
+``02:4C:56:4E:54:01`` and ``192.168.10.2``). It sends ``rgmii_txc`` from a
+clock 90 degrees after the data, so you must turn the PHY's transmit delay
+off. It captures received data on ``rgmii_rxc`` and assumes that the PHY's
+receive delay is on. ``phy_reset_n`` is held low for 10 ms after
+configuration, and no domain reset drives it.
+
+The port answers ARP requests for its IPv4 address that are sent to the
+broadcast address or to its own station address. It accepts commands only
+in frames to its own station address, as IPv4 UDP datagrams to port 5000
+with no IP options and no fragments. The UDP checksum is not checked on
+receive and is sent as 0. Frames to any other address are ignored without
+being counted. The following frames are dropped and counted as frames
+dropped in ``HOST_COUNTERS``:
+
+- a bad FCS, fewer than 64 or more than 1,522 bytes, or ``RX_ER`` asserted,
+- a frame that finds the receive FIFO full,
+- a frame to the port's own addresses with a bad IPv4 header checksum, IP
+  options or a fragment, or a command datagram with a UDP payload of fewer
+  than 16 bytes.
+
+The receive FIFO holds 4 KiB, so you should keep at most three full-size
+commands outstanding.
 
 Commands
 ~~~~~~~~
@@ -100,7 +123,7 @@ Every command datagram starts with a 16-byte header, big-endian:
    * - 8 to 11
      - byte address
    * - 12 to 15
-     - word count (1 to 256)
+     - word count (1 to 256 for a register read or write)
 
 .. list-table::
    :header-rows: 1
@@ -128,8 +151,19 @@ Every command datagram starts with a 16-byte header, big-endian:
 
 The reply goes to the command's source address and port with the same
 header, the status filled in, and for a read the data words. Each word of a
-multi-word command is carried out in order, and the first refused word
-stops the command, so the reply's count is the number of words done.
+multi-word command is carried out in order, and the first word that fails
+stops the command, so the reply's count is the number of words done. A
+subscribe or commit reply echoes the command's count. A command whose magic
+is wrong, whose opcode is not 1 to 4, or, for a register read or write,
+whose address is not a multiple of 4, whose count is 0 or above 256, or
+whose datagram is too short for its write data, is answered with status 4
+and count 0.
+
+Addresses ``0x000000`` to ``0x1FFFFF`` reach the core registers and
+``0x200000`` to ``0xFFFFFF`` the host port's own registers. An address
+there that holds no register, and any address with a bit of 31 to 24 set,
+answers status 2. The reply to a write of ``MAC_ADDRESS_HIGH``,
+``MAC_ADDRESS_LOW`` or ``IP_ADDRESS`` is sent from the new address.
 
 .. list-table::
    :header-rows: 1
@@ -139,11 +173,14 @@ stops the command, so the reply's count is the number of words done.
    * - 0
      - done
    * - 1
-     - refused, the bank is bound to a read or the channel is enabled
+     - refused, because the bank is active or bound to a read, the channel
+       is enabled, or an ``MDIO`` write found the interface busy
    * - 2
-     - no register at this address
+     - no register at this address, or an access that the register's Access
+       column does not allow
    * - 3
-     - core domain in reset
+     - core domain in reset. A write answered with 3 may have been carried
+       out just before the reset cleared it.
    * - 4
      - malformed command
 
@@ -153,7 +190,11 @@ Decision stream
 Decisions go to the address and port that last sent a subscribe command,
 from UDP port 5001, in datagrams of up to 64 records. A datagram is sent
 when 64 records are waiting or 100 µs after the oldest waiting record
-arrived. It starts with an 8-byte header: magic ``0x4C44`` (``LD``), the
+arrived (a partial datagram was measured to leave 100.1 µs after its oldest
+record). Records that arrive while nobody is subscribed are dropped and
+counted as records dropped in ``HOST_COUNTERS``.
+
+A datagram starts with an 8-byte header: magic ``0x4C44`` (``LD``), the
 record count (16 bits), and the record number of its first record (32
 bits), then the records, each four big-endian 32-bit words:
 
@@ -309,12 +350,117 @@ Register bus
 byte address) and ``reg_req_wdata`` is taken when ``reg_req_ready`` is high.
 Exactly one response follows on ``reg_rsp_valid`` with ``reg_rsp_rdata``
 and ``reg_rsp_status`` (0 done, 1 refused, 2 no register). Requests are
-handled one at a time.
+handled one at a time. After a core reset ``reg_req_ready`` stays low for
+2,048 cycles while the channel settings are filled with their reset values.
+
+Alignment lane jobs
+-------------------
+
+Each alignment lane (``align_lane``) inside ``read_filter`` takes jobs from
+the scheduler and reads the chunk buffer, the target store and the band
+state beats that the scheduler gives it. The lane testbench drives these
+ports. A lane takes its next job while the previous one still runs, and
+reports its jobs in the order it took them. Every port is in the core
+domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Meaning
+   * - ``job_valid``, ``job_ready``
+     - in, out
+     - 1, 1
+     - a job is taken when both are high
+   * - ``job_first``
+     - in
+     - 1
+     - first chunk, start from bands 0 and 1 with no state load
+   * - ``job_horizon``
+     - in
+     - 10
+     - ``A_c = 64(c + 1)``
+   * - ``job_bank``, ``job_target``
+     - in
+     - 1, 4
+     - bank and target of the levels and thresholds
+   * - ``job_slot``
+     - in
+     - 2
+     - chunk buffer slot of the job's chunk
+   * - ``job_trace``
+     - in
+     - 1
+     - write a trace entry for every step
+   * - ``job_tag``
+     - in
+     - 16
+     - returned with the job's state store and outcome
+   * - ``state_load_valid``, ``state_load_data``
+     - in
+     - 1, 128
+     - band state beats of a taken job, beat 0 first
+   * - ``state_store_valid``, ``state_store_ready``, ``state_store_data``,
+       ``state_store_last``, ``state_store_tag``
+     - out, in, out, out, out
+     - 1, 1, 128, 1, 16
+     - band state beats of a paused job, beat 0 first
+   * - ``outcome_valid``, ``outcome_ready``, ``outcome_tag``
+     - out, in, out
+     - 1, 1, 16
+     - job outcome
+   * - ``outcome_status``, ``outcome_count``, ``outcome_cost``
+     - out
+     - 2, 10, 12
+     - 0 paused, 1 passed, 2 stopped, with count and cost as in the
+       specification, section Pause and resume
+   * - ``chunk_wr_en``, ``chunk_wr_addr``, ``chunk_wr_data``
+     - in
+     - 1, 7, 64
+     - chunk buffer fill, slot in address bits 6:5 and row in 4:0, shared by
+       both lanes
+   * - ``ref_rd_en``, ``ref_rd_addr``, ``ref_rd_data``
+     - out, out, in
+     - 1, 11, 80
+     - level read of bank, target and row ``r``. Level ``8r + q`` is in
+       data bits ``10q + 9:10q`` (weight in the top two bits)
+   * - ``thr_rd_en``, ``thr_rd_addr``, ``thr_rd_data``
+     - out, out, in
+     - 1, 10, 24
+     - threshold read of bank and ``n − 1``, bound in data bits 23:12 and
+       pass level in 11:0
+   * - ``trace_valid``, ``trace_addr``, ``trace_data``
+     - out
+     - 1, 14, 36
+     - trace entry of a traced job at address ``target·1024 + (s − 2)``,
+       in the format of the specification, section Trace capture
+   * - ``busy``
+     - out
+     - 1
+     - the lane holds a job
+
+Unless ``job_first`` is set, exactly 13 state beats (14 at W = 70) follow a
+taken job, one in each cycle in which ``state_load_valid`` is high, from the
+cycle in which the job is taken on. They cannot be stalled. A paused job
+stores the same number of beats, one in each cycle in which
+``state_store_valid`` and ``state_store_ready`` are both high, with
+``state_store_last`` on the last, and its outcome is offered only after that
+beat has been taken. A job that passes or stops stores nothing.
+
+Event ``k`` of chunk ``c`` sits in row ``(k − 64c + HISTORY)/8`` of its
+slot, in data bits ``8(k mod 8) + 7:8(k mod 8)``. Rows of events before
+event 0 are neither written nor used. A slot is not rewritten while a job of
+its chunk is in a lane. Both target store reads return data two cycles after
+the enable.
 
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers.
+Addresses are byte addresses of 32-bit registers. A write to an RO
+register, a read of a WO register and a ``LEVEL`` index ``j`` of 384 or more
+answer status 2, and so does any address not in the tables below.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +485,7 @@ Addresses are byte addresses of 32-bit registers.
      - RO
      - 0
      - 0 active bank, 1 bank 0 bound, 2 bank 1 bound, 3 link up, 4 memory up,
-       5 trace armed, 6 trace done
+       5 trace armed or capturing, 6 trace done
    * - ``0x00000C``
      - ``EVENT_THRESHOLD``
      - RW
@@ -364,17 +510,23 @@ Addresses are byte addresses of 32-bit registers.
      - ``TRACE_CONTROL``
      - RW
      - 0
-     - 10:0 channel, 16 arm (write 1), reads back 16 armed and 17 done
+     - 10:0 channel, 16 arm (write 1), reads back 16 armed or capturing and
+       17 done
    * - ``0x000020``
      - ``BANK_COMMIT``
      - WO
      - 0
      - 0 bank to make active (the bank commit command writes here)
-   * - ``0x000040`` to ``0x00007C``
+   * - ``0x000040`` to ``0x00006C``
      - counters
      - RO
      - 0
-     - see below, 32 bits, wrapping
+     - see Counters below, 32 bits, wrapping
+   * - ``0x000070`` to ``0x00007C``
+     - spare
+     - RO
+     - 0
+     - read 0
    * - ``0x010000 + 16·c``
      - ``CHANNEL_CONTROL``
      - RW
@@ -411,15 +563,73 @@ Addresses are byte addresses of 32-bit registers.
      - ``TRACE_LOW``
      - RO
      - 0
-     - trace entry ``e``, bits 31:0
+     - trace entry ``e``, bits 31:0, 0 until the trace is done
    * - ``0x120004 + 8·e``
      - ``TRACE_HIGH``
      - RO
      - 0
-     - trace entry ``e``, bits 35:32
+     - trace entry ``e``, bits 35:32, 0 until the trace is done
 
-Host-port registers, handled in the host port itself and answered while the
-core domain is in reset:
+Writing 0 to the enable bit of an enabled channel disables it (the
+specification, section Host tables and channel settings).
+
+Counters
+~~~~~~~~
+
+The counters are cleared by a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Counts
+   * - ``0x000040``
+     - ``ROWS_RECEIVED``
+     - rows, each when the core starts reading it from the bridge
+   * - ``0x000044``
+     - ``ROWS_DROPPED``
+     - rows dropped by the receiver (section Sensor link)
+   * - ``0x000048``
+     - ``EVENTS``
+     - events passed from the normalizer to the per-read table, queued or
+       not
+   * - ``0x00004C``
+     - ``READS``
+     - read starts, including those that find no entry or come while the
+       memory side is down
+   * - ``0x000050``
+     - ``CHUNKS``
+     - chunks taken from the ready-chunk FIFO by the scheduler
+   * - ``0x000054``
+     - ``JOBS``
+     - job outcomes passed to the per-read table
+   * - ``0x000058``
+     - ``DECISIONS``
+     - records, except the epoch marker
+   * - ``0x00005C``
+     - ``OVERRUNS``
+     - starts that find no free entry while the memory side is up, and
+       chunks that find the ready-chunk FIFO full
+   * - ``0x000060``
+     - ``REFUSED_WRITES``
+     - core register writes answered with status 1
+   * - ``0x000064``
+     - ``LINK_LOSSES``
+     - times the link monitor declares the link down
+   * - ``0x000068``
+     - ``EJECTS_SENT``
+     - eject frames whose last half-bit has been sent
+   * - ``0x00006C``
+     - ``EJECTS_DROPPED``
+     - ejects that found the eject queue full
+
+Host-port registers
+~~~~~~~~~~~~~~~~~~~
+
+These registers are held in the host port itself and are answered while the
+core domain is in reset. A transmit reset from any source returns all of
+them to their reset values.
 
 .. list-table::
    :header-rows: 1
@@ -434,8 +644,8 @@ core domain is in reset:
      - RW
      - 0
      - 0 link, 1 core, 2 memory: a 1 holds that domain in reset. 3
-       Ethernet receive, 4 Ethernet transmit: a 1 gives a 1 µs reset pulse
-       and reads back 0
+       Ethernet receive, 4 Ethernet transmit: a 1 gives a 1 µs reset pulse,
+       which starts after the reply to the write has left, and reads back 0
    * - ``0x200004``
      - ``MAC_ADDRESS_HIGH``
      - RW
@@ -455,20 +665,21 @@ core domain is in reset:
      - ``MDIO``
      - RW
      - 0
-     - 15:0 data, 20:16 register, 25:21 PHY, 26 write, 27 start, reads 27
-       busy
+     - 15:0 data to write, or the result of the last read, 20:16 register,
+       25:21 PHY, 26 write, 27 start, reads 27 busy. A write while busy is
+       refused
    * - ``0x200014``
      - ``HOST_COUNTERS``
      - RO
      - 0
-     - 15:0 frames dropped, 31:16 records dropped
-
-Counters at ``0x000040``: rows received, rows dropped, events, reads, chunks,
-jobs, decisions, overruns, refused writes, link losses, ejects sent, ejects
-dropped, and spare words reading 0.
+     - 15:0 frames dropped, 31:16 records dropped, 16 bits each, wrapping.
+       A write is ignored and answers status 0
 
 Meeting requests
 ----------------
+
+Where two requests can meet on one address or resource, the outcome is as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -476,27 +687,58 @@ Meeting requests
    * - Resource
      - Requests
      - Outcome
-   * - target store
-     - both lanes and a host write in one cycle
-     - each lane has its own read port and is never stalled. A host write
-       waits for a cycle in which lane 1's port is idle. Host writes go only
-       to banks that no read is bound to, so lanes never read a level being
-       written.
-   * - state slot of one channel and target
-     - a state load and a state store
-     - a job is not issued while the other lane holds a job of the same
-       channel and target, and the memory port keeps order, so a load always
-       follows the store it depends on
    * - per-read table
-     - a commit and a read start in one cycle
-     - the commit takes effect first, so the read binds to the new bank
+     - two requests on one channel in consecutive cycles
+     - the later request sees every write of the earlier one, because the
+       last channel and entry writes are forwarded. A read start, event or
+       read end waits one cycle when the request ahead of it on the same
+       channel is still being written
+   * - per-read table
+     - requests from several sources in one cycle
+     - a reset sweep goes first, then a host disable, then a chunk overrun,
+       a job outcome and a chunk request in that order, and events
+       alternate with these three when both wait. A disable goes ahead of
+       every event not yet in the table
    * - per-read table
      - two lanes report outcomes in one cycle
-     - the scheduler passes them on one per cycle, lane 0 first
+     - the scheduler passes them on one per cycle, lane 0 first, and lane 1
+       waits
+   * - per-read table
+     - a commit and a read start written in one cycle
+     - the read binds to the bank active before the commit, and reads
+       started later bind to the committed bank. The record's bank field
+       shows which. Either way a bank that a read is bound to is locked
+       from the next cycle
+   * - per-read table
+     - a chunk or outcome of a read that was aborted or decided meanwhile
+     - it does not change the record and still counts down the entry
+   * - target store
+     - a host write and lane reads
+     - lane reads are never stalled. A host write uses lane 1's port of the
+       array it addresses (level columns or thresholds) and waits for a
+       cycle in which lane 1 leaves that port idle. Host writes go only to
+       banks that are neither active nor bound, so no lane reads a level or
+       threshold being written
+   * - state slot of one channel and target
+     - a state load and a state store
+     - a job waits while either lane, its own included, holds a job of the
+       same channel and target, and a paused job is held until its store
+       has entered the memory port with all its beats. The port keeps order,
+       so a load always follows the store it depends on
+   * - ready-chunk FIFO
+     - a chunk whose read already has a chunk in the scheduler
+     - it waits at the head of the FIFO until every job of the earlier
+       chunk has retired, and every chunk behind it waits too
    * - trace memory
      - writes from both lanes in one cycle
-     - each lane has its own write port, and the two lanes never hold jobs
-       of the same target of one read, so their addresses differ
+     - each target has its own memory bank, and the two lanes never hold
+       jobs of the same channel and target, so each bank takes at most one
+       write per cycle. Clearing after an arm uses only cycles in which no
+       lane writes that bank
    * - trace memory
      - a host read during capture
      - returns 0, with the done bit of ``TRACE_CONTROL`` low
+   * - host port
+     - a command while the core domain is in reset
+     - core registers answer status 3, and host-port registers are carried
+       out

@@ -48,7 +48,7 @@ module align_array
     return group >= GROUPS ? GROUPS - 1 : group;
   endfunction
 
-  function automatic cost_t min2(input cost_t x, input cost_t y);
+  function automatic cost_t lesser_cost(input cost_t x, input cost_t y);
     return (y < x) ? y : x;
   endfunction
 
@@ -109,7 +109,7 @@ module align_array
   // position values of the next anti-diagonal
   for (genvar p = 0; p <= W; p++) begin : positions
     cost_t best;
-    assign best = min2(min2(band_padded[p+1], band_padded[p]), diagonal[p]);
+    assign best = lesser_cost(lesser_cost(band_padded[p+1], band_padded[p]), diagonal[p]);
     assign position[p] = saturate({1'b0, best} + {2'b00, costs[p][10:0]}, costs[p][11]);
   end
 

@@ -8,6 +8,8 @@ module chunk_scheduler
   input  logic         clk,
   input  logic         rst_n,
   input  logic         mem_up,
+  input  logic         lane_order,
+  input  logic         hold_chunks,
 
   // ready chunks from the event queue
   input  logic         queued_valid,
@@ -278,7 +280,7 @@ module chunk_scheduler
   logic        allocate;
   logic [15:0] live;
 
-  assign queued_ready = rst_n && !candidate_valid && !flushing;
+  assign queued_ready = rst_n && !candidate_valid && !flushing && !hold_chunks;
 
   always_comb begin
     same_read = 1'b0;
@@ -399,8 +401,10 @@ module chunk_scheduler
     end
   end
 
-  // prefer an idle lane
-  assign issue_lane = lane_open[1] && (!lane_open[0] || (lane_busy[0] && !lane_busy[1]));
+  // prefer an idle lane, then lane 0, or lane 1 when the host asks for it
+  assign issue_lane = lane_order
+      ? !(lane_open[0] && (!lane_open[1] || (lane_busy[1] && !lane_busy[0])))
+      : lane_open[1] && (!lane_open[0] || (lane_busy[0] && !lane_busy[1]));
   assign issue      = head_ready && !slot_conflict && (lane_open[0] || lane_open[1]);
   assign issue_job  = {issue_lane, lane_free_job[issue_lane]};
 

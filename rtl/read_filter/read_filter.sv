@@ -227,6 +227,7 @@ module read_filter
   );
 
   // lanes and scheduler
+  logic         test_lane_order, test_hold_chunks;
   logic         chunk_wr_en;
   logic [6:0]   chunk_wr_addr;
   logic [63:0]  chunk_wr_data;
@@ -257,6 +258,7 @@ module read_filter
 
   chunk_scheduler #(.BAND_WIDTH (BAND_WIDTH)) u_chunk_scheduler (
     .clk (clk_core), .rst_n (rst_core_n), .mem_up (mem_port_up),
+    .lane_order (test_lane_order), .hold_chunks (test_hold_chunks),
     .queued_valid, .queued_ready, .queued_channel, .queued_entry, .queued_read,
     .queued_index,
     .chunk_req_valid, .chunk_req_ready, .chunk_req_channel, .chunk_req_entry,
@@ -370,6 +372,7 @@ module read_filter
     .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_status,
     .event_threshold, .read_timeout, .target_mask_0, .target_mask_1,
     .trace_arm_valid, .trace_arm_channel, .commit_valid, .commit_bank,
+    .test_lane_order, .test_hold_chunks,
     .active_bank, .bank_bound, .link_up, .mem_up (mem_port_up),
     .trace_armed, .trace_done,
     .settings_ready, .set_valid, .set_channel, .set_field, .set_data,

@@ -27,6 +27,8 @@ module register_block
   output logic [10:0] trace_arm_channel,
   output logic        commit_valid,
   output logic        commit_bank,
+  output logic        test_lane_order,
+  output logic        test_hold_chunks,
 
   // status
   input  logic        active_bank,
@@ -166,6 +168,7 @@ module register_block
       5'h05:   global_data = {16'd0, target_mask_0};
       5'h06:   global_data = {16'd0, target_mask_1};
       5'h07:   global_data = {14'd0, trace_done, trace_armed, 5'd0, trace_arm_channel};
+      5'h09:   global_data = {30'd0, test_hold_chunks, test_lane_order};
       default:
         if (global_word[4]) global_data = global_word[3:0] < 4'(COUNTERS) ? counter[global_word[3:0]] : 32'd0;
         else                global_readable = 1'b0;
@@ -194,6 +197,8 @@ module register_block
       trace_arm_channel   <= '0;
       commit_valid        <= 1'b0;
       commit_bank         <= 1'b0;
+      test_lane_order     <= 1'b0;
+      test_hold_chunks    <= 1'b0;
       set_valid           <= 1'b0;
       set_channel         <= '0;
       set_field           <= '0;
@@ -244,11 +249,11 @@ module register_block
               5'h03: event_threshold <= wdata[15:0];
               5'h04: read_timeout    <= wdata[23:0];
               5'h05:
-                if (bank_bound[0]) reg_rsp_status <= STATUS_REFUSED;
-                else               target_mask_0  <= wdata[15:0];
+                if (bank_bound[0] || !active_bank) reg_rsp_status <= STATUS_REFUSED;
+                else                               target_mask_0  <= wdata[15:0];
               5'h06:
-                if (bank_bound[1]) reg_rsp_status <= STATUS_REFUSED;
-                else               target_mask_1  <= wdata[15:0];
+                if (bank_bound[1] || active_bank) reg_rsp_status <= STATUS_REFUSED;
+                else                              target_mask_1  <= wdata[15:0];
               5'h07: begin
                 trace_arm_channel <= wdata[10:0];
                 trace_arm_valid   <= wdata[16];
@@ -257,9 +262,14 @@ module register_block
                 commit_bank  <= wdata[0];
                 commit_valid <= 1'b1;
               end
+              5'h09: begin
+                test_lane_order  <= wdata[0];
+                test_hold_chunks <= wdata[1];
+              end
               default: reg_rsp_status <= STATUS_NONE;
             endcase
-            refused <= (global_word == 5'h05 && bank_bound[0]) || (global_word == 5'h06 && bank_bound[1]);
+            refused <= (global_word == 5'h05 && (bank_bound[0] || !active_bank))
+                    || (global_word == 5'h06 && (bank_bound[1] || active_bank));
           end else if (in_channel) begin
             reg_rsp_valid <= 1'b0;
             state         <= BUS_SETTINGS_READ;
