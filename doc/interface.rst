@@ -517,6 +517,12 @@ answer status 2, and so does any address not in the tables below.
      - WO
      - 0
      - 0 bank to make active (the bank commit command writes here)
+   * - ``0x000024``
+     - ``TEST_CONTROL``
+     - RW
+     - 0
+     - 0 give the next job to lane 1 first when both lanes are free, 1 hold
+       chunk service (ready chunks wait in the FIFO)
    * - ``0x000040`` to ``0x00006C``
      - counters
      - RO

@@ -158,7 +158,8 @@ so a read that starts in that row already sees them. Numbers are decimal or
    * - ``commit B``
      - bank commit
    * - ``trace C``
-     - arm the trace for channel C
+     - arm the trace for channel C. During a capture the arm waits until the
+       traced read's record has been issued
    * - ``row V...``
      - one row, a sample for each active channel
    * - ``drop V...``
@@ -246,7 +247,9 @@ rule. A testbench must use the same conventions.
 - A read whose last full chunk was served before the read ended is decided
   at its end by rule 4.
 - Aborted reads (``overrun``, ``disabled``) give no candidate, cost 4,095
-  and event count 0. An overrun record carries the active bank.
+  and event count 0. The overrun record of a start that finds no free entry
+  carries the active bank, and that of a chunk that finds the ready-chunk
+  FIFO full carries the read's bank.
 - A read whose bank has no live target is undecided with reason ``stop``, no
   candidate, cost 4,095 and event count 0 at its first chunk.
 - Disabling a channel aborts its open and ended reads.

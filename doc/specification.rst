@@ -652,9 +652,19 @@ stay down for good.
 
 At a loss the per-read table aborts every open and ended read with reason
 ``lost`` in a sweep of 4,096 entries (82 µs), and the segmenter puts every
-channel in phase ``unknown`` in 2,048 cycles (41 µs). Both finish inside the
-100 µs hold, so no sample of the relocked link reaches a channel before it
-has been cleared. Reads open at a loss are not resumed.
+channel in phase ``unknown``. For a channel in phase ``read`` the segmenter
+also emits a read end, after the channel's earlier records, so that a read
+start still in flight toward the table is closed and cannot hold its entry
+and bank. Such a read is undecided with reason ``end`` and event count 0.
+With every channel in a read the segmenter refuses samples for 6,128 cycles
+(123 µs) in a scratch run with the table taking one event per cycle, and an
+estimated 8,200 cycles (164 µs) when other table requests alternate with
+events. That is before the first row after relock can be complete (100 µs
+hold and 82 µs for a row), so no sample of the relocked link reaches a
+channel before it has been cleared. Reads open at a loss are not resumed.
+A disable is handled in the same way for its channel. Disables wait in a
+queue of four in the segmenter, and disables that arrive while a link-loss
+clearing is pending or running are covered by it.
 
 Full load
 ---------

@@ -126,6 +126,9 @@ class Filter {
 
   bool trace_armed_ = false;
   int trace_channel_ = 0;
+  bool capturing_ = false;
+  bool arm_waiting_ = false;
+  int arm_channel_ = 0;
   std::map<int, uint64_t> trace_;
 
   long reads_started_ = 0;
@@ -234,6 +237,12 @@ void Filter::host(const Command& command) {
       active_bank_ = v[0];
       break;
     case Command::kTrace:
+      // an arm during a capture waits for the traced read's record
+      if (capturing_) {
+        arm_waiting_ = true;
+        arm_channel_ = v[0];
+        break;
+      }
       trace_armed_ = true;
       trace_channel_ = v[0];
       break;
@@ -372,6 +381,7 @@ void Filter::start_read(int number, int x) {
   entry.traced = traced;
   entry.outcome.fill(Outcome{});
   channel.entry = index;
+  if (traced) capturing_ = true;
 }
 
 void Filter::end_read(int number, bool timeout) {
@@ -642,6 +652,14 @@ void Filter::issue(int number, Entry* entry, Record record) {
   result_.trace_entries += static_cast<int>(trace_.size());
   trace_.clear();
   entry->traced = false;
+
+  // the capture has ended, so a waiting arm takes effect
+  capturing_ = false;
+  if (arm_waiting_) {
+    arm_waiting_ = false;
+    trace_armed_ = true;
+    trace_channel_ = arm_channel_;
+  }
 }
 
 void Filter::abort(int number, Entry& entry, int reason) {

@@ -67,53 +67,110 @@ module event_segmenter
 
   // ---------------------------------------------------------------- clearing
 
+  localparam int RESTART_DEPTH = 4;
+
+  logic        s1_valid, s2_valid, s3_valid;
+  logic        pipeline_empty;
+  logic [4:0]  queue_count;
+  logic        wipe_room;
+  logic        check_valid;
+
+  assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid;
+  assign wipe_room      = 6'(queue_count) + 6'(check_valid) < 6'(QUEUE_DEPTH);
+
   logic        clear_pending;
   logic        clearing;
+  logic        clear_reports;
   logic [10:0] clear_index;
-  logic        s1_valid, s2_valid, s3_valid;
+  logic        clear_issue;
+
+  assign clear_issue = clearing && wipe_room;
 
   // clear every channel after reset and after a link loss
   always_ff @(posedge clk_core)
     if (!rst_core_n) begin
       clear_pending <= 1'b1;
       clearing      <= 1'b0;
+      clear_reports <= 1'b0;
       clear_index   <= '0;
     end else if (link_lost) begin
       clear_pending <= 1'b1;
       clearing      <= 1'b0;
       clear_index   <= '0;
+      // No sample is taken before the clearing after reset has finished, so a
+      // loss during it needs no end records, and the phases read from the
+      // unwritten RAM are ignored.
+      if (!clear_pending && !clearing) clear_reports <= 1'b1;
     end else if (clear_pending) begin
-      if (!s1_valid && !s2_valid && !s3_valid) begin
+      if (pipeline_empty && !check_valid) begin
         clear_pending <= 1'b0;
         clearing      <= 1'b1;
       end
-    end else if (clearing) begin
+    end else if (clear_issue) begin
       clear_index <= clear_index + 11'd1;
       if (clear_index == 11'(CHANNELS - 1)) clearing <= 1'b0;
     end
 
   // A disabled channel is put in phase unknown at once, because it may be
-  // enabled again before its next sample arrives.
-  logic        restart_pending;
-  logic [10:0] restart_channel;
-  logic        restart_write;
+  // enabled again before its next sample arrives. Disables are queued, since
+  // one that must end a read waits for room in the record queue.
+  logic [10:0] restart_queue [RESTART_DEPTH];
+  logic [1:0]  restart_head, restart_tail;
+  logic [2:0]  restart_count;
+  logic        restart_push;
+  logic        restart_issue;
+  logic        restart_flush;
+
+  // Drop disables that a pending or running clearing covers. A disable that
+  // finds four waiting is lost, as it is in the per-read table's own queue.
+  assign restart_flush = link_lost || clear_pending || clearing;
+  assign restart_push  = host_disable_valid && restart_count != 3'(RESTART_DEPTH);
+  assign restart_issue = !restart_flush && restart_count != 3'd0 && pipeline_empty && !check_valid
+                         && wipe_room;
+
+  always_ff @(posedge clk_core)
+    if (!rst_core_n || restart_flush) begin
+      restart_head  <= '0;
+      restart_tail  <= '0;
+      restart_count <= '0;
+    end else begin
+      if (restart_push) begin
+        restart_queue[restart_tail] <= host_disable_channel;
+        restart_tail                <= restart_tail + 2'd1;
+      end
+      if (restart_issue) restart_head <= restart_head + 2'd1;
+      restart_count <= restart_count + 3'(restart_push) - 3'(restart_issue);
+    end
+
+  // Read the channel first and clear it a cycle later, so that a read in
+  // progress gets its end record. The table may already have aborted that
+  // read, but its start may still be on its way to the table.
+  logic        wipe_read;
+  logic [10:0] wipe_channel;
+  logic        wipe_report;
+  logic [10:0] check_channel;
+  logic        check_report;
+  logic        end_push;
+
+  assign wipe_read    = clear_issue || restart_issue;
+  assign wipe_channel = clearing ? clear_index : restart_queue[restart_head];
+  assign wipe_report  = !clearing || clear_reports;
 
   always_ff @(posedge clk_core)
     if (!rst_core_n) begin
-      restart_pending <= 1'b0;
-      restart_channel <= '0;
-    end else if (host_disable_valid) begin
-      restart_pending <= 1'b1;
-      restart_channel <= host_disable_channel;
-    end else if (restart_write) begin
-      restart_pending <= 1'b0;
+      check_valid   <= 1'b0;
+      check_channel <= '0;
+      check_report  <= 1'b0;
+    end else begin
+      check_valid <= wipe_read;
+      if (wipe_read) begin
+        check_channel <= wipe_channel;
+        check_report  <= wipe_report;
+      end
     end
-
-  assign restart_write = restart_pending && !clearing && !s1_valid && !s2_valid && !s3_valid;
 
   // ---------------------------------------------------------------- stage 0
 
-  logic [4:0] queue_count;
   logic       take;
   logic       room;
 
@@ -123,7 +180,7 @@ module event_segmenter
   assign in_flight    = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'd1;
   assign room         = 6'(queue_count) + {2'd0, in_flight, 1'b0} <= 6'(QUEUE_DEPTH);
   assign sample_ready = rst_core_n && !clear_pending && !clearing && !link_lost && room
-                        && !restart_pending && !host_disable_valid;
+                        && restart_count == 3'd0 && !check_valid && !host_disable_valid;
   assign take         = sample_valid && sample_ready;
 
   channel_state_t state_rd, state_wr;
@@ -136,8 +193,8 @@ module event_segmenter
     .wr_addr (state_wr_addr),
     .wr_data (state_wr),
     .rd_clk  (clk_core),
-    .rd_en   (take),
-    .rd_addr (sample_channel),
+    .rd_en   (take || wipe_read),
+    .rd_addr (wipe_read ? wipe_channel : sample_channel),
     .rd_data (state_rd)
   );
 
@@ -294,23 +351,31 @@ module event_segmenter
   // reaches bit 32 and the upper bits are left out.
   assign {mean, fraction_unused} = 32'(s3_sum) * 32'(s3_recip) + 32'd32768;
 
-  // write back, clear or restart
-  assign state_wr_en   = clearing || restart_write || s3_valid;
-  assign state_wr_addr = clearing ? clear_index : restart_write ? restart_channel : s3_channel;
-  assign state_wr      = clearing || restart_write ? '0 : s3_state;
+  // write back, or clear a channel
+  assign state_wr_en   = check_valid || s3_valid;
+  assign state_wr_addr = check_valid ? check_channel : s3_channel;
+  assign state_wr      = check_valid ? '0 : s3_state;
+
+  // end the read of a channel being cleared
+  assign end_push = check_valid && check_report && state_rd.phase == PHASE_READ;
 
   // ---------------------------------------------------------------- queue
 
   record_t     queue [QUEUE_DEPTH];
   logic [3:0]  queue_head, queue_tail;
   record_t     first_record, second_record;
+  logic        first_push;
   logic        pop;
   logic [1:0]  pushed;
 
+  // A channel is cleared only while no sample is in the stages, so the end
+  // of a cleared read takes the slot of the first record.
   always_comb begin
     first_record  = {s3_first_kind, s3_channel, s3_first_kind == EV_EVENT ? mean : 16'd0};
+    if (end_push) first_record = {EV_END, check_channel, 16'd0};
     second_record = {s3_second_kind, s3_channel, 16'd0};
-    pushed        = 2'(s3_first_valid) + 2'(s3_second_valid);
+    first_push    = s3_first_valid || end_push;
+    pushed        = 2'(first_push) + 2'(s3_second_valid);
   end
 
   assign pop = seg_valid && seg_ready;
@@ -320,10 +385,10 @@ module event_segmenter
     if (!rst_core_n) begin
       for (int i = 0; i < QUEUE_DEPTH; i++) queue[i] <= '0;
     end else begin
-      if (s3_first_valid)
+      if (first_push)
         queue[queue_tail] <= first_record;
       if (s3_second_valid)
-        queue[s3_first_valid ? queue_tail + 4'd1 : queue_tail] <= second_record;
+        queue[first_push ? queue_tail + 4'd1 : queue_tail] <= second_record;
     end
 
   always_ff @(posedge clk_core)

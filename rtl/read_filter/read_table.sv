@@ -824,7 +824,7 @@ module read_table
       bound_count[0] <= '0;
       bound_count[1] <= '0;
     end else begin
-      // a commit in the cycle of a start is seen by that start
+      // a start in the cycle of a commit binds to the old bank
       if (commit_valid) active_bank <= commit_bank;
       for (int bank = 0; bank < 2; bank++)
         bound_count[bank] <= bound_count[bank]
