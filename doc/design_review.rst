@@ -92,3 +92,62 @@ that does not exist yet is marked as not written.
      - low
      - A host read timeout ends long reads. The pass test comes first.
      - TBD
+   * - R12
+     - An ended read's last chunk waits 1 ms behind others. Its bank is
+       released at the read end, the host rewrites it, and the read's jobs
+       run against partly new levels with no error.
+     - high
+     - An entry keeps its bank bound until its record is issued and no
+       chunk of it is queued or in flight. Writes to a bound bank are
+       refused.
+     - TBD
+   * - R13
+     - A core reset alone during a 13-beat state load leaves the SDRAM
+       controller pushing the rest of the beats into the reopened read FIFO,
+       and every later read is shifted.
+     - high
+     - A core reset also cancels the controller's current and queued
+       requests and empties its data path while refresh goes on. The port
+       reopens only when the controller reports idle.
+     - TBD
+   * - R14
+     - Gray pointer bits of a fast-to-slow crossing with a 19 ns and a 1 ns
+       route both pass a check against the destination period, yet the
+       slow side can sample a count that was never written.
+     - high
+     - Every crossing's routed delay must be below the shorter of the two
+       clock periods, which also bounds the spread between the bits of a
+       bus by the source period.
+     - TBD
+   * - R15
+     - Read A ends with its chunk queued and read B starts on the same
+       channel. A table with one entry per channel drops A's outcome or
+       credits it to B.
+     - high
+     - Each channel has two read entries, chunks and jobs carry the entry,
+       and an entry is freed only after its record.
+     - TBD
+   * - R16
+     - A read whose chunk completes just before the read timeout is
+       decided when the lanes are free and undecided when the chunk waits,
+       so no model can match both.
+     - medium
+     - The timeout is a read end at that sample. Its full chunks are
+       aligned and their outcome applies.
+     - TBD
+   * - R17
+     - A memory reset makes open reads undecided, but an ended read whose
+       chunk is still queued is later aligned on lost SDRAM contents, or
+       never gets a record.
+     - high
+     - A memory reset aborts every unresolved read, open or ended, and
+       flushes the ready-chunk FIFO and event staging.
+     - TBD
+   * - R18
+     - A read start still on its way from the segmenter to the table at a
+       link loss or disable opens a read after the abort sweep, and no end
+       ever follows, so it holds its entry and bank.
+     - medium
+     - The segmenter emits a read end for every channel it clears in phase
+       read, after the channel's earlier records.
+     - TBD

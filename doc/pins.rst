@@ -312,11 +312,15 @@ bank. A refresh is due every 1,950 cycles (14.6 µs) and waits at most for
 one run (about 75 cycles), so the interval stays below 15.6 µs.
 
 The memory testbench (``make -C syn/top memory-test``) replays the full-load
-pattern of the architecture (per 97.7 core cycles one 13-beat state load,
+pattern of the architecture in Icarus (per 97.7 core cycles one 13-beat state load,
 one 13-beat state store and one masked one-beat event write, and a 17-beat
 chunk read per 1,562 core cycles) for 300 µs. It measured the SDRAM busy
-with an open row, a precharge or a refresh on 49.3 % of its cycles, against
-the 52 % that the architecture budgets.
+with an open row, a precharge or a refresh on 49.4 % of its cycles, against
+the 52 % that the architecture budgets. Before that it checks every read
+beat against a reference through random traffic, each domain's reset alone
+in the middle of a write or a read, an access in the first cycle after each
+reset, and core resets with long reads in flight. The same testbench built
+with Verilator does not pass yet, and the cause has not been found.
 
 Sensor link timing budget
 -------------------------

@@ -1,0 +1,296 @@
+// Transmit frame builder and decision stream
+module eth_framer #(
+  parameter int RECORD_BITS = 9,
+  parameter int FLUSH_CYCLES = 12500
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic [47:0]          mac_address,
+  input  logic [31:0]          ip_address,
+
+  // replies
+  input  logic                 reply_valid,
+  input  logic                 reply_arp,
+  input  logic [47:0]          reply_mac,
+  input  logic [31:0]          reply_ip,
+  input  logic [15:0]          reply_port,
+  input  logic [7:0]           reply_opcode,
+  input  logic [2:0]           reply_status,
+  input  logic [31:0]          reply_sequence,
+  input  logic [31:0]          reply_address,
+  input  logic [31:0]          reply_count,
+  input  logic [8:0]           reply_words,
+  output logic                 reply_taken,
+  output logic                 reply_done,
+  output logic                 framer_idle,
+  input  logic                 data_write,
+  input  logic [7:0]           data_index,
+  input  logic [31:0]          data_value,
+
+  // decision records
+  input  logic                 subscribed,
+  input  logic [47:0]          subscriber_mac,
+  input  logic [31:0]          subscriber_ip,
+  input  logic [15:0]          subscriber_port,
+  input  logic                 record_valid,
+  input  logic [127:0]         record_data,
+  input  logic [RECORD_BITS:0] record_written,
+  output logic                 record_pop,
+  output logic                 record_dropped,
+
+  // transmit MAC
+  output logic                 frame_valid,
+  output logic [7:0]           frame_byte,
+  output logic                 frame_last,
+  input  logic                 frame_pull,
+  input  logic                 frame_done
+);
+
+  import eth_pkg::*;
+
+  localparam int MAX_RECORDS = 64;
+
+  // arrival time of every waiting record
+  logic [15:0]          now;
+  logic [RECORD_BITS:0] seen;
+  logic [RECORD_BITS:0] taken;
+  logic [RECORD_BITS:0] waiting;
+  logic [15:0]          oldest_stamp;
+  logic [15:0]          oldest_held;
+  logic                 oldest_aged;
+  logic [2:0]           settle;
+  logic                 stream_due;
+
+  assign waiting = seen - taken;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      now         <= '0;
+      seen        <= '0;
+      settle      <= '0;
+      oldest_held <= '0;
+      oldest_aged <= 1'b0;
+      stream_due  <= 1'b0;
+    end else begin
+      now <= now + 1'b1;
+      if (seen != record_written) seen <= seen + 1'b1;
+
+      // The age takes three stages after the stamp read, so trust it only once the oldest is stable.
+      oldest_held <= oldest_stamp;
+      oldest_aged <= now - oldest_held >= 16'(FLUSH_CYCLES);
+      if (record_pop || waiting == '0) settle <= '0;
+      else if (settle != 3'd7)        settle <= settle + 1'b1;
+
+      // a datagram is due a cycle after its condition, which costs nothing at these rates
+      stream_due <= subscribed && record_valid && !record_pop
+                 && (waiting >= (RECORD_BITS+1)'(MAX_RECORDS) || (settle == 3'd7 && oldest_aged));
+    end
+
+  ram_1r1w #(.WIDTH(16), .DEPTH(1 << RECORD_BITS)) stamps (
+    .wr_clk  (clk),
+    .wr_en   (seen != record_written),
+    .wr_addr (seen[RECORD_BITS-1:0]),
+    .wr_data (now),
+    .rd_clk  (clk),
+    .rd_en   (1'b1),
+    .rd_addr (taken[RECORD_BITS-1:0]),
+    .rd_data (oldest_stamp)
+  );
+
+  // frame assembly
+  typedef enum logic [1:0] {IDLE, PREPARE, SEND} state_t;
+  typedef enum logic [1:0] {KIND_ARP, KIND_REPLY, KIND_RECORDS} kind_t;
+
+  state_t       state;
+  kind_t        kind;
+  logic         records_last;
+  logic [2:0]   step;
+  logic [19:0]  sum;
+  logic [15:0]  payload_length;
+  logic [15:0]  ip_length;
+  logic [47:0]  dst_mac;
+  logic [31:0]  dst_ip;
+  logic [15:0]  dst_port;
+  logic [6:0]   record_count;
+  logic [31:0]  first_record;
+  logic [463:0] header;
+  logic [10:0]  body_index;
+  logic [7:0]   body_word;
+  logic [31:0]  body_data;
+  logic [127:0] body;
+  logic         body_load;
+  logic         drop_pop;
+  logic         body_pop;
+  logic         more_records;
+  logic [5:0]   header_left;
+  logic [10:0]  bytes_left;
+  logic         sent_last;
+  logic         in_header;
+
+  assign ip_length   = payload_length + 16'd28;
+  assign framer_idle = state == IDLE;
+  assign frame_valid = state == SEND && !sent_last;
+  assign in_header   = header_left != '0;
+  assign frame_last  = bytes_left == 11'd1;
+
+  assign frame_byte = in_header ? header[463:456] : body[127:120];
+
+  // Load the body register at each record or word boundary, so no block RAM output
+  // feeds the byte multiplexer.
+  assign body_load = (state == PREPARE && step == 3'd4)
+                  || (state == SEND && frame_pull && !in_header
+                      && (kind == KIND_RECORDS ? body_pop : body_index[1:0] == 2'd3));
+
+  // Decide every record pop a cycle ahead, so the FIFO sees it from a flop. Bytes are pulled
+  // on every cycle of a frame, so byte 14 of a record always comes just before byte 15.
+  assign record_pop     = drop_pop || body_pop;
+  assign record_dropped = drop_pop;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      drop_pop <= 1'b0;
+      body_pop <= 1'b0;
+    end else begin
+      drop_pop <= state == IDLE && !subscribed && record_valid && waiting != '0 && !record_pop;
+      body_pop <= kind == KIND_RECORDS
+               && ((state == PREPARE && step == 3'd3)
+                   || (state == SEND && frame_pull && !in_header && body_index[3:0] == 4'hE
+                       && more_records));
+    end
+
+  ram_1r1w #(.WIDTH(32), .DEPTH(256)) reply_data (
+    .wr_clk  (clk),
+    .wr_en   (data_write),
+    .wr_addr (data_index),
+    .wr_data (data_value),
+    .rd_clk  (clk),
+    .rd_en   (state == PREPARE || body_load),
+    .rd_addr (state == PREPARE && step != 3'd4 ? 8'd0 : body_word),
+    .rd_data (body_data)
+  );
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      state          <= IDLE;
+      kind           <= KIND_REPLY;
+      records_last   <= 1'b0;
+      step           <= '0;
+      sum            <= '0;
+      payload_length <= '0;
+      dst_mac        <= '0;
+      dst_ip         <= '0;
+      dst_port       <= '0;
+      record_count   <= '0;
+      first_record   <= '0;
+      header         <= '0;
+      header_left    <= '0;
+      bytes_left     <= '0;
+      more_records   <= 1'b0;
+      body_index     <= '0;
+      body_word      <= '0;
+      body           <= '0;
+      sent_last      <= 1'b0;
+      taken          <= '0;
+      reply_taken    <= 1'b0;
+      reply_done     <= 1'b0;
+    end else begin
+      reply_taken    <= 1'b0;
+      reply_done     <= 1'b0;
+      if (record_pop) taken <= taken + 1'b1;
+
+      // a record index holds for 16 bytes, so this compare can be a cycle old
+      more_records <= body_index[10:4] != record_count - 1'b1;
+
+      // the next reply word is read while the current one goes out
+      if (body_load) begin
+        body_word <= body_word + 1'b1;
+        if (kind == KIND_RECORDS) body <= record_data;
+        else                      body <= {body_data, 96'h0};
+      end
+
+      case (state)
+        // Alternate replies and datagrams when both are waiting.
+        IDLE: begin
+          step       <= '0;
+          body_index <= '0;
+          body_word  <= 8'd1;
+          sent_last  <= 1'b0;
+          if (reply_valid && !(stream_due && !records_last)) begin
+            if (reply_arp) kind <= KIND_ARP;
+            else           kind <= KIND_REPLY;
+            records_last   <= 1'b0;
+            dst_mac        <= reply_mac;
+            dst_ip         <= reply_ip;
+            dst_port       <= reply_port;
+            payload_length <= 16'd16 + {5'h0, reply_words, 2'b00};
+            reply_taken    <= 1'b1;
+            state          <= PREPARE;
+          end else if (stream_due) begin
+            kind           <= KIND_RECORDS;
+            records_last   <= 1'b1;
+            dst_mac        <= subscriber_mac;
+            dst_ip         <= subscriber_ip;
+            dst_port       <= subscriber_port;
+            record_count   <= waiting >= (RECORD_BITS+1)'(MAX_RECORDS)
+                              ? 7'(MAX_RECORDS) : 7'(waiting);
+            payload_length <= waiting >= (RECORD_BITS+1)'(MAX_RECORDS)
+                              ? 16'(8 + 16 * MAX_RECORDS) : 16'd8 + 16'({waiting, 4'h0});
+            first_record   <= record_data[127:96];
+            state          <= PREPARE;
+          end
+        end
+
+        // IPv4 header checksum, one group of terms per cycle
+        PREPARE: begin
+          step <= step + 1'b1;
+          case (step)
+            3'd0: sum <= 20'h0C511 + {4'h0, ip_length};
+            3'd1: sum <= sum + {4'h0, ip_address[31:16]} + {4'h0, ip_address[15:0]};
+            3'd2: sum <= sum + {4'h0, dst_ip[31:16]} + {4'h0, dst_ip[15:0]};
+            3'd3: sum <= {4'h0, sum[15:0]} + {16'h0, sum[19:16]};
+            default: begin
+              state <= SEND;
+              if (kind == KIND_ARP) begin
+                header_left <= 6'd42;
+                bytes_left  <= 11'd42;
+                header <= {dst_mac, mac_address, 16'h0806, 16'h0001, 16'h0800, 8'h06, 8'h04,
+                           16'h0002, mac_address, ip_address, dst_mac, dst_ip, 128'h0};
+              end else begin
+                header_left <= kind == KIND_REPLY ? 6'd58 : 6'd50;
+                bytes_left  <= 11'd42 + payload_length[10:0];
+                header <= {dst_mac, mac_address, 16'h0800,
+                           16'h4500, ip_length, 16'h0000, 16'h4000, 8'd64, 8'd17,
+                           ~(sum[15:0] + {15'h0, sum[16]}), ip_address, dst_ip,
+                           kind == KIND_REPLY ? COMMAND_PORT : DECISION_PORT, dst_port,
+                           payload_length + 16'd8, 16'h0000,
+                           kind == KIND_REPLY
+                             ? {COMMAND_MAGIC, reply_opcode, 5'h0, reply_status, reply_sequence,
+                                reply_address, reply_count}
+                             : {RECORD_MAGIC, 9'h0, record_count, first_record, 64'h0}};
+              end
+            end
+          endcase
+        end
+
+        // one byte per pull, then wait out the FCS and gap
+        default: begin
+          if (frame_pull) begin
+            bytes_left <= bytes_left - 1'b1;
+            if (in_header) begin
+              header_left <= header_left - 1'b1;
+              header <= {header[455:0], 8'h00};
+            end else begin
+              body_index <= body_index + 1'b1;
+              if (!body_load) body <= {body[119:0], 8'h00};
+            end
+            if (frame_last) sent_last <= 1'b1;
+          end
+          if (frame_done) begin
+            reply_done <= kind != KIND_RECORDS;
+            state      <= IDLE;
+          end
+        end
+      endcase
+    end
+
+endmodule

@@ -1,0 +1,266 @@
+// Ethernet host port
+module host_port (
+  input  logic         clk_eth_tx,
+  input  logic         clk_eth_tx90,
+  input  logic         eth_rx_reset_async,
+  input  logic         eth_tx_reset_async,
+
+  // RGMII and management
+  input  logic         rgmii_rxc,
+  input  logic         rgmii_rx_ctl,
+  input  logic [3:0]   rgmii_rxd,
+  output logic         rgmii_txc,
+  output logic         rgmii_tx_ctl,
+  output logic [3:0]   rgmii_txd,
+  output logic         mdc,
+  input  logic         mdio_i,
+  output logic         mdio_o,
+  output logic         mdio_oe,
+  output logic         phy_reset_n,
+
+  // core domain
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  output logic         reg_req_valid,
+  input  logic         reg_req_ready,
+  output logic         reg_req_write,
+  output logic [23:2]  reg_req_addr,
+  output logic [31:0]  reg_req_wdata,
+  input  logic         reg_rsp_valid,
+  input  logic [31:0]  reg_rsp_rdata,
+  input  logic [1:0]   reg_rsp_status,
+  input  logic         record_valid,
+  output logic         record_ready,
+  input  logic [127:0] record_data,
+
+  output logic [4:0]   domain_reset
+);
+
+  localparam int FRAME_BITS  = 12;
+  localparam int RECORD_BITS = 9;
+
+  // 10 ms at 125 MHz
+  localparam int PHY_RESET_CYCLES = 1_250_000;
+
+  // resets
+  logic rst_tx_n;
+  logic rst_rx_n;
+  logic rst_frames_tx_n;
+  logic rst_tx_core_n;
+  logic ethernet_reset_async;
+
+  // A transmit reset also clears the receive side, which shares the frame FIFO with it.
+  assign ethernet_reset_async = eth_rx_reset_async | eth_tx_reset_async;
+
+  reset_sync tx_reset (.clk(clk_eth_tx), .reset_async(eth_tx_reset_async), .rst_n(rst_tx_n));
+  reset_sync rx_reset (.clk(rgmii_rxc), .reset_async(ethernet_reset_async), .rst_n(rst_rx_n));
+  reset_sync frames_reset (
+    .clk(clk_eth_tx), .reset_async(ethernet_reset_async), .rst_n(rst_frames_tx_n)
+  );
+  reset_sync core_side_reset (
+    .clk(clk_core), .reset_async(eth_tx_reset_async), .rst_n(rst_tx_core_n)
+  );
+
+  // transmit side seen from the core, cleared at once by the reset
+  logic tx_running_core;
+
+  always_ff @(posedge clk_core or negedge rst_tx_core_n)
+    if (!rst_tx_core_n) tx_running_core <= 1'b0;
+    else                tx_running_core <= 1'b1;
+
+  // Reset the PHY once after configuration, from power-up values, so that no domain reset
+  // drops the link.
+  /* verilator lint_off PROCASSINIT */
+  logic [20:0] phy_reset_count = '0;
+  logic        phy_released = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_eth_tx)
+    if (phy_reset_count == 21'(PHY_RESET_CYCLES)) phy_released    <= 1'b1;
+    else                                          phy_reset_count <= phy_reset_count + 1'b1;
+
+  assign phy_reset_n = phy_released;
+
+  // receive path
+  logic                rx_dv;
+  logic                rx_er;
+  logic [7:0]          rx_byte;
+  logic                frame_write;
+  logic [8:0]          frame_write_data;
+  logic                frame_commit;
+  logic                frame_discard;
+  logic [FRAME_BITS:0] frame_free;
+  logic                rx_drop_toggle;
+
+  eth_rgmii_rx rgmii_in (
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rst_n(rst_rx_n),
+    .rx_dv, .rx_er, .rx_data(rx_byte)
+  );
+
+  eth_rx_mac #(.DEPTH_BITS(FRAME_BITS)) rx_mac (
+    .clk(rgmii_rxc), .rst_n(rst_rx_n),
+    .rx_dv, .rx_er, .rx_data(rx_byte),
+    .fifo_write(frame_write), .fifo_data(frame_write_data),
+    .fifo_commit(frame_commit), .fifo_discard(frame_discard), .fifo_free(frame_free),
+    .drop_toggle(rx_drop_toggle)
+  );
+
+  // frames cross to the transmit clock
+  logic                frame_valid_rx;
+  logic [8:0]          frame_data_rx;
+  logic                frame_pop;
+
+  // the parser needs no fill count
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [FRAME_BITS:0] frames_written;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  eth_async_fifo #(.WIDTH(9), .DEPTH_BITS(FRAME_BITS)) frame_fifo (
+    .wr_clk(rgmii_rxc), .wr_rst_n(rst_rx_n),
+    .wr_en(frame_write), .wr_data(frame_write_data),
+    .wr_commit(frame_commit), .wr_discard(frame_discard), .wr_free(frame_free),
+    .rd_clk(clk_eth_tx), .rd_rst_n(rst_frames_tx_n),
+    .rd_valid(frame_valid_rx), .rd_data(frame_data_rx), .rd_pop(frame_pop),
+    .rd_written(frames_written)
+  );
+
+  // receive drops cross as a toggle
+  logic drop_seen;
+  logic drop_last;
+  logic rx_dropped;
+
+  eth_sync drop_sync (.clk(clk_eth_tx), .rst_n(rst_frames_tx_n), .in(rx_drop_toggle), .out(drop_seen));
+
+  always_ff @(posedge clk_eth_tx or negedge rst_frames_tx_n)
+    if (!rst_frames_tx_n) drop_last <= 1'b0;
+    else                  drop_last <= drop_seen;
+
+  assign rx_dropped = drop_seen != drop_last;
+
+  // decision records cross from the core
+  logic                 record_write;
+  logic [RECORD_BITS:0] record_free;
+  logic                 record_valid_tx;
+  logic [127:0]         record_data_tx;
+  logic                 record_pop;
+  logic [RECORD_BITS:0] records_written;
+
+  assign record_ready = rst_core_n && tx_running_core && record_free != '0;
+  assign record_write = record_valid && record_ready;
+
+  eth_async_fifo #(.WIDTH(128), .DEPTH_BITS(RECORD_BITS), .REFILL_ON_POP(1'b0)) record_fifo (
+    .wr_clk(clk_core), .wr_rst_n(rst_tx_core_n),
+    .wr_en(record_write), .wr_data(record_data),
+    .wr_commit(record_write), .wr_discard(1'b0), .wr_free(record_free),
+    .rd_clk(clk_eth_tx), .rd_rst_n(rst_tx_n),
+    .rd_valid(record_valid_tx), .rd_data(record_data_tx), .rd_pop(record_pop),
+    .rd_written(records_written)
+  );
+
+  // commands
+  logic        reply_valid;
+  logic        reply_arp;
+  logic [47:0] reply_mac;
+  logic [31:0] reply_ip;
+  logic [15:0] reply_port;
+  logic [7:0]  reply_opcode;
+  logic [2:0]  reply_status;
+  logic [31:0] reply_sequence;
+  logic [31:0] reply_address;
+  logic [31:0] reply_count;
+  logic [8:0]  reply_words;
+  logic        reply_taken;
+  logic        reply_done;
+  logic        framer_idle;
+  logic        data_write;
+  logic [7:0]  data_index;
+  logic [31:0] data_value;
+  logic [47:0] mac_address;
+  logic [31:0] ip_address;
+  logic        subscribed;
+  logic [47:0] subscriber_mac;
+  logic [31:0] subscriber_ip;
+  logic [15:0] subscriber_port;
+  logic        record_dropped;
+  logic        access_start;
+  logic        access_write;
+  logic [23:2] access_addr;
+  logic [31:0] access_wdata;
+  logic        access_done;
+  logic [31:0] access_rdata;
+  logic [2:0]  access_status;
+  logic        mdio_start;
+  logic        mdio_write;
+  logic [4:0]  mdio_phy;
+  logic [4:0]  mdio_register;
+  logic [15:0] mdio_data;
+  logic        mdio_busy;
+  logic [15:0] mdio_result;
+
+  eth_command command (
+    .clk(clk_eth_tx), .rst_n(rst_tx_n),
+    .rx_valid(frame_valid_rx), .rx_data(frame_data_rx), .rx_pop(frame_pop),
+    .rx_flush(!rst_frames_tx_n), .rx_dropped,
+    .reply_valid, .reply_arp, .reply_mac, .reply_ip, .reply_port, .reply_opcode,
+    .reply_status, .reply_sequence, .reply_address, .reply_count, .reply_words,
+    .reply_taken, .reply_done, .framer_idle,
+    .data_write, .data_index, .data_value,
+    .mac_address, .ip_address,
+    .subscribed, .subscriber_mac, .subscriber_ip, .subscriber_port, .record_dropped,
+    .access_start, .access_write, .access_addr, .access_wdata,
+    .access_done, .access_rdata, .access_status,
+    .mdio_start, .mdio_write, .mdio_phy, .mdio_register, .mdio_data,
+    .mdio_busy, .mdio_result,
+    .domain_reset
+  );
+
+  eth_reg_bridge bridge (
+    .clk_tx(clk_eth_tx), .rst_tx_n,
+    .access_start, .access_write, .access_addr, .access_wdata,
+    .access_done, .access_rdata, .access_status,
+    .clk_core, .rst_core_n, .tx_running(tx_running_core),
+    .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
+    .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_status
+  );
+
+  eth_mdio management (
+    .clk(clk_eth_tx), .rst_n(rst_tx_n),
+    .start(mdio_start), .write(mdio_write), .phy(mdio_phy), .register(mdio_register),
+    .data(mdio_data), .busy(mdio_busy), .result(mdio_result),
+    .mdc, .mdio_i, .mdio_o, .mdio_oe
+  );
+
+  // transmit path
+  logic       frame_valid;
+  logic [7:0] frame_byte;
+  logic       frame_last;
+  logic       frame_pull;
+  logic       frame_done;
+  logic       tx_en;
+  logic [7:0] tx_data;
+
+  eth_framer #(.RECORD_BITS(RECORD_BITS)) framer (
+    .clk(clk_eth_tx), .rst_n(rst_tx_n),
+    .mac_address, .ip_address,
+    .reply_valid, .reply_arp, .reply_mac, .reply_ip, .reply_port, .reply_opcode,
+    .reply_status, .reply_sequence, .reply_address, .reply_count, .reply_words,
+    .reply_taken, .reply_done, .framer_idle,
+    .data_write, .data_index, .data_value,
+    .subscribed, .subscriber_mac, .subscriber_ip, .subscriber_port,
+    .record_valid(record_valid_tx), .record_data(record_data_tx),
+    .record_written(records_written), .record_pop, .record_dropped,
+    .frame_valid, .frame_byte, .frame_last, .frame_pull, .frame_done
+  );
+
+  eth_tx_mac tx_mac (
+    .clk(clk_eth_tx), .rst_n(rst_tx_n),
+    .frame_valid, .frame_byte, .frame_last, .frame_pull, .frame_done,
+    .tx_en, .tx_data
+  );
+
+  eth_rgmii_tx rgmii_out (
+    .clk_eth_tx, .clk_eth_tx90, .tx_en, .tx_data,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
+  );
+
+endmodule

@@ -1,0 +1,204 @@
+// Memory port bridge from the core clock to the memory clock
+module memory_bridge (
+  input  logic         clk_core,
+  input  logic         rst_core_n,
+  output logic         mem_port_up,
+  input  logic         mem_req_valid,
+  output logic         mem_req_ready,
+  input  logic         mem_req_write,
+  input  logic [23:4]  mem_req_addr,
+  input  logic [4:0]   mem_req_beats,
+  input  logic [127:0] mem_req_wdata,
+  input  logic [15:0]  mem_req_wmask,
+  output logic         mem_rsp_valid,
+  output logic [127:0] mem_rsp_rdata,
+
+  input  logic         clk_mem,
+  input  logic         rst_mem_n,
+  output logic         port_cancel,
+  input  logic         port_open,
+  output logic         request_valid,
+  input  logic         request_take,
+  output logic         request_write,
+  output logic [23:4]  request_addr,
+  output logic [4:0]   request_beats,
+  output logic         beat_valid,
+  input  logic         beat_take,
+  output logic [127:0] beat_data,
+  output logic [15:0]  beat_mask,
+  input  logic         read_push,
+  input  logic [127:0] read_data
+);
+
+  localparam int DEPTH       = 512;
+  localparam int MAX_ENTRIES = 18;
+
+  // hold both sides while either domain is in reset
+  logic bridge_reset;
+  logic core_side_n;
+  logic mem_side_n;
+
+  assign bridge_reset = ~rst_core_n | ~rst_mem_n;
+
+  reset_sync core_side_sync (.clk(clk_core), .reset_async(bridge_reset), .rst_n(core_side_n));
+  reset_sync mem_side_sync  (.clk(clk_mem),  .reset_async(bridge_reset), .rst_n(mem_side_n));
+
+  assign port_cancel = ~mem_side_n;
+
+  // bring the open flag into the core domain
+  logic open_meta;
+  logic open_sync;
+
+  always_ff @(posedge clk_core or negedge core_side_n)
+    if (!core_side_n) begin
+      open_meta <= 1'b0;
+      open_sync <= 1'b0;
+    end else begin
+      open_meta <= port_open;
+      open_sync <= open_meta;
+    end
+
+  assign mem_port_up = open_sync;
+
+  // request entries: a header, then the write beats
+  typedef enum logic [1:0] {
+    TAKE_HEADER,
+    TAKE_BEATS,
+    WRITE_LAST
+  } take_state_t;
+
+  take_state_t         take_state;
+  logic [4:0]          beats_left;
+  logic [143:0]        held_beat;
+  logic                transfer;
+  logic                entry_write;
+  logic [143:0]        entry_data;
+  logic                entry_commit;
+  logic [9:0]          request_free;
+  logic [143:0]        header;
+
+  assign header = {118'd0, mem_req_beats, mem_req_addr, mem_req_write};
+
+  assign mem_req_ready = (take_state == TAKE_HEADER && mem_port_up && request_free >= 10'(MAX_ENTRIES))
+                      || take_state == TAKE_BEATS;
+  assign transfer = mem_req_valid && mem_req_ready;
+
+  always_comb begin
+    entry_write  = 1'b0;
+    entry_data   = held_beat;
+    entry_commit = 1'b0;
+    case (take_state)
+      TAKE_HEADER: begin
+        entry_write  = transfer;
+        entry_data   = header;
+        entry_commit = transfer && !mem_req_write;
+      end
+      TAKE_BEATS:
+        entry_write = transfer;
+      WRITE_LAST: begin
+        entry_write  = 1'b1;
+        entry_commit = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk_core or negedge core_side_n)
+    if (!core_side_n) begin
+      take_state <= TAKE_HEADER;
+      beats_left <= '0;
+    end else begin
+      case (take_state)
+        TAKE_HEADER:
+          if (transfer && mem_req_write) begin
+            beats_left <= mem_req_beats - 1'b1;
+            if (mem_req_beats == 5'd1) take_state <= WRITE_LAST;
+            else                       take_state <= TAKE_BEATS;
+          end
+        TAKE_BEATS:
+          if (transfer) begin
+            beats_left <= beats_left - 1'b1;
+            if (beats_left == 5'd1) take_state <= WRITE_LAST;
+          end
+        WRITE_LAST:
+          take_state <= TAKE_HEADER;
+        default:
+          take_state <= TAKE_HEADER;
+      endcase
+    end
+
+  // hold each beat one cycle, behind its header
+  always_ff @(posedge clk_core)
+    if (transfer) held_beat <= {mem_req_wmask, mem_req_wdata};
+
+  // cross requests
+  logic         entry_valid;
+  logic [143:0] entry;
+  logic         entry_take;
+
+  async_fifo #(.WIDTH(144), .DEPTH(DEPTH)) request_fifo (
+    .wr_clk    (clk_core),
+    .wr_rst_n  (core_side_n),
+    .wr_en     (entry_write),
+    .wr_data   (entry_data),
+    .wr_commit (entry_commit),
+    .wr_free   (request_free),
+    .rd_clk    (clk_mem),
+    .rd_rst_n  (mem_side_n),
+    .rd_valid  (entry_valid),
+    .rd_data   (entry),
+    .rd_take   (entry_take)
+  );
+
+  // split headers from beats on the memory side
+  logic       in_write;
+  logic [4:0] beats_to_pass;
+  logic [9:0] read_free;
+  logic [9:0] read_reserved;
+  logic       room;
+
+  assign request_write = entry[0];
+  assign request_addr  = entry[20:1];
+  assign request_beats = entry[25:21];
+  assign beat_data     = entry[127:0];
+  assign beat_mask     = entry[143:128];
+
+  assign room          = read_free - read_reserved >= 10'(request_beats);
+  assign request_valid = port_open && mem_side_n && !in_write && entry_valid && (request_write || room);
+  assign beat_valid    = in_write && entry_valid;
+  assign entry_take    = (request_valid && request_take) || (beat_valid && beat_take);
+
+  always_ff @(posedge clk_mem or negedge mem_side_n)
+    if (!mem_side_n) begin
+      in_write      <= 1'b0;
+      beats_to_pass <= '0;
+      read_reserved <= '0;
+    end else begin
+      if (request_valid && request_take && request_write) begin
+        in_write      <= 1'b1;
+        beats_to_pass <= request_beats;
+      end else if (beat_valid && beat_take) begin
+        beats_to_pass <= beats_to_pass - 1'b1;
+        if (beats_to_pass == 5'd1) in_write <= 1'b0;
+      end
+      read_reserved <= read_reserved
+                     + ((request_valid && request_take && !request_write) ? 10'(request_beats) : 10'd0)
+                     - 10'(read_push);
+    end
+
+  // return read beats in order
+  async_fifo #(.WIDTH(128), .DEPTH(DEPTH)) response_fifo (
+    .wr_clk    (clk_mem),
+    .wr_rst_n  (mem_side_n),
+    .wr_en     (read_push),
+    .wr_data   (read_data),
+    .wr_commit (1'b1),
+    .wr_free   (read_free),
+    .rd_clk    (clk_core),
+    .rd_rst_n  (core_side_n),
+    .rd_valid  (mem_rsp_valid),
+    .rd_data   (mem_rsp_rdata),
+    .rd_take   (1'b1)
+  );
+
+endmodule

@@ -1,0 +1,11 @@
+`verilator_config
+// Cell models stand in for the FPGA primitives and are not design RTL.
+lint_off -file "*tests/sim_primitives/*"
+// The read filter is linted on its own by its unit flow.
+lint_off -file "*rtl/read_filter/*"
+// Unused PLL outputs are left open on purpose.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/clocks.sv"
+// The PLL model waits for computed edge times.
+lint_off -rule ZERODLY -file "*tests/sim_primitives/EHXPLLL.v"
+// The prototype clock gate passes the clock through, and the gated registers carry the enable.
+lint_off -rule UNUSEDSIGNAL -file "*rtl/wrappers/ecp5/clock_gate.sv"
