@@ -1,7 +1,8 @@
 # Levanter prototype build
 
 ROOT   := $(abspath ../..)
-BUILD  := $(ROOT)/build/top
+BUILD_DIR ?= $(ROOT)/build
+BUILD  := $(BUILD_DIR)/top
 CELLS  := $(shell yosys-config --datdir)/ecp5
 SEED   ?= 1
 PLACER ?= heap
@@ -17,10 +18,13 @@ RTL := $(PACKAGES) \
 LPF := $(ROOT)/constraints/levanter.lpf
 SIM_PRIMITIVES := $(wildcard $(ROOT)/tests/sim_primitives/*.v)
 
-SYNTH_SETTINGS := yosys synth_ecp5 -top levanter_top -abc9
-PNR_SETTINGS   := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) --seed $(SEED)
+SYNTH_OPTIONS  ?= -abc9 -nowidelut
+SYNTH_SETTINGS := yosys synth_ecp5 -top levanter_top $(SYNTH_OPTIONS)
+ROUTER ?= router2
+THREADS ?= 4
+PNR_SETTINGS   := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) --router $(ROUTER) --seed $(SEED)
 
-.PHONY: all lint pins synth pnr bit memory-test clean
+.PHONY: all lint pins synth pack pnr bit memory-test clean
 
 all: bit
 
@@ -49,7 +53,7 @@ synth:
 	    read_verilog -lib $(CELLS)/cells_sim.v; \
 	    read_slang --top levanter_top -v $(CELLS)/cells_bb.v $(RTL); \
 	    hierarchy -check -top levanter_top; \
-	    synth_ecp5 -top levanter_top -abc9 -json $(BUILD)/synth/levanter_top.json; \
+	    synth_ecp5 -top levanter_top $(SYNTH_OPTIONS) -json $(BUILD)/synth/levanter_top.json; \
 	    tee -o $(BUILD)/synth/utilisation.txt stat" \
 	  && python3 stamp.py save $(BUILD)/synth/stamp "$(SYNTH_SETTINGS)" $(RTL) Makefile; \
 	else \
@@ -57,31 +61,50 @@ synth:
 	fi
 	@grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL" $(BUILD)/synth/utilisation.txt | tail -n 5
 
+# pack the netlist for the device, the CI check of the whole design
+pack: synth pins
+	@mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --pack-only \
+	  --json $(BUILD)/synth/levanter_top.json --lpf $(LPF) -l $(BUILD)/pack/nextpnr.log -q
+	@grep -A8 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -n 9
+	@echo "pack: 1 passed, 0 failed"
+
+# Place and route one seed. Timing is not allowed to fail, so nextpnr's exit
+# code says whether every clock met. The placement picture, the crossing
+# check and the record are made either way, and the target fails afterwards.
+PNR := $(BUILD)/pnr_seed$(SEED)
+
 pnr: synth pins
-	@mkdir -p $(BUILD)/pnr
-	@if python3 stamp.py changed $(BUILD)/pnr/stamp "$(PNR_SETTINGS)" \
-	    $(BUILD)/synth/levanter_top.json $(LPF) place_png.py Makefile; then \
-	  echo "pnr: running nextpnr, seed $(SEED), log in $(BUILD)/pnr/nextpnr.log"; \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) --seed $(SEED) \
+	@mkdir -p $(PNR)
+	@if python3 stamp.py changed $(PNR)/stamp "$(PNR_SETTINGS)" \
+	    $(BUILD)/synth/levanter_top.json $(LPF) place_png.py crossings_dump.py Makefile; then \
+	  echo "pnr: running nextpnr, seed $(SEED), log in $(PNR)/nextpnr.log"; \
+	  CROSSINGS_OUT=$(PNR)/crossings.json \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) --router $(ROUTER) --threads $(THREADS) --seed $(SEED) \
 	    --json $(BUILD)/synth/levanter_top.json --lpf $(LPF) \
-	    --textcfg $(BUILD)/pnr/levanter_top.config \
-	    --write $(BUILD)/pnr/levanter_top_routed.json \
-	    --report $(BUILD)/pnr/report.json --detailed-timing-report \
-	    -l $(BUILD)/pnr/nextpnr.log -q \
-	  && python3 place_png.py $(BUILD)/pnr/levanter_top_routed.json $(BUILD)/pnr/placement.png \
-	  && python3 stamp.py save $(BUILD)/pnr/stamp "$(PNR_SETTINGS)" \
-	    $(BUILD)/synth/levanter_top.json $(LPF) place_png.py Makefile; \
+	    --textcfg $(PNR)/levanter_top.config \
+	    --write $(PNR)/levanter_top_routed.json \
+	    --report $(PNR)/report.json --detailed-timing-report \
+	    --post-route crossings_dump.py \
+	    -l $(PNR)/nextpnr.log -q; \
+	  echo $$? > $(PNR)/exit_code; \
+	  python3 stamp.py save $(PNR)/stamp "$(PNR_SETTINGS)" \
+	    $(BUILD)/synth/levanter_top.json $(LPF) place_png.py crossings_dump.py Makefile; \
 	else \
 	  echo "pnr: inputs unchanged"; \
 	fi
-	@grep -E "Max frequency|Max delay" $(BUILD)/pnr/nextpnr.log | tail -n 20 | tee $(BUILD)/pnr/timing.txt
+	@grep -E "Max frequency|Max delay" $(PNR)/nextpnr.log | tail -n 20 | tee $(PNR)/timing.txt
+	@if [ -f $(PNR)/levanter_top_routed.json ]; then \
+	  python3 place_png.py $(PNR)/levanter_top_routed.json $(PNR)/placement.png; fi
+	python3 check_crossings.py $(PNR)/crossings.json | tee $(PNR)/crossings.txt
+	@test "$$(cat $(PNR)/exit_code)" = 0 || { echo "pnr: nextpnr failed, see $(PNR)/nextpnr.log"; exit 1; }
 
 bit: pnr
 	@mkdir -p $(BUILD)/bit
-	@if python3 stamp.py changed $(BUILD)/bit/stamp "ecppack" $(BUILD)/pnr/levanter_top.config; then \
+	@if python3 stamp.py changed $(BUILD)/bit/stamp "ecppack" $(PNR)/levanter_top.config; then \
 	  echo "bit: running ecppack"; \
-	  ecppack --input $(BUILD)/pnr/levanter_top.config --bit $(BUILD)/bit/levanter_top.bit \
-	  && python3 stamp.py save $(BUILD)/bit/stamp "ecppack" $(BUILD)/pnr/levanter_top.config; \
+	  ecppack --input $(PNR)/levanter_top.config --bit $(BUILD)/bit/levanter_top.bit \
+	  && python3 stamp.py save $(BUILD)/bit/stamp "ecppack" $(PNR)/levanter_top.config; \
 	else \
 	  echo "bit: inputs unchanged"; \
 	fi
