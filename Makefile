@@ -3,10 +3,11 @@
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test lint model-check lane-test top-test synth-pack model pnr release clean
+.PHONY: test lint model-check lane-test top-test synth-pack mutants model pnr pnr-seeds clean
 
-# everything that CI runs
-test: lint model-check lane-test top-test synth-pack
+# everything that CI runs, in parallel groups
+test:
+	scripts/run_tests.sh
 
 lint:
 	scripts/lint.sh
@@ -18,7 +19,11 @@ lane-test:
 	tests/tb_lane/run.sh
 
 top-test:
+	tests/scripts/selftest.sh
 	tests/tb_top/run.sh ci
+
+mutants:
+	tests/mutants/run.sh
 
 synth-pack:
 	$(MAKE) -C syn/top synth pack
@@ -30,6 +35,14 @@ model:
 # full-size place and route, outside CI
 pnr:
 	$(MAKE) -C syn/top pnr
+
+# the committed seed and three others, side by side
+pnr-seeds:
+	$(MAKE) -C syn/top synth
+	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
+
+pnr-seed-%:
+	$(MAKE) -C syn/top pnr SEED=$*
 
 clean:
 	rm -rf $(BUILD_DIR)/model $(BUILD_DIR)/tb $(BUILD_DIR)/top $(BUILD_DIR)/lane

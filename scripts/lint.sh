@@ -33,10 +33,9 @@ if grep -l -E '\b(DP16KD|PDPW16KD|EHXPLLL|IDDRX1F|ODDRX1F|TRELLIS_[A-Z]+|DCCA|MU
   echo "lint: FPGA primitive inside read_filter"; status=1
 fi
 
-# check the whole prototype
-echo "lint: levanter_top with prototype wrappers (verilator)"
-if ! verilator --lint-only -Wall -Wno-MULTITOP --top-module levanter_top \
-     $rf_files rtl/wrappers/ecp5/*.sv $shell_files tests/sim_primitives/*.v; then
+# check the whole prototype with all three front ends
+echo "lint: levanter_top with prototype wrappers"
+if ! make -s -C syn/top lint; then
   echo "lint: levanter_top failed"; status=1
 fi
 

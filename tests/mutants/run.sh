@@ -18,10 +18,10 @@ checks=(
   "tests/tb_top/run.sh ci"
 )
 
-while IFS=$'\t' read -r id file line operator original mutated; do
-  [ "$id" = id ] && continue
-  echo "mutants: $id $file:$line $operator"
-  copy=$work/$id
+# run one fault in its own copy of the tree and write its verdict
+run_one() {
+  local id=$1 file=$2 line=$3 operator=$4 original=$5 mutated=$6
+  local copy=$work/$id
   rm -rf "$copy"
   mkdir -p "$copy"
   git ls-files -z | xargs -0 cp --parents -t "$copy"
@@ -38,26 +38,40 @@ lines[number - 1] = indent + mutated
 open(path, "w").write("\n".join(lines))
 PYTHON
   then
-    echo "mutants: $id could not be applied"
-    missed=$((missed + 1))
-    continue
+    echo "could not be applied" > "$work/$id.verdict"
+    return
   fi
 
-  found=""
+  local check
   for check in "${checks[@]}"; do
+    echo "mutants: $id running $check"
     if ! (cd "$copy" && BUILD_DIR="$copy/build" $check >"$copy/check.log" 2>&1); then
-      found=$check
-      break
+      echo "caught by $check" > "$work/$id.verdict"
+      return
     fi
   done
-  if [ -n "$found" ]; then
-    echo "mutants: $id caught by $found"
-    caught=$((caught + 1))
-  else
-    echo "mutants: $id MISSED, every check passed"
-    missed=$((missed + 1))
-  fi
+  echo "MISSED, every check passed" > "$work/$id.verdict"
+}
+
+mkdir -p "$work"
+ids=()
+while IFS=$'\t' read -r id file line operator original mutated; do
+  [ "$id" = id ] && continue
+  echo "mutants: $id $file:$line $operator"
+  rm -f "$work/$id.verdict"
+  run_one "$id" "$file" "$line" "$operator" "$original" "$mutated" &
+  ids+=("$id")
 done < "$table"
+wait
+
+for id in "${ids[@]}"; do
+  verdict=$(cat "$work/$id.verdict" 2>/dev/null || echo "no verdict")
+  echo "mutants: $id $verdict"
+  case $verdict in
+    caught*) caught=$((caught + 1)) ;;
+    *) missed=$((missed + 1)) ;;
+  esac
+done
 
 echo "mutants: $caught passed, $missed failed"
 [ $missed -eq 0 ]

@@ -1,0 +1,43 @@
+#!/bin/bash
+# Run the CI set in three parallel groups and summarize
+set -u
+cd "$(dirname "$0")/.."
+logs=${BUILD_DIR:-$PWD/build}/ci_logs
+mkdir -p "$logs"
+rm -f "$logs"/*.status
+
+step() {
+  local name=$1
+  shift
+  echo "tests: $name started"
+  local start=$SECONDS
+  if "$@" >"$logs/$name.log" 2>&1; then
+    echo pass >"$logs/$name.status"
+  else
+    echo fail >"$logs/$name.status"
+  fi
+  echo "tests: $name $(cat "$logs/$name.status") after $((SECONDS - start)) s"
+}
+
+# simulation checks, synthesis and planted faults side by side
+(
+  step lint scripts/lint.sh
+  step model-check make -C model check
+  step lane-test tests/tb_lane/run.sh
+  step record-checks tests/scripts/selftest.sh
+  step top-test tests/tb_top/run.sh ci
+) &
+( step synth-pack make -C syn/top synth pack ) &
+( step mutants tests/mutants/run.sh ) &
+wait
+
+passed=0
+failed=0
+for name in lint model-check lane-test record-checks top-test synth-pack mutants; do
+  status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
+  echo "tests: ---- $name: $status, last lines of $logs/$name.log"
+  tail -n 12 "$logs/$name.log" 2>/dev/null | sed 's/^/  /'
+  if [ "$status" = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
