@@ -5,7 +5,7 @@ BUILD_DIR ?= $(ROOT)/build
 BUILD  := $(BUILD_DIR)/top
 CELLS  := $(shell yosys-config --datdir)/ecp5
 SEED   ?= 1
-PLACER ?= heap
+PLACER ?= static
 
 # packages first, for Icarus
 PACKAGES := $(wildcard $(ROOT)/rtl/read_filter/*_pkg.sv $(ROOT)/rtl/shell/eth/*_pkg.sv)
@@ -110,16 +110,30 @@ bit: pnr
 	fi
 	@ls -l $(BUILD)/bit/levanter_top.bit
 
-# memory port testbench in Icarus
+# memory port testbench, in Icarus and in Verilator
+MEMORY_TB := $(ROOT)/tests/shell/memory_tb.sv $(ROOT)/tests/shell/sdram_model.sv \
+  $(ROOT)/rtl/shell/reset_sync.sv $(ROOT)/rtl/shell/async_fifo.sv \
+  $(ROOT)/rtl/shell/memory_bridge.sv $(ROOT)/rtl/shell/sdram_controller.sv \
+  $(ROOT)/rtl/shell/sdram_pads.sv $(ROOT)/rtl/wrappers/ecp5/ram_1r1w.sv $(SIM_PRIMITIVES)
+MEMORY_SEED ?= 1
+MEMORY_RUN := +seed=$(MEMORY_SEED) +requests=400 +load=300
+
+# Verilator runs a nonblocking assignment in an initial block as a blocking
+# one, which races the design at the clock edge, so that warning is an error.
 memory-test:
 	@mkdir -p $(BUILD)/memory_tb
-	iverilog -g2012 -s memory_tb -o $(BUILD)/memory_tb/memory_tb.vvp \
-	  $(ROOT)/tests/shell/memory_tb.sv $(ROOT)/tests/shell/sdram_model.sv \
-	  $(ROOT)/rtl/shell/reset_sync.sv $(ROOT)/rtl/shell/async_fifo.sv \
-	  $(ROOT)/rtl/shell/memory_bridge.sv $(ROOT)/rtl/shell/sdram_controller.sv \
-	  $(ROOT)/rtl/shell/sdram_pads.sv $(ROOT)/rtl/wrappers/ecp5/ram_1r1w.sv $(SIM_PRIMITIVES)
-	cd $(BUILD)/memory_tb && vvp -n memory_tb.vvp +requests=400 +load=300 | tee memory_tb.log
-	@grep -q "memory_tb: PASS" $(BUILD)/memory_tb/memory_tb.log
+	@echo "memory-test: icarus, seed $(MEMORY_SEED)"
+	iverilog -g2012 -s memory_tb -o $(BUILD)/memory_tb/memory_tb.vvp $(MEMORY_TB)
+	cd $(BUILD)/memory_tb && vvp -n memory_tb.vvp $(MEMORY_RUN) | tee icarus.log
+	@grep -q "memory_tb: PASS" $(BUILD)/memory_tb/icarus.log
+	@echo "memory-test: verilator, seed $(MEMORY_SEED)"
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Werror-INITIALDLY \
+	  -j $(THREADS) --top-module memory_tb -Mdir $(BUILD)/memory_tb/obj -o memory_tb $(MEMORY_TB) \
+	  > $(BUILD)/memory_tb/verilator_build.log 2>&1 \
+	  || { grep -A3 "%Error" $(BUILD)/memory_tb/verilator_build.log | head -n 20; exit 1; }
+	cd $(BUILD)/memory_tb && obj/memory_tb $(MEMORY_RUN) | tee verilator.log
+	@grep -q "memory_tb: PASS" $(BUILD)/memory_tb/verilator.log
+	@echo "memory-test: 2 passed, 0 failed"
 
 clean:
 	rm -rf $(BUILD)
