@@ -319,8 +319,7 @@ with an open row, a precharge or a refresh on 49.4 % of its cycles, against
 the 52 % that the architecture budgets. Before that it checks every read
 beat against a reference through random traffic, each domain's reset alone
 in the middle of a write or a read, an access in the first cycle after each
-reset, and core resets with long reads in flight. The same testbench built
-with Verilator does not pass yet, and the cause has not been found.
+reset, and core resets with long reads in flight. The target runs the same testbench in Icarus and in Verilator, and both pass on seeds 1 to 5 (``MEMORY_SEED``).
 
 Sensor link timing budget
 -------------------------

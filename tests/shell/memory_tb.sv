@@ -25,6 +25,17 @@ module memory_tb #(
 
   always #(core_period / 2.0) clk_core = ~clk_core;
 
+  // Change the port inputs a little after the rising edge, with blocking
+  // assignments. Verilator runs a nonblocking assignment of an initial block
+  // and its tasks as a blocking one, so a change at the edge itself can be
+  // sampled by the flops of that edge.
+  real    drive_delay = 1.0;
+
+  task automatic next_cycle();
+    @(posedge clk_core);
+    #(drive_delay);
+  endtask
+
   real    clock_shift = 3.4375;
 
   initial begin
@@ -257,24 +268,24 @@ module memory_tb #(
     number = issued;
     index  = slot * 32 + offset;
     addr   = slots[slot] + 20'(offset);
-    mem_req_valid <= 1;
-    mem_req_write <= write;
-    mem_req_addr  <= addr;
-    mem_req_beats <= 5'(beats);
+    mem_req_valid = 1;
+    mem_req_write = write;
+    mem_req_addr  = addr;
+    mem_req_beats = 5'(beats);
     for (int b = 0; b < (write ? beats : 1) && !dropped; b++) begin
       logic [127:0] data;
       logic [15:0]  mask;
       data = {$urandom, $urandom, $urandom, $urandom};
       mask = full_mask ? 16'hFFFF : 16'($urandom);
-      mem_req_wdata <= data;
-      mem_req_wmask <= mask;
+      mem_req_wdata = data;
+      mem_req_wmask = mask;
       accepted = 0;
       while (!accepted && !dropped) begin
         @(negedge clk_core);
         if (!mem_port_up) dropped = 1;
         else if (mem_req_ready) accepted = 1;
       end
-      if (accepted) @(posedge clk_core);
+      if (accepted) next_cycle();
       if (!dropped && write)
         for (int lane = 0; lane < 16; lane++)
           if (mask[lane]) begin
@@ -302,7 +313,7 @@ module memory_tb #(
         expected_tail++;
       end
     end
-    mem_req_valid <= 0;
+    mem_req_valid = 0;
   endtask
 
   function automatic int any_slot();
@@ -315,7 +326,7 @@ module memory_tb #(
 
   // wait for the port, then access it in its first cycle
   task automatic wait_port_up();
-    while (!mem_port_up) @(posedge clk_core);
+    while (!mem_port_up) next_cycle();
   endtask
 
   task automatic random_traffic(input int count);
@@ -339,7 +350,7 @@ module memory_tb #(
         beats = 1 + $urandom % 17;
         issue(0, any_slot(), any_offset(beats), beats, 1);
       end
-      if ($urandom % 4 == 0) repeat ($urandom % 8) @(posedge clk_core);
+      if ($urandom % 4 == 0) repeat ($urandom % 8) next_cycle();
     end
   endtask
 
@@ -348,7 +359,7 @@ module memory_tb #(
     int timeout;
     timeout = 0;
     while (outstanding() != 0 && timeout < 20000) begin
-      @(posedge clk_core);
+      next_cycle();
       timeout++;
     end
     if (outstanding() != 0) fail($sformatf("%0d read beats never returned", outstanding()));
@@ -357,7 +368,7 @@ module memory_tb #(
   task automatic pulse_core_reset(input int cycles);
     @(negedge clk_core);
     rst_core_async = 1;
-    repeat (cycles) @(posedge clk_core);
+    repeat (cycles) next_cycle();
     rst_core_async = 0;
   endtask
 
@@ -366,7 +377,7 @@ module memory_tb #(
     fork
       issue(write, any_slot(), 0, 13, 1);
       begin
-        repeat (after_cycles) @(posedge clk_core);
+        repeat (after_cycles) next_cycle();
         @(negedge clk_core);
         if (which == 0) rst_core_async = 1;
         else            rst_mem_async = 1;
@@ -377,8 +388,8 @@ module memory_tb #(
         rst_mem_async = 0;
       end
     join
-    mem_req_valid <= 0;
-    @(posedge clk_core);
+    mem_req_valid = 0;
+    next_cycle();
     wait_port_up();
     $display("%0t memory_tb: %s reset %0d cycles into a %s, port up again",
              $time, which == 0 ? "core" : "memory", after_cycles, write ? "write" : "read");
@@ -415,7 +426,7 @@ module memory_tb #(
         jobs++;
         next_job = next_job + 97.66 * core_period;
       end else begin
-        @(posedge clk_core);
+        next_cycle();
       end
       if ($realtime - next_job > 2000.0) fail("the port fell behind the full-load rate");
     end
@@ -457,11 +468,11 @@ module memory_tb #(
           issue(0, any_slot(), any_offset(17), 17, 1);
         end
         begin
-          repeat (6 + 4 * round) @(posedge clk_core);
+          repeat (6 + 4 * round) next_cycle();
           pulse_core_reset(2);
         end
       join
-      mem_req_valid <= 0;
+      mem_req_valid = 0;
       forget_uncertain_writes();
       wait_port_up();
       random_traffic(40);

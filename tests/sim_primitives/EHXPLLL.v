@@ -75,6 +75,7 @@ module EHXPLLL (
   realtime window_length;
   integer  input_edges;
   integer  good_windows;
+  reg      free_running;
 
   initial begin
     CLKOP = 1'b0;
@@ -86,19 +87,22 @@ module EHXPLLL (
     window_length = 0.0;
     input_edges = 0;
     good_windows = 0;
+    free_running = 1'b0;
     if (FEEDBK_PATH != "CLKOP")
       $display("EHXPLLL %m: only FEEDBK_PATH CLKOP is modelled");
   end
 
-  // measure the reference window
+  // Measure the reference window. The first window after a loss only moves
+  // the start, because its length counts from a start that was run on.
   always @(posedge CLKI) begin
     input_edges = input_edges + 1;
     if (input_edges >= CLKI_DIV) begin
       input_edges = 0;
-      if (window_start > 0.0) begin
+      if (window_start > 0.0 && !free_running) begin
         window_length = $realtime - window_start;
         if (good_windows < LOCK_WINDOWS) good_windows = good_windows + 1;
       end
+      free_running = 1'b0;
       window_start = $realtime;
       LOCK = !RST && good_windows >= LOCK_WINDOWS;
     end
@@ -110,6 +114,7 @@ module EHXPLLL (
       #(window_length / 4.0);
       if ($realtime - window_start > 1.5 * window_length) begin
         window_start = window_start + window_length;
+        free_running = 1'b1;
         good_windows = 0;
         LOCK = 1'b0;
       end
@@ -118,7 +123,9 @@ module EHXPLLL (
     end
   end
 
-  // time to the next edge of an output, and the level after it
+  // Time to the next edge of an output, and the level after it. The edge is
+  // at least a quarter cycle away, so a window start that jumps at a relock
+  // gives no runt pulse.
   task automatic next_edge(input integer divider, input integer cphase, input integer fphase,
                            output realtime delay, output reg level);
     realtime vco;
@@ -128,7 +135,7 @@ module EHXPLLL (
     vco  = window_length / VCO_PER_WINDOW;
     half = vco * divider / 2.0;
     base = window_start + vco * ((cphase - (divider - 1)) + fphase / 8.0);
-    edges = $floor(($realtime - base) / half + 0.001) + 1.0;
+    edges = $floor(($realtime - base) / half + 0.5) + 1.0;
     level = (edges - 2.0 * $floor(edges / 2.0)) == 0.0;
     delay = base + edges * half - $realtime;
   endtask
