@@ -10,6 +10,18 @@ import sys
 import zlib
 
 SCALE = 4
+
+# logic is coloured by the unit that owns most cells of a tile
+UNITS = [
+    (r"filter\.g_lane\[0\]", (40, 90, 200)),
+    (r"filter\.g_lane\[1\]", (110, 170, 240)),
+    (r"filter\.u_(read_table|chunk_scheduler|event_queue|memory_port)", (40, 160, 70)),
+    (r"filter\.u_(target_store|trace_capture)", (150, 210, 110)),
+    (r"filter\.", (230, 200, 40)),
+    (r"host\.", (200, 90, 160)),
+    (r"(sdram|bridge)\.", (120, 70, 40)),
+]
+LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 COLOURS = {
     "TRELLIS_COMB": (60, 110, 200),
     "TRELLIS_FF": (60, 110, 200),
@@ -43,18 +55,30 @@ def main():
     design = json.load(open(sys.argv[1]))
     cells = next(iter(design["modules"].values()))["cells"]
     places = []
-    for cell in cells.values():
+    for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if match:
-            places.append((int(match.group(1)), int(match.group(2)), cell["type"]))
+            places.append((int(match.group(1)), int(match.group(2)), cell["type"], name))
     if not places:
         sys.exit("place_png: no placed cells in " + sys.argv[1])
     width = (max(p[0] for p in places) + 1) * SCALE
     height = (max(p[1] for p in places) + 1) * SCALE
     pixels = bytearray([245] * (width * height * 3))
-    for x, y, kind in places:
-        colour = COLOURS.get(kind, (120, 120, 120))
+    # count the owning unit of the logic cells in each tile
+    votes = {}
+    for x, y, kind, name in places:
+        if kind in LOGIC:
+            unit = next((index for index, (pattern, _) in enumerate(UNITS) if re.match(pattern, name)), len(UNITS))
+            tile = votes.setdefault((x, y), {})
+            tile[unit] = tile.get(unit, 0) + 1
+    for x, y, kind, name in places:
+        if kind in LOGIC:
+            tile = votes[(x, y)]
+            unit = max(tile, key=tile.get)
+            colour = UNITS[unit][1] if unit < len(UNITS) else (120, 120, 120)
+        else:
+            colour = COLOURS.get(kind, (120, 120, 120))
         for dy in range(SCALE - 1):
             for dx in range(SCALE - 1):
                 offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3

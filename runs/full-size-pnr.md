@@ -1,0 +1,106 @@
+# Full-size place and route
+
+The whole design (`levanter_top` with `read_filter` at W = 64, two lanes, 16
+targets, 2,048 channels) was synthesized and placed and routed once at full
+size on the LFE5U-85F-8, CABGA381, from a clean checkout of commit be3c531.
+Timing closure was not required for this run, and it is not met.
+
+## Commands
+
+```sh
+git worktree add wt-be3c531 be3c531 && cd wt-be3c531
+make -C syn/top synth pack
+make -C syn/top pnr PLACER=static SEED=2 THREADS=3
+```
+
+The synthesis is `synth_ecp5 -abc9 -nowidelut` in Yosys 0.69 with
+`read_slang`, and the router is nextpnr-ecp5 0.11.1's router2. Seed 1 was
+started at the same time and had not finished routing when this record was
+written (8,656 overused wires at its ninth router2 iteration after about 35
+minutes); seed 2 finished with router2 in 739 s.
+
+## Use against the estimates
+
+| Resource | Used | Device | Estimate |
+|---|---|---|---|
+| Logic cells (LUT4 and carry halves) | 62,667 | 83,640 | about 43,500 LUTs |
+| LUT4 after synthesis | 46,732 | | |
+| CCU2C | 5,749 | | |
+| FF | 30,822 | 83,640 | |
+| DP16KD | 152 | 208 | 122 |
+| MULT18X18D | 5 | 156 | 12 |
+| EHXPLLL | 3 | 4 | |
+| I/O | 83 | 365 | |
+
+The lanes take most of the logic: one lane alone is 25,753 cells at W = 64
+(`runs/lane-ooc.md`) against 11,500 LUTs estimated. The target store takes 36
+block RAMs instead of 18 because the true dual-port wrapper is not inferred,
+and the per-read table 27.
+
+## Clocks
+
+| Clock | Target | Achieved, seed 2 | Worst path |
+|---|---|---|---|
+| `clk_core` | 50 MHz | 46.95 MHz, fails | 21.3 ns, read table record push to the write enable of its record queue (LUT RAM) |
+| `clk_mem` | 133.33 MHz | 62.66 MHz, fails | 15.96 ns, SDRAM controller bank and row compare through the memory bridge's request FIFO pop to its output register |
+| `clk_eth_tx` | 125 MHz | 105.55 MHz, fails | 9.47 ns, framer reply RAM read enable through LUTs |
+| `rgmii_rxc` | 125 MHz | 116.31 MHz, fails | 8.60 ns, RGMII receive control through LUTs to the receive MAC's FIFO data enable |
+| `clk_link` | 100 MHz | 152.56 MHz, met | |
+
+From the log:
+
+```
+ERROR: Max frequency for clock '$glbnet$rgmii_rxc$TRELLIS_IO_IN': 116.31 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_link': 152.56 MHz (PASS at 100.00 MHz)
+ERROR: Max frequency for clock              '$glbnet$clk_eth_tx': 105.55 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock                 '$glbnet$clk_mem': 62.66 MHz (FAIL at 133.33 MHz)
+ERROR: Max frequency for clock                '$glbnet$clk_core': 46.95 MHz (FAIL at 50.00 MHz)
+```
+
+Hold was not reported by nextpnr and was not checked.
+
+## Clock crossings
+
+`syn/top/crossings_dump.py` ran after routing and `syn/top/check_crossings.py`
+checked the routed delay of every flip-flop to flip-flop arc between two
+clocks, directly or through one LUT, against the shorter of the two clock
+periods: 73 buses, 73 passed, 0 failed. The worst arcs were reset requests
+(core to memory, 4.40 ns through the reset combining LUT, limit 7.5 ns); the
+gray pointers of every async FIFO stayed below 1 ns with a spread below
+0.6 ns.
+
+```
+crossings: ok core->mem bridge.request_fifo.published_gray bits 10 worst 0.73 ns spread 0.21 ns limit 7.5 ns
+crossings: ok mem->core bridge.response_fifo.published_gray bits 9 worst 0.91 ns spread 0.53 ns limit 7.5 ns
+crossings: ok eth_rx->eth_tx host.frame_fifo.write_gray bits 12 worst 0.79 ns spread 0.28 ns limit 8.0 ns
+crossings: 73 passed, 0 failed
+```
+
+## Placement
+
+`full-size-pnr-be3c531-seed2.png` shows the placement, one pixel group per
+tile, coloured by the unit that owns most of its logic: lane 0 dark blue,
+lane 1 light blue, per-read table, scheduler, event queue and memory port
+green, target store and trace light green, the rest of the read filter
+yellow, the host port pink, the SDRAM controller and memory bridge brown,
+block RAMs orange, I/O red. The memory controller sits at the right edge by
+the SDRAM pins with lane 0 between it and the scheduler, which lengthens the
+memory clock's routes.
+
+## Earlier attempts on the same design
+
+| Run | Result |
+|---|---|
+| `synth_ecp5 -abc9`, heap placer, router1 | 63,855 logic cells (76%); after about an hour of routing still 200,521 overused wires; stopped |
+| `-abc9 -nowidelut`, heap placer, router2 | 74,800 overused wires at the second iteration; stopped |
+| `-abc9 -nowidelut`, static placer, router2, seed 1 | 6,073 overused wires at the sixteenth iteration after 45 minutes |
+| `-abc9 -nowidelut`, static placer, router2, seed 2 | routed, figures above |
+
+## Next steps
+
+The memory clock path needs a registered pop decision in the bridge's
+request FIFO and a registered command decision in the controller. The core
+clock needs a register between the read table's record push and its record
+queue, then a look at the next core paths. The Ethernet paths need one
+register each. The lane area is the main cause of the long routes and slow
+routing.
