@@ -150,29 +150,66 @@ module memory_bridge (
     .rd_take   (entry_take)
   );
 
+  // Move entries into a two-slot stage that pops the FIFO from flops only. The controller
+  // decides its take late in the cycle, and that decision must not reach the FIFO output enables.
+  logic [143:0] slot [2];
+  logic [1:0]   slot_count;
+  logic         slot_head;
+  logic         slot_tail;
+  logic         head_valid;
+  logic [143:0] head;
+  logic         pop;
+
+  assign entry_take = entry_valid && slot_count != 2'd2;
+  assign head_valid = slot_count != 2'd0;
+  assign head       = slot[slot_head];
+
+  always_ff @(posedge clk_mem)
+    if (entry_take) slot[slot_tail] <= entry;
+
+  always_ff @(posedge clk_mem or negedge mem_side_n)
+    if (!mem_side_n) begin
+      slot_count <= '0;
+      slot_head  <= 1'b0;
+      slot_tail  <= 1'b0;
+    end else begin
+      slot_count <= slot_count + 2'(entry_take) - 2'(pop);
+      if (entry_take) slot_tail <= ~slot_tail;
+      if (pop)        slot_head <= ~slot_head;
+    end
+
   // split headers from beats on the memory side
   logic       in_write;
   logic [4:0] beats_to_pass;
-  logic [9:0] read_free;
   logic [9:0] read_reserved;
+  logic [9:0] read_free;
+  logic [9:0] read_headroom;
+  logic [1:0] read_taken;
+  logic [4:0] taken_beats;
   logic       room;
 
-  assign request_write = entry[0];
-  assign request_addr  = entry[20:1];
-  assign request_beats = entry[25:21];
-  assign beat_data     = entry[127:0];
-  assign beat_mask     = entry[143:128];
+  assign request_write = head[0];
+  assign request_addr  = head[20:1];
+  assign request_beats = head[25:21];
+  assign beat_data     = head[127:0];
+  assign beat_mask     = head[143:128];
 
-  assign room          = read_free - read_reserved >= 10'(request_beats);
-  assign request_valid = port_open && mem_side_n && !in_write && entry_valid && (request_write || room);
-  assign beat_valid    = in_write && entry_valid;
-  assign entry_take    = (request_valid && request_take) || (beat_valid && beat_take);
+  // Reserve a read's beats a cycle after its take and compare against headroom a cycle old.
+  // Both lag the take, so requests are held off for two cycles after each read is taken.
+  // The controller cannot take again that soon, so nothing is lost.
+  assign room          = read_taken == 2'b00 && read_headroom >= 10'(request_beats);
+  assign request_valid = port_open && mem_side_n && !in_write && head_valid && (request_write || room);
+  assign beat_valid    = in_write && head_valid;
+  assign pop           = (request_valid && request_take) || (beat_valid && beat_take);
 
   always_ff @(posedge clk_mem or negedge mem_side_n)
     if (!mem_side_n) begin
       in_write      <= 1'b0;
       beats_to_pass <= '0;
       read_reserved <= '0;
+      read_headroom <= '0;
+      read_taken    <= '0;
+      taken_beats   <= '0;
     end else begin
       if (request_valid && request_take && request_write) begin
         in_write      <= 1'b1;
@@ -181,9 +218,10 @@ module memory_bridge (
         beats_to_pass <= beats_to_pass - 1'b1;
         if (beats_to_pass == 5'd1) in_write <= 1'b0;
       end
-      read_reserved <= read_reserved
-                     + ((request_valid && request_take && !request_write) ? 10'(request_beats) : 10'd0)
-                     - 10'(read_push);
+      read_reserved <= read_reserved + (read_taken[0] ? 10'(taken_beats) : 10'd0) - 10'(read_push);
+      read_headroom <= read_free - read_reserved;
+      read_taken    <= {read_taken[0], request_valid && request_take && !request_write};
+      taken_beats   <= request_beats;
     end
 
   // return read beats in order

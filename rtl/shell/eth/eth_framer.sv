@@ -117,6 +117,7 @@ module eth_framer #(
   logic [10:0]  body_index;
   logic [7:0]   body_word;
   logic [31:0]  body_data;
+  logic [31:0]  body_word_data;
   logic [127:0] body;
   logic         body_load;
   logic         drop_pop;
@@ -164,10 +165,14 @@ module eth_framer #(
     .wr_addr (data_index),
     .wr_data (data_value),
     .rd_clk  (clk),
-    .rd_en   (state == PREPARE || body_load),
-    .rd_addr (state == PREPARE && step != 3'd4 ? 8'd0 : body_word),
+    .rd_en   (1'b1),
+    .rd_addr (body_word),
     .rd_data (body_data)
   );
+
+  // Register the RAM output before the body multiplexer. A word is needed four pulls after
+  // its address changes, so the extra cycle costs nothing.
+  always_ff @(posedge clk) body_word_data <= body_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -201,11 +206,12 @@ module eth_framer #(
       // a record index holds for 16 bytes, so this compare can be a cycle old
       more_records <= body_index[10:4] != record_count - 1'b1;
 
-      // the next reply word is read while the current one goes out
+      // Read the reply RAM on every cycle from a registered address, so the late byte pull
+      // never reaches the RAM enable. The words do not change while a reply is out.
       if (body_load) begin
         body_word <= body_word + 1'b1;
         if (kind == KIND_RECORDS) body <= record_data;
-        else                      body <= {body_data, 96'h0};
+        else                      body <= {body_word_data, 96'h0};
       end
 
       case (state)
@@ -213,7 +219,7 @@ module eth_framer #(
         IDLE: begin
           step       <= '0;
           body_index <= '0;
-          body_word  <= 8'd1;
+          body_word  <= 8'd0;
           sent_last  <= 1'b0;
           if (reply_valid && !(stream_due && !records_last)) begin
             if (reply_arp) kind <= KIND_ARP;

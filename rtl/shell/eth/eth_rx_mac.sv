@@ -33,8 +33,6 @@ module eth_rx_mac #(
   logic        space;
   logic        frame_good;
 
-  // count the held byte too, it is written when the next one arrives
-  assign space      = fifo_free > (DEPTH_BITS+1)'(1);
   assign frame_good = !error && crc == CRC_RESIDUE && length >= 11'(MIN_FRAME);
 
   always_ff @(posedge clk or negedge rst_n)
@@ -50,7 +48,12 @@ module eth_rx_mac #(
       fifo_commit  <= 1'b0;
       fifo_discard <= 1'b0;
       drop_toggle  <= 1'b0;
+      space        <= 1'b0;
     end else begin
+      // Register the room check, less the byte written this cycle. It then only lags the
+      // reader by a cycle. The held byte counts too, it is written when the next one arrives.
+      space <= fifo_free > (DEPTH_BITS+1)'(fifo_write ? 2 : 1);
+
       fifo_write   <= 1'b0;
       fifo_commit  <= 1'b0;
       fifo_discard <= 1'b0;
