@@ -18,7 +18,7 @@ step() {
 
 step "lane testbench" tests/tb_lane/run.sh
 step "checks of the top-level checks" tests/scripts/selftest.sh
-step "top-level testbench" tests/tb_top/run.sh models shell ci ${TOP_SCENARIOS:-}
+step "top-level testbench" env PARALLEL=${PARALLEL:-3} tests/tb_top/run.sh models shell ci ${TOP_SCENARIOS:-}
 
 echo "run_all: $passed passed, $failed failed"
 [ $failed -eq 0 ]

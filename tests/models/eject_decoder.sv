@@ -23,7 +23,7 @@ module eject_decoder (
 
   task automatic report(input string message);
     errors++;
-    $display("eject_decoder: error at %0t ns: %s", $realtime, message);
+    $display("eject_decoder: error at %0.1f ns: %s", $realtime, message);
     if (log_file != 0) $fdisplay(log_file, "eject_error %s", message);
   endtask
 

@@ -45,7 +45,7 @@ module rgmii_host (
 
   task automatic report(input string message);
     errors++;
-    if (errors <= 40) $display("rgmii_host: error at %0t ns: %s", $realtime, message);
+    if (errors <= 40) $display("rgmii_host: error at %0.1f ns: %s", $realtime, message);
     if (log_file != 0) $fdisplay(log_file, "host_error %s", message);
   endtask
 

@@ -43,7 +43,7 @@ module sdram_model #(
 
   task automatic report(input string message);
     errors++;
-    if (errors <= 20) $display("sdram_model: error at %0t ns, edge %0d: %s", $realtime, edges, message);
+    if (errors <= 20) $display("sdram_model: error at %0.1f ns, edge %0d: %s", $realtime, edges, message);
   endtask
 
   // bank state
@@ -56,6 +56,7 @@ module sdram_model #(
   longint      last_mode = -1000;
   realtime     last_refresh_time = -1.0;
   realtime     worst_refresh_gap = 0.0;
+  bit          refresh_missing = 1'b0;
 
   // initialization
   bit      initialized = 1'b0;
@@ -205,6 +206,7 @@ module sdram_model #(
           report($sformatf("refresh gap of %0.1f ns", $realtime - last_refresh_time));
         last_refresh = edges;
         last_refresh_time = $realtime;
+        refresh_missing = 1'b0;
         refreshes++;
         if (!initialized && precharged_all) init_refreshes++;
       end
@@ -233,11 +235,15 @@ module sdram_model #(
       initialized = 1'b1;
       inits++;
       last_refresh_time = $realtime;
-      $display("sdram_model: initialized at %0t ns (burst length %0d)", $realtime, burst_length);
+      $display("sdram_model: initialized at %0.1f ns (burst length %0d)", $realtime, burst_length);
     end
-    if (initialized && last_refresh_time >= 0.0 && $realtime - last_refresh_time > REFRESH_INTERVAL + 1000.0) begin
+    // report a missing refresh once, and keep measuring the gap for the worst case
+    if (initialized && last_refresh_time >= 0.0 && $realtime - last_refresh_time > worst_refresh_gap)
+      worst_refresh_gap = $realtime - last_refresh_time;
+    if (initialized && last_refresh_time >= 0.0 && $realtime - last_refresh_time > REFRESH_INTERVAL + 1000.0
+        && !refresh_missing) begin
       report($sformatf("no refresh for %0.1f ns", $realtime - last_refresh_time));
-      last_refresh_time = $realtime;
+      refresh_missing = 1'b1;
     end
   end
 

@@ -7,27 +7,39 @@ import sys
 CHANNELS = 2048
 LEVELS = 384
 MAX_WORDS = 256
+CHUNK = 64
+MAX_EVENTS = 512
+MIN_EVENT = 5
+MAX_EVENT = 255
 
 # register map
 EVENT_THRESHOLD = 0x00000C
 READ_TIMEOUT = 0x000010
 TARGET_MASK = 0x000014
 TRACE_CONTROL = 0x00001C
+TEST_CONTROL = 0x000024
 CHANNEL_BASE = 0x010000
 LEVEL_BASE = 0x100000
 THRESHOLD_BASE = 0x110000
 TRACE_BASE = 0x120000
 
+# TEST_CONTROL bits
+LANE_ONE_FIRST = 1
+HOLD_CHUNKS = 2
+
+# A held chunk waits in the model until this many rows have passed.
+HOLD_LATENCY = 1000000
+
 # scenario actions placed before a chosen row
-SCENARIOS = {
-    'ci': [],
-    'crc_errors': [],
-    'link_stop': ['link_stop'],
-    'link_reset': ['link_reset'],
-    'memory_reset_store': ['memory_reset_store'],
-    'memory_reset_load': ['memory_reset_load'],
-    'core_reset': ['core_reset'],
-    'transmit_reset': ['transmit_reset'],
+ACTIONS = {
+    'link_stop': 'link_stop',
+    'link_reset': 'link_reset',
+    'memory_reset_store': 'memory_reset_store',
+    'memory_reset_load': 'memory_reset_load',
+    'core_reset': 'core_reset',
+    'core_reset_load': 'core_reset_load',
+    'transmit_reset': 'transmit_reset',
+    'memory_reset_held': 'memory_reset_now',
 }
 
 # actions that cut the row they hit, which the model then sees as dropped
@@ -48,6 +60,10 @@ def read_case(path):
         return handle.read().splitlines()
 
 
+def is_row(words):
+    return bool(words) and words[0] in ('row', 'drop')
+
+
 def cut_case(lines, rows, crc_every):
     """Keep directives and rows up to a row count, without expect lines."""
     kept = []
@@ -59,7 +75,11 @@ def cut_case(lines, rows, crc_every):
             continue
         if words[0] in ('expect', 'expect_width'):
             continue
-        if words[0] in ('row', 'drop'):
+        # the hardware serves chunks at once, so a case latency is replaced by holds
+        if words[0] == 'latency':
+            kept.append('# case latency dropped: ' + line)
+            continue
+        if is_row(words):
             if rows is not None and seen >= rows:
                 break
             # turn every n-th row into a row with a bad CRC
@@ -70,6 +90,251 @@ def cut_case(lines, rows, crc_every):
     return kept, seen
 
 
+def mirror_tables(lines):
+    """Copy the bank 1 tables of the setup into bank 0, after the setup's commit of bank 1."""
+    copies = []
+    for line in lines:
+        words = line.split()
+        if is_row(words):
+            break
+        if words and words[0] in ('levels', 'thresholds', 'mask') and words[1] == '1':
+            copies.append(' '.join([words[0], '0'] + words[2:]))
+    if not copies:
+        fail('the case has no bank 1 tables to copy')
+    return copies
+
+
+def insert_lines(lines, inserts, lanes):
+    """Place directives before rows, with holds as model latency and TEST_CONTROL writes.
+
+    inserts maps a row index to a list of directives. A directive 'hold 1' or
+    'hold 0' sets the hold bit, 'lanes 1' or 'lanes 0' the lane order bit, and
+    'expect_status S' marks the next directive with the reply status it needs.
+    """
+    control = LANE_ONE_FIRST if lanes else 0
+    out = []
+    seen = 0
+    first_row = True
+
+    def place(directives):
+        nonlocal control
+        for directive in directives:
+            words = directive.split()
+            if words[0] == 'hold':
+                control = (control & ~HOLD_CHUNKS) | (HOLD_CHUNKS if number(words[1]) else 0)
+                out.append('# test_control %d' % control)
+                out.append('latency %d' % (HOLD_LATENCY if number(words[1]) else 0))
+            elif words[0] == 'lanes':
+                control = (control & ~LANE_ONE_FIRST) | (LANE_ONE_FIRST if number(words[1]) else 0)
+                out.append('# test_control %d' % control)
+            elif words[0] == 'expect_status':
+                out.append('# expect_status %d' % number(words[1]))
+            else:
+                out.append(directive)
+
+    for line in lines:
+        words = line.split()
+        if is_row(words):
+            if first_row and control:
+                out.append('# test_control %d' % control)
+            first_row = False
+            place(inserts.get(seen, []))
+            seen += 1
+        out.append(line)
+    place(inserts.get(seen, []))
+    for row in inserts:
+        if row > seen:
+            fail('an insert at row %d lies past the last row %d' % (row, seen))
+    return out
+
+
+def timeline(lines):
+    """Run the segmenter rules over the case and list each read's rows.
+
+    Returns the reads in start order with channel, read number, start row,
+    end row and kind, event count, and for every full chunk the row in which
+    it becomes ready and the row in which the model serves it. Rows count
+    from 0.
+    """
+    threshold = 0x100
+    timeout = 0
+    idle = 0
+    active = []
+    latency = 0
+    enabled = {}
+    open_level = {}
+    phase = {}
+    state = {}
+    read_number = {}
+    current = {}
+    reads = []
+    fifo = []
+    disables = []
+    commits = []
+    row_index = -1
+    counts = dict(rows=0, dropped=0, events=0)
+
+    def emit(channel):
+        counts['events'] += 1
+        read = current.get(channel)
+        if read is None:
+            return
+        k = read['events']
+        read['events'] += 1
+        if k < MAX_EVENTS and k % CHUNK == CHUNK - 1:
+            chunk = dict(read=read, index=k // CHUNK, ready=row_index, served=None)
+            read['chunks'].append(chunk)
+            fifo.append(chunk)
+
+    def end(channel, kind):
+        n, total, samples = state[channel]
+        if n >= MIN_EVENT:
+            emit(channel)
+        read = current.pop(channel, None)
+        if read is not None:
+            read['end'] = row_index
+            read['kind'] = kind
+
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith('#'):
+            continue
+        key = words[0]
+        if key == 'event_threshold':
+            threshold = number(words[1])
+        elif key == 'read_timeout':
+            timeout = number(words[1])
+        elif key == 'idle':
+            idle = number(words[1])
+        elif key == 'active':
+            active = [number(w) for w in words[1:]]
+        elif key == 'latency':
+            latency = number(words[1])
+        elif key == 'commit':
+            commits.append((row_index + 1, number(words[1])))
+        elif key == 'settings':
+            channel = number(words[1])
+            if not enabled.get(channel):
+                open_level[channel] = number(words[2])
+        elif key == 'control':
+            channel, enable = number(words[1]), number(words[2])
+            if enabled.get(channel, 0) and not enable:
+                disables.append((row_index + 1, channel))
+                current.pop(channel, None)
+            if enabled.get(channel, 0) != enable:
+                phase[channel] = 'unknown'
+            enabled[channel] = enable
+        elif is_row(words):
+            row_index += 1
+            counts['dropped' if key == 'drop' else 'rows'] += 1
+            if key == 'row':
+                values = dict(zip(active, (number(w) for w in words[1:])))
+                for channel in sorted(c for c in enabled if enabled[c]):
+                    x = values.get(channel, idle)
+                    level = open_level.get(channel, 0xFFFF)
+                    if phase.get(channel, 'unknown') == 'unknown':
+                        if x >= level:
+                            phase[channel] = 'open'
+                        continue
+                    if phase[channel] == 'open':
+                        if x < level:
+                            read_number[channel] = (read_number.get(channel, 0) + 1) & 0xFFFF
+                            read = dict(channel=channel, read=read_number[channel], start=row_index, end=None,
+                                        kind='open', events=0, chunks=[])
+                            reads.append(read)
+                            current[channel] = read
+                            state[channel] = (1, x, 1)
+                            phase[channel] = 'read'
+                        continue
+                    n, total, samples = state[channel]
+                    if x >= level:
+                        end(channel, 'end')
+                        phase[channel] = 'open'
+                        continue
+                    if timeout and samples >= timeout:
+                        end(channel, 'timeout')
+                        phase[channel] = 'unknown'
+                        continue
+                    samples += 1
+                    if (n >= MIN_EVENT and abs(x * n - total) > threshold * n) or n == MAX_EVENT:
+                        emit(channel)
+                        state[channel] = (1, x, samples)
+                    else:
+                        state[channel] = (n + 1, total + x, samples)
+            # the model serves ready chunks at the end of the row once their latency has passed
+            while fifo and fifo[0]['ready'] + latency <= row_index:
+                fifo.pop(0)['served'] = row_index
+    counts['reads'] = len(reads)
+    counts['chunks'] = sum(len(read['chunks']) for read in reads)
+    return reads, disables, counts
+
+
+def describe(reads, channel=None):
+    out = []
+    for read in reads:
+        if channel is not None and read['channel'] != channel:
+            continue
+        chunks = ' '.join('%d:%d>%s' % (c['index'], c['ready'], c['served']) for c in read['chunks'])
+        out.append('channel %d read %d rows %d to %s (%s), %d events, chunks %s'
+                   % (read['channel'], read['read'], read['start'], read['end'], read['kind'], read['events'],
+                      chunks or 'none'))
+    return out
+
+
+def find_read(reads, channel, read_number):
+    for read in reads:
+        if read['channel'] == channel and read['read'] == read_number:
+            return read
+    fail('no read %d on channel %d in the case' % (read_number, channel))
+
+
+def held_at_end(read):
+    """The read ended while its last full chunk still waited."""
+    if read['end'] is None or not read['chunks']:
+        return None
+    last = read['chunks'][-1]
+    if last['served'] is None or last['served'] > read['end'] or (last['served'] == read['end']
+                                                                  and last['ready'] < read['end']):
+        return last
+    return None
+
+
+def check_conditions(reads, disables, conditions):
+    """Confirm that the scenario puts the design in the state it is meant to test."""
+    for condition in conditions:
+        words = condition.split()
+        kind = words[0]
+        channel, read_number = number(words[1]), number(words[2])
+        read = find_read(reads, channel, read_number)
+        ok = False
+        if kind == 'ended_held':
+            ok = held_at_end(read) is not None
+        elif kind == 'behind':
+            last = held_at_end(read)
+            ahead = [r for r in reads if r is not read for c in r['chunks']
+                     if last and c['ready'] <= last['ready'] and c['served'] is not None
+                     and c['served'] >= last['served']]
+            ok = last is not None and len(ahead) > 0
+        elif kind == 'two_unresolved':
+            last = held_at_end(read)
+            following = find_read(reads, channel, read_number + 1)
+            ok = last is not None and last['served'] is not None and following['start'] <= last['served']
+        elif kind == 'timeout_boundary':
+            ok = (read['kind'] == 'timeout' and read['events'] % CHUNK == 0 and read['chunks']
+                  and read['chunks'][-1]['ready'] == read['end'] and held_at_end(read) is not None)
+        elif kind == 'disabled_held':
+            ok = any(c == channel and any(ch['ready'] < row and (ch['served'] is None or ch['served'] >= row)
+                                          for ch in read['chunks']) for row, c in disables)
+        elif kind == 'no_chunks':
+            ok = all(not r['chunks'] for r in reads)
+        else:
+            fail('unknown condition ' + kind)
+        print('make_stimulus: condition %s: %s' % (condition, 'holds' if ok else 'does NOT hold'))
+        if not ok:
+            print('\n'.join('make_stimulus:   ' + line for line in describe(reads, channel)))
+            fail('the scenario does not reach the state it tests')
+
+
 def write_command(out, address, values, status):
     for start in range(0, len(values), MAX_WORDS):
         part = values[start:start + MAX_WORDS]
@@ -77,17 +342,31 @@ def write_command(out, address, values, status):
                                                 ' '.join('0x%x' % v for v in part)))
 
 
-def stimulus(lines, refused, trace_entries, actions):
+def stimulus(lines, refused, trace_entries, actions, counters):
     out = ['subscribe']
     active = []
     idle = 0
     row_index = 0
+    wanted_status = None
+    status_marks = []
     for line_number, line in enumerate(lines, 1):
         words = line.split()
-        if not words or words[0].startswith('#'):
+        if not words:
             continue
         key = words[0]
+        # test controls and status marks ride on comment lines, which the model skips
+        if key == '#' and len(words) == 3 and words[1] == 'test_control':
+            write_command(out, TEST_CONTROL, [number(words[2])], 0)
+            continue
+        if key == '#' and len(words) == 3 and words[1] == 'expect_status':
+            wanted_status = number(words[2])
+            continue
+        if key.startswith('#'):
+            continue
         status = 1 if line_number in refused else 0
+        if wanted_status is not None:
+            status_marks.append((line_number, wanted_status, status))
+            wanted_status = None
         if key == 'idle':
             idle = number(words[1])
         elif key == 'active':
@@ -121,7 +400,7 @@ def stimulus(lines, refused, trace_entries, actions):
             out.append('commit %d' % number(words[1]))
         elif key == 'trace':
             write_command(out, TRACE_CONTROL, [number(words[1]) | 1 << 16], status)
-        elif key in ('row', 'drop'):
+        elif is_row(words):
             samples = [number(w) for w in words[1:]]
             if len(samples) != len(active):
                 fail('line %d: %d samples for %d active channels' % (line_number, len(samples), len(active)))
@@ -136,6 +415,13 @@ def stimulus(lines, refused, trace_entries, actions):
         else:
             fail('line %d: unknown directive %s' % (line_number, key))
 
+    # the writes that a scenario places to be refused or taken must get that status from the model too
+    for line_number, wanted, status in status_marks:
+        print('make_stimulus: line %d: the model gives status %d, the scenario needs %d'
+              % (line_number, status, wanted))
+        if status != wanted:
+            fail('the model does not give line %d the status that the scenario tests' % line_number)
+
     # read back the trace entries that the model wrote, one run of addresses at a time
     out.append('drain')
     addresses = sorted(trace_entries)
@@ -146,8 +432,20 @@ def stimulus(lines, refused, trace_entries, actions):
             run = []
         if address is not None:
             run.append(address)
+    if counters:
+        out.append('counters')
     out.append('end')
     return out
+
+
+def parse_inserts(items):
+    inserts = {}
+    for item in items:
+        row, _, directive = item.partition(':')
+        if not directive:
+            fail('an insert is ROW:DIRECTIVE, not %r' % item)
+        inserts.setdefault(int(row), []).append(directive.strip())
+    return inserts
 
 
 def main():
@@ -156,36 +454,43 @@ def main():
     case_parser = sub.add_parser('case', help='write the case that the model runs')
     case_parser.add_argument('case')
     case_parser.add_argument('--rows', type=int)
-    case_parser.add_argument('--scenario', default='ci', choices=sorted(SCENARIOS))
     case_parser.add_argument('--crc-every', type=int, default=0)
-    case_parser.add_argument('--action-row', type=int, default=0)
+    case_parser.add_argument('--cut-row', type=int, help='row that the scenario cuts, seen as dropped')
     case_parser.add_argument('--after-row', type=int, help='write the case seen after a core reset at this row')
+    case_parser.add_argument('--insert', action='append', default=[], metavar='ROW:DIRECTIVE',
+                             help='place a directive before a row (hold 0/1, lanes 0/1, expect_status S, '
+                                  'or a case directive)')
+    case_parser.add_argument('--mirror', action='store_true', help='copy the bank 1 tables into bank 0 at row 0')
+    case_parser.add_argument('--lanes', type=int, default=0, help='start with lane 1 first')
+    case_parser.add_argument('--condition', action='append', default=[],
+                             help='state that the scenario must reach, checked on the case timeline')
+    case_parser.add_argument('--timeline', help='write every read and chunk row to this file')
+    case_parser.add_argument('--counts', help='write the rows, drops, events, reads and chunks to this file')
     case_parser.add_argument('--out', required=True)
     stim_parser = sub.add_parser('stim', help='write the testbench stimulus')
     stim_parser.add_argument('case')
     stim_parser.add_argument('model')
-    stim_parser.add_argument('--scenario', default='ci', choices=sorted(SCENARIOS))
+    stim_parser.add_argument('--action', help='scenario action')
     stim_parser.add_argument('--action-row', type=int, default=0)
+    stim_parser.add_argument('--counters', action='store_true', help='read the counters at the end')
     stim_parser.add_argument('--out', required=True)
     options = parser.parse_args()
-
-    actions = {}
-    if SCENARIOS[options.scenario]:
-        if options.action_row <= 0:
-            fail('scenario %s needs --action-row' % options.scenario)
-        actions[options.action_row] = SCENARIOS[options.scenario]
 
     if options.command == 'case':
         lines, rows = cut_case(read_case(options.case), options.rows, options.crc_every)
         # a cut row reaches no channel, as a dropped row does
-        if any(a in CUTTING for a in SCENARIOS[options.scenario]):
+        if options.cut_row is not None:
             seen = 0
             for index, line in enumerate(lines):
                 words = line.split()
-                if words and words[0] in ('row', 'drop'):
-                    if seen == options.action_row:
+                if is_row(words):
+                    if seen == options.cut_row:
                         lines[index] = 'drop ' + ' '.join(words[1:])
                     seen += 1
+        inserts = parse_inserts(options.insert)
+        if options.mirror:
+            inserts[0] = mirror_tables(lines) + inserts.get(0, [])
+        lines = insert_lines(lines, inserts, options.lanes)
         # after a core reset the setup is loaded again and the rows go on
         if options.after_row is not None:
             setup = []
@@ -193,17 +498,26 @@ def main():
             seen = 0
             for line in lines:
                 words = line.split()
-                if words and words[0] in ('row', 'drop'):
+                if is_row(words):
                     seen += 1
                 if seen > options.after_row:
                     after.append(line)
-                elif not words or words[0] not in ('row', 'drop'):
+                elif not is_row(words):
                     setup.append(line)
             lines = setup + after
             rows -= options.after_row
+        reads, disables, counts = timeline(lines)
+        if options.counts:
+            with open(options.counts, 'w') as handle:
+                handle.write(' '.join('%s %d' % item for item in sorted(counts.items())) + '\n')
+        if options.timeline:
+            with open(options.timeline, 'w') as handle:
+                handle.write('\n'.join(describe(reads)) + '\n')
+        check_conditions(reads, disables, options.condition)
         with open(options.out, 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
-        print('make_stimulus: %s: %d rows' % (options.out, rows))
+        print('make_stimulus: %s: %d rows, %d reads, %d full chunks'
+              % (options.out, rows, len(reads), sum(len(r['chunks']) for r in reads)))
         return
 
     refused = set()
@@ -222,7 +536,12 @@ def main():
                 records += 1
             else:
                 fail('unknown model line: ' + line.strip())
-    out = stimulus(read_case(options.case), refused, trace_entries, actions)
+    actions = {}
+    if options.action:
+        if options.action not in ACTIONS:
+            fail('unknown action ' + options.action)
+        actions[options.action_row] = [ACTIONS[options.action]]
+    out = stimulus(read_case(options.case), refused, trace_entries, actions, options.counters)
     with open(options.out, 'w') as handle:
         handle.write('\n'.join(out) + '\n')
     print('make_stimulus: %s: %d lines, %d model records, %d refused directives, %d trace entries'

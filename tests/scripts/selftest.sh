@@ -24,13 +24,16 @@ expect() {
 
 # model output for a case with ejects and a trace
 make -s -C model BUILD_DIR="$build" >/dev/null || { note "model build failed"; echo "selftest: 0 passed, 1 failed"; exit 1; }
-"$build/model/lvmodel" run tests/cases/ci.lvc --out "$build/model.txt" 2>/dev/null
+python3 tests/scripts/make_stimulus.py case tests/cases/ci.lvc --timeline "$build/timeline.txt" \
+  --counts "$build/counts.txt" --out "$build/case.lvc" >/dev/null
+"$build/model/lvmodel" run "$build/case.lvc" --out "$build/model.txt" 2>"$build/model.log"
 
 # Write the log that a correct run would give: every model read as a
 # record, an eject for each eject decision, and the trace entries.
-python3 - "$build/model.txt" "$build/good.log" <<'EOF'
+python3 - "$build/model.txt" "$build/good.log" "$build/counts.txt" "$build/model.log" <<'EOF'
 import sys
 number = 0
+ejects = 0
 with open(sys.argv[1]) as model, open(sys.argv[2], 'w') as log:
     log.write('check arp passed\n')
     for line in model:
@@ -42,13 +45,23 @@ with open(sys.argv[1]) as model, open(sys.argv[2], 'w') as log:
                       candidate, valid, bank, sent, count, cost, number))
             if sent:
                 log.write('eject %d %d %d\n' % (channel, read, number))
+                ejects += 1
             number += 1
         elif words[0] == 'trace':
             entry = int(words[4], 16)
             log.write('trace_entry %d %d %d\n' % (int(words[3]), entry & 0xFFFFFFFF, entry >> 32))
+    counts = open(sys.argv[3]).read().split()
+    counts = dict(zip(counts[0::2], map(int, counts[1::2])))
+    model_log = open(sys.argv[4]).read().split()
+    jobs = int(model_log[model_log.index('jobs,') - 1])
+    log.write('counters %d %d %d %d %d %d %d 0 0 0 %d 0\n' % (counts['rows'], counts['dropped'], counts['events'],
+              counts['reads'], counts['chunks'], jobs, number, ejects))
     log.write('summary rows 0\n')
 EOF
-compare() { python3 tests/scripts/compare_records.py "$build/model.txt" "$@"; }
+compare() {
+  python3 tests/scripts/compare_records.py "$build/model.txt" --timeline "$build/timeline.txt" \
+    --counts "$build/counts.txt" --model-log "$build/model.log" "$@"
+}
 mutate() { sed "$1" "$build/good.log" >"$build/$2.log.in"; }
 
 expect pass correct_log compare "$build/good.log"
@@ -72,6 +85,31 @@ mutate '$ a check sdram failed 1 errors' check
 expect fail failed_check compare "$build/check.log.in"
 mutate '$ a something odd' odd
 expect fail unparsed_line compare "$build/odd.log.in"
+
+# counters, lost reads and the scenario set-up
+mutate 's/^counters \([0-9]* [0-9]* [0-9]* [0-9]* [0-9]*\) \([0-9]*\)/counters \1 1\2/' jobs
+expect fail changed_job_counter compare "$build/jobs.log.in"
+mutate '/^counters/d' nocounters
+expect fail missing_counters compare "$build/nocounters.log.in"
+# turn the first keep record into a lost one
+first_read=$(sed -n 's/^read \([0-9]*\) \([0-9]*\) 1 .*/\1 \2/p' "$build/model.txt" | head -1)
+lost_channel=${first_read% *}
+lost_read=${first_read#* }
+awk -v read="$lost_read" -v channel="$lost_channel" \
+  '$1 == "record" && $3 == read && $4 == channel { $5 = 0; $6 = 7; $7 = 0; $8 = 0; $10 = 0 } { print }' \
+  "$build/good.log" >"$build/lost.log.in"
+expect pass lost_read_allowed compare "$build/lost.log.in" --no-trace --allow-lost --lost-before-row 100000 \
+  --expect-lost "$lost_channel:$lost_read"
+expect fail lost_read_after_reset compare "$build/lost.log.in" --no-trace --allow-lost --lost-before-row 1
+expect fail lost_read_missing compare "$build/good.log" --expect-lost "$lost_channel:$lost_read"
+expect fail condition_not_reached python3 tests/scripts/make_stimulus.py case tests/cases/requeue.lvc --rows 760 \
+  --condition "two_unresolved 12 1" --out "$build/requeue.lvc"
+python3 tests/scripts/make_stimulus.py case tests/cases/timeout.lvc --rows 420 --insert "380:hold 1" \
+  --insert "396:commit 0" --insert "396:expect_status 0" --insert "396:mask 1 0x0003" --out "$build/timeout.lvc" \
+  >/dev/null
+"$build/model/lvmodel" run "$build/timeout.lvc" --out "$build/timeout.txt" 2>/dev/null
+expect fail status_not_reached python3 tests/scripts/make_stimulus.py stim "$build/timeout.lvc" "$build/timeout.txt" \
+  --out "$build/timeout.stim"
 
 # the SDRAM model must catch two refresh commands one cycle apart
 note "running the shell smoke test with two refresh commands forced onto the pins"

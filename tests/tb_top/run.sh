@@ -24,8 +24,8 @@ finish() {
 scenarios=("$@")
 [ ${#scenarios[@]} -eq 0 ] && scenarios=(ci)
 if [ "${scenarios[0]}" = all ]; then
-  scenarios=(models shell ci crc_errors link_stop link_reset memory_reset_store memory_reset_load core_reset
-             transmit_reset requeue disable_queued bank_timeout)
+  scenarios=(models shell core_reset_hold ci crc_errors link_stop link_reset memory_reset_store memory_reset_load core_reset
+             core_reset_load transmit_reset requeue disable_queued bank_timeout bank_held memory_reset_held flood)
 fi
 
 for tool in make g++ python3 $simulator; do
@@ -52,33 +52,35 @@ includes="-I$build/include -I/usr/local/share/yosys/ecp5"
 
 note "building the testbench with $simulator"
 if [ "$simulator" = verilator ]; then
-  # The shared PLL model schedules no edge under Verilator, so the stand-in is used.
-  note "using tests/tb_top/pll_stand_in.sv in place of tests/sim_primitives/EHXPLLL.v"
+  # compile the simulation with -O2 in place of the default -Os
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j 8 \
+       -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
        --top-module tb_top -Mdir "$build/obj" -o tb_top $includes ${TB_DEFINES:-} \
        $rf_files rtl/wrappers/ecp5/*.sv $shell_files tests/sim_primitives/IDDRX1F.v \
-       tests/sim_primitives/ODDRX1F.v tests/tb_top/pll_stand_in.sv $tb_files >"$build/build.log" 2>&1; then
+       tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v $tb_files >"$build/build.log" 2>&1; then
     grep -E '%Error' "$build/build.log" | head -20; note "build failed"; failed=1; finish
   fi
   simulate() { "$build/obj/tb_top" "$@"; }
 else
   if ! iverilog -g2012 -s tb_top -o "$build/tb_top.vvp" $includes ${TB_DEFINES:-} \
-       $rf_files rtl/wrappers/ecp5/*.sv $shell_files tests/sim_primitives/*.v $tb_files >"$build/build.log" 2>&1; then
-    head -20 "$build/build.log"; note "build failed"; failed=1; finish
+       $rf_files rtl/wrappers/ecp5/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v \
+       tests/sim_primitives/EHXPLLL.v $tb_files >"$build/build.log" 2>&1; then
+    grep -v 'sorry: constant selects' "$build/build.log" | head -20; note "build failed"; failed=1; finish
   fi
   simulate() { vvp -n "$build/tb_top.vvp" "$@"; }
 fi
 
 # one scenario: case, model, stimulus, simulation, comparison
 run_scenario() {
-  local name=$1 case_file=$2 rows=$3 action_row=$4
-  shift 4
+  local name=$1 case_file=$2 rows=$3
+  shift 3
   local dir=$build/$name
-  local case_options=() compare_options=() tb_options=()
+  local case_options=() stim_options=() compare_options=() tb_options=()
   local option
   for option in "$@"; do
     case $option in
       case:*) case_options+=("${option#case:}") ;;
+      stim:*) stim_options+=("${option#stim:}") ;;
       compare:*) compare_options+=("${option#compare:}") ;;
       tb:*) tb_options+=("${option#tb:}") ;;
     esac
@@ -86,43 +88,53 @@ run_scenario() {
   rm -rf "$dir"; mkdir -p "$dir"
   note "scenario $name: $(basename "$case_file"), $rows rows"
 
-  python3 tests/scripts/make_stimulus.py case "$case_file" --rows "$rows" --scenario "$name" \
-    --action-row "$action_row" "${case_options[@]}" --out "$dir/case.lvc" || return 1
+  python3 tests/scripts/make_stimulus.py case "$case_file" --rows "$rows" "${case_options[@]}" \
+    --timeline "$dir/timeline.txt" --counts "$dir/counts.txt" --out "$dir/case.lvc" || return 1
   "$lvmodel" run "$dir/case.lvc" --out "$dir/model.txt" 2>"$dir/model.log" || { cat "$dir/model.log"; return 1; }
-  python3 tests/scripts/make_stimulus.py stim "$dir/case.lvc" "$dir/model.txt" --scenario "$name" \
-    --action-row "$action_row" --out "$dir/stim.txt" || return 1
+  python3 tests/scripts/make_stimulus.py stim "$dir/case.lvc" "$dir/model.txt" "${stim_options[@]}" --counters \
+    --out "$dir/stim.txt" || return 1
   local records
   records=$(grep -c '^read' "$dir/model.txt")
 
   # the number of records after a core reset is known only after the run
-  [ "$name" = core_reset ] && records=0
+  case $name in core_reset*) records=0 ;; esac
 
   note "scenario $name: simulating, $records model records"
+  local start=$SECONDS
   simulate +stim="$dir/stim.txt" +log="$dir/top.log" +scenario="$name" +records="$records" \
     "${tb_options[@]}" 2>&1 | tee "$dir/sim.log" | grep --line-buffered -E '^tb_top|error|sdram_model' | head -300
+  note "scenario $name: simulation took $((SECONDS - start)) s"
 
   # a core reset starts a second epoch, which the model sees as a fresh start at the logged row
-  if [ "$name" = core_reset ]; then
+  case $name in core_reset*)
     local first_row
     first_row=$(sed -n 's/^core_reset_row //p' "$dir/top.log")
     if [ -z "$first_row" ]; then
       note "scenario $name: the log names no core reset row"; return 1
     fi
     python3 tests/scripts/make_stimulus.py case "$case_file" --rows "$rows" --after-row "$first_row" \
-      --out "$dir/after.lvc" || return 1
+      "${case_options[@]}" --out "$dir/after.lvc" || return 1
     "$lvmodel" run "$dir/after.lvc" --out "$dir/after.txt" 2>>"$dir/model.log" || return 1
-    compare_options+=(--after-reset "$dir/after.txt")
-  fi
+    compare_options+=(--after-reset "$dir/after.txt") ;;
+  esac
   note "scenario $name: comparing with the model"
-  python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" "${compare_options[@]}"
+  python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
+    "${compare_options[@]}"
+}
+
+# Every scenario reads the counters at the end, and one with no reset
+# compares them with the case and the model.
+counted() {
+  echo compare:--counts="$build/$1/counts.txt" compare:--model-log="$build/$1/model.log"
 }
 
 # shell and models alone, with no stimulus
 run_shell() {
-  local dir=$build/shell
+  local name=$1
+  local dir=$build/$name
   rm -rf "$dir"; mkdir -p "$dir"
   echo end >"$dir/stim.txt"
-  simulate +stim="$dir/stim.txt" +log="$dir/top.log" +scenario=shell +max_ms=5 2>&1 | tee "$dir/sim.log" \
+  simulate +stim="$dir/stim.txt" +log="$dir/top.log" +scenario="$name" +max_ms=5 2>&1 | tee "$dir/sim.log" \
     | grep --line-buffered -E '^tb_top|error|sdram_model'
   grep -q '^tb_top: [0-9]* passed, 0 failed' "$dir/sim.log"
 }
@@ -144,35 +156,94 @@ run_models() {
   grep -q '^tb_models: [0-9]* passed, 0 failed' "$dir/sim.log"
 }
 
-for scenario in "${scenarios[@]}"; do
+run_one() {
+  local scenario=$1
   case $scenario in
     models)
       run_models ;;
-    shell)
-      run_shell ;;
+    shell|core_reset_hold)
+      run_shell $scenario ;;
     ci)
-      run_scenario ci tests/cases/ci.lvc 900 0 tb:+stall=20 tb:+link_ppm=80 tb:+max_ms=120 ;;
+      # lane 1 first for the chunks of rows 531 and 567, lane 0 first for those of rows 618 and 629
+      run_scenario ci tests/cases/ci.lvc 900 case:--lanes=1 "case:--insert=600:lanes 0" $(counted ci) \
+        tb:+stall=20 tb:+link_ppm=80 tb:+max_ms=120 ;;
     crc_errors)
-      run_scenario crc_errors tests/cases/ci.lvc 900 0 case:--crc-every=7 tb:+max_ms=120 ;;
-    link_stop)
-      run_scenario link_stop tests/cases/ci.lvc 900 450 compare:--allow-lost tb:+max_ms=130 ;;
-    link_reset)
-      run_scenario link_reset tests/cases/ci.lvc 900 450 compare:--allow-lost tb:+max_ms=130 ;;
+      run_scenario crc_errors tests/cases/ci.lvc 900 case:--crc-every=7 $(counted crc_errors) tb:+max_ms=120 ;;
+    link_stop|link_reset)
+      run_scenario $scenario tests/cases/ci.lvc 900 case:--cut-row=450 stim:--action=$scenario stim:--action-row=450 \
+        compare:--allow-lost compare:--lost-before-row=451 tb:+max_ms=130 ;;
     memory_reset_store)
-      run_scenario memory_reset_store tests/cases/ci.lvc 900 600 compare:--allow-lost tb:+max_ms=130 ;;
+      # the paused jobs of the chunks ready in rows 531 and 567 store their state
+      run_scenario memory_reset_store tests/cases/ci.lvc 900 stim:--action=memory_reset_store stim:--action-row=520 \
+        compare:--allow-lost compare:--lost-before-row=-1 tb:+max_ms=130 ;;
     memory_reset_load)
-      run_scenario memory_reset_load tests/cases/ci.lvc 900 600 compare:--allow-lost tb:+max_ms=130 ;;
+      # the first state loads come with the second chunks of mixed.lvc, from row 1,083 on
+      run_scenario memory_reset_load tests/cases/mixed.lvc 1250 stim:--action=memory_reset_load \
+        stim:--action-row=1000 compare:--allow-lost compare:--lost-before-row=-1 tb:+max_ms=150 ;;
     core_reset)
-      run_scenario core_reset tests/cases/ci.lvc 1600 600 compare:--no-trace compare:--expect-epoch tb:+max_ms=220 ;;
+      run_scenario core_reset tests/cases/ci.lvc 1600 stim:--action=core_reset stim:--action-row=600 \
+        compare:--no-trace compare:--expect-epoch tb:+max_ms=220 ;;
+    core_reset_load)
+      # the new epoch decides reads in rows 1,732 and 2,116
+      run_scenario core_reset_load tests/cases/mixed.lvc 2150 stim:--action=core_reset_load stim:--action-row=1000 \
+        compare:--no-trace compare:--expect-epoch tb:+max_ms=240 ;;
     transmit_reset)
-      run_scenario transmit_reset tests/cases/ci.lvc 900 600 compare:--allow-gap compare:--expect-gap tb:+max_ms=130 ;;
-    requeue|disable_queued|bank_timeout)
-      # These need chunk service held off for many rows, which takes a test input on the scheduler.
-      note "scenario $scenario needs a hold input on the chunk scheduler, which the RTL does not have yet"
-      false ;;
+      run_scenario transmit_reset tests/cases/ci.lvc 900 stim:--action=transmit_reset stim:--action-row=600 \
+        compare:--allow-gap compare:--expect-gap tb:+max_ms=130 ;;
+    requeue)
+      # read 1 of channel 12 ends in row 394 with its chunk held, and read 2 starts in row 396
+      run_scenario requeue tests/cases/requeue.lvc 760 "case:--insert=390:hold 1" "case:--insert=400:hold 0" \
+        "case:--condition=two_unresolved 12 1" $(counted requeue) tb:+max_ms=110 ;;
+    disable_queued)
+      run_scenario disable_queued tests/cases/requeue.lvc 760 "case:--insert=730:hold 1" \
+        "case:--insert=740:control 12 0 0" "case:--insert=742:control 12 1 0" "case:--insert=745:hold 0" \
+        "case:--condition=disabled_held 12 2" $(counted disable_queued) tb:+max_ms=110 ;;
+    bank_timeout)
+      # read 1 of channel 5 times out in row 394 as its 64th event closes, with that chunk held
+      run_scenario bank_timeout tests/cases/timeout.lvc 420 "case:--insert=380:hold 1" \
+        "case:--insert=396:commit 0" "case:--insert=396:expect_status 1" "case:--insert=396:mask 1 0x0003" \
+        "case:--insert=398:hold 0" "case:--insert=400:expect_status 0" "case:--insert=400:mask 1 0x0003" \
+        "case:--insert=400:commit 1" "case:--condition=timeout_boundary 5 1" $(counted bank_timeout) tb:+max_ms=70 ;;
+    bank_held)
+      # Only read 1 of channel 2047 binds bank 1, and its chunk waits behind three others.
+      run_scenario bank_held tests/cases/ci.lvc 955 case:--mirror "case:--insert=0:commit 0" \
+        "case:--insert=35:commit 1" "case:--insert=38:commit 0" "case:--insert=520:hold 1" \
+        "case:--insert=945:expect_status 1" "case:--insert=945:mask 1 0xffff" "case:--insert=947:hold 0" \
+        "case:--insert=950:expect_status 0" "case:--insert=950:mask 1 0xffff" \
+        "case:--condition=ended_held 2047 1" "case:--condition=behind 2047 1" $(counted bank_held) tb:+max_ms=130 ;;
+    memory_reset_held)
+      run_scenario memory_reset_held tests/cases/requeue.lvc 760 "case:--insert=390:hold 1" \
+        "case:--insert=396:hold 0" "case:--condition=ended_held 12 1" stim:--action=memory_reset_held \
+        stim:--action-row=395 compare:--allow-lost compare:--lost-before-row=395 compare:--expect-lost=12:1 \
+        tb:+max_ms=110 ;;
+    flood)
+      run_scenario flood tests/cases/flood.lvc 600 "case:--condition=no_chunks 100 1" $(counted flood) \
+        tb:+max_ms=90 ;;
     *)
       note "unknown scenario $scenario"; false ;;
   esac
-  result $? "$scenario"
+}
+
+# Scenarios run one after the other, or PARALLEL at a time with their
+# output collected in their own folders.
+parallel=${PARALLEL:-1}
+declare -A pids=()
+for scenario in "${scenarios[@]}"; do
+  if [ "$parallel" -le 1 ]; then
+    run_one "$scenario"
+    result $? "$scenario"
+    continue
+  fi
+  while [ "$(jobs -rp | wc -l)" -ge "$parallel" ]; do wait -n; done
+  mkdir -p "$build/$scenario"
+  note "starting scenario $scenario, output in $build/$scenario.out"
+  run_one "$scenario" >"$build/$scenario.out" 2>&1 &
+  pids[$scenario]=$!
+done
+for scenario in "${!pids[@]}"; do
+  wait "${pids[$scenario]}"
+  status=$?
+  grep -E '^(tb_top: check .*FAILED|compare: FAILED|[0-9]+ passed)' "$build/$scenario.out" | head -5 | sed "s/^/  $scenario: /"
+  result $status "$scenario"
 done
 finish

@@ -97,7 +97,7 @@ module tb_top;
 
   task automatic boundary_error(input string message);
     boundary_errors++;
-    if (boundary_errors <= 20) $display("tb_top: boundary error at %0t ns: %s", $realtime, message);
+    if (boundary_errors <= 20) $display("tb_top: boundary error at %0.1f ns: %s", $realtime, message);
   endtask
 
   // sample at the falling edge, where the port is settled for the rising one
@@ -133,11 +133,12 @@ module tb_top;
   // ------------------------------------------------------------------
 
   // Hold the controller's request input low on random memory cycles, so
-  // that requests wait in the port.
+  // that requests wait in the port. The force changes on the falling edge,
+  // because on the rising edge it races the flops that sample the request.
   int stall_percent = 0;
-  always @(posedge dut.clk_mem)
-    if (stall_percent > 0 && int'($urandom_range(99)) < stall_percent) force dut.request_valid = 1'b0;
-    else release dut.request_valid;
+  always @(negedge dut.clk_mem)
+    if (stall_percent > 0 && int'($urandom_range(99)) < stall_percent) force dut.sdram.request_valid = 1'b0;
+    else release dut.sdram.request_valid;
 
   // ------------------------------------------------------------------
   // stimulus
@@ -156,13 +157,20 @@ module tb_top;
   int     commands = 0;
   int     command_mismatches = 0;
   bit     rows_since_command = 1'b0;
-  longint seed;
+  bit     hold_rows = 1'b0;
+  int     seed;
+
+  // print a progress line at once, since the output is piped
+  task automatic progress(input string text);
+    $display("tb_top: %s", text);
+    $fflush();
+  endtask
 
   task automatic check(input string name, input bit ok, input string detail);
     if (ok) checks_passed++;
     else checks_failed++;
-    $display("tb_top: check %s %s %s", name, ok ? "passed" : "FAILED", detail);
     $fdisplay(log_file, "check %s %s %s", name, ok ? "passed" : "failed", detail);
+    progress($sformatf("check %s %s %s", name, ok ? "passed" : "FAILED", detail));
   endtask
 
   task automatic stop_run(input string reason);
@@ -210,9 +218,9 @@ module tb_top;
     sensor.row_pending = 1'b1;
     rows_since_command = 1'b1;
     rows_total++;
-    if (rows_total % 100 == 0)
-      $display("tb_top: %0d rows sent, %0d records received, %0d ejects, %0.3f ms", rows_total,
-               host.records, ejects.frames, $realtime / 1.0e6);
+    if (rows_total % 50 == 0)
+      progress($sformatf("%0d rows sent, %0d records received, %0d ejects, %0.3f ms", rows_total,
+                         host.records, ejects.frames, $realtime / 1.0e6));
   endtask
 
   // wait for the records that the model gives, or until the host port is quiet
@@ -229,8 +237,8 @@ module tb_top;
         quiet_since = longint'($realtime);
       end
     end
-    $display("tb_top: drained with %0d records of %0d expected at %0.3f ms", host.records,
-             expected_records, $realtime / 1.0e6);
+    progress($sformatf("drained with %0d records of %0d expected at %0.3f ms", host.records,
+                       expected_records, $realtime / 1.0e6));
   endtask
 
   // read back trace entries
@@ -251,7 +259,7 @@ module tb_top;
   task automatic action(input string name);
     int status;
     int done;
-    $display("tb_top: action %s before row %0d at %0.3f ms", name, rows_total, $realtime / 1.0e6);
+    progress($sformatf("action %s before row %0d at %0.3f ms", name, rows_total, $realtime / 1.0e6));
     $fdisplay(log_file, "action %s %0d %0d", name, rows_total, longint'($realtime));
     case (name)
       "link_stop": begin
@@ -296,6 +304,23 @@ module tb_top;
           reset_with_records_queued(name == "core_reset");
         join_none
       end
+      "core_reset_load": begin
+        fork
+          core_reset_in_load();
+        join_none
+      end
+      "memory_reset_now": begin
+        // hold the memory domain in reset through DOMAIN_RESET, with the rows stopped
+        settle_rows();
+        command_words_one(32'h4);
+        host.command(8'd2, 32'h200000, 1, status, done);
+        check("memory_reset_write", status == 0, $sformatf("DOMAIN_RESET write status %0d", status));
+        #2000;
+        command_words_one(32'h0);
+        host.command(8'd2, 32'h200000, 1, status, done);
+        wait (dut.mem_port_up === 1'b1);
+        progress($sformatf("memory port up again at %0.3f ms", $realtime / 1.0e6));
+      end
       default: stop_run({"unknown action ", name});
     endcase
   endtask
@@ -304,41 +329,100 @@ module tb_top;
   // entered the host port, while the rows go on. A core reset cuts the row
   // in flight and holds back the rows until the setup is loaded again, and
   // the log names the first row that the new epoch sees.
-  bit hold_rows = 1'b0;
-
   task automatic reset_with_records_queued(input bit core);
     longint start;
     int     status;
     int     done;
-    int     first_row;
     start = longint'($realtime);
     do @(negedge dut.clk_core);
     while (!(dut.record_valid && dut.record_ready) && longint'($realtime) - start < 50000000);
     check({core ? "core" : "transmit", "_reset_with_records_queued"}, dut.record_valid && dut.record_ready,
           $sformatf("at %0.3f ms", $realtime / 1.0e6));
+    // A transmit reset drops the subscription, so subscribe again after the pulse.
     if (!core) begin
       command_words_one(32'h10);
       host.command(8'd2, 32'h200000, 1, status, done, 200, 5);
+      #5000;
+      host.command(8'd3, 32'h0, 1, status, done);
+      check("subscribe_after_transmit_reset", status == 0, $sformatf("status %0d", status));
       return;
     end
 
+    core_reset_now();
+  endtask
+
+  // Reset the core 300 ns after a state load is taken, while events and
+  // state move through the memory port.
+  task automatic core_reset_in_load();
+    longint start;
+    start = longint'($realtime);
+    do @(negedge dut.clk_core);
+    while (!(dut.mem_req_valid && dut.mem_req_ready && !dut.mem_req_write && dut.mem_req_beats >= 13)
+           && longint'($realtime) - start < 50000000);
+    check("core_reset_in_load", dut.mem_req_valid && dut.mem_req_ready && !dut.mem_req_write,
+          $sformatf("state load taken at %0.3f ms", $realtime / 1.0e6));
+    #300;
+    core_reset_now();
+  endtask
+
+  // Hold the core in reset for 2 us, cutting the row in flight, then read
+  // ID as the first access and load the setup again. The log names the
+  // first row that the new epoch sees.
+  task automatic core_reset_now();
+    int status;
+    int done;
+    int first_row;
     hold_rows = 1'b1;
     first_row = rows_total;
     if (sensor.row_pending) begin
       sensor.cut_after = sensor.in_row ? sensor.row_word + 1 : 1;
       sensor.row_cut = 1'b1;
     end
-    force dut.domain_reset = 5'b00010;
+    force dut.resets.domain_reset = 5'b00010;
     #2000;
     host.command(8'd1, 32'h000000, 1, status, done);
     check("core_reset_status", status == 3, $sformatf("ID read in core reset gave status %0d", status));
-    release dut.domain_reset;
+    release dut.resets.domain_reset;
+
+    // send the first access as the reset ends
+    host.command(8'd1, 32'h000000, 1, status, done);
+    check("first_access_after_core_reset", status == 0 && host.reply_words[0] == 32'h4C564E54,
+          $sformatf("ID read status %0d value %08h at %0.3f ms", status, host.reply_words[0],
+                    $realtime / 1.0e6));
     #20000;
     sensor.row_cut = 1'b0;
     $fdisplay(log_file, "core_reset_row %0d", first_row);
-    $display("tb_top: core reset, the new epoch starts at row %0d", first_row);
+    progress($sformatf("core reset, the new epoch starts at row %0d", first_row));
     replay_setup();
     hold_rows = 1'b0;
+  endtask
+
+  // The epoch marker of the power-up reset (record 0) is dropped, since
+  // nobody has subscribed yet, so the first record seen is record 1.
+  task automatic check_power_up_marker();
+    int status;
+    int done;
+    host.command(8'd1, 32'h200014, 1, status, done);
+    check("power_up_marker_dropped", status == 0 && host.reply_words[0][31:16] == 16'd1,
+          $sformatf("HOST_COUNTERS status %0d, %0d records dropped before the subscription", status,
+                    host.reply_words[0][31:16]));
+    host.next_record = 1;
+  endtask
+
+  // read the counters
+  task automatic read_counters();
+    int    status;
+    int    done;
+    string text;
+    host.command(8'd1, 32'h000040, 12, status, done);
+    if (status != 0 || done != 12) begin
+      check("counters_read", 1'b0, $sformatf("status %0d after %0d words", status, done));
+      return;
+    end
+    text = "";
+    for (int i = 0; i < 12; i++) text = {text, $sformatf(" %0d", host.reply_words[i])};
+    $fdisplay(log_file, "counters%s", text);
+    progress({"counters", text});
   endtask
 
   task automatic command_words_one(input logic [31:0] value);
@@ -355,16 +439,17 @@ module tb_top;
         break;
     end
     #300;
-    $fdisplay(log_file, "memory_reset %0d %0d", store, longint'($realtime));
-    $display("tb_top: memory reset at %0.3f ms, %0d SDRAM writes and %0d reads so far", $realtime / 1.0e6,
-             sdram.writes, sdram.reads);
-    force dut.domain_reset = 5'b00100;
+    $fdisplay(log_file, "memory_reset %0d %0d %0d", store, longint'($realtime), rows_total);
+    progress($sformatf("memory reset at %0.3f ms, %0d SDRAM writes and %0d reads so far", $realtime / 1.0e6,
+                       sdram.writes, sdram.reads));
+    force dut.resets.domain_reset = 5'b00100;
     #2000;
-    release dut.domain_reset;
+    release dut.resets.domain_reset;
   endtask
 
   // commands already sent, replayed after a core reset
   string setup_lines[$];
+  int    replay_mismatches = 0;
 
   task automatic replay_setup();
     int    status;
@@ -377,6 +462,7 @@ module tb_top;
     $display("tb_top: replaying %0d setup commands", setup_lines.size());
     foreach (setup_lines[i]) begin
       if ($sscanf(setup_lines[i], "%s", keyword) != 1) continue;
+      expected = 0;
       if (keyword == "commit") begin
         void'($sscanf(setup_lines[i], "commit %d", value));
         host.command(8'd4, 32'(value), 1, status, done);
@@ -387,7 +473,15 @@ module tb_top;
         load_words(setup_lines[i], count);
         host.command(8'd2, 32'(address), count, status, done);
       end
+      if (status != expected) begin
+        replay_mismatches++;
+        if (replay_mismatches <= 10)
+          progress($sformatf("replayed %s: status %0d, expected %0d", setup_lines[i].substr(0, 30), status,
+                             expected));
+      end
     end
+    check("replayed_setup", replay_mismatches == 0, $sformatf("%0d of %0d commands with another status",
+                                                              replay_mismatches, setup_lines.size()));
   endtask
 
   // take the data words back out of a stored write line
@@ -397,7 +491,9 @@ module tb_top;
     logic [31:0] value;
     position = 0;
     found = 0;
-    for (int i = 0; i < line.len() && found < 3; i++)
+
+    // skip the keyword, address, count and status
+    for (int i = 0; i < line.len() && found < 4; i++)
       if (line[i] == " ") begin
         found++;
         position = i;
@@ -446,7 +542,7 @@ module tb_top;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("link_ppm=%f", link_ppm)) link_ppm = 0.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    void'($urandom(32'(seed)));
+    void'($urandom(seed));
     sensor.ppm = link_ppm;
     host.ppm = -30.0;
 
@@ -490,6 +586,24 @@ module tb_top;
       final_checks();
     end
 
+    // Hold the core in reset through DOMAIN_RESET for longer than the
+    // refresh interval, with the memory domain running.
+    if (scenario == "core_reset_hold") begin
+      host.command_words[0] = 32'h2;
+      host.command(8'd2, 32'h200000, 1, status, done);
+      check("domain_reset_write", status == 0, $sformatf("DOMAIN_RESET write status %0d", status));
+      host.command(8'd1, 32'h000000, 1, status, done);
+      check("core_reset_status", status == 3, $sformatf("ID read in core reset gave status %0d", status));
+      #50000;
+      host.command_words[0] = 32'h0;
+      host.command(8'd2, 32'h200000, 1, status, done);
+      host.command(8'd1, 32'h000000, 1, status, done);
+      check("first_access_after_core_reset", status == 0 && host.reply_words[0] == 32'h4C564E54,
+            $sformatf("ID read status %0d value %08h", status, host.reply_words[0]));
+      #200000;
+      final_checks();
+    end
+
     host.command(8'd1, 32'h000000, 1, status, done);
     check("id_register_read", status == 0 && host.reply_words[0] == 32'h4C564E54,
           $sformatf("ID status %0d value %08h", status, host.reply_words[0]));
@@ -500,6 +614,7 @@ module tb_top;
       if (keyword == "subscribe") begin
         run_command(3, 0, 1, 0);
         setup_lines.push_back("subscribe");
+        if (setup_lines.size() == 1) check_power_up_marker();
       end else if (keyword == "write") begin
         if ($fscanf(stim_file, "%h %d %d", address, count, expected) != 3) stop_run("unreadable write");
         read_write_words(count, words);
@@ -517,6 +632,8 @@ module tb_top;
         action(words);
       end else if (keyword == "drain") begin
         drain();
+      end else if (keyword == "counters") begin
+        read_counters();
       end else if (keyword == "trace_read") begin
         if ($fscanf(stim_file, "%h %d", address, count) != 2) stop_run("unreadable trace_read");
         trace_read(address, count);
@@ -553,6 +670,9 @@ module tb_top;
     $fclose(log_file);
     $finish;
   endtask
+
+  // flush the log and the output every simulated millisecond
+  initial forever #1000000 $fflush();
 
   // time limit
   initial begin
