@@ -181,6 +181,7 @@ module read_table
 
   // credits for the output queues
   logic [2:0] record_count;
+  logic       record_staged;
   logic [2:0] store_count;
   logic       record_room;
   logic       store_room;
@@ -235,8 +236,8 @@ module read_table
     return kind == OP_START || kind == OP_EVENT || kind == OP_END;
   endfunction
 
-  assign record_room = 4'(record_count) + 4'(c_valid) + 4'(e_valid) + 4'(epoch_pending)
-                       < 4'(RECORD_DEPTH);
+  assign record_room = 4'(record_count) + 4'(record_staged) + 4'(c_valid) + 4'(e_valid)
+                       + 4'(epoch_pending) < 4'(RECORD_DEPTH);
   assign store_room  = 4'(store_count) + 4'(c_valid && c_op.kind == OP_EVENT)
                        + 4'(e_valid && e_op.kind == OP_EVENT) < 4'(STORE_DEPTH);
 
@@ -906,28 +907,34 @@ module read_table
     end
   end
 
-  logic [127:0] record_word;
+  // The record number is added when the staged word is written, so it is left out here.
+  logic [95:0] record_word;
 
   always_comb begin
     record_word = '0;
     if (!epoch_pending) begin
-      record_word[127:96] = record_number;
-      record_word[95:80]  = record_read;
-      record_word[79:69]  = e_op.channel;
-      record_word[68:67]  = res_decision;
-      record_word[66:64]  = res_reason;
-      record_word[63:60]  = res_target;
-      record_word[59]     = res_valid;
-      record_word[58]     = record_bank;
-      record_word[57]     = eject_sent;
-      record_word[56:47]  = res_count;
-      record_word[46:35]  = res_cost;
-      record_word[31:0]   = microseconds;
+      record_word[95:80] = record_read;
+      record_word[79:69] = e_op.channel;
+      record_word[68:67] = res_decision;
+      record_word[66:64] = res_reason;
+      record_word[63:60] = res_target;
+      record_word[59]    = res_valid;
+      record_word[58]    = record_bank;
+      record_word[57]    = eject_sent;
+      record_word[56:47] = res_count;
+      record_word[46:35] = res_cost;
+      record_word[31:0]  = microseconds;
     end else begin
-      record_word[68:67]  = DEC_EPOCH;
+      record_word[68:67] = DEC_EPOCH;
     end
   end
 
+  // Stage every record in a register before the queue write, to keep the
+  // decision logic of stage E off the LUT RAM write enable. The staged record
+  // counts as queued and is read through the bypass while the queue is empty,
+  // so the record outputs and the credit keep the timing they had without it.
+  // The staged word is loaded on every cycle and only read when it is valid.
+  logic [95:0]  record_staged_word;
   logic [127:0] record_queue [RECORD_DEPTH];
   logic [1:0]   record_head, record_tail;
   logic         record_in, record_out;
@@ -938,24 +945,34 @@ module read_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch_pending <= 1'b1;
+      record_staged <= 1'b0;
+    end else begin
+      record_staged <= record_in;
+      if (record_in) epoch_pending <= 1'b0;
+    end
+    record_staged_word <= record_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       record_number <= '0;
       record_head   <= '0;
       record_tail   <= '0;
       record_count  <= '0;
     end else begin
-      if (record_in) begin
-        record_queue[record_tail] <= record_word;
+      if (record_staged) begin
+        record_queue[record_tail] <= {record_number, record_staged_word};
         record_tail   <= record_tail + 2'd1;
         record_number <= record_number + 32'd1;
-        epoch_pending <= 1'b0;
       end
       if (record_out) record_head <= record_head + 2'd1;
-      record_count <= record_count + 3'(record_in) - 3'(record_out);
+      record_count <= record_count + 3'(record_staged) - 3'(record_out);
     end
   end
 
-  assign record_valid = record_count != 0;
-  assign record_data  = record_queue[record_head];
+  assign record_valid = record_count != 0 || record_staged;
+  assign record_data  = record_count != 0 ? record_queue[record_head]
+                                          : {record_number, record_staged_word};
 
   // -------------------------------------------------------------------------
   // Store queue, emptied while the memory side is down
