@@ -179,6 +179,13 @@ module sdram_controller #(
         IDLE:
           if (port_cancel) begin
             words_left <= '0;
+
+            // keep refreshing, because a core reset alone keeps the SDRAM contents
+            if (refresh_due && bank_ready) begin
+              command       <= CMD_REFRESH;
+              since_refresh <= 4'd1;
+              refresh_due   <= 1'b0;
+            end
           end else if (request_take) begin
             word_addr  <= {request_addr, 2'b00};
             words_left <= {request_beats, 2'b00};
