@@ -53,7 +53,7 @@ Each figure names the commit and command of the run that made it.
 
 | Item | State | Run |
 |---|---|---|
-| Specification, interface, review table | written; the review table names R1 to R18 and the test or run of each | `doc/` |
+| Specification, interface, review table | written; the review table names R1 to R19 and the test or run of each | `doc/` |
 | Bit-exact model and self-check | 11 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70; the broken-tie build fails as it must | `make -C model check` at d4a19b2 |
 | Murphi models | both complete: state swap 1,317,020 and 5,398,838 states, per-read table 7,004,508, 3,729,664 and 1,771,666 states, all under 3 minutes; 12 broken variants caught | `make model` at 95eedbf, `runs/murphi.md` |
 | Alignment lane, W = 64 | matches the model's lane vectors step by step (39 runs, W = 64 and 70, with and without stalls); job switch 3 to 7 cycles, worst 6 in the testbench, limit 10 | `tests/tb_lane/run.sh` |
