@@ -375,8 +375,11 @@ Building
      - pin and bank check of the constraint file
    * - ``make -C syn/top synth``
      - ``synth/levanter_top.json``, ``synth/utilisation.txt``
+   * - ``make -C syn/top pack``
+     - ``pack/nextpnr.log``, the netlist packed for the device
    * - ``make -C syn/top pnr SEED=n``
-     - ``pnr/report.json``, ``pnr/timing.txt``, ``pnr/placement.png``
+     - ``pnr_seedn/report.json``, ``timing.txt``, ``placement.png``,
+       ``crossings.txt`` (routed crossing check)
    * - ``make -C syn/top bit``
      - ``bit/levanter_top.bit``
    * - ``make -C syn/top memory-test``
