@@ -45,7 +45,12 @@ and Python 3.
 | `make pnr` | full-size place and route of the whole design, outside CI |
 | `make -C syn/lane WIDTH=64` | out-of-context timing of one lane on four seeds |
 
-`.ci/run` installs what is missing and calls `make test`.
+`.ci/run` installs what is missing and calls `make test`, which runs the
+simulation checks, the synthesis with packing and the planted faults side by
+side and ends with a passed and failed count. A run from a clean clone of
+c7a1143 with an empty HOME took 14 minutes wall: `7 passed, 0 failed` (lint,
+model check, lane testbench, record checks, top-level `ci`, synthesis and
+packing, and three planted faults, each caught).
 
 ## Status
 
@@ -126,6 +131,3 @@ found by probes or by reading the design:
     commit with a memory reset or link loss in one run (specification,
     section Protocol models).
 14. The reset button is not debounced.
-15. CI takes longer than the 20 minutes aimed at, mainly for the synthesis of
-    the whole design (about 13 minutes) and the planted-fault runs, which
-    run in parallel with the simulations.
