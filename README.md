@@ -63,7 +63,7 @@ Each figure names the commit and command of the run that made it.
 | Murphi models | both complete: state swap 1,317,020 and 5,398,838 states, per-read table 7,004,508, 3,729,664 and 1,771,666 states, all under 3 minutes; 12 broken variants caught | `make model` at 95eedbf, `runs/murphi.md` |
 | Alignment lane, W = 64 | matches the model's lane vectors step by step (39 runs, W = 64 and 70, with and without stalls); job switch 3 to 7 cycles, worst 6 in the testbench, limit 10 | `tests/tb_lane/run.sh` |
 | Lane out of context, 67 MHz target | W = 64: 81.1, 79.6, 83.8, 80.8 MHz on seeds 1 to 4; W = 70: 80.7, 76.2, 71.1, 74.4 MHz | `make -C syn/lane -j4 WIDTH=64` (and 70) at 7b1567d, `runs/lane-ooc.md` |
-| Top-level testbench, CI case | passes bit-exact at full width (2,048 channels, 64 cells, 2 lanes, 16 targets): 4 of 4 records, 353 trace entries and every counter match the model, with 20% random memory stalls, a +80 ppm link clock and the lane preference reversed for part of the run; 4 min 56 s | `tests/tb_top/run.sh ci` at c7a1143 (CI run from a clean clone) |
+| Top-level testbench, CI case | passes bit-exact at full width (2,048 channels, 64 cells, 2 lanes, 16 targets): 4 of 4 records, 353 trace entries and every counter match the model, with 20% random memory stalls, a +80 ppm link clock and the lane preference reversed for part of the run; 254 s including the build in the CI run | `tests/tb_top/run.sh ci` at c7a1143 (CI run from a clean clone) |
 | Top-level scenarios | 18 of 18 pass: `models`, `shell`, `ci`, `crc_errors`, `link_stop`, `link_reset`, `memory_reset_store`, `memory_reset_load`, `memory_reset_held`, `core_reset`, `core_reset_load`, `core_reset_hold`, `transmit_reset`, `requeue`, `disable_queued`, `bank_timeout`, `bank_held`, `flood` | `PARALLEL=6 tests/tb_top/run.sh all` at c7a1143 |
 | Memory port testbench | passes in Icarus and Verilator on seeds 1 to 5 | `make -C syn/top memory-test` at 4c81194, `runs/memory-port-verilator.md` |
 | Synthesis of the whole design | 46,732 LUT4, 5,749 CCU2C, 30,942 FF, 152 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 62,667 of 83,640 logic cells (74%) after packing | `make -C syn/top synth pack` at be3c531 |
