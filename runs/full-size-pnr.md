@@ -104,3 +104,27 @@ clock needs a register between the read table's record push and its record
 queue, then a look at the next core paths. The Ethernet paths need one
 register each. The lane area is the main cause of the long routes and slow
 routing.
+
+## Second run, after the first fixes
+
+Commit c7a1143 registers the memory bridge's request pop, the framer's
+reply RAM output, the receive MAC's free space and the read table's record
+push. It was synthesized and placed the same way (`make -C syn/top synth
+pack`, then `make -C syn/top pnr SEED=2 THREADS=4`, static placer by default
+from b56294a on). Its routing had not finished when this record was
+written (14,931 overused wires at the sixth router2 iteration), so only the
+estimates after placement are available:
+
+| Clock | be3c531 after placement | be3c531 routed | c7a1143 after placement |
+|---|---|---|---|
+| `clk_core`, 50 MHz | | 46.95 MHz | 45.05 MHz |
+| `clk_mem`, 133.33 MHz | | 62.66 MHz | 141.62 MHz |
+| `clk_eth_tx`, 125 MHz | | 105.55 MHz | 105.36 MHz |
+| `rgmii_rxc`, 125 MHz | | 116.31 MHz | 124.25 MHz |
+| `clk_link`, 100 MHz | | 152.56 MHz | 138.31 MHz |
+
+The placement estimates of be3c531 seed 2 were not kept apart from the
+routed figures, so that column is empty. The memory clock's worst path is
+gone, the receive path is near its target, and the core and Ethernet
+transmit clocks are not yet improved; the core clock's next limit is the
+read table's read-modify-write loop (57.9 MHz out of context).
