@@ -383,7 +383,7 @@ Pipeline
 
 The table holds the entries in a 4,096-word RAM and one word per channel
 (open entry, held entries, read number) in a 2,048-word RAM. Each request
-passes three stages:
+passes four stages:
 
 .. list-table::
    :header-rows: 1
@@ -395,17 +395,39 @@ passes three stages:
    * - C
      - the entry is chosen (the lowest free entry for a start, the open
        entry for an event or end, the given entry otherwise), and the entry
-       word and the channel's match action are read
+       word is read
+   * - R
+     - the entry word is registered, and the channel's match action is read
    * - E
      - the entry and channel words are updated and written back, and the
        record, event store and chunk response are issued
 
-The last channel write is forwarded into C and into E, and the last entry
-write into E. A start, event or end waits one cycle in C while E holds a
-request of the same channel, because E may move the open entry or free one.
-Requests on one channel can therefore follow each other on every cycle apart
-from that stall, and each one sees the writes of every request granted
-before it.
+The entry word enters E from a register, so the block RAM's output delay is
+kept out of the read-modify-write loop of E. A start, event or end waits in
+C while R or E holds a request of the same channel, because either may move
+the open entry or free one. The channel word is read again on every cycle of
+that stall.
+
+Writes reach later requests by three bypasses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Taken in by
+   * - the last channel write
+     - the request in C, in place of the channel RAM output
+   * - the last entry write
+     - the request in R, in place of the entry RAM output
+   * - the write that E makes in the current cycle
+     - the channel word of the request moving into R, and the channel and
+       entry words of the request moving into E
+
+The first two cover the write made in the same cycle as the RAM read, and
+the third covers the requests already past their RAM read. Each request
+therefore sees the writes of every request granted before it. Requests on
+one channel can follow each other on every cycle, apart from the stall
+above, which costs a start, event or end up to two cycles.
 
 Requests are granted in this order:
 
@@ -696,19 +718,28 @@ memory reset, that every read gets exactly one record, that a read started
 while the memory side was down is never decided, and that every message
 arrives in a state that expects it.
 
-The per-read table model is cycle accurate, with one read stage and one
-write stage. Its requests come from the segmenter, the event write path,
-both lanes, the scheduler, the host (commit, disable) and the reset sweep,
-and the grant among them is free except that lane 0 goes before lane 1. It
-checks that every read that started gets exactly one record, that no eject
-is sent after the read's end has reached the table, that no entry is freed
-while a chunk or outcome of its read is outstanding, that no bank is
+The per-read table model is cycle accurate and follows the stages C, R and
+E of the table pipeline, with the entry RAM, the channel word, the stall of
+a start or end in C and the bypasses of section Per-read table. Its
+requests come from the segmenter, the event write path, both lanes, the
+scheduler, the host (commit, disable) and the reset sweep. A sweep goes
+ahead of every other request and a disable ahead of the rest, one request
+per entry, as in the design. Among the other requests the grant is free,
+except that lane 0 goes before lane 1. The model checks that every read
+that started gets exactly one record, that no eject is sent after the
+read's end has been written into the table, that no entry is freed while a
+chunk or outcome of its read is outstanding, that no start is written over
+a held entry and no end is applied to another read, that no bank is
 writable while an entry is bound to it or a start is about to bind to it,
-and that the bank bound counts match the entries.
+and that the bank bound counts and the channel's held entries match the
+entries.
 
 Both models also check that every state can reach the end of the run and
-that no state is stuck. Every run ended with no error. The times are for
-Rumur with its C compiled by gcc 12 at ``-O2 -mcx16`` on 15 threads.
+that no state is stuck. The times are for Rumur with its C compiled by gcc
+12 at ``-O2 -mcx16``. The state swap runs ended with no error on 15 threads.
+The table rows were made at COMMIT on two cores, after the R stage was
+added to the table pipeline. There ``read_table`` did not finish in the
+300 s limit, so the table model is not yet proved at that size.
 
 .. list-table::
    :header-rows: 1
@@ -727,16 +758,16 @@ Rumur with its C compiled by gcc 12 at ``-O2 -mcx16`` on 15 threads.
      - 127 s
    * - ``read_table``
      - 1 channel, 3 reads, 2 full chunks per read, a commit and a disable
-     - 7,004,508
-     - 164 s
+     - over 25,560,000 (not finished)
+     - over 300 s, 2 threads
    * - ``read_table_memory_reset``
      - as ``read_table``, with a disable and a memory reset
-     - 3,729,664
-     - 81 s
+     - not run with the R stage
+     - not run
    * - ``read_table_link_loss``
      - as ``read_table``, with a link loss only
-     - 1,771,666
-     - 39 s
+     - over 10,670,000 (not finished)
+     - over 300 s, 1 thread
 
 Every run has 2 targets, 2 lanes, 2 entries per channel and a ready-chunk
 FIFO of 2, and the last full chunk of a read is its limit. The state swap
@@ -776,6 +807,12 @@ counterexample, which is kept as a test case in ``tests/cases/protocol``.
    * - a request sees the table as written by the request ahead of it
      - Per-read table
      - ``table_start_then_disable``
+   * - the write of E reaches the requests moving into R and E
+     - Per-read table
+     - ``table_disable_behind_start``
+   * - a start or end waits in C while R or E holds its channel
+     - Per-read table
+     - ``table_end_behind_start``
    * - dropped chunks and outcomes still count down
      - Per-read table
      - ``table_disable_with_jobs``

@@ -29,6 +29,8 @@ broken:
 	$(BROKEN) state_swap.m no_abort_while_down fail 's/ABORT_START_WHILE_DOWN: true/ABORT_START_WHILE_DOWN: false/'
 	$(BROKEN) state_swap.m swap_no_decide_at_end fail 's/DECIDE_AT_END: true/DECIDE_AT_END: false/'
 	$(BROKEN) read_table.m no_forward fail 's/FORWARD: true/FORWARD: false/'
+	$(BROKEN) read_table.m no_bypass fail 's/BYPASS: true/BYPASS: false/'
+	$(BROKEN) read_table.m stall_e_only fail 's/STALL_FOR_R: true/STALL_FOR_R: false/'
 	$(BROKEN) read_table.m table_no_decide_at_end fail 's/DECIDE_AT_END: true/DECIDE_AT_END: false/'
 	$(BROKEN) read_table.m no_chunk_after_end fail 's/CHUNK_AFTER_END: true/CHUNK_AFTER_END: false/'
 	$(BROKEN) read_table.m no_count_dropped fail 's/COUNT_DROPPED: true/COUNT_DROPPED: false/'

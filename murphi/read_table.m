@@ -16,6 +16,8 @@ const
 
   -- rules under check, each one turned off alone to show what it prevents
   FORWARD: true;
+  BYPASS: true;
+  STALL_FOR_R: true;
   DECIDE_AT_END: true;
   CHUNK_AFTER_END: true;
   COUNT_DROPPED: true;
@@ -60,6 +62,12 @@ type
 
   row_t: array[entry_t] of entry_r;
 
+  channel_r: record
+    open_valid: boolean;
+    open_entry: entry_t;
+    held: array[entry_t] of boolean;
+  end;
+
   op_r: record
     kind: op_kind_t;
     read: read_t;
@@ -69,6 +77,7 @@ type
     finished: boolean;
     sweep: sweep_kind_t;
     bank: bank_t;
+    entry: entry_t;
   end;
 
   job_r: record
@@ -77,11 +86,26 @@ type
   end;
 
 var
-  -- table and its pipeline register
+  -- table, channel word and the pipeline stages C, R and E
   row: row_t;
-  stage_valid: boolean;
-  stage_op: op_r;
-  stage_row: row_t;
+  channel: channel_r;
+  c_valid: boolean;
+  c_op: op_r;
+  r_valid: boolean;
+  r_op: op_r;
+  r_entry: entry_t;
+  r_has_entry: boolean;
+  r_channel: channel_r;
+  r_row: row_t;
+  e_valid: boolean;
+  e_op: op_r;
+  e_entry: entry_t;
+  e_has_entry: boolean;
+  e_channel: channel_r;
+  e_row: row_t;
+  channel_old: channel_r;
+  wrote_entry: array[entry_t] of boolean;
+  wrote_channel: boolean;
   active_bank: bank_t;
   bound: array[bank_t] of bound_count_t;
 
@@ -105,7 +129,9 @@ var
   outcome_valid: array[lane_t] of boolean;
   outcome: array[lane_t] of op_r;
   host_valid: boolean;
+  disable_next: entry_t;
   sweep_valid: boolean;
+  sweep_next: entry_t;
   sweep_kind: sweep_kind_t;
   sweeping: boolean;
   swap_reset: boolean;
@@ -169,6 +195,11 @@ begin
   end;
 end;
 
+function in_flight(valid: boolean; op: op_r; read: read_t): boolean;
+begin
+  return valid & (op.kind = OUTCOME | op.kind = REQUEST) & op.read = read;
+end;
+
 -- look for anything that still refers to a read
 function referenced(read: read_t): boolean;
 begin
@@ -180,8 +211,8 @@ begin
     if lane_busy[l] & lane_job[l].read = read then return true; end;
     if outcome_valid[l] & outcome[l].read = read then return true; end;
   end;
-  if stage_valid & (stage_op.kind = OUTCOME | stage_op.kind = REQUEST)
-     & stage_op.read = read then
+  if in_flight(c_valid, c_op, read) | in_flight(r_valid, r_op, read)
+     | in_flight(e_valid, e_op, read) then
     return true;
   end;
   return false;
@@ -219,33 +250,43 @@ begin
   return op.bank;
 end;
 
--- write stage of the pipeline
-procedure write_back(op: op_r; snapshot: row_t);
-var x: entry_r; hit: boolean; target: entry_t; free_found: boolean;
+-- RAM writes of stage E, remembered for the bypass
+procedure write_entry(e: entry_t; x: entry_r);
+begin
+  row[e] := x;
+  wrote_entry[e] := true;
+end;
+
+procedure write_channel(c: channel_r);
+begin
+  channel := c;
+  wrote_channel := true;
+end;
+
+-- stage E
+procedure write_back(op: op_r; entry: entry_t; has_entry: boolean; snapshot: row_t; now: channel_r);
+var x: entry_r; hit: boolean; target: entry_t; next: channel_r;
 begin
   hit := false;
   undefine target;
+  next := now;
 
   switch op.kind
   case START:
-    free_found := false;
-    for e: entry_t do
-      if !free_found & snapshot[e].state = FREE then
-        free_found := true;
-        target := e;
-      end;
-    end;
-    if !free_found then
+    next.open_valid := false;
+    if !has_entry then
       -- overrun, no entry to hold the read
       add_record(op.read);
+      write_channel(next);
       return;
     end;
+    assert snapshot[entry].state = FREE "start written over a held entry";
 
     -- the event queue learns the entry before the first event is written
     if segmenter_open & segmenter_read = op.read then
       segmenter_entry := true;
     end;
-    x := snapshot[target];
+    x := snapshot[entry];
     x.state := OPEN;
     x.read := op.read;
     x.bank := start_bank(op);
@@ -258,16 +299,39 @@ begin
     x.busy := false;
     x.jobs := 0;
     for t: target_t do x.live[t] := true; end;
-    row[target] := x;
+    write_entry(entry, x);
+    next.open_valid := true;
+    next.open_entry := entry;
+    next.held[entry] := true;
+    write_channel(next);
+    return;
+
+  case READ_END:
+    closed[op.read] := true;
+    next.open_valid := false;
+    write_channel(next);
+    if !has_entry then return; end;
+    x := snapshot[entry];
+    if x.state != OPEN then return; end;
+    assert x.read = op.read "end applied to another read";
+    x.state := ENDED;
+    x.horizon := op.horizon;
+    if x.done = op.horizon & (op.horizon = 0 | DECIDE_AT_END) then
+      decided(x);
+    end;
+    try_free(x);
+    if x.state = FREE then next.held[entry] := false; end;
+    write_entry(entry, x);
+    write_channel(next);
     return;
 
   case SWEEP, DISABLE:
-    for e: entry_t do
-      x := snapshot[e];
-      if in_work(x.state) then
-        aborted(x);
-      end;
-      if op.kind = SWEEP & op.sweep = MEMORY_RESET & x.state != FREE then
+    x := snapshot[op.entry];
+    if in_work(x.state) then
+      aborted(x);
+    end;
+    if op.kind = SWEEP & op.sweep = MEMORY_RESET then
+      if x.state != FREE then
         -- jobs were dropped by the reset
         if x.busy then
           x.busy := false;
@@ -275,10 +339,14 @@ begin
         end;
         x.jobs := 0;
       end;
-      try_free(x);
-      row[e] := x;
+    else
+      next.open_valid := false;
     end;
-    if op.kind = SWEEP then
+    try_free(x);
+    if x.state = FREE then next.held[op.entry] := false; end;
+    write_entry(op.entry, x);
+    write_channel(next);
+    if op.kind = SWEEP & op.entry = ENTRIES - 1 then
       sweeping := false;
       if op.sweep = MEMORY_RESET then swap_reset := false; end;
     end;
@@ -312,15 +380,6 @@ begin
         ready_count := ready_count + 1;
         x.raised := x.raised + 1;
         x.queued := x.queued + 1;
-      end;
-    end;
-
-  case READ_END:
-    if x.state = OPEN then
-      x.state := ENDED;
-      x.horizon := op.horizon;
-      if x.done = op.horizon & (op.horizon = 0 | DECIDE_AT_END) then
-        decided(x);
       end;
     end;
 
@@ -362,7 +421,11 @@ begin
   end;
 
   try_free(x);
-  row[target] := x;
+  write_entry(target, x);
+  if x.state = FREE then
+    next.held[target] := false;
+    write_channel(next);
+  end;
 end;
 
 function bound_in_table(b: bank_t): bound_count_t;
@@ -375,8 +438,11 @@ begin
   return n;
 end;
 
+-- a sweep goes ahead of every other request, a disable ahead of the rest
 function grantable(s: source_t): boolean;
 begin
+  if s != RESET_SWEEP & sweep_valid then return false; end;
+  if s != RESET_SWEEP & s != HOST & host_valid then return false; end;
   switch s
   case SEGMENTER: return segment_valid;
   case WRITE_PATH: return write_count > 0;
@@ -387,7 +453,10 @@ begin
     if ready_count = 0 | issue_valid then
       return false;
     end;
-    if stage_valid & stage_op.kind = REQUEST then return false; end;
+    if (c_valid & c_op.kind = REQUEST) | (r_valid & r_op.kind = REQUEST)
+       | (e_valid & e_op.kind = REQUEST) then
+      return false;
+    end;
     for e: entry_t do
       if find(row, ready[0].read, e) & row[e].busy then return false; end;
     end;
@@ -429,50 +498,146 @@ begin
     undefine ready[ready_count - 1];
     ready_count := ready_count - 1;
   case HOST:
+    -- one op per entry
     undefine op;
     op.kind := DISABLE;
-    host_valid := false;
+    op.entry := disable_next;
+    if disable_next = ENTRIES - 1 then
+      host_valid := false;
+      undefine disable_next;
+    else
+      disable_next := disable_next + 1;
+    end;
   case RESET_SWEEP:
     undefine op;
     op.kind := SWEEP;
     op.sweep := sweep_kind;
-    sweep_valid := false;
-    undefine sweep_kind;
+    op.entry := sweep_next;
+    if sweep_next = ENTRIES - 1 then
+      sweep_valid := false;
+      undefine sweep_kind;
+      undefine sweep_next;
+    else
+      sweep_next := sweep_next + 1;
+    end;
   end;
   if op.kind = START then op.bank := active_bank; end;
-  if op.kind = READ_END then closed[op.read] := true; end;
   return op;
 end;
 
+-- a start or end picks its entry from the channel word, so it waits in C
+-- while an op ahead of it can still change that word
+function stall_c(): boolean;
+begin
+  return c_valid & (c_op.kind = START | c_op.kind = READ_END)
+         & (e_valid | (STALL_FOR_R & r_valid));
+end;
+
+function pipe_free(): boolean;
+begin
+  return !c_valid | !stall_c();
+end;
+
+-- one clock edge of the table pipeline
 procedure advance(s: source_t; grant: boolean);
-var before: row_t; op: op_r; written: op_r; snapshot: row_t; valid: boolean;
+var before: row_t; channel_before: channel_r; view: channel_r; stall: boolean;
+    op: op_r; entry: entry_t; has_entry: boolean; snapshot: row_t; now: channel_r; valid: boolean;
 begin
   before := row;
+  channel_before := channel;
+  stall := stall_c();
+  for e: entry_t do wrote_entry[e] := false; end;
+  wrote_channel := false;
 
-  -- write the op that was read last cycle
-  valid := stage_valid;
-  written := stage_op;
-  snapshot := stage_row;
-  stage_valid := false;
-  undefine stage_op;
-  undefine stage_row;
+  -- E writes back
+  valid := e_valid;
   if valid then
-    write_back(written, snapshot);
+    op := e_op;
+    if !isundefined(e_entry) then entry := e_entry; end;
+    has_entry := e_has_entry;
+    snapshot := e_row;
+    now := e_channel;
+  end;
+  e_valid := false;
+  undefine e_op;
+  undefine e_entry;
+  undefine e_has_entry;
+  undefine e_row;
+  undefine e_channel;
+  if valid then
+    write_back(op, entry, has_entry, snapshot, now);
   end;
 
-  -- read for the granted op, forwarded or not
-  if grant then
-    op := take(s);
-    stage_valid := true;
-    stage_op := op;
-    if FORWARD then stage_row := row; else stage_row := before; end;
+  -- R moves to E and takes in the write of E
+  if r_valid then
+    e_valid := true;
+    e_op := r_op;
+    if !isundefined(r_entry) then e_entry := r_entry; end;
+    e_has_entry := r_has_entry;
+    e_row := r_row;
+    e_channel := r_channel;
+    if BYPASS then
+      for e: entry_t do
+        if wrote_entry[e] then e_row[e] := row[e]; end;
+      end;
+      if wrote_channel then e_channel := channel; end;
+    end;
+    r_valid := false;
+    undefine r_op;
+    undefine r_entry;
+    undefine r_has_entry;
+    undefine r_row;
+    undefine r_channel;
   end;
+
+  -- C picks its entry from the channel word read at the last edge and moves to R
+  if c_valid & !stall then
+    if FORWARD then view := channel_before; else view := channel_old; end;
+    r_valid := true;
+    r_op := c_op;
+    switch c_op.kind
+    case START:
+      r_has_entry := false;
+      for e: entry_t do
+        if !r_has_entry & !view.held[e] then
+          r_has_entry := true;
+          r_entry := e;
+        end;
+      end;
+    case READ_END:
+      r_has_entry := view.open_valid;
+      if view.open_valid then r_entry := view.open_entry; end;
+    case SWEEP, DISABLE:
+      r_has_entry := true;
+      r_entry := c_op.entry;
+    else
+      -- given entry, found by read number in E
+      r_has_entry := true;
+    end;
+    r_channel := view;
+    if BYPASS & wrote_channel then r_channel := channel; end;
+    if FORWARD then r_row := row; else r_row := before; end;
+    c_valid := false;
+    undefine c_op;
+  end;
+
+  -- the channel RAM is read at every edge, the write of this edge is missed
+  if !FORWARD then channel_old := channel_before; end;
+
+  if grant then
+    c_valid := true;
+    c_op := take(s);
+  end;
+
+  for e: entry_t do wrote_entry[e] := false; end;
+  wrote_channel := false;
 end;
 
 function finished(): boolean;
 begin
   if started != READS | segmenter_open | segment_valid | write_count != 0
-     | ready_count != 0 | stage_valid | host_valid | sweep_valid | sweeping | issue_valid then
+     | ready_count != 0 | c_valid | r_valid | e_valid | host_valid | sweep_valid | sweeping
+     | issue_valid then
     return false;
   end;
   for l: lane_t do
@@ -490,9 +655,26 @@ begin
     undefine row[e];
     row[e].state := FREE;
   end;
-  stage_valid := false;
-  undefine stage_op;
-  undefine stage_row;
+  channel.open_valid := false;
+  undefine channel.open_entry;
+  for e: entry_t do channel.held[e] := false; end;
+  c_valid := false;
+  undefine c_op;
+  r_valid := false;
+  undefine r_op;
+  undefine r_entry;
+  undefine r_has_entry;
+  undefine r_channel;
+  undefine r_row;
+  e_valid := false;
+  undefine e_op;
+  undefine e_entry;
+  undefine e_has_entry;
+  undefine e_channel;
+  undefine e_row;
+  undefine channel_old;
+  for e: entry_t do wrote_entry[e] := false; end;
+  wrote_channel := false;
   active_bank := 0;
   for b: bank_t do bound[b] := 0; end;
   segmenter_open := false;
@@ -516,7 +698,9 @@ begin
     undefine outcome[l];
   end;
   host_valid := false;
+  undefine disable_next;
   sweep_valid := false;
+  undefine sweep_next;
   undefine sweep_kind;
   sweeping := false;
   swap_reset := false;
@@ -534,7 +718,7 @@ end;
 
 ruleset s: source_t do
   rule "cycle with grant"
-    grantable(s)
+    grantable(s) & pipe_free()
   ==>
   begin
     advance(s, true);
@@ -542,7 +726,7 @@ ruleset s: source_t do
 end;
 
 rule "cycle without grant"
-  stage_valid
+  c_valid | r_valid | e_valid
 ==>
 begin
   advance(SEGMENTER, false);
@@ -553,7 +737,8 @@ end;
 -- a new read waits until a disable or link loss has reached the table
 rule "read start"
   !segmenter_open & !segment_valid & started < READS & !host_valid & !sweeping
-  & !(stage_valid & stage_op.kind = DISABLE)
+  & !(c_valid & c_op.kind = DISABLE) & !(r_valid & r_op.kind = DISABLE)
+  & !(e_valid & e_op.kind = DISABLE)
 ==>
 begin
   segmenter_open := true;
@@ -682,6 +867,7 @@ rule "disable"
 begin
   disables := disables + 1;
   host_valid := true;
+  disable_next := 0;
 
   -- the segmenter drops the open read without an end
   if segmenter_open then
@@ -700,6 +886,7 @@ begin
   sweep_valid := true;
   sweeping := true;
   sweep_kind := LINK_LOSS;
+  sweep_next := 0;
   if segmenter_open then
     segmenter_open := false;
     undefine segmenter_read;
@@ -716,6 +903,7 @@ begin
   sweep_valid := true;
   sweeping := true;
   sweep_kind := MEMORY_RESET;
+  sweep_next := 0;
   swap_reset := true;
 
   -- drop every job in flight
@@ -728,10 +916,25 @@ begin
     outcome_valid[l] := false;
     undefine outcome[l];
   end;
-  if stage_valid & stage_op.kind = OUTCOME then
-    stage_valid := false;
-    undefine stage_op;
-    undefine stage_row;
+  if c_valid & c_op.kind = OUTCOME then
+    c_valid := false;
+    undefine c_op;
+  end;
+  if r_valid & r_op.kind = OUTCOME then
+    r_valid := false;
+    undefine r_op;
+    undefine r_entry;
+    undefine r_has_entry;
+    undefine r_row;
+    undefine r_channel;
+  end;
+  if e_valid & e_op.kind = OUTCOME then
+    e_valid := false;
+    undefine e_op;
+    undefine e_entry;
+    undefine e_has_entry;
+    undefine e_row;
+    undefine e_channel;
   end;
 end;
 
@@ -750,8 +953,13 @@ invariant "no bank writable while a read bound to it has work"
   forall b: bank_t do
     (b != active_bank & bound[b] = 0)
       -> (forall e: entry_t do row[e].state = FREE | row[e].bank != b end
-          & !(stage_valid & stage_op.kind = START & start_bank(stage_op) = b))
+          & !(c_valid & c_op.kind = START & start_bank(c_op) = b)
+          & !(r_valid & r_op.kind = START & start_bank(r_op) = b)
+          & !(e_valid & e_op.kind = START & start_bank(e_op) = b))
   end;
+
+invariant "held entries match the table"
+  forall e: entry_t do channel.held[e] = (row[e].state != FREE) end;
 
 invariant "bound counts match the table"
   RELEASE_AT_FREE -> forall b: bank_t do bound[b] = bound_in_table(b) end;

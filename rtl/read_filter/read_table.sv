@@ -161,17 +161,21 @@ module read_table
   //
   //   admit  arbiter picks one request, channel RAM read
   //   C      channel word, entry chosen (open entry, free entry or given),
-  //          entry RAM and match action read
-  //   E      entry word, update, both RAMs written, record, store, response
+  //          entry RAM read
+  //   R      entry word registered, match action read
+  //   E      entry word updated, both RAMs written, record, store, response
   //
+  // The entry word reaches E from a register, so the block RAM output is not
+  // part of the read-modify-write loop in E.
   // Stall: an op that chooses its entry from the channel word (start, event,
-  // end) waits one cycle in C while E holds an op of the same channel, because
-  // E may move the open entry or free one.
-  // Bypass: the last channel write is forwarded into C and into E, and the
-  // last entry write into E. One channel write is enough even after the stall,
-  // because an op that writes the channel word has already taken in the write
-  // before it. Ops on one entry or channel can therefore follow each other on
-  // every cycle apart from the stall above.
+  // end) waits in C while R or E holds an op of the same channel, because
+  // either may move the open entry or free one. The channel RAM is read again
+  // on every cycle of the stall.
+  // Bypass: the last channel write is forwarded into C and the last entry
+  // write into R, which covers the write made in the cycle of each RAM read.
+  // The write that E makes while an op moves into R or E is forwarded into
+  // that op's channel and entry registers. An op therefore sees the writes of
+  // every op granted before it.
   // A link loss or memory reset sweeps all 4,096 entries ahead of every other
   // request. A host disable goes ahead of events (two cycles, one per entry),
   // so no event that arrives after it is applied before it. Events and other
@@ -187,15 +191,16 @@ module read_table
   logic       store_room;
 
   // pipeline registers
-  logic      c_valid, e_valid;
-  op_t       c_op;
+  logic      c_valid, r_valid, e_valid;
+  op_t       c_op, r_op;
   // E uses the entry chosen in C, so the entry field of e_op is left unread
   /* verilator lint_off UNUSEDSIGNAL */
   op_t       e_op;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic      c_entry, e_entry;
-  logic      c_has_entry, e_has_entry;
-  channel_t  c_channel, e_channel_in;
+  logic      c_entry, r_entry, e_entry;
+  logic      c_has_entry, r_has_entry, e_has_entry;
+  channel_t  c_channel, r_channel, e_channel;
+  entry_t    r_word, e_word;
   logic      stall_c;
   logic      advance_c;
   logic      pipe_free;
@@ -236,14 +241,16 @@ module read_table
     return kind == OP_START || kind == OP_EVENT || kind == OP_END;
   endfunction
 
-  assign record_room = 4'(record_count) + 4'(record_staged) + 4'(c_valid) + 4'(e_valid)
-                       + 4'(epoch_pending) < 4'(RECORD_DEPTH);
+  assign record_room = 4'(record_count) + 4'(record_staged) + 4'(c_valid) + 4'(r_valid)
+                       + 4'(e_valid) + 4'(epoch_pending) < 4'(RECORD_DEPTH);
   assign store_room  = 4'(store_count) + 4'(c_valid && c_op.kind == OP_EVENT)
+                       + 4'(r_valid && r_op.kind == OP_EVENT)
                        + 4'(e_valid && e_op.kind == OP_EVENT) < 4'(STORE_DEPTH);
 
   assign mem_fall     = mem_up_q && !mem_up;
   assign initializing = sweep_active && sweep_kind == SWEEP_INIT;
-  assign stall_c   = c_valid && is_event_op(c_op.kind) && e_valid && e_op.channel == c_op.channel;
+  assign stall_c   = c_valid && is_event_op(c_op.kind)
+                     && ((r_valid && r_op.channel == c_op.channel) || (e_valid && e_op.channel == c_op.channel));
   assign advance_c = c_valid && !stall_c;
   assign pipe_free = !c_valid || !stall_c;
   assign take_any  = rst_n && pipe_free && record_room;
@@ -393,8 +400,8 @@ module read_table
     .wr_addr (e_op.channel),
     .wr_data (channel_next),
     .rd_clk  (clk),
-    .rd_en   (admit),
-    .rd_addr (admit_op.channel),
+    .rd_en   (admit || stall_c),
+    .rd_addr (stall_c ? c_op.channel : admit_op.channel),
     .rd_data (channel_rd_data)
   );
 
@@ -458,26 +465,58 @@ module read_table
     endcase
   end
 
-  assign match_rd_channel = c_op.channel;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_valid <= 1'b0;
-      e_valid <= 1'b0;
       c_op    <= '0;
+    end else if (pipe_free) begin
+      c_valid <= admit;
+      if (admit) c_op <= admit_op;
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Stage R
+  // -------------------------------------------------------------------------
+  logic [11:0] r_index;
+  logic        c_channel_bypass, r_channel_bypass, r_entry_bypass;
+
+  assign r_index = {r_op.channel, r_entry};
+
+  always_comb begin
+    r_word = entry_t'(entry_rd_data);
+    if (entry_hist_valid && entry_hist_addr == r_index) r_word = entry_hist_data;
+  end
+
+  // take in the write that E makes as the op moves on
+  assign c_channel_bypass = e_valid && channel_write && e_op.channel == c_op.channel;
+  assign r_channel_bypass = e_valid && channel_write && e_op.channel == r_op.channel;
+  assign r_entry_bypass   = e_valid && entry_write && e_index == r_index;
+
+  assign match_rd_channel = r_op.channel;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r_valid <= 1'b0;
+      e_valid <= 1'b0;
+      r_op    <= '0;
       e_op    <= '0;
     end else begin
-      if (pipe_free) begin
-        c_valid <= admit;
-        if (admit) c_op <= admit_op;
-      end
-      e_valid <= advance_c;
-      if (advance_c) e_op <= c_op;
+      r_valid <= advance_c;
+      if (advance_c) r_op <= c_op;
+      e_valid <= r_valid;
+      if (r_valid) e_op <= r_op;
     end
     if (advance_c) begin
-      e_entry      <= c_entry;
-      e_has_entry  <= c_has_entry;
-      e_channel_in <= c_channel;
+      r_entry     <= c_entry;
+      r_has_entry <= c_has_entry;
+      r_channel   <= c_channel_bypass ? channel_next : c_channel;
+    end
+    if (r_valid) begin
+      e_entry     <= r_entry;
+      e_has_entry <= r_has_entry;
+      e_channel   <= r_channel_bypass ? channel_next : r_channel;
+      e_word      <= r_entry_bypass ? entry_next : r_word;
     end
   end
 
@@ -487,12 +526,8 @@ module read_table
   entry_t   entry_now;
   channel_t channel_now;
 
-  always_comb begin
-    entry_now = entry_t'(entry_rd_data);
-    if (entry_hist_valid && entry_hist_addr == e_index) entry_now = entry_hist_data;
-    channel_now = e_channel_in;
-    if (channel_hist_valid && channel_hist_addr == e_op.channel) channel_now = channel_hist_data;
-  end
+  assign entry_now   = e_word;
+  assign channel_now = e_channel;
 
   // trace state
   typedef enum logic [1:0] {
