@@ -1,0 +1,246 @@
+# Unit timing and utilization
+
+Every unit of `read_filter` is synthesized on its own with the options of the
+full build (`synth_ecp5 -abc9 -nowidelut`, read with `read_slang` together
+with `rf_pkg` and the prototype wrappers), then placed and routed out of
+context on the LFE5U-85F-8, CABGA381, on two seeds. Each clock is constrained
+a third above its full-size frequency, so the core clock is 67 MHz and the
+link side of the link receiver is 133 MHz. A unit passes when every clock
+meets its target on every seed.
+
+## Commands
+
+You run the sweep from the repository root. Each nextpnr run takes one core,
+so `-j2` routes two seeds side by side.
+
+```sh
+make -C syn/units -j2                # 13 units, seeds 1 and 2
+make -C syn/units -j2 LANE=1         # the same with align_lane added
+make -C syn/units report             # table from the logs already there
+```
+
+A unit's figures are in `build/units/sweep/<unit>/`: `utilization.txt` from
+Yosys, `seedN.log` and `seedN.json` from nextpnr. The routed timing is read only
+after the `Routing complete` line of the log. A unit fails when a log is
+missing, has no routed timing, misses a clock that it must report, or shows a
+clock constrained to anything but its target. A failed timing target makes
+nextpnr exit with an error, so the make target ignores that exit code and
+lets `syn/units/report.py` judge the log.
+
+`--freq 67` sets every clock that has no constraint of its own. The link
+receiver has a second clock, so `syn/units/clocks.py` runs before packing and
+adds `clk_link` at 133 MHz with `ctx.addClock`. The routed log then reports
+both clocks and the largest delay of each crossing, which nextpnr does not
+constrain:
+
+```
+Info: Max frequency for clock 'clk_link': 220.75 MHz (PASS at 133.01 MHz)
+Info: Max frequency for clock 'clk_core': 254.45 MHz (PASS at 67.00 MHz)
+Info: Max delay posedge clk_core -> posedge clk_link: 1.14 ns
+Info: Max delay posedge clk_link -> posedge clk_core: 1.15 ns
+```
+
+## Out-of-context results
+
+Run at COMMIT with `make -C syn/units LANE=1` (Yosys 0.69, nextpnr-ecp5
+0.11). The cell counts are from synthesis. DPR16X4 is the 16 × 4
+distributed RAM.
+
+| Unit | LUT4 | CCU2C | DPR16X4 | FF | EBR | MULT | Seed 1 (MHz) | Seed 2 (MHz) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| link_receiver | 199 | 12 | 0 | 180 | 4 | 0 | core 254.4, link 220.8 | core 257.2, link 220.5 | pass |
+| link_monitor | 43 | 10 | 0 | 30 | 0 | 0 | 314.6 | 301.5 | pass |
+| channel_settings | 311 | 6 | 0 | 140 | 8 | 0 | 148.4 | 143.3 | pass |
+| event_segmenter | 1,362 | 118 | 3 | 871 | 8 | 4 | 76.4 | 76.2 | pass |
+| event_normalizer | 106 | 31 | 0 | 160 | 0 | 1 | 140.1 | 139.9 | pass |
+| read_table | 1,674 | 90 | 47 | 876 | 27 | 0 | 56.4 | 56.2 | FAIL |
+| event_queue | 89 | 16 | 0 | 256 | 5 | 0 | 180.7 | 173.4 | pass |
+| memory_port | 301 | 10 | 4 | 34 | 0 | 0 | 147.0 | 150.3 | pass |
+| chunk_scheduler | 1,917 | 21 | 11 | 1,226 | 4 | 0 | 80.7 | 78.7 | pass |
+| target_store | 595 | 0 | 0 | 447 | 18 | 0 | 133.8 | 130.1 | pass |
+| trace_capture | 2,293 | 80 | 0 | 1,681 | 32 | 0 | 103.3 | 107.0 | pass |
+| eject_transmitter | 162 | 13 | 0 | 182 | 1 | 0 | 103.9 | 102.8 | pass |
+| register_block | 614 | 192 | 0 | 667 | 0 | 0 | 196.5 | 196.7 | pass |
+| align_lane | 18,029 | 2,417 | 0 | 10,212 | 2 | 0 | 73.2 | 72.7 | pass |
+
+Every unit but the read table meets 67 MHz. The lane (73 MHz), the event
+segmenter (76 MHz) and the chunk scheduler (79 MHz) have the least room. The
+lane's worst path on both seeds runs from the chunk buffer output into the
+shadow event window, as in the lane's own record, and it takes about 7
+minutes per seed against seconds for the other units. No RTL of these units
+was changed.
+
+The read table misses its target on both seeds, as before. Its worst path
+runs from the entry RAM through the one-cycle read-modify-write of an entry
+into the table's registers:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_entries.mem.0.8.DOB1
+Info:    routing  0.78  5.04 Net u_entries.mem.0.8_DOB1[1] (33,22) -> (31,21)
+...
+Info:                          Sink bound_count[0]_TRELLIS_FF_Q_13.DI
+```
+
+A pipelined read table was being written in another working tree at the
+time. The same sweep on that tree gave 91.3 and 90.0 MHz for it (1,787
+LUT4, 1,071 FF, 27 EBR), but that version is not the one at COMMIT, so the
+table above keeps the committed figure.
+
+## True dual-port RAM wrapper
+
+Yosys 0.69 did not map `ram_2rw` to true dual-port block RAM. Its block RAM
+library gives no defined result for a read of a word that the other port
+writes in the same cycle, while the behavioural model returns the old word,
+so Yosys kept one copy of the memory per read port. The target store took 36
+DP16KD instead of 18 and the channel settings 15 instead of 8.
+
+The prototype `ram_2rw` now instantiates DP16KD directly, one block per 18,
+9, 4, 2 or 1 data bits depending on the depth (up to 16,384 words). Both
+ports use `WRITEMODE` `READBEFOREWRITE`, and a few flops and a multiplexer per
+read bit in fabric give exactly the model's outcome wherever the two ports
+meet:
+
+| Port A | Port B, same address | Result |
+|---|---|---|
+| read | write | A returns the old word, B's word is stored |
+| write | read | B returns the old word, A's word is stored |
+| write | write | B's word is stored |
+| write or idle | any | A's read data keeps its last read value |
+
+Port B behaves as port A in the last row. Read latency stays one cycle and
+the ports and parameters are unchanged. In the design, the target store's
+host writes go to banks that no lane reads, so only the channel settings can
+meet a write and a read on one word (a host write and a segmenter or
+normalizer read of the same channel), and both then see the old setting
+that cycle.
+
+`read_slang` sees the DP16KD blackbox that `read_verilog -lib` loads from
+the cell library without its parameters, so the wrapper carries its own
+blackbox declaration of DP16KD inside `` `ifdef SYNTHESIS `` (defined by
+`read_slang`, not by the simulators). Simulation takes
+`tests/sim_primitives/DP16KD.v`, which follows the port list and write modes
+of the Yosys cell library. It models one clock for both ports, `NOREG`
+output, equal port widths, the three write modes, byte enables at width 18
+and unknown data for a collision, and its array starts cleared, as the
+default `INITVAL` does.
+
+Out of context, before (at e52407a) and after the change:
+
+| Unit | LUT4 | FF | EBR | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|
+| target_store, before | 598 | 499 | 36 | 156.2 | 183.1 |
+| target_store, after | 595 | 447 | 18 | 133.8 | 130.1 |
+| channel_settings, before | 208 | 152 | 15 | 232.2 | 252.7 |
+| channel_settings, after | 311 | 140 | 8 | 148.4 | 143.3 |
+
+The full synthesis (`make -C syn/top synth` at COMMIT, 755 s) takes 127
+DP16KD, with 18 in the target store and 8 in the channel settings:
+46,948 LUT4, 5,760 CCU2C, 101 DPR16X4, 31,026 FF and 5 MULT18X18D. Packed
+(`make -C syn/top pack`), that is 63,125 of 83,640 logic cells (75%) and
+127 of 208 DP16KD (61%).
+
+`tests/wrappers/run.sh` runs the wrapper against the behavioural model on
+random traffic that mostly addresses eight words (about 350 same-address
+accesses with a write in 20,000 cycles), at eight shapes from 10 × 2,048 to
+1 × 16,384, in Icarus and Verilator: 16 passed, 0 failed. Collisions are
+checked in Icarus only, because Verilator has no unknown value. Two broken
+copies of the wrapper were each caught in all 16 runs: one that ignores
+port B meeting a port A write (B read `22a`, model `03d`), and one with
+`WRITEMODE` `NORMAL` (457 mismatches at 10 × 2,048). With the change,
+`tests/tb_top/run.sh ci flood requeue bank_timeout` passes 4 of 4 in
+Verilator, and `make -C model check` passes 11 of 11.
+
+## Utilization against the estimates
+
+`make -C syn/units utilization` reads the flattened netlist of
+`make -C syn/top synth` and attributes every cell to a row of the
+requirements' estimate table. Registers, carry chains and multipliers carry
+a source attribute that names their RTL file, and the other storage cells
+carry the instance path in their name. LUTs carry neither reliably, because
+autoname often names a LUT after one of its input nets, so a LUT takes the
+row of most cells around it. LUT total counts a CCU2C as two LUT4s and a
+DPR16X4 as six, because it takes three slices.
+
+Run at COMMIT with `make -C syn/top synth` and `make -C syn/units
+utilization`:
+
+| Row | Count | LUT4 | CCU2C | DPR16X4 | LUT total | Estimate | Ratio | FF | EBR | Estimate | MULT | Estimate |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Sensor link receiver and bridge | 1 | 238 | 22 | 0 | 282 | 1,600 | 0.18 | 210 | 4 | 4 | 0 | 0 |
+| Event segmenter | 1 | 1,355 | 118 | 3 | 1,609 | 3,800 | 0.42 | 871 | 8 | 24 | 4 | 6 |
+| Event normalizer | 1 | 400 | 38 | 0 | 476 | 1,500 | 0.32 | 300 | 8 | 6 | 1 | 6 |
+| Alignment lane, 64 cells | 2 | 33,255 | 4,716 | 0 | 42,687 | 23,000 | 1.86 | 20,208 | 4 | 8 | 0 | 0 |
+| Target window and threshold store | 1 | 1,479 | 0 | 0 | 1,479 | 600 | 2.46 | 446 | 18 | 18 | 0 | 0 |
+| Chunk scheduler and state swap | 1 | 3,723 | 137 | 58 | 4,345 | 3,500 | 1.24 | 2,363 | 36 | 12 | 0 | 0 |
+| SDRAM controller and memory wrapper | 1 | 775 | 95 | 40 | 1,205 | 2,200 | 0.55 | 1,046 | 8 | 8 | 0 | 0 |
+| Ethernet host port, register bus, clock wrappers | 1 | 3,301 | 532 | 0 | 4,365 | 4,800 | 0.91 | 3,737 | 8 | 10 | 0 | 0 |
+| Trace capture | 1 | 2,264 | 80 | 0 | 2,424 | 2,500 | 0.97 | 1,647 | 32 | 32 | 0 | 0 |
+| Eject transmitter (no estimate) | 1 | 155 | 9 | 0 | 173 | | | 171 | 1 | | 0 | |
+| Top level and glue (no estimate) | 1 | 3 | 13 | 0 | 29 | | | 27 | 0 | | 0 | |
+| Total | | 46,948 | 5,760 | 101 | 59,074 | 43,500 | 1.36 | 31,026 | 127 | 122 | 5 | 12 |
+
+The rows take these instances: the link receiver, link monitor and link
+pads; the event normalizer and channel settings; the chunk scheduler, read
+table and event queue; the memory bridge, SDRAM controller, SDRAM pads and
+memory port; the host port, register block, clocks and resets. The eject
+transmitter has no row in the estimate table.
+
+Logic on a unit boundary can land on either side. The script's second
+table lists, per instance, the cells that went to another row. The largest
+moves are 2,673 LUT4 named after the scheduler's store-buffer input (the
+lanes' 13-way multiplexers that put 128 bits of band state on the store port
+per beat) and 3,186 named after the scheduler's state-load valid, which go
+to the lanes. 965 LUT4 of the lanes' level rotators, whose inputs are mostly
+target store registers, go to the target store, and 332 LUT4 of the memory
+port go to the scheduler.
+
+For a check, `make -C syn/units hierarchy` synthesizes the whole design with
+one module per instance (`read_slang --keep-hierarchy`, `synth_ecp5
+-noflatten`) and makes the same table from its statistics. Nothing is
+optimized across units there and its totals differ (51,724 LUT4, 28,795 FF),
+so it serves as a cross-check only. It gives 698 LUT4 for the target store,
+39,618 for the two lanes and 3,368 for the scheduler row.
+
+### Rows more than a quarter over
+
+**Alignment lanes (LUTs 1.86).** One lane alone takes 18,029 LUT4 and
+2,417 CCU2C, 22,863 LUTs against the 11,500 estimated per lane. Each cell
+computes the costs of both possible moves a cycle ahead and keeps shadow
+copies of its state, as the known issues of the README say. Twice the lane
+alone is 36,058 LUT4, more than the 33,255 of the flattened table, and the
+difference was not analysed.
+
+**Target store (LUTs 2.46).** This is the attribution and not the unit. The
+unit alone takes 595 LUT4 out of context and 698 with the hierarchy kept,
+within the 600 estimated. The flattened table adds the lanes' level
+rotators, as above. The new wrapper left the unit's LUT4 count unchanged
+(598 before, 595 after).
+
+**Chunk scheduler and state swap (EBR 36 against 12).** The per-read table
+takes 27 blocks: 24 for its 4,096 entries of 104 bits (two per channel, at
+2,048 × 9 per block) and 3 for the 2,048 channel words of 20 bits. The
+event queue takes 5 (three staging RAMs and two for the ready-chunk FIFO of
+1,024 × 31 bits) and the state buffers 4 (128 bits × 64). The entry word is
+104 bits wide because it holds the read number, the live target mask, the
+queued count and the best pass and stop outcomes with their counts and
+costs. 4,096 such words are 426 kbit, while 12 blocks hold 221 kbit. The
+row's LUTs (1.24) are just within a quarter.
+
+**Event normalizer (EBR 8 against 6).** The channel settings hold open
+level, offset and scale at 16 bits for 2,048 channels, two blocks each at
+2,048 × 9, plus one for the control bits and one for the table's copy of
+the match action. The open level belongs to the segmenter, whose row is
+well under its 24 blocks.
+
+## Not done or not checked
+
+- The read table misses 67 MHz at COMMIT (56.4 and 56.2 MHz). It was not
+  changed here.
+- Hold was not reported, and only two seeds were run per unit.
+- The wrapper's collision outcome is checked in Icarus only. The
+  top-level testbench was run in Verilator only, not in Icarus.
+- The DP16KD model supports one clock and equal port widths, and it was not
+  compared with silicon or a vendor model.
+- Why the kept-hierarchy synthesis has 2,231 fewer flip-flops than the
+  flattened one (trace capture 337 against 1,647) was not investigated.
+- The attribution of boundary logic is a heuristic, as described above.
