@@ -52,17 +52,36 @@ module align_array
     return (y < x) ? y : x;
   endfunction
 
-  // weighted level difference, {infinite, cost}
-  function automatic logic [11:0] edge_cost(input logic [8:0] event_entry,
-                                            input logic [10:0] reference_entry);
-    logic [8:0]  forward;
-    logic [7:0]  backward, difference;
-    logic [10:0] shifted;
-    forward    = {1'b0, event_entry[7:0]} - {1'b0, reference_entry[7:0]};
-    backward   = reference_entry[7:0] - event_entry[7:0];
-    difference = forward[8] ? backward : forward[7:0];
-    shifted = {3'b000, difference} << reference_entry[9:8];
-    return {~(event_entry[8] & reference_entry[10]), shifted};
+  // Weighted level difference as {infinite, partial cost, carry}, where the
+  // cost is the partial cost plus the carry. One subtractor forms e - r - 1,
+  // whose complement is r - e, so the missing 1 of e - r is returned as a
+  // carry into the position adder instead of a second carry chain.
+  typedef logic [12:0] edge_t;
+
+  function automatic edge_t edge_cost(input logic [8:0] event_entry,
+                                      input logic [10:0] reference_entry);
+    logic [8:0]  difference;
+    logic [7:0]  magnitude;
+    logic        carry;
+    logic [10:0] below;
+    difference = {1'b0, event_entry[7:0]} + {1'b1, ~reference_entry[7:0]};
+    magnitude  = difference[7:0] ^ {8{difference[8]}};
+    carry      = !difference[8];
+    // fill the bits below the weight with the carry, so that the carry
+    // into bit 0 is worth one step of the weight
+    below = ~(11'h7ff << reference_entry[9:8]);
+    return {~(event_entry[8] & reference_entry[10]),
+            ({3'b000, magnitude} << reference_entry[9:8]) | (below & {11{carry}}),
+            carry};
+  endfunction
+
+  // neighbour plus edge cost, with the carry in at the low end
+  function automatic logic [COST_BITS:0] add_cost(input cost_t neighbour, input logic [11:0] cost);
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [COST_BITS+1:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    sum = {1'b0, neighbour, 1'b1} + {2'b00, cost[11:1], cost[0]};
+    return sum[COST_BITS+1:1];
   endfunction
 
   // replicated control
@@ -81,7 +100,7 @@ module align_array
   cost_t       diagonal[W+1];
   logic [8:0]  events  [W+2];
   logic [10:0] levels  [W+2];
-  logic [11:0] costs   [W+1];
+  edge_t       costs   [W+1];
 
   cost_t       position[W+1];
   cost_t       band_padded[W+2];
@@ -99,18 +118,16 @@ module align_array
   logic [8:0]  events_next[W+2];
   logic [10:0] levels_next[W+2];
 
-  // saturated sum of a neighbour and the edge cost
-  function automatic cost_t saturate(input logic [COST_BITS:0] sum, input logic infinite);
-    logic full;
-    full = infinite || sum[COST_BITS] || (&sum[COST_BITS-1:0]);
-    return full ? INF_COST : sum[COST_BITS-1:0];
-  endfunction
-
-  // position values of the next anti-diagonal
+  // Position sums of the next anti-diagonal and their overflow. A sum of
+  // exactly INF needs no test, because INF is all ones.
+  logic        position_full[W+1];
   for (genvar p = 0; p <= W; p++) begin : positions
-    cost_t best;
+    cost_t              best;
+    logic [COST_BITS:0] sum;
     assign best = lesser_cost(lesser_cost(band_padded[p+1], band_padded[p]), diagonal[p]);
-    assign position[p] = saturate({1'b0, best} + {2'b00, costs[p][10:0]}, costs[p][11]);
+    assign sum  = add_cost(best, costs[p][11:0]);
+    assign position[p]      = sum[COST_BITS-1:0];
+    assign position_full[p] = costs[p][12] || sum[COST_BITS];
   end
 
   // Compare the band ends without forming their minima first. The end at
@@ -125,16 +142,16 @@ module align_array
 
   sum_t event_far [3], event_near [2], reference_far [2], reference_near [3];
 
-  assign event_far[0]      = {1'b0, band_padded[W]}   + {2'b00, costs[W-1][10:0]};
-  assign event_far[1]      = {1'b0, band_padded[W-1]} + {2'b00, costs[W-1][10:0]};
-  assign event_far[2]      = {1'b0, diagonal[W-1]}    + {2'b00, costs[W-1][10:0]};
-  assign event_near[0]     = {1'b0, band_padded[1]}   + {2'b00, costs[0][10:0]};
-  assign event_near[1]     = {1'b0, diagonal[0]}      + {2'b00, costs[0][10:0]};
-  assign reference_far[0]  = {1'b0, band_padded[W]}   + {2'b00, costs[W][10:0]};
-  assign reference_far[1]  = {1'b0, diagonal[W]}      + {2'b00, costs[W][10:0]};
-  assign reference_near[0] = {1'b0, band_padded[2]}   + {2'b00, costs[1][10:0]};
-  assign reference_near[1] = {1'b0, band_padded[1]}   + {2'b00, costs[1][10:0]};
-  assign reference_near[2] = {1'b0, diagonal[1]}      + {2'b00, costs[1][10:0]};
+  assign event_far[0]      = add_cost(band_padded[W],   costs[W-1][11:0]);
+  assign event_far[1]      = add_cost(band_padded[W-1], costs[W-1][11:0]);
+  assign event_far[2]      = add_cost(diagonal[W-1],    costs[W-1][11:0]);
+  assign event_near[0]     = add_cost(band_padded[1],   costs[0][11:0]);
+  assign event_near[1]     = add_cost(diagonal[0],      costs[0][11:0]);
+  assign reference_far[0]  = add_cost(band_padded[W],   costs[W][11:0]);
+  assign reference_far[1]  = add_cost(diagonal[W],      costs[W][11:0]);
+  assign reference_near[0] = add_cost(band_padded[2],   costs[1][11:0]);
+  assign reference_near[1] = add_cost(band_padded[1],   costs[1][11:0]);
+  assign reference_near[2] = add_cost(diagonal[1],      costs[1][11:0]);
 
   logic compare_event, compare_reference;
   always_comb begin
@@ -143,20 +160,20 @@ module align_array
       logic below_all;
       below_all = 1'b1;
       for (int y = 0; y < 2; y++)
-        below_all = below_all && (costs[0][11] || event_far[x] < event_near[y]);
+        below_all = below_all && (costs[0][12] || event_far[x] < event_near[y]);
       compare_event = compare_event || (finite(event_far[x]) && below_all);
     end
-    compare_event = compare_event && !costs[W-1][11];
+    compare_event = compare_event && !costs[W-1][12];
 
     compare_reference = 1'b0;
     for (int x = 0; x < 2; x++) begin
       logic below_all;
       below_all = 1'b1;
       for (int y = 0; y < 3; y++)
-        below_all = below_all && (costs[1][11] || reference_far[x] < reference_near[y]);
+        below_all = below_all && (costs[1][12] || reference_far[x] < reference_near[y]);
       compare_reference = compare_reference || (finite(reference_far[x]) && below_all);
     end
-    compare_reference = compare_reference && !costs[W][11];
+    compare_reference = compare_reference && !costs[W][12];
   end
 
   // next move from the band ends
@@ -206,25 +223,64 @@ module align_array
       last_control <= load_control ? load_last_move : move_control;
     end
 
-  // cells and diagonals
+  // Saturate a cell through a synchronous set of its register, which saves
+  // a multiplexer per bit behind every position adder.
   for (genvar k = 0; k < W; k++) begin : cells
     localparam int G = group_of(k);
+    logic full;
+    assign full = move_group[G] ? position_full[k+1] : position_full[k];
+    always_ff @(posedge gated_clk)
+      if (enable_group[G]) begin
+        if (!load_group[G] && full)
+          cells_q[k] <= INF_COST;
+        else
+          cells_q[k] <= load_group[G] ? load_band[k*COST_BITS +: COST_BITS]
+                      : move_group[G] ? position[k+1] : position[k];
+      end
+  end
+
+  // Keep band s - 2 as it is and align it to the positions behind the
+  // register, so that the state store takes it without a multiplexer. The
+  // alignment sits beside the first compare of each position. The four end
+  // positions keep aligned registers, to keep the alignment out of the
+  // steering loop.
+  cost_t previous_q     [W];
+  cost_t previous_padded[W+2];
+  logic  [GROUPS-1:0] last_group;
+
+  assign previous_padded[0]   = INF_COST;
+  assign previous_padded[W+1] = INF_COST;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : last_groups
+    always_ff @(posedge gated_clk)
+      if (enable_group[g])
+        last_group[g] <= load_group[g] ? load_last_move : move_group[g];
+  end
+
+  for (genvar k = 0; k < W; k++) begin : previous_band
+    localparam int G = group_of(k);
+    assign previous_padded[k+1] = previous_q[k];
     always_ff @(posedge gated_clk)
       if (enable_group[G])
-        cells_q[k] <= load_group[G] ? load_band[k*COST_BITS +: COST_BITS]
-                 : move_group[G] ? position[k+1] : position[k];
+        previous_q[k] <= load_group[G] ? load_previous[k*COST_BITS +: COST_BITS] : cells_q[k];
   end
 
   for (genvar p = 0; p <= W; p++) begin : diagonals
     localparam int G = group_of(p);
-    always_ff @(posedge gated_clk)
-      if (enable_group[G])
-        diagonal[p] <= load_group[G]
-                     ? (load_last_move ? load_padded[p+1] : load_padded[p])
-                     : (move_group[G] ? band_padded[p+1] : band_padded[p]);
+    if (p <= 1 || p >= W - 1) begin : end_position
+      cost_t aligned;
+      always_ff @(posedge gated_clk)
+        if (enable_group[G])
+          aligned <= load_group[G]
+                   ? (load_last_move ? load_padded[p+1] : load_padded[p])
+                   : (move_group[G] ? band_padded[p+1] : band_padded[p]);
+      assign diagonal[p] = aligned;
+    end else begin : inner_position
+      assign diagonal[p] = last_group[G] ? previous_padded[p+1] : previous_padded[p];
+    end
   end
 
-  // event window, events[j] holds e[a + 2 - j]
+  // event window, events[j] holds e[a + 2 - j], held on a reference move
   for (genvar j = 0; j < W + 2; j++) begin : event_window
     localparam int G = group_of(j - 1);
     logic [8:0] shifted;
@@ -232,10 +288,11 @@ module align_array
     assign events_next[j] = load_group[G] ? load_events[j*9 +: 9]
                           : move_group[G] ? events[j] : shifted;
     always_ff @(posedge gated_clk)
-      if (enable_group[G]) events[j] <= events_next[j];
+      if (enable_group[G] && (load_group[G] || !move_group[G]))
+        events[j] <= load_group[G] ? load_events[j*9 +: 9] : shifted;
   end
 
-  // reference window, levels[j] holds r[b + j]
+  // reference window, levels[j] holds r[b + j], held on an event move
   for (genvar j = 0; j < W + 2; j++) begin : reference_window
     localparam int G = group_of(j);
     logic [10:0] shifted;
@@ -243,15 +300,24 @@ module align_array
     assign levels_next[j] = load_group[G] ? load_references[j*11 +: 11]
                           : move_group[G] ? shifted : levels[j];
     always_ff @(posedge gated_clk)
-      if (enable_group[G]) levels[j] <= levels_next[j];
+      if (enable_group[G] && (load_group[G] || move_group[G]))
+        levels[j] <= load_group[G] ? load_references[j*11 +: 11] : shifted;
   end
 
-  // Compute the costs of the next step from the windows as they will be
-  // after this step, to keep the level difference out of the cell path.
-  for (genvar p = 0; p <= W; p++) begin : cost_ahead
+  // Take the edge costs of the inner positions straight from the windows,
+  // beside the neighbour minimum that they wait for anyway. The four end
+  // positions feed the steering loop, so their costs are computed a cycle
+  // ahead from the windows as they will be after this step.
+  for (genvar p = 0; p <= W; p++) begin : edge_costs
     localparam int G = group_of(p);
-    always_ff @(posedge gated_clk)
-      if (enable_group[G]) costs[p] <= edge_cost(events_next[p+1], levels_next[p]);
+    if (p <= 1 || p >= W - 1) begin : end_position
+      edge_t ahead;
+      always_ff @(posedge gated_clk)
+        if (enable_group[G]) ahead <= edge_cost(events_next[p+1], levels_next[p]);
+      assign costs[p] = ahead;
+    end else begin : inner_position
+      assign costs[p] = edge_cost(events[p+1], levels[p]);
+    end
   end
 
   // outputs
@@ -261,7 +327,7 @@ module align_array
 
   for (genvar k = 0; k < W; k++) begin : band_out
     assign band[k*COST_BITS +: COST_BITS]     = cells_q[k];
-    assign previous[k*COST_BITS +: COST_BITS] = last_control ? diagonal[k] : diagonal[k+1];
+    assign previous[k*COST_BITS +: COST_BITS] = previous_q[k];
   end
 
 endmodule

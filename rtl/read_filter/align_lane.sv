@@ -101,13 +101,13 @@ module align_lane
   logic [1:0]          shadow_slot;
   logic                shadow_trace;
   logic [STATE-1:0]    shadow_flat;
+  logic                shadow_first;
+  logic [STATE-1:0]    shadow_image;
   logic [4:0]          shadow_beat;
   logic                shadow_move, shadow_pause;
 
   logic [8:0]          shadow_events    [BLOCKS*8];
-  logic [7:0]          shadow_event_ring[32];
   logic [10:0]         shadow_levels    [BLOCKS*8];
-  logic [9:0]          shadow_level_ring[32];
 
   logic                job_fire;
   logic                beat_fire;
@@ -132,17 +132,22 @@ module align_lane
     return flat;
   endfunction
 
+  // Keep the start state out of the beat registers and select it behind
+  // them, so that each beat register is written by its enable alone and the
+  // select merges into the array's load multiplexer.
+  assign shadow_image = shadow_first ? start_state() : shadow_flat;
+
   // header fields of the shadow
   logic signed [10:0]  shadow_a, shadow_b;
   cost_t               shadow_cost;
   logic                shadow_last_move;
-  assign shadow_a = 11'(signed'(shadow_flat[2*W*CB +: 10]));
-  assign shadow_b = 11'(signed'(shadow_flat[2*W*CB + 10 +: 10]));
-  assign shadow_last_move = shadow_flat[2*W*CB + 20];
-  assign shadow_cost = shadow_flat[2*W*CB + 33 +: 12];
+  assign shadow_a = 11'(signed'(shadow_image[2*W*CB +: 10]));
+  assign shadow_b = 11'(signed'(shadow_image[2*W*CB + 10 +: 10]));
+  assign shadow_last_move = shadow_image[2*W*CB + 20];
+  assign shadow_cost = shadow_image[2*W*CB + 33 +: 12];
 
-  // collect descriptor and state beats
-  always_ff @(posedge clk) begin
+  // collect descriptor
+  always_ff @(posedge clk)
     if (job_fire) begin
       shadow_tag     <= job_tag;
       shadow_horizon <= job_horizon;
@@ -150,12 +155,15 @@ module align_lane
       shadow_target  <= job_target;
       shadow_slot    <= job_slot;
       shadow_trace   <= job_trace;
-      if (job_first) shadow_flat <= start_state();
+      shadow_first   <= job_first;
     end
-    if (beat_fire)
-      for (int bit_index = 0; bit_index < 128; bit_index++)
-        if (int'(beat_index) * 128 + bit_index < STATE)
-          shadow_flat[int'(beat_index) * 128 + bit_index] <= state_load_data[bit_index];
+
+  // collect state beats
+  for (genvar beat = 0; beat < BEATS; beat++) begin : state_beats_in
+    localparam int BITS = (beat + 1) * 128 <= STATE ? 128 : STATE - beat * 128;
+    always_ff @(posedge clk)
+      if (beat_fire && beat_index == 5'(beat))
+        shadow_flat[beat*128 +: BITS] <= state_load_data[BITS-1:0];
   end
 
   // fetch plan of the shadow windows
@@ -205,23 +213,29 @@ module align_lane
       level_issue_mask[u] = level_valid((12'(level_row_issue) <<< 3) + 12'(u));
     end
 
-  // place a returned row into the aligned shadow window
+  // Place a returned row into the aligned shadow window. Rotate it in three
+  // stages of constant part selects, because a variable offset scaled by the
+  // field width is otherwise built as a multiplier.
   logic [8:0]  event_rotated[8];
   logic [10:0] level_rotated[8];
-  // Select each rotation with constant part selects, because a variable
-  // offset scaled by the field width is otherwise built as a multiplier.
-  always_comb
-    for (int v = 0; v < 8; v++) begin
-      event_rotated[v] = 'x;
-      level_rotated[v] = 'x;
-      for (int shift = 0; shift < 8; shift++) begin
-        if (event_shift == 3'(shift))
-          event_rotated[v] = {chunk_return_mask[(v + shift) % 8], chunk_row[((v + shift) % 8)*8 +: 8]};
-        if (level_shift == 3'(shift))
-          level_rotated[v] = {store_return_mask[1][(v + shift) % 8],
-                              ref_rd_data[((v + shift) % 8)*10 +: 10]};
-      end
+  always_comb begin
+    logic [71:0] events_row;
+    logic [87:0] levels_row;
+    for (int u = 0; u < 8; u++) begin
+      events_row[u*9 +: 9]  = {chunk_return_mask[u], chunk_row[u*8 +: 8]};
+      levels_row[u*11 +: 11] = {store_return_mask[1][u], ref_rd_data[u*10 +: 10]};
     end
+    if (event_shift[0]) events_row = {events_row[0 +: 9],  events_row[71:9]};
+    if (event_shift[1]) events_row = {events_row[0 +: 18], events_row[71:18]};
+    if (event_shift[2]) events_row = {events_row[0 +: 36], events_row[71:36]};
+    if (level_shift[0]) levels_row = {levels_row[0 +: 11], levels_row[87:11]};
+    if (level_shift[1]) levels_row = {levels_row[0 +: 22], levels_row[87:22]};
+    if (level_shift[2]) levels_row = {levels_row[0 +: 44], levels_row[87:44]};
+    for (int v = 0; v < 8; v++) begin
+      event_rotated[v] = events_row[v*9 +: 9];
+      level_rotated[v] = levels_row[v*11 +: 11];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (chunk_return_valid && !chunk_return_live) begin
@@ -229,16 +243,12 @@ module align_lane
         if ((int'(chunk_return_relative) == t / 8 && (t % 8) < 8 - int'(event_shift))
          || (int'(chunk_return_relative) == t / 8 + 1 && (t % 8) >= 8 - int'(event_shift)))
           shadow_events[t] <= event_rotated[t % 8];
-      for (int u = 0; u < 8; u++)
-        shadow_event_ring[{chunk_return_row, 3'(u)}] <= chunk_row[u*8 +: 8];
     end
     if (store_return_valid[1] && !store_return_live[1]) begin
       for (int t = 0; t < BLOCKS*8; t++)
         if ((int'(store_return_relative[1]) == t / 8 && (t % 8) < 8 - int'(level_shift))
          || (int'(store_return_relative[1]) == t / 8 + 1 && (t % 8) >= 8 - int'(level_shift)))
           shadow_levels[t] <= level_rotated[t % 8];
-      for (int u = 0; u < 8; u++)
-        shadow_level_ring[{store_return_row[1][1:0], 3'(u)}] <= ref_rd_data[u*10 +: 10];
     end
   end
 
@@ -327,7 +337,7 @@ module align_lane
     if (shadow_state == SHADOW_MOVE) begin
       logic reference_move;
       reference_move = !(shadow_b >= 11'(LEVELS - W))
-                     && shadow_flat[(W-1)*CB +: CB] < shadow_flat[0 +: CB];
+                     && shadow_image[(W-1)*CB +: CB] < shadow_image[0 +: CB];
       shadow_move  <= reference_move;
       shadow_pause <= !reference_move && (shadow_a + 11'sd1 >= signed'({1'b0, shadow_horizon}));
     end
@@ -395,8 +405,8 @@ module align_lane
     .horizon_reference (horizon_reference),
     .end_event         (end_event),
     .end_reference     (end_reference),
-    .load_band         (shadow_flat[0 +: W*CB]),
-    .load_previous     (shadow_flat[W*CB +: W*CB]),
+    .load_band         (shadow_image[0 +: W*CB]),
+    .load_previous     (shadow_image[W*CB +: W*CB]),
     .load_last_move    (shadow_last_move),
     .load_move         (shadow_move),
     .load_pause        (shadow_pause),
@@ -430,8 +440,6 @@ module align_lane
   // live windows: event and level rings behind the array
   // ---------------------------------------------------------------------
 
-  logic [7:0]         event_ring[32];
-  logic [9:0]         level_ring[32];
   logic [7:0]         event_head_offset;
   logic [5:0]         event_row_fetch;
   logic signed [10:0] level_head_index;
@@ -440,10 +448,45 @@ module align_lane
 
   assign live_base = 12'(running.horizon) - 12'sd64 - 12'(HIST);
 
+  // Hold the rows of the running job and of the shadow in two halves of
+  // each ring and swap the halves at a load, instead of copying the shadow
+  // rows, so that every ring column is a small RAM with one write port.
+  // Returns of the running job that arrive with the load are dropped.
+  logic       ring_half;
+  logic       event_ring_write, level_ring_write;
+  logic       event_ring_half, level_ring_half;
+  logic [7:0] event_column[8];
+  logic [9:0] level_column[8];
+
+  always_ff @(posedge clk)
+    if (!rst_n)     ring_half <= 1'b0;
+    else if (load_q) ring_half <= !ring_half;
+
+  assign event_ring_write = chunk_return_valid && !(chunk_return_live && load_q);
+  assign event_ring_half  = chunk_return_live ? ring_half : !ring_half;
+  assign level_ring_write = store_return_valid[1] && !(store_return_live[1] && load_q);
+  assign level_ring_half  = store_return_live[1] ? ring_half : !ring_half;
+
+  for (genvar u = 0; u < 8; u++) begin : ring_columns
+    logic [7:0] event_entries[8];
+    logic [9:0] level_entries[8];
+
+    always_ff @(posedge clk)
+      if (event_ring_write)
+        event_entries[{event_ring_half, chunk_return_row}] <= chunk_row[u*8 +: 8];
+
+    always_ff @(posedge clk)
+      if (level_ring_write)
+        level_entries[{level_ring_half, store_return_row[1][1:0]}] <= ref_rd_data[u*10 +: 10];
+
+    assign event_column[u] = event_entries[{ring_half, event_head_offset[4:3]}];
+    assign level_column[u] = level_entries[{ring_half, level_head_index[4:3]}];
+  end
+
   assign event_head = {event_valid(12'(event_head_offset), live_base),
-                       event_ring[event_head_offset[4:0]]};
+                       event_column[event_head_offset[2:0]]};
   assign reference_head = {level_valid(12'(level_head_index)),
-                           level_ring[level_head_index[4:0]]};
+                           level_column[level_head_index[2:0]]};
 
   assign live_event_request = run_valid && !load_q && event_row_fetch <= 6'(LAST_ROW)
                            && {event_row_fetch, 3'b000} <= 9'(event_head_offset) + 9'd24;
@@ -456,21 +499,11 @@ module align_lane
       event_row_fetch   <= event_row_last + 6'd1;
       level_head_index  <= level_head_start;
       level_row_fetch   <= level_row_last + 8'sd1;
-      for (int u = 0; u < 32; u++) begin
-        event_ring[u] <= shadow_event_ring[u];
-        level_ring[u] <= shadow_level_ring[u];
-      end
     end else begin
       if (run && !move)  event_head_offset <= event_head_offset + 8'd1;
       if (run && move)   level_head_index  <= level_head_index + 11'sd1;
       if (live_event_request) event_row_fetch <= event_row_fetch + 6'd1;
       if (live_level_request) level_row_fetch <= level_row_fetch + 8'sd1;
-      if (chunk_return_valid && chunk_return_live)
-        for (int u = 0; u < 8; u++)
-          event_ring[{chunk_return_row, 3'(u)}] <= chunk_row[u*8 +: 8];
-      if (store_return_valid[1] && store_return_live[1])
-        for (int u = 0; u < 8; u++)
-          level_ring[{store_return_row[1][1:0], 3'(u)}] <= ref_rd_data[u*10 +: 10];
     end
   end
 

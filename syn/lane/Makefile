@@ -2,9 +2,12 @@
 
 WIDTH ?= 64
 ROOT  := $(abspath ../..)
-BUILD := $(ROOT)/build/lane/w$(WIDTH)
+BUILD_DIR ?= $(ROOT)/build
+BUILD := $(BUILD_DIR)/lane/w$(WIDTH)
 SEEDS ?= 1 2 3 4
-SYNTH_OPTIONS ?=
+
+# same mapping as the full build in syn/top
+SYNTH_OPTIONS ?= -abc9 -nowidelut
 
 # core clock, one third above its 50 MHz
 FREQUENCY ?= 67
@@ -19,14 +22,19 @@ RTL := $(addprefix $(ROOT)/rtl/, \
 ROUTES := $(foreach seed,$(SEEDS),$(BUILD)/seed$(seed).json)
 
 all: $(ROUTES)
-	python3 report.py $(BUILD)
+	python3 report.py $(BUILD) $(SEEDS)
 
 synth: $(BUILD)/lane.json
 
+# Keep TMPDIR short, because abc hangs on a long temporary path.
 $(BUILD)/lane.json: $(RTL) Makefile
 	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/yosys.log -p "read_slang -G BAND_WIDTH=$(WIDTH) $(RTL) --top align_lane; \
+	echo "$(SYNTH_OPTIONS)" > $(BUILD)/synth_options.txt
+	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_slang -G BAND_WIDTH=$(WIDTH) $(RTL) --top align_lane; \
 	  synth_ecp5 -top align_lane $(SYNTH_OPTIONS) -json $@; tee -o $(BUILD)/utilization.txt stat"
+
+area: $(BUILD)/lane.json
+	python3 area.py $< > $(BUILD)/area.txt; status=$$?; cat $(BUILD)/area.txt; exit $$status
 
 # Route every seed and keep its log even when timing fails, so that the
 # report step can judge and list each one.
@@ -36,9 +44,9 @@ $(BUILD)/seed%.json: $(BUILD)/lane.json
 	  --report $@ --log $(BUILD)/seed$*.log --quiet
 
 report:
-	python3 report.py $(BUILD)
+	python3 report.py $(BUILD) $(SEEDS)
 
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all synth report clean
+.PHONY: all synth area report clean

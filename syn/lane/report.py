@@ -1,68 +1,140 @@
 #!/usr/bin/env python3
 """Summarize the out-of-context lane runs in one build folder."""
-import glob
 import os
 import re
 import sys
 
 TARGET_MHZ = 67.0
+HERE = os.path.dirname(os.path.abspath(__file__))
 
-build = sys.argv[1] if len(sys.argv) > 1 else "."
-logs = sorted(glob.glob(os.path.join(build, "seed*.log")),
-              key=lambda path: int(re.findall(r"seed(\d+)", path)[-1]))
-if not logs:
-    print(f"FAIL: no place-and-route log in {build}")
+# lines of a critical path report
+STEP = re.compile(r"Info:\s+(clk-to-q|logic|routing|setup)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(Source|Net)\s+(\S+)")
+KNOWN = [
+    re.compile(r"Info:\s+type\s+curr\s+total\s+name\s*$"),
+    re.compile(r"Info:\s+Sink\s+\S+"),
+    re.compile(r"Info:\s+Defined in:\s*$"),
+    re.compile(r"Info:\s+\S+:\d+\.\d+-\d+\.\d+\s*$"),
+]
+SUMMARY = re.compile(r"Info: ([\d.]+) ns logic, ([\d.]+) ns routing\s*$")
+
+
+def fail(message):
+    print(f"FAIL: {message}")
     sys.exit(1)
 
-# synthesis figures
-utilization = os.path.join(build, "utilization.txt")
-if not os.path.exists(utilization):
-    print(f"FAIL: no synthesis statistics in {build}")
-    sys.exit(1)
-cells = {}
-for line in open(utilization):
-    match = re.match(r"\s+(\d+)\s+(LUT4|TRELLIS_FF|DP16KD|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4)\s*$", line)
-    if match:
-        cells[match.group(2)] = int(match.group(1))
-print("synthesis: " + ", ".join(f"{name} {count}" for name, count in sorted(cells.items())))
 
-failed = []
-met = {}
-for log in logs:
-    seed = int(re.findall(r"seed(\d+)", log)[-1])
+def full_build_options():
+    text = open(os.path.join(HERE, "..", "top", "Makefile")).read()
+    match = re.search(r"^SYNTH_OPTIONS\s*\?=\s*(.+?)\s*$", text, re.M)
+    if not match:
+        fail("no SYNTH_OPTIONS line in syn/top/Makefile")
+    return match.group(1).split()
+
+
+def synthesis(build):
+    options = os.path.join(build, "synth_options.txt")
+    if not os.path.exists(options):
+        fail(f"no synthesis options in {build}")
+    used = open(options).read().split()
+    wanted = full_build_options()
+    if used != wanted:
+        fail(f"lane synthesized with '{' '.join(used)}', the full build uses '{' '.join(wanted)}'")
+
+    utilization = os.path.join(build, "utilization.txt")
+    if not os.path.exists(utilization):
+        fail(f"no synthesis statistics in {build}")
+    cells = {}
+    for line in open(utilization):
+        match = re.match(r"\s+(\d+)\s+(LUT4|TRELLIS_FF|DP16KD|CCU2C|PFUMX|L6MUX21|TRELLIS_DPR16X4)\s*$", line)
+        if match:
+            cells[match.group(2)] = int(match.group(1))
+    for name in ("LUT4", "CCU2C", "TRELLIS_FF"):
+        if name not in cells:
+            fail(f"no {name} count in {utilization}")
+    logic = cells["LUT4"] + 2 * cells["CCU2C"]
+    print(f"synthesis ({' '.join(used)}): " + ", ".join(f"{name} {count}" for name, count in sorted(cells.items()))
+          + f", logic cells {logic}")
+
+
+def critical_path(text, log):
+    """Return the steps of the last critical path report, failing on any
+    line that is not understood."""
+    reports = text.split("Critical path report for clock")
+    if len(reports) < 2:
+        fail(f"no critical path report in {log}")
+    lines = reports[-1].splitlines()[1:]
+    steps = []
+    for line in lines:
+        if SUMMARY.match(line):
+            return steps
+        match = STEP.match(line)
+        if match:
+            steps.append((match.group(1), float(match.group(2)), float(match.group(3)), match.group(5)))
+        elif not any(pattern.match(line) for pattern in KNOWN):
+            fail(f"unparsed line in the critical path of {log}: {line.strip()[:100]}")
+    fail(f"critical path report in {log} has no closing summary")
+
+
+def seed_result(build, seed):
+    log = os.path.join(build, f"seed{seed}.log")
+    if not os.path.exists(log):
+        fail(f"seed {seed}: no log {log}")
     text = open(log, errors="replace").read()
 
-    # take the last estimate, which is the one after routing
-    frequencies = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz", text)
+    # utilisation after packing
     usage = dict(re.findall(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|TRELLIS_RAMW):\s+(\d+)/", text))
-    routed = "Routing complete" in text or "Router2 time" in text
-    if not frequencies or not routed:
-        print(f"seed {seed}: FAIL, no routed timing in {log}")
-        failed.append(seed)
-        continue
+    for name in ("TRELLIS_COMB", "TRELLIS_FF"):
+        if name not in usage:
+            fail(f"seed {seed}: no {name} line in the device utilisation of {log}")
+
+    # the estimate after routing is the last one
+    routed = max(text.rfind("Routing complete"), text.rfind("Router2 time"))
+    if routed < 0:
+        fail(f"seed {seed}: routing did not complete in {log}")
+    frequencies = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz", text[routed:])
+    if not frequencies:
+        fail(f"seed {seed}: no routed timing in {log}")
     clock, fmax = frequencies[-1][0], float(frequencies[-1][1])
-    met[seed] = fmax >= TARGET_MHZ
-    verdict = "PASS" if met[seed] else "FAIL"
-    print(f"seed {seed}: {verdict}, {clock} {fmax:.2f} MHz against {TARGET_MHZ:.0f} MHz, "
-          f"comb {usage.get('TRELLIS_COMB', '?')}, ff {usage.get('TRELLIS_FF', '?')}, "
+
+    # the path must agree with the frequency
+    steps = critical_path(text[routed:], log)
+    if not steps:
+        fail(f"seed {seed}: empty critical path in {log}")
+    total = steps[-1][2]
+    if abs(1000.0 / total - fmax) > 0.02 * fmax:
+        fail(f"seed {seed}: path of {total:.2f} ns does not match {fmax:.2f} MHz in {log}")
+
+    met = fmax >= TARGET_MHZ
+    print(f"seed {seed}: {'PASS' if met else 'FAIL'}, {clock} {fmax:.2f} MHz against {TARGET_MHZ:.0f} MHz, "
+          f"comb {usage['TRELLIS_COMB']}, ff {usage['TRELLIS_FF']}, ramw {usage.get('TRELLIS_RAMW', '?')}, "
           f"ebr {usage.get('DP16KD', '?')}")
 
-    # print the last critical path, one line per step above 0.1 ns
-    reports = text.split("Critical path report for clock")
-    if len(reports) > 1:
-        steps = re.findall(r"Info:\s+(clk-to-q|logic|routing|setup)\s+([\d.]+)\s+([\d.]+)\s+(?:Source|Net|Sink)?\s*(\S+)",
-                           reports[-1].split("Total path delay")[0])
-        shown = [step for step in steps if float(step[1]) >= 0.1]
-        for kind, delay, total, name in shown[:3] + shown[-3:]:
-            print(f"    {kind:9s} {delay:>5s} {total:>6s}  {name[:70]}")
-        print(f"    {len(steps)} steps, {sum(1 for step in steps if step[0] == 'logic')} in logic")
-    if not met[seed]:
-        failed.append(seed)
+    # first and last three steps above 0.1 ns
+    shown = [step for step in steps if step[1] >= 0.1]
+    for kind, delay, running, name in shown[:3] + shown[-3:]:
+        print(f"    {kind:9s} {delay:5.2f} {running:6.2f}  {name[:70]}")
+    print(f"    {len(steps)} steps, {sum(1 for step in steps if step[0] == 'logic')} in logic")
+    return met
 
-# the first seed and at least one other must meet the target
-first = min(met) if met else None
-others = [seed for seed in met if seed != first and met[seed]]
-if first is None or not met[first] or not others:
-    print(f"FAIL: target {TARGET_MHZ:.0f} MHz not met on seed {first} and one other")
-    sys.exit(1)
-print(f"PASS: {len(others) + 1} of {len(logs)} seeds meet {TARGET_MHZ:.0f} MHz")
+
+def main():
+    if len(sys.argv) < 3:
+        print("usage: report.py BUILD SEED...")
+        return 1
+    build = sys.argv[1]
+    seeds = [int(seed) for seed in sys.argv[2:]]
+    print(f"report: {build}, seeds {' '.join(map(str, seeds))}")
+    synthesis(build)
+    met = {seed: seed_result(build, seed) for seed in seeds}
+
+    # the first seed and at least one other must meet the target
+    first = seeds[0]
+    others = [seed for seed in seeds[1:] if met[seed]]
+    if not met[first] or not others:
+        fail(f"target {TARGET_MHZ:.0f} MHz not met on seed {first} and one other")
+    print(f"PASS: {sum(met.values())} of {len(seeds)} seeds meet {TARGET_MHZ:.0f} MHz")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
