@@ -3,7 +3,7 @@
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test lint model-check lane-test top-test synth-pack mutants model pnr pnr-seeds clean
+.PHONY: test lint model-check lane-test top-test synth-pack mutants model full-load pnr pnr-seeds clean
 
 # everything that CI runs, in parallel groups
 test:
@@ -31,6 +31,10 @@ synth-pack:
 # Murphi models, outside CI
 model:
 	$(MAKE) -C murphi
+
+# full-load, overload and relock runs of the whole design, outside CI
+full-load:
+	tests/full_load/run.sh
 
 # full-size place and route, outside CI
 pnr:

@@ -435,7 +435,85 @@ def preset_mixed(rng, writer, channels, reads_per_channel, lengths, trace=None, 
     return setups, bank_of
 
 
-def build(preset, seed, width, command, path):
+# Full load and overload
+
+LATE_PASS = 500      # first count at which a pass or stop can happen
+PASS_LATE = 1800     # pass level from LATE_PASS on, between close and loose reads
+TAIL_STEP = 9        # levels above and below the last target level in a read's tail
+
+
+def family_targets(rng):
+    """Sixteen near copies of one window, so that a read that follows one follows them all."""
+    base = distinct_levels(rng, LEVELS, step=18)
+    weights = [rng.choices((0, 1, 2), (5, 3, 2))[0] for _ in range(LEVELS)]
+    # the tail of a long read sits on the last levels, so weight them 0
+    weights[-8:] = [0] * 8
+    targets = []
+    for _ in range(TARGETS):
+        targets.append(Target([min(max(v + rng.randint(-2, 2), 0), 255) for v in base], weights))
+    return base, targets
+
+
+def late_thresholds():
+    return [(0, INF)] * (LATE_PASS - 1) + [(PASS_LATE, INF - 1)] * (MAX_EVENTS - LATE_PASS + 1)
+
+
+def family_read(rng, base, kind, length):
+    """Levels of one read: close and loose reads follow the window, random ones do not."""
+    if kind == 'random':
+        return distinct_levels(rng, length, step=18)
+    levels = []
+    for i in range(length):
+        if i < LEVELS:
+            level = base[i] + (rng.choice((-3, 3)) if kind == 'loose' else 0)
+        else:
+            level = base[-1] + (TAIL_STEP if (i - LEVELS) % 2 == 0 else -TAIL_STEP)
+        levels.append(level)
+    return levels
+
+
+def preset_full_load(rng, writer, rows, ramp, trace_start):
+    base, targets = family_targets(rng)
+    bank = Bank(targets, late_thresholds(), 0xFFFF)
+    common_setup(writer, bank)
+    trace = rng.randrange(CHANNELS)
+    writer.setup_lines.append('trace %d' % trace)
+    kinds = ('close', 'loose', 'random', 'short')
+    mix = (45, 35, 10, 10)
+    for number in range(CHANNELS):
+        _, stream = add_channel(writer, rng, number, action=rng.randrange(2))
+        # the first read starts at a random row of the ramp, every later one after a short open gap
+        stream.open(trace_start if number == trace else rng.randint(1, ramp))
+        first = True
+        while len(stream.samples) < rows:
+            kind = rng.choices(kinds, mix)[0]
+            if number == trace and first:
+                kind = 'loose'
+            first = False
+            if kind == 'short':
+                levels = family_read(rng, base, rng.choice(('close', 'loose')), rng.randint(64, LATE_PASS - 1))
+            else:
+                levels = family_read(rng, base, kind, rng.randint(MAX_EVENTS, MAX_EVENTS + 28))
+            stream.events(levels, dwell=lambda: 5)
+            stream.open(rng.randint(1, 4))
+        del stream.samples[rows:]
+    return trace
+
+
+def preset_wave(rng, writer, rows, start, length):
+    base, targets = family_targets(rng)
+    bank = Bank(targets, late_thresholds(), 0xFFFF)
+    common_setup(writer, bank)
+    kinds = ('close', 'loose', 'random')
+    for number in range(CHANNELS):
+        _, stream = add_channel(writer, rng, number, action=rng.randrange(2))
+        stream.open(start)
+        stream.events(family_read(rng, base, rng.choice(kinds), length), dwell=lambda: 5)
+        stream.open(max(rows - len(stream.samples), 1))
+        del stream.samples[rows:]
+
+
+def build(preset, seed, width, command, path, rows=None):
     rng = random.Random(seed)
     writer = CaseWriter(command)
     comment = []
@@ -622,6 +700,23 @@ def build(preset, seed, width, command, path):
         comment.append('the channel is disabled while the first chunk of read 5 is queued')
         add_expects(writer, {12: setup}, lambda c, r: bank, 0, skip)
 
+    elif preset == 'full_load':
+        rows = rows or 3200
+        trace = preset_full_load(rng, writer, rows, ramp=500, trace_start=250)
+        comment.append('%d channels at one event per 5 samples, first reads starting at random in rows 1 to 500,'
+                       ' then reads of 512 to 540 events and some of 64 to 499' % CHANNELS)
+        comment.append('close reads pass from count %d, loose ones reach the limit, random ones stop at %d'
+                       % (LATE_PASS, LATE_PASS))
+        comment.append('channel %d is traced, its first read is a loose read from row 250' % trace)
+        comment.append('no expect lines, since the reference aligner is too slow for this many reads')
+
+    elif preset == 'wave':
+        rows = rows or 700
+        preset_wave(rng, writer, rows, start=10, length=128)
+        comment.append('every channel starts a read of 128 events at one event per 5 samples in row 10, so'
+                       ' 2,048 chunks become ready in one row')
+        comment.append('no expect lines, since the reference aligner is too slow for this many reads')
+
     else:
         raise SystemExit('casegen: unknown preset %s' % preset)
 
@@ -631,7 +726,7 @@ def build(preset, seed, width, command, path):
 
 
 PRESETS = ('ci', 'mixed', 'flood', 'equal_levels', 'band_end', 'saturation', 'pass_bound', 'timeout',
-           'requeue', 'overrun')
+           'requeue', 'overrun', 'full_load', 'wave')
 
 
 def main():
@@ -640,13 +735,16 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--width', type=int, choices=WIDTHS, default=64,
                         help='band width whose costs set the pass_bound table')
+    parser.add_argument('--rows', type=int, help='rows of the full_load and wave presets')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
     command = 'gen/casegen.py --preset %s --seed %d' % (options.preset, options.seed)
     if options.preset == 'pass_bound':
         command += ' --width %d' % options.width
+    if options.rows:
+        command += ' --rows %d' % options.rows
     command += ' --out %s' % options.out
-    build(options.preset, options.seed, options.width, command, options.out)
+    build(options.preset, options.seed, options.width, command, options.out, options.rows)
 
 
 if __name__ == '__main__':

@@ -1,0 +1,621 @@
+#!/usr/bin/env python3
+"""Stimulus marks, overrun and relock views, and the figures of the full-load runs."""
+
+import argparse
+import bisect
+import math
+import os
+import sys
+
+CHANNELS = 2048
+CHUNK = 64
+TRACE_BASE = 0x120000
+TRACE_ENTRIES = 16384
+CORE_HZ = 50.0e6
+REASON_OVERRUN = 5
+REASON_LOST = 7
+COUNTERS = ('rows', 'dropped', 'events', 'reads', 'chunks', 'jobs', 'decisions', 'overruns', 'refused_writes',
+            'link_losses', 'ejects_sent', 'ejects_dropped')
+RECORD_FIELDS = ('number', 'read', 'channel', 'decision', 'reason', 'candidate', 'valid', 'bank', 'sent', 'count',
+                 'cost', 'time')
+
+# limits and budgets
+SAMPLE_RATE = 2048 * 5000.0
+EVENT_RATE = SAMPLE_RATE / 5
+STEP_DEMAND = 57.3e6
+LATENCY_LIMIT_MS = 20.0
+SWITCH_LIMIT = 10
+MEMORY_LIMIT_MB = 373.0
+MEMORY_BUDGET_MB = 213.0
+LANE_BUDGET = 0.58
+SDRAM_BUDGET = 0.52
+RELOCK_LIMIT_MS = 10.0
+
+
+class Missing(Exception):
+    pass
+
+
+def fail(message):
+    print('analyze: ' + message, file=sys.stderr)
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------
+# reading
+# ----------------------------------------------------------------------
+
+def read_probes(path):
+    probes = dict(snapshots={}, final=None, arrivals=[], row_end={}, received=[], dropped=[], relock={},
+                  stop=None, first_row=None)
+    if not os.path.exists(path):
+        raise Missing('no probe file %s' % path)
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words:
+                continue
+            key = words[0]
+            if key == 'snapshot':
+                values = dict(row=int(words[2]), time=int(words[3]))
+                values.update(zip(COUNTERS, map(int, words[4:16])))
+                values.update(pair_values(words[16:]))
+                probes['snapshots'][words[1]] = values
+            elif key == 'final':
+                values = dict(time=int(words[1]))
+                values.update(pair_values(words[2:]))
+                probes['final'] = values
+            elif key == 'arrival':
+                probes['arrivals'].append((int(words[1]), int(words[2])))
+            elif key == 'row_end':
+                probes['row_end'][int(words[1])] = (int(words[2]), int(words[3]))
+            elif key == 'received':
+                probes['received'].append(int(words[1]))
+            elif key == 'dropped':
+                probes['dropped'].append(int(words[1]))
+            elif key == 'first_row':
+                probes['first_row'] = int(words[1])
+            elif key == 'relock':
+                if words[1] == 'stop':
+                    probes['stop'] = (int(words[2]), int(words[3]))
+                else:
+                    probes['relock'].setdefault(words[1], []).append(int(words[2]))
+            else:
+                fail('%s line %d: cannot parse %r' % (path, number, line.strip()))
+    return probes
+
+
+def pair_values(words):
+    values = {}
+    for word in words:
+        name, _, value = word.partition('=')
+        if not value:
+            fail('probe value %r has no =' % word)
+        values[name] = int(value)
+    return values
+
+
+def read_log(path, trace=None):
+    records = []
+    counters = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'record':
+                records.append(dict(zip(RECORD_FIELDS, map(int, words[1:13]))))
+            elif words[0] == 'counters':
+                counters = dict(zip(COUNTERS, map(int, words[1:])))
+            elif words[0] == 'trace_entry' and trace is not None:
+                trace[int(words[1])] = int(words[2]) | (int(words[3]) & 0xF) << 32
+    return records, counters
+
+
+def read_timeline(path):
+    """Start and end rows and chunk ready rows of every read."""
+    reads = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0] != 'channel':
+                continue
+            key = (int(words[1]), int(words[3]))
+            end = None if words[7] == 'None' else int(words[7])
+            chunks = {}
+            if words[-1] != 'none':
+                for token in words[words.index('chunks') + 1:]:
+                    index, _, rest = token.partition(':')
+                    ready = rest.partition('>')[0]
+                    chunks[int(index)] = int(ready)
+            reads[key] = dict(start=int(words[5]), end=end, chunks=chunks)
+    return reads
+
+
+def read_model(path):
+    lines = {}
+    trace = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and words[0] == 'read':
+                lines[(int(words[1]), int(words[2]))] = line
+            elif words and words[0] == 'trace':
+                trace[int(words[3])] = int(words[4], 16)
+    return lines, trace
+
+
+# ----------------------------------------------------------------------
+# stimulus marks
+# ----------------------------------------------------------------------
+
+def marks(options):
+    wanted = {}
+    for item in options.mark:
+        row, _, name = item.partition(':')
+        wanted.setdefault(int(row), []).append(name)
+    row = 0
+    placed = 0
+    swept = False
+    with open(options.stim) as source, open(options.out, 'w') as out:
+        for line in source:
+            # read back every trace entry, so that entries the model leaves empty are seen to be 0
+            if options.full_trace and line.startswith(('trace_read ', 'counters')):
+                if not swept:
+                    for first in range(0, TRACE_ENTRIES, 128):
+                        out.write('trace_read 0x%06x 256\n' % (TRACE_BASE + 8 * first))
+                    swept = True
+                if line.startswith('trace_read '):
+                    continue
+            if line.startswith('row '):
+                for name in wanted.get(row, []):
+                    out.write('snapshot %s\n' % name)
+                    placed += 1
+                row += 1
+            out.write(line)
+    if placed != len(options.mark):
+        fail('placed %d of %d snapshots in %d rows' % (placed, len(options.mark), row))
+    print('analyze: %d snapshots placed in %d rows' % (placed, row))
+
+
+# ----------------------------------------------------------------------
+# overload: overrun records apart
+# ----------------------------------------------------------------------
+
+def overruns(options):
+    directory = options.dir
+    model, _ = read_model(os.path.join(directory, options.model))
+    records, counters = read_log(os.path.join(directory, 'top.log'))
+    if counters is None:
+        fail('the log holds no counters line')
+    overrun = []
+    wrong = []
+    for record in records:
+        if record['reason'] != REASON_OVERRUN:
+            continue
+        overrun.append((record['channel'], record['read']))
+        if (record['decision'], record['valid'], record['cost'], record['count'], record['sent']) != (0, 0, 4095, 0, 0):
+            wrong.append(record)
+    dropped = set(overrun)
+    with open(os.path.join(directory, 'top.log')) as source, open(os.path.join(directory, 'top.kept'), 'w') as out:
+        for line in source:
+            words = line.split()
+            if words and words[0] == 'record' and (int(words[3]), int(words[2])) in dropped:
+                continue
+            out.write(line)
+    with open(os.path.join(directory, options.model)) as source, \
+            open(os.path.join(directory, 'model.kept'), 'w') as out:
+        for line in source:
+            words = line.split()
+            if words and words[0] == 'read' and (int(words[1]), int(words[2])) in dropped:
+                continue
+            out.write(line)
+    counts = {}
+    with open(os.path.join(directory, options.counts)) as handle:
+        words = handle.read().split()
+        counts = dict((name, int(value)) for name, value in zip(words[0::2], words[1::2]))
+    ejects = 0
+    with open(os.path.join(directory, 'top.log')) as handle:
+        ejects = sum(1 for line in handle if line.startswith('eject '))
+    checks = [
+        ('overrun records follow the rules', not wrong, '%d of %d do not' % (len(wrong), len(overrun))),
+        ('overruns seen', len(overrun) > 0, '%d overrun records' % len(overrun)),
+        ('OVERRUNS counts every overrun record', counters['overruns'] == len(overrun),
+         'counter %d, records %d' % (counters['overruns'], len(overrun))),
+        ('overrun reads are model reads', dropped <= set(model), '%d not in the model' % len(dropped - set(model))),
+        ('ROWS_RECEIVED', counters['rows'] == counts['rows'], '%d, case %d' % (counters['rows'], counts['rows'])),
+        ('ROWS_DROPPED', counters['dropped'] == counts['dropped'],
+         '%d, case %d' % (counters['dropped'], counts['dropped'])),
+        ('EVENTS', counters['events'] == counts['events'], '%d, case %d' % (counters['events'], counts['events'])),
+        ('READS', counters['reads'] == counts['reads'], '%d, case %d' % (counters['reads'], counts['reads'])),
+        ('DECISIONS', counters['decisions'] == len(records),
+         '%d, %d records received' % (counters['decisions'], len(records))),
+        ('EJECTS_SENT', counters['ejects_sent'] == ejects, '%d, %d decoded' % (counters['ejects_sent'], ejects)),
+    ]
+    bad = 0
+    for name, ok, detail in checks:
+        print('report overload check %s: %s (%s)' % (name, 'ok' if ok else 'FAILED', detail))
+        bad += not ok
+    for record in wrong[:5]:
+        print('analyze: overrun record against the rules: %s' % record)
+    sys.exit(1 if bad else 0)
+
+
+# ----------------------------------------------------------------------
+# relock: the case as the design saw it
+# ----------------------------------------------------------------------
+
+ROW_NS = 2049 * 40        # a row and its CRC word on the link
+STALL_NS = 2000000       # longest time a complete row may wait in the link bridge
+
+
+def received_rows(probes):
+    """Rows that the core took.
+
+    A drop is counted within its own row, at a row start that finds the
+    bridge full or at a failed CRC. The core takes the other rows in order,
+    each at or after its end, later when the segmenter holds it back.
+    """
+    rows = sorted(probes['row_end'].items())
+    dropped = set()
+    for pulse in probes['dropped']:
+        owner = [row for row, (end, cut) in rows if end - ROW_NS - 1000 <= pulse <= end + 1000]
+        if len(owner) != 1:
+            fail('the row dropped at %d ns belongs to %d rows' % (pulse, len(owner)))
+        dropped.add(owner[0])
+    pulses = sorted(probes['received'])
+    taken = set()
+    used = 0
+    for row, (end, cut) in rows:
+        if cut or row in dropped:
+            continue
+        if used == len(pulses):
+            fail('row %d, ended at %d ns, was never taken' % (row, end))
+        pulse = pulses[used]
+        if not end <= pulse < end + STALL_NS:
+            fail('row %d ended at %d ns but the next row was taken at %d ns' % (row, end, pulse))
+        taken.add(row)
+        used += 1
+    if used != len(pulses):
+        fail('%d rows taken that no row matches' % (len(pulses) - used))
+    return taken
+
+
+def design_case(options):
+    directory = options.dir
+    probes = read_probes(os.path.join(directory, 'probes.txt'))
+    taken = received_rows(probes)
+    with open(os.path.join(directory, 'case.lvc')) as handle:
+        lines = handle.read().splitlines()
+    controls = []
+    for line in lines:
+        words = line.split()
+        if words and words[0] == 'control':
+            controls.append((int(words[1]), int(words[3])))
+        if words and words[0] in ('row', 'drop'):
+            break
+    out = []
+    row = 0
+    dropped = 0
+    for line in lines:
+        words = line.split()
+        if words and words[0] in ('row', 'drop'):
+            if options.stop_row is not None and row == options.stop_row:
+                out.append('# link loss: every channel cleared as the design clears it')
+                for channel, action in controls:
+                    out.append('control %d 0 %d' % (channel, action))
+                    out.append('control %d 1 %d' % (channel, action))
+            if row not in taken:
+                line = 'drop ' + ' '.join(words[1:])
+                dropped += 1
+            row += 1
+        out.append(line)
+    with open(options.out, 'w') as handle:
+        handle.write('\n'.join(out) + '\n')
+    lost = sorted(set(range(row)) - taken)
+    print('analyze: %d rows, %d not taken by the design (%s)%s'
+          % (row, dropped, ' '.join(map(str, lost[:12])),
+             '' if options.stop_row is None else ', every channel cleared at row %d' % options.stop_row))
+
+
+# ----------------------------------------------------------------------
+# figures
+# ----------------------------------------------------------------------
+
+def percentile(values, fraction):
+    ordered = sorted(values)
+    return ordered[max(0, math.ceil(fraction * len(ordered)) - 1)]
+
+
+def trigger_row(record, read):
+    """Row of the event whose chunk, or end, the decision waited for."""
+    reason, count = record['reason'], record['count']
+    if reason in (0, 1, 2):
+        return read['chunks'].get((count - 1) // CHUNK)
+    if reason in (3, 4):
+        if read['end'] is None:
+            return None
+        if count == 0:
+            return read['end']
+        ready = read['chunks'].get(count // CHUNK - 1)
+        return None if ready is None else max(ready, read['end'])
+    return None
+
+
+def latencies(probes, records, timeline):
+    """Decision latency of every record from the end of its trigger row to its datagram on the pins."""
+    arrivals = probes['arrivals']
+    if not arrivals:
+        raise Missing('no record arrivals in the probe file')
+    result = []
+    unmatched = 0
+    position = 0
+    for index, record in enumerate(records):
+        while position < len(arrivals) and arrivals[position][0] < index + 1:
+            position += 1
+        if position == len(arrivals):
+            raise Missing('record %d has no arrival time' % index)
+        arrival = arrivals[position][1]
+        read = timeline.get((record['channel'], record['read']))
+        row = trigger_row(record, read) if read else None
+        if row is None:
+            if record['reason'] not in (REASON_OVERRUN, REASON_LOST, 6):
+                unmatched += 1
+            continue
+        if row not in probes['row_end']:
+            raise Missing('row %d has no end time' % row)
+        result.append(((arrival - probes['row_end'][row][0]) / 1.0e6, record, row))
+    return result, unmatched
+
+
+def delta(snapshots, name):
+    return snapshots['window_end'][name] - snapshots['window_start'][name]
+
+
+class Report:
+    def __init__(self, run):
+        self.run = run
+        self.misses = []
+
+    def line(self, text):
+        print('report %s %s' % (self.run, text))
+
+    def figure(self, name, value, unit, limit=None, ok=None, budget=None):
+        text = '%-34s %14s %-5s' % (name, value, unit)
+        if budget is not None:
+            text += '  budget %s' % budget
+        if limit is not None:
+            text += '  limit %s: %s' % (limit, 'met' if ok else 'MISSED')
+            if not ok:
+                self.misses.append(name)
+        self.line(text)
+
+
+def report_rates(report, probes, judge):
+    snapshots = probes['snapshots']
+
+    def figure(name, value, unit, limit=None, ok=None, budget=None):
+        report.figure(name, value, unit, limit if judge else None, ok, budget)
+
+    for name in ('window_start', 'window_end'):
+        if name not in snapshots:
+            raise Missing('no %s snapshot' % name)
+    seconds = delta(snapshots, 'time') / 1.0e9
+    rows = snapshots['window_end']['row'] - snapshots['window_start']['row']
+    report.line('window rows %d to %d, %.3f ms of sensor time' % (snapshots['window_start']['row'],
+                                                                  snapshots['window_end']['row'], seconds * 1e3))
+    samples = delta(snapshots, 'rows') * CHANNELS / seconds
+    events = delta(snapshots, 'events') / seconds
+    figure('samples/s (ROWS_RECEIVED)', '%.4f M' % (samples / 1e6), '/s', '>= 10.24 M (the load)',
+                  samples >= SAMPLE_RATE * 0.999)
+    figure('events/s (EVENTS)', '%.4f M' % (events / 1e6), '/s', '>= 99% of 2.048 M (the load)',
+                  events >= EVENT_RATE * 0.99)
+    figure('chunks/s (CHUNKS)', '%.0f' % (delta(snapshots, 'chunks') / seconds), '/s', budget='32,000')
+    figure('jobs/s (JOBS)', '%.0f' % (delta(snapshots, 'jobs') / seconds), '/s', budget='512,000')
+
+    cycles = delta(snapshots, 'lane0_cycles')
+    steps = delta(snapshots, 'lane0_steps') + delta(snapshots, 'lane1_steps')
+    busy = delta(snapshots, 'lane0_busy') + delta(snapshots, 'lane1_busy')
+    jobs = delta(snapshots, 'lane0_jobs') + delta(snapshots, 'lane1_jobs')
+    if cycles <= 0 or busy <= 0 or jobs <= 0:
+        raise Missing('the lanes did no work in the window')
+    core_seconds = cycles / CORE_HZ
+
+    # the lane probes must see the jobs that the design counts, less those in flight
+    counted = delta(snapshots, 'jobs')
+    report.figure('jobs seen by the lane probes', '%d' % jobs, '', 'JOBS %d +- 8' % counted,
+                  abs(jobs - counted) <= 8)
+    served = steps / seconds
+    utilization = busy / (2.0 * cycles)
+    capacity = served / utilization
+    figure('band steps/s served (lane probes)', '%.2f M' % (served / 1e6), '/s', budget='57.3 M demand')
+    figure('band steps/s at full lanes', '%.2f M' % (capacity / 1e6), '/s', '>= 57.3 M', capacity >= STEP_DEMAND)
+    for lane in (0, 1):
+        figure('lane %d utilization (busy/cycles)' % lane,
+                      '%.1f' % (100.0 * delta(snapshots, 'lane%d_busy' % lane) / cycles), '%',
+                      budget='58%')
+    figure('lane utilization, both', '%.1f' % (100 * utilization), '%', '< 100%', utilization < 1.0,
+                  budget='58%')
+    figure('steps per job, mean', '%.1f' % (steps / jobs), '', budget='104')
+    figure('cycles per job, mean (busy/jobs)', '%.1f' % (busy / jobs), '', budget='114')
+    switches = delta(snapshots, 'lane0_switches') + delta(snapshots, 'lane1_switches')
+    switch_sum = delta(snapshots, 'lane0_switch_sum') + delta(snapshots, 'lane1_switch_sum')
+    final = probes['final']
+    if final is None:
+        raise Missing('no final probe line')
+    worst = max(final['lane0_switch_max'], final['lane1_switch_max'])
+    if switches <= 0:
+        raise Missing('no preloaded job switch in the window')
+    figure('job switch, preloaded, mean', '%.2f' % (switch_sum / switches), 'cyc')
+    figure('job switch, preloaded, worst', '%d' % worst, 'cyc', '<= 10', worst <= SWITCH_LIMIT)
+    gaps = delta(snapshots, 'lane0_gaps') + delta(snapshots, 'lane1_gaps')
+    gap_sum = delta(snapshots, 'lane0_gap_sum') + delta(snapshots, 'lane1_gap_sum')
+    report.line('job switches measured: %d preloaded, %d waiting for the next job (mean %.1f, worst %d cycles)'
+                % (switches, gaps, gap_sum / gaps if gaps else 0.0,
+                   max(final['lane0_gap_max'], final['lane1_gap_max'])))
+
+    read_bytes = delta(snapshots, 'memory_read_beats') * 16
+    write_bytes = delta(snapshots, 'memory_write_bytes')
+    port_bytes = read_bytes + delta(snapshots, 'memory_write_beats') * 16
+    traffic = (read_bytes + write_bytes) / seconds / 1e6
+    figure('memory traffic (bytes moved)', '%.1f' % traffic, 'MB/s', '<= 373 usable',
+                  traffic <= MEMORY_LIMIT_MB, budget='213')
+    figure('memory port traffic (whole beats)', '%.1f' % (port_bytes / seconds / 1e6), 'MB/s')
+    figure('state loads/s', '%.0f' % (delta(snapshots, 'state_loads') / seconds), '/s')
+    figure('state stores/s', '%.0f' % (delta(snapshots, 'state_stores') / seconds), '/s')
+    sdram_cycles = delta(snapshots, 'sdram_cycles')
+    sdram_busy = delta(snapshots, 'sdram_busy') / sdram_cycles
+    figure('SDRAM busy cycles', '%.1f' % (100 * sdram_busy), '%', '< 100%', sdram_busy < 1.0,
+                  budget='52% of 133.3 M')
+    figure('SDRAM data words/s', '%.1f M' % (delta(snapshots, 'sdram_words') / seconds / 1e6), '/s')
+    figure('ready-chunk FIFO, most held', '%d' % final['fifo_max'], 'chunks', budget='1,024')
+    figure('longest sample wait (segmenter)', '%d' % final['sample_wait_max'], 'cyc')
+    figure('longest event write wait', '%d' % final['event_write_wait_max'], 'cyc')
+    report.line('cycles held back: samples %d, table events %d, event stores %d, event writes %d, records %d'
+                % (final['sample_stall'], final['event_stall'], final['store_stall'], final['write_stall'],
+                   final['record_stall']))
+    report.line('core cycles in the window %d (%.3f ms), SDRAM cycles %d' % (cycles, core_seconds * 1e3,
+                                                                         sdram_cycles))
+
+
+def report_latency(report, probes, records, timeline, judge):
+    measured, unmatched = latencies(probes, records, timeline)
+    if not measured:
+        raise Missing('no decision latency measured')
+    values = [value for value, _, _ in measured]
+    worst_value, worst_record, worst_row = max(measured, key=lambda item: item[0])
+    report.line('decision latency over %d records (%d without a trigger row)' % (len(values), unmatched))
+    limit = '<= 20 ms' if judge else None
+    report.figure('decision latency, worst', '%.3f' % worst_value, 'ms', limit, worst_value <= LATENCY_LIMIT_MS)
+    report.figure('decision latency, 99.9th percentile', '%.3f' % percentile(values, 0.999), 'ms', limit,
+                  percentile(values, 0.999) <= LATENCY_LIMIT_MS)
+    report.figure('decision latency, median', '%.3f' % percentile(values, 0.5), 'ms')
+    report.line('worst: channel %d read %d, reason %d, count %d, trigger row %d'
+                % (worst_record['channel'], worst_record['read'], worst_record['reason'], worst_record['count'],
+                   worst_row))
+    if unmatched:
+        report.misses.append('records without a trigger row')
+
+
+def report_relock(report, probes):
+    if probes['stop'] is None:
+        raise Missing('no link stop in the probe file')
+    events = probes['relock']
+    needed = ('pll_unlocked', 'link_lost', 'restart', 'pll_locked', 'link_reset_released', 'first_sample',
+              'first_read_start', 'first_chunk_go', 'first_chunk_aligned')
+    for name in needed:
+        if name not in events:
+            raise Missing('relock step %s not seen' % name)
+    stop_time, stop_row = probes['stop']
+    first_sample = events['first_sample'][0]
+    locks = [t for t in events['pll_locked'] if t <= first_sample]
+    if not locks:
+        raise Missing('no lock before the first sample')
+    lock = locks[-1]
+    report.line('link stopped in row %d at %.3f ms' % (stop_row, stop_time / 1e6))
+    for name in ('pll_unlocked', 'link_lost', 'restart', 'pll_locked', 'link_reset', 'link_reset_released',
+                 'link_up', 'row_received', 'first_sample', 'first_read_start', 'first_chunk_go',
+                 'first_chunk_aligned'):
+        for time in events.get(name, [])[:3]:
+            report.line('  %-22s %10.3f ms, %+10.3f ms from lock' % (name, time / 1e6, (time - lock) / 1e6))
+    sample_ms = (first_sample - lock) / 1e6
+    aligned_ms = (events['first_chunk_aligned'][0] - lock) / 1e6
+    start_ms = (events['first_read_start'][0] - lock) / 1e6
+    report.figure('relock, lock to first sample', '%.3f' % sample_ms, 'ms', '<= 10 ms', sample_ms <= RELOCK_LIMIT_MS)
+    report.figure('relock, lock to first read start', '%.3f' % start_ms, 'ms')
+    report.figure('relock, lock to first chunk aligned', '%.3f' % aligned_ms, 'ms', '<= 10 ms',
+                  aligned_ms <= RELOCK_LIMIT_MS)
+    report.line('a read needs 64 events of at least 5 samples (64 ms) after its start before its first chunk')
+
+
+def report_trace(report, model, read):
+    """Every entry read back over UDP: the model's equal, every other one 0."""
+    if len(read) != TRACE_ENTRIES:
+        raise Missing('%d of %d trace entries read back' % (len(read), TRACE_ENTRIES))
+    if not model:
+        raise Missing('the model traced no read')
+    differ = [address for address, entry in model.items() if read.get(address) != entry]
+    stray = [address for address, entry in read.items() if address not in model and entry != 0]
+    targets = len(set(address // 1024 for address in model))
+    report.figure('trace entries equal to the model', '%d of %d' % (len(model) - len(differ), len(model)), '',
+                  'all', not differ)
+    report.figure('trace entries the model leaves 0', '%d of %d' % (TRACE_ENTRIES - len(model) - len(stray),
+                                                                    TRACE_ENTRIES - len(model)), '', 'all 0',
+                  not stray)
+    report.line('trace spans %d targets' % targets)
+
+
+def report(options):
+    directory = options.dir
+    report = Report(options.run)
+    try:
+        probes = read_probes(os.path.join(directory, 'probes.txt'))
+        trace_read = {}
+        records, counters = read_log(os.path.join(directory, 'top.log'), trace_read)
+        if counters is None:
+            raise Missing('the log holds no counters line')
+        timeline = read_timeline(os.path.join(directory, options.timeline))
+        model, trace = read_model(os.path.join(directory, options.model))
+        wall = open(os.path.join(directory, 'wall.txt')).read().strip() if os.path.exists(
+            os.path.join(directory, 'wall.txt')) else 'unknown'
+        report.line('%d records, %d model reads, %d trace entries in the model, %s'
+                    % (len(records), len(model), len(trace), wall))
+        reasons = {}
+        for record in records:
+            reasons[record['reason']] = reasons.get(record['reason'], 0) + 1
+        report.line('records by reason (0 pass, 1 stop, 2 limit, 3 end, 5 overrun, 7 lost): %s'
+                    % ' '.join('%d:%d' % item for item in sorted(reasons.items())))
+        report.line('counters at the end: %s' % ' '.join('%s %d' % (name, counters[name]) for name in COUNTERS))
+        if options.run == 'full_load':
+            report_rates(report, probes, judge=True)
+            report_latency(report, probes, records, timeline, judge=True)
+            report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '0', counters['overruns'] == 0)
+            report_trace(report, trace, trace_read)
+        elif options.run == 'overload':
+            # the load figures of an overload run are reported, not judged
+            report_rates(report, probes, judge=False)
+            report_latency(report, probes, records, timeline, judge=False)
+            report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '> 0 (overload)',
+                          counters['overruns'] > 0)
+        elif options.run == 'relock':
+            report_relock(report, probes)
+            report_latency(report, probes, records, timeline, judge=True)
+            report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '0', counters['overruns'] == 0)
+    except Missing as error:
+        report.line('section missing: %s' % error)
+        report.line('FAILED')
+        sys.exit(1)
+    if report.misses:
+        report.line('missed: %s' % ', '.join(report.misses))
+        report.line('FAILED')
+        sys.exit(1)
+    report.line('every judged figure within its limit')
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    sub = parser.add_subparsers(dest='command', required=True)
+    marks_parser = sub.add_parser('marks', help='place counter snapshots before rows of a stimulus')
+    marks_parser.add_argument('stim')
+    marks_parser.add_argument('--mark', action='append', default=[], metavar='ROW:NAME')
+    marks_parser.add_argument('--full-trace', action='store_true', help='read back all 16,384 trace entries')
+    marks_parser.add_argument('--out', required=True)
+    overrun_parser = sub.add_parser('overruns', help='check overrun records and set them apart')
+    overrun_parser.add_argument('dir')
+    overrun_parser.add_argument('--model', default='model.txt', help='model result lines in the run folder')
+    overrun_parser.add_argument('--counts', default='counts.txt', help='case counts in the run folder')
+    design_parser = sub.add_parser('design-case', help='write the case with the rows that the design took')
+    design_parser.add_argument('dir')
+    design_parser.add_argument('--stop-row', type=int, help='clear every channel before this row, as a link loss does')
+    design_parser.add_argument('--out', required=True)
+    report_parser = sub.add_parser('report', help='figures of one run against their limits')
+    report_parser.add_argument('run', choices=('full_load', 'overload', 'relock'))
+    report_parser.add_argument('dir')
+    report_parser.add_argument('--model', default='model.txt', help='model result lines in the run folder')
+    report_parser.add_argument('--timeline', default='timeline.txt', help='case timeline in the run folder')
+    options = parser.parse_args()
+    {'marks': marks, 'overruns': overruns, 'design-case': design_case, 'report': report}[options.command](options)
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,301 @@
+// Full-load probes
+`timescale 1ns / 1ps
+
+// steps, busy cycles, jobs and job switches of one lane
+module lane_probe (
+  input logic clk,
+  input logic rst_n,
+  input logic run,
+  input logic busy,
+  input logic load,
+  input logic shadow_ready
+);
+
+  longint cycles = 0;
+  longint steps = 0;
+  longint busy_cycles = 0;
+  longint jobs = 0;
+  longint cycle = 0;
+  longint last_step = -1;
+  bit     first_pending = 1'b0;
+  bit     ready_at_last = 1'b0;
+
+  // switches with the next job preloaded at the last step, and all others
+  longint preloaded = 0;
+  longint preloaded_sum = 0;
+  int     preloaded_max = 0;
+  longint other = 0;
+  longint other_sum = 0;
+  int     other_max = 0;
+
+  always @(posedge clk) begin
+    cycle++;
+    if (rst_n) begin
+      cycles++;
+      if (busy) busy_cycles++;
+      if (load) begin
+        jobs++;
+        first_pending = 1'b1;
+      end
+      if (run) begin
+        steps++;
+        if (first_pending && last_step >= 0) begin
+          int gap;
+          gap = int'(cycle - last_step - 1);
+          if (ready_at_last) begin
+            preloaded++;
+            preloaded_sum += gap;
+            if (gap > preloaded_max) preloaded_max = gap;
+          end else begin
+            other++;
+            other_sum += gap;
+            if (gap > other_max) other_max = gap;
+          end
+        end
+        first_pending = 1'b0;
+        last_step = cycle;
+        ready_at_last = shadow_ready;
+      end
+    end
+  end
+
+  function automatic string text(input string name);
+    return $sformatf("%s_cycles=%0d %s_steps=%0d %s_busy=%0d %s_jobs=%0d %s_switches=%0d %s_switch_sum=%0d %s_switch_max=%0d %s_gaps=%0d %s_gap_sum=%0d %s_gap_max=%0d",
+                     name, cycles, name, steps, name, busy_cycles, name, jobs, name, preloaded, name,
+                     preloaded_sum, name, preloaded_max, name, other, name, other_sum, name, other_max);
+  endfunction
+
+endmodule
+
+module full_load_probes;
+
+  int    probe_file = 0;
+  string probe_path;
+
+  // ------------------------------------------------------------------
+  // lanes
+  // ------------------------------------------------------------------
+
+  localparam logic [2:0] SHADOW_READY = 3'd5;
+
+  lane_probe lane_0 (
+    .clk          (tb_full_load.dut.clk_core),
+    .rst_n        (tb_full_load.dut.rst_core_n),
+    .run          (tb_full_load.dut.filter.g_lane[0].u_align_lane.run),
+    .busy         (tb_full_load.dut.filter.g_lane[0].u_align_lane.busy),
+    .load         (tb_full_load.dut.filter.g_lane[0].u_align_lane.load_q),
+    .shadow_ready (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_state == SHADOW_READY)
+  );
+
+  lane_probe lane_1 (
+    .clk          (tb_full_load.dut.clk_core),
+    .rst_n        (tb_full_load.dut.rst_core_n),
+    .run          (tb_full_load.dut.filter.g_lane[1].u_align_lane.run),
+    .busy         (tb_full_load.dut.filter.g_lane[1].u_align_lane.busy),
+    .load         (tb_full_load.dut.filter.g_lane[1].u_align_lane.load_q),
+    .shadow_ready (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_state == SHADOW_READY)
+  );
+
+  // ------------------------------------------------------------------
+  // memory port, SDRAM and ready-chunk FIFO
+  // ------------------------------------------------------------------
+
+  longint read_requests = 0;
+  longint read_beats = 0;
+  longint state_loads = 0;
+  longint write_requests = 0;
+  longint write_beats = 0;
+  longint write_bytes = 0;
+  longint state_stores = 0;
+  int     beats_left = 0;
+  int     fifo_max = 0;
+
+  always @(posedge tb_full_load.dut.clk_core) if (tb_full_load.dut.rst_core_n) begin
+    if (tb_full_load.dut.mem_req_valid && tb_full_load.dut.mem_req_ready) begin
+      if (tb_full_load.dut.mem_req_write) begin
+        write_beats++;
+        write_bytes += $countones(tb_full_load.dut.mem_req_wmask);
+        if (beats_left == 0) begin
+          write_requests++;
+          if (tb_full_load.dut.mem_req_beats >= 13) state_stores++;
+          beats_left = int'(tb_full_load.dut.mem_req_beats) - 1;
+        end else begin
+          beats_left--;
+        end
+      end else begin
+        read_requests++;
+        read_beats += tb_full_load.dut.mem_req_beats;
+        if (tb_full_load.dut.mem_req_beats == 13) state_loads++;
+      end
+    end
+    if (int'(tb_full_load.dut.filter.u_event_queue.fifo_count) > fifo_max)
+      fifo_max = int'(tb_full_load.dut.filter.u_event_queue.fifo_count);
+  end
+
+  // longest waits of a sample for the segmenter and of an event write for the memory port
+  int sample_wait = 0;
+  int sample_wait_max = 0;
+  int event_write_wait = 0;
+  int event_write_wait_max = 0;
+
+  // cycles in which each step of the event path is held back
+  longint sample_stall = 0;
+  longint event_stall = 0;
+  longint store_stall = 0;
+  longint write_stall = 0;
+  longint record_stall = 0;
+
+  always @(posedge tb_full_load.dut.clk_core) if (tb_full_load.dut.rst_core_n) begin
+    if (tb_full_load.dut.filter.sample_valid && !tb_full_load.dut.filter.sample_ready) sample_stall++;
+    if (tb_full_load.dut.filter.ev_valid && !tb_full_load.dut.filter.ev_ready) event_stall++;
+    if (tb_full_load.dut.filter.store_valid && !tb_full_load.dut.filter.store_ready) store_stall++;
+    if (tb_full_load.dut.filter.queue_wr_valid && !tb_full_load.dut.filter.queue_wr_ready) write_stall++;
+    if (tb_full_load.dut.record_valid && !tb_full_load.dut.record_ready) record_stall++;
+  end
+
+  always @(posedge tb_full_load.dut.clk_core) if (tb_full_load.dut.rst_core_n) begin
+    if (tb_full_load.dut.filter.sample_valid && !tb_full_load.dut.filter.sample_ready) sample_wait++;
+    else sample_wait = 0;
+    if (sample_wait > sample_wait_max) sample_wait_max = sample_wait;
+    if (tb_full_load.dut.filter.queue_wr_valid && !tb_full_load.dut.filter.queue_wr_ready) event_write_wait++;
+    else event_write_wait = 0;
+    if (event_write_wait > event_write_wait_max) event_write_wait_max = event_write_wait;
+  end
+
+  // A memory cycle is busy while the controller holds a request or an open
+  // row, or a refresh is still running (tRFC of 9 cycles).
+  localparam logic [2:0] SDRAM_IDLE = 3'd4;
+  localparam logic [3:0] CMD_READ   = 4'b0101;
+  localparam logic [3:0] CMD_WRITE  = 4'b0100;
+
+  longint memory_cycles = 0;
+  longint memory_busy = 0;
+  longint memory_words = 0;
+
+  always @(posedge tb_full_load.dut.clk_mem) if (tb_full_load.dut.rst_mem_n) begin
+    memory_cycles++;
+    if (tb_full_load.dut.sdram.state != SDRAM_IDLE || tb_full_load.dut.sdram.words_left != 0
+        || tb_full_load.dut.sdram.since_refresh < 4'd9)
+      memory_busy++;
+    if (tb_full_load.dut.sdram.command == CMD_READ || tb_full_load.dut.sdram.command == CMD_WRITE)
+      memory_words++;
+  end
+
+  // ------------------------------------------------------------------
+  // rows, records and the relock sequence
+  // ------------------------------------------------------------------
+
+  int cut_rows = 0;
+
+  // the row that ends is the last one handed over, since the next waits for it
+  always @(negedge tb_full_load.sensor.row_pending) begin
+    bit cut;
+    cut = tb_full_load.sensor.rows_cut != cut_rows;
+    cut_rows = tb_full_load.sensor.rows_cut;
+    if (probe_file != 0)
+      $fdisplay(probe_file, "row_end %0d %0d %0d", tb_full_load.rows_total - 1, longint'($realtime), cut);
+  end
+
+  // every record count reached, at the end of its datagram on the pins
+  always @(tb_full_load.host.records)
+    if (probe_file != 0) $fdisplay(probe_file, "arrival %0d %0d", tb_full_load.host.records, longint'($realtime));
+
+  // rows taken by the core, and the steps after a link stop
+  bit      stopped = 1'b0;
+  bit      restarted = 1'b0;
+  bit      seen_sample = 1'b0;
+  bit      seen_start = 1'b0;
+  bit      seen_go = 1'b0;
+  bit      seen_aligned = 1'b0;
+  bit      last_link_up = 1'b0;
+  bit      last_link_reset = 1'b0;
+
+  task automatic event_line(input string name);
+    if (probe_file != 0) $fdisplay(probe_file, "relock %s %0d", name, longint'($realtime));
+  endtask
+
+  always @(posedge tb_full_load.dut.clk_core) if (tb_full_load.dut.rst_core_n && probe_file != 0) begin
+    if (tb_full_load.dut.filter.row_received) $fdisplay(probe_file, "received %0d", longint'($realtime));
+    if (tb_full_load.dut.filter.row_dropped) $fdisplay(probe_file, "dropped %0d", longint'($realtime));
+    if (stopped) begin
+      if (tb_full_load.dut.filter.link_lost) event_line("link_lost");
+      if (tb_full_load.dut.filter.link_up != last_link_up)
+        event_line(tb_full_load.dut.filter.link_up ? "link_up" : "link_down");
+      if (tb_full_load.dut.rst_link_n != last_link_reset)
+        event_line(tb_full_load.dut.rst_link_n ? "link_reset_released" : "link_reset");
+      if (restarted && tb_full_load.dut.filter.row_received && !seen_sample) event_line("row_received");
+      if (restarted && !seen_sample && tb_full_load.dut.filter.sample_valid && tb_full_load.dut.filter.sample_ready) begin
+        seen_sample = 1'b1;
+        event_line("first_sample");
+      end
+      if (seen_sample && !seen_start && tb_full_load.dut.filter.read_started) begin
+        seen_start = 1'b1;
+        event_line("first_read_start");
+      end
+      if (seen_start && !seen_go && tb_full_load.dut.filter.chunk_rsp_valid && tb_full_load.dut.filter.chunk_rsp_go) begin
+        seen_go = 1'b1;
+        event_line("first_chunk_go");
+      end
+      if (seen_go && !seen_aligned && tb_full_load.dut.filter.outcome_valid && tb_full_load.dut.filter.outcome_ready
+          && tb_full_load.dut.filter.outcome_last) begin
+        seen_aligned = 1'b1;
+        event_line("first_chunk_aligned");
+      end
+    end
+    last_link_up = tb_full_load.dut.filter.link_up;
+    last_link_reset = tb_full_load.dut.rst_link_n;
+  end
+
+  always @(tb_full_load.dut.locked_ll)
+    if (stopped) event_line(tb_full_load.dut.locked_ll ? "pll_locked" : "pll_unlocked");
+
+  // ------------------------------------------------------------------
+  // output
+  // ------------------------------------------------------------------
+
+  function automatic string text();
+    return $sformatf("%s %s memory_read_requests=%0d memory_read_beats=%0d state_loads=%0d memory_write_requests=%0d memory_write_beats=%0d memory_write_bytes=%0d state_stores=%0d sdram_cycles=%0d sdram_busy=%0d sdram_words=%0d fifo_max=%0d sample_wait_max=%0d event_write_wait_max=%0d sample_stall=%0d event_stall=%0d store_stall=%0d write_stall=%0d record_stall=%0d",
+                     lane_0.text("lane0"), lane_1.text("lane1"), read_requests, read_beats, state_loads,
+                     write_requests, write_beats, write_bytes, state_stores, memory_cycles, memory_busy,
+                     memory_words, fifo_max, sample_wait_max, event_write_wait_max, sample_stall, event_stall,
+                     store_stall, write_stall, record_stall);
+  endfunction
+
+  task automatic open();
+    if (!$value$plusargs("probe=%s", probe_path)) probe_path = "probes.txt";
+    probe_file = $fopen(probe_path, "w");
+    if (probe_file == 0) begin
+      $display("full_load_probes: cannot write %s", probe_path);
+      $fatal(1);
+    end
+  endtask
+
+  task automatic row_start(input int row);
+    if (row == 0 && probe_file != 0) $fdisplay(probe_file, "first_row %0d", longint'($realtime));
+  endtask
+
+  task automatic snapshot(input string mark, input int row, input string counters);
+    $fdisplay(probe_file, "snapshot %s %0d %0d%s %s", mark, row, longint'($realtime), counters, text());
+    $fflush(probe_file);
+  endtask
+
+  task automatic link_stopped(input int row);
+    stopped = 1'b1;
+    $fdisplay(probe_file, "relock stop %0d %0d", longint'($realtime), row);
+  endtask
+
+  task automatic link_restarted();
+    restarted = 1'b1;
+    event_line("restart");
+  endtask
+
+  task automatic finish();
+    if (probe_file == 0) return;
+    $fdisplay(probe_file, "final %0d %s", longint'($realtime), text());
+    $fclose(probe_file);
+    probe_file = 0;
+  endtask
+
+  initial forever #1000000 if (probe_file != 0) $fflush(probe_file);
+
+endmodule
