@@ -16,7 +16,10 @@ Pins
 ----
 
 An LVDS pair is one port placed on its true pin, and the complement pin
-next to it is used by the pair.
+next to it is used by the pair. Each row lists its ports most significant
+bit first, one site each with the complement in parentheses, and one bank.
+``make -C syn/top pins`` compares the table with the constraint file pin by
+pin, so the table and the file must change together.
 
 .. list-table::
    :header-rows: 1
@@ -106,9 +109,14 @@ next to it is used by the pair.
      - 2
      - LVCMOS33
      - pad registers
-   * - ``sdram_dqm[3:0]``
-     - R17 L18 K19 E20
-     - 2, 3
+   * - ``sdram_dqm[3:2]``
+     - R17 L18
+     - 3
+     - LVCMOS33
+     - pad registers
+   * - ``sdram_dqm[1:0]``
+     - K19 E20
+     - 2
      - LVCMOS33
      - pad registers
    * - ``sdram_dq[9:0]``
@@ -117,7 +125,8 @@ next to it is used by the pair.
      - LVCMOS33
      - input, output and drive-enable pad registers
    * - ``sdram_dq[31:10]``
-     - 22 pins from L20 to T20, in the order of the constraint file
+     - T20 R20 P20 P18 P19 N20 N19 T16 R16 P16 N17 P17 N18 M17 N16 M18 L17
+       L16 M19 L19 M20 L20
      - 3
      - LVCMOS33
      - input, output and drive-enable pad registers
@@ -173,8 +182,15 @@ outputs from them.
 Resets
 ------
 
-Every domain has its own reset, asserted asynchronously and released by a
-two-flop synchronizer (``reset_sync``) in that domain.
+Every domain has its own reset, asserted asynchronously and released in
+its own clock by ``reset_sync``. Each source of a domain gets its own
+two-flop chain, which that source alone clears, so a source from another
+domain reaches a flop of the destination through routing only. When a
+domain has several sources, the released chains are combined in the
+destination domain and drive one more flop, which any source clears at once
+and which is released on the next edge. A reset with one source is
+therefore released on the second clock edge after the source falls, and a
+reset with several sources on the third.
 
 .. list-table::
    :header-rows: 1
@@ -184,86 +200,361 @@ two-flop synchronizer (``reset_sync``) in that domain.
      - Released in
    * - link
      - button, PLL_LL lock lost, ``link_hold_reset``, ``DOMAIN_RESET`` bit 0
-     - ``reset_control``, on ``clk_link``
+     - ``reset_control.link_sync``, on ``clk_link``
    * - core
      - button, PLL_UR lock lost, ``DOMAIN_RESET`` bit 1
-     - ``reset_control``, on ``clk_core``
+     - ``reset_control.core_sync``, on ``clk_core``
    * - memory
      - button, PLL_UR lock lost, ``DOMAIN_RESET`` bit 2
-     - ``reset_control``, on ``clk_mem``
-   * - Ethernet receive
-     - button, ``DOMAIN_RESET`` bit 3
-     - the host port, on ``rgmii_rxc``
+     - ``reset_control.mem_sync``, on ``clk_mem``
    * - Ethernet transmit
      - button, PLL_UL lock lost, ``DOMAIN_RESET`` bit 4
-     - the host port, on ``clk_eth_tx``
+     - ``reset_control.eth_tx_sync``, then ``host.tx_reset``, both on
+       ``clk_eth_tx``
+   * - Ethernet receive
+     - button, ``DOMAIN_RESET`` bit 3, Ethernet transmit reset
+     - ``reset_control.eth_rx_sync`` on ``clk_eth_tx``, then
+       ``host.rx_reset`` on ``rgmii_rxc``
+
+The two Ethernet resets leave ``reset_control`` as active-high registers of
+the transmit domain (``eth_tx_reset_async``, ``eth_rx_reset_async``). The
+host port synchronizes them again in each clock that uses them: the
+receive domain, the transmit side of the frame FIFO and the core side of
+the record FIFO and register bridge. A transmit reset also resets the
+receive side, which shares the frame FIFO with it.
+
+Every source asserts its reset asynchronously, because a domain's clock can
+be stopped when the source arrives. The link clock and ``rgmii_rxc`` stop
+with the sensor or the PHY, and a PLL's outputs are not usable while it is
+out of lock. The button pin and the three lock outputs are asynchronous
+inputs. Each passes one inverter (a one-input LUT) on its way to the clear
+pins of its chains and is never combined with another signal before them.
 
 The button is not debounced. A bouncing press gives several resets in a
-row, which is harmless. ``DOMAIN_RESET`` comes from a register in the
+row, which is harmless. ``DOMAIN_RESET`` comes from registers in the
 transmit domain, and ``link_hold_reset`` from a register in the core domain,
 so neither can glitch.
 
-The memory port has one more reset. The memory bridge holds both sides of
-its FIFOs in reset while the core or the memory domain is in reset, and
-releases each side in its own clock. A core reset alone therefore cancels
-the SDRAM controller's current and queued requests, drops read data still in
-the SDRAM pipeline and empties the FIFOs, while refresh goes on. The
-controller reopens the port only when it is idle with no read in flight,
-and ``mem_port_up`` rises two core cycles later. A memory reset also
-restarts the SDRAM power-up sequence, so the SDRAM contents are lost.
+The memory port has one more reset. The memory bridge turns each domain's
+reset into an active-high register of that domain (``core_hold``,
+``mem_hold``) and synchronizes both in each clock, so both sides of its
+FIFOs are held in reset while the core or the memory domain is in reset and
+each side is released in its own clock. A core reset alone therefore
+cancels the SDRAM controller's current and queued requests, drops read data
+still in the SDRAM pipeline and empties the FIFOs, while refresh goes on.
+The controller reopens the port only when it is idle with no read in
+flight, and ``mem_port_up`` rises two core cycles later. A memory reset
+also restarts the SDRAM power-up sequence, so the SDRAM contents are lost.
 
 Clock crossings
 ---------------
+
+Every crossing source is a register whose output reaches the first flop of
+the destination domain through routing only, with no LUT, carry or
+multiplier between. That flop is the first of a two-flop synchronizer, the
+clear input of a reset chain, or the capture register of a handshake
+bundle. Any logic of either domain sits before the source register or after
+the synchronizer.
+
+The routed delay of each crossing, the clock-to-Q of the source flop plus
+the route to the first destination flop, must be below the shorter of the
+two clock periods. That bound also keeps the skew between the bits of a
+gray pointer below the source period, so the destination cannot take bits
+of two different pointer values (design review finding R14).
+
+FIFO words cross through a block RAM whose write port runs on the source
+clock and whose read port runs on the destination clock (DP16KD, 36-bit
+ports in the memory bridge and record FIFOs). No routed path joins a source
+flop to a destination flop there. A word is read only after the gray write
+pointer that covers it has passed both synchronizer flops of the
+destination, so the pointer crossing bounds the word. A LUT RAM written on
+one clock and read on another would be accepted on the same grounds. A
+memory built from flops would cross through its read multiplexer and fail
+the check.
 
 .. list-table::
    :header-rows: 1
 
    * - From
      - To
-     - Signals
-     - Method
-   * - core
-     - memory
-     - request FIFO (144 bits, 512 entries)
-     - gray-coded write pointer, published only when a whole request is in
-   * - memory
+     - Kind
+     - Source register
+     - First flop
+     - Bound
+   * - link
      - core
-     - response FIFO (128 bits, 512 entries)
-     - gray-coded pointers
-   * - memory
+     - gray pointer, 2 bits
+     - ``link_receiver.wr_gray``
+     - ``wr_gray_meta``
+     - 10 ns
+   * - link
      - core
-     - controller open flag
-     - two-flop synchronizer, cleared by the bridge reset
-   * - core, memory
-     - core, memory
-     - bridge reset
-     - ``reset_sync`` in each domain
+     - gray count, 4 bits
+     - ``link_receiver.drop_gray``
+     - ``drop_gray_meta``
+     - 10 ns
+   * - link
+     - core
+     - level
+     - ``link_receiver.link_ready``
+     - ``ready_sync[0]``
+     - 10 ns
+   * - link
+     - core
+     - level, close acknowledge
+     - ``link_receiver.open_sync[1]``
+     - ``echo_sync[0]``
+     - 10 ns
+   * - link
+     - core
+     - toggle
+     - ``link_receiver.marker_toggle``
+     - ``link_monitor.marker_sync[0]``
+     - 10 ns
+   * - link
+     - core
+     - memory, row samples
+     - ``link_receiver.bridge_ram`` write port
+     - read port on ``clk_core``
+     - under ``wr_gray``
    * - core
      - link
-     - ``link_hold_reset``
-     - asynchronous reset source, ``reset_sync``
+     - level, open request
+     - ``link_receiver.bridge_open``
+     - ``open_sync[0]``
+     - 10 ns
+   * - core
+     - link
+     - gray pointer, 2 bits
+     - ``link_receiver.rd_gray``
+     - ``rd_gray_meta``
+     - 10 ns
+   * - core
+     - link
+     - reset request
+     - ``link_monitor.link_hold_reset``
+     - ``reset_control.link_sync`` chain
+     - 10 ns
+   * - core
+     - memory
+     - gray pointer, 10 bits
+     - ``bridge.request_fifo.published_gray``
+     - ``write_gray_meta``
+     - 7.5 ns
+   * - core
+     - memory
+     - memory, request entries
+     - ``bridge.request_fifo.storage`` write port
+     - read port on ``clk_mem``
+     - under ``published_gray``
+   * - core
+     - memory
+     - gray pointer, 10 bits
+     - ``bridge.response_fifo.read_gray``
+     - ``read_gray_meta``
+     - 7.5 ns
+   * - core
+     - memory
+     - reset request
+     - ``bridge.core_hold``
+     - ``bridge.mem_side_sync`` chain
+     - 7.5 ns
+   * - memory
+     - core
+     - gray pointer, 10 bits
+     - ``bridge.request_fifo.read_gray``
+     - ``read_gray_meta``
+     - 7.5 ns
+   * - memory
+     - core
+     - gray pointer, 10 bits
+     - ``bridge.response_fifo.published_gray``
+     - ``write_gray_meta``
+     - 7.5 ns
+   * - memory
+     - core
+     - memory, read beats
+     - ``bridge.response_fifo.storage`` write port
+     - read port on ``clk_core``
+     - under ``published_gray``
+   * - memory
+     - core
+     - level
+     - ``sdram.port_open``
+     - ``bridge.open_meta``
+     - 7.5 ns
+   * - memory
+     - core
+     - reset request
+     - ``bridge.mem_hold``
+     - ``bridge.core_side_sync`` chain
+     - 7.5 ns
+   * - Ethernet receive
+     - Ethernet transmit
+     - gray pointer, 13 bits
+     - ``host.frame_fifo.write_gray``
+     - ``write_ptr_sync.meta``
+     - 8 ns
+   * - Ethernet receive
+     - Ethernet transmit
+     - memory, frame bytes
+     - ``host.frame_fifo.storage`` write port
+     - read port on ``clk_eth_tx``
+     - under ``write_gray``
+   * - Ethernet receive
+     - Ethernet transmit
+     - toggle
+     - ``host.rx_mac.drop_toggle``
+     - ``host.drop_sync.meta``
+     - 8 ns
    * - Ethernet transmit
-     - link, core, memory
-     - ``DOMAIN_RESET`` bits 0 to 2
-     - asynchronous reset sources, ``reset_sync``
-   * - PLL lock
-     - every domain
-     - ``LOCK``
-     - asynchronous reset sources, ``reset_sync``
+     - Ethernet receive
+     - gray pointer, 13 bits
+     - ``host.frame_fifo.read_gray``
+     - ``read_ptr_sync.meta``
+     - 8 ns
+   * - Ethernet transmit
+     - Ethernet receive
+     - reset requests
+     - ``reset_control.eth_tx_reset_async``, ``eth_rx_reset_async``
+     - ``host.rx_reset`` chains
+     - 8 ns
+   * - core
+     - Ethernet transmit
+     - gray pointer, 10 bits
+     - ``host.record_fifo.write_gray``
+     - ``write_ptr_sync.meta``
+     - 8 ns
+   * - core
+     - Ethernet transmit
+     - memory, decision records
+     - ``host.record_fifo.storage`` write port
+     - read port on ``clk_eth_tx``
+     - under ``write_gray``
+   * - core
+     - Ethernet transmit
+     - toggle, acknowledge
+     - ``host.bridge.ack_toggle``
+     - ``tx_side_sync.meta[2]``
+     - 8 ns
+   * - core
+     - Ethernet transmit
+     - level
+     - ``host.bridge.core_busy``
+     - ``tx_side_sync.meta[1]``
+     - 8 ns
+   * - core
+     - Ethernet transmit
+     - level, core out of reset
+     - ``reset_control.core_sync`` output flop (``rst_core_n``)
+     - ``tx_side_sync.meta[0]``
+     - 8 ns
+   * - core
+     - Ethernet transmit
+     - handshake bundle, 35 bits
+     - ``host.bridge.response_rdata``, ``response_status``
+     - ``response_rdata_tx``, ``response_status_tx``
+     - 8 ns
+   * - Ethernet transmit
+     - core
+     - gray pointer, 10 bits
+     - ``host.record_fifo.read_gray``
+     - ``read_ptr_sync.meta``
+     - 8 ns
+   * - Ethernet transmit
+     - core
+     - toggle, request
+     - ``host.bridge.request_toggle``
+     - ``core_side_sync.meta``
+     - 8 ns
+   * - Ethernet transmit
+     - core
+     - handshake bundle, 55 bits
+     - ``host.bridge.bundle_write``, ``bundle_addr``, ``bundle_wdata``
+     - ``reg_req_write``, ``reg_req_addr``, ``reg_req_wdata``
+     - 8 ns
+   * - Ethernet transmit
+     - core
+     - reset requests
+     - ``DOMAIN_RESET`` bit 1, ``reset_control.eth_tx_reset_async``
+     - ``reset_control.core_sync``, ``host.core_side_reset`` chains
+     - 8 ns
+   * - Ethernet transmit
+     - link
+     - reset request
+     - ``DOMAIN_RESET`` bit 0
+     - ``reset_control.link_sync`` chain
+     - 8 ns
+   * - Ethernet transmit
+     - memory
+     - reset request
+     - ``DOMAIN_RESET`` bit 2
+     - ``reset_control.mem_sync`` chain
+     - 7.5 ns
 
-The crossings inside ``read_filter`` and the host port are listed by their
-own documents. nextpnr has no false-path constraint, so the routed delay
-from each crossing's source register to its first synchronizer flop must be
-read from the timing report and must stay below the destination clock
-period.
+The handshake bundles are written before their toggle and held until the
+acknowledge comes back, so they are stable for at least two destination
+cycles before the synchronized toggle lets the destination use its copy.
+The response bundle is therefore sampled on every transmit cycle, and the
+transmit side uses the copy taken on the edge that brings the synchronized
+acknowledge.
+The eject transmitter's divided clock is ``clk_core`` with a phase enable
+in the prototype, so it has no crossing.
+
+The following inputs are asynchronous and have no bound. Pin captures of
+the sensor link, the RGMII receive pins and the SDRAM data pins are taken
+by I/O registers on their interface clock and are covered by the timing
+budgets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Synchronizers
+   * - ``reset_button_n``
+     - one chain in each of ``link_sync``, ``core_sync``, ``mem_sync``,
+       ``eth_tx_sync`` and ``eth_rx_sync``, through one inverter
+   * - PLL_LL ``LOCK``
+     - ``link_sync`` chain through one inverter, and
+       ``link_monitor.lock_sync`` on ``clk_core``
+   * - PLL_UR ``LOCK``
+     - ``core_sync`` and ``mem_sync`` chains, through one inverter
+   * - PLL_UL ``LOCK``
+     - ``eth_tx_sync`` chain, through one inverter
+   * - ``mdio``
+     - ``host.management.data_sync`` on ``clk_eth_tx``
+
+nextpnr has no false-path constraint, so ``make -C syn/top pnr`` checks the
+crossings on the routed design. ``crossings_dump.py`` runs inside nextpnr
+after routing. It follows every path from a flop, block RAM port, LUT RAM,
+I/O register, pin or PLL lock output through any number of LUTs, carry
+cells and multipliers to the next flop or RAM port, and writes each path
+that ends in another clock domain with its cells and the routed delay of
+each net. ``check_crossings.py`` then reads the flop clock-to-Q from the
+run's own timing report and fails the run on any of the following:
+
+- a logic cell on a crossing between registers,
+- a crossing that ends on a clock enable, or that starts at a block RAM, I/O
+  register or multiplier instead of a flop,
+- a routed delay that is not below the bound,
+- an asynchronous input that meets another signal in a LUT before its
+  first flop,
+- a clock net without a known period, a data path into a clock pin or a
+  cell type that it does not know,
+- a missing or empty dump, or a timing report without a flop clock-to-Q.
+
+It prints the worst delay and the skew of every bus, the asynchronous
+inputs and the two-clock block RAMs. No routed full-size run of the present
+RTL has been checked yet, so the routed delays of the crossings above are
+still open.
 
 SDRAM timing budget
 -------------------
 
 The SDRAM is a 16 MiB SDR part with a 32-bit bus, four banks of 4,096 rows
-of 256 columns, run at CAS latency 3 with a burst length of 1. Part
-figures marked *assumed* are typical of a 133 MHz, CAS latency 3 grade and
-must be replaced by the data sheet of the fitted part.
+of 256 columns, run at CAS latency 3 with a burst length of 1. Every figure
+marked *assumed* is typical of a 133 MHz, CAS latency 3 grade or of a short
+board, and must be replaced by the data sheets and the board layout.
 
 .. list-table::
    :header-rows: 1
@@ -278,32 +569,75 @@ must be replaced by the data sheet of the fitted part.
      - 6, 8, 9 cycles (assumed)
    * - refresh
      - 4,096 per 64 ms, one every 15.6 µs (assumed)
-   * - access time tAC, output hold tOH
+   * - SDRAM access time tAC, output hold tOH
      - 5.4 ns, 3.0 ns (assumed)
-   * - input setup tIS, input hold tIH
+   * - SDRAM input setup tIS, input hold tIH
      - 1.5 ns, 0.8 ns (assumed)
-   * - FPGA clock to pad for a pad register or ODDRX1F, tCO
-     - 4.5 ns, equal on every SDRAM output (assumed)
-   * - FPGA input register setup and hold
-     - 0 ns (assumed)
+   * - FPGA clock to pad tCO, from a pad register or the ODDRX1F
+     - 4.5 ns (assumed)
+   * - FPGA input setup and hold at the pad
+     - 0 ns, referred to the same ``clk_mem`` edge as tCO (assumed)
    * - board flight time, each way
-     - 0.5 ns, equal on every line (assumed)
+     - 0.5 ns (assumed)
+   * - skew between any two SDRAM lines, tCO spread and board together, s
+     - 0.3 ns (assumed)
    * - SDRAM clock shift φ
-     - 3.44 ns
+     - 3.44 ns, from the PLL_UR CLKOS phase, with no phase error (assumed)
 
-Commands, addresses and write data leave pad registers on ``clk_mem``, and
-the SDRAM clock leaves an ODDRX1F on ``clk_mem_shifted``. Both see the same
-tCO and flight, so at the SDRAM the setup margin is φ − tIS = 1.94 ns and
-the hold margin is T − φ − tIH = 3.26 ns.
+Every SDRAM pin is driven or sampled by a register in its own I/O cell, so
+no fabric route or placement enters the budget:
 
-A READ loaded into the controller's command register at edge 0 reaches the
-pad at edge 1 and is taken by the SDRAM at 1T + φ + tCO + flight. The word
-is valid at the FPGA pad from 3T + φ + tCO + tAC + 2·flight = 36.34 ns to
-4T + φ + tCO + tOH + 2·flight = 41.44 ns. The input pad register takes it at
-edge 5 (37.5 ns), with 1.16 ns of setup margin and 3.94 ns of hold margin,
-and the controller uses it at edge 6 (``READ_LATENCY`` 6). If the board or
-part differs, you change the CLKOS phase of PLL_UR first and
-``READ_LATENCY`` second. The phase steps are 0.31 ns.
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - I/O cell register
+     - Clock
+   * - ``sdram_clk``
+     - ODDRX1F, D0 high and D1 low
+     - ``clk_mem_shifted``
+   * - ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_cke``
+     - output register (OFS1P3BX, set in reset, or OFS1P3DX for CKE)
+     - ``clk_mem``
+   * - ``sdram_ba``, ``sdram_a``, ``sdram_dqm``
+     - output register (OFS1P3DX)
+     - ``clk_mem``
+   * - ``sdram_dq``
+     - output register (OFS1P3DX), output-enable register (OFS1P3BX, one per
+       pin) and input register (IFS1P3DX)
+     - ``clk_mem``
+
+Each of these registers drives only its pad, or is driven only by it, and
+all registers of one pin share the clock, clock enable and reset, so that
+nextpnr can place them in the IOLOGIC. nextpnr stops with an error if it
+cannot place a register marked for the I/O cell. ``make -C syn/units -f
+memory.mk iologic`` packs the synthesized full design and reads back the
+IOLOGIC of every SDRAM pin. On the synthesized netlist of c7a1143 it found
+all 56 pins with the registers of the table above (``iologic: PASS``). The
+pad module has not changed since.
+
+Commands, addresses and write data leave their registers on ``clk_mem``,
+and the SDRAM clock leaves the ODDRX1F on ``clk_mem_shifted``. Both paths
+see the same tCO and flight, so at the SDRAM:
+
+* setup margin = φ − tIS − s = 3.44 − 1.5 − 0.3 = 1.64 ns
+* hold margin = T − φ − tIH − s = 7.5 − 3.44 − 0.8 − 0.3 = 2.96 ns
+
+A READ loaded into the controller's command register at edge 0 leaves the
+pad register at edge 1 and is taken by the SDRAM at T + φ + tCO + flight
+(15.94 ns). The word is driven from two clocks later plus tAC until three
+clocks later plus tOH, and so is valid at the FPGA pad from
+3T + φ + tCO + tAC + 2·flight = 36.84 ns to 4T + φ + tCO + tOH + 2·flight =
+41.94 ns. The input register takes it at edge 5 (37.5 ns), and the
+controller uses it at edge 6 (``READ_LATENCY`` 6):
+
+* setup margin = 5T − 36.84 − s = 0.36 ns
+* hold margin = 41.94 − 5T − s = 4.14 ns
+
+The read setup margin is the smallest. Moving φ earlier by two phase steps
+of 0.31 ns would leave about 1.0 ns of setup in both directions. If the board
+or the part differs, you change the CLKOS phase of PLL_UR first and
+``READ_LATENCY`` second.
 
 The controller opens one row at a time and closes it after each run of
 consecutive columns, so no bank conflict can arise. A request of up to 17
@@ -311,15 +645,21 @@ beats is one or two such runs, because a 256-byte block is one row of one
 bank. A refresh is due every 1,950 cycles (14.6 µs) and waits at most for
 one run (about 75 cycles), so the interval stays below 15.6 µs.
 
-The memory testbench (``make -C syn/top memory-test``) replays the full-load
-pattern of the architecture in Icarus (per 97.7 core cycles one 13-beat state load,
-one 13-beat state store and one masked one-beat event write, and a 17-beat
-chunk read per 1,562 core cycles) for 300 µs. It measured the SDRAM busy
-with an open row, a precharge or a refresh on 49.4 % of its cycles, against
-the 52 % that the architecture budgets. Before that it checks every read
-beat against a reference through random traffic, each domain's reset alone
-in the middle of a write or a read, an access in the first cycle after each
-reset, and core resets with long reads in flight. The target runs the same testbench in Icarus and in Verilator, and both pass on seeds 1 to 5 (``MEMORY_SEED``).
+The memory testbench (``make -C syn/top memory-test``) places the SDRAM
+model behind the pad registers with tCO plus flight (5.0 ns) on every
+output and the flight (0.5 ns) on the way back. It checks every read beat
+against a reference through random traffic, each domain's reset alone in
+the middle of a write or a read, an access in the first cycle after each
+reset, and core resets with long reads in flight. It then replays the
+full-load pattern of the architecture (per 97.7 core cycles one 13-beat
+state load, one 13-beat state store and one masked one-beat event write,
+and a 17-beat chunk read per 1,562 core cycles) for 300 µs. At COMMIT it
+passed in Icarus and in Verilator on seeds 1 to 5 (``MEMORY_SEED``), with
+the SDRAM busy with an open row, a precharge or a refresh on 49.3 % to
+49.8 % of its cycles against the 52 % that the architecture budgets. The read window of
+the testbench follows the arithmetic above: with ``+out_delay=5.6`` the run
+passes and with ``+out_delay=5.75`` it fails, against the 5.66 ns at which
+the setup margin is used up without skew.
 
 Sensor link timing budget
 -------------------------
@@ -353,37 +693,160 @@ so it needs no budget beyond the receiver's own.
 Ethernet timing budget
 ----------------------
 
-The RGMII pins carry 4 ns bits at 125 MHz. The PHY is taken to delay its
-receive clock by 2 ns inside (assumed), and ``rgmii_txc`` leaves on
-``clk_eth_tx90``, 2 ns after the data, so the PHY sees the clock centred in
-each transmit bit. With ±0.5 ns of data-to-clock skew at each end
-(assumed), each direction keeps about 1 ns of setup and hold margin. If the
-PHY adds its own transmit delay, the host port must send ``rgmii_txc`` on
-``clk_eth_tx`` instead.
+The RGMII pins carry one bit every 4 ns, on both edges of a 125 MHz clock.
+Every data and control pin is registered in its own I/O cell. The receive
+pins ``rgmii_rxd[3:0]`` and ``rgmii_rx_ctl`` are captured by an IDDRX1F on
+``rgmii_rxc``, which enters on the PCLKT0_0 pin and drives a global clock.
+The transmit pins ``rgmii_txd[3:0]`` and ``rgmii_tx_ctl`` leave an ODDRX1F
+on ``clk_eth_tx``, and ``rgmii_txc`` leaves an ODDRX1F on ``clk_eth_tx90``
+that sends a one and then a zero, so the clock follows the data by one VCO
+period (2 ns). The PHY is taken to run with its receive clock delay on and
+its transmit clock delay off. Figures marked *assumed* must be replaced by
+the data sheets of the fitted PHY and of the FPGA.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - bit time, half the clock period
+     - 4.0 ns
+   * - duty-cycle error of the transmit clocks at the pins
+     - ±0.2 ns (assumed)
+   * - skew between CLKOP and CLKOS of PLL_UL
+     - ±0.1 ns (assumed)
+   * - output skew between ODDRX1F pins of bank 1
+     - ±0.2 ns (assumed)
+   * - board skew between clock and data, each direction
+     - ±0.1 ns (assumed)
+   * - PHY input setup and hold, transmit delay off
+     - 1.0 ns, 1.0 ns (assumed)
+   * - PHY output valid before and after each ``rgmii_rxc`` edge, receive
+       delay on
+     - 1.2 ns, 1.2 ns (assumed)
+   * - IDDRX1F setup and hold at the pins, clock on a PCLK pin
+     - 0.5 ns, 0.5 ns (assumed)
+
+In the transmit direction the data changes at each edge of ``clk_eth_tx``,
+and ``rgmii_txc`` changes 2.0 ns later. At the PHY pins the clock can move
+against the data by 0.1 + 0.2 + 0.1 = 0.4 ns either way. The PHY therefore
+sees 2.0 − 0.4 = 1.6 ns of setup and (4.0 − 0.2) − 2.0 − 0.4 = 1.4 ns of
+hold, which leaves 0.6 ns and 0.4 ns of margin against its 1.0 ns.
+
+In the receive direction the PHY centres ``rgmii_rxc`` in each bit. After
+the board skew the data is valid 1.2 − 0.1 = 1.1 ns before and after each
+edge at the FPGA pins, which leaves 0.6 ns of setup and of hold margin
+against the IDDRX1F window.
+
+The budget relies on the following:
+
+- The IDDRX1F window is the FPGA's at-pin figure for a centred DDR input
+  whose clock arrives on a PCLK pin. Such a window holds only while the
+  delay from the pin to the capture flop matches on the clock and the data.
+  The clock to the I/O cells passes the global network, the data does not,
+  and the receive pins have no input delay cell to match them. nextpnr
+  reports no pin-to-register timing, so no run has measured this skew, and
+  the receive margin is not established until it is taken from the data
+  sheet or measured.
+- The PHY straps select the receive delay on and the transmit delay off.
+  If the fitted PHY adds its own transmit delay, you set ``SHIFTED_CLOCK``
+  of ``eth_rgmii_tx`` to 0, so that ``rgmii_txc`` leaves on ``clk_eth_tx``
+  and the PHY's delay takes the place of the 2 ns shift.
+- ``rgmii_rxc`` stays on a PCLK pin and all six transmit pins stay in bank 1
+  with fast slew and the same I/O type, so that their output delays match.
+- Every data and control pin is registered in its I/O cell.
+  ``syn/units/eth_iologic.py`` checks this on a packed or routed netlist of
+  the whole design (``nextpnr-ecp5 --write``). For each of the eleven pins
+  it finds the pad, the I/O logic cell that faces it, the DDR mode, the
+  receive or transmit data ports in use, the site next to the pad and the
+  clock. At COMMIT all eleven pins pass on the packed netlist of
+  ``make -C syn/top synth``, written by ``nextpnr-ecp5 --85k --package
+  CABGA381 --speed 8 --pack-only --json build/top/synth/levanter_top.json
+  --lpf constraints/levanter.lpf --write packed.json`` and checked by
+  ``python3 syn/units/eth_iologic.py packed.json``.
+
+MDC runs at 125 MHz / 64 (1.95 MHz). The host port changes MDIO 256 ns
+before each rising edge of MDC and holds it 256 ns after. It samples a bit
+from the PHY about one ``clk_eth_tx`` cycle before the next rising edge, so
+a PHY output delay of up to 300 ns leaves about 200 ns. These pins need no
+further budget.
 
 Building
 --------
+
+You build and check the whole design from ``syn/top``. The results go to
+``build/top/`` (``BUILD_DIR`` moves it), and the place-and-route results of
+seed n to ``build/top/pnr_seedn/``.
 
 .. list-table::
    :header-rows: 1
 
    * - Command
-     - Result in ``build/top/``
+     - Result
    * - ``make -C syn/top lint``
      - Verilator, Icarus and read_slang checks of the whole design
    * - ``make -C syn/top pins``
-     - pin and bank check of the constraint file
+     - the constraint file compared pin by pin with the table in Pins
+       (site, complement, bank, I/O type) and with the device database
    * - ``make -C syn/top synth``
      - ``synth/levanter_top.json``, ``synth/utilisation.txt``
    * - ``make -C syn/top pack``
      - ``pack/nextpnr.log``, the netlist packed for the device
+   * - ``make -C syn/top route SEED=n``
+     - ``nextpnr.log``, ``report.json``, the routed netlist and
+       configuration, ``floorplan.json`` (regions as placed) and
+       ``crossings.json``
    * - ``make -C syn/top pnr SEED=n``
-     - ``pnr_seedn/report.json``, ``timing.txt``, ``placement.png``,
-       ``crossings.txt`` (routed crossing check)
-   * - ``make -C syn/top bit``
-     - ``bit/levanter_top.bit``
+     - ``timing.txt`` (every clock against its target with its worst path,
+       and hold), ``placement.png``, ``io_registers.txt`` and
+       ``crossings.txt``, and a pass only if all of them pass
+   * - ``make -C syn/top bit SEED=n``
+     - ``bit/levanter_top.bit``, packed whether or not timing is met
+   * - ``make -C syn/top hold-canary``
+     - ``hold_canary/``, a check that nextpnr reports hold violations
    * - ``make -C syn/top memory-test``
      - memory port testbench log
+   * - ``make pnr-seeds``
+     - seeds 1 to 4 side by side, one core each
+   * - ``make release``
+     - every release result and ``build/release/summary.md``
+
+nextpnr-ecp5 runs with the static placer, router2 and the floorplan script
+``syn/top/floorplan.py``. Neither ``--timing-allow-fail`` nor
+``--lpf-allow-unconstrained`` is given, so a missed clock makes nextpnr
+fail, and an I/O without a pin stops it. A run that has not finished after
+80 minutes (``PNR_TIMEOUT``) is stopped and counts as not routed. Use
+``THREADS=1`` when you run seeds side by side.
+
+``syn/top/timing_report.py`` reads the log after routing. Each clock of the
+clock plan must have its constraint and a Max frequency line at or above
+its target. ``clk_mem_shifted`` and ``clk_eth_tx90`` drive only output DDR
+cells, so nextpnr finds no register paths of their own, and their timing is
+the interface budgets above. Any other clock, any unconstrained I/O and any
+line of the report the script does not recognise is a failure.
+
+nextpnr-ecp5 0.11.1 checks hold in the same analysis after routing, with
+clock skew, but it prints a hold section only when it finds a violation,
+and it does not put hold into ``report.json``. The script therefore counts
+hold as checked only for a log of that version that contains the whole
+report after routing. ``make -C syn/top hold-canary`` routes a 2,000-stage
+shift register whose clock is kept off the global network, and passes only
+if nextpnr reports hold violations on it (66 at seed 1, worst slack
+−3.21 ns).
+
+``syn/top/check_io_registers.py`` checks in the routed netlist that every
+register that the interface budgets assume at a pad is in its I/O cell and
+on the budgeted clock: the output registers of the SDRAM commands,
+addresses, masks and ``eject``, the output, drive-enable and input registers
+of every DQ pin, the DDR cells of ``sdram_clk``, RGMII and the sensor link.
+A failure names the pad and the fabric flip-flop that drives or reads it.
+
+``make release`` runs synthesis, the pin check, the hold canary, seeds 1 to
+4 with all checks, the bitstream of the committed seed (``SEED`` 1), and the
+``full-load``, ``coverage``, ``netlist-smoke`` and ``four-state`` targets of
+the top-level Makefile. It writes one line per result, pass or fail with
+its figures, to ``build/release/summary.md`` and fails if any result fails
+or any of those targets is missing.
 
 Each stage hashes the contents of its inputs and its settings, and runs
 again only when they change, so touching a file does not rebuild anything.

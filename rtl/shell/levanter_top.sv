@@ -81,6 +81,7 @@ module levanter_top (
     .clk_link           (clk_link),
     .clk_core           (clk_core),
     .clk_mem            (clk_mem),
+    .clk_eth_tx         (clk_eth_tx),
     .rst_link_n         (rst_link_n),
     .rst_core_n         (rst_core_n),
     .rst_mem_n          (rst_mem_n),

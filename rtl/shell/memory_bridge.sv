@@ -31,17 +31,31 @@ module memory_bridge (
 );
 
   localparam int DEPTH       = 512;
-  localparam int MAX_ENTRIES = 18;
+  localparam int MAX_BEATS   = 17;
+  localparam int MAX_ENTRIES = MAX_BEATS + 1;
 
   // hold both sides while either domain is in reset
-  logic bridge_reset;
+  logic core_hold;
+  logic mem_hold;
   logic core_side_n;
   logic mem_side_n;
 
-  assign bridge_reset = ~rst_core_n | ~rst_mem_n;
+  // Each domain's reset crosses as an active-high register of that domain, so that no logic
+  // sits in front of the other side's synchronizer.
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) core_hold <= 1'b1;
+    else             core_hold <= 1'b0;
 
-  reset_sync core_side_sync (.clk(clk_core), .reset_async(bridge_reset), .rst_n(core_side_n));
-  reset_sync mem_side_sync  (.clk(clk_mem),  .reset_async(bridge_reset), .rst_n(mem_side_n));
+  always_ff @(posedge clk_mem or negedge rst_mem_n)
+    if (!rst_mem_n) mem_hold <= 1'b1;
+    else            mem_hold <= 1'b0;
+
+  reset_sync #(.SOURCES(2)) core_side_sync (
+    .clk(clk_core), .reset_async({core_hold, mem_hold}), .rst_n(core_side_n)
+  );
+  reset_sync #(.SOURCES(2)) mem_side_sync (
+    .clk(clk_mem), .reset_async({core_hold, mem_hold}), .rst_n(mem_side_n)
+  );
 
   assign port_cancel = ~mem_side_n;
 
@@ -153,19 +167,26 @@ module memory_bridge (
   // Move entries into a two-slot stage that pops the FIFO from flops only. The controller
   // decides its take late in the cycle, and that decision must not reach the FIFO output enables.
   logic [143:0] slot [2];
+  logic [1:0]   slot_write;
   logic [1:0]   slot_count;
   logic         slot_head;
   logic         slot_tail;
   logic         head_valid;
+  logic         head_write;
   logic [143:0] head;
   logic         pop;
 
   assign entry_take = entry_valid && slot_count != 2'd2;
   assign head_valid = slot_count != 2'd0;
   assign head       = slot[slot_head];
+  assign head_write = slot_write[slot_head];
 
+  // keep each entry's write flag in a flop for the take decision
   always_ff @(posedge clk_mem)
-    if (entry_take) slot[slot_tail] <= entry;
+    if (entry_take) begin
+      slot[slot_tail]       <= entry;
+      slot_write[slot_tail] <= entry[0];
+    end
 
   always_ff @(posedge clk_mem or negedge mem_side_n)
     if (!mem_side_n) begin
@@ -183,10 +204,12 @@ module memory_bridge (
   logic [4:0] beats_to_pass;
   logic [9:0] read_reserved;
   logic [9:0] read_free;
+  logic [9:0] free_seen;
+  logic       push_seen;
   logic [9:0] read_headroom;
   logic [1:0] read_taken;
   logic [4:0] taken_beats;
-  logic       room;
+  logic       read_open;
 
   assign request_write = head[0];
   assign request_addr  = head[20:1];
@@ -194,33 +217,43 @@ module memory_bridge (
   assign beat_data     = head[127:0];
   assign beat_mask     = head[143:128];
 
-  // Reserve a read's beats a cycle after its take and compare against headroom a cycle old.
-  // Both lag the take, so requests are held off for two cycles after each read is taken.
-  // The controller cannot take again that soon, so nothing is lost.
-  assign room          = read_taken == 2'b00 && read_headroom >= 10'(request_beats);
-  assign request_valid = port_open && mem_side_n && !in_write && head_valid && (request_write || room);
+  // A read is let through only with room for the longest request, so that the
+  // decision can be a flop. Room is seen three cycles after a take (reservation,
+  // headroom, flag), so reads are held off for three cycles after each read is
+  // taken. The controller cannot take again that soon.
+  assign request_valid = port_open && mem_side_n && !in_write && head_valid && (head_write || read_open);
   assign beat_valid    = in_write && head_valid;
-  assign pop           = (request_valid && request_take) || (beat_valid && beat_take);
+  assign pop           = request_take || beat_take;
 
   always_ff @(posedge clk_mem or negedge mem_side_n)
     if (!mem_side_n) begin
       in_write      <= 1'b0;
       beats_to_pass <= '0;
+      free_seen     <= '0;
+      push_seen     <= 1'b0;
       read_reserved <= '0;
       read_headroom <= '0;
       read_taken    <= '0;
       taken_beats   <= '0;
+      read_open     <= 1'b0;
     end else begin
-      if (request_valid && request_take && request_write) begin
+      if (request_take && request_write) begin
         in_write      <= 1'b1;
         beats_to_pass <= request_beats;
-      end else if (beat_valid && beat_take) begin
+      end else if (beat_take) begin
         beats_to_pass <= beats_to_pass - 1'b1;
         if (beats_to_pass == 5'd1) in_write <= 1'b0;
       end
-      read_reserved <= read_reserved + (read_taken[0] ? 10'(taken_beats) : 10'd0) - 10'(read_push);
-      read_headroom <= read_free - read_reserved;
-      read_taken    <= {read_taken[0], request_valid && request_take && !request_write};
+
+      // See free space and pushes a cycle late, both alike, to keep the FIFO's
+      // pointer decode out of the headroom subtraction.
+      free_seen     <= read_free;
+      push_seen     <= read_push;
+      read_reserved <= read_reserved + (read_taken[0] ? 10'(taken_beats) : 10'd0) - 10'(push_seen);
+      read_headroom <= free_seen - read_reserved;
+      read_open     <= read_headroom >= 10'(MAX_BEATS) && read_taken[1:0] == 2'b00
+                    && !(request_take && !request_write);
+      read_taken    <= {read_taken[0], request_take && !request_write};
       taken_beats   <= request_beats;
     end
 

@@ -10,6 +10,7 @@ module reset_control (
   input  logic       clk_link,
   input  logic       clk_core,
   input  logic       clk_mem,
+  input  logic       clk_eth_tx,
 
   output logic       rst_link_n,
   output logic       rst_core_n,
@@ -18,24 +19,47 @@ module reset_control (
   output logic       eth_tx_reset_async
 );
 
+  // The button pin and the PLL lock outputs are asynchronous inputs. Each reaches its
+  // synchronizers through one inverter and is never combined with another source before them.
   logic button;
+  logic unlocked_ur;
+  logic unlocked_ul;
+  logic unlocked_ll;
 
-  assign button = ~reset_button_n;
+  assign button      = ~reset_button_n;
+  assign unlocked_ur = ~locked_ur;
+  assign unlocked_ul = ~locked_ul;
+  assign unlocked_ll = ~locked_ll;
 
-  // collect the sources of each domain
-  logic link_reset_async;
-  logic core_reset_async;
-  logic mem_reset_async;
+  // release each reset in its own domain, one synchronizer per source
+  reset_sync #(.SOURCES(4)) link_sync (
+    .clk(clk_link), .reset_async({button, unlocked_ll, link_hold_reset, domain_reset[0]}), .rst_n(rst_link_n)
+  );
+  reset_sync #(.SOURCES(3)) core_sync (
+    .clk(clk_core), .reset_async({button, unlocked_ur, domain_reset[1]}), .rst_n(rst_core_n)
+  );
+  reset_sync #(.SOURCES(3)) mem_sync (
+    .clk(clk_mem), .reset_async({button, unlocked_ur, domain_reset[2]}), .rst_n(rst_mem_n)
+  );
 
-  assign link_reset_async   = button | ~locked_ll | link_hold_reset | domain_reset[0];
-  assign core_reset_async   = button | ~locked_ur | domain_reset[1];
-  assign mem_reset_async    = button | ~locked_ur | domain_reset[2];
-  assign eth_rx_reset_async = button | domain_reset[3];
-  assign eth_tx_reset_async = button | ~locked_ul | domain_reset[4];
+  // Hand the Ethernet resets to the host port as registers of the transmit domain, so that its
+  // receive and core-side synchronizers see one register each and no logic.
+  logic eth_tx_n;
+  logic eth_rx_n;
 
-  // release each reset in its own domain
-  reset_sync link_sync (.clk(clk_link), .reset_async(link_reset_async), .rst_n(rst_link_n));
-  reset_sync core_sync (.clk(clk_core), .reset_async(core_reset_async), .rst_n(rst_core_n));
-  reset_sync mem_sync  (.clk(clk_mem),  .reset_async(mem_reset_async),  .rst_n(rst_mem_n));
+  reset_sync #(.SOURCES(3)) eth_tx_sync (
+    .clk(clk_eth_tx), .reset_async({button, unlocked_ul, domain_reset[4]}), .rst_n(eth_tx_n)
+  );
+  reset_sync #(.SOURCES(2)) eth_rx_sync (
+    .clk(clk_eth_tx), .reset_async({button, domain_reset[3]}), .rst_n(eth_rx_n)
+  );
+
+  always_ff @(posedge clk_eth_tx or negedge eth_tx_n)
+    if (!eth_tx_n) eth_tx_reset_async <= 1'b1;
+    else           eth_tx_reset_async <= 1'b0;
+
+  always_ff @(posedge clk_eth_tx or negedge eth_rx_n)
+    if (!eth_rx_n) eth_rx_reset_async <= 1'b1;
+    else           eth_rx_reset_async <= 1'b0;
 
 endmodule

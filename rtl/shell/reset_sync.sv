@@ -1,19 +1,38 @@
 // Reset synchronizer
 module reset_sync #(
-  parameter int STAGES = 2
+  parameter int STAGES  = 2,
+  parameter int SOURCES = 1
 ) (
-  input  logic clk,
-  input  logic reset_async,
-  output logic rst_n
+  input  logic               clk,
+  input  logic [SOURCES-1:0] reset_async,
+  output logic               rst_n
 );
 
-  logic [STAGES-1:0] chain;
+  // Each request clears its own chain with nothing in front of it, so a request from another
+  // clock domain reaches a flop of this domain through routing only.
+  logic [SOURCES-1:0] released;
 
-  // assert at once, release after STAGES edges
-  always_ff @(posedge clk or posedge reset_async)
-    if (reset_async) chain <= '0;
-    else             chain <= {chain[STAGES-2:0], 1'b1};
+  for (genvar source = 0; source < SOURCES; source++) begin : requests
+    logic [STAGES-1:0] chain;
 
-  assign rst_n = chain[STAGES-1];
+    always_ff @(posedge clk or posedge reset_async[source])
+      if (reset_async[source]) chain <= '0;
+      else                     chain <= {chain[STAGES-2:0], 1'b1};
+
+    assign released[source] = chain[STAGES-1];
+  end
+
+  // combine the released requests in this domain
+  if (SOURCES == 1) begin : single
+    assign rst_n = released[0];
+  end else begin : combined
+    logic hold;
+
+    assign hold = ~&released;
+
+    always_ff @(posedge clk or posedge hold)
+      if (hold) rst_n <= 1'b0;
+      else      rst_n <= 1'b1;
+  end
 
 endmodule

@@ -77,33 +77,44 @@ module sdram_controller #(
   logic [3:0] since_write;
   logic [3:0] since_mode;
 
+  // Each wait is also kept as a flag, set a cycle ahead from the counters, so that
+  // the command decisions start from flops.
+  logic bank_ready;
+  logic column_ready;
+  logic close_ready;
+
   // current request, as a word address
   logic [21:0] word_addr;
   logic [6:0]  words_left;
+  logic        no_words;
+  logic        run_end;
   logic        writing;
 
   logic [READ_LATENCY:1] read_marks;
   logic [1:0]            read_word;
 
+  logic do_activate;
+  logic do_refresh;
+  logic do_close;
+  logic do_mode;
+  logic issue;
   logic issue_read;
-  logic issue_write;
-  logic last_in_row;
-  logic bank_ready;
-  logic word_ready;
   logic [31:0] write_word;
   logic [3:0]  write_mask;
 
-  assign bank_ready = since_precharge >= 4'(T_RP) && since_refresh >= 4'(T_RFC)
-                   && since_activate >= 4'(T_RC) && since_mode >= 4'(T_MRD);
-  assign word_ready = since_activate >= 4'(T_RCD) && (!writing || beat_valid);
-  assign last_in_row = words_left == 7'd1 || word_addr[5:0] == 6'd63;
-  assign write_word  = beat_data[32*word_addr[1:0] +: 32];
-  assign write_mask  = beat_mask[4*word_addr[1:0] +: 4];
+  assign write_word = beat_data[32*word_addr[1:0] +: 32];
+  assign write_mask = beat_mask[4*word_addr[1:0] +: 4];
 
-  assign request_take = state == IDLE && words_left == '0 && !refresh_due && port_open && request_valid;
-  assign issue_read   = state == ACCESS && !port_cancel && word_ready && !writing;
-  assign issue_write  = state == ACCESS && !port_cancel && word_ready && writing;
-  assign beat_take    = issue_write && word_addr[1:0] == 2'd3;
+  // command decisions
+  assign request_take = state == IDLE && no_words && !refresh_due && port_open && request_valid;
+  assign do_refresh   = (state == IDLE && refresh_due || state == INIT_REFRESH && init_refreshes != 2'd2)
+                     && bank_ready;
+  assign do_activate  = state == IDLE && !port_cancel && !refresh_due && !no_words && bank_ready;
+  assign do_mode      = state == INIT_MODE && bank_ready;
+  assign do_close     = state == CLOSE && close_ready;
+  assign issue        = state == ACCESS && !port_cancel && column_ready && (!writing || beat_valid);
+  assign issue_read   = issue && !writing;
+  assign beat_take    = issue && writing && word_addr[1:0] == 2'd3;
 
   // command sequencer
   always_ff @(posedge clk or negedge rst_n)
@@ -121,6 +132,8 @@ module sdram_controller #(
       dq_drive       <= 1'b0;
       word_addr      <= '0;
       words_left     <= '0;
+      no_words       <= 1'b1;
+      run_end        <= 1'b0;
       writing        <= 1'b0;
       refresh_due    <= 1'b0;
       since_activate  <= '1;
@@ -128,16 +141,35 @@ module sdram_controller #(
       since_refresh   <= '1;
       since_write     <= '1;
       since_mode      <= '1;
+      bank_ready      <= 1'b1;
+      column_ready    <= 1'b1;
+      close_ready     <= 1'b1;
     end else begin
       command  <= CMD_NOP;
       dqm      <= '0;
       dq_drive <= 1'b0;
 
+      // count cycles since each command
       if (since_activate  != '1) since_activate  <= since_activate  + 1'b1;
       if (since_precharge != '1) since_precharge <= since_precharge + 1'b1;
       if (since_refresh   != '1) since_refresh   <= since_refresh   + 1'b1;
       if (since_write     != '1) since_write     <= since_write     + 1'b1;
       if (since_mode      != '1) since_mode      <= since_mode      + 1'b1;
+
+      if (state == INIT_PRECHARGE || do_close) since_precharge <= 4'd1;
+      if (do_refresh)                          since_refresh   <= 4'd1;
+      if (do_activate)                         since_activate  <= 4'd1;
+      if (do_mode)                             since_mode      <= 4'd1;
+      if (issue && writing)                    since_write     <= 4'd1;
+
+      // A flag is set when its counter reaches the wait at the next edge, and is
+      // cleared by any command that restarts one of its counters.
+      bank_ready   <= since_precharge >= 4'(T_RP - 1) && since_refresh >= 4'(T_RFC - 1)
+                   && since_activate >= 4'(T_RC - 1) && since_mode >= 4'(T_MRD - 1)
+                   && !(state == INIT_PRECHARGE || do_close || do_refresh || do_activate || do_mode);
+      column_ready <= since_activate >= 4'(T_RCD - 1) && !do_activate;
+      close_ready  <= since_activate >= 4'(T_RAS - 1) && since_write >= 4'(T_WR - 1)
+                   && !do_activate && !(issue && writing);
 
       if (refresh_count == '0 && init_done) refresh_due <= 1'b1;
 
@@ -149,85 +181,84 @@ module sdram_controller #(
         end
 
         INIT_PRECHARGE: begin
-          command         <= CMD_PRECHARGE;
-          address         <= 12'h400;
-          since_precharge <= 4'd1;
-          state           <= INIT_REFRESH;
+          command <= CMD_PRECHARGE;
+          address <= 12'h400;
+          state   <= INIT_REFRESH;
         end
 
         INIT_REFRESH:
-          if (since_precharge >= 4'(T_RP) && since_refresh >= 4'(T_RFC)) begin
+          if (bank_ready) begin
             if (init_refreshes == 2'd2) begin
               state <= INIT_MODE;
             end else begin
               command        <= CMD_REFRESH;
-              since_refresh  <= 4'd1;
               init_refreshes <= init_refreshes + 1'b1;
             end
           end
 
         INIT_MODE:
-          if (since_refresh >= 4'(T_RFC)) begin
-            command    <= CMD_MODE;
-            bank       <= '0;
-            address    <= MODE_WORD;
-            since_mode <= 4'd1;
-            init_done  <= 1'b1;
-            state      <= IDLE;
+          if (do_mode) begin
+            command   <= CMD_MODE;
+            bank      <= '0;
+            address   <= MODE_WORD;
+            init_done <= 1'b1;
+            state     <= IDLE;
           end
 
-        IDLE:
+        // Keep refreshing while cancelled, because a core reset alone keeps the SDRAM
+        // contents. The four decisions exclude each other, so none waits on another.
+        IDLE: begin
+          if (do_refresh) begin
+            command     <= CMD_REFRESH;
+            refresh_due <= 1'b0;
+          end
+
           if (port_cancel) begin
             words_left <= '0;
+            no_words   <= 1'b1;
+          end
 
-            // keep refreshing, because a core reset alone keeps the SDRAM contents
-            if (refresh_due && bank_ready) begin
-              command       <= CMD_REFRESH;
-              since_refresh <= 4'd1;
-              refresh_due   <= 1'b0;
-            end
-          end else if (request_take) begin
+          if (request_take) begin
             word_addr  <= {request_addr, 2'b00};
             words_left <= {request_beats, 2'b00};
+            no_words   <= request_beats == '0;
+            run_end    <= 1'b0;
             writing    <= request_write;
-          end else if (refresh_due) begin
-            if (bank_ready) begin
-              command       <= CMD_REFRESH;
-              since_refresh <= 4'd1;
-              refresh_due   <= 1'b0;
-            end
-          end else if (words_left != '0 && bank_ready) begin
-            command        <= CMD_ACTIVATE;
-            bank           <= word_addr[7:6];
-            address        <= word_addr[21:10];
-            since_activate <= 4'd1;
-            state          <= ACCESS;
           end
+
+          if (do_activate) begin
+            command <= CMD_ACTIVATE;
+            bank    <= word_addr[7:6];
+            address <= word_addr[21:10];
+            state   <= ACCESS;
+          end
+        end
 
         ACCESS:
           if (port_cancel) begin
             words_left <= '0;
+            no_words   <= 1'b1;
             state      <= CLOSE;
-          end else if (word_ready) begin
+          end else if (issue) begin
             command    <= writing ? CMD_WRITE : CMD_READ;
             address    <= {4'b0000, word_addr[9:8], word_addr[5:0]};
             word_addr  <= word_addr + 1'b1;
             words_left <= words_left - 1'b1;
+            no_words   <= words_left == 7'd1;
+            run_end    <= words_left == 7'd2 || word_addr[5:0] == 6'd62;
             if (writing) begin
-              dq_out      <= write_word;
-              dqm         <= ~write_mask;
-              dq_drive    <= 1'b1;
-              since_write <= 4'd1;
+              dq_out   <= write_word;
+              dqm      <= ~write_mask;
+              dq_drive <= 1'b1;
             end
-            if (last_in_row) state <= CLOSE;
+            if (run_end) state <= CLOSE;
           end
 
         CLOSE:
-          if (since_activate >= 4'(T_RAS) && since_write >= 4'(T_WR)) begin
-            command         <= CMD_PRECHARGE;
-            address         <= 12'h400;
-            since_precharge <= 4'd1;
-            state           <= IDLE;
+          if (do_close) begin
+            command <= CMD_PRECHARGE;
+            address <= 12'h400;
+            state   <= IDLE;
           end
 
         default:
@@ -266,7 +297,7 @@ module sdram_controller #(
       port_open <= 1'b0;
     else if (port_cancel)
       port_open <= 1'b0;
-    else if (init_done && state == IDLE && words_left == '0 && read_marks == '0)
+    else if (init_done && state == IDLE && no_words && read_marks == '0)
       port_open <= 1'b1;
 
 endmodule

@@ -10,7 +10,7 @@ module memory_tb #(
   int     load_run = 0;
   real    core_period = 20.003;
   real    mem_period = 7.5;
-  real    out_delay = 4.5;
+  real    out_delay = 5.0;
   real    back_delay = 0.5;
 
   logic clk_core = 0;
@@ -21,6 +21,7 @@ module memory_tb #(
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("requests=%d", requests)) ;
     if ($value$plusargs("load=%d", load_run)) ;
+    if ($value$plusargs("out_delay=%f", out_delay)) ;
   end
 
   always #(core_period / 2.0) clk_core = ~clk_core;
@@ -122,9 +123,10 @@ module memory_tb #(
     .*
   );
 
-  // Board delays. Every output changes at most once per memory cycle, so a
-  // delayed assignment carries it. The clock is delayed by a half period less
-  // and inverted instead, because its edges come closer than the delay.
+  // Board delays, out_delay being the pad register's clock to pad plus the
+  // flight. Every output changes at most once per memory cycle, so a delayed
+  // assignment carries it. The clock is delayed by a half period less and
+  // inverted instead, because its edges come closer than the delay.
   logic        board_clk = 0;
   logic        board_cke = 0;
   logic [3:0]  board_command = 4'b1111;
@@ -436,7 +438,8 @@ module memory_tb #(
   endtask
 
   initial begin
-    $display("memory_tb: seed %0d, %0d requests", seed, requests);
+    $display("memory_tb: seed %0d, %0d requests, board delay %0.2f ns out, %0.2f ns back",
+             seed, requests, out_delay, back_delay);
     begin
       int state;
       state = seed;

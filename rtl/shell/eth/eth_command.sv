@@ -68,7 +68,7 @@ module eth_command (
   localparam int PULSE_CYCLES = 125;
 
   typedef enum logic [3:0] {
-    IDLE, HEADER, CLASSIFY, DECODE, EXEC, FETCH, ACCESS, WAIT, REPLY, SKIP
+    IDLE, HEADER, CLASSIFY, CHECK, DECODE, EXEC, FETCH, ACCESS, WAIT, REPLY, SKIP
   } state_t;
 
   state_t        state;
@@ -76,8 +76,9 @@ module eth_command (
   logic [5:0]    header_index;
   logic [19:0]   checksum_sum;
   logic          frame_end;
-  logic [8:0]    word_count;
+  logic [8:0]    word_last;
   logic [8:0]    words_done;
+  logic          words_finished;
   logic [31:0]   address;
   logic [1:0]    byte_index;
   logic [31:0]   write_word;
@@ -85,6 +86,7 @@ module eth_command (
   logic          rx_pulse_pending;
   logic          tx_pulse_pending;
   logic [15:0]   frames_dropped;
+  logic [1:0]    frames_dropping;
   logic [15:0]   records_dropped;
   logic          parser_dropped;
   logic          reply_started;
@@ -127,71 +129,113 @@ module eth_command (
   assign cmd_address    = header[TOP-8*50 -: 32];
   assign cmd_count      = header[TOP-8*54 -: 32];
 
-  // frame classification, registered in CLASSIFY
-  logic arp_request, ip_mine, ip_bad, udp_command, command_bad, word_command;
-  logic is_arp, is_mine, is_bad, is_command, is_short, is_malformed;
-  logic [16:0] checksum_folded;
+  // Frame classification. CLASSIFY registers each header check, and CHECK combines them,
+  // so that no compare feeds another in the same cycle.
+  logic is_arp, is_dropped, is_malformed, is_subscribe, is_commit, is_access;
+  logic arp_request, ip_mine, ip_bad, udp_command, command_frame, command_bad;
+  logic to_broadcast, to_station, arp_type, arp_fields, arp_for_station;
+  logic ip_type, ip_version_4, ip_for_station, ip_options, checksum_good, ip_fragmented;
+  logic lengths_bad, udp_protocol, command_port, udp_short;
+  logic magic_bad, opcode_bad, word_opcode, word_bad, write_opcode, write_short;
+  logic subscribe_opcode, commit_opcode;
 
-  assign checksum_folded = {1'b0, checksum_sum[15:0]} + {13'b0, checksum_sum[19:16]};
+  always_ff @(posedge clk)
+    if (state == CLASSIFY) begin
+      to_broadcast     <= dst_mac == '1;
+      to_station       <= dst_mac == mac_address;
+      arp_type         <= ethertype == 16'h0806;
+      arp_fields       <= header[TOP-8*14 -: 64] == 64'h0001_0800_0604_0001;
+      arp_for_station  <= arp_target_ip == ip_address;
 
-  assign arp_request = ethertype == 16'h0806
-                    && (dst_mac == '1 || dst_mac == mac_address)
-                    && header[TOP-8*14 -: 64] == 64'h0001_0800_0604_0001
-                    && arp_target_ip == ip_address;
+      ip_type          <= ethertype == 16'h0800;
+      ip_version_4     <= ip_version[7:4] == 4'd4;
+      ip_for_station   <= dst_ip == ip_address;
+      ip_options       <= ip_version[3:0] != 4'd5;
+      ip_fragmented    <= ip_fragment != 14'd0;
+      lengths_bad      <= ip_length < udp_length + 16'd20;
 
-  assign ip_mine = ethertype == 16'h0800 && dst_mac == mac_address
-                && ip_version[7:4] == 4'd4 && dst_ip == ip_address;
+      // The end-around sum is 16'hFFFF exactly when the low 16 bits equal 16'hFFFF less the
+      // carries, which needs no adder because the carries stay below 16.
+      checksum_good    <= checksum_sum[15:4] == 12'hFFF && checksum_sum[3:0] == ~checksum_sum[19:16];
 
-  assign ip_bad = ip_version[3:0] != 4'd5
-               || checksum_folded[15:0] + 16'(checksum_folded[16]) != 16'hFFFF
-               || ip_fragment != 14'd0
-               || ip_length < udp_length + 16'd20;
+      udp_protocol     <= ip_protocol == 8'd17;
+      command_port     <= dst_port == COMMAND_PORT;
+      udp_short        <= udp_length < 16'd24;
 
-  assign udp_command = ip_protocol == 8'd17 && dst_port == COMMAND_PORT;
+      magic_bad        <= cmd_magic != COMMAND_MAGIC;
+      opcode_bad       <= cmd_opcode == 8'd0 || cmd_opcode > OP_COMMIT;
+      word_opcode      <= cmd_opcode == OP_READ || cmd_opcode == OP_WRITE;
+      word_bad         <= cmd_count == 32'd0 || cmd_count > 32'd256 || cmd_address[1:0] != 2'b00;
+      write_opcode     <= cmd_opcode == OP_WRITE;
+      subscribe_opcode <= cmd_opcode == OP_SUBSCRIBE;
+      commit_opcode    <= cmd_opcode == OP_COMMIT;
+      // Only the low count bits enter write_short, because a larger count is malformed anyway.
+      write_short      <= udp_length < 16'd24 + {5'h0, cmd_count[8:0], 2'b00};
+    end
 
-  assign word_command = cmd_opcode == OP_READ || cmd_opcode == OP_WRITE;
+  // verdicts, registered in CHECK as the branch that DECODE takes
+  assign arp_request = arp_type && (to_broadcast || to_station) && arp_fields && arp_for_station;
+  assign ip_mine     = ip_type && to_station && ip_version_4 && ip_for_station;
+  assign ip_bad      = ip_options || !checksum_good || ip_fragmented || lengths_bad;
+  assign udp_command = udp_protocol && command_port;
 
-  assign command_bad = cmd_magic != COMMAND_MAGIC
-                    || cmd_opcode == 8'd0 || cmd_opcode > OP_COMMIT
-                    || (word_command && (cmd_count == 32'd0 || cmd_count > 32'd256
-                                         || cmd_address[1:0] != 2'b00))
-                    || (cmd_opcode == OP_WRITE
-                        && {16'h0, udp_length} < 32'd24 + {cmd_count[29:0], 2'b00});
+  assign command_frame = !arp_request && ip_mine && !ip_bad && udp_command && !udp_short;
+  assign command_bad   = magic_bad || opcode_bad || (word_opcode && word_bad)
+                      || (write_opcode && write_short);
 
   // host-port register file
   logic        host_hit;
   logic [31:0] host_rdata;
   logic [2:0]  host_status;
   logic        outside;
+  logic        host_local;
+  logic [4:0]  host_write;
   logic        host_hit_held;
   logic [31:0] host_rdata_held;
   logic [2:0]  host_status_held;
   logic        outside_held;
+  logic        host_local_held;
+  logic [4:0]  host_write_held;
 
   logic [23:0] register_address;
+  logic [2:0]  register_index;
+  logic        host_block;
   logic [15:0] mac_high;
   logic [31:0] mac_low;
 
   assign register_address = address[23:0];
+  assign register_index   = address[4:2];
+  assign host_block       = register_address[23:5] == HOST_BASE[23:5];
   assign mac_high         = mac_address[47:32];
   assign mac_low          = mac_address[31:0];
   assign outside          = address[31:24] != 8'h00;
   assign host_hit         = !outside && register_address >= HOST_BASE;
 
+  // Select the read data by the word index alone, to keep the full address compare off the
+  // data path. The data is used only when the status is ST_DONE, which needs the block match.
   always_comb begin
     host_rdata  = '0;
-    host_status = ST_DONE;
-    case (register_address)
-      REG_DOMAIN:   host_rdata = {29'h0, held_reset};
-      REG_MAC_HIGH: host_rdata = {16'h0, mac_high};
-      REG_MAC_LOW:  host_rdata = mac_low;
-      REG_IP:       host_rdata = ip_address;
-      REG_MDIO:     host_rdata = {4'h0, mdio_busy, mdio_write, mdio_phy, mdio_register, mdio_result};
-      REG_COUNTERS: host_rdata = {records_dropped, frames_dropped};
-      default:      host_status = ST_NO_REG;
+    host_status = host_block ? ST_DONE : ST_NO_REG;
+    case (register_index)
+      REG_DOMAIN[4:2]:   host_rdata = {29'h0, held_reset};
+      REG_MAC_HIGH[4:2]: host_rdata = {16'h0, mac_high};
+      REG_MAC_LOW[4:2]:  host_rdata = mac_low;
+      REG_IP[4:2]:       host_rdata = ip_address;
+      REG_MDIO[4:2]:     host_rdata = {4'h0, mdio_busy, mdio_write, mdio_phy, mdio_register, mdio_result};
+      REG_COUNTERS[4:2]: host_rdata = {records_dropped, frames_dropped};
+      default:           host_status = ST_NO_REG;
     endcase
-    if (reply_opcode == OP_WRITE && register_address == REG_MDIO && mdio_busy)
+    if (reply_opcode == OP_WRITE && host_block && register_index == REG_MDIO[4:2] && mdio_busy)
       host_status = ST_REFUSED;
+  end
+
+  // Decode each write strobe straight from the address, because the status path is too deep
+  // to feed it. A block match implies a host hit.
+  assign host_local = host_hit && host_status == ST_DONE;
+
+  for (genvar i = 0; i < 5; i++) begin : g_host_write
+    assign host_write[i] = !outside && host_block && write_opcode && register_index == 3'(i)
+                        && !(register_index == REG_MDIO[4:2] && mdio_busy);
   end
 
   assign pulse_go = state == IDLE && framer_idle;
@@ -204,15 +248,20 @@ module eth_command (
       host_rdata_held  <= '0;
       host_status_held <= ST_DONE;
       outside_held     <= 1'b0;
+      host_local_held  <= 1'b0;
+      host_write_held  <= '0;
     end else begin
       host_hit_held    <= host_hit;
       host_rdata_held  <= host_rdata;
       host_status_held <= host_status;
       outside_held     <= outside;
+      host_local_held  <= host_local;
+      host_write_held  <= host_write;
     end
 
-  assign rx_pop = rx_valid && !rx_flush
-               && (state == HEADER || state == FETCH || (state == SKIP && !frame_end));
+  // The flush is the reset of the frame FIFO's read side, which holds rx_valid low, so the
+  // byte paths and their wide enables leave the flush out.
+  assign rx_pop = rx_valid && (state == HEADER || state == FETCH || (state == SKIP && !frame_end));
 
   // frame processing
   always_ff @(posedge clk or negedge rst_n)
@@ -222,8 +271,9 @@ module eth_command (
       header_index     <= '0;
       checksum_sum     <= '0;
       frame_end        <= 1'b0;
-      word_count       <= '0;
+      word_last        <= '0;
       words_done       <= '0;
+      words_finished   <= 1'b0;
       address          <= '0;
       byte_index       <= '0;
       write_word       <= '0;
@@ -262,11 +312,11 @@ module eth_command (
       parser_dropped   <= 1'b0;
       reply_started    <= 1'b0;
       is_arp           <= 1'b0;
-      is_mine          <= 1'b0;
-      is_bad           <= 1'b0;
-      is_command       <= 1'b0;
-      is_short         <= 1'b0;
+      is_dropped       <= 1'b0;
       is_malformed     <= 1'b0;
+      is_subscribe     <= 1'b0;
+      is_commit        <= 1'b0;
+      is_access        <= 1'b0;
     end else begin
       data_write     <= 1'b0;
       access_start   <= 1'b0;
@@ -278,13 +328,12 @@ module eth_command (
           header_index <= '0;
           checksum_sum <= '0;
           frame_end    <= 1'b0;
-          if (!rx_flush && rx_valid) state <= HEADER;
+          if (rx_valid) state <= HEADER;
         end
 
         // collect the first 58 bytes, every accepted frame has at least 64
-        HEADER:
-          if (rx_flush) state <= IDLE;
-          else if (rx_valid) begin
+        HEADER: begin
+          if (rx_valid) begin
             header       <= {header[TOP-8:0], rx_data[7:0]};
             header_index <= header_index + 1'b1;
             if (header_index >= 6'd15 && header_index <= 6'd33 && header_index[0])
@@ -292,14 +341,19 @@ module eth_command (
             if (rx_data[8]) frame_end <= 1'b1;
             if (header_index == 6'(HEADER_BYTES - 1)) state <= CLASSIFY;
           end
+          if (rx_flush) state <= IDLE;
+        end
 
-        CLASSIFY: begin
+        CLASSIFY:
+          state <= CHECK;
+
+        CHECK: begin
           is_arp       <= arp_request;
-          is_mine      <= ip_mine;
-          is_bad       <= ip_bad;
-          is_command   <= udp_command;
-          is_short     <= udp_length < 16'd24;
-          is_malformed <= command_bad;
+          is_dropped   <= !arp_request && ip_mine && (ip_bad || (udp_command && udp_short));
+          is_malformed <= command_frame && command_bad;
+          is_subscribe <= command_frame && !command_bad && subscribe_opcode;
+          is_commit    <= command_frame && !command_bad && commit_opcode;
+          is_access    <= command_frame && !command_bad && !subscribe_opcode && !commit_opcode;
           state        <= DECODE;
         end
 
@@ -314,43 +368,42 @@ module eth_command (
           reply_count    <= cmd_count;
           reply_status   <= ST_DONE;
           reply_words    <= '0;
-          word_count     <= cmd_count[8:0];
+          word_last      <= cmd_count[8:0] - 1'b1;
           words_done     <= '0;
+          words_finished <= cmd_count[8:0] == '0;
           address        <= cmd_address;
           byte_index     <= '0;
 
-          if (is_arp) begin
-            state <= REPLY;
-          end else if (is_mine && (is_bad || (is_command && is_short))) begin
-            parser_dropped <= 1'b1;
-            state          <= SKIP;
-          end else if (is_mine && is_command) begin
-            if (is_malformed) begin
-              reply_status <= ST_MALFORMED;
-              reply_count  <= '0;
-              state        <= REPLY;
-            end else if (cmd_opcode == OP_SUBSCRIBE) begin
-              subscribed      <= 1'b1;
-              subscriber_mac  <= src_mac;
-              subscriber_ip   <= src_ip;
-              subscriber_port <= src_port;
-              state           <= REPLY;
-            end else if (cmd_opcode == OP_COMMIT) begin
-              word_count <= 9'd1;
-              address    <= {8'h00, COMMIT_ADDRESS};
-              write_word <= {31'h0, cmd_address[0]};
-              state      <= EXEC;
-            end else begin
-              state <= EXEC;
-            end
-          end else begin
-            state <= SKIP;
+          // at most one of the verdicts is set, and none means the frame is skipped
+          if (is_dropped) parser_dropped <= 1'b1;
+
+          if (is_malformed) begin
+            reply_status <= ST_MALFORMED;
+            reply_count  <= '0;
           end
+
+          if (is_subscribe) begin
+            subscribed      <= 1'b1;
+            subscriber_mac  <= src_mac;
+            subscriber_ip   <= src_ip;
+            subscriber_port <= src_port;
+          end
+
+          if (is_commit) begin
+            word_last      <= '0;
+            words_finished <= 1'b0;
+            address        <= {8'h00, COMMIT_ADDRESS};
+            write_word     <= {31'h0, cmd_address[0]};
+          end
+
+          if (is_arp || is_malformed || is_subscribe) state <= REPLY;
+          else if (is_commit || is_access)          state <= EXEC;
+          else                                      state <= SKIP;
         end
 
         // one register word at a time
         EXEC:
-          if (words_done == word_count) begin
+          if (words_finished) begin
             reply_count <= {23'h0, words_done};
             state       <= REPLY;
           end else if (reply_opcode == OP_WRITE) begin
@@ -360,9 +413,8 @@ module eth_command (
             state <= ACCESS;
           end
 
-        FETCH:
-          if (rx_flush) state <= IDLE;
-          else if (rx_valid) begin
+        FETCH: begin
+          if (rx_valid) begin
             write_word <= {write_word[23:0], rx_data[7:0]};
             byte_index <= byte_index + 1'b1;
             if (rx_data[8]) frame_end <= 1'b1;
@@ -374,6 +426,8 @@ module eth_command (
               state        <= REPLY;
             end
           end
+          if (rx_flush) state <= IDLE;
+        end
 
         ACCESS:
           if (outside_held) begin
@@ -381,37 +435,33 @@ module eth_command (
             reply_count  <= {23'h0, words_done};
             state        <= REPLY;
           end else if (host_hit_held) begin
-            if (host_status_held != ST_DONE) begin
+            if (!host_local_held) begin
               reply_status <= host_status_held;
               reply_count  <= {23'h0, words_done};
               state        <= REPLY;
             end else begin
-              if (reply_opcode == OP_WRITE) begin
-                case (address[23:0])
-                  REG_DOMAIN: begin
-                    held_reset <= write_word[2:0];
-                    if (write_word[3]) rx_pulse_pending <= 1'b1;
-                    if (write_word[4]) tx_pulse_pending <= 1'b1;
-                  end
-                  REG_MAC_HIGH: mac_address[47:32] <= write_word[15:0];
-                  REG_MAC_LOW:  mac_address[31:0]  <= write_word;
-                  REG_IP:       ip_address         <= write_word;
-                  REG_MDIO: begin
-                    mdio_data     <= write_word[15:0];
-                    mdio_register <= write_word[20:16];
-                    mdio_phy      <= write_word[25:21];
-                    mdio_write    <= write_word[26];
-                    mdio_start    <= write_word[27];
-                  end
-                  default: ;
-                endcase
+              if (host_write_held[REG_DOMAIN[4:2]]) begin
+                held_reset <= write_word[2:0];
+                if (write_word[3]) rx_pulse_pending <= 1'b1;
+                if (write_word[4]) tx_pulse_pending <= 1'b1;
               end
-              data_write <= reply_opcode == OP_READ;
-              data_index <= words_done[7:0];
-              data_value <= host_rdata_held;
-              words_done <= words_done + 1'b1;
-              address    <= address + 32'd4;
-              state      <= EXEC;
+              if (host_write_held[REG_MAC_HIGH[4:2]]) mac_address[47:32] <= write_word[15:0];
+              if (host_write_held[REG_MAC_LOW[4:2]])  mac_address[31:0]  <= write_word;
+              if (host_write_held[REG_IP[4:2]])       ip_address         <= write_word;
+              if (host_write_held[REG_MDIO[4:2]]) begin
+                mdio_data     <= write_word[15:0];
+                mdio_register <= write_word[20:16];
+                mdio_phy      <= write_word[25:21];
+                mdio_write    <= write_word[26];
+                mdio_start    <= write_word[27];
+              end
+              data_write     <= reply_opcode == OP_READ;
+              data_index     <= words_done[7:0];
+              data_value     <= host_rdata_held;
+              words_done     <= words_done + 1'b1;
+              words_finished <= words_done == word_last;
+              address        <= address + 32'd4;
+              state          <= EXEC;
             end
           end else begin
             access_start <= 1'b1;
@@ -424,12 +474,13 @@ module eth_command (
         WAIT:
           if (access_done) begin
             if (access_status == ST_DONE) begin
-              data_write <= reply_opcode == OP_READ;
-              data_index <= words_done[7:0];
-              data_value <= access_rdata;
-              words_done <= words_done + 1'b1;
-              address    <= address + 32'd4;
-              state      <= EXEC;
+              data_write     <= reply_opcode == OP_READ;
+              data_index     <= words_done[7:0];
+              data_value     <= access_rdata;
+              words_done     <= words_done + 1'b1;
+              words_finished <= words_done == word_last;
+              address        <= address + 32'd4;
+              state          <= EXEC;
             end else begin
               reply_status <= access_status;
               reply_count  <= {23'h0, words_done};
@@ -493,9 +544,12 @@ module eth_command (
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       frames_dropped  <= '0;
+      frames_dropping <= '0;
       records_dropped <= '0;
     end else begin
-      frames_dropped  <= frames_dropped + 16'(rx_dropped) + 16'(parser_dropped);
+      // add both drop sources a cycle late, one adder per cycle
+      frames_dropping <= 2'(rx_dropped) + 2'(parser_dropped);
+      frames_dropped  <= frames_dropped + 16'(frames_dropping);
       records_dropped <= records_dropped + 16'(record_dropped);
     end
 

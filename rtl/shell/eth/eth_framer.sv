@@ -56,6 +56,7 @@ module eth_framer #(
   logic [RECORD_BITS:0] taken;
   logic [RECORD_BITS:0] waiting;
   logic [15:0]          oldest_stamp;
+  logic [15:0]          oldest_read;
   logic [15:0]          oldest_held;
   logic                 oldest_aged;
   logic [2:0]           settle;
@@ -68,6 +69,7 @@ module eth_framer #(
       now         <= '0;
       seen        <= '0;
       settle      <= '0;
+      oldest_read <= '0;
       oldest_held <= '0;
       oldest_aged <= 1'b0;
       stream_due  <= 1'b0;
@@ -75,8 +77,9 @@ module eth_framer #(
       now <= now + 1'b1;
       if (seen != record_written) seen <= seen + 1'b1;
 
-      // The age takes three stages after the stamp read, so trust it only once the oldest is stable.
-      oldest_held <= oldest_stamp;
+      // The age takes four stages after the stamp read, so trust it only once the oldest is stable.
+      oldest_read <= oldest_stamp;
+      oldest_held <= oldest_read;
       oldest_aged <= now - oldest_held >= 16'(FLUSH_CYCLES);
       if (record_pop || waiting == '0) settle <= '0;
       else if (settle != 3'd7)        settle <= settle + 1'b1;
@@ -106,6 +109,7 @@ module eth_framer #(
   logic         records_last;
   logic [2:0]   step;
   logic [19:0]  sum;
+  logic [16:0]  address_pair;
   logic [15:0]  payload_length;
   logic [15:0]  ip_length;
   logic [47:0]  dst_mac;
@@ -117,7 +121,11 @@ module eth_framer #(
   logic [10:0]  body_index;
   logic [7:0]   body_word;
   logic [31:0]  body_data;
+  logic [31:0]  body_word_read;
+  logic [31:0]  body_word_held;
+  logic         body_word_next;
   logic [31:0]  body_word_data;
+  logic [127:0] record_held;
   logic [127:0] body;
   logic         body_load;
   logic         drop_pop;
@@ -131,7 +139,6 @@ module eth_framer #(
   assign ip_length   = payload_length + 16'd28;
   assign framer_idle = state == IDLE;
   assign frame_valid = state == SEND && !sent_last;
-  assign in_header   = header_left != '0;
   assign frame_last  = bytes_left == 11'd1;
 
   assign frame_byte = in_header ? header[463:456] : body[127:120];
@@ -159,20 +166,31 @@ module eth_framer #(
                        && more_records));
     end
 
-  ram_1r1w #(.WIDTH(32), .DEPTH(256)) reply_data (
-    .wr_clk  (clk),
-    .wr_en   (data_write),
-    .wr_addr (data_index),
-    .wr_data (data_value),
-    .rd_clk  (clk),
-    .rd_en   (1'b1),
-    .rd_addr (body_word),
-    .rd_data (body_data)
-  );
+  // Keep the reply words in distributed RAM. A block RAM's clock-to-output delay leaves too
+  // little of the transmit cycle for the route to the fabric.
+  (* ram_style = "distributed" *)
+  logic [31:0] reply_memory [256];
 
-  // Register the RAM output before the body multiplexer. A word is needed four pulls after
-  // its address changes, so the extra cycle costs nothing.
-  always_ff @(posedge clk) body_word_data <= body_data;
+  always_ff @(posedge clk)
+    if (data_write) reply_memory[data_index] <= data_value;
+
+  assign body_data = reply_memory[body_word];
+
+  // Step the reply word one pull before each load in a frame, where bytes are pulled on every
+  // cycle, so that its address leads the load by four cycles. Word 0 is read during PREPARE.
+  assign body_word_next = (state == PREPARE && step == 3'd4)
+                       || (state == SEND && frame_pull && !in_header && body_index[1:0] == 2'd2);
+
+  // Register the memory outputs before the body multiplexer. A reply word passes three stages
+  // in the four cycles its address leads the load. A record is popped in the cycle that loads
+  // it and refilled long before the next load, so its one stage costs nothing, and the FIFO's
+  // output flops can sit beside its block RAM.
+  always_ff @(posedge clk) begin
+    body_word_read <= body_data;
+    body_word_held <= body_word_read;
+    body_word_data <= body_word_held;
+    record_held    <= record_data;
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -181,6 +199,7 @@ module eth_framer #(
       records_last   <= 1'b0;
       step           <= '0;
       sum            <= '0;
+      address_pair   <= '0;
       payload_length <= '0;
       dst_mac        <= '0;
       dst_ip         <= '0;
@@ -189,6 +208,7 @@ module eth_framer #(
       first_record   <= '0;
       header         <= '0;
       header_left    <= '0;
+      in_header      <= 1'b0;
       bytes_left     <= '0;
       more_records   <= 1'b0;
       body_index     <= '0;
@@ -206,11 +226,11 @@ module eth_framer #(
       // a record index holds for 16 bytes, so this compare can be a cycle old
       more_records <= body_index[10:4] != record_count - 1'b1;
 
-      // Read the reply RAM on every cycle from a registered address, so the late byte pull
-      // never reaches the RAM enable. The words do not change while a reply is out.
+      // Read the reply words from a registered address, so the late byte pull never reaches
+      // the memory. The words do not change while a reply is out.
+      if (body_word_next) body_word <= body_word + 1'b1;
       if (body_load) begin
-        body_word <= body_word + 1'b1;
-        if (kind == KIND_RECORDS) body <= record_data;
+        if (kind == KIND_RECORDS) body <= record_held;
         else                      body <= {body_word_data, 96'h0};
       end
 
@@ -241,21 +261,30 @@ module eth_framer #(
                               ? 7'(MAX_RECORDS) : 7'(waiting);
             payload_length <= waiting >= (RECORD_BITS+1)'(MAX_RECORDS)
                               ? 16'(8 + 16 * MAX_RECORDS) : 16'd8 + 16'({waiting, 4'h0});
-            first_record   <= record_data[127:96];
+            first_record   <= record_held[127:96];
             state          <= PREPARE;
           end
         end
 
-        // IPv4 header checksum, one group of terms per cycle
+        // IPv4 header checksum, one adder per term per cycle. The address halves are paired a
+        // step ahead, and the total length enters as the payload length plus a folded constant.
         PREPARE: begin
           step <= step + 1'b1;
           case (step)
-            3'd0: sum <= 20'h0C511 + {4'h0, ip_length};
-            3'd1: sum <= sum + {4'h0, ip_address[31:16]} + {4'h0, ip_address[15:0]};
-            3'd2: sum <= sum + {4'h0, dst_ip[31:16]} + {4'h0, dst_ip[15:0]};
+            3'd0: begin
+              sum          <= 20'h0C511 + 20'd28 + {4'h0, payload_length};
+              address_pair <= {1'b0, ip_address[31:16]} + {1'b0, ip_address[15:0]};
+            end
+            3'd1: begin
+              sum          <= sum + {3'h0, address_pair};
+              address_pair <= {1'b0, dst_ip[31:16]} + {1'b0, dst_ip[15:0]};
+            end
+            3'd2: sum <= sum + {3'h0, address_pair};
             3'd3: sum <= {4'h0, sum[15:0]} + {16'h0, sum[19:16]};
             default: begin
               state <= SEND;
+              // Keep header_left != 0 in a flop, because it steers the byte and body paths.
+              in_header <= 1'b1;
               if (kind == KIND_ARP) begin
                 header_left <= 6'd42;
                 bytes_left  <= 11'd42;
@@ -284,6 +313,7 @@ module eth_framer #(
             bytes_left <= bytes_left - 1'b1;
             if (in_header) begin
               header_left <= header_left - 1'b1;
+              if (header_left == 6'd1) in_header <= 1'b0;
               header <= {header[455:0], 8'h00};
             end else begin
               body_index <= body_index + 1'b1;

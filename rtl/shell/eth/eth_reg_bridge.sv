@@ -37,6 +37,16 @@ module eth_reg_bridge (
   logic [31:0] response_rdata;
   logic [2:0]  response_status;
 
+  // Sample the response bundle every transmit cycle with nothing in front of the flops. It is
+  // stable for two cycles before the synchronized acknowledge can move, so the copy is settled.
+  logic [31:0] response_rdata_tx;
+  logic [2:0]  response_status_tx;
+
+  always_ff @(posedge clk_tx) begin
+    response_rdata_tx  <= response_rdata;
+    response_status_tx <= response_status;
+  end
+
   logic request_toggle;
   logic ack_toggle;
   logic core_busy;
@@ -90,8 +100,8 @@ module eth_reg_bridge (
         default:
           if (ack_seen == request_toggle) begin
             access_done   <= 1'b1;
-            access_rdata  <= response_rdata;
-            access_status <= response_status;
+            access_rdata  <= response_rdata_tx;
+            access_status <= response_status_tx;
             tx_state      <= TX_IDLE;
           end else if (!core_running) begin
             access_done   <= 1'b1;
@@ -122,12 +132,13 @@ module eth_reg_bridge (
     .clk(clk_core), .rst_n(rst_core_n), .in(request_toggle), .out(request_seen)
   );
 
-  assign core_busy = core_state == CORE_BUS || core_state == CORE_RESPONSE;
-
   // A request pending over a core or transmit reset is absorbed and answered with status 3.
+  // core_busy is set beside the state rather than decoded from it, because it crosses to the
+  // transmit side and must leave a register.
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
       core_state      <= CORE_INIT;
+      core_busy       <= 1'b0;
       init_count      <= '0;
       last_request    <= 1'b0;
       ack_toggle      <= 1'b0;
@@ -160,6 +171,7 @@ module eth_reg_bridge (
             reg_req_addr  <= bundle_addr;
             reg_req_wdata <= bundle_wdata;
             core_state    <= CORE_BUS;
+            core_busy     <= 1'b1;
           end
 
         CORE_BUS: begin
@@ -176,6 +188,7 @@ module eth_reg_bridge (
             response_rdata  <= reg_rsp_rdata;
             response_status <= {1'b0, reg_rsp_status};
             core_state      <= CORE_IDLE;
+            core_busy       <= 1'b0;
             if (tx_was_reset || !tx_running) begin
               last_request <= request_seen;
               ack_toggle   <= request_seen;

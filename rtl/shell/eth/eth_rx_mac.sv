@@ -52,7 +52,9 @@ module eth_rx_mac #(
     end else begin
       // Register the room check, less the byte written this cycle. It then only lags the
       // reader by a cycle. The held byte counts too, it is written when the next one arrives.
-      space <= fifo_free > (DEPTH_BITS+1)'(fifo_write ? 2 : 1);
+      // The compares with 2 and 1 are written as bit tests to keep a carry chain off the path.
+      space <= fifo_write ? |fifo_free[DEPTH_BITS:2] || &fifo_free[1:0]
+                          : |fifo_free[DEPTH_BITS:1];
 
       fifo_write   <= 1'b0;
       fifo_commit  <= 1'b0;

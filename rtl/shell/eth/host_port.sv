@@ -47,15 +47,15 @@ module host_port (
   logic rst_rx_n;
   logic rst_frames_tx_n;
   logic rst_tx_core_n;
-  logic ethernet_reset_async;
 
-  // A transmit reset also clears the receive side, which shares the frame FIFO with it.
-  assign ethernet_reset_async = eth_rx_reset_async | eth_tx_reset_async;
-
+  // A transmit reset also clears the receive side, which shares the frame FIFO with it. Both
+  // requests are transmit-domain registers and each gets its own synchronizer.
   reset_sync tx_reset (.clk(clk_eth_tx), .reset_async(eth_tx_reset_async), .rst_n(rst_tx_n));
-  reset_sync rx_reset (.clk(rgmii_rxc), .reset_async(ethernet_reset_async), .rst_n(rst_rx_n));
-  reset_sync frames_reset (
-    .clk(clk_eth_tx), .reset_async(ethernet_reset_async), .rst_n(rst_frames_tx_n)
+  reset_sync #(.SOURCES(2)) rx_reset (
+    .clk(rgmii_rxc), .reset_async({eth_rx_reset_async, eth_tx_reset_async}), .rst_n(rst_rx_n)
+  );
+  reset_sync #(.SOURCES(2)) frames_reset (
+    .clk(clk_eth_tx), .reset_async({eth_rx_reset_async, eth_tx_reset_async}), .rst_n(rst_frames_tx_n)
   );
   reset_sync core_side_reset (
     .clk(clk_core), .reset_async(eth_tx_reset_async), .rst_n(rst_tx_core_n)

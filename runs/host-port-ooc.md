@@ -1,0 +1,50 @@
+# Host port, out of context
+
+The host port (`host_port` with the command parser, register bridge,
+framer, MACs and RGMII cells) was built on its own with the full build's
+synthesis options (`synth_ecp5 -abc9 -nowidelut`) and placed and routed
+with `nextpnr-ecp5 --out-of-context`, both 125 MHz clocks at 167 MHz (a
+third above) and `clk_core` at 67 MHz. The DDR cells are replaced by
+ordinary flops in this build only (`syn/units/eth_ddr_standin.v`), because
+I/O cells need a placed pin, so the last hop into and out of the I/O cells
+is timed only in the full build.
+
+```sh
+make -f syn/units/eth.mk -j2
+```
+
+## Results
+
+MHz, targets 167, 167 and 67.
+
+| Seed | `clk_eth_tx` before | `clk_eth_tx` after | `rgmii_rxc` before | `rgmii_rxc` after | `clk_core` after |
+|---|---|---|---|---|---|
+| 1 | 134.41 | 173.55 | 177.34 | 163.72, miss | 174.09 |
+| 2 | 138.12 | 172.44 | 175.72 | 178.51 | 166.22 |
+| 3 | 136.05 | 159.24, miss | 172.44 | 186.64 | 154.32 |
+| 4 | 129.20 | 149.97, miss | 172.77 | 181.72 | 166.33 |
+
+The command parser decodes host registers by word index with write
+strobes a cycle ahead, checks headers over two cycles with one-hot
+verdicts, and checks the IP checksum without an adder. The framer keeps
+reply words in LUT RAM instead of block RAM, whose 4.1 to 4.3 ns clock to
+output left too little of the 6 ns cycle, steps the reply address a byte
+early, and adds a register on the record FIFO output and on the timestamp
+RAM. Use went from 2,641 to 2,996 LUT4 and from 8 to 7 DP16KD, with 128
+LUT RAM cells added.
+
+Only seed 2 meets every clock. The seed 1 `rgmii_rxc` miss (6.11 ns) and
+the seed 3 `clk_eth_tx` miss (6.28 ns) are gray pointer decodes in the
+frame and record FIFOs. The seed 4 miss (6.67 ns) is the transmit MAC's
+pull signal fanning out to the framer's byte registers.
+
+## I/O cells
+
+`syn/units/eth_iologic.py` reads the packed or routed netlist and checks,
+for each of the 11 RGMII pins, the pad and its site, an I/O logic cell in
+the same tile and slot on the pad's net, DDR mode and its clock
+(`rgmii_rxc` for receive, `clk_eth_tx` for transmit data and control,
+`clk_eth_tx90` for `rgmii_txc`). It passes 11 of 11 on the packed netlist
+of the working tree and on the routed netlist of be3c531. On a copy of
+that netlist with one receive I/O cell deleted and one transmit cell moved
+to another clock it reported 9 passed, 2 failed.

@@ -1,0 +1,41 @@
+# Memory clock, out of context
+
+The memory bridge and the SDRAM controller were built on their own
+(`syn/units/memory.mk`, wrapper `syn/units/memory_unit.sv`) with the full
+build's synthesis options (`synth_ecp5 -abc9 -nowidelut`) and placed and
+routed with `nextpnr-ecp5 --out-of-context`, `clk_mem` at 178 MHz (a third
+above 133.33 MHz) and `clk_core` at 67 MHz. The SDRAM pads are left out,
+because nextpnr refuses to pack I/O registers without pins.
+
+```sh
+make -C syn/units -f memory.mk -j2 SEEDS="1 2 3 4"
+```
+
+## Results
+
+`clk_mem` in MHz; `clk_core` is above 67 MHz on every run.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| e52407a (registered request pop) | 143.16 | 149.59 | 135.06 | 141.06 |
+| registered command decisions and bridge flags | 150.94 | 140.59 | 154.54 | 144.99 |
+| same, with a 32-entry LUT-RAM request FIFO and registered gray decode (scratch build) | 195.31 | 194.63 | not run | not run |
+
+The controller now decides its commands from flops: the bank, column and
+close waits are flags set a cycle ahead, the end of a run and an empty word
+count are flags, and the four idle decisions are exclusive. The bridge keeps
+each slot's write flag in a flop and lets reads through by a registered
+flag, with free space and pushes both seen one cycle late.
+
+With that RTL every worst path is in the request FIFO: the gray pointer
+decode, the compare and the fetch into the block RAM clock enable. The
+scratch build shows the bridge and controller themselves exceed 178 MHz.
+With only the decode registered at 512 entries, the limit moves to the
+block RAM output (4.26 ns clock to output plus 1.7 to 1.8 ns of routing),
+164 to 167 MHz on seeds 1 to 4.
+
+## Not done
+
+The FIFO changes (registered decoded pointers, a parallel gray decode and
+a registered block RAM output) were not made in the committed FIFO when
+this record was written.
