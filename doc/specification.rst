@@ -725,21 +725,29 @@ requests come from the segmenter, the event write path, both lanes, the
 scheduler, the host (commit, disable) and the reset sweep. A sweep goes
 ahead of every other request and a disable ahead of the rest, one request
 per entry, as in the design. Among the other requests the grant is free,
-except that lane 0 goes before lane 1. The model checks that every read
-that started gets exactly one record, that no eject is sent after the
-read's end has been written into the table, that no entry is freed while a
-chunk or outcome of its read is outstanding, that no start is written over
-a held entry and no end is applied to another read, that no bank is
-writable while an entry is bound to it or a start is about to bind to it,
-and that the bank bound counts and the channel's held entries match the
-entries.
+except that lane 0 goes before lane 1. A cycle passes without a grant only
+while C is stalled or no request but the scheduler's is waiting. The model
+checks that every read that started gets exactly one record, that no eject
+is sent after the read's end has been written into the table, that no entry
+is freed while a chunk or outcome of its read is outstanding, that no start
+is written over a held entry and no end is applied to another read, that no
+bank is writable while an entry is bound to it or a start is about to bind
+to it, and that the bank bound counts and the channel's held entries match
+the entries.
 
-Both models also check that every state can reach the end of the run and
-that no state is stuck. The times are for Rumur with its C compiled by gcc
-12 at ``-O2 -mcx16``. The state swap runs ended with no error on 15 threads.
-The table rows were made at COMMIT on two cores, after the R stage was
-added to the table pipeline. There ``read_table`` did not finish in the
-300 s limit, so the table model is not yet proved at that size.
+Both models check that no state is stuck. The state swap model also
+checks that every state can reach the end of the run (Rumur's liveness
+property). The table model instead checks that every rule either counts
+one of its bounded events (read start, commit, disable, link loss, memory
+reset) or lowers a weighted count of the work left, in which each item
+weighs more than the items it can create. No table run can then loop, so
+every run ends with all reads finished. Rumur proves liveness in one
+thread after the search, which took longer than five minutes for the
+table model.
+
+The times are for Rumur with its C compiled by gcc 12 at ``-O2 -mcx16``, on
+6 threads of the shared 15-core machine, from ``make model`` at COMMIT.
+Every run ended with no error.
 
 .. list-table::
    :header-rows: 1
@@ -751,31 +759,41 @@ added to the table pipeline. There ``read_table`` did not finish in the
    * - ``state_swap``
      - 1 channel, 2 reads, 3 full chunks per read
      - 1,317,020
-     - 20 s
+     - 28 s
    * - ``state_swap_two_channels``
      - 2 channels, 1 read each, 2 full chunks per read
      - 5,398,838
-     - 127 s
+     - 159 s
    * - ``read_table``
-     - 1 channel, 3 reads, 2 full chunks per read, a commit and a disable
-     - over 25,560,000 (not finished)
-     - over 300 s, 2 threads
+     - 1 channel, 3 reads, 2 full chunks per read, a commit
+     - 6,525,944
+     - 50 s
+   * - ``read_table_disable``
+     - as ``read_table``, with a disable in place of the commit
+     - 5,688,146
+     - 42 s
    * - ``read_table_memory_reset``
      - as ``read_table``, with a disable and a memory reset
-     - not run with the R stage
-     - not run
+     - 11,741,258
+     - 102 s
    * - ``read_table_link_loss``
      - as ``read_table``, with a link loss only
-     - over 10,670,000 (not finished)
-     - over 300 s, 1 thread
+     - 5,688,146
+     - 42 s
 
 Every run has 2 targets, 2 lanes, 2 entries per channel and a ready-chunk
 FIFO of 2, and the last full chunk of a read is its limit. The state swap
 runs also have a memory port FIFO of 2, band states of 2 beats and one
 memory reset. The state swap model at 2 channels with 2 reads each and 3
-chunks passed 402 million states and ran out of memory, and the table model
-with commit, disable and memory reset in one run passed the 300 s limit, so
-both were split into the runs above.
+chunks passed 402 million states and ran out of memory, so it was split
+into the two runs above. The table model with a commit and a disable in
+one run took 190 s, too close to the 300 s limit, so the table runs add one
+host or reset event each, except that the disable and the memory reset
+share a run. No table run therefore has a commit together with a
+disable, a memory reset or a link loss, or a disable together with a link
+loss. The table model also leaves out idle cycles while a request other
+than the scheduler's waits (record FIFO back-pressure), since its source
+can as well raise the request in a later cycle.
 
 Each rule that a model needs was dropped once, and the model then found a
 counterexample, which is kept as a test case in ``tests/cases/protocol``.
@@ -836,12 +854,10 @@ issued before the abort run and are counted down. In the state swap model a
 pass and a stop are one outcome that stores nothing, and a paused job always
 stores.
 
-The design differs from the models in four points, which no model checks.
+The design differs from the models in three points, which no model checks.
 The models clear the lanes at a memory reset, whereas the design leaves
 them running and has the scheduler discard the dropped jobs' outcomes and
-stores and give owed state beats as a filler. The table model has one read
-and one write stage, whereas the design has three stages with the stall and
-bypasses given in section Per-read table. The table model's end notice
+stores and give owed state beats as a filler. The table model's end notice
 carries the read's event count, whereas the design counts chunks in the
 table as their last events pass. The models hold one chunk in the
 scheduler, whereas the design holds up to four and still issues jobs one

@@ -2,22 +2,27 @@
 
 BUILD ?= ../build/murphi
 TIMEOUT ?= 300
-RUN = BUILD=$(BUILD) TIMEOUT=$(TIMEOUT) ./run_model.sh
+THREADS ?= 6
+RUN = BUILD=$(BUILD) TIMEOUT=$(TIMEOUT) THREADS=$(THREADS) ./run_model.sh
 BROKEN = BUILD=$(BUILD) TIMEOUT=$(TIMEOUT) THREADS=1 ./run_model.sh
 
 TWO_CHANNELS = s/CHANNELS: 1;/CHANNELS: 2;/; s/READS: 2;/READS: 1;/; s/CHUNKS: 3;/CHUNKS: 2;/
+COMMIT_ONLY = s/DISABLES: 1;/DISABLES: 0;/
+DISABLE_ONLY = s/COMMITS: 1;/COMMITS: 0;/
 MEMORY_RESET = s/MEMORY_RESETS: 0;/MEMORY_RESETS: 1;/; s/COMMITS: 1;/COMMITS: 0;/
 LINK_LOSS = s/LINK_LOSSES: 0;/LINK_LOSSES: 1;/; s/COMMITS: 1;/COMMITS: 0;/; s/DISABLES: 1;/DISABLES: 0;/
+NO_EVENTS = s/COMMITS: 1;/COMMITS: 0;/; s/DISABLES: 1;/DISABLES: 0;/
 
 .PHONY: all check broken clean
 
 all: check broken
 
-# run each model as written
+# run each model at each size, none may find an error
 check:
 	$(RUN) state_swap.m state_swap pass
 	$(RUN) state_swap.m state_swap_two_channels pass '$(TWO_CHANNELS)'
-	$(RUN) read_table.m read_table pass
+	$(RUN) read_table.m read_table pass '$(COMMIT_ONLY)'
+	$(RUN) read_table.m read_table_disable pass '$(DISABLE_ONLY)'
 	$(RUN) read_table.m read_table_memory_reset pass '$(MEMORY_RESET)'
 	$(RUN) read_table.m read_table_link_loss pass '$(LINK_LOSS)'
 
@@ -31,7 +36,7 @@ broken:
 	$(BROKEN) read_table.m no_forward fail 's/FORWARD: true/FORWARD: false/'
 	$(BROKEN) read_table.m no_bypass fail 's/BYPASS: true/BYPASS: false/'
 	$(BROKEN) read_table.m stall_e_only fail 's/STALL_FOR_R: true/STALL_FOR_R: false/'
-	$(BROKEN) read_table.m table_no_decide_at_end fail 's/DECIDE_AT_END: true/DECIDE_AT_END: false/'
+	$(BROKEN) read_table.m table_no_decide_at_end fail 's/DECIDE_AT_END: true/DECIDE_AT_END: false/; $(NO_EVENTS)'
 	$(BROKEN) read_table.m no_chunk_after_end fail 's/CHUNK_AFTER_END: true/CHUNK_AFTER_END: false/'
 	$(BROKEN) read_table.m no_count_dropped fail 's/COUNT_DROPPED: true/COUNT_DROPPED: false/'
 	$(BROKEN) read_table.m release_at_decision fail 's/RELEASE_AT_FREE: true/RELEASE_AT_FREE: false/'

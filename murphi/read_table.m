@@ -40,6 +40,8 @@ type
   write_index_t: 0..WRITE_DEPTH-1;
   write_count_t: 0..WRITE_DEPTH;
   bound_count_t: 0..ENTRIES;
+  events_t: 0..READS + COMMITS + DISABLES + LINK_LOSSES + MEMORY_RESETS;
+  work_t: 0..1023;
 
   entry_state_t: enum { FREE, OPEN, ENDED, DECIDED, ABORTED };
   op_kind_t: enum { START, CHUNK, READ_END, OUTCOME, REQUEST, DISABLE, SWEEP };
@@ -52,7 +54,6 @@ type
     bank: bank_t;
     bound: boolean;
     horizon: chunk_count_t;
-    raised: chunk_count_t;
     done: chunk_count_t;
     queued: 0..CHUNKS;
     busy: boolean;
@@ -178,7 +179,11 @@ begin
     assert !closed[x.read] "eject for a read that is no longer open";
   end;
   add_record(x.read);
+  closed[x.read] := false;
   x.state := DECIDED;
+  undefine x.horizon;
+  undefine x.done;
+  undefine x.live;
   if !RELEASE_AT_FREE & x.bound then
     bound[x.bank] := bound[x.bank] - 1;
     x.bound := false;
@@ -188,7 +193,11 @@ end;
 procedure aborted(var x: entry_r);
 begin
   add_record(x.read);
+  closed[x.read] := false;
   x.state := ABORTED;
+  undefine x.horizon;
+  undefine x.done;
+  undefine x.live;
   if !RELEASE_AT_FREE & x.bound then
     bound[x.bank] := bound[x.bank] - 1;
     x.bound := false;
@@ -293,7 +302,6 @@ begin
     x.bound := true;
     bound[x.bank] := bound[x.bank] + 1;
     x.horizon := 0;
-    x.raised := 0;
     x.done := 0;
     x.queued := 0;
     x.busy := false;
@@ -307,7 +315,11 @@ begin
     return;
 
   case READ_END:
-    closed[op.read] := true;
+    for e: entry_t do
+      if row[e].state = OPEN & row[e].read = op.read then
+        closed[op.read] := true;
+      end;
+    end;
     next.open_valid := false;
     write_channel(next);
     if !has_entry then return; end;
@@ -378,7 +390,6 @@ begin
       else
         ready[ready_count] := op;
         ready_count := ready_count + 1;
-        x.raised := x.raised + 1;
         x.queued := x.queued + 1;
       end;
     end;
@@ -521,7 +532,7 @@ begin
       sweep_next := sweep_next + 1;
     end;
   end;
-  if op.kind = START then op.bank := active_bank; end;
+  if op.kind = START & !BIND_AT_WRITE then op.bank := active_bank; end;
   return op;
 end;
 
@@ -649,6 +660,61 @@ begin
   return true;
 end;
 
+-- progress measure
+
+-- Every rule but "all reads finished" must count one of the bounded events
+-- or lower the work left, so no run can loop. Together with the stuck-state
+-- check this makes every run end in finished(), and Rumur's liveness pass,
+-- far too slow at this size, is not needed.
+function events(): events_t;
+begin
+  return started + commits + disables + link_losses + memory_resets;
+end;
+
+function stage_work(valid: boolean; op: op_r; stage: 0..2): work_t;
+begin
+  if !valid then return 0; end;
+  switch op.kind
+  case CHUNK: return 17 + stage;
+  case REQUEST: return 13 + stage;
+  else return 1 + stage;
+  end;
+end;
+
+-- Each item weighs more than all the items it can create. The weights hold
+-- for two targets, a request in E creating up to two jobs of weight 6.
+function work(): work_t;
+var w: work_t;
+begin
+  w := 0;
+  if segmenter_open then
+    w := w + 5 + 21 * (CHUNKS - segmenter_chunks);
+  end;
+  if segment_valid then w := w + 4; end;
+  w := w + 20 * write_count;
+  w := w + stage_work(c_valid, c_op, 2) + stage_work(r_valid, r_op, 1)
+         + stage_work(e_valid, e_op, 0);
+  w := w + 16 * ready_count;
+  if issue_valid then
+    for t: target_t do
+      if issue_mask[t] then w := w + 6; end;
+    end;
+  end;
+  for l: lane_t do
+    if lane_busy[l] then w := w + 5; end;
+    if outcome_valid[l] then w := w + 4; end;
+  end;
+  if host_valid then w := w + 4 * (ENTRIES - disable_next); end;
+  if sweep_valid then w := w + 4 * (ENTRIES - sweep_next); end;
+  return w;
+end;
+
+procedure made_progress(events_before: events_t; work_before: work_t);
+begin
+  assert events() > events_before | (events() = events_before & work() < work_before)
+    "step without progress";
+end;
+
 startstate
 begin
   for e: entry_t do
@@ -720,16 +786,28 @@ ruleset s: source_t do
   rule "cycle with grant"
     grantable(s) & pipe_free()
   ==>
+  var events_before: events_t; work_before: work_t;
   begin
+    events_before := events();
+    work_before := work();
     advance(s, true);
+    made_progress(events_before, work_before);
   end;
 end;
 
+-- A waiting request other than the scheduler's is granted as soon as C can
+-- take it. Its source can raise it in any later cycle instead, so no timing
+-- is lost, and idle cycles with a request waiting only add states.
 rule "cycle without grant"
-  c_valid | r_valid | e_valid
+  (c_valid | r_valid | e_valid)
+  & !(pipe_free() & exists s: source_t do s != SCHEDULER & grantable(s) end)
 ==>
+var events_before: events_t; work_before: work_t;
 begin
+  events_before := events();
+  work_before := work();
   advance(SEGMENTER, false);
+  made_progress(events_before, work_before);
 end;
 
 -- segmenter and event queue
@@ -740,7 +818,10 @@ rule "read start"
   & !(c_valid & c_op.kind = DISABLE) & !(r_valid & r_op.kind = DISABLE)
   & !(e_valid & e_op.kind = DISABLE)
 ==>
+var events_before: events_t; work_before: work_t;
 begin
+  events_before := events();
+  work_before := work();
   segmenter_open := true;
   segmenter_read := started;
   segmenter_chunks := 0;
@@ -750,24 +831,32 @@ begin
   segment_op.kind := START;
   segment_op.read := started;
   started := started + 1;
+  made_progress(events_before, work_before);
 end;
 
 rule "chunk written"
   segmenter_open & (segmenter_entry | !START_BEFORE_EVENTS) & segmenter_chunks < CHUNKS & write_count < WRITE_DEPTH
 ==>
+var events_before: events_t; work_before: work_t;
 begin
+  events_before := events();
+  work_before := work();
   undefine write_path[write_count];
   write_path[write_count].kind := CHUNK;
   write_path[write_count].read := segmenter_read;
   write_path[write_count].chunk := segmenter_chunks;
   write_count := write_count + 1;
   segmenter_chunks := segmenter_chunks + 1;
+  made_progress(events_before, work_before);
 end;
 
 rule "read end"
   segmenter_open & !segment_valid
 ==>
+var events_before: events_t; work_before: work_t;
 begin
+  events_before := events();
+  work_before := work();
   segment_valid := true;
   undefine segment_op;
   segment_op.kind := READ_END;
@@ -777,13 +866,17 @@ begin
   undefine segmenter_read;
   undefine segmenter_chunks;
   segmenter_entry := false;
+  made_progress(events_before, work_before);
 end;
 
 -- the last event of a chunk and the timeout come in the same sample
 rule "timeout at a chunk boundary"
   segmenter_open & (segmenter_entry | !START_BEFORE_EVENTS) & !segment_valid & segmenter_chunks < CHUNKS & write_count < WRITE_DEPTH
 ==>
+var events_before: events_t; work_before: work_t;
 begin
+  events_before := events();
+  work_before := work();
   undefine write_path[write_count];
   write_path[write_count].kind := CHUNK;
   write_path[write_count].read := segmenter_read;
@@ -800,6 +893,7 @@ begin
   undefine segmenter_read;
   undefine segmenter_chunks;
   segmenter_entry := false;
+  made_progress(events_before, work_before);
 end;
 
 -- lanes
@@ -809,8 +903,10 @@ ruleset l: lane_t do
   rule "job issue"
     issue_valid & !lane_busy[l] & !outcome_valid[l]
   ==>
-  var chosen: boolean; left: boolean;
+  var chosen: boolean; left: boolean; events_before: events_t; work_before: work_t;
   begin
+    events_before := events();
+    work_before := work();
     chosen := false;
     left := false;
     for t: target_t do
@@ -832,6 +928,7 @@ ruleset l: lane_t do
       undefine issue_read;
       undefine issue_mask;
     end;
+    made_progress(events_before, work_before);
   end;
 end;
 
@@ -839,7 +936,10 @@ ruleset l: lane_t; f: boolean do
   rule "job outcome"
     lane_busy[l] & !outcome_valid[l]
   ==>
+  var events_before: events_t; work_before: work_t;
   begin
+    events_before := events();
+    work_before := work();
     outcome_valid[l] := true;
     undefine outcome[l];
     outcome[l].kind := OUTCOME;
@@ -848,6 +948,7 @@ ruleset l: lane_t; f: boolean do
     outcome[l].finished := f;
     lane_busy[l] := false;
     undefine lane_job[l];
+    made_progress(events_before, work_before);
   end;
 end;
 
@@ -856,15 +957,22 @@ end;
 rule "commit"
   commits < COMMITS
 ==>
+var events_before: events_t; work_before: work_t;
 begin
+  events_before := events();
+  work_before := work();
   commits := commits + 1;
   active_bank := 1 - active_bank;
+  made_progress(events_before, work_before);
 end;
 
 rule "disable"
   disables < DISABLES & !host_valid & !segment_valid
 ==>
+var events_before: events_t; work_before: work_t;
 begin
+  events_before := events();
+  work_before := work();
   disables := disables + 1;
   host_valid := true;
   disable_next := 0;
@@ -876,12 +984,16 @@ begin
     undefine segmenter_chunks;
     segmenter_entry := false;
   end;
+  made_progress(events_before, work_before);
 end;
 
 rule "link loss"
   link_losses < LINK_LOSSES & !sweep_valid & !sweeping & !segment_valid
 ==>
+var events_before: events_t; work_before: work_t;
 begin
+  events_before := events();
+  work_before := work();
   link_losses := link_losses + 1;
   sweep_valid := true;
   sweeping := true;
@@ -893,12 +1005,16 @@ begin
     undefine segmenter_chunks;
     segmenter_entry := false;
   end;
+  made_progress(events_before, work_before);
 end;
 
 rule "memory reset"
   memory_resets < MEMORY_RESETS & !sweep_valid & !sweeping
 ==>
+var events_before: events_t; work_before: work_t;
 begin
+  events_before := events();
+  work_before := work();
   memory_resets := memory_resets + 1;
   sweep_valid := true;
   sweeping := true;
@@ -936,6 +1052,7 @@ begin
     undefine e_row;
     undefine e_channel;
   end;
+  made_progress(events_before, work_before);
 end;
 
 rule "all reads finished"
@@ -963,6 +1080,3 @@ invariant "held entries match the table"
 
 invariant "bound counts match the table"
   RELEASE_AT_FREE -> forall b: bank_t do bound[b] = bound_in_table(b) end;
-
-liveness "every run can finish"
-  finished();

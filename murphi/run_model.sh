@@ -8,7 +8,7 @@ expect=$3
 edit=${4:-}
 build=${BUILD:-../build/murphi}
 limit=${TIMEOUT:-300}
-threads=${THREADS:-0}
+threads=${THREADS:-6}
 
 fail() {
   echo "$name: FAIL, $*"
@@ -34,7 +34,7 @@ rumur -q --threads "$threads" --deadlock-detection stuck "$source_file" -o "$bui
 gcc -O2 -mcx16 "$build/$name.c" -o "$build/$name" -lpthread \
   || fail "gcc could not compile the verifier"
 
-echo "$name: checking, limit ${limit} s"
+echo "$name: checking on $threads threads, limit ${limit} s"
 start=$(date +%s.%N)
 timeout "$limit" "$build/$name" > "$build/$name.log" 2>&1
 status=$?

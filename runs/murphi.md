@@ -1,12 +1,12 @@
 # Murphi model runs
 
-Rumur v2025.02.02 (Debian package `rumur`), gcc 12 with `-O2 -mcx16`, on the 15-core, 48 GiB development machine. Each verifier was generated with `--deadlock-detection stuck` and run with every core unless noted. The full set is one command:
+Rumur v2025.02.02 (Debian package `rumur`), gcc 12 with `-O2 -mcx16`, on the 15-core, 48 GiB development machine. Each verifier was generated with `--deadlock-detection stuck`. The runs before the table pipeline change used every core, and the later ones use 6 threads (`THREADS ?= 6` in the Makefile), because the machine is shared. The full set is one command:
 
 ```
-make -C murphi
+make model
 ```
 
-It runs the five model runs (`check`) and then the broken variants (`broken`), twelve before the table pipeline change and fourteen after it. The whole target took 9 min 57 s of wall time.
+It runs the model runs (`check`, five before the table model was cut and six after) and then the broken variants (`broken`, twelve before the table pipeline change and fourteen after it). The whole target took 9 min 57 s of wall time before the table pipeline change and 11 min 24 s after the table model was cut.
 
 ## Model runs
 
@@ -45,7 +45,7 @@ and the bypasses. A disable and a sweep are now one operation per entry, as
 in the design. Two switches were added, `BYPASS` (the write of E forwarded
 into R and E) and `STALL_FOR_R` (a start or end also waits for R).
 
-These runs were made at COMMIT on 2 cores, so every pass run used
+These runs were made at 16233bb on 2 cores, so every pass run used
 `THREADS=2` or `THREADS=1` instead of every core:
 
 ```
@@ -79,9 +79,103 @@ So the safety properties hold in both cut-down runs, but the property
 and `read_table` at full size is undecided. It needs a run with every core,
 or a further cut, before the table model counts as passed.
 
+## Table model cut to five minutes
+
+The R stage left the pass runs undecided, the cut-down runs without a
+liveness proof and `table_no_decide_at_end` uncaught. The main cause was
+Rumur's liveness proof. Rumur proves a liveness property in a separate pass
+after the search, on one thread, by sweeping the state table again and
+again until no state learns that it can reach the end. In the table model
+only the finished states start that sweep, so it advanced by a few thousand
+states per second. With a commit only, the search itself took 37 s on 6
+threads and the proof pass then ran out the 300 s limit:
+
+```
+trying to prove remaining liveness constraints...
+	 8053119 constraints remaining
+	 2 further liveness constraints proved in 1s, with 8053117 remaining
+```
+
+The liveness property was therefore replaced in the table model by a
+progress check, which runs inside the search on every thread. Each rule
+asserts that it has either counted one of the bounded events (read start,
+commit, disable, link loss, memory reset) or lowered the work left, a
+weighted count of the chunks to be written, the requests at each source,
+the operations in C, R and E, the ready chunks and the jobs and outcomes.
+Since no state is stuck either, every run must end with all reads finished,
+which is stronger than the liveness property. The check was seen to fail
+once, with the weight of a chunk request lowered below that of the two jobs
+it creates:
+
+```
+BUILD=<build folder> THREADS=2 ./run_model.sh read_table.m bad_weight pass 's/case REQUEST: return 13 + stage;/case REQUEST: return 11 + stage;/; s/DISABLES: 1;/DISABLES: 0;/'
+bad_weight: FAIL, expected no error, got: Assertion failed: .../bad_weight.m:714.3-715.27: step without progress
+```
+
+The search alone was still too large for a commit and a disable in one run.
+`read_table` as committed passed 57.8 million states at 285 s on 6 threads
+without finishing. Three changes removed states that no check can tell
+apart: a decided or aborted entry drops its horizon, chunk count and live
+mask, the ghost flag of an ended read is kept only while the read is open
+in the table, and the unused count of raised chunks was removed. A fourth
+change cuts timings that other timings already cover. A cycle passes
+without a grant only while C is stalled or no request but the scheduler's
+waits, since every other source can as well raise its request a cycle
+later. With the first three changes, a commit and a disable in one run
+passed 24.8 million states at 300 s without finishing. With all four, the
+same run ended with no error at 22,407,980 states in 190 s, at a machine
+load of 34. That leaves too little margin on the shared machine, so the
+commit and the disable were put into separate runs (`read_table` and
+`read_table_disable`). Finally, the broken variant `table_no_decide_at_end`
+runs without commit and disable, because its deadlock comes only after
+every other read has finished.
+
+Per-run state counts of the steps, all with the commit alone (6 threads,
+machine load 15 to 34):
+
+| Model | States | Time | Result |
+|---|---|---|---|
+| with the R stage, as committed | 8,053,146 | time-out at 300 s | search done in 37 s, liveness not proved |
+| idle cycles only while nothing waits | over 6,590,000 | time-out at 300 s | search done in 39 s, liveness not proved |
+| progress check, state reductions | 7,731,791 | 125 s (beside another 6-thread run) | no error |
+| and idle cycles only while nothing but the scheduler waits | 6,525,944 | 53 s | no error |
+
+Each run of `make model` at COMMIT, 6 threads for the model runs and 1 for the broken variants:
+
+```
+make model BUILD=<build folder>
+```
+
+| Run | Events | States | Rules fired | Time | Before |
+|---|---|---|---|---|---|
+| `state_swap` (model unchanged) | 1 memory reset | 1,317,020 | 5,312,643 | 27.9 s | 29.4 s on 2 threads |
+| `state_swap_two_channels` (model unchanged) | 1 memory reset | 5,398,838 | 24,549,823 | 158.5 s | 192.7 s on 2 threads |
+| `read_table` | commit | 6,525,944 | 19,569,566 | 49.8 s | commit and disable, time-out at 300 s on 2 threads |
+| `read_table_disable` | disable | 5,688,146 | 15,530,873 | 41.5 s | (new run) |
+| `read_table_memory_reset` | disable, memory reset | 11,741,258 | 37,314,458 | 102.0 s | not run |
+| `read_table_link_loss` | link loss | 5,688,146 | 15,530,873 | 41.8 s | time-out at 300 s on 1 thread |
+
+Every run ended with `No error found`, and `make` ended with status 0. An
+earlier run of the same target, before comments in `read_table.m` were
+reworded, gave the same state counts in 74.4 s, 58.2 s, 101.0 s and 51.8 s
+for the four table runs, at a machine load of about 24. The state swap runs still use
+Rumur's liveness proof, which takes most of the 158 s of
+`state_swap_two_channels`. The disable and the link loss runs have the same
+state count. Each aborts every entry with one operation per entry ahead of
+every other source present in its run, and a new read waits until the last
+of them has been written, so the two runs are alike.
+
+The table model now leaves out a commit together with a disable, a memory
+reset or a link loss, a disable together with a link loss, and idle cycles
+while a request other than the scheduler's waits (as under record FIFO
+back-pressure). Its sizes are unchanged (3 reads, 2 entries, 2 targets, 2
+lanes, 2 chunks, FIFOs of 2), so two operations on one channel in
+consecutive cycles through C, R and E, and a disable or sweep meeting a
+start or end, are still searched.
+
 ## Broken variants
 
-Each variant drops one rule (a switch at the top of the model) and must end with an error. These ran single-threaded to get the shortest trace. The state swap variants were not rerun with the table pipeline change, because `state_swap.m` did not change, so their rows are from 95eedbf. The table variants are from COMMIT.
+Each variant drops one rule (a switch at the top of the model) and must end with an error. These ran single-threaded to get the shortest trace. The rows are from the `make model` run above, at COMMIT. The state swap variants gave the same counts as at 95eedbf.
 
 | Variant | Dropped rule | States | Error |
 |---|---|---|---|
@@ -90,26 +184,28 @@ Each variant drops one rule (a switch at the top of the model) and must end with
 | `no_engine_reset` | memory reset clears the swap engine | 1,714 | write beat without its start |
 | `no_abort_while_down` | abort a read started while the memory is down | 3,939 | read decided on events lost in a memory reset |
 | `swap_no_decide_at_end` | decide at the end when all chunks are done | 48,469 | deadlock |
-| `no_forward` | last write forwarded into the RAM read of C and R | 197 | invariant "bound counts match the table" failed |
-| `no_bypass` | write of E forwarded into R and E | 129 | invariant "bound counts match the table" failed |
-| `stall_e_only` | a start or end waits for R as well as E | 208,140 | deadlock |
-| `table_no_decide_at_end` | decide at the end when all chunks are done | over 14,490,000 | not caught, time-out at 300 s on 1 thread (a listed miss) |
-| `no_chunk_after_end` | queue a chunk of an ended read | 796,399 | deadlock |
-| `no_count_dropped` | count dropped outcomes | 4,659,493 | deadlock |
-| `release_at_decision` | bank bound until the entry is free | 1,121 | invariant "no bank writable while a read bound to it has work" failed |
+| `no_forward` | last write forwarded into the RAM read of C and R | 140 | invariant "bound counts match the table" failed |
+| `no_bypass` | write of E forwarded into R and E | 88 | invariant "bound counts match the table" failed |
+| `stall_e_only` | a start or end waits for R as well as E | 103,363 | deadlock |
+| `table_no_decide_at_end` | decide at the end when all chunks are done (run without commit and disable) | 735,742 | deadlock |
+| `no_chunk_after_end` | queue a chunk of an ended read | 427,954 | deadlock |
+| `no_count_dropped` | count dropped outcomes | 2,107,516 | deadlock |
+| `release_at_decision` | bank bound until the entry is free | 728 | invariant "no bank writable while a read bound to it has work" failed |
 | `bind_at_read` | bind the bank when the start is written | 10 | invariant "no bank writable while a read bound to it has work" failed |
-| `events_before_start` | start written before the first event | 13,028 | chunk served out of order |
+| `events_before_start` | start written before the first event | 7,660 | chunk served out of order |
 
 From the output of the table variants at COMMIT:
 
 ```
-no_forward: caught as expected, 197 states, 302 rules fired in 0s. (0.0 s wall)
+no_forward: caught as expected, 140 states, 200 rules fired in 0s. (0.0 s wall)
     invariant "bound counts match the table" failed
-no_bypass: caught as expected, 129 states, 197 rules fired in 0s. (0.0 s wall)
+no_bypass: caught as expected, 88 states, 129 rules fired in 0s. (0.0 s wall)
     invariant "bound counts match the table" failed
-stall_e_only: caught as expected, 208140 states, 520515 rules fired in 3s. (2.7 s wall)
+stall_e_only: caught as expected, 103363 states, 225170 rules fired in 2s. (1.8 s wall)
     deadlock
-no_count_dropped: caught as expected, 4659493 states, 14557893 rules fired in 83s. (82.8 s wall)
+table_no_decide_at_end: caught as expected, 735742 states, 1939666 rules fired in 18s. (18.4 s wall)
+    deadlock
+no_count_dropped: caught as expected, 2107516 states, 5553037 rules fired in 47s. (46.5 s wall)
     deadlock
 ```
 
@@ -128,4 +224,4 @@ read was never ended and its entry never freed. The test cases are
 
 ## Not checked
 
-The table model has one channel, so the abort sweep across channels is not checked. A commit with a memory reset or a link loss, and a disable with a link loss, are not in any one run. The chunk buffer reads and the lanes' state preload are not modelled in the state swap model. FINDINGS.rst in `murphi/` lists the rest.
+The table model has one channel, so the abort sweep across channels is not checked. A commit with a disable, a memory reset or a link loss, and a disable with a link loss, are not in any one run of `make model`, although a commit and a disable together passed once in 190 s. Idle table cycles while a request other than the scheduler's waits are not modelled. The chunk buffer reads and the lanes' state preload are not modelled in the state swap model. FINDINGS.rst in `murphi/` lists the rest.
