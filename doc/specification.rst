@@ -746,7 +746,7 @@ thread after the search, which took longer than five minutes for the
 table model.
 
 The times are for Rumur with its C compiled by gcc 12 at ``-O2 -mcx16``, on
-6 threads of the shared 15-core machine, from ``make model`` at COMMIT.
+6 threads of the shared 15-core machine, from ``make model`` at dfe7c3d.
 Every run ended with no error.
 
 .. list-table::

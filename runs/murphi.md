@@ -140,7 +140,7 @@ machine load 15 to 34):
 | progress check, state reductions | 7,731,791 | 125 s (beside another 6-thread run) | no error |
 | and idle cycles only while nothing but the scheduler waits | 6,525,944 | 53 s | no error |
 
-Each run of `make model` at COMMIT, 6 threads for the model runs and 1 for the broken variants:
+Each run of `make model` at dfe7c3d, 6 threads for the model runs and 1 for the broken variants:
 
 ```
 make model BUILD=<build folder>
@@ -175,7 +175,7 @@ start or end, are still searched.
 
 ## Broken variants
 
-Each variant drops one rule (a switch at the top of the model) and must end with an error. These ran single-threaded to get the shortest trace. The rows are from the `make model` run above, at COMMIT. The state swap variants gave the same counts as at 95eedbf.
+Each variant drops one rule (a switch at the top of the model) and must end with an error. These ran single-threaded to get the shortest trace. The rows are from the `make model` run above, at dfe7c3d. The state swap variants gave the same counts as at 95eedbf.
 
 | Variant | Dropped rule | States | Error |
 |---|---|---|---|
@@ -194,7 +194,7 @@ Each variant drops one rule (a switch at the top of the model) and must end with
 | `bind_at_read` | bind the bank when the start is written | 10 | invariant "no bank writable while a read bound to it has work" failed |
 | `events_before_start` | start written before the first event | 7,660 | chunk served out of order |
 
-From the output of the table variants at COMMIT:
+From the output of the table variants at dfe7c3d:
 
 ```
 no_forward: caught as expected, 140 states, 200 rules fired in 0s. (0.0 s wall)
