@@ -258,7 +258,7 @@ module memory_bridge (
     end
 
   // return read beats in order
-  async_fifo #(.WIDTH(128), .DEPTH(DEPTH)) response_fifo (
+  async_fifo #(.WIDTH(128), .DEPTH(DEPTH), .OUTPUT_REGISTER(1'b0)) response_fifo (
     .wr_clk    (clk_mem),
     .wr_rst_n  (mem_side_n),
     .wr_en     (read_push),

@@ -5,6 +5,8 @@ lint_off -file "*tests/sim_primitives/*"
 lint_off -file "*rtl/read_filter/*"
 // Unused PLL outputs are left open on purpose.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/clocks.sv"
+// The block RAM model writes each port from its own clock once the two clocks differ.
+lint_off -rule MULTIDRIVEN -file "*tests/sim_primitives/DP16KD.v"
 // The PLL model waits for computed edge times.
 lint_off -rule ZERODLY -file "*tests/sim_primitives/EHXPLLL.v"
 // The prototype clock gate passes the clock through, and the gated registers carry the enable.

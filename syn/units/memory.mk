@@ -13,6 +13,8 @@ SYNTH_OPTIONS ?= -abc9 -nowidelut
 ASYNC_FIFO ?= $(ROOT)/rtl/shell/async_fifo.sv
 
 RTL := $(ASYNC_FIFO) $(addprefix $(ROOT)/, \
+  rtl/shell/fifo_ram.sv \
+  rtl/wrappers/ecp5/ram_2rw.sv \
   rtl/wrappers/ecp5/ram_1r1w.sv \
   rtl/shell/reset_sync.sv \
   rtl/shell/memory_bridge.sv \

@@ -39,9 +39,14 @@ module DP16KD (
   wire [2:0]  csb = {CSB2, CSB1, CSB0};
   reg  [17:0] doa;
   reg  [17:0] dob;
+  reg  [17:0] doa_register;
+  reg  [17:0] dob_register;
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = doa;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
+  // With REGMODE OUTREG the port drives its output register, loaded from the read latch by OCE.
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
+    REGMODE_A == "OUTREG" ? doa_register : doa;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
+    REGMODE_B == "OUTREG" ? dob_register : dob;
 
   // The array starts cleared, as the default INITVAL loads it. Both ports
   // must address it with one width, so a word index is the same on both.
@@ -52,11 +57,13 @@ module DP16KD (
     for (i = 0; i < 16384; i = i + 1) mem[i] = 18'd0;
     doa = 18'd0;
     dob = 18'd0;
+    doa_register = 18'd0;
+    dob_register = 18'd0;
     if (DATA_WIDTH_A != DATA_WIDTH_B || (DATA_WIDTH_A != 1 && DATA_WIDTH_A != 2 && DATA_WIDTH_A != 4 &&
         DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18))
       $fatal(1, "DP16KD model: port widths %0d and %0d not supported", DATA_WIDTH_A, DATA_WIDTH_B);
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
-      $fatal(1, "DP16KD model: only REGMODE NOREG is modelled");
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+      $fatal(1, "DP16KD model: REGMODE %0s and %0s not supported", REGMODE_A, REGMODE_B);
   end
 
   // chip select, CSDECODE "0bxyz" names CS2, CS1, CS0
@@ -69,19 +76,25 @@ module DP16KD (
   wire [17:0] a_mask = DATA_WIDTH_A == 18 ? {{9{ada[1]}}, {9{ada[0]}}} : (18'd1 << DATA_WIDTH_A) - 18'd1;
   wire [17:0] b_mask = DATA_WIDTH_B == 18 ? {{9{adb[1]}}, {9{adb[0]}}} : (18'd1 << DATA_WIDTH_B) - 18'd1;
 
-  // The model clocks both ports on CLKA, so the two clocks must be one net.
+  // Step both ports on CLKA while the two clocks are one net. The first time
+  // they differ the ports split, and each then steps on its own clock. A
+  // split port no longer sees what the other port does at the same edge, so
+  // a read of a word that the other clock writes is not flagged.
+  reg split = 1'b0;
+
   always @(CLKA or CLKB)
-    if (CLKA !== CLKB) $fatal(1, "DP16KD model: CLKA and CLKB differ");
+    if (CLKA !== CLKB) split = 1'b1;
 
   // Step both ports. A port reading a word that the other port writes in
   // the same cycle gets unknown data, and two writes to one word leave it
   // unknown, because the block gives no defined result for either.
-  reg        a_on, b_on, a_write, b_write, same_word;
+  reg        a_on, b_on, a_write, b_write, same_word, b_here;
   reg [17:0] a_old, b_old, a_new, b_new;
 
   always @(posedge CLKA) begin
+    b_here    = !split && CLKB === 1'b1;
     a_on      = CEA && a_selected;
-    b_on      = CEB && b_selected;
+    b_on      = b_here && CEB && b_selected;
     a_write   = a_on && WEA;
     b_write   = b_on && WEB;
     same_word = a_word == b_word;
@@ -96,6 +109,9 @@ module DP16KD (
       if (b_write) mem[b_word] <= b_new;
     end
 
+    if (RSTA && RESETMODE == "SYNC") doa_register <= 18'd0;
+    else if (OCEA)                   doa_register <= doa;
+
     if (RSTA && RESETMODE == "SYNC") doa <= 18'd0;
     else if (a_on) begin
       if (!a_write)                        doa <= b_write && same_word ? 18'bx : a_old;
@@ -103,16 +119,53 @@ module DP16KD (
       else if (WRITEMODE_A == "READBEFOREWRITE") doa <= a_old;
     end
 
-    if (RSTB && RESETMODE == "SYNC") dob <= 18'd0;
-    else if (b_on) begin
-      if (!b_write)                        dob <= a_write && same_word ? 18'bx : b_old;
-      else if (WRITEMODE_B == "WRITETHROUGH")    dob <= b_new;
-      else if (WRITEMODE_B == "READBEFOREWRITE") dob <= b_old;
+    if (b_here) begin
+      if (RSTB && RESETMODE == "SYNC") dob_register <= 18'd0;
+      else if (OCEB)                   dob_register <= dob;
+
+      if (RSTB && RESETMODE == "SYNC") dob <= 18'd0;
+      else if (b_on) begin
+        if (!b_write)                        dob <= a_write && same_word ? 18'bx : b_old;
+        else if (WRITEMODE_B == "WRITETHROUGH")    dob <= b_new;
+        else if (WRITEMODE_B == "READBEFOREWRITE") dob <= b_old;
+      end
     end
   end
 
+  // port B on its own clock
+  reg        b_alone_on, b_alone_write;
+  reg [17:0] b_alone_old, b_alone_new;
+
+  always @(posedge CLKB)
+    if (split || CLKA !== 1'b1) begin
+      b_alone_on    = CEB && b_selected;
+      b_alone_write = b_alone_on && WEB;
+      b_alone_old   = mem[b_word];
+      b_alone_new   = (b_alone_old & ~b_mask) | (dib & b_mask);
+
+      if (b_alone_write) mem[b_word] <= b_alone_new;
+
+      if (RSTB && RESETMODE == "SYNC") dob_register <= 18'd0;
+      else if (OCEB)                   dob_register <= dob;
+
+      if (RSTB && RESETMODE == "SYNC") dob <= 18'd0;
+      else if (b_alone_on) begin
+        if (!b_alone_write)                        dob <= b_alone_old;
+        else if (WRITEMODE_B == "WRITETHROUGH")    dob <= b_alone_new;
+        else if (WRITEMODE_B == "READBEFOREWRITE") dob <= b_alone_old;
+      end
+    end
+
   // asynchronous reset of the outputs
-  always @(posedge RSTA) if (RESETMODE == "ASYNC") doa <= 18'd0;
-  always @(posedge RSTB) if (RESETMODE == "ASYNC") dob <= 18'd0;
+  always @(posedge RSTA)
+    if (RESETMODE == "ASYNC") begin
+      doa          <= 18'd0;
+      doa_register <= 18'd0;
+    end
+  always @(posedge RSTB)
+    if (RESETMODE == "ASYNC") begin
+      dob          <= 18'd0;
+      dob_register <= 18'd0;
+    end
 
 endmodule

@@ -26,41 +26,42 @@ module eth_async_fifo #(
     return value ^ (value >> 1);
   endfunction
 
+  // Decode each bit as the parity of the bits above it. The usual chain from the top bit
+  // down maps to one LUT level per bit.
   function automatic logic [DEPTH_BITS:0] from_gray(input logic [DEPTH_BITS:0] value);
     logic [DEPTH_BITS:0] result;
-    result[DEPTH_BITS] = value[DEPTH_BITS];
-    for (int i = DEPTH_BITS - 1; i >= 0; i--)
-      result[i] = result[i+1] ^ value[i];
+    for (int i = 0; i <= DEPTH_BITS; i++)
+      result[i] = ^(value >> i);
     return result;
   endfunction
 
   // write side
   logic [DEPTH_BITS:0] write_ptr;
   logic [DEPTH_BITS:0] write_next;
+  logic [DEPTH_BITS:0] write_target;
   logic [DEPTH_BITS:0] committed;
   logic [DEPTH_BITS:0] write_gray;
   logic [DEPTH_BITS:0] read_gray;
   logic [DEPTH_BITS:0] read_gray_seen;
   logic [DEPTH_BITS:0] read_seen;
 
-  assign write_next = write_ptr + (DEPTH_BITS+1)'(wr_en);
+  assign write_next   = write_ptr + (DEPTH_BITS+1)'(wr_en);
+  assign write_target = wr_discard ? committed : write_next;
 
   // Uncommitted entries count as used, so a frame never outgrows the space seen at its start.
-  assign wr_free = (DEPTH_BITS+1)'(DEPTH) - (write_ptr - read_seen);
-
+  // The free count is a flop that takes this cycle's write at once and sees reads late.
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
       write_ptr  <= '0;
       committed  <= '0;
       write_gray <= '0;
       read_seen  <= '0;
-    end else if (wr_discard) begin
-      write_ptr <= committed;
-      read_seen <= from_gray(read_gray_seen);
+      wr_free    <= (DEPTH_BITS+1)'(DEPTH);
     end else begin
+      write_ptr <= write_target;
       read_seen <= from_gray(read_gray_seen);
-      write_ptr <= write_next;
-      if (wr_commit) begin
+      wr_free   <= (DEPTH_BITS+1)'(DEPTH) - (write_target - read_seen);
+      if (wr_commit && !wr_discard) begin
         committed  <= write_next;
         write_gray <= to_gray(write_next);
       end
@@ -72,7 +73,9 @@ module eth_async_fifo #(
 
   // read side, block RAM output then an output register
   logic [DEPTH_BITS:0] read_ptr;
+  logic [DEPTH_BITS:0] read_next;
   logic [DEPTH_BITS:0] write_gray_seen;
+  logic                filled;
   logic                ram_valid;
   logic [WIDTH-1:0]    ram_data;
   logic                move;
@@ -83,24 +86,29 @@ module eth_async_fifo #(
   assign move = ram_valid && (!rd_valid || rd_pop);
 
   if (REFILL_ON_POP) begin : g_refill_on_pop
-    assign fetch = (read_ptr != rd_written) && (!ram_valid || move);
+    assign fetch = filled && (!ram_valid || move);
   end else begin : g_refill_registered
-    assign fetch = (read_ptr != rd_written) && (!ram_valid || !rd_valid);
+    assign fetch = filled && (!ram_valid || !rd_valid);
   end
 
-  // decode the pointer in its own stage, the gray chain is long
+  // Decode the pointer in its own stage and keep the empty test in a flop, worked out for
+  // either outcome of this cycle's fetch.
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n) begin
       read_ptr   <= '0;
+      read_next  <= (DEPTH_BITS+1)'(1);
       read_gray  <= '0;
+      filled     <= 1'b0;
       ram_valid  <= 1'b0;
       rd_valid   <= 1'b0;
       rd_written <= '0;
     end else begin
       rd_written <= from_gray(write_gray_seen);
+      filled     <= fetch ? read_next != rd_written : read_ptr != rd_written;
       if (fetch) begin
-        read_ptr  <= read_ptr + 1'b1;
-        read_gray <= to_gray(read_ptr + 1'b1);
+        read_ptr  <= read_next;
+        read_next <= read_next + 1'b1;
+        read_gray <= to_gray(read_next);
       end
       ram_valid <= fetch || (ram_valid && !move);
       rd_valid  <= move || (rd_valid && !rd_pop);

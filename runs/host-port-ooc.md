@@ -38,6 +38,25 @@ the seed 3 `clk_eth_tx` miss (6.28 ns) are gray pointer decodes in the
 frame and record FIFOs. The seed 4 miss (6.67 ns) is the transmit MAC's
 pull signal fanning out to the framer's byte registers.
 
+## FIFO pointers
+
+The frame and record FIFOs then got the same parallel gray decode,
+registered decoded pointers, and free count and not-empty flag in flops as
+the memory FIFOs. Their block RAM outputs did not limit, so they have no
+output register.
+
+| Seed | `clk_eth_tx` | `rgmii_rxc` | `clk_core` |
+|---|---|---|---|
+| 1 | 161.19, miss | 182.95 | 155.67 |
+| 2 | 160.49, miss | 183.32 | 151.24 |
+| 3 | 172.24 | 180.80 | 156.03 |
+| 4 | 172.62 | 178.99 | 154.94 |
+
+No FIFO path is the worst on any clock now. The two misses are the
+framer's pull to the transmit DDR data input (6.20 ns) and the MDIO
+output enable to the management shift register (6.23 ns). The FIFO block
+RAM outputs sit at 5.67 to 5.87 ns against the 5.99 ns period.
+
 ## I/O cells
 
 `syn/units/eth_iologic.py` reads the packed or routed netlist and checks,
