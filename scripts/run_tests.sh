@@ -1,5 +1,5 @@
 #!/bin/bash
-# Run the CI set in three parallel groups and summarize
+# Run the CI set in four parallel groups and summarize
 set -u
 cd "$(dirname "$0")/.."
 logs=${BUILD_DIR:-$PWD/build}/ci_logs
@@ -19,14 +19,14 @@ step() {
   echo "tests: $name $(cat "$logs/$name.status") after $((SECONDS - start)) s"
 }
 
-# simulation checks, synthesis and planted faults side by side
+# simulation checks, top-level scenarios, synthesis and planted faults side by side
 (
   step lint scripts/lint.sh
   step model-check make -C model check
   step lane-test tests/tb_lane/run.sh
   step record-checks tests/scripts/selftest.sh
-  step top-test tests/tb_top/run.sh ci
 ) &
+( step top-test env PARALLEL=3 tests/tb_top/run.sh ci_set ) &
 ( step synth-pack make -C syn/top synth pack ) &
 ( step mutants tests/mutants/run.sh ) &
 wait

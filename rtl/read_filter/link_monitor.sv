@@ -7,6 +7,7 @@ module link_monitor #(
   input  logic rst_core_n,
   input  logic marker_toggle,
   input  logic link_pll_locked,
+  input  logic link_in_reset,
   output logic link_hold_reset,
   output logic link_up,
   output logic link_lost
@@ -25,6 +26,8 @@ module link_monitor #(
   logic [1:0] lock_sync;
   logic       marker_seen;
   logic       locked;
+  logic [1:0] reset_sync;
+  logic       reset_seen;
 
   link_state_t             state;
   logic [WATCH_BITS-1:0]   watch_count;
@@ -38,6 +41,15 @@ module link_monitor #(
 
   assign marker_seen = marker_sync[2] ^ marker_sync[1];
   assign locked      = lock_sync[1];
+
+  // Catch a link-domain reset of any length. A host reset shorter than the
+  // marker watch lets the receiver realign before the watch runs out, so it
+  // is taken asynchronously here and handled as a loss.
+  always_ff @(posedge clk_core or posedge link_in_reset)
+    if (link_in_reset) reset_sync <= 2'b11;
+    else               reset_sync <= {reset_sync[0], 1'b0};
+
+  assign reset_seen = reset_sync[1];
 
   // The monitor comes out of reset waiting for a marker, not holding the
   // link, so a core reset alone leaves the link domain running.
@@ -59,7 +71,7 @@ module link_monitor #(
         LINK_UP: begin
           if (marker_seen) watch_count <= '0;
           else             watch_count <= watch_count + 1'b1;
-          if (!locked || (!marker_seen && watch_count == WATCH_BITS'(WATCH_CYCLES - 1))) begin
+          if (!locked || reset_seen || (!marker_seen && watch_count == WATCH_BITS'(WATCH_CYCLES - 1))) begin
             state       <= LINK_HOLD;
             lock_count  <= '0;
             link_lost   <= 1'b1;

@@ -62,9 +62,16 @@ module read_filter
     .row_received, .row_dropped
   );
 
+  // Flag a link-domain reset from a link-domain register, so that the
+  // monitor's asynchronous input comes from a flop with no logic after it.
+  // The link reset lasts at least two link cycles, so this flop sees every one.
+  logic link_in_reset;
+
+  always_ff @(posedge clk_link) link_in_reset <= !rst_link_n;
+
   link_monitor u_link_monitor (
     .clk_core, .rst_core_n,
-    .marker_toggle, .link_pll_locked,
+    .marker_toggle, .link_pll_locked, .link_in_reset,
     .link_hold_reset, .link_up, .link_lost
   );
 

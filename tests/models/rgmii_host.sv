@@ -25,9 +25,11 @@ module rgmii_host (
   int     gap_records = 0;
   int     epochs = 0;
   int     retries = 0;
+  int     replies = 0;
   int     log_file = 0;
   longint next_record = 0;
   real    ppm = 0.0;
+  bit     quiet = 1'b0;
 
   logic [47:0] device_mac = '0;
   bit          device_mac_known = 1'b0;
@@ -62,6 +64,7 @@ module rgmii_host (
   // ---------------------------------------------------------------
 
   int wire_bytes[$];
+  bit hold_wire = 1'b0;
 
   initial begin
     realtime quarter;
@@ -71,7 +74,7 @@ module rgmii_host (
     forever begin
       int value;
       quarter = 2.0 * (1.0 + ppm * 1.0e-6);
-      value = (wire_bytes.size() > 0) ? wire_bytes.pop_front() : -1;
+      value = (!hold_wire && wire_bytes.size() > 0) ? wire_bytes.pop_front() : -1;
       rgmii_rx_ctl = value >= 0;
       rgmii_rxd = (value >= 0) ? 4'(value & 15) : 4'h0;
       #(quarter) rgmii_rxc = 1'b1;
@@ -82,10 +85,10 @@ module rgmii_host (
     end
   end
 
-  task automatic send_frame(input logic [7:0] frame[], input int length);
+  task automatic send_frame(input logic [7:0] frame[], input int length, input string flaw = "");
     logic [31:0] crc;
     int          padded;
-    padded = length < 60 ? 60 : length;
+    padded = (length < 60 && flaw != "runt") ? 60 : length;
     for (int i = 0; i < 7; i++) wire_bytes.push_back(8'h55);
     wire_bytes.push_back(8'hD5);
     crc = 32'hFFFFFFFF;
@@ -96,6 +99,7 @@ module rgmii_host (
       crc = crc32_byte(crc, data);
     end
     crc = ~crc;
+    if (flaw == "fcs") crc[0] = !crc[0];
     for (int i = 0; i < 4; i++) wire_bytes.push_back(int'(crc[8*i +: 8]));
     for (int i = 0; i < 12; i++) wire_bytes.push_back(-1);
     frames_out++;
@@ -136,44 +140,52 @@ module rgmii_host (
     send_frame(frame, 42);
   endtask
 
+  // A flaw other than "" gives a frame that the port must drop or ignore
+  // (fcs, runt, ip_checksum, ip_options, fragment, short_payload,
+  // other_station) or a command that it must answer as malformed (magic,
+  // opcode, opcode_zero, unaligned, count_zero, count_large, short_write).
   task automatic send_command(input logic [7:0] opcode, input logic [31:0] address, input int count,
-                              input int data_words);
+                              input int data_words, input string flaw = "");
     logic [7:0] frame[];
     int         udp_length;
     int         length;
     udp_length = 8 + 16 + 4 * data_words;
+    if (flaw == "short_payload") udp_length = 8 + 12;
+    if (flaw == "short_write") udp_length -= 4;
+    if (flaw == "runt") udp_length = 8 + 16 - 12;
     length = 14 + 20 + udp_length;
-    frame = new[length];
+    frame = new[length < 58 + 4 * data_words ? 58 + 4 * data_words : length];
     for (int i = 0; i < 6; i++) frame[i] = device_mac[47 - 8*i -: 8];
+    if (flaw == "other_station") frame[5] = frame[5] ^ 8'h40;
     for (int i = 0; i < 6; i++) frame[6 + i] = HOST_MAC[47 - 8*i -: 8];
     put16(frame, 12, 16'h0800);
 
     // IPv4 header
-    frame[14] = 8'h45;
+    frame[14] = (flaw == "ip_options") ? 8'h46 : 8'h45;
     frame[15] = 8'h00;
     put16(frame, 16, 16'(20 + udp_length));
     put16(frame, 18, 16'(sequence_number));
-    put16(frame, 20, 16'h4000);
+    put16(frame, 20, (flaw == "fragment") ? 16'h2000 : 16'h4000);
     frame[22] = 8'd64;
     frame[23] = 8'd17;
     put16(frame, 24, 16'h0000);
     put32(frame, 26, HOST_IP);
     put32(frame, 30, DEVICE_IP);
-    put16(frame, 24, ip_checksum(frame, 14));
+    put16(frame, 24, ip_checksum(frame, 14) ^ ((flaw == "ip_checksum") ? 16'h0001 : 16'h0000));
 
     // UDP header and command
     put16(frame, 34, HOST_PORT);
     put16(frame, 36, 16'd5000);
     put16(frame, 38, 16'(udp_length));
     put16(frame, 40, 16'h0000);
-    put16(frame, 42, 16'h4C43);
+    put16(frame, 42, (flaw == "magic") ? 16'h4C45 : 16'h4C43);
     frame[44] = opcode;
     frame[45] = 8'h00;
     put32(frame, 46, sequence_number);
     put32(frame, 50, address);
     put32(frame, 54, 32'(count));
     for (int i = 0; i < data_words; i++) put32(frame, 58 + 4 * i, command_words[i]);
-    send_frame(frame, length);
+    send_frame(frame, length, flaw);
   endtask
 
   // resolve the device address
@@ -192,15 +204,15 @@ module rgmii_host (
   // idempotent.
   task automatic command(input logic [7:0] opcode, input logic [31:0] address, input int count,
                          output int status, output int done, input int timeout_us = 2000,
-                         input int attempts = 3);
+                         input int attempts = 3, input string flaw = "");
     int data_words;
     status = -1;
     done = 0;
-    data_words = (opcode == 8'd2) ? count : 0;
+    data_words = (opcode == 8'd2 && count <= MAX_WORDS) ? count : 0;
     for (int attempt = 0; attempt < attempts && status < 0; attempt++) begin
       if (attempt > 0) retries++;
       reply_seen = 1'b0;
-      send_command(opcode, address, count, data_words);
+      send_command(opcode, address, count, data_words, flaw);
       for (int waited = 0; waited < timeout_us * 10 && !reply_seen; waited++) #100;
       if (reply_seen) begin
         if (reply_opcode != opcode || reply_address != address)
@@ -211,7 +223,24 @@ module rgmii_host (
       end
     end
     sequence_number++;
-    if (status < 0) report($sformatf("no reply to command %0d at 0x%06h", opcode, address));
+    if (status < 0 && !quiet) report($sformatf("no reply to command %0d at 0x%06h", opcode, address));
+  endtask
+
+  // send a command without waiting for its reply
+  task automatic send_only(input logic [7:0] opcode, input logic [31:0] address, input int count);
+    send_command(opcode, address, count, 0);
+    sequence_number++;
+  endtask
+
+  // a command that must get no reply
+  task automatic command_unanswered(input logic [7:0] opcode, input logic [31:0] address, input int count,
+                                    input string flaw, input int timeout_us, output bit answered);
+    int status;
+    int done;
+    quiet = 1'b1;
+    command(opcode, address, count, status, done, timeout_us, 1, flaw);
+    quiet = 1'b0;
+    answered = status >= 0;
   endtask
 
   // ---------------------------------------------------------------
@@ -314,6 +343,7 @@ module rgmii_host (
       report("reply without the LC magic");
       return;
     end
+    replies++;
     reply_opcode   = rx_frame[44];
     reply_status   = rx_frame[45];
     reply_sequence = get32(46);

@@ -2,23 +2,67 @@
 """Compare the top-level testbench log with the model's result lines."""
 
 import argparse
+import re
 import sys
 
 FIELDS = ('decision', 'reason', 'candidate', 'valid', 'cost', 'count', 'bank')
 REASON_LOST = 7
+REASON_END = 3
+REASON_TIMEOUT = 4
+REASON_STOP = 1
+CHUNK = 64
+TIMELINE = re.compile(r'channel (\d+) read (\d+) rows (\d+) to (\S+) \((\w+)\), (\d+) events, bank (\d+), chunks (.*)')
 COUNTERS = ('rows', 'dropped', 'events', 'reads', 'chunks', 'jobs', 'decisions', 'overruns', 'refused_writes',
             'link_losses', 'ejects_sent', 'ejects_dropped')
 
 
 def read_timeline(path):
-    """Start row of every read, from the case timeline."""
-    starts = {}
+    """Every read of the case timeline: start and end rows, bank, and the ready and served rows of its chunks."""
+    reads = {}
     with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words and words[0] == 'channel':
-                starts[(int(words[1]), int(words[3]))] = int(words[5])
-    return starts
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            match = TIMELINE.match(line.strip())
+            if not match:
+                raise SystemExit('compare: %s line %d: cannot parse %r' % (path, number, line.strip()))
+            channel, read, start, end, kind, events, bank, chunks = match.groups()
+            served = {}
+            if chunks != 'none':
+                for item in chunks.split():
+                    index, rows = item.split(':')
+                    ready, done = rows.split('>')
+                    served[int(index)] = None if done == 'None' else int(done)
+            reads[(int(channel), int(read))] = dict(start=int(start), end=None if end == 'None' else int(end),
+                                                    kind=kind, events=int(events), bank=int(bank), served=served)
+    return reads
+
+
+def resolution_row(read, model):
+    """Row at whose end the model decides a read, or None if it never does."""
+    if model is None:
+        return None
+    count = model['count']
+    if count == 0:
+        if model['reason'] == REASON_STOP and 0 in read['served']:
+            return read['served'][0]
+        return read['end']
+    served = read['served'].get((count - 1) // CHUNK)
+    if model['reason'] in (REASON_END, REASON_TIMEOUT) and read['end'] is not None:
+        return max(read['end'], served if served is not None else read['end'])
+    return served
+
+
+def lost_fields(record, bank):
+    """The specification's record of an aborted read: undecided, lost, no candidate, cost 4,095, count 0."""
+    wrong = []
+    for field, value in (('decision', 0), ('reason', REASON_LOST), ('valid', 0), ('cost', 4095), ('count', 0),
+                         ('sent', 0)):
+        if record[field] != value:
+            wrong.append('%s %d, lost needs %d' % (field, record[field], value))
+    if bank is not None and record['bank'] != bank:
+        wrong.append('bank %d, the read bound %d' % (record['bank'], bank))
+    return wrong
 
 
 def read_counts(case_counts, model_log):
@@ -67,7 +111,8 @@ def read_model(path):
 
 
 def read_log(path):
-    log = dict(records=[], ejects=[], checks=[], trace={}, gaps=[], epochs=0, errors=[], summary=None, counters=None)
+    log = dict(records=[], ejects=[], checks=[], trace={}, gaps=[], epochs=0, errors=[], summary=None, counters=None,
+               aborts=[], memory_up=[], in_flight=[], core_reset_row=None)
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -99,7 +144,15 @@ def read_log(path):
                 log['counters'] = dict(zip(COUNTERS, map(int, words[1:])))
             elif key == 'memory_reset':
                 log['memory_reset_row'] = int(words[3])
-            elif key in ('action', 'core_reset_row'):
+            elif key == 'abort':
+                log['aborts'].append((words[1], int(words[2])))
+            elif key == 'memory_up':
+                log['memory_up'].append(int(words[1]))
+            elif key == 'start_in_flight':
+                log['in_flight'].append((int(words[1]), int(words[2]), int(words[3])))
+            elif key == 'core_reset_row':
+                log['core_reset_row'] = int(words[1])
+            elif key in ('action', 'link_hold_row', 'link_loss', 'row_dropped_after_loss'):
                 pass
             else:
                 raise SystemExit('compare: %s line %d: cannot parse %r' % (path, number, line.strip()))
@@ -111,35 +164,31 @@ def main():
     parser.add_argument('model', help='result lines of lvmodel run for the first epoch')
     parser.add_argument('log', help='log of the testbench')
     parser.add_argument('--after-reset', help='result lines for the epoch after a core reset')
-    parser.add_argument('--allow-lost', action='store_true',
-                        help='accept a lost-link or memory abort in place of the model record')
     parser.add_argument('--allow-gap', action='store_true', help='accept records lost in a gap')
     parser.add_argument('--expect-gap', action='store_true', help='fail unless a gap is seen')
     parser.add_argument('--expect-epoch', action='store_true', help='fail unless an epoch marker is seen')
     parser.add_argument('--no-trace', action='store_true', help='do not compare the trace')
-    parser.add_argument('--timeline', help='read start rows from make_stimulus.py case --timeline')
-    parser.add_argument('--lost-before-row', type=int,
-                        help='accept a lost record only for a read that started before this row, -1 for the '
-                             'row of the memory reset in the log')
+    parser.add_argument('--timeline', help='reads of the case from make_stimulus.py case --timeline')
+    parser.add_argument('--decision-rows', type=int, default=12,
+                        help='rows that the design may take beyond the model to decide a read')
     parser.add_argument('--expect-lost', action='append', default=[], metavar='CHANNEL:READ',
                         help='this read must be reported lost')
     parser.add_argument('--counts', help='counter values from make_stimulus.py case --counts')
     parser.add_argument('--model-log', help='standard error of lvmodel run, for the job count')
     parser.add_argument('--overruns', type=int, default=0, help='overruns that the case gives')
+    parser.add_argument('--rows-only', type=int, metavar='UNSEEN',
+                        help='compare only the row counters, with this many dropped rows of the case cut by a link '
+                             'loss or sent in its hold, which the design does not count')
     options = parser.parse_args()
 
     log = read_log(options.log)
-    # a reset that waits for a memory transfer names its row in the log
-    if options.lost_before_row == -1:
-        if 'memory_reset_row' not in log:
-            raise SystemExit('compare: the log names no memory reset row')
-        options.lost_before_row = log['memory_reset_row'] + 1
-    starts = read_timeline(options.timeline) if options.timeline else {}
-    if options.lost_before_row is not None and not starts:
-        raise SystemExit('compare: --lost-before-row needs a timeline with reads')
+    timeline = read_timeline(options.timeline) if options.timeline else {}
+    if (log['aborts'] or log['core_reset_row'] is not None) and not timeline:
+        raise SystemExit('compare: a run with a reset needs the case timeline')
     models = [read_model(options.model)]
     if options.after_reset:
         models.append(read_model(options.after_reset))
+    margin = options.decision_rows
     passed = 0
     failed = 0
     shown = 0
@@ -151,7 +200,7 @@ def main():
         else:
             failed += 1
         if not ok or detail:
-            if shown < 60:
+            if shown < 80:
                 print('compare: %s %s %s' % ('ok' if ok else 'FAILED', name, detail))
             shown += 1
 
@@ -165,36 +214,69 @@ def main():
     if log['summary'] is None:
         result(False, 'testbench', 'the run did not reach its end')
 
+    # A link loss or memory reset aborts every read that the model has not
+    # decided by then. A read decided more than the margin before the reset
+    # must match the model, a read decided later or never must be lost, and
+    # in between either is accepted. A read that starts while the memory
+    # port is down is lost too, and one that starts as it comes up may be.
+    def expected_kind(key, model):
+        read = timeline.get(key)
+        if read is None:
+            return 'model'
+        for kind, row in sorted(log['aborts'], key=lambda item: item[1]):
+            boundary = row
+            either_until = None
+            if kind == 'memory':
+                ups = [up for up in log['memory_up'] if up >= row]
+                if not ups:
+                    return 'lost'
+                boundary = ups[0] - 1
+                either_until = ups[0]
+            if read['start'] >= boundary:
+                if either_until is not None and read['start'] <= either_until:
+                    return 'either'
+                continue
+            decided = resolution_row(read, model)
+            if decided is not None and decided < row - margin:
+                return 'model'
+            if decided is not None and decided <= row:
+                return 'either'
+            return 'lost'
+        return 'model'
+
     # one record per read, compared field by field
     epochs = log['epochs'] + 1
     if options.after_reset and epochs < 2:
         result(False, 'epoch', 'no epoch marker after the core reset')
     if options.expect_epoch:
         result(log['epochs'] > 0, 'epoch marker', '%d seen' % log['epochs'])
+    elif not options.after_reset:
+        result(log['epochs'] == 0, 'no epoch marker', '%d seen' % log['epochs'])
     seen = [dict() for _ in range(epochs)]
+    kinds = {}
     for record in log['records']:
         epoch = min(record['epoch'], len(models) - 1)
         key = (record['channel'], record['read'])
+        name = 'read %d of channel %d' % (key[1], key[0])
         if key in seen[record['epoch']]:
-            result(False, 'read %d of channel %d' % (key[1], key[0]), 'two records')
+            result(False, name, 'two records')
             continue
         seen[record['epoch']][key] = record
         model_reads = models[epoch][0]
-        # a read still open at the end of the case has no model line, but can be lost
-        if options.allow_lost and record['reason'] == REASON_LOST:
-            ok = record['decision'] == 0 and record['valid'] == 0 and record['sent'] == 0
-            detail = 'lost, checked by the rules only'
-            if options.lost_before_row is not None:
-                start = starts.get(key)
-                if start is None or start >= options.lost_before_row:
-                    ok = False
-                    detail = 'lost, but the read started at row %s, after the reset' % start
-            result(ok, 'read %d of channel %d' % (key[1], key[0]), detail)
+        expected = model_reads.get(key)
+        kind = expected_kind(key, expected) if epoch == 0 else 'model'
+        kinds[key] = kind
+        if record['reason'] == REASON_LOST and kind in ('lost', 'either'):
+            bank = timeline[key]['bank'] if key in timeline else None
+            wrong = lost_fields(record, bank)
+            result(not wrong, name, '; '.join(wrong) or 'lost as the specification gives')
             continue
-        if key not in model_reads:
-            result(False, 'read %d of channel %d' % (key[1], key[0]), 'record with no model line: %s' % record)
+        if kind == 'lost':
+            result(False, name, 'reason %d, but the read was open at a reset and must be lost' % record['reason'])
             continue
-        expected = model_reads[key]
+        if expected is None:
+            result(False, name, 'record with no model line: %s' % record)
+            continue
         wrong = []
         for field in FIELDS:
             if field == 'candidate' and expected['valid'] == 0:
@@ -203,16 +285,40 @@ def main():
                 wrong.append('%s %d, model %d' % (field, record[field], expected[field]))
         if record['sent'] and record['decision'] != 2:
             wrong.append('eject sent for decision %d' % record['decision'])
-        result(not wrong, 'read %d of channel %d' % (key[1], key[0]), '; '.join(wrong) or 'matches the model')
+        result(not wrong, name, '; '.join(wrong) or 'matches the model')
 
-    # every model read must have its record, except records lost in a gap or an epoch
+    # Every read that must be lost needs its record, whether or not the
+    # model decides it later.
+    if log['aborts']:
+        model_reads = models[0][0]
+        unrecorded = [key for key in timeline if key not in seen[0]
+                      and expected_kind(key, model_reads.get(key)) == 'lost']
+        result(not unrecorded, 'lost records', '%d reads open at a reset without a record%s'
+               % (len(unrecorded), ', first %s' % (unrecorded[:4],) if unrecorded else ''))
+        counted = {}
+        for key in seen[0]:
+            counted[kinds.get(key, 'model')] = counted.get(kinds.get(key, 'model'), 0) + 1
+        print('compare: records by the reset rule: %s' % ', '.join('%s %d' % item for item in sorted(counted.items())))
+
+    # every model read must have its record, except records lost in a gap,
+    # an epoch, or a reset
     gap_records = sum(end - start for start, end in log['gaps'])
     for epoch, (model_reads, order, _, _) in enumerate(models):
         missing = [key for key in order if key not in seen[epoch]] if epoch < len(seen) else list(order)
         allowed = 0
+        if epoch == 0 and log['aborts']:
+            missing = [key for key in missing if expected_kind(key, model_reads[key]) != 'lost']
         if options.allow_gap:
             allowed = gap_records
         if options.after_reset and epoch == 0:
+            # reads decided well before the core reset must have their records
+            first_row = log['core_reset_row']
+            if first_row is None:
+                raise SystemExit('compare: the log names no core reset row')
+            before = [key for key in missing if key in timeline
+                      and (resolution_row(timeline[key], model_reads[key]) or first_row) < first_row - margin]
+            result(not before, 'records decided before the core reset', '%d missing%s' % (
+                len(before), ', first %s' % (before[:4],) if before else ''))
             allowed = len(missing)
         ok = len(missing) <= allowed
         result(ok, 'records of epoch %d' % epoch,
@@ -222,6 +328,22 @@ def main():
         result(len(log['gaps']) > 0, 'gap', '%d gaps, %d records' % (len(log['gaps']), gap_records))
     elif not options.allow_gap:
         result(not log['gaps'], 'no gap', '%d gaps' % len(log['gaps']))
+
+    # a read start in flight at a link loss or disable is aborted like an open read
+    for channel, row, reason in log['in_flight']:
+        reads = [key for key, read in timeline.items() if key[0] == channel and read['start'] == row - 1]
+        if len(reads) != 1:
+            result(False, 'start in flight on channel %d' % channel, 'no read of the channel starts in row %d'
+                   % (row - 1))
+            continue
+        record = seen[0].get(reads[0])
+        detail = 'no record'
+        ok = False
+        if record is not None:
+            ok = record['reason'] == reason and record['count'] == 0 and record['decision'] == 0
+            detail = 'reason %d, count %d, decision %d' % (record['reason'], record['count'], record['decision'])
+        result(ok, 'start in flight, read %d of channel %d' % (reads[0][1], channel),
+               '%s, the specification gives reason %d and count 0' % (detail, reason))
 
     # every eject belongs to one record with eject-sent set, and no other
     sent = {}
@@ -269,6 +391,8 @@ def main():
         expected = read_counts(options.counts, options.model_log)
         expected['decisions'] = len(models[0][1])
         expected['overruns'] = options.overruns
+        if options.rows_only is not None:
+            expected = dict(rows=expected['rows'], dropped=expected['dropped'] - options.rows_only)
         counters = log['counters']
         if counters is None or len(counters) != len(COUNTERS):
             result(False, 'counters', 'the log holds no complete counters line')
@@ -276,8 +400,9 @@ def main():
             for name in sorted(expected):
                 result(counters[name] == expected[name], 'counter ' + name,
                        '%d, expected %d' % (counters[name], expected[name]))
-            result(counters['ejects_sent'] == len(log['ejects']), 'counter ejects_sent',
-                   '%d, %d ejects decoded' % (counters['ejects_sent'], len(log['ejects'])))
+            if options.rows_only is None:
+                result(counters['ejects_sent'] == len(log['ejects']), 'counter ejects_sent',
+                       '%d, %d ejects decoded' % (counters['ejects_sent'], len(log['ejects'])))
 
     print('compare: %d records, %d ejects, %d gaps, %d epoch markers' % (len(log['records']), len(log['ejects']),
                                                                      len(log['gaps']), log['epochs']))

@@ -40,6 +40,14 @@ ACTIONS = {
     'core_reset_load': 'core_reset_load',
     'transmit_reset': 'transmit_reset',
     'memory_reset_held': 'memory_reset_now',
+    'memory_reset_now': 'memory_reset_now',
+    'host_errors': 'host_errors',
+    'link_reset_short': 'link_reset_short',
+    'start_in_flight': 'start_in_flight',
+    'start_in_flight_disable': 'start_in_flight_disable',
+    'receive_reset': 'receive_reset',
+    'transmit_reset_now': 'transmit_reset_now',
+    'core_reset_now': 'core_reset_now',
 }
 
 # actions that cut the row they hit, which the model then sees as dropped
@@ -174,6 +182,13 @@ def timeline(lines):
     row_index = -1
     counts = dict(rows=0, dropped=0, events=0)
 
+    def bank_at(row):
+        active = 0
+        for commit_row, bank in commits:
+            if commit_row <= row:
+                active = bank
+        return active
+
     def emit(channel):
         counts['events'] += 1
         read = current.get(channel)
@@ -240,7 +255,7 @@ def timeline(lines):
                         if x < level:
                             read_number[channel] = (read_number.get(channel, 0) + 1) & 0xFFFF
                             read = dict(channel=channel, read=read_number[channel], start=row_index, end=None,
-                                        kind='open', events=0, chunks=[])
+                                        kind='open', events=0, chunks=[], bank=bank_at(row_index))
                             reads.append(read)
                             current[channel] = read
                             state[channel] = (1, x, 1)
@@ -275,9 +290,9 @@ def describe(reads, channel=None):
         if channel is not None and read['channel'] != channel:
             continue
         chunks = ' '.join('%d:%d>%s' % (c['index'], c['ready'], c['served']) for c in read['chunks'])
-        out.append('channel %d read %d rows %d to %s (%s), %d events, chunks %s'
+        out.append('channel %d read %d rows %d to %s (%s), %d events, bank %d, chunks %s'
                    % (read['channel'], read['read'], read['start'], read['end'], read['kind'], read['events'],
-                      chunks or 'none'))
+                      read['bank'], chunks or 'none'))
     return out
 
 
@@ -304,6 +319,16 @@ def check_conditions(reads, disables, conditions):
     for condition in conditions:
         words = condition.split()
         kind = words[0]
+        if kind == 'no_start':
+            # no read starts in these rows, which a link loss leaves unseen
+            first, last = number(words[1]), number(words[2])
+            starting = [r for r in reads if first <= r['start'] <= last]
+            ok = not starting
+            print('make_stimulus: condition %s: %s' % (condition, 'holds' if ok else 'does NOT hold'))
+            if not ok:
+                print('\n'.join('make_stimulus:   ' + line for line in describe(starting)))
+                fail('the scenario does not reach the state it tests')
+            continue
         channel, read_number = number(words[1]), number(words[2])
         read = find_read(reads, channel, read_number)
         ok = False
@@ -377,6 +402,10 @@ def stimulus(lines, refused, trace_entries, actions, counters):
             write_command(out, READ_TIMEOUT, [number(words[1])], status)
         elif key == 'control':
             channel, enable, action = (number(w) for w in words[1:4])
+            # the action that disables a channel with a start in flight makes this write itself
+            if not enable and ('start_in_flight_disable %d' % (channel | action << 11)) in actions.get(row_index, []):
+                out.append('# written by the action: ' + line)
+                continue
             write_command(out, CHANNEL_BASE + 16 * channel, [enable | action << 1], status)
         elif key == 'settings':
             channel = number(words[1])
@@ -455,7 +484,8 @@ def main():
     case_parser.add_argument('case')
     case_parser.add_argument('--rows', type=int)
     case_parser.add_argument('--crc-every', type=int, default=0)
-    case_parser.add_argument('--cut-row', type=int, help='row that the scenario cuts, seen as dropped')
+    case_parser.add_argument('--cut-row', type=int, action='append', default=[],
+                             help='row that the scenario cuts or sends in a link hold, seen as dropped')
     case_parser.add_argument('--after-row', type=int, help='write the case seen after a core reset at this row')
     case_parser.add_argument('--insert', action='append', default=[], metavar='ROW:DIRECTIVE',
                              help='place a directive before a row (hold 0/1, lanes 0/1, expect_status S, '
@@ -472,6 +502,8 @@ def main():
     stim_parser.add_argument('model')
     stim_parser.add_argument('--action', help='scenario action')
     stim_parser.add_argument('--action-row', type=int, default=0)
+    stim_parser.add_argument('--at', action='append', default=[], metavar='ROW:ACTION[:ARGUMENT]',
+                             help='place a scenario action before a row, any number of times')
     stim_parser.add_argument('--counters', action='store_true', help='read the counters at the end')
     stim_parser.add_argument('--out', required=True)
     options = parser.parse_args()
@@ -479,12 +511,12 @@ def main():
     if options.command == 'case':
         lines, rows = cut_case(read_case(options.case), options.rows, options.crc_every)
         # a cut row reaches no channel, as a dropped row does
-        if options.cut_row is not None:
+        if options.cut_row:
             seen = 0
             for index, line in enumerate(lines):
                 words = line.split()
                 if is_row(words):
-                    if seen == options.cut_row:
+                    if seen in options.cut_row:
                         lines[index] = 'drop ' + ' '.join(words[1:])
                     seen += 1
         inserts = parse_inserts(options.insert)
@@ -538,9 +570,13 @@ def main():
                 fail('unknown model line: ' + line.strip())
     actions = {}
     if options.action:
-        if options.action not in ACTIONS:
-            fail('unknown action ' + options.action)
-        actions[options.action_row] = [ACTIONS[options.action]]
+        options.at.insert(0, '%d:%s' % (options.action_row, options.action))
+    for item in options.at:
+        row, _, rest = item.partition(':')
+        name, _, argument = rest.partition(':')
+        if name not in ACTIONS:
+            fail('unknown action ' + name)
+        actions.setdefault(int(row), []).append('%s %d' % (ACTIONS[name], number(argument or '0')))
     out = stimulus(read_case(options.case), refused, trace_entries, actions, options.counters)
     with open(options.out, 'w') as handle:
         handle.write('\n'.join(out) + '\n')

@@ -24,7 +24,7 @@ expect() {
 
 # model output for a case with ejects and a trace
 make -s -C model BUILD_DIR="$build" >/dev/null || { note "model build failed"; echo "selftest: 0 passed, 1 failed"; exit 1; }
-python3 tests/scripts/make_stimulus.py case tests/cases/ci.lvc --timeline "$build/timeline.txt" \
+python3 tests/scripts/make_stimulus.py case tests/cases/wide.lvc --rows 900 --timeline "$build/timeline.txt" \
   --counts "$build/counts.txt" --out "$build/case.lvc" >/dev/null
 "$build/model/lvmodel" run "$build/case.lvc" --out "$build/model.txt" 2>"$build/model.log"
 
@@ -91,17 +91,28 @@ mutate 's/^counters \([0-9]* [0-9]* [0-9]* [0-9]* [0-9]*\) \([0-9]*\)/counters \
 expect fail changed_job_counter compare "$build/jobs.log.in"
 mutate '/^counters/d' nocounters
 expect fail missing_counters compare "$build/nocounters.log.in"
-# turn the first keep record into a lost one
-first_read=$(sed -n 's/^read \([0-9]*\) \([0-9]*\) 1 .*/\1 \2/p' "$build/model.txt" | head -1)
-lost_channel=${first_read% *}
-lost_read=${first_read#* }
-awk -v read="$lost_read" -v channel="$lost_channel" \
-  '$1 == "record" && $3 == read && $4 == channel { $5 = 0; $6 = 7; $7 = 0; $8 = 0; $10 = 0 } { print }' \
-  "$build/good.log" >"$build/lost.log.in"
-expect pass lost_read_allowed compare "$build/lost.log.in" --no-trace --allow-lost --lost-before-row 100000 \
-  --expect-lost "$lost_channel:$lost_read"
-expect fail lost_read_after_reset compare "$build/lost.log.in" --no-trace --allow-lost --lost-before-row 1
-expect fail lost_read_missing compare "$build/good.log" --expect-lost "$lost_channel:$lost_read"
+# Write the log of a link loss in row 600: reads decided more than 12 rows
+# before it keep their model records, every other read that started before
+# it is lost, and the rest keep their records. Each variant breaks one rule.
+python3 tests/scripts/abort_logs.py "$build/model.txt" "$build/timeline.txt" 600 "$build"
+rule() {
+  python3 tests/scripts/compare_records.py "$build/model.txt" --timeline "$build/timeline.txt" --no-trace "$@"
+}
+expect pass abort_rule_correct rule "$build/abort.log.in"
+expect fail abort_lost_count rule "$build/abort_lost_count.log.in"
+expect fail abort_lost_reason rule "$build/abort_lost_reason.log.in"
+expect fail abort_lost_bank rule "$build/abort_lost_bank.log.in"
+expect fail abort_lost_missing rule "$build/abort_lost_missing.log.in"
+expect fail abort_decided_before rule "$build/abort_decided_before.log.in"
+expect fail abort_decided_after rule "$build/abort_decided_after.log.in"
+expect pass abort_in_flight_lost rule "$build/abort_in_flight.log.in"
+expect fail abort_in_flight_end rule "$build/abort_in_flight_end.log.in"
+
+# a read named lost must have exactly one lost record
+lost_key=$(sed -n 's/^record [0-9]* \([0-9]*\) \([0-9]*\) 0 7 .*/\2:\1/p' "$build/abort.log.in" | head -1)
+expect pass lost_read_named rule "$build/abort.log.in" --expect-lost "$lost_key"
+first_read=$(sed -n 's/^read \([0-9]*\) \([0-9]*\) 1 .*/\1:\2/p' "$build/model.txt" | head -1)
+expect fail lost_read_missing compare "$build/good.log" --expect-lost "$first_read"
 expect fail condition_not_reached python3 tests/scripts/make_stimulus.py case tests/cases/requeue.lvc --rows 760 \
   --condition "two_unresolved 12 1" --out "$build/requeue.lvc"
 python3 tests/scripts/make_stimulus.py case tests/cases/timeout.lvc --rows 420 --insert "380:hold 1" \
@@ -113,8 +124,13 @@ expect fail status_not_reached python3 tests/scripts/make_stimulus.py stim "$bui
 
 # the SDRAM model must catch two refresh commands one cycle apart
 note "running the shell smoke test with two refresh commands forced onto the pins"
-expect fail sdram_timing env BUILD_DIR="$build" TB_DEFINES=+define+TB_BAD_SDRAM_TIMING tests/tb_top/run.sh shell
+expect fail sdram_timing env BUILD_DIR="$build" PARALLEL=1 TB_DEFINES=+define+TB_BAD_SDRAM_TIMING tests/tb_top/run.sh shell
 grep -m1 'sdram_model: error' "$build/sdram_timing.log" || { note "the SDRAM model reported nothing"; failed=$((failed + 1)); }
+
+# every reset check of the short reset run must fail on its planted fault
+note "running the short reset run with each planted fault"
+expect pass planted_faults env BUILD_DIR="$build/faults" PARALLEL=${PARALLEL:-3} tests/tb_top/run.sh faults
+grep -E '^tb_top: scenario fault_[a-z_]* (passed|FAILED)' "$build/planted_faults.log" | sed 's/^/  /'
 
 echo "selftest: $passed passed, $failed failed"
 [ $failed -eq 0 ]

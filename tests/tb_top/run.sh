@@ -24,8 +24,16 @@ finish() {
 scenarios=("$@")
 [ ${#scenarios[@]} -eq 0 ] && scenarios=(ci)
 if [ "${scenarios[0]}" = all ]; then
-  scenarios=(models shell core_reset_hold ci crc_errors link_stop link_reset memory_reset_store memory_reset_load core_reset
-             core_reset_load transmit_reset requeue disable_queued bank_timeout bank_held memory_reset_held flood)
+  # longest first, so that the parallel runs end together
+  scenarios=(core_reset_load core_reset memory_reset_load ci_ethernet ci_core ci_memory ci ci_link bank_held crc_errors
+             link_stop link_reset memory_reset_store transmit_reset start_in_flight start_in_flight_disable requeue
+             disable_queued memory_reset_held flood bank_timeout ci_short resets models shell core_reset_hold)
+elif [ "${scenarios[0]}" = ci_set ]; then
+  scenarios=(ci_ethernet ci_core ci_memory ci_link ci resets)
+elif [ "${scenarios[0]}" = faults ]; then
+  scenarios=(fault_power_up_marker fault_replay_status fault_transmit_subscription fault_core_first_access
+             fault_receive_first_access fault_memory_reset_write fault_memory_first_request fault_link_first_row
+             fault_link_monitor_blind)
 fi
 
 for tool in make g++ python3 $simulator; do
@@ -44,6 +52,10 @@ rf_files="rtl/read_filter/rf_pkg.sv $(ls rtl/read_filter/*.sv | grep -v rf_pkg.s
 shell_files="rtl/shell/reset_sync.sv rtl/shell/eth/eth_pkg.sv $(ls rtl/shell/*.sv rtl/shell/eth/*.sv | grep -v -e reset_sync.sv -e eth_pkg.sv)"
 tb_files="tests/tb_top/ecp5_cells.sv tests/models/*.sv tests/tb_top/tb_top.sv"
 
+# WRAPPERS=asic builds with the behavioural ASIC wrappers in place of the prototype ones
+wrappers=rtl/wrappers/${WRAPPERS:-ecp5}
+[ -d "$wrappers" ] || { note "no wrapper folder $wrappers"; failed=1; finish; }
+
 # Shadow the Yosys I/O cell file, whose TRELLIS_IO tristates the simulators
 # reject. The testbench models BB itself.
 mkdir -p "$build/include"
@@ -53,17 +65,17 @@ includes="-I$build/include -I/usr/local/share/yosys/ecp5"
 note "building the testbench with $simulator"
 if [ "$simulator" = verilator ]; then
   # compile the simulation with -O2 in place of the default -Os
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j 8 \
-       -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" \
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j ${JOBS:-8} \
+       -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" ${COVERAGE:+--coverage-line} \
        --top-module tb_top -Mdir "$build/obj" -o tb_top $includes ${TB_DEFINES:-} \
-       $rf_files rtl/wrappers/ecp5/*.sv $shell_files tests/sim_primitives/IDDRX1F.v \
+       $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v \
        tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1; then
     grep -E '%Error' "$build/build.log" | head -20; note "build failed"; failed=1; finish
   fi
   simulate() { "$build/obj/tb_top" "$@"; }
 else
   if ! iverilog -g2012 -s tb_top -o "$build/tb_top.vvp" $includes ${TB_DEFINES:-} \
-       $rf_files rtl/wrappers/ecp5/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v \
+       $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v \
        tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1; then
     grep -v 'sorry: constant selects' "$build/build.log" | head -20; note "build failed"; failed=1; finish
   fi
@@ -97,26 +109,40 @@ run_scenario() {
   records=$(grep -c '^read' "$dir/model.txt")
 
   # the number of records after a core reset is known only after the run
-  case $name in core_reset*) records=0 ;; esac
+  case $name in core_reset*|ci_core|resets|fault_*) records=0 ;; esac
 
   note "scenario $name: simulating, $records model records"
   local start=$SECONDS
   simulate +stim="$dir/stim.txt" +log="$dir/top.log" +scenario="$name" +records="$records" \
-    "${tb_options[@]}" 2>&1 | tee "$dir/sim.log" | grep --line-buffered -E '^tb_top|error|sdram_model' | head -300
+    ${COVERAGE:+"+verilator+coverage+file+$dir/coverage.dat"} \
+    "${tb_options[@]}" ${TB_ARGS:-} 2>&1 | tee "$dir/sim.log" | grep --line-buffered -E '^tb_top|error|sdram_model' \
+    | head -300
   note "scenario $name: simulation took $((SECONDS - start)) s"
 
+  # a planted fault passes when the check that it breaks fails
+  case $name in fault_*)
+    local check_name=${compare_options[0]#--check=}
+    if grep -q "^check $check_name failed" "$dir/top.log"; then
+      note "scenario $name: check $check_name fails as it must"; return 0
+    fi
+    note "scenario $name: check $check_name did not fail"; return 1 ;;
+  esac
+
+  # only the testbench checks of a short reset run
+  if [ "$name" = resets ]; then
+    grep -q '^tb_top: [0-9]* passed, 0 failed' "$dir/sim.log"
+    return
+  fi
+
   # a core reset starts a second epoch, which the model sees as a fresh start at the logged row
-  case $name in core_reset*)
+  if grep -q '^core_reset_row' "$dir/top.log"; then
     local first_row
     first_row=$(sed -n 's/^core_reset_row //p' "$dir/top.log")
-    if [ -z "$first_row" ]; then
-      note "scenario $name: the log names no core reset row"; return 1
-    fi
     python3 tests/scripts/make_stimulus.py case "$case_file" --rows "$rows" --after-row "$first_row" \
       "${case_options[@]}" --out "$dir/after.lvc" || return 1
     "$lvmodel" run "$dir/after.lvc" --out "$dir/after.txt" 2>>"$dir/model.log" || return 1
-    compare_options+=(--after-reset "$dir/after.txt") ;;
-  esac
+    compare_options+=(--after-reset "$dir/after.txt")
+  fi
   note "scenario $name: comparing with the model"
   python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
     "${compare_options[@]}"
@@ -134,7 +160,8 @@ run_shell() {
   local dir=$build/$name
   rm -rf "$dir"; mkdir -p "$dir"
   echo end >"$dir/stim.txt"
-  simulate +stim="$dir/stim.txt" +log="$dir/top.log" +scenario="$name" +max_ms=5 2>&1 | tee "$dir/sim.log" \
+  simulate +stim="$dir/stim.txt" +log="$dir/top.log" +scenario="$name" +max_ms=5 \
+    ${COVERAGE:+"+verilator+coverage+file+$dir/coverage.dat"} 2>&1 | tee "$dir/sim.log" \
     | grep --line-buffered -E '^tb_top|error|sdram_model'
   grep -q '^tb_top: [0-9]* passed, 0 failed' "$dir/sim.log"
 }
@@ -164,22 +191,74 @@ run_one() {
     shell|core_reset_hold)
       run_shell $scenario ;;
     ci)
+      # 40 channels, lane 1 first until row 560, every 29th row with a bad CRC
+      run_scenario ci tests/cases/wide.lvc 900 case:--lanes=1 "case:--insert=560:lanes 0" case:--crc-every=29 \
+        stim:--at=250:host_errors stim:--at=400:receive_reset stim:--at=700:host_errors $(counted ci) \
+        tb:+stall=20 tb:+link_ppm=80 tb:+both_lanes tb:+max_ms=130 ;;
+    ci_link)
+      # one core cycle of link reset half way through row 560, and row 561 sent in the monitor's hold
+      run_scenario ci_link tests/cases/wide.lvc 900 case:--cut-row=560 case:--cut-row=561 \
+        "case:--condition=no_start 559 562" stim:--at=560:link_reset_short $(counted ci_link) compare:--rows-only=2 \
+        tb:+stall=20 tb:+link_ppm=-60 \
+        tb:+both_lanes tb:+max_ms=130 ;;
+    ci_memory)
+      # the memory domain is reset in the first state store taken from row 550 on
+      run_scenario ci_memory tests/cases/wide.lvc 900 stim:--at=550:memory_reset_store tb:+stall=20 tb:+both_lanes \
+        tb:+max_ms=130 ;;
+    ci_core)
+      # the reads of wide_fast.lvc reach their first chunk in about 320 rows, so both epochs decide reads
+      run_scenario ci_core tests/cases/wide_fast.lvc 1000 stim:--at=450:core_reset compare:--no-trace compare:--expect-epoch \
+        tb:+stall=20 tb:+max_ms=170 ;;
+    ci_ethernet)
+      run_scenario ci_ethernet tests/cases/wide.lvc 900 stim:--at=300:receive_reset stim:--at=560:transmit_reset \
+        compare:--allow-gap compare:--expect-gap tb:+link_ppm=40 tb:+max_ms=130 ;;
+    start_in_flight)
+      # the start of 1335/2 in row 567 is held before the table as the link PLL loses lock, and row 568 is cut
+      run_scenario start_in_flight tests/cases/wide.lvc 700 case:--cut-row=568 "case:--condition=no_start 568 569" \
+        stim:--at=568:start_in_flight:1335 tb:+max_ms=100 ;;
+    start_in_flight_disable)
+      # the start of 1245/2 in row 555 is held before the table while the channel is disabled, as the case
+      # does before row 556, and the channel is enabled again before row 560
+      run_scenario start_in_flight_disable tests/cases/wide.lvc 700 "case:--insert=556:control 1245 0 1" \
+        "case:--insert=560:control 1245 1 1" stim:--at=556:start_in_flight_disable:$((1245 + 2048)) tb:+max_ms=100 ;;
+    resets|fault_*)
+      # every domain reset alone on a short run, which the planted faults break one at a time
+      local fault_options=()
+      case $scenario in
+        fault_power_up_marker) fault_options=(compare:--check=power_up_marker_dropped) ;;
+        fault_replay_status) fault_options=(compare:--check=replayed_setup) ;;
+        fault_transmit_subscription) fault_options=(compare:--check=subscribe_after_transmit_reset) ;;
+        fault_core_first_access) fault_options=(compare:--check=first_access_after_core_reset) ;;
+        fault_receive_first_access) fault_options=(compare:--check=first_access_after_receive_reset) ;;
+        fault_memory_reset_write) fault_options=(compare:--check=memory_reset_write) ;;
+        fault_memory_first_request) fault_options=(compare:--check=first_memory_request_after_reset) ;;
+        fault_link_first_row) fault_options=(compare:--check=first_row_after_link_hold) ;;
+        fault_link_monitor_blind) fault_options=(compare:--check=link_monitor_tripped) ;;
+        resets) ;;
+        *) note "unknown scenario $scenario"; return 1 ;;
+      esac
+      [ "$scenario" != resets ] && fault_options+=(tb:+fault=${scenario#fault_})
+      run_scenario $scenario tests/cases/wide.lvc 80 stim:--at=12:link_reset_short stim:--at=24:memory_reset_now \
+        stim:--at=36:receive_reset stim:--at=48:transmit_reset_now stim:--at=60:core_reset_now "${fault_options[@]}" \
+        tb:+max_ms=60 ;;
+    ci_short)
       # lane 1 first for the chunks of rows 531 and 567, lane 0 first for those of rows 618 and 629
-      run_scenario ci tests/cases/ci.lvc 900 case:--lanes=1 "case:--insert=600:lanes 0" $(counted ci) \
+      run_scenario ci_short tests/cases/ci.lvc 900 case:--lanes=1 "case:--insert=600:lanes 0" $(counted ci_short) \
         tb:+stall=20 tb:+link_ppm=80 tb:+max_ms=120 ;;
     crc_errors)
       run_scenario crc_errors tests/cases/ci.lvc 900 case:--crc-every=7 $(counted crc_errors) tb:+max_ms=120 ;;
     link_stop|link_reset)
       run_scenario $scenario tests/cases/ci.lvc 900 case:--cut-row=450 stim:--action=$scenario stim:--action-row=450 \
-        compare:--allow-lost compare:--lost-before-row=451 tb:+max_ms=130 ;;
+        "case:--condition=no_start 449 451" tb:+max_ms=130 ;;
     memory_reset_store)
-      # the paused jobs of the chunks ready in rows 531 and 567 store their state
-      run_scenario memory_reset_store tests/cases/ci.lvc 900 stim:--action=memory_reset_store stim:--action-row=520 \
-        compare:--allow-lost compare:--lost-before-row=-1 tb:+max_ms=130 ;;
+      # The paused jobs of the chunks ready in rows 531 and 567 store their state. The rows go on to 1,100, so
+      # that 3/2, which starts in row 858, stores events after the reset.
+      run_scenario memory_reset_store tests/cases/ci.lvc 1100 stim:--action=memory_reset_store stim:--action-row=520 \
+        tb:+max_ms=150 ;;
     memory_reset_load)
       # the first state loads come with the second chunks of mixed.lvc, from row 1,083 on
       run_scenario memory_reset_load tests/cases/mixed.lvc 1250 stim:--action=memory_reset_load \
-        stim:--action-row=1000 compare:--allow-lost compare:--lost-before-row=-1 tb:+max_ms=150 ;;
+        stim:--action-row=1000 tb:+max_ms=150 ;;
     core_reset)
       run_scenario core_reset tests/cases/ci.lvc 1600 stim:--action=core_reset stim:--action-row=600 \
         compare:--no-trace compare:--expect-epoch tb:+max_ms=220 ;;
@@ -214,7 +293,7 @@ run_one() {
     memory_reset_held)
       run_scenario memory_reset_held tests/cases/requeue.lvc 760 "case:--insert=390:hold 1" \
         "case:--insert=396:hold 0" "case:--condition=ended_held 12 1" stim:--action=memory_reset_held \
-        stim:--action-row=395 compare:--allow-lost compare:--lost-before-row=395 compare:--expect-lost=12:1 \
+        stim:--action-row=395 compare:--expect-lost=12:1 \
         tb:+max_ms=110 ;;
     flood)
       run_scenario flood tests/cases/flood.lvc 600 "case:--condition=no_chunks 100 1" $(counted flood) \

@@ -128,6 +128,40 @@ module tb_top;
   always @(negedge dut.clk_core)
     if (dut.rst_core_n && dut.record_valid && dut.record_ready) core_records++;
 
+  // jobs taken by each lane
+  int lane_jobs[2] = '{0, 0};
+  always @(negedge dut.clk_core)
+    if (dut.rst_core_n)
+      for (int lane = 0; lane < 2; lane++)
+        if (dut.filter.job_valid[lane] && dut.filter.job_ready[lane]) lane_jobs[lane]++;
+
+  // first memory request after the port comes up again
+  bit     memory_was_reset = 1'b0;
+  bit     memory_port_was_down = 1'b0;
+  longint memory_up_cycle = 0;
+  longint request_cycle = 0;
+  longint core_cycle = 0;
+  int     first_request_wait = -1;
+  int     first_request_delay = -1;
+  always @(negedge dut.clk_core) begin
+    core_cycle++;
+    if (memory_was_reset) begin
+      if (!dut.mem_port_up) memory_port_was_down = 1'b1;
+      else if (memory_port_was_down) begin
+        if (memory_up_cycle == 0) memory_up_cycle = core_cycle;
+        if (dut.mem_req_valid && request_cycle == 0) request_cycle = core_cycle;
+        if (dut.mem_req_valid && dut.mem_req_ready) begin
+          first_request_delay = int'(request_cycle - memory_up_cycle);
+          first_request_wait = int'(core_cycle - request_cycle);
+          memory_was_reset = 1'b0;
+          memory_port_was_down = 1'b0;
+          memory_up_cycle = 0;
+          request_cycle = 0;
+        end
+      end
+    end
+  end
+
   // ------------------------------------------------------------------
   // random memory stalls
   // ------------------------------------------------------------------
@@ -159,6 +193,9 @@ module tb_top;
   bit     rows_since_command = 1'b0;
   bit     hold_rows = 1'b0;
   int     seed;
+  int     pending_checks = 0;
+  string  fault;
+  bit     both_lanes;
 
   // print a progress line at once, since the output is piped
   task automatic progress(input string text);
@@ -256,19 +293,41 @@ module tb_top;
   endtask
 
   // scenario actions, each placed before the row that it hits
-  task automatic action(input string name);
+  task automatic action(input string name, input int argument);
     int status;
     int done;
     progress($sformatf("action %s before row %0d at %0.3f ms", name, rows_total, $realtime / 1.0e6));
     $fdisplay(log_file, "action %s %0d %0d", name, rows_total, longint'($realtime));
     case (name)
+      "host_errors": host_errors();
+      "link_reset_short": begin
+        fork
+          link_reset_short();
+        join_none
+      end
+      "start_in_flight": begin
+        fork
+          start_in_flight(argument);
+        join_none
+      end
+      "start_in_flight_disable": begin
+        fork
+          start_in_flight_disable(argument % 2048, argument / 2048);
+        join_none
+      end
+      "receive_reset": ethernet_reset(1'b0);
+      "transmit_reset_now": ethernet_reset(1'b1);
+      "core_reset_now": begin
+        settle_rows();
+        core_reset_now();
+      end
       "link_stop": begin
         // stop the forwarded clock half way through the row, then resume with idle words
-        sensor.cut_after = sensor.CHANNELS / 2;
-        sensor.row_cut = 1'b1;
         fork
           begin
+            cut_next_row();
             wait (sensor.cut_reached);
+            $fdisplay(log_file, "abort link %0d", rows_total - 1);
             sensor.hold_clock = 1'b1;
             #5000;
             sensor.hold_clock = 1'b0;
@@ -279,11 +338,11 @@ module tb_top;
       end
       "link_reset": begin
         // hold the link domain in reset for about 2 us in the middle of the row
-        sensor.cut_after = sensor.CHANNELS / 2;
-        sensor.row_cut = 1'b1;
         fork
           begin
+            cut_next_row();
             wait (sensor.cut_reached);
+            $fdisplay(log_file, "abort link %0d", rows_total - 1);
             command_words_one(32'h1);
             host.command(8'd2, 32'h200000, 1, status, done);
             #2000;
@@ -312,14 +371,22 @@ module tb_top;
       "memory_reset_now": begin
         // hold the memory domain in reset through DOMAIN_RESET, with the rows stopped
         settle_rows();
+        memory_was_reset = 1'b1;
+        pending_checks++;
+        $fdisplay(log_file, "abort memory %0d", row_on_link());
         command_words_one(32'h4);
+        if (fault == "memory_reset_write") force dut.resets.domain_reset = 5'b10000;
         host.command(8'd2, 32'h200000, 1, status, done);
+        release dut.resets.domain_reset;
         check("memory_reset_write", status == 0, $sformatf("DOMAIN_RESET write status %0d", status));
         #2000;
         command_words_one(32'h0);
         host.command(8'd2, 32'h200000, 1, status, done);
+        check("memory_release_write", status == 0, $sformatf("DOMAIN_RESET write status %0d", status));
+        fork
+          memory_up_check();
+        join_none
         wait (dut.mem_port_up === 1'b1);
-        progress($sformatf("memory port up again at %0.3f ms", $realtime / 1.0e6));
       end
       default: stop_run({"unknown action ", name});
     endcase
@@ -338,13 +405,8 @@ module tb_top;
     while (!(dut.record_valid && dut.record_ready) && longint'($realtime) - start < 50000000);
     check({core ? "core" : "transmit", "_reset_with_records_queued"}, dut.record_valid && dut.record_ready,
           $sformatf("at %0.3f ms", $realtime / 1.0e6));
-    // A transmit reset drops the subscription, so subscribe again after the pulse.
     if (!core) begin
-      command_words_one(32'h10);
-      host.command(8'd2, 32'h200000, 1, status, done, 200, 5);
-      #5000;
-      host.command(8'd3, 32'h0, 1, status, done);
-      check("subscribe_after_transmit_reset", status == 0, $sformatf("status %0d", status));
+      ethernet_reset(1'b1);
       return;
     end
 
@@ -382,18 +444,21 @@ module tb_top;
     #2000;
     host.command(8'd1, 32'h000000, 1, status, done);
     check("core_reset_status", status == 3, $sformatf("ID read in core reset gave status %0d", status));
-    release dut.resets.domain_reset;
+    if (fault != "core_first_access") release dut.resets.domain_reset;
 
     // send the first access as the reset ends
     host.command(8'd1, 32'h000000, 1, status, done);
     check("first_access_after_core_reset", status == 0 && host.reply_words[0] == 32'h4C564E54,
           $sformatf("ID read status %0d value %08h at %0.3f ms", status, host.reply_words[0],
                     $realtime / 1.0e6));
+    release dut.resets.domain_reset;
     #20000;
     sensor.row_cut = 1'b0;
     $fdisplay(log_file, "core_reset_row %0d", first_row);
     progress($sformatf("core reset, the new epoch starts at row %0d", first_row));
+    if (fault == "replay_status") force dut.resets.domain_reset = 5'b00010;
     replay_setup();
+    release dut.resets.domain_reset;
     hold_rows = 1'b0;
   endtask
 
@@ -403,6 +468,7 @@ module tb_top;
     int status;
     int done;
     host.command(8'd1, 32'h200014, 1, status, done);
+    release dut.host.record_dropped;
     check("power_up_marker_dropped", status == 0 && host.reply_words[0][31:16] == 16'd1,
           $sformatf("HOST_COUNTERS status %0d, %0d records dropped before the subscription", status,
                     host.reply_words[0][31:16]));
@@ -440,11 +506,349 @@ module tb_top;
     end
     #300;
     $fdisplay(log_file, "memory_reset %0d %0d %0d", store, longint'($realtime), rows_total);
+    $fdisplay(log_file, "abort memory %0d", row_on_link());
     progress($sformatf("memory reset at %0.3f ms, %0d SDRAM writes and %0d reads so far", $realtime / 1.0e6,
                        sdram.writes, sdram.reads));
+    memory_was_reset = 1'b1;
+    pending_checks++;
     force dut.resets.domain_reset = 5'b00100;
     #2000;
     release dut.resets.domain_reset;
+    memory_up_check();
+  endtask
+
+  // The first request after the port comes up must be taken at once, and the
+  // log names the row on the link then, after which reads start normally.
+  task automatic memory_up_check();
+    wait (dut.mem_port_up === 1'b0);
+    wait (dut.mem_port_up === 1'b1);
+    if (fault == "memory_first_request") begin
+      @(posedge dut.mem_req_valid);
+      force dut.mem_req_ready = 1'b0;
+      repeat (10) @(posedge dut.clk_core);
+      release dut.mem_req_ready;
+    end
+    $fdisplay(log_file, "memory_up %0d", row_on_link());
+    progress($sformatf("memory port up again at %0.3f ms, row %0d on the link", $realtime / 1.0e6, row_on_link()));
+    wait (first_request_wait >= 0);
+    check("first_memory_request_after_reset", first_request_wait <= 2,
+          $sformatf("presented %0d cycles after the port came up and taken %0d cycles later", first_request_delay,
+                    first_request_wait));
+    first_request_wait = -1;
+    pending_checks--;
+  endtask
+
+  // row on the link pins, or the next one if none is
+  function automatic int row_on_link();
+    return sensor.row_pending ? rows_total - 1 : rows_total;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // host-port errors and Ethernet resets
+  // ------------------------------------------------------------------
+
+  // Send frames that the host port must drop or ignore and commands that it
+  // must answer as malformed, then check that it still answers correctly.
+  task automatic host_errors();
+    string       dropped[6];
+    string       malformed[7];
+    logic [7:0]  opcode;
+    logic [31:0] address;
+    int          count;
+    int          status;
+    int          done;
+    int          frames_before;
+    bit          answered;
+    dropped = '{"fcs", "runt", "ip_checksum", "ip_options", "fragment", "short_payload"};
+    malformed = '{"magic", "opcode", "opcode_zero", "unaligned", "count_zero", "count_large", "short_write"};
+    host.command(8'd1, 32'h200014, 1, status, done);
+    frames_before = int'(host.reply_words[0][15:0]);
+
+    foreach (dropped[i]) begin
+      host.command_unanswered(8'd1, 32'h000000, 1, dropped[i], 100, answered);
+      check({"frame_dropped_", dropped[i]}, !answered, answered ? "answered" : "no reply in 100 us");
+    end
+    host.command_unanswered(8'd1, 32'h000000, 1, "other_station", 100, answered);
+    check("frame_ignored_other_station", !answered, answered ? "answered" : "no reply in 100 us");
+
+    // A malformed write would set READ_TIMEOUT to 5 samples, which the
+    // record comparison would show.
+    foreach (malformed[i]) begin
+      opcode = 8'd1;
+      address = 32'h000000;
+      count = 1;
+      case (malformed[i])
+        "opcode": opcode = 8'd5;
+        "opcode_zero": opcode = 8'd0;
+        "unaligned": address = 32'h000002;
+        "count_zero": count = 0;
+        "count_large": count = 257;
+        "short_write": begin
+          opcode = 8'd2;
+          address = 32'h000010;
+          host.command_words[0] = 32'd5;
+        end
+        default: ;
+      endcase
+      host.command(opcode, address, count, status, done, 100, 1, malformed[i]);
+      check({"malformed_", malformed[i]}, status == 4 && done == 0, $sformatf("status %0d count %0d", status, done));
+    end
+
+    host.command(8'd1, 32'h200014, 1, status, done);
+    check("frames_dropped_counted", status == 0 && int'(host.reply_words[0][15:0]) == ((frames_before + 6) & 16'hFFFF),
+          $sformatf("HOST_COUNTERS frames dropped %0d, %0d before", host.reply_words[0][15:0], frames_before));
+    host.command(8'd1, 32'h000000, 1, status, done);
+    check("access_after_host_errors", status == 0 && host.reply_words[0] == 32'h4C564E54,
+          $sformatf("ID status %0d value %08h", status, host.reply_words[0]));
+  endtask
+
+  // Pulse an Ethernet reset through DOMAIN_RESET. A command sent while the
+  // receive side is in reset must get no reply, and a command whose preamble
+  // starts at the first receive clock after the reset must be answered. A
+  // transmit reset drops the subscription, so subscribe again after it.
+  task automatic ethernet_reset(input bit transmit);
+    string  name;
+    int     status;
+    int     done;
+    int     replies;
+    longint start;
+    longint released;
+    longint preamble;
+    name = transmit ? "transmit" : "receive";
+    command_words_one(transmit ? 32'h10 : 32'h08);
+    host.command(8'd2, 32'h200000, 1, status, done, 200, 5);
+    check({name, "_reset_write"}, status == 0, $sformatf("DOMAIN_RESET write status %0d", status));
+    start = longint'($realtime);
+    while (dut.host.rst_rx_n !== 1'b0 && longint'($realtime) - start < 20000) @(posedge rgmii_rxc);
+    check({name, "_reset_seen"}, dut.host.rst_rx_n === 1'b0,
+          $sformatf("receive side in reset %0d ns after the reply", longint'($realtime) - start));
+
+    // one command inside the reset, one at its end
+    replies = host.replies;
+    host.send_only(8'd1, 32'h000000, 1);
+    wait (host.wire_bytes.size() == 0);
+    check({name, "_reset_command_inside"}, dut.host.rst_rx_n === 1'b0,
+          $sformatf("command frame sent %0d ns after the reply, receive side in reset", longint'($realtime) - start));
+    host.hold_wire = 1'b1;
+    fork
+      host.command(8'd1, 32'h000000, 1, status, done, 100, 1);
+      begin
+        wait (dut.host.rst_rx_n === 1'b1);
+        released = longint'($realtime);
+        if (fault == "receive_first_access") force dut.resets.domain_reset = 5'b01000;
+        @(negedge rgmii_rxc);
+        host.hold_wire = 1'b0;
+        @(posedge rgmii_rx_ctl);
+        preamble = longint'($realtime);
+        if (fault == "receive_first_access") begin
+          #2000;
+          release dut.resets.domain_reset;
+        end
+      end
+    join
+    check({name, "_reset_refused"}, host.replies == replies + 1,
+          $sformatf("%0d replies to the command in reset and the one after", host.replies - replies));
+    check({"first_access_after_", name, "_reset"}, status == 0 && host.reply_words[0] == 32'h4C564E54,
+          $sformatf("ID read status %0d value %08h, preamble %0d ns after the release", status,
+                    host.reply_words[0], preamble - released));
+    if (transmit) begin
+      if (fault == "transmit_subscription") force dut.resets.domain_reset = 5'b10000;
+      host.command(8'd3, 32'h0, 1, status, done);
+      release dut.resets.domain_reset;
+      check("subscribe_after_transmit_reset", status == 0, $sformatf("status %0d", status));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // link losses
+  // ------------------------------------------------------------------
+
+  // Cut the row that the action is placed before half way, once the sensor
+  // has started it, since the row before it may still be on the link.
+  task automatic cut_next_row();
+    int row;
+    row = rows_total;
+    wait (rows_total == row + 1 && sensor.in_row);
+    sensor.cut_after = sensor.CHANNELS / 2;
+    sensor.row_cut = 1'b1;
+  endtask
+
+  // Reset the link domain for one core cycle half way through a row. The
+  // monitor must hold the link in reset for at least 10 us, a row sent in
+  // the hold must be neither received nor dropped, and the row that starts
+  // as the hold ends must be received. The log names the cut row and the
+  // row sent in the hold, which the model sees as dropped.
+  task automatic link_reset_short();
+    longint pulse;
+    longint released;
+    int     received[3];
+    int     dropped[3];
+    int     row;
+    pending_checks++;
+    cut_next_row();
+    wait (sensor.cut_reached);
+    row = rows_total - 1;
+    hold_rows = 1'b1;
+    @(posedge dut.clk_core);
+    if (fault == "link_monitor_blind") force dut.filter.u_link_monitor.link_in_reset = 1'b0;
+    force dut.resets.domain_reset = 5'b00001;
+    pulse = longint'($realtime);
+    @(posedge dut.clk_core);
+    release dut.resets.domain_reset;
+    $fdisplay(log_file, "abort link %0d", row);
+    progress($sformatf("link reset of one core cycle in row %0d at %0.3f ms", row, $realtime / 1.0e6));
+
+    // the monitor must take it as a loss
+    while (!dut.link_hold_reset && longint'($realtime) - pulse < 5000) @(negedge dut.clk_core);
+    check("link_monitor_tripped", dut.link_hold_reset === 1'b1,
+          $sformatf("link held %0d ns after the pulse", longint'($realtime) - pulse));
+    if (!dut.link_hold_reset) begin
+      sensor.row_cut = 1'b0;
+      hold_rows = 1'b0;
+      pending_checks--;
+      return;
+    end
+    read_row_counters(received[0], dropped[0]);
+
+    // one whole row inside the hold
+    sensor.row_cut = 1'b0;
+    wait (!sensor.row_pending);
+    hold_rows = 1'b0;
+    wait (sensor.row_pending);
+    hold_rows = 1'b1;
+    $fdisplay(log_file, "link_hold_row %0d", rows_total - 1);
+    wait (!sensor.row_pending);
+    check("row_inside_link_hold", dut.rst_link_n === 1'b0,
+          $sformatf("row %0d ended %0.1f us after the pulse, link in reset %0d", rows_total - 1,
+                    ($realtime - pulse) / 1000.0, !dut.rst_link_n));
+
+    // the next row starts as the hold ends
+    wait (dut.rst_link_n === 1'b1);
+    released = longint'($realtime);
+    if (fault == "link_first_row") force dut.rst_link_n = 1'b0;
+    check("link_hold_length", released - pulse >= 10000,
+          $sformatf("link domain held %0.1f us", (released - pulse) / 1000.0));
+    hold_rows = 1'b0;
+    wait (sensor.in_row);
+    progress($sformatf("row %0d starts %0d ns after the link release", rows_total - 1,
+                       longint'($realtime) - released));
+    if (fault == "link_first_row") begin
+      #3000;
+      release dut.rst_link_n;
+    end
+    read_row_counters(received[1], dropped[1]);
+    check("rows_in_link_hold", received[1] == received[0] && dropped[1] == dropped[0],
+          $sformatf("ROWS_RECEIVED %0d and ROWS_DROPPED %0d after the hold row, %0d and %0d before it",
+                    received[1], dropped[1], received[0], dropped[0]));
+
+    // The core takes the row only when it has finished the row it was
+    // reading at the loss, so hold the next row back and wait up to 1 ms for
+    // a count to move.
+    hold_rows = 1'b1;
+    wait (!sensor.row_pending);
+    received[2] = received[1];
+    dropped[2] = dropped[1];
+    for (int i = 0; i < 100 && received[2] == received[1] && dropped[2] == dropped[1]; i++) begin
+      #10000;
+      read_row_counters(received[2], dropped[2]);
+    end
+    hold_rows = 1'b0;
+    check("first_row_after_link_hold", received[2] == received[1] + 1 && dropped[2] == dropped[1],
+          $sformatf("ROWS_RECEIVED %0d and ROWS_DROPPED %0d after the first row, %0d and %0d before, %0.1f us after the pulse",
+                    received[2], dropped[2], received[1], dropped[1], ($realtime - pulse) / 1000.0));
+    pending_checks--;
+  endtask
+
+  task automatic read_row_counters(output int received, output int dropped);
+    int status;
+    int done;
+    host.command(8'd1, 32'h000040, 2, status, done);
+    received = status == 0 ? int'(host.reply_words[0]) : -1;
+    dropped = status == 0 ? int'(host.reply_words[1]) : -1;
+  endtask
+
+  // Log each link loss, the time the segmenter takes to clear after it, and
+  // every row dropped in the 400 us after it.
+  longint loss_time = -1;
+  bit     clearing_last = 1'b0;
+  always @(negedge dut.clk_core) begin
+    if (dut.rst_core_n && dut.filter.link_lost) begin
+      loss_time = longint'($realtime);
+      $fdisplay(log_file, "link_loss %0d", loss_time);
+    end
+    if (loss_time >= 0 && dut.filter.row_dropped && longint'($realtime) - loss_time < 400000) begin
+      $fdisplay(log_file, "row_dropped_after_loss %0d", longint'($realtime) - loss_time);
+      progress($sformatf("row dropped %0.1f us after the link loss", ($realtime - loss_time) / 1000.0));
+    end
+    if (clearing_last && !dut.filter.u_event_segmenter.clearing && loss_time >= 0)
+      progress($sformatf("segmenter cleared %0.1f us after the link loss", ($realtime - loss_time) / 1000.0));
+    clearing_last = dut.filter.u_event_segmenter.clearing;
+  end
+
+  // Stall the table's event input as a read start enters the segmenter's
+  // queue, and take the link PLL out of lock, so that the start is still on
+  // its way to the table when the link loss reaches it. The row on the link
+  // is cut, and rows wait until the monitor releases the link.
+  task automatic start_in_flight(input int channel);
+    int row;
+    pending_checks++;
+    do @(negedge dut.clk_core);
+    while (!(dut.filter.u_event_segmenter.s2_valid && dut.filter.u_event_segmenter.first_valid
+             && dut.filter.u_event_segmenter.first_kind == rf_pkg::EV_START
+             && dut.filter.u_event_segmenter.s2_channel == 11'(channel)));
+    force dut.filter.ev_valid = 1'b0;
+    force dut.locked_ll = 1'b0;
+    hold_rows = 1'b1;
+    row = row_on_link();
+    if (sensor.row_pending) begin
+      sensor.cut_after = sensor.in_row ? sensor.row_word + 1 : 1;
+      sensor.row_cut = 1'b1;
+    end
+    $fdisplay(log_file, "abort link %0d", row);
+    $fdisplay(log_file, "start_in_flight %0d %0d 7", channel, row);
+    progress($sformatf("start of channel %0d in flight at the link loss, row %0d cut", channel, row));
+    wait (dut.filter.link_lost === 1'b1);
+    repeat (4) @(negedge dut.clk_core);
+    release dut.filter.ev_valid;
+    #2000;
+    release dut.locked_ll;
+    wait (dut.rst_link_n === 1'b0);
+    wait (dut.rst_link_n === 1'b1);
+    sensor.row_cut = 1'b0;
+    hold_rows = 1'b0;
+    progress($sformatf("link up again at %0.3f ms", $realtime / 1.0e6));
+    pending_checks--;
+  endtask
+
+  // Stall the table's event input as a read start enters the segmenter's
+  // queue, and disable the channel while the start waits. The write is the
+  // case's disable before the next row, which the stimulus leaves out.
+  task automatic start_in_flight_disable(input int channel, input int match_action);
+    int status;
+    int done;
+    int row;
+    pending_checks++;
+    do @(negedge dut.clk_core);
+    while (!(dut.filter.u_event_segmenter.s2_valid && dut.filter.u_event_segmenter.first_valid
+             && dut.filter.u_event_segmenter.first_kind == rf_pkg::EV_START
+             && dut.filter.u_event_segmenter.s2_channel == 11'(channel)));
+    force dut.filter.ev_valid = 1'b0;
+    row = row_on_link();
+    $fdisplay(log_file, "start_in_flight %0d %0d 6", channel, row);
+    progress($sformatf("start of channel %0d in flight at its disable, row %0d on the link", channel, row));
+    fork
+      begin
+        wait (dut.filter.host_disable_valid === 1'b1);
+        repeat (4) @(negedge dut.clk_core);
+        release dut.filter.ev_valid;
+      end
+      begin
+        command_words_one(32'(match_action << 1));
+        host.command(8'd2, 32'h010000 + 32'(16 * channel), 1, status, done);
+        check("disable_with_start_in_flight", status == 0, $sformatf("CONTROL write status %0d", status));
+      end
+    join
+    pending_checks--;
   endtask
 
   // commands already sent, replayed after a core reset
@@ -542,6 +946,8 @@ module tb_top;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
     if (!$value$plusargs("link_ppm=%f", link_ppm)) link_ppm = 0.0;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("fault=%s", fault)) fault = "";
+    both_lanes = $test$plusargs("both_lanes");
     void'($urandom(seed));
     sensor.ppm = link_ppm;
     host.ppm = -30.0;
@@ -557,6 +963,11 @@ module tb_top;
     if (stim_file == 0) stop_run({"cannot read ", stim_path});
     $display("tb_top: scenario %s, %0d records expected, stalls %0d%%, link clock %0.1f ppm", scenario,
              expected_records, stall_percent, link_ppm);
+
+    // Each planted fault breaks the design at one reset, to show that the
+    // check of that reset fails. This one stops the host port counting
+    // dropped records.
+    if (fault == "power_up_marker") force dut.host.record_dropped = 1'b0;
 
     // power up
     #1000 reset_button_n = 1'b1;
@@ -628,8 +1039,8 @@ module tb_top;
         if ($fscanf(stim_file, "%d %d %d", bad, idle, active) != 3) stop_run("unreadable row");
         send_row(bad != 0, idle, active);
       end else if (keyword == "action") begin
-        if ($fscanf(stim_file, "%s", words) != 1) stop_run("unreadable action");
-        action(words);
+        if ($fscanf(stim_file, "%s %d", words, value) != 2) stop_run("unreadable action");
+        action(words, value);
       end else if (keyword == "drain") begin
         drain();
       end else if (keyword == "counters") begin
@@ -662,8 +1073,13 @@ module tb_top;
                     sdram.unwritten_reads, sdram.errors));
     check("eject_line", ejects.errors == 0, $sformatf("%0d frames, %0d errors", ejects.frames, ejects.errors));
     check("read_filter_boundary", boundary_errors == 0, $sformatf("%0d errors", boundary_errors));
-    $fdisplay(log_file, "summary rows %0d records %0d gaps %0d gap_records %0d epochs %0d ejects %0d",
-              rows_total, host.records, host.gaps, host.gap_records, host.epochs, ejects.frames);
+    check("reset_checks_finished", pending_checks == 0, $sformatf("%0d reset checks still waiting", pending_checks));
+    if (both_lanes)
+      check("both_lanes", lane_jobs[0] > 0 && lane_jobs[1] > 0,
+            $sformatf("%0d jobs on lane 0, %0d on lane 1", lane_jobs[0], lane_jobs[1]));
+    $fdisplay(log_file, "summary rows %0d records %0d gaps %0d gap_records %0d epochs %0d ejects %0d lane_jobs %0d %0d",
+              rows_total, host.records, host.gaps, host.gap_records, host.epochs, ejects.frames, lane_jobs[0],
+              lane_jobs[1]);
     $display("tb_top: %0d rows, %0d records, %0d gaps, %0d epochs, %0d ejects at %0.3f ms", rows_total,
              host.records, host.gaps, host.epochs, ejects.frames, $realtime / 1.0e6);
     $display("tb_top: %0d passed, %0d failed", checks_passed, checks_failed);

@@ -61,6 +61,36 @@ module host_port (
     .clk(clk_core), .reset_async(eth_tx_reset_async), .rst_n(rst_tx_core_n)
   );
 
+  // Give each transmit-side block its own copy of its reset, one cycle
+  // later, so that each copy is placed by its block. One reset net across
+  // the whole port missed the 8 ns recovery time at full size. The keep
+  // stops synthesis merging the copies back into one.
+  localparam int TX_COPIES     = 6;
+  localparam int FRAMES_COPIES = 3;
+
+  logic [TX_COPIES-1:0]     tx_copy_n;
+  logic [FRAMES_COPIES-1:0] frames_copy_n;
+
+  for (genvar copy = 0; copy < TX_COPIES; copy++) begin : tx_reset_copies
+    logic copy_n;
+
+    (* keep *) always_ff @(posedge clk_eth_tx or negedge rst_tx_n)
+      if (!rst_tx_n) copy_n <= 1'b0;
+      else           copy_n <= 1'b1;
+
+    assign tx_copy_n[copy] = copy_n;
+  end
+
+  for (genvar copy = 0; copy < FRAMES_COPIES; copy++) begin : frames_reset_copies
+    logic copy_n;
+
+    (* keep *) always_ff @(posedge clk_eth_tx or negedge rst_frames_tx_n)
+      if (!rst_frames_tx_n) copy_n <= 1'b0;
+      else                  copy_n <= 1'b1;
+
+    assign frames_copy_n[copy] = copy_n;
+  end
+
   // transmit side seen from the core, cleared at once by the reset
   logic tx_running_core;
 
@@ -119,7 +149,7 @@ module host_port (
     .wr_clk(rgmii_rxc), .wr_rst_n(rst_rx_n),
     .wr_en(frame_write), .wr_data(frame_write_data),
     .wr_commit(frame_commit), .wr_discard(frame_discard), .wr_free(frame_free),
-    .rd_clk(clk_eth_tx), .rd_rst_n(rst_frames_tx_n),
+    .rd_clk(clk_eth_tx), .rd_rst_n(frames_copy_n[0]),
     .rd_valid(frame_valid_rx), .rd_data(frame_data_rx), .rd_pop(frame_pop),
     .rd_written(frames_written)
   );
@@ -129,10 +159,13 @@ module host_port (
   logic drop_last;
   logic rx_dropped;
 
-  eth_sync drop_sync (.clk(clk_eth_tx), .rst_n(rst_frames_tx_n), .in(rx_drop_toggle), .out(drop_seen));
+  logic drop_rst_n;
+  assign drop_rst_n = frames_copy_n[1];
 
-  always_ff @(posedge clk_eth_tx or negedge rst_frames_tx_n)
-    if (!rst_frames_tx_n) drop_last <= 1'b0;
+  eth_sync drop_sync (.clk(clk_eth_tx), .rst_n(drop_rst_n), .in(rx_drop_toggle), .out(drop_seen));
+
+  always_ff @(posedge clk_eth_tx or negedge drop_rst_n)
+    if (!drop_rst_n) drop_last <= 1'b0;
     else                  drop_last <= drop_seen;
 
   assign rx_dropped = drop_seen != drop_last;
@@ -152,7 +185,7 @@ module host_port (
     .wr_clk(clk_core), .wr_rst_n(rst_tx_core_n),
     .wr_en(record_write), .wr_data(record_data),
     .wr_commit(record_write), .wr_discard(1'b0), .wr_free(record_free),
-    .rd_clk(clk_eth_tx), .rd_rst_n(rst_tx_n),
+    .rd_clk(clk_eth_tx), .rd_rst_n(tx_copy_n[0]),
     .rd_valid(record_valid_tx), .rd_data(record_data_tx), .rd_pop(record_pop),
     .rd_written(records_written)
   );
@@ -198,9 +231,9 @@ module host_port (
   logic [15:0] mdio_result;
 
   eth_command command (
-    .clk(clk_eth_tx), .rst_n(rst_tx_n),
+    .clk(clk_eth_tx), .rst_n(tx_copy_n[1]),
     .rx_valid(frame_valid_rx), .rx_data(frame_data_rx), .rx_pop(frame_pop),
-    .rx_flush(!rst_frames_tx_n), .rx_dropped,
+    .rx_flush(!frames_copy_n[2]), .rx_dropped,
     .reply_valid, .reply_arp, .reply_mac, .reply_ip, .reply_port, .reply_opcode,
     .reply_status, .reply_sequence, .reply_address, .reply_count, .reply_words,
     .reply_taken, .reply_done, .framer_idle,
@@ -215,7 +248,7 @@ module host_port (
   );
 
   eth_reg_bridge bridge (
-    .clk_tx(clk_eth_tx), .rst_tx_n,
+    .clk_tx(clk_eth_tx), .rst_tx_n(tx_copy_n[2]),
     .access_start, .access_write, .access_addr, .access_wdata,
     .access_done, .access_rdata, .access_status,
     .clk_core, .rst_core_n, .tx_running(tx_running_core),
@@ -224,7 +257,7 @@ module host_port (
   );
 
   eth_mdio management (
-    .clk(clk_eth_tx), .rst_n(rst_tx_n),
+    .clk(clk_eth_tx), .rst_n(tx_copy_n[3]),
     .start(mdio_start), .write(mdio_write), .phy(mdio_phy), .register(mdio_register),
     .data(mdio_data), .busy(mdio_busy), .result(mdio_result),
     .mdc, .mdio_i, .mdio_o, .mdio_oe
@@ -240,7 +273,7 @@ module host_port (
   logic [7:0] tx_data;
 
   eth_framer #(.RECORD_BITS(RECORD_BITS)) framer (
-    .clk(clk_eth_tx), .rst_n(rst_tx_n),
+    .clk(clk_eth_tx), .rst_n(tx_copy_n[4]),
     .mac_address, .ip_address,
     .reply_valid, .reply_arp, .reply_mac, .reply_ip, .reply_port, .reply_opcode,
     .reply_status, .reply_sequence, .reply_address, .reply_count, .reply_words,
@@ -253,7 +286,7 @@ module host_port (
   );
 
   eth_tx_mac tx_mac (
-    .clk(clk_eth_tx), .rst_n(rst_tx_n),
+    .clk(clk_eth_tx), .rst_n(tx_copy_n[5]),
     .frame_valid, .frame_byte, .frame_last, .frame_pull, .frame_done,
     .tx_en, .tx_data
   );
