@@ -3,7 +3,8 @@
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test lint model-check lane-test top-test synth-pack mutants model full-load pnr pnr-seeds clean
+.PHONY: test lint model-check lane-test top-test synth-pack mutants model full-load pnr pnr-seeds release clean
+.PHONY: asic-build four-state netlist-smoke coverage
 
 # everything that CI runs, in parallel groups
 test:
@@ -20,7 +21,7 @@ lane-test:
 
 top-test:
 	tests/scripts/selftest.sh
-	tests/tb_top/run.sh ci
+	PARALLEL=3 tests/tb_top/run.sh ci_set
 
 mutants:
 	tests/mutants/run.sh
@@ -40,13 +41,30 @@ full-load:
 pnr:
 	$(MAKE) -C syn/top pnr
 
-# the committed seed and three others, side by side
+# the committed seed and three others, side by side on one core each
 pnr-seeds:
-	$(MAKE) -C syn/top synth
+	$(MAKE) -C syn/top synth pins
 	$(MAKE) -k -j4 pnr-seed-1 pnr-seed-2 pnr-seed-3 pnr-seed-4
 
 pnr-seed-%:
-	$(MAKE) -C syn/top pnr SEED=$*
+	$(MAKE) -C syn/top pnr SEED=$* THREADS=1
+
+# release verification runs, outside CI
+asic-build:
+	tests/signoff/asic_build.sh
+
+four-state:
+	tests/signoff/four_state.sh
+
+netlist-smoke:
+	tests/signoff/netlist_smoke.sh
+
+coverage:
+	tests/signoff/coverage.sh
+
+# every release result from a clean checkout, summary in build/release/summary.md
+release:
+	syn/top/release.sh
 
 clean:
 	rm -rf $(BUILD_DIR)/model $(BUILD_DIR)/tb $(BUILD_DIR)/top $(BUILD_DIR)/lane

@@ -684,67 +684,398 @@ them to their reset values.
 Meeting requests
 ----------------
 
-Where two requests can meet on one address or resource, the outcome is as
-follows.
+Where two requests can meet on one address or resource, the tables below
+give the outcome, or state that the order is free, and what you can observe
+of it at the ports, in the registers or in the records. Places that are
+never shared (one request at a time on the register bus, one writer per
+word) are not listed.
+
+Memory path
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 22 38 24
 
    * - Resource
      - Requests
      - Outcome
-   * - per-read table
-     - two requests on one channel in consecutive cycles
-     - the later request sees every write of the earlier one, because the
-       last channel and entry writes are forwarded. A read start, event or
-       read end waits one cycle when the request ahead of it on the same
-       channel is still being written
-   * - per-read table
-     - requests from several sources in one cycle
-     - a reset sweep goes first, then a host disable, then a chunk overrun,
-       a job outcome and a chunk request in that order, and events
-       alternate with these three when both wait. A disable goes ahead of
-       every event not yet in the table
-   * - per-read table
-     - two lanes report outcomes in one cycle
-     - the scheduler passes them on one per cycle, lane 0 first, and lane 1
-       waits
-   * - per-read table
-     - a commit and a read start written in one cycle
-     - the read binds to the bank active before the commit, and reads
-       started later bind to the committed bank. The record's bank field
-       shows which. Either way a bank that a read is bound to is locked
-       from the next cycle
-   * - per-read table
-     - a chunk or outcome of a read that was aborted or decided meanwhile
-     - it does not change the record and still counts down the entry
+     - What you can observe
+   * - memory port
+     - event writes, chunk reads, state loads and state stores waiting in
+       one cycle
+     - Round robin in the order event write, chunk read, state load, state
+       store, starting with the source after the last one granted. The last
+       grant moves only when a request is complete, so the 13 beats of a
+       state store (14 at W = 70) are taken on consecutive transfers with
+       no other request between them.
+     - At ``mem_req_*``, event writes (one masked beat) and chunk reads (8
+       to 17 beats) have byte address bit 23 set, and state loads and
+       stores (13 or 14 beats) have it clear. With all four sources
+       waiting, each gets one request in four.
+   * - memory port
+     - a chunk read or state load while eight reads are outstanding
+     - The read is not offered until the last beat of the oldest read has
+       returned, because read beats cannot be stalled and each needs its
+       tag. Writes go on meanwhile.
+     - At most eight reads have beats still to come at any time.
+   * - memory port
+     - a request offered while ``mem_req_ready`` is low
+     - The grant is chosen again in every cycle until a request is taken,
+       so an offered request can be replaced by another source's, or
+       withdrawn. Only a write whose first beat was taken is held to its
+       last beat.
+     - ``mem_req_valid`` can fall, and the request fields change, without
+       a transfer. You should check that fields are held only inside a
+       write.
+   * - memory port, bridge and SDRAM controller
+     - a read after a write to the same address
+     - Requests reach the SDRAM in the order the port takes them, through
+       one request FIFO, and the controller carries out one request at a
+       time, so a read returns the data of every write taken before it. A
+       state load therefore follows the store of its slot, and a chunk read
+       follows the event writes of its chunk.
+     - Read beats on ``mem_rsp_valid`` in request order, with the data of
+       the earlier writes.
+   * - memory bridge
+     - a read while the response FIFO is short of room
+     - A read is passed to the controller only while the 512-beat response
+       FIFO has room for 17 beats beyond those already owed. Every request
+       behind it waits, so order is kept. A request header is taken only
+       while the request FIFO has room for 18 entries (a header and 17
+       beats).
+     - ``mem_req_ready`` low while the bridge is full.
+   * - SDRAM controller
+     - a due refresh and a request
+     - A refresh falls due every 1,950 memory cycles (14.6 µs). It goes
+       ahead of a new request and of the next row access of a request in
+       progress, and waits only for the current row access to end with its
+       precharge. A request can therefore be split by a refresh.
+     - A refresh command at least every 15.625 µs at the SDRAM pins.
+   * - SDRAM controller
+     - a core reset during a request
+     - The core reset cancels the port. The controller stops the current
+       request and closes its row, the requests waiting in the bridge are
+       dropped, and no read beat still owed is pushed.
+       Refresh goes on. The port reopens only when the controller is idle
+       with no read left in its pipeline.
+     - No beat on ``mem_rsp_valid`` while ``mem_port_up`` is low, and no
+       beat of a request from before the reset after it. Refresh interval
+       kept while the core is held in reset.
+   * - SDRAM controller
+     - a memory reset and refresh
+     - The controller is reset with the memory domain, so it sends no
+       command and no refresh while the reset lasts. After the release it
+       initializes the part again (100 µs power-up wait, precharge all, two
+       refreshes, mode register). The contents are lost, which is allowed
+       because a memory reset aborts every read that could use them.
+     - ``mem_port_up`` low until the initialization is done, about 100 µs
+       after the release. Records with reason ``lost``.
+
+Settings and memories
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 38 24
+
+   * - Resource
+     - Requests
+     - Outcome
+     - What you can observe
+   * - ``ram_2rw`` wrapper
+     - accesses of one word on both ports in one cycle
+     - A read on one port of the word that the other port writes returns
+       the old word. When both ports write one word, port B's data is kept.
+       A port that writes or is idle keeps its last read data. Both builds
+       behave alike. The prototype builds the rule in fabric around its
+       DP16KD blocks, which give no defined result for these cases.
+     - The read data of each port. ``ram_1r1w`` also returns the old word
+       on a read of the word written in the same cycle.
+   * - channel settings
+     - a host write and a segmenter or normalizer read of the same channel
+       in one cycle
+     - The read returns the old setting, by the ``ram_2rw`` rule (the host
+       uses port A, the segmenter and normalizer port B, and only port A
+       writes). A new ``CHANNEL_CONTROL`` value therefore applies from the
+       first sample of the channel read after the write, in the current
+       row or the next, and which one is free. ``OPEN_LEVEL``, ``OFFSET``
+       and ``SCALE`` are written only while the channel is disabled, so a
+       read meeting such a write serves a disabled channel and has no
+       effect.
+     - The row in which a newly enabled channel is first seen open, which
+       may differ by one row. You should send settings between rows with
+       the link pipeline empty if the records must not depend on it.
+   * - channel settings
+     - a disable and samples of the same channel
+     - The segmenter takes no sample in the cycle of the disable. Samples
+       taken before it are processed with the channel enabled, and the
+       channel is cleared to phase ``unknown`` after them.
+     - The read open at the disable gets reason ``disabled``. No read of
+       the channel starts from a sample that follows the disable.
+   * - channel settings
+     - a match action write and a decision of a read of that channel
+     - The per-read table reads the action in stage R of the request that
+       decides. A write in that cycle gives the old action. A decision made
+       within a few cycles of the write may use either, and which one is
+       free.
+     - The decision field of the record (keep or eject) and the eject.
+   * - channel settings
+     - a host access during the fill after a core reset
+     - ``reg_req_ready`` stays low for the 2,048 cycles of the fill, so the
+       two never meet.
+     - The host port's command waits and is then carried out.
    * - target store
      - a host write and lane reads
-     - lane reads are never stalled. A host write uses lane 1's port of the
-       array it addresses (level columns or thresholds) and waits for a
+     - Lane reads are never stalled. A host write uses lane 1's port of
+       the array it addresses (level columns or thresholds) and waits for a
        cycle in which lane 1 leaves that port idle. Host writes go only to
        banks that are neither active nor bound, so no lane reads a level or
-       threshold being written
-   * - state slot of one channel and target
-     - a state load and a state store
-     - a job waits while either lane, its own included, holds a job of the
-       same channel and target, and a paused job is held until its store
-       has entered the memory port with all its beats. The port keeps order,
-       so a load always follows the store it depends on
-   * - ready-chunk FIFO
-     - a chunk whose read already has a chunk in the scheduler
-     - it waits at the head of the FIFO until every job of the earlier
-       chunk has retired, and every chunk behind it waits too
+       threshold being written.
+     - The reply to a ``LEVEL`` or ``THRESHOLD`` write comes once the write
+       is done. Writes to an active or bound bank answer status 1.
+   * - core counters
+     - a host read and an increment of the same counter in one cycle
+     - The read returns the count before the increment, and the increment
+       shows in the next read. Each counter has one source, which counts at
+       most one per cycle, so no count is lost. There is no clear, and only
+       a core reset sets the counters to 0.
+     - Counter values. A write to a counter answers status 2 and changes
+       nothing.
+   * - ``HOST_COUNTERS``
+     - a host read and a dropped frame or record in one cycle
+     - As for the core counters. Drops of the receive MAC and of the
+       command parser in one cycle are both counted.
+     - A write is ignored and answers status 0.
    * - trace memory
      - writes from both lanes in one cycle
-     - each target has its own memory bank, and the two lanes never hold
+     - Each target has its own memory bank, and the two lanes never hold
        jobs of the same channel and target, so each bank takes at most one
-       write per cycle. Clearing after an arm uses only cycles in which no
-       lane writes that bank
+       write per cycle. The clear after an arm uses only cycles in which no
+       lane writes that bank.
+     - Every trace entry read back equals the model.
    * - trace memory
      - a host read during capture
-     - returns 0, with the done bit of ``TRACE_CONTROL`` low
-   * - host port
+     - Returns 0.
+     - The done bit of ``TRACE_CONTROL`` is low.
+   * - trace memory
+     - an arm during a capture
+     - The arm waits until the capture ends, then clears the memory and
+       arms the new channel. Of two arms that wait, the later channel is
+       taken.
+     - The trace read back belongs to the next read of the channel armed
+       last.
+   * - trace memory
+     - a host read within 1,024 cycles (20.5 µs) of an arm, when the trace
+       is already done
+     - The clear takes 1,024 cycles per bank, more if lanes write. A trace
+       can be done before that only if the armed channel's next read finds
+       no entry. A read of an entry that the clear has not yet reached
+       returns that entry's value from the earlier trace.
+     - A non-zero entry where 0 is expected. You should wait 20.5 µs after
+       an arm before reading the trace.
+
+Per-read table and event queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table's requests pass the stages admit, C, R and E given in the
+specification (section Per-read table, subsection Pipeline). You see the
+table's order only through the records and counters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 38 24
+
+   * - Resource
+     - Requests
+     - Outcome
+     - What you can observe
+   * - per-read table
+     - two requests on one channel in consecutive cycles
+     - The later request sees every write of the earlier one, because the
+       last channel and entry writes and the write of stage E are
+       forwarded. A read start, event or read end waits in stage C while
+       stage R or E holds any request of the same channel, so for up to two
+       cycles.
+     - Records and counters equal those of the requests applied one at a
+       time in the order they were granted.
+   * - per-read table
+     - requests from several sources in one cycle
+     - A reset sweep goes first (a memory reset ahead of a link loss, and a
+       loss or memory reset during the sweep after a core reset needs none
+       of its own). Then a host disable, then a chunk overrun, a job
+       outcome and a chunk request in that order. Events alternate with
+       these three when both wait, and wait as long as a disable is queued.
+       No request is admitted while the record queue of four lacks room for
+       a record of every request in the pipeline, and events also wait for
+       room in the event store queue of four.
+     - Between reads, the order changes only the latency. Within one read
+       it decides the record in two cases. A disable or chunk overrun
+       waiting beside an outcome aborts the read first. A read end taken
+       before the deciding outcome leaves the read ended, so a decision to
+       eject sends no eject. Which of two requests that arrive within a few
+       cycles of each other is taken first is free.
+   * - per-read table
+     - outcomes from both lanes in one cycle
+     - The scheduler passes them on one per cycle, lane 0 first, and lane 1
+       waits.
+     - Nothing beyond the latency.
+   * - per-read table
+     - a commit and a read start written in one cycle
+     - The read binds to the bank active before the commit, and reads
+       started later bind to the committed bank. Either way a bank that a
+       read is bound to is locked from the next cycle.
+     - The record's bank field shows which bank the read used.
+   * - per-read table
+     - a chunk or outcome of a read that was aborted or decided meanwhile
+     - It does not change the record and still counts down the entry.
+     - One record per read. The entry and its bank are freed afterwards.
+   * - per-read table
+     - a host disable and events of the channel not yet in the table
+     - The disable goes ahead of every such event. Events and a read end
+       of the aborted read find no open entry and are ignored.
+     - The read open at the disable gets reason ``disabled``.
+   * - per-read table
+     - a disable or link loss while a read start of the channel is still
+       between the segmenter and the table
+     - The start reaches the table after the abort and opens a read, which
+       the read end that the segmenter emits while clearing the channel
+       closes at once. The read must be reported with reason ``disabled``
+       (``lost`` at a link loss) and count 0. As built, it gets reason
+       ``end`` with count 0, which is a listed miss.
+     - The record of that read: decision undecided, reason ``end`` (3),
+       count 0, no candidate.
+   * - per-read table and segmenter
+     - several host disables in quick succession
+     - Each waits in a queue of four in the segmenter and one of four in
+       the table. A disable that finds four waiting is lost in that queue,
+       although its register write answers status 0. Disables that arrive
+       while the segmenter clears every channel after a core reset or link
+       loss are dropped there, because the clearing covers them. The table
+       handles a disable in two cycles, so its queue fills only while a
+       sweep runs or the record queue is full.
+     - No count. A lost disable can leave the channel's read open in the
+       table, holding its entry and bank, or end it as an ordinary read
+       end. You should send at most four disables within 82 µs of a reset
+       or link loss.
+   * - per-read table
+     - a link loss or memory reset and every other request
+     - The sweep aborts every open and ended read with reason ``lost`` and
+       admits nothing else for 4,096 cycles (82 µs). A disable queued
+       meanwhile runs after it and finds nothing to abort.
+     - One record with reason ``lost`` for every unresolved read.
+   * - event ring of a channel
+     - a new read while both halves are held
+     - Each read entry owns one 1,024-byte half of its channel's ring and
+       writes only events 0 to 511 there. A half is written again only by a
+       read that took its entry after the entry was freed, so the ring never
+       overflows. A third read while both entries are held is aborted at
+       once, and none of its events are written.
+     - A record with reason ``overrun`` and ``OVERRUNS`` up by one, or
+       reason ``lost`` if the memory side is down.
+   * - ready-chunk FIFO
+     - a chunk that finds the FIFO full (1,024 chunks)
+     - The chunk's read is aborted with reason ``overrun``. A second chunk
+       that finds the FIFO full holds back its last event write until the
+       table has taken the first overrun, so none is lost.
+     - A record with reason ``overrun`` and ``OVERRUNS`` up by one each.
+   * - ready-chunk FIFO
+     - a chunk whose read already has a chunk in the scheduler
+     - It waits at the head of the FIFO until every job of the earlier
+       chunk has retired, and every chunk behind it waits too.
+     - Nothing beyond the latency.
+   * - state slot of one channel and target
+     - a state load and a state store
+     - A job waits while either lane, its own included, holds a job of the
+       same channel and target, and a paused job is held until its store
+       has entered the memory port with all its beats. The port keeps
+       order, so a load always follows the store it depends on.
+     - At ``mem_req_*``, the load of a slot comes after the store to it.
+
+Outputs and host port
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 38 24
+
+   * - Resource
+     - Requests
+     - Outcome
+     - What you can observe
+   * - eject transmitter
+     - several ejects close together
+     - The table gives at most one eject per cycle. Ejects are queued in
+       decision order, 64 deep, and sent one frame every 3.52 µs (80
+       half-bits and 8 of idle). An eject that finds 64 frames waiting is
+       not sent.
+     - Frames in record order. A dropped eject has eject-sent 0 in its
+       record and raises ``EJECTS_DROPPED``.
+   * - host port transmit side
+     - a command reply and a decision datagram ready at once
+     - They alternate. When both are ready, the datagram goes first unless
+       the last frame sent was a datagram.
+     - Frame order on ``rgmii_txd``.
+   * - host port receive side
+     - commands and ARP requests in quick succession
+     - Frames are handled one at a time in arrival order, and each reply
+       is sent before the next frame is handled. Frames wait in the 4 KiB
+       receive FIFO, and a frame that finds it full is dropped.
+     - Replies in command order. Frames dropped in ``HOST_COUNTERS``.
+   * - decision records
+     - records while nobody is subscribed, or while the transmit side is
+       in reset
+     - Without a subscriber the records are dropped. While the transmit
+       side is in reset they wait in the core, and the per-read table stops
+       taking requests once its record queue is full.
+     - Records dropped in ``HOST_COUNTERS``, or no loss.
+   * - register bus bridge (``clk_eth_tx`` to ``clk_core``)
      - a command while the core domain is in reset
-     - core registers answer status 3, and host-port registers are carried
-       out
+     - Core registers answer status 3 and the command is not carried out.
+       Host-port registers are carried out.
+     - Reply status 3.
+   * - register bus bridge
+     - a core reset during a register access
+     - The access is answered with status 3. A write may have been carried
+       out just before the reset cleared it.
+     - Reply status 3.
+   * - register bus bridge
+     - a command as the core reset ends
+     - An access whose request reaches the core side in its first four
+       cycles out of reset is answered with status 3 and not carried out.
+       Later accesses wait for the 2,048-cycle fill of the channel settings
+       and are then carried out.
+     - Reply status 3, or the access's own status after up to 41 µs.
+   * - register bus bridge
+     - an Ethernet transmit reset during a register access
+     - The core side finishes an access already on the register bus and
+       drops one not yet started. The reply is lost either way.
+     - No reply. The host repeats the command.
+
+Sensor link
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 38 24
+
+   * - Resource
+     - Requests
+     - Outcome
+     - What you can observe
+   * - row bridge of the link receiver
+     - a row start while both rows of the bridge are unread
+     - The row is dropped whole. A slot is freed when the core takes the
+       last sample of its row, and the link side sees that a few link
+       cycles later, so a row that starts just after may still be dropped.
+     - ``ROWS_DROPPED`` up by one. None of the row's samples reach the
+       segmenter, and ``ROWS_RECEIVED`` does not count it.
+   * - row bridge of the link receiver
+     - a row start while a row is still being received
+     - The earlier row is dropped, and the new row is received if the
+       bridge has room.
+     - ``ROWS_DROPPED`` up by one for the cut row.
+   * - row bridge of the link receiver
+     - rows while the bridge is closed for a link or core reset
+     - They are neither passed on nor counted.
+     - No change of either row counter.

@@ -653,7 +653,7 @@ the middle of a write or a read, an access in the first cycle after each
 reset, and core resets with long reads in flight. It then replays the
 full-load pattern of the architecture (per 97.7 core cycles one 13-beat
 state load, one 13-beat state store and one masked one-beat event write,
-and a 17-beat chunk read per 1,562 core cycles) for 300 µs. At COMMIT it
+and a 17-beat chunk read per 1,562 core cycles) for 300 µs. At 84d34d5 it
 passed in Icarus and in Verilator on seeds 1 to 5 (``MEMORY_SEED``), with
 the SDRAM busy with an open row, a precharge or a refresh on 49.3 % to
 49.8 % of its cycles against the 52 % that the architecture budgets. The read window of
@@ -759,7 +759,7 @@ The budget relies on the following:
   the whole design (``nextpnr-ecp5 --write``). For each of the eleven pins
   it finds the pad, the I/O logic cell that faces it, the DDR mode, the
   receive or transmit data ports in use, the site next to the pad and the
-  clock. At COMMIT all eleven pins pass on the packed netlist of
+  clock. At 84d34d5 all eleven pins pass on the packed netlist of
   ``make -C syn/top synth``, written by ``nextpnr-ecp5 --85k --package
   CABGA381 --speed 8 --pack-only --json build/top/synth/levanter_top.json
   --lpf constraints/levanter.lpf --write packed.json`` and checked by
@@ -793,13 +793,14 @@ seed n to ``build/top/pnr_seedn/``.
    * - ``make -C syn/top pack``
      - ``pack/nextpnr.log``, the netlist packed for the device
    * - ``make -C syn/top route SEED=n``
-     - ``nextpnr.log``, ``report.json``, the routed netlist and
-       configuration, ``floorplan.json`` (regions as placed) and
-       ``crossings.json``
+     - ``nextpnr.log``, ``report.json``, ``floorplan.json`` (the
+       regions), ``placed.json`` (the placement before routing), the routed
+       netlist and configuration, and ``crossings.json``
    * - ``make -C syn/top pnr SEED=n``
      - ``timing.txt`` (every clock against its target with its worst path,
-       and hold), ``placement.png``, ``io_registers.txt`` and
-       ``crossings.txt``, and a pass only if all of them pass
+       and hold), ``placement.png`` (drawn before routing if routing did not
+       finish), ``io_registers.txt`` and ``crossings.txt``, and a pass only
+       if all of them pass
    * - ``make -C syn/top bit SEED=n``
      - ``bit/levanter_top.bit``, packed whether or not timing is met
    * - ``make -C syn/top hold-canary``

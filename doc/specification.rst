@@ -602,6 +602,39 @@ FIFO full, aborts that read as undecided with reason ``overrun`` and
 increments ``OVERRUNS``. The channel goes on with its other read and with
 later reads, and the design never hangs.
 
+Above the specified load the link can also lose rows. In a synchronized
+wave, where every channel starts a read in the same row and gives one event
+per five samples, all 2,048 channels complete a group of four events in the
+same row, once every 20 rows. Their
+event writes then wait at the memory port behind the state stores of the
+first-chunk jobs, which keep the port busy. The per-read table's event store
+queue fills, the table stops taking events, and the segmenter stops taking
+samples for more than two row times. The link receiver's bridge fills, and
+a row that starts while both of its rows are unread is dropped whole and
+counted in ``ROWS_DROPPED``. None of its samples reach a channel, so the
+open reads of every channel miss that row. This is the behaviour above the
+specified load, and at full load no row is dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``OVERRUNS``
+     - ``ROWS_DROPPED``
+     - Other records
+   * - overload: every channel starts a read of 128 events in row 10, so
+       2,048 chunks become ready in row 330
+     - 898
+     - 6 (rows 332 to 335, 356 and 357)
+     - 1,150 of 1,150 equal to the model run on the rows taken, no hang
+   * - full load: 2,048 channels at one event per five samples, 3,200 rows
+     - 0
+     - 0
+     - 2,071 of 2,071 equal to the model
+
+The runs are ``tests/full_load/run.sh overload`` and
+``tests/full_load/run.sh full_load`` on the RTL of e52407a.
+
 Domain resets
 -------------
 
@@ -664,29 +697,73 @@ Link loss and relock
 
 The link monitor runs in the core domain and watches a toggle that the
 receiver flips on every eighth word marker. It declares the link down after
-50 core cycles (1 µs) without a toggle, or when the link PLL loses lock. It
-then holds the link domain in reset until the link PLL has been locked for
-5,000 core cycles (100 µs), which is longer than the 10 µs that the link
-reset needs, and re-arms its 1 µs watch at the first marker after release.
-A host reset of the link domain stops the markers and trips the monitor in
-the same way, and the monitor releases on lock alone, so the link cannot
-stay down for good.
+50 core cycles (1 µs) without a toggle, when the link PLL loses lock, or
+when the link domain is reset, however short that reset is. It then holds
+the link domain in reset until the link PLL has been locked for 5,000 core
+cycles (100 µs), which is longer than the 10 µs that the link reset needs,
+and re-arms its 1 µs watch at the first marker after release. The monitor
+releases on lock alone, so a host reset of the link cannot keep the link
+down for good.
 
 At a loss the per-read table aborts every open and ended read with reason
 ``lost`` in a sweep of 4,096 entries (82 µs), and the segmenter puts every
-channel in phase ``unknown``. For a channel in phase ``read`` the segmenter
-also emits a read end, after the channel's earlier records, so that a read
-start still in flight toward the table is closed and cannot hold its entry
-and bank. Such a read is undecided with reason ``end`` and event count 0.
-With every channel in a read the segmenter refuses samples for 6,128 cycles
-(123 µs) in a scratch run with the table taking one event per cycle, and an
-estimated 8,200 cycles (164 µs) when other table requests alternate with
-events. That is before the first row after relock can be complete (100 µs
-hold and 82 µs for a row), so no sample of the relocked link reaches a
-channel before it has been cleared. Reads open at a loss are not resumed.
-A disable is handled in the same way for its channel. Disables wait in a
-queue of four in the segmenter, and disables that arrive while a link-loss
-clearing is pending or running are covered by it.
+channel in phase ``unknown``. Reads open at a loss are not resumed. For a
+channel in phase ``read`` the segmenter also emits a read end, after the
+channel's earlier records. With every channel in a read these are 2,048
+read ends, which the table takes after its sweep, one per cycle or one in
+two cycles when other requests alternate with them. The segmenter therefore
+refuses samples for 82 µs plus 2,048 to 4,096 cycles (123 to 164 µs) after
+the loss. The first row after relock cannot be complete earlier than 182 µs
+after lock (the 100 µs hold and 82 µs for a row), so no sample of the
+relocked link reaches a channel before it has been cleared. A disable is
+handled in the same way for its channel. Disables wait in a queue of four
+in the segmenter, and disables that arrive while a link-loss clearing is
+pending or running are covered by it.
+
+A read start that is still between the segmenter and the table at the loss
+reaches the table after the sweep and opens a read. The read end that the
+segmenter emits while clearing the channel follows it, so the read cannot
+hold its entry and bank. Such a read must be reported like every other read
+open at the loss, undecided with reason ``lost`` (``disabled`` after a
+disable) and event count 0. As built, the design gives it reason ``end``
+with event count 0. The top-level scenarios ``start_in_flight`` and
+``start_in_flight_disable`` check this case and fail at 133d226.
+
+Alignment must resume within 10 ms of relock, and 10 ms stays the limit. The
+part of the relock that the design controls takes 0.205 ms from lock to the
+first sample at the segmenter. The first aligned chunk takes far longer,
+because of the read rules and not of the design's timing:
+
+- Reads open at the loss are not resumed, and every channel restarts in
+  phase ``unknown``, so a new read needs an open-pore sample and then a
+  blocked one. The earliest read start is the second sample after relock,
+  about 0.4 ms after lock.
+- A read's first chunk exists only when its 64th event closes, and 64 events
+  of at least 5 samples each at 5 kHz take 64 × 5 ÷ 5 kHz = 64 ms.
+
+No chunk can therefore be aligned earlier than about 64.4 ms after lock,
+and the relock run aligned its first chunk 66.2 ms after lock (2.2 ms to the
+first read start, 64 ms of events and 7 µs in a lane). The 10 ms figure for
+the first aligned chunk cannot be met by these rules and is recorded as
+missed. It is met for the first sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step of the relock run
+     - Time from lock
+   * - link reset released, link up
+     - 0.100 ms
+   * - first sample to the segmenter
+     - 0.205 ms
+   * - first read start
+     - 2.193 ms
+   * - first chunk given to a lane, and aligned
+     - 66.193 ms, 66.200 ms (limit 10 ms, missed)
+
+The run is ``tests/full_load/run.sh relock`` on the RTL of e52407a, with
+the forwarded clock stopped for 50 µs half way through row 600 while every
+channel was in a read.
 
 Full load
 ---------

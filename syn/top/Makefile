@@ -1,11 +1,11 @@
 # Levanter prototype build
 
+SHELL := /bin/bash
+
 ROOT   := $(abspath ../..)
 BUILD_DIR ?= $(ROOT)/build
 BUILD  := $(BUILD_DIR)/top
 CELLS  := $(shell yosys-config --datdir)/ecp5
-SEED   ?= 1
-PLACER ?= static
 
 # packages first, for Icarus
 PACKAGES := $(wildcard $(ROOT)/rtl/read_filter/*_pkg.sv $(ROOT)/rtl/shell/eth/*_pkg.sv)
@@ -19,12 +19,13 @@ LPF := $(ROOT)/constraints/levanter.lpf
 SIM_PRIMITIVES := $(wildcard $(ROOT)/tests/sim_primitives/*.v)
 
 SYNTH_OPTIONS  ?= -abc9 -nowidelut
-SYNTH_SETTINGS := yosys synth_ecp5 -top levanter_top $(SYNTH_OPTIONS)
-ROUTER ?= router2
-THREADS ?= 4
-PNR_SETTINGS   := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) --router $(ROUTER) --seed $(SEED)
+SYNTH_SCRIPT   := read_verilog -lib $(CELLS)/cells_sim.v; \
+  read_slang --top levanter_top -v $(CELLS)/cells_bb.v $(RTL); \
+  hierarchy -check -top levanter_top; \
+  synth_ecp5 -top levanter_top $(SYNTH_OPTIONS) -json $(BUILD)/synth/levanter_top.json; \
+  tee -o $(BUILD)/synth/utilisation.txt stat
 
-.PHONY: all lint pins synth pack pnr bit memory-test clean
+.PHONY: all lint pins synth pack route pnr bit hold-canary memory-test clean
 
 all: bit
 
@@ -41,21 +42,16 @@ lint:
 	  read_slang --top levanter_top -v $(CELLS)/cells_bb.v $(RTL); hierarchy -check -top levanter_top"
 	@echo "lint: done"
 
-# check every pin against the device database
+# check every pin against the pin table and the device database
 pins:
-	python3 check_pins.py $(LPF) $(ROOT)/rtl/shell/levanter_top.sv
+	python3 check_pins.py $(LPF) $(ROOT)/rtl/shell/levanter_top.sv $(ROOT)/doc/pins.rst
 
 synth:
 	@mkdir -p $(BUILD)/synth
-	@if python3 stamp.py changed $(BUILD)/synth/stamp "$(SYNTH_SETTINGS)" $(RTL) Makefile; then \
+	@if python3 stamp.py changed $(BUILD)/synth/stamp "$(SYNTH_SCRIPT)" $(RTL); then \
 	  echo "synth: running yosys, log in $(BUILD)/synth/yosys.log"; \
-	  yosys -q -l $(BUILD)/synth/yosys.log -p " \
-	    read_verilog -lib $(CELLS)/cells_sim.v; \
-	    read_slang --top levanter_top -v $(CELLS)/cells_bb.v $(RTL); \
-	    hierarchy -check -top levanter_top; \
-	    synth_ecp5 -top levanter_top $(SYNTH_OPTIONS) -json $(BUILD)/synth/levanter_top.json; \
-	    tee -o $(BUILD)/synth/utilisation.txt stat" \
-	  && python3 stamp.py save $(BUILD)/synth/stamp "$(SYNTH_SETTINGS)" $(RTL) Makefile; \
+	  yosys -q -l $(BUILD)/synth/yosys.log -p "$(SYNTH_SCRIPT)" \
+	  && python3 stamp.py save $(BUILD)/synth/stamp "$(SYNTH_SCRIPT)" $(RTL); \
 	else \
 	  echo "synth: inputs unchanged"; \
 	fi
@@ -69,46 +65,87 @@ pack: synth pins
 	@grep -A8 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -n 9
 	@echo "pack: 1 passed, 0 failed"
 
-# Place and route one seed. Timing is not allowed to fail, so nextpnr's exit
-# code says whether every clock met. The placement picture, the crossing
-# check and the record are made either way, and the target fails afterwards.
+# Place and route one seed. Timing may not fail and every I/O must be
+# constrained, so neither --timing-allow-fail nor --lpf-allow-unconstrained
+# is given. A run is stopped after PNR_TIMEOUT and then counts as not routed.
+SEED      ?= 1
+PLACER    ?= static
+ROUTER    ?= router2
+THREADS   ?= 4
+FLOORPLAN ?= floorplan.py
+PNR_TIMEOUT ?= 80m
 PNR := $(BUILD)/pnr_seed$(SEED)
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) --router $(ROUTER) \
+  --threads $(THREADS) --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
+PNR_INPUTS := $(BUILD)/synth/levanter_top.json $(LPF) crossings_dump.py placement_dump.py \
+  $(if $(FLOORPLAN),$(FLOORPLAN) units.py)
 
-pnr: synth pins
+route: synth pins
 	@mkdir -p $(PNR)
-	@if python3 stamp.py changed $(PNR)/stamp "$(PNR_SETTINGS)" \
-	    $(BUILD)/synth/levanter_top.json $(LPF) place_png.py crossings_dump.py Makefile; then \
-	  echo "pnr: running nextpnr, seed $(SEED), log in $(PNR)/nextpnr.log"; \
-	  CROSSINGS_OUT=$(PNR)/crossings.json \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) --router $(ROUTER) --threads $(THREADS) --seed $(SEED) \
+	@if python3 stamp.py changed $(PNR)/stamp "$(NEXTPNR)" $(PNR_INPUTS); then \
+	  echo "route: running nextpnr, seed $(SEED), log in $(PNR)/nextpnr.log"; \
+	  rm -f $(PNR)/levanter_top_routed.json $(PNR)/levanter_top.config $(PNR)/crossings.json $(PNR)/placed.json; \
+	  nextpnr-ecp5 --version > $(PNR)/version.txt 2>&1; \
+	  FLOORPLAN_OUT=$(PNR)/floorplan.json PLACEMENT_OUT=$(PNR)/placed.json CROSSINGS_OUT=$(PNR)/crossings.json \
+	  timeout $(PNR_TIMEOUT) $(NEXTPNR) \
 	    --json $(BUILD)/synth/levanter_top.json --lpf $(LPF) \
 	    --textcfg $(PNR)/levanter_top.config \
 	    --write $(PNR)/levanter_top_routed.json \
 	    --report $(PNR)/report.json --detailed-timing-report \
-	    --post-route crossings_dump.py \
+	    --pre-route placement_dump.py --post-route crossings_dump.py \
 	    -l $(PNR)/nextpnr.log -q; \
 	  echo $$? > $(PNR)/exit_code; \
-	  python3 stamp.py save $(PNR)/stamp "$(PNR_SETTINGS)" \
-	    $(BUILD)/synth/levanter_top.json $(LPF) place_png.py crossings_dump.py Makefile; \
+	  python3 stamp.py save $(PNR)/stamp "$(NEXTPNR)" $(PNR_INPUTS); \
 	else \
-	  echo "pnr: inputs unchanged"; \
+	  echo "route: inputs unchanged, seed $(SEED)"; \
 	fi
-	@grep -E "Max frequency|Max delay" $(PNR)/nextpnr.log | tail -n 20 | tee $(PNR)/timing.txt
-	@if [ -f $(PNR)/levanter_top_routed.json ]; then \
-	  python3 place_png.py $(PNR)/levanter_top_routed.json $(PNR)/placement.png; fi
-	python3 check_crossings.py $(PNR)/crossings.json | tee $(PNR)/crossings.txt
-	@test "$$(cat $(PNR)/exit_code)" = 0 || { echo "pnr: nextpnr failed, see $(PNR)/nextpnr.log"; exit 1; }
 
-bit: pnr
+# Check one routed seed: timing with hold, picture, I/O registers and
+# crossings. Every check runs, and the target fails afterwards if any failed.
+pnr: route
+	@failed=0; \
+	python3 timing_report.py $(PNR)/nextpnr.log $(PNR)/version.txt $(PNR)/exit_code > $(PNR)/timing.txt; \
+	  status=$$?; cat $(PNR)/timing.txt; [ $$status = 0 ] || failed=1; \
+	if [ -f $(PNR)/levanter_top_routed.json ]; then \
+	  python3 place_png.py $(PNR)/levanter_top_routed.json $(PNR)/placement.png $(PNR)/floorplan.json; \
+	  python3 check_io_registers.py $(PNR)/levanter_top_routed.json > $(PNR)/io_registers.txt; \
+	  status=$$?; grep -v " ok " $(PNR)/io_registers.txt; [ $$status = 0 ] || failed=1; \
+	else \
+	  echo "pnr: FAIL no routed netlist, so no I/O register check"; failed=1; \
+	  [ ! -f $(PNR)/placed.json ] || \
+	    python3 place_png.py $(PNR)/placed.json $(PNR)/placement.png $(PNR)/floorplan.json; \
+	fi; \
+	python3 check_crossings.py $(PNR)/crossings.json > $(PNR)/crossings.txt; \
+	  status=$$?; tail -n 1 $(PNR)/crossings.txt; [ $$status = 0 ] || failed=1; \
+	if [ $$failed = 0 ]; then echo "pnr: seed $(SEED) PASS"; else echo "pnr: seed $(SEED) FAIL, see $(PNR)"; exit 1; fi
+
+# pack the routed seed whether or not it met timing
+bit: route
 	@mkdir -p $(BUILD)/bit
+	@test -f $(PNR)/levanter_top.config || { echo "bit: FAIL seed $(SEED) has no routed configuration"; exit 1; }
 	@if python3 stamp.py changed $(BUILD)/bit/stamp "ecppack" $(PNR)/levanter_top.config; then \
-	  echo "bit: running ecppack"; \
+	  echo "bit: running ecppack on seed $(SEED)"; \
 	  ecppack --input $(PNR)/levanter_top.config --bit $(BUILD)/bit/levanter_top.bit \
 	  && python3 stamp.py save $(BUILD)/bit/stamp "ecppack" $(PNR)/levanter_top.config; \
 	else \
 	  echo "bit: inputs unchanged"; \
 	fi
 	@ls -l $(BUILD)/bit/levanter_top.bit
+
+# Show that this nextpnr reports hold violations when there are some. The
+# canary's clock is kept off the global network, so its skew breaks hold.
+CANARY := $(BUILD)/hold_canary
+CANARY_GLOBALS ?= --no-promote-globals
+
+hold-canary:
+	@mkdir -p $(CANARY)
+	@echo "hold-canary: synthesizing and routing a shift register with a fabric clock"
+	yosys -q -p "synth_ecp5 -top hold_canary -json $(CANARY)/hold_canary.json" $(ROOT)/tests/cases/hold_canary.v
+	nextpnr-ecp5 --version > $(CANARY)/version.txt 2>&1
+	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer static --router router2 --seed 1 $(CANARY_GLOBALS) \
+	  --json $(CANARY)/hold_canary.json --lpf $(ROOT)/tests/cases/hold_canary.lpf \
+	  -l $(CANARY)/nextpnr.log -q > /dev/null 2>&1; echo $$? > $(CANARY)/exit_code
+	python3 timing_report.py --expect-hold $(CANARY)/nextpnr.log $(CANARY)/version.txt $(CANARY)/exit_code
 
 # memory port testbench, in Icarus and in Verilator
 MEMORY_TB := $(ROOT)/tests/shell/memory_tb.sv $(ROOT)/tests/shell/sdram_model.sv \

@@ -23,6 +23,12 @@ FLOP_INPUTS = {"DI", "M", "LSR"}
 failed = []
 
 
+def stop(message):
+    # print on stdout, so that the saved report shows why the check stopped
+    print(message)
+    sys.exit(1)
+
+
 def fail(message):
     failed.append(message)
     print(f"crossings: FAIL {message}")
@@ -44,11 +50,11 @@ def clock_to_q(report_path):
     try:
         report = json.load(open(report_path))
     except (OSError, ValueError) as error:
-        sys.exit(f"crossings: FAIL cannot read the timing report {report_path}: {error}")
+        stop(f"crossings: FAIL cannot read the timing report {report_path}: {error}")
     delays = [segment["delay"] for path in report.get("critical_paths", []) for segment in path.get("path", [])
               if segment.get("type") == "clk-to-q" and segment.get("from", {}).get("port") == "Q"]
     if not delays:
-        sys.exit(f"crossings: FAIL no flop clock-to-Q in {report_path}")
+        stop(f"crossings: FAIL no flop clock-to-Q in {report_path}")
     return max(delays)
 
 
@@ -59,7 +65,7 @@ def is_logic(cell):
 
 def main():
     if len(sys.argv) not in (2, 3):
-        sys.exit("usage: check_crossings.py crossings.json [report.json]")
+        stop("crossings: FAIL usage: check_crossings.py crossings.json [report.json]")
     dump_path = sys.argv[1]
     report_path = sys.argv[2] if len(sys.argv) == 3 else os.path.join(os.path.dirname(dump_path), "report.json")
 
@@ -67,12 +73,12 @@ def main():
     try:
         dump = json.load(open(dump_path))
     except (OSError, ValueError) as error:
-        sys.exit(f"crossings: FAIL cannot read {dump_path}: {error}")
+        stop(f"crossings: FAIL cannot read {dump_path}: {error}")
     if not isinstance(dump, dict) or not all(key in dump for key in ("arcs", "unclassified", "clocks")):
-        sys.exit(f"crossings: FAIL {dump_path} is not a crossing dump")
+        stop(f"crossings: FAIL {dump_path} is not a crossing dump")
     arcs = dump["arcs"]
     if not arcs:
-        sys.exit("crossings: FAIL no crossing arcs in the dump")
+        stop("crossings: FAIL no crossing arcs in the dump")
     tco = clock_to_q(report_path)
     print(f"crossings: {len(arcs)} arcs, flop clock-to-Q {tco:.3f} ns from {report_path}")
 
@@ -172,4 +178,4 @@ if __name__ == "__main__":
     try:
         main()
     except (KeyError, TypeError, ValueError) as error:
-        sys.exit(f"crossings: FAIL malformed dump: {error!r}")
+        stop(f"crossings: FAIL malformed dump: {error!r}")

@@ -1,26 +1,22 @@
 #!/usr/bin/env python3
 """Draw the placement in a routed nextpnr JSON as a PNG.
 
-place_png.py ROUTED_JSON PNG
+place_png.py ROUTED_JSON PNG [FLOORPLAN_JSON]
 """
 import json
+import os
 import re
 import struct
 import sys
 import zlib
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from units import COLOURS as UNIT_COLOURS, unit_of  # noqa: E402
+
 SCALE = 4
+OTHER = (120, 120, 120)
 
 # logic is coloured by the unit that owns most cells of a tile
-UNITS = [
-    (r"filter\.g_lane\[0\]", (40, 90, 200)),
-    (r"filter\.g_lane\[1\]", (110, 170, 240)),
-    (r"filter\.u_(read_table|chunk_scheduler|event_queue|memory_port)", (40, 160, 70)),
-    (r"filter\.u_(target_store|trace_capture)", (150, 210, 110)),
-    (r"filter\.", (230, 200, 40)),
-    (r"host\.", (200, 90, 160)),
-    (r"(sdram|bridge)\.", (120, 70, 40)),
-]
 LOGIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
 COLOURS = {
     "TRELLIS_COMB": (60, 110, 200),
@@ -50,7 +46,7 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) not in (3, 4):
         sys.exit(__doc__)
     design = json.load(open(sys.argv[1]))
     cells = next(iter(design["modules"].values()))["cells"]
@@ -59,7 +55,8 @@ def main():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
         match = re.match(r"X(\d+)/Y(\d+)/", bel)
         if match:
-            places.append((int(match.group(1)), int(match.group(2)), cell["type"], name))
+            source = cell.get("attributes", {}).get("src", "")
+            places.append((int(match.group(1)), int(match.group(2)), cell["type"], unit_of(name, source)))
     if not places:
         sys.exit("place_png: no placed cells in " + sys.argv[1])
     width = (max(p[0] for p in places) + 1) * SCALE
@@ -67,22 +64,37 @@ def main():
     pixels = bytearray([245] * (width * height * 3))
     # count the owning unit of the logic cells in each tile
     votes = {}
-    for x, y, kind, name in places:
+    for x, y, kind, unit in places:
         if kind in LOGIC:
-            unit = next((index for index, (pattern, _) in enumerate(UNITS) if re.match(pattern, name)), len(UNITS))
             tile = votes.setdefault((x, y), {})
             tile[unit] = tile.get(unit, 0) + 1
-    for x, y, kind, name in places:
+    for x, y, kind, unit in places:
         if kind in LOGIC:
             tile = votes[(x, y)]
-            unit = max(tile, key=tile.get)
-            colour = UNITS[unit][1] if unit < len(UNITS) else (120, 120, 120)
+            owner = max(tile, key=tile.get)
+            colour = UNIT_COLOURS.get(owner, OTHER)
         else:
-            colour = COLOURS.get(kind, (120, 120, 120))
+            colour = COLOURS.get(kind, OTHER)
         for dy in range(SCALE - 1):
             for dx in range(SCALE - 1):
                 offset = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
                 pixels[offset:offset + 3] = bytes(colour)
+    # outline the applied floorplan regions in their unit's colour
+    if len(sys.argv) == 4 and os.path.exists(sys.argv[3]):
+        regions = json.load(open(sys.argv[3]))["regions"]
+        for unit, region in regions.items():
+            if not region.get("applied", True):
+                continue
+            x0, y0, x1, y1 = region["box"]
+            colour = bytes(UNIT_COLOURS.get(unit, OTHER))
+            left, top = x0 * SCALE, y0 * SCALE
+            right, bottom = (x1 + 1) * SCALE - 1, (y1 + 1) * SCALE - 1
+            for px in range(left, right + 1):
+                for py in (top, bottom):
+                    pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = colour
+            for py in range(top, bottom + 1):
+                for px in (left, right):
+                    pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = colour
     write_png(sys.argv[2], width, height, pixels)
     print(f"place_png: {len(places)} cells drawn in {sys.argv[2]}")
 

@@ -48,27 +48,15 @@ module tb_full_load;
     .rgmii_txd    (rgmii_txd)
   );
 
-  // SDRAM data bus on the board. The pad cell models have no delay, so the
-  // part's read data is returned 5.5 ns late, which is the clock to pad
-  // (4.5 ns) and two flights (0.5 ns each) of the SDRAM timing budget. Every
-  // output has that delay, so the part sees its commands and write data as
-  // before. Without it the controller takes each read word after the part
-  // has let go of it, which shows only at the last word of a column run.
-  localparam realtime BOARD_DELAY = 5.5;
+  wire [31:0] sdram_dq_part;
 
-  wire  [31:0] sdram_dq_part;
-  logic [31:0] return_data = '0;
-  logic [3:0]  return_enable = '0;
-
-  // The delayed values are taken when they land, which is safe because
-  // each holds for a whole memory cycle (7.5 ns).
-  always @(sdram.dq_value) return_data <= #(BOARD_DELAY) sdram.dq_value;
-  always @(sdram.dq_enable) return_enable <= #(BOARD_DELAY) sdram.dq_enable;
-
-  assign sdram_dq_part = !dut.sdram_io.data_pins[0].tristate ? sdram_dq : 32'bz;
-  for (genvar b = 0; b < 4; b++) begin : g_return
-    assign sdram_dq[8*b +: 8] = return_enable[b] ? return_data[8*b +: 8] : 8'bz;
-  end
+  sdram_board board (
+    .fpga_dq     (sdram_dq),
+    .part_dq     (sdram_dq_part),
+    .fpga_drives (!dut.sdram_io.data_pins[0].tristate),
+    .part_value  (sdram.dq_value),
+    .part_enable (sdram.dq_enable)
+  );
 
   sdram_model sdram (
     .clk   (sdram_clk),

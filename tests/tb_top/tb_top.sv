@@ -48,6 +48,16 @@ module tb_top;
     .rgmii_txd    (rgmii_txd)
   );
 
+  wire [31:0] sdram_dq_part;
+
+  sdram_board board (
+    .fpga_dq     (sdram_dq),
+    .part_dq     (sdram_dq_part),
+    .fpga_drives (!dut.sdram_io.data_pins[0].tristate),
+    .part_value  (sdram.dq_value),
+    .part_enable (sdram.dq_enable)
+  );
+
   sdram_model sdram (
     .clk   (sdram_clk),
     .cke   (sdram_cke),
@@ -58,7 +68,7 @@ module tb_top;
     .ba    (sdram_ba),
     .a     (sdram_a),
     .dqm   (sdram_dqm),
-    .dq    (sdram_dq)
+    .dq    (sdram_dq_part)
   );
 
   eject_decoder ejects (.eject(eject));

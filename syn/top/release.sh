@@ -1,0 +1,113 @@
+#!/usr/bin/env bash
+# Release build and summary
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+BUILD_DIR=${BUILD_DIR:-$ROOT/build}
+OUT=$BUILD_DIR/release
+SEEDS=${SEEDS:-1 2 3 4}
+COMMITTED_SEED=${COMMITTED_SEED:-1}
+OTHER_TARGETS=${OTHER_TARGETS:-full-load coverage netlist-smoke four-state}
+export BUILD_DIR
+mkdir -p "$OUT"
+rows=()
+failed=0
+
+# record one result row
+result() {
+    rows+=("| $1 | $2 | $3 |")
+    echo "release: $1 $2 $3"
+    [ "$2" = pass ] || failed=1
+}
+
+# run a make target, log in OUT, return its status
+stage() {
+    local name=$1
+    shift
+    echo "release: $name"
+    make "$@" > "$OUT/$name.log" 2>&1
+}
+
+# synthesis and pins
+if stage synth -C "$ROOT/syn/top" synth; then
+    figures=$(grep -E "^ +[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|CCU2C)$" "$BUILD_DIR/top/synth/utilisation.txt" \
+        | awk '{printf "%s%s %s", sep, $1, $2; sep=", "}')
+    result synthesis pass "$figures"
+else
+    result synthesis fail "see synth.log"
+fi
+if stage pins -C "$ROOT/syn/top" pins; then
+    result pins pass "$(grep -o '[0-9]* ports checked' "$OUT/pins.log")"
+else
+    result pins fail "$(grep -c ERROR "$OUT/pins.log") errors, see pins.log"
+fi
+
+# the hold report must be seen to work on this nextpnr
+if stage hold-canary -C "$ROOT/syn/top" hold-canary; then
+    result "hold canary" pass "$(grep -o '[0-9]* violations reported.*' "$OUT/hold-canary.log")"
+else
+    result "hold canary" fail "$(grep -E 'FAIL|ERROR' "$OUT/hold-canary.log" | tail -n 1)"
+fi
+
+# the seeds side by side, one core each
+echo "release: place and route, seeds $SEEDS"
+for seed in $SEEDS; do
+    make -C "$ROOT/syn/top" route SEED="$seed" THREADS=1 > "$OUT/route-seed$seed.log" 2>&1 &
+done
+wait
+for seed in $SEEDS; do
+    pnr=$BUILD_DIR/top/pnr_seed$seed
+    if stage "pnr-seed$seed" -C "$ROOT/syn/top" pnr SEED="$seed" THREADS=1; then status=pass; else status=fail; fi
+    clocks=$(grep -E "^timing: (PASS|FAIL) [a-z_]+ [0-9.]+ MHz" "$pnr/timing.txt" \
+        | awk '{printf "%s%s %s MHz %s", sep, $3, $4, $2; sep=", "}')
+    hold=$(grep -E "^timing: (PASS|FAIL) hold" "$pnr/timing.txt" | cut -d' ' -f2-)
+    if grep -q "Routing complete" "$pnr/nextpnr.log" 2>/dev/null; then
+        routed=routed
+    elif [ "$(cat "$pnr/exit_code" 2>/dev/null)" = 124 ]; then
+        routed="not routed, stopped by the time limit"
+    else
+        routed="not routed, nextpnr exit code $(cat "$pnr/exit_code" 2>/dev/null || echo missing)"
+    fi
+    crossings=$(tail -n 1 "$pnr/crossings.txt" 2>/dev/null | sed 's/^crossings: //')
+    registers=$(tail -n 1 "$pnr/io_registers.txt" 2>/dev/null | sed 's/^io-registers: //')
+    result "seed $seed" $status "$routed; ${clocks:-no clock figures}; ${hold:-no hold result}; \
+crossings ${crossings:-not checked}; I/O registers ${registers:-not checked}"
+done
+
+# bitstream of the committed seed
+if stage bit -C "$ROOT/syn/top" bit SEED="$COMMITTED_SEED" THREADS=1; then
+    result bitstream pass "seed $COMMITTED_SEED, $(stat -c %s "$BUILD_DIR/top/bit/levanter_top.bit") bytes"
+else
+    result bitstream fail "see bit.log"
+fi
+
+# release checks of the other flows, each a target of the top Makefile
+for target in $OTHER_TARGETS; do
+    if stage "$target" -C "$ROOT" "$target"; then
+        result "$target" pass "$(grep -E 'passed|PASS' "$OUT/$target.log" | tail -n 1)"
+    elif grep -q "No rule to make target '$target'" "$OUT/$target.log"; then
+        result "$target" fail "target missing"
+    else
+        result "$target" fail "$(grep -E 'failed|FAIL|Error' "$OUT/$target.log" | tail -n 1)"
+    fi
+done
+
+# summary
+commit=$(git -C "$ROOT" rev-parse --short HEAD 2>/dev/null || echo "not a git checkout")
+dirty=$(git -C "$ROOT" status --porcelain --untracked-files=no 2>/dev/null | head -n 1)
+{
+    echo "# Release results"
+    echo
+    echo "Made by \`make release\` at $commit${dirty:+ with uncommitted changes}, seeds $SEEDS, committed seed $COMMITTED_SEED."
+    echo
+    echo "| Result | Status | Figures |"
+    echo "|---|---|---|"
+    printf '%s\n' "${rows[@]}"
+} > "$OUT/summary.md"
+echo "release: summary in $OUT/summary.md"
+if [ $failed = 0 ]; then
+    echo "release: PASS"
+else
+    echo "release: FAIL"
+    exit 1
+fi

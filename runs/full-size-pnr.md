@@ -128,3 +128,115 @@ so the comparison is rough. The memory clock's worst path is gone (54.3 to
 141.6 MHz estimated), while the core and Ethernet transmit clocks are not
 yet improved; the core clock's next limit is the
 read table's read-modify-write loop (57.9 MHz out of context).
+
+## Third run, floorplan and sign-off checks
+
+Commit e52407a (the same RTL as c7a1143) was synthesized again with the new
+flow and placed and routed on four seeds side by side, one core each, with
+the floorplan script, the timing report with hold, the I/O register check
+and the crossing check. The flow files were those of COMMIT, less the
+placement dump before routing (`placement_dump.py`) and two summary lines of
+`release.sh`, which came after the run, on a copy of the e52407a tree
+(`git archive`).
+
+```sh
+make -C syn/top synth                      # the same netlist as HEAD's own Makefile, byte for byte
+make -C syn/top pnr SEED=n THREADS=1       # n = 1 to 4, side by side
+```
+
+No seed routed. Placement took 9 to 13 minutes per seed (541 to 801 s) on a
+loaded machine, and router2 then ran until the 80-minute limit of the flow
+(`PNR_TIMEOUT`) stopped it, after about 60 minutes of routing. On every
+seed the overused wires fell to a least value and then rose again until
+the stop. Seed 4 came down to 56 overused wires before it diverged:
+
+| Seed | Least overused wires | At the stop | Router2 iteration at the stop |
+|---|---|---|---|
+| 1 | 2,228 (iteration 17) | 13,296 | 45 |
+| 2 | 1,723 (iteration 19) | 10,760 | 51 |
+| 3 | 2,136 (iteration 16) | 11,921 | 41 |
+| 4 | 56 (iteration 67) | 8,141 | 148 |
+
+So there is no routed timing, hold, crossing or I/O register result for
+this commit, and `make -C syn/top pnr` fails on every seed with
+`timing: ERROR no routing completed, so there is no report after routing
+and no hold analysis`. The estimates after placement, which are rough (see
+above), were:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| `clk_core` | 50 MHz | 42.30 | 43.90 | 39.70 | 42.08 |
+| `clk_mem` | 133.33 MHz | 121.61 | 133.82 | 143.20 | 91.18 |
+| `clk_eth_tx` | 125 MHz | 59.06 | 68.64 | 60.85 | 61.08 |
+| `rgmii_rxc` | 125 MHz | 129.13 | 133.42 | 135.65 | 136.80 |
+| `clk_link` | 100 MHz | 135.67 | 122.73 | 139.63 | 132.63 |
+
+nextpnr gives no critical paths before routing, so this run names no
+worst paths. The worst routed paths known are those of be3c531 above, and
+the read table's read-modify-write loop (57.9 MHz out of context).
+
+### Floorplan
+
+The floorplan (`doc/floorplan.rst`) sizes one region per unit from its cell
+count and checks each region and each group of overlapping regions for
+logic and block sites. These sets of regions were tried, on seeds 1 to 4
+or on placement-only runs of seed 1:
+
+| Regions applied | Static placer | Result |
+|---|---|---|
+| all, lanes at 75% of their regions, lanes and middle side by side | COMB overlap stuck at 19% after 790 iterations | stopped |
+| all, lanes at 60% of their regions | stuck at 19% after 740 iterations | stopped |
+| lanes only, 60% | stuck at 14% after 600 iterations | stopped |
+| all, lanes at 45%, overlapping each other | still at 18% after 550 iterations | stopped |
+| memory, host, link, scheduler, read table, target store, trace | converged at iteration 582 to 608, strict legaliser not done after 9 to 17 minutes (three runs) | stopped |
+| memory, host, scheduler, read table, target store, trace | the same, 17 minutes | stopped |
+| memory only | converged, placed | estimates `clk_mem` 113.8, `clk_eth_tx` 67.8 MHz |
+| target store and trace only | converged, placed | estimates `clk_mem` 117.5, `rgmii_rxc` 87.7 MHz |
+| memory, target store and trace | converged, placed, not routed | the runs above |
+| none (for comparison) | converged at iteration 569 | |
+
+The static placer stops when the COMB overlap is below 10%, and with the
+lane regions it does not get there, however large the regions. The other
+regions stall its strict legaliser. The committed floorplan therefore
+applies the memory, target store and trace regions only and reports the
+others as sized but not applied. In all four seeds the placement keeps each
+lane in one piece (lane 0 across the top, lane 1 across the middle) but
+puts the host port at the bottom left, far from the RGMII pins on the top
+edge, which is the likely cause of the `clk_eth_tx` estimates of 59 to 69
+MHz against about 105 MHz without a floorplan.
+
+`full-size-pnr-e52407a-seed1.png` to `-seed4.png` show the four placements,
+coloured by unit as listed in `doc/floorplan.rst`, with the applied regions
+outlined (memory brown, target store and trace light green). They were drawn from
+placement-only runs of the same seeds (`--no-route`), whose estimates match
+the full runs to the last digit. The flow now writes the placement before
+routing (`placement_dump.py`), so a picture is made even when routing does
+not finish.
+
+### Checks added
+
+| Check | Seen to fail on |
+|---|---|
+| `timing_report.py`: every planned clock constrained and at target, no unknown clock, no unconstrained I/O, no unparsed line after routing, hold | the killed first runs (no routing), a log cut after 3,500 lines, the be3c531 seed 2 log (four clocks below target), the hold canary log (66 hold violations) |
+| `make -C syn/top hold-canary`: nextpnr must report hold violations on a shift register with a fabric clock | the same canary with the clock promoted to a global (`CANARY_GLOBALS=`), no violation, so the canary fails |
+| `check_pins.py` against the pin table of `doc/pins.rst` | the old table (two rows not one site each), and `sdram_a[5]` moved from J16 to C18, the only other free pins of bank 2, which the earlier check passes |
+| `check_io_registers.py` | the be3c531 seed 2 netlist with the output register of `sdram_a[3]` and the input register of `sdram_dq[5]` taken out: 69 passed, 2 failed. On the unchanged netlist 71 of 71 pass |
+| `floorplan.py` region checks | the first layout (host and control regions short of block RAM, lane groups short of logic) |
+
+nextpnr-ecp5 0.11.1 prints hold only when it finds a violation
+("N Hold/min time violations", then one "Hold/min time violation for
+clock" section per path), after the critical path reports of the final
+timing analysis, and exits with an error. It does not write hold into
+`report.json`. The hold canary, routed in 17 s, shows that this version does
+run the hold analysis with clock skew: its clock on fabric routing gives 66
+violations, worst slack −3.21 ns. The be3c531 seed 2 log, the only routed
+full-size log, has no hold section, so with the canary that run had no
+hold violation.
+
+### Next steps
+
+Routing at 75% logic use does not converge with router2 on this placement,
+so the lane area (two lanes at 20,500 logic cells each with the carry
+cells) is the first thing to bring down. The floorplan regions that stall
+the static placer may work with the heap placer, which was not tried with
+regions here.
