@@ -105,7 +105,7 @@ lane 1 light blue, scheduler green, read table dark green, target store and
 trace light green, link teal, control yellow, host pink, memory brown,
 block RAMs orange, I/O red), with the applied regions outlined. The region
 sizes below are from the same run (``make -C syn/top pnr SEED=1 THREADS=1``
-on the RTL of e52407a with the flow of COMMIT).
+on the RTL of e52407a with the flow of b18869c).
 
 .. list-table::
    :header-rows: 1

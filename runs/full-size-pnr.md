@@ -134,7 +134,7 @@ read table's read-modify-write loop (57.9 MHz out of context).
 Commit e52407a (the same RTL as c7a1143) was synthesized again with the new
 flow and placed and routed on four seeds side by side, one core each, with
 the floorplan script, the timing report with hold, the I/O register check
-and the crossing check. The flow files were those of COMMIT, less the
+and the crossing check. The flow files were those of b18869c, less the
 placement dump before routing (`placement_dump.py`) and two summary lines of
 `release.sh`, which came after the run, on a copy of the e52407a tree
 (`git archive`).
