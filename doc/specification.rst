@@ -458,7 +458,7 @@ and while it waits at the head of the FIFO every chunk behind it waits too.
 This keeps the two reads of a channel, which share their state slots, in
 order.
 
-For each chunk it takes, the scheduler asks the per-read table. On go it
+For each chunk it takes, the scheduler asks the per-read table. The request is raised from a register one cycle after the chunk qualifies, and it is held until the table grants it. The table ignores it while the memory side is down. On go it
 reads events ``max(0, 64c − HISTORY)`` to ``64c + 63`` into the chunk buffer
 (events before event 0 are never used, because their cells are ``INF``).
 It then issues one job per live target, in target order, from the oldest

@@ -274,9 +274,9 @@ module chunk_scheduler
   logic [15:0] candidate_read;
   logic [2:0]  candidate_index;
   logic        response_wait;
-  logic        response_due;
   logic        response_discard;
   logic        same_read;
+  logic        request_open;
   logic        allocate;
   logic [15:0] live;
 
@@ -290,26 +290,34 @@ module chunk_scheduler
         same_read = 1'b1;
   end
 
-  assign chunk_req_valid   = candidate_valid && !response_wait && !same_read && !flushing
-                             && !slot_used[alloc_pointer] && !chunk_rd_valid;
+  // Raise the request one cycle after the candidate qualifies, from a
+  // register, to keep the slot compare out of the table's grant. Only a
+  // memory reset can disqualify a waiting request, and the table ignores the
+  // request while mem_up is low, so the request seen there stays the same.
+  assign request_open = candidate_valid && !response_wait && !same_read && !flush_hold
+                        && !slot_used[alloc_pointer] && !chunk_rd_valid;
+
   assign chunk_req_channel = candidate_channel;
   assign chunk_req_entry   = candidate_entry;
   assign chunk_req_read    = candidate_read;
   assign chunk_req_index   = candidate_index;
 
-  // A go with no live target has nothing to report, so it is taken as a drop.
-  assign live         = chunk_rsp_live;
-  assign response_due = response_wait || (chunk_req_valid && chunk_req_ready);
-  assign allocate     = chunk_rsp_valid && response_due && !response_discard && !flushing
-                        && chunk_rsp_go && live != 16'd0;
+  // A response always comes cycles after its request was taken, so only
+  // response_wait qualifies it. A go with no live target is taken as a drop.
+  assign live     = chunk_rsp_live;
+  assign allocate = chunk_rsp_valid && response_wait && !response_discard && !flushing
+                    && chunk_rsp_go && live != 16'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       candidate_valid  <= 1'b0;
+      chunk_req_valid  <= 1'b0;
       response_wait    <= 1'b0;
       response_discard <= 1'b0;
       chunk_rd_valid   <= 1'b0;
     end else begin
+      chunk_req_valid <= request_open && mem_up && !(chunk_req_valid && chunk_req_ready);
+
       if (queued_valid && queued_ready) begin
         candidate_valid   <= 1'b1;
         candidate_channel <= queued_channel;
@@ -321,7 +329,7 @@ module chunk_scheduler
       if (chunk_req_valid && chunk_req_ready)
         response_wait <= 1'b1;
 
-      if (chunk_rsp_valid && response_due) begin
+      if (chunk_rsp_valid && response_wait) begin
         response_wait    <= 1'b0;
         response_discard <= 1'b0;
         candidate_valid  <= 1'b0;

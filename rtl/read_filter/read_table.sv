@@ -230,8 +230,10 @@ module read_table
 
   // arbiter
   logic take_any;
+  logic chunk_wanted;
   logic want_event, want_other;
   logic pick_event;
+  logic pick_sweep, pick_disable, pick_overrun, pick_outcome, pick_chunk, pick_any;
   logic grant_sweep, grant_disable, grant_overrun, grant_outcome, grant_chunk, grant_event;
   logic last_was_event;
   logic admit;
@@ -262,20 +264,33 @@ module read_table
 
   assign sweep_due = sweep_active || mem_pending || link_pending;
 
+  // The scheduler drives its chunk request from a register and drops it a
+  // cycle after the memory side goes down, so ignore it while mem_up is low.
+  assign chunk_wanted = chunk_req_valid && mem_up;
+
+  // Pick the request first and qualify it with take_any last, so that the op
+  // and the channel RAM address do not wait for the pipeline and credit terms.
   always_comb begin
     want_event = ev_valid && store_room;
-    want_other = disable_count != 0 || overrun_valid || outcome_valid || chunk_req_valid;
+    want_other = disable_count != 0 || overrun_valid || outcome_valid || chunk_wanted;
     pick_event = want_event && (!want_other || !last_was_event) && disable_count == 0;
 
-    grant_sweep   = take_any && sweep_active;
+    pick_sweep   = sweep_active;
+    pick_disable = !sweep_due && !pick_event && disable_count != 0;
+    pick_overrun = !sweep_due && !pick_event && disable_count == 0 && overrun_valid;
+    pick_outcome = !sweep_due && !pick_event && disable_count == 0 && !overrun_valid && outcome_valid;
+    pick_chunk   = !sweep_due && !pick_event && disable_count == 0 && !overrun_valid && !outcome_valid
+                   && chunk_wanted;
+    pick_any     = pick_sweep || (!sweep_due && pick_event) || pick_disable || pick_overrun
+                   || pick_outcome || pick_chunk;
+
+    grant_sweep   = take_any && pick_sweep;
     grant_event   = take_any && !sweep_due && pick_event;
-    grant_disable = take_any && !sweep_due && !pick_event && disable_count != 0;
-    grant_overrun = take_any && !sweep_due && !pick_event && disable_count == 0 && overrun_valid;
-    grant_outcome = take_any && !sweep_due && !pick_event && disable_count == 0 && !overrun_valid
-                    && outcome_valid;
-    grant_chunk   = take_any && !sweep_due && !pick_event && disable_count == 0 && !overrun_valid
-                    && !outcome_valid && chunk_req_valid;
-    admit = grant_sweep || grant_event || grant_disable || grant_overrun || grant_outcome || grant_chunk;
+    grant_disable = take_any && pick_disable;
+    grant_overrun = take_any && pick_overrun;
+    grant_outcome = take_any && pick_outcome;
+    grant_chunk   = take_any && pick_chunk;
+    admit         = take_any && pick_any;
   end
 
   assign ev_ready        = grant_event;
@@ -283,10 +298,10 @@ module read_table
   assign outcome_ready   = grant_outcome;
   assign chunk_req_ready = grant_chunk;
 
-  // build the admitted op
+  // build the picked op, which enters C only when it is granted
   always_comb begin
     admit_op = '0;
-    if (grant_sweep) begin
+    if (pick_sweep) begin
       case (sweep_kind)
         SWEEP_INIT: admit_op.kind = OP_INIT;
         SWEEP_MEM:  admit_op.kind = OP_MEM;
@@ -294,7 +309,7 @@ module read_table
       endcase
       admit_op.channel = sweep_index[11:1];
       admit_op.entry   = sweep_index[0];
-    end else if (grant_event) begin
+    end else if (!sweep_due && pick_event) begin
       case (ev_kind)
         EV_START: admit_op.kind = OP_START;
         EV_EVENT: admit_op.kind = OP_EVENT;
@@ -303,16 +318,16 @@ module read_table
       admit_op.channel = ev_channel;
       admit_op.flag    = ev_kind == EV_TIMEOUT;
       admit_op.level   = ev_level;
-    end else if (grant_disable) begin
+    end else if (pick_disable) begin
       admit_op.kind    = OP_DISABLE;
       admit_op.channel = disable_queue[disable_head];
       admit_op.entry   = disable_half;
-    end else if (grant_overrun) begin
+    end else if (pick_overrun) begin
       admit_op.kind    = OP_OVERRUN;
       admit_op.channel = overrun_channel;
       admit_op.entry   = overrun_entry;
       admit_op.read    = overrun_read;
-    end else if (grant_outcome) begin
+    end else if (pick_outcome) begin
       admit_op.kind    = OP_OUTCOME;
       admit_op.channel = outcome_channel;
       admit_op.entry   = outcome_entry;
@@ -322,7 +337,7 @@ module read_table
       admit_op.status  = outcome_status;
       admit_op.count   = outcome_count;
       admit_op.cost    = outcome_cost;
-    end else if (grant_chunk) begin
+    end else if (pick_chunk) begin
       admit_op.kind    = OP_CHUNK;
       admit_op.channel = chunk_req_channel;
       admit_op.entry   = chunk_req_entry;
