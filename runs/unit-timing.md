@@ -42,7 +42,7 @@ Info: Max delay posedge clk_link -> posedge clk_core: 1.15 ns
 
 ## Out-of-context results
 
-Run at COMMIT with `make -C syn/units LANE=1` (Yosys 0.69, nextpnr-ecp5
+Run at 813699f with `make -C syn/units LANE=1` (Yosys 0.69, nextpnr-ecp5
 0.11). The cell counts are from synthesis. DPR16X4 is the 16 × 4
 distributed RAM.
 
@@ -83,7 +83,7 @@ Info:                          Sink bound_count[0]_TRELLIS_FF_Q_13.DI
 
 A pipelined read table was being written in another working tree at the
 time. The same sweep on that tree gave 91.3 and 90.0 MHz for it (1,787
-LUT4, 1,071 FF, 27 EBR), but that version is not the one at COMMIT, so the
+LUT4, 1,071 FF, 27 EBR), but that version is not the one at 813699f, so the
 table above keeps the committed figure.
 
 ## True dual-port RAM wrapper
@@ -133,7 +133,7 @@ Out of context, before (at e52407a) and after the change:
 | channel_settings, before | 208 | 152 | 15 | 232.2 | 252.7 |
 | channel_settings, after | 311 | 140 | 8 | 148.4 | 143.3 |
 
-The full synthesis (`make -C syn/top synth` at COMMIT, 755 s) takes 127
+The full synthesis (`make -C syn/top synth` at 813699f, 755 s) takes 127
 DP16KD, with 18 in the target store and 8 in the channel settings:
 46,948 LUT4, 5,760 CCU2C, 101 DPR16X4, 31,026 FF and 5 MULT18X18D. Packed
 (`make -C syn/top pack`), that is 63,125 of 83,640 logic cells (75%) and
@@ -161,7 +161,7 @@ autoname often names a LUT after one of its input nets, so a LUT takes the
 row of most cells around it. LUT total counts a CCU2C as two LUT4s and a
 DPR16X4 as six, because it takes three slices.
 
-Run at COMMIT with `make -C syn/top synth` and `make -C syn/units
+Run at 813699f with `make -C syn/top synth` and `make -C syn/units
 utilization`:
 
 | Row | Count | LUT4 | CCU2C | DPR16X4 | LUT total | Estimate | Ratio | FF | EBR | Estimate | MULT | Estimate |
@@ -232,10 +232,29 @@ level, offset and scale at 16 bits for 2,048 channels, two blocks each at
 the match action. The open level belongs to the segmenter, whose row is
 well under its 24 blocks.
 
+## Later runs of the core units
+
+The per-read table got a read stage at 16233bb, and the scheduler's chunk
+request leaves a register from fec21ae.
+
+| Unit | Command | Commit | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| read_table | `make -f syn/units/read_table.mk -j2` | 16233bb | 86.61 | 86.81 | 84.65 | 92.95 |
+| read_table | `make -f syn/units/read_table.mk -j2 SEEDS="1 2"` | fec21ae | 87.91 | 79.56 | | |
+| chunk_scheduler | `make -C syn/units UNITS="chunk_scheduler read_table" SEEDS="1 2"` | fec21ae | 79.9 | 77.0 | | |
+| scheduler and table together | `make -f syn/units/admission.mk -j2` | fec21ae | 81.61 | 84.10 | 82.19 | |
+
+The pair's report also fails if a table input from the scheduler is driven
+by anything but flops. Its worst paths are inside the table (`e_op` to
+`bound_count`), from the table's grant back into the scheduler's outcome
+bookkeeping (`outcome_ready` to `slot_passed`, 11.89 ns), and the
+scheduler's job issue logic (15 to 21 logic levels, 12.17 ns).
+
 ## Not done or not checked
 
-- The read table misses 67 MHz at COMMIT (56.4 and 56.2 MHz). It was not
-  changed here.
+- The sweep table above keeps the read table's figure at 813699f (56.4
+  and 56.2 MHz), before its read stage; the later runs are listed
+  separately.
 - Hold was not reported, and only two seeds were run per unit.
 - The wrapper's collision outcome is checked in Icarus only. The
   top-level testbench was run in Verilator only, not in Icarus.
