@@ -3,8 +3,19 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through
 it. Each row gives the failing case, its severity, the fix that the design
-now carries, and the test or run in this repository that covers it. A test
-that does not exist yet is marked as not written.
+now carries, and the test or run in this repository that covers it, with
+its result. A test that does not exist yet is marked as not written, and a
+run that was not made as not run.
+
+The top-level scenarios are those of ``tests/tb_top/run.sh``. The CI set
+(``ci_set``) is ``ci``, ``ci_link``, ``ci_memory``, ``ci_core``,
+``ci_ethernet`` and ``resets``, and ``all`` runs every scenario. Unless a
+row says otherwise, a scenario named below passed in
+``PARALLEL=3 tests/tb_top/run.sh all`` at 133d226, whose results are listed
+in the testbench's guide (*Top-level testbench*, section Run times and
+results). The full-load, overload and relock figures come from
+``tests/full_load/run.sh`` on the RTL of e52407a (``runs/full-load.md``),
+and the Murphi results from ``make model`` at dfe7c3d (``runs/murphi.md``).
 
 .. list-table::
    :header-rows: 1
@@ -22,15 +33,28 @@ that does not exist yet is marked as not written.
        relock never comes.
      - high
      - The monitor watches received word markers, holds the link reset at
-       least 10 µs and releases on lock alone.
-     - Top-level scenarios ``link_stop`` (clock stopped mid-row, PLL model running on) and ``link_reset`` (2 µs host link reset in mid-traffic); decisions after relock match the model
+       least 10 µs and releases on lock alone. A link-domain reset of any
+       length trips it.
+     - Scenarios ``link_stop`` (clock stopped for 5 µs mid-row, PLL model
+       running on) and ``link_reset`` (2 µs host link reset in
+       mid-traffic), with the decisions after relock against the model.
+       ``ci_link`` (a link reset of one core cycle) and ``resets`` in CI.
+       The relock run sends samples to the segmenter 0.205 ms after lock,
+       but aligns the first chunk 66.2 ms after it, against 10 ms, because
+       a new read needs 64 ms of events (specification, section Link loss
+       and relock). That limit is missed.
    * - R2
      - A memory reset after 5 of 13 beats of a state store leaves 8 beats
        to be pushed into the emptied FIFO, which shifts every later access.
      - high
      - A memory reset also clears the core side of the port and the state
        swap. A write enters the port with all its beats.
-     - Top-level scenarios ``memory_reset_store`` and ``memory_reset_load``; ``make -C syn/top memory-test`` (reset of each domain in mid-write and mid-read, then a request in the first cycle after it); Murphi variant ``no_engine_reset``
+     - Scenarios ``memory_reset_store`` (passed at 1,100 rows, after a
+       first run at 900 rows failed because no request came after the
+       reset), ``memory_reset_load`` and ``ci_memory`` (in CI).
+       ``make -C syn/top memory-test`` (a reset of each domain in mid-write
+       and mid-read, then a request in the first cycle after it). Murphi
+       variant ``no_engine_reset``, caught.
    * - R3
      - An Ethernet transmit or core reset drops queued records and the
        datagram numbering shows no gap.
@@ -38,60 +62,87 @@ that does not exist yet is marked as not written.
      - Record numbers are assigned in the core domain and each datagram
        carries its first record's number. A core reset starts a new epoch
        with a marker record.
-     - Top-level scenarios ``transmit_reset`` (gap seen) and ``core_reset`` (epoch marker seen)
+     - Scenarios ``transmit_reset`` and ``ci_ethernet`` (gap seen),
+       ``core_reset`` and ``ci_core`` (epoch marker seen, records of both
+       epochs against the model).
    * - R4
      - An ended read's late pass ejects the next molecule, and a disabled
        channel's queued jobs give a second record.
      - high
      - The per-read table holds read number and state, gives one record per
        read, and ejects only while the read is open.
-     - Top-level scenarios ``requeue`` and ``disable_queued``; the eject check of every scenario; Murphi model ``read_table``
+     - Scenarios ``requeue`` and ``disable_queued``, and the eject check of
+       every scenario. Murphi model ``read_table`` with its pipeline stages
+       C, R and E, no error.
    * - R5
      - 25 Mb/s Manchester needs 50 M half-bits/s, but the divided clock
        changes 25 M times/s.
      - medium
      - The eject line runs at 12.5 Mb/s, one half-bit per divided cycle.
-     - The eject decoder of every top-level scenario, with a drifting link clock in ``ci``. Prototype build only: the ASIC wrapper build has not been run at top level
+     - The eject decoder of every scenario, with the link clock at +80,
+       −60 and +40 ppm in ``ci``, ``ci_link`` and ``ci_ethernet``.
+       ``make asic-build`` runs ``ci`` with the ASIC wrappers, so the line
+       runs on the divided clock: 41 of 41 records and 11 of 11 ejects
+       matched, no eject error (``runs/verification.md``, on a working copy
+       taken before 133d226).
    * - R6
      - A paused 70-cell band spans events 58 to 127, but a chunk buffer
        with only the previous 64 events starts at 64.
      - high
      - The chunk buffer holds the chunk and the previous W events rounded
        up to four (64 or 72).
-     - ``make -C model check`` (every job's events must lie in the chunk buffer window, at W = 64 and 70); ``tests/tb_lane/run.sh`` at W = 70. The 70-cell top-level run is not done
+     - ``make -C model check`` (every job's events must lie in the chunk
+       buffer window, at W = 64 and 70). ``tests/tb_lane/run.sh`` at
+       W = 70. The 70-cell top-level run is not run.
    * - R7
      - 10-event reads on every channel give 2.98 M jobs/s, far above the
        budget, if partial chunks are aligned.
      - high
      - Only full chunks are aligned. A read's partial chunk takes no jobs.
-     - Top-level scenario ``flood`` (no chunk and no job for 10-event reads, decisions match the model). The stress run at the worst event rate with SDRAM load and latency is not done
+     - Scenario ``flood`` (10-event reads on 16 channels, ``CHUNKS`` and
+       ``JOBS`` 0, decisions against the model). The full-load run stays in
+       budget: 498,253 jobs/s of 512,000, 198.4 MB/s of 373 MB/s, SDRAM
+       42.3% busy, worst decision latency 0.314 ms. The flood of 10-event
+       reads on all 2,048 channels with SDRAM load is not run.
    * - R8
      - Loading 64 reference levels one per cycle makes the job switch 64
        cycles and the lane load above 90%.
      - high
      - Levels sit in 8 interleaved columns and both shift registers are
        preloaded from shadows during the previous job.
-     - ``tests/tb_lane/run.sh`` (job switch at most 10 cycles, worst 6) and ``runs/lane-ooc.md``. The full-load run with lane utilization is not done
+     - ``tests/tb_lane/run.sh`` (job switch at most 10 cycles, worst 6)
+       and ``runs/lane-ooc.md``. The full-load run: lanes 54.4% and 54.7%
+       busy against 58% budgeted, preloaded job switch mean 2.00 and worst
+       2 cycles.
    * - R9
      - Target, step, indices, move and cost make a 45-bit trace entry.
      - medium
      - The address carries target and step, and the entry holds the rest in
        36 bits.
-     - Trace entries compared with the model in ``tests/tb_lane/run.sh`` (every step) and in the top-level ``ci`` scenario (353 entries)
+     - Trace entries against the model in ``tests/tb_lane/run.sh`` (every
+       step) and in the ``ci`` scenario. The full-load run traces one read
+       over all 16 targets: 13,312 entries equal to the model and the other
+       3,072 read back as 0.
    * - R10
      - Step counts per chunk and the band's behaviour at the matrix edges
        are open.
      - medium
      - Ties move toward the events, 4,095 is infinity, and past the last
-       level only event moves are made. Overflows abort the newest read with
-       reason overrun.
-     - Model cases ``equal_levels``, ``band_end`` and ``saturation`` in ``make -C model check`` and ``tests/tb_lane/run.sh``; model case ``overrun``. The top-level overload and full-load runs are not done
+       level only event moves are made. A read that finds both entries of
+       its channel held, or whose chunk finds the ready-chunk FIFO full, is
+       aborted with reason overrun and counted.
+     - Model cases ``equal_levels``, ``band_end``, ``saturation`` and
+       ``overrun`` in ``make -C model check`` and ``tests/tb_lane/run.sh``,
+       which run every case. The overload run: 898 overrun records and
+       ``OVERRUNS`` 898, every other record equal to the model, no hang.
+       The full-load run: ``OVERRUNS`` 0.
    * - R11
      - A clogged pore keeps a read open, so its bank can never be
        rewritten. A table can make a target pass and stop at one count.
      - low
      - A host read timeout ends long reads. The pass test comes first.
-     - Top-level scenario ``bank_timeout``; model cases ``pass_bound_64`` and ``pass_bound_70``
+     - Scenario ``bank_timeout``. Model cases ``pass_bound_64`` and
+       ``pass_bound_70``.
    * - R12
      - An ended read's last chunk waits 1 ms behind others. Its bank is
        released at the read end, the host rewrites it, and the read's jobs
@@ -100,7 +151,8 @@ that does not exist yet is marked as not written.
      - An entry keeps its bank bound until its record is issued and no
        chunk of it is queued or in flight. Writes to a bound bank are
        refused.
-     - Top-level scenario ``bank_held``; Murphi variants ``release_at_decision`` and ``bind_at_read``
+     - Scenario ``bank_held``. Murphi variants ``release_at_decision`` and
+       ``bind_at_read``, caught.
    * - R13
      - A core reset alone during a 13-beat state load leaves the SDRAM
        controller pushing the rest of the beats into the reopened read FIFO,
@@ -109,7 +161,9 @@ that does not exist yet is marked as not written.
      - A core reset also cancels the controller's current and queued
        requests and empties its data path while refresh goes on. The port
        reopens only when the controller reports idle.
-     - Top-level scenarios ``core_reset_load`` and ``core_reset_hold``; ``make -C syn/top memory-test`` (late read beats after a core reset)
+     - Scenarios ``core_reset_load``, ``core_reset_hold`` and ``ci_core``.
+       ``make -C syn/top memory-test`` (late read beats after a core
+       reset).
    * - R14
      - Gray pointer bits of a fast-to-slow crossing with a 19 ns and a 1 ns
        route both pass a check against the destination period, yet the
@@ -118,7 +172,10 @@ that does not exist yet is marked as not written.
      - Every crossing's routed delay must be below the shorter of the two
        clock periods, which also bounds the spread between the bits of a
        bus by the source period.
-     - ``syn/top/check_crossings.py`` run by ``make -C syn/top pnr`` (``runs/full-size-pnr.md``, 73 of 73 buses within the limit)
+     - ``syn/top/check_crossings.py``, run by ``make -C syn/top pnr``: 61
+       of 61 passed on the routed full-size run of 84d34d5 (``SEED=1``),
+       and 73 of 73 on that of be3c531 (``SEED=2``,
+       ``runs/full-size-pnr.md``).
    * - R15
      - Read A ends with its chunk queued and read B starts on the same
        channel. A table with one entry per channel drops A's outcome or
@@ -126,7 +183,7 @@ that does not exist yet is marked as not written.
      - high
      - Each channel has two read entries, chunks and jobs carry the entry,
        and an entry is freed only after its record.
-     - Top-level scenario ``requeue``; Murphi model ``read_table``
+     - Scenario ``requeue``. Murphi model ``read_table``, no error.
    * - R16
      - A read whose chunk completes just before the read timeout is
        decided when the lanes are free and undecided when the chunk waits,
@@ -134,7 +191,8 @@ that does not exist yet is marked as not written.
      - medium
      - The timeout is a read end at that sample. Its full chunks are
        aligned and their outcome applies.
-     - Top-level scenario ``bank_timeout`` (timeout at a chunk boundary with the chunk held); model case ``timeout``
+     - Scenario ``bank_timeout`` (timeout at a chunk boundary with the
+       chunk held). Model case ``timeout``.
    * - R17
      - A memory reset makes open reads undecided, but an ended read whose
        chunk is still queued is later aligned on lost SDRAM contents, or
@@ -142,19 +200,26 @@ that does not exist yet is marked as not written.
      - high
      - A memory reset aborts every unresolved read, open or ended, and
        flushes the ready-chunk FIFO and event staging.
-     - Top-level scenario ``memory_reset_held``
+     - Scenario ``memory_reset_held``.
    * - R18
      - A read start still on its way from the segmenter to the table at a
        link loss or disable opens a read after the abort sweep, and no end
        ever follows, so it holds its entry and bank.
      - medium
      - The segmenter emits a read end for every channel it clears in phase
-       read, after the channel's earlier records.
-     - A scratch testbench outside the repository only. No top-level scenario puts a start in flight at a link loss yet
+       read, after the channel's earlier records. This frees the entry and
+       bank, but the read's record has reason end instead of lost or
+       disabled.
+     - Scenarios ``start_in_flight`` (link loss) and
+       ``start_in_flight_disable`` (disable). Both FAIL: the read gets
+       reason end with event count 0, where the scenarios require ``lost``
+       and ``disabled``. They are kept out of the CI set and listed as
+       misses.
    * - R19
      - A core reset held for 50 µs stops SDRAM refresh, because the
        controller handled the port cancel ahead of a due refresh, and the
        SDRAM contents that a core reset must keep are lost.
      - high
      - The controller issues a due refresh while the port is cancelled.
-     - Top-level scenario ``core_reset_hold``
+     - Scenario ``core_reset_hold`` (refresh timing through a 50 µs core
+       reset).

@@ -1,0 +1,148 @@
+// Four-state power-up run
+`timescale 1ns / 1ps
+module four_state_tb;
+
+  wire        link_clk;
+  wire [1:0]  link_data;
+  wire        link_frame;
+  wire        eject;
+  wire        sdram_clk;
+  wire        sdram_cke;
+  wire        sdram_cs_n;
+  wire        sdram_ras_n;
+  wire        sdram_cas_n;
+  wire        sdram_we_n;
+  wire [1:0]  sdram_ba;
+  wire [11:0] sdram_a;
+  wire [3:0]  sdram_dqm;
+  wire [31:0] sdram_dq;
+  wire        rgmii_rxc;
+  wire        rgmii_rx_ctl;
+  wire [3:0]  rgmii_rxd;
+  wire        rgmii_txc;
+  wire        rgmii_tx_ctl;
+  wire [3:0]  rgmii_txd;
+  wire        mdc;
+  wire        mdio;
+  wire        phy_reset_n;
+  logic       clk_ref_ur = 1'b0;
+  logic       clk_ref_ul = 1'b0;
+  logic       reset_button_n = 1'b0;
+  wire  [3:0] led;
+
+  levanter_top dut (.*);
+
+  sensor_model sensor (.link_clk, .link_data, .link_frame);
+
+  rgmii_host host (.rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
+
+  sdram_model sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
+  );
+
+  pullup (mdio);
+
+  always #20 clk_ref_ur = !clk_ref_ur;
+  always #20.0005 clk_ref_ul = !clk_ref_ul;
+
+  // pin groups and the reset that must have ended before each is checked
+  wire        memory_live   = dut.rst_mem_n === 1'b1;
+  wire        core_live     = dut.rst_core_n === 1'b1;
+  wire        transmit_live = dut.host.rst_tx_n === 1'b1;
+
+  int errors = 0;
+  int samples = 0;
+  int memory_samples = 0, core_samples = 0, transmit_samples = 0, clock_edges = 0;
+  realtime memory_start = 0, core_start = 0, transmit_start = 0;
+
+  task automatic unknown(input string pins, input string value);
+    errors++;
+    if (errors <= 10) $display("four_state: unknown on %s at %0.1f ns: %s", pins, $realtime, value);
+  endtask
+
+  // check each group on both edges of its clock, once its reset has ended
+  always @(dut.clk_mem) if (memory_live) begin
+    samples++;
+    memory_samples++;
+    // Icarus does not pass a force on a pin through a continuous concatenation, so
+    // the pins are gathered here
+    if ($isunknown(sdram_cke) || $isunknown(sdram_cs_n) || $isunknown(sdram_ras_n) || $isunknown(sdram_cas_n)
+        || $isunknown(sdram_we_n) || $isunknown(sdram_ba) || $isunknown(sdram_a) || $isunknown(sdram_dqm))
+      unknown("SDRAM command pins", $sformatf("cke %b cs_n %b ras_n %b cas_n %b we_n %b ba %b a %b dqm %b", sdram_cke,
+              sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm));
+    if ($isunknown(sdram_clk)) unknown("sdram_clk", $sformatf("%b", sdram_clk));
+  end
+
+  // the SDRAM clock pin must toggle once the memory reset has ended
+  always @(sdram_clk) if (memory_live) clock_edges++;
+
+  always @(dut.clk_core) if (core_live) begin
+    samples++;
+    core_samples++;
+    if ($isunknown(eject)) unknown("eject", $sformatf("%b", eject));
+    if ($isunknown(led)) unknown("led", $sformatf("%b", led));
+  end
+
+  always @(dut.clk_eth_tx) if (transmit_live) begin
+    samples++;
+    transmit_samples++;
+    if ($isunknown({rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc}))
+      unknown("RGMII transmit and MDC", $sformatf("%b %b %b %b", rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc));
+    if ($isunknown(mdio)) unknown("mdio", $sformatf("%b", mdio));
+  end
+
+  // the PHY reset comes from power-up values, so it is checked from the start
+  always @(clk_ref_ul) begin
+    samples++;
+    if ($isunknown(phy_reset_n)) unknown("phy_reset_n", $sformatf("%b", phy_reset_n));
+  end
+
+  always @(posedge memory_live) if (memory_start == 0) memory_start = $realtime;
+  always @(posedge core_live) if (core_start == 0) core_start = $realtime;
+  always @(posedge transmit_live) if (transmit_start == 0) transmit_start = $realtime;
+
+`ifdef FOUR_STATE_PLANT
+  // drive an unknown onto the chip select pin for a few cycles after the memory reset ends
+  initial begin
+    wait (memory_live);
+    #20000;
+    $display("four_state: planting an unknown on sdram_cs_n at %0.1f ns", $realtime);
+    force sdram_cs_n = 1'bx;
+    #100;
+    release sdram_cs_n;
+  end
+`endif
+
+  initial begin
+    int run_us;
+    if (!$value$plusargs("run_us=%d", run_us)) run_us = 400;
+    $display("four_state: button held, running %0d us", run_us);
+    #2000 reset_button_n = 1'b1;
+    $display("four_state: button released at %0.1f ns", $realtime);
+    // send an ARP request so that the transmit pins carry a frame
+    #100000;
+    begin
+      bit ok;
+      host.arp(ok);
+      $display("four_state: ARP %s at %0.1f ns", ok ? "answered" : "NOT answered", $realtime);
+    end
+    #(run_us * 1000.0);
+    $display("four_state: resets ended at memory %0.1f ns, core %0.1f ns, transmit %0.1f ns",
+             memory_start, core_start, transmit_start);
+    if (memory_start == 0 || core_start == 0 || transmit_start == 0) begin
+      $display("four_state: FAIL, a domain never left reset");
+      $finish;
+    end
+    $display("four_state: samples memory %0d, core %0d, transmit %0d, SDRAM clock edges %0d",
+             memory_samples, core_samples, transmit_samples, clock_edges);
+    if (memory_samples == 0 || core_samples == 0 || transmit_samples == 0 || clock_edges == 0)
+      $display("four_state: FAIL, a pin group was never sampled or the SDRAM clock never toggled");
+    else if (errors != 0)
+      $display("four_state: FAIL, %0d unknown samples in %0d", errors, samples);
+    else
+      $display("four_state: PASS, %0d samples, no unknown control output", samples);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,294 @@
+// Synthesized netlist testbench at the pins
+`timescale 1ns / 1ps
+module netlist_tb;
+
+  wire        link_clk;
+  wire [1:0]  link_data;
+  wire        link_frame;
+  wire        eject;
+  wire        sdram_clk;
+  wire        sdram_cke;
+  wire        sdram_cs_n;
+  wire        sdram_ras_n;
+  wire        sdram_cas_n;
+  wire        sdram_we_n;
+  wire [1:0]  sdram_ba;
+  wire [11:0] sdram_a;
+  wire [3:0]  sdram_dqm;
+  wire [31:0] sdram_dq;
+  wire        rgmii_rxc;
+  wire        rgmii_rx_ctl;
+  wire [3:0]  rgmii_rxd;
+  wire        rgmii_txc;
+  wire        rgmii_tx_ctl;
+  wire [3:0]  rgmii_txd;
+  wire        mdc;
+  wire        mdio;
+  wire        phy_reset_n;
+  logic       clk_ref_ur = 1'b0;
+  logic       clk_ref_ul = 1'b0;
+  logic       reset_button_n = 1'b0;
+  wire  [3:0] led;
+
+  levanter_top dut (.*);
+
+  sensor_model sensor (.link_clk, .link_data, .link_frame);
+
+  rgmii_host host (.rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
+
+  sdram_model sdram (
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
+  );
+
+  eject_decoder ejects (.eject(eject));
+
+  pullup (mdio);
+
+  always #20 clk_ref_ur = !clk_ref_ur;
+  always #20.0005 clk_ref_ul = !clk_ref_ul;
+
+  int     log_file;
+  int     stim_file;
+  string  stim_path;
+  string  log_path;
+  int     expected_records;
+  int     max_ms;
+  int     checks_passed = 0;
+  int     checks_failed = 0;
+  int     rows_total = 0;
+  int     commands = 0;
+  int     command_mismatches = 0;
+  bit     rows_since_command = 1'b0;
+  bit     subscribed = 1'b0;
+
+  task automatic progress(input string text);
+    $display("netlist_tb: %s", text);
+    $fflush();
+  endtask
+
+  task automatic check(input string name, input bit ok, input string detail);
+    if (ok) checks_passed++;
+    else checks_failed++;
+    $fdisplay(log_file, "check %s %s %s", name, ok ? "passed" : "failed", detail);
+    progress($sformatf("check %s %s %s", name, ok ? "passed" : "FAILED", detail));
+  endtask
+
+  task automatic stop_run(input string reason);
+    check("run", 1'b0, reason);
+    $display("netlist_tb: %0d passed, %0d failed", checks_passed, checks_failed);
+    $fclose(log_file);
+    $finish;
+  endtask
+
+  // let the rows in the link pipeline reach the segmenter before a command
+  task automatic settle_rows();
+    if (rows_since_command) begin
+      wait (!sensor.row_pending);
+      #100000;
+      rows_since_command = 1'b0;
+    end
+  endtask
+
+  task automatic run_command(input int opcode, input int address, input int count, input int expected);
+    int status;
+    int done;
+    settle_rows();
+    host.command(8'(opcode), 32'(address), count, status, done);
+    commands++;
+    if (status != expected || (status == 0 && opcode == 2 && done != count)) begin
+      command_mismatches++;
+      if (command_mismatches <= 20)
+        progress($sformatf("command %0d at 0x%06h: status %0d after %0d of %0d words, expected status %0d",
+                           opcode, address, status, done, count, expected));
+      $fdisplay(log_file, "command_mismatch %0d 0x%06h %0d %0d %0d", opcode, address, status, done, expected);
+    end
+  endtask
+
+  task automatic send_row(input bit bad, input int idle, input int active);
+    int channel;
+    int value;
+    wait (!sensor.row_pending);
+    for (int c = 0; c < sensor.CHANNELS; c++) sensor.row_words[c] = 16'(idle);
+    for (int i = 0; i < active; i++) begin
+      if ($fscanf(stim_file, "%d %d", channel, value) != 2) stop_run("unreadable row");
+      sensor.row_words[channel] = 16'(value);
+    end
+    sensor.row_bad_crc = bad;
+    sensor.row_pending = 1'b1;
+    rows_since_command = 1'b1;
+    rows_total++;
+    if (rows_total % 25 == 0)
+      progress($sformatf("%0d rows sent, %0d records received, %0d ejects, %0.3f ms", rows_total,
+                         host.records, ejects.frames, $realtime / 1.0e6));
+  endtask
+
+  // wait for the model's records, or until the host port is quiet for 20 ms
+  task automatic drain();
+    longint quiet_since;
+    int     last_count;
+    wait (!sensor.row_pending);
+    quiet_since = longint'($realtime);
+    last_count = host.records;
+    while (host.records < expected_records && longint'($realtime) - quiet_since < 20000000) begin
+      #10000;
+      if (host.records != last_count) begin
+        last_count = host.records;
+        quiet_since = longint'($realtime);
+      end
+    end
+    progress($sformatf("drained with %0d records of %0d expected at %0.3f ms", host.records,
+                       expected_records, $realtime / 1.0e6));
+  endtask
+
+  task automatic trace_read(input int address, input int count);
+    int status;
+    int done;
+    host.command(8'd1, 32'(address), count, status, done);
+    if (status != 0 || done != count) begin
+      $fdisplay(log_file, "trace_error 0x%06h %0d %0d", address, status, done);
+      return;
+    end
+    for (int i = 0; i < count; i += 2)
+      $fdisplay(log_file, "trace_entry %0d %0d %0d", (address - 32'h120000) / 8 + i / 2,
+                host.reply_words[i], host.reply_words[i + 1]);
+  endtask
+
+  task automatic read_counters();
+    int    status;
+    int    done;
+    string text;
+    host.command(8'd1, 32'h000040, 12, status, done);
+    if (status != 0 || done != 12) begin
+      check("counters_read", 1'b0, $sformatf("status %0d after %0d words", status, done));
+      return;
+    end
+    text = "";
+    for (int i = 0; i < 12; i++) text = {text, $sformatf(" %0d", host.reply_words[i])};
+    $fdisplay(log_file, "counters%s", text);
+    progress({"counters", text});
+  endtask
+
+  task automatic read_write_words(input int count);
+    logic [31:0] value;
+    for (int i = 0; i < count; i++) begin
+      if ($fscanf(stim_file, "%h", value) != 1) stop_run("unreadable write data");
+      host.command_words[i] = value;
+    end
+  endtask
+
+  task automatic final_checks();
+    check("commands", command_mismatches == 0, $sformatf("%0d commands, %0d with an unexpected status",
+                                                       commands, command_mismatches));
+    check("host_port", host.errors == 0, $sformatf("%0d frames in, %0d out, %0d datagrams, %0d errors, %0d retries",
+                                                   host.frames_in, host.frames_out, host.datagrams, host.errors,
+                                                   host.retries));
+    check("sdram", sdram.errors == 0 && sdram.inits > 0,
+          $sformatf("%0d inits, %0d writes, %0d reads, %0d refreshes, worst refresh gap %0.1f ns, %0d errors",
+                    sdram.inits, sdram.writes, sdram.reads, sdram.refreshes, sdram.worst_refresh_gap,
+                    sdram.errors));
+    check("eject_line", ejects.errors == 0, $sformatf("%0d frames, %0d errors", ejects.frames, ejects.errors));
+    $fdisplay(log_file, "summary rows %0d records %0d gaps %0d gap_records %0d epochs %0d ejects %0d",
+              rows_total, host.records, host.gaps, host.gap_records, host.epochs, ejects.frames);
+    progress($sformatf("%0d rows, %0d records, %0d gaps, %0d epochs, %0d ejects at %0.3f ms", rows_total,
+                       host.records, host.gaps, host.epochs, ejects.frames, $realtime / 1.0e6));
+    $display("netlist_tb: %0d passed, %0d failed", checks_passed, checks_failed);
+    $fclose(log_file);
+    $finish;
+  endtask
+
+  initial begin
+    string keyword;
+    string skipped;
+    int    address;
+    int    count;
+    int    expected;
+    int    bad;
+    int    idle;
+    int    active;
+    int    value;
+    int    status;
+    int    done;
+    bit    ok;
+
+    if (!$value$plusargs("stim=%s", stim_path)) stim_path = "stim.txt";
+    if (!$value$plusargs("log=%s", log_path)) log_path = "netlist.log";
+    if (!$value$plusargs("records=%d", expected_records)) expected_records = 0;
+    if (!$value$plusargs("max_ms=%d", max_ms)) max_ms = 100;
+    host.ppm = -30.0;
+
+    log_file = $fopen(log_path, "w");
+    if (log_file == 0) begin
+      $display("netlist_tb: cannot write %s", log_path);
+      $fatal(1);
+    end
+    host.log_file = log_file;
+    ejects.log_file = log_file;
+    stim_file = $fopen(stim_path, "r");
+    if (stim_file == 0) stop_run({"cannot read ", stim_path});
+    progress($sformatf("%0d records expected, time limit %0d ms", expected_records, max_ms));
+
+    // power up
+    #1000 reset_button_n = 1'b1;
+    wait (led[0] === 1'b1 && led[1] === 1'b1);
+    progress($sformatf("core out of reset and memory up at %0.3f ms", $realtime / 1.0e6));
+
+    host.arp(ok);
+    check("arp", ok, $sformatf("station address %012h", host.device_mac));
+    if (!ok) stop_run("no ARP reply");
+    host.command(8'd1, 32'h000000, 1, status, done);
+    check("id_register_read", status == 0 && host.reply_words[0] == 32'h4C564E54,
+          $sformatf("ID status %0d value %08h", status, host.reply_words[0]));
+    if (status != 0) stop_run("the core registers do not answer");
+
+    forever begin
+      if ($fscanf(stim_file, "%s", keyword) != 1) stop_run("stimulus ended without an end line");
+      if (keyword == "subscribe") begin
+        run_command(3, 0, 1, 0);
+        // the power-up epoch marker (record 0) came before the subscription
+        if (!subscribed) begin
+          host.command(8'd1, 32'h200014, 1, status, done);
+          check("power_up_marker_dropped", status == 0 && host.reply_words[0][31:16] == 16'd1,
+                $sformatf("HOST_COUNTERS status %0d, %0d records dropped", status, host.reply_words[0][31:16]));
+          host.next_record = 1;
+          subscribed = 1'b1;
+        end
+      end else if (keyword == "write") begin
+        if ($fscanf(stim_file, "%h %d %d", address, count, expected) != 3) stop_run("unreadable write");
+        read_write_words(count);
+        run_command(2, address, count, expected);
+      end else if (keyword == "commit") begin
+        if ($fscanf(stim_file, "%d", value) != 1) stop_run("unreadable commit");
+        run_command(4, value, 1, 0);
+      end else if (keyword == "row") begin
+        if ($fscanf(stim_file, "%d %d %d", bad, idle, active) != 3) stop_run("unreadable row");
+        send_row(bad != 0, idle, active);
+      end else if (keyword == "drain") begin
+        drain();
+      end else if (keyword == "counters") begin
+        read_counters();
+      end else if (keyword == "trace_read") begin
+        if ($fscanf(stim_file, "%h %d", address, count) != 2) stop_run("unreadable trace_read");
+        trace_read(address, count);
+      end else if (keyword == "#") begin
+        void'($fgets(skipped, stim_file));
+      end else if (keyword == "end") begin
+        break;
+      end else begin
+        stop_run({"stimulus keyword ", keyword, " is not supported on the netlist"});
+      end
+    end
+
+    #200000;
+    final_checks();
+  end
+
+  initial forever #1000000 $fflush();
+
+  initial begin
+    #1;
+    #(longint'(max_ms) * 1000000);
+    stop_run($sformatf("time-out after %0d ms of simulated time", max_ms));
+  end
+
+endmodule
