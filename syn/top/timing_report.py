@@ -38,7 +38,7 @@ PASS_THROUGH = [
     r"Info:\s+\+ represents .*",
     r"Info: \[\s*-?\d+,\s*-?\d+\) \|[*+ ]*",
     r"Info: Checksum: 0x[0-9a-f]+",
-    r"\d+ warnings, \d+ errors",
+    r"\d+ warnings?, \d+ errors?",
     r"Info: Program finished normally\.",
 ]
 PASS_THROUGH = [re.compile(pattern) for pattern in PASS_THROUGH]
