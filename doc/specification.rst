@@ -708,9 +708,9 @@ down for good.
 At a loss the per-read table aborts every open and ended read with reason
 ``lost`` in a sweep of 4,096 entries (82 µs), and the segmenter puts every
 channel in phase ``unknown``. Reads open at a loss are not resumed. For a
-channel in phase ``read`` the segmenter also emits a read end, after the
+channel in phase ``read`` the segmenter also emits an abort end, after the
 channel's earlier records. With every channel in a read these are 2,048
-read ends, which the table takes after its sweep, one per cycle or one in
+abort ends, which the table takes after its sweep, one per cycle or one in
 two cycles when other requests alternate with them. The segmenter therefore
 refuses samples for 82 µs plus 2,048 to 4,096 cycles (123 to 164 µs) after
 the loss. The first row after relock cannot be complete earlier than 182 µs
@@ -721,13 +721,18 @@ in the segmenter, and disables that arrive while a link-loss clearing is
 pending or running are covered by it.
 
 A read start that is still between the segmenter and the table at the loss
-reaches the table after the sweep and opens a read. The read end that the
+reaches the table after the sweep and opens a read. The abort end that the
 segmenter emits while clearing the channel follows it, so the read cannot
-hold its entry and bank. Such a read must be reported like every other read
-open at the loss, undecided with reason ``lost`` (``disabled`` after a
-disable) and event count 0. As built, the design gives it reason ``end``
-with event count 0. The top-level scenarios ``start_in_flight`` and
-``start_in_flight_disable`` check this case and fail at 133d226.
+hold its entry and bank. An abort end is a read end whose level field holds
+the reason of the clearing, ``lost`` after a link loss and ``disabled``
+after a disable, and an ordinary read end has level 0. The table aborts the
+open read with that reason, so the read is reported like every other read
+open at the loss: undecided, with no candidate, cost 4,095, event count 0
+and its own bank. Every other read that the segmenter ends in this way has
+already been aborted by the sweep or the disable, and the table finds no
+open entry for it. The top-level scenarios ``start_in_flight`` and
+``start_in_flight_disable`` check this case and pass at COMMIT
+(``tests/tb_top/run.sh start_in_flight start_in_flight_disable``).
 
 Alignment must resume within 10 ms of relock, and 10 ms stays the limit. The
 part of the relock that the design controls takes 0.205 ms from lock to the

@@ -68,6 +68,7 @@ module event_normalizer
   event_kind_t        s2_kind;
   logic [10:0]        s2_channel;
   logic signed [33:0] s2_product;
+  logic [2:0]         s2_reason;
 
   always_ff @(posedge clk_core)
     if (!rst_core_n) begin
@@ -75,12 +76,14 @@ module event_normalizer
       s2_kind    <= EV_START;
       s2_channel <= '0;
       s2_product <= '0;
+      s2_reason  <= '0;
     end else begin
       s2_valid <= s1_valid;
       if (s1_valid) begin
         s2_kind    <= s1_kind;
         s2_channel <= s1_channel;
         s2_product <= product;
+        s2_reason  <= s1_mean[2:0];
       end
     end
 
@@ -90,10 +93,13 @@ module event_normalizer
 
   assign rounded = (s2_product + 34'sd2048) >>> 12;
 
+  // Pass the abort reason of an end on in the level field, which the table
+  // reads for nothing else at an end.
   always_comb
-    if (s2_kind != EV_EVENT || rounded < 0) level = 8'd0;
-    else if (rounded > 34'sd255)           level = 8'd255;
-    else                                   level = rounded[7:0];
+    if (s2_kind != EV_EVENT)      level = 8'(s2_reason);
+    else if (rounded < 0)         level = 8'd0;
+    else if (rounded > 34'sd255)  level = 8'd255;
+    else                          level = rounded[7:0];
 
   // output queue
   record_t    queue [QUEUE_DEPTH];

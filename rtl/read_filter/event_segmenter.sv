@@ -143,13 +143,15 @@ module event_segmenter
     end
 
   // Read the channel first and clear it a cycle later, so that a read in
-  // progress gets its end record. The table may already have aborted that
-  // read, but its start may still be on its way to the table.
+  // progress gets an abort end. The table has usually aborted that read
+  // already, but its start may still be on its way to the table, and the
+  // abort end then gives it the reason of the clearing.
   logic        wipe_read;
   logic [10:0] wipe_channel;
   logic        wipe_report;
   logic [10:0] check_channel;
   logic        check_report;
+  logic        check_disable;
   logic        end_push;
 
   assign wipe_read    = clear_issue || restart_issue;
@@ -161,11 +163,13 @@ module event_segmenter
       check_valid   <= 1'b0;
       check_channel <= '0;
       check_report  <= 1'b0;
+      check_disable <= 1'b0;
     end else begin
       check_valid <= wipe_read;
       if (wipe_read) begin
         check_channel <= wipe_channel;
         check_report  <= wipe_report;
+        check_disable <= !clearing;
       end
     end
 
@@ -369,10 +373,11 @@ module event_segmenter
   logic [1:0]  pushed;
 
   // A channel is cleared only while no sample is in the stages, so the end
-  // of a cleared read takes the slot of the first record.
+  // of a cleared read takes the slot of the first record. An end carries its
+  // abort reason in the mean field, and 0 for an ordinary end.
   always_comb begin
     first_record  = {s3_first_kind, s3_channel, s3_first_kind == EV_EVENT ? mean : 16'd0};
-    if (end_push) first_record = {EV_END, check_channel, 16'd0};
+    if (end_push) first_record = {EV_END, check_channel, 16'(check_disable ? REASON_DISABLED : REASON_LOST)};
     second_record = {s3_second_kind, s3_channel, 16'd0};
     first_push    = s3_first_valid || end_push;
     pushed        = 2'(first_push) + 2'(s3_second_valid);

@@ -137,7 +137,8 @@ module read_table
     OP_MEM     = 4'd6,
     OP_CHUNK   = 4'd7,
     OP_OUTCOME = 4'd8,
-    OP_OVERRUN = 4'd9
+    OP_OVERRUN = 4'd9,
+    OP_ABORT   = 4'd10
   } op_kind_t;
 
   typedef struct packed {
@@ -168,9 +169,9 @@ module read_table
   // The entry word reaches E from a register, so the block RAM output is not
   // part of the read-modify-write loop in E.
   // Stall: an op that chooses its entry from the channel word (start, event,
-  // end) waits in C while R or E holds an op of the same channel, because
-  // either may move the open entry or free one. The channel RAM is read again
-  // on every cycle of the stall.
+  // end, abort end) waits in C while R or E holds an op of the same channel,
+  // because either may move the open entry or free one. The channel RAM is
+  // read again on every cycle of the stall.
   // Bypass: the last channel write is forwarded into C and the last entry
   // write into R, which covers the write made in the cycle of each RAM read.
   // The write that E makes while an op moves into R or E is forwarded into
@@ -240,7 +241,7 @@ module read_table
   op_t  admit_op;
 
   function automatic logic is_event_op(op_kind_t kind);
-    return kind == OP_START || kind == OP_EVENT || kind == OP_END;
+    return kind == OP_START || kind == OP_EVENT || kind == OP_END || kind == OP_ABORT;
   endfunction
 
   assign record_room = 4'(record_count) + 4'(record_staged) + 4'(c_valid) + 4'(r_valid)
@@ -310,10 +311,11 @@ module read_table
       admit_op.channel = sweep_index[11:1];
       admit_op.entry   = sweep_index[0];
     end else if (!sweep_due && pick_event) begin
+      // an end with a reason in its level field is an abort from the segmenter
       case (ev_kind)
         EV_START: admit_op.kind = OP_START;
         EV_EVENT: admit_op.kind = OP_EVENT;
-        default:  admit_op.kind = OP_END;
+        default:  admit_op.kind = op_kind_t'(ev_level != 8'd0 ? OP_ABORT : OP_END);
       endcase
       admit_op.channel = ev_channel;
       admit_op.flag    = ev_kind == EV_TIMEOUT;
@@ -469,7 +471,7 @@ module read_table
         c_entry     = c_channel.held[0];
         c_has_entry = !(c_channel.held[0] && c_channel.held[1]);
       end
-      OP_EVENT, OP_END: begin
+      OP_EVENT, OP_END, OP_ABORT: begin
         c_entry     = c_channel.open_entry;
         c_has_entry = c_channel.open_valid;
       end
@@ -691,6 +693,19 @@ module read_table
                 res_cost   = entry_now.best_cost;
               end
             end
+          end
+        end
+
+        // A start that was still on its way at a link loss or disable opens
+        // its read after the sweep or the disable. The segmenter's abort end
+        // follows it and gives the read the reason of the clearing.
+        OP_ABORT: begin
+          channel_next.open_valid = 1'b0;
+          channel_write           = 1'b1;
+          if (e_has_entry && entry_now.state == ST_OPEN) begin
+            resolve    = 1'b1;
+            res_reason = reason_t'(e_op.level[2:0]);
+            if (entry_now.queued == 0) free_entry = 1'b1;
           end
         end
 
