@@ -206,15 +206,13 @@ and the Murphi results from ``make model`` at dfe7c3d (``runs/murphi.md``).
        link loss or disable opens a read after the abort sweep, and no end
        ever follows, so it holds its entry and bank.
      - medium
-     - The segmenter emits a read end for every channel it clears in phase
-       read, after the channel's earlier records. This frees the entry and
-       bank, but the read's record has reason end instead of lost or
-       disabled.
+     - The segmenter's clearing end carries the reason, and the table
+       treats it as an abort of the channel's open read, so the read gets
+       reason lost or disabled with count 0.
      - Scenarios ``start_in_flight`` (link loss) and
-       ``start_in_flight_disable`` (disable). Both FAIL: the read gets
-       reason end with event count 0, where the scenarios require ``lost``
-       and ``disabled``. They are kept out of the CI set and listed as
-       misses.
+       ``start_in_flight_disable`` (disable), which failed before the fix
+       (reason end, count 0) and pass at 9e96bed (66 and 52 checks). They run
+       outside CI.
    * - R19
      - A core reset held for 50 µs stops SDRAM refresh, because the
        controller handled the port cancel ahead of a due refresh, and the

@@ -731,7 +731,7 @@ open at the loss: undecided, with no candidate, cost 4,095, event count 0
 and its own bank. Every other read that the segmenter ends in this way has
 already been aborted by the sweep or the disable, and the table finds no
 open entry for it. The top-level scenarios ``start_in_flight`` and
-``start_in_flight_disable`` check this case and pass at COMMIT
+``start_in_flight_disable`` check this case and pass at 9e96bed
 (``tests/tb_top/run.sh start_in_flight start_in_flight_disable``).
 
 Alignment must resume within 10 ms of relock, and 10 ms stays the limit. The
