@@ -30,6 +30,10 @@ FLOATING = {"control"}
 # after 9 minutes. Their cells are placed freely.
 NOT_APPLIED = {"lane0", "lane1", "host", "link", "scheduler", "read_table"}
 
+# FLOORPLAN_FREE names the units to leave free instead, for trial runs
+if "FLOORPLAN_FREE" in os.environ:
+    NOT_APPLIED = {unit for unit in os.environ["FLOORPLAN_FREE"].split(",") if unit}
+
 # SDRAM command pins start at Y11 and the data pins end at Y86 on the right edge
 MEMORY_ROWS = (12, 86)
 

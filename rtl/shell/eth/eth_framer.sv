@@ -42,7 +42,7 @@ module eth_framer #(
   output logic                 frame_valid,
   output logic [7:0]           frame_byte,
   output logic                 frame_last,
-  input  logic                 frame_pull,
+  input  logic                 frame_start,
   input  logic                 frame_done
 );
 
@@ -135,22 +135,37 @@ module eth_framer #(
   logic [10:0]  bytes_left;
   logic         sent_last;
   logic         in_header;
+  logic         advance;
+  logic         next_last;
 
   assign ip_length   = payload_length + 16'd28;
   assign framer_idle = state == IDLE;
   assign frame_valid = state == SEND && !sent_last;
-  assign frame_last  = bytes_left == 11'd1;
+  assign next_last   = bytes_left == 11'd1;
 
-  assign frame_byte = in_header ? header[463:456] : body[127:120];
+  // Step the frame a cycle ahead of the MAC and hand it each byte from a register, so the
+  // MAC's state never reaches the framer's logic. The MAC takes a byte on every cycle from
+  // the one after its start pulse up to the last byte, so one stage is enough.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      advance    <= 1'b0;
+      frame_byte <= '0;
+      frame_last <= 1'b0;
+    end else begin
+      if (frame_start)              advance <= 1'b1;
+      else if (advance && next_last) advance <= 1'b0;
+      frame_byte <= in_header ? header[463:456] : body[127:120];
+      frame_last <= advance && next_last;
+    end
 
   // Load the body register at each record or word boundary, so no block RAM output
   // feeds the byte multiplexer.
   assign body_load = (state == PREPARE && step == 3'd4)
-                  || (state == SEND && frame_pull && !in_header
+                  || (state == SEND && advance && !in_header
                       && (kind == KIND_RECORDS ? body_pop : body_index[1:0] == 2'd3));
 
-  // Decide every record pop a cycle ahead, so the FIFO sees it from a flop. Bytes are pulled
-  // on every cycle of a frame, so byte 14 of a record always comes just before byte 15.
+  // Decide every record pop a cycle ahead, so the FIFO sees it from a flop. Bytes are stepped
+  // out on every cycle of a frame, so byte 14 of a record always comes just before byte 15.
   assign record_pop     = drop_pop || body_pop;
   assign record_dropped = drop_pop;
 
@@ -162,7 +177,7 @@ module eth_framer #(
       drop_pop <= state == IDLE && !subscribed && record_valid && waiting != '0 && !record_pop;
       body_pop <= kind == KIND_RECORDS
                && ((state == PREPARE && step == 3'd3)
-                   || (state == SEND && frame_pull && !in_header && body_index[3:0] == 4'hE
+                   || (state == SEND && advance && !in_header && body_index[3:0] == 4'hE
                        && more_records));
     end
 
@@ -176,10 +191,11 @@ module eth_framer #(
 
   assign body_data = reply_memory[body_word];
 
-  // Step the reply word one pull before each load in a frame, where bytes are pulled on every
-  // cycle, so that its address leads the load by four cycles. Word 0 is read during PREPARE.
+  // Step the reply word one byte before each load in a frame, where bytes are stepped out on
+  // every cycle, so that its address leads the load by four cycles. Word 0 is read during
+  // PREPARE.
   assign body_word_next = (state == PREPARE && step == 3'd4)
-                       || (state == SEND && frame_pull && !in_header && body_index[1:0] == 2'd2);
+                       || (state == SEND && advance && !in_header && body_index[1:0] == 2'd2);
 
   // Register the memory outputs before the body multiplexer. A reply word passes three stages
   // in the four cycles its address leads the load. A record is popped in the cycle that loads
@@ -226,7 +242,7 @@ module eth_framer #(
       // a record index holds for 16 bytes, so this compare can be a cycle old
       more_records <= body_index[10:4] != record_count - 1'b1;
 
-      // Read the reply words from a registered address, so the late byte pull never reaches
+      // Read the reply words from a registered address, so the byte step never reaches
       // the memory. The words do not change while a reply is out.
       if (body_word_next) body_word <= body_word + 1'b1;
       if (body_load) begin
@@ -307,9 +323,9 @@ module eth_framer #(
           endcase
         end
 
-        // one byte per pull, then wait out the FCS and gap
+        // one byte per step, then wait out the FCS and gap
         default: begin
-          if (frame_pull) begin
+          if (advance) begin
             bytes_left <= bytes_left - 1'b1;
             if (in_header) begin
               header_left <= header_left - 1'b1;
@@ -319,7 +335,7 @@ module eth_framer #(
               body_index <= body_index + 1'b1;
               if (!body_load) body <= {body[119:0], 8'h00};
             end
-            if (frame_last) sent_last <= 1'b1;
+            if (next_last) sent_last <= 1'b1;
           end
           if (frame_done) begin
             reply_done <= kind != KIND_RECORDS;

@@ -6,7 +6,7 @@ module eth_tx_mac (
   input  logic       frame_valid,
   input  logic [7:0] frame_byte,
   input  logic       frame_last,
-  output logic       frame_pull,
+  output logic       frame_start,
   output logic       frame_done,
 
   output logic       tx_en,
@@ -27,8 +27,6 @@ module eth_tx_mac (
   logic [31:0] crc_final;
   logic        crc_pending;
 
-  assign frame_pull = state == DATA;
-
   // The CRC runs one byte behind the output register, to keep block RAM reads off its path.
   assign crc_final = crc32_byte(crc, tx_data);
 
@@ -42,8 +40,10 @@ module eth_tx_mac (
       tx_en       <= 1'b0;
       tx_data     <= '0;
       frame_done  <= 1'b0;
+      frame_start <= 1'b0;
     end else begin
-      frame_done <= 1'b0;
+      frame_done  <= 1'b0;
+      frame_start <= 1'b0;
       if (crc_pending) crc <= crc_final;
 
       case (state)
@@ -61,6 +61,9 @@ module eth_tx_mac (
           length      <= '0;
           crc         <= '1;
           crc_pending <= 1'b0;
+          // Start the framer two cycles before DATA, because it registers each byte a cycle
+          // before the MAC takes it.
+          if (count == 4'd5) frame_start <= 1'b1;
           if (count == 4'd7) state <= DATA;
         end
 

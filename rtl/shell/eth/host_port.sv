@@ -267,7 +267,7 @@ module host_port (
   logic       frame_valid;
   logic [7:0] frame_byte;
   logic       frame_last;
-  logic       frame_pull;
+  logic       frame_start;
   logic       frame_done;
   logic       tx_en;
   logic [7:0] tx_data;
@@ -282,12 +282,12 @@ module host_port (
     .subscribed, .subscriber_mac, .subscriber_ip, .subscriber_port,
     .record_valid(record_valid_tx), .record_data(record_data_tx),
     .record_written(records_written), .record_pop, .record_dropped,
-    .frame_valid, .frame_byte, .frame_last, .frame_pull, .frame_done
+    .frame_valid, .frame_byte, .frame_last, .frame_start, .frame_done
   );
 
   eth_tx_mac tx_mac (
     .clk(clk_eth_tx), .rst_n(tx_copy_n[5]),
-    .frame_valid, .frame_byte, .frame_last, .frame_pull, .frame_done,
+    .frame_valid, .frame_byte, .frame_last, .frame_start, .frame_done,
     .tx_en, .tx_data
   );
 

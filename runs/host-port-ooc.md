@@ -57,6 +57,26 @@ framer's pull to the transmit DDR data input (6.20 ns) and the MDIO
 output enable to the management shift register (6.23 ns). The FIFO block
 RAM outputs sit at 5.67 to 5.87 ns against the 5.99 ns period.
 
+## Framer one byte ahead
+
+The full-size run of fec21ae failed `clk_eth_tx` on every routed seed on
+the MAC's pull running through the framer's record pop logic back into the
+MAC. The framer now steps each byte out a cycle before the MAC takes it,
+from its own register, and the MAC sends a one-cycle start pulse at
+preamble byte 5 instead of a pull, so the pull reaches no framer logic.
+`ci_ethernet` gives a byte-identical log before and after the change.
+
+```sh
+make -f syn/units/eth.mk -j2 SEEDS="1 4"
+```
+
+| Seed | `clk_eth_tx` | `rgmii_rxc` | `clk_core` | Worst `clk_eth_tx` path |
+|---|---|---|---|---|
+| 1 | 165.04, miss | 186.39 | 158.23 | framer timestamp block RAM to `oldest_read`, 6.06 ns, 4.26 ns of it the RAM's clock to output |
+| 4 | 169.72 | 191.46 | 147.75 | `bridge.request_toggle` to `command.state`, 5.89 ns |
+
+Seeds 2 and 3 were not run.
+
 ## I/O cells
 
 `syn/units/eth_iologic.py` reads the packed or routed netlist and checks,
