@@ -240,3 +240,67 @@ so the lane area (two lanes at 20,500 logic cells each with the carry
 cells) is the first thing to bring down. The floorplan regions that stall
 the static placer may work with the heap placer, which was not tried with
 regions here.
+
+## Fourth run, smaller lanes and pipelined units
+
+Commit fec21ae carries the smaller lanes (15,700 logic cells each), the
+per-read table's read stage, the registered chunk request, the FIFO and
+controller pipelining of the memory clock, the host port's command and
+framer changes, and the crossings registered at their source. It was
+synthesized once and placed and routed on seeds 1 to 4 twice, with the
+committed floorplan (memory, target store and trace regions) and with no
+floorplan, eight nextpnr processes side by side on one core each:
+
+```sh
+make -C syn/top synth pins
+make -C syn/top pnr SEED=N THREADS=1              # floorplan.py
+make -C syn/top pnr SEED=N THREADS=1 FLOORPLAN=   # no floorplan
+```
+
+Synthesis gives 35,502 LUT4, 5,231 CCU2C, 27,954 FF, 130 DP16KD and 5
+MULT18X18D; packed, 51,353 of 83,640 logic cells (61%, was 75%).
+
+| Run | Result | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | Hold | I/O registers | Crossings |
+|---|---|---|---|---|---|---|---|---|---|
+| floorplan, seed 4 | routed (placement 231 s, router2 251 s) | 51.70 | 164.10 | 123.30, fail | 160.44 | 165.45 | none | 71 of 71 | 61 of 61 |
+| no floorplan, seed 3 | routed | 55.62 | 134.08 | 119.76, fail | 144.07 | 128.52 | none | 71 of 71 | 61 of 61 |
+| no floorplan, seed 4 | routed | 51.90 | 131.34, fail | 113.51, fail | 123.06, fail | 133.00 | none | 71 of 71 | 61 of 61 |
+| floorplan, seed 2 | not routed: router2 diverged, fewest overused wires 778 at iteration 22, 3,525 at iteration 50 when stopped after 49 minutes | | | | | | | | |
+| floorplan, seeds 1 and 3 | stopped by hand in placement, see below | | | | | | | | |
+| no floorplan, seed 1 | not routed: fewest overused wires 788 at iteration 28, 3,934 at iteration 50 when stopped after 44 minutes | | | | | | | | |
+| no floorplan, seed 2 | not routed: fewest overused wires 1,985 at iteration 21, 5,103 at iteration 39 when stopped after 44 minutes | | | | | | | | |
+
+"Hold none" means that the timing report found the whole report after
+routing with no hold section, which nextpnr 0.11.1 prints only when it
+finds a violation.
+
+The one clock that fails on every routed seed is `clk_eth_tx`. Its worst
+path runs from the transmit MAC's pull (`host.frame_pull`) through three
+LUTs of the framer's record pop logic back into the MAC's byte registers,
+1.29 ns of logic and 6.82 ns of routing on floorplanned seed 4, with the
+host port placed along the left edge (`full-size-pnr-fec21ae-floorplan-seed4.png`,
+host port pink) instead of by its pins on the top edge. Without the
+floorplan `clk_mem` loses 30 MHz on the reset of the SDRAM pads fanning out
+to the data registers, and `clk_core`'s worst paths run from the event
+queue into the memory bridge and from the bridge's open flag into the
+table's channel RAM address (17.98 to 19.34 ns).
+
+With the floorplan, seeds 1 and 3 were stopped by hand about 20 minutes
+into placement, taken for stuck at the static placer's iterations 554 and
+559. Their logs show that the static placer had in fact finished and the
+annealing refinement was running, which prints rarely and was slow on the
+loaded machine, so these two seeds give no result and were not the
+placer's fault. The heap placer with the same regions was then started on
+those two seeds (`PLACER=heap`).After 24 minutes both were
+still in the heap placer's first analytical stage and were stopped, so the
+heap placer with regions gives no result either.
+
+A last trial applied the host port region as well (by the RGMII pins,
+`FLOORPLAN_FREE=lane0,lane1,link,scheduler,read_table`) on seed 4. It
+placed in 224 s, but router2 diverged (fewest overused wires 2,228 at
+iteration 17, 4,505 at iteration 29) and it was stopped. The host region
+therefore stays unapplied.
+
+The runs that did not route all diverge in router2 after reaching a few
+hundred to two thousand overused wires, with and without the floorplan, at
+61% of logic cells. Two of eight seeds routed.
