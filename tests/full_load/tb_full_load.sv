@@ -366,7 +366,8 @@ module tb_full_load;
         if ($fscanf(stim_file, "%d %d %d", bad, idle, active) != 3) stop_run("unreadable row");
         send_row(bad != 0, idle, active);
       end else if (keyword == "action") begin
-        if ($fscanf(stim_file, "%s", words) != 1) stop_run("unreadable action");
+        // each action line carries an argument, which link_stop does not use
+        if ($fscanf(stim_file, "%s %d", words, value) != 2) stop_run("unreadable action");
         if (words == "link_stop") link_stop();
         else stop_run({"unknown action ", words});
       end else if (keyword == "snapshot") begin

@@ -181,3 +181,28 @@ decisions depends on the last word of a column run was not checked.
 - Decision latency is measured to the end of the record's datagram at the
   RGMII pins, and from the end of its trigger row at the sensor model, as
   given by the case timeline.
+
+## Rerun at e3d0771
+
+`make full-load` was run again on e3d0771, which carries the smaller lanes,
+the table's read stage, the registered chunk request, the FIFO and
+controller pipelining and the registered crossings. The full-load run
+passed with 2,094 checks and 0 failures (2,071 records, 13,312 trace
+entries equal to the model) and gave the same figures within a tenth of a
+percent: 10.24 M samples/s, 2.046 M events/s, 50.15 M band steps/s, lanes
+54.5% and 54.8% busy, 100.6 steps per job, 198.4 MB/s moved, worst decision
+latency 0.314 ms and 99.9th percentile 0.303 ms, no overrun. The overload
+run passed with 898 overruns counted and a worst latency of 0.190 ms. The
+simulation took 2,510 s.
+
+The relock run stopped at once on "unknown stimulus keyword 0": the
+stimulus writer had begun to give every action an argument, which the
+full-load testbench did not read. With the testbench reading it
+(`tests/full_load/run.sh relock` on e3d0771 with the fixed testbench), the
+relock run gives the same figures as before: the link PLL locks again
+0.050 ms after the stop, the first sample reaches the segmenter 0.206 ms
+after lock, the first read starts 2.193 ms after lock and its first chunk
+is aligned 66.200 ms after lock, against the 10 ms limit. All 10 other
+records match the model, with no overrun. The read start in flight at a link
+loss (9e96bed) and the framer change (1b82172) came after e3d0771 and were
+not run at full load.
