@@ -77,7 +77,7 @@ Each figure names the commit and command of the run that made it.
 | Full load | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model; 10.24 M samples/s, 2.05 M events/s, 50.15 M band steps/s, lanes 54% busy, 198 MB/s of memory traffic, worst decision latency 0.314 ms (limit 20 ms), no overrun; the overload wave counts 898 overruns with the rest exact; after a relock the first sample arrives 0.206 ms after lock but the first chunk is aligned 66.2 ms after (known issue 2) | `make full-load` at e3d0771, `runs/full-load.md` |
 | ASIC wrappers, four states, netlist, coverage | ASIC-wrapper build 41 of 41 records and 11 of 11 ejects; no unknown control pin after reset; synthesized netlist 14 of 14 records; 95.7% of RTL lines covered (target 90%), though the coverage run ended failed on five scenarios of its working copy (known issue 11) | `make asic-build`, `four-state`, `netlist-smoke`, `coverage` on working copies before 133d226, `runs/verification.md` |
 | Synthesis of the whole design | 35,502 LUT4, 5,231 CCU2C, 27,954 FF, 130 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 51,353 of 83,640 logic cells (61%) after packing, was 75% | `make -C syn/top synth`, and the device utilisation of `make -C syn/top pnr`, at fec21ae |
-| Full-size place and route | 2 of 8 seeds routed at fec21ae; floorplan seed 4: `clk_core` 51.70, `clk_mem` 164.10, `rgmii_rxc` 160.44, `clk_link` 165.45 MHz met, `clk_eth_tx` 123.30 of 125 MHz failed; no hold violation, 71 of 71 I/O registers in I/O cells, 61 of 61 crossings within bound, and the same checks pass on the other routed seed; the run of 1b82172 had not finished | `make -C syn/top pnr SEED=N THREADS=1` (with and without `FLOORPLAN=`) at fec21ae, `runs/full-size-pnr.md` |
+| Full-size place and route | 2 of 8 seeds routed at fec21ae; floorplan seed 4: `clk_core` 51.70, `clk_mem` 164.10, `rgmii_rxc` 160.44, `clk_link` 165.45 MHz met, `clk_eth_tx` 123.30 of 125 MHz failed; no hold violation, 71 of 71 I/O registers in I/O cells, 61 of 61 crossings within bound, and the same checks pass on the other routed seed; the four-seed run of 1b82172 did not finish | `make -C syn/top pnr SEED=N THREADS=1` (with and without `FLOORPLAN=`) at fec21ae, `runs/full-size-pnr.md` |
 
 ## Known issues
 
@@ -91,8 +91,10 @@ found by probes or by reading the design:
    of 71 budgeted I/O registers in I/O cells and 61 of 61 crossings within
    bound, and both miss `clk_eth_tx` (123.30 and 119.76 MHz) on the
    framer's byte path. 1b82172 takes that path off (169.7 MHz out of
-   context on seed 4, 165.0 on seed 1 against 167). A full-size run of 1b82172 on four seeds with the floorplan was still placing and routing when this was written (two seeds diverging in router2). The seeds
-   that do not route diverge in router2 after reaching a few hundred to
+   context on seed 4, 165.0 on seed 1 against 167). A full-size run of 1b82172 on four seeds with the floorplan had
+   not finished after 48 minutes (two seeds still placing, two diverging
+   in router2), so the framer change is measured out of context only. The
+   seeds that do not route diverge in router2 after reaching a few hundred to
    two thousand overused wires, at 61% of logic cells. The floorplan
    applies only the memory, target store and trace regions: the lane,
    scheduler, table and link regions stall the static placer or its

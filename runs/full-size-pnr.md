@@ -304,3 +304,22 @@ therefore stays unapplied.
 The runs that did not route all diverge in router2 after reaching a few
 hundred to two thousand overused wires, with and without the floorplan, at
 61% of logic cells. Two of eight seeds routed.
+
+## Fifth run, framer one byte ahead
+
+Commit 1b82172 (the framer change on top of fec21ae) was synthesized and
+started on seeds 1 to 4 with the committed floorplan, one core each
+(`make -C syn/top pnr SEED=N THREADS=1`). After about 48 minutes, when this
+record was written at the end of the working session, none had finished:
+
+| Seed | State |
+|---|---|
+| 1 | still in the placer's annealing refinement (iteration 5) |
+| 2 | still in the placer's annealing refinement (iteration 5) |
+| 3 | placed (annealing 189 s), router2 diverging: fewest overused wires 304 at iteration 39, 5,040 at iteration 116 |
+| 4 | placed (annealing 225 s), router2 diverging: fewest overused wires 1,375 at iteration 21, 7,076 at iteration 62 |
+
+So no full-size figure exists for 1b82172, and the framer change is
+measured out of context only. Router2's divergence after a low point of a
+few hundred overused wires, seen on six of the ten seeds that reached
+routing in the last two runs, is the main obstacle to a four-seed result.
