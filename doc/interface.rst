@@ -849,10 +849,14 @@ Settings and memories
      - A write is ignored and answers status 0.
    * - trace memory
      - writes from both lanes in one cycle
-     - Each target has its own memory bank, and the two lanes never hold
-       jobs of the same channel and target, so each bank takes at most one
-       write per cycle. The clear after an arm uses only cycles in which no
-       lane writes that bank.
+     - Each target has its own memory bank with two ports, port A for
+       lane 0 and the clear, port B for lane 1 and host reads. The two lanes
+       never hold jobs of the same channel and target, so the ports never
+       write one word. The clear after an arm writes one word of every bank
+       per cycle, only in cycles in which no lane writes and no host read
+       is issued, so it never meets a lane write or a read on one word.
+       Every simulation checks that the two ports of a bank never access
+       one word in a cycle with a write.
      - Every trace entry read back equals the model.
    * - trace memory
      - a host read during capture
@@ -868,9 +872,9 @@ Settings and memories
    * - trace memory
      - a host read within 1,024 cycles (20.5 µs) of an arm, when the trace
        is already done
-     - The clear takes 1,024 cycles per bank, more if lanes write. A trace
-       can be done before that only if the armed channel's next read finds
-       no entry. A read of an entry that the clear has not yet reached
+     - The clear takes 1,024 cycles, more if lanes write or the host
+       reads. A trace can be done before that only if the armed channel's
+       next read finds no entry. A read of an entry that the clear has not yet reached
        returns that entry's value from the earlier trace.
      - A non-zero entry where 0 is expected. You should wait 20.5 µs after
        an arm before reading the trace.

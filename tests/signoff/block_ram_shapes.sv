@@ -4,7 +4,7 @@ module block_ram_shapes (
   input  logic         clk_b,
   input  logic [255:0] stimulus_a,
   input  logic [63:0]  stimulus_b,
-  output logic [357:0] results
+  output logic [393:0] results
 );
 
   // one write port and one read port, as the design uses them
@@ -13,9 +13,14 @@ module block_ram_shapes (
     .rd_clk(clk_a), .rd_en(stimulus_a[0]), .rd_addr(stimulus_a[12:1]), .rd_data(results[15:0])
   );
 
-  ram_1r1w #(.WIDTH(36), .DEPTH(1024)) steps (
-    .wr_clk(clk_a), .wr_en(stimulus_a[1]), .wr_addr(stimulus_a[11:2]), .wr_data(stimulus_a[47:12]),
-    .rd_clk(clk_a), .rd_en(stimulus_a[48]), .rd_addr(stimulus_a[58:49]), .rd_data(results[51:16])
+  // trace banks, whose two ports never meet on one word, as the trace
+  // capture uses them: port B's word differs from port A's in bit 0
+  ram_2rw #(.WIDTH(36), .DEPTH(1024), .COLLISION_FREE(1'b1)) steps (
+    .clk(clk_a),
+    .a_en(stimulus_a[1]), .a_wr_en(stimulus_a[48]), .a_addr(stimulus_a[11:2]), .a_wr_data(stimulus_a[47:12]),
+    .a_rd_data(results[393:358]),
+    .b_en(stimulus_a[49]), .b_wr_en(stimulus_a[50]), .b_addr({stimulus_a[11:3], !stimulus_a[2]}),
+    .b_wr_data(stimulus_a[86:51]), .b_rd_data(results[51:16])
   );
 
   ram_1r1w #(.WIDTH(128), .DEPTH(64)) buffers (

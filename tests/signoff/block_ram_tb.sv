@@ -8,8 +8,8 @@ module block_ram_tb;
   logic         clk_b = 1'b0;
   logic [255:0] stimulus_a = '0;
   logic [63:0]  stimulus_b = '0;
-  logic [357:0] expected;
-  logic [357:0] netlist;
+  logic [393:0] expected;
+  logic [393:0] netlist;
 
   // The clocks never share an edge, so the order of a write and a read
   // of one word on different clocks is the same in both builds.
@@ -36,7 +36,7 @@ module block_ram_tb;
   int errors = 0;
   int cycles = 0;
   int changes = 0;
-  logic [357:0] last = '0;
+  logic [393:0] last = '0;
 
   always @(negedge clk_a) begin
     cycles++;

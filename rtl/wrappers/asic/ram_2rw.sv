@@ -2,6 +2,9 @@
 module ram_2rw #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 1024,
+  // 1 when the user never accesses one word from both ports in one cycle
+  // while either port writes it
+  parameter bit COLLISION_FREE = 1'b0,
   localparam int ADDR_BITS = $clog2(DEPTH)
 ) (
   input  logic                 clk,
@@ -29,5 +32,12 @@ module ram_2rw #(
       else         b_rd_data   <= mem[b_addr];
     end
   end
+
+`ifndef SYNTHESIS
+  // the promise of COLLISION_FREE, checked in every simulation
+  always @(posedge clk)
+    if (COLLISION_FREE && a_en && b_en && (a_wr_en || b_wr_en) && a_addr == b_addr)
+      $error("ram_2rw: both ports access word %0d in one cycle with a write, against COLLISION_FREE", a_addr);
+`endif
 
 endmodule

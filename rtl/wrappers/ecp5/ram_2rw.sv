@@ -2,6 +2,10 @@
 module ram_2rw #(
   parameter int WIDTH = 16,
   parameter int DEPTH = 1024,
+  // 1 when the user never accesses one word from both ports in one cycle
+  // while either port writes it. The wrapper then adds no collision logic,
+  // and a port's read data holds from its read until its next read.
+  parameter bit COLLISION_FREE = 1'b0,
   localparam int ADDR_BITS = $clog2(DEPTH)
 ) (
   input  logic                 clk,
@@ -44,7 +48,7 @@ module ram_2rw #(
 
   // Drop the port A write when both ports write one address, so that port B
   // wins as in the model. The block would otherwise leave the word undefined.
-  assign a_write = a_en && a_wr_en && !(b_write && same_addr);
+  assign a_write = a_en && a_wr_en && !(!COLLISION_FREE && b_write && same_addr);
 
   // Both ports use READBEFOREWRITE, so a writing port returns the old word.
   // A read that meets a write of the other port takes that old word, and a
@@ -99,8 +103,8 @@ module ram_2rw #(
       .ASYNC_RESET_RELEASE ("SYNC"),
       .CSDECODE_A          ("0b000"),
       .CSDECODE_B          ("0b000"),
-      .WRITEMODE_A         ("READBEFOREWRITE"),
-      .WRITEMODE_B         ("READBEFOREWRITE"),
+      .WRITEMODE_A         (COLLISION_FREE ? "NORMAL" : "READBEFOREWRITE"),
+      .WRITEMODE_B         (COLLISION_FREE ? "NORMAL" : "READBEFOREWRITE"),
       .GSR                 ("AUTO")
     ) u_ram (
       .CLKA(clk), .CEA(a_enable), .OCEA(1'b1), .WEA(a_write), .RSTA(1'b0),
@@ -142,22 +146,35 @@ module ram_2rw #(
     assign b_padded_out[block * SLICE +: SLICE] = b_block_out[SLICE-1:0];
   end
 
-  // read data
+  // Read data. Without collisions the blocks' outputs are the read data, as
+  // WRITEMODE NORMAL keeps a port's output through its writes.
   logic [WIDTH-1:0] a_last, b_last;
 
   always_comb begin
-    a_rd_data = a_last;
-    if (a_take_own)   a_rd_data = a_padded_out[WIDTH-1:0];
-    if (a_take_other) a_rd_data = b_padded_out[WIDTH-1:0];
-    b_rd_data = b_last;
-    if (b_take_own)   b_rd_data = b_padded_out[WIDTH-1:0];
-    if (b_take_other) b_rd_data = a_padded_out[WIDTH-1:0];
+    if (COLLISION_FREE) begin
+      a_rd_data = a_padded_out[WIDTH-1:0];
+      b_rd_data = b_padded_out[WIDTH-1:0];
+    end else begin
+      a_rd_data = a_last;
+      if (a_take_own)   a_rd_data = a_padded_out[WIDTH-1:0];
+      if (a_take_other) a_rd_data = b_padded_out[WIDTH-1:0];
+      b_rd_data = b_last;
+      if (b_take_own)   b_rd_data = b_padded_out[WIDTH-1:0];
+      if (b_take_other) b_rd_data = a_padded_out[WIDTH-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
     a_last <= a_rd_data;
     b_last <= b_rd_data;
   end
+
+`ifndef SYNTHESIS
+  // the promise of COLLISION_FREE, checked in every simulation
+  always @(posedge clk)
+    if (COLLISION_FREE && a_en && b_en && (a_wr_en || b_wr_en) && same_addr)
+      $error("ram_2rw: both ports access word %0d in one cycle with a write, against COLLISION_FREE", a_addr);
+`endif
 
 endmodule
 
