@@ -5,8 +5,9 @@
 // tests/sim_primitives takes one clock and one width only. This one takes
 // the port shapes that the Yosys block RAM mapping writes: widths 1 to 18
 // per port, the 36-bit pseudo dual-port shape with byte enables on ADA3:0,
-// either clock edge and INITVAL. A port that reads a word that the other
-// port writes at the same time gets the old word.
+// either clock edge, INITVAL and the output register of REGMODE OUTREG. A
+// port that reads a word that the other port writes at the same time gets
+// the old word.
 module DP16KD (
   input  wire DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input  wire ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
@@ -58,8 +59,18 @@ module DP16KD (
   reg [17:0] doa = 18'd0;
   reg [17:0] dob = 18'd0;
   reg [35:0] wide = 36'd0;
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = DATA_WIDTH_B == 36 ? wide[17:0] : doa;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = DATA_WIDTH_B == 36 ? wide[35:18] : dob;
+  reg [17:0] doa_register = 18'd0;
+  reg [17:0] dob_register = 18'd0;
+  reg [35:0] wide_register = 36'd0;
+
+  // With REGMODE OUTREG a port drives its output register, which OCE loads
+  // from the read latch. The 36-bit shape takes port B's mode for both.
+  wire [17:0] out_a = DATA_WIDTH_B == 36 ? (REGMODE_B == "OUTREG" ? wide_register[17:0] : wide[17:0])
+                                         : (REGMODE_A == "OUTREG" ? doa_register : doa);
+  wire [17:0] out_b = DATA_WIDTH_B == 36 ? (REGMODE_B == "OUTREG" ? wide_register[35:18] : wide[35:18])
+                                         : (REGMODE_B == "OUTREG" ? dob_register : dob);
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
 
   // 2,048 bytes of eight data bits and a parity bit
   reg [8:0] mem [0:2047];
@@ -138,8 +149,8 @@ module DP16KD (
   integer row, slot;
   reg [17:0] word;
   initial begin
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG") begin
-      $display("DP16KD: only REGMODE NOREG is modelled");
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")) begin
+      $display("DP16KD: REGMODE %0s and %0s not modelled", REGMODE_A, REGMODE_B);
       $fatal(1);
     end
     if (!legal(DATA_WIDTH_A) || !legal(DATA_WIDTH_B) || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36)) begin
@@ -210,6 +221,8 @@ module DP16KD (
   // port A, the write port of the 36-bit shape
   always @(posedge clock_a or posedge clear_a) begin
     if (!clear_a && on_a && WEA) write_word(DATA_WIDTH_A, ada, {dib, dia});
+    if (RSTA) doa_register <= 18'd0;
+    else if (OCEA) doa_register <= doa;
     if (RSTA) doa <= 18'd0;
     else if (on_a && !WEA) doa <= read_word(DATA_WIDTH_A, ada);
     else if (on_a && WRITEMODE_A == "READBEFOREWRITE") doa <= read_word(DATA_WIDTH_A, ada);
@@ -219,6 +232,13 @@ module DP16KD (
   // port B, the read port of the 36-bit shape, which drives both outputs then
   always @(posedge clock_b or posedge clear_b) begin
     if (!clear_b && on_b && WEB && DATA_WIDTH_B != 36) write_word(DATA_WIDTH_B, adb, {18'd0, dib});
+    if (RSTB) begin
+      dob_register  <= 18'd0;
+      wide_register <= 36'd0;
+    end else if (OCEB) begin
+      dob_register  <= dob;
+      wide_register <= wide;
+    end
     if (RSTB) begin
       dob  <= 18'd0;
       wide <= 36'd0;
