@@ -4,7 +4,7 @@ BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
 .PHONY: test lint model-check lane-test top-test synth-pack mutants model full-load pnr pnr-seeds release clean
-.PHONY: asic-build four-state netlist-smoke coverage
+.PHONY: asic-build four-state netlist-smoke coverage block-ram
 
 # everything that CI runs, in parallel groups
 test:
@@ -61,6 +61,9 @@ netlist-smoke:
 
 coverage:
 	tests/signoff/coverage.sh
+
+block-ram:
+	tests/signoff/block_ram_check.sh
 
 # every release result from a clean checkout, summary in build/release/summary.md
 release:

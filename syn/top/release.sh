@@ -7,8 +7,10 @@ BUILD_DIR=${BUILD_DIR:-$ROOT/build}
 OUT=$BUILD_DIR/release
 SEEDS=${SEEDS:-1 2 3 4}
 COMMITTED_SEED=${COMMITTED_SEED:-1}
-OTHER_TARGETS=${OTHER_TARGETS:-full-load coverage netlist-smoke four-state}
+OTHER_TARGETS=${OTHER_TARGETS:-full-load coverage netlist-smoke four-state block-ram asic-build}
 export BUILD_DIR
+# scenarios side by side in the coverage run
+export PARALLEL=${PARALLEL:-5}
 mkdir -p "$OUT"
 rows=()
 failed=0
@@ -49,12 +51,23 @@ else
     result "hold canary" fail "$(grep -E 'FAIL|ERROR' "$OUT/hold-canary.log" | tail -n 1)"
 fi
 
+# The other flows start now and run beside the seeds, each a target of the
+# top Makefile with its own log. Their results are read after the seeds.
+declare -A other_pid
+for target in $OTHER_TARGETS; do
+    echo "release: $target, beside the seeds"
+    make -C "$ROOT" "$target" > "$OUT/$target.log" 2>&1 &
+    other_pid[$target]=$!
+done
+
 # the seeds side by side, one core each
 echo "release: place and route, seeds $SEEDS"
+route_pids=()
 for seed in $SEEDS; do
     make -C "$ROOT/syn/top" route SEED="$seed" THREADS=1 > "$OUT/route-seed$seed.log" 2>&1 &
+    route_pids+=($!)
 done
-wait
+wait "${route_pids[@]}"
 for seed in $SEEDS; do
     pnr=$BUILD_DIR/top/pnr_seed$seed
     if stage "pnr-seed$seed" -C "$ROOT/syn/top" pnr SEED="$seed" THREADS=1; then status=pass; else status=fail; fi
@@ -81,9 +94,9 @@ else
     result bitstream fail "see bit.log"
 fi
 
-# release checks of the other flows, each a target of the top Makefile
+# release checks of the other flows
 for target in $OTHER_TARGETS; do
-    if stage "$target" -C "$ROOT" "$target"; then
+    if wait "${other_pid[$target]}"; then
         result "$target" pass "$(grep -E 'passed|PASS' "$OUT/$target.log" | tail -n 1)"
     elif grep -q "No rule to make target '$target'" "$OUT/$target.log"; then
         result "$target" fail "target missing"
