@@ -69,13 +69,13 @@ module event_segmenter
 
   localparam int RESTART_DEPTH = 4;
 
-  logic        s1_valid, s2_valid, s3_valid;
+  logic        s1_valid, s2_valid, p_valid, s3_valid;
   logic        pipeline_empty;
   logic [4:0]  queue_count;
   logic        wipe_room;
   logic        check_valid;
 
-  assign pipeline_empty = !s1_valid && !s2_valid && !s3_valid;
+  assign pipeline_empty = !s1_valid && !s2_valid && !p_valid && !s3_valid;
   assign wipe_room      = 6'(queue_count) + 6'(check_valid) < 6'(QUEUE_DEPTH);
 
   logic        clear_pending;
@@ -181,7 +181,7 @@ module event_segmenter
   logic [2:0] in_flight;
 
   // reserve two records for every sample not yet queued
-  assign in_flight    = 3'(s1_valid) + 3'(s2_valid) + 3'(s3_valid) + 3'd1;
+  assign in_flight    = 3'(s1_valid) + 3'(s2_valid) + 3'(p_valid) + 3'(s3_valid) + 3'd1;
   assign room         = 6'(queue_count) + {2'd0, in_flight, 1'b0} <= 6'(QUEUE_DEPTH);
   assign sample_ready = rst_core_n && !clear_pending && !clearing && !link_lost && room
                         && restart_count == 3'd0 && !check_valid && !host_disable_valid;
@@ -250,38 +250,71 @@ module event_segmenter
 
   // ---------------------------------------------------------------- stage 2
 
-  logic           blocked;
+  // The products come from the multipliers into registers of their own, so
+  // that no multiplier lies on the path of the decision.
   logic [23:0]    sample_times_n, threshold_times_n;
+  logic [23:0]    count_next;
+
+  assign sample_times_n    = 24'(s2_sample) * 24'(s2_state_rd.n);
+  assign threshold_times_n = 24'(event_threshold) * 24'(s2_state_rd.n);
+  assign count_next        = s2_state_rd.count == 24'hFFFFFF ? s2_state_rd.count : s2_state_rd.count + 24'd1;
+
+  channel_state_t p_state_rd;
+  logic [10:0]    p_channel;
+  logic [15:0]    p_sample;
+  logic           p_enable;
+  logic           p_blocked;
+  logic           p_timed_out;
+  logic [23:0]    p_sample_times_n, p_threshold_times_n;
+  logic [23:0]    p_count_next;
+
+  always_ff @(posedge clk_core)
+    if (!rst_core_n) begin
+      p_valid <= 1'b0;
+    end else begin
+      p_valid <= s2_valid;
+      if (s2_valid) begin
+        p_state_rd          <= s2_state_rd;
+        p_channel           <= s2_channel;
+        p_sample            <= s2_sample;
+        p_enable            <= s2_enable;
+        p_blocked           <= s2_sample < s2_open_level;
+        p_timed_out         <= read_timeout != 24'd0 && s2_state_rd.count >= read_timeout;
+        p_sample_times_n    <= sample_times_n;
+        p_threshold_times_n <= threshold_times_n;
+        p_count_next        <= count_next;
+      end
+    end
+
+  // ---------------------------------------------------------------- decision
+
+  logic           blocked;
   logic [24:0]    deviation;
   logic           far;
   logic           timed_out;
   logic           long_enough;
-  logic [23:0]    count_next;
   channel_state_t state_next;
   logic           first_valid, second_valid;
   event_kind_t    first_kind, second_kind;
 
-  assign blocked           = s2_sample < s2_open_level;
-  assign sample_times_n    = 24'(s2_sample) * 24'(s2_state_rd.n);
-  assign threshold_times_n = 24'(event_threshold) * 24'(s2_state_rd.n);
-  assign deviation         = sample_times_n >= s2_state_rd.sum ? 25'(sample_times_n - s2_state_rd.sum)
-                                                               : 25'(s2_state_rd.sum - sample_times_n);
-  assign far               = deviation > 25'(threshold_times_n);
-  assign timed_out         = read_timeout != 24'd0 && s2_state_rd.count >= read_timeout;
-  assign long_enough       = s2_state_rd.n >= 8'd5;
-  assign count_next        = s2_state_rd.count == 24'hFFFFFF ? s2_state_rd.count : s2_state_rd.count + 24'd1;
+  assign blocked     = p_blocked;
+  assign deviation   = p_sample_times_n >= p_state_rd.sum ? 25'(p_sample_times_n - p_state_rd.sum)
+                                                          : 25'(p_state_rd.sum - p_sample_times_n);
+  assign far         = deviation > 25'(p_threshold_times_n);
+  assign timed_out   = p_timed_out;
+  assign long_enough = p_state_rd.n >= 8'd5;
 
   // apply the first rule that holds
   always_comb begin
-    state_next       = s2_state_rd;
+    state_next       = p_state_rd;
     first_valid      = 1'b0;
     first_kind       = EV_EVENT;
     second_valid     = 1'b0;
     second_kind      = EV_END;
-    if (!s2_enable) begin
+    if (!p_enable) begin
       state_next.phase = PHASE_UNKNOWN;
     end else begin
-      case (s2_state_rd.phase)
+      case (p_state_rd.phase)
         PHASE_UNKNOWN:
           if (!blocked) state_next.phase = PHASE_OPEN;
         PHASE_OPEN:
@@ -290,7 +323,7 @@ module event_segmenter
             first_kind       = EV_START;
             state_next.phase = PHASE_READ;
             state_next.n     = 8'd1;
-            state_next.sum   = 24'(s2_sample);
+            state_next.sum   = 24'(p_sample);
             state_next.count = 24'd1;
           end
         PHASE_READ:
@@ -304,15 +337,15 @@ module event_segmenter
             second_valid     = 1'b1;
             second_kind      = EV_TIMEOUT;
             state_next.phase = PHASE_UNKNOWN;
-          end else if ((long_enough && far) || s2_state_rd.n == 8'd255) begin
+          end else if ((long_enough && far) || p_state_rd.n == 8'd255) begin
             first_valid      = 1'b1;
             state_next.n     = 8'd1;
-            state_next.sum   = 24'(s2_sample);
-            state_next.count = count_next;
+            state_next.sum   = 24'(p_sample);
+            state_next.count = p_count_next;
           end else begin
-            state_next.n     = s2_state_rd.n + 8'd1;
-            state_next.sum   = s2_state_rd.sum + 24'(s2_sample);
-            state_next.count = count_next;
+            state_next.n     = p_state_rd.n + 8'd1;
+            state_next.sum   = p_state_rd.sum + 24'(p_sample);
+            state_next.count = p_count_next;
           end
         default:
           state_next.phase = PHASE_UNKNOWN;
@@ -333,15 +366,15 @@ module event_segmenter
       s3_first_valid  <= 1'b0;
       s3_second_valid <= 1'b0;
     end else begin
-      s3_valid        <= s2_valid;
-      s3_first_valid  <= s2_valid && first_valid;
-      s3_second_valid <= s2_valid && second_valid;
-      if (s2_valid) begin
+      s3_valid        <= p_valid;
+      s3_first_valid  <= p_valid && first_valid;
+      s3_second_valid <= p_valid && second_valid;
+      if (p_valid) begin
         s3_first_kind  <= first_kind;
         s3_second_kind <= second_kind;
-        s3_channel     <= s2_channel;
-        s3_sum         <= s2_state_rd.sum;
-        s3_recip       <= recip_table[s2_state_rd.n];
+        s3_channel     <= p_channel;
+        s3_sum         <= p_state_rd.sum;
+        s3_recip       <= recip_table[p_state_rd.n];
         s3_state       <= state_next;
       end
     end
