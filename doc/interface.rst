@@ -830,8 +830,11 @@ Settings and memories
      - Lane reads are never stalled. A host write uses lane 1's port of
        the array it addresses (level columns or thresholds) and waits for a
        cycle in which lane 1 leaves that port idle. Host writes go only to
-       banks that are neither active nor bound, so no lane reads a level or
-       threshold being written.
+       banks that are neither active nor bound, and the write is done
+       before the register bus takes the next access, so no commit or read
+       start can make the bank active or bound first. No lane reads a level
+       or threshold being written, and the two ports of an array never meet
+       on one word. Every simulation checks that they do not.
      - The reply to a ``LEVEL`` or ``THRESHOLD`` write comes once the write
        is done. Writes to an active or bound bank answer status 1.
    * - core counters

@@ -44,6 +44,12 @@ module target_store (
   assign level_write_addr   = {wr_bank, wr_index[12:9], wr_index[8:3]};
   assign level_write_column = wr_index[2:0];
 
+  // Lanes read only bound banks. Host writes go only to a bank that is
+  // neither active nor bound, and a write is done before the register bus
+  // takes its next access, so no commit can make the bank active, and no
+  // read can bind it, before the write. No lane reads a word being written,
+  // and the two ports of each array never meet on one word.
+
   // level columns
   logic [79:0] ref_ram_0;
   logic [79:0] ref_ram_1;
@@ -53,7 +59,7 @@ module target_store (
 
     assign write_here = level_write && level_write_column == 3'(column);
 
-    ram_2rw #(.WIDTH(10), .DEPTH(2048)) u_levels (
+    ram_2rw #(.WIDTH(10), .DEPTH(2048), .COLLISION_FREE(1'b1)) u_levels (
       .clk       (clk),
       .a_en      (ref_rd_en_0),
       .a_wr_en   (1'b0),
@@ -72,7 +78,7 @@ module target_store (
   logic [23:0] thr_ram_0;
   logic [23:0] thr_ram_1;
 
-  ram_2rw #(.WIDTH(24), .DEPTH(1024)) u_thresholds (
+  ram_2rw #(.WIDTH(24), .DEPTH(1024), .COLLISION_FREE(1'b1)) u_thresholds (
     .clk       (clk),
     .a_en      (thr_rd_en_0),
     .a_wr_en   (1'b0),
