@@ -323,3 +323,84 @@ So no full-size figure exists for 1b82172, and the framer change is
 measured out of context only. Router2's divergence after a low point of a
 few hundred overused wires, seen on six of the ten seeds that reached
 routing in the last two runs, is the main obstacle to a four-seed result.
+
+## Sixth run, the trace capture's congestion
+
+Router2 can write its congestion per iteration (`--router2-heatmap`). The
+diverging seed 3 of 1b82172 was run again with it, with the same
+placement (the run is deterministic: 897,321 wires and 69,309 overused at
+the first iteration, as before). The overused wires sat in the trace band
+(rows Y80 to Y89, columns X60 to X89 at the worst) and, less, in the
+target store band. By net, the trace capture held 3,370 of the overuse at
+iteration 7, 416 of 600 at iteration 40 (the least) and 1,736 of 2,900 at
+iteration 86, while the overuse rose: its bank select, its sixteen
+per-bank write multiplexers and clear counters, and the 16-to-1 read
+multiplexer, all in one row of block RAMs across the device. The event
+segmenter and the link monitor, whose nets cross that band, came next.
+
+Two runs followed from this:
+
+* The same netlist with the trace band left free
+  (`FLOORPLAN_FREE=lane0,lane1,host,link,scheduler,read_table,trace`),
+  seeds 1 to 4: seeds 1 and 3 routed, seeds 2 and 4 were stopped while
+  converging slowly (2,736 and 2,758 overused wires at iterations 15 and
+  13) once the next run had routed. Seed 3 met every clock but
+  `clk_eth_tx` (92.10 MHz) and `clk_mem` (136.50 MHz) with no hold
+  violation.
+* Commit 5da3fb8 gives each trace bank two ports (lane 0 and the clear on
+  one, lane 1 and host reads on the other, no multiplexer per bank, one
+  clear counter, the read data in two registered 4-to-1 steps). The trace
+  capture alone drops from 2,293 LUT4, 1,681 FF and 80 CCU2C to 650 LUT4,
+  358 FF and 5 CCU2C, and the design from 35,600 to 33,940 LUT4 (49,581
+  logic cells packed, 59%). With the committed floorplan (memory, target
+  store and trace regions) all four seeds routed, in 359 to 397 s of
+  router2 after 296 to 379 s of placement annealing:
+
+| Seed, 5da3fb8 | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | Hold | I/O registers | Crossings |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 51.02 | 185.84 | 114.67, fail | 146.69 | 137.25 | none | 71 of 71 | 60 of 60 |
+| 2 | 52.26 | 177.18 | 108.93, fail | 132.68 | 158.98 | none | 71 of 71 | 60 of 60 |
+| 3 | 49.62, fail | 159.67 | 89.14, fail | 133.62 | 138.73 | none | 71 of 71 | 60 of 60 |
+| 4 | 49.41, fail | 162.26 | 102.25, fail | 124.98, fail | 162.92 | none | 71 of 71 | 60 of 60 |
+
+```sh
+nextpnr-ecp5 ... --pre-place floorplan.py --router2-heatmap hm   # the flow's command, seeds 1 to 4, one core each
+```
+
+`full-size-pnr-5da3fb8-seed1.png` shows seed 1: the host port (pink)
+sits at the bottom left, far from the RGMII pins on the top edge.
+
+The `clk_core` paths ran in the event segmenter, from `s2_sample` through
+its multiplier, the deviation subtract, the threshold compare and the
+phase rules (19.1 to 20.2 ns, 6 ns of it logic). The `clk_eth_tx` paths
+ran through the host port, spread over the device (8.7 to 11.2 ns, 7.4 to
+10.6 ns of it routing): the framer's body load, the command parser's
+write-data enable, and the MDIO controller.
+
+## Seventh run, the segmenter stage and the host region
+
+Commit 105f826 registers the segmenter's products in a stage of their own.
+It was placed and routed on seeds 1 and 2 with the committed floorplan and
+on seeds 1 to 4 with the host region applied as well
+(`FLOORPLAN_FREE=lane0,lane1,link,scheduler,read_table`):
+
+| Run, 105f826 | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 |
+|---|---|---|---|---|---|
+| floorplan, seed 1 | 53.03 | 161.60 | 110.61, fail | 128.88 | 136.67 |
+| floorplan, seed 2 | 51.84 | 164.74 | 112.98, fail | 123.78, fail | 208.03 |
+| host region, seed 1 | 46.49, fail | 160.33 | 112.91, fail | 168.18 | 177.43 |
+| host region, seed 2 | 46.23, fail | 152.07 | 117.54, fail | 158.10 | 161.76 |
+| host region, seed 3 | 47.08, fail | 154.11 | 130.19 | 162.63 | 181.52 |
+| host region, seed 4 | 47.36, fail | 111.26, fail | 128.90 | 154.63 | 137.59 |
+
+Every seed routed, with no hold violation, 71 of 71 I/O registers and 62
+of 62 crossings. The segmenter left the `clk_core` list. The worst
+`clk_core` path is now a lane's `level_head_index` through the target
+store's read address into the collision compare of its true dual-port
+wrapper (`a_take_own`), 18.9 to 21.6 ns; with the host region, which takes
+rows the lanes used, it fails on all four seeds. The host region brings
+`rgmii_rxc` up by 30 MHz and `clk_eth_tx` to 113 to 130 MHz; the worst
+`clk_eth_tx` path is then the framer's body load: a decision three LUTs
+deep from the framer's state that steers all 128 bits of its body
+register. Seed 4's `clk_mem` miss is one net of the response FIFO's write
+pointer routed around (8.39 ns over 29 rows inside the memory region).
