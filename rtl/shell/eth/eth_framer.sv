@@ -159,10 +159,16 @@ module eth_framer #(
     end
 
   // Load the body register at each record or word boundary, so no block RAM output
-  // feeds the byte multiplexer.
-  assign body_load = (state == PREPARE && step == 3'd4)
-                  || (state == SEND && advance && !in_header
-                      && (kind == KIND_RECORDS ? body_pop : body_index[1:0] == 2'd3));
+  // feeds the byte multiplexer. The load is decided a cycle ahead into a flop, because it
+  // steers all 128 body bits: bytes are stepped out on every cycle of a frame, so the
+  // index one byte before a boundary gives the boundary. For records the load is the
+  // record pop, which is decided the same way.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) body_load <= 1'b0;
+    else        body_load <= (state == PREPARE && step == 3'd3)
+                          || (state == SEND && advance && !in_header
+                              && (kind == KIND_RECORDS ? body_index[3:0] == 4'hE && more_records
+                                                       : body_index[1:0] == 2'd2));
 
   // Decide every record pop a cycle ahead, so the FIFO sees it from a flop. Bytes are stepped
   // out on every cycle of a frame, so byte 14 of a record always comes just before byte 15.
