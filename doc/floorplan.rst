@@ -6,8 +6,9 @@ and 3 on the right edge of the LFE5U-85F, the Ethernet PHY banks 0 and 1 on
 the top edge (RGMII from X60 to X80), and the sensor link and eject line
 bank 6 at the bottom of the left edge. The plan gives the two lanes, about
 two thirds of the logic, the left and the right half of the device and puts
-the units that both lanes share between them. Only the memory, target store
-and trace regions are applied, for the reasons given in Applied regions.
+the units that both lanes share between them. The memory, host port and
+target store regions are applied, for the reasons given in Applied
+regions.
 
 ``syn/top/floorplan.py`` runs in nextpnr-ecp5 before placement
 (``--pre-place``). It assigns every packed cell to a unit, sizes one
@@ -81,25 +82,39 @@ shortfalls if any check fails.
 Applied regions
 ---------------
 
-Only the memory, target store and trace regions are applied. The others are
-sized and checked but not applied, because nextpnr-ecp5 0.11.1 does not
-place the design with them:
+The memory, host port and target store regions are applied. The others
+are sized and checked but not applied, because nextpnr-ecp5 0.11.1 does
+not place or route the design well with them:
 
 * With the two lane regions the static placer does not converge. Its COMB
   overlap stays between 14% and 19%, while it stops at 10%, both with the
   lane regions side by side (75% and 60% fill) and with generous lane
   regions that overlap each other (45% fill). Without the lane regions it
   converges after about 570 iterations, as it does with no floorplan.
-* With the host, scheduler and read table regions, with or without the
-  link region, the static placer converges but its strict legaliser had not
-  finished after 9 to 17 minutes. With the memory region alone, or the
-  target store and trace bands alone, it finishes in the usual time.
+* With the scheduler and read table regions, with or without the host and
+  link regions, the static placer converges but its strict legaliser had
+  not finished after 9 to 17 minutes. With the memory, host, target store
+  and trace regions it finishes in the usual time.
+* With the trace band and the host region together (28fe7d2), the lanes
+  are pushed down into the band, and router2 diverged on seeds 1, 2 and 4
+  with most overused wires in lane 0's nets over the band. Without the
+  trace band, two of four seeds routed within 20 minutes (seventh and
+  eighth runs in ``runs/full-size-pnr.md``).
+
+The host region was first left out, because router2 did not converge with
+it (fec21ae, seed 4). That was the trace capture's congestion, not the
+region's (see the sixth run in ``runs/full-size-pnr.md``): once the trace
+banks had two ports, the host region routed on four of four seeds of
+105f826 and raised ``rgmii_rxc`` by about 30 MHz. Without it the host port
+lands far from the RGMII pins on the top edge.
 
 The lanes and the shared units are therefore placed by the static placer
-alone. In all four seeds it keeps each lane in one piece, lane 0 across
-the top and lane 1 across the middle of the device, and puts the host port
-at the bottom left, far from the RGMII pins on the top edge.
-``runs/full-size-pnr-e52407a-seed1.png`` shows seed 1, one pixel group per
+alone. Without the host region, in all four seeds of e52407a it kept each
+lane in one piece, lane 0 across the top and lane 1 across the middle of
+the device, and put the host port at the bottom left, far from the RGMII
+pins on the top edge. ``runs/full-size-pnr-28fe7d2-seed2.png`` shows the
+committed seed with the host region, and
+``runs/full-size-pnr-e52407a-seed1.png`` shows seed 1 of e52407a, one pixel group per
 tile coloured by the unit that owns most of its logic (lane 0 dark blue,
 lane 1 light blue, scheduler green, read table dark green, target store and
 trace light green, link teal, control yellow, host pink, memory brown,

@@ -68,7 +68,8 @@ pack: synth pins
 # Place and route one seed. Timing may not fail and every I/O must be
 # constrained, so neither --timing-allow-fail nor --lpf-allow-unconstrained
 # is given. A run is stopped after PNR_TIMEOUT and then counts as not routed.
-SEED      ?= 1
+# the committed seed, whose bitstream is the release's
+SEED      ?= 2
 PLACER    ?= static
 ROUTER    ?= router2
 THREADS   ?= 4

@@ -25,10 +25,13 @@ FLOATING = {"control"}
 
 # These regions are sized and checked but not applied. With the lane regions
 # the static placer of nextpnr 0.11.1 does not converge (its COMB overlap
-# stays at 14% to 19% against the 10% at which it stops), and with the host,
+# stays at 14% to 19% against the 10% at which it stops), and with the
 # scheduler and read table regions its strict legaliser had not finished
-# after 9 minutes. Their cells are placed freely.
-NOT_APPLIED = {"lane0", "lane1", "host", "link", "scheduler", "read_table"}
+# after 9 minutes. With the trace band and the host region together, lane
+# nets crowd the band and router2 diverged on three of four seeds. Their
+# cells are placed freely. The host region is applied: without it the host
+# port lands far from the RGMII pins.
+NOT_APPLIED = {"lane0", "lane1", "link", "scheduler", "read_table", "trace"}
 
 # FLOORPLAN_FREE names the units to leave free instead, for trial runs
 if "FLOORPLAN_FREE" in os.environ:

@@ -404,3 +404,34 @@ rows the lanes used, it fails on all four seeds. The host region brings
 deep from the framer's state that steers all 128 bits of its body
 register. Seed 4's `clk_mem` miss is one net of the response FIFO's write
 pointer routed around (8.39 ns over 29 rows inside the memory region).
+
+## Eighth run, the release candidate
+
+Commit 28fe7d2 adds two changes found in the seventh run: the target
+store's arrays drop their collision logic (bbc1f29), and the framer
+decides its body load a cycle ahead (28fe7d2). Synthesis gives 33,532
+LUT4, 5,156 CCU2C, 26,605 FF and 130 DP16KD, packed into 49,173 of 83,640
+logic cells (58%). It was placed and routed on seeds 1 to 4 with the host
+region added to the committed regions, and then without the trace band
+(`FLOORPLAN_FREE=lane0,lane1,link,scheduler,read_table` and
+`...,read_table,trace`), one core each:
+
+| Run, 28fe7d2 | Result | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 |
+|---|---|---|---|---|---|---|
+| host and trace regions, seed 3 | routed (router2 314 s) | 52.39 | 158.43 | 131.42 | 160.72 | 166.17 |
+| host and trace regions, seeds 1, 2, 4 | diverging in router2 (2,332 overused wires at iteration 24, 2,407 at 32, 2,902 at 18), stopped | | | | | |
+| host region, seed 2 | routed | 56.19 | 159.34 | 125.93 | 133.55 | 144.70 |
+| host region, seed 4 | routed | 54.80 | 145.73 | 124.86, fail | 160.82 | 153.40 |
+
+Seeds 3 (with the trace band) and 2 (without) met every clock, with no
+hold violation; seed 3 had 71 of 71 I/O registers and 60 of 60 crossings.
+The congestion maps of the diverging seeds with the trace band put lane
+0's nets over the band (rows Y70 to Y89, columns X70 to X89); without the
+band, the diverging seed 3 has its overuse inside lane 1: the store beat
+select, the shadow pause carry and the array's group nets. The committed
+floorplan therefore applies the memory, host and target store regions,
+and the committed seed is 2. Seed 4 misses `clk_eth_tx` by 0.14 MHz on the
+reply memory's read: the address register `body_word` fans out to the
+16 distributed RAM blocks of every data bit, then the 16-to-1 read
+multiplexer. The release run (`runs/release.md`) repeats these seeds from
+a clean checkout.
