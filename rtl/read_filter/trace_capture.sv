@@ -141,7 +141,8 @@ module trace_capture (
   // group of four banks meets in its own register.
   logic       read_issued, read_grouped;
   logic       read_cleared, read_cleared_q;
-  logic [3:0] read_bank, read_bank_q;
+  logic [3:0] read_bank;
+  logic [1:0] read_group;
   logic [35:0] group_data [GROUPS];
 
   always_ff @(posedge clk) begin
@@ -158,11 +159,11 @@ module trace_capture (
       read_cleared   <= read_zero;
       read_cleared_q <= read_cleared;
       trace_rd_done  <= read_grouped || read_cleared_q;
-      if (read_grouped)        trace_rd_data <= group_data[read_bank_q[3:2]];
+      if (read_grouped)        trace_rd_data <= group_data[read_group];
       else if (read_cleared_q) trace_rd_data <= '0;
     end
     if (read_memory) read_bank <= read_addr[13:10];
-    read_bank_q <= read_bank;
+    read_group <= read_bank[3:2];
     if (read_issued)
       for (int group = 0; group < GROUPS; group++)
         group_data[group] <= bank_data[4 * group + int'(read_bank[1:0])];
