@@ -122,7 +122,6 @@ module eth_framer #(
   logic [7:0]   body_word;
   logic [31:0]  body_data;
   logic [31:0]  body_word_read;
-  logic [31:0]  body_word_held;
   logic         body_word_next;
   logic [31:0]  body_word_data;
   logic [127:0] record_held;
@@ -188,14 +187,24 @@ module eth_framer #(
     end
 
   // Keep the reply words in distributed RAM. A block RAM's clock-to-output delay leaves too
-  // little of the transmit cycle for the route to the fabric.
-  (* ram_style = "distributed" *)
-  logic [31:0] reply_memory [256];
+  // little of the transmit cycle for the route to the fabric. The memory is cut into four
+  // byte slices, each read from its own copy of the word address, so that no address flop
+  // drives the read of all 32 bits.
+  localparam int SLICES = 4;
 
-  always_ff @(posedge clk)
-    if (data_write) reply_memory[data_index] <= data_value;
+  (* keep *) logic [7:0] slice_word [SLICES];
 
-  assign body_data = reply_memory[body_word];
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_reply_slice
+    (* ram_style = "distributed" *)
+    logic [7:0] reply_memory [256];
+
+    always_ff @(posedge clk)
+      if (data_write) reply_memory[data_index] <= data_value[8*slice +: 8];
+
+    always_ff @(posedge clk) slice_word[slice] <= body_word;
+
+    assign body_data[8*slice +: 8] = reply_memory[slice_word[slice]];
+  end
 
   // Step the reply word one byte before each load in a frame, where bytes are stepped out on
   // every cycle, so that its address leads the load by four cycles. Word 0 is read during
@@ -204,13 +213,12 @@ module eth_framer #(
                        || (state == SEND && advance && !in_header && body_index[1:0] == 2'd2);
 
   // Register the memory outputs before the body multiplexer. A reply word passes three stages
-  // in the four cycles its address leads the load. A record is popped in the cycle that loads
-  // it and refilled long before the next load, so its one stage costs nothing, and the FIFO's
-  // output flops can sit beside its block RAM.
+  // (the address copy, the read and the data) in the four cycles its address leads the load.
+  // A record is popped in the cycle that loads it and refilled long before the next load, so
+  // its one stage costs nothing, and the FIFO's output flops can sit beside its block RAM.
   always_ff @(posedge clk) begin
     body_word_read <= body_data;
-    body_word_held <= body_word_read;
-    body_word_data <= body_word_held;
+    body_word_data <= body_word_read;
     record_held    <= record_data;
   end
 
