@@ -69,7 +69,7 @@ pack: synth pins
 # constrained, so neither --timing-allow-fail nor --lpf-allow-unconstrained
 # is given. A run is stopped after PNR_TIMEOUT and then counts as not routed.
 # the committed seed, whose bitstream is the release's
-SEED      ?= 2
+SEED      ?= 1
 PLACER    ?= static
 ROUTER    ?= router2
 THREADS   ?= 4

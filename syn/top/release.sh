@@ -6,7 +6,7 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD_DIR=${BUILD_DIR:-$ROOT/build}
 OUT=$BUILD_DIR/release
 SEEDS=${SEEDS:-1 2 3 4}
-COMMITTED_SEED=${COMMITTED_SEED:-2}
+COMMITTED_SEED=${COMMITTED_SEED:-1}
 OTHER_TARGETS=${OTHER_TARGETS:-full-load coverage netlist-smoke four-state block-ram asic-build}
 export BUILD_DIR
 # scenarios side by side in the coverage run
