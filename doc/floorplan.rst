@@ -112,8 +112,8 @@ The lanes and the shared units are therefore placed by the static placer
 alone. Without the host region, in all four seeds of e52407a it kept each
 lane in one piece, lane 0 across the top and lane 1 across the middle of
 the device, and put the host port at the bottom left, far from the RGMII
-pins on the top edge. ``runs/full-size-pnr-28fe7d2-seed2.png`` shows the
-committed seed with the host region, and
+pins on the top edge. ``runs/full-size-pnr-d8e9026-seed1.png`` shows the
+committed seed of the release with the host region, and
 ``runs/full-size-pnr-e52407a-seed1.png`` shows seed 1 of e52407a, one pixel group per
 tile coloured by the unit that owns most of its logic (lane 0 dark blue,
 lane 1 light blue, scheduler green, read table dark green, target store and

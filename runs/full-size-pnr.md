@@ -435,3 +435,23 @@ reply memory's read: the address register `body_word` fans out to the
 16 distributed RAM blocks of every data bit, then the 16-to-1 read
 multiplexer. The release run (`runs/release.md`) repeats these seeds from
 a clean checkout.
+
+## Ninth run, the reply memory slices
+
+Commit d8e9026 reads the framer's reply memory in four byte slices, each
+from its own copy of the word address (seed 4 above missed `clk_eth_tx`
+on that read). Synthesis gives 33,626 LUT4, 5,156 CCU2C and 26,581 FF,
+49,267 logic cells packed (58%). Seeds 1 to 4 with the committed
+floorplan, one core each:
+
+| Seed, d8e9026 | Result | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | Hold | I/O registers | Crossings |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | routed (router2 309 s) | 57.25 | 170.88 | 125.74 | 154.18 | 168.78 | none | 71 of 71 | 61 of 61 |
+| 2 | diverging: 798 overused wires at iteration 19, 2,118 at 40, stopped by hand | | | | | | | | |
+| 3 | routed (router2 426 s) | 56.57 | 174.76 | 110.78, fail | 150.56 | 164.99 | none | 71 of 71 | 61 of 61 |
+| 4 | routed (router2 262 s) | 54.00 | 153.12 | 142.09 | 148.17 | 162.50 | none | 71 of 71 | 61 of 61 |
+
+Seeds 1 and 4 meet every clock. Seed 3's worst `clk_eth_tx` path is one
+slice's address copy to the read data flop through the distributed RAM
+and its 16-to-1 multiplexer (9.03 ns). Seed 1 became the committed seed
+(29df4c5), and the release run repeats these seeds from a clean checkout.

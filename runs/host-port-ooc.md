@@ -77,6 +77,29 @@ make -f syn/units/eth.mk -j2 SEEDS="1 4"
 
 Seeds 2 and 3 were not run.
 
+## Body load and reply memory slices
+
+Commit 28fe7d2 decides the framer's body load a cycle ahead into a flop,
+and d8e9026 cuts the reply memory into four byte slices, each read from
+its own copy of the word address. The run below was made on the working
+tree holding exactly the host port files of d8e9026:
+
+```sh
+make -f syn/units/eth.mk -j2 BUILD_DIR=...
+```
+
+| Seed | `clk_eth_tx` | `rgmii_rxc` | `clk_core` | Worst `clk_eth_tx` path |
+|---|---|---|---|---|
+| 1 | 177.49 | 189.68 | 156.89 | frame FIFO block RAM to its data flop, 5.63 ns |
+| 2 | 163.05, miss | 186.60 | 148.39 | framer timestamp block RAM to `oldest_stamp`, 6.13 ns |
+| 3 | 159.03, miss | 194.06 | 157.95 | framer timestamp block RAM to `oldest_stamp`, 6.29 ns |
+| 4 | 173.04 | 179.89 | 143.41 | frame FIFO block RAM to its data flop, 5.78 ns |
+
+With the body load alone (28fe7d2's files) the figures were 164.20,
+170.30, 165.40 and 161.84 MHz, the timestamp block RAM the worst path on
+seed 1. Each remaining worst path is one block RAM's clock to output
+(about 4.3 ns) and its route to the first flop, with no logic.
+
 ## I/O cells
 
 `syn/units/eth_iologic.py` reads the packed or routed netlist and checks,
