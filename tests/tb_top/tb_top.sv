@@ -803,9 +803,9 @@ module tb_top;
     int row;
     pending_checks++;
     do @(negedge dut.clk_core);
-    while (!(dut.filter.u_event_segmenter.s2_valid && dut.filter.u_event_segmenter.first_valid
+    while (!(dut.filter.u_event_segmenter.p_valid && dut.filter.u_event_segmenter.first_valid
              && dut.filter.u_event_segmenter.first_kind == rf_pkg::EV_START
-             && dut.filter.u_event_segmenter.s2_channel == 11'(channel)));
+             && dut.filter.u_event_segmenter.p_channel == 11'(channel)));
     force dut.filter.ev_valid = 1'b0;
     force dut.locked_ll = 1'b0;
     hold_rows = 1'b1;
@@ -839,9 +839,9 @@ module tb_top;
     int row;
     pending_checks++;
     do @(negedge dut.clk_core);
-    while (!(dut.filter.u_event_segmenter.s2_valid && dut.filter.u_event_segmenter.first_valid
+    while (!(dut.filter.u_event_segmenter.p_valid && dut.filter.u_event_segmenter.first_valid
              && dut.filter.u_event_segmenter.first_kind == rf_pkg::EV_START
-             && dut.filter.u_event_segmenter.s2_channel == 11'(channel)));
+             && dut.filter.u_event_segmenter.p_channel == 11'(channel)));
     force dut.filter.ev_valid = 1'b0;
     row = row_on_link();
     $fdisplay(log_file, "start_in_flight %0d %0d 6", channel, row);
