@@ -44,64 +44,74 @@ and Python 3.
 | `make test` | the CI set: lint, model self-check, lane testbench, record checks with planted faults, six top-level scenarios, synthesis and packing, and three planted faults in copies of the design |
 | `make model` | both Murphi models (needs Debian's `rumur`), outside CI |
 | `make full-load` | full-load, overload and relock runs of the whole design in Verilator, outside CI (about 35 minutes) |
-| `make asic-build`, `make four-state`, `make netlist-smoke`, `make coverage` | the release verification runs, outside CI |
+| `make asic-build`, `make four-state`, `make netlist-smoke`, `make coverage`, `make block-ram` | the release verification runs, outside CI |
 | `make pnr`, `make pnr-seeds` | full-size place and route of one seed, or of seeds 1 to 4 side by side, with the timing, hold, I/O register and crossing checks, outside CI |
-| `make release` | every release result from committed files, summary in `build/release/summary.md` |
+| `make release` | every release result from committed files: synthesis, pins, the hold canary, seeds 1 to 4 with their checks, the bitstream of the committed seed (2), and the verification runs beside the seeds; summary in `build/release/summary.md` (about two hours on 15 cores) |
 | `make -C syn/lane WIDTH=64` | out-of-context timing of one lane on four seeds |
 | `make -C syn/units` | out-of-context timing of every read_filter unit, and the utilization table against the estimates |
 
 `.ci/run` installs what is missing and calls `make test`, which runs the
 simulation checks, the top-level scenarios, the synthesis with packing and
 the planted faults side by side and ends with a passed and failed count.
-A run from a clean clone of 1b82172 with an empty HOME took 15.5 minutes
-wall: `7 passed, 0 failed` (lint, model check, lane testbench, record
-checks with planted faults, the six top-level scenarios, synthesis and
-packing, and three planted faults, each caught).
+A run from a clean clone of 29df4c5 with an empty HOME took 24.7 minutes
+wall while the release run loaded the machine: `7 passed, 0 failed` (lint,
+model check, lane testbench, record checks with planted faults, the six
+top-level scenarios, synthesis and packing, and three planted faults, each
+caught).
+The same run from a clean clone of d35b796 took 18.2 minutes: `7 passed,
+0 failed`.
 
 ## Status
+
+Release 1.0 is commit 29df4c5, made with `make release` from a clean
+checkout (`runs/release.md`). At full size the committed seed (1) and seed
+4 meet every clock with no hold violation; seed 3 routes and misses
+`clk_eth_tx`, and seed 2 does not route within the flow's 80 minutes. The
+relock limit (first chunk within 10 ms) cannot be met and stays open, and
+the release's coverage run failed on two scenarios whose testbench trigger
+was left behind by the segmenter's new stage (fixed after the release).
+Known issues lists everything that is open.
 
 Each figure names the commit and command of the run that made it.
 
 | Item | State | Run |
 |---|---|---|
 | Specification, interface, review table | written; the review table names R1 to R19 and the test or run of each, and the interface gives the outcome wherever requests meet | `doc/` |
-| Bit-exact model and self-check | 13 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70; the broken-tie build fails as it must | `make -C model check`, in the CI run of 1b82172 |
+| Bit-exact model and self-check | 13 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70; the broken-tie build fails as it must | `make -C model check`, in the CI run of 29df4c5 |
 | Murphi models | all runs decide within five minutes on 6 threads: state swap 1,317,020 and 5,398,838 states, per-read table with stages C, R and E 6,525,944 (commit), 5,688,146 (disable), 11,741,258 (disable and memory reset) and 5,688,146 (link loss) states; 14 broken variants caught | `make model` at dfe7c3d, `runs/murphi.md` |
-| Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls; worst job switch 6 cycles, limit 10 | `tests/tb_lane/run.sh`, in the CI run of 1b82172 |
+| Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls; worst job switch 6 cycles, limit 10 | `tests/tb_lane/run.sh`, in the CI run of 29df4c5 |
 | Lane out of context, 67 MHz target | 15,700 logic cells at W = 64 (was 22,931); W = 64: 88.32, 82.46, 85.68, 85.74 MHz on seeds 1 to 4; W = 70: 87.09, 80.66, 87.34, 86.01 MHz | `make -C syn/lane WIDTH=64` (and 70) at 8448322, `runs/lane-ooc.md` |
-| Other units out of context | every read_filter unit meets 67 MHz (link receiver 220.8 MHz on `clk_link` against 133); the per-read table 84.7 to 93.0 MHz with its read stage; scheduler and table together 81.6 to 84.1 MHz | `make -C syn/units` at 813699f, `syn/units/read_table.mk` at 16233bb, `syn/units/admission.mk` at fec21ae, `runs/unit-timing.md` |
+| Other units out of context | every read_filter unit meets 67 MHz (link receiver 220.8 MHz on `clk_link` against 133); the per-read table 84.7 to 93.0 MHz with its read stage; scheduler and table together 81.6 to 84.1 MHz; not taken again after the trace, segmenter and target store changes (known issue 20) | `make -C syn/units` at 813699f, `syn/units/read_table.mk` at 16233bb, `syn/units/admission.mk` at fec21ae, `runs/unit-timing.md` |
 | Memory clock out of context, 178 MHz target | 189.93, 196.43, 185.22, 190.91 MHz on seeds 1 to 4 | `make -C syn/units -f memory.mk` at 5a51bb5, `runs/memory-ooc.md` |
-| Host port out of context, 167 MHz target | `clk_eth_tx` 161.19, 160.49, 172.24, 172.62 MHz; `rgmii_rxc` 182.95, 183.32, 180.80, 178.99 MHz | `make -f syn/units/eth.mk` at 5a51bb5, `runs/host-port-ooc.md` |
-| Top-level testbench in CI | six scenarios on 40 channels pass bit-exact: 41 reads decided on both lanes (9 keep, 11 eject, 21 undecided), memory stalls, drifting link clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `tests/tb_top/run.sh ci_set`, in the CI run of 1b82172 |
-| All top-level scenarios | 25 of 27 passed at 133d226 (run on the same files before they were committed); `start_in_flight` and `start_in_flight_disable` failed there and pass from 9e96bed, with `ci`, `ci_link`, `disable_queued`, `requeue` and `link_stop` | `PARALLEL=3 tests/tb_top/run.sh all`, `tests/tb_top/README.rst` |
-| Full load | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model; 10.24 M samples/s, 2.05 M events/s, 50.15 M band steps/s, lanes 54% busy, 198 MB/s of memory traffic, worst decision latency 0.314 ms (limit 20 ms), no overrun; the overload wave counts 898 overruns with the rest exact; after a relock the first sample arrives 0.206 ms after lock but the first chunk is aligned 66.2 ms after (known issue 2) | `make full-load` at e3d0771, `runs/full-load.md` |
-| ASIC wrappers, four states, netlist, coverage | ASIC-wrapper build 41 of 41 records and 11 of 11 ejects; no unknown control pin after reset; synthesized netlist 14 of 14 records; 95.7% of RTL lines covered (target 90%), though the coverage run ended failed on five scenarios of its working copy (known issue 11) | `make asic-build`, `four-state`, `netlist-smoke`, `coverage` on working copies before 133d226, `runs/verification.md` |
-| Synthesis of the whole design | 35,502 LUT4, 5,231 CCU2C, 27,954 FF, 130 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 51,353 of 83,640 logic cells (61%) after packing, was 75% | `make -C syn/top synth`, and the device utilisation of `make -C syn/top pnr`, at fec21ae |
-| Full-size place and route | 2 of 8 seeds routed at fec21ae; floorplan seed 4: `clk_core` 51.70, `clk_mem` 164.10, `rgmii_rxc` 160.44, `clk_link` 165.45 MHz met, `clk_eth_tx` 123.30 of 125 MHz failed; no hold violation, 71 of 71 I/O registers in I/O cells, 61 of 61 crossings within bound, and the same checks pass on the other routed seed; the four-seed run of 1b82172 did not finish | `make -C syn/top pnr SEED=N THREADS=1` (with and without `FLOORPLAN=`) at fec21ae, `runs/full-size-pnr.md` |
+| Host port out of context, 167 MHz target | `clk_eth_tx` 177.49, 163.05, 159.03, 173.04 MHz; `rgmii_rxc` 189.68, 186.60, 194.06, 179.89 MHz; the worst `clk_eth_tx` paths are block RAM outputs into their first flop | `make -f syn/units/eth.mk` on the host port files of d8e9026, `runs/host-port-ooc.md` |
+| Top-level testbench in CI | six scenarios on 40 channels pass bit-exact: 41 reads decided on both lanes (9 keep, 11 eject, 21 undecided), memory stalls, drifting link clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `tests/tb_top/run.sh ci_set`, in the CI run of 29df4c5 |
+| All top-level scenarios | 24 of 26 passed in the release's coverage run; `start_in_flight` and `start_in_flight_disable` failed there because their testbench trigger lagged the segmenter's new stage (known issue 11), and both pass with the trigger fixed (66 and 52 checks) | the coverage run of `make release` at 29df4c5; `tests/tb_top/run.sh start_in_flight start_in_flight_disable` at d35b796 |
+| Full load | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,094 checks, 13,312 of 13,312 trace entries); 10.24 M samples/s, 2.046 M events/s, 50.15 M band steps/s served (91.78 M at full lanes), lanes 54.6% busy, 198.4 MB/s of memory traffic, SDRAM 42.3% busy, worst decision latency 0.314 ms and 99.9th percentile 0.303 ms (limit 20 ms), no overrun, job switch with the next job preloaded mean 2.00 and worst 8 cycles (limit 10); the overload wave counts 898 overruns with the rest exact and 6 rows dropped; after a relock the first sample arrives 0.206 ms after lock but the first chunk is aligned 66.2 ms after, so `make full-load` fails (known issue 2) | `make full-load` in `make release` at 29df4c5, `runs/release.md` |
+| ASIC wrappers, four states, netlist, block RAM model, coverage | ASIC-wrapper build: `ci` with 41 records and 11 ejects on the divided clock, 104 checks passed; no unknown control output in 334,734 samples after reset, planted unknown caught; synthesized netlist 14 of 14 records and 3 ejects; block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; 95.7% of RTL lines covered (3,063 of 3,202, target 90%) over the scenario set, whose run failed on the two scenarios above | `make release` at 29df4c5, `runs/release.md` |
+| Synthesis of the whole design | 33,626 LUT4, 5,156 CCU2C, 26,581 FF, 130 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 49,267 of 83,640 logic cells (58%) after packing | `make release` at 29df4c5, and the device utilisation of its seeds |
+| Full-size place and route | committed seed 1: `clk_core` 57.25, `clk_mem` 170.88, `clk_eth_tx` 125.74, `rgmii_rxc` 154.18, `clk_link` 168.78 MHz, all met; seed 4: 54.00, 153.12, 142.09, 148.17, 162.50 MHz, all met; both with no hold violation, 71 of 71 budgeted I/O registers in I/O cells and 61 of 61 crossings within bound; seed 3 routed and misses `clk_eth_tx` (110.78 MHz), seed 2 not routed in 80 minutes; bitstream of seed 1, 2,229,065 bytes | `make release` at 29df4c5, `runs/release.md`, `runs/full-size-pnr.md` |
 
 ## Known issues
 
 Targets that are not met, tests that fail or were not run, and weaknesses
 found by probes or by reading the design:
 
-1. **Not every clock is met at full size on four seeds.** At fec21ae two
-   of eight seeds routed (four with the floorplan, four without). Both meet
-   `clk_core` (51.70 and 55.62 MHz), `clk_mem` (164.10 MHz with the
-   floorplan, 134.08 without), `rgmii_rxc`, `clk_link` and hold, with 71
-   of 71 budgeted I/O registers in I/O cells and 61 of 61 crossings within
-   bound, and both miss `clk_eth_tx` (123.30 and 119.76 MHz) on the
-   framer's byte path. 1b82172 takes that path off (169.7 MHz out of
-   context on seed 4, 165.0 on seed 1 against 167). A full-size run of 1b82172 on four seeds with the floorplan had
-   not finished after 48 minutes (two seeds still placing, two diverging
-   in router2), so the framer change is measured out of context only. The
-   seeds that do not route diverge in router2 after reaching a few hundred to
-   two thousand overused wires, at 61% of logic cells. The floorplan
-   applies only the memory, target store and trace regions: the lane,
-   scheduler, table and link regions stall the static placer or its
-   legaliser, and a host port region placed but did not route, so the host
-   port sits along the left edge away from its pins. The heap placer with
-   regions gave no result in 24 minutes. `make release` has therefore not
-   been run from a clean checkout, and release 1.0 is not made.
+1. **Two of four seeds do not close at full size.** In the release run
+   (29df4c5, `runs/release.md`) the committed seed 1 and seed 4 meet every
+   clock with no hold violation; seed 3 routes and misses `clk_eth_tx`
+   (110.78 MHz) on the reply memory's read from a flop of one address copy,
+   and seed 2 is stopped by the flow's 80-minute limit while router2
+   diverges. Half the seeds
+   diverging is the pattern of every run since the trace fix: router2
+   reaches a few hundred overused wires and then rises. The congestion
+   maps (`runs/full-size-pnr.md`, sixth to ninth runs) put the overuse in
+   the lanes: the state store's 13-way beat multiplexer, which draws 1,664
+   band bits from the whole lane onto 128 wires, the pause carry and the
+   array's group nets. `clk_eth_tx` closes with little margin (125.74 MHz
+   on the committed seed). Attempts that moved the figures, in order: the
+   per-bank trace multiplexers (all four seeds of 5da3fb8 routed), the
+   segmenter's product stage, the target store's collision logic, the
+   framer's body load, the host region, and the reply memory slices.
 2. **The relock limit cannot be met as the first chunk aligned.** After
    the forwarded clock stops and restarts at full load, the first sample
    reaches the segmenter 0.206 ms after PLL_LL locks, within 10 ms, but the
@@ -118,11 +128,10 @@ found by probes or by reading the design:
 4. **Block RAM above the estimate.** The per-read table takes 27 DP16KD
    against 12 estimated for the whole scheduler row, and the memory request
    FIFO now uses 18-bit true dual-port blocks with their output register.
-5. The full-load, overload and relock runs were last made at e3d0771
-   (relock with the testbench fix of the following commit). The in-flight
-   start fix and the framer change came later and were not run at full
-   load, and the full-load run has no coverage build, so its lines are not
-   in the coverage figure.
+5. The full-load run has no coverage build, so its lines are not in the
+   coverage figure. Its worst job switch with the next job preloaded went
+   from 2 cycles (e3d0771) to 8 (e331545 and the release), within the limit
+   of 10; the cause was not traced.
 6. A read whose start is in flight at a disable or a link loss is closed
    with reason `lost` or `disabled` from 9e96bed, where it got `end`
    before. Only the top-level scenarios `start_in_flight` and
@@ -148,11 +157,15 @@ found by probes or by reading the design:
     simulated or placed at W = 70.
 11. No top-level scenario in CI loads a paused job's state from SDRAM; the
     full-load run does, and matches the model. Coverage found no MDIO,
-    overrun or several host-port error statuses in the scenario set, and
-    the coverage run ended failed on the working copy it used because five
-    scenarios failed there (three since fixed); it has not been repeated on
-    a commit. The ASIC-wrapper, four-state and netlist runs were also made
-    on working copies (`runs/verification.md`).
+    overrun or several host-port error statuses in the scenario set. The
+    release's coverage run failed on `start_in_flight`: the testbench
+    trigger of that scenario and of `start_in_flight_disable` still looked
+    for the read start at the segmenter's stage 2, which 105f826 moved a
+    stage later, so the task waited for ever. d35b796 moves the trigger to
+    the product stage, where both scenarios pass (66 and 52 checks) with
+    the start held in flight (`tests/tb_top/run.sh start_in_flight
+    start_in_flight_disable`); the coverage figure of the release includes
+    the failed run.
 12. The crossing check counts no clock skew, does not verify the second
     synchronizer flop or that a handshake bundle is held until its
     acknowledge, accepts a LUT RAM read in another domain, and allows one
@@ -163,10 +176,11 @@ found by probes or by reading the design:
     nextpnr reports no pin-to-register timing, so the receive margin rests
     on the budget's assumed figures. With the assumed SDRAM figures the read
     setup margin at the input register is 0.36 ns.
-14. Out of context the host port still misses 167 MHz for `clk_eth_tx` on
-    two of four seeds; the table's grant is combinational into the
-    scheduler's outcome bookkeeping, and the scheduler's issue logic has 15
-    to 21 levels (about 77 MHz out of context).
+14. Out of context the host port misses 167 MHz for `clk_eth_tx` on two
+    of four seeds (163.05 and 159.03 MHz), on block RAM outputs into their
+    first flop; the table's grant is combinational into the scheduler's
+    outcome bookkeeping, and the scheduler's issue logic has 15 to 21
+    levels (about 77 MHz out of context).
 15. The Murphi table model never combines a commit with a disable, memory
     reset or link loss, or a disable with a link loss, in one run, leaves
     out idle cycles while a request other than the scheduler's waits, and
@@ -185,3 +199,19 @@ found by probes or by reading the design:
 17. The top-level and lane testbench scripts build Verilator with `-j 8`
     whatever the machine's load.
 18. The reset button is not debounced.
+19. The trace banks and the target store arrays use `ram_2rw` with
+    `COLLISION_FREE`, which drops the wrapper's collision logic on the
+    design's promise that the two ports never meet on one word. Every
+    simulation checks the promise with an error, seen to fire on a planted
+    collision, but no proof covers it.
+20. The out-of-context unit figures of the trace capture, the event
+    segmenter and the target store were not taken again after their
+    changes; they are timed in context only, at full size.
+21. `make release` writes the make error line as the figure of a failed
+    flow; `runs/release.md` gives the causes from the logs. The release
+    commit's own CI set was not run on that commit alone: the CI run of
+    e331545 failed its lint on two unused flops (fixed in 999d38a), and
+    29df4c5 passes it.
+22. The trace clear now runs on all banks together, only in cycles with no
+    lane write and no host read, where it ran per bank before; the
+    specification's 20.5 µs wait after an arm holds when no lane writes.

@@ -1,5 +1,9 @@
 # Release verification runs
 
+The release runs of e331545 and 29df4c5 (`make release`, `runs/release.md`)
+repeat all of these on commits, from clean checkouts; their figures
+supersede the figures below, which were taken on working copies.
+
 These runs cover what the CI set leaves out: the top level with the ASIC
 wrappers, four-state power-up, the synthesized netlist and line coverage.
 `tests/signoff/README.rst` describes the scripts. Other changes to the RTL

@@ -1,0 +1,150 @@
+# Release record
+
+Release 1.0 is commit 29df4c5. `make release` rebuilds every release
+result from committed files: synthesis, the pin check, the hold canary,
+place and route of seeds 1 to 4 with the timing report (setup and hold),
+the I/O register and crossing checks, the bitstream of the committed
+seed, and, beside the seeds, the full-load, coverage, netlist smoke,
+four-state, block RAM model and ASIC-wrapper runs. It ran twice from clean
+checkouts: first on e331545, then on 29df4c5, which adds the reply memory
+slices of d8e9026, the trace lint fix of 999d38a and seed 1 as the
+committed seed.
+
+## Release 1.0, 29df4c5
+
+```sh
+git clone <main> rel2 && cd rel2          # clean checkout of 29df4c5
+env -i PATH=$PATH HOME=<empty> TERM=dumb make release
+```
+
+It took 96.3 minutes wall on the 15 cores of the build machine, the four
+seeds one core each, with the CI set of 29df4c5 running beside it for 25
+of those minutes. Its summary (`build/release/summary.md`), with seed 2's
+long figure shortened:
+
+| Result | Status | Figures |
+|---|---|---|
+| synthesis | pass | 5156 CCU2C, 130 DP16KD, 33626 LUT4, 26581 TRELLIS_FF |
+| pins | pass | 83 ports checked |
+| hold canary | pass | 66 violations reported, worst slack -3.21 ns |
+| seed 1 | pass | routed; clk_core 57.25 MHz PASS, clk_mem 170.88 MHz PASS, clk_eth_tx 125.74 MHz PASS, rgmii_rxc 154.18 MHz PASS, clk_link 168.78 MHz PASS; PASS hold analysed after routing, no violations; crossings 61 passed, 0 failed; I/O registers 71 passed, 0 failed |
+| seed 2 | fail | not routed, stopped by the time limit (80 minutes); no clock figures, no hold analysis, no crossing or I/O register check |
+| seed 3 | fail | routed; clk_core 56.57 MHz PASS, clk_mem 174.76 MHz PASS, clk_eth_tx 110.78 MHz FAIL, rgmii_rxc 150.56 MHz PASS, clk_link 164.99 MHz PASS; PASS hold analysed after routing, no violations; crossings 61 passed, 0 failed; I/O registers 71 passed, 0 failed |
+| seed 4 | pass | routed; clk_core 54.00 MHz PASS, clk_mem 153.12 MHz PASS, clk_eth_tx 142.09 MHz PASS, rgmii_rxc 148.17 MHz PASS, clk_link 162.50 MHz PASS; PASS hold analysed after routing, no violations; crossings 61 passed, 0 failed; I/O registers 71 passed, 0 failed |
+| bitstream | pass | seed 1, 2229065 bytes |
+| full-load | fail | make[1]: *** [Makefile:38: full-load] Error 1 |
+| coverage | fail | make[1]: *** [Makefile:63: coverage] Error 1 |
+| netlist-smoke | pass | netlist_smoke: PASS |
+| four-state | pass | four_state: 2 passed, 0 failed |
+| block-ram | pass | block_ram: PASS |
+| asic-build | pass | asic_build: PASS |
+
+`make release` exits with status 1, since three rows fail.
+
+### Timing at full size
+
+The committed seed 1 and seed 4 meet every clock, setup and hold, with no
+`--timing-allow-fail` and every I/O constrained, and every budgeted I/O
+register sits in its I/O cell and every crossing is within bound. That
+meets the target of the committed seed and one other of three. Seed 3
+routes and misses `clk_eth_tx` on the reply memory's read (one slice's
+address copy through its distributed RAM and read multiplexer, 9.03 ns).
+Seed 2 was stopped by the flow's time limit while router2 diverged
+(fewest overused wires about 800 near iteration 19, 6,467 at iteration 55).
+The seeds reproduce the ninth run of `runs/full-size-pnr.md` figure for
+figure, made on the same netlist before the release. Packed, the design
+uses 49,267 of 83,640 logic cells (58%) and 130 of 208 block RAMs.
+
+### Causes of the failed flows
+
+* full-load: the full-load run passed its 2,094 checks and the overload
+  run passed; the relock run failed on the limit that cannot be met,
+  first chunk aligned 66.200 ms after PLL_LL lock against 10 ms (first
+  sample 0.206 ms after lock). The figures are those of the README's Full
+  load row and of the first run below, to the last digit.
+* coverage: 95.7% of RTL lines (3,063 of 3,202; read filter 95.9%, shell
+  98.3%, host port 93.6%, prototype wrappers 100%), target 90%, met; the
+  scenario set failed on `start_in_flight` and `start_in_flight_disable`.
+  Their testbench tasks waited for a read start at the segmenter's stage
+  2, which 105f826 moved a stage later, so they never fired: one check
+  stayed waiting in each, and the disable that the second scenario sends
+  from its task was never sent (33 of 34 model reads received). With the
+  trigger at the product stage (d35b796) both pass, 66 and 52 checks,
+  each with the start held in flight and closed with the specified reason
+  (`tests/tb_top/run.sh start_in_flight start_in_flight_disable`). The
+  other 24 scenarios passed. Coverage was not run again after the fix.
+
+### The other flows
+
+* netlist-smoke: 14 of 14 model records and 3 ejects from the synthesized
+  netlist with 7 testbench checks passed, 3,093 s of simulation.
+* four-state: no unknown control output in 334,734 samples after the
+  button reset; the planted unknown on `sdram_cs_n` caught.
+* block-ram: the netlist's DP16KD model equal to the behavioural wrappers
+  over 40,000 cycles, with the trace banks as collision-free true
+  dual-port shapes; the planted byte-enable fault caught.
+* asic-build: `ci` with the ASIC wrappers, 41 records and 11 ejects
+  decoded on the divided clock, 104 checks passed; the clock gate and
+  divider pass in Icarus and Verilator, and the gate without its latch
+  fails in both.
+* The CI set (`.ci/run`) from a clean clone of 29df4c5 with an empty HOME:
+  7 passed, 0 failed, 24.7 minutes beside the release.
+
+## First release run, e331545
+
+`make release` ran from a clean clone of e331545 with an empty HOME
+(`env -i PATH=$PATH HOME=... make release`), seeds 1 to 4, committed seed 2,
+in 91.5 minutes wall on the 15 cores of the build machine. Its summary
+(`build/release/summary.md`), with the long figures of seeds 1 and 3
+shortened:
+
+| Result | Status | Figures |
+|---|---|---|
+| synthesis | pass | 5156 CCU2C, 130 DP16KD, 33532 LUT4, 26605 TRELLIS_FF |
+| pins | pass | 83 ports checked |
+| hold canary | pass | 66 violations reported, worst slack -3.21 ns |
+| seed 1 | fail | not routed, stopped by the time limit (80 minutes); no clock figures, no hold analysis, no crossing or I/O register check |
+| seed 2 | pass | routed; clk_core 56.19 MHz PASS, clk_mem 159.34 MHz PASS, clk_eth_tx 125.93 MHz PASS, rgmii_rxc 133.55 MHz PASS, clk_link 144.70 MHz PASS; PASS hold analysed after routing, no violations; crossings 60 passed, 0 failed; I/O registers 71 passed, 0 failed |
+| seed 3 | fail | not routed, stopped by the time limit (80 minutes); no clock figures, no hold analysis, no crossing or I/O register check |
+| seed 4 | fail | routed; clk_core 54.80 MHz PASS, clk_mem 145.73 MHz PASS, clk_eth_tx 124.86 MHz FAIL, rgmii_rxc 160.82 MHz PASS, clk_link 153.40 MHz PASS; PASS hold analysed after routing, no violations; crossings 60 passed, 0 failed; I/O registers 71 passed, 0 failed |
+| bitstream | pass | seed 2, 2229065 bytes |
+| full-load | fail | make[1]: *** [Makefile:38: full-load] Error 1 |
+| coverage | fail | make[1]: *** [Makefile:63: coverage] Error 1 |
+| netlist-smoke | pass | netlist_smoke: PASS |
+| four-state | pass | four_state: 2 passed, 0 failed |
+| block-ram | pass | block_ram: PASS |
+| asic-build | pass | asic_build: PASS |
+
+The summary's figure for a failed flow is the make error line; the logs
+give the causes:
+
+* full-load: the full-load run passed (2,094 checks; 10.24 M samples/s,
+  2.046 M events/s, 50.15 M band steps/s served, 91.78 M at full lanes,
+  lanes 54.6% busy, 198.4 MB/s of memory traffic, SDRAM 42.3% busy,
+  decision latency worst 0.314 ms and 99.9th percentile 0.303 ms, no
+  overrun, 13,312 of 13,312 trace entries and 3,072 of 3,072 zero entries
+  equal to the model; job switch with the next job preloaded mean 2.00 and
+  worst 8 cycles, limit 10, where e3d0771 had a worst of 2; the cause of
+  the longer worst case was not traced). The overload run passed (898
+  overruns, all following the rules, 6 rows dropped). The relock run
+  failed on the known limit: first sample 0.206 ms after lock, first chunk
+  aligned 66.200 ms after lock against 10 ms.
+* coverage: 95.7% of RTL lines (3,062 of 3,201; read filter 95.9%, shell
+  98.3%, host port 93.6%, wrappers 100%), target 90%, but the scenario set
+  failed on `start_in_flight`: its testbench trigger still looked for the
+  read start at the segmenter's stage 2, which 105f826 moved a stage
+  later, so the task never fired and one check was left waiting. The
+  other 25 scenarios passed. `start_in_flight_disable` passed, but its
+  trigger had the same fault, so it may not have held a start in flight.
+* netlist-smoke: 14 of 14 model records and 3 ejects from the synthesized
+  netlist, 7 testbench checks passed, 3,051 s of simulation.
+* four-state: no unknown control output in 334,734 samples, and the
+  planted unknown on `sdram_cs_n` caught.
+* asic-build: the `ci` scenario with the ASIC wrappers, 41 records, 11
+  ejects on the divided clock, 104 checks passed; clock gate and divider
+  pass in Icarus and Verilator, and the gate without its latch fails in
+  both.
+
+The CI set from a clean clone of e331545 failed its lint (Verilator's
+unused-bits warning for two flops of the trace read stage, fixed in
+999d38a with no change to the logic); its other six checks passed.
