@@ -22,6 +22,16 @@ result() {
     [ "$2" = pass ] || failed=1
 }
 
+# name what failed in a flow's log, not make's own error line
+flow_cause() {
+    local lines
+    lines=$(grep -v -E '^make(\[[0-9]+\])?: ' "$1" \
+        | grep -E 'MISSED|FAILED|ERROR|[Ee]rror:|%Error|Assertion|timed out' \
+        | grep -v -E '^[a-z_]+: (FAILED|FAIL)$' \
+        | sed -E 's/^ +//; s/ {2,}/ /g' | awk '!seen[$0]++' | head -n 4 | paste -sd ';' | sed 's/;/; /g')
+    echo "${lines:-no failing line found, see $(basename "$1")}"
+}
+
 # run a make target, log in OUT, return its status
 stage() {
     local name=$1
@@ -101,7 +111,7 @@ for target in $OTHER_TARGETS; do
     elif grep -q "No rule to make target '$target'" "$OUT/$target.log"; then
         result "$target" fail "target missing"
     else
-        result "$target" fail "$(grep -E 'failed|FAIL|Error' "$OUT/$target.log" | tail -n 1)"
+        result "$target" fail "$(flow_cause "$OUT/$target.log")"
     fi
 done
 
