@@ -75,8 +75,9 @@ capture use 68 block RAMs, more than the middle of the device holds, so
 their bands cross the lanes to reach the block RAM rows under them.
 Regions therefore overlap, and every region is checked together with all
 regions that overlap it: together they may use 80% of the logic sites and
-all block sites of their union. The whole design fills 75% of the logic
-cells, so 80% is the margin left. The script stops nextpnr with the list of
+all block sites of their union. The limits were set when the design
+filled 75% of the logic cells. Release 1.0 fills 58% (49,267 of 83,640
+logic cells), so the checks now pass with room. The script stops nextpnr with the list of
 shortfalls if any check fails.
 
 Applied regions
@@ -109,18 +110,17 @@ banks had two ports, the host region routed on four of four seeds of
 lands far from the RGMII pins on the top edge.
 
 The lanes and the shared units are therefore placed by the static placer
-alone. Without the host region, in all four seeds of e52407a it kept each
-lane in one piece, lane 0 across the top and lane 1 across the middle of
-the device, and put the host port at the bottom left, far from the RGMII
-pins on the top edge. ``runs/full-size-pnr-d8e9026-seed1.png`` shows the
-committed seed of the release with the host region, and
-``runs/full-size-pnr-e52407a-seed1.png`` shows seed 1 of e52407a, one pixel group per
-tile coloured by the unit that owns most of its logic (lane 0 dark blue,
-lane 1 light blue, scheduler green, read table dark green, target store and
-trace light green, link teal, control yellow, host pink, memory brown,
-block RAMs orange, I/O red), with the applied regions outlined. The region
-sizes below are from the same run (``make -C syn/top pnr SEED=1 THREADS=1``
-on the RTL of e52407a with the flow of b18869c).
+alone. In the committed seed of release 1.0 it kept each lane in one piece,
+lane 0 on the left and lane 1 on the right, with the scheduler and table
+between them. ``runs/full-size-pnr-d8e9026-seed1.png`` shows that seed, one
+pixel group per tile coloured by the unit that owns most of its logic (lane
+0 dark blue, lane 1 light blue, scheduler green, read table dark green,
+target store and trace light green, link teal, control yellow, host pink,
+memory brown, block RAMs orange, I/O red), with the applied regions
+outlined. The regions below are those of the same seed (``make release``
+at 29df4c5, seed 1), printed from its ``floorplan.json`` by
+``syn/top/floorplan_table.py``. Regions that share one box are sized
+together.
 
 .. list-table::
    :header-rows: 1
@@ -129,47 +129,48 @@ on the RTL of e52407a with the flow of b18869c).
      - Box
      - Applied
      - Logic cells used / sites
-     - Block RAMs used / sites
-   * - ``memory``
-     - X116 to X124, Y12 to Y86
-     - yes
-     - 1,426 / 4,968
-     - 8 / 12
-   * - ``target_store``
-     - X2 to X115, Y45 to Y47
-     - yes
-     - 572 / 1,824
-     - 36 / 49
-   * - ``trace``
-     - X2 to X115, Y82 to Y93
-     - yes
-     - 2,493 / 10,032
-     - 32 / 49
-   * - ``lane0``
-     - X2 to X52, Y2 to Y93
-     - no
-     - 20,535 / 34,680
-     - 2 / 88
-   * - ``lane1``
-     - X65 to X115, Y2 to Y93
-     - no
-     - 20,525 / 34,680
-     - 2 / 84
+     - Block sites used / sites
    * - ``host``
      - X41 to X99, Y2 to Y22
+     - yes
+     - 4,783 / 8,968
+     - 7 / 50
+   * - ``memory``
+     - X114 to X124, Y12 to Y86
+     - yes
+     - 1,498 / 6,072
+     - 12 / 24
+   * - ``target_store``
+     - X2 to X113, Y45 to Y46
+     - yes
+     - 137 / 896
+     - 18 / 48
+   * - ``lane0``
+     - X2 to X40, Y2 to Y93
      - no
-     - 3,532 / 8,968
-     - 8 / 25
-   * - ``scheduler``, ``read_table``
-     - X42 to X74, Y23 to Y93
+     - 15,744 / 26,520
+     - 2 / 119
+   * - ``lane1``
+     - X75 to X113, Y2 to Y93
      - no
-     - 9,989 / 17,424
-     - 36 / 42
+     - 15,770 / 26,520
+     - 2 / 116
    * - ``link``
      - X2 to X19, Y58 to Y93
      - no
-     - 2,312 / 4,752
-     - 13 / 16
+     - 2,293 / 4,752
+     - 18 / 24
+   * - ``read_table``, ``scheduler``
+     - X42 to X73, Y23 to Y93
+     - no
+     - 6,975 / 16,896
+     - 36 / 68
+   * - ``trace``
+     - X2 to X113, Y82 to Y93
+     - no
+     - 679 / 9,856
+     - 32 / 48
 
 Logic cells are ``TRELLIS_COMB`` halves of a slice, including the carry
-cells that the packer adds.
+cells that the packer adds. Block sites count ``DP16KD`` and
+``MULT18X18D`` together.

@@ -17,7 +17,7 @@ FILL = 0.6
 BLOCK_MARGIN = 1.1
 
 # Overlapping regions together may fill this much of their logic and all of
-# their block sites. The whole design fills 75% of the device.
+# their block sites. The limits date from a design at 75% of the device.
 GROUP_FILL = 0.8
 
 # These units are drawn in the placement picture but placed freely

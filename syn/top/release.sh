@@ -104,6 +104,14 @@ else
     result bitstream fail "see bit.log"
 fi
 
+# floorplan table of the committed seed, for doc/floorplan.rst
+if python3 "$ROOT/syn/top/floorplan_table.py" "$BUILD_DIR/top/pnr_seed$COMMITTED_SEED/floorplan.json" \
+        > "$OUT/floorplan.rst" 2> "$OUT/floorplan.log"; then
+    result floorplan pass "seed $COMMITTED_SEED, regions in floorplan.rst"
+else
+    result floorplan fail "$(tail -n 1 "$OUT/floorplan.log")"
+fi
+
 # release checks of the other flows
 for target in $OTHER_TARGETS; do
     if wait "${other_pid[$target]}"; then
