@@ -85,7 +85,9 @@ route: synth pins
 	@mkdir -p $(PNR)
 	@if python3 stamp.py changed $(PNR)/stamp "$(NEXTPNR)" $(PNR_INPUTS); then \
 	  echo "route: running nextpnr, seed $(SEED), log in $(PNR)/nextpnr.log"; \
-	  rm -f $(PNR)/levanter_top_routed.json $(PNR)/levanter_top.config $(PNR)/crossings.json $(PNR)/placed.json; \
+	  rm -rf $(PNR)/levanter_top_routed.json $(PNR)/levanter_top.config $(PNR)/crossings.json $(PNR)/placed.json \
+	    $(PNR)/congestion; \
+	  mkdir -p $(PNR)/congestion; \
 	  nextpnr-ecp5 --version > $(PNR)/version.txt 2>&1; \
 	  FLOORPLAN_OUT=$(PNR)/floorplan.json PLACEMENT_OUT=$(PNR)/placed.json CROSSINGS_OUT=$(PNR)/crossings.json \
 	  timeout $(PNR_TIMEOUT) $(NEXTPNR) \
@@ -94,6 +96,7 @@ route: synth pins
 	    --write $(PNR)/levanter_top_routed.json \
 	    --report $(PNR)/report.json --detailed-timing-report \
 	    --pre-route placement_dump.py --post-route crossings_dump.py \
+	    $(if $(filter router2,$(ROUTER)),--router2-heatmap $(PNR)/congestion/map) \
 	    -l $(PNR)/nextpnr.log -q; \
 	  echo $$? > $(PNR)/exit_code; \
 	  python3 stamp.py save $(PNR)/stamp "$(NEXTPNR)" $(PNR_INPUTS); \
@@ -115,6 +118,10 @@ pnr: route
 	  echo "pnr: FAIL no routed netlist, so no I/O register check"; failed=1; \
 	  [ ! -f $(PNR)/placed.json ] || \
 	    python3 place_png.py $(PNR)/placed.json $(PNR)/placement.png $(PNR)/floorplan.json; \
+	fi; \
+	if [ "$(ROUTER)" = router2 ]; then \
+	  python3 congestion.py $(PNR)/nextpnr.log $(PNR)/congestion/map $(PNR)/congestion.png > $(PNR)/congestion.txt; \
+	  status=$$?; cat $(PNR)/congestion.txt; [ $$status = 0 ] || failed=1; \
 	fi; \
 	python3 check_crossings.py $(PNR)/crossings.json > $(PNR)/crossings.txt; \
 	  status=$$?; tail -n 1 $(PNR)/crossings.txt; [ $$status = 0 ] || failed=1; \
