@@ -100,9 +100,6 @@ module align_lane
   logic [3:0]          shadow_target;
   logic [1:0]          shadow_slot;
   logic                shadow_trace;
-  logic [STATE-1:0]    shadow_flat;
-  logic                shadow_first;
-  logic [STATE-1:0]    shadow_image;
   logic [4:0]          shadow_beat;
   logic                shadow_move, shadow_pause;
 
@@ -111,18 +108,20 @@ module align_lane
 
   logic                job_fire;
   logic                beat_fire;
+  logic                start_load;
   logic [4:0]          beat_index;
   logic                load_now;
 
   assign job_ready = (shadow_state == SHADOW_FREE);
   assign job_fire  = job_valid && job_ready;
+  assign start_load = job_fire && job_first;
   assign beat_index = job_fire ? 5'd0 : shadow_beat;
   assign beat_fire = state_load_valid && (job_fire ? !job_first : shadow_state == SHADOW_BEATS)
                   && beat_index < 5'(BEATS);
 
   // initial bands 1 and 0 of a first chunk
-  function automatic logic [STATE-1:0] start_state();
-    logic [STATE-1:0] flat;
+  function automatic logic [BEATS*128-1:0] start_state();
+    logic [BEATS*128-1:0] flat;
     flat = '1;
     flat[(W + W/2)*CB +: CB] = '0;
     flat[2*W*CB +: 64] = '0;
@@ -132,19 +131,46 @@ module align_lane
     return flat;
   endfunction
 
-  // Keep the start state out of the beat registers and select it behind
-  // them, so that each beat register is written by its enable alone and the
-  // select merges into the array's load multiplexer.
-  assign shadow_image = shadow_first ? start_state() : shadow_flat;
+  // Shift the state beats in at the top of the load chain, so that after
+  // BEATS beats position j holds beat j beside the cells that it loads, and
+  // the read data reaches one beat register only. A first job sets the
+  // start state through the registers' synchronous set and reset instead
+  // of a select behind them.
+  logic [BEATS*128-1:0] load_chain;
+
+  always_ff @(posedge clk)
+    if (start_load)     load_chain <= start_state();
+    else if (beat_fire) load_chain <= {state_load_data, load_chain[BEATS*128-1:128]};
 
   // header fields of the shadow
   logic signed [10:0]  shadow_a, shadow_b;
   cost_t               shadow_cost;
   logic                shadow_last_move;
-  assign shadow_a = 11'(signed'(shadow_image[2*W*CB +: 10]));
-  assign shadow_b = 11'(signed'(shadow_image[2*W*CB + 10 +: 10]));
-  assign shadow_last_move = shadow_image[2*W*CB + 20];
-  assign shadow_cost = shadow_image[2*W*CB + 33 +: 12];
+  assign shadow_a = 11'(signed'(load_chain[2*W*CB +: 10]));
+  assign shadow_b = 11'(signed'(load_chain[2*W*CB + 10 +: 10]));
+  assign shadow_last_move = load_chain[2*W*CB + 20];
+  assign shadow_cost = load_chain[2*W*CB + 33 +: 12];
+
+  // Catch the two end cells of the band as they enter the chain, so that
+  // the first move compares two registers beside the port instead of the
+  // two ends of the band.
+  localparam int FIRST_BEAT  = 0;
+  localparam int LAST_BEAT   = (W - 1) * CB / 128;
+  localparam int LAST_OFFSET = (W - 1) * CB % 128;
+  if (LAST_OFFSET + CB > 128) begin : last_cell_split
+    $error("align_lane: the last band cell must lie in one state beat");
+  end
+
+  cost_t shadow_first_cell, shadow_last_cell;
+
+  always_ff @(posedge clk)
+    if (start_load) begin
+      shadow_first_cell <= INF_COST;
+      shadow_last_cell  <= INF_COST;
+    end else if (beat_fire) begin
+      if (beat_index == 5'(FIRST_BEAT)) shadow_first_cell <= state_load_data[0 +: CB];
+      if (beat_index == 5'(LAST_BEAT))  shadow_last_cell  <= state_load_data[LAST_OFFSET +: CB];
+    end
 
   // collect descriptor
   always_ff @(posedge clk)
@@ -155,16 +181,7 @@ module align_lane
       shadow_target  <= job_target;
       shadow_slot    <= job_slot;
       shadow_trace   <= job_trace;
-      shadow_first   <= job_first;
     end
-
-  // collect state beats
-  for (genvar beat = 0; beat < BEATS; beat++) begin : state_beats_in
-    localparam int BITS = (beat + 1) * 128 <= STATE ? 128 : STATE - beat * 128;
-    always_ff @(posedge clk)
-      if (beat_fire && beat_index == 5'(beat))
-        shadow_flat[beat*128 +: BITS] <= state_load_data[BITS-1:0];
-  end
 
   // fetch plan of the shadow windows
   logic signed [11:0] event_base;       // event index of slot offset 0
@@ -332,14 +349,24 @@ module align_lane
     end
   end
 
+  // Decide the parts of the first move once the header is in, so that the
+  // move and pause registers see only flags.
+  logic shadow_horizon_reached, shadow_band_end, shadow_ends_ordered;
+
+  always_ff @(posedge clk)
+    if (shadow_state == SHADOW_SETUP) begin
+      shadow_horizon_reached <= shadow_a + 11'sd1 >= signed'({1'b0, shadow_horizon});
+      shadow_band_end        <= shadow_b >= 11'(LEVELS - W);
+      shadow_ends_ordered    <= shadow_last_cell < shadow_first_cell;
+    end
+
   // first move of the shadow
   always_ff @(posedge clk)
     if (shadow_state == SHADOW_MOVE) begin
       logic reference_move;
-      reference_move = !(shadow_b >= 11'(LEVELS - W))
-                     && shadow_image[(W-1)*CB +: CB] < shadow_image[0 +: CB];
+      reference_move = !shadow_band_end && shadow_ends_ordered;
       shadow_move  <= reference_move;
-      shadow_pause <= !reference_move && (shadow_a + 11'sd1 >= signed'({1'b0, shadow_horizon}));
+      shadow_pause <= !reference_move && shadow_horizon_reached;
     end
 
   // aligned shadow windows in array order
@@ -405,8 +432,8 @@ module align_lane
     .horizon_reference (horizon_reference),
     .end_event         (end_event),
     .end_reference     (end_reference),
-    .load_band         (shadow_image[0 +: W*CB]),
-    .load_previous     (shadow_image[W*CB +: W*CB]),
+    .load_band         (load_chain[0 +: W*CB]),
+    .load_previous     (load_chain[W*CB +: W*CB]),
     .load_last_move    (shadow_last_move),
     .load_move         (shadow_move),
     .load_pause        (shadow_pause),
@@ -757,47 +784,61 @@ module align_lane
       end
   end
 
-  // capture the band of an ended job
-  cost_t              store_band    [W];
-  cost_t              store_previous[W];
-  logic [9:0]         store_a, store_b;
-  logic               store_move;
+  // Load the store chain at the switch, each beat register from its own
+  // beat of the ended band, then shift it toward position 0, which drives
+  // the port, one beat a cycle. The chain runs on the ungated clock, so an
+  // idle lane still drains its last store.
+  localparam int HEADER = 2 * W * CB - (BEATS - 1) * 128;
+  if (HEADER < 0 || HEADER + 64 > 128) begin : header_split
+    $error("align_lane: the state header must lie in the last state beat");
+  end
 
-  always_ff @(posedge clk)
-    if (move_out) begin
-      for (int k = 0; k < W; k++) begin
-        store_band[k]     <= band[k*CB +: CB];
-        store_previous[k] <= previous[k*CB +: CB];
-      end
-      store_a    <= a[9:0];
-      store_b    <= b[9:0];
-      store_move <= last_move;
-    end
-
-  // pack the band state, little end first
-  logic [BEATS*128-1:0] store_flat;
+  logic [BEATS*128-1:0] store_image;
+  logic [127:0]         store_chain[BEATS];
+  logic [127:0]         store_header;
+  logic                 store_shift;
   logic [9:0]           retiring_horizon;
   cost_t                retiring_minimum;
+
   assign retiring         = contexts[retire_id];
   assign retiring_horizon = retiring.horizon;
   assign retiring_minimum = retiring.last_minimum;
+
   always_comb begin
-    store_flat = '0;
-    for (int k = 0; k < W; k++) begin
-      store_flat[k*CB +: CB]       = store_band[k];
-      store_flat[(W + k)*CB +: CB] = store_previous[k];
-    end
-    store_flat[2*W*CB +: 10]      = store_a;
-    store_flat[2*W*CB + 10 +: 10] = store_b;
-    store_flat[2*W*CB + 20]       = store_move;
-    store_flat[2*W*CB + 21 +: 2]  = 2'(JOB_PAUSED);
-    store_flat[2*W*CB + 23 +: 10] = retiring_horizon;
-    store_flat[2*W*CB + 33 +: 12] = retiring_minimum;
+    store_image = '0;
+    store_image[0 +: W*CB]        = band;
+    store_image[W*CB +: W*CB]     = previous;
+    store_image[2*W*CB +: 10]     = a[9:0];
+    store_image[2*W*CB + 10 +: 10] = b[9:0];
+    store_image[2*W*CB + 20]      = last_move;
+    store_image[2*W*CB + 21 +: 2] = 2'(JOB_PAUSED);
+  end
+
+  // The exit stages can still change the retiring horizon and minimum
+  // while the first beat waits, so they enter the header beat on its first
+  // shift, which comes only after the last step has left the stages.
+  always_comb begin
+    store_header = store_chain[BEATS-1];
+    store_header[HEADER + 23 +: 10] = retiring_horizon;
+    store_header[HEADER + 33 +: 12] = retiring_minimum;
+  end
+
+  assign store_shift = store_active && state_store_ready;
+
+  for (genvar beat = 0; beat < BEATS; beat++) begin : store_beats
+    logic [127:0] shifted;
+    if (beat == BEATS - 1)      assign shifted = store_chain[beat];
+    else if (beat == BEATS - 2) assign shifted = store_header;
+    else                        assign shifted = store_chain[beat + 1];
+
+    always_ff @(posedge clk)
+      if (move_out)         store_chain[beat] <= store_image[beat*128 +: 128];
+      else if (store_shift) store_chain[beat] <= shifted;
   end
 
   assign store_active      = retire_valid && !retire_pending && !retiring.resolved && !store_done;
   assign state_store_valid = store_active;
-  assign state_store_data  = store_flat[int'(store_beat)*128 +: 128];
+  assign state_store_data  = store_chain[0];
   assign state_store_last  = store_beat == 5'(BEATS - 1);
   assign state_store_tag   = retiring.tag;
 
@@ -805,7 +846,7 @@ module align_lane
     if (!rst_n || move_out) begin
       store_beat <= '0;
       store_done <= 1'b0;
-    end else if (store_active && state_store_ready) begin
+    end else if (store_shift) begin
       store_beat <= store_beat + 5'd1;
       if (state_store_last) store_done <= 1'b1;
     end

@@ -28,7 +28,7 @@ lvmodel=${BUILD_DIR:-$root/build}/tb/model/lvmodel
 # build the testbench at each band width
 for width in 64 70; do
   note "building the testbench at band width $width"
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j "${VERILATOR_JOBS:-8}" \
        --top-module tb_lane -GBAND_WIDTH=$width -Mdir "$build/obj$width" -o tb_lane \
        rtl/read_filter/rf_pkg.sv rtl/read_filter/align_array.sv rtl/read_filter/align_lane.sv \
        rtl/wrappers/asic/*.sv tests/tb_lane/tb_lane.sv >"$build/build$width.log" 2>&1; then
