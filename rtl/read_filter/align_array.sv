@@ -84,10 +84,12 @@ module align_array
     return sum[COST_BITS+1:1];
   endfunction
 
-  // replicated control
+  // Replicated control. The windows take the load from their own copy of
+  // each group's load register, because one copy fed about 450 selects.
   (* keep *) logic [GROUPS-1:0] move_group;
   (* keep *) logic [GROUPS-1:0] enable_group;
   (* keep *) logic [GROUPS-1:0] load_group;
+  (* keep *) logic [GROUPS-1:0] window_load;
   (* keep *) logic              move_end;
   (* keep *) logic              move_control;
   (* keep *) logic              enable_control;
@@ -195,9 +197,11 @@ module align_array
       if (!rst_n) begin
         enable_group[g] <= 1'b0;
         load_group[g]   <= 1'b0;
+        window_load[g]  <= 1'b0;
       end else begin
         enable_group[g] <= enable_next;
         load_group[g]   <= load_next;
+        window_load[g]  <= load_next;
       end
 
     (* keep *) always_ff @(posedge gated_clk)
@@ -285,11 +289,11 @@ module align_array
     localparam int G = group_of(j - 1);
     logic [8:0] shifted;
     assign shifted = (j == 0) ? event_head : events[j == 0 ? 0 : j-1];
-    assign events_next[j] = load_group[G] ? load_events[j*9 +: 9]
+    assign events_next[j] = window_load[G] ? load_events[j*9 +: 9]
                           : move_group[G] ? events[j] : shifted;
     always_ff @(posedge gated_clk)
-      if (enable_group[G] && (load_group[G] || !move_group[G]))
-        events[j] <= load_group[G] ? load_events[j*9 +: 9] : shifted;
+      if (enable_group[G] && (window_load[G] || !move_group[G]))
+        events[j] <= window_load[G] ? load_events[j*9 +: 9] : shifted;
   end
 
   // reference window, levels[j] holds r[b + j], held on an event move
@@ -297,11 +301,11 @@ module align_array
     localparam int G = group_of(j);
     logic [10:0] shifted;
     assign shifted = (j == W + 1) ? reference_head : levels[j == W + 1 ? j : j+1];
-    assign levels_next[j] = load_group[G] ? load_references[j*11 +: 11]
+    assign levels_next[j] = window_load[G] ? load_references[j*11 +: 11]
                           : move_group[G] ? shifted : levels[j];
     always_ff @(posedge gated_clk)
-      if (enable_group[G] && (load_group[G] || move_group[G]))
-        levels[j] <= load_group[G] ? load_references[j*11 +: 11] : shifted;
+      if (enable_group[G] && (window_load[G] || move_group[G]))
+        levels[j] <= window_load[G] ? load_references[j*11 +: 11] : shifted;
   end
 
   // Take the edge costs of the inner positions straight from the windows,

@@ -62,7 +62,6 @@ module align_lane
   localparam int W        = BAND_WIDTH;
   localparam int HIST     = history(BAND_WIDTH);
   localparam int CB       = COST_BITS;
-  localparam int STATE    = 2 * W * CB + 64;
   localparam int BLOCKS   = (W + 2 + 7) / 8;
   localparam int LAST_ROW = (HIST + CHUNK - 1) / 8;
   localparam int REF_ROWS = LEVELS / 8;
@@ -827,9 +826,13 @@ module align_lane
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : store_beats
     logic [127:0] shifted;
-    if (beat == BEATS - 1)      assign shifted = store_chain[beat];
-    else if (beat == BEATS - 2) assign shifted = store_header;
-    else                        assign shifted = store_chain[beat + 1];
+    if (beat == BEATS - 1) begin : hold
+      assign shifted = store_chain[beat];
+    end else if (beat == BEATS - 2) begin : header
+      assign shifted = store_header;
+    end else begin : next
+      assign shifted = store_chain[beat + 1];
+    end
 
     always_ff @(posedge clk)
       if (move_out)         store_chain[beat] <= store_image[beat*128 +: 128];

@@ -8,17 +8,16 @@ from collections import defaultdict
 # Each flip-flop is named after its register, and a block is a set of
 # registers. Output ports count as the block that drives them.
 BLOCKS = [
-    ("array control", r"array\.(move_group|enable_group|load_group|move_end|move_control|enable_control|load_control|last_control|run_q|gate_enable)"),
+    ("array control", r"array\.(move_group|enable_group|load_group|window_load|move_end|move_control|enable_control|load_control|last_control|run_q|gate_enable)"),
     ("array positions", r"(array\.cells_q|array\.band|band)"),
     ("array diagonals", r"array\.(diagonal|previous_q|last_group)"),
     ("edge-cost units", r"array\.costs"),
     ("event window", r"array\.events"),
     ("reference window", r"array\.levels"),
-    ("shadow state", r"(shadow_flat|shadow_move|shadow_pause|array\.load_band|array\.load_previous)"),
+    ("load chain", r"(load_chain|shadow_(first_cell|last_cell|horizon_reached|band_end|ends_ordered|move|pause)|array\.load_band|array\.load_previous)"),
     ("shadow windows", r"(shadow_events|shadow_levels|load_events|load_references)"),
     ("rings", r"(shadow_event_ring|shadow_level_ring|event_ring|level_ring|event_column|level_column|ring_half|ring_columns\[\d+\]\.(event|level)_entries[.\d]*)"),
-    ("store capture", r"(store_band|store_previous|store_flat|store_a|store_b|store_move)"),
-    ("store multiplexer", r"state_store_data"),
+    ("store chain", r"(store_chain|store_beats\[\d+\]\.shifted|store_header|store_image|state_store_data)"),
     ("band minimum", r"(quad_minimum|part_minimum|stage\d_(minimum|pass|stop))"),
     ("contexts and outcome", r"(contexts|outcome_\w+|trace_\w+)"),
 ]

@@ -60,9 +60,31 @@ for case_file in $cases; do
       "$build/obj$width/tb_lane" +vectors="$vectors/vectors.txt" +name="$name" +stall=$stall +seed=$width \
         >"$log" 2>&1
       status=$?
-      grep -E 'W=[0-9]+:|error|FAILED|passed' "$log" | sed 's/^/  /'
+      grep -E 'W=[0-9]+:|stores held|error|FAILED|passed' "$log" | sed 's/^/  /'
       grep -q '^tb_lane: [0-9]* passed, 0 failed' "$log" || status=1
       result $status "$name at band width $width with ${stall}% stalls"
+    done
+  done
+done
+
+# store the one paused job of a lane that gets no further job, a first job
+# of ci and a job of band_end with a loaded state
+for source in ci band_end; do
+  for width in 64 70; do
+    vectors=$build/vectors/${source}_$width/vectors.txt
+    job=$(awk '/^job /{j = $2} /^state_in /{i = $2} /^state_out /{if ($2 > 0 && (i > 0 || p == "")) p = j; if ($2 > 0 && i > 0) exit} END {print p}' "$vectors" 2>/dev/null)
+    if [ -z "$job" ]; then
+      result 1 "no paused job in the $source vectors at $width"; continue
+    fi
+    for stall in 0 25; do
+      log=$build/alone_${source}_${width}_stall$stall.log
+      note "running job $job of $source alone at band width $width with ${stall}% stalls"
+      "$build/obj$width/tb_lane" +vectors="$vectors" +name=alone +only=$job +stall=$stall +seed=$width \
+        >"$log" 2>&1
+      status=$?
+      grep -E 'stores held|error|passed' "$log" | sed 's/^/  /'
+      grep -q '^tb_lane: 1 passed, 0 failed' "$log" && grep -q '^tb_lane: 1 stores held valid' "$log" || status=1
+      result $status "job $job of $source alone at band width $width with ${stall}% stalls"
     done
   done
 done

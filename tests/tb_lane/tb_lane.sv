@@ -92,6 +92,7 @@ module tb_lane;
   int    max_switch;
   int    lead;
   int    seed;
+  int    only;
 
   // read one token or stop the run
   task automatic fail_parse(input string what);
@@ -211,6 +212,36 @@ module tb_lane;
     end
     $fclose(file);
     if (jobs == 0) fail_parse("any job");
+    if (only >= jobs) fail_parse($sformatf("job %0d", only));
+    if (only >= 0) begin
+      keep_job(only);
+      jobs = 1;
+    end
+  endtask
+
+  // keep one job of the vectors alone, as job 0
+  task automatic keep_job(input int job);
+    job_channel[0]     = job_channel[job];
+    job_read[0]        = job_read[job];
+    job_targets[0]     = job_targets[job];
+    job_banks[0]       = job_banks[job];
+    job_chunk[0]       = job_chunk[job];
+    job_horizons[0]    = job_horizons[job];
+    job_firsts[0]      = job_firsts[job];
+    job_levels[0]      = job_levels[job];
+    job_limits[0]      = job_limits[job];
+    job_first_event[0] = job_first_event[job];
+    job_events[0]      = job_events[job];
+    beats_in[0]        = beats_in[job];
+    state_in[0]        = state_in[job];
+    beats_out[0]       = beats_out[job];
+    state_out[0]       = state_out[job];
+    first_step[0]      = first_step[job];
+    step_count[0]      = step_count[job];
+    steps[0]           = steps[job];
+    expect_status[0]   = expect_status[job];
+    expect_count[0]    = expect_count[job];
+    expect_cost[0]     = expect_cost[job];
   endtask
 
   // target store and threshold stand-ins, data two cycles after the enable
@@ -291,9 +322,24 @@ module tb_lane;
     end
   end
 
+  // Check that a store, once offered, stays offered with its tag until its
+  // last beat, so that its beats leave in every cycle with ready high.
+  logic store_open = 1'b0;
+  int   store_open_tag;
+  int   stores_closed = 0;
+
   // check stored band states
   always @(negedge clk) begin
     state_store_ready = rst_n && !stall();
+    if (rst_n && store_open && !state_store_valid)
+      report(store_open_tag, "store valid dropped before its last beat");
+    else if (rst_n && store_open && int'(state_store_tag) != store_open_tag)
+      report(store_open_tag, $sformatf("store tag changed to %0d before its last beat", state_store_tag));
+    if (rst_n && state_store_valid) begin
+      if (!store_open) store_open_tag = int'(state_store_tag);
+      store_open = !(state_store_ready && state_store_last);
+      if (state_store_ready && state_store_last) stores_closed++;
+    end
     if (rst_n && state_store_valid && state_store_ready) begin
     last_activity = cycle;
     store_job = int'(state_store_tag);
@@ -476,6 +522,7 @@ module tb_lane;
     if (!$value$plusargs("max_switch=%d", max_switch)) max_switch = 10;
     if (!$value$plusargs("lead=%d", lead)) lead = 24;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("only=%d", only)) only = -1;
     void'($urandom(seed));
 
     read_vectors();
@@ -541,6 +588,7 @@ module tb_lane;
       $display("tb_lane: job switch check failed (%0d pairs, max %0d, limit %0d)",
                switch_pairs, switch_max, max_switch);
     end
+    $display("tb_lane: %0d stores held valid to their last beat", stores_closed);
     $display("tb_lane: %0d errors", errors);
     $display("tb_lane: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || errors != 0) $fatal(1);
