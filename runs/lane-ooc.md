@@ -52,9 +52,154 @@ two blocks counts half to each, so the block figures are estimates. When it pack
 nextpnr adds a carry cell at many chain ends and counts the distributed RAM
 in comb cells, so its comb count is above the synthesis figure.
 
-## Results
+## State path as shift chains
 
-The runs below were made at COMMIT with the commands above. Yosys is 0.69
+The lane's state path was rebuilt at 9180b1c so that the state no longer
+gathers at one multiplexer or fans out from the port to every beat
+register. In release 1.0 the store took the whole band into a copy at
+the switch and drew it onto the port through a 13-way beat multiplexer, the
+load side wrote `state_load_data` into every beat register, and a first job
+selected its start state behind those registers with one flag for all 1,600
+bits. The ports and their protocol, the slot layout and the cycle counts of
+the lane testbench are unchanged.
+
+| Chain | Registers | Enables | Data |
+|---|---|---|---|
+| Load | `load_chain`, BEATS × 128 bits | `beat_fire` shifts, a first job's descriptor sets the start state | the read beat enters at position BEATS − 1 and moves toward 0, so after BEATS beats position j holds beat j, and the cells, the band s − 2 registers and the end diagonals load from it at the switch |
+| Store | `store_chain[0..BEATS−1]`, 128 bits each | `move_out` loads, `state_store_ready` with an active store shifts | each register takes its own beat of the ended band, band s − 2, origin and last move straight from the array, position 0 drives `state_store_data` |
+
+Both chains run on the ungated `clk`, so a gated lane still drains its last
+store, and the store starts as soon as the exit stages hold no step of the
+ended job, whether or not another job follows (finding R20). The retiring
+horizon and last minimum can still change while the first beat waits, so
+they enter the header beat on its first shift into position BEATS − 2, which
+happens only once they are final. The start state of a first job is written
+through the load chain's synchronous set and reset, which costs no LUT.
+
+The first move of a loaded job compared cell W − 1 with cell 0 of the shadow
+band and tested the horizon on an 11-bit carry in the same cycle. The two
+end cells are now caught as they pass the port, and the horizon test, the
+band end test and the end compare are registered in the setup cycle, so the
+move and pause registers see three flags. The routed release 1.0 design
+(seed 1 of the release run at 29df4c5) names 12,908 nets of lane 0 after `shadow_pause`, 89,220
+wires in all. Their sinks are the cell, band s − 2, window and quad minimum
+registers, so these are the array's position and compare nets, named by
+Yosys after the first register it reached. The congestion attributed to the
+shadow pause carry is therefore mostly the array's own datapath.
+
+Each group's load register fed about 450 selects at W = 64. The event and
+reference windows now take the load from a copy of their own
+(`window_load`), which leaves 290 to 320 loads on `load_group` and 160 to
+240 on `window_load`. The enable and move registers were left as they are,
+because `enable_next` and `move_next` end the steering loop and a second
+copy would add a load to it.
+
+### Placement of the chains
+
+Nothing in the chains is placed by hand. Every store register bit is loaded
+from the array register of the same slot bit, and every load register bit
+feeds the array register of the same slot bit, so the placer puts beat j
+beside the cells that it carries. Beats 0 to 5 carry the band and run from
+group 0 to the last group, and the beats after the band (from the middle
+of beat 6 at W = 70) carry band s − 2 from group 0 again, so the chains' one long hop is the wrap between the
+last band beat and the first band s − 2 beat. At W = 64 that is the link
+from beat 6 to beat 5, 128 two-point nets. At W = 70 beat 6 holds band cells
+64 to 69 and band s − 2 cells 0 to 4, so the wrap is split inside it: 72
+bits hop from beat 7 to the band half of beat 6, and 56 bits from the other
+half of beat 6 to beat 5. The wrap carries no logic, so its delay is one
+route within the 14.9 ns period.
+
+A routed copy of seed 1 at W = 70 (the same run as the table, with
+`--write`) gives these distances in tiles (|Δx| + |Δy|) between a chain
+register and the register that feeds it. The cells of one group span 18 to
+31 tiles.
+
+| Link | Store chain, longest | Store chain, median | Load chain, longest | Load chain, median |
+|---|---|---|---|---|
+| inner links, 0←1 to 4←5 and 7←8 to 12←13 | 11 to 33 | 0 to 12 | 19 to 41, and 61 at 4←5 | 0 to 14 |
+| wrap, 5←6 | 64 | 7 | 59 | 27 |
+| wrap, 6←7 | 54 | 11 | 37 | 5 |
+
+The longest distance between a store register and the array register that
+loads it is 44 to 52 tiles for beats 4 to 6 and 9 to 48 for the others. For
+the load chain, from a register to the array register it loads, it is 71
+and 78 for beats 5 and 6 and 18 to 35 for the others. Most bits stay within
+a group, but the longest hops of several inner links are above the extent
+of a group, so the placement does not keep every state net inside one
+group.
+
+The same placement routes the lane with 277,980 wires, against 270,852 for
+seed 1 of the 8448322 netlist at W = 70 routed the same way (87.09 MHz, as
+in its table). The lane alone is not congested, so this figure says little
+about the full device, and the full-size run with these lanes has not been
+made.
+
+### Commands and results
+
+The figures below are from 9180b1c, with the commands of this page, both
+widths side by side (eight nextpnr processes, one core each).
+
+```sh
+make -C syn/lane -j4 WIDTH=64
+make -C syn/lane -j4 WIDTH=70
+python3 syn/lane/area.py build/lane/w64/lane.json
+```
+
+| Width | Run | LUT4 | CCU2C | FF | Logic cells | Comb cells packed |
+|---|---|---|---|---|---|---|
+| 64 | 8448322 | 11,384 | 2,158 | 8,368 | 15,700 | 17,432 |
+| 64 | 9180b1c | 11,348 | 2,158 | 8,497 | 15,664 | 17,396 |
+| 70 | 8448322 | 12,377 | 2,327 | 9,064 | 17,031 | 18,875 |
+| 70 | 9180b1c | 12,288 | 2,327 | 9,178 | 16,942 | 18,786 |
+
+Both builds have 40 DPR16X4 and 2 EBR. At W = 70 the lane is 16,942 logic
+cells, under the plan's 17,200.
+
+| Width | Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| 64 | 8448322 | 88.32 MHz | 82.46 MHz | 85.68 MHz | 85.74 MHz |
+| 64 | 9180b1c | 83.75 MHz | 81.95 MHz | 82.13 MHz | 81.71 MHz |
+| 70 | 8448322 | 87.09 MHz | 80.66 MHz | 87.34 MHz | 86.01 MHz |
+| 70 | 9180b1c | 81.21 MHz | 84.95 MHz | 82.63 MHz | 80.40 MHz |
+
+All eight seeds meet 67 MHz. Every worst path is still in the array: the
+steering loop into `move_control` or `enable_group` (W = 64, seeds 1 and 2)
+or the synchronous set of a cell register through the position adder (the
+other six), with 7.5 to 8.9 ns of routing. Seed 4 at W = 64 reports:
+
+```
+Info:   clk-to-q  0.40  0.40 Source array.cells_q[0]_TRELLIS_FF_Q_34.Q
+Info:    routing  1.59  1.98 Net band[216]
+Info:      setup  0.29 12.24 Source array.cells_q[0]_TRELLIS_FF_Q_168.LSR
+Info: 4.44 ns logic, 7.80 ns routing
+```
+
+The mean over the four seeds fell from 85.6 to 82.4 MHz at W = 64 and from
+85.3 to 82.3 MHz at W = 70. The worst paths are of the same kinds as
+before, and the cause of the drop was not examined.
+
+By block at W = 64 (`area.py`, logic cells and flip-flops):
+
+| Block | 8448322, cells | 8448322, FF | 9180b1c, cells | 9180b1c, FF |
+|---|---|---|---|---|
+| Shadow state, now load chain with the end cells and first-move flags | 78 | 1,571 | 51 | 1,693 |
+| Store capture and beat multiplexer, now store chain | 1,341 | 1,557 | 1,503 | 1,577 |
+| Array control | 419 | 30 | 421 | 38 |
+| Fetch and sequence control | 548 | 478 | 504 | 457 |
+
+The store chain needs one select per bit between the parallel load and the
+shift, about 1,490 LUTs, in place of the 1,340 cells of the multiplexer.
+The load chain needs no LUT per bit, and the load side is 27 cells smaller.
+
+The lane testbench passes at both widths with and without stalls
+(`tests/tb_lane/run.sh` at 9180b1c, 55 passed and 0 failed), with a worst job
+switch of 6 cycles over 1,922 judged pairs, as before. It now also checks
+that a store stays valid with its tag to its last beat, and it runs single
+paused jobs with no job behind them.
+
+## Results at 8448322
+
+The runs below were made at 8448322 with the commands above. Yosys is 0.69
 with `read_slang`, and nextpnr-ecp5 is 0.11.1.
 
 | Width | LUT4 | CCU2C | DPR16X4 | FF | EBR | Logic cells | Comb cells packed |
@@ -195,9 +340,9 @@ cells for 64 cells (17,031 for 70). Most of the rest is the array itself.
 Each of the 65 positions holds two 12-bit compares with their selects, a
 14-bit adder, an edge-cost unit, the alignment of band s − 2 and the cell
 select, about 130 cells. The shadow copies of the state and windows take 2,891 flip-flops but
-few LUTs, and the store of a paused band still needs its 13-way beat
-multiplexer, 1,340 cells, because the band is taken in one cycle and leaves
-in 13 beats.
+few LUTs. At 8448322 the store of a paused band still needed its 13-way beat
+multiplexer, 1,340 cells, which the store chain above replaces with about
+1,490 selects.
 
 ## Earlier runs
 
@@ -228,7 +373,10 @@ At W = 70 the run 4 build reached 80.70, 76.20, 71.11 and 74.37 MHz.
 
 ## Not checked
 
-Hold was not examined. The lane was built out of context only, with its
+The shift chains were routed out of context only. Whether they remove the
+overuse that router2 reports in the lanes at full size is not known until
+the full design is placed and routed with them. The chain distances were
+measured on one seed at W = 70. Hold was not examined. The lane was built out of context only, with its
 ports left unplaced, so input and output delays toward the target store and
 the scheduler are not included. The full design has not been placed with the
 smaller lanes. Of the intermediate steps only steps 4 and 5 were routed, on
