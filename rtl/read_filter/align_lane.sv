@@ -839,19 +839,36 @@ module align_lane
       else if (store_shift) store_chain[beat] <= shifted;
   end
 
-  assign store_active      = retire_valid && !retire_pending && !retiring.resolved && !store_done;
-  assign state_store_valid = store_active;
+  // Offer the store from registers a cycle after it may start, so that the
+  // chain's enable waits only on the scheduler's ready and not on the
+  // retiring context's select. The retiring job cannot change meanwhile,
+  // because the next switch needs the retirement to end.
+  logic        store_valid, store_last;
+  logic [15:0] store_tag;
+
+  always_ff @(posedge clk)
+    if (!rst_n || move_out)               store_valid <= 1'b0;
+    else if (store_shift && store_last)   store_valid <= 1'b0;
+    else store_valid <= retire_valid && !retire_pending && !retiring.resolved && !store_done;
+
+  always_ff @(posedge clk)
+    store_tag <= retiring.tag;
+
+  assign store_active      = store_valid;
+  assign state_store_valid = store_valid;
   assign state_store_data  = store_chain[0];
-  assign state_store_last  = store_beat == 5'(BEATS - 1);
-  assign state_store_tag   = retiring.tag;
+  assign state_store_last  = store_last;
+  assign state_store_tag   = store_tag;
 
   always_ff @(posedge clk)
     if (!rst_n || move_out) begin
       store_beat <= '0;
+      store_last <= BEATS == 1;
       store_done <= 1'b0;
     end else if (store_shift) begin
       store_beat <= store_beat + 5'd1;
-      if (state_store_last) store_done <= 1'b1;
+      store_last <= store_beat + 5'd2 == 5'(BEATS);
+      if (store_last) store_done <= 1'b1;
     end
 
   // Hold back the outcome of a paused job until its last state beat is
