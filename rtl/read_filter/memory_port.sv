@@ -64,7 +64,9 @@ module memory_port #(
   logic                    active;
   logic [3:0]              request;
   logic [1:0]              grant;
-  logic [1:0]              last_grant;
+  logic                    sensor_waiting;
+  logic                    last_chunk;
+  logic                    last_store;
   logic                    locked;
   logic [4:0]              write_beat;
   logic                    transfer;
@@ -89,16 +91,18 @@ module memory_port #(
   assign request[LOAD]  = state_rd_valid && !tags_full;
   assign request[STORE] = state_wr_valid;
 
-  // pick round robin after the last grant
+  // Serve event writes and chunk reads ahead of state loads and stores,
+  // because the sensor link cannot be held back. Each class alternates
+  // between its own two sources, and a store keeps the grant to its last beat.
+  assign sensor_waiting = request[QUEUE] || request[CHUNK];
+
   always_comb begin
-    grant = last_grant;
-    if (locked) begin
+    if (locked)
       grant = STORE[1:0];
-    end else begin
-      for (int step = 4; step >= 1; step--)
-        if (request[2'(int'(last_grant) + step)])
-          grant = 2'(int'(last_grant) + step);
-    end
+    else if (sensor_waiting)
+      grant = request[CHUNK] && (!request[QUEUE] || !last_chunk) ? CHUNK[1:0] : QUEUE[1:0];
+    else
+      grant = request[STORE] && (!request[LOAD] || !last_store) ? STORE[1:0] : LOAD[1:0];
   end
 
   // drive the granted request
@@ -138,7 +142,8 @@ module memory_port #(
   // keep a store's beats together
   always_ff @(posedge clk) begin
     if (!active) begin
-      last_grant <= 2'd0;
+      last_chunk <= 1'b0;
+      last_store <= 1'b0;
       locked     <= 1'b0;
       write_beat <= 5'd0;
     end else if (transfer) begin
@@ -148,7 +153,10 @@ module memory_port #(
       end else begin
         locked     <= 1'b0;
         write_beat <= 5'd0;
-        last_grant <= grant;
+        if (grant == QUEUE[1:0] || grant == CHUNK[1:0])
+          last_chunk <= grant == CHUNK[1:0];
+        else
+          last_store <= grant == STORE[1:0];
       end
     end
   end
