@@ -704,15 +704,19 @@ Memory path
    * - memory port
      - event writes, chunk reads, state loads and state stores waiting in
        one cycle
-     - Round robin in the order event write, chunk read, state load, state
-       store, starting with the source after the last one granted. The last
-       grant moves only when a request is complete, so the 13 beats of a
-       state store (14 at W = 70) are taken on consecutive transfers with
-       no other request between them.
+     - Event writes and chunk reads go first, alternating when both wait.
+       State loads and stores are granted only when neither of those waits,
+       alternating between themselves. A state store once started keeps the
+       grant until its last beat, so its 13 beats (14 at W = 70) are taken
+       on consecutive transfers with no other request between them, an
+       event write included. The alternation of each class moves only when
+       a request is complete.
      - At ``mem_req_*``, event writes (one masked beat) and chunk reads (8
        to 17 beats) have byte address bit 23 set, and state loads and
-       stores (13 or 14 beats) have it clear. With all four sources
-       waiting, each gets one request in four.
+       stores (13 or 14 beats) have it clear. A state load or the first beat
+       of a store is taken only in a cycle in which no event write or chunk
+       read is offered. With all four sources waiting, event
+       writes and chunk reads alternate and state traffic waits.
    * - memory port
      - a chunk read or state load while eight reads are outstanding
      - The read is not offered until the last beat of the oldest read has

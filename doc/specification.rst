@@ -476,10 +476,57 @@ nothing.
 
 Outcomes go to the per-read table one per cycle, lane 0 first.
 
-The memory port takes event writes, chunk reads, state loads and state
-stores in turn, and passes them on in the order taken. A request enters it
-with all its write beats as one unit, and reads wait while the port's list
-of outstanding reads is full, because read beats cannot be stalled.
+The memory port serves its four sources in two classes. Event writes and
+chunk reads come first, because the sensor link cannot be held back, and
+state loads and stores are granted only while neither of the first two
+waits. Within each class the port alternates between its two sources when
+both wait. A state store keeps the grant from its first beat to its last
+(the port's ``locked``), so nothing, not even an event write, is taken
+between its beats. The port passes requests on in the order it takes them,
+a request enters it with all its write beats as one unit, and reads wait
+while the port's list of eight outstanding reads is full, because read
+beats cannot be stalled.
+
+State traffic cannot starve behind the first class, because the link bounds
+it. At the worst event rate the first class carries 512,000 grouped event
+writes a second (2.048 M events ÷ 4) and 32,000 chunk reads a second
+(2.048 M events ÷ 64). These take 5.1 M and 2.4 M SDRAM cycles a second,
+7.5 M of 133.3 M or 5.6%, so state loads and stores keep more than 94% of
+the SDRAM's time against the 46% they need at full load (61.4 M cycles a
+second at W = 64, 66.1 M or 50% at W = 70).
+
+Between an event write and a chunk read either order is safe, since a chunk
+read is offered only after the writes it reads have been taken, and a
+waiting event write never goes to a beat that a waiting chunk read covers
+(the chunk read ends at event 64c + 63, the last event of a beat, the
+read's later events lie beyond it, and every other read writes its own ring
+half). The alternation bounds the wait of each to one request of the other.
+
+The port's order breaks no ordering rule, because each rule is kept by the
+moment at which a request is offered, not by the port's choice among
+waiting requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Kept by
+   * - a state load follows the store of the same slot
+     - The scheduler issues no job while any job of the same channel and
+       target is held, and holds a paused job until the port has taken the
+       last beat of its store (``job_store_written``). The load is offered
+       only after that.
+   * - a chunk read follows its own event writes
+     - The event queue raises a chunk only when the port has taken the
+       write that holds its last event, and the chunk read is offered after
+       the per-read table has answered the chunk's request.
+   * - read beats reach the unit that asked
+     - The port writes each read's tag into its list in the order it grants
+       reads, the memory returns beats in request order, and no read is
+       granted while the list is full.
+   * - a store's beats reach the memory as one request
+     - The port's ``locked``. The bridge takes every transfer that follows
+       the first beat of a write as the next beat of that write.
 
 Band state format
 -----------------
@@ -602,18 +649,16 @@ FIFO full, aborts that read as undecided with reason ``overrun`` and
 increments ``OVERRUNS``. The channel goes on with its other read and with
 later reads, and the design never hangs.
 
-Above the specified load the link can also lose rows. In a synchronized
+Above the specified load the link could also lose rows. In a synchronized
 wave, where every channel starts a read in the same row and gives one event
 per five samples, all 2,048 channels complete a group of four events in the
-same row, once every 20 rows. Their
-event writes then wait at the memory port behind the state stores of the
-first-chunk jobs, which keep the port busy. The per-read table's event store
-queue fills, the table stops taking events, and the segmenter stops taking
-samples for more than two row times. The link receiver's bridge fills, and
-a row that starts while both of its rows are unread is dropped whole and
-counted in ``ROWS_DROPPED``. None of its samples reach a channel, so the
-open reads of every channel miss that row. This is the behaviour above the
-specified load, and at full load no row is dropped.
+same row, once every 20 rows, while the first-chunk jobs keep the memory
+port busy with state stores. Because event writes go ahead of state traffic
+at the port, the event path holds the segmenter back for tens of cycles at
+a time, not for rows. If the segmenter were held for more than two row
+times, the link receiver's bridge would fill, and a row that starts while
+both of its rows are unread is dropped whole and counted in
+``ROWS_DROPPED``. None of its samples would reach a channel.
 
 .. list-table::
    :header-rows: 1
@@ -624,16 +669,23 @@ specified load, and at full load no row is dropped.
      - Other records
    * - overload: every channel starts a read of 128 events in row 10, so
        2,048 chunks become ready in row 330
-     - 898
-     - 6 (rows 332 to 335, 356 and 357)
-     - 1,150 of 1,150 equal to the model run on the rows taken, no hang
+     - 1,018
+     - 0 (longest sample wait 23 cycles, longest event write wait 25)
+     - 1,030 of 1,030 equal to the model, no hang
    * - full load: 2,048 channels at one event per five samples, 3,200 rows
      - 0
      - 0
      - 2,071 of 2,071 equal to the model
 
-The runs are ``tests/full_load/run.sh overload`` and
-``tests/full_load/run.sh full_load`` on the RTL of e52407a.
+The overload figures are from ``tests/full_load/run.sh overload`` on the
+RTL of 9b3f91c. With round-robin service at the port (RTL of e52407a) the
+same run dropped 6 rows and counted 898 overruns. The full-load figures are
+from ``tests/full_load/run.sh full_load`` on the RTL of e52407a and were
+not taken again after the port change. In the overload run the reads end
+in row 650 with their second chunk full on every channel that kept its
+read, so 1,030 chunks become ready in one row, and the worst decision
+latency is 22.0 ms, above the 20 ms bound, as section Full load expects
+of a burst of chunks completed in one instant.
 
 Domain resets
 -------------
@@ -789,16 +841,26 @@ the entries. You run them with ``make model``, outside CI. Each model gives
 its rules as switches at the top of the file, and the ``broken`` target
 turns each one off in turn and passes only if Rumur then reports an error.
 
-The state swap model holds the ready-chunk FIFO, the scheduler, two lanes
-with one job and one store buffer each, and the in-order memory port with
-its request FIFO, write staging and untagged read beats. A slot holds the
-identity of the job that stored it, so each load is checked against the
-store it must return. The model checks that no two lanes hold jobs of the
+The state swap model holds the ready-chunk FIFO, the event queue's write
+register, the scheduler with its chunk read, two lanes with one job and a
+store chain each, the scheduler's store buffers and the memory port. The
+port grants in the order of section Scheduling and state swap, event writes
+and chunk reads first, with a store held to its last beat. Behind it the
+model keeps the bridge's write staging, which takes every transfer after a
+write's first beat as a beat of that write, the in-order request FIFO, and
+read beats without tags, routed by the port's list of outstanding reads. A
+slot holds the identity of the job that stored it, so each load is checked
+against the store it must return, and each chunk read against the event
+writes of its chunk. The model checks that no two lanes hold jobs of the
 same channel and target, that a load returns the state stored by the
 previous chunk of the same read and target and never a slot from before a
-memory reset, that every read gets exactly one record, that a read started
-while the memory side was down is never decided, and that every message
-arrives in a state that expects it.
+memory reset, that a chunk read finds its events written, that every read
+gets exactly one record, that a read started while the memory side was
+down is never decided, and that every message arrives in a state that
+expects it (a read beat is routed to the unit whose read it answers). The
+idle-lane run is the case of finding R20: one channel with one live
+target, a second lane that stays idle, and no memory reset, where every
+read must be decided.
 
 The per-read table model is cycle accurate and follows the stages C, R and
 E of the table pipeline, with the entry RAM, the channel word, the stall of
@@ -817,19 +879,20 @@ bank is writable while an entry is bound to it or a start is about to bind
 to it, and that the bank bound counts and the channel's held entries match
 the entries.
 
-Both models check that no state is stuck. The state swap model also
-checks that every state can reach the end of the run (Rumur's liveness
-property). The table model instead checks that every rule either counts
-one of its bounded events (read start, commit, disable, link loss, memory
-reset) or lowers a weighted count of the work left, in which each item
-weighs more than the items it can create. No table run can then loop, so
-every run ends with all reads finished. Rumur proves liveness in one
-thread after the search, which took longer than five minutes for the
-table model.
+Both models check that no state is stuck, and that every rule either
+counts one of its bounded events (in the table model read start, commit,
+disable, link loss and memory reset, in the state swap model read start,
+read end, memory reset and the memory side coming back up) or lowers a
+weighted count of the work left, in which each item weighs more than the
+items it can create. No run can then loop, so every run ends with all reads
+finished. This check replaces Rumur's liveness property, which is proved in
+one thread after the search and took longer than five minutes for the
+table model, and 133 of 173 s for the state swap model once it had event
+writes and chunk reads.
 
 The times are for Rumur with its C compiled by gcc 12 at ``-O2 -mcx16``, on
-6 threads of the shared 15-core machine, from ``make model`` at dfe7c3d.
-Every run ended with no error.
+3 threads of the shared 15-core machine at a load of 30 to 40, from
+``make -C murphi THREADS=3`` at e0c31a3. Every run ended with no error.
 
 .. list-table::
    :header-rows: 1
@@ -839,36 +902,44 @@ Every run ended with no error.
      - States
      - Time
    * - ``state_swap``
-     - 1 channel, 2 reads, 3 full chunks per read
-     - 1,317,020
-     - 28 s
+     - 1 channel, 2 reads, 3 full chunks per read, 2 targets
+     - 6,489,298
+     - 168 s
    * - ``state_swap_two_channels``
-     - 2 channels, 1 read each, 2 full chunks per read
-     - 5,398,838
-     - 159 s
+     - 2 channels, 1 read each, 3 full chunks per read, 1 target
+     - 3,894,649
+     - 106 s
+   * - ``state_swap_idle_lane``
+     - 1 channel, 1 read, 3 full chunks, 1 target, no memory reset
+     - 1,534
+     - 0 s
    * - ``read_table``
      - 1 channel, 3 reads, 2 full chunks per read, a commit
      - 6,525,944
-     - 50 s
+     - 148 s
    * - ``read_table_disable``
      - as ``read_table``, with a disable in place of the commit
      - 5,688,146
-     - 42 s
+     - 130 s
    * - ``read_table_memory_reset``
      - as ``read_table``, with a disable and a memory reset
      - 11,741,258
-     - 102 s
+     - 279 s
    * - ``read_table_link_loss``
      - as ``read_table``, with a link loss only
      - 5,688,146
-     - 42 s
+     - 121 s
 
-Every run has 2 targets, 2 lanes, 2 entries per channel and a ready-chunk
-FIFO of 2, and the last full chunk of a read is its limit. The state swap
-runs also have a memory port FIFO of 2, band states of 2 beats and one
-memory reset. The state swap model at 2 channels with 2 reads each and 3
-chunks passed 402 million states and ran out of memory, so it was split
-into the two runs above. The table model with a commit and a disable in
+Every run has 2 lanes, 2 entries per channel and a ready-chunk FIFO of 2
+(3 in the idle-lane run), and the last full chunk of a read is its limit.
+The table runs have 2 targets. The state swap runs also have a memory port
+FIFO of 2, two outstanding reads in the port, two store buffers, band
+states of 2 beats and, except the idle-lane run, one memory reset. The
+state swap model at 2 channels with 2 reads each and 3 chunks passed 402
+million states and ran out of memory, so it was split into the runs above.
+With the two-class port, 2 channels with 2 targets each passed 35 million
+states in 400 s without finishing, so the two-channel run has one target
+per channel. The table model with a commit and a disable in
 one run took 190 s, too close to the 300 s limit, so the table runs add one
 host or reset event each, except that the disable and the memory reset
 share a run. No table run therefore has a commit together with a
@@ -925,6 +996,18 @@ counterexample, which is kept as a test case in ``tests/cases/protocol``.
    * - a start is written before the read's first event is queued
      - Per-read table
      - ``table_chunk_before_start``
+   * - nothing is granted between the beats of a state store
+     - Scheduling and state swap
+     - none yet (variant ``event_write_inside_store``)
+   * - a paused job holds its slot until the port has taken its store
+     - Scheduling and state swap
+     - none yet (variant ``load_before_store``)
+   * - a lane's store chain drains with no job following
+     - Scheduling and state swap
+     - none yet (variant ``store_waits_for_load``)
+   * - a chunk is ready only once the port has taken its last event write
+     - Event queue and chunks
+     - none yet (variant ``chunk_read_before_write``)
 
 Where the documents were silent, the models chose as follows, and the design
 does the same. A read aborted by a memory reset, or started while the memory
@@ -947,8 +1030,11 @@ chunk at a time, oldest first.
 
 The models leave out band content, costs, candidates and the decision kind
 (a decision is only the moment the entry leaves ``open`` or ``ended``), the
-chunk buffer reads, the lanes' preload of the next job's state, band states
-of 13 or 14 beats, the eject queue, the record FIFO and the trace. The table
+history part of a chunk read and every event write but the one that makes
+a chunk ready, the lanes' preload of the next job's state, band states of
+13 or 14 beats, the eject queue, the record FIFO and the trace. The state
+swap model holds one chunk in the scheduler and two outstanding reads in
+the port, and its two-channel run has one target per channel. The table
 model has one channel, so the sweep across channels is not checked, and it
 leaves the slot rule to the state swap model. No run has a commit with a
 memory reset or a link loss, or a disable with a link loss, and no run has

@@ -225,3 +225,130 @@ read was never ended and its entry never freed. The test cases are
 ## Not checked
 
 The table model has one channel, so the abort sweep across channels is not checked. A commit with a disable, a memory reset or a link loss, and a disable with a link loss, are not in any one run of `make model`, although a commit and a disable together passed once in 190 s. Idle table cycles while a request other than the scheduler's waits are not modelled. The chunk buffer reads and the lanes' state preload are not modelled in the state swap model. FINDINGS.rst in `murphi/` lists the rest.
+
+## Memory port with two classes
+
+The memory port was changed to serve event writes and chunk reads ahead of
+state loads and stores (specification, section Scheduling and state swap),
+because in the overload wave event writes waited behind the first chunks'
+state stores and the link bridge dropped rows. `state_swap.m` was brought to
+the new port. It now holds the event queue's write register, the chunk read
+of the scheduler's chunk, the lanes' store chains, two scheduler store
+buffers and a port that grants one transfer per rule in the design's order,
+with the store lock, the alternation within each class and the list of read
+tags. Behind the port it keeps the bridge's staging, which takes every
+transfer after a write's first beat as a beat of that write. A chunk read is
+checked against the event writes the memory has carried out for its read,
+and every read beat against the unit its tag names.
+
+The first run of the new model at full size took 173 s on 4 threads at a
+machine load of about 40, 133 s of it in Rumur's one-thread liveness proof:
+
+```
+trying to prove remaining liveness constraints...
+	 6274 further liveness constraints proved in 1s, with 2473308 remaining
+	6489298 states, 27255172 rules fired in 173s.
+```
+
+The liveness property was therefore replaced by the progress check of the
+table model: every rule but the bounded events (read start, read end,
+memory reset, memory up) must lower a weighted count of the work left. The
+same run then took 149 s on 2 threads. The two-channel run with two targets
+per channel and two chunks per read passed 35 million states in 400 s on 2
+threads without finishing the search, so it now has one target per channel
+and three chunks per read, and the base run keeps the two targets.
+
+A third run, `state_swap_idle_lane`, is the case of finding R20 of the
+design review: one channel, one read of three chunks with one live target
+(one job chain), a ready-chunk FIFO of three, no memory reset, and a second
+lane that stays idle. Every paused job's store must leave its lane with no
+job following there, and every read must end decided.
+
+Each run of `make model` at e0c31a3, on 3 threads for the model runs and 1
+for the broken variants, at a machine load of 30 to 40 beside an overload
+run in Verilator:
+
+```
+make -C murphi THREADS=3 BUILD=<build folder>
+```
+
+| Run | Size | States | Rules fired | Time | Before (dfe7c3d, 6 threads) |
+|---|---|---|---|---|---|
+| `state_swap` | 1 channel, 2 reads, 3 chunks, 2 targets, 1 memory reset | 6,489,298 | 27,255,172 | 167.6 s | 1,317,020 states, 27.9 s |
+| `state_swap_two_channels` | 2 channels, 1 read, 3 chunks, 1 target, 1 memory reset | 3,894,649 | 17,638,430 | 106.0 s | 5,398,838 states at 2 chunks and 2 targets, 158.5 s |
+| `state_swap_idle_lane` | 1 channel, 1 read, 3 chunks, 1 target, no reset | 1,534 | 3,709 | 0.0 s | (new run) |
+| `read_table` (model unchanged) | commit | 6,525,944 | 19,569,566 | 148.1 s | 49.8 s |
+| `read_table_disable` | disable | 5,688,146 | 15,530,873 | 130.0 s | 41.5 s |
+| `read_table_memory_reset` | disable, memory reset | 11,741,258 | 37,314,458 | 278.6 s | 102.0 s |
+
+Every run ended with `No error found`, and `make` ended with status 0 after
+about 31 minutes. `read_table_memory_reset` came within 22 s of the 300 s
+limit on 3 threads at that load; on the default 4 threads of the Makefile,
+or on a quieter machine, it has more margin. The table runs took about
+three times as long as at dfe7c3d on half the threads and twice the load,
+with the same state counts.
+
+The broken variants, one thread each, from the same run. The four new ones
+drop a rule of the new port or of finding R20:
+
+| Variant | Dropped rule | States | Error |
+|---|---|---|---|
+| `no_slot_hold_to_store` | lane holds the slot until its store is in the port | 158,940 | load returned a slot never stored since reset |
+| `no_strict_ready_order` | ready chunks strictly in order | 1,779,944 | load did not return the state of the previous chunk |
+| `no_engine_reset` | memory reset clears the swap engine | 559 | chunk read returned events not yet written |
+| `no_abort_while_down` | abort a read started while the memory is down | 295 | chunk served out of order |
+| `swap_no_decide_at_end` | decide at the end when all chunks are done | 139,360 | deadlock |
+| `event_write_inside_store` | no grant between a store's beats (`STORE_LOCKED`) | 4,048 | write beat without its start |
+| `load_before_store` | slot held until the port has taken the store's last beat (`SLOT_HELD_TO_PORT`) | 327,684 | load returned a slot never stored since reset |
+| `store_waits_for_load` | a lane's store chain drains alone (`LANE_STORE_DRAINS_ALONE`), idle-lane run | 207 | deadlock |
+| `chunk_read_before_write` | chunk ready only once its last event write is taken (`CHUNK_READY_AT_WRITE`) | 114 | chunk read returned events not yet written |
+
+The table variants gave the same state counts as at dfe7c3d. Three of the
+old state swap variants now end on another check than before, because the
+model has more to check. Without the engine reset, the scheduler's chunk
+survives the reset and its chunk read finds the events gone, ahead of the
+store split found before. A read started while the memory is down loses its
+first chunk's events, which are now discarded as the design does, so the
+next chunk is served first.
+
+In `event_write_inside_store` an event write arrived after the first beat
+of a store and won the next grant. The bridge took it as the store's second
+beat, and the store's real second beat then arrived with no write open. In
+`load_before_store` the store of chunk 0 waited in a store buffer while the
+other target's store had just been granted, so the alternation gave the
+next grant to the load of chunk 1, which read the slot before it was
+written. In `store_waits_for_load` a read of one chunk paused on lane 0,
+the read was decided at its end, and the store stayed in lane 0 for ever,
+because no further job came to that lane. In `chunk_read_before_write` the
+chunk read won the first class's alternation over its own event write.
+
+## Checks of the new model
+
+Each new check was seen to fail once on a planted fault, by a run of
+`run_model.sh` on an edited copy, expected to pass:
+
+| Planted fault | Error |
+|---|---|
+| `LANE_STORE_WEIGHT` one below `BUFFER_WEIGHT` (progress measure) | step without progress |
+| read beats routed by the newest tag instead of the oldest | load returned another slot |
+| every tag marked as a load of lane 0 | chunk beat routed to a lane |
+| idle-lane run with a ready-chunk FIFO of two (an overrun is possible) | read aborted in a run that cannot abort |
+| `STORE_LOCKED` off | write beat without its start (the variant above) |
+| `CHUNK_READY_AT_WRITE` off | chunk read returned events not yet written (the variant above) |
+
+The first version of the model stopped `event_write_inside_store` on a read
+of an undefined field in the bridge staging, which was a fault of the
+model: the staged write lost its slot when a foreign beat corrupted its
+data. The staging now keeps the slot of the first beat and a corrupt flag,
+and the variant ends on the bridge check above. `chunk_read_before_write`
+first ended on the progress check, because a chunk raise then creates both
+an event write and a ready chunk, so the weight of a raise was made larger
+than the two together.
+
+## Not checked
+
+The two-channel run has one target per channel. The chunk read is one beat
+and covers only the events of its own chunk, one event write stands for a
+chunk, the scheduler holds one chunk, and the port's tag list holds two
+reads. The four new counterexamples are not yet written up as test cases in
+`tests/cases/protocol`.
