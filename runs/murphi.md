@@ -345,6 +345,25 @@ first ended on the progress check, because a chunk raise then creates both
 an event write and a ready chunk, so the weight of a raise was made larger
 than the two together.
 
+## The store lock in simulation
+
+The lock that `event_write_inside_store` drops was also removed from a
+copy of `memory_port.sv` (the `locked` branch of the grant), to see whether
+a simulation finds the same fault. `tests/tb_top/run.sh ci_memory` on that
+copy passed, 68 checks and the boundary check with 0 errors: at 40
+channels no event write arrived while a store was under way. The overload
+run of the full-load testbench (`tests/full_load/run.sh overload`, whole
+design in Verilator) on the same copy stopped on it in the first-chunk
+wave, at the same boundary check that the top-level testbench has:
+
+```
+tb_full_load: boundary error at 77891610.0 ns: request fields changed inside a write
+```
+
+So the fault is caught by the model and by the overload run, which is
+outside CI, and not by the CI scenarios. The file was restored before any
+commit.
+
 ## Not checked
 
 The two-channel run has one target per channel. The chunk read is one beat
