@@ -353,11 +353,14 @@ a simulation finds the same fault. `tests/tb_top/run.sh ci_memory` on that
 copy passed, 68 checks and the boundary check with 0 errors: at 40
 channels no event write arrived while a store was under way. The overload
 run of the full-load testbench (`tests/full_load/run.sh overload`, whole
-design in Verilator) on the same copy stopped on it in the first-chunk
+design in Verilator) on the same copy failed on it in the first-chunk
 wave, at the same boundary check that the top-level testbench has:
 
 ```
 tb_full_load: boundary error at 77891610.0 ns: request fields changed inside a write
+tb_full_load: boundary error at 77892450.0 ns: write beats not on consecutive cycles
+tb_full_load: check read_filter_boundary FAILED 230754 errors
+full_load: run overload FAILED
 ```
 
 So the fault is caught by the model and by the overload run, which is
