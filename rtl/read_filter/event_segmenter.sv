@@ -20,6 +20,12 @@ module event_segmenter
   input  logic        link_lost,
   input  logic        host_disable_valid,
   input  logic [10:0] host_disable_channel,
+  output logic        disable_ready,
+
+  // disables passed on to the per-read table
+  output logic        table_disable_valid,
+  input  logic        table_disable_ready,
+  output logic [10:0] table_disable_channel,
 
   output logic [10:0] seg_rd_channel,
   input  logic        seg_rd_enable,
@@ -113,7 +119,8 @@ module event_segmenter
 
   // A disabled channel is put in phase unknown at once, because it may be
   // enabled again before its next sample arrives. Disables are queued, since
-  // one that must end a read waits for room in the record queue.
+  // one that must end a read waits for room in the record queue. The host
+  // port refuses a disable while all four places are taken.
   logic [10:0] restart_queue [RESTART_DEPTH];
   logic [1:0]  restart_head, restart_tail;
   logic [2:0]  restart_count;
@@ -121,26 +128,54 @@ module event_segmenter
   logic        restart_issue;
   logic        restart_flush;
 
-  // Drop disables that a pending or running clearing covers. A disable that
-  // finds four waiting is lost, as it is in the per-read table's own queue.
+  // A queued disable is first passed on to the table, in order and only
+  // while the table's queue has room, and is cleared here afterwards. The
+  // table's abort therefore never follows the abort end of the clearing.
+  logic [1:0]  handoff_head;
+  logic [2:0]  handoff_count;
+  logic        handoff;
+
+  // Drop disables that a pending or running clearing covers.
   assign restart_flush = link_lost || clear_pending || clearing;
-  assign restart_push  = host_disable_valid && restart_count != 3'(RESTART_DEPTH);
-  assign restart_issue = !restart_flush && restart_count != 3'd0 && pipeline_empty && !check_valid
+  assign restart_push  = host_disable_valid && !restart_flush;
+  assign disable_ready = restart_count != 3'(RESTART_DEPTH);
+  assign restart_issue = !restart_flush && restart_count != handoff_count && pipeline_empty && !check_valid
                          && wipe_room;
+
+  // pass the oldest disable not yet handed on, or a new one at once
+  assign table_disable_valid   = !restart_flush && (handoff_count != 3'd0 || host_disable_valid);
+  assign table_disable_channel = handoff_count != 3'd0 ? restart_queue[handoff_head] : host_disable_channel;
+  assign handoff               = table_disable_valid && table_disable_ready;
 
   always_ff @(posedge clk_core)
     if (!rst_core_n || restart_flush) begin
       restart_head  <= '0;
       restart_tail  <= '0;
       restart_count <= '0;
+      handoff_head  <= '0;
+      handoff_count <= '0;
     end else begin
       if (restart_push) begin
         restart_queue[restart_tail] <= host_disable_channel;
         restart_tail                <= restart_tail + 2'd1;
       end
       if (restart_issue) restart_head <= restart_head + 2'd1;
+      if (handoff)       handoff_head <= handoff_head + 2'd1;
       restart_count <= restart_count + 3'(restart_push) - 3'(restart_issue);
+      handoff_count <= handoff_count + 3'(restart_push) - 3'(handoff);
     end
+
+`ifndef SYNTHESIS
+  // The host port refuses a disable that finds the queue full, so a push
+  // never meets a full queue, and no disable is cleared before it is handed on.
+  always @(posedge clk_core)
+    if (rst_core_n) begin
+      if (restart_push && restart_count == 3'(RESTART_DEPTH))
+        $error("event_segmenter: disable of channel %0d pushed into a full queue", host_disable_channel);
+      if (handoff_count > restart_count)
+        $error("event_segmenter: %0d disables to hand on with %0d queued", handoff_count, restart_count);
+    end
+`endif
 
   // Read the channel first and clear it a cycle later, so that a read in
   // progress gets an abort end. The table has usually aborted that read

@@ -101,8 +101,10 @@ module read_filter
   // segmenter and normalizer
   logic [15:0] event_threshold;
   logic [23:0] read_timeout;
-  logic        host_disable_valid;
+  logic        host_disable_valid, disable_ready;
   logic [10:0] host_disable_channel;
+  logic        table_disable_valid, table_disable_ready;
+  logic [10:0] table_disable_channel;
   logic        seg_valid, seg_ready;
   event_kind_t seg_kind;
   logic [10:0] seg_channel;
@@ -116,7 +118,8 @@ module read_filter
     .clk_core, .rst_core_n,
     .sample_valid, .sample_ready, .sample_channel, .sample_data, .sample_row_start,
     .event_threshold, .read_timeout, .link_lost,
-    .host_disable_valid, .host_disable_channel,
+    .host_disable_valid, .host_disable_channel, .disable_ready,
+    .table_disable_valid, .table_disable_ready, .table_disable_channel,
     .seg_rd_channel, .seg_rd_enable, .seg_rd_open_level,
     .seg_valid, .seg_ready, .seg_kind, .seg_channel, .seg_mean
   );
@@ -173,7 +176,8 @@ module read_filter
     .outcome_valid, .outcome_ready, .outcome_channel, .outcome_entry, .outcome_read,
     .outcome_target, .outcome_status, .outcome_count, .outcome_cost, .outcome_last,
     .overrun_valid, .overrun_ready, .overrun_channel, .overrun_entry, .overrun_read,
-    .host_disable_valid, .host_disable_channel,
+    .host_disable_valid (table_disable_valid), .host_disable_ready (table_disable_ready),
+    .host_disable_channel (table_disable_channel),
     .commit_valid, .commit_bank,
     .trace_arm_valid, .trace_arm_channel,
     .target_mask_0, .target_mask_1,
@@ -344,7 +348,7 @@ module read_filter
   );
 
   // trace capture
-  logic        trace_rd_valid, trace_rd_done;
+  logic        trace_rd_valid, trace_rd_done, trace_clearing;
   logic [13:0] trace_rd_addr;
   logic [35:0] trace_rd_data;
 
@@ -353,7 +357,7 @@ module read_filter
     .trace_valid_0 (trace_valid[0]), .trace_addr_0 (trace_addr[0]), .trace_data_0 (trace_data[0]),
     .trace_valid_1 (trace_valid[1]), .trace_addr_1 (trace_addr[1]), .trace_data_1 (trace_data[1]),
     .trace_rd_valid, .trace_rd_addr, .trace_rd_data, .trace_rd_done,
-    .trace_armed, .trace_done
+    .trace_armed, .trace_done, .trace_clearing
   );
 
   // eject line
@@ -381,10 +385,10 @@ module read_filter
     .trace_arm_valid, .trace_arm_channel, .commit_valid, .commit_bank,
     .test_lane_order, .test_hold_chunks,
     .active_bank, .bank_bound, .link_up, .mem_up (mem_port_up),
-    .trace_armed, .trace_done,
+    .trace_armed, .trace_done, .trace_clearing,
     .settings_ready, .set_valid, .set_channel, .set_field, .set_data,
     .host_rd_channel, .host_rd_field, .host_rd_data,
-    .host_disable_valid, .host_disable_channel,
+    .host_disable_valid, .host_disable_channel, .disable_ready,
     .target_wr_valid, .target_wr_ready, .target_wr_threshold, .target_wr_bank,
     .target_wr_index, .target_wr_data,
     .trace_rd_valid, .trace_rd_addr, .trace_rd_data, .trace_rd_done,

@@ -55,6 +55,7 @@ module read_table
 
   // host and link
   input  logic         host_disable_valid,
+  output logic         host_disable_ready,
   input  logic [10:0]  host_disable_channel,
   input  logic         commit_valid,
   input  logic         commit_bank,
@@ -228,6 +229,11 @@ module read_table
   logic [1:0]  disable_head, disable_tail;
   logic [2:0]  disable_count;
   logic        disable_half;
+  logic        disable_push;
+
+  // the segmenter holds a disable until the queue has room
+  assign host_disable_ready = disable_count != 3'(DISABLE_DEPTH);
+  assign disable_push       = host_disable_valid && host_disable_ready;
 
   // arbiter
   logic take_any;
@@ -383,7 +389,7 @@ module read_table
                       || (link_pending && !(!sweep_active && !grant_sweep && !mem_pending));
 
       // queue disables, one op per entry
-      if (host_disable_valid && disable_count != 3'(DISABLE_DEPTH)) begin
+      if (disable_push) begin
         disable_queue[disable_tail] <= host_disable_channel;
         disable_tail <= disable_tail + 2'd1;
       end
@@ -392,7 +398,7 @@ module read_table
         if (disable_half) disable_head <= disable_head + 2'd1;
       end
       disable_count <= disable_count
-                       + 3'(host_disable_valid && disable_count != 3'(DISABLE_DEPTH))
+                       + 3'(disable_push)
                        - 3'(grant_disable && disable_half);
 
       if (admit) last_was_event <= grant_event;

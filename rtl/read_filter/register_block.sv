@@ -37,6 +37,7 @@ module register_block
   input  logic        mem_up,
   input  logic        trace_armed,
   input  logic        trace_done,
+  input  logic        trace_clearing,
 
   // channel settings
   input  logic        settings_ready,
@@ -49,6 +50,7 @@ module register_block
   input  logic [15:0] host_rd_data,
   output logic        host_disable_valid,
   output logic [10:0] host_disable_channel,
+  input  logic        disable_ready,
 
   // target store
   output logic        target_wr_valid,
@@ -106,6 +108,12 @@ module register_block
   // no register uses the top four data bits
   assign wdata_unused = reg_req_wdata[31:28];
 
+  // The trace is shown as done only once the clear after an arm has ended,
+  // because a capture can end before it.
+  logic trace_ready;
+
+  assign trace_ready = trace_done && !trace_clearing;
+
   // ---------------------------------------------------------------- decode
 
   logic        in_global, in_channel, in_level, in_threshold, in_trace;
@@ -135,6 +143,11 @@ module register_block
     threshold_locked = bank_bound[threshold_bank] || active_bank == threshold_bank;
   end
 
+  // a write that turns off the enable bit of an enabled channel
+  logic is_disable;
+
+  assign is_disable = window_field == 2'd0 && host_rd_data[0] && !wdata[0];
+
   // ---------------------------------------------------------------- counters
 
   logic [COUNTERS-1:0] count_pulse;
@@ -162,12 +175,12 @@ module register_block
     case (global_word)
       5'h00:   global_data = ID_VALUE;
       5'h01:   global_data = {8'd0, 8'(LANES), 8'(TARGETS), 8'(BAND_WIDTH)};
-      5'h02:   global_data = {25'd0, trace_done, trace_armed, mem_up, link_up, bank_bound, active_bank};
+      5'h02:   global_data = {25'd0, trace_ready, trace_armed, mem_up, link_up, bank_bound, active_bank};
       5'h03:   global_data = {16'd0, event_threshold};
       5'h04:   global_data = {8'd0, read_timeout};
       5'h05:   global_data = {16'd0, target_mask_0};
       5'h06:   global_data = {16'd0, target_mask_1};
-      5'h07:   global_data = {14'd0, trace_done, trace_armed, 5'd0, trace_arm_channel};
+      5'h07:   global_data = {13'd0, trace_clearing, trace_ready, trace_armed, 5'd0, trace_arm_channel};
       5'h09:   global_data = {30'd0, test_hold_chunks, test_lane_order};
       default:
         if (global_word[4]) global_data = global_word[3:0] < 4'(COUNTERS) ? counter[global_word[3:0]] : 32'd0;
@@ -288,6 +301,8 @@ module register_block
               target_wr_data      <= in_level ? {14'd0, wdata[9:0]} : {wdata[27:16], wdata[11:0]};
               state               <= BUS_TARGET_WRITE;
             end
+          end else if (in_trace && !request_write && trace_clearing) begin
+            reg_rsp_status <= STATUS_REFUSED;
           end else if (in_trace && !request_write) begin
             reg_rsp_valid  <= 1'b0;
             trace_rd_valid <= 1'b1;
@@ -307,7 +322,7 @@ module register_block
           reg_rsp_status <= STATUS_DONE;
           if (!request_write) begin
             reg_rsp_rdata <= {16'd0, host_rd_data};
-          end else if (window_field != 2'd0 && host_rd_data[0]) begin
+          end else if ((window_field != 2'd0 && host_rd_data[0]) || (is_disable && !disable_ready)) begin
             reg_rsp_status <= STATUS_REFUSED;
             refused        <= 1'b1;
           end else begin
@@ -315,7 +330,7 @@ module register_block
             set_channel <= window_channel;
             set_field   <= window_field;
             set_data    <= window_field == 2'd0 ? {14'd0, wdata[1:0]} : wdata[15:0];
-            if (window_field == 2'd0 && host_rd_data[0] && !wdata[0]) begin
+            if (is_disable) begin
               host_disable_valid   <= 1'b1;
               host_disable_channel <= window_channel;
             end

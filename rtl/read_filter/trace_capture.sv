@@ -19,7 +19,8 @@ module trace_capture (
 
   // capture state from the per-read table
   input  logic        trace_armed,
-  input  logic        trace_done
+  input  logic        trace_done,
+  output logic        trace_clearing
 );
 
   localparam int TARGETS = 16;
@@ -48,17 +49,17 @@ module trace_capture (
   logic       clear_step;
   logic [9:0] clear_addr;
 
-  // Host reads see the memory only once the capture is done; before that they
-  // return 0, which also covers the RAM contents left from power-up. Lanes
-  // write only while the trace is armed, so a read never meets a lane 1
-  // write on port B.
+  // Host reads see the memory only once the capture is done and the clear has
+  // ended; before that they return 0, which also covers the RAM contents left
+  // from power-up. Lanes write only while the trace is armed, so a read never
+  // meets a lane 1 write on port B.
   logic        read_pending;
   logic [13:0] read_addr;
   logic        read_memory;
   logic        read_zero;
 
-  assign read_memory = read_pending && trace_done;
-  assign read_zero   = read_pending && !trace_done;
+  assign read_memory = read_pending && trace_done && !clearing;
+  assign read_zero   = read_pending && !read_memory;
   assign clear_step  = clearing && !take_0 && !take_1 && !read_memory;
 
   always_ff @(posedge clk) begin
@@ -73,6 +74,11 @@ module trace_capture (
     if (trace_armed && !armed_q) clear_addr <= '0;
     else if (clear_step)         clear_addr <= clear_addr + 10'd1;
   end
+
+  // Report the clear from the cycle in which the arm reaches this block, one
+  // cycle ahead of the clearing flag, so that the first register access after
+  // an arm already sees it.
+  assign trace_clearing = clearing || (trace_armed && !armed_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n)                        read_pending <= 1'b0;

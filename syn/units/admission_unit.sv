@@ -115,6 +115,7 @@ module admission_unit
 
   // host and link
   input  logic         host_disable_valid,
+  output logic         host_disable_ready,
   input  logic [10:0]  host_disable_channel,
   input  logic         commit_valid,
   input  logic         commit_bank,
