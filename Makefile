@@ -3,7 +3,7 @@
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test lint model-check lane-test top-test synth-pack mutants model full-load pnr pnr-seeds release clean
+.PHONY: test lint model-check lane-test host-test top-test synth-pack mutants model full-load pnr pnr-seeds release clean
 .PHONY: asic-build four-state netlist-smoke coverage block-ram
 
 # everything that CI runs, in parallel groups
@@ -18,6 +18,9 @@ model-check:
 
 lane-test:
 	tests/tb_lane/run.sh
+
+host-test:
+	tests/tb_host/run.sh
 
 top-test:
 	tests/scripts/selftest.sh
