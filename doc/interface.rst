@@ -174,7 +174,10 @@ answers status 2. The reply to a write of ``MAC_ADDRESS_HIGH``,
      - done
    * - 1
      - refused, because the bank is active or bound to a read, the channel
-       is enabled, or an ``MDIO`` write found the interface busy
+       is enabled, a disable found the disable queue full, a trace read
+       came while the trace memory is cleared after an arm, or an ``MDIO``
+       write found the interface busy. Nothing was changed, and you can
+       send the command again
    * - 2
      - no register at this address, or an access that the register's Access
        column does not allow
@@ -485,7 +488,8 @@ answer status 2, and so does any address not in the tables below.
      - RO
      - 0
      - 0 active bank, 1 bank 0 bound, 2 bank 1 bound, 3 link up, 4 memory up,
-       5 trace armed or capturing, 6 trace done
+       5 trace armed or capturing, 6 trace done (as bit 17 of
+       ``TRACE_CONTROL``)
    * - ``0x00000C``
      - ``EVENT_THRESHOLD``
      - RW
@@ -510,8 +514,9 @@ answer status 2, and so does any address not in the tables below.
      - ``TRACE_CONTROL``
      - RW
      - 0
-     - 10:0 channel, 16 arm (write 1), reads back 16 armed or capturing and
-       17 done
+     - 10:0 channel, 16 arm (write 1). Reads back 16 armed or capturing,
+       17 done (the capture has ended and the clear after the arm has
+       finished), 18 clear after an arm running
    * - ``0x000020``
      - ``BANK_COMMIT``
      - WO
@@ -569,15 +574,36 @@ answer status 2, and so does any address not in the tables below.
      - ``TRACE_LOW``
      - RO
      - 0
-     - trace entry ``e``, bits 31:0, 0 until the trace is done
+     - trace entry ``e``, bits 31:0, 0 until the trace is done, refused
+       while the clear runs
    * - ``0x120004 + 8·e``
      - ``TRACE_HIGH``
      - RO
      - 0
-     - trace entry ``e``, bits 35:32, 0 until the trace is done
+     - trace entry ``e``, bits 35:32, 0 until the trace is done, refused
+       while the clear runs
 
 Writing 0 to the enable bit of an enabled channel disables it (the
-specification, section Host tables and channel settings).
+specification, section Host tables and channel settings). The disable
+waits in the segmenter's queue of four until it has been passed to the
+per-read table and the channel has been cleared. A disable that finds the
+segmenter's queue full is refused: the write answers status 1, the
+``CHANNEL_CONTROL`` word is not written, the channel stays enabled, and
+``REFUSED_WRITES`` counts the write. You must then write the word again
+until it answers status 0. A disable answered with status 0 is never lost.
+The queue stays full only while the per-read table takes no requests, and
+the section Meeting requests gives how long that can last.
+
+After an arm the trace memory is cleared, one word of every target's bank
+per cycle. Bit 18 of ``TRACE_CONTROL`` is set from two cycles after the
+arm's reply on ``reg_rsp_valid`` (later if the arm waits for a capture to
+end), so the next register access already sees it, and stays set for
+1,025 cycles (20.5 µs), one cycle more for each trace entry that a lane
+writes meanwhile. An arm while the trace is armed and no capture has
+started only changes the channel and starts no clear. While bit 18 is set,
+a read of ``TRACE_LOW`` or ``TRACE_HIGH`` answers status 1 with data 0 and
+is not counted in ``REFUSED_WRITES``, and the done bits stay 0 even if the
+capture has already ended. You should read the trace once bit 17 is set.
 
 Counters
 ~~~~~~~~
@@ -619,7 +645,8 @@ The counters are cleared by a core reset.
        chunks that find the ready-chunk FIFO full
    * - ``0x000060``
      - ``REFUSED_WRITES``
-     - core register writes answered with status 1
+     - core register writes answered with status 1, refused disables
+       included (refused trace reads are not counted)
    * - ``0x000064``
      - ``LINK_LOSSES``
      - times the link monitor declares the link down
@@ -856,31 +883,32 @@ Settings and memories
        lane 0 and the clear, port B for lane 1 and host reads. The two lanes
        never hold jobs of the same channel and target, so the ports never
        write one word. The clear after an arm writes one word of every bank
-       per cycle, only in cycles in which no lane writes and no host read
-       is issued, so it never meets a lane write or a read on one word.
+       per cycle, only in cycles in which no lane writes, and host reads
+       are refused while it runs, so it never meets a lane write or a read
+       on one word.
        Every simulation checks that the two ports of a bank never access
        one word in a cycle with a write.
      - Every trace entry read back equals the model.
    * - trace memory
-     - a host read during capture
-     - Returns 0.
-     - The done bit of ``TRACE_CONTROL`` is low.
+     - a host read while the trace is armed or capturing, after the clear
+     - Returns 0 with status 0.
+     - Bit 16 of ``TRACE_CONTROL`` high, bits 17 and 18 low.
    * - trace memory
      - an arm during a capture
      - The arm waits until the capture ends, then clears the memory and
        arms the new channel. Of two arms that wait, the later channel is
-       taken.
-     - The trace read back belongs to the next read of the channel armed
-       last.
+       taken. The done bit stays low while an arm waits, and the clear
+       starts in the cycle after the capture ends.
+     - Bit 16 of ``TRACE_CONTROL`` stays high and bit 18 rises when the
+       capture ends. The trace read back belongs to the next read of the
+       channel armed last.
    * - trace memory
-     - a host read within 1,024 cycles (20.5 µs) of an arm, when the trace
-       is already done
-     - The clear takes 1,024 cycles, more if lanes write or the host
-       reads. A trace can be done before that only if the armed channel's
-       next read finds no entry. A read of an entry that the clear has not yet reached
-       returns that entry's value from the earlier trace.
-     - A non-zero entry where 0 is expected. You should wait 20.5 µs after
-       an arm before reading the trace.
+     - a host read while the clear after an arm runs
+     - The read is refused and does not delay the clear. The capture can
+       end before the clear does, when the armed channel's next read finds
+       no entry, and the done bit then waits for the clear.
+     - Status 1 and data 0, with bit 18 of ``TRACE_CONTROL`` high and
+       bit 17 low. A multi-word read command stops at the refused word.
 
 Per-read table and event queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -939,38 +967,66 @@ table's order only through the records and counters.
      - One record per read. The entry and its bank are freed afterwards.
    * - per-read table
      - a host disable and events of the channel not yet in the table
-     - The disable goes ahead of every such event. Events and a read end
-       of the aborted read find no open entry and are ignored.
+     - The disable goes ahead of every such event, also when it waits in
+       the segmenter, because the table then holds other disables and
+       takes no event. Events and a read end of the aborted read find no
+       open entry and are ignored.
      - The read open at the disable gets reason ``disabled``.
    * - per-read table
      - a disable or link loss while a read start of the channel is still
        between the segmenter and the table
      - The start reaches the table after the abort and opens a read, which
-       the read end that the segmenter emits while clearing the channel
-       closes at once. The read must be reported with reason ``disabled``
-       (``lost`` at a link loss) and count 0. As built, it gets reason
-       ``end`` with count 0, which is a listed miss.
-     - The record of that read: decision undecided, reason ``end`` (3),
-       count 0, no candidate.
+       the abort end that the segmenter emits while clearing the channel
+       closes at once with the reason of the clearing.
+     - The record of that read: decision undecided, reason ``disabled``
+       (``lost`` at a link loss), count 0, no candidate.
    * - per-read table and segmenter
      - several host disables in quick succession
-     - Each waits in a queue of four in the segmenter and one of four in
-       the table. A disable that finds four waiting is lost in that queue,
-       although its register write answers status 0. Disables that arrive
-       while the segmenter clears every channel after a core reset or link
-       loss are dropped there, because the clearing covers them. The table
-       handles a disable in two cycles, so its queue fills only while a
-       sweep runs or the record queue is full.
-     - No count. A lost disable can leave the channel's read open in the
-       table, holding its entry and bank, or end it as an ordinary read
-       end. You should send at most four disables within 82 µs of a reset
-       or link loss.
+     - A disable holds a place in the segmenter's queue of four until the
+       segmenter has passed it to the table's queue of four and cleared
+       the channel. The segmenter passes disables on in order, in the
+       cycle of the write if none waits and the table's queue has room,
+       otherwise as soon as it has room. Neither queue drops a disable, and
+       while one waits in the segmenter the table takes no event. A write
+       that would disable a channel while the segmenter's queue is full is
+       refused and changes nothing. The table handles a disable in two
+       cycles, so the queues fill only while the table takes no requests:
+       during a sweep (4,096 cycles, 82 µs, after a core reset, link loss
+       or memory reset), while its record queue is full (the Ethernet
+       transmit side in reset, or a sweep whose ``lost`` records fill the
+       host port's 512-record buffer), or while the table takes no event
+       and the segmenter's record queue of 16 is full, which the release's
+       full-load run did not show.
+     - Status 1 and ``REFUSED_WRITES`` up by one, the channel still
+       enabled. A place frees within about 20 cycles after the table takes
+       requests again, so a disable written again then answers status 0.
+       Every read open at a disable answered with status 0 gets one
+       record, with reason ``disabled``, or ``lost`` if a link-loss or
+       memory-reset sweep reaches it first.
+   * - segmenter
+     - host disables while the segmenter clears every channel after a core
+       reset or link loss
+     - The clearing is pending from the reset or loss until the segmenter's
+       stages are empty, and then runs over the 2,048 channels, one a cycle
+       while its record queue has room. Disables that arrive meanwhile are
+       answered with status 0 and dropped, and the disables still queued in
+       the segmenter at a link loss are dropped too, because the clearing
+       covers them. Disables already in the table's queue run after its
+       sweep.
+     - None is refused. After a core reset no read is open. After a link
+       loss the read open at the loss gets one record with reason ``lost``,
+       from the sweep, or from the clearing's abort end if its start was
+       still in flight. A disable that reached the table before the sweep
+       gives ``disabled`` instead.
    * - per-read table
      - a link loss or memory reset and every other request
      - The sweep aborts every open and ended read with reason ``lost`` and
-       admits nothing else for 4,096 cycles (82 µs). A disable queued
-       meanwhile runs after it and finds nothing to abort.
-     - One record with reason ``lost`` for every unresolved read.
+       admits nothing else for 4,096 cycles (82 µs), longer while its
+       records wait for room. A disable queued meanwhile runs after it,
+       ahead of every event, and finds nothing to abort.
+     - One record with reason ``lost`` for every unresolved read, and none
+       from the disable. Once four disables wait in the segmenter, further
+       disables answer status 1 until the sweep ends.
    * - event ring of a channel
      - a new read while both halves are held
      - Each read entry owns one 1,024-byte half of its channel's ring and

@@ -556,7 +556,12 @@ past the count at which the read was decided.
    * - record of the traced read
      - capture ends and the trace is done
 
-Host reads of the trace return 0 until the trace is done.
+An arm clears every entry, one word of all 16 banks per cycle, in 1,024
+cycles plus one for each trace entry that a lane writes meanwhile. The trace
+is done only when its capture has ended and this clear has finished, so a
+read that finds no entry makes the trace done at the end of the clear. Host
+reads of the trace return 0 until the trace is done, and are refused while
+the clear runs, so no entry of an earlier trace can be read after an arm.
 
 Host tables and channel settings
 --------------------------------
@@ -577,7 +582,12 @@ channel is disabled. Disabling a channel aborts its unresolved reads (open
 or ended) as undecided with reason ``disabled`` and puts the channel in
 phase ``unknown``. The disable reaches the per-read table ahead of every
 event not yet in it, so a new read on the channel starts only after the
-abort. The match action can be changed at any time and applies to
+abort. Disables wait in two queues of four, one in the segmenter and one in
+the table. The segmenter holds each disable until it has passed it to the
+table and cleared the channel, and passes it on only while the table's
+queue has room. A disable that finds the segmenter's queue full is refused
+and changes nothing, and the host writes it again, so no disable is lost.
+The match action can be changed at any time and applies to
 decisions made after the change.
 
 Read timeout
@@ -716,9 +726,12 @@ refuses samples for 82 µs plus 2,048 to 4,096 cycles (123 to 164 µs) after
 the loss. The first row after relock cannot be complete earlier than 182 µs
 after lock (the 100 µs hold and 82 µs for a row), so no sample of the
 relocked link reaches a channel before it has been cleared. A disable is
-handled in the same way for its channel. Disables wait in a queue of four
-in the segmenter, and disables that arrive while a link-loss clearing is
-pending or running are covered by it.
+handled in the same way for its channel. Disables that arrive while a
+link-loss clearing is pending or running, and those still queued in the
+segmenter at the loss, are dropped there, because the clearing covers them.
+The read open at the loss gets its ``lost`` record from the sweep, or from
+the clearing's abort end if its start was in flight, and a disable in the
+table's queue runs after the sweep and finds nothing.
 
 A read start that is still between the segmenter and the table at the loss
 reaches the table after the sweep and opens a read. The abort end that the

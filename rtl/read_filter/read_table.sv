@@ -934,7 +934,8 @@ module read_table
   end
 
   assign trace_armed = trace_state == TRACE_ARMED || trace_state == TRACE_CAPTURE;
-  assign trace_done  = trace_state == TRACE_DONE;
+  // hide a finished capture once a new arm waits, since its clear follows
+  assign trace_done  = trace_state == TRACE_DONE && !arm_pending;
 
   // chunk responses, counters
   always_ff @(posedge clk) begin
