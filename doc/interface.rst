@@ -176,8 +176,8 @@ answers status 2. The reply to a write of ``MAC_ADDRESS_HIGH``,
      - refused, because the bank is active or bound to a read, the channel
        is enabled, a disable found the disable queue full, a trace read
        came while the trace memory is cleared after an arm, or an ``MDIO``
-       write found the interface busy. Nothing was changed, and you can
-       send the command again
+       write found the interface busy. The refused word changed nothing,
+       and you can send it again
    * - 2
      - no register at this address, or an access that the register's Access
        column does not allow
@@ -998,8 +998,9 @@ table's order only through the records and counters.
        and the segmenter's record queue of 16 is full, which the release's
        full-load run did not show.
      - Status 1 and ``REFUSED_WRITES`` up by one, the channel still
-       enabled. A place frees within about 20 cycles after the table takes
-       requests again, so a disable written again then answers status 0.
+       enabled. A place frees about 20 cycles after the table takes
+       requests again (up to eight disables of two cycles each, then one
+       event), so a disable written again after that answers status 0.
        Every read open at a disable answered with status 0 gets one
        record, with reason ``disabled``, or ``lost`` if a link-loss or
        memory-reset sweep reaches it first.

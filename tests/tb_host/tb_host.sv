@@ -156,6 +156,20 @@ module tb_host;
   always @(posedge clk)
     if (rst_n && table_disable_valid && table_ready) handed.push_back(int'(table_disable_channel));
 
+  // rise and length of the clear flag
+  int clear_rise = 0;
+  int clear_cycles = 0;
+  logic clearing_last = 1'b0;
+
+  always @(negedge clk) begin
+    if (trace_clearing && !clearing_last) begin
+      clear_rise   = cycle;
+      clear_cycles = 0;
+    end
+    if (trace_clearing) clear_cycles++;
+    clearing_last = trace_clearing;
+  end
+
   // the table arms the trace two cycles after the register write
   logic arm_q;
 
@@ -305,8 +319,10 @@ module tb_host;
     read(24'h00001C, data, status);
     check("control_in_clear", data[18:16] == 3'b100, $sformatf("TRACE_CONTROL %h", data));
     while (trace_clearing) @(negedge clk);
-    check("clear_length", cycle - arm_cycle <= 1030, $sformatf("%0d cycles from the arm's reply", cycle - arm_cycle));
-    $display("tb_host: clear ended %0d cycles after the arm's reply", cycle - arm_cycle);
+    check("clear_rise", clear_rise - arm_cycle == 2, $sformatf("bit 18 rose %0d cycles after the reply", clear_rise - arm_cycle));
+    check("clear_length", clear_cycles == 1025, $sformatf("bit 18 high for %0d cycles", clear_cycles));
+    $display("tb_host: bit 18 rose %0d cycles after the arm's reply and stayed high for %0d cycles",
+             clear_rise - arm_cycle, clear_cycles);
     read(24'h00001C, data, status);
     check("done_after_clear", data[18:16] == 3'b010, $sformatf("TRACE_CONTROL %h", data));
     read(24'h000008, data, status);
