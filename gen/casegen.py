@@ -700,6 +700,48 @@ def build(preset, seed, width, command, path, rows=None):
         comment.append('the channel is disabled while the first chunk of read 5 is queued')
         add_expects(writer, {12: setup}, lambda c, r: bank, 0, skip)
 
+    elif preset == 'single_target':
+        pore = PoreModel(rng)
+        targets = make_targets(rng, pore)
+        targets[0] = Target(distinct_levels(rng, LEVELS), targets[0].weights)
+        bank = Bank(targets, early_thresholds(first=114), 0x0001)
+        common_setup(writer, bank)
+        setup, stream = add_channel(writer, rng, 5, noise=0.5)
+        stream.open(10)
+        stream.events(targets[0].levels[:200], dwell=lambda: 5)
+        stream.open(40)
+        add_expects(writer, {5: setup}, lambda c, r: bank, 0)
+        comment.append('one channel with one live target, whose read can pass only from count %d, in its'
+                       ' third chunk' % (114 + 36))
+        comment.append('every chunk has one job, so each lane is idle after a paused job for about 64 ms')
+
+    elif preset == 'trace_ready':
+        pore = PoreModel(rng)
+        targets = make_targets(rng, pore)
+        for t in (2, 5):
+            targets[t] = Target(distinct_levels(rng, LEVELS), targets[t].weights)
+        bank = Bank(targets, early_thresholds(), 0x0024)
+        common_setup(writer, bank)
+        writer.setup_lines.append('trace 100')
+        setups = {}
+        setup, stream = add_channel(writer, rng, 100, noise=0.5)
+        setups[100] = setup
+        stream.open(2)
+        stream.events(targets[2].levels[:70], dwell=lambda: 5)
+        stream.open(20)
+        setup, stream = add_channel(writer, rng, 1900, noise=0.5)
+        setups[1900] = setup
+        stream.open(40)
+        for _ in range(2):
+            stream.events(distinct_levels(rng, 66), dwell=lambda: 5)
+            stream.open(2)
+        third = len(stream.samples)
+        stream.events(distinct_levels(rng, 20), dwell=lambda: 5)
+        stream.open(20)
+        add_expects(writer, setups, lambda c, r: bank, 0, skip=((1900, 1), (1900, 2), (1900, 3)))
+        comment.append('the first read of channel 100 is traced and passes in its first chunk, and channel 1900'
+                       ' starts its third read in row %d' % third)
+
     elif preset == 'full_load':
         rows = rows or 3200
         trace = preset_full_load(rng, writer, rows, ramp=500, trace_start=250)
@@ -726,7 +768,7 @@ def build(preset, seed, width, command, path, rows=None):
 
 
 PRESETS = ('ci', 'mixed', 'flood', 'equal_levels', 'band_end', 'saturation', 'pass_bound', 'timeout',
-           'requeue', 'overrun', 'full_load', 'wave')
+           'requeue', 'overrun', 'single_target', 'trace_ready', 'full_load', 'wave')
 
 
 def main():

@@ -152,7 +152,8 @@ def read_log(path):
                 log['in_flight'].append((int(words[1]), int(words[2]), int(words[3])))
             elif key == 'core_reset_row':
                 log['core_reset_row'] = int(words[1])
-            elif key in ('action', 'link_hold_row', 'link_loss', 'row_dropped_after_loss'):
+            elif key in ('action', 'link_hold_row', 'link_loss', 'row_dropped_after_loss', 'state_loads',
+                         'refused_write', 'trace_ready_read', 'trace_ready_status'):
                 pass
             else:
                 raise SystemExit('compare: %s line %d: cannot parse %r' % (path, number, line.strip()))

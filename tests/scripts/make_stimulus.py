@@ -48,7 +48,14 @@ ACTIONS = {
     'receive_reset': 'receive_reset',
     'transmit_reset_now': 'transmit_reset_now',
     'core_reset_now': 'core_reset_now',
+    'records_held': 'records_held',
+    'link_loss_burst': 'link_loss_burst',
+    'memory_reset_burst': 'memory_reset_burst',
+    'trace_ready': 'trace_ready',
 }
+
+# actions that go ahead of the directives placed before their row
+EARLY = {'records_held', 'link_loss_burst', 'memory_reset_burst'}
 
 # actions that cut the row they hit, which the model then sees as dropped
 CUTTING = {'link_stop', 'link_reset'}
@@ -329,6 +336,16 @@ def check_conditions(reads, disables, conditions):
                 print('\n'.join('make_stimulus:   ' + line for line in describe(starting)))
                 fail('the scenario does not reach the state it tests')
             continue
+        if kind == 'open_across':
+            # a read of the channel is open from before the row to after it
+            row, channel = number(words[1]), number(words[2])
+            ok = any(r['channel'] == channel and r['start'] < row - 1 and (r['end'] is None or r['end'] > row + 1)
+                     for r in reads)
+            print('make_stimulus: condition %s: %s' % (condition, 'holds' if ok else 'does NOT hold'))
+            if not ok:
+                print('\n'.join('make_stimulus:   ' + line for line in describe(reads, channel)))
+                fail('the scenario does not reach the state it tests')
+            continue
         channel, read_number = number(words[1]), number(words[2])
         read = find_read(reads, channel, read_number)
         ok = False
@@ -352,6 +369,7 @@ def check_conditions(reads, disables, conditions):
                                           for ch in read['chunks']) for row, c in disables)
         elif kind == 'no_chunks':
             ok = all(not r['chunks'] for r in reads)
+
         else:
             fail('unknown condition ' + kind)
         print('make_stimulus: condition %s: %s' % (condition, 'holds' if ok else 'does NOT hold'))
@@ -367,8 +385,18 @@ def write_command(out, address, values, status):
                                                 ' '.join('0x%x' % v for v in part)))
 
 
-def stimulus(lines, refused, trace_entries, actions, counters):
+def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=False):
     out = ['subscribe']
+    early_done = set()
+
+    def early_actions():
+        if row_index in early_done:
+            return
+        early_done.add(row_index)
+        for action in actions.get(row_index, []):
+            if action.split()[0] in EARLY:
+                out.append('action ' + action)
+
     active = []
     idle = 0
     row_index = 0
@@ -388,6 +416,8 @@ def stimulus(lines, refused, trace_entries, actions, counters):
             continue
         if key.startswith('#'):
             continue
+        if not is_row(words):
+            early_actions()
         status = 1 if line_number in refused else 0
         if wanted_status is not None:
             status_marks.append((line_number, wanted_status, status))
@@ -405,6 +435,10 @@ def stimulus(lines, refused, trace_entries, actions, counters):
             # the action that disables a channel with a start in flight makes this write itself
             if not enable and ('start_in_flight_disable %d' % (channel | action << 11)) in actions.get(row_index, []):
                 out.append('# written by the action: ' + line)
+                continue
+            # the host repeats a refused disable until it is taken
+            if not enable and retry_disables:
+                out.append('retry_write 0x%06x 1 %d 0x%x' % (CHANNEL_BASE + 16 * channel, status, action << 1))
                 continue
             write_command(out, CHANNEL_BASE + 16 * channel, [enable | action << 1], status)
         elif key == 'settings':
@@ -428,13 +462,20 @@ def stimulus(lines, refused, trace_entries, actions, counters):
         elif key == 'commit':
             out.append('commit %d' % number(words[1]))
         elif key == 'trace':
+            # the trace_ready action arms the channel itself at the moment that it needs
+            if any(a.startswith('trace_ready ') and number(a.split()[1]) % CHANNELS == number(words[1])
+                   for a in actions.get(row_index, [])):
+                out.append('# written by the action: ' + line)
+                continue
             write_command(out, TRACE_CONTROL, [number(words[1]) | 1 << 16], status)
         elif is_row(words):
             samples = [number(w) for w in words[1:]]
             if len(samples) != len(active):
                 fail('line %d: %d samples for %d active channels' % (line_number, len(samples), len(active)))
+            early_actions()
             for action in actions.get(row_index, []):
-                out.append('action ' + action)
+                if action.split()[0] not in EARLY:
+                    out.append('action ' + action)
             bad = 1 if key == 'drop' else 0
             pairs = ' '.join('%d %d' % (c, v) for c, v in zip(active, samples))
             out.append('row %d %d %d %s' % (bad, idle, len(active), pairs))
@@ -467,6 +508,15 @@ def stimulus(lines, refused, trace_entries, actions, counters):
     return out
 
 
+def match_actions(lines):
+    actions = {}
+    for line in lines:
+        words = line.split()
+        if words and words[0] == 'control':
+            actions[number(words[1])] = number(words[3])
+    return actions
+
+
 def parse_inserts(items):
     inserts = {}
     for item in items:
@@ -494,6 +544,10 @@ def main():
     case_parser.add_argument('--lanes', type=int, default=0, help='start with lane 1 first')
     case_parser.add_argument('--condition', action='append', default=[],
                              help='state that the scenario must reach, checked on the case timeline')
+    case_parser.add_argument('--disable', action='append', default=[], metavar='ROW:CHANNEL,...',
+                             help='disable channels before a row, each of which must have a read open across it')
+    case_parser.add_argument('--disable-idle', action='append', default=[], metavar='ROW:CHANNEL,...',
+                             help='disable channels before a row, whether or not a read is open')
     case_parser.add_argument('--timeline', help='write every read and chunk row to this file')
     case_parser.add_argument('--counts', help='write the rows, drops, events, reads and chunks to this file')
     case_parser.add_argument('--out', required=True)
@@ -505,6 +559,8 @@ def main():
     stim_parser.add_argument('--at', action='append', default=[], metavar='ROW:ACTION[:ARGUMENT]',
                              help='place a scenario action before a row, any number of times')
     stim_parser.add_argument('--counters', action='store_true', help='read the counters at the end')
+    stim_parser.add_argument('--retry-disables', action='store_true',
+                             help='repeat every disable that the design refuses until it is taken')
     stim_parser.add_argument('--out', required=True)
     options = parser.parse_args()
 
@@ -520,6 +576,13 @@ def main():
                         lines[index] = 'drop ' + ' '.join(words[1:])
                     seen += 1
         inserts = parse_inserts(options.insert)
+        actions = match_actions(lines)
+        for item in options.disable + options.disable_idle:
+            row, _, channels = item.partition(':')
+            for channel in channels.split(','):
+                inserts.setdefault(int(row), []).append('control %d 0 %d' % (int(channel), actions[int(channel)]))
+                if item in options.disable:
+                    options.condition.append('open_across %s %s' % (row, channel))
         if options.mirror:
             inserts[0] = mirror_tables(lines) + inserts.get(0, [])
         lines = insert_lines(lines, inserts, options.lanes)
@@ -554,6 +617,7 @@ def main():
 
     refused = set()
     trace_entries = set()
+    trace_values = []
     records = 0
     with open(options.model) as handle:
         for line in handle:
@@ -564,6 +628,7 @@ def main():
                 refused.add(int(words[1]))
             elif words[0] == 'trace':
                 trace_entries.add(int(words[3]))
+                trace_values.append((int(words[1]), int(words[2]), int(words[3]), int(words[4], 16)))
             elif words[0] == 'read':
                 records += 1
             else:
@@ -576,8 +641,19 @@ def main():
         name, _, argument = rest.partition(':')
         if name not in ACTIONS:
             fail('unknown action ' + name)
-        actions.setdefault(int(row), []).append('%s %d' % (ACTIONS[name], number(argument or '0')))
-    out = stimulus(read_case(options.case), refused, trace_entries, actions, options.counters)
+        argument = number(argument or '0')
+        # trace_ready reads back the entry of the first trace that the clear reaches last
+        if name == 'trace_ready':
+            first = [t for t in trace_values if t[:2] == trace_values[0][:2] and t[3]] if trace_values else []
+            if not first:
+                fail('trace_ready needs an earlier trace with a non-zero entry')
+            entry = max(first, key=lambda t: (t[2] % 1024, t[2]))[2]
+            print('make_stimulus: trace_ready arms channel %d and reads entry %d of the trace of read %d of'
+                  ' channel %d' % (argument, entry, first[0][1], first[0][0]))
+            argument += CHANNELS * entry
+        actions.setdefault(int(row), []).append('%s %d' % (ACTIONS[name], argument))
+    out = stimulus(read_case(options.case), refused, trace_entries, actions, options.counters,
+                   options.retry_disables)
     with open(options.out, 'w') as handle:
         handle.write('\n'.join(out) + '\n')
     print('make_stimulus: %s: %d lines, %d model records, %d refused directives, %d trace entries'

@@ -27,9 +27,11 @@ if [ "${scenarios[0]}" = all ]; then
   # longest first, so that the parallel runs end together
   scenarios=(core_reset_load core_reset memory_reset_load ci_ethernet ci_core ci_memory ci ci_link bank_held crc_errors
              link_stop link_reset memory_reset_store transmit_reset start_in_flight start_in_flight_disable requeue
-             disable_queued memory_reset_held flood bank_timeout ci_short resets models shell core_reset_hold)
+             disable_queued memory_reset_held flood bank_timeout ci_short single_target disable_burst trace_ready
+             resets models shell core_reset_hold)
 elif [ "${scenarios[0]}" = ci_set ]; then
   scenarios=(ci_ethernet ci_core ci_memory ci_link ci resets)
+  count_state_loads=1
 elif [ "${scenarios[0]}" = faults ]; then
   scenarios=(fault_power_up_marker fault_replay_status fault_transmit_subscription fault_core_first_access
              fault_receive_first_access fault_memory_reset_write fault_memory_first_request fault_link_first_row
@@ -295,6 +297,29 @@ run_one() {
         "case:--insert=396:hold 0" "case:--condition=ended_held 12 1" stim:--action=memory_reset_held \
         stim:--action-row=395 compare:--expect-lost=12:1 \
         tb:+max_ms=110 ;;
+    single_target)
+      # one live target on channel 5, so each lane is idle after every paused job
+      run_scenario single_target tests/cases/single_target.lvc 1050 $(counted single_target) tb:+min_state_loads=2 \
+        tb:+max_ms=240 ;;
+    disable_burst)
+      # Disables before row 250 with the records held at the host port, while the table sweeps after a link
+      # loss before row 450, and while it sweeps after a memory reset before row 560. Reads open at the loss
+      # must be lost, and the reset rule decides the others.
+      run_scenario disable_burst tests/cases/wide.lvc 640 \
+        "case:--disable=250:0,5,59,130,193,210,276,430,469,523,546,651,778,799,887,913" \
+        "case:--disable=450:921,968,1000,1015,1166,1211,1245,1335,1426,1478,1559,1562" \
+        "case:--disable-idle=560:1565,1572,1616,1643,1644,1712,1736,1830,1847,1936" \
+        "case:--condition=no_start 449 451" stim:--retry-disables stim:--at=250:records_held \
+        stim:--at=450:link_loss_burst stim:--at=560:memory_reset_burst compare:--expect-lost=921:1 \
+        compare:--expect-lost=968:2 compare:--expect-lost=1000:1 compare:--expect-lost=1015:1 \
+        compare:--expect-lost=1166:1 compare:--expect-lost=1211:1 compare:--expect-lost=1245:1 \
+        compare:--expect-lost=1335:1 compare:--expect-lost=1426:1 compare:--expect-lost=1478:1 \
+        compare:--expect-lost=1559:1 compare:--expect-lost=1562:1 tb:+expect_refused tb:+max_ms=150 ;;
+    trace_ready)
+      # 1900/1 and 1900/2 hold both entries with their chunks held, so 1900/3 finds none as it starts in row 704
+      run_scenario trace_ready tests/cases/trace_ready.lvc 730 "case:--insert=330:hold 1" \
+        "case:--insert=704:trace 1900" "case:--insert=708:hold 0" stim:--at=704:trace_ready:1900 compare:--no-trace \
+        tb:+max_ms=170 ;;
     flood)
       run_scenario flood tests/cases/flood.lvc 600 "case:--condition=no_chunks 100 1" $(counted flood) \
         tb:+max_ms=90 ;;
@@ -325,4 +350,21 @@ for scenario in "${!pids[@]}"; do
   grep -E '^(tb_top: check .*FAILED|compare: FAILED|[0-9]+ passed)' "$build/$scenario.out" | head -5 | sed "s/^/  $scenario: /"
   result $status "$scenario"
 done
+
+# The CI set must load a paused job's state from the SDRAM at least once.
+if [ "${count_state_loads:-0}" = 1 ]; then
+  loads=0
+  unread=0
+  for scenario in "${scenarios[@]}"; do
+    count=$(sed -n 's/^state_loads //p' "$build/$scenario/top.log" 2>/dev/null | tail -1)
+    if [ -z "$count" ]; then
+      note "scenario $scenario logged no state load count"; unread=1
+    else
+      note "scenario $scenario: $count state loads"; loads=$((loads + count))
+    fi
+  done
+  note "$loads state loads in the CI set"
+  [ $unread -eq 0 ] && [ $loads -gt 0 ]
+  result $? state_loads
+fi
 finish

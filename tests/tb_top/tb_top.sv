@@ -138,6 +138,14 @@ module tb_top;
   always @(negedge dut.clk_core)
     if (dut.rst_core_n && dut.record_valid && dut.record_ready) core_records++;
 
+  // state loads at the memory port, 13 beats at W = 64 and 14 at W = 70
+  int state_loads = 0;
+  int min_state_loads;
+  always @(negedge dut.clk_core)
+    if (dut.rst_core_n && dut.mem_req_valid && dut.mem_req_ready && !dut.mem_req_write
+        && (dut.mem_req_beats == 5'd13 || dut.mem_req_beats == 5'd14))
+      state_loads++;
+
   // jobs taken by each lane
   int lane_jobs[2] = '{0, 0};
   always @(negedge dut.clk_core)
@@ -240,8 +248,10 @@ module tb_top;
     int status;
     int done;
     settle_rows();
+    wait (!host_in_use);
     host.command(8'(opcode), 32'(address), count, status, done);
     commands++;
+    if (opcode == 2 && status == 1) write_refusals++;
     if (status != expected || (status == 0 && opcode == 2 && done != count)) begin
       command_mismatches++;
       if (command_mismatches <= 20)
@@ -292,6 +302,7 @@ module tb_top;
   task automatic trace_read(input int address, input int count);
     int status;
     int done;
+    wait (!host_in_use);
     host.command(8'd1, 32'(address), count, status, done);
     if (status != 0 || done != count) begin
       $fdisplay(log_file, "trace_error 0x%06h %0d %0d", address, status, done);
@@ -398,6 +409,14 @@ module tb_top;
         join_none
         wait (dut.mem_port_up === 1'b1);
       end
+      "records_held": records_held();
+      "link_loss_burst": link_loss_burst();
+      "memory_reset_burst": memory_reset_burst();
+      "trace_ready": begin
+        fork
+          trace_ready(argument % 2048, argument / 2048);
+        join_none
+      end
       default: stop_run({"unknown action ", name});
     endcase
   endtask
@@ -490,6 +509,7 @@ module tb_top;
     int    status;
     int    done;
     string text;
+    wait (!host_in_use);
     host.command(8'd1, 32'h000040, 12, status, done);
     if (status != 0 || done != 12) begin
       check("counters_read", 1'b0, $sformatf("status %0d after %0d words", status, done));
@@ -861,6 +881,288 @@ module tb_top;
     pending_checks--;
   endtask
 
+  // ------------------------------------------------------------------
+  // disable bursts and trace readiness
+  // ------------------------------------------------------------------
+
+  // A command issued by a forked scenario task keeps the host model to
+  // itself, since the model answers one command at a time.
+  bit     host_in_use = 1'b0;
+  int     write_refusals = 0;
+  int     refused_disables = 0;
+  int     refused_changed = 0;
+  longint burst_loss_time = -1;
+  int     burst_attempts_in_sweep = 0;
+  bit     expect_refused;
+
+  // Write a disable, and repeat the write while the core refuses it
+  // (status 1). A refused disable must leave the channel enabled.
+  task automatic retry_write(input int address, input int count, input int expected);
+    int          status;
+    int          done;
+    int          attempts;
+    logic [31:0] previous;
+    logic [31:0] value;
+    settle_rows();
+    wait (!host_in_use);
+    value = host.command_words[0];
+    previous = value | 32'h1;
+    attempts = 0;
+    forever begin
+      host.command_words[0] = value;
+      host.command(8'd2, 32'(address), count, status, done);
+      attempts++;
+      if (burst_loss_time >= 0 && longint'($realtime) - burst_loss_time < 81920) burst_attempts_in_sweep++;
+      if (status != 1 || attempts >= 2000) break;
+      write_refusals++;
+      refused_disables++;
+      $fdisplay(log_file, "refused_write 0x%06h %0d %0d", address, attempts, longint'($realtime));
+      host.command(8'd1, 32'(address), 1, status, done);
+      if (status != 0 || host.reply_words[0] != previous) begin
+        refused_changed++;
+        progress($sformatf("register 0x%06h reads %08h after a refused write, %08h before", address,
+                           host.reply_words[0], previous));
+      end
+    end
+    commands++;
+    if (attempts > 1)
+      progress($sformatf("write of %08h to 0x%06h taken at attempt %0d at %0.3f ms", value, address, attempts,
+                         $realtime / 1.0e6));
+    if (status != expected) begin
+      command_mismatches++;
+      $display("tb_top: command 2 at 0x%06h: status %0d after %0d attempts, expected status %0d", address, status,
+               attempts, expected);
+      $fdisplay(log_file, "command_mismatch 2 0x%06h %0d %0d %0d", address, status, done, expected);
+    end
+  endtask
+
+  // Hold the record input of the host port low, as a host port that takes
+  // no records would, so that the table's record queue fills and the
+  // disables behind it back up into both disable queues. The hold ends
+  // 20 us after the first refused disable, or after 2 ms.
+  task automatic records_held();
+    int     refused_before;
+    longint since;
+    settle_rows();
+    force dut.record_ready = 1'b0;
+    refused_before = refused_disables;
+    pending_checks++;
+    progress($sformatf("records held at the host port at %0.3f ms", $realtime / 1.0e6));
+    fork
+      begin
+        since = longint'($realtime);
+        while (refused_disables == refused_before && longint'($realtime) - since < 2000000) #1000;
+        #20000;
+        release dut.record_ready;
+        check("disable_refused_with_records_held", refused_disables > refused_before,
+              $sformatf("%0d disables refused in %0.1f us with records held", refused_disables - refused_before,
+                        ($realtime - since) / 1000.0));
+        pending_checks--;
+      end
+    join_none
+  endtask
+
+  // Reset the link domain for one core cycle between rows, then let the
+  // disables that follow go out at once, while the table sweeps.
+  task automatic link_loss_burst();
+    longint previous;
+    longint pulse;
+    settle_rows();
+    hold_rows = 1'b1;
+    previous = loss_time;
+    @(posedge dut.clk_core);
+    force dut.resets.domain_reset = 5'b00001;
+    @(posedge dut.clk_core);
+    release dut.resets.domain_reset;
+    pulse = longint'($realtime);
+    $fdisplay(log_file, "abort link %0d", row_on_link());
+    while (loss_time == previous && longint'($realtime) - pulse < 5000) @(negedge dut.clk_core);
+    check("link_loss_before_burst", loss_time != previous,
+          $sformatf("link loss %0d ns after the pulse", loss_time - pulse));
+    burst_loss_time = loss_time;
+    burst_attempts_in_sweep = 0;
+    rows_since_command = 1'b0;
+    pending_checks++;
+    fork
+      begin
+        #81920;
+        check("disables_inside_link_sweep", burst_attempts_in_sweep >= 5,
+              $sformatf("%0d disable writes answered in the 82 us after the loss, %0d disables refused so far",
+                        burst_attempts_in_sweep, refused_disables));
+        burst_loss_time = -1;
+        wait (dut.rst_link_n === 1'b1);
+        hold_rows = 1'b0;
+        pending_checks--;
+      end
+    join_none
+  endtask
+
+  // Reset the memory domain between rows through DOMAIN_RESET, then let
+  // the disables that follow go out at once, while the table sweeps. They
+  // find no read to abort, and once both queues hold four the rest are
+  // refused until the sweep ends.
+  task automatic memory_reset_burst();
+    int     status;
+    int     done;
+    int     refused_before;
+    longint reset_time;
+    settle_rows();
+    hold_rows = 1'b1;
+    memory_was_reset = 1'b1;
+    pending_checks += 2;
+    $fdisplay(log_file, "abort memory %0d", row_on_link());
+    command_words_one(32'h4);
+    host.command(8'd2, 32'h200000, 1, status, done);
+    reset_time = longint'($realtime);
+    #2000;
+    command_words_one(32'h0);
+    host.command(8'd2, 32'h200000, 1, status, done);
+    check("memory_release_write", status == 0, $sformatf("DOMAIN_RESET write status %0d", status));
+    burst_loss_time = reset_time;
+    burst_attempts_in_sweep = 0;
+    refused_before = refused_disables;
+    rows_since_command = 1'b0;
+    fork
+      memory_up_check();
+      begin
+        #300000;
+        check("disables_inside_memory_sweep", burst_attempts_in_sweep >= 9,
+              $sformatf("%0d disable writes answered in the 82 us after the reset", burst_attempts_in_sweep));
+        check("disable_refused_in_memory_sweep", refused_disables > refused_before,
+              $sformatf("%0d disables refused", refused_disables - refused_before));
+        burst_loss_time = -1;
+        wait (dut.mem_port_up === 1'b1);
+        hold_rows = 1'b0;
+        pending_checks--;
+      end
+    join_none
+  endtask
+
+  // register bus probe for the trace after an arm
+  bit          trace_probe = 1'b0;
+  int          trace_probe_channel;
+  int          trace_probe_entry;
+  logic [23:0] probe_address;
+  bit          probe_write;
+  logic [31:0] probe_wdata;
+  longint      arm_cycle = -1;
+  longint      capture_end_cycle = -1;
+  longint      first_allowed_cycle = -1;
+  longint      last_refused_cycle = -1;
+  logic [31:0] first_allowed_data;
+  int          trace_refused = 0;
+  int          trace_refused_data = 0;
+  int          trace_stale = 0;
+  int          trace_allowed = 0;
+  int          clear_seen = 0;
+  int          done_in_clear = 0;
+  int          done_seen = 0;
+  int          status_done_early = 0;
+  logic [31:0] probe_status;
+  logic [23:0] old_entry_address;
+
+  always @(negedge dut.clk_core) if (trace_probe && dut.rst_core_n) begin
+    if (dut.reg_req_valid && dut.reg_req_ready) begin
+      probe_address = {dut.reg_req_addr, 2'b00};
+      probe_write = dut.reg_req_write;
+      probe_wdata = dut.reg_req_wdata;
+      if (probe_write && probe_address == 24'h00001C && probe_wdata[16]) arm_cycle = core_cycle;
+    end
+    if (dut.reg_rsp_valid && !probe_write && arm_cycle >= 0) begin
+      if (probe_address == 24'h000008) probe_status = dut.reg_rsp_rdata;
+      if (probe_address == 24'h00001C) begin
+        if (dut.reg_rsp_rdata[18]) clear_seen++;
+        if (dut.reg_rsp_rdata[17]) done_seen++;
+        if (dut.reg_rsp_rdata[17] && dut.reg_rsp_rdata[18]) done_in_clear++;
+        if (probe_status[6] && dut.reg_rsp_rdata[18]) status_done_early++;
+      end
+      if (probe_address == old_entry_address || probe_address == old_entry_address + 4) begin
+        if (dut.reg_rsp_status == 2'd1) begin
+          trace_refused++;
+          last_refused_cycle = core_cycle;
+          if (dut.reg_rsp_rdata != 0) trace_refused_data++;
+        end else if (dut.reg_rsp_status == 2'd0) begin
+          trace_allowed++;
+          if (first_allowed_cycle < 0) begin
+            first_allowed_cycle = core_cycle;
+            first_allowed_data = dut.reg_rsp_rdata;
+          end
+          if (dut.reg_rsp_rdata != 0) trace_stale++;
+        end
+      end
+    end
+    if (dut.record_valid && dut.record_ready && arm_cycle >= 0 && capture_end_cycle < 0
+        && int'(dut.record_data[79:69]) == trace_probe_channel)
+      capture_end_cycle = core_cycle;
+  end
+
+  // Arm a channel whose next read takes no entry, about 8 us before the
+  // segmenter reaches that channel in the next row, and read an entry of
+  // the earlier trace until the register bus answers it. The probe above
+  // judges every access at the register bus.
+  task automatic trace_ready(input int channel, input int entry);
+    int          status;
+    int          done;
+    int          row;
+    logic [31:0] old_value;
+    longint      start;
+    wait (!host_in_use);
+    host_in_use = 1'b1;
+    pending_checks++;
+    row = rows_total;
+    trace_probe_channel = channel;
+    trace_probe_entry = entry;
+    old_entry_address = 24'h120000 + 24'(8 * entry);
+
+    // the earlier trace is done and holds the entry
+    host.command(8'd1, 32'(old_entry_address), 2, status, done);
+    old_value = host.reply_words[0];
+    check("trace_entry_before_arm", status == 0 && (old_value != 0 || host.reply_words[1] != 0),
+          $sformatf("entry %0d status %0d value %01h%08h", entry, status, host.reply_words[1][3:0], old_value));
+    trace_probe = 1'b1;
+
+    // the row of the read start has left the link when the core starts on it
+    wait (rows_total == row + 1);
+    wait (!sensor.row_pending);
+    do @(negedge dut.clk_core);
+    while (!(dut.filter.u_event_segmenter.p_valid && int'(dut.filter.u_event_segmenter.p_channel) >= channel - 400
+             && int'(dut.filter.u_event_segmenter.p_channel) < channel));
+    command_words_one(32'(channel) | 32'h10000);
+    host.command(8'd2, 32'h00001C, 1, status, done);
+    check("trace_arm_write", status == 0, $sformatf("TRACE_CONTROL write status %0d", status));
+    progress($sformatf("channel %0d armed at %0.3f ms", channel, $realtime / 1.0e6));
+
+    // read the entry and the status until an access is allowed, and once more
+    start = longint'($realtime);
+    while (longint'($realtime) - start < 1000000) begin
+      host.command(8'd1, 32'(old_entry_address), 2, status, done);
+      $fdisplay(log_file, "trace_ready_read %0d %0d %0d %0d", longint'($realtime) - start, status,
+                host.reply_words[0], host.reply_words[1]);
+      host.command(8'd1, 32'h000008, 6, status, done);
+      $fdisplay(log_file, "trace_ready_status %0d %0d %08h %08h", longint'($realtime) - start, status,
+                host.reply_words[0], host.reply_words[5]);
+      if (trace_allowed >= 4) break;
+    end
+    trace_probe = 1'b0;
+    host_in_use = 1'b0;
+
+    check("trace_capture_ended_in_clear", capture_end_cycle >= 0 && capture_end_cycle - arm_cycle < 1024,
+          $sformatf("record of channel %0d %0d cycles after the arm", channel, capture_end_cycle - arm_cycle));
+    check("trace_clear_flag", clear_seen > 0, $sformatf("TRACE_CONTROL bit 18 read 1 %0d times", clear_seen));
+    check("trace_refused_in_clear", trace_refused > 0 && trace_refused_data == 0,
+          $sformatf("%0d entry reads refused, %0d of them with data", trace_refused, trace_refused_data));
+    check("trace_first_allowed_read", first_allowed_cycle > last_refused_cycle && last_refused_cycle > arm_cycle
+          && first_allowed_data == 0,
+          $sformatf("last refused %0d and first allowed %0d cycles after the arm, value %08h (before the arm %08h)",
+                    last_refused_cycle - arm_cycle, first_allowed_cycle - arm_cycle, first_allowed_data, old_value));
+    check("trace_no_old_value", trace_stale == 0 && trace_allowed > 0,
+          $sformatf("%0d of %0d allowed entry reads gave a non-zero value", trace_stale, trace_allowed));
+    check("trace_done_after_clear", done_seen > 0 && done_in_clear == 0 && status_done_early == 0,
+          $sformatf("done read %0d times, %0d of them with the clear running, STATUS early %0d", done_seen,
+                    done_in_clear, status_done_early));
+    pending_checks--;
+  endtask
+
   // commands already sent, replayed after a core reset
   string setup_lines[$];
   int    replay_mismatches = 0;
@@ -958,6 +1260,8 @@ module tb_top;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("fault=%s", fault)) fault = "";
     both_lanes = $test$plusargs("both_lanes");
+    expect_refused = $test$plusargs("expect_refused");
+    if (!$value$plusargs("min_state_loads=%d", min_state_loads)) min_state_loads = 0;
     void'($urandom(seed));
     sensor.ppm = link_ppm;
     host.ppm = -30.0;
@@ -1041,6 +1345,11 @@ module tb_top;
         read_write_words(count, words);
         run_command(2, address, count, expected);
         setup_lines.push_back($sformatf("write %h %0d %0d%s", address, count, expected, words));
+      end else if (keyword == "retry_write") begin
+        if ($fscanf(stim_file, "%h %d %d", address, count, expected) != 3) stop_run("unreadable retry_write");
+        read_write_words(count, words);
+        retry_write(address, count, expected);
+        setup_lines.push_back($sformatf("write %h %0d %0d%s", address, count, expected, words));
       end else if (keyword == "commit") begin
         if ($fscanf(stim_file, "%d", value) != 1) stop_run("unreadable commit");
         run_command(4, value, 1, 0);
@@ -1072,6 +1381,8 @@ module tb_top;
   end
 
   task automatic final_checks();
+    int status;
+    int done;
     check("commands", command_mismatches == 0, $sformatf("%0d commands, %0d with an unexpected status",
                                                        commands, command_mismatches));
     check("host_port", host.errors == 0, $sformatf("%0d frames in, %0d out, %0d datagrams, %0d errors, %0d retries",
@@ -1084,6 +1395,18 @@ module tb_top;
     check("eject_line", ejects.errors == 0, $sformatf("%0d frames, %0d errors", ejects.frames, ejects.errors));
     check("read_filter_boundary", boundary_errors == 0, $sformatf("%0d errors", boundary_errors));
     check("reset_checks_finished", pending_checks == 0, $sformatf("%0d reset checks still waiting", pending_checks));
+    if (expect_refused) begin
+      host.command(8'd1, 32'h000060, 1, status, done);
+      check("refused_writes_counted", status == 0 && int'(host.reply_words[0]) == write_refusals
+            && refused_changed == 0,
+            $sformatf("REFUSED_WRITES %0d, %0d writes refused, %0d disables among them, %0d registers changed by a refused write",
+                      host.reply_words[0], write_refusals, refused_disables, refused_changed));
+    end
+    $fdisplay(log_file, "state_loads %0d", state_loads);
+    progress($sformatf("%0d state loads", state_loads));
+    if (min_state_loads > 0)
+      check("state_loads", state_loads >= min_state_loads,
+            $sformatf("%0d state loads, at least %0d needed", state_loads, min_state_loads));
     if (both_lanes)
       check("both_lanes", lane_jobs[0] > 0 && lane_jobs[1] > 0,
             $sformatf("%0d jobs on lane 0, %0d on lane 1", lane_jobs[0], lane_jobs[1]));
