@@ -242,7 +242,11 @@ def timeline(lines):
             channel, enable = number(words[1]), number(words[2])
             if enabled.get(channel, 0) and not enable:
                 disables.append((row_index + 1, channel))
-                current.pop(channel, None)
+                # the model reports the open read at the disable, after the row before it
+                read = current.pop(channel, None)
+                if read is not None:
+                    read['end'] = row_index
+                    read['kind'] = 'disabled'
             if enabled.get(channel, 0) != enable:
                 phase[channel] = 'unknown'
             enabled[channel] = enable
@@ -339,7 +343,8 @@ def check_conditions(reads, disables, conditions):
         if kind == 'open_across':
             # a read of the channel is open from before the row to after it
             row, channel = number(words[1]), number(words[2])
-            ok = any(r['channel'] == channel and r['start'] < row - 1 and (r['end'] is None or r['end'] > row + 1)
+            ok = any(r['channel'] == channel and r['start'] < row - 1
+                     and (r['end'] is None or r['end'] > row + 1 or (r['kind'] == 'disabled' and r['end'] == row - 1))
                      for r in reads)
             print('make_stimulus: condition %s: %s' % (condition, 'holds' if ok else 'does NOT hold'))
             if not ok:
