@@ -263,8 +263,10 @@ gray pointer below the source period, so the destination cannot take bits
 of two different pointer values (design review finding R14).
 
 FIFO words cross through a block RAM whose write port runs on the source
-clock and whose read port runs on the destination clock (DP16KD, 36-bit
-ports in the memory bridge and record FIFOs). No routed path joins a source
+clock and whose read port runs on the destination clock (DP16KD, 18-bit
+ports with the block's output register in the request, frame and record
+FIFOs, 36-bit ports in the response FIFO). All four FIFOs are one design,
+``async_fifo``. No routed path joins a source
 flop to a destination flop there. A word is read only after the gray write
 pointer that covers it has passed both synchronizer flops of the
 destination, so the pointer crossing bounds the word. A LUT RAM written on
@@ -392,15 +394,15 @@ the check.
    * - Ethernet receive
      - Ethernet transmit
      - gray pointer, 13 bits
-     - ``host.frame_fifo.write_gray``
-     - ``write_ptr_sync.meta``
+     - ``host.frame_fifo.published_gray``
+     - ``write_gray_meta``
      - 8 ns
    * - Ethernet receive
      - Ethernet transmit
      - memory, frame bytes
      - ``host.frame_fifo.storage`` write port
      - read port on ``clk_eth_tx``
-     - under ``write_gray``
+     - under ``published_gray``
    * - Ethernet receive
      - Ethernet transmit
      - toggle
@@ -411,7 +413,7 @@ the check.
      - Ethernet receive
      - gray pointer, 13 bits
      - ``host.frame_fifo.read_gray``
-     - ``read_ptr_sync.meta``
+     - ``read_gray_meta``
      - 8 ns
    * - Ethernet transmit
      - Ethernet receive
@@ -422,15 +424,15 @@ the check.
    * - core
      - Ethernet transmit
      - gray pointer, 10 bits
-     - ``host.record_fifo.write_gray``
-     - ``write_ptr_sync.meta``
+     - ``host.record_fifo.published_gray``
+     - ``write_gray_meta``
      - 8 ns
    * - core
      - Ethernet transmit
      - memory, decision records
      - ``host.record_fifo.storage`` write port
      - read port on ``clk_eth_tx``
-     - under ``write_gray``
+     - under ``published_gray``
    * - core
      - Ethernet transmit
      - toggle, acknowledge
@@ -459,7 +461,7 @@ the check.
      - core
      - gray pointer, 10 bits
      - ``host.record_fifo.read_gray``
-     - ``read_ptr_sync.meta``
+     - ``read_gray_meta``
      - 8 ns
    * - Ethernet transmit
      - core

@@ -3,6 +3,7 @@ module async_fifo #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 512,
   parameter bit OUTPUT_REGISTER = 1'b1,
+  parameter bit REFILL_ON_TAKE = 1'b1,
   localparam int ADDR_BITS = $clog2(DEPTH)
 ) (
   input  logic               wr_clk,
@@ -10,13 +11,15 @@ module async_fifo #(
   input  logic               wr_en,
   input  logic [WIDTH-1:0]   wr_data,
   input  logic               wr_commit,
+  input  logic               wr_discard,
   output logic [ADDR_BITS:0] wr_free,
 
   input  logic               rd_clk,
   input  logic               rd_rst_n,
   output logic               rd_valid,
   output logic [WIDTH-1:0]   rd_data,
-  input  logic               rd_take
+  input  logic               rd_take,
+  output logic [ADDR_BITS:0] rd_written
 );
 
   function automatic logic [ADDR_BITS:0] to_gray(input logic [ADDR_BITS:0] value);
@@ -35,6 +38,8 @@ module async_fifo #(
   // write side
   logic [ADDR_BITS:0] write_ptr;
   logic [ADDR_BITS:0] write_ptr_next;
+  logic [ADDR_BITS:0] write_target;
+  logic [ADDR_BITS:0] committed;
   logic [ADDR_BITS:0] published_gray;
   logic [ADDR_BITS:0] read_gray_meta;
   logic [ADDR_BITS:0] read_gray_sync;
@@ -42,25 +47,30 @@ module async_fifo #(
   logic [ADDR_BITS:0] read_gray;
 
   assign write_ptr_next = write_ptr + (ADDR_BITS+1)'(wr_en);
+  assign write_target   = wr_discard ? committed : write_ptr_next;
 
   // Uncommitted entries count as used, so a request never outgrows the space seen at its start.
-  // The free count is a flop that takes this cycle's write at once and sees reads late.
+  // The free count is a flop that takes this cycle's write at once and sees reads late. A
+  // discard drops every entry since the last commit, together with a write in its own cycle.
   always_ff @(posedge wr_clk or negedge wr_rst_n)
     if (!wr_rst_n) begin
       write_ptr      <= '0;
+      committed      <= '0;
       published_gray <= '0;
       read_gray_meta <= '0;
       read_gray_sync <= '0;
       read_seen      <= '0;
       wr_free        <= (ADDR_BITS+1)'(DEPTH);
     end else begin
-      write_ptr      <= write_ptr_next;
+      write_ptr      <= write_target;
       read_gray_meta <= read_gray;
       read_gray_sync <= read_gray_meta;
       read_seen      <= from_gray(read_gray_sync);
-      wr_free        <= (ADDR_BITS+1)'(DEPTH) - (write_ptr_next - read_seen);
-      if (wr_commit)
+      wr_free        <= (ADDR_BITS+1)'(DEPTH) - (write_target - read_seen);
+      if (wr_commit && !wr_discard) begin
+        committed      <= write_ptr_next;
         published_gray <= to_gray(write_ptr_next);
+      end
     end
 
   // read side
@@ -68,18 +78,22 @@ module async_fifo #(
   logic [ADDR_BITS:0] read_next;
   logic [ADDR_BITS:0] write_gray_meta;
   logic [ADDR_BITS:0] write_gray_sync;
-  logic [ADDR_BITS:0] write_seen;
   logic               filled;
   logic               ram_valid;
   logic               last_valid;
   logic               move;
+  logic               drain;
   logic               advance;
+  logic               ram_drain;
   logic               fetch;
   logic [WIDTH-1:0]   ram_data;
 
   // Words pass the RAM read, the RAM output register where there is one, and rd_data.
+  // Without REFILL_ON_TAKE a stage refills only when flops say that the stage after it moves,
+  // which keeps rd_take off the RAM enables but allows two takes in three cycles.
   assign move  = last_valid && (!rd_valid || rd_take);
-  assign fetch = filled && (!ram_valid || advance);
+  assign drain = REFILL_ON_TAKE ? move : last_valid && !rd_valid;
+  assign fetch = filled && (!ram_valid || ram_drain);
 
   // Keep the empty test in a flop, worked out for either outcome of this cycle's fetch.
   always_ff @(posedge rd_clk or negedge rd_rst_n)
@@ -89,15 +103,15 @@ module async_fifo #(
       read_gray       <= '0;
       write_gray_meta <= '0;
       write_gray_sync <= '0;
-      write_seen      <= '0;
+      rd_written      <= '0;
       filled          <= 1'b0;
       ram_valid       <= 1'b0;
       rd_valid        <= 1'b0;
     end else begin
       write_gray_meta <= published_gray;
       write_gray_sync <= write_gray_meta;
-      write_seen      <= from_gray(write_gray_sync);
-      filled          <= fetch ? read_next != write_seen : read_ptr != write_seen;
+      rd_written      <= from_gray(write_gray_sync);
+      filled          <= fetch ? read_next != rd_written : read_ptr != rd_written;
       if (fetch) begin
         read_ptr  <= read_next;
         read_next <= read_next + 1'b1;
@@ -113,7 +127,8 @@ module async_fifo #(
   if (OUTPUT_REGISTER) begin : g_output_register
     logic out_valid;
 
-    assign advance    = ram_valid && (!out_valid || move);
+    assign advance    = ram_valid && (!out_valid || drain);
+    assign ram_drain  = advance;
     assign last_valid = out_valid;
 
     always_ff @(posedge rd_clk or negedge rd_rst_n)
@@ -122,7 +137,7 @@ module async_fifo #(
 
     fifo_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
       .wr_clk  (wr_clk),
-      .wr_en   (wr_en),
+      .wr_en   (wr_en && !wr_discard),
       .wr_addr (write_ptr[ADDR_BITS-1:0]),
       .wr_data (wr_data),
       .rd_clk  (rd_clk),
@@ -133,11 +148,12 @@ module async_fifo #(
     );
   end else begin : g_ram_output
     assign advance    = move;
+    assign ram_drain  = drain;
     assign last_valid = ram_valid;
 
     ram_1r1w #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
       .wr_clk  (wr_clk),
-      .wr_en   (wr_en),
+      .wr_en   (wr_en && !wr_discard),
       .wr_addr (write_ptr[ADDR_BITS-1:0]),
       .wr_data (wr_data),
       .rd_clk  (rd_clk),

@@ -150,18 +150,26 @@ module memory_bridge (
   logic [143:0] entry;
   logic         entry_take;
 
+  // neither side needs a fill count
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0]   entries_written;
+  logic [9:0]   beats_written;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   async_fifo #(.WIDTH(144), .DEPTH(DEPTH)) request_fifo (
-    .wr_clk    (clk_core),
-    .wr_rst_n  (core_side_n),
-    .wr_en     (entry_write),
-    .wr_data   (entry_data),
-    .wr_commit (entry_commit),
-    .wr_free   (request_free),
-    .rd_clk    (clk_mem),
-    .rd_rst_n  (mem_side_n),
-    .rd_valid  (entry_valid),
-    .rd_data   (entry),
-    .rd_take   (entry_take)
+    .wr_clk     (clk_core),
+    .wr_rst_n   (core_side_n),
+    .wr_en      (entry_write),
+    .wr_data    (entry_data),
+    .wr_commit  (entry_commit),
+    .wr_discard (1'b0),
+    .wr_free    (request_free),
+    .rd_clk     (clk_mem),
+    .rd_rst_n   (mem_side_n),
+    .rd_valid   (entry_valid),
+    .rd_data    (entry),
+    .rd_take    (entry_take),
+    .rd_written (entries_written)
   );
 
   // Move entries into a two-slot stage that pops the FIFO from flops only. The controller
@@ -259,17 +267,19 @@ module memory_bridge (
 
   // return read beats in order
   async_fifo #(.WIDTH(128), .DEPTH(DEPTH), .OUTPUT_REGISTER(1'b0)) response_fifo (
-    .wr_clk    (clk_mem),
-    .wr_rst_n  (mem_side_n),
-    .wr_en     (read_push),
-    .wr_data   (read_data),
-    .wr_commit (1'b1),
-    .wr_free   (read_free),
-    .rd_clk    (clk_core),
-    .rd_rst_n  (core_side_n),
-    .rd_valid  (mem_rsp_valid),
-    .rd_data   (mem_rsp_rdata),
-    .rd_take   (1'b1)
+    .wr_clk     (clk_mem),
+    .wr_rst_n   (mem_side_n),
+    .wr_en      (read_push),
+    .wr_data    (read_data),
+    .wr_commit  (1'b1),
+    .wr_discard (1'b0),
+    .wr_free    (read_free),
+    .rd_clk     (clk_core),
+    .rd_rst_n   (core_side_n),
+    .rd_valid   (mem_rsp_valid),
+    .rd_data    (mem_rsp_rdata),
+    .rd_take    (1'b1),
+    .rd_written (beats_written)
   );
 
 endmodule

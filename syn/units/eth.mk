@@ -11,12 +11,15 @@ SEEDS ?= 1 2 3 4
 # the options of the full build
 SYNTH_OPTIONS ?= -abc9 -nowidelut
 
+# ram_2rw.sv carries the block RAM interface for read_slang
 RTL := $(addprefix $(ROOT)/rtl/, \
   wrappers/ecp5/ram_1r1w.sv \
+  wrappers/ecp5/ram_2rw.sv \
   shell/reset_sync.sv \
   shell/eth/eth_pkg.sv \
   shell/eth/eth_sync.sv \
-  shell/eth/eth_async_fifo.sv \
+  shell/async_fifo.sv \
+  shell/fifo_ram.sv \
   shell/eth/eth_rgmii_rx.sv \
   shell/eth/eth_rgmii_tx.sv \
   shell/eth/eth_rx_mac.sv \

@@ -145,12 +145,12 @@ module host_port (
   logic [FRAME_BITS:0] frames_written;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  eth_async_fifo #(.WIDTH(9), .DEPTH_BITS(FRAME_BITS)) frame_fifo (
+  async_fifo #(.WIDTH(9), .DEPTH(1 << FRAME_BITS)) frame_fifo (
     .wr_clk(rgmii_rxc), .wr_rst_n(rst_rx_n),
     .wr_en(frame_write), .wr_data(frame_write_data),
     .wr_commit(frame_commit), .wr_discard(frame_discard), .wr_free(frame_free),
     .rd_clk(clk_eth_tx), .rd_rst_n(frames_copy_n[0]),
-    .rd_valid(frame_valid_rx), .rd_data(frame_data_rx), .rd_pop(frame_pop),
+    .rd_valid(frame_valid_rx), .rd_data(frame_data_rx), .rd_take(frame_pop),
     .rd_written(frames_written)
   );
 
@@ -181,12 +181,12 @@ module host_port (
   assign record_ready = rst_core_n && tx_running_core && record_free != '0;
   assign record_write = record_valid && record_ready;
 
-  eth_async_fifo #(.WIDTH(128), .DEPTH_BITS(RECORD_BITS), .REFILL_ON_POP(1'b0)) record_fifo (
+  async_fifo #(.WIDTH(128), .DEPTH(1 << RECORD_BITS), .REFILL_ON_TAKE(1'b0)) record_fifo (
     .wr_clk(clk_core), .wr_rst_n(rst_tx_core_n),
     .wr_en(record_write), .wr_data(record_data),
     .wr_commit(record_write), .wr_discard(1'b0), .wr_free(record_free),
     .rd_clk(clk_eth_tx), .rd_rst_n(tx_copy_n[0]),
-    .rd_valid(record_valid_tx), .rd_data(record_data_tx), .rd_pop(record_pop),
+    .rd_valid(record_valid_tx), .rd_data(record_data_tx), .rd_take(record_pop),
     .rd_written(records_written)
   );
 
