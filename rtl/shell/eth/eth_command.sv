@@ -137,6 +137,7 @@ module eth_command (
   logic ip_type, ip_version_4, ip_for_station, ip_options, checksum_good, ip_fragmented;
   logic lengths_bad, udp_protocol, command_port, udp_short;
   logic magic_bad, opcode_bad, word_opcode, word_bad, write_opcode, write_short;
+  logic count_zero, count_large, address_unaligned;
   logic subscribe_opcode, commit_opcode;
 
   always_ff @(posedge clk)
@@ -165,7 +166,9 @@ module eth_command (
       magic_bad        <= cmd_magic != COMMAND_MAGIC;
       opcode_bad       <= cmd_opcode == 8'd0 || cmd_opcode > OP_COMMIT;
       word_opcode      <= cmd_opcode == OP_READ || cmd_opcode == OP_WRITE;
-      word_bad         <= cmd_count == 32'd0 || cmd_count > 32'd256 || cmd_address[1:0] != 2'b00;
+      count_zero        <= cmd_count == 32'd0;
+      count_large       <= cmd_count > 32'd256;
+      address_unaligned <= cmd_address[1:0] != 2'b00;
       write_opcode     <= cmd_opcode == OP_WRITE;
       subscribe_opcode <= cmd_opcode == OP_SUBSCRIBE;
       commit_opcode    <= cmd_opcode == OP_COMMIT;
@@ -178,6 +181,7 @@ module eth_command (
   assign ip_mine     = ip_type && to_station && ip_version_4 && ip_for_station;
   assign ip_bad      = ip_options || !checksum_good || ip_fragmented || lengths_bad;
   assign udp_command = udp_protocol && command_port;
+  assign word_bad    = count_zero || count_large || address_unaligned;
 
   assign command_frame = !arp_request && ip_mine && !ip_bad && udp_command && !udp_short;
   assign command_bad   = magic_bad || opcode_bad || (word_opcode && word_bad)

@@ -55,6 +55,7 @@ module eth_framer #(
   logic [RECORD_BITS:0] seen;
   logic [RECORD_BITS:0] taken;
   logic [RECORD_BITS:0] waiting;
+  logic                 arrived;
   logic [15:0]          oldest_stamp;
   logic [15:0]          oldest_read;
   logic [15:0]          oldest_held;
@@ -62,12 +63,15 @@ module eth_framer #(
   logic [2:0]           settle;
   logic                 stream_due;
 
-  assign waiting = seen - taken;
+  assign arrived = seen != record_written;
 
+  // Keep the waiting count (seen less taken) in a flop, stepped by the arrival and the pop,
+  // so that the count's subtractor does not feed the datagram decisions.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       now         <= '0;
       seen        <= '0;
+      waiting     <= '0;
       settle      <= '0;
       oldest_read <= '0;
       oldest_held <= '0;
@@ -75,9 +79,11 @@ module eth_framer #(
       stream_due  <= 1'b0;
     end else begin
       now <= now + 1'b1;
-      if (seen != record_written) seen <= seen + 1'b1;
+      if (arrived) seen <= seen + 1'b1;
+      waiting <= waiting + (RECORD_BITS+1)'(arrived) - (RECORD_BITS+1)'(record_pop);
 
-      // The age takes four stages after the stamp read, so trust it only once the oldest is stable.
+      // The age takes five stages after the stamp address, so trust it only once the oldest is
+      // stable. The settle count takes seven cycles, so the age is ready two cycles before its use.
       oldest_read <= oldest_stamp;
       oldest_held <= oldest_read;
       oldest_aged <= now - oldest_held >= 16'(FLUSH_CYCLES);
@@ -89,14 +95,16 @@ module eth_framer #(
                  && (waiting >= (RECORD_BITS+1)'(MAX_RECORDS) || (settle == 3'd7 && oldest_aged));
     end
 
-  ram_1r1w #(.WIDTH(16), .DEPTH(1 << RECORD_BITS)) stamps (
+  // Read the stamps through the block's output register, whose clock to output is short.
+  fifo_ram #(.WIDTH(16), .DEPTH(1 << RECORD_BITS)) stamps (
     .wr_clk  (clk),
-    .wr_en   (seen != record_written),
+    .wr_en   (arrived),
     .wr_addr (seen[RECORD_BITS-1:0]),
     .wr_data (now),
     .rd_clk  (clk),
     .rd_en   (1'b1),
     .rd_addr (taken[RECORD_BITS-1:0]),
+    .out_en  (1'b1),
     .rd_data (oldest_stamp)
   );
 
@@ -121,7 +129,6 @@ module eth_framer #(
   logic [10:0]  body_index;
   logic [7:0]   body_word;
   logic [31:0]  body_data;
-  logic [31:0]  body_word_read;
   logic         body_word_next;
   logic [31:0]  body_word_data;
   logic [127:0] record_held;
@@ -186,25 +193,19 @@ module eth_framer #(
                        && more_records));
     end
 
-  // Keep the reply words in distributed RAM. A block RAM's clock-to-output delay leaves too
-  // little of the transmit cycle for the route to the fabric. The memory is cut into four
-  // byte slices, each read from its own copy of the word address, so that no address flop
-  // drives the read of all 32 bits.
-  localparam int SLICES = 4;
-
-  (* keep *) logic [7:0] slice_word [SLICES];
-
-  for (genvar slice = 0; slice < SLICES; slice++) begin : g_reply_slice
-    (* ram_style = "distributed" *)
-    logic [7:0] reply_memory [256];
-
-    always_ff @(posedge clk)
-      if (data_write) reply_memory[data_index] <= data_value[8*slice +: 8];
-
-    always_ff @(posedge clk) slice_word[slice] <= body_word;
-
-    assign body_data[8*slice +: 8] = reply_memory[slice_word[slice]];
-  end
+  // Keep the reply words in block RAM and read them through its output register. The block
+  // latches the word address itself, so no fabric flop fans out to the memory.
+  fifo_ram #(.WIDTH(32), .DEPTH(256)) reply_memory (
+    .wr_clk  (clk),
+    .wr_en   (data_write),
+    .wr_addr (data_index),
+    .wr_data (data_value),
+    .rd_clk  (clk),
+    .rd_en   (1'b1),
+    .rd_addr (body_word),
+    .out_en  (1'b1),
+    .rd_data (body_data)
+  );
 
   // Step the reply word one byte before each load in a frame, where bytes are stepped out on
   // every cycle, so that its address leads the load by four cycles. Word 0 is read during
@@ -213,12 +214,12 @@ module eth_framer #(
                        || (state == SEND && advance && !in_header && body_index[1:0] == 2'd2);
 
   // Register the memory outputs before the body multiplexer. A reply word passes three stages
-  // (the address copy, the read and the data) in the four cycles its address leads the load.
-  // A record is popped in the cycle that loads it and refilled long before the next load, so
-  // its one stage costs nothing, and the FIFO's output flops can sit beside its block RAM.
+  // (the block's address latch, its output register and body_word_data) in the four cycles its
+  // address leads the load. A record is popped in the cycle that loads it and refilled long
+  // before the next load, so its one stage costs nothing, and the FIFO's output flops can sit
+  // beside its block RAM.
   always_ff @(posedge clk) begin
-    body_word_read <= body_data;
-    body_word_data <= body_word_read;
+    body_word_data <= body_data;
     record_held    <= record_data;
   end
 
