@@ -168,7 +168,7 @@ def from_netlist(path):
             owner[name] = index
             from_file += 1
         elif cell["type"] in ("TRELLIS_FF", "DP16KD", "TRELLIS_DPR16X4", "MULT18X18D", "CCU2C",
-                              "IDDRX1F", "ODDRX1F", "EHXPLLL", "TRELLIS_IO"):
+                              "IDDRX1F", "DELAYG", "ODDRX1F", "EHXPLLL", "TRELLIS_IO"):
             index = row_of(instance_path(name))
             if index is not None:
                 owner[name] = index

@@ -69,14 +69,14 @@ if [ "$simulator" = verilator ]; then
        -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" ${COVERAGE:+--coverage-line} \
        --top-module tb_top -Mdir "$build/obj" -o tb_top $includes ${TB_DEFINES:-} \
        $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v \
-       tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1; then
+       tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1; then
     grep -E '%Error' "$build/build.log" | head -20; note "build failed"; failed=1; finish
   fi
   simulate() { "$build/obj/tb_top" "$@"; }
 else
   if ! iverilog -g2012 -s tb_top -o "$build/tb_top.vvp" $includes ${TB_DEFINES:-} \
        $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v \
-       tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1; then
+       tests/sim_primitives/DELAYG.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1; then
     grep -v 'sorry: constant selects' "$build/build.log" | head -20; note "build failed"; failed=1; finish
   fi
   simulate() { vvp -n "$build/tb_top.vvp" "$@"; }
