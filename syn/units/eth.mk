@@ -42,8 +42,8 @@ synth: $(BUILD)/host_port.json
 $(BUILD)/host_port.json: $(RTL) $(UNITS)/eth_ddr_standin.v $(lastword $(MAKEFILE_LIST))
 	mkdir -p $(BUILD)
 	@echo "eth: synthesis, log in $(BUILD)/yosys.log"
-	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_verilog $(UNITS)/eth_ddr_standin.v; \
-	  read_slang --top host_port $(RTL); hierarchy -check -top host_port; \
+	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_slang --top host_port $(UNITS)/eth_ddr_standin.v $(RTL); \
+	  hierarchy -check -top host_port; \
 	  flatten; hierarchy -top host_port; \
 	  synth_ecp5 -top host_port $(SYNTH_OPTIONS) -json $@; tee -o $(BUILD)/utilization.txt stat"
 
