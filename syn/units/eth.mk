@@ -38,11 +38,14 @@ all: $(ROUTES)
 synth: $(BUILD)/host_port.json
 
 # Flatten the stand-in DDR cells into the host port and drop their modules,
-# so that synth_ecp5 can load the cell library without a name clash.
-$(BUILD)/host_port.json: $(RTL) $(UNITS)/eth_ddr_standin.v $(lastword $(MAKEFILE_LIST))
+# so that synth_ecp5 can load the cell library without a name clash. The
+# input delay's simulation model passes its input through, so it serves as
+# the delay's stand-in.
+$(BUILD)/host_port.json: $(RTL) $(UNITS)/eth_ddr_standin.v $(ROOT)/tests/sim_primitives/DELAYG.v \
+  $(lastword $(MAKEFILE_LIST))
 	mkdir -p $(BUILD)
 	@echo "eth: synthesis, log in $(BUILD)/yosys.log"
-	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_slang --top host_port $(UNITS)/eth_ddr_standin.v $(RTL); \
+	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_slang --top host_port $(UNITS)/eth_ddr_standin.v $(ROOT)/tests/sim_primitives/DELAYG.v $(RTL); \
 	  hierarchy -check -top host_port; \
 	  flatten; hierarchy -top host_port; \
 	  synth_ecp5 -top host_port $(SYNTH_OPTIONS) -json $@; tee -o $(BUILD)/utilization.txt stat"

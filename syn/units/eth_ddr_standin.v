@@ -38,13 +38,3 @@ module ODDRX1F (
   assign Q = first ^ second;
 endmodule
 
-// The input delay has no fabric path to keep.
-module DELAYG (
-  input  wire A,
-  output wire Z
-);
-  parameter DEL_MODE = "USER_DEFINED";
-  parameter DEL_VALUE = 0;
-
-  assign Z = A;
-endmodule
