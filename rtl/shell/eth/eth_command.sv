@@ -68,7 +68,7 @@ module eth_command (
   localparam int PULSE_CYCLES = 125;
 
   typedef enum logic [3:0] {
-    IDLE, HEADER, CLASSIFY, CHECK, DECODE, EXEC, FETCH, ACCESS, WAIT, REPLY, SKIP
+    IDLE, HEADER, CLASSIFY, GROUP, CHECK, DECODE, EXEC, FETCH, ACCESS, WAIT, REPLY, SKIP
   } state_t;
 
   state_t        state;
@@ -129,10 +129,13 @@ module eth_command (
   assign cmd_address    = header[TOP-8*50 -: 32];
   assign cmd_count      = header[TOP-8*54 -: 32];
 
-  // Frame classification. CLASSIFY registers each header check, and CHECK combines them,
-  // so that no compare feeds another in the same cycle.
+  // Frame classification. CLASSIFY registers each header check, GROUP combines them by
+  // protocol layer, and CHECK registers the verdicts, so that no compare feeds another in
+  // the same cycle. The header does not change from CLASSIFY to DECODE.
   logic is_arp, is_dropped, is_malformed, is_subscribe, is_commit, is_access;
   logic arp_request, ip_mine, ip_bad, udp_command, command_frame, command_bad;
+  logic arp_held, ip_mine_held, ip_bad_held, udp_command_held, command_bad_held;
+  logic [15:0] length_floor, write_floor;
   logic to_broadcast, to_station, arp_type, arp_fields, arp_for_station;
   logic ip_type, ip_version_4, ip_for_station, ip_options, checksum_good, ip_fragmented;
   logic lengths_bad, udp_protocol, command_port, udp_short;
@@ -153,7 +156,7 @@ module eth_command (
       ip_for_station   <= dst_ip == ip_address;
       ip_options       <= ip_version[3:0] != 4'd5;
       ip_fragmented    <= ip_fragment != 14'd0;
-      lengths_bad      <= ip_length < udp_length + 16'd20;
+      length_floor     <= udp_length + 16'd20;
 
       // The end-around sum is 16'hFFFF exactly when the low 16 bits equal 16'hFFFF less the
       // carries, which needs no adder because the carries stay below 16.
@@ -166,14 +169,27 @@ module eth_command (
       magic_bad        <= cmd_magic != COMMAND_MAGIC;
       opcode_bad       <= cmd_opcode == 8'd0 || cmd_opcode > OP_COMMIT;
       word_opcode      <= cmd_opcode == OP_READ || cmd_opcode == OP_WRITE;
-      count_zero        <= cmd_count == 32'd0;
-      count_large       <= cmd_count > 32'd256;
-      address_unaligned <= cmd_address[1:0] != 2'b00;
+      count_zero       <= cmd_count == 32'd0;
+      count_large      <= cmd_count > 32'd256;
       write_opcode     <= cmd_opcode == OP_WRITE;
       subscribe_opcode <= cmd_opcode == OP_SUBSCRIBE;
       commit_opcode    <= cmd_opcode == OP_COMMIT;
-      // Only the low count bits enter write_short, because a larger count is malformed anyway.
-      write_short      <= udp_length < 16'd24 + {5'h0, cmd_count[8:0], 2'b00};
+      // Only the low count bits enter write_floor, because a larger count is malformed anyway.
+      write_floor      <= 16'd24 + {5'h0, cmd_count[8:0], 2'b00};
+    end
+
+  // length compares and layer verdicts
+  assign lengths_bad       = ip_length < length_floor;
+  assign write_short       = udp_length < write_floor;
+  assign address_unaligned = cmd_address[1:0] != 2'b00;
+
+  always_ff @(posedge clk)
+    if (state == GROUP) begin
+      arp_held         <= arp_request;
+      ip_mine_held     <= ip_mine;
+      ip_bad_held      <= ip_bad;
+      udp_command_held <= udp_command;
+      command_bad_held <= command_bad;
     end
 
   // verdicts, registered in CHECK as the branch that DECODE takes
@@ -183,7 +199,7 @@ module eth_command (
   assign udp_command = udp_protocol && command_port;
   assign word_bad    = count_zero || count_large || address_unaligned;
 
-  assign command_frame = !arp_request && ip_mine && !ip_bad && udp_command && !udp_short;
+  assign command_frame = !arp_held && ip_mine_held && !ip_bad_held && udp_command_held && !udp_short;
   assign command_bad   = magic_bad || opcode_bad || (word_opcode && word_bad)
                       || (write_opcode && write_short);
 
@@ -349,15 +365,18 @@ module eth_command (
         end
 
         CLASSIFY:
+          state <= GROUP;
+
+        GROUP:
           state <= CHECK;
 
         CHECK: begin
-          is_arp       <= arp_request;
-          is_dropped   <= !arp_request && ip_mine && (ip_bad || (udp_command && udp_short));
-          is_malformed <= command_frame && command_bad;
-          is_subscribe <= command_frame && !command_bad && subscribe_opcode;
-          is_commit    <= command_frame && !command_bad && commit_opcode;
-          is_access    <= command_frame && !command_bad && !subscribe_opcode && !commit_opcode;
+          is_arp       <= arp_held;
+          is_dropped   <= !arp_held && ip_mine_held && (ip_bad_held || (udp_command_held && udp_short));
+          is_malformed <= command_frame && command_bad_held;
+          is_subscribe <= command_frame && !command_bad_held && subscribe_opcode;
+          is_commit    <= command_frame && !command_bad_held && commit_opcode;
+          is_access    <= command_frame && !command_bad_held && !subscribe_opcode && !commit_opcode;
           state        <= DECODE;
         end
 
