@@ -726,8 +726,19 @@ the data sheets of the fitted PHY and of the FPGA.
    * - PHY output valid before and after each ``rgmii_rxc`` edge, receive
        delay on
      - 1.2 ns, 1.2 ns (assumed)
-   * - IDDRX1F setup and hold at the pins, clock on a PCLK pin
-     - 0.5 ns, 0.5 ns (assumed)
+   * - ``rgmii_rxd`` and ``rgmii_rx_ctl`` pad to the IDDRX1F input
+     - 0.05 ns (routed)
+   * - ``rgmii_rxc`` pad to the global buffer (DCCA)
+     - 0.25 ns (routed)
+   * - global buffer and global network up to the branch wire of each
+       receive I/O cell
+     - 2.0 ns (assumed)
+   * - branch wire to the IDDRX1F clock input
+     - 0.10 ns (routed)
+   * - input delay of one DELAYG tap
+     - 25 ps (assumed)
+   * - IDDRX1F setup and hold at the cell
+     - 0.2 ns, 0.2 ns (assumed)
 
 In the transmit direction the data changes at each edge of ``clk_eth_tx``,
 and ``rgmii_txc`` changes 2.0 ns later. At the PHY pins the clock can move
@@ -737,19 +748,45 @@ hold, which leaves 0.6 ns and 0.4 ns of margin against its 1.0 ns.
 
 In the receive direction the PHY centres ``rgmii_rxc`` in each bit. After
 the board skew the data is valid 1.2 − 0.1 = 1.1 ns before and after each
-edge at the FPGA pins, which leaves 0.6 ns of setup and of hold margin
-against the IDDRX1F window.
+edge at the FPGA pins. Inside the FPGA the clock reaches the IDDRX1F cells
+0.25 + 2.0 + 0.10 = 2.35 ns after its pin and the data 0.05 ns after its
+pin, so without a delay the capture edge would fall 2.30 ns late, with
+3.2 ns of setup and −1.4 ns of hold against the cell's 0.2 ns. Every
+receive data and control pin is therefore delayed in its own I/O cell by a
+DELAYG of 92 taps (``DELAY_TAPS`` of ``eth_rgmii_rx``), 92 × 25 ps =
+2.30 ns. That puts the capture edge back in the middle of the bit and
+leaves 1.1 − 0.2 = 0.9 ns of setup and of hold margin, which also absorbs
+an error of up to 0.9 ns either way in the assumed insertion delay or tap
+size. If the data sheet gives an insertion delay t for the global buffer
+and network, you set ``DELAY_TAPS`` to (t + 0.30 ns) / 25 ps, rounded.
+
+The routed figures come from the routed designs of release 1.0 (29df4c5),
+read inside nextpnr by ``syn/top/rx_delays.py``:
+
+.. code-block:: sh
+
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+     --json build/top/pnr_seed1/levanter_top_routed.json \
+     --lpf constraints/levanter.lpf --no-place --no-route \
+     --run syn/top/rx_delays.py
+
+It sums the pip delays of each routed net from the pad to the I/O cell pin
+and found 0.050 ns on each of the five data and control pins (one dedicated
+pip), 0.250 ns from the ``rgmii_rxc`` pad to the DCCA input (five pips) and
+0.100 ns from the branch wire to each of the five IDDRX1F clock inputs (two
+pips). Seeds 3 and 4 give the same figures, because every one of these
+routes is a dedicated wire of the fixed pins. The release had no DELAYG,
+which sits inside the I/O cell and does not change these routes. On a
+routed design without the RGMII pins the script fails, as it must.
 
 The budget relies on the following:
 
-- The IDDRX1F window is the FPGA's at-pin figure for a centred DDR input
-  whose clock arrives on a PCLK pin. Such a window holds only while the
-  delay from the pin to the capture flop matches on the clock and the data.
-  The clock to the I/O cells passes the global network, the data does not,
-  and the receive pins have no input delay cell to match them. nextpnr
-  reports no pin-to-register timing, so no run has measured this skew, and
-  the receive margin is not established until it is taken from the data
-  sheet or measured.
+- nextpnr gives the global network no delay (its timing report and its
+  net delay both show 0 ns from the DCCA to the I/O cells, and it keeps
+  the spine and branch wires without their pips) and does not model the
+  DELAYG either. The insertion delay and the tap size are therefore
+  assumed, and the receive margin rests on them until the data sheet or a
+  measurement on the board replaces them.
 - The PHY straps select the receive delay on and the transmit delay off.
   If the fitted PHY adds its own transmit delay, you set ``SHIFTED_CLOCK``
   of ``eth_rgmii_tx`` to 0, so that ``rgmii_txc`` leaves on ``clk_eth_tx``

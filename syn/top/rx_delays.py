@@ -1,16 +1,24 @@
 # Routed delays of the RGMII receive pins into their capture cells
-#
-# nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json levanter_top_routed.json \
-#   --lpf constraints/levanter.lpf --no-place --no-route --run syn/top/rx_delays.py
-#
-# Sums the pip delays of each routed net from its driver to the I/O cell pin,
-# walking back from the sink wire. nextpnr keeps the global network's spine
-# and branch wires without their pips and gives them no delay, so the clock
-# figure ends at the branch and the network before it is left to the budget.
 import sys
 
 DATA = ["rgmii_rx_ctl"] + [f"rgmii_rxd[{bit}]" for bit in range(4)]
 CLOCK = "rgmii_rxc"
+
+
+# The pybind11 map iterators of nextpnr 0.11 work only with next().
+def entries(container):
+    iterator = iter(container)
+    result = []
+    while True:
+        try:
+            result.append(next(iterator))
+        except StopIteration:
+            return result
+
+
+def pairs(container):
+    return [(entry.first, entry.second) if hasattr(entry, "first") else (entry[0], entry[1])
+            for entry in entries(container)]
 
 
 def delay_ps(pip):
@@ -18,9 +26,11 @@ def delay_ps(pip):
     return value() if callable(value) else value
 
 
+# Sum the pip delays back from the sink wire. nextpnr keeps the global
+# network's spine and branch wires without their pips and gives them no delay,
+# so the clock walk ends at the branch wire and stops there.
 def walk(net, wire):
-    """Pip delay from the start of the routed tree to wire, and whether the walk reached a driver."""
-    bound = {str(entry[0]): entry[1] for entry in net.wires}
+    bound = {str(wire_bound): pip_map for wire_bound, pip_map in pairs(net.wires)}
     total = 0
     hops = 0
     while str(wire) in bound:
@@ -34,10 +44,10 @@ def walk(net, wire):
 
 
 def user_of(net, cell_types):
-    return [user for user in net.users if user.cell.type in cell_types]
+    return [user for user in entries(net.users) if user.cell.type in cell_types]
 
 
-nets = {name: net for name, net in ctx.nets}
+nets = dict(pairs(ctx.nets))
 failed = []
 
 # data and control: pad output to the I/O logic input
@@ -49,6 +59,9 @@ for pin in DATA:
         continue
     user = users[0]
     total, hops, start = walk(net, ctx.getBelPinWire(user.cell.bel, user.port))
+    if start is None or hops == 0:
+        failed.append(f"{pin}: the route to {user.cell.name}.{user.port} is not complete")
+        continue
     print(f"rx-delays: {pin} pad to {user.cell.name}.{user.port} at {user.cell.bel}: {total / 1000:.3f} ns, {hops} pips")
 
 # clock: pad to the global buffer, then the routed end of the global net at each capture cell
@@ -59,6 +72,8 @@ if len(buffers) != 1:
 else:
     buffer = buffers[0]
     total, hops, start = walk(net, ctx.getBelPinWire(buffer.cell.bel, buffer.port))
+    if start is None or hops == 0:
+        failed.append(f"{CLOCK}: the route to {buffer.cell.name}.{buffer.port} is not complete")
     print(f"rx-delays: {CLOCK} pad to {buffer.cell.name}.{buffer.port} at {buffer.cell.bel}: "
           f"{total / 1000:.3f} ns, {hops} pips")
     glbnet = nets.get(f"$glbnet${CLOCK}$TRELLIS_IO_IN")
@@ -69,6 +84,9 @@ else:
             failed.append(f"{pin}: its I/O logic cell is not on the {CLOCK} global net")
             continue
         total, hops, start = walk(glbnet, ctx.getBelPinWire(user.cell.bel, user.port))
+        if start is None:
+            failed.append(f"{pin}: the {CLOCK} route to {user.cell.name}.{user.port} is not complete")
+            continue
         print(f"rx-delays: {CLOCK} branch {start} to {user.cell.name}.{user.port}: {total / 1000:.3f} ns, "
               f"{hops} pips, nextpnr net delay {ctx.getNetinfoRouteDelay(glbnet, user) / 1000:.3f} ns")
 
