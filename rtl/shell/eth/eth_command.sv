@@ -137,6 +137,7 @@ module eth_command (
   logic arp_held, ip_mine_held, ip_bad_held, udp_command_held, command_bad_held;
   logic [15:0] length_floor, write_floor;
   logic to_broadcast, to_station, arp_type, arp_fields, arp_for_station;
+  logic broadcast_high, broadcast_low, station_high, station_low;
   logic ip_type, ip_version_4, ip_for_station, ip_options, checksum_good, ip_fragmented;
   logic lengths_bad, udp_protocol, command_port, udp_short;
   logic magic_bad, opcode_bad, word_opcode, word_bad, write_opcode, write_short;
@@ -145,8 +146,10 @@ module eth_command (
 
   always_ff @(posedge clk)
     if (state == CLASSIFY) begin
-      to_broadcast     <= dst_mac == '1;
-      to_station       <= dst_mac == mac_address;
+      broadcast_high   <= dst_mac[47:24] == '1;
+      broadcast_low    <= dst_mac[23:0] == '1;
+      station_high     <= dst_mac[47:24] == mac_address[47:24];
+      station_low      <= dst_mac[23:0] == mac_address[23:0];
       arp_type         <= ethertype == 16'h0806;
       arp_fields       <= header[TOP-8*14 -: 64] == 64'h0001_0800_0604_0001;
       arp_for_station  <= arp_target_ip == ip_address;
@@ -178,7 +181,9 @@ module eth_command (
       write_floor      <= 16'd24 + {5'h0, cmd_count[8:0], 2'b00};
     end
 
-  // length compares and layer verdicts
+  // length compares, address halves and layer verdicts
+  assign to_broadcast      = broadcast_high && broadcast_low;
+  assign to_station        = station_high && station_low;
   assign lengths_bad       = ip_length < length_floor;
   assign write_short       = udp_length < write_floor;
   assign address_unaligned = cmd_address[1:0] != 2'b00;

@@ -53,6 +53,7 @@ module eth_framer #(
   // arrival time of every waiting record
   logic [15:0]          now;
   logic [RECORD_BITS:0] seen;
+  logic [RECORD_BITS:0] seen_next;
   logic [RECORD_BITS:0] taken;
   logic [RECORD_BITS:0] waiting;
   logic                 arrived;
@@ -63,14 +64,16 @@ module eth_framer #(
   logic [2:0]           settle;
   logic                 stream_due;
 
-  assign arrived = seen != record_written;
-
-  // Keep the waiting count (seen less taken) in a flop, stepped by the arrival and the pop,
-  // so that the count's subtractor does not feed the datagram decisions.
+  // Stamp each record as seen catches up with the written count, a cycle behind it. The
+  // arrival is worked out a cycle ahead into a flop, from seen's next value and this cycle's
+  // count, and the waiting count (seen less taken) is a flop stepped by the arrival and the
+  // pop, so neither the compare nor the subtractor feeds the datagram decisions.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       now         <= '0;
+      arrived     <= 1'b0;
       seen        <= '0;
+      seen_next   <= (RECORD_BITS+1)'(1);
       waiting     <= '0;
       settle      <= '0;
       oldest_read <= '0;
@@ -78,9 +81,13 @@ module eth_framer #(
       oldest_aged <= 1'b0;
       stream_due  <= 1'b0;
     end else begin
-      now <= now + 1'b1;
-      if (arrived) seen <= seen + 1'b1;
-      waiting <= waiting + (RECORD_BITS+1)'(arrived) - (RECORD_BITS+1)'(record_pop);
+      now     <= now + 1'b1;
+      arrived <= (arrived ? seen_next : seen) != record_written;
+      if (arrived) begin
+        seen      <= seen_next;
+        seen_next <= seen_next + 1'b1;
+      end
+      waiting <= waiting + {{RECORD_BITS{!arrived && record_pop}}, arrived != record_pop};
 
       // The age takes five stages after the stamp address, so trust it only once the oldest is
       // stable. The settle count takes seven cycles, so the age is ready two cycles before its use.
