@@ -110,3 +110,90 @@ the same tile and slot on the pad's net, DDR mode and its clock
 of the working tree and on the routed netlist of be3c531. On a copy of
 that netlist with one receive I/O cell deleted and one transmit cell moved
 to another clock it reported 9 passed, 2 failed.
+
+## Block RAM output registers and one FIFO design
+
+In the release run of 29df4c5 (`runs/release.md`) `clk_eth_tx` closed at
+125.74 MHz on the committed seed 1, on the command check's `word_bad`
+(five LUTs behind a 3.90 ns route from the header, 7.95 ns). Seed 3 missed
+at 110.78 MHz on the reply memory's LUT RAM read from one address copy
+(`slice_word` to `body_word_read`, 9.03 ns, 4.44 ns of it the address
+route), and on seed 4 the worst path was the record FIFO's block RAM
+output into its data flop (7.04 ns, 4.26 ns of it clock to output). Out of
+context the limits were the block RAM outputs of the stamp memory and the
+frame FIFO.
+
+The changes, from a55b837 to e4f743a:
+
+- The shell's `async_fifo` now serves the host port as well. It took the
+  frame discard, the written count and a refill from flops only
+  (`REFILL_ON_TAKE` off, used by the record FIFO), and `eth_async_fifo.sv`
+  is gone. The frame and record FIFOs read through the DP16KD output
+  register (`fifo_ram`).
+- The reply words sit in a DP16KD read through its output register. The
+  block latches the word address itself, and a word still passes three
+  stages in the four cycles its address leads the load. The stamp memory
+  reads through its output register too, so the age takes five stages,
+  two cycles inside the seven-cycle settle count.
+- The framer decides each record arrival a cycle ahead into a flop and
+  keeps the waiting count in a flop stepped by one adder. Records are
+  stamped one transmit cycle (8 ns) later than before.
+- The command check gained a GROUP state between CLASSIFY and CHECK. The
+  length compares run behind registered floors, the broadcast and station
+  compares are registered as 24-bit halves, and the word count tests are
+  registered apart. A command takes one more transmit cycle.
+
+```sh
+make -f syn/units/eth.mk -j2 BUILD_DIR=...
+```
+
+MHz against 167 for both Ethernet clocks. Before is 26ffa71 (the host port
+files of d8e9026, the same figures as the section above), after is
+e4f743a.
+
+| Seed | `clk_eth_tx` before | `clk_eth_tx` after | `rgmii_rxc` before | `rgmii_rxc` after | `clk_core` after |
+|---|---|---|---|---|---|
+| 1 | 177.49 | 202.18 | 189.68 | 193.35 | 147.30 |
+| 2 | 163.05, miss | 172.89 | 186.60 | 189.25 | 151.58 |
+| 3 | 159.03, miss | 190.11 | 194.06 | 187.51 | 147.62 |
+| 4 | 173.04 | 191.72 | 179.89 | 189.29 | 163.40 |
+
+Every seed meets every clock. The worst `clk_eth_tx` paths after run
+within the command's frame state machine (4.95 to 5.78 ns on seeds 1, 2
+and 4) and within the frame FIFO's read side (5.26 ns on seed 3). The
+worst `rgmii_rxc` paths run from the receive MAC into the frame FIFO's
+write side (5.17 to 5.33 ns). Use went from 3,056 to 2,601
+LUT4, from 3,344 to 3,316 flops and from 7 to 14 DP16KD, with the 128 LUT
+RAM cells of the reply memory gone. The frame FIFO takes three 4-bit
+blocks, the record FIFO eight 18-bit blocks with their output registers
+where four 36-bit blocks served before, and the reply memory two.
+
+The steps in between, `clk_eth_tx` on seeds 1 to 4, show how much the
+seeds scatter:
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| one FIFO, reply and stamp output registers, `word_bad` split (working tree) | 160.28 | 187.06 | 168.55 | 183.39 |
+| and the waiting count in a flop, host port files of 5c581d2 | 170.13 | 188.04 | 181.42 | 182.22 |
+| and the GROUP state, 5248a44 | 168.61 | 160.90 | 167.81 | 170.13 |
+| and the address halves (working tree) | 177.90 | 176.06 | 151.88 | 169.92 |
+| and the arrival a cycle ahead, e4f743a | 202.18 | 172.89 | 190.11 | 191.72 |
+
+At 5248a44 seeds 2 and 3 were limited by the arrival compare into the
+waiting count's two adders and seed 1 by the station address compare. The
+address halves removed the second, and the arrival compare into the one
+adder still limited seed 3 (6.58 ns) until the last step moved the compare
+a cycle ahead.
+
+`tests/tb_top/run.sh ci_ethernet ci` (`PARALLEL=2`) passes at e4f743a
+with 67 and 104 checks, and both logs equal those of the release's
+coverage run of the same scenarios (29df4c5) in every record, eject, gap,
+trace entry, counter, command status and frame and datagram count. Only
+the times of the two Ethernet reset checks moved, from 126 and 120 ns to
+42 and 136 ns between the reply and the reset at the receive side, and
+from 796 and 790 ns to 712 and 806 ns for the command sent inside the
+reset. The transmitted bytes were not dumped and compared one by one. The
+100 µs datagram rule was not measured again; the stamp now lags by one
+more transmit cycle and the age by one more stage, 16 ns in all.
+`make -C syn/top memory-test` passes in Icarus and Verilator with the
+shared FIFO.
