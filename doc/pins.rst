@@ -726,8 +726,9 @@ the data sheets of the fitted PHY and of the FPGA.
    * - PHY output valid before and after each ``rgmii_rxc`` edge, receive
        delay on
      - 1.2 ns, 1.2 ns (assumed)
-   * - ``rgmii_rxd`` and ``rgmii_rx_ctl`` pad to the IDDRX1F input
-     - 0.05 ns (routed)
+   * - ``rgmii_rxd`` and ``rgmii_rx_ctl`` pad to the input of the I/O cell's
+       delay, the delay itself not counted
+     - 0.10 ns (routed)
    * - ``rgmii_rxc`` pad to the global buffer (DCCA)
      - 0.25 ns (routed)
    * - global buffer and global network up to the branch wire of each
@@ -749,19 +750,22 @@ hold, which leaves 0.6 ns and 0.4 ns of margin against its 1.0 ns.
 In the receive direction the PHY centres ``rgmii_rxc`` in each bit. After
 the board skew the data is valid 1.2 − 0.1 = 1.1 ns before and after each
 edge at the FPGA pins. Inside the FPGA the clock reaches the IDDRX1F cells
-0.25 + 2.0 + 0.10 = 2.35 ns after its pin and the data 0.05 ns after its
-pin, so without a delay the capture edge would fall 2.30 ns late, with
-3.2 ns of setup and −1.4 ns of hold against the cell's 0.2 ns. Every
-receive data and control pin is therefore delayed in its own I/O cell by a
-DELAYG of 92 taps (``DELAY_TAPS`` of ``eth_rgmii_rx``), 92 × 25 ps =
-2.30 ns. That puts the capture edge back in the middle of the bit and
-leaves 1.1 − 0.2 = 0.9 ns of setup and of hold margin, which also absorbs
-an error of up to 0.9 ns either way in the assumed insertion delay or tap
-size. If the data sheet gives an insertion delay t for the global buffer
-and network, you set ``DELAY_TAPS`` to (t + 0.30 ns) / 25 ps, rounded.
+0.25 + 2.0 + 0.10 = 2.35 ns after its pin and the data reaches the delay
+0.10 ns after its pin, so without a delay the capture edge would fall
+2.25 ns late, with 3.15 ns of setup and −1.35 ns of hold against the cell's
+0.2 ns. Every receive data and control pin is therefore delayed in its own
+I/O cell by a DELAYG of 90 taps (``DELAY_TAPS`` of ``eth_rgmii_rx``),
+90 × 25 ps = 2.25 ns. That puts the capture edge back in the middle of the
+bit and leaves 1.1 − 0.2 = 0.9 ns of setup and of hold margin, which also
+absorbs an error of up to 0.9 ns either way in the assumed insertion delay
+or tap size. If the data sheet gives an insertion delay t for the global
+buffer and network, you set ``DELAY_TAPS`` to (t + 0.25 ns) / 25 ps,
+rounded.
 
-The routed figures come from the routed designs of release 1.0 (29df4c5),
-read inside nextpnr by ``syn/top/rx_delays.py``:
+The routed figures come from a full-size routed design of 5248a44 (seed 1,
+``make -C syn/top pnr SEED=1``, the pins delayed by 92 taps) and from the
+routed designs of release 1.0 (29df4c5, no delay), read inside nextpnr by
+``syn/top/rx_delays.py``:
 
 .. code-block:: sh
 
@@ -770,14 +774,18 @@ read inside nextpnr by ``syn/top/rx_delays.py``:
      --lpf constraints/levanter.lpf --no-place --no-route \
      --run syn/top/rx_delays.py
 
-It sums the pip delays of each routed net from the pad to the I/O cell pin
-and found 0.050 ns on each of the five data and control pins (one dedicated
-pip), 0.250 ns from the ``rgmii_rxc`` pad to the DCCA input (five pips) and
-0.100 ns from the branch wire to each of the five IDDRX1F clock inputs (two
-pips). Seeds 3 and 4 give the same figures, because every one of these
-routes is a dedicated wire of the fixed pins. The release had no DELAYG,
-which sits inside the I/O cell and does not change these routes. On a
-routed design without the RGMII pins the script fails, as it must.
+It sums the pip delays of each routed net from the pad to the I/O cell pin.
+With the delay in place each of the five data and control pins reaches the
+delay input over two pips (0.100 ns). Without it, in the release, each
+reached the IDDRX1F input over one pip (0.050 ns). In both designs the
+``rgmii_rxc`` pad reaches the DCCA input over five pips (0.250 ns) and
+each of the five IDDRX1F clock inputs is two pips (0.100 ns) from its
+branch wire. Seeds 3 and 4 of the release give the same figures as seed 1,
+because every one of these routes is a dedicated wire of the fixed pins.
+The configuration of the 5248a44 run holds ``DELAY.DEL_VALUE`` 92 in the
+five receive I/O cells, which was derived from the release's 0.050 ns
+before the delay's own route was known, and the 90 taps above replace it.
+On a routed design without the RGMII pins the script fails, as it must.
 
 The budget relies on the following:
 
