@@ -455,3 +455,32 @@ Seeds 1 and 4 meet every clock. Seed 3's worst `clk_eth_tx` path is one
 slice's address copy to the read data flop through the distributed RAM
 and its 16-to-1 multiplexer (9.03 ns). Seed 1 became the committed seed
 (29df4c5), and the release run repeats these seeds from a clean checkout.
+
+## Tenth run, block RAM output registers in the host port
+
+Commit 5248a44 reads the host port's reply, stamp, frame and record
+memories through the DP16KD output register, shares one `async_fifo` with
+the memory bridge, splits the command check by layer, and delays the RGMII
+receive pins by 92 taps in their I/O cells (`runs/host-port-ooc.md`,
+section Block RAM output registers and one FIFO design). Synthesis gives
+33,095 LUT4, 5,155 CCU2C, 26,540 FF and 137 DP16KD (was 130), 47,966 logic
+cells packed (57%). Seed 1 with the committed floorplan, one core:
+
+```sh
+make -C syn/top pnr SEED=1 THREADS=1 BUILD_DIR=...
+```
+
+| Seed, 5248a44 | Result | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | Hold | I/O registers | Crossings |
+|---|---|---|---|---|---|---|---|---|---|
+| 1 | routed (router2 1,036 s) | 53.71 | 146.78 | 137.36 | 162.65 | 163.93 | none | 71 of 71 | 61 of 61 |
+
+Every clock is met. `clk_eth_tx` rose from 125.74 to 137.36 MHz; its worst
+path is now a host register write strobe into the command's `ip_for_station`
+compare (7.28 ns), and no block RAM output limits it. `clk_mem` fell from
+170.88 to 146.78 MHz on the bridge's pop into the request FIFO's block RAM
+enables (6.81 ns), whose logic did not change. The five receive I/O cells
+hold `DELAY.DEL_VALUE` 92 in the configuration, and `eth_iologic.py` passes
+11 of 11 pins on the routed netlist. The frame and record FIFO pointers
+cross with 0.94 to 1.35 ns of routed delay against 8 ns. The framer and
+command changes of e4f743a and the 90-tap delay came after this run and
+were not placed at full size.
