@@ -138,6 +138,7 @@ module eth_command (
   logic [15:0] length_floor, write_floor;
   logic to_broadcast, to_station, arp_type, arp_fields, arp_for_station;
   logic broadcast_high, broadcast_low, station_high, station_low;
+  logic arp_ip_high, arp_ip_low, ip_high, ip_low;
   logic ip_type, ip_version_4, ip_for_station, ip_options, checksum_good, ip_fragmented;
   logic lengths_bad, udp_protocol, command_port, udp_short;
   logic magic_bad, opcode_bad, word_opcode, word_bad, write_opcode, write_short;
@@ -152,11 +153,13 @@ module eth_command (
       station_low      <= dst_mac[23:0] == mac_address[23:0];
       arp_type         <= ethertype == 16'h0806;
       arp_fields       <= header[TOP-8*14 -: 64] == 64'h0001_0800_0604_0001;
-      arp_for_station  <= arp_target_ip == ip_address;
+      arp_ip_high      <= arp_target_ip[31:16] == ip_address[31:16];
+      arp_ip_low       <= arp_target_ip[15:0] == ip_address[15:0];
 
       ip_type          <= ethertype == 16'h0800;
       ip_version_4     <= ip_version[7:4] == 4'd4;
-      ip_for_station   <= dst_ip == ip_address;
+      ip_high          <= dst_ip[31:16] == ip_address[31:16];
+      ip_low           <= dst_ip[15:0] == ip_address[15:0];
       ip_options       <= ip_version[3:0] != 4'd5;
       ip_fragmented    <= ip_fragment != 14'd0;
       length_floor     <= udp_length + 16'd20;
@@ -184,6 +187,8 @@ module eth_command (
   // length compares, address halves and layer verdicts
   assign to_broadcast      = broadcast_high && broadcast_low;
   assign to_station        = station_high && station_low;
+  assign arp_for_station   = arp_ip_high && arp_ip_low;
+  assign ip_for_station    = ip_high && ip_low;
   assign lengths_bad       = ip_length < length_floor;
   assign write_short       = udp_length < write_floor;
   assign address_unaligned = cmd_address[1:0] != 2'b00;
