@@ -474,13 +474,16 @@ make -C syn/top pnr SEED=1 THREADS=1 BUILD_DIR=...
 |---|---|---|---|---|---|---|---|---|---|
 | 1 | routed (router2 1,036 s) | 53.71 | 146.78 | 137.36 | 162.65 | 163.93 | none | 71 of 71 | 61 of 61 |
 
-Every clock is met. `clk_eth_tx` rose from 125.74 to 137.36 MHz; its worst
-path is now a host register write strobe into the command's `ip_for_station`
-compare (7.28 ns), and no block RAM output limits it. `clk_mem` fell from
+Every clock is met. `clk_eth_tx` rose from 125.74 to 137.36 MHz. Its worst
+path now runs from the command's `ip_address` register through the 32-bit
+`ip_for_station` compare (five LUTs, 7.28 ns), and no block RAM output
+limits it. `clk_mem` fell from
 170.88 to 146.78 MHz on the bridge's pop into the request FIFO's block RAM
 enables (6.81 ns), whose logic did not change. The five receive I/O cells
 hold `DELAY.DEL_VALUE` 92 in the configuration, and `eth_iologic.py` passes
 11 of 11 pins on the routed netlist. The frame and record FIFO pointers
 cross with 0.94 to 1.35 ns of routed delay against 8 ns. The framer and
-command changes of e4f743a and the 90-tap delay came after this run and
-were not placed at full size.
+command changes of e4f743a and b787737 (the station IP compares in
+halves, after this path) and the 90-tap delay came after this run and
+were not placed at full size. A seed 3 run of the same netlist was
+stopped in placement to free its cores.
