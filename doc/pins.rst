@@ -810,7 +810,9 @@ The budget relies on the following:
   ``make -C syn/top synth``, written by ``nextpnr-ecp5 --85k --package
   CABGA381 --speed 8 --pack-only --json build/top/synth/levanter_top.json
   --lpf constraints/levanter.lpf --write packed.json`` and checked by
-  ``python3 syn/units/eth_iologic.py packed.json``.
+  ``python3 syn/units/eth_iologic.py packed.json``. The routed netlist of
+  5248a44, with the receive delays packed into the same I/O cells, passes
+  all eleven as well.
 
 MDC runs at 125 MHz / 64 (1.95 MHz). The host port changes MDIO 256 ns
 before each rising edge of MDC and holds it 256 ns after. It samples a bit

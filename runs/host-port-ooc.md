@@ -123,7 +123,7 @@ output into its data flop (7.04 ns, 4.26 ns of it clock to output). Out of
 context the limits were the block RAM outputs of the stamp memory and the
 frame FIFO.
 
-The changes, from a55b837 to e4f743a:
+The changes, from a55b837 to b787737:
 
 - The shell's `async_fifo` now serves the host port as well. It took the
   frame discard, the written count and a refill from flops only
@@ -140,8 +140,9 @@ The changes, from a55b837 to e4f743a:
   stamped one transmit cycle (8 ns) later than before.
 - The command check gained a GROUP state between CLASSIFY and CHECK. The
   length compares run behind registered floors, the broadcast and station
-  compares are registered as 24-bit halves, and the word count tests are
-  registered apart. A command takes one more transmit cycle.
+  compares are registered as 24-bit halves and the station IP compares as
+  16-bit halves, and the word count tests are registered apart. A command
+  takes one more transmit cycle.
 
 ```sh
 make -f syn/units/eth.mk -j2 BUILD_DIR=...
@@ -149,21 +150,24 @@ make -f syn/units/eth.mk -j2 BUILD_DIR=...
 
 MHz against 167 for both Ethernet clocks. Before is 26ffa71 (the host port
 files of d8e9026, the same figures as the section above), after is
-e4f743a.
+b787737.
 
 | Seed | `clk_eth_tx` before | `clk_eth_tx` after | `rgmii_rxc` before | `rgmii_rxc` after | `clk_core` after |
 |---|---|---|---|---|---|
-| 1 | 177.49 | 202.18 | 189.68 | 193.35 | 147.30 |
-| 2 | 163.05, miss | 172.89 | 186.60 | 189.25 | 151.58 |
-| 3 | 159.03, miss | 190.11 | 194.06 | 187.51 | 147.62 |
-| 4 | 173.04 | 191.72 | 179.89 | 189.29 | 163.40 |
+| 1 | 177.49 | 199.64 | 189.68 | 176.09 | 160.46 |
+| 2 | 163.05, miss | 208.64 | 186.60 | 175.16 | 147.67 |
+| 3 | 159.03, miss | 187.65 | 194.06 | 183.62 | 139.80 |
+| 4 | 173.04 | 181.46 | 179.89 | 175.19 | 149.72 |
 
-Every seed meets every clock. The worst `clk_eth_tx` paths after run
-within the command's frame state machine (4.95 to 5.78 ns on seeds 1, 2
-and 4) and within the frame FIFO's read side (5.26 ns on seed 3). The
-worst `rgmii_rxc` paths run from the receive MAC into the frame FIFO's
-write side (5.17 to 5.33 ns). Use went from 3,056 to 2,601
-LUT4, from 3,344 to 3,316 flops and from 7 to 14 DP16KD, with the 128 LUT
+Every seed meets every clock, `clk_eth_tx` by 8.7% or more and
+`rgmii_rxc` by 4.9% or more. The receive side did not change apart from
+the shared FIFO's write side, and its figures move with the placement of
+the rest (187.51 to 193.35 MHz at e4f743a). The worst `clk_eth_tx` paths
+after run within the command's frame state machine (4.79 to 5.51 ns on
+seeds 1, 2 and 4) and within the frame FIFO's read side (5.33 ns on seed
+3). The worst `rgmii_rxc` paths run within the receive MAC or from it into
+the frame FIFO's write side (5.45 to 5.71 ns). Use went from 3,056 to 2,594
+LUT4, from 3,344 to 3,318 flops and from 7 to 14 DP16KD, with the 128 LUT
 RAM cells of the reply memory gone. The frame FIFO takes three 4-bit
 blocks, the record FIFO eight 18-bit blocks with their output registers
 where four 36-bit blocks served before, and the reply memory two.
@@ -178,12 +182,15 @@ seeds scatter:
 | and the GROUP state, 5248a44 | 168.61 | 160.90 | 167.81 | 170.13 |
 | and the address halves (working tree) | 177.90 | 176.06 | 151.88 | 169.92 |
 | and the arrival a cycle ahead, e4f743a | 202.18 | 172.89 | 190.11 | 191.72 |
+| and the station IP halves, b787737 | 199.64 | 208.64 | 187.65 | 181.46 |
 
 At 5248a44 seeds 2 and 3 were limited by the arrival compare into the
 waiting count's two adders and seed 1 by the station address compare. The
 address halves removed the second, and the arrival compare into the one
 adder still limited seed 3 (6.58 ns) until the last step moved the compare
-a cycle ahead.
+a cycle ahead. The station IP halves follow the full-size run of 5248a44
+(`runs/full-size-pnr.md`, tenth run), whose worst `clk_eth_tx` path was
+the 32-bit `ip_for_station` compare.
 
 `tests/tb_top/run.sh ci_ethernet ci` (`PARALLEL=2`) passes at e4f743a
 with 67 and 104 checks, and both logs equal those of the release's
