@@ -193,7 +193,7 @@ a cycle ahead. The station IP halves follow the full-size run of 5248a44
 the 32-bit `ip_for_station` compare.
 
 `tests/tb_top/run.sh ci_ethernet ci` (`PARALLEL=2`) passes at e4f743a
-with 67 and 104 checks, and both logs equal those of the release's
+and again at b787737 with 67 and 104 checks, and both logs equal those of the release's
 coverage run of the same scenarios (29df4c5) in every record, eject, gap,
 trace entry, counter, command status and frame and datagram count. Only
 the times of the two Ethernet reset checks moved, from 126 and 120 ns to
