@@ -263,8 +263,10 @@ gray pointer below the source period, so the destination cannot take bits
 of two different pointer values (design review finding R14).
 
 FIFO words cross through a block RAM whose write port runs on the source
-clock and whose read port runs on the destination clock (DP16KD, 36-bit
-ports in the memory bridge and record FIFOs). No routed path joins a source
+clock and whose read port runs on the destination clock (DP16KD, 18-bit
+ports with the block's output register in the request, frame and record
+FIFOs, 36-bit ports in the response FIFO). All four FIFOs are one design,
+``async_fifo``. No routed path joins a source
 flop to a destination flop there. A word is read only after the gray write
 pointer that covers it has passed both synchronizer flops of the
 destination, so the pointer crossing bounds the word. A LUT RAM written on
@@ -392,15 +394,15 @@ the check.
    * - Ethernet receive
      - Ethernet transmit
      - gray pointer, 13 bits
-     - ``host.frame_fifo.write_gray``
-     - ``write_ptr_sync.meta``
+     - ``host.frame_fifo.published_gray``
+     - ``write_gray_meta``
      - 8 ns
    * - Ethernet receive
      - Ethernet transmit
      - memory, frame bytes
      - ``host.frame_fifo.storage`` write port
      - read port on ``clk_eth_tx``
-     - under ``write_gray``
+     - under ``published_gray``
    * - Ethernet receive
      - Ethernet transmit
      - toggle
@@ -411,7 +413,7 @@ the check.
      - Ethernet receive
      - gray pointer, 13 bits
      - ``host.frame_fifo.read_gray``
-     - ``read_ptr_sync.meta``
+     - ``read_gray_meta``
      - 8 ns
    * - Ethernet transmit
      - Ethernet receive
@@ -422,15 +424,15 @@ the check.
    * - core
      - Ethernet transmit
      - gray pointer, 10 bits
-     - ``host.record_fifo.write_gray``
-     - ``write_ptr_sync.meta``
+     - ``host.record_fifo.published_gray``
+     - ``write_gray_meta``
      - 8 ns
    * - core
      - Ethernet transmit
      - memory, decision records
      - ``host.record_fifo.storage`` write port
      - read port on ``clk_eth_tx``
-     - under ``write_gray``
+     - under ``published_gray``
    * - core
      - Ethernet transmit
      - toggle, acknowledge
@@ -459,7 +461,7 @@ the check.
      - core
      - gray pointer, 10 bits
      - ``host.record_fifo.read_gray``
-     - ``read_ptr_sync.meta``
+     - ``read_gray_meta``
      - 8 ns
    * - Ethernet transmit
      - core
@@ -724,8 +726,20 @@ the data sheets of the fitted PHY and of the FPGA.
    * - PHY output valid before and after each ``rgmii_rxc`` edge, receive
        delay on
      - 1.2 ns, 1.2 ns (assumed)
-   * - IDDRX1F setup and hold at the pins, clock on a PCLK pin
-     - 0.5 ns, 0.5 ns (assumed)
+   * - ``rgmii_rxd`` and ``rgmii_rx_ctl`` pad to the input of the I/O cell's
+       delay, the delay itself not counted
+     - 0.10 ns (routed)
+   * - ``rgmii_rxc`` pad to the global buffer (DCCA)
+     - 0.25 ns (routed)
+   * - global buffer and global network up to the branch wire of each
+       receive I/O cell
+     - 2.0 ns (assumed)
+   * - branch wire to the IDDRX1F clock input
+     - 0.10 ns (routed)
+   * - input delay of one DELAYG tap
+     - 25 ps (assumed)
+   * - IDDRX1F setup and hold at the cell
+     - 0.2 ns, 0.2 ns (assumed)
 
 In the transmit direction the data changes at each edge of ``clk_eth_tx``,
 and ``rgmii_txc`` changes 2.0 ns later. At the PHY pins the clock can move
@@ -735,19 +749,52 @@ hold, which leaves 0.6 ns and 0.4 ns of margin against its 1.0 ns.
 
 In the receive direction the PHY centres ``rgmii_rxc`` in each bit. After
 the board skew the data is valid 1.2 − 0.1 = 1.1 ns before and after each
-edge at the FPGA pins, which leaves 0.6 ns of setup and of hold margin
-against the IDDRX1F window.
+edge at the FPGA pins. Inside the FPGA the clock reaches the IDDRX1F cells
+0.25 + 2.0 + 0.10 = 2.35 ns after its pin and the data reaches the delay
+0.10 ns after its pin, so without a delay the capture edge would fall
+2.25 ns late, with 3.15 ns of setup and −1.35 ns of hold against the cell's
+0.2 ns. Every receive data and control pin is therefore delayed in its own
+I/O cell by a DELAYG of 90 taps (``DELAY_TAPS`` of ``eth_rgmii_rx``),
+90 × 25 ps = 2.25 ns. That puts the capture edge back in the middle of the
+bit and leaves 1.1 − 0.2 = 0.9 ns of setup and of hold margin, which also
+absorbs an error of up to 0.9 ns either way in the assumed insertion delay
+or tap size. If the data sheet gives an insertion delay t for the global
+buffer and network, you set ``DELAY_TAPS`` to (t + 0.25 ns) / 25 ps,
+rounded.
+
+The routed figures come from a full-size routed design of 5248a44 (seed 1,
+``make -C syn/top pnr SEED=1``, the pins delayed by 92 taps) and from the
+routed designs of release 1.0 (29df4c5, no delay), read inside nextpnr by
+``syn/top/rx_delays.py``:
+
+.. code-block:: sh
+
+   nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+     --json build/top/pnr_seed1/levanter_top_routed.json \
+     --lpf constraints/levanter.lpf --no-place --no-route \
+     --run syn/top/rx_delays.py
+
+It sums the pip delays of each routed net from the pad to the I/O cell pin.
+With the delay in place each of the five data and control pins reaches the
+delay input over two pips (0.100 ns). Without it, in the release, each
+reached the IDDRX1F input over one pip (0.050 ns). In both designs the
+``rgmii_rxc`` pad reaches the DCCA input over five pips (0.250 ns) and
+each of the five IDDRX1F clock inputs is two pips (0.100 ns) from its
+branch wire. Seeds 3 and 4 of the release give the same figures as seed 1,
+because every one of these routes is a dedicated wire of the fixed pins.
+The configuration of the 5248a44 run holds ``DELAY.DEL_VALUE`` 92 in the
+five receive I/O cells, which was derived from the release's 0.050 ns
+before the delay's own route was known, and the 90 taps above replace it.
+On a routed design without the RGMII pins the script fails, as it must.
 
 The budget relies on the following:
 
-- The IDDRX1F window is the FPGA's at-pin figure for a centred DDR input
-  whose clock arrives on a PCLK pin. Such a window holds only while the
-  delay from the pin to the capture flop matches on the clock and the data.
-  The clock to the I/O cells passes the global network, the data does not,
-  and the receive pins have no input delay cell to match them. nextpnr
-  reports no pin-to-register timing, so no run has measured this skew, and
-  the receive margin is not established until it is taken from the data
-  sheet or measured.
+- nextpnr gives the global network no delay (its timing report and its
+  net delay both show 0 ns from the DCCA to the I/O cells, and it keeps
+  the spine and branch wires without their pips) and does not model the
+  DELAYG either. The insertion delay and the tap size are therefore
+  assumed, and the receive margin rests on them until the data sheet or a
+  measurement on the board replaces them.
 - The PHY straps select the receive delay on and the transmit delay off.
   If the fitted PHY adds its own transmit delay, you set ``SHIFTED_CLOCK``
   of ``eth_rgmii_tx`` to 0, so that ``rgmii_txc`` leaves on ``clk_eth_tx``
@@ -763,7 +810,9 @@ The budget relies on the following:
   ``make -C syn/top synth``, written by ``nextpnr-ecp5 --85k --package
   CABGA381 --speed 8 --pack-only --json build/top/synth/levanter_top.json
   --lpf constraints/levanter.lpf --write packed.json`` and checked by
-  ``python3 syn/units/eth_iologic.py packed.json``.
+  ``python3 syn/units/eth_iologic.py packed.json``. The routed netlist of
+  5248a44, with the receive delays packed into the same I/O cells, passes
+  all eleven as well.
 
 MDC runs at 125 MHz / 64 (1.95 MHz). The host port changes MDIO 256 ns
 before each rising edge of MDC and holds it 256 ns after. It samples a bit

@@ -11,12 +11,15 @@ SEEDS ?= 1 2 3 4
 # the options of the full build
 SYNTH_OPTIONS ?= -abc9 -nowidelut
 
+# ram_2rw.sv carries the block RAM interface for read_slang
 RTL := $(addprefix $(ROOT)/rtl/, \
   wrappers/ecp5/ram_1r1w.sv \
+  wrappers/ecp5/ram_2rw.sv \
   shell/reset_sync.sv \
   shell/eth/eth_pkg.sv \
   shell/eth/eth_sync.sv \
-  shell/eth/eth_async_fifo.sv \
+  shell/async_fifo.sv \
+  shell/fifo_ram.sv \
   shell/eth/eth_rgmii_rx.sv \
   shell/eth/eth_rgmii_tx.sv \
   shell/eth/eth_rx_mac.sv \
@@ -35,12 +38,15 @@ all: $(ROUTES)
 synth: $(BUILD)/host_port.json
 
 # Flatten the stand-in DDR cells into the host port and drop their modules,
-# so that synth_ecp5 can load the cell library without a name clash.
-$(BUILD)/host_port.json: $(RTL) $(UNITS)/eth_ddr_standin.v $(lastword $(MAKEFILE_LIST))
+# so that synth_ecp5 can load the cell library without a name clash. The
+# input delay's simulation model passes its input through, so it serves as
+# the delay's stand-in.
+$(BUILD)/host_port.json: $(RTL) $(UNITS)/eth_ddr_standin.v $(ROOT)/tests/sim_primitives/DELAYG.v \
+  $(lastword $(MAKEFILE_LIST))
 	mkdir -p $(BUILD)
 	@echo "eth: synthesis, log in $(BUILD)/yosys.log"
-	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_verilog $(UNITS)/eth_ddr_standin.v; \
-	  read_slang --top host_port $(RTL); hierarchy -check -top host_port; \
+	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_slang --top host_port $(UNITS)/eth_ddr_standin.v $(ROOT)/tests/sim_primitives/DELAYG.v $(RTL); \
+	  hierarchy -check -top host_port; \
 	  flatten; hierarchy -top host_port; \
 	  synth_ecp5 -top host_port $(SYNTH_OPTIONS) -json $@; tee -o $(BUILD)/utilization.txt stat"
 

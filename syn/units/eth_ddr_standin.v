@@ -37,3 +37,4 @@ module ODDRX1F (
 
   assign Q = first ^ second;
 endmodule
+

@@ -68,7 +68,7 @@ module eth_command (
   localparam int PULSE_CYCLES = 125;
 
   typedef enum logic [3:0] {
-    IDLE, HEADER, CLASSIFY, CHECK, DECODE, EXEC, FETCH, ACCESS, WAIT, REPLY, SKIP
+    IDLE, HEADER, CLASSIFY, GROUP, CHECK, DECODE, EXEC, FETCH, ACCESS, WAIT, REPLY, SKIP
   } state_t;
 
   state_t        state;
@@ -129,30 +129,40 @@ module eth_command (
   assign cmd_address    = header[TOP-8*50 -: 32];
   assign cmd_count      = header[TOP-8*54 -: 32];
 
-  // Frame classification. CLASSIFY registers each header check, and CHECK combines them,
-  // so that no compare feeds another in the same cycle.
+  // Frame classification. CLASSIFY registers each header check, GROUP combines them by
+  // protocol layer, and CHECK registers the verdicts, so that no compare feeds another in
+  // the same cycle. The header does not change from CLASSIFY to DECODE.
   logic is_arp, is_dropped, is_malformed, is_subscribe, is_commit, is_access;
   logic arp_request, ip_mine, ip_bad, udp_command, command_frame, command_bad;
+  logic arp_held, ip_mine_held, ip_bad_held, udp_command_held, command_bad_held;
+  logic [15:0] length_floor, write_floor;
   logic to_broadcast, to_station, arp_type, arp_fields, arp_for_station;
+  logic broadcast_high, broadcast_low, station_high, station_low;
+  logic arp_ip_high, arp_ip_low, ip_high, ip_low;
   logic ip_type, ip_version_4, ip_for_station, ip_options, checksum_good, ip_fragmented;
   logic lengths_bad, udp_protocol, command_port, udp_short;
   logic magic_bad, opcode_bad, word_opcode, word_bad, write_opcode, write_short;
+  logic count_zero, count_large, address_unaligned;
   logic subscribe_opcode, commit_opcode;
 
   always_ff @(posedge clk)
     if (state == CLASSIFY) begin
-      to_broadcast     <= dst_mac == '1;
-      to_station       <= dst_mac == mac_address;
+      broadcast_high   <= dst_mac[47:24] == '1;
+      broadcast_low    <= dst_mac[23:0] == '1;
+      station_high     <= dst_mac[47:24] == mac_address[47:24];
+      station_low      <= dst_mac[23:0] == mac_address[23:0];
       arp_type         <= ethertype == 16'h0806;
       arp_fields       <= header[TOP-8*14 -: 64] == 64'h0001_0800_0604_0001;
-      arp_for_station  <= arp_target_ip == ip_address;
+      arp_ip_high      <= arp_target_ip[31:16] == ip_address[31:16];
+      arp_ip_low       <= arp_target_ip[15:0] == ip_address[15:0];
 
       ip_type          <= ethertype == 16'h0800;
       ip_version_4     <= ip_version[7:4] == 4'd4;
-      ip_for_station   <= dst_ip == ip_address;
+      ip_high          <= dst_ip[31:16] == ip_address[31:16];
+      ip_low           <= dst_ip[15:0] == ip_address[15:0];
       ip_options       <= ip_version[3:0] != 4'd5;
       ip_fragmented    <= ip_fragment != 14'd0;
-      lengths_bad      <= ip_length < udp_length + 16'd20;
+      length_floor     <= udp_length + 16'd20;
 
       // The end-around sum is 16'hFFFF exactly when the low 16 bits equal 16'hFFFF less the
       // carries, which needs no adder because the carries stay below 16.
@@ -165,12 +175,31 @@ module eth_command (
       magic_bad        <= cmd_magic != COMMAND_MAGIC;
       opcode_bad       <= cmd_opcode == 8'd0 || cmd_opcode > OP_COMMIT;
       word_opcode      <= cmd_opcode == OP_READ || cmd_opcode == OP_WRITE;
-      word_bad         <= cmd_count == 32'd0 || cmd_count > 32'd256 || cmd_address[1:0] != 2'b00;
+      count_zero       <= cmd_count == 32'd0;
+      count_large      <= cmd_count > 32'd256;
       write_opcode     <= cmd_opcode == OP_WRITE;
       subscribe_opcode <= cmd_opcode == OP_SUBSCRIBE;
       commit_opcode    <= cmd_opcode == OP_COMMIT;
-      // Only the low count bits enter write_short, because a larger count is malformed anyway.
-      write_short      <= udp_length < 16'd24 + {5'h0, cmd_count[8:0], 2'b00};
+      // Only the low count bits enter write_floor, because a larger count is malformed anyway.
+      write_floor      <= 16'd24 + {5'h0, cmd_count[8:0], 2'b00};
+    end
+
+  // length compares, address halves and layer verdicts
+  assign to_broadcast      = broadcast_high && broadcast_low;
+  assign to_station        = station_high && station_low;
+  assign arp_for_station   = arp_ip_high && arp_ip_low;
+  assign ip_for_station    = ip_high && ip_low;
+  assign lengths_bad       = ip_length < length_floor;
+  assign write_short       = udp_length < write_floor;
+  assign address_unaligned = cmd_address[1:0] != 2'b00;
+
+  always_ff @(posedge clk)
+    if (state == GROUP) begin
+      arp_held         <= arp_request;
+      ip_mine_held     <= ip_mine;
+      ip_bad_held      <= ip_bad;
+      udp_command_held <= udp_command;
+      command_bad_held <= command_bad;
     end
 
   // verdicts, registered in CHECK as the branch that DECODE takes
@@ -178,8 +207,9 @@ module eth_command (
   assign ip_mine     = ip_type && to_station && ip_version_4 && ip_for_station;
   assign ip_bad      = ip_options || !checksum_good || ip_fragmented || lengths_bad;
   assign udp_command = udp_protocol && command_port;
+  assign word_bad    = count_zero || count_large || address_unaligned;
 
-  assign command_frame = !arp_request && ip_mine && !ip_bad && udp_command && !udp_short;
+  assign command_frame = !arp_held && ip_mine_held && !ip_bad_held && udp_command_held && !udp_short;
   assign command_bad   = magic_bad || opcode_bad || (word_opcode && word_bad)
                       || (write_opcode && write_short);
 
@@ -345,15 +375,18 @@ module eth_command (
         end
 
         CLASSIFY:
+          state <= GROUP;
+
+        GROUP:
           state <= CHECK;
 
         CHECK: begin
-          is_arp       <= arp_request;
-          is_dropped   <= !arp_request && ip_mine && (ip_bad || (udp_command && udp_short));
-          is_malformed <= command_frame && command_bad;
-          is_subscribe <= command_frame && !command_bad && subscribe_opcode;
-          is_commit    <= command_frame && !command_bad && commit_opcode;
-          is_access    <= command_frame && !command_bad && !subscribe_opcode && !commit_opcode;
+          is_arp       <= arp_held;
+          is_dropped   <= !arp_held && ip_mine_held && (ip_bad_held || (udp_command_held && udp_short));
+          is_malformed <= command_frame && command_bad_held;
+          is_subscribe <= command_frame && !command_bad_held && subscribe_opcode;
+          is_commit    <= command_frame && !command_bad_held && commit_opcode;
+          is_access    <= command_frame && !command_bad_held && !subscribe_opcode && !commit_opcode;
           state        <= DECODE;
         end
 
