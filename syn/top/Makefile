@@ -149,7 +149,7 @@ hold-canary:
 	python3 timing_report.py --expect-hold $(CANARY)/nextpnr.log $(CANARY)/version.txt $(CANARY)/exit_code
 
 # memory port testbench, in Icarus and in Verilator
-MEMORY_TB := $(ROOT)/tests/shell/memory_tb.sv $(ROOT)/tests/shell/sdram_model.sv \
+MEMORY_TB := $(ROOT)/tests/shell/memory_tb.sv $(ROOT)/tests/models/sdram_model.sv \
   $(ROOT)/rtl/shell/reset_sync.sv $(ROOT)/rtl/shell/async_fifo.sv $(ROOT)/rtl/shell/fifo_ram.sv \
   $(ROOT)/rtl/shell/memory_bridge.sv $(ROOT)/rtl/shell/sdram_controller.sv \
   $(ROOT)/rtl/shell/sdram_pads.sv $(ROOT)/rtl/wrappers/ecp5/ram_1r1w.sv $(SIM_PRIMITIVES)

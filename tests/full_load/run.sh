@@ -46,7 +46,7 @@ primitives="tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v tests/
 [ -f tests/sim_primitives/DP16KD.v ] && primitives="$primitives tests/sim_primitives/DP16KD.v"
 mkdir -p "$build/include"
 : >"$build/include/cells_io.vh"
-includes="-I$build/include -I/usr/local/share/yosys/ecp5"
+includes="-I$build/include -I/usr/local/share/yosys/ecp5 -Itests/models"
 
 note "building the testbench with Verilator, $jobs jobs"
 start=$SECONDS

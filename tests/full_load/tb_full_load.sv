@@ -2,84 +2,9 @@
 `timescale 1ns / 1ps
 module tb_full_load;
 
-  // pins
-  wire        link_clk;
-  wire [1:0]  link_data;
-  wire        link_frame;
-  wire        eject;
-  wire        sdram_clk;
-  wire        sdram_cke;
-  wire        sdram_cs_n;
-  wire        sdram_ras_n;
-  wire        sdram_cas_n;
-  wire        sdram_we_n;
-  wire [1:0]  sdram_ba;
-  wire [11:0] sdram_a;
-  wire [3:0]  sdram_dqm;
-  wire [31:0] sdram_dq;
-  wire        rgmii_rxc;
-  wire        rgmii_rx_ctl;
-  wire [3:0]  rgmii_rxd;
-  wire        rgmii_txc;
-  wire        rgmii_tx_ctl;
-  wire [3:0]  rgmii_txd;
-  wire        mdc;
-  wire        mdio;
-  wire        phy_reset_n;
-  logic       clk_ref_ur = 1'b0;
-  logic       clk_ref_ul = 1'b0;
-  logic       reset_button_n = 1'b0;
-  wire  [3:0] led;
-
-  levanter_top dut (.*);
-
-  sensor_model sensor (
-    .link_clk   (link_clk),
-    .link_data  (link_data),
-    .link_frame (link_frame)
-  );
-
-  rgmii_host host (
-    .rgmii_rxc    (rgmii_rxc),
-    .rgmii_rx_ctl (rgmii_rx_ctl),
-    .rgmii_rxd    (rgmii_rxd),
-    .rgmii_txc    (rgmii_txc),
-    .rgmii_tx_ctl (rgmii_tx_ctl),
-    .rgmii_txd    (rgmii_txd)
-  );
-
-  wire [31:0] sdram_dq_part;
-
-  sdram_board board (
-    .fpga_dq     (sdram_dq),
-    .part_dq     (sdram_dq_part),
-    .fpga_drives (!dut.sdram_io.data_pins[0].tristate),
-    .part_value  (sdram.dq_value),
-    .part_enable (sdram.dq_enable)
-  );
-
-  sdram_model sdram (
-    .clk   (sdram_clk),
-    .cke   (sdram_cke),
-    .cs_n  (sdram_cs_n),
-    .ras_n (sdram_ras_n),
-    .cas_n (sdram_cas_n),
-    .we_n  (sdram_we_n),
-    .ba    (sdram_ba),
-    .a     (sdram_a),
-    .dqm   (sdram_dqm),
-    .dq    (sdram_dq_part)
-  );
-
-  eject_decoder ejects (.eject(eject));
+  `include "board_harness.svh"
 
   full_load_probes probes ();
-
-  pullup (mdio);
-
-  // board reference clocks, 25 MHz
-  always #20 clk_ref_ur = !clk_ref_ur;
-  always #20.0005 clk_ref_ul = !clk_ref_ul;
 
   // ------------------------------------------------------------------
   // checks of the read_filter boundary

@@ -10,8 +10,6 @@ module memory_tb #(
   int     load_run = 0;
   real    core_period = 20.003;
   real    mem_period = 7.5;
-  real    out_delay = 5.0;
-  real    back_delay = 0.5;
 
   logic clk_core = 0;
   logic clk_mem = 0;
@@ -21,7 +19,6 @@ module memory_tb #(
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("requests=%d", requests)) ;
     if ($value$plusargs("load=%d", load_run)) ;
-    if ($value$plusargs("out_delay=%f", out_delay)) ;
   end
 
   always #(core_period / 2.0) clk_core = ~clk_core;
@@ -123,48 +120,19 @@ module memory_tb #(
     .*
   );
 
-  // Board delays, out_delay being the pad register's clock to pad plus the
-  // flight. Every output changes at most once per memory cycle, so a delayed
-  // assignment carries it. The clock is delayed by a half period less and
-  // inverted instead, because its edges come closer than the delay.
-  logic        board_clk = 0;
-  logic        board_cke = 0;
-  logic [3:0]  board_command = 4'b1111;
-  logic [1:0]  board_ba = '0;
-  logic [11:0] board_a = '0;
-  logic [3:0]  board_dqm = '0;
-  logic [31:0] board_dq = '0;
-  logic [31:0] model_dq;
-  logic        model_drive;
-  logic [31:0] back_dq = 'x;
-  logic        back_drive = 0;
-
-  always @(sdram_clk) board_clk <= #(out_delay - mem_period / 2.0) !sdram_clk;
-  always @(sdram_cke) board_cke <= #(out_delay) sdram_cke;
-  always @(sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n)
-    board_command <= #(out_delay) {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n};
-  always @(sdram_ba)  board_ba  <= #(out_delay) sdram_ba;
-  always @(sdram_a)   board_a   <= #(out_delay) sdram_a;
-  always @(sdram_dqm) board_dqm <= #(out_delay) sdram_dqm;
-  always @(sdram_dq)  board_dq  <= #(out_delay) sdram_dq;
-  always @(model_dq)    back_dq    <= #(back_delay) model_dq;
-  always @(model_drive) back_drive <= #(back_delay) model_drive;
-
-  assign sdram_dq = back_drive ? back_dq : 'z;
-
-  sdram_model model (
-    .clk (board_clk),
-    .cke (board_cke),
-    .cs_n (board_command[3]),
-    .ras_n (board_command[2]),
-    .cas_n (board_command[1]),
-    .we_n (board_command[0]),
-    .ba (board_ba),
-    .a (board_a),
-    .dqm (board_dqm),
-    .dq_in (board_dq),
-    .dq_out (model_dq),
-    .dq_drive (model_drive)
+  // SDRAM on the board, with its read window checked against clk_mem
+  sdram_model #(.POWER_UP(10000.0)) model (
+    .fpga_clk (clk_mem),
+    .clk      (sdram_clk),
+    .cke      (sdram_cke),
+    .cs_n     (sdram_cs_n),
+    .ras_n    (sdram_ras_n),
+    .cas_n    (sdram_cas_n),
+    .we_n     (sdram_we_n),
+    .ba       (sdram_ba),
+    .a        (sdram_a),
+    .dqm      (sdram_dqm),
+    .dq       (sdram_dq)
   );
 
   // reference contents of the test slots, 32 beats each, with a known mask per byte
@@ -438,8 +406,7 @@ module memory_tb #(
   endtask
 
   initial begin
-    $display("memory_tb: seed %0d, %0d requests, board delay %0.2f ns out, %0.2f ns back",
-             seed, requests, out_delay, back_delay);
+    $display("memory_tb: seed %0d, %0d requests", seed, requests);
     begin
       int state;
       state = seed;

@@ -10,7 +10,8 @@ command -v iverilog >/dev/null && command -v vvp >/dev/null && command -v yosys-
 rf_files="rtl/read_filter/rf_pkg.sv $(ls rtl/read_filter/*.sv | grep -v rf_pkg.sv)"
 shell_files="rtl/shell/reset_sync.sv rtl/shell/eth/eth_pkg.sv $(ls rtl/shell/*.sv rtl/shell/eth/*.sv | grep -v -e reset_sync.sv -e eth_pkg.sv)"
 sources="$rf_files rtl/wrappers/ecp5/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v tests/tb_top/ecp5_cells.sv \
-  tests/models/sensor_model.sv tests/models/rgmii_host.sv tests/models/sdram_model.sv tests/signoff/four_state_tb.sv"
+  tests/models/sensor_model.sv tests/models/rgmii_host.sv tests/models/sdram_model.sv tests/models/eject_decoder.sv \
+  tests/signoff/four_state_tb.sv"
 
 # take every primitive model that the top-level testbench takes
 for file in $(grep -o 'tests/sim_primitives/[A-Za-z0-9_]*\.v' tests/tb_top/run.sh | sort -u); do
@@ -25,7 +26,7 @@ run() {
   local name=$1 defines=$2
   rm -f "$build/$name.log"
   echo "four_state: building $name"
-  if ! iverilog -g2012 -s four_state_tb -o "$build/$name.vvp" -I"$build/include" -I"$(yosys-config --datdir)/ecp5" $defines $sources \
+  if ! iverilog -g2012 -s four_state_tb -o "$build/$name.vvp" -I"$build/include" -I"$(yosys-config --datdir)/ecp5" -Itests/models $defines $sources \
        >"$build/$name.build.log" 2>&1; then
     grep -v 'sorry: constant selects' "$build/$name.build.log" | head -20
     echo "four_state: $name build failed"; return 1

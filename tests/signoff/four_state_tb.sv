@@ -2,49 +2,7 @@
 `timescale 1ns / 1ps
 module four_state_tb;
 
-  wire        link_clk;
-  wire [1:0]  link_data;
-  wire        link_frame;
-  wire        eject;
-  wire        sdram_clk;
-  wire        sdram_cke;
-  wire        sdram_cs_n;
-  wire        sdram_ras_n;
-  wire        sdram_cas_n;
-  wire        sdram_we_n;
-  wire [1:0]  sdram_ba;
-  wire [11:0] sdram_a;
-  wire [3:0]  sdram_dqm;
-  wire [31:0] sdram_dq;
-  wire        rgmii_rxc;
-  wire        rgmii_rx_ctl;
-  wire [3:0]  rgmii_rxd;
-  wire        rgmii_txc;
-  wire        rgmii_tx_ctl;
-  wire [3:0]  rgmii_txd;
-  wire        mdc;
-  wire        mdio;
-  wire        phy_reset_n;
-  logic       clk_ref_ur = 1'b0;
-  logic       clk_ref_ul = 1'b0;
-  logic       reset_button_n = 1'b0;
-  wire  [3:0] led;
-
-  levanter_top dut (.*);
-
-  sensor_model sensor (.link_clk, .link_data, .link_frame);
-
-  rgmii_host host (.rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
-
-  sdram_model sdram (
-    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
-    .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq(sdram_dq)
-  );
-
-  pullup (mdio);
-
-  always #20 clk_ref_ur = !clk_ref_ur;
-  always #20.0005 clk_ref_ul = !clk_ref_ul;
+  `include "board_harness.svh"
 
   // pin groups and the reset that must have ended before each is checked
   wire        memory_live   = dut.rst_mem_n === 1'b1;

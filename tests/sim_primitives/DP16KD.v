@@ -1,12 +1,19 @@
-// True dual-port block RAM, simulation model
+// Block RAM model for the synthesized netlist
 `timescale 1ns / 1ps
+
+// The Yosys cell library gives DP16KD as a black box, and the model in
+// tests/sim_primitives takes one clock and one width only. This one takes
+// the port shapes that the Yosys block RAM mapping writes: widths 1 to 18
+// per port, the 36-bit pseudo dual-port shape with byte enables on ADA3:0,
+// either clock edge, INITVAL and the output register of REGMODE OUTREG. A
+// port that reads a word that the other port writes at the same time gets
+// the old word.
 module DP16KD (
   input  wire DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input  wire ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
   input  wire CEA, OCEA, CLKA, WEA, RSTA,
   input  wire CSA2, CSA1, CSA0,
   output wire DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
-
   input  wire DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
   input  wire ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0,
   input  wire CEB, OCEB, CLKB, WEB, RSTB,
@@ -23,149 +30,234 @@ module DP16KD (
   parameter CSDECODE_B = "0b000";
   parameter WRITEMODE_A = "NORMAL";
   parameter WRITEMODE_B = "NORMAL";
+  parameter CLKAMUX = "CLKA";
+  parameter CLKBMUX = "CLKB";
   parameter GSR = "ENABLED";
-
-  // address bits below the word address, per port width
-  localparam SHIFT_A = DATA_WIDTH_A == 18 ? 4 : DATA_WIDTH_A == 9 ? 3 : DATA_WIDTH_A == 4 ? 2 :
-                       DATA_WIDTH_A == 2 ? 1 : 0;
-  localparam SHIFT_B = DATA_WIDTH_B == 18 ? 4 : DATA_WIDTH_B == 9 ? 3 : DATA_WIDTH_B == 4 ? 2 :
-                       DATA_WIDTH_B == 2 ? 1 : 0;
+  parameter INIT_DATA = "STATIC";
+  parameter [319:0] INITVAL_00 = 320'h0, INITVAL_01 = 320'h0, INITVAL_02 = 320'h0, INITVAL_03 = 320'h0;
+  parameter [319:0] INITVAL_04 = 320'h0, INITVAL_05 = 320'h0, INITVAL_06 = 320'h0, INITVAL_07 = 320'h0;
+  parameter [319:0] INITVAL_08 = 320'h0, INITVAL_09 = 320'h0, INITVAL_0A = 320'h0, INITVAL_0B = 320'h0;
+  parameter [319:0] INITVAL_0C = 320'h0, INITVAL_0D = 320'h0, INITVAL_0E = 320'h0, INITVAL_0F = 320'h0;
+  parameter [319:0] INITVAL_10 = 320'h0, INITVAL_11 = 320'h0, INITVAL_12 = 320'h0, INITVAL_13 = 320'h0;
+  parameter [319:0] INITVAL_14 = 320'h0, INITVAL_15 = 320'h0, INITVAL_16 = 320'h0, INITVAL_17 = 320'h0;
+  parameter [319:0] INITVAL_18 = 320'h0, INITVAL_19 = 320'h0, INITVAL_1A = 320'h0, INITVAL_1B = 320'h0;
+  parameter [319:0] INITVAL_1C = 320'h0, INITVAL_1D = 320'h0, INITVAL_1E = 320'h0, INITVAL_1F = 320'h0;
+  parameter [319:0] INITVAL_20 = 320'h0, INITVAL_21 = 320'h0, INITVAL_22 = 320'h0, INITVAL_23 = 320'h0;
+  parameter [319:0] INITVAL_24 = 320'h0, INITVAL_25 = 320'h0, INITVAL_26 = 320'h0, INITVAL_27 = 320'h0;
+  parameter [319:0] INITVAL_28 = 320'h0, INITVAL_29 = 320'h0, INITVAL_2A = 320'h0, INITVAL_2B = 320'h0;
+  parameter [319:0] INITVAL_2C = 320'h0, INITVAL_2D = 320'h0, INITVAL_2E = 320'h0, INITVAL_2F = 320'h0;
+  parameter [319:0] INITVAL_30 = 320'h0, INITVAL_31 = 320'h0, INITVAL_32 = 320'h0, INITVAL_33 = 320'h0;
+  parameter [319:0] INITVAL_34 = 320'h0, INITVAL_35 = 320'h0, INITVAL_36 = 320'h0, INITVAL_37 = 320'h0;
+  parameter [319:0] INITVAL_38 = 320'h0, INITVAL_39 = 320'h0, INITVAL_3A = 320'h0, INITVAL_3B = 320'h0;
+  parameter [319:0] INITVAL_3C = 320'h0, INITVAL_3D = 320'h0, INITVAL_3E = 320'h0, INITVAL_3F = 320'h0;
 
   wire [17:0] dia = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
   wire [13:0] ada = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0};
-  wire [2:0]  csa = {CSA2, CSA1, CSA0};
   wire [17:0] dib = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9, DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
   wire [13:0] adb = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
-  wire [2:0]  csb = {CSB2, CSB1, CSB0};
-  reg  [17:0] doa;
-  reg  [17:0] dob;
-  reg  [17:0] doa_register;
-  reg  [17:0] dob_register;
 
-  // With REGMODE OUTREG the port drives its output register, loaded from the read latch by OCE.
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
-    REGMODE_A == "OUTREG" ? doa_register : doa;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
-    REGMODE_B == "OUTREG" ? dob_register : dob;
+  reg [17:0] doa = 18'd0;
+  reg [17:0] dob = 18'd0;
+  reg [35:0] wide = 36'd0;
+  reg [17:0] doa_register = 18'd0;
+  reg [17:0] dob_register = 18'd0;
+  reg [35:0] wide_register = 36'd0;
 
-  // The array starts cleared, as the default INITVAL loads it. Both ports
-  // must address it with one width, so a word index is the same on both.
-  reg [17:0] mem [0:16383];
-  integer i;
+  // With REGMODE OUTREG a port drives its output register, which OCE loads
+  // from the read latch. The 36-bit shape takes port B's mode for both.
+  wire [17:0] out_a = DATA_WIDTH_B == 36 ? (REGMODE_B == "OUTREG" ? wide_register[17:0] : wide[17:0])
+                                         : (REGMODE_A == "OUTREG" ? doa_register : doa);
+  wire [17:0] out_b = DATA_WIDTH_B == 36 ? (REGMODE_B == "OUTREG" ? wide_register[35:18] : wide[35:18])
+                                         : (REGMODE_B == "OUTREG" ? dob_register : dob);
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
 
+  // 2,048 bytes of eight data bits and a parity bit
+  reg [8:0] mem [0:2047];
+
+  // INITVAL row, 16 slots of 20 bits with an 18-bit word in each
+  function [319:0] initval(input [7:0] row);
+    case (row)
+      8'h00: initval = INITVAL_00;
+      8'h01: initval = INITVAL_01;
+      8'h02: initval = INITVAL_02;
+      8'h03: initval = INITVAL_03;
+      8'h04: initval = INITVAL_04;
+      8'h05: initval = INITVAL_05;
+      8'h06: initval = INITVAL_06;
+      8'h07: initval = INITVAL_07;
+      8'h08: initval = INITVAL_08;
+      8'h09: initval = INITVAL_09;
+      8'h0A: initval = INITVAL_0A;
+      8'h0B: initval = INITVAL_0B;
+      8'h0C: initval = INITVAL_0C;
+      8'h0D: initval = INITVAL_0D;
+      8'h0E: initval = INITVAL_0E;
+      8'h0F: initval = INITVAL_0F;
+      8'h10: initval = INITVAL_10;
+      8'h11: initval = INITVAL_11;
+      8'h12: initval = INITVAL_12;
+      8'h13: initval = INITVAL_13;
+      8'h14: initval = INITVAL_14;
+      8'h15: initval = INITVAL_15;
+      8'h16: initval = INITVAL_16;
+      8'h17: initval = INITVAL_17;
+      8'h18: initval = INITVAL_18;
+      8'h19: initval = INITVAL_19;
+      8'h1A: initval = INITVAL_1A;
+      8'h1B: initval = INITVAL_1B;
+      8'h1C: initval = INITVAL_1C;
+      8'h1D: initval = INITVAL_1D;
+      8'h1E: initval = INITVAL_1E;
+      8'h1F: initval = INITVAL_1F;
+      8'h20: initval = INITVAL_20;
+      8'h21: initval = INITVAL_21;
+      8'h22: initval = INITVAL_22;
+      8'h23: initval = INITVAL_23;
+      8'h24: initval = INITVAL_24;
+      8'h25: initval = INITVAL_25;
+      8'h26: initval = INITVAL_26;
+      8'h27: initval = INITVAL_27;
+      8'h28: initval = INITVAL_28;
+      8'h29: initval = INITVAL_29;
+      8'h2A: initval = INITVAL_2A;
+      8'h2B: initval = INITVAL_2B;
+      8'h2C: initval = INITVAL_2C;
+      8'h2D: initval = INITVAL_2D;
+      8'h2E: initval = INITVAL_2E;
+      8'h2F: initval = INITVAL_2F;
+      8'h30: initval = INITVAL_30;
+      8'h31: initval = INITVAL_31;
+      8'h32: initval = INITVAL_32;
+      8'h33: initval = INITVAL_33;
+      8'h34: initval = INITVAL_34;
+      8'h35: initval = INITVAL_35;
+      8'h36: initval = INITVAL_36;
+      8'h37: initval = INITVAL_37;
+      8'h38: initval = INITVAL_38;
+      8'h39: initval = INITVAL_39;
+      8'h3A: initval = INITVAL_3A;
+      8'h3B: initval = INITVAL_3B;
+      8'h3C: initval = INITVAL_3C;
+      8'h3D: initval = INITVAL_3D;
+      8'h3E: initval = INITVAL_3E;
+      8'h3F: initval = INITVAL_3F;
+      default: initval = 320'h0;
+    endcase
+  endfunction
+
+  integer row, slot;
+  reg [17:0] word;
   initial begin
-    for (i = 0; i < 16384; i = i + 1) mem[i] = 18'd0;
-    doa = 18'd0;
-    dob = 18'd0;
-    doa_register = 18'd0;
-    dob_register = 18'd0;
-    if (DATA_WIDTH_A != DATA_WIDTH_B || (DATA_WIDTH_A != 1 && DATA_WIDTH_A != 2 && DATA_WIDTH_A != 4 &&
-        DATA_WIDTH_A != 9 && DATA_WIDTH_A != 18))
-      $fatal(1, "DP16KD model: port widths %0d and %0d not supported", DATA_WIDTH_A, DATA_WIDTH_B);
-    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
-      $fatal(1, "DP16KD model: REGMODE %0s and %0s not supported", REGMODE_A, REGMODE_B);
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG")) begin
+      $display("DP16KD: REGMODE %0s and %0s not modelled", REGMODE_A, REGMODE_B);
+      $fatal(1);
+    end
+    if (!legal(DATA_WIDTH_A) || !legal(DATA_WIDTH_B) || (DATA_WIDTH_A == 36) != (DATA_WIDTH_B == 36)) begin
+      $display("DP16KD: port widths %0d and %0d not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+      $fatal(1);
+    end
+    for (row = 0; row < 64; row = row + 1)
+      for (slot = 0; slot < 16; slot = slot + 1) begin
+        word = initval(row[7:0]) >> (slot * 20);
+        mem[2 * (16 * row + slot)]     = word[8:0];
+        mem[2 * (16 * row + slot) + 1] = word[17:9];
+      end
   end
 
-  // chip select, CSDECODE "0bxyz" names CS2, CS1, CS0
-  wire a_selected = csa == {CSDECODE_A[23:16] == "1", CSDECODE_A[15:8] == "1", CSDECODE_A[7:0] == "1"};
-  wire b_selected = csb == {CSDECODE_B[23:16] == "1", CSDECODE_B[15:8] == "1", CSDECODE_B[7:0] == "1"};
+  function legal(input integer width);
+    legal = width == 1 || width == 2 || width == 4 || width == 9 || width == 18 || width == 36;
+  endfunction
 
-  // word address and write mask, byte enables on AD1:0 at width 18
-  wire [13:0] a_word = ada >> SHIFT_A;
-  wire [13:0] b_word = adb >> SHIFT_B;
-  wire [17:0] a_mask = DATA_WIDTH_A == 18 ? {{9{ada[1]}}, {9{ada[0]}}} : (18'd1 << DATA_WIDTH_A) - 18'd1;
-  wire [17:0] b_mask = DATA_WIDTH_B == 18 ? {{9{adb[1]}}, {9{adb[0]}}} : (18'd1 << DATA_WIDTH_B) - 18'd1;
+  function selected(input [2:0] select, input [39:0] decode);
+    selected = select == {decode[23:16] == "1", decode[15:8] == "1", decode[7:0] == "1"};
+  endfunction
 
-  // Step both ports on CLKA while the two clocks are one net. The first time
-  // they differ the ports split, and each then steps on its own clock. A
-  // split port no longer sees what the other port does at the same edge, so
-  // a read of a word that the other clock writes is not flagged.
-  reg split = 1'b0;
-
-  always @(CLKA or CLKB)
-    if (CLKA !== CLKB) split = 1'b1;
-
-  // Step both ports. A port reading a word that the other port writes in
-  // the same cycle gets unknown data, and two writes to one word leave it
-  // unknown, because the block gives no defined result for either.
-  reg        a_on, b_on, a_write, b_write, same_word, b_here;
-  reg [17:0] a_old, b_old, a_new, b_new;
-
-  always @(posedge CLKA) begin
-    b_here    = !split && CLKB === 1'b1;
-    a_on      = CEA && a_selected;
-    b_on      = b_here && CEB && b_selected;
-    a_write   = a_on && WEA;
-    b_write   = b_on && WEB;
-    same_word = a_word == b_word;
-    a_old     = mem[a_word];
-    b_old     = mem[b_word];
-    a_new     = (a_old & ~a_mask) | (dia & a_mask);
-    b_new     = (b_old & ~b_mask) | (dib & b_mask);
-
-    if (a_write && b_write && same_word) mem[a_word] <= 18'bx;
-    else begin
-      if (a_write) mem[a_word] <= a_new;
-      if (b_write) mem[b_word] <= b_new;
+  // read a word of the port width at a port address
+  function [35:0] read_word(input integer width, input [13:0] address);
+    integer bit_index;
+    begin
+      read_word = 36'd0;
+      case (width)
+        36: read_word = {mem[{address[13:5], 2'd3}], mem[{address[13:5], 2'd2}], mem[{address[13:5], 2'd1}],
+                         mem[{address[13:5], 2'd0}]};
+        18: read_word = {mem[{address[13:4], 1'b1}], mem[{address[13:4], 1'b0}]};
+        9:  read_word = mem[address[13:3]];
+        default: for (bit_index = 0; bit_index < width; bit_index = bit_index + 1)
+                   read_word[bit_index] = mem[((address & ~(width - 1)) + bit_index) >> 3][((address & ~(width - 1)) + bit_index) & 7];
+      endcase
     end
+  endfunction
 
-    if (RSTA && RESETMODE == "SYNC") doa_register <= 18'd0;
-    else if (OCEA)                   doa_register <= doa;
-
-    if (RSTA && RESETMODE == "SYNC") doa <= 18'd0;
-    else if (a_on) begin
-      if (!a_write)                        doa <= b_write && same_word ? 18'bx : a_old;
-      else if (WRITEMODE_A == "WRITETHROUGH")    doa <= a_new;
-      else if (WRITEMODE_A == "READBEFOREWRITE") doa <= a_old;
+  // write a word with its byte enables, which at widths 18 and 36 sit on the low address bits
+  task write_word(input integer width, input [13:0] address, input [35:0] data);
+    integer bit_index;
+    begin
+      case (width)
+        36: begin
+          if (address[0]) mem[{address[13:5], 2'd0}] <= data[8:0];
+          if (address[1]) mem[{address[13:5], 2'd1}] <= data[17:9];
+          if (address[2]) mem[{address[13:5], 2'd2}] <= data[26:18];
+          if (address[3]) mem[{address[13:5], 2'd3}] <= data[35:27];
+        end
+        18: begin
+          if (address[0]) mem[{address[13:4], 1'b0}] <= data[8:0];
+          if (address[1]) mem[{address[13:4], 1'b1}] <= data[17:9];
+        end
+        9: mem[address[13:3]] <= data[8:0];
+        default: for (bit_index = 0; bit_index < width; bit_index = bit_index + 1)
+                   mem[((address & ~(width - 1)) + bit_index) >> 3][((address & ~(width - 1)) + bit_index) & 7] <= data[bit_index];
+      endcase
     end
+  endtask
 
-    if (b_here) begin
-      if (RSTB && RESETMODE == "SYNC") dob_register <= 18'd0;
-      else if (OCEB)                   dob_register <= dob;
+  wire clock_a = CLKAMUX == "INV" ? !CLKA : CLKA;
+  wire clock_b = CLKBMUX == "INV" ? !CLKB : CLKB;
+  wire on_a    = CEA && selected({CSA2, CSA1, CSA0}, CSDECODE_A);
+  wire on_b    = CEB && selected({CSB2, CSB1, CSB0}, CSDECODE_B);
+  wire clear_a = RESETMODE == "ASYNC" && RSTA;
+  wire clear_b = RESETMODE == "ASYNC" && RSTB;
 
-      if (RSTB && RESETMODE == "SYNC") dob <= 18'd0;
-      else if (b_on) begin
-        if (!b_write)                        dob <= a_write && same_word ? 18'bx : b_old;
-        else if (WRITEMODE_B == "WRITETHROUGH")    dob <= b_new;
-        else if (WRITEMODE_B == "READBEFOREWRITE") dob <= b_old;
-      end
-    end
+  // port A, the write port of the 36-bit shape
+  always @(posedge clock_a or posedge clear_a) begin
+    if (!clear_a && on_a && WEA) write_word(DATA_WIDTH_A, ada, {dib, dia});
+    if (RSTA) doa_register <= 18'd0;
+    else if (OCEA) doa_register <= doa;
+    if (RSTA) doa <= 18'd0;
+    else if (on_a && !WEA) doa <= read_word(DATA_WIDTH_A, ada);
+    else if (on_a && WRITEMODE_A == "READBEFOREWRITE") doa <= read_word(DATA_WIDTH_A, ada);
+    else if (on_a && WRITEMODE_A == "WRITETHROUGH") doa <= merge(DATA_WIDTH_A, ada, read_word(DATA_WIDTH_A, ada), {dib, dia});
   end
 
-  // port B on its own clock
-  reg        b_alone_on, b_alone_write;
-  reg [17:0] b_alone_old, b_alone_new;
+  // port B, the read port of the 36-bit shape, which drives both outputs then
+  always @(posedge clock_b or posedge clear_b) begin
+    if (!clear_b && on_b && WEB && DATA_WIDTH_B != 36) write_word(DATA_WIDTH_B, adb, {18'd0, dib});
+    if (RSTB) begin
+      dob_register  <= 18'd0;
+      wide_register <= 36'd0;
+    end else if (OCEB) begin
+      dob_register  <= dob;
+      wide_register <= wide;
+    end
+    if (RSTB) begin
+      dob  <= 18'd0;
+      wide <= 36'd0;
+    end else if (DATA_WIDTH_B == 36) begin
+      if (on_b) wide <= read_word(36, adb);
+    end else if (on_b && !WEB) dob <= read_word(DATA_WIDTH_B, adb);
+    else if (on_b && WRITEMODE_B == "READBEFOREWRITE") dob <= read_word(DATA_WIDTH_B, adb);
+    else if (on_b && WRITEMODE_B == "WRITETHROUGH") dob <= merge(DATA_WIDTH_B, adb, read_word(DATA_WIDTH_B, adb), {18'd0, dib});
+  end
 
-  always @(posedge CLKB)
-    if (split || CLKA !== 1'b1) begin
-      b_alone_on    = CEB && b_selected;
-      b_alone_write = b_alone_on && WEB;
-      b_alone_old   = mem[b_word];
-      b_alone_new   = (b_alone_old & ~b_mask) | (dib & b_mask);
-
-      if (b_alone_write) mem[b_word] <= b_alone_new;
-
-      if (RSTB && RESETMODE == "SYNC") dob_register <= 18'd0;
-      else if (OCEB)                   dob_register <= dob;
-
-      if (RSTB && RESETMODE == "SYNC") dob <= 18'd0;
-      else if (b_alone_on) begin
-        if (!b_alone_write)                        dob <= b_alone_old;
-        else if (WRITEMODE_B == "WRITETHROUGH")    dob <= b_alone_new;
-        else if (WRITEMODE_B == "READBEFOREWRITE") dob <= b_alone_old;
+  // the word that a write leaves, for WRITETHROUGH
+  function [17:0] merge(input integer width, input [13:0] address, input [35:0] old, input [35:0] data);
+    begin
+      merge = data[17:0];
+      if (width == 18) begin
+        if (!address[0]) merge[8:0] = old[8:0];
+        if (!address[1]) merge[17:9] = old[17:9];
       end
     end
-
-  // asynchronous reset of the outputs
-  always @(posedge RSTA)
-    if (RESETMODE == "ASYNC") begin
-      doa          <= 18'd0;
-      doa_register <= 18'd0;
-    end
-  always @(posedge RSTB)
-    if (RESETMODE == "ASYNC") begin
-      dob          <= 18'd0;
-      dob_register <= 18'd0;
-    end
+  endfunction
 
 endmodule

@@ -31,7 +31,7 @@ if [ "${scenarios[0]}" = all ]; then
 elif [ "${scenarios[0]}" = ci_set ]; then
   scenarios=(ci_ethernet ci_core ci_memory ci_link ci resets)
 elif [ "${scenarios[0]}" = faults ]; then
-  scenarios=(fault_power_up_marker fault_replay_status fault_transmit_subscription fault_core_first_access
+  scenarios=(fault_sdram_late fault_power_up_marker fault_replay_status fault_transmit_subscription fault_core_first_access
              fault_receive_first_access fault_memory_reset_write fault_memory_first_request fault_link_first_row
              fault_link_monitor_blind)
 fi
@@ -60,7 +60,7 @@ wrappers=rtl/wrappers/${WRAPPERS:-ecp5}
 # reject. The testbench models BB itself.
 mkdir -p "$build/include"
 : >"$build/include/cells_io.vh"
-includes="-I$build/include -I/usr/local/share/yosys/ecp5"
+includes="-I$build/include -I/usr/local/share/yosys/ecp5 -Itests/models"
 
 note "building the testbench with $simulator"
 if [ "$simulator" = verilator ]; then
@@ -221,6 +221,11 @@ run_one() {
       # does before row 556, and the channel is enabled again before row 560
       run_scenario start_in_flight_disable tests/cases/wide.lvc 700 "case:--insert=556:control 1245 0 1" \
         "case:--insert=560:control 1245 1 1" stim:--at=556:start_in_flight_disable:$((1245 + 2048)) tb:+max_ms=100 ;;
+    fault_sdram_late)
+      # Read data 0.40 ns late, past the 0.36 ns read setup margin of the SDRAM timing budget. The first chunks
+      # are read from the SDRAM in about row 320.
+      run_scenario fault_sdram_late tests/cases/wide_fast.lvc 340 compare:--check=sdram tb:+sdram_late=0.40 \
+        tb:+max_ms=100 ;;
     resets|fault_*)
       # every domain reset alone on a short run, which the planted faults break one at a time
       local fault_options=()

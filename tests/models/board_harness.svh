@@ -1,0 +1,60 @@
+// Pins and board of levanter_top
+
+  // pins
+  wire        link_clk;
+  wire [1:0]  link_data;
+  wire        link_frame;
+  wire        eject;
+  wire        sdram_clk;
+  wire        sdram_cke;
+  wire        sdram_cs_n;
+  wire        sdram_ras_n;
+  wire        sdram_cas_n;
+  wire        sdram_we_n;
+  wire [1:0]  sdram_ba;
+  wire [11:0] sdram_a;
+  wire [3:0]  sdram_dqm;
+  wire [31:0] sdram_dq;
+  wire        rgmii_rxc;
+  wire        rgmii_rx_ctl;
+  wire [3:0]  rgmii_rxd;
+  wire        rgmii_txc;
+  wire        rgmii_tx_ctl;
+  wire [3:0]  rgmii_txd;
+  wire        mdc;
+  wire        mdio;
+  wire        phy_reset_n;
+  logic       clk_ref_ur = 1'b0;
+  logic       clk_ref_ul = 1'b0;
+  logic       reset_button_n = 1'b0;
+  wire  [3:0] led;
+
+  levanter_top dut (.*);
+
+  // board models
+  sensor_model sensor (.link_clk, .link_data, .link_frame);
+
+  rgmii_host host (.rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
+
+  // the read window is checked against the clock of the SDRAM pad registers
+  sdram_model sdram (
+    .fpga_clk (dut.clk_mem),
+    .clk      (sdram_clk),
+    .cke      (sdram_cke),
+    .cs_n     (sdram_cs_n),
+    .ras_n    (sdram_ras_n),
+    .cas_n    (sdram_cas_n),
+    .we_n     (sdram_we_n),
+    .ba       (sdram_ba),
+    .a        (sdram_a),
+    .dqm      (sdram_dqm),
+    .dq       (sdram_dq)
+  );
+
+  eject_decoder ejects (.eject);
+
+  pullup (mdio);
+
+  // board reference clocks, 25 MHz
+  always #20 clk_ref_ur = !clk_ref_ur;
+  always #20.0005 clk_ref_ul = !clk_ref_ul;
