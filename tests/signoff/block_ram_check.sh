@@ -42,10 +42,10 @@ run() {
 }
 
 status=0
-run model tests/signoff/DP16KD.v
+run model tests/sim_primitives/DP16KD.v
 case $? in 0) note "model matches the behavioural wrappers" ;; *) note "model FAILED"; status=1 ;; esac
-sed 's/if (address\[1\]) mem\[{address\[13:4\], 1.b1}\] <= data\[17:9\];//' tests/signoff/DP16KD.v >"$build/DP16KD_planted.v"
-cmp -s tests/signoff/DP16KD.v "$build/DP16KD_planted.v" && { note "the planted fault could not be made"; status=1; }
+sed 's/if (address\[1\]) mem\[{address\[13:4\], 1.b1}\] <= data\[17:9\];//' tests/sim_primitives/DP16KD.v >"$build/DP16KD_planted.v"
+cmp -s tests/sim_primitives/DP16KD.v "$build/DP16KD_planted.v" && { note "the planted fault could not be made"; status=1; }
 run planted "$build/DP16KD_planted.v"
 case $? in 1) note "planted fault caught" ;; *) note "planted fault NOT caught"; status=1 ;; esac
 [ $status -eq 0 ] && note "PASS" || note "FAILED"

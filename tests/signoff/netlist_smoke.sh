@@ -62,12 +62,12 @@ lvmodel=$build_root/tb/model/lvmodel
 # models for the block RAM, PLL, DDR cells and multiplier, which Yosys
 # gives as black boxes only
 binary=$build/obj/netlist_tb
-if [ ! -x "$binary" ] || [ "$netlist" -nt "$binary" ] || [ -n "$(find tests/signoff tests/models tests/sim_primitives -newer "$binary" -name '*.*v')" ]; then
+if [ ! -x "$binary" ] || [ "$netlist" -nt "$binary" ] || [ -n "$(find tests/signoff tests/models tests/sim_primitives -newer "$binary" -name '*.*v*')" ]; then
   note "building the netlist testbench with Verilator, $jobs jobs"
   start=$SECONDS
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "$jobs" \
        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" --top-module netlist_tb -Mdir "$build/obj" -o netlist_tb \
-       -DNO_INCLUDES "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" tests/signoff/netlist_cells.v tests/signoff/DP16KD.v tests/signoff/MULT18X18D.v \
+       -DNO_INCLUDES -Itests/models "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" tests/signoff/netlist_cells.v tests/sim_primitives/DP16KD.v tests/signoff/MULT18X18D.v \
        tests/sim_primitives/EHXPLLL.v tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v "$netlist" \
        tests/models/sensor_model.sv tests/models/rgmii_host.sv tests/models/sdram_model.sv tests/models/eject_decoder.sv \
        tests/signoff/netlist_tb.sv >"$build/build.log" 2>&1; then

@@ -1,13 +1,15 @@
-// Block RAM model for the synthesized netlist
+// Block RAM simulation model
 `timescale 1ns / 1ps
 
-// The Yosys cell library gives DP16KD as a black box, and the model in
-// tests/sim_primitives takes one clock and one width only. This one takes
-// the port shapes that the Yosys block RAM mapping writes: widths 1 to 18
-// per port, the 36-bit pseudo dual-port shape with byte enables on ADA3:0,
-// either clock edge, INITVAL and the output register of REGMODE OUTREG. A
-// port that reads a word that the other port writes at the same time gets
-// the old word.
+// The model takes the port shapes of the RTL wrappers and of the Yosys block
+// RAM mapping: widths 1 to 18 per port, the 36-bit pseudo dual-port shape
+// with byte enables on ADA3:0, either clock edge, INITVAL and the output
+// register of REGMODE OUTREG.
+//
+// Two ports on one clock net that meet on a word, one of them writing, get
+// an unknown read word or leave the word unknown, because the block gives
+// no defined result. Ports on different clocks see the other port's write
+// from the next edge.
 module DP16KD (
   input  wire DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input  wire ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
@@ -218,20 +220,55 @@ module DP16KD (
   wire clear_a = RESETMODE == "ASYNC" && RSTA;
   wire clear_b = RESETMODE == "ASYNC" && RSTB;
 
+  // Two ports meet when they touch one byte, and at widths below 9 one bit of it.
+  function meet(input integer width_a, input [13:0] address_a, input integer width_b, input [13:0] address_b);
+    reg [13:0] bits_a, bits_b;
+    begin
+      bits_a = address_a & ~(width_a - 1);
+      bits_b = address_b & ~(width_b - 1);
+      if (width_a >= 9 && width_b >= 9)
+        meet = first_byte(width_a, address_a) <= last_byte(width_b, address_b)
+               && first_byte(width_b, address_b) <= last_byte(width_a, address_a);
+      else if (width_a >= 9)
+        meet = bits_b[13:3] >= first_byte(width_a, address_a) && bits_b[13:3] <= last_byte(width_a, address_a);
+      else if (width_b >= 9)
+        meet = bits_a[13:3] >= first_byte(width_b, address_b) && bits_a[13:3] <= last_byte(width_b, address_b);
+      else
+        meet = bits_a < bits_b + width_b && bits_b < bits_a + width_a;
+    end
+  endfunction
+
+  function [10:0] first_byte(input integer width, input [13:0] address);
+    first_byte = width == 36 ? {address[13:5], 2'd0} : width == 18 ? {address[13:4], 1'b0} : address[13:3];
+  endfunction
+
+  function [10:0] last_byte(input integer width, input [13:0] address);
+    last_byte = width == 36 ? {address[13:5], 2'd3} : width == 18 ? {address[13:4], 1'b1} : address[13:3];
+  endfunction
+
+  // The ports share a clock until the first time the two clocks differ.
+  reg split = 1'b0;
+  always @(CLKA or CLKB)
+    if (CLKA !== CLKB || CLKAMUX != CLKBMUX) split = 1'b1;
+
+  wire collide = !split && meet(DATA_WIDTH_A, ada, DATA_WIDTH_B, adb);
+  wire a_meets_write = collide && on_b && WEB;
+  wire b_meets_write = collide && on_a && WEA;
+
   // port A, the write port of the 36-bit shape
   always @(posedge clock_a or posedge clear_a) begin
-    if (!clear_a && on_a && WEA) write_word(DATA_WIDTH_A, ada, {dib, dia});
+    if (!clear_a && on_a && WEA) write_word(DATA_WIDTH_A, ada, a_meets_write ? 36'bx : {dib, dia});
     if (RSTA) doa_register <= 18'd0;
     else if (OCEA) doa_register <= doa;
     if (RSTA) doa <= 18'd0;
-    else if (on_a && !WEA) doa <= read_word(DATA_WIDTH_A, ada);
+    else if (on_a && !WEA) doa <= a_meets_write ? 18'bx : read_word(DATA_WIDTH_A, ada);
     else if (on_a && WRITEMODE_A == "READBEFOREWRITE") doa <= read_word(DATA_WIDTH_A, ada);
     else if (on_a && WRITEMODE_A == "WRITETHROUGH") doa <= merge(DATA_WIDTH_A, ada, read_word(DATA_WIDTH_A, ada), {dib, dia});
   end
 
   // port B, the read port of the 36-bit shape, which drives both outputs then
   always @(posedge clock_b or posedge clear_b) begin
-    if (!clear_b && on_b && WEB && DATA_WIDTH_B != 36) write_word(DATA_WIDTH_B, adb, {18'd0, dib});
+    if (!clear_b && on_b && WEB && DATA_WIDTH_B != 36) write_word(DATA_WIDTH_B, adb, b_meets_write ? 36'bx : {18'd0, dib});
     if (RSTB) begin
       dob_register  <= 18'd0;
       wide_register <= 36'd0;
@@ -243,8 +280,8 @@ module DP16KD (
       dob  <= 18'd0;
       wide <= 36'd0;
     end else if (DATA_WIDTH_B == 36) begin
-      if (on_b) wide <= read_word(36, adb);
-    end else if (on_b && !WEB) dob <= read_word(DATA_WIDTH_B, adb);
+      if (on_b) wide <= b_meets_write ? 36'bx : read_word(36, adb);
+    end else if (on_b && !WEB) dob <= b_meets_write ? 18'bx : read_word(DATA_WIDTH_B, adb);
     else if (on_b && WRITEMODE_B == "READBEFOREWRITE") dob <= read_word(DATA_WIDTH_B, adb);
     else if (on_b && WRITEMODE_B == "WRITETHROUGH") dob <= merge(DATA_WIDTH_B, adb, read_word(DATA_WIDTH_B, adb), {18'd0, dib});
   end
