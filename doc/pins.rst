@@ -646,20 +646,26 @@ bank. A refresh is due every 1,950 cycles (14.6 µs) and waits at most for
 one run (about 75 cycles), so the interval stays below 15.6 µs.
 
 The memory testbench (``make -C syn/top memory-test``) places the SDRAM
-model behind the pad registers with tCO plus flight (5.0 ns) on every
-output and the flight (0.5 ns) on the way back. It checks every read beat
-against a reference through random traffic, each domain's reset alone in
-the middle of a write or a read, an access in the first cycle after each
-reset, and core resets with long reads in flight. It then replays the
-full-load pattern of the architecture (per 97.7 core cycles one 13-beat
-state load, one 13-beat state store and one masked one-beat event write,
-and a 17-beat chunk read per 1,562 core cycles) for 300 µs. At 84d34d5 it
-passed in Icarus and in Verilator on seeds 1 to 5 (``MEMORY_SEED``), with
-the SDRAM busy with an open row, a precharge or a refresh on 49.3 % to
-49.8 % of its cycles against the 52 % that the architecture budgets. The read window of
-the testbench follows the arithmetic above: with ``+out_delay=5.6`` the run
-passes and with ``+out_delay=5.75`` it fails, against the 5.66 ns at which
-the setup margin is used up without skew.
+model of the testbenches behind the pad registers. The model applies tCO
+plus flight (5.0 ns) to every output and the flight plus the skew (0.8 ns)
+to the read data, drives unknown data between read words, and reports a read
+word that no edge of ``clk_mem`` meets at the FPGA pads. The top-level,
+full-load, netlist and four-state testbenches use the same model. The memory
+testbench checks every read beat against a reference through random traffic,
+each domain's reset alone in the middle of a write or a read, an access in
+the first cycle after each reset, and core resets with long reads in flight.
+It then replays the full-load pattern of the architecture (per 97.7 core
+cycles one 13-beat state load, one 13-beat state store and one masked
+one-beat event write, and a 17-beat chunk read per 1,562 core cycles) for
+300 µs. At 84d34d5 it passed in Icarus and in Verilator on seeds 1 to 5
+(``MEMORY_SEED``), with the SDRAM busy with an open row, a precharge or a
+refresh on 49.3 % to 49.8 % of its cycles against the 52 % that the
+architecture budgets. With the model of b7c908a and seed 1 in Icarus, the
+read setup at the FPGA pads is 0.36 ns at worst, as above, and the hold 4.74
+ns, because the skew delays the data where the budget takes it the other way
+for hold. With ``+sdram_late=0.30`` the run passes with 0.06 ns of setup,
+and with ``+sdram_late=0.40`` no read word meets its clock edge and the run
+fails on 2,513 read beats.
 
 Sensor link timing budget
 -------------------------

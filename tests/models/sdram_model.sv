@@ -372,6 +372,7 @@ module sdram_model #(
   realtime last_capture = 0.0;
   bit      captured = 1'b0;
   longint  words_returned = 0;
+  longint  words_missed = 0;
   realtime worst_setup = 1.0e9;
   realtime worst_hold = 1.0e9;
 
@@ -388,6 +389,7 @@ module sdram_model #(
 
   always @(negedge pad_valid) begin
     words_returned++;
+    if (!captured) words_missed++;
     if (!captured)
       report($sformatf("read word valid at the pads from %0.2f ns for %0.2f ns with no FPGA clock edge", valid_since,
                        $realtime - valid_since));
@@ -395,9 +397,11 @@ module sdram_model #(
   end
 
   final
-    if (words_returned > 0)
-      $display("sdram_model: %0d read words at the pads, worst setup %0.2f ns, worst hold %0.2f ns", words_returned,
-               worst_setup, worst_hold);
+    if (words_returned > words_missed)
+      $display("sdram_model: %0d read words at the pads, %0d missed, worst setup %0.2f ns, worst hold %0.2f ns",
+               words_returned, words_missed, worst_setup, worst_hold);
+    else if (words_returned > 0)
+      $display("sdram_model: %0d read words at the pads, every one missed", words_returned);
 
   initial begin
     for (int b = 0; b < 4; b++) begin

@@ -222,9 +222,9 @@ run_one() {
       run_scenario start_in_flight_disable tests/cases/wide.lvc 700 "case:--insert=556:control 1245 0 1" \
         "case:--insert=560:control 1245 1 1" stim:--at=556:start_in_flight_disable:$((1245 + 2048)) tb:+max_ms=100 ;;
     fault_sdram_late)
-      # Read data 0.40 ns late, past the 0.36 ns read setup margin of the SDRAM timing budget. The first chunks
-      # are read from the SDRAM in about row 320.
-      run_scenario fault_sdram_late tests/cases/wide_fast.lvc 340 compare:--check=sdram tb:+sdram_late=0.40 \
+      # Read data 0.40 ns late, past the 0.36 ns read setup margin of the SDRAM timing budget. The model's first
+      # jobs come in rows 341 to 345, so by row 360 twelve chunks have been read from the SDRAM.
+      run_scenario fault_sdram_late tests/cases/wide_fast.lvc 360 compare:--check=sdram tb:+sdram_late=0.40 \
         tb:+max_ms=100 ;;
     resets|fault_*)
       # every domain reset alone on a short run, which the planted faults break one at a time
