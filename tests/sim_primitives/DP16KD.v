@@ -247,9 +247,9 @@ module DP16KD (
   endfunction
 
   // The ports share a clock until the first time the two clocks differ.
-  reg split = 1'b0;
+  reg split = (CLKAMUX == "INV") != (CLKBMUX == "INV");
   always @(CLKA or CLKB)
-    if (CLKA !== CLKB || CLKAMUX != CLKBMUX) split = 1'b1;
+    if (CLKA !== CLKB) split = 1'b1;
 
   wire collide = !split && meet(DATA_WIDTH_A, ada, DATA_WIDTH_B, adb);
   wire a_meets_write = collide && on_b && WEB;
