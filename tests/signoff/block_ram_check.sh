@@ -30,7 +30,7 @@ run() {
   local dir=$build/$name
   rm -rf "$dir"; mkdir -p "$dir"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module block_ram_tb \
-    -Mdir "$dir/obj" -o tb -DNO_INCLUDES "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$model" \
+    -Mdir "$dir/obj" -o tb -DNO_INCLUDES -DDP16KD_READ_OLD "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$model" \
     rtl/wrappers/asic/ram_1r1w.sv rtl/wrappers/asic/ram_2rw.sv tests/signoff/block_ram_shapes.sv \
     "$build/block_ram_shapes_netlist.v" tests/signoff/block_ram_tb.sv >"$dir/build.log" 2>&1 \
     || { grep %Error "$dir/build.log" | head; return 2; }

@@ -67,7 +67,7 @@ if [ ! -x "$binary" ] || [ "$netlist" -nt "$binary" ] || [ -n "$(find tests/sign
   start=$SECONDS
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "$jobs" \
        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" --top-module netlist_tb -Mdir "$build/obj" -o netlist_tb \
-       -DNO_INCLUDES -Itests/models "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" tests/signoff/netlist_cells.v tests/sim_primitives/DP16KD.v tests/signoff/MULT18X18D.v \
+       -DNO_INCLUDES -DDP16KD_READ_OLD -Itests/models "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" tests/signoff/netlist_cells.v tests/sim_primitives/DP16KD.v tests/signoff/MULT18X18D.v \
        tests/sim_primitives/EHXPLLL.v tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v "$netlist" \
        tests/models/sensor_model.sv tests/models/rgmii_host.sv tests/models/sdram_model.sv tests/models/eject_decoder.sv \
        tests/signoff/netlist_tb.sv >"$build/build.log" 2>&1; then

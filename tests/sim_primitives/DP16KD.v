@@ -8,8 +8,10 @@
 //
 // Two ports on one clock net that meet on a word, one of them writing, get
 // an unknown read word or leave the word unknown, because the block gives
-// no defined result. Ports on different clocks see the other port's write
-// from the next edge.
+// no defined result. The netlist runs define DP16KD_READ_OLD, which gives the
+// old word and keeps the last write instead, because the Yosys mapping of a
+// one-clock ram_1r1w relies on the old word. Ports on different clocks see
+// the other port's write from the next edge.
 module DP16KD (
   input  wire DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
   input  wire ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4, ADA3, ADA2, ADA1, ADA0,
@@ -251,7 +253,11 @@ module DP16KD (
   always @(CLKA or CLKB)
     if (CLKA !== CLKB) split = 1'b1;
 
+`ifdef DP16KD_READ_OLD
+  wire collide = 1'b0;
+`else
   wire collide = !split && meet(DATA_WIDTH_A, ada, DATA_WIDTH_B, adb);
+`endif
   wire a_meets_write = collide && on_b && WEB;
   wire b_meets_write = collide && on_a && WEA;
 
