@@ -30,7 +30,7 @@ run() {
   local dir=$build/$name
   rm -rf "$dir"; mkdir -p "$dir"
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module block_ram_tb \
-    -Mdir "$dir/obj" -o tb -DNO_INCLUDES "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$model" \
+    -Mdir "$dir/obj" -o tb -DNO_INCLUDES -DDP16KD_READ_OLD "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$model" \
     rtl/wrappers/asic/ram_1r1w.sv rtl/wrappers/asic/ram_2rw.sv tests/signoff/block_ram_shapes.sv \
     "$build/block_ram_shapes_netlist.v" tests/signoff/block_ram_tb.sv >"$dir/build.log" 2>&1 \
     || { grep %Error "$dir/build.log" | head; return 2; }
@@ -42,10 +42,10 @@ run() {
 }
 
 status=0
-run model tests/signoff/DP16KD.v
+run model tests/sim_primitives/DP16KD.v
 case $? in 0) note "model matches the behavioural wrappers" ;; *) note "model FAILED"; status=1 ;; esac
-sed 's/if (address\[1\]) mem\[{address\[13:4\], 1.b1}\] <= data\[17:9\];//' tests/signoff/DP16KD.v >"$build/DP16KD_planted.v"
-cmp -s tests/signoff/DP16KD.v "$build/DP16KD_planted.v" && { note "the planted fault could not be made"; status=1; }
+sed 's/if (address\[1\]) mem\[{address\[13:4\], 1.b1}\] <= data\[17:9\];//' tests/sim_primitives/DP16KD.v >"$build/DP16KD_planted.v"
+cmp -s tests/sim_primitives/DP16KD.v "$build/DP16KD_planted.v" && { note "the planted fault could not be made"; status=1; }
 run planted "$build/DP16KD_planted.v"
 case $? in 1) note "planted fault caught" ;; *) note "planted fault NOT caught"; status=1 ;; esac
 [ $status -eq 0 ] && note "PASS" || note "FAILED"
