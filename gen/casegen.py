@@ -513,6 +513,30 @@ def preset_wave(rng, writer, rows, start, length):
         del stream.samples[rows:]
 
 
+def preset_flood_full(rng, writer, rows, ramp):
+    """Blocks of 10-event reads on every channel, between reads that keep the lanes and the SDRAM busy."""
+    base, targets = family_targets(rng)
+    bank = Bank(targets, late_thresholds(), 0xFFFF)
+    common_setup(writer, bank)
+    for number in range(CHANNELS):
+        _, stream = add_channel(writer, rng, number, action=rng.randrange(2))
+        stream.open(rng.randint(1, ramp))
+        flood = rng.random() < 0.5
+        while len(stream.samples) < rows:
+            if flood:
+                for _ in range(rng.randint(15, 45)):
+                    stream.events(distinct_levels(rng, 10, step=18), dwell=lambda: 5)
+                    stream.open(rng.randint(1, 4))
+            else:
+                kind = rng.choice(('close', 'loose', 'random'))
+                length = rng.randint(64, LATE_PASS - 1) if rng.random() < 0.5 else rng.randint(MAX_EVENTS,
+                                                                                                MAX_EVENTS + 28)
+                stream.events(family_read(rng, base, kind, length), dwell=lambda: 5)
+                stream.open(rng.randint(1, 4))
+            flood = not flood
+        del stream.samples[rows:]
+
+
 def build(preset, seed, width, command, path, rows=None):
     rng = random.Random(seed)
     writer = CaseWriter(command)
@@ -717,6 +741,13 @@ def build(preset, seed, width, command, path, rows=None):
                        ' 2,048 chunks become ready in one row')
         comment.append('no expect lines, since the reference aligner is too slow for this many reads')
 
+    elif preset == 'flood_full':
+        rows = rows or 2000
+        preset_flood_full(rng, writer, rows, ramp=100)
+        comment.append('%d channels at one event per 5 samples, each alternating blocks of 15 to 45 reads of'
+                       ' 10 events with one read of 64 to 499 or 512 to 540 events' % CHANNELS)
+        comment.append('no expect lines, since the reference aligner is too slow for this many reads')
+
     else:
         raise SystemExit('casegen: unknown preset %s' % preset)
 
@@ -726,7 +757,7 @@ def build(preset, seed, width, command, path, rows=None):
 
 
 PRESETS = ('ci', 'mixed', 'flood', 'equal_levels', 'band_end', 'saturation', 'pass_bound', 'timeout',
-           'requeue', 'overrun', 'full_load', 'wave')
+           'requeue', 'overrun', 'full_load', 'wave', 'flood_full')
 
 
 def main():
@@ -735,7 +766,7 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--width', type=int, choices=WIDTHS, default=64,
                         help='band width whose costs set the pass_bound table')
-    parser.add_argument('--rows', type=int, help='rows of the full_load and wave presets')
+    parser.add_argument('--rows', type=int, help='rows of the full_load, wave and flood_full presets')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
     command = 'gen/casegen.py --preset %s --seed %d' % (options.preset, options.seed)

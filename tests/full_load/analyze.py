@@ -47,7 +47,8 @@ def fail(message):
 
 def read_probes(path):
     probes = dict(snapshots={}, final=None, arrivals=[], row_end={}, received=[], dropped=[], relock={},
-                  stop=None, first_row=None)
+                  stop=None, first_row=None, switches=[], switch_after={}, switch_traces=[], fifo=[], lanes=[],
+                  bridge=[])
     if not os.path.exists(path):
         raise Missing('no probe file %s' % path)
     with open(path) as handle:
@@ -75,6 +76,18 @@ def read_probes(path):
                 probes['dropped'].append(int(words[1]))
             elif key == 'first_row':
                 probes['first_row'] = int(words[1])
+            elif key == 'switch':
+                causes = pair_values(words[5:])
+                probes['switches'].append((words[1], words[2], int(words[3]), int(words[4]), causes))
+            elif key == 'switch_after':
+                steps = int(words[2])
+                probes['switch_after'][steps] = probes['switch_after'].get(steps, 0) + int(words[3])
+            elif key == 'switch_trace':
+                probes['switch_traces'].append((words[1], int(words[2]), int(words[3]), int(words[4]), words[5:]))
+            elif key in ('fifo', 'lanes'):
+                probes[key].append((words[1], int(words[2])))
+            elif key == 'bridge':
+                probes['bridge'].append((words[1], int(words[2]), int(words[3])))
             elif key == 'relock':
                 if words[1] == 'stop':
                     probes['stop'] = (int(words[2]), int(words[3]))
@@ -368,6 +381,18 @@ def latencies(probes, records, timeline):
     return result, unmatched
 
 
+def model_jobs(path):
+    words = open(path).read().split()
+    for index, word in enumerate(words):
+        if word.startswith('jobs') and index > 0:
+            return int(words[index - 1])
+    raise Missing('%s gives no job count' % path)
+
+
+def full_chunks(timeline):
+    return sum(len(read['chunks']) for read in timeline.values())
+
+
 def delta(snapshots, name):
     return snapshots['window_end'][name] - snapshots['window_start'][name]
 
@@ -497,6 +522,160 @@ def report_latency(report, probes, records, timeline, judge):
         report.misses.append('records without a trigger row')
 
 
+def spread(values):
+    """Count, least, median, 90th, 99th and 99.9th percentiles and most of a list."""
+    return 'n %d, least %.3f, median %.3f, 90%% %.3f, 99%% %.3f, 99.9%% %.3f, most %.3f' % (
+        len(values), min(values), percentile(values, 0.5), percentile(values, 0.9), percentile(values, 0.99),
+        percentile(values, 0.999), max(values))
+
+
+def histogram(values, edges):
+    counts = [0] * (len(edges) + 1)
+    for value in values:
+        counts[bisect.bisect_right(edges, value)] += 1
+    names = ['< %g' % edges[0]] + ['%g to %g' % pair for pair in zip(edges, edges[1:])] + ['>= %g' % edges[-1]]
+    return ', '.join('%s: %d' % item for item in zip(names, counts) if item[1])
+
+
+def report_switches(report, probes, judge):
+    """Every job switch of both lanes over the whole run, by length and by what held it."""
+    if not probes['switches']:
+        raise Missing('no job switch lengths in the probe file')
+    for kind in ('preloaded', 'other'):
+        lengths = {}
+        causes = {}
+        for lane, seen, length, count, cycles in probes['switches']:
+            if seen != kind:
+                continue
+            lengths[length] = lengths.get(length, 0) + count
+            for name, value in cycles.items():
+                causes.setdefault(length, {})
+                causes[length][name] = causes[length].get(name, 0) + value
+        total = sum(lengths.values())
+        report.line('job switches, %s, both lanes, whole run: %d' % (kind, total))
+        if not total:
+            continue
+        report.line('  length (cycles, bucketed above 100): count  ' + ', '.join(
+            '%d: %d' % item for item in sorted(lengths.items())))
+        for length in sorted(lengths):
+            if kind == 'preloaded' and length <= 2:
+                continue
+            if kind == 'other' and length > 12:
+                continue
+            held = ', '.join('%s %d' % (name, value) for name, value in sorted(causes[length].items(),
+                                                                              key=lambda item: -item[1]) if value)
+            report.line('  %s switches of %d cycles (%d), cycles by cause: %s' % (kind, length, lengths[length], held))
+        if kind == 'preloaded':
+            worst = max(lengths)
+            report.figure('job switch, preloaded, worst (every switch)', '%d' % worst, 'cyc',
+                          '<= 10' if judge else None, worst <= SWITCH_LIMIT)
+    if probes['switch_after']:
+        report.line('steps of the job before a preloaded switch above 2 cycles: ' + ', '.join(
+            '%d: %d' % item for item in sorted(probes['switch_after'].items())))
+    for lane, length, time, steps, labels in probes['switch_traces']:
+        report.line('  worst switch %s, %d cycles at %.6f ms after a job of %d steps: %s'
+                    % (lane, length, time / 1e6, steps, ' '.join(labels)))
+
+
+def report_bridge(report, probes):
+    """How long each row waits in the two-row link bridge, against what the bridge can hold."""
+    starts = [time for kind, time, _ in probes['bridge'] if kind == 'start']
+    full = [time for kind, time, flag in probes['bridge'] if kind == 'start' and flag]
+    written = [time for kind, time, _ in probes['bridge'] if kind == 'written']
+    read = [time for kind, time, _ in probes['bridge'] if kind == 'read']
+    if not starts or not written or not read:
+        raise Missing('no link bridge events in the probe file')
+    waits = []
+    slack = []
+    for index, (done, taken) in enumerate(zip(written, read)):
+        # the slot of a row is needed again at the second row start after it was written
+        later = bisect.bisect_right(starts, done) + 1
+        waits.append((taken - done) / 1e3)
+        if later < len(starts):
+            slack.append(((starts[later] - done) / 1e3, (starts[later] - taken) / 1e3, index))
+    worst = max(waits)
+    report.line('link bridge: %d row starts, %d rows written, %d rows read out' % (len(starts), len(written),
+                                                                                  len(read)))
+    report.figure('row held in the bridge, longest', '%.1f' % worst, 'us')
+    report.figure('row held in the bridge, median', '%.1f' % percentile(waits, 0.5), 'us')
+    if slack:
+        allowance, margin, index = min(slack, key=lambda item: item[1])
+        report.figure('bridge allowance (written to the row two later)', '%.1f' % min(s[0] for s in slack), 'us')
+        report.figure('bridge margin, least (last sample out to the row two later)', '%.1f' % margin, 'us',
+                      '> 0', margin > 0)
+    report.figure('row starts that found the bridge full', '%d' % len(full), '', '0', not full)
+
+
+def report_clear(report, probes, timeline):
+    """Time from the row in which most chunks became ready to the FIFO empty and the lanes idle."""
+    ready = {}
+    for read in timeline.values():
+        for index, row in read['chunks'].items():
+            ready[row] = ready.get(row, 0) + 1
+    if not ready:
+        raise Missing('the timeline has no chunks')
+    for row, count in sorted(ready.items(), key=lambda item: -item[1])[:2]:
+        if count < 64:
+            continue
+        if row not in probes['row_end']:
+            raise Missing('row %d has no end time' % row)
+        end = probes['row_end'][row][0]
+        empty = [time for kind, time in probes['fifo'] if kind == 'empty' and time > end]
+        idle = [time for kind, time in probes['lanes'] if kind == 'idle' and time > end]
+        if not empty or not idle:
+            raise Missing('the ready-chunk FIFO never emptied after row %d' % row)
+        report.figure('chunks ready in row %d' % row, '%d' % count, '')
+        report.figure('  row end to ready-chunk FIFO empty', '%.3f' % ((empty[0] - end) / 1e6), 'ms')
+        report.figure('  row end to both lanes idle', '%.3f' % ((idle[0] - end) / 1e6), 'ms')
+
+
+def report_latency_all(report, probes, records, timeline):
+    """Latency of every record, overrun records included, and its distribution."""
+    arrivals = probes['arrivals']
+    ends = sorted((time, row) for row, (time, _) in probes['row_end'].items())
+    groups = {'overrun': [], 'other': []}
+    missing = 0
+    position = 0
+    for index, record in enumerate(records):
+        while position < len(arrivals) and arrivals[position][0] < index + 1:
+            position += 1
+        if position == len(arrivals):
+            raise Missing('record %d has no arrival time' % index)
+        arrival = arrivals[position][1]
+        read = timeline.get((record['channel'], record['read']))
+        if read is None:
+            missing += 1
+            continue
+        # the trigger of an overrun is the last chunk or end of its read before the record
+        rows = [row for row in list(read['chunks'].values()) + [read['end']] if row is not None]
+        rows = [row for row in rows if row in probes['row_end'] and probes['row_end'][row][0] <= arrival]
+        if record['reason'] == REASON_OVERRUN:
+            if not rows:
+                missing += 1
+                continue
+            row = max(rows)
+        else:
+            row = trigger_row(record, read)
+            if row is None:
+                missing += 1
+                continue
+        latency = (arrival - probes['row_end'][row][0]) / 1.0e6
+        groups['overrun' if record['reason'] == REASON_OVERRUN else 'other'].append(latency)
+    everything = groups['overrun'] + groups['other']
+    if not everything:
+        raise Missing('no record latency measured')
+    edges = (1, 2, 5, 10, 20, 40)
+    for name, values in (('every record', everything), ('overrun records', groups['overrun']),
+                         ('other records', groups['other'])):
+        if values:
+            report.line('latency of %s (ms): %s' % (name, spread(values)))
+            report.line('  histogram (ms): %s' % histogram(values, edges))
+    report.figure('latency of every record, worst', '%.3f' % max(everything), 'ms')
+    report.figure('latency of every record, 99.9th percentile', '%.3f' % percentile(everything, 0.999), 'ms')
+    if missing:
+        report.figure('records without a trigger row', '%d' % missing, '', '0', False)
+
+
 def report_relock(report, probes):
     if probes['stop'] is None:
         raise Missing('no link stop in the probe file')
@@ -570,17 +749,50 @@ def report(options):
             report_rates(report, probes, judge=True)
             report_latency(report, probes, records, timeline, judge=True)
             report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '0', counters['overruns'] == 0)
+            report_switches(report, probes, judge=True)
+            report_bridge(report, probes)
+            report.figure('rows dropped (ROWS_DROPPED)', '%d' % counters['dropped'], '', '0', counters['dropped'] == 0)
             report_trace(report, trace, trace_read)
         elif options.run == 'overload':
             # the load figures of an overload run are reported, not judged
             report_rates(report, probes, judge=False)
             report_latency(report, probes, records, timeline, judge=False)
+            report_latency_all(report, probes, records, timeline)
+            report.line('the 20 ms decision bound is a known miss in the synchronized wave: 2,048 x 16 x 122 / 2 '
+                        '/ 50 MHz = 40 ms of jobs for two lanes')
             report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '> 0 (overload)',
                           counters['overruns'] > 0)
-        elif options.run == 'relock':
-            report_relock(report, probes)
+            report_clear(report, probes, timeline)
+            report_switches(report, probes, judge=False)
+            report_bridge(report, probes)
+            report.figure('rows dropped (ROWS_DROPPED)', '%d' % counters['dropped'], '', '0', counters['dropped'] == 0)
+        elif options.run == 'flood':
+            report_rates(report, probes, judge=False)
+            snapshots = probes['snapshots']
+            seconds = delta(snapshots, 'time') / 1.0e9
+            jobs = delta(snapshots, 'jobs') / seconds
+            reads = delta(snapshots, 'reads') / seconds
+            report.figure('reads/s (READS)', '%.0f' % reads, '/s')
+            report.figure('job rate (JOBS)', '%.0f' % jobs, '/s', '<= 512,000 budget', jobs <= 512000)
+            traffic = (delta(snapshots, 'memory_read_beats') * 16 + delta(snapshots, 'memory_write_bytes')) \
+                / seconds / 1e6
+            report.figure('SDRAM traffic (bytes moved)', '%.1f' % traffic, 'MB/s', '<= 373 usable',
+                          traffic <= MEMORY_LIMIT_MB)
+            busy = delta(snapshots, 'sdram_busy') / delta(snapshots, 'sdram_cycles')
+            report.figure('SDRAM busy', '%.1f' % (100 * busy), '%', '< 100%', busy < 1.0)
+            # jobs of partial chunks would show as lane loads above the model's full-chunk jobs
+            final = probes['final']
+            loads = final['lane0_jobs'] + final['lane1_jobs']
+            expected = model_jobs(os.path.join(directory, 'model.log'))
+            report.figure('jobs loaded by the lanes, whole run', '%d' % loads, '', '= %d model jobs' % expected,
+                          loads == expected)
+            report.figure('chunks (CHUNKS), whole run', '%d' % counters['chunks'], '',
+                          '= %d full chunks' % full_chunks(timeline), counters['chunks'] == full_chunks(timeline))
             report_latency(report, probes, records, timeline, judge=True)
             report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '0', counters['overruns'] == 0)
+            report_switches(report, probes, judge=False)
+            report_bridge(report, probes)
+            report.figure('rows dropped (ROWS_DROPPED)', '%d' % counters['dropped'], '', '0', counters['dropped'] == 0)
     except Missing as error:
         report.line('section missing: %s' % error)
         report.line('FAILED')
@@ -609,7 +821,7 @@ def main():
     design_parser.add_argument('--stop-row', type=int, help='clear every channel before this row, as a link loss does')
     design_parser.add_argument('--out', required=True)
     report_parser = sub.add_parser('report', help='figures of one run against their limits')
-    report_parser.add_argument('run', choices=('full_load', 'overload', 'relock'))
+    report_parser.add_argument('run', choices=('full_load', 'overload', 'flood', 'relock'))
     report_parser.add_argument('dir')
     report_parser.add_argument('--model', default='model.txt', help='model result lines in the run folder')
     report_parser.add_argument('--timeline', default='timeline.txt', help='case timeline in the run folder')

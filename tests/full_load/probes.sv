@@ -3,12 +3,21 @@
 
 // steps, busy cycles, jobs and job switches of one lane
 module lane_probe (
-  input logic clk,
-  input logic rst_n,
-  input logic run,
-  input logic busy,
-  input logic load,
-  input logic shadow_ready
+  input logic       clk,
+  input logic       rst_n,
+  input logic       run,
+  input logic       busy,
+  input logic       load,
+  input logic       shadow_ready,
+  input logic [2:0] shadow_state,
+  input logic       run_valid,
+  input logic       move_out,
+  input logic       retire_valid,
+  input logic       retire_pending,
+  input logic       store_active,
+  input logic       store_ready,
+  input logic       outcome_valid,
+  input logic       outcome_ready
 );
 
   longint cycles = 0;
@@ -28,6 +37,68 @@ module lane_probe (
   longint other_sum = 0;
   int     other_max = 0;
 
+  // What holds each cycle between the last step of one job and the first
+  // step of the next. The labels are in the order of the tests below.
+  localparam int CAUSES = 12;
+
+  function automatic string cause_name(input int label);
+    case (label)
+      0:       return "load";
+      1:       return "move_out";
+      2:       return "store_wait_port";
+      3:       return "store_beats";
+      4:       return "outcome_wait";
+      5:       return "retire_pipeline";
+      6:       return "retire_other";
+      7:       return "ended_other";
+      8:       return "no_job";
+      9:       return "shadow_beats";
+      10:      return "shadow_fetch";
+      default: return "ready_to_load";
+    endcase
+  endfunction
+
+  localparam logic [2:0] SHADOW_FREE  = 3'd0;
+  localparam logic [2:0] SHADOW_BEATS = 3'd1;
+
+  int     gap_causes[CAUSES];
+  int     job_steps = 0;
+  int     ended_steps = 0;
+
+  // switch lengths, bucketed above 100 cycles, and the cycles of each cause summed by length
+  longint preloaded_lengths[int];
+  longint other_lengths[int];
+  longint preloaded_causes[int][CAUSES];
+  longint other_causes[int][CAUSES];
+
+  // steps of the job that ended before a preloaded switch longer than two cycles
+  longint long_after_steps[int];
+
+  // cycle-by-cycle view of the first long preloaded switches
+  localparam int TRACED = 6;
+  int     traced_length = 2;
+  string  gap_text = "";
+  string  traces[$];
+
+  function automatic int cause();
+    if (load) return 0;
+    if (run_valid) begin
+      if (move_out) return 1;
+      if (retire_valid) begin
+        if (store_active && !store_ready) return 2;
+        if (store_active) return 3;
+        if (outcome_valid && !outcome_ready) return 4;
+        if (retire_pending) return 5;
+        return 6;
+      end
+      return 7;
+    end
+    if (shadow_state == SHADOW_FREE) return 8;
+    if (shadow_state == SHADOW_BEATS) return 9;
+    if (!shadow_ready) return 10;
+    return 11;
+  endfunction
+
   always @(posedge clk) begin
     cycle++;
     if (rst_n) begin
@@ -39,22 +110,57 @@ module lane_probe (
       end
       if (run) begin
         steps++;
+        if (first_pending) begin
+          ended_steps = job_steps;
+          job_steps = 0;
+        end
         if (first_pending && last_step >= 0) begin
-          int gap;
+          int gap, key;
           gap = int'(cycle - last_step - 1);
+          key = gap <= 100 ? gap : gap < 1000 ? gap / 100 * 100 : gap < 10000 ? gap / 1000 * 1000 : 10000;
           if (ready_at_last) begin
             preloaded++;
             preloaded_sum += gap;
             if (gap > preloaded_max) preloaded_max = gap;
+            if (!preloaded_lengths.exists(key)) begin
+              preloaded_lengths[key] = 0;
+              foreach (gap_causes[i]) preloaded_causes[key][i] = 0;
+            end
+            preloaded_lengths[key]++;
+            foreach (gap_causes[i]) preloaded_causes[key][i] += gap_causes[i];
+            if (gap > 2) begin
+              if (!long_after_steps.exists(ended_steps)) long_after_steps[ended_steps] = 0;
+              long_after_steps[ended_steps]++;
+              if (gap > traced_length) begin
+                traces.delete();
+                traced_length = gap;
+              end
+              if (gap == traced_length && traces.size() < TRACED)
+                traces.push_back($sformatf("%0d %0d %0d%s", gap, longint'($realtime), ended_steps, gap_text));
+            end
           end else begin
             other++;
             other_sum += gap;
             if (gap > other_max) other_max = gap;
+            if (!other_lengths.exists(key)) begin
+              other_lengths[key] = 0;
+              foreach (gap_causes[i]) other_causes[key][i] = 0;
+            end
+            other_lengths[key]++;
+            foreach (gap_causes[i]) other_causes[key][i] += gap_causes[i];
           end
         end
         first_pending = 1'b0;
         last_step = cycle;
         ready_at_last = shadow_ready;
+        job_steps++;
+        foreach (gap_causes[i]) gap_causes[i] = 0;
+        gap_text = "";
+      end else if (last_step >= 0) begin
+        int label;
+        label = cause();
+        gap_causes[label]++;
+        if (gap_text.len() < 200) gap_text = {gap_text, " ", cause_name(label)};
       end
     end
   end
@@ -64,6 +170,24 @@ module lane_probe (
                      name, cycles, name, steps, name, busy_cycles, name, jobs, name, preloaded, name,
                      preloaded_sum, name, preloaded_max, name, other, name, other_sum, name, other_max);
   endfunction
+
+  // one line per switch length, with its cycles by cause
+  task automatic write_switches(input int file, input string name);
+    string causes;
+    foreach (preloaded_lengths[gap]) begin
+      causes = "";
+      foreach (gap_causes[i]) causes = {causes, $sformatf(" %s=%0d", cause_name(i), preloaded_causes[gap][i])};
+      $fdisplay(file, "switch %s preloaded %0d %0d%s", name, gap, preloaded_lengths[gap], causes);
+    end
+    foreach (other_lengths[gap]) begin
+      causes = "";
+      foreach (gap_causes[i]) causes = {causes, $sformatf(" %s=%0d", cause_name(i), other_causes[gap][i])};
+      $fdisplay(file, "switch %s other %0d %0d%s", name, gap, other_lengths[gap], causes);
+    end
+    foreach (long_after_steps[count])
+      $fdisplay(file, "switch_after %s %0d %0d", name, count, long_after_steps[count]);
+    foreach (traces[i]) $fdisplay(file, "switch_trace %s %s", name, traces[i]);
+  endtask
 
 endmodule
 
@@ -79,21 +203,39 @@ module full_load_probes;
   localparam logic [2:0] SHADOW_READY = 3'd5;
 
   lane_probe lane_0 (
-    .clk          (tb_full_load.dut.clk_core),
-    .rst_n        (tb_full_load.dut.rst_core_n),
-    .run          (tb_full_load.dut.filter.g_lane[0].u_align_lane.run),
-    .busy         (tb_full_load.dut.filter.g_lane[0].u_align_lane.busy),
-    .load         (tb_full_load.dut.filter.g_lane[0].u_align_lane.load_q),
-    .shadow_ready (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_state == SHADOW_READY)
+    .clk            (tb_full_load.dut.clk_core),
+    .rst_n          (tb_full_load.dut.rst_core_n),
+    .run            (tb_full_load.dut.filter.g_lane[0].u_align_lane.run),
+    .busy           (tb_full_load.dut.filter.g_lane[0].u_align_lane.busy),
+    .load           (tb_full_load.dut.filter.g_lane[0].u_align_lane.load_q),
+    .shadow_ready   (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_state == SHADOW_READY),
+    .shadow_state   (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_state),
+    .run_valid      (tb_full_load.dut.filter.g_lane[0].u_align_lane.run_valid),
+    .move_out       (tb_full_load.dut.filter.g_lane[0].u_align_lane.move_out),
+    .retire_valid   (tb_full_load.dut.filter.g_lane[0].u_align_lane.retire_valid),
+    .retire_pending (tb_full_load.dut.filter.g_lane[0].u_align_lane.retire_pending),
+    .store_active   (tb_full_load.dut.filter.g_lane[0].u_align_lane.store_active),
+    .store_ready    (tb_full_load.dut.filter.g_lane[0].u_align_lane.state_store_ready),
+    .outcome_valid  (tb_full_load.dut.filter.g_lane[0].u_align_lane.outcome_valid),
+    .outcome_ready  (tb_full_load.dut.filter.g_lane[0].u_align_lane.outcome_ready)
   );
 
   lane_probe lane_1 (
-    .clk          (tb_full_load.dut.clk_core),
-    .rst_n        (tb_full_load.dut.rst_core_n),
-    .run          (tb_full_load.dut.filter.g_lane[1].u_align_lane.run),
-    .busy         (tb_full_load.dut.filter.g_lane[1].u_align_lane.busy),
-    .load         (tb_full_load.dut.filter.g_lane[1].u_align_lane.load_q),
-    .shadow_ready (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_state == SHADOW_READY)
+    .clk            (tb_full_load.dut.clk_core),
+    .rst_n          (tb_full_load.dut.rst_core_n),
+    .run            (tb_full_load.dut.filter.g_lane[1].u_align_lane.run),
+    .busy           (tb_full_load.dut.filter.g_lane[1].u_align_lane.busy),
+    .load           (tb_full_load.dut.filter.g_lane[1].u_align_lane.load_q),
+    .shadow_ready   (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_state == SHADOW_READY),
+    .shadow_state   (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_state),
+    .run_valid      (tb_full_load.dut.filter.g_lane[1].u_align_lane.run_valid),
+    .move_out       (tb_full_load.dut.filter.g_lane[1].u_align_lane.move_out),
+    .retire_valid   (tb_full_load.dut.filter.g_lane[1].u_align_lane.retire_valid),
+    .retire_pending (tb_full_load.dut.filter.g_lane[1].u_align_lane.retire_pending),
+    .store_active   (tb_full_load.dut.filter.g_lane[1].u_align_lane.store_active),
+    .store_ready    (tb_full_load.dut.filter.g_lane[1].u_align_lane.state_store_ready),
+    .outcome_valid  (tb_full_load.dut.filter.g_lane[1].u_align_lane.outcome_valid),
+    .outcome_ready  (tb_full_load.dut.filter.g_lane[1].u_align_lane.outcome_ready)
   );
 
   // ------------------------------------------------------------------
@@ -131,6 +273,44 @@ module full_load_probes;
     if (int'(tb_full_load.dut.filter.u_event_queue.fifo_count) > fifo_max)
       fifo_max = int'(tb_full_load.dut.filter.u_event_queue.fifo_count);
   end
+
+  // Log when the ready-chunk FIFO fills and empties, and when the lanes
+  // fall idle with it empty, to time the clearing of a burst of chunks.
+  bit fifo_filled = 1'b0;
+  bit all_idle = 1'b1;
+
+  always @(posedge tb_full_load.dut.clk_core) if (tb_full_load.dut.rst_core_n && probe_file != 0) begin
+    bit filled, idle;
+    filled = tb_full_load.dut.filter.u_event_queue.fifo_count != 0;
+    idle = !filled && !tb_full_load.dut.filter.g_lane[0].u_align_lane.busy
+        && !tb_full_load.dut.filter.g_lane[1].u_align_lane.busy;
+    if (filled != fifo_filled)
+      $fdisplay(probe_file, "fifo %s %0d", filled ? "filled" : "empty", longint'($realtime));
+    if (idle != all_idle)
+      $fdisplay(probe_file, "lanes %s %0d", idle ? "idle" : "working", longint'($realtime));
+    fifo_filled = filled;
+    all_idle = idle;
+  end
+
+  // rows into and out of the link bridge, two rows deep
+  always @(posedge tb_full_load.dut.filter.u_link_receiver.clk_link) if (probe_file != 0) begin
+    if (tb_full_load.dut.filter.u_link_receiver.rst_link_n && tb_full_load.dut.filter.u_link_receiver.link_open
+        && tb_full_load.dut.filter.u_link_receiver.word_valid) begin
+      if (tb_full_load.dut.filter.u_link_receiver.word_first)
+        $fdisplay(probe_file, "bridge start %0d %0d", longint'($realtime),
+                  tb_full_load.dut.filter.u_link_receiver.bridge_full);
+      else if (tb_full_load.dut.filter.u_link_receiver.in_row && tb_full_load.dut.filter.u_link_receiver.writing
+               && tb_full_load.dut.filter.u_link_receiver.word_index == 12'd2048
+               && tb_full_load.dut.filter.u_link_receiver.crc == tb_full_load.dut.filter.u_link_receiver.word_data)
+        $fdisplay(probe_file, "bridge written %0d 0", longint'($realtime));
+    end
+  end
+
+  always @(posedge tb_full_load.dut.clk_core) if (probe_file != 0)
+    if (tb_full_load.dut.rst_core_n && tb_full_load.dut.filter.u_link_receiver.bridge_open
+        && tb_full_load.dut.filter.u_link_receiver.advance && tb_full_load.dut.filter.u_link_receiver.streaming
+        && tb_full_load.dut.filter.u_link_receiver.read_index == 11'd2047)
+      $fdisplay(probe_file, "bridge read %0d 0", longint'($realtime));
 
   // longest waits of a sample for the segmenter and of an event write for the memory port
   int sample_wait = 0;
@@ -292,6 +472,8 @@ module full_load_probes;
   task automatic finish();
     if (probe_file == 0) return;
     $fdisplay(probe_file, "final %0d %s", longint'($realtime), text());
+    lane_0.write_switches(probe_file, "lane0");
+    lane_1.write_switches(probe_file, "lane1");
     $fclose(probe_file);
     probe_file = 0;
   endtask

@@ -9,6 +9,7 @@ mkdir -p "$build"
 seed=${SEED:-1}
 rows=${ROWS:-3200}
 jobs=${JOBS:-3}
+band_width=${BAND_WIDTH:-64}
 CASE_OPTIONS=()
 passed=0
 failed=0
@@ -25,7 +26,12 @@ finish() {
 }
 
 runs=("$@")
-[ ${#runs[@]} -eq 0 ] && runs=(full_load overload relock)
+[ ${#runs[@]} -eq 0 ] && runs=(full_load overload flood relock)
+
+case $band_width in
+  64|70) ;;
+  *) note "BAND_WIDTH must be 64 or 70, not $band_width"; failed=1; finish ;;
+esac
 
 for tool in make g++ python3 verilator; do
   command -v "$tool" >/dev/null || { note "$tool not found"; failed=1; finish; }
@@ -48,11 +54,22 @@ mkdir -p "$build/include"
 : >"$build/include/cells_io.vh"
 includes="-I$build/include -I/usr/local/share/yosys/ecp5"
 
-note "building the testbench with Verilator, $jobs jobs"
+# The band width reaches the read filter through levanter_top where the
+# shell has the parameter. Without it only the read filter's default of 64
+# can run, and the testbench checks the width that the design reports.
+top_width=()
+if grep -q 'parameter int BAND_WIDTH' rtl/shell/levanter_top.sv; then
+  top_width=(+define+TOP_BAND_WIDTH)
+elif [ "$band_width" != 64 ]; then
+  note "levanter_top takes no BAND_WIDTH, so band width $band_width cannot be set"; failed=1; finish
+fi
+
+note "building the testbench with Verilator, $jobs jobs, band width $band_width"
 start=$SECONDS
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "$jobs" \
      -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" ${THREADS:+--threads $THREADS} \
-     --top-module tb_full_load -Mdir "$build/obj" -o tb_full_load $includes ${TB_DEFINES:-} \
+     --top-module tb_full_load -GBAND_WIDTH="$band_width" "${top_width[@]}" -Mdir "$build/obj" -o tb_full_load $includes \
+     ${TB_DEFINES:-} \
      $rf_files rtl/wrappers/ecp5/*.sv $shell_files $primitives $tb_files >"$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20; note "build failed"; failed=1; finish
 fi
@@ -68,7 +85,8 @@ simulate_run() {
   note "run $name: $run_rows rows"
   python3 tests/scripts/make_stimulus.py case "$case_file" --rows "$run_rows" ${cut_row:+--cut-row $cut_row} \
     "${CASE_OPTIONS[@]}" --timeline "$dir/timeline.txt" --counts "$dir/counts.txt" --out "$dir/case.lvc" || return 1
-  "$lvmodel" run "$dir/case.lvc" --out "$dir/model.txt" 2>"$dir/model.log" || { cat "$dir/model.log"; return 1; }
+  "$lvmodel" run "$dir/case.lvc" --band-width "$band_width" --out "$dir/model.txt" 2>"$dir/model.log" \
+    || { cat "$dir/model.log"; return 1; }
   cat "$dir/model.log"
   python3 tests/scripts/make_stimulus.py stim "$dir/case.lvc" "$dir/model.txt" --counters "${stim_options[@]}" \
     --out "$dir/stim.plain" || return 1
@@ -108,7 +126,8 @@ design_view() {
   python3 "$analysis" design-case "$dir" "$@" --out "$dir/after.lvc" || return 1
   python3 tests/scripts/make_stimulus.py case "$dir/after.lvc" --timeline "$dir/after_timeline.txt" \
     --counts "$dir/after_counts.txt" --out "$dir/after_case.lvc" || return 1
-  "$lvmodel" run "$dir/after.lvc" --out "$dir/after.txt" 2>"$dir/after.log" || { cat "$dir/after.log"; return 1; }
+  "$lvmodel" run "$dir/after.lvc" --band-width "$band_width" --out "$dir/after.txt" 2>"$dir/after.log" \
+    || { cat "$dir/after.log"; return 1; }
   cat "$dir/after.log"
 }
 
@@ -134,6 +153,25 @@ run_overload() {
   [ "$counted" -eq 0 ] && [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }
 
+# Blocks of 10-event reads on every channel between reads that load the
+# lanes and the SDRAM. Jobs of partial chunks would show in CHUNKS, JOBS
+# and the lane loads against the model.
+run_flood() {
+  local dir=$build/flood
+  local flood_rows=${FLOOD_ROWS:-2000}
+  rm -rf "$dir"; mkdir -p "$dir"
+  python3 gen/casegen.py --preset flood_full --seed "$seed" --rows "$flood_rows" --out "$dir/flood.lvc" || return 1
+  MARKS=(--mark "400:window_start" --mark "$((flood_rows - 1)):window_end")
+  simulate_run flood "$dir" "$dir/flood.lvc" "$flood_rows" $((flood_rows / 5 + 300)) "" || return 1
+  note "run flood: comparing with the model"
+  python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
+    --counts "$dir/counts.txt" --model-log "$dir/model.log" | tail -25
+  local compared=${PIPESTATUS[0]}
+  python3 "$analysis" report flood "$dir"
+  local reported=$?
+  [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
+}
+
 run_relock() {
   local dir=$build/relock
   local stop_row=600
@@ -156,7 +194,7 @@ run_relock() {
 declare -A pids=()
 for name in "${runs[@]}"; do
   case $name in
-    full_load|overload|relock) ;;
+    full_load|overload|flood|relock) ;;
     *) note "unknown run $name"; failed=$((failed + 1)); continue ;;
   esac
   mkdir -p "$build/$name"

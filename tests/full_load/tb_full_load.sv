@@ -114,6 +114,12 @@ module tb_full_load;
     end
   end
 
+  // band width of the read filter, 64 or 70, set by run.sh
+  parameter int BAND_WIDTH = 64;
+`ifdef TOP_BAND_WIDTH
+  defparam dut.BAND_WIDTH = BAND_WIDTH;
+`endif
+
   // ------------------------------------------------------------------
   // stimulus
   // ------------------------------------------------------------------
@@ -334,8 +340,8 @@ module tb_full_load;
     probes.open();
     stim_file = $fopen(stim_path, "r");
     if (stim_file == 0) stop_run({"cannot read ", stim_path});
-    $display("tb_full_load: scenario %s, %0d records expected, one row every %0.1f us", scenario,
-             expected_records, row_us);
+    $display("tb_full_load: scenario %s, %0d records expected, one row every %0.1f us, band width %0d", scenario,
+             expected_records, row_us, BAND_WIDTH);
 
     // power up
     #1000 reset_button_n = 1'b1;
@@ -349,6 +355,10 @@ module tb_full_load;
     check("id_register_read", status == 0 && host.reply_words[0] == 32'h4C564E54,
           $sformatf("ID status %0d value %08h", status, host.reply_words[0]));
     if (status != 0) stop_run("the core registers do not answer");
+    host.command(8'd1, 32'h000004, 1, status, done);
+    check("band_width", status == 0 && host.reply_words[0][7:0] == 8'(BAND_WIDTH),
+          $sformatf("GLOBAL status %0d, band width %0d, testbench %0d", status, host.reply_words[0][7:0],
+                    BAND_WIDTH));
 
     forever begin
       if ($fscanf(stim_file, "%s", keyword) != 1) stop_run("stimulus ended without an end line");
