@@ -537,7 +537,7 @@ def preset_flood_full(rng, writer, rows, ramp):
         del stream.samples[rows:]
 
 
-def build(preset, seed, width, command, path, rows=None):
+def build(preset, seed, width, command, path, rows=None, events=None):
     rng = random.Random(seed)
     writer = CaseWriter(command)
     comment = []
@@ -736,9 +736,10 @@ def build(preset, seed, width, command, path, rows=None):
 
     elif preset == 'wave':
         rows = rows or 700
-        preset_wave(rng, writer, rows, start=10, length=128)
-        comment.append('every channel starts a read of 128 events at one event per 5 samples in row 10, so'
-                       ' 2,048 chunks become ready in one row')
+        events = events or 128
+        preset_wave(rng, writer, rows, start=10, length=events)
+        comment.append('every channel starts a read of %d events at one event per 5 samples in row 10, so'
+                       ' 2,048 chunks become ready in one row' % events)
         comment.append('no expect lines, since the reference aligner is too slow for this many reads')
 
     elif preset == 'flood_full':
@@ -767,6 +768,7 @@ def main():
     parser.add_argument('--width', type=int, choices=WIDTHS, default=64,
                         help='band width whose costs set the pass_bound table')
     parser.add_argument('--rows', type=int, help='rows of the full_load, wave and flood_full presets')
+    parser.add_argument('--events', type=int, help='events per read of the wave preset (128)')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
     command = 'gen/casegen.py --preset %s --seed %d' % (options.preset, options.seed)
@@ -774,8 +776,10 @@ def main():
         command += ' --width %d' % options.width
     if options.rows:
         command += ' --rows %d' % options.rows
+    if options.events:
+        command += ' --events %d' % options.events
     command += ' --out %s' % options.out
-    build(options.preset, options.seed, options.width, command, options.out, options.rows)
+    build(options.preset, options.seed, options.width, command, options.out, options.rows, options.events)
 
 
 if __name__ == '__main__':

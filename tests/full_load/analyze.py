@@ -606,27 +606,45 @@ def report_bridge(report, probes):
     report.figure('row starts that found the bridge full', '%d' % len(full), '', '0', not full)
 
 
+def busy_periods(events, start, stop, gap_ns):
+    """Periods between start and stop events, joined across gaps shorter than gap_ns."""
+    periods = []
+    began = None
+    for kind, time in events:
+        if kind == start and began is None:
+            began = time
+        elif kind == stop and began is not None:
+            if periods and began - periods[-1][1] < gap_ns:
+                periods[-1] = (periods[-1][0], time)
+            else:
+                periods.append((began, time))
+            began = None
+    return periods
+
+
 def report_clear(report, probes, timeline):
-    """Time from the row in which most chunks became ready to the FIFO empty and the lanes idle."""
+    """Time from the row in which most chunks became ready until the FIFO and the lanes are clear."""
     ready = {}
     for read in timeline.values():
         for index, row in read['chunks'].items():
             ready[row] = ready.get(row, 0) + 1
     if not ready:
         raise Missing('the timeline has no chunks')
-    for row, count in sorted(ready.items(), key=lambda item: -item[1])[:2]:
-        if count < 64:
-            continue
+    bursts = [(row, count) for row, count in sorted(ready.items()) if count >= 1024]
+    if not bursts:
+        raise Missing('no row in which 1,024 or more chunks became ready')
+    for row, count in bursts:
         if row not in probes['row_end']:
             raise Missing('row %d has no end time' % row)
         end = probes['row_end'][row][0]
-        empty = [time for kind, time in probes['fifo'] if kind == 'empty' and time > end]
-        idle = [time for kind, time in probes['lanes'] if kind == 'idle' and time > end]
-        if not empty or not idle:
-            raise Missing('the ready-chunk FIFO never emptied after row %d' % row)
-        report.figure('chunks ready in row %d' % row, '%d' % count, '')
-        report.figure('  row end to ready-chunk FIFO empty', '%.3f' % ((empty[0] - end) / 1e6), 'ms')
-        report.figure('  row end to both lanes idle', '%.3f' % ((idle[0] - end) / 1e6), 'ms')
+        # a burst is one busy period, whose short empty spells at its start are joined to it
+        fifo = [period for period in busy_periods(probes['fifo'], 'filled', 'empty', 100000) if period[1] > end]
+        lanes = [period for period in busy_periods(probes['lanes'], 'working', 'idle', 100000) if period[1] > end]
+        if not fifo or not lanes:
+            raise Missing('the ready-chunk FIFO or the lanes never cleared after row %d' % row)
+        report.figure('chunks ready in row %d (case)' % row, '%d' % count, '')
+        report.figure('  row end to ready-chunk FIFO empty', '%.3f' % ((fifo[0][1] - end) / 1e6), 'ms')
+        report.figure('  row end to both lanes idle', '%.3f' % ((lanes[0][1] - end) / 1e6), 'ms')
 
 
 def report_latency_all(report, probes, records, timeline):

@@ -134,13 +134,16 @@ design_view() {
 run_overload() {
   local dir=$build/overload
   rm -rf "$dir"; mkdir -p "$dir"
-  python3 gen/casegen.py --preset wave --seed "$seed" --out "$dir/wave.lvc" || return 1
-  MARKS=(--mark "300:window_start" --mark "699:window_end")
+  local wave_events=${WAVE_EVENTS:-128}
+  local wave_rows=$((5 * wave_events + 60))
+  python3 gen/casegen.py --preset wave --seed "$seed" --events "$wave_events" --rows "$wave_rows" \
+    --out "$dir/wave.lvc" || return 1
+  MARKS=(--mark "300:window_start" --mark "$((wave_rows - 1)):window_end")
   # The model serves a row's chunks only at the row end, so its own FIFO
   # overflows at other reads than the design's. A deep model FIFO gives
   # every read its decision, and the design's overrun records are set apart.
   CASE_OPTIONS=("--insert=0:fifo_depth 4096")
-  simulate_run overload "$dir" "$dir/wave.lvc" 700 400 "" || return 1
+  simulate_run overload "$dir" "$dir/wave.lvc" "$wave_rows" $((wave_rows / 5 + 260)) "" || return 1
   note "run overload: comparing with the model on the rows that the design took, overrun records apart"
   design_view "$dir" || return 1
   python3 "$analysis" overruns "$dir" --model after.txt --counts after_counts.txt
