@@ -565,10 +565,16 @@ def report_switches(report, probes, judge):
             held = ', '.join('%s %d' % (name, value) for name, value in sorted(causes[length].items(),
                                                                               key=lambda item: -item[1]) if value)
             report.line('  %s switches of %d cycles (%d), cycles by cause: %s' % (kind, length, lengths[length], held))
+        final = probes['final']
+        if final is None:
+            raise Missing('no final probe line')
+        field = 'switch_max' if kind == 'preloaded' else 'gap_max'
+        worst = max(final['lane0_' + field], final['lane1_' + field])
         if kind == 'preloaded':
-            worst = max(lengths)
-            report.figure('job switch, preloaded, worst (every switch)', '%d' % worst, 'cyc',
+            report.figure('job switch, preloaded, worst (whole run)', '%d' % worst, 'cyc',
                           '<= 10' if judge else None, worst <= SWITCH_LIMIT)
+        else:
+            report.figure('job switch, not preloaded, worst (whole run)', '%d' % worst, 'cyc')
     if probes['switch_after']:
         report.line('steps of the job before a preloaded switch above 2 cycles: ' + ', '.join(
             '%d: %d' % item for item in sorted(probes['switch_after'].items())))
