@@ -17,7 +17,8 @@ module lane_probe (
   input logic       store_active,
   input logic       store_ready,
   input logic       outcome_valid,
-  input logic       outcome_ready
+  input logic       outcome_ready,
+  input logic [2:0] port_use
 );
 
   longint cycles = 0;
@@ -80,6 +81,26 @@ module lane_probe (
   string  gap_text = "";
   string  traces[$];
 
+  // What the memory port did while the store of the retiring job waited,
+  // from the move-out of that job: idle, stalled, state store, state load,
+  // event write, chunk read.
+  int     store_wait[6];
+  int     ended_store_wait[6];
+
+  always @(posedge clk) if (rst_n) begin
+    if (move_out) begin
+      ended_store_wait = store_wait;
+      foreach (store_wait[i]) store_wait[i] = 0;
+    end else if (store_active && !store_ready) begin
+      store_wait[port_use]++;
+    end
+  end
+
+  function automatic string port_text(input int counts[6]);
+    return $sformatf(" | store waited: port idle %0d, stalled %0d, state stores %0d, state loads %0d, event writes %0d, chunk reads %0d",
+                     counts[0], counts[1], counts[2], counts[3], counts[4], counts[5]);
+  endfunction
+
   function automatic int cause();
     if (load) return 0;
     if (run_valid) begin
@@ -136,7 +157,8 @@ module lane_probe (
                 traced_length = gap;
               end
               if (gap == traced_length && traces.size() < TRACED)
-                traces.push_back($sformatf("%0d %0d %0d%s", gap, longint'($realtime), ended_steps, gap_text));
+                traces.push_back($sformatf("%0d %0d %0d%s%s", gap, longint'($realtime), ended_steps, gap_text,
+                                           port_text(ended_store_wait)));
             end
           end else begin
             other++;
@@ -202,6 +224,14 @@ module full_load_probes;
 
   localparam logic [2:0] SHADOW_READY = 3'd5;
 
+  // memory port use in a cycle, for the lanes' store waits
+  logic [2:0] port_use;
+  always_comb
+    if (!tb_full_load.dut.mem_req_valid)     port_use = 3'd0;
+    else if (!tb_full_load.dut.mem_req_ready) port_use = 3'd1;
+    else if (tb_full_load.dut.mem_req_write) port_use = tb_full_load.dut.mem_req_beats >= 13 ? 3'd2 : 3'd4;
+    else port_use = tb_full_load.dut.mem_req_beats inside {5'd13, 5'd14} ? 3'd3 : 3'd5;
+
   lane_probe lane_0 (
     .clk            (tb_full_load.dut.clk_core),
     .rst_n          (tb_full_load.dut.rst_core_n),
@@ -217,7 +247,8 @@ module full_load_probes;
     .store_active   (tb_full_load.dut.filter.g_lane[0].u_align_lane.store_active),
     .store_ready    (tb_full_load.dut.filter.g_lane[0].u_align_lane.state_store_ready),
     .outcome_valid  (tb_full_load.dut.filter.g_lane[0].u_align_lane.outcome_valid),
-    .outcome_ready  (tb_full_load.dut.filter.g_lane[0].u_align_lane.outcome_ready)
+    .outcome_ready  (tb_full_load.dut.filter.g_lane[0].u_align_lane.outcome_ready),
+    .port_use       (port_use)
   );
 
   lane_probe lane_1 (
@@ -235,7 +266,8 @@ module full_load_probes;
     .store_active   (tb_full_load.dut.filter.g_lane[1].u_align_lane.store_active),
     .store_ready    (tb_full_load.dut.filter.g_lane[1].u_align_lane.state_store_ready),
     .outcome_valid  (tb_full_load.dut.filter.g_lane[1].u_align_lane.outcome_valid),
-    .outcome_ready  (tb_full_load.dut.filter.g_lane[1].u_align_lane.outcome_ready)
+    .outcome_ready  (tb_full_load.dut.filter.g_lane[1].u_align_lane.outcome_ready),
+    .port_use       (port_use)
   );
 
   // ------------------------------------------------------------------
