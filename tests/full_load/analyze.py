@@ -83,7 +83,8 @@ def read_probes(path):
                 steps = int(words[2])
                 probes['switch_after'][steps] = probes['switch_after'].get(steps, 0) + int(words[3])
             elif key == 'switch_trace':
-                probes['switch_traces'].append((words[1], int(words[2]), int(words[3]), int(words[4]), words[5:]))
+                probes['switch_traces'].append((words[1], int(words[2]), int(words[3]), int(words[4]),
+                                                int(words[5]), words[6:]))
             elif key in ('fifo', 'lanes'):
                 probes[key].append((words[1], int(words[2])))
             elif key == 'bridge':
@@ -473,6 +474,11 @@ def report_rates(report, probes, judge):
         raise Missing('no preloaded job switch in the window')
     figure('job switch, preloaded, mean', '%.2f' % (switch_sum / switches), 'cyc')
     figure('job switch, preloaded, worst', '%d' % worst, 'cyc', '<= 10', worst <= SWITCH_LIMIT)
+    if 'lane0_first_switches' not in final:
+        raise Missing('the final probe line has no first_switches')
+    report.line('preloaded switches after a first-chunk job are apart, as memory-bound: %d, worst %d cycles'
+                % (final['lane0_first_switches'] + final['lane1_first_switches'],
+                   max(final['lane0_first_switch_max'], final['lane1_first_switch_max'])))
     gaps = delta(snapshots, 'lane0_gaps') + delta(snapshots, 'lane1_gaps')
     gap_sum = delta(snapshots, 'lane0_gap_sum') + delta(snapshots, 'lane1_gap_sum')
     report.line('job switches measured: %d preloaded, %d waiting for the next job (mean %.1f, worst %d cycles)'
@@ -541,7 +547,7 @@ def report_switches(report, probes, judge):
     """Every job switch of both lanes over the whole run, by length and by what held it."""
     if not probes['switches']:
         raise Missing('no job switch lengths in the probe file')
-    for kind in ('preloaded', 'other'):
+    for kind in ('preloaded', 'after_first', 'other'):
         lengths = {}
         causes = {}
         for lane, seen, length, count, cycles in probes['switches']:
@@ -558,7 +564,7 @@ def report_switches(report, probes, judge):
         report.line('  length (cycles, bucketed above 100): count  ' + ', '.join(
             '%d: %d' % item for item in sorted(lengths.items())))
         for length in sorted(lengths):
-            if kind == 'preloaded' and length <= 2:
+            if kind != 'other' and length <= 2:
                 continue
             if kind == 'other' and length > 12:
                 continue
@@ -568,19 +574,24 @@ def report_switches(report, probes, judge):
         final = probes['final']
         if final is None:
             raise Missing('no final probe line')
-        field = 'switch_max' if kind == 'preloaded' else 'gap_max'
+        field = dict(preloaded='switch_max', after_first='first_switch_max', other='gap_max')[kind]
+        if 'lane0_' + field not in final:
+            raise Missing('the final probe line has no %s' % field)
         worst = max(final['lane0_' + field], final['lane1_' + field])
         if kind == 'preloaded':
             report.figure('job switch, preloaded, worst (whole run)', '%d' % worst, 'cyc',
                           '<= 10' if judge else None, worst <= SWITCH_LIMIT)
+        elif kind == 'after_first':
+            report.figure('job switch after a first chunk, preloaded, worst', '%d' % worst, 'cyc',
+                          budget='memory-bound')
         else:
             report.figure('job switch, not preloaded, worst (whole run)', '%d' % worst, 'cyc')
     if probes['switch_after']:
         report.line('steps of the job before a preloaded switch above 2 cycles: ' + ', '.join(
             '%d: %d' % item for item in sorted(probes['switch_after'].items())))
-    for lane, length, time, steps, labels in probes['switch_traces']:
-        report.line('  worst switch %s, %d cycles at %.6f ms after a job of %d steps: %s'
-                    % (lane, length, time / 1e6, steps, ' '.join(labels)))
+    for lane, length, time, steps, first, labels in probes['switch_traces']:
+        report.line('  worst switch %s, %d cycles at %.6f ms after a %sjob of %d steps: %s'
+                    % (lane, length, time / 1e6, 'first-chunk ' if first else '', steps, ' '.join(labels)))
 
 
 def report_bridge(report, probes):

@@ -8,6 +8,7 @@ module lane_probe (
   input logic       run,
   input logic       busy,
   input logic       load,
+  input logic       first,
   input logic       shadow_ready,
   input logic [2:0] shadow_state,
   input logic       run_valid,
@@ -30,7 +31,16 @@ module lane_probe (
   bit     first_pending = 1'b0;
   bit     ready_at_last = 1'b0;
 
-  // switches with the next job preloaded at the last step, and all others
+  // Switches with the next job preloaded at the last step, and all others.
+  // A preloaded switch after a first-chunk job is kept apart, because the
+  // store of the job before may still hold it.
+  bit     loaded_first = 1'b0;
+  bit     running_first = 1'b0;
+  bit     ended_first = 1'b0;
+  longint after_first = 0;
+  int     after_first_max = 0;
+  longint after_first_lengths[int];
+  longint after_first_causes[int][CAUSES];
   longint preloaded = 0;
   longint preloaded_sum = 0;
   int     preloaded_max = 0;
@@ -128,18 +138,30 @@ module lane_probe (
       if (load) begin
         jobs++;
         first_pending = 1'b1;
+        loaded_first = first;
       end
       if (run) begin
         steps++;
         if (first_pending) begin
           ended_steps = job_steps;
           job_steps = 0;
+          ended_first = running_first;
+          running_first = loaded_first;
         end
         if (first_pending && last_step >= 0) begin
           int gap, key;
           gap = int'(cycle - last_step - 1);
           key = gap <= 100 ? gap : gap < 1000 ? gap / 100 * 100 : gap < 10000 ? gap / 1000 * 1000 : 10000;
-          if (ready_at_last) begin
+          if (ready_at_last && ended_first) begin
+            after_first++;
+            if (gap > after_first_max) after_first_max = gap;
+            if (!after_first_lengths.exists(key)) begin
+              after_first_lengths[key] = 0;
+              foreach (gap_causes[i]) after_first_causes[key][i] = 0;
+            end
+            after_first_lengths[key]++;
+            foreach (gap_causes[i]) after_first_causes[key][i] += gap_causes[i];
+          end else if (ready_at_last) begin
             preloaded++;
             preloaded_sum += gap;
             if (gap > preloaded_max) preloaded_max = gap;
@@ -149,17 +171,6 @@ module lane_probe (
             end
             preloaded_lengths[key]++;
             foreach (gap_causes[i]) preloaded_causes[key][i] += gap_causes[i];
-            if (gap > 2) begin
-              if (!long_after_steps.exists(ended_steps)) long_after_steps[ended_steps] = 0;
-              long_after_steps[ended_steps]++;
-              if (gap > traced_length) begin
-                traces.delete();
-                traced_length = gap;
-              end
-              if (gap == traced_length && traces.size() < TRACED)
-                traces.push_back($sformatf("%0d %0d %0d%s%s", gap, longint'($realtime), ended_steps, gap_text,
-                                           port_text(ended_store_wait)));
-            end
           end else begin
             other++;
             other_sum += gap;
@@ -170,6 +181,19 @@ module lane_probe (
             end
             other_lengths[key]++;
             foreach (gap_causes[i]) other_causes[key][i] += gap_causes[i];
+          end
+
+          // keep the longest preloaded switches cycle by cycle
+          if (ready_at_last && gap > 2) begin
+            if (!long_after_steps.exists(ended_steps)) long_after_steps[ended_steps] = 0;
+            long_after_steps[ended_steps]++;
+            if (gap > traced_length) begin
+              traces.delete();
+              traced_length = gap;
+            end
+            if (gap == traced_length && traces.size() < TRACED)
+              traces.push_back($sformatf("%0d %0d %0d %0d%s%s", gap, longint'($realtime), ended_steps, ended_first,
+                                         gap_text, port_text(ended_store_wait)));
           end
         end
         first_pending = 1'b0;
@@ -188,9 +212,10 @@ module lane_probe (
   end
 
   function automatic string text(input string name);
-    return $sformatf("%s_cycles=%0d %s_steps=%0d %s_busy=%0d %s_jobs=%0d %s_switches=%0d %s_switch_sum=%0d %s_switch_max=%0d %s_gaps=%0d %s_gap_sum=%0d %s_gap_max=%0d",
+    return $sformatf("%s_cycles=%0d %s_steps=%0d %s_busy=%0d %s_jobs=%0d %s_switches=%0d %s_switch_sum=%0d %s_switch_max=%0d %s_gaps=%0d %s_gap_sum=%0d %s_gap_max=%0d %s_first_switches=%0d %s_first_switch_max=%0d",
                      name, cycles, name, steps, name, busy_cycles, name, jobs, name, preloaded, name,
-                     preloaded_sum, name, preloaded_max, name, other, name, other_sum, name, other_max);
+                     preloaded_sum, name, preloaded_max, name, other, name, other_sum, name, other_max,
+                     name, after_first, name, after_first_max);
   endfunction
 
   // one line per switch length, with its cycles by cause
@@ -200,6 +225,11 @@ module lane_probe (
       causes = "";
       foreach (gap_causes[i]) causes = {causes, $sformatf(" %s=%0d", cause_name(i), preloaded_causes[gap][i])};
       $fdisplay(file, "switch %s preloaded %0d %0d%s", name, gap, preloaded_lengths[gap], causes);
+    end
+    foreach (after_first_lengths[gap]) begin
+      causes = "";
+      foreach (gap_causes[i]) causes = {causes, $sformatf(" %s=%0d", cause_name(i), after_first_causes[gap][i])};
+      $fdisplay(file, "switch %s after_first %0d %0d%s", name, gap, after_first_lengths[gap], causes);
     end
     foreach (other_lengths[gap]) begin
       causes = "";
@@ -238,6 +268,7 @@ module full_load_probes;
     .run            (tb_full_load.dut.filter.g_lane[0].u_align_lane.run),
     .busy           (tb_full_load.dut.filter.g_lane[0].u_align_lane.busy),
     .load           (tb_full_load.dut.filter.g_lane[0].u_align_lane.load_q),
+    .first          (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_first),
     .shadow_ready   (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_state == SHADOW_READY),
     .shadow_state   (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_state),
     .run_valid      (tb_full_load.dut.filter.g_lane[0].u_align_lane.run_valid),
@@ -257,6 +288,7 @@ module full_load_probes;
     .run            (tb_full_load.dut.filter.g_lane[1].u_align_lane.run),
     .busy           (tb_full_load.dut.filter.g_lane[1].u_align_lane.busy),
     .load           (tb_full_load.dut.filter.g_lane[1].u_align_lane.load_q),
+    .first          (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_first),
     .shadow_ready   (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_state == SHADOW_READY),
     .shadow_state   (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_state),
     .run_valid      (tb_full_load.dut.filter.g_lane[1].u_align_lane.run_valid),
