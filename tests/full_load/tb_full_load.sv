@@ -222,6 +222,17 @@ module tb_full_load;
         quiet_since = longint'($realtime);
       end
     end
+
+    // Wait for the lanes and the ready-chunk FIFO to stay idle for 500 us, because
+    // chunks of the last rows still make jobs after every record is in.
+    begin
+      longint idle_since;
+      idle_since = longint'($realtime);
+      while (longint'($realtime) - idle_since < 500000 && longint'($realtime) - quiet_since < 20000000) begin
+        #10000;
+        if (!probes.all_idle) idle_since = longint'($realtime);
+      end
+    end
     progress($sformatf("drained with %0d records of %0d expected at %0.3f ms", host.records,
                        expected_records, $realtime / 1.0e6));
   endtask
