@@ -102,8 +102,14 @@ and the Murphi results from ``make model`` at dfe7c3d (``runs/murphi.md``).
      - Scenario ``flood`` (10-event reads on 16 channels, ``CHUNKS`` and
        ``JOBS`` 0, decisions against the model). The full-load run stays in
        budget: 498,253 jobs/s of 512,000, 198.4 MB/s of 373 MB/s, SDRAM
-       42.3% busy, worst decision latency 0.314 ms. The flood of 10-event
-       reads on all 2,048 channels with SDRAM load is not run.
+       42.3% busy, worst decision latency 0.314 ms. Full-load run ``flood``
+       (``tests/full_load/run.sh flood``, 10-event reads on all 2,048
+       channels between loading reads) at 8cac616: 90,544 reads/s, 255,550
+       jobs/s, 105.5 MB/s, SDRAM 23.5% busy, worst decision latency
+       0.305 ms, the lanes' 95,104 job loads equal to the model's, all
+       35,330 records equal to the model. It failed on ``CHUNKS`` and
+       ``JOBS``, read before the chunks of the last row were through, which
+       a8d831e fixes in the testbench.
    * - R8
      - Loading 64 reference levels one per cycle makes the job switch 64
        cycles and the lane load above 90%.

@@ -602,18 +602,15 @@ FIFO full, aborts that read as undecided with reason ``overrun`` and
 increments ``OVERRUNS``. The channel goes on with its other read and with
 later reads, and the design never hangs.
 
-Above the specified load the link can also lose rows. In a synchronized
+No sample may be lost above the specified load either. In a synchronized
 wave, where every channel starts a read in the same row and gives one event
 per five samples, all 2,048 channels complete a group of four events in the
-same row, once every 20 rows. Their
-event writes then wait at the memory port behind the state stores of the
-first-chunk jobs, which keep the port busy. The per-read table's event store
-queue fills, the table stops taking events, and the segmenter stops taking
-samples for more than two row times. The link receiver's bridge fills, and
-a row that starts while both of its rows are unread is dropped whole and
-counted in ``ROWS_DROPPED``. None of its samples reach a channel, so the
-open reads of every channel miss that row. This is the behaviour above the
-specified load, and at full load no row is dropped.
+same row, once every 20 rows, while the first-chunk jobs of the same reads
+store their state. The memory port serves event writes and chunk reads
+ahead of state loads and stores, so the event writes do not wait behind the
+stores, and the segmenter is held back by less than a row time. The link
+receiver's bridge holds two rows, and a row that starts while both are
+unread is dropped whole and counted in ``ROWS_DROPPED``, which must stay 0.
 
 .. list-table::
    :header-rows: 1
@@ -621,19 +618,25 @@ specified load, and at full load no row is dropped.
    * - Run
      - ``OVERRUNS``
      - ``ROWS_DROPPED``
+     - Longest time a row was held in the bridge
      - Other records
    * - overload: every channel starts a read of 128 events in row 10, so
-       2,048 chunks become ready in row 330
-     - 898
-     - 6 (rows 332 to 335, 356 and 357)
-     - 1,150 of 1,150 equal to the model run on the rows taken, no hang
+       2,048 chunks become ready in rows 330 and 650
+     - 1,018
+     - 0
+     - 164 µs, with 154 µs left before the bridge would drop a row
+     - 1,030 of 1,030 equal to the model, no hang
    * - full load: 2,048 channels at one event per five samples, 3,200 rows
      - 0
      - 0
+     -
      - 2,071 of 2,071 equal to the model
 
-The runs are ``tests/full_load/run.sh overload`` and
-``tests/full_load/run.sh full_load`` on the RTL of e52407a.
+The overload figures come from ``tests/full_load/run.sh overload`` at
+8cac616, the full-load figures from ``tests/full_load/run.sh full_load`` on
+the RTL of e52407a. With the round-robin port of release 1.0 (26ffa71) the
+same wave dropped 6 rows, because the event writes waited behind the state
+stores and a row was held in the bridge for up to 969 µs.
 
 Domain resets
 -------------
@@ -776,9 +779,23 @@ Full load
 Full load is 2,048 enabled channels, each producing one event per five
 samples, with read starts independent between channels. A read can start
 only at an open-pore to blocked transition, so no reset or relock can
-synchronize the channels. A burst of every channel completing a chunk in
-the same instant would take about 37 ms to clear, which is above the 20 ms
-decision bound, and is outside the specified load.
+synchronize the channels. The sensor does not keep pores from capturing in
+the same row, though, so a synchronized wave of read starts is possible and
+is treated as overload.
+
+In such a wave every channel completes a chunk in the same row, and its 16
+jobs per chunk are served by two lanes. At the budgeted 122 cycles per job
+of the 70-cell band this takes 2,048 × 16 × 122 ÷ 2 ÷ 50 MHz = 40 ms of
+lane time (37 ms at W = 64 and 114 cycles per job), twice the 20 ms
+decision bound. The bound is not eased and the wave is a known miss. The
+ready-chunk FIFO of 1,024 chunks limits the wait, because a chunk that finds
+it full aborts its read with reason ``overrun``, so about half of the
+wave's reads are reported undecided at once. No sample may be lost in the
+wave, so ``ROWS_DROPPED`` must stay 0. In the overload run (8cac616) the
+second chunks of the 1,030 reads left after the first chunks' overruns
+became ready in one row, filled the FIFO and took 21.8 ms to clear, and the
+worst record latency was 22.0 ms. The run record *Full load, overload and
+relock at the pins* gives the distribution.
 
 Protocol models
 ---------------

@@ -174,10 +174,11 @@ decisions depends on the last word of a column run was not checked.
   a link clock offset were not used in these runs.
 - The relock run has no read start in flight at the loss, so the reason
   `end` with count 0 for such a read was not provoked.
-- A flood of short reads on all 2,048 channels (finding R7) was not run.
-  The overload run is the synchronized wave.
+- A flood of short reads on all 2,048 channels (finding R7) was not run
+  here. It was run later, see the flood section below.
 - In the wave the chunks decide nothing by themselves, because the reads end
-  in row 650, so the time to clear the 1,024 queued chunks was not measured.
+  in row 650. The time to clear the queued chunks is measured in the
+  sections below.
 - Decision latency is measured to the end of the record's datagram at the
   RGMII pins, and from the end of its trigger row at the sensor model, as
   given by the case timeline.
@@ -206,3 +207,207 @@ is aligned 66.200 ms after lock, against the 10 ms limit. All 10 other
 records match the model, with no overrun. The read start in flight at a link
 loss (9e96bed) and the framer change (1b82172) came after e3d0771 and were
 not run at full load.
+
+## Overload wave with the port priority (R22)
+
+The overload run was repeated with the new probes, first on the RTL of
+release 1.0 (26ffa71, with the testbench of aeb4ed7) and then with the
+memory port that serves event writes and chunk reads ahead of state traffic
+merged (8cac616). The command was `tests/full_load/run.sh overload` with
+seed 1 in both cases, and the figures come from `analyze.py report overload`
+of 31c5fd9 on each run's output.
+
+| Figure | 26ffa71 (round robin) | 8cac616 (priority) | Limit |
+|---|---|---|---|
+| `ROWS_DROPPED`, row starts that found the bridge full | 6, 6 | 0, 0 | 0 |
+| longest time a row was held in the link bridge | 968.6 µs | 164.1 µs | |
+| least margin to the row start that would drop a row | −650.5 µs | 154.0 µs | above 0 |
+| longest unbroken sample wait at the segmenter | 40 cycles | 27 cycles | |
+| `OVERRUNS`, overrun records following the rules | 898, 898 | 1,018, 1,018 | above 0 |
+| other records equal to the model | 1,150 of 1,150 | 1,030 of 1,030 | all |
+| ready-chunk FIFO, most held | 1,024 | 1,024 | 1,024 |
+| row 330 (2,048 first chunks) to FIFO empty, lanes idle | 8.37 ms, 8.42 ms | 7.51 ms, 7.55 ms | |
+| row 650 (1,030 second chunks) to FIFO empty, lanes idle | | 21.80 ms, 21.93 ms | |
+| latency of every record: median, 99.9th percentile, worst | 0.144, 0.989, 1.082 ms | 0.254, 21.919, 22.028 ms | 20 ms, known miss |
+| latency of the overrun records, least to worst | 0.533 to 1.082 ms | 0.068 to 0.229 ms | |
+| worst preloaded job switch | 57 cycles | 111 cycles | |
+
+The bridge holds two rows. A row written to it must be read out before the
+second row start after it, 318.1 µs later at the row rate, or that start is
+dropped. With the round-robin port the event writes of all 2,048 channels
+waited behind the state stores of the first-chunk jobs, a row waited up to
+969 µs and rows 332 to 335, 356 and 357 were dropped. With the priority no
+row was dropped and the bridge kept at least 154 µs in hand.
+
+With no rows dropped, every surviving read has all 128 of its events, so
+its second chunk is full and is aligned, which did not happen at 26ffa71
+(the dropped rows left those reads short of a second chunk). The 1,030
+second chunks all became ready in row 650 and took 21.8 ms to clear, which
+is the case of finding R22: every record decided after them waited up to
+22.0 ms against the 20 ms bound. That bound is a known miss for a
+synchronized wave, since 2,048 × 16 × 122 ÷ 2 ÷ 50 MHz = 40 ms of jobs and
+the FIFO of 1,024 chunks caps the wait at about half of that. All 1,018
+overruns came in the first burst, within 0.23 ms of their chunk.
+
+```
+report overload latency of every record (ms): n 2048, least 0.068, median 0.254, 90% 17.741, 99% 21.589, 99.9% 21.919, most 22.028
+report overload   histogram (ms): < 1: 1057, 1 to 2: 51, 2 to 5: 140, 5 to 10: 234, 10 to 20: 474, 20 to 40: 92
+report overload chunks ready in row 650 (case)               2048
+report overload   row end to ready-chunk FIFO empty         21.795 ms
+report overload bridge margin, least (last sample out to the row two later)          154.0 us     limit > 0: met
+report overload rows dropped (ROWS_DROPPED)                     0        limit 0: met
+```
+
+A longer wave, `WAVE_EVENTS=192 tests/full_load/run.sh overload` at d940b9b
+(1,020 rows), puts the second and third chunks of the 1,030 surviving reads
+into rows 650 and 970. The bursts cleared in 22.3 ms and 18.5 ms, no row was
+dropped (least bridge margin 153.4 µs), all 1,030 other records equal the
+model, and the worst record latency was 18.7 ms, because these reads are
+decided at their end, after the third chunk.
+
+The run at 26ffa71 fails on `ROWS_DROPPED`, the bridge margin and the
+full bridge, which is how these three checks were seen to fail. The record
+latency is reported against the 20 ms bound but does not fail the run.
+
+## Flood of 10-event reads on all channels (R7)
+
+`tests/full_load/run.sh flood` ran at 8cac616 (port priority merged), seed
+1, 2,000 rows. Every channel alternates blocks of 15 to 45 reads of 10
+events with one read of 64 to 499 or 512 to 540 events, all at one event
+per five samples, so about half of the sample time is 10-event reads and
+the other reads keep the lanes and the SDRAM loaded. The case has 37,353
+reads, 34,886 of them of exactly 10 events, and 5,944 full chunks. Rates
+are taken between rows 400 and 1,999 (319.8 ms).
+
+| Figure | Measured | Limit or budget |
+|---|---|---|
+| reads/s (`READS`) | 90,544 | |
+| events/s (`EVENTS`) | 2.003 M | 2.048 M at full load |
+| job rate (`JOBS`) | 255,550 /s | 512,000 budgeted: met |
+| memory traffic (read beats and enabled write bytes) | 105.5 MB/s | 373 usable: met |
+| SDRAM busy | 23.5% of 133.3 M cycles | |
+| lane utilization | 28.0% | |
+| jobs loaded by the lanes over the whole run | 95,104 | the model's 95,104: met |
+| decision latency, worst, 99.9th percentile | 0.305 ms, 0.117 ms | 20 ms: met |
+| `OVERRUNS`, `ROWS_DROPPED` | 0, 0 | 0: met |
+| longest time a row was held in the bridge | 41.0 µs | |
+
+All 35,330 records (every read that ended) equal the model. No job was
+made from a partial chunk: the lanes loaded exactly the model's 95,104
+jobs, which come from full chunks only. With the model's job count lowered
+by one chunk (16 jobs) in a copy of the run's files, the analysis reported
+that figure as missed, which is how the check was seen to fail.
+
+The run itself failed two counter comparisons: `CHUNKS` read 5,941 against
+the case's 5,944 full chunks, and `JOBS` 94,983 against the model's
+95,104. Thirteen chunks became ready in the last row, 1,999, and the
+testbench read the counters as soon as the last record was in, while those
+chunks were still in the lanes. The lane probes, written after the
+counters, saw all 95,104 jobs. The testbench now waits until the lanes and
+the ready-chunk FIFO have been idle for 500 µs before it reads the
+counters (a8d831e). That fix was checked with a 500-row flood run only
+(see below); the 2,000-row run was not repeated.
+
+## Job switches (R21)
+
+The lane probes now keep the length of every job switch over the whole
+run, preloaded or not, and label each cycle of a switch with the condition
+that holds it (`tests/full_load/README.rst`, section Full-load figures).
+The full-load run was made with 1,100 rows (`ROWS=1100
+tests/full_load/run.sh full_load` on the RTL of 26ffa71 with the testbench
+of aeb4ed7), because the machine was too loaded for 3,200 rows in the time
+available. Its window (rows 600 to 1,099) is at full load: 10.24 M
+samples/s, 2.048 M events/s, 534,749 jobs/s, lanes 60.2% busy, 203.3 MB/s,
+SDRAM 43.4% busy, worst decision latency 0.141 ms, no overrun and no row
+dropped. The traced read does not end within 1,100 rows, so the report
+stopped on its missing trace section.
+
+| Run | Preloaded switches | 2 cycles | Longer | Worst |
+|---|---|---|---|---|
+| full load, 1,100 rows, 26ffa71 | 67,727 | 67,724 | 7, 8 and 14 cycles, once each | 14 |
+| flood, 2,000 rows, 8cac616 | 75,668 | 75,602 | 66, from 3 to 29 cycles | 29 |
+| overload wave, 26ffa71 | 7,603 | 6,147 | 1,456, up to 57 cycles | 57 |
+| overload wave, 8cac616 | 23,465 | 22,300 | 1,165, up to 111 cycles | 111 |
+
+Switches without a preloaded job are mostly waits for work: at full load
+4,351 of them, 19 of 2 cycles, most between 7 and 100 cycles while the
+shadow fetches its windows (`shadow_fetch`) or no job is queued (`no_job`),
+and up to 18,453 cycles in the ramp.
+
+Every preloaded switch above 2 cycles, in every run, came after a job of 31
+to 43 steps, which at W = 64 is a first-chunk job, and every one was held
+by `retire_valid`. A lane keeps one retiring job, and `move_out` waits
+until it is gone. When the short job ends, the job before it is still
+storing its 13 state beats (`store_beats`, and `store_wait_port` while the
+port does not take them), and after the last beat the outcome takes two
+more cycles (`retire_other`: `outcome_q` is set a cycle after `store_done`
+and `retire_valid` clears when the scheduler takes it). The 14-cycle
+switch of the full-load run:
+
+```
+report full_load   worst switch lane1, 14 cycles at 129.637400 ms after a job of 36 steps: store_beats store_beats store_beats store_beats store_beats store_beats store_beats store_beats store_beats store_beats retire_other retire_other move_out load
+```
+
+A first-chunk job of 36 steps ends about 38 cycles after the job before
+it moved out, while that job's store needs its 4 pipeline stages, 13 beats
+and 2 outcome cycles, about 19 cycles, if the port takes a beat every
+cycle. The switch is therefore held only when that store waited at the
+port for about 20 cycles or more during the short job.
+
+To see why the store was late, the probe also counts what the memory port
+did in each cycle that the store of the job before waited, and a preloaded
+switch after a first-chunk job is now kept apart from the others. The
+binary of 3396bd5, built on the RTL of 26ffa71, was run on the same
+stimulus up to 132 ms, which gives the same simulation up to that point:
+
+```
+switch lane1 after_first 14 1 load=1 move_out=1 store_wait_port=0 store_beats=10 outcome_wait=0 retire_pipeline=0 retire_other=2 ...
+switch_trace lane1 14 129637400 36 1 store_beats ... retire_other retire_other move_out load | store waited: port idle 1, stalled 7, state stores 23, state loads 0, event writes 0, chunk reads 0
+```
+
+The 7-, 8- and 14-cycle switches all came before row 600, when every job
+is a first-chunk job (the first reads start in rows 1 to 500 and their
+second chunks only from row 641), and all three followed a first-chunk job.
+In the 14-cycle case the store of the job before waited 31 cycles: 23
+while the port took the other lane's state store beats, 7 while the port
+was not ready and 1 idle cycle. The short job had ended by then, so the
+switch waited for the last 10 beats and the 2 outcome cycles. This is the
+mechanism of finding R21 at W = 64: a 13-beat store is 52 SDRAM words,
+about 20 core cycles of SDRAM time, so two lanes on back-to-back
+first-chunk jobs of 31 to 43 steps need about 40 cycles of stores per
+pair of jobs of about 38 cycles, and a lane's store can fall behind its
+next job. The
+worst case of 8 cycles in the release run is taken to be the same, since
+no RTL of the lane, the scheduler or the memory port changed between
+e3d0771 (worst 2) and 29df4c5; the change of the worst case between them
+was not traced to a commit, and a shift of the event timing (105f826
+registers the segmenter's products) is the likely reason.
+
+Following R21, the full-load run now judges the 10-cycle limit only on
+preloaded switches after a job that is not a first chunk, and reports
+those after a first chunk apart as memory-bound. In the 1,100-row run
+every preloaded switch of that kind took 2 cycles, since all three longer
+ones followed first chunks. With the port priority merged (8cac616) the
+stores wait longer behind event writes and chunk reads: in the overload
+wave the longest preloaded switch grew from 57 to 111 cycles, 94 of them
+in `store_wait_port`. That run predates the split, so how many of those
+followed a first chunk is not known.
+
+## Band width
+
+`BAND_WIDTH` (64 or 70, 64 by default) sets the testbench parameter and
+the model's band width. It reaches the read filter through a `BAND_WIDTH`
+parameter of `levanter_top`, which 26ffa71 does not have, so on this
+branch only 64 runs and a run at 70 stops with a message. The testbench
+reads the band width from the `GLOBAL` register and checks it. With the
+RTL of the W = 70 branch (default 70) copied over this branch, a build
+with `BAND_WIDTH=64` reported a band width of 64 and passed that check; no
+run at W = 70 was made.
+
+## Not checked in these runs
+
+- The 3,200-row full-load run and the relock run were not repeated with the
+  new probes, and no run was made at W = 70.
+- The flood run with the drain fix was made at 500 rows only.
+- Seed 1 only. The flood keeps the lanes at 28% and the SDRAM at 23.5%,
+  about half of full load, because the 10-event reads make no jobs.
