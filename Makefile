@@ -33,7 +33,7 @@ synth-pack:
 model:
 	$(MAKE) -C murphi
 
-# full-load, overload and relock runs of the whole design, outside CI
+# full-load, overload, flood and relock runs of the whole design, outside CI
 full-load:
 	tests/full_load/run.sh
 

@@ -470,9 +470,9 @@ def report_rates(report, probes, judge):
     if final is None:
         raise Missing('no final probe line')
     worst = max(final['lane0_switch_max'], final['lane1_switch_max'])
-    if switches <= 0:
+    if switches <= 0 and judge:
         raise Missing('no preloaded job switch in the window')
-    figure('job switch, preloaded, mean', '%.2f' % (switch_sum / switches), 'cyc')
+    figure('job switch, preloaded, mean', '%.2f' % (switch_sum / max(switches, 1)), 'cyc')
     figure('job switch, preloaded, worst', '%d' % worst, 'cyc', '<= 10', worst <= SWITCH_LIMIT)
     if 'lane0_first_switches' not in final:
         raise Missing('the final probe line has no first_switches')

@@ -10,7 +10,7 @@ stimulus and their checks are described in `tests/full_load/README.rst`.
 ## Command
 
 ```sh
-make full-load                       # tests/full_load/run.sh, all three runs side by side
+make full-load                       # tests/full_load/run.sh, every run side by side
 tests/full_load/run.sh overload      # one run
 ```
 
