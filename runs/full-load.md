@@ -305,8 +305,14 @@ testbench read the counters as soon as the last record was in, while those
 chunks were still in the lanes. The lane probes, written after the
 counters, saw all 95,104 jobs. The testbench now waits until the lanes and
 the ready-chunk FIFO have been idle for 500 µs before it reads the
-counters (a8d831e). That fix was checked with a 500-row flood run only
-(see below); the 2,000-row run was not repeated.
+counters (a8d831e). That fix was checked with `FLOOD_ROWS=500
+tests/full_load/run.sh flood` at a8d831e: 8,387 comparisons passed and
+none failed, `CHUNKS` read 1,026 for 1,026 full chunks, and `JOBS` and the
+lanes' loads were 16,416, equal to the model. Its report stopped because
+the short window (rows 400 to 499) holds first-chunk jobs only, so there
+was no other preloaded switch to judge; the analysis now requires one only
+in the full-load run (372d022), and the report of that run's output then passed.
+The 2,000-row run was not repeated.
 
 ## Job switches (R21)
 
