@@ -629,12 +629,13 @@ unread is dropped whole and counted in ``ROWS_DROPPED``, which must stay 0.
    * - full load: 2,048 channels at one event per five samples, 3,200 rows
      - 0
      - 0
-     -
+     - 41 µs (1,100 rows, 26ffa71)
      - 2,071 of 2,071 equal to the model
 
 The overload figures come from ``tests/full_load/run.sh overload`` at
 8cac616, the full-load figures from ``tests/full_load/run.sh full_load`` on
-the RTL of e52407a. With the round-robin port of release 1.0 (26ffa71) the
+the RTL of e52407a, and the bridge figure of full load from
+``ROWS=1100 tests/full_load/run.sh full_load`` on the RTL of 26ffa71. With the round-robin port of release 1.0 (26ffa71) the
 same wave dropped 6 rows, because the event writes waited behind the state
 stores and a row was held in the bridge for up to 969 µs.
 
