@@ -396,8 +396,12 @@ every preloaded switch of that kind took 2 cycles, since all three longer
 ones followed first chunks. With the port priority merged (8cac616) the
 stores wait longer behind event writes and chunk reads: in the overload
 wave the longest preloaded switch grew from 57 to 111 cycles, 94 of them
-in `store_wait_port`. That run predates the split, so how many of those
-followed a first chunk is not known.
+in `store_wait_port`. The overload run repeated at ae6b264 (priority
+merged, with the split) gave the same records and figures, and all 16,453
+of its preloaded switches that did not follow a first chunk took 2 cycles.
+The 7,012 after a first chunk reached 111 cycles, where the store of the
+job before waited 126 cycles: 68 with the port not ready, 39 while it took
+the other lane's state store and 19 while it took event writes.
 
 ## Band width
 
