@@ -403,6 +403,23 @@ The 7,012 after a first chunk reached 111 cycles, where the store of the
 job before waited 126 cycles: 68 with the port not ready, 39 while it took
 the other lane's state store and 19 while it took event writes.
 
+The full-load run was repeated with the priority merged and the split
+(`ROWS=1100 tests/full_load/run.sh full_load` at ae6b264). All 79
+comparisons passed, and the window gave the same rates as at 26ffa71
+(10.24 M samples/s, 2.048 M events/s, 534,749 jobs/s, lanes 60.2% busy,
+203.3 MB/s, SDRAM 43.4% busy, worst decision latency 0.141 ms, least
+bridge margin 277.1 µs). All 36,964 preloaded switches after a job that was
+not a first chunk took 2 cycles (limit 10, met). The 30,756 after a first
+chunk reached 8 cycles, where the store of the job before waited 27 cycles
+(18 behind the other lane's state store, 8 with the port not ready, 1
+idle). The report again stopped only on the missing trace section of the
+cut run.
+
+| Preloaded switches, 1,100 rows | 26ffa71 | ae6b264 (priority) |
+|---|---|---|
+| after a job that is not a first chunk: count, worst | 2 cycles at most | 36,964, 2 cycles |
+| after a first-chunk job: worst | 14 cycles | 8 cycles |
+
 ## Band width
 
 `BAND_WIDTH` (64 or 70, 64 by default) sets the testbench parameter and
