@@ -659,16 +659,15 @@ FIFO full, aborts that read as undecided with reason ``overrun`` and
 increments ``OVERRUNS``. The channel goes on with its other read and with
 later reads, and the design never hangs.
 
-Above the specified load the link could also lose rows. In a synchronized
+No sample may be lost above the specified load either. In a synchronized
 wave, where every channel starts a read in the same row and gives one event
 per five samples, all 2,048 channels complete a group of four events in the
-same row, once every 20 rows, while the first-chunk jobs keep the memory
-port busy with state stores. Because event writes go ahead of state traffic
-at the port, the event path holds the segmenter back for tens of cycles at
-a time, not for rows. If the segmenter were held for more than two row
-times, the link receiver's bridge would fill, and a row that starts while
-both of its rows are unread is dropped whole and counted in
-``ROWS_DROPPED``. None of its samples would reach a channel.
+same row, once every 20 rows, while the first-chunk jobs of the same reads
+store their state. The memory port serves event writes and chunk reads
+ahead of state loads and stores, so the event writes do not wait behind the
+stores, and the segmenter is held back by less than a row time. The link
+receiver's bridge holds two rows, and a row that starts while both are
+unread is dropped whole and counted in ``ROWS_DROPPED``, which must stay 0.
 
 .. list-table::
    :header-rows: 1
@@ -676,26 +675,31 @@ both of its rows are unread is dropped whole and counted in
    * - Run
      - ``OVERRUNS``
      - ``ROWS_DROPPED``
+     - Longest time a row was held in the bridge
      - Other records
    * - overload: every channel starts a read of 128 events in row 10, so
-       2,048 chunks become ready in row 330
+       2,048 chunks become ready in rows 330 and 650
      - 1,018
-     - 0 (longest sample wait 23 cycles, longest event write wait 25)
+     - 0
+     - 164 µs, with 154 µs left before the bridge would drop a row
      - 1,030 of 1,030 equal to the model, no hang
    * - full load: 2,048 channels at one event per five samples, 3,200 rows
      - 0
      - 0
+     - 41 µs (1,100 rows, 26ffa71)
      - 2,071 of 2,071 equal to the model
 
-The overload figures are from ``tests/full_load/run.sh overload`` on the
-RTL of 9b3f91c. With round-robin service at the port (RTL of e52407a) the
-same run dropped 6 rows and counted 898 overruns. The full-load figures are
-from ``tests/full_load/run.sh full_load`` on the RTL of e52407a and were
-not taken again after the port change. In the overload run the reads end
-in row 650 with their second chunk full on every channel that kept its
-read, so 1,030 chunks become ready in one row, and the worst decision
-latency is 22.0 ms, above the 20 ms bound, as section Full load expects
-of a burst of chunks completed in one instant.
+The overload figures come from ``tests/full_load/run.sh overload`` at
+8cac616, the full-load figures from ``tests/full_load/run.sh full_load`` on
+the RTL of e52407a, and the bridge figure of full load from
+``ROWS=1100 tests/full_load/run.sh full_load`` on the RTL of 26ffa71. With
+the round-robin port of release 1.0 (26ffa71) the same wave dropped 6 rows,
+because the event writes waited behind the state stores and a row was held
+in the bridge for up to 969 µs. In the overload run the reads end in row
+650 with their second chunk full on every channel that kept its read, so
+1,030 chunks become ready in one row, and the worst decision latency is
+22.0 ms, above the 20 ms bound, as section Full load expects of a burst of
+chunks completed in one instant.
 
 Domain resets
 -------------
@@ -841,9 +845,23 @@ Full load
 Full load is 2,048 enabled channels, each producing one event per five
 samples, with read starts independent between channels. A read can start
 only at an open-pore to blocked transition, so no reset or relock can
-synchronize the channels. A burst of every channel completing a chunk in
-the same instant would take about 37 ms to clear, which is above the 20 ms
-decision bound, and is outside the specified load.
+synchronize the channels. The sensor does not keep pores from capturing in
+the same row, though, so a synchronized wave of read starts is possible and
+is treated as overload.
+
+In such a wave every channel completes a chunk in the same row, and its 16
+jobs per chunk are served by two lanes. At the budgeted 122 cycles per job
+of the 70-cell band this takes 2,048 × 16 × 122 ÷ 2 ÷ 50 MHz = 40 ms of
+lane time (37 ms at W = 64 and 114 cycles per job), twice the 20 ms
+decision bound. The bound is not eased and the wave is a known miss. The
+ready-chunk FIFO of 1,024 chunks limits the wait, because a chunk that finds
+it full aborts its read with reason ``overrun``, so about half of the
+wave's reads are reported undecided at once. No sample may be lost in the
+wave, so ``ROWS_DROPPED`` must stay 0. In the overload run (8cac616) the
+second chunks of the 1,030 reads left after the first chunks' overruns
+became ready in one row, filled the FIFO and took 21.8 ms to clear, and the
+worst record latency was 22.0 ms. The run record *Full load, overload and
+relock at the pins* gives the distribution.
 
 Protocol models
 ---------------
