@@ -733,7 +733,7 @@ def main():
     parser = argparse.ArgumentParser(description='Write a read filter case file.')
     parser.add_argument('--preset', required=True, choices=PRESETS)
     parser.add_argument('--seed', type=int, default=1)
-    parser.add_argument('--width', type=int, choices=WIDTHS, default=64,
+    parser.add_argument('--width', type=int, choices=WIDTHS, default=70,
                         help='band width whose costs set the pass_bound table')
     parser.add_argument('--rows', type=int, help='rows of the full_load and wave presets')
     parser.add_argument('--out', required=True)

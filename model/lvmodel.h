@@ -116,7 +116,7 @@ struct Case {
 Case read_case(const std::string& path);
 
 struct Options {
-  int band_width = 64;
+  int band_width = 70;
   int job_size = 64;
   bool reverse = false;  // targets issued from the highest index down
   int latency = -1;      // rows, -1 takes the case's value

@@ -2,7 +2,7 @@
 module align_array
   import rf_pkg::*;
 #(
-  parameter int BAND_WIDTH = 64,
+  parameter int BAND_WIDTH = 70,
   localparam int W = BAND_WIDTH,
   localparam int GROUPS = (W + 7) / 8
 ) (

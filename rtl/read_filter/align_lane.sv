@@ -2,7 +2,7 @@
 module align_lane
   import rf_pkg::*;
 #(
-  parameter int BAND_WIDTH = 64,
+  parameter int BAND_WIDTH = 70,
   localparam int BEATS = state_beats(BAND_WIDTH)
 ) (
   input  logic         clk,

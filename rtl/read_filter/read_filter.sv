@@ -2,7 +2,7 @@
 module read_filter
   import rf_pkg::*;
 #(
-  parameter int BAND_WIDTH = 64
+  parameter int BAND_WIDTH = 70
 ) (
   input  logic         clk_link,
   input  logic         rst_link_n,

@@ -2,7 +2,7 @@
 module register_block
   import rf_pkg::*;
 #(
-  parameter int BAND_WIDTH = 64,
+  parameter int BAND_WIDTH = 70,
   parameter int LANES      = 2
 ) (
   input  logic        clk_core,

@@ -1,5 +1,7 @@
 // Levanter prototype top level
-module levanter_top (
+module levanter_top #(
+  parameter int BAND_WIDTH = 70
+) (
   // sensor link
   input  logic        link_clk,
   input  logic [1:0]  link_data,
@@ -136,7 +138,7 @@ module levanter_top (
   logic         record_ready;
   logic [127:0] record_data;
 
-  read_filter filter (
+  read_filter #(.BAND_WIDTH (BAND_WIDTH)) filter (
     .clk_link        (clk_link),
     .rst_link_n      (rst_link_n),
     .link_data_rise  (link_data_rise),

@@ -1,6 +1,6 @@
 # Out-of-context build of one alignment lane
 
-WIDTH ?= 64
+WIDTH ?= 70
 ROOT  := $(abspath ../..)
 BUILD_DIR ?= $(ROOT)/build
 BUILD := $(BUILD_DIR)/lane/w$(WIDTH)

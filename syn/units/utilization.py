@@ -27,7 +27,7 @@ ROWS = [
     ("Event segmenter", 1, 3800, 24, 6, ["filter.u_event_segmenter"], ["event_segmenter.sv"]),
     ("Event normalizer", 1, 1500, 6, 6, ["filter.u_event_normalizer", "filter.u_channel_settings"],
      ["event_normalizer.sv", "channel_settings.sv"]),
-    ("Alignment lane, 64 cells", 2, 23000, 8, 0, ["filter.g_lane[0]", "filter.g_lane[1]"],
+    ("Alignment lane, 70 cells (estimate at 64)", 2, 23000, 8, 0, ["filter.g_lane[0]", "filter.g_lane[1]"],
      ["align_lane.sv", "align_array.sv"]),
     ("Target window and threshold store", 1, 600, 18, 0, ["filter.u_target_store"], ["target_store.sv"]),
     ("Chunk scheduler and state swap", 1, 3500, 12, 0,
