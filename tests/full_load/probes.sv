@@ -117,7 +117,7 @@ module full_load_probes;
         write_bytes += $countones(tb_full_load.dut.mem_req_wmask);
         if (beats_left == 0) begin
           write_requests++;
-          if (tb_full_load.dut.mem_req_beats >= 13) state_stores++;
+          if (tb_full_load.dut.mem_req_beats == tb_full_load.dut.filter.u_chunk_scheduler.state_wr_beats) state_stores++;
           beats_left = int'(tb_full_load.dut.mem_req_beats) - 1;
         end else begin
           beats_left--;
@@ -125,7 +125,7 @@ module full_load_probes;
       end else begin
         read_requests++;
         read_beats += tb_full_load.dut.mem_req_beats;
-        if (tb_full_load.dut.mem_req_beats == 13) state_loads++;
+        if (tb_full_load.dut.mem_req_beats == tb_full_load.dut.filter.u_chunk_scheduler.state_rd_beats) state_loads++;
       end
     end
     if (int'(tb_full_load.dut.filter.u_event_queue.fifo_count) > fifo_max)

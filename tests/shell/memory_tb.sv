@@ -169,6 +169,7 @@ module memory_tb #(
 
   // reference contents of the test slots, 32 beats each, with a known mask per byte
   localparam int SLOTS = 64;
+  localparam int STATE_BEATS = 14;
   localparam int QUEUE = 8192;
   localparam int HISTORY = 256;
 
@@ -338,9 +339,9 @@ module memory_tb #(
       wait_port_up();
       kind = $urandom % 10;
       if (kind < 3)
-        issue(1, any_slot(), 16 * ($urandom % 2), 13, 1);
+        issue(1, any_slot(), 16 * ($urandom % 2), STATE_BEATS, 1);
       else if (kind < 5)
-        issue(0, any_slot(), 16 * ($urandom % 2), 13, 1);
+        issue(0, any_slot(), 16 * ($urandom % 2), STATE_BEATS, 1);
       else if (kind < 7)
         issue(1, any_slot(), any_offset(1), 1, 0);
       else if (kind < 8)
@@ -377,7 +378,7 @@ module memory_tb #(
   // reset one domain a given number of core cycles into a request
   task automatic reset_during(input int which, input logic write, input int after_cycles);
     fork
-      issue(write, any_slot(), 0, 13, 1);
+      issue(write, any_slot(), 0, STATE_BEATS, 1);
       begin
         repeat (after_cycles) next_cycle();
         @(negedge clk_core);
@@ -422,8 +423,8 @@ module memory_tb #(
         int half;
         slot = any_slot();
         half = 16 * ($urandom % 2);
-        issue(0, slot, half, 13, 1);
-        issue(1, slot, half, 13, 1);
+        issue(0, slot, half, STATE_BEATS, 1);
+        issue(1, slot, half, STATE_BEATS, 1);
         issue(1, any_slot(), any_offset(1), 1, 0);
         jobs++;
         next_job = next_job + 97.66 * core_period;

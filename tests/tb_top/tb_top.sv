@@ -2,6 +2,9 @@
 `timescale 1ns / 1ps
 module tb_top;
 
+  parameter int BAND_WIDTH = 70;
+  localparam int STATE_BEATS = rf_pkg::state_beats(BAND_WIDTH);
+
   // pins
   wire        link_clk;
   wire [1:0]  link_data;
@@ -31,7 +34,7 @@ module tb_top;
   logic       reset_button_n = 1'b0;
   wire  [3:0] led;
 
-  levanter_top dut (.*);
+  levanter_top #(.BAND_WIDTH(BAND_WIDTH)) dut (.*);
 
   sensor_model sensor (
     .link_clk   (link_clk),
@@ -429,7 +432,7 @@ module tb_top;
     longint start;
     start = longint'($realtime);
     do @(negedge dut.clk_core);
-    while (!(dut.mem_req_valid && dut.mem_req_ready && !dut.mem_req_write && dut.mem_req_beats >= 13)
+    while (!(dut.mem_req_valid && dut.mem_req_ready && !dut.mem_req_write && dut.mem_req_beats == 5'(STATE_BEATS))
            && longint'($realtime) - start < 50000000);
     check("core_reset_in_load", dut.mem_req_valid && dut.mem_req_ready && !dut.mem_req_write,
           $sformatf("state load taken at %0.3f ms", $realtime / 1.0e6));
@@ -511,7 +514,7 @@ module tb_top;
     beats = 0;
     forever begin
       @(negedge dut.clk_core);
-      if (dut.mem_req_valid && dut.mem_req_ready && dut.mem_req_write == store && dut.mem_req_beats >= 13)
+      if (dut.mem_req_valid && dut.mem_req_ready && dut.mem_req_write == store && dut.mem_req_beats == 5'(STATE_BEATS))
         break;
     end
     #300;
@@ -1029,6 +1032,9 @@ module tb_top;
     check("id_register_read", status == 0 && host.reply_words[0] == 32'h4C564E54,
           $sformatf("ID status %0d value %08h", status, host.reply_words[0]));
     if (status != 0) stop_run("the core registers do not answer");
+    host.command(8'd1, 32'h000004, 1, status, done);
+    check("config_register_read", status == 0 && host.reply_words[0] == {8'd0, 8'd2, 8'd16, 8'(BAND_WIDTH)},
+          $sformatf("CONFIG status %0d value %08h", status, host.reply_words[0]));
 
     forever begin
       if ($fscanf(stim_file, "%s", keyword) != 1) stop_run("stimulus ended without an end line");
