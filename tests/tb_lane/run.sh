@@ -28,7 +28,7 @@ lvmodel=${BUILD_DIR:-$root/build}/tb/model/lvmodel
 # build the testbench at each band width
 for width in 64 70; do
   note "building the testbench at band width $width"
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j ${JOBS:-8} \
        --top-module tb_lane -GBAND_WIDTH=$width -Mdir "$build/obj$width" -o tb_lane \
        rtl/read_filter/rf_pkg.sv rtl/read_filter/align_array.sv rtl/read_filter/align_lane.sv \
        rtl/wrappers/asic/*.sv tests/tb_lane/tb_lane.sv >"$build/build$width.log" 2>&1; then
@@ -74,19 +74,22 @@ note "job switch over $pairs measured pairs: worst ${worst:-none} cycles, limit 
 [ "$pairs" -gt 0 ] && [ -n "$worst" ] && [ "$worst" -le 10 ]
 result $? "job switch"
 
-# the checks must catch a wrong vector and a job switch over its limit
-note "running a copy of the ci vectors with one step and one state beat changed"
+# the checks must catch a wrong vector and a job switch over its limit, at the default width
+width=70
+note "running a copy of the ci vectors at band width $width with one step and one state beat changed"
 bad=$build/bad_vectors.txt
-awk '/^steps/ && !s {$4 = "000000000"; s = 1} /^state_out 13/ && !t {$3 = "00000000000000000000000000000000"; t = 1} {print}' \
-  "$build/vectors/ci_64/vectors.txt" >"$bad"
-if "$build/obj64/tb_lane" +vectors="$bad" +name=bad >"$build/bad.log" 2>&1; then
+beats=$(sed -n 's/^beats //p' "$build/vectors/ci_$width/vectors.txt")
+awk -v beats="$beats" \
+  '/^steps/ && !s {$4 = "000000000"; s = 1} $1 == "state_out" && $2 == beats && !t {$3 = "00000000000000000000000000000000"; t = 1} {print}' \
+  "$build/vectors/ci_$width/vectors.txt" >"$bad"
+if "$build/obj$width/tb_lane" +vectors="$bad" +name=bad >"$build/bad.log" 2>&1; then
   result 1 "changed vectors were not caught"
 else
   grep -c 'error at' "$build/bad.log" | sed 's/^/  errors reported: /'
   result 0 "changed vectors"
 fi
 note "running the ci vectors with a job switch limit of 2 cycles"
-if "$build/obj64/tb_lane" +vectors="$build/vectors/ci_64/vectors.txt" +name=limit +max_switch=2 >"$build/limit.log" 2>&1; then
+if "$build/obj$width/tb_lane" +vectors="$build/vectors/ci_$width/vectors.txt" +name=limit +max_switch=2 >"$build/limit.log" 2>&1; then
   result 1 "a switch limit of 2 cycles was not caught"
 else
   grep 'switch check' "$build/limit.log" | sed 's/^/  /'
