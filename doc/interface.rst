@@ -441,7 +441,7 @@ domain.
      - 1
      - the lane holds a job
 
-Unless ``job_first`` is set, exactly 13 state beats (14 at W = 70) follow a
+Unless ``job_first`` is set, exactly 14 state beats (13 at W = 64) follow a
 taken job, one in each cycle in which ``state_load_valid`` is high, from the
 cycle in which the job is taken on. They cannot be stalled. A paused job
 stores the same number of beats, one in each cycle in which
@@ -579,6 +579,10 @@ answer status 2, and so does any address not in the tables below.
 Writing 0 to the enable bit of an enabled channel disables it (the
 specification, section Host tables and channel settings).
 
+Trace entry ``e`` of a step is ``target·1024 + (s − 2)``. At W = 70 a traced
+read writes at most the first 826 of each target's 1,024 entries (832 at
+W = 64), and the others read 0.
+
 Counters
 ~~~~~~~~
 
@@ -706,13 +710,13 @@ Memory path
        one cycle
      - Round robin in the order event write, chunk read, state load, state
        store, starting with the source after the last one granted. The last
-       grant moves only when a request is complete, so the 13 beats of a
-       state store (14 at W = 70) are taken on consecutive transfers with
+       grant moves only when a request is complete, so the 14 beats of a
+       state store (13 at W = 64) are taken on consecutive transfers with
        no other request between them.
      - At ``mem_req_*``, event writes (one masked beat) and chunk reads (8
-       to 17 beats) have byte address bit 23 set, and state loads and
-       stores (13 or 14 beats) have it clear. With all four sources
-       waiting, each gets one request in four.
+       to 17 beats, or 8 to 16 at W = 64) have byte address bit 23 set, and
+       state loads and stores (14 beats, or 13 at W = 64) have it clear.
+       With all four sources waiting, each gets one request in four.
    * - memory port
      - a chunk read or state load while eight reads are outstanding
      - The read is not offered until the last beat of the oldest read has

@@ -35,8 +35,8 @@ placed in ``build/model/``.
      - Default
      - Meaning
    * - ``--band-width W``
-     - 64
-     - band width, 64 or 70 (``selfcheck`` takes it more than once)
+     - 70
+     - band width, 70 or 64 (``selfcheck`` takes it more than once)
    * - ``--job-size N``
      - 64
      - events per job, cut at multiples of N and at every chunk end
@@ -57,8 +57,9 @@ Self-check
 ----------
 
 ``lvmodel selfcheck`` runs every case at each band width (64 and 70 unless
-given) with job size 64 as the reference, then with job sizes 64, 1, 7 and
-100, each in target order and reversed. A case passes only if every run
+given, because 64 is still a supported value of ``BAND_WIDTH``) with job
+size 64 as the reference, then with job sizes 64, 1, 7 and 100, each in
+target order and reversed. A case passes only if every run
 gives the same lines, decisions and trace entries alike, and if every
 ``expect`` line of the case holds. Every job is still carried to the end of
 its 64-event chunk, so that the trace does not depend on the job size. A
@@ -110,7 +111,8 @@ line for every read that its reading can decide.
      - weight 3 everywhere, reads past 512 events, costs at 4,095
    * - ``pass_bound``
      - pass and bound equal at one count and pass above bound at another,
-       set from the costs at the band width given by ``--width``
+       set from the costs at the band width given by ``--width`` (70 unless
+       given)
    * - ``timeout``
      - a read that times out as its 64th event closes, and one that times
        out one sample into it
@@ -122,7 +124,10 @@ line for every read that its reading can decide.
        entries held
 
 The committed cases in ``tests/cases/`` each start with the command that
-made them.
+made them. Every preset writes ``expect`` lines for both band widths
+(``expect_width`` where they differ), so one file serves W = 70 and W = 64.
+Only the threshold table of ``pass_bound`` depends on ``--width``, so
+``pass_bound_70.lvc`` and ``pass_bound_64.lvc`` are both kept.
 
 Case file
 ---------

@@ -51,10 +51,10 @@ Main parameters
      - 64 events
      - unit of alignment work
    * - ``BAND_WIDTH`` (W)
-     - 64, later 70
+     - 70 (64 is also supported)
      - cells per anti-diagonal
    * - ``HISTORY``
-     - W rounded up to a multiple of 4 (64 or 72)
+     - W rounded up to a multiple of 4 (72, or 64 at W = 64)
      - events loaded ahead of a chunk
    * - ``INF``
      - 4,095
@@ -223,7 +223,7 @@ If ``i < 0``, ``j < 0`` or ``j >= 384``, the cell is ``INF``. Otherwise it is
 Until ``a = W − 1`` both band ends are ``INF``, so the first steps slide
 the band along the events, and the event count of a band starts at
 ``W/2 + 2`` while only the first cells are aligned. A threshold table must
-allow for this offset (about 34 events at W = 64 and 37 at W = 70), so its
+allow for this offset (37 events at W = 70 and 34 at W = 64), so its
 pass levels for small counts should be 0.
 
 Pass and stop
@@ -461,6 +461,8 @@ order.
 For each chunk it takes, the scheduler asks the per-read table. The request is raised from a register one cycle after the chunk qualifies, and it is held until the table grants it. The table ignores it while the memory side is down. On go it
 reads events ``max(0, 64c − HISTORY)`` to ``64c + 63`` into the chunk buffer
 (events before event 0 are never used, because their cells are ``INF``).
+At W = 70 that is at most 136 events in 17 beats (128 events in 16 beats at
+W = 64).
 It then issues one job per live target, in target order, from the oldest
 chunk it holds. A job goes to lane 0 unless only lane 1 can take it, or lane
 1 is idle while lane 0 is busy.
@@ -486,9 +488,10 @@ Band state format
 
 A band state is ``2·W`` costs of 12 bits and a 64-bit header, packed little
 end first into 128-bit beats: band ``s − 1`` cells 0 to W − 1, then band
-``s − 2`` cells 0 to W − 1, then the header. At W = 64 that is 12 beats of
-costs and a half beat of header (200 bytes, 13 beats). At W = 70 it is
-1,744 bits (218 bytes, 14 beats). The slot is 256 bytes for both.
+``s − 2`` cells 0 to W − 1, then the header. At W = 70 that is 1,744 bits
+(218 bytes, 14 beats). At W = 64 it is 12 beats of costs and a half beat of
+header (1,600 bits, 200 bytes, 13 beats). The slot is 256 bytes for both, so
+the memory map does not depend on W.
 
 .. list-table::
    :header-rows: 1
@@ -517,7 +520,9 @@ The host arms the trace for one channel, and the next read that starts on
 that channel is traced. Every step ``s`` of every job of that read writes
 one 36-bit entry at address ``target·1024 + (s − 2)``. Since
 ``a[s] + b[s] = s − 2``, ``a <= 511`` and ``b <= 384 − W``, the step index
-stays below 832.
+stays below ``896 − W``. A traced read therefore writes at most 826 entries
+per target at W = 70 (832 at W = 64), and at most 13,216 of the 16,384
+entries over its 16 targets (13,312 at W = 64).
 
 .. list-table::
    :header-rows: 1
@@ -974,33 +979,36 @@ Sizes and margins
      - 10.24 M/s ÷ 5
      - 2.048 M/s
    * - Steps per read and target, most
-     - 512 events + (384 − 64) levels, from ``a + b = s − 2``
-     - 832, 104 per chunk
+     - 512 events + (384 − 70) levels, from ``a + b = s − 2``
+     - 826, or 103.25 per chunk (832 at W = 64)
    * - Band steps
-     - 2.048 M × 832/512 × 16
-     - 53.2 M/s
+     - 2.048 M × 826/512 × 16
+     - 52.9 M/s (the requirements' 57.3 M/s counts 896 steps)
    * - Jobs
      - 2.048 M ÷ 64 × 16
      - 512,000/s
    * - Lane load
-     - 512,000 × (104 + 10) ÷ (2 × 50 M)
+     - 512,000 × (103.25 + 10) ÷ (2 × 50 M)
      - 58%
    * - Steps in one first chunk, most
-     - 63 + 320 − 1
-     - 382
-   * - Memory traffic
-     - 512,000 × 416 B + 32,000 × 256 B + 2.048 M × 2 B
-     - 225 MB/s of 373 MB/s usable
+     - 63 + 314 − 1
+     - 376
+   * - Band state access
+     - 14 beats of 16 B
+     - 224 B (208 B at W = 64)
+   * - Memory traffic, whole beats
+     - 512,000 × 2 × 224 B + 32,000 × 272 B + 2.048 M × 2 B
+     - 242 MB/s of 373 MB/s usable (225 MB/s at W = 64)
    * - SDRAM time
-     - state 61.4 M, event writes 5.1 M, chunk reads 2.4 M, refresh
-       0.6 M cycles/s
-     - 52% of 133.3 M
+     - state 61.4 M × 14/13 = 66.1 M, event writes 5.1 M, chunk reads
+       2.4 M × 17/16 = 2.6 M, refresh 0.6 M cycles/s
+     - 56% of 133.3 M (52% at W = 64)
    * - Chunk service
-     - 16 × 114 cycles ÷ 2 lanes at 50 MHz
-     - 18.2 µs
+     - 16 × 113.25 cycles ÷ 2 lanes at 50 MHz
+     - 18.1 µs
    * - Decision latency, worst at full load
-     - 1,024 chunks queued × 18.2 µs + 100 µs flush + 20 µs
-     - 18.8 ms of 20 ms
+     - 1,024 chunks queued × 18.1 µs + 100 µs flush + 20 µs
+     - 18.7 ms of 20 ms
    * - Table sweep
      - 4,096 entries at 50 MHz
      - 82 µs of the 100 µs link hold
@@ -1013,8 +1021,9 @@ The memory port is 128 bits wide at 50 MHz (800 MB/s), because 32 bits at
 which is the most that can wait at the budgeted chunk service without
 breaking the 20 ms bound.
 
-The scheduler was measured with stand-in lanes that take 112 cycles per job
-and a memory model at 373 MB/s:
+The scheduler was measured with stand-in lanes that take 112 cycles per job,
+13-beat band states (W = 64) and a memory model at 373 MB/s. These figures
+have not been taken again at W = 70:
 
 .. list-table::
    :header-rows: 1
