@@ -651,12 +651,14 @@ output and the flight (0.5 ns) on the way back. It checks every read beat
 against a reference through random traffic, each domain's reset alone in
 the middle of a write or a read, an access in the first cycle after each
 reset, and core resets with long reads in flight. It then replays the
-full-load pattern of the architecture (per 97.7 core cycles one 13-beat
-state load, one 13-beat state store and one masked one-beat event write,
-and a 17-beat chunk read per 1,562 core cycles) for 300 µs. At 84d34d5 it
-passed in Icarus and in Verilator on seeds 1 to 5 (``MEMORY_SEED``), with
+full-load pattern of the architecture (per 97.7 core cycles one 14-beat
+state load, one 14-beat state store and one masked one-beat event write,
+and a 17-beat chunk read per 1,562 core cycles) for 300 µs. At 84d34d5,
+with the 13-beat state requests of W = 64, it passed in Icarus and in
+Verilator on seeds 1 to 5 (``MEMORY_SEED``), with
 the SDRAM busy with an open row, a precharge or a refresh on 49.3 % to
-49.8 % of its cycles against the 52 % that the architecture budgets. The read window of
+49.8 % of its cycles against the 52 % budgeted at W = 64. The 14-beat
+pattern has not been run yet (56 % budgeted). The read window of
 the testbench follows the arithmetic above: with ``+out_delay=5.6`` the run
 passes and with ``+out_delay=5.75`` it fails, against the 5.66 ns at which
 the setup margin is used up without skew.
