@@ -25,9 +25,9 @@ scenarios=("$@")
 [ ${#scenarios[@]} -eq 0 ] && scenarios=(ci)
 if [ "${scenarios[0]}" = all ]; then
   # longest first, so that the parallel runs end together
-  scenarios=(core_reset_load core_reset memory_reset_load ci_ethernet ci_core ci_memory ci ci_link bank_held crc_errors
-             link_stop link_reset memory_reset_store transmit_reset start_in_flight start_in_flight_disable requeue
-             disable_queued memory_reset_held flood bank_timeout ci_short resets models shell core_reset_hold)
+  scenarios=(core_reset_load core_reset memory_reset_load mixed ci_ethernet ci_core ci_memory ci ci_link bank_held
+             crc_errors link_stop link_reset memory_reset_store transmit_reset start_in_flight start_in_flight_disable
+             requeue disable_queued memory_reset_held flood bank_timeout ci_short resets models shell core_reset_hold)
 elif [ "${scenarios[0]}" = ci_set ]; then
   scenarios=(ci_ethernet ci_core ci_memory ci_link ci resets)
 elif [ "${scenarios[0]}" = faults ]; then
@@ -259,6 +259,10 @@ run_one() {
       # the first state loads come with the second chunks of mixed.lvc, from row 1,083 on
       run_scenario memory_reset_load tests/cases/mixed.lvc 1250 stim:--action=memory_reset_load \
         stim:--action-row=1000 tb:+max_ms=150 ;;
+    mixed)
+      # The chunk 1 jobs of 1841/1 and 2029/1 load the band states that their chunk 0 jobs stored, and both reads
+      # stop in chunk 1.
+      run_scenario mixed tests/cases/mixed.lvc 1250 $(counted mixed) tb:+max_ms=150 ;;
     core_reset)
       run_scenario core_reset tests/cases/ci.lvc 1600 stim:--action=core_reset stim:--action-row=600 \
         compare:--no-trace compare:--expect-epoch tb:+max_ms=220 ;;

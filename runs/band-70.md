@@ -79,9 +79,53 @@ The `ci_set` scenarios at W = 70, run on the tree of bfcc27d:
 | `ci_ethernet` | 65 passed | 36 of 37, one in the gap | 10 | 563 s |
 | `resets` | 33 testbench checks passed | | | 86 s |
 
+The other scenarios of `all` at W = 70, run with `BUILD_DIR=build/all
+JOBS=1 PARALLEL=3 tests/tb_top/run.sh` and the 20 names below on the tree
+of bfcc27d, all passed (`tb_top: 20 passed, 0 failed`) on a machine shared
+with other builds:
+
+| Scenario | Checks | Records | Simulation |
+|---|---|---|---|
+| `core_reset_load` | 31 passed | 9, 2 ejects, 1 epoch marker | 1,941 s |
+| `core_reset` | 25 passed | 3, 1 epoch marker | 1,401 s |
+| `memory_reset_load` | 31 passed | 12, 2 ejects | 1,014 s |
+| `bank_held` | 30 passed | 4 | 1,025 s |
+| `crc_errors` | 30 passed | 4 | 867 s |
+| `link_stop` | 21 passed | 4 | 681 s |
+| `link_reset` | 21 passed | 4 | 680 s |
+| `memory_reset_store` | 22 passed | 4 | 843 s |
+| `transmit_reset` | 27 passed | 3, 1 gap | 842 s |
+| `start_in_flight` | 67 passed | 48, 2 ejects | 555 s |
+| `start_in_flight_disable` | 48 passed | 29, 10 ejects | 486 s |
+| `requeue` | 28 passed | 2, 1 eject | 504 s |
+| `disable_queued` | 28 passed | 2 | 464 s |
+| `memory_reset_held` | 24 passed | 2, 1 eject | 449 s |
+| `flood` | 170 passed | 144 | 334 s |
+| `bank_timeout` | 28 passed | 2 | 231 s |
+| `ci_short` | 30 passed | 4 | 446 s |
+| `models`, `shell`, `core_reset_hold` | 4, 10 and 11 passed | | not timed |
+
+In `memory_reset_store` the reset came 300 ns after a 14-beat store was
+taken, and in `memory_reset_load` and `core_reset_load` after a 14-beat
+load. Of all 26 scenarios, only the cases of `memory_reset_load`,
+`core_reset_load` and `ci_core` hold state loads in the model (7, 18 and 2
+jobs, from `lvmodel vectors` on each cut case), and the scenario's reset
+cuts every one of those reads. None of them therefore checks a band resumed
+at W = 70, which is what the new `mixed` scenario is for.
+
 The `CONFIG` check was planted: a copy of the tree whose `CONFIG` reports
 64 was run with `tests/tb_top/run.sh resets`, which failed with
 `check config_register_read FAILED CONFIG status 0 value 00021040`.
+
+## The mixed scenario
+
+`mixed` runs `mixed.lvc` for 1,250 rows with no reset. In the model at
+W = 70 its reads 2029/1 and 1841/1 stop in chunk 1 at counts 71 and 73,
+after their chunk 1 jobs loaded the states stored at the end of chunk 0, so
+their records depend on the 14-beat state and on the 72 history events. It
+was started with the steps of `run_scenario` on the testbench binary of
+`build/all` before the scenario was added to `run.sh`, and had not finished
+when this record was committed.
 
 ## Not run
 
