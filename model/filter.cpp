@@ -424,6 +424,7 @@ void Filter::emit(int number) {
 
 void Filter::serve(const Chunk& chunk) {
   Entry& entry = channels_[chunk.channel].entries[chunk.entry];
+  ++result_.chunks;
   if ((entry.state == kOpenEntry || entry.state == kEnded) && entry.read == chunk.read)
     align(chunk.channel, entry, chunk.index);
   --entry.pending;

@@ -161,6 +161,7 @@ struct RunResult {
   std::vector<std::string> lines;
   int reads = 0;
   int jobs = 0;
+  int chunks = 0;
   int trace_entries = 0;
 };
 

@@ -80,8 +80,8 @@ int run(const Arguments& arguments) {
   }
   std::ostream& out = arguments.out.empty() ? std::cout : file;
   for (const std::string& line : result.lines) out << line << '\n';
-  std::cerr << input.name << ": " << result.reads << " reads, " << result.jobs << " jobs, " << result.trace_entries
-            << " trace entries\n";
+  std::cerr << input.name << ": " << result.reads << " reads, " << result.jobs << " jobs, " << result.chunks
+            << " chunks, " << result.trace_entries << " trace entries\n";
   return 0;
 }
 

@@ -74,11 +74,15 @@ def read_counts(case_counts, model_log):
         expected[name] = int(value)
     with open(model_log) as handle:
         text = handle.read().split()
+    # A read decided before its next chunk completes raises no such chunk, so
+    # the served chunks come from the model and not from the case.
+    served = {}
     for index, word in enumerate(text):
-        if word.startswith('jobs'):
-            expected['jobs'] = int(text[index - 1])
-    if 'jobs' not in expected:
-        raise SystemExit('compare: %s gives no job count' % model_log)
+        if word.startswith(('jobs', 'chunks')):
+            served[word.rstrip(',')] = int(text[index - 1])
+    if set(served) != {'jobs', 'chunks'}:
+        raise SystemExit('compare: %s gives no job or chunk count' % model_log)
+    expected.update(served)
     return expected
 
 

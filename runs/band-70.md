@@ -123,9 +123,36 @@ The `CONFIG` check was planted: a copy of the tree whose `CONFIG` reports
 W = 70 its reads 2029/1 and 1841/1 stop in chunk 1 at counts 71 and 73,
 after their chunk 1 jobs loaded the states stored at the end of chunk 0, so
 their records depend on the 14-beat state and on the 72 history events. It
-was started with the steps of `run_scenario` on the testbench binary of
-`build/all` before the scenario was added to `run.sh`, and had not finished
-when this record was committed.
+was run with the steps of `run_scenario` (`make_stimulus.py`, `lvmodel
+run`, the simulation with `+max_ms=150`, `compare_records.py` with the
+counts) on the testbench binary of `build/all`, before the scenario was
+added to `run.sh` in 2c2f098. The simulation took 564 s.
+
+It fails on one of 35 checks. All 9 records match the model, 2029/1 and
+1841/1 among them, as do the 336 trace entries, the 4 ejects and the
+counters of rows, events, reads, jobs (119) and decisions, but:
+
+```
+compare: FAILED counter chunks 9, expected 11
+```
+
+The expected count comes from the case timeline, which counts every full
+chunk. 258/1 and 1554/1 pass in chunk 0 and complete a second chunk in
+rows 1,083 and 1,199, after their decision. The per-read table queues the
+events of open reads only, so those chunks are never raised, and the model
+serves none of them either (its 119 jobs equal the design's). The design
+follows the specification, and the expectation was wrong, because
+`make_stimulus.py` cannot know the decisions. `lvmodel run` now reports the
+chunks it serves beside its jobs, and `compare_records.py` takes both from
+the model. Run again offline with the new model on the logs of the
+simulations above, the comparison of `mixed` gives `35 passed, 0 failed`,
+and `ci`, `ci_short`, `crc_errors`, `requeue`, `disable_queued`,
+`bank_timeout`, `bank_held` and `flood`, the other scenarios that compare
+counters, pass as before with model chunk counts equal to the case counts.
+The `mixed` log with its `CHUNKS` counter changed to 11 fails
+(`FAILED counter chunks 11, expected 9`), and a model log without a chunk
+count stops the comparison. `mixed` itself has not been run through
+`run.sh`.
 
 ## Not run
 
