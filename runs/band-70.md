@@ -67,6 +67,8 @@ that the architecture plans for 2.0.
 | `scripts/lint.sh` | 1 passed, 0 failed; `read_filter` also lints clean in Verilator with `-GBAND_WIDTH=64` |
 | `tests/tb_lane/run.sh` | 47 passed, 0 failed at W = 64 and 70; worst job switch 6 cycles over 1,922 pairs; the changed vectors, now at W = 70, give 2 errors as they must |
 | `PARALLEL=2 tests/tb_top/run.sh ci_set` at W = 70 | 6 passed, 0 failed |
+| `PARALLEL=2 tests/scripts/selftest.sh` at W = 70 (before fe1abc2) | 28 passed, 0 failed, the nine planted reset faults each caught |
+| its comparison checks again after fe1abc2 (the script up to the SDRAM fault) | 26 passed, 0 failed |
 
 The `ci_set` scenarios at W = 70, run on the tree of bfcc27d:
 
@@ -157,5 +159,9 @@ count stops the comparison. `mixed` itself has not been run through
 ## Not run
 
 Place and route, the full-load, overload and relock runs, the lane out of
-context at 70 on this commit, the coverage, netlist, four-state and
-ASIC-wrapper runs were not made at W = 70 here.
+context at 70 on this commit, the memory testbench with its 14-beat pattern,
+the planted faults of `tests/mutants/run.sh`, and the coverage, netlist,
+four-state and ASIC-wrapper runs were not made at W = 70 here. The
+full-load testbench with its new probes was only elaborated
+(`verilator --lint-only`), and the full-size figures of the release (timing,
+routing) are not known at W = 70.
