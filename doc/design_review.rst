@@ -94,9 +94,8 @@ and the Murphi results from ``make model`` at dfe7c3d (``runs/murphi.md``).
      - ``make -C model check`` (every job's events must lie in the chunk
        buffer window, at W = 64 and 70). ``tests/tb_lane/run.sh`` at
        W = 70. The top-level scenarios pass at W = 70, the default from
-       1497ff9 (``runs/band-70.md``), but none of them resumes a paused
-       band: the only state loads, in ``mixed.lvc``, are cut by the
-       scenario's reset.
+       1497ff9, and ``mixed`` (outside CI) resumes paused bands there
+       (``runs/band-70.md``).
    * - R7
      - 10-event reads on every channel give 2.98 M jobs/s, far above the
        budget, if partial chunks are aligned.

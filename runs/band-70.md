@@ -153,8 +153,10 @@ and `ci`, `ci_short`, `crc_errors`, `requeue`, `disable_queued`,
 counters, pass as before with model chunk counts equal to the case counts.
 The `mixed` log with its `CHUNKS` counter changed to 11 fails
 (`FAILED counter chunks 11, expected 9`), and a model log without a chunk
-count stops the comparison. `mixed` itself has not been run through
-`run.sh`.
+count stops the comparison. Run through the script at fe1abc2 with
+`BUILD_DIR=build/all JOBS=3 tests/tb_top/run.sh mixed`, it passed with
+`35 passed, 0 failed`: 9 of 9 records, 4 ejects, 336 trace entries and
+`CHUNKS` 9 against the model's 9.
 
 ## Not run
 
