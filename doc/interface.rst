@@ -444,7 +444,7 @@ domain.
      - 1
      - the lane holds a job
 
-Unless ``job_first`` is set, exactly 13 state beats (14 at W = 70) follow a
+Unless ``job_first`` is set, exactly 14 state beats (13 at W = 64) follow a
 taken job, one in each cycle in which ``state_load_valid`` is high, from the
 cycle in which the job is taken on. They cannot be stalled. A paused job
 stores the same number of beats, one in each cycle in which
@@ -605,6 +605,10 @@ a read of ``TRACE_LOW`` or ``TRACE_HIGH`` answers status 1 with data 0 and
 is not counted in ``REFUSED_WRITES``, and the done bits stay 0 even if the
 capture has already ended. You should read the trace once bit 17 is set.
 
+Trace entry ``e`` of a step is ``target·1024 + (s − 2)``. At W = 70 a traced
+read writes at most the first 826 of each target's 1,024 entries (832 at
+W = 64), and the others read 0.
+
 Counters
 ~~~~~~~~
 
@@ -734,13 +738,13 @@ Memory path
      - Event writes and chunk reads go first, alternating when both wait.
        State loads and stores are granted only when neither of those waits,
        alternating between themselves. A state store once started keeps the
-       grant until its last beat, so its 13 beats (14 at W = 70) are taken
+       grant until its last beat, so its 14 beats (13 at W = 64) are taken
        on consecutive transfers with no other request between them, an
        event write included. The alternation of each class moves only when
        a request is complete.
      - At ``mem_req_*``, event writes (one masked beat) and chunk reads (8
-       to 17 beats) have byte address bit 23 set, and state loads and
-       stores (13 or 14 beats) have it clear. A state load or the first beat
+       to 17 beats, or 8 to 16 at W = 64) have byte address bit 23 set, and state loads and
+       stores (14 beats, or 13 at W = 64) have it clear. A state load or the first beat
        of a store is taken only in a cycle in which no event write or chunk
        read is offered. With all four sources waiting, event
        writes and chunk reads alternate and state traffic waits.

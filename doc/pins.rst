@@ -657,17 +657,17 @@ testbench checks every read beat against a reference through random traffic,
 each domain's reset alone in the middle of a write or a read, an access in
 the first cycle after each reset, and core resets with long reads in flight.
 It then replays the full-load pattern of the architecture (per 97.7 core
-cycles one 13-beat state load, one 13-beat state store and one masked
+cycles one 14-beat state load, one 14-beat state store and one masked
 one-beat event write, and a 17-beat chunk read per 1,562 core cycles) for
-300 µs. At 84d34d5 it passed in Icarus and in Verilator on seeds 1 to 5
-(``MEMORY_SEED``), with the SDRAM busy with an open row, a precharge or a
-refresh on 49.3 % to 49.8 % of its cycles against the 52 % that the
-architecture budgets. With the model of b7c908a and seed 1 in Icarus, the
-read setup at the FPGA pads is 0.36 ns at worst, as above, and the hold 4.74
-ns, because the skew delays the data where the budget takes it the other way
-for hold. With ``+sdram_late=0.30`` the run passes with 0.06 ns of setup,
-and with ``+sdram_late=0.40`` no read word meets its clock edge and the run
-fails on 2,513 read beats.
+300 µs. At 84d34d5, with the 13-beat state requests of W = 64, it passed in
+Icarus and in Verilator on seeds 1 to 5 (``MEMORY_SEED``), with the SDRAM
+busy with an open row, a precharge or a refresh on 49.3 % to 49.8 % of its
+cycles against the 52 % budgeted at W = 64. With the model of b7c908a and
+seed 1 in Icarus, the read setup at the FPGA pads is 0.36 ns at worst, as
+above, and the hold 4.74 ns, because the skew delays the data where the
+budget takes it the other way for hold. With ``+sdram_late=0.30`` the run
+passes with 0.06 ns of setup, and with ``+sdram_late=0.40`` no read word
+meets its clock edge and the run fails on 2,513 read beats.
 
 Sensor link timing budget
 -------------------------

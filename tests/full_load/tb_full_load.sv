@@ -2,6 +2,9 @@
 `timescale 1ns / 1ps
 module tb_full_load;
 
+  // band width of the read filter, 64 or 70, set by run.sh
+  parameter int BAND_WIDTH = 70;
+
   `include "board_harness.svh"
 
   full_load_probes probes ();
@@ -39,11 +42,6 @@ module tb_full_load;
     end
   end
 
-  // band width of the read filter, 64 or 70, set by run.sh
-  parameter int BAND_WIDTH = 64;
-`ifdef TOP_BAND_WIDTH
-  defparam dut.BAND_WIDTH = BAND_WIDTH;
-`endif
 
   // ------------------------------------------------------------------
   // stimulus

@@ -29,7 +29,12 @@
   logic       reset_button_n = 1'b0;
   wire  [3:0] led;
 
+  // the synthesized netlist has its band width built in
+`ifdef BOARD_NETLIST
   levanter_top dut (.*);
+`else
+  levanter_top #(.BAND_WIDTH(BAND_WIDTH)) dut (.*);
+`endif
 
   // board models
   sensor_model sensor (.link_clk, .link_data, .link_frame);

@@ -2,6 +2,8 @@
 `timescale 1ns / 1ps
 module four_state_tb;
 
+  parameter int BAND_WIDTH = 70;
+
   `include "board_harness.svh"
 
   // pin groups and the reset that must have ended before each is checked
