@@ -478,6 +478,18 @@ nothing.
 
 Outcomes go to the per-read table one per cycle, lane 0 first.
 
+A lane switches to its next job within 10 cycles when that job's state is
+already in its load chain. The switch after a first-chunk job is bound by
+memory instead. Both end cells of band 0 lie outside the matrix and tie, so
+every step of chunk 0 is an event move until event 64 is needed, and a
+first-chunk job pauses after 28 steps (31 at W = 64, from ``lvmodel
+vectors`` on the ``ci`` case). The lane cannot end it until the store of the
+job before has left, and a 14-beat store takes about 24 core cycles of
+SDRAM time, so two lanes on first chunks wait for the memory. The 10-cycle
+limit applies to switches whose next state is loaded and which do not
+follow a first-chunk job, and the full-load run reports the length of every
+switch.
+
 The memory port serves its four sources in two classes. Event writes and
 chunk reads come first, because the sensor link cannot be held back, and
 state loads and stores are granted only while neither of the first two
@@ -1107,9 +1119,9 @@ Sizes and margins
    * - Lane load
      - 512,000 × (103.25 + 10) ÷ (2 × 50 M)
      - 58%
-   * - Steps in one first chunk, most
-     - 63 + 314 − 1
-     - 376
+   * - Steps in one first chunk
+     - event moves only, from ``a`` = W/2 to 63
+     - 28 (31 at W = 64)
    * - Band state access
      - 14 beats of 16 B
      - 224 B (208 B at W = 64)

@@ -262,13 +262,22 @@ module full_load_probes;
     else if (tb_full_load.dut.mem_req_write) port_use = tb_full_load.dut.mem_req_beats >= 13 ? 3'd2 : 3'd4;
     else port_use = tb_full_load.dut.mem_req_beats inside {5'd13, 5'd14} ? 3'd3 : 3'd5;
 
+  // The lane keeps no flag of a first job, so note it as the job is taken
+  logic [1:0] shadow_first;
+  always @(posedge tb_full_load.dut.clk_core) begin
+    if (tb_full_load.dut.filter.g_lane[0].u_align_lane.job_fire)
+      shadow_first[0] <= tb_full_load.dut.filter.g_lane[0].u_align_lane.job_first;
+    if (tb_full_load.dut.filter.g_lane[1].u_align_lane.job_fire)
+      shadow_first[1] <= tb_full_load.dut.filter.g_lane[1].u_align_lane.job_first;
+  end
+
   lane_probe lane_0 (
     .clk            (tb_full_load.dut.clk_core),
     .rst_n          (tb_full_load.dut.rst_core_n),
     .run            (tb_full_load.dut.filter.g_lane[0].u_align_lane.run),
     .busy           (tb_full_load.dut.filter.g_lane[0].u_align_lane.busy),
     .load           (tb_full_load.dut.filter.g_lane[0].u_align_lane.load_q),
-    .first          (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_first),
+    .first          (shadow_first[0]),
     .shadow_ready   (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_state == SHADOW_READY),
     .shadow_state   (tb_full_load.dut.filter.g_lane[0].u_align_lane.shadow_state),
     .run_valid      (tb_full_load.dut.filter.g_lane[0].u_align_lane.run_valid),
@@ -288,7 +297,7 @@ module full_load_probes;
     .run            (tb_full_load.dut.filter.g_lane[1].u_align_lane.run),
     .busy           (tb_full_load.dut.filter.g_lane[1].u_align_lane.busy),
     .load           (tb_full_load.dut.filter.g_lane[1].u_align_lane.load_q),
-    .first          (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_first),
+    .first          (shadow_first[1]),
     .shadow_ready   (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_state == SHADOW_READY),
     .shadow_state   (tb_full_load.dut.filter.g_lane[1].u_align_lane.shadow_state),
     .run_valid      (tb_full_load.dut.filter.g_lane[1].u_align_lane.run_valid),
