@@ -142,7 +142,7 @@ module eth_command (
   logic ip_type, ip_version_4, ip_for_station, ip_options, checksum_good, ip_fragmented;
   logic lengths_bad, udp_protocol, command_port, udp_short;
   logic magic_bad, opcode_bad, word_opcode, word_bad, write_opcode, write_short;
-  logic count_zero, count_large, address_unaligned;
+  logic count_upper_zero, count_lower_zero, count_lower_large, address_unaligned;
   logic subscribe_opcode, commit_opcode;
 
   always_ff @(posedge clk)
@@ -175,8 +175,9 @@ module eth_command (
       magic_bad        <= cmd_magic != COMMAND_MAGIC;
       opcode_bad       <= cmd_opcode == 8'd0 || cmd_opcode > OP_COMMIT;
       word_opcode      <= cmd_opcode == OP_READ || cmd_opcode == OP_WRITE;
-      count_zero       <= cmd_count == 32'd0;
-      count_large      <= cmd_count > 32'd256;
+      count_upper_zero <= cmd_count[31:9] == '0;
+      count_lower_zero <= cmd_count[8:0] == '0;
+      count_lower_large <= cmd_count[8:0] > 9'd256;
       write_opcode     <= cmd_opcode == OP_WRITE;
       subscribe_opcode <= cmd_opcode == OP_SUBSCRIBE;
       commit_opcode    <= cmd_opcode == OP_COMMIT;
@@ -207,7 +208,8 @@ module eth_command (
   assign ip_mine     = ip_type && to_station && ip_version_4 && ip_for_station;
   assign ip_bad      = ip_options || !checksum_good || ip_fragmented || lengths_bad;
   assign udp_command = udp_protocol && command_port;
-  assign word_bad    = count_zero || count_large || address_unaligned;
+  assign word_bad    = (count_upper_zero && count_lower_zero) || !count_upper_zero || count_lower_large
+                    || address_unaligned;
 
   assign command_frame = !arp_held && ip_mine_held && !ip_bad_held && udp_command_held && !udp_short;
   assign command_bad   = magic_bad || opcode_bad || (word_opcode && word_bad)
@@ -407,6 +409,9 @@ module eth_command (
           address        <= cmd_address;
           byte_index     <= '0;
 
+          // A commit writes its bank, and a write access fetches its word over this one
+          write_word     <= {31'h0, cmd_address[0]};
+
           // at most one of the verdicts is set, and none means the frame is skipped
           if (is_dropped) parser_dropped <= 1'b1;
 
@@ -426,7 +431,6 @@ module eth_command (
             word_last      <= '0;
             words_finished <= 1'b0;
             address        <= {8'h00, COMMIT_ADDRESS};
-            write_word     <= {31'h0, cmd_address[0]};
           end
 
           if (is_arp || is_malformed || is_subscribe) state <= REPLY;
