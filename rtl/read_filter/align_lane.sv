@@ -142,17 +142,17 @@ module align_lane
   // copies take the shadow state's next value and must not be merged.
   localparam logic [BEATS*128-1:0] START_STATE = start_state();
 
-  shadow_state_t              shadow_next;
-  (* keep *) logic [BEATS-1:0] free_copy, beats_copy;
-
-  always_ff @(posedge clk) begin
-    free_copy  <= {BEATS{!rst_n || shadow_next == SHADOW_FREE}};
-    beats_copy <= {BEATS{rst_n && shadow_next == SHADOW_BEATS}};
-  end
+  shadow_state_t    shadow_next;
+  logic [BEATS-1:0] free_copy, beats_copy;
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : load_beats
     logic start, shift;
     logic [127:0] shifted;
+
+    (* keep *) always_ff @(posedge clk) begin
+      free_copy[beat]  <= !rst_n || shadow_next == SHADOW_FREE;
+      beats_copy[beat] <= rst_n && shadow_next == SHADOW_BEATS;
+    end
 
     assign start = job_valid && free_copy[beat] && job_first;
     assign shift = state_load_valid && (free_copy[beat] ? job_valid && !job_first : beats_copy[beat]);
@@ -865,18 +865,18 @@ module align_lane
 
   // Give each store beat register its own copies of the switch and store
   // flags, for the same reason as the load chain's.
-  (* keep *) logic [BEATS-1:0] store_valid_copy, run_valid_copy, retire_valid_copy, load_copy;
-
-  always_ff @(posedge clk) begin
-    store_valid_copy  <= {BEATS{store_valid_next}};
-    run_valid_copy    <= {BEATS{run_valid_next}};
-    retire_valid_copy <= {BEATS{retire_valid_next}};
-    load_copy         <= {BEATS{rst_n && load_next}};
-  end
+  logic [BEATS-1:0] store_valid_copy, run_valid_copy, retire_valid_copy, load_copy;
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : store_beats
     logic [127:0] shifted;
     logic         capture, shift;
+
+    (* keep *) always_ff @(posedge clk) begin
+      store_valid_copy[beat]  <= store_valid_next;
+      run_valid_copy[beat]    <= run_valid_next;
+      retire_valid_copy[beat] <= retire_valid_next;
+      load_copy[beat]         <= rst_n && load_next;
+    end
 
     assign capture = run_valid_copy[beat] && !run && !retire_valid_copy[beat] && !load_copy[beat];
     assign shift   = store_valid_copy[beat] && state_store_ready;
