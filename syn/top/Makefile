@@ -19,8 +19,11 @@ LPF := $(ROOT)/constraints/levanter.lpf
 SIM_PRIMITIVES := $(wildcard $(ROOT)/tests/sim_primitives/*.v)
 
 SYNTH_OPTIONS  ?= -abc9 -nowidelut
+# band width of the build; empty keeps the RTL's default (70), and a build
+# of another width should have a BUILD_DIR of its own
+BAND_WIDTH     ?=
 SYNTH_SCRIPT   := read_verilog -lib $(CELLS)/cells_sim.v; \
-  read_slang --top levanter_top -v $(CELLS)/cells_bb.v $(RTL); \
+  read_slang --top levanter_top $(if $(BAND_WIDTH),-G BAND_WIDTH=$(BAND_WIDTH)) -v $(CELLS)/cells_bb.v $(RTL); \
   hierarchy -check -top levanter_top; \
   synth_ecp5 -top levanter_top $(SYNTH_OPTIONS) -json $(BUILD)/synth/levanter_top.json; \
   tee -o $(BUILD)/synth/utilisation.txt stat
