@@ -487,3 +487,60 @@ command changes of e4f743a and b787737 (the station IP compares in
 halves, after this path) and the 90-tap delay came after this run and
 were not placed at full size. A seed 3 run of the same netlist was
 stopped in placement to free its cores.
+
+## Eleventh run, the lanes' shift chains at W = 64
+
+Commit 724210a carries the lanes' load and store shift chains (finding
+R20), the two-class memory port, the refused disables, the host port's
+output registers and receive delays. Seeds 1 to 4 at W = 64 with the
+committed floorplan, one core each, at a machine load of about 30:
+
+```sh
+make -C syn/top pnr SEED=N THREADS=1 BUILD_DIR=...
+```
+
+Router2's overused wires at iterations 10, 20 and 30, from the flow's
+congestion report, against the release 1.0 run of 29df4c5:
+
+| Seed | 29df4c5 (release 1.0) | 724210a | 724210a result |
+|---|---|---|---|
+| 1 | 1,499, 123, 27 | 1,859, 153, 38 | routed at iteration 70 |
+| 2 | 2,835, 754, 1,157 (diverged) | 1,353, 142, 49 | routed at iteration 48 |
+| 3 | 2,581, 339, 83 | 1,985, 198, 57 | routed at iteration 59 |
+| 4 | 1,087, 59, 12 | not reached | diverged, 6,047 overused wires at iteration 71, stopped by hand |
+
+Seed 2, which diverged in the release run, now routes, and seed 4, which
+routed there, diverges. Three seeds route where the release routed three,
+so the chains alone did not bring every seed in. This run's timing reports
+and congestion maps were kept only in its build folder, which was lost
+with its machine, so its clock figures are not given here.
+
+An earlier W = 64 run of 526ae11, before the store's valid, tag and last
+flags were registered (82769b5), met every clock on seeds 1 and 2
+(`clk_core` 57.69 and 58.57 MHz, `clk_eth_tx` 126.74 and 137.19 MHz);
+seed 3 missed `clk_core` (49.70 MHz) on the path from the lane's retire
+identifier to the store chain's clock enable, which 82769b5 registers, and
+seed 4 diverged.
+
+## Twelfth run, the first W = 70 design
+
+Commit 902d361 makes W = 70 the default. Synthesis gives 35,102 LUT4,
+5,492 CCU2C, 28,196 FF and 137 DP16KD. Seeds 1 to 4 with the committed
+floorplan, one core each:
+
+| Seed, 902d361 | Result | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | Hold |
+|---|---|---|---|---|---|---|---|
+| 1 | not routed: 536 overused wires at iteration 265, stopped by hand | | | | | | |
+| 2 | not routed: 4,510 overused wires at iteration 86, stopped by hand | | | | | | |
+| 3 | not routed: 3,996 overused wires at iteration 71, stopped by hand | | | | | | |
+| 4 | routed | 56.47 | 158.58 | 126.47 | 151.88 | 163.75 | none |
+
+The congestion maps of the three diverging seeds put the overuse on nets
+of high fanout inside the lanes: the chains' `start_load`, `beat_fire` and
+`store_shift` enables and the store's `move_out`, each one flag driving
+every beat register of a chain, the array's `enable_group` and
+`last_group`, and the trace capture's buses. Commits 6066ea2 and 92c7446
+give every beat of both chains its own copy of the shadow, switch and
+store flags, each in a process of its own, because Yosys merged the copies
+of one vector back into one flop (28,196 FF before, 28,203 with vector
+copies, 28,359 with one process per beat).

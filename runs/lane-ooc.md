@@ -344,6 +344,54 @@ few LUTs. At 8448322 the store of a paused band still needed its 13-way beat
 multiplexer, 1,340 cells, which the store chain above replaces with about
 1,490 selects.
 
+## Flag copies per beat
+
+At full size the chains' enables still spanned the lane: one `start_load`,
+`beat_fire` or `store_shift` flop drove every beat register of its chain
+(twelfth run of the full-size record). Commit 6066ea2 gives every beat its
+own copies of the shadow, switch and store flags, and 92c7446 puts each
+beat's copies in an `always_ff` of its own with `keep`, because Yosys had
+merged the bits of one copy vector back into one flop. Both widths were
+built again at 92c7446, four seeds each, eight nextpnr processes beside a
+full-size release run:
+
+```sh
+make -C syn/lane -j4 WIDTH=70 BUILD_DIR=...
+make -C syn/lane -j4 WIDTH=64 BUILD_DIR=...
+python3 syn/lane/area.py <build>/lane/w70/lane.json
+```
+
+| Width | Run | LUT4 | CCU2C | FF | Logic cells | Comb cells packed |
+|---|---|---|---|---|---|---|
+| 64 | 9180b1c | 11,348 | 2,158 | 8,497 | 15,664 | 17,396 |
+| 64 | 92c7446 | 11,431 | 2,158 | 8,590 | 15,747 | 17,479 |
+| 70 | 9180b1c | 12,288 | 2,327 | 9,178 | 16,942 | 18,786 |
+| 70 | 92c7446 | 12,370 | 2,327 | 9,277 | 17,024 | 18,868 |
+
+| Width | Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| 64 | 92c7446 | 84.50 MHz | 78.85 MHz | 81.62 MHz | 81.30 MHz |
+| 70 | 92c7446 | 76.96 MHz | 77.59 MHz | 78.44 MHz | 79.52 MHz |
+
+All eight seeds meet 67 MHz, so the lane keeps more than a third in hand
+over the 50 MHz core clock at both widths. At W = 70 the mean fell from
+82.3 to 78.1 MHz. The worst paths are in the array as before: the
+synchronous set of a cell register through a position adder (seeds 1 to
+3) and the steering loop into `move_group` (seed 4), for example
+
+```
+seed 2: PASS, clk 77.59 MHz against 67 MHz, comb 18868, ff 9277, ramw 40, ebr 2
+    clk-to-q   0.40   0.40  array.cells_q[2]_TRELLIS_FF_Q_3.Q
+    routing    2.06   2.45  band[216]
+    setup      0.29  12.89  array.cells_q[2]_TRELLIS_FF_Q_33.LSR
+    75 steps, 36 in logic
+```
+
+The copies add about 100 flops and 80 LUTs a lane. At W = 70 the lane is
+17,024 logic cells by `area.py`, 176 below the plan's 17,200. The lane
+testbench passes at both widths at 92c7446 (`tests/tb_lane/run.sh`, 63
+passed, 0 failed).
+
 ## Earlier runs
 
 These runs were made at W = 64 before the full build chose `-nowidelut`, so
@@ -373,9 +421,7 @@ At W = 70 the run 4 build reached 80.70, 76.20, 71.11 and 74.37 MHz.
 
 ## Not checked
 
-The shift chains were routed out of context only. Whether they remove the
-overuse that router2 reports in the lanes at full size is not known until
-the full design is placed and routed with them. The chain distances were
+The chain distances were
 measured on one seed at W = 70. Hold was not examined. The lane was built out of context only, with its
 ports left unplaced, so input and output delays toward the target store and
 the scheduler are not included. The full design has not been placed with the
