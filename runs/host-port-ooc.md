@@ -204,3 +204,40 @@ reset. The transmitted bytes were not dumped and compared one by one. The
 more transmit cycle and the age by one more stage, 16 ns in all.
 `make -C syn/top memory-test` passes in Icarus and Verilator with the
 shared FIFO.
+
+## Release candidate at 39a0b14
+
+Of the host port's files, only the command parser changed after b787737.
+At c2fd378 its count checks are registered as the upper bits being zero
+and the lower nine bits being zero or above 256, and the write word is
+loaded on every decode instead of on a commit only. The flow and its
+targets are unchanged.
+
+```sh
+make -f syn/units/eth.mk -j3 BUILD_DIR=...
+```
+
+MHz against 167 for both Ethernet clocks and 67 for `clk_core`. Before is
+b787737, from the section above.
+
+| Seed | `clk_eth_tx` before | `clk_eth_tx` at 39a0b14 | `rgmii_rxc` before | `rgmii_rxc` at 39a0b14 | `clk_core` at 39a0b14 |
+|---|---|---|---|---|---|
+| 1 | 199.64 | 189.00 | 176.09 | 188.64 | 145.54 |
+| 2 | 208.64 | 188.96 | 175.16 | 179.34 | 153.89 |
+| 3 | 187.65 | 202.27 | 183.62 | 186.88 | 153.42 |
+| 4 | 181.46 | 194.21 | 175.19 | 188.36 | 148.19 |
+
+The report passed 4 of 4 seeds, so no clock misses its target.
+`clk_eth_tx` keeps 13.1% or more and `rgmii_rxc` 7.4% or more. The worst
+`clk_eth_tx` paths lie in the record FIFO's read side, between flops named
+after its synchronized write pointer (`record_fifo.write_gray_sync`), on
+seeds 1 and 3 (5.29 and 4.94 ns, 8 logic steps). On seeds 2 and 4 they run
+from command parser flops into the station address halves
+(`station_low`, `station_high`, 5.29 and 5.15 ns). The worst `rgmii_rxc`
+path on every seed lies within the receive MAC, between flops named after
+its FIFO data (`rx_mac.fifo_data`), 5.30 to 5.58 ns with 15 or 16 logic
+steps. Synthesis gives 2,596 LUT4, 312 CCU2C, 3,319 flops and 14 DP16KD,
+two LUT4 and one flop more than at b787737.
+
+The command parser's change was not run through `ci_ethernet` for this
+record, and the I/O cell check was not repeated.

@@ -60,3 +60,31 @@ the controller (`bridge.pop` to `sdram.state`, `slot_write` to
 `command`). A push now takes one more read-clock cycle to appear, two
 more through the output register, and the free count sees reads about two
 cycles later; the bridge was checked for both.
+
+## Release candidate at 39a0b14
+
+The bridge and the controller were routed again at 39a0b14. Since the
+run above, the bridge took the FIFO that it now shares with the host port
+(a55b837), and the dual-port wrapper gained its collision-free option
+(5da3fb8).
+
+```sh
+make -C syn/units -f memory.mk -j2 SEEDS="1 2 3 4" BUILD_DIR=...
+```
+
+Before is the run of the section above.
+
+| Seed | `clk_mem` before | `clk_mem` at 39a0b14, target 178 | `clk_core` at 39a0b14, target 67 |
+|---|---|---|---|
+| 1 | 189.93 | 202.59 | 135.19 |
+| 2 | 196.43 | 202.14 | 139.59 |
+| 3 | 185.22 | 205.80 | 138.05 |
+| 4 | 190.91 | 201.78 | 140.96 |
+
+Every seed meets both clocks, `clk_mem` by 13.4% or more. The worst
+`clk_mem` path on seeds 1, 2 and 4 runs from the controller's
+`read_push` into the response FIFO's free count (4.94 to 4.96 ns). On
+seed 3 it lies in the request FIFO's read side, between flops named after
+its synchronized write pointer (4.86 ns). Synthesis gives 735 LUT4, 90 CCU2C, 36 DPR16X4, 1,016 flops and
+12 DP16KD. The I/O register check (`make -C syn/units -f memory.mk
+iologic`) was not run.

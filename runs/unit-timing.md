@@ -263,3 +263,128 @@ scheduler's job issue logic (15 to 21 logic levels, 12.17 ns).
 - Why the kept-hierarchy synthesis has 2,231 fewer flip-flops than the
   flattened one (trace capture 337 against 1,647) was not investigated.
 - The attribution of boundary logic is a heuristic, as described above.
+
+## Release candidate at 39a0b14
+
+Every unit, the alignment lane included, was synthesized and routed again
+at 39a0b14, where the band is 70 cells wide by default. The trace capture,
+event segmenter and target store had changed since the sweep at 813699f
+and had not been run since. The flow, options and clock targets are those
+described above.
+
+```sh
+make -C syn/units BUILD_DIR=... -j3 LANE=1
+make -C syn/top synth BUILD_DIR=...
+make -C syn/units utilization BUILD_DIR=...
+make -C syn/units hierarchy BUILD_DIR=...
+```
+
+The sweep took 11 minutes with three routes side by side, each lane seed
+about 8 of them, and its report passed 14 of 14 units:
+
+| Unit | LUT4 | CCU2C | DPR16X4 | FF | EBR | MULT | Seed 1 (MHz) | Seed 2 (MHz) | Result |
+|---|---|---|---|---|---|---|---|---|---|
+| link_receiver | 199 | 12 | 0 | 180 | 4 | 0 | core 254.4, link 220.8 | core 257.2, link 220.5 | pass |
+| link_monitor | 43 | 10 | 0 | 32 | 0 | 0 | 295.1 | 272.3 | pass |
+| channel_settings | 313 | 6 | 0 | 140 | 8 | 0 | 143.4 | 145.9 | pass |
+| event_segmenter | 1,416 | 118 | 6 | 1,040 | 8 | 4 | 75.0 | 76.7 | pass |
+| event_normalizer | 113 | 31 | 0 | 163 | 0 | 1 | 141.7 | 142.5 | pass |
+| read_table | 1,821 | 90 | 47 | 1,071 | 27 | 0 | 79.7 | 87.0 | pass |
+| event_queue | 89 | 16 | 0 | 256 | 5 | 0 | 180.7 | 173.4 | pass |
+| memory_port | 294 | 10 | 4 | 34 | 0 | 0 | 174.7 | 165.9 | pass |
+| chunk_scheduler | 1,928 | 25 | 11 | 1,231 | 4 | 0 | 85.8 | 89.2 | pass |
+| target_store | 127 | 0 | 0 | 212 | 18 | 0 | 194.9 | 194.9 | pass |
+| trace_capture | 650 | 5 | 0 | 358 | 32 | 0 | 126.5 | 123.0 | pass |
+| eject_transmitter | 162 | 13 | 0 | 182 | 1 | 0 | 103.9 | 102.8 | pass |
+| register_block | 614 | 192 | 0 | 667 | 0 | 0 | 183.2 | 188.0 | pass |
+| align_lane | 12,370 | 2,327 | 40 | 9,277 | 2 | 0 | 77.0 | 77.6 | pass |
+
+No unit misses 67 MHz on either seed, so the read table no longer fails
+as it did at 813699f. The four units with the least room, and the worst
+path of each routed log:
+
+| Unit | Seed | Delay (ns) | Worst path |
+|---|---|---|---|
+| event_segmenter | 1 | 13.33 | reciprocal table block RAM (`s3_recip`) through the mean's multiplier into the output queue (`queue[5]`) |
+| event_segmenter | 2 | 13.03 | state RAM output (`state_ram`) into the output queue's enable (`queue[1]`) |
+| align_lane | 1 | 12.99 | `array.cells_q[2]` through the best-cost carry chains of `array.positions[4]` into the set/reset input of another `cells_q[2]` flop |
+| align_lane | 2 | 12.89 | the same shape, `cells_q[2]` to `cells_q[2]` |
+| read_table | 1 | 12.55 | `e_op` to `e_word`, 13 logic steps |
+| read_table | 2 | 11.50 | `e_op` to `e_word`, 13 logic steps |
+| chunk_scheduler | 1 | 11.65 | `slot_remaining` to the set/reset input of `desc_valid` |
+| chunk_scheduler | 2 | 11.22 | `slot_remaining` to the enable of `job_target` |
+
+```
+Info: Max frequency for clock 'clk_core': 75.03 MHz (PASS at 67.00 MHz)
+Info:   clk-to-q  4.10  4.10 Source s3_recip_DP16KD_DOA9.DOA0
+Info:    routing  1.63  5.73 Net s3_recip[0] (22,22) -> (18,10)
+Info:      logic  3.07  8.80 Source s3_recip_MULT18X18D_B9.P2
+```
+
+Against 813699f the target store went from 595 to 127 LUT4 and from 447
+to 212 flops, the collision logic having been dropped at bbc1f29. The
+trace capture went from 2,293 to 650 LUT4 and from 1,681 to 358 flops
+when each bank became a dual-port block without collision logic, cleared
+on all banks at once and read through two registered 4-to-1 steps
+(5da3fb8). The segmenter has 169 more flops for its registered products
+(105f826) and the same speed as before (76.4 and 76.2 MHz then). The lane
+at 70 cells takes 12,370 LUT4 where the 64-cell lane of 813699f took
+18,029, after its state moved through load and store shift chains
+(6476a9f), and it runs a little faster (73.2 and 72.7 MHz then). The
+lane's own record has more seeds of the lane.
+
+### Utilization at 39a0b14
+
+The full synthesis took 6.5 minutes and gives 35,286 LUT4, 5,479 CCU2C,
+184 DPR16X4, 28,359 FF, 137 DP16KD and 5 MULT18X18D, against 46,948 LUT4
+and 127 DP16KD at 813699f. The lanes' row is compared with the estimate
+for 64 cells, as the estimate table has no other.
+
+| Row | Count | LUT4 | CCU2C | DPR16X4 | LUT total | Estimate | Ratio | FF | EBR | Estimate | MULT | Estimate |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| Sensor link receiver and bridge | 1 | 242 | 22 | 0 | 286 | 1,600 | 0.18 | 212 | 4 | 4 | 0 | 0 |
+| Event segmenter | 1 | 1,370 | 118 | 6 | 1,642 | 3,800 | 0.43 | 1,040 | 8 | 24 | 4 | 6 |
+| Event normalizer | 1 | 411 | 37 | 0 | 485 | 1,500 | 0.32 | 303 | 8 | 6 | 1 | 6 |
+| Alignment lane, 70 cells | 2 | 24,503 | 4,540 | 80 | 34,063 | 23,000 | 1.48 | 18,312 | 4 | 8 | 0 | 0 |
+| Target window and threshold store | 1 | 289 | 0 | 0 | 289 | 600 | 0.48 | 210 | 18 | 18 | 0 | 0 |
+| Chunk scheduler and state swap | 1 | 3,624 | 122 | 58 | 4,216 | 3,500 | 1.20 | 2,575 | 36 | 12 | 0 | 0 |
+| SDRAM controller and memory wrapper | 1 | 816 | 98 | 40 | 1,252 | 2,200 | 0.57 | 1,155 | 12 | 8 | 0 | 0 |
+| Ethernet host port, register bus, clock wrappers | 1 | 3,247 | 504 | 0 | 4,255 | 4,800 | 0.89 | 3,999 | 14 | 10 | 0 | 0 |
+| Trace capture | 1 | 623 | 5 | 0 | 633 | 2,500 | 0.25 | 356 | 32 | 32 | 0 | 0 |
+| Eject transmitter (no estimate) | 1 | 160 | 20 | 0 | 200 | | | 171 | 1 | | 0 | |
+| Top level and glue (no estimate) | 1 | 1 | 13 | 0 | 27 | | | 26 | 0 | | 0 | |
+| Total | | 35,286 | 5,479 | 184 | 47,348 | 43,500 | 1.09 | 28,359 | 137 | 122 | 5 | 12 |
+
+Every row is within its multiplier estimate. The rows more than a quarter
+over are these:
+
+| Row | Use | Estimate | Cause |
+|---|---|---|---|
+| Alignment lanes, LUTs | 34,063 | 23,000 | 1.35 times the estimate scaled to 70 cells (25,156), mostly the array's compares, adders and edge-cost units, as the lane's own record derives |
+| Chunk scheduler, EBR | 36 | 12 | the per-read table's 27 blocks, as explained at 813699f |
+| Event normalizer, EBR | 8 | 6 | the channel settings, as explained at 813699f |
+| Memory wrapper, EBR | 12 | 8 | the request FIFO's eight 18-bit blocks read through their output registers and the response FIFO's four 36-bit blocks |
+| Host port, EBR | 14 | 10 | the record FIFO's eight blocks, the frame FIFO's three, two for the reply memory and one for the stamps |
+
+The memory and host port rows took 8 blocks each at 813699f. Their extra
+blocks came later, with the block RAM output registers and the FIFO that
+the host port and memory bridge now share. The target store
+row is no longer over (289 LUT4 against 1,479 at 813699f). Of its LUT4,
+118 carry the target store's own names and 171 the lanes', where 965 LUT4
+of the lanes went to it at 813699f.
+
+The kept-hierarchy cross-check gives 36,283 LUT4, 6,017 CCU2C, 27,598 FF
+and 137 DP16KD. The same five rows are more than a quarter over, the lanes
+at 1.56 in LUTs. Its trace capture has 359 flops against 356 flattened, so
+the gap of 813699f in that unit is gone.
+
+### Not run or not checked at 39a0b14
+
+- Hold was not reported, and each unit had two seeds only.
+- The read table and admission flows (`read_table.mk`, `admission.mk`)
+  were not run, as the sweep covers the read table and the scheduler
+  alone.
+- The full design was synthesized only, not packed or placed and routed,
+  in this run.
+- The causes given for the changes in size follow the commits between
+  813699f and 39a0b14 and were not isolated one by one.
