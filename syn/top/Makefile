@@ -74,12 +74,13 @@ pack: synth pins
 # the committed seed, whose bitstream is the release's
 SEED      ?= 1
 PLACER    ?= static
+PLACER_OPTIONS ?=
 ROUTER    ?= router2
 THREADS   ?= 4
 FLOORPLAN ?= floorplan.py
 PNR_TIMEOUT ?= 80m
 PNR := $(BUILD)/pnr_seed$(SEED)
-NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) --router $(ROUTER) \
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) \
   --threads $(THREADS) --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 PNR_INPUTS := $(BUILD)/synth/levanter_top.json $(LPF) crossings_dump.py placement_dump.py \
   $(if $(FLOORPLAN),$(FLOORPLAN) units.py)
