@@ -828,6 +828,9 @@ def report(options):
             report_switches(report, probes, judge=False)
             report_bridge(report, probes)
             report.figure('rows dropped (ROWS_DROPPED)', '%d' % counters['dropped'], '', '0', counters['dropped'] == 0)
+        elif options.run == 'relock':
+            report_relock(report, probes)
+            report.figure('rows dropped (ROWS_DROPPED)', '%d' % counters['dropped'], '', '0', counters['dropped'] == 0)
     except Missing as error:
         report.line('section missing: %s' % error)
         report.line('FAILED')

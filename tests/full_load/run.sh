@@ -176,7 +176,7 @@ run_relock() {
   note "run relock: comparing with the model on the rows that the design took, every channel cleared at the loss"
   design_view "$dir" --stop-row "$stop_row" || return 1
   python3 tests/scripts/compare_records.py "$dir/after.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
-    --allow-lost --lost-before-row "$stop_row" --no-trace | tail -25
+    --no-trace | tail -25
   local compared=${PIPESTATUS[0]}
   python3 "$analysis" report relock "$dir" --model after.txt --timeline after_timeline.txt
   local reported=$?

@@ -225,6 +225,7 @@ module tb_full_load;
     fork
       begin
         wait (sensor.cut_reached);
+        $fdisplay(log_file, "abort link %0d", rows_total - 1);
         probes.link_stopped(rows_total - 1);
         sensor.hold_clock = 1'b1;
         #(stop_ns);
