@@ -1169,4 +1169,7 @@ have not been taken again at W = 70:
 At the measured backlog rate, 1,024 queued chunks take 19.9 ms to clear, and
 with the 100 µs flush and 20 µs the latency sum comes to 20.04 ms. The 20 ms
 bound stands. A full FIFO arises only above the specified load, and at full
-load the measured worst chunk latency is 1.17 ms.
+load the measured worst chunk latency is 1.17 ms. In the overload wave
+at W = 70 (``tests/full_load/run.sh overload`` at 92c7446), the second
+chunks of the 1,030 reads that survive the first burst took 21.57 ms to
+clear, and the worst record latency was 21.78 ms.
