@@ -86,10 +86,16 @@ module align_array
 
   // Replicated control. The windows take the load from their own copy of
   // each group's load register, because one copy fed about 450 selects.
+  // Band s - 2 and the windows also have their own enables, because a
+  // group's band, band s - 2 and window registers are placed apart along
+  // the state chains and one enable spread over most of the lane.
   (* keep *) logic [GROUPS-1:0] move_group;
   (* keep *) logic [GROUPS-1:0] enable_group;
   (* keep *) logic [GROUPS-1:0] load_group;
   (* keep *) logic [GROUPS-1:0] window_load;
+  (* keep *) logic [GROUPS-1:0] enable_previous;
+  (* keep *) logic [GROUPS-1:0] load_previous_group;
+  (* keep *) logic [GROUPS-1:0] enable_window;
   (* keep *) logic              move_end;
   (* keep *) logic              move_control;
   (* keep *) logic              enable_control;
@@ -195,13 +201,19 @@ module align_array
   for (genvar g = 0; g < GROUPS; g++) begin : group_control
     (* keep *) always_ff @(posedge clk)
       if (!rst_n) begin
-        enable_group[g] <= 1'b0;
-        load_group[g]   <= 1'b0;
-        window_load[g]  <= 1'b0;
+        enable_group[g]        <= 1'b0;
+        load_group[g]          <= 1'b0;
+        window_load[g]         <= 1'b0;
+        enable_previous[g]     <= 1'b0;
+        load_previous_group[g] <= 1'b0;
+        enable_window[g]       <= 1'b0;
       end else begin
-        enable_group[g] <= enable_next;
-        load_group[g]   <= load_next;
-        window_load[g]  <= load_next;
+        enable_group[g]        <= enable_next;
+        load_group[g]          <= load_next;
+        window_load[g]         <= load_next;
+        enable_previous[g]     <= enable_next;
+        load_previous_group[g] <= load_next;
+        enable_window[g]       <= enable_next;
       end
 
     (* keep *) always_ff @(posedge gated_clk)
@@ -265,8 +277,8 @@ module align_array
     localparam int G = group_of(k);
     assign previous_padded[k+1] = previous_q[k];
     always_ff @(posedge gated_clk)
-      if (enable_group[G])
-        previous_q[k] <= load_group[G] ? load_previous[k*COST_BITS +: COST_BITS] : cells_q[k];
+      if (enable_previous[G])
+        previous_q[k] <= load_previous_group[G] ? load_previous[k*COST_BITS +: COST_BITS] : cells_q[k];
   end
 
   for (genvar p = 0; p <= W; p++) begin : diagonals
@@ -292,7 +304,7 @@ module align_array
     assign events_next[j] = window_load[G] ? load_events[j*9 +: 9]
                           : move_group[G] ? events[j] : shifted;
     always_ff @(posedge gated_clk)
-      if (enable_group[G] && (window_load[G] || !move_group[G]))
+      if (enable_window[G] && (window_load[G] || !move_group[G]))
         events[j] <= window_load[G] ? load_events[j*9 +: 9] : shifted;
   end
 
@@ -304,7 +316,7 @@ module align_array
     assign levels_next[j] = window_load[G] ? load_references[j*11 +: 11]
                           : move_group[G] ? shifted : levels[j];
     always_ff @(posedge gated_clk)
-      if (enable_group[G] && (window_load[G] || move_group[G]))
+      if (enable_window[G] && (window_load[G] || move_group[G]))
         levels[j] <= window_load[G] ? load_references[j*11 +: 11] : shifted;
   end
 
@@ -317,7 +329,7 @@ module align_array
     if (p <= 1 || p >= W - 1) begin : end_position
       edge_t ahead;
       always_ff @(posedge gated_clk)
-        if (enable_group[G]) ahead <= edge_cost(events_next[p+1], levels_next[p]);
+        if (enable_window[G]) ahead <= edge_cost(events_next[p+1], levels_next[p]);
       assign costs[p] = ahead;
     end else begin : inner_position
       assign costs[p] = edge_cost(events[p+1], levels[p]);
