@@ -137,35 +137,9 @@ module align_lane
   // of a select behind them.
   logic [BEATS*128-1:0] load_chain;
 
-  // Give each beat register its own copy of the shadow flags, so that its
-  // set and enable nets stay beside it instead of spanning the lane. The
-  // copies take the shadow state's next value and must not be merged.
-  localparam logic [BEATS*128-1:0] START_STATE = start_state();
-
-  shadow_state_t    shadow_next;
-  logic [BEATS-1:0] free_copy, beats_copy;
-
-  for (genvar beat = 0; beat < BEATS; beat++) begin : load_beats
-    logic start, shift;
-    logic [127:0] shifted;
-
-    (* keep *) always_ff @(posedge clk) begin
-      free_copy[beat]  <= !rst_n || shadow_next == SHADOW_FREE;
-      beats_copy[beat] <= rst_n && shadow_next == SHADOW_BEATS;
-    end
-
-    assign start = job_valid && free_copy[beat] && job_first;
-    assign shift = state_load_valid && (free_copy[beat] ? job_valid && !job_first : beats_copy[beat]);
-    if (beat == BEATS - 1) begin : top
-      assign shifted = state_load_data;
-    end else begin : next
-      assign shifted = load_chain[(beat + 1)*128 +: 128];
-    end
-
-    always_ff @(posedge clk)
-      if (start)      load_chain[beat*128 +: 128] <= START_STATE[beat*128 +: 128];
-      else if (shift) load_chain[beat*128 +: 128] <= shifted;
-  end
+  always_ff @(posedge clk)
+    if (start_load)     load_chain <= start_state();
+    else if (beat_fire) load_chain <= {state_load_data, load_chain[BEATS*128-1:128]};
 
   // header fields of the shadow
   logic signed [10:0]  shadow_a, shadow_b;
@@ -295,42 +269,38 @@ module align_lane
   end
 
   // shadow sequence
-  always_comb begin
-    shadow_next = shadow_state;
-    case (shadow_state)
-      SHADOW_FREE:
-        if (job_fire && job_first) shadow_next = SHADOW_SETUP;
-        else if (job_fire)         shadow_next = SHADOW_BEATS;
-      SHADOW_BEATS:
-        if (beat_fire && shadow_beat == 5'(BEATS - 1)) shadow_next = SHADOW_SETUP;
-      SHADOW_SETUP:
-        shadow_next = SHADOW_FETCH;
-      SHADOW_FETCH:
-        if (event_issue_done && level_issue_done && event_pending == 0 && level_pending == 0
-            && !chunk_return_valid && store_return_valid == 0)
-          shadow_next = SHADOW_MOVE;
-      SHADOW_MOVE:
-        shadow_next = SHADOW_READY;
-      SHADOW_READY:
-        if (load_now) shadow_next = SHADOW_FREE;
-      default:
-        shadow_next = SHADOW_FREE;
-    endcase
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow_state <= SHADOW_FREE;
       shadow_beat  <= '0;
     end else begin
-      shadow_state <= shadow_next;
-      if (shadow_state == SHADOW_FREE && job_fire)
-        shadow_beat <= beat_fire ? 5'd1 : 5'd0;
-      else if (shadow_state == SHADOW_BEATS && beat_fire)
-        shadow_beat <= shadow_beat + 5'd1;
+      case (shadow_state)
+        SHADOW_FREE:
+          if (job_fire) begin
+            if (job_first) shadow_state <= SHADOW_SETUP;
+            else           shadow_state <= SHADOW_BEATS;
+            shadow_beat <= beat_fire ? 5'd1 : 5'd0;
+          end
+        SHADOW_BEATS:
+          if (beat_fire) begin
+            shadow_beat <= shadow_beat + 5'd1;
+            if (shadow_beat == 5'(BEATS - 1)) shadow_state <= SHADOW_SETUP;
+          end
+        SHADOW_SETUP:
+          shadow_state <= SHADOW_FETCH;
+        SHADOW_FETCH:
+          if (event_issue_done && level_issue_done && event_pending == 0 && level_pending == 0
+              && !chunk_return_valid && store_return_valid == 0)
+            shadow_state <= SHADOW_MOVE;
+        SHADOW_MOVE:
+          shadow_state <= SHADOW_READY;
+        SHADOW_READY:
+          if (load_now) shadow_state <= SHADOW_FREE;
+        default:
+          shadow_state <= SHADOW_FREE;
+      endcase
     end
   end
-
 
   // plan the window fetches once the header is in
   always_ff @(posedge clk) begin
@@ -412,7 +382,6 @@ module align_lane
 
   context_t [1:0]      contexts;
   logic                run_valid, run_id;
-  logic                run_valid_next, retire_valid_next, store_valid_next;
   logic                retire_valid, retire_id;
   logic                next_id;
   logic                load_next, load_q;
@@ -760,37 +729,29 @@ module align_lane
                        || (stage2_valid && stage2_id == retire_id)
                        || (stage3_valid && stage3_id == retire_id);
 
-  always_comb begin
-    run_valid_next    = run_valid;
-    retire_valid_next = retire_valid;
-    if (move_out) begin
-      run_valid_next    = 1'b0;
-      retire_valid_next = 1'b1;
-    end
-    if (load_q) run_valid_next = 1'b1;
-    if (outcome_q && outcome_ready) retire_valid_next = 1'b0;
-    if (!rst_n) begin
-      run_valid_next    = 1'b0;
-      retire_valid_next = 1'b0;
-    end
-  end
-
   always_ff @(posedge clk) begin
-    run_valid    <= run_valid_next;
-    retire_valid <= retire_valid_next;
     if (!rst_n) begin
-      run_id    <= 1'b0;
-      retire_id <= 1'b0;
-      next_id   <= 1'b0;
+      run_valid    <= 1'b0;
+      run_id       <= 1'b0;
+      retire_valid <= 1'b0;
+      retire_id    <= 1'b0;
+      next_id      <= 1'b0;
     end else begin
       // hand an ended job to retirement
-      if (move_out) retire_id <= run_id;
+      if (move_out) begin
+        run_valid    <= 1'b0;
+        retire_valid <= 1'b1;
+        retire_id    <= run_id;
+      end
 
       // start the next job
       if (load_q) begin
-        run_id  <= next_id;
-        next_id <= !next_id;
+        run_valid <= 1'b1;
+        run_id    <= next_id;
+        next_id   <= !next_id;
       end
+
+      if (outcome_q && outcome_ready) retire_valid <= 1'b0;
     end
   end
 
@@ -863,23 +824,8 @@ module align_lane
 
   assign store_shift = store_active && state_store_ready;
 
-  // Give each store beat register its own copies of the switch and store
-  // flags, for the same reason as the load chain's.
-  logic [BEATS-1:0] store_valid_copy, run_valid_copy, retire_valid_copy, load_copy;
-
   for (genvar beat = 0; beat < BEATS; beat++) begin : store_beats
     logic [127:0] shifted;
-    logic         capture, shift;
-
-    (* keep *) always_ff @(posedge clk) begin
-      store_valid_copy[beat]  <= store_valid_next;
-      run_valid_copy[beat]    <= run_valid_next;
-      retire_valid_copy[beat] <= retire_valid_next;
-      load_copy[beat]         <= rst_n && load_next;
-    end
-
-    assign capture = run_valid_copy[beat] && !run && !retire_valid_copy[beat] && !load_copy[beat];
-    assign shift   = store_valid_copy[beat] && state_store_ready;
     if (beat == BEATS - 1) begin : hold
       assign shifted = store_chain[beat];
     end else if (beat == BEATS - 2) begin : header
@@ -889,8 +835,8 @@ module align_lane
     end
 
     always_ff @(posedge clk)
-      if (capture)    store_chain[beat] <= store_image[beat*128 +: 128];
-      else if (shift) store_chain[beat] <= shifted;
+      if (move_out)         store_chain[beat] <= store_image[beat*128 +: 128];
+      else if (store_shift) store_chain[beat] <= shifted;
   end
 
   // Offer the store from registers a cycle after it may start, so that the
@@ -900,13 +846,10 @@ module align_lane
   logic        store_valid, store_last;
   logic [15:0] store_tag;
 
-  always_comb
-    if (!rst_n || move_out)             store_valid_next = 1'b0;
-    else if (store_shift && store_last) store_valid_next = 1'b0;
-    else store_valid_next = retire_valid && !retire_pending && !retiring.resolved && !store_done;
-
   always_ff @(posedge clk)
-    store_valid <= store_valid_next;
+    if (!rst_n || move_out)               store_valid <= 1'b0;
+    else if (store_shift && store_last)   store_valid <= 1'b0;
+    else store_valid <= retire_valid && !retire_pending && !retiring.resolved && !store_done;
 
   always_ff @(posedge clk)
     store_tag <= retiring.tag;
