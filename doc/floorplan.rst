@@ -76,9 +76,9 @@ their bands cross the lanes to reach the block RAM rows under them.
 Regions therefore overlap, and every region is checked together with all
 regions that overlap it: together they may use 80% of the logic sites and
 all block sites of their union. The limits were set when the design
-filled 75% of the logic cells. Release 1.0 fills 58% (49,267 of 83,640
-logic cells), so the checks now pass with room. The script stops nextpnr with the list of
-shortfalls if any check fails.
+filled 75% of the logic cells. Release 2.0 fills 60% (50,902 of 83,640
+logic cells), so the checks pass with room. The script stops nextpnr with
+the list of shortfalls if any check fails.
 
 Applied regions
 ---------------
@@ -110,15 +110,18 @@ banks had two ports, the host region routed on four of four seeds of
 lands far from the RGMII pins on the top edge.
 
 The lanes and the shared units are therefore placed by the static placer
-alone. In the committed seed of release 1.0 it kept each lane in one piece,
-lane 0 on the left and lane 1 on the right, with the scheduler and table
-between them. ``runs/full-size-pnr-d8e9026-seed1.png`` shows that seed, one
+alone. In the committed seed of release 2.0 it keeps each lane in one
+piece, lane 0 on the left and lane 1 on the right, with the scheduler and
+table between them and above lane 1. In seed 1 of the candidate a3405a0,
+which did not route, lane 0 sat above lane 1 and the middle of each lane
+held most of the overuse (``runs/full-size-pnr.md``, fourteenth run).
+``runs/full-size-pnr-e3e3a92-seed1.png`` shows the committed seed, one
 pixel group per tile coloured by the unit that owns most of its logic (lane
 0 dark blue, lane 1 light blue, scheduler green, read table dark green,
 target store and trace light green, link teal, control yellow, host pink,
 memory brown, block RAMs orange, I/O red), with the applied regions
 outlined. The regions below are those of the same seed (``make release``
-at 29df4c5, seed 1), printed from its ``floorplan.json`` by
+at e3e3a92, seed 1), printed from its ``floorplan.json`` by
 ``syn/top/floorplan_table.py``. Regions that share one box are sized
 together.
 
@@ -133,8 +136,8 @@ together.
    * - ``host``
      - X41 to X99, Y2 to Y22
      - yes
-     - 4,783 / 8,968
-     - 7 / 50
+     - 3,406 / 8,968
+     - 14 / 50
    * - ``memory``
      - X114 to X124, Y12 to Y86
      - yes
@@ -143,32 +146,32 @@ together.
    * - ``target_store``
      - X2 to X113, Y45 to Y46
      - yes
-     - 137 / 896
+     - 206 / 896
      - 18 / 48
    * - ``lane0``
-     - X2 to X40, Y2 to Y93
+     - X2 to X47, Y2 to Y93
      - no
-     - 15,744 / 26,520
-     - 2 / 119
+     - 18,766 / 31,280
+     - 2 / 140
    * - ``lane1``
-     - X75 to X113, Y2 to Y93
+     - X69 to X113, Y2 to Y93
      - no
-     - 15,770 / 26,520
-     - 2 / 116
+     - 18,339 / 30,600
+     - 2 / 140
    * - ``link``
      - X2 to X19, Y58 to Y93
      - no
-     - 2,293 / 4,752
+     - 2,340 / 4,752
      - 18 / 24
    * - ``read_table``, ``scheduler``
      - X42 to X73, Y23 to Y93
      - no
-     - 6,975 / 16,896
+     - 4,190 / 16,896
      - 36 / 68
    * - ``trace``
      - X2 to X113, Y82 to Y93
      - no
-     - 679 / 9,856
+     - 1,054 / 9,856
      - 32 / 48
 
 Logic cells are ``TRELLIS_COMB`` halves of a slice, including the carry

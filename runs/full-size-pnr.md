@@ -544,3 +544,131 @@ give every beat of both chains its own copy of the shadow, switch and
 store flags, each in a process of its own, because Yosys merged the copies
 of one vector back into one flop (28,196 FF before, 28,203 with vector
 copies, 28,359 with one process per beat).
+
+## Thirteenth run, W = 64 with the flag copies
+
+The release candidate's RTL (92c7446, the same RTL at 39a0b14) was built
+at W = 64 through the flow's band width setting, seeds 1 to 4 one core
+each, beside the release run of a3405a0 at a machine load of 15 to 29:
+
+```sh
+make -C syn/top synth pins BAND_WIDTH=64 BUILD_DIR=...
+make -C syn/top pnr SEED=N THREADS=1 BAND_WIDTH=64 BUILD_DIR=...
+```
+
+Synthesis gives 33,354 LUT4, 5,143 CCU2C, 26,981 FF and 137 DP16KD.
+Router2's overused wires at iterations 10, 20 and 30, against the release
+1.0 run and the run of 724210a, which had the chains without the copies:
+
+| Seed | 29df4c5 (release 1.0) | 724210a | 39a0b14, W = 64 | 39a0b14 result |
+|---|---|---|---|---|
+| 1 | 1,499, 123, 27 | 1,859, 153, 38 | 4,662, 1,419, 1,629 | diverged: least 1,256 at iteration 26, 3,649 at 37, stopped by hand |
+| 2 | 2,835, 754, 1,157 | 1,353, 142, 49 | 2,240, 254, 70 | routed in 55 iterations (router2 695 s) |
+| 3 | 2,581, 339, 83 | 1,985, 198, 57 | 3,925, 798, 345 | not routed: least 171 at iteration 51, 2,648 at 82, stopped by the 80-minute limit |
+| 4 | 1,087, 59, 12 | diverged | 2,523, 732, 445 | diverged: least 444 at iteration 29, 4,878 at 57, stopped by hand |
+
+Seed 2 meets every clock with no hold violation, 71 of 71 budgeted I/O
+registers in their I/O cells and 62 of 62 crossings within bound:
+
+| Seed, 39a0b14, W = 64 | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 |
+|---|---|---|---|---|---|
+| 2 | 58.86 | 138.66 | 145.67 | 151.58 | 174.67 |
+
+```
+timing: PASS clk_core 58.86 MHz, target 50.00 MHz, worst path 16.99 ns from filter.g_lane[1].u_align_lane.level_head_index_TRELLIS_FF_Q_5.Q to filter.u_target_store.g_column[7].u_levels.g_block[0].u_ram.ADB10
+timing: PASS clk_mem 138.66 MHz, target 133.33 MHz, worst path 7.21 ns from sdram_io.data_pins[3].in_reg_Q_TRELLIS_FF_Q.Q to sdram.read_data_TRELLIS_FF_Q_92.CE
+timing: PASS hold analysed after routing, no violations
+```
+
+One seed of four routed, where 724210a routed three. At both widths the
+design with the copies routed fewer seeds than without them (W = 64: 3 of
+4 at 724210a, 1 of 4 here; W = 70: 1 of 4 at 902d361, 0 of 4 at 92c7446).
+Four seeds a width are few, so this points at the copies without proving
+it. `full-size-pnr-39a0b14-w64-seed2.png` shows seed 2 (lane 0 dark blue
+at the bottom, lane 1 light blue above it).
+
+## Fourteenth run, release 2.0 at W = 70
+
+Commit 92c7446 (the flag copies per beat) was first built with `make
+release` from a clean checkout, seeds 1 to 4 one core each, beside the
+full-load, coverage and netlist runs at a machine load of 15 to 27, and
+stopped by hand after about 52 minutes. The release run of a3405a0, whose
+netlist is the same, ran the same seeds to the flow's 80-minute limit with
+the same figures up to that point. No seed routed. Router2's overused
+wires fell to a least value between iterations 21 and 30 and then rose:
+
+| Seed, a3405a0 | Iterations 10, 20, 30 | Least | At the 80-minute limit |
+|---|---|---|---|
+| 1 | 4,917, 1,106, 811 | 811 at iteration 30 | 4,329 at iteration 50 |
+| 2 | 3,916, 1,007, 989 | 938 at iteration 26 | 4,464 at iteration 44 |
+| 3 | 4,190, 1,572, 2,468 | 1,542 at iteration 23 | 5,374 at iteration 36 |
+| 4 | 4,317, 1,417, 2,117 | 1,384 at iteration 21 | 5,923 at iteration 40 |
+
+Synthesis gives 35,286 LUT4, 5,479 CCU2C, 28,359 FF and 137 DP16KD, and
+the design packs into 51,043 of 83,640 logic cells (61%).
+`full-size-pnr-a3405a0-seed1.png` shows the placement of seed 1, lane 0
+(dark blue) above lane 1 (light blue), and
+`full-size-pnr-a3405a0-seed1-congestion.png` its overuse at iteration 10,
+in the middle of each lane. Router2's overuse by
+net (`--router2-heatmap`, `map_congestion_by_net_N.csv`) was matched to
+the synthesized netlist and the placement written before routing. The
+overuse is spread over 1,200 to 2,800 nets, none above 24 wires. The
+lanes hold most of it, in the middle of each lane's area (congestion map
+of seed 1 at iteration 10: lane 1 3,935, lane 0 3,135, trace capture 604,
+event segmenter 543). The nets with the most overuse at iteration 40 of
+seed 1 are:
+
+| Net | Overused wires | Sinks | Span in tiles |
+|---|---|---|---|
+| a group enable of lane 1's array (`enable_group[1]`) | 19 | 200 | 78 |
+| trace capture bank select (`read_bank[0]`) | 18 | 289 | 59 |
+| `enable_group[3]`, `[6]`, `[4]` of lane 1 | 18, 15, 14 | 198 | 57, 65, 73 |
+| a group load of lane 1 (`load_group[8]`) | 13 | 292 | 86 |
+| store chain beat selects and clock enables of lane 1 | 8 to 12 each | 129 | 26 to 38 |
+| trace capture write data (`a_data`, `b_data` bits) | 7 to 13 each | 17 | 40 to 59 |
+
+A group's enable reaches the cell, band s − 2 and window registers of
+four positions, and these lie up to 78 tiles apart. The chains place a
+position's band bits beside beat k × 12 ÷ 128 and its band s − 2 bits
+beside beat 6.5 + k × 12 ÷ 128, so a group is pulled toward two places
+along the chain, and the 128-bit wrap from the last band beat to the first
+band s − 2 beat crosses the lane (54 to 64 tiles at W = 70, section State
+path as shift chains of `runs/lane-ooc.md`).
+
+Two further attempts followed. The heap placer with a lower target density
+(`PLACER=heap PLACER_OPTIONS="--placer-heap-beta 0.7"`, with
+`OMP_NUM_THREADS=1`, since its solver otherwise starts a thread per core)
+did not finish its first analytical iteration in 26 minutes on any of the
+four seeds and was stopped. The third attempt, on a branch beside the
+release, takes the flag copies out again and gives band s − 2 and the
+windows their own enable and load per group (58dc8ac and ddcf38e), so
+that each copy can sit by its own registers. Synthesis gives 35,143 LUT4,
+5,480 CCU2C, 28,251 FF and 137 DP16KD, 50,902 logic cells packed (60%).
+Seeds 1 to 4, one core each at the lowest priority beside the release run:
+
+| Seed, ddcf38e | Iterations 10, 20, 30 | Result | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 |
+|---|---|---|---|---|---|---|---|
+| 1 | 1,424, 155, 49 | routed in 81 iterations (router2 489 s) | 51.06 | 181.52 | 132.08 | 171.09 | 165.48 |
+| 2 | 1,899, 204, 57 | routed in 79 iterations | 56.41 | 160.33 | 135.01 | 162.89 | 144.51 |
+| 3 | 4,116 at iteration 10 | stopped at iteration 15 (3,060) to free its core for the release run | | | | | |
+| 4 | | stopped at iteration 9 (5,973) for the same reason | | | | | |
+
+Both routed seeds meet every clock with no hold violation, 71 of 71
+budgeted I/O registers in their I/O cells and 62 of 62 crossings within
+bound. Their overuse at iteration 10 is a third of that of a3405a0, and
+the congestion map of seed 1 at iteration 10 gives lane 1 989 and lane 0
+747 overused wires, against 3,935 and 3,135. Seed 1's worst `clk_core`
+path runs from lane 1's `level_head_index` to a target store block RAM
+address (19.58 ns, 2% in hand); seed 2's from the event segmenter
+(17.73 ns). This RTL became release 2.0 (e3e3a92). Its release run
+(`runs/release.md`) repeats seeds 1 and 2 figure for figure and runs
+seeds 3 and 4 to the flow's 80-minute limit, where neither routed:
+
+| Seed, e3e3a92 | Iterations 10, 20, 30 | Least | At the 80-minute limit |
+|---|---|---|---|
+| 3 | 4,116, 2,955, 6,627 | 2,835 at iteration 18 | 6,627 at iteration 30 |
+| 4 | 5,101, 1,500, 1,489 | 1,242 at iteration 25 | 5,837 at iteration 42 |
+
+`full-size-pnr-e3e3a92-seed1.png` shows the committed seed 1, lane 0 on
+the left and lane 1 on the right, and
+`full-size-pnr-e3e3a92-seed1-congestion.png` its overuse at iteration 10.

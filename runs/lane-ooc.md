@@ -392,6 +392,46 @@ The copies add about 100 flops and 80 LUTs a lane. At W = 70 the lane is
 testbench passes at both widths at 92c7446 (`tests/tb_lane/run.sh`, 63
 passed, 0 failed).
 
+## Group enables per register class, the release lane
+
+At full size the flag copies per beat routed fewer seeds, not more, and a
+group's one enable reached cell, band s − 2 and window registers up to 78
+tiles apart (`runs/full-size-pnr.md`, fourteenth run). The release lane
+(e3e3a92) takes the copies out again and gives each group an enable and
+a load for band s − 2 and an enable for the windows, beside the band's
+own. The steering decision now loads 56 group registers in place of 20.
+
+```sh
+make -C syn/lane -j4 WIDTH=70 BUILD_DIR=...
+```
+
+| Width | Run | LUT4 | CCU2C | FF | Logic cells | Comb cells packed |
+|---|---|---|---|---|---|---|
+| 70 | 92c7446 | 12,370 | 2,327 | 9,277 | 17,024 | 18,868 |
+| 70 | e3e3a92 | 12,306 | 2,327 | 9,223 | 16,960 | 18,804 |
+
+| Width | Run | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| 70 | 92c7446 | 76.96 MHz | 77.59 MHz | 78.44 MHz | 79.52 MHz |
+| 70 | e3e3a92 | 81.66 MHz | 78.76 MHz | 81.94 MHz | 80.09 MHz |
+
+All seeds meet 67 MHz. The release lane was not built out of context at
+W = 64: that run was started and stopped to leave the machine to the
+release run. Seed 2's worst path ends in the steering loop, at
+a group enable's input:
+
+```
+seed 2: PASS, clk 78.76 MHz against 67 MHz, comb 18804, ff 9223, ramw 40, ebr 2
+    clk-to-q   0.40   0.40  array.diagonals[70].end_position.aligned_TRELLIS_FF_Q_1.Q
+    routing    1.87  12.70  array.enable_group_TRELLIS_FF_Q_DI
+    43 steps, 20 in logic
+```
+
+The other three end at a cell register's synchronous set, as before. At
+W = 70 the release lane is 16,960 logic cells by `area.py`, under the
+plan's 17,200. The lane testbench passes at both widths on this RTL
+(`tests/tb_lane/run.sh` at ddcf38e, 63 passed, 0 failed).
+
 ## Earlier runs
 
 These runs were made at W = 64 before the full build chose `-nowidelut`, so
@@ -421,10 +461,10 @@ At W = 70 the run 4 build reached 80.70, 76.20, 71.11 and 74.37 MHz.
 
 ## Not checked
 
-The chain distances were
-measured on one seed at W = 70. Hold was not examined. The lane was built out of context only, with its
-ports left unplaced, so input and output delays toward the target store and
-the scheduler are not included. The full design has not been placed with the
-smaller lanes. Of the intermediate steps only steps 4 and 5 were routed, on
-the seeds in the table. The area of a block is estimated from the cone of
-each cell, not measured on its own.
+The chain distances were measured on one seed at W = 70. Hold was not
+examined. The lane was built out of context only, with its ports left
+unplaced, so input and output delays toward the target store and the
+scheduler are not included (the full-size runs are in
+`runs/full-size-pnr.md`). Of the intermediate steps only steps 4 and 5
+were routed, on the seeds in the table. The area of a block is estimated
+from the cone of each cell, not measured on its own.
