@@ -8,14 +8,14 @@ its result. A test that does not exist yet is marked as not written, and a
 run that was not made as not run.
 
 The top-level scenarios are those of ``tests/tb_top/run.sh``. The CI set
-(``ci_set``) is ``ci``, ``ci_link``, ``ci_memory``, ``ci_core``,
+(``ci_set``) is ``mixed``, ``ci``, ``ci_link``, ``ci_memory``, ``ci_core``,
 ``ci_ethernet`` and ``resets``, and ``all`` runs every scenario. Unless a
-row says otherwise, a scenario named below passed in
-``PARALLEL=3 tests/tb_top/run.sh all`` at 133d226, whose results are listed
-in the testbench's guide (*Top-level testbench*, section Run times and
-results). The full-load, overload and relock figures come from
-``tests/full_load/run.sh`` on the RTL of e52407a (``runs/full-load.md``),
-and the Murphi results from ``make model`` at dfe7c3d (``runs/murphi.md``).
+row says otherwise, a scenario named below passed at W = 70 in the coverage
+run of ``make release`` at 92c7446, which runs ``all`` with line coverage
+(``runs/release.md``). The full-load, overload, flood and relock figures
+at W = 70 come from ``tests/full_load/run.sh`` in the same release run
+(``runs/full-load.md``), and the Murphi results from ``make model`` at
+e0c31a3 (``runs/murphi.md``).
 
 .. list-table::
    :header-rows: 1
@@ -93,25 +93,27 @@ and the Murphi results from ``make model`` at dfe7c3d (``runs/murphi.md``).
        up to four (64 or 72).
      - ``make -C model check`` (every job's events must lie in the chunk
        buffer window, at W = 64 and 70). ``tests/tb_lane/run.sh`` at
-       W = 70. The top-level scenarios pass at W = 70, the default from
-       1497ff9, and ``mixed`` (outside CI) resumes paused bands there
-       (``runs/band-70.md``).
+       W = 64 and 70. At the top level W = 70 is the default from 902d361:
+       the CI set runs there, and its ``mixed`` scenario resumes paused
+       bands from the SDRAM (7 state loads). The full-load run at W = 70
+       loads every paused band of 2,048 channels and matches the model.
    * - R7
      - 10-event reads on every channel give 2.98 M jobs/s, far above the
        budget, if partial chunks are aligned.
      - high
      - Only full chunks are aligned. A read's partial chunk takes no jobs.
      - Scenario ``flood`` (10-event reads on 16 channels, ``CHUNKS`` and
-       ``JOBS`` 0, decisions against the model). The full-load run stays in
-       budget: 498,253 jobs/s of 512,000, 198.4 MB/s of 373 MB/s, SDRAM
-       42.3% busy, worst decision latency 0.314 ms. Full-load run ``flood``
-       (``tests/full_load/run.sh flood``, 10-event reads on all 2,048
-       channels between loading reads) at 8cac616: 90,544 reads/s, 255,550
-       jobs/s, 105.5 MB/s, SDRAM 23.5% busy, worst decision latency
-       0.305 ms, the lanes' 95,104 job loads equal to the model's, all
-       35,330 records equal to the model. It failed on ``CHUNKS`` and
-       ``JOBS``, read before the chunks of the last row were through, which
-       a8d831e fixes in the testbench.
+       ``JOBS`` 0, decisions against the model). Full-load run ``flood``
+       (``tests/full_load/run.sh flood``) on all 2,048 channels at the
+       worst event rate, 10-event reads between loading reads, passed at
+       W = 70 in the release run of e3e3a92: 35,330 records equal to the
+       model, the lanes' 95,104 job loads equal to the model's (no job
+       from a partial chunk), ``CHUNKS`` 5,944 for 5,944 full chunks, no
+       row dropped, 90,544 reads/s, 255,572 jobs/s, 113.2 MB/s, SDRAM
+       25.0% busy, worst decision latency 0.305 ms.
+       At 8cac616 (W = 64) it gave 90,544 reads/s, 255,550 jobs/s,
+       105.5 MB/s, SDRAM 23.5% busy and a worst decision latency of
+       0.305 ms, with all 35,330 records equal to the model.
    * - R8
      - Loading 64 reference levels one per cycle makes the job switch 64
        cycles and the lane load above 90%.
@@ -119,18 +121,18 @@ and the Murphi results from ``make model`` at dfe7c3d (``runs/murphi.md``).
      - Levels sit in 8 interleaved columns and both shift registers are
        preloaded from shadows during the previous job.
      - ``tests/tb_lane/run.sh`` (job switch at most 10 cycles, worst 6)
-       and ``runs/lane-ooc.md``. The full-load run: lanes 54.4% and 54.7%
-       busy against 58% budgeted, preloaded job switch mean 2.00 and worst
-       2 cycles.
+       and ``runs/lane-ooc.md``. The full-load run at W = 70: lanes 54.8%
+       and 55.1% busy against 58% budgeted, preloaded job switch mean 2.00
+       and worst 2 cycles after jobs other than first chunks.
    * - R9
      - Target, step, indices, move and cost make a 45-bit trace entry.
      - medium
      - The address carries target and step, and the entry holds the rest in
        36 bits.
      - Trace entries against the model in ``tests/tb_lane/run.sh`` (every
-       step) and in the ``ci`` scenario. The full-load run traces one read
-       over all 16 targets: 13,312 entries equal to the model and the other
-       3,072 read back as 0.
+       step) and in the ``ci`` scenario. The full-load run at W = 70
+       traces one read over all 16 targets: 13,216 entries equal to the
+       model and the other 3,168 read back as 0.
    * - R10
      - Step counts per chunk and the band's behaviour at the matrix edges
        are open.
@@ -141,9 +143,9 @@ and the Murphi results from ``make model`` at dfe7c3d (``runs/murphi.md``).
        aborted with reason overrun and counted.
      - Model cases ``equal_levels``, ``band_end``, ``saturation`` and
        ``overrun`` in ``make -C model check`` and ``tests/tb_lane/run.sh``,
-       which run every case. The overload run: 898 overrun records and
-       ``OVERRUNS`` 898, every other record equal to the model, no hang.
-       The full-load run: ``OVERRUNS`` 0.
+       which run every case. The overload run at W = 70: 1,018 overrun
+       records and ``OVERRUNS`` 1,018, every other record equal to the
+       model, no hang. The full-load run: ``OVERRUNS`` 0.
    * - R11
      - A clogged pore keeps a read open, so its bank can never be
        rewritten. A table can make a target pass and stop at one count.
@@ -229,3 +231,65 @@ and the Murphi results from ``make model`` at dfe7c3d (``runs/murphi.md``).
      - The controller issues a due refresh while the port is cancelled.
      - Scenario ``core_reset_hold`` (refresh timing through a 50 µs core
        reset).
+   * - R20
+     - A store chain that drains only as the next job's beats arrive never
+       stores a lane's last job, so the next chunk of that read cannot
+       load and the read hangs until its timeout. A store whose beats
+       trickle out lets an event write land between them.
+     - high
+     - Separate load and store chains. The store chain takes the ended
+       band at the switch and shifts it out in consecutive cycles as one
+       request, whether or not a job follows, and both chains run on the
+       ungated clock while they hold beats. The port grants no other
+       request inside a store.
+     - Scenario ``single_target`` (one channel, one live target, the lane
+       idle for about 320 rows between chunks, kept at count 150 as the
+       model keeps it). The same scenario on a copy whose lane stores only
+       while its next job runs hung after its first chunk (5 of 26 checks
+       failed, ``tests/tb_top/README.rst``). Murphi run
+       ``state_swap_idle_lane`` (1,534 states, no error) and variants
+       ``store_waits_for_load`` and ``event_write_inside_store``, both
+       caught. ``tests/tb_lane/run.sh`` checks that a store stays valid
+       with its tag to its last beat, at W = 64 and 70. At full size and
+       W = 70 the chains route once each group's band s − 2 and windows
+       have enables of their own: seeds 1 and 2 of the release run of
+       e3e3a92 meet every clock (``runs/release.md``,
+       ``runs/full-size-pnr.md``), and seeds 3 and 4 do not route within
+       the flow's 80 minutes.
+   * - R21
+     - First-chunk jobs are 28 steps at W = 70 (31 at W = 64), so the
+       switch after one waits for the 14-beat store of the job before and
+       breaks the 10-cycle limit.
+     - low
+     - The 10-cycle limit applies to a switch whose next state is already
+       loaded and whose job before was not a first chunk. Switches after a
+       first chunk are reported apart as memory-bound.
+     - Full-load run at W = 70, every switch length: all 172,748
+       preloaded switches took 2 cycles except the 41,870 after a
+       first-chunk job, which took up to 62 cycles, and the lanes were
+       55.0% busy against 58% budgeted. Overload
+       run at W = 70: all 16,453 preloaded switches after other jobs took
+       2 cycles, and the 6,008 after a first chunk took up to 128 cycles,
+       most of them waiting for the store of the job before at the port.
+   * - R22
+     - A synchronized wave of read starts misses the 20 ms decision bound
+       by a factor of two, and the event writes wait behind the first
+       chunks' state stores, so the link bridge drops rows.
+     - high
+     - The memory port serves event writes and chunk reads ahead of state
+       loads and stores (state traffic cannot starve, since the link bounds
+       the others to under 6% of the SDRAM's time), keeping a load behind
+       the store of its slot and a chunk read behind its event writes. The
+       ready-chunk FIFO of 1,024 bounds the wait by aborting the newest
+       reads with reason overrun. The 20 ms bound stays, and the wave is a
+       known miss: 2,048 × 16 × 122 ÷ 2 ÷ 50 MHz = 40 ms of jobs.
+     - Overload run at W = 70 (release run of e3e3a92, the same figures
+       as at 92c7446): ``ROWS_DROPPED`` 0, least bridge margin
+       153.6 µs of 318.1 µs, 1,018 overrun records and ``OVERRUNS`` 1,018,
+       the other 1,030 records equal to the model, record latency median
+       0.271 ms, 99.9th percentile 21.668 ms and worst 21.781 ms, and the
+       second chunks of the 1,030 surviving reads cleared 21.57 ms after
+       their row. On the
+       round-robin port of release 1.0 the same run dropped 6 rows. Murphi
+       ``state_swap`` on the new port order, no error, with variants
+       ``load_before_store`` and ``chunk_read_before_write`` caught.

@@ -420,21 +420,141 @@ cut run.
 | after a job that is not a first chunk: count, worst | 2 cycles at most | 36,964, 2 cycles |
 | after a first-chunk job: worst | 14 cycles | 8 cycles |
 
+## Runs at W = 70
+
+The four runs were made at W = 70, the default from 902d361, by `make
+full-load` inside `make release`: first on 92c7446, then in the release
+candidate run of a3405a0 (the same RTL) and in the release run of e3e3a92
+(`runs/release.md`). The overload, flood and relock runs gave the same
+figures on all three, because e3e3a92 changes only how the lane's enables
+are replicated, not what they do.
+
+### Overload wave
+
+`tests/full_load/run.sh overload` at 92c7446, seed 1, 700 rows:
+
+| Figure | W = 64, 8cac616 (switches ae6b264) | W = 70, 92c7446 | Limit |
+|---|---|---|---|
+| `ROWS_DROPPED` | 0 | 0 | 0 |
+| least bridge margin | 154.0 µs | 153.6 µs | above 0 |
+| longest time a row was held in the bridge | 164.1 µs | 164.4 µs | |
+| `OVERRUNS`, overrun records following the rules | 1,018 | 1,018 | above 0 |
+| other records equal to the model | 1,030 of 1,030 | 1,030 of 1,030 | all |
+| first burst (2,048 first chunks) to FIFO empty | 7.51 ms | 8.07 ms | |
+| second burst (1,030 second chunks) to FIFO empty | 21.80 ms | 21.57 ms | |
+| latency of every record: median, 99.9th percentile, worst | 0.254, 21.919, 22.028 ms | 0.271, 21.668, 21.781 ms | 20 ms, known miss |
+| latency of the overrun records, least to worst | 0.068 to 0.229 ms | 0.068 to 0.229 ms | |
+| preloaded switches after other jobs: count, worst | 16,453, 2 cycles | 16,453, 2 cycles | 10 |
+| preloaded switches after a first chunk: count, worst | 7,012, 111 cycles | 6,008, 128 cycles | memory-bound |
+
+```
+report overload latency of every record (ms): n 2048, least 0.068, median 0.271, 90% 17.514, 99% 21.324, 99.9% 21.668, most 21.781
+report overload   row end to ready-chunk FIFO empty         21.567 ms
+report overload bridge margin, least (last sample out to the row two later)          153.6 us     limit > 0: met
+report overload rows dropped (ROWS_DROPPED)                     0        limit 0: met
+report overload every judged figure within its limit
+```
+
+A first-chunk job is 28 steps at W = 70, against 31 at W = 64. The worst
+switch after one, 128 cycles, waited 75 cycles with the port not ready,
+42 behind the other lane's state stores and 21 behind event writes.
+
+### Flood of 10-event reads
+
+`tests/full_load/run.sh flood`, 2,000 rows, passed: 35,354 comparisons,
+every one of the 35,330 records equal to the model.
+
+| Figure | W = 64, 8cac616 | W = 70, e3e3a92 | Limit or budget |
+|---|---|---|---|
+| reads/s | 90,544 | 90,544 | |
+| job rate | 255,550 /s | 255,572 /s | 512,000 budgeted |
+| memory traffic | 105.5 MB/s | 113.2 MB/s | 373 usable |
+| SDRAM busy | 23.5% | 25.0% | |
+| lane utilization | 28.0% | 28.1% | |
+| jobs loaded by the lanes, whole run | 95,104 | 95,104 | the model's 95,104 |
+| `CHUNKS`, whole run | 5,941 (read too early) | 5,944 | 5,944 full chunks |
+| decision latency, worst and 99.9th percentile | 0.305, 0.117 ms | 0.305, 0.117 ms | 20 ms |
+| `OVERRUNS`, `ROWS_DROPPED` | 0, 0 | 0, 0 | 0 |
+| least bridge margin | | 277.1 µs | above 0 |
+
+The W = 64 run read the counters before the last chunks were through; the
+drain wait of a8d831e makes `CHUNKS` equal the full chunks here.
+
+### Relock
+
+`tests/full_load/run.sh relock`, 1,100 rows, link stopped in row 600. The
+record check passed (2,073 comparisons: 9 reads decided before the loss
+equal to the model, 2,048 lost as the specification gives, one either),
+and the report failed on the known limit:
+
+```
+report relock relock, lock to first sample                0.206 ms     limit <= 10 ms: met
+report relock relock, lock to first read start            2.193 ms
+report relock relock, lock to first chunk aligned         66.199 ms     limit <= 10 ms: MISSED
+```
+
+From aeb4ed7 the report had left out the relock figures, so a relock run
+ended with "every judged figure within its limit", and the record check
+was called with two options that it had dropped in 133d226, so the run
+failed on the call. a3405a0 restores both: the testbench now logs the
+link abort that the check reads, and the report judges the relock figures
+again. The check was seen to fail without the abort line (2,048 reads
+reported `lost` against the model's `disabled`).
+
+### Full load
+
+`tests/full_load/run.sh full_load`, 3,200 rows, all 2,048 channels at the
+row rate: 2,095 comparisons passed, every one of the 2,071 records equal
+to the model, 543 ejects, and the traced read's 13,216 entries equal to
+the model with the other 3,168 read back as 0. Figures over rows 600 to
+3,199 (519.8 ms), against release 1.0 at W = 64:
+
+| Figure | W = 64, 29df4c5 | W = 70, e3e3a92 | Limit or budget at W = 70 |
+|---|---|---|---|
+| samples/s | 10.24 M | 10.24 M | 10.24 M |
+| events/s | 2.046 M | 2.046 M | 2.048 M |
+| jobs/s | 498,253 | 498,253 | 512,000 |
+| band steps/s served | 50.15 M | 49.73 M | 57.3 M demand |
+| band steps/s with both lanes busy | 91.78 M | 90.49 M | at least 57.3 M |
+| lane utilization | 54.6% | 55.0% | 58% |
+| steps and cycles per job | | 99.8, 110.3 | 104, 114 |
+| preloaded switch after other jobs, mean and worst | 2.00, 8 cycles (first chunks not apart) | 2.00, 2 cycles | 10 cycles |
+| preloaded switch after a first chunk, worst | | 62 cycles, 41,870 switches | memory-bound (R21) |
+| memory traffic | 198.4 MB/s | 213.2 MB/s | 242 MB/s budgeted, 373 usable |
+| SDRAM busy | 42.3% | 45.1% | 56% |
+| decision latency, worst and 99.9th percentile | 0.314, 0.303 ms | 0.321, 0.307 ms | 20 ms |
+| `OVERRUNS`, `ROWS_DROPPED` | 0, 0 | 0, 0 | 0 |
+| least bridge margin | | 277.1 µs | above 0 |
+| trace entries equal to the model | 13,312 of 13,312 | 13,216 of 13,216 | all |
+
+```
+report full_load band steps/s at full lanes                90.49 M /s     limit >= 57.3 M: met
+report full_load job switch, preloaded, worst (whole run)              2 cyc    limit <= 10: met
+report full_load job switch after a first chunk, preloaded, worst             62 cyc    budget memory-bound
+report full_load trace entries equal to the model   13216 of 13216        limit all: met
+report full_load every judged figure within its limit
+```
+
+Every preloaded switch above 2 cycles followed a first-chunk job of 28
+steps, and the worst, 62 cycles, waited for the store of the job before,
+which the port held behind the other lane's state stores (34 cycles) and
+its own stalls (34). The report prints the memory and SDRAM budgets of
+W = 64 (213 MB/s, 52%) beside the figures; the W = 70 budgets are those
+of the specification, given in the table.
+
+
 ## Band width
 
-`BAND_WIDTH` (64 or 70, 64 by default) sets the testbench parameter and
-the model's band width. It reaches the read filter through a `BAND_WIDTH`
-parameter of `levanter_top`, which 26ffa71 does not have, so on this
-branch only 64 runs and a run at 70 stops with a message. The testbench
-reads the band width from the `GLOBAL` register and checks it. With the
-RTL of the W = 70 branch (default 70) copied over this branch, a build
-with `BAND_WIDTH=64` reported a band width of 64 and passed that check; no
-run at W = 70 was made.
+`BAND_WIDTH` (64 or 70, 70 by default from 902d361) sets the testbench
+parameter and the model's band width, and reaches the read filter through
+the `BAND_WIDTH` parameter of `levanter_top`. The testbench reads the band
+width from the `GLOBAL` register and checks it (`band_width passed GLOBAL
+status 0, band width 70, testbench 70` in every run at W = 70). The runs
+at W = 64 above were made before 902d361, with 64 as the default.
 
 ## Not checked in these runs
 
-- The 3,200-row full-load run and the relock run were not repeated with the
-  new probes, and no run was made at W = 70.
-- The flood run with the drain fix was made at 500 rows only.
-- Seed 1 only. The flood keeps the lanes at 28% and the SDRAM at 23.5%,
+- Seed 1 only. The flood keeps the lanes at 28% and the SDRAM at 25%,
   about half of full load, because the 10-event reads make no jobs.
+- The release RTL was not run at W = 64 in full load; its lane testbench
+  runs at both widths.
