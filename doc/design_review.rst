@@ -10,10 +10,11 @@ run that was not made as not run.
 The top-level scenarios are those of ``tests/tb_top/run.sh``. The CI set
 (``ci_set``) is ``mixed``, ``ci``, ``ci_link``, ``ci_memory``, ``ci_core``,
 ``ci_ethernet`` and ``resets``, and ``all`` runs every scenario. Unless a
-row says otherwise, a scenario named below passed at W = 70 in the coverage
-run of ``make release`` at 92c7446, which runs ``all`` with line coverage
+row says otherwise, a scenario named below passed at W = 70 on the RTL of
+release 2.0 (e3e3a92), in the coverage run of its ``make release`` or in
+a plain ``tests/tb_top/run.sh`` run of the same commit
 (``runs/release.md``). The full-load, overload, flood and relock figures
-at W = 70 come from ``tests/full_load/run.sh`` in the same release run
+come from ``tests/full_load/run.sh`` in the same release run
 (``runs/full-load.md``), and the Murphi results from ``make model`` at
 e0c31a3 (``runs/murphi.md``).
 

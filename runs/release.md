@@ -1,14 +1,141 @@
 # Release record
 
-Release 1.0 is commit 29df4c5. `make release` rebuilds every release
-result from committed files: synthesis, the pin check, the hold canary,
-place and route of seeds 1 to 4 with the timing report (setup and hold),
-the I/O register and crossing checks, the bitstream of the committed
-seed, and, beside the seeds, the full-load, coverage, netlist smoke,
-four-state, block RAM model and ASIC-wrapper runs. It ran twice from clean
-checkouts: first on e331545, then on 29df4c5, which adds the reply memory
-slices of d8e9026, the trace lint fix of 999d38a and seed 1 as the
+`make release` rebuilds every release result from committed files:
+synthesis, the pin check, the hold canary, place and route of seeds 1 to 4
+with the timing report (setup and hold), the I/O register, crossing and
+congestion checks, the bitstream of the committed seed, and, beside the
+seeds, the full-load, coverage, netlist smoke, four-state, block RAM model
+and ASIC-wrapper runs. Release 2.0 is commit e3e3a92 at W = 70. Release
+1.0 is commit 29df4c5 at W = 64.
+
+## Release 2.0, e3e3a92
+
+```sh
+git clone <main> relC && cd relC          # clean checkout of e3e3a92
+env -i PATH=$PATH HOME=<empty> TERM=dumb make release
+```
+
+It ran on the 15 cores of the build machine beside the CI set of e3e3a92
+and other builds, at a machine load of 11 to 29. It had not ended when
+this record was written, 2 hours 30 minutes after its start: the coverage
+run was still going, so `build/release/summary.md` did not exist yet. The
+rows below are the ones `release.sh` printed as it went, with the failing
+seeds' long figures shortened, and for the flows it had not yet collected,
+the result from their own logs.
+
+| Result | Status | Figures |
+|---|---|---|
+| synthesis | pass | 5480 CCU2C, 137 DP16KD, 35143 LUT4, 28251 TRELLIS_FF |
+| pins | pass | 83 ports checked |
+| hold canary | pass | 66 violations reported, worst slack -3.21 ns |
+| seed 1 | pass | routed; clk_core 51.06 MHz PASS, clk_mem 181.52 MHz PASS, clk_eth_tx 132.08 MHz PASS, rgmii_rxc 171.09 MHz PASS, clk_link 165.48 MHz PASS; PASS hold analysed after routing, no violations; crossings 62 passed, 0 failed; I/O registers 71 passed, 0 failed; router2 overused wires at iterations 10, 20, 30: 1424, 155, 49 |
+| seed 2 | pass | routed; clk_core 56.41 MHz PASS, clk_mem 160.33 MHz PASS, clk_eth_tx 135.01 MHz PASS, rgmii_rxc 162.89 MHz PASS, clk_link 144.51 MHz PASS; PASS hold analysed after routing, no violations; crossings 62 passed, 0 failed; I/O registers 71 passed, 0 failed; router2 overused wires at iterations 10, 20, 30: 1899, 204, 57 |
+| seed 3 | fail | not routed, stopped by the time limit; no clock figures; no hold analysis; no crossing or I/O register check; router2 overused wires at iterations 10, 20, 30: 4116, 2955, 6627 |
+| seed 4 | fail | not routed, stopped by the time limit; no clock figures; no hold analysis; no crossing or I/O register check; router2 overused wires at iterations 10, 20, 30: 5101, 1500, 1489 |
+| bitstream | pass | seed 1, 2245291 bytes |
+| floorplan | pass | seed 1, regions in floorplan.rst |
+| full-load | fail | from its log: full-load, overload and flood passed; relock missed the first chunk within 10 ms of lock (66.199 ms) |
+| coverage | not finished | 12 of 30 scenarios passed, none failed, when this record was written; no coverage figure yet |
+| netlist-smoke | pass | netlist_smoke: PASS |
+| four-state | pass | four_state: 2 passed, 0 failed |
+| block-ram | pass | block_ram: PASS |
+| asic-build | pass | asic_build: PASS |
+
+### Timing at full size
+
+The committed seed 1 and seed 2 meet every clock, setup and hold, with no
+`--timing-allow-fail` and every I/O constrained, every budgeted I/O
+register sits in its I/O cell and every crossing is within bound. That
+meets the target of the committed seed and one other of three. Seed 1
+holds `clk_core` with 2% in hand (19.58 ns from lane 1's
+`level_head_index` to a target store block RAM address) and `clk_eth_tx`
+with 5.7% (132.08 MHz; release 1.0 had 0.6%). Seeds 3 and 4 were stopped
+by the flow's 80-minute limit while router2 diverged. The seeds repeat the
+runs of ddcf38e (`runs/full-size-pnr.md`, fourteenth run) figure for
+figure. Packed, the design uses 50,902 of 83,640 logic cells (60%) and
+137 of 208 block RAMs. `full-size-pnr-e3e3a92-seed1.png` shows the
 committed seed.
+
+### The other flows
+
+* full-load: the full-load run (2,095 checks), the overload run (1,045)
+  and the flood run (35,354) passed, with the figures of
+  `runs/full-load.md` (section Runs at W = 70). The relock run passed its
+  record check (2,073 comparisons) and failed on the known limit: first
+  sample 0.206 ms after lock, first chunk aligned 66.199 ms after lock
+  against 10 ms. `make full-load` therefore exits with status 1.
+* coverage: not finished. Its scenarios that had ended all passed
+  (`bank_held`, `ci`, `ci_core`, `ci_ethernet`, `ci_link`, `ci_memory`,
+  `core_reset`, `core_reset_load`, `crc_errors`, `link_stop`,
+  `memory_reset_load` and `mixed`). The other 18 scenarios passed in a
+  plain run of the same commit beside it (`PARALLEL=6
+  tests/tb_top/run.sh <the 18 and link_stop>`, 19 passed, 0 failed), so
+  every scenario passes at W = 70, but the line coverage figure of
+  release 2.0 was not taken.
+* netlist-smoke: 13 of 13 model records and 2 ejects from the
+  synthesized netlist at W = 70, 35 comparisons and 7 testbench checks
+  passed, 4,506 s of simulation.
+* four-state: no unknown control output in 334,734 samples after the
+  button reset; the planted unknown on `sdram_cs_n` caught.
+* block-ram: the netlist's DP16KD model equal to the behavioural wrappers
+  over 40,000 cycles; the planted fault caught.
+* asic-build: `ci` with the ASIC wrappers at W = 70, 37 records and 8
+  ejects on the divided clock, 101 checks passed; the clock gate and
+  divider pass in Icarus and Verilator.
+* The CI set (`.ci/run`) from a clean clone of e3e3a92 with an empty HOME:
+  8 passed, 0 failed, 55.6 minutes beside the release run.
+
+
+## Release 2.0 candidate, a3405a0
+
+The first release run at W = 70 was made on a3405a0 (the lane with the
+flag copies per beat) from a clean clone with an empty HOME, started at a
+machine load of about 20:
+
+```sh
+git clone <main> relB && cd relB          # clean checkout of a3405a0
+env -i PATH=$PATH HOME=<empty> TERM=dumb make release
+```
+
+| Result | Status | Figures |
+|---|---|---|
+| synthesis | pass | 5479 CCU2C, 137 DP16KD, 35286 LUT4, 28359 TRELLIS_FF |
+| pins | pass | 83 ports checked |
+| hold canary | pass | 66 violations reported, worst slack -3.21 ns |
+| seeds 1 to 4 | fail | not routed, stopped by the time limit (80 minutes); router2 overused wires at iterations 10, 20, 30: 4917, 1106, 811; 3916, 1007, 989; 4190, 1572, 2468; 4317, 1417, 2117 |
+| bitstream | fail | no routed configuration |
+| floorplan | pass | seed 1 |
+| four-state | pass | no unknown control output in 334,734 samples, planted unknown caught |
+| block-ram | pass | 40,000 cycles equal, planted fault caught |
+| asic-build | pass | `ci` with the ASIC wrappers at W = 70: 37 records and 8 ejects on the divided clock, 101 checks passed |
+
+No seed routed (`runs/full-size-pnr.md`, fourteenth run). While the run
+went on, the branch with the group enables split and the flag copies out
+routed two seeds, so the full-load, coverage and netlist smoke runs were
+stopped after 104 minutes to free the machine for the release run of
+e3e3a92, and this run wrote no summary. By then the full-load runs had
+given these results at W = 70, on RTL that differs from release 2.0 only
+in the lane's enables and copies:
+
+* overload: passed, 1,045 checks, the figures of `runs/full-load.md`
+  (section Runs at W = 70) to the last digit;
+* flood: passed, 35,354 comparisons; 90,544 reads/s, 255,572 jobs/s,
+  113.2 MB/s, SDRAM 25.0% busy, worst decision latency 0.305 ms;
+* relock: the record check passed (2,073 comparisons), and the run failed
+  on the known limit, first chunk aligned 66.2 ms after lock.
+
+The 3,200-row full-load run had reached row 2,100, the coverage run 6 of
+its 30 scenarios (`ci_core`, `ci_ethernet`, `memory_reset_load` and
+`mixed` passed, two were still running) and the netlist smoke test row
+450 of 560.
+
+The CI set from a clean clone of a3405a0 with an empty HOME failed the
+planted-fault step: the table's line for M2 (line 707 of
+`align_lane.sv`) had moved to line 738 with the flag copies, so M2 could
+not be planted. Lint, the model check, the lane and host testbenches, the
+record checks and synthesis with packing passed; the top-level set was
+stopped with the run. f0350d8 moved the line, and e3e3a92, which takes the
+copies out, moves it back to 707.
 
 ## Release 1.0, 29df4c5
 
