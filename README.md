@@ -217,3 +217,6 @@ found by probes or by reading the design:
 17. The trace clear runs on all banks together, only in cycles with no
     lane write and no host read; the specification's 20.5 µs wait after an
     arm holds when no lane writes.
+18. The run times and results table of the top-level testbench guide
+    (`tests/tb_top/README.rst`) was taken at W = 64 and not taken again at
+    W = 70; the W = 70 results are those of `runs/release.md`.

@@ -50,3 +50,10 @@ a link clock restart. The model now moves its measuring window at the first
 edge after a loss and keeps the next edge at least a quarter cycle away. The
 shortest `clk_link` pulse is now 5.0 ns in both simulators. This concerns the
 simulation model only.
+
+## 14-beat states
+
+The memory port testbench issues state transfers of 14 beats, the band
+state at W = 70. `make -C syn/top memory-test THREADS=2` at 92c7446 passed
+in both simulators (`memory-test: 2 passed, 0 failed`, seed 1, 400
+requests).
