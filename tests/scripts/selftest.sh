@@ -124,12 +124,15 @@ expect fail status_not_reached python3 tests/scripts/make_stimulus.py stim "$bui
 
 # the SDRAM model must catch two refresh commands one cycle apart
 note "running the shell smoke test with two refresh commands forced onto the pins"
-expect fail sdram_timing env BUILD_DIR="$build" PARALLEL=1 TB_DEFINES=+define+TB_BAD_SDRAM_TIMING tests/tb_top/run.sh shell
+# The top-level runs share the testbench build of the scenario sets in
+# ${BUILD_DIR}/tb/top, whose run.sh keeps it while its sources are unchanged.
+top_build=${BUILD_DIR:-$root/build}
+expect fail sdram_timing env BUILD_DIR="$top_build" PARALLEL=1 TB_ARGS=+bad_sdram_timing tests/tb_top/run.sh shell
 grep -m1 'sdram_model: error' "$build/sdram_timing.log" || { note "the SDRAM model reported nothing"; failed=$((failed + 1)); }
 
 # every reset check of the short reset run must fail on its planted fault
 note "running the short reset run with each planted fault"
-expect pass planted_faults env BUILD_DIR="$build/faults" PARALLEL=${PARALLEL:-3} tests/tb_top/run.sh faults
+expect pass planted_faults env BUILD_DIR="$top_build" PARALLEL=${PARALLEL:-3} tests/tb_top/run.sh faults
 grep -E '^tb_top: scenario fault_[a-z_]* (passed|FAILED)' "$build/planted_faults.log" | sed 's/^/  /'
 
 echo "selftest: $passed passed, $failed failed"

@@ -38,9 +38,13 @@ elif [ "${scenarios[0]}" = faults ]; then
              fault_link_monitor_blind)
 fi
 
-for tool in make g++ python3 $simulator; do
+for tool in make g++ python3 flock sha256sum $simulator; do
   command -v "${tool/icarus/iverilog}" >/dev/null || { note "$tool not found"; failed=1; finish; }
 done
+
+# one build at a time in this folder, the model's and the testbench's
+exec 9>"$build/build.lock"
+flock 9
 
 # model
 note "building the model"
@@ -64,25 +68,42 @@ mkdir -p "$build/include"
 : >"$build/include/cells_io.vh"
 includes="-I$build/include -I/usr/local/share/yosys/ecp5 -Itests/models"
 
-note "building the testbench with $simulator"
-if [ "$simulator" = verilator ]; then
-  # compile the simulation with -O2 in place of the default -Os
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j ${JOBS:-8} \
-       -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" ${COVERAGE:+--coverage-line} \
-       --top-module tb_top -Mdir "$build/obj" -o tb_top $includes ${TB_DEFINES:-} \
-       $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v \
-       tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1; then
-    grep -E '%Error' "$build/build.log" | head -20; note "build failed"; failed=1; finish
+build_testbench() {
+  note "building the testbench with $simulator"
+  if [ "$simulator" = verilator ]; then
+    # compile the simulation with -O2 in place of the default -Os
+    verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j ${JOBS:-8} \
+      -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" ${COVERAGE:+--coverage-line} \
+      --top-module tb_top -Mdir "$build/obj" -o tb_top $includes ${TB_DEFINES:-} \
+      $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v \
+      tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v \
+      tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1 \
+      || { grep -E '%Error' "$build/build.log" | head -20; return 1; }
+  else
+    iverilog -g2012 -s tb_top -o "$build/tb_top.vvp" $includes ${TB_DEFINES:-} \
+      $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v \
+      tests/sim_primitives/DELAYG.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files \
+      >"$build/build.log" 2>&1 || { grep -v 'sorry: constant selects' "$build/build.log" | head -20; return 1; }
   fi
-  simulate() { "$build/obj/tb_top" "$@"; }
+}
+simulate() {
+  if [ "$simulator" = verilator ]; then "$build/obj/tb_top" "$@"; else vvp -n "$build/tb_top.vvp" "$@"; fi
+}
+
+# The build is kept while the content of its sources, its options and the
+# simulator's version stay the same, so that scenario sets run one after
+# the other, or side by side under the lock, share one build.
+stamp=$({ echo "$simulator ${COVERAGE:-} ${TB_DEFINES:-} $wrappers"; "${simulator/icarus/iverilog}" -V 2>&1 | head -1
+          cat $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/*.v $tb_files tests/models/*.svh \
+            /usr/local/share/yosys/ecp5/*.vh; } | sha256sum | cut -d' ' -f1)
+if [ -f "$build/build.stamp" ] && [ "$(cat "$build/build.stamp")" = "$stamp" ]; then
+  note "the testbench build of these sources is kept"
 else
-  if ! iverilog -g2012 -s tb_top -o "$build/tb_top.vvp" $includes ${TB_DEFINES:-} \
-       $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v \
-       tests/sim_primitives/DELAYG.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1; then
-    grep -v 'sorry: constant selects' "$build/build.log" | head -20; note "build failed"; failed=1; finish
-  fi
-  simulate() { vvp -n "$build/tb_top.vvp" "$@"; }
+  rm -f "$build/build.stamp"
+  build_testbench || { note "build failed"; failed=1; finish; }
+  echo "$stamp" >"$build/build.stamp"
 fi
+flock -u 9
 
 # one scenario: case, model, stimulus, simulation, comparison
 run_scenario() {
@@ -163,7 +184,7 @@ run_shell() {
   rm -rf "$dir"; mkdir -p "$dir"
   echo end >"$dir/stim.txt"
   simulate +stim="$dir/stim.txt" +log="$dir/top.log" +scenario="$name" +max_ms=5 \
-    ${COVERAGE:+"+verilator+coverage+file+$dir/coverage.dat"} 2>&1 | tee "$dir/sim.log" \
+    ${COVERAGE:+"+verilator+coverage+file+$dir/coverage.dat"} ${TB_ARGS:-} 2>&1 | tee "$dir/sim.log" \
     | grep --line-buffered -E '^tb_top|error|sdram_model'
   grep -q '^tb_top: [0-9]* passed, 0 failed' "$dir/sim.log"
 }

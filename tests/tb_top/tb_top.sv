@@ -7,10 +7,9 @@ module tb_top;
 
   `include "board_harness.svh"
 
-`ifdef TB_BAD_SDRAM_TIMING
-  // put two refresh commands on the pins back to back, to see the SDRAM
-  // model catch the short refresh cycle
-  initial begin
+  // With +bad_sdram_timing, put two refresh commands on the pins back to
+  // back, to see the SDRAM model catch the short refresh cycle.
+  initial if ($test$plusargs("bad_sdram_timing")) begin
     #500000;
     @(negedge sdram_clk);
     force sdram_cs_n = 1'b0;
@@ -23,7 +22,6 @@ module tb_top;
     release sdram_cas_n;
     release sdram_we_n;
   end
-`endif
 
   // ------------------------------------------------------------------
   // checks of the read_filter boundary
