@@ -84,7 +84,7 @@ Each figure names the commit and command of the run that made it.
 | Bit-exact model and self-check | 13 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70; the broken-tie build fails as it must | `make -C model check`, in the CI run of e3e3a92 |
 | Murphi models | state swap on the two-class port 6,489,298 states, two channels 3,894,649, idle lane 1,534; per-read table 6,525,944 (commit), 5,688,146 (disable) and 11,741,258 (disable and memory reset) states, no error; every broken variant caught | `make model` at e0c31a3, `runs/murphi.md` |
 | Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls; worst job switch 6 cycles, limit 10 | `tests/tb_lane/run.sh`, in the CI run of e3e3a92 |
-| Lane out of context, 67 MHz target | W = 70: 16,960 logic cells, 81.66, 78.76, 81.94, 80.09 MHz on seeds 1 to 4 (W = 64 at 92c7446, with the flag copies since taken out: 15,747 cells, 78.85 to 84.50 MHz) | `make -C syn/lane WIDTH=70` at e3e3a92 (and 64 at 92c7446), `runs/lane-ooc.md` |
+| Lane out of context, 67 MHz target | W = 70: 16,960 logic cells, 81.66, 78.76, 81.94, 80.09 MHz on seeds 1 to 4; W = 64: 15,682 logic cells, 77.30, 81.67, 81.12, 76.02 MHz | `make -C syn/lane WIDTH=70` at e3e3a92, `make -C syn/lane WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/lane-ooc.md` |
 | Other units out of context | every read_filter unit meets 67 MHz on seeds 1 and 2 (slowest the event segmenter, 75.0 MHz, and the per-read table, 79.7 MHz); the memory clock 201.78 to 205.80 MHz against 178; the host port `clk_eth_tx` 188.96 to 202.27 MHz and `rgmii_rxc` 179.34 to 188.64 MHz against 167 | `make -C syn/units`, `memory.mk` and `eth.mk` at 39a0b14, `runs/unit-timing.md`, `runs/memory-ooc.md`, `runs/host-port-ooc.md` |
 | Top-level testbench in CI | seven scenarios at W = 70 on 40 channels pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM: reads decided on both lanes with all three outcomes, memory stalls, drifting link clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `tests/tb_top/run.sh ci_set`, in the CI run of e3e3a92 |
 | All top-level scenarios | all 30 pass at W = 70: `bank_held`, `ci`, `ci_core`, `ci_ethernet`, `ci_link`, `ci_memory`, `core_reset`, `core_reset_load`, `crc_errors`, `link_stop`, `memory_reset_load` and `mixed` in the release's coverage run, and the other 18 in plain runs, among them `disable_burst` (79 checks, every refused disable refused and every disabled read reported once), `trace_ready` (28), `single_target` (28), `start_in_flight` (67), `start_in_flight_disable` (48) and `flood` (170) | the coverage run of `make release` at e3e3a92, and `PARALLEL=6 tests/tb_top/run.sh <the other 18>` at e3e3a92 |

@@ -415,9 +415,7 @@ make -C syn/lane -j4 WIDTH=70 BUILD_DIR=...
 | 70 | 92c7446 | 76.96 MHz | 77.59 MHz | 78.44 MHz | 79.52 MHz |
 | 70 | e3e3a92 | 81.66 MHz | 78.76 MHz | 81.94 MHz | 80.09 MHz |
 
-All seeds meet 67 MHz. The release lane was not built out of context at
-W = 64: that run was started and stopped to leave the machine to the
-release run. Seed 2's worst path ends in the steering loop, at
+All seeds meet 67 MHz. Seed 2's worst path ends in the steering loop, at
 a group enable's input:
 
 ```
@@ -431,6 +429,22 @@ The other three end at a cell register's synchronous set, as before. At
 W = 70 the release lane is 16,960 logic cells by `area.py`, under the
 plan's 17,200. The lane testbench passes at both widths on this RTL
 (`tests/tb_lane/run.sh` at ddcf38e, 63 passed, 0 failed).
+
+The release lane at W = 64 was built out of context on 35d00ae, whose RTL
+is that of e3e3a92, beside the release's coverage run and a simulation
+(machine load 12 to 16):
+
+```sh
+make -C syn/lane -j4 WIDTH=64 BUILD_DIR=/var/cache/levanter-build/ooc64
+python3 syn/lane/area.py /var/cache/levanter-build/ooc64/lane/w64/lane.json
+```
+
+| Width | Run | LUT4 | CCU2C | FF | Logic cells | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|---|
+| 64 | e3e3a92 | 11,366 | 2,158 | 8,539 | 15,682 | 77.30 MHz | 81.67 MHz | 81.12 MHz | 76.02 MHz |
+
+All four seeds meet 67 MHz, with 13% to 22% margin. The worst paths end at
+a cell register's synchronous set through the position adder, as at W = 70.
 
 ## Earlier runs
 
