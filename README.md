@@ -71,10 +71,10 @@ full size the committed seed (1) and seed 2 meet every clock with no hold
 violation, and seeds 3 and 4 do not route within the flow's 80 minutes.
 Every top-level scenario passes at W = 70, and the full-load runs meet
 every limit except two known misses: the relock's first chunk and the
-20 ms bound in a synchronized wave of read starts. The line coverage of
-release 2.0 was not taken, because the release run's coverage build had
-not finished when this record was written. Known issues
-lists everything that is open.
+20 ms bound in a synchronized wave of read starts. Line coverage over the
+30 scenarios, all passing, is 96.7% of RTL lines, taken in a coverage run
+of its own from a clean clone of e3e3a92. Known issues lists everything
+that is open.
 
 Each figure names the commit and command of the run that made it.
 
@@ -87,10 +87,10 @@ Each figure names the commit and command of the run that made it.
 | Lane out of context, 67 MHz target | W = 70: 16,960 logic cells, 81.66, 78.76, 81.94, 80.09 MHz on seeds 1 to 4; W = 64: 15,682 logic cells, 77.30, 81.67, 81.12, 76.02 MHz | `make -C syn/lane WIDTH=70` at e3e3a92, `make -C syn/lane WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/lane-ooc.md` |
 | Other units out of context | every read_filter unit meets 67 MHz on seeds 1 and 2 (slowest the event segmenter, 75.0 MHz, and the per-read table, 79.7 MHz); the memory clock 201.78 to 205.80 MHz against 178; the host port `clk_eth_tx` 188.96 to 202.27 MHz and `rgmii_rxc` 179.34 to 188.64 MHz against 167 | `make -C syn/units`, `memory.mk` and `eth.mk` at 39a0b14, `runs/unit-timing.md`, `runs/memory-ooc.md`, `runs/host-port-ooc.md` |
 | Top-level testbench in CI | seven scenarios at W = 70 on 40 channels pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM: reads decided on both lanes with all three outcomes, memory stalls, drifting link clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `tests/tb_top/run.sh ci_set`, in the CI run of e3e3a92 |
-| All top-level scenarios | all 30 pass at W = 70: `bank_held`, `ci`, `ci_core`, `ci_ethernet`, `ci_link`, `ci_memory`, `core_reset`, `core_reset_load`, `crc_errors`, `link_stop`, `memory_reset_load` and `mixed` in the release's coverage run, and the other 18 in plain runs, among them `disable_burst` (79 checks, every refused disable refused and every disabled read reported once), `trace_ready` (28), `single_target` (28), `start_in_flight` (67), `start_in_flight_disable` (48) and `flood` (170) | the coverage run of `make release` at e3e3a92, and `PARALLEL=6 tests/tb_top/run.sh <the other 18>` at e3e3a92 |
+| All top-level scenarios | all 30 pass at W = 70 in one coverage run, and in the release's runs, among them `disable_burst` (79 checks, every refused disable refused and every disabled read reported once), `trace_ready` (28), `single_target` (28), `start_in_flight` (67), `start_in_flight_disable` (48) and `flood` (170) | `PARALLEL=12 make coverage` from a clean clone of e3e3a92; the coverage run of `make release` and `PARALLEL=6 tests/tb_top/run.sh <18 scenarios>` at e3e3a92 |
 | Full load at W = 70 | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,095 checks, 13,216 of 13,216 trace entries); 10.24 M samples/s, 2.046 M events/s, 498,253 jobs/s, 49.73 M band steps/s served and 90.49 M with both lanes busy (at least 57.3 M), lanes 55.0% busy, 99.8 steps and 110.3 cycles per job, 213.2 MB/s of memory traffic (242 budgeted, 373 usable), SDRAM 45.1% busy (56% budgeted), worst decision latency 0.321 ms and 99.9th percentile 0.307 ms, no overrun, no row dropped; preloaded job switches after other jobs all 2 cycles (limit 10), after a first chunk up to 62 cycles (memory-bound, R21) | `make full-load` in `make release` at e3e3a92, `runs/full-load.md` |
 | Overload wave, flood and relock at W = 70 | overload: `ROWS_DROPPED` 0, least bridge margin 153.6 µs, 1,018 overruns by the rules, the other 1,030 records equal to the model, record latency worst 21.78 ms (20 ms bound, known miss R22), the second burst cleared in 21.57 ms; flood of 10-event reads on 2,048 channels: 35,330 records and 95,104 job loads equal to the model, 255,572 jobs/s, 113.2 MB/s, SDRAM 25.0% busy, worst latency 0.305 ms, no row dropped; relock: record check passed, first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss) | the same run |
-| ASIC wrappers, four states, netlist, block RAM model, coverage | ASIC-wrapper build: `ci` at W = 70 with 37 records and 8 ejects on the divided clock, 101 checks passed; no unknown control output in 334,734 samples after reset, planted unknown caught; synthesized netlist: 13 of 13 model records and 2 ejects, 35 comparisons and 7 testbench checks passed; block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; line coverage not taken at W = 70, since the coverage run had not finished (release 1.0: 95.7%) | `make release` at e3e3a92, `runs/release.md` |
+| ASIC wrappers, four states, netlist, block RAM model, coverage | ASIC-wrapper build: `ci` at W = 70 with 37 records and 8 ejects on the divided clock, 101 checks passed; no unknown control output in 334,734 samples after reset, planted unknown caught; synthesized netlist: 13 of 13 model records and 2 ejects, 35 comparisons and 7 testbench checks passed; block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; line coverage 96.7% (3,110 of 3,215 RTL lines, target 90%) with all 30 scenarios passing | `make release` at e3e3a92 and `make coverage` from a clean clone of e3e3a92, `runs/release.md`, `runs/verification.md` |
 | Synthesis of the whole design | 35,143 LUT4, 5,480 CCU2C, 28,251 FF, 137 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 50,902 of 83,640 logic cells (60%) after packing | `make release` at e3e3a92 |
 | Full-size place and route, W = 70 | committed seed 1: `clk_core` 51.06, `clk_mem` 181.52, `clk_eth_tx` 132.08, `rgmii_rxc` 171.09, `clk_link` 165.48 MHz, all met; seed 2: 56.41, 160.33, 135.01, 162.89, 144.51 MHz, all met; both with no hold violation, 71 of 71 budgeted I/O registers in I/O cells and 62 of 62 crossings within bound; seeds 3 and 4 not routed in 80 minutes; bitstream of seed 1, 2,245,291 bytes | `make release` at e3e3a92, `runs/release.md`, `runs/full-size-pnr.md` |
 | Full-size place and route, W = 64 | on the RTL with the flag copies (39a0b14): seed 2 meets every clock (`clk_core` 58.86, `clk_mem` 138.66, `clk_eth_tx` 145.67, `rgmii_rxc` 151.58, `clk_link` 174.67 MHz, no hold violation), seeds 1, 3 and 4 did not route; the release RTL was not placed at W = 64 | `make -C syn/top pnr SEED=N BAND_WIDTH=64` at 39a0b14, `runs/full-size-pnr.md` |
@@ -170,12 +170,11 @@ found by probes or by reading the design:
    `disable_burst` forces the host port's record input low to fill the
    queues, and `trace_ready` reads an internal valid of the capture, so
    both depend on internal names.
-9. **Line coverage of release 2.0 was not taken.** The release run's
-   coverage build runs the 30 scenarios six at a time beside the other
-   flows; it had passed 12 of them when this record was written, and the
-   figure comes only at its end. Release 1.0 gave 95.7% of RTL lines
-   (target 90%), and coverage then found no MDIO, overrun or several
-   host-port error statuses in the scenario set.
+9. Line coverage (96.7% at release 2.0) finds no MDIO access, no overrun
+   and several host-port error replies in the scenario set
+   (`runs/verification.md`). The release run's own coverage build had not
+   finished when its record was written, so the figure comes from a
+   coverage run of the same commit made afterwards.
 10. The crossing check counts no clock skew, does not verify the second
     synchronizer flop or that a handshake bundle is held until its
     acknowledge, accepts a LUT RAM read in another domain, and allows one

@@ -35,7 +35,7 @@ the result from their own logs.
 | bitstream | pass | seed 1, 2245291 bytes |
 | floorplan | pass | seed 1, regions in floorplan.rst |
 | full-load | fail | from its log: full-load, overload and flood passed; relock missed the first chunk within 10 ms of lock (66.199 ms) |
-| coverage | not finished | 12 of 30 scenarios passed, none failed, when this record was written; no coverage figure yet |
+| coverage | not finished, then pass | 12 of 30 scenarios passed, none failed, when this record was written; rerun alone from a clean clone of e3e3a92: 30 of 30 scenarios passed, 3,110 of 3,215 RTL lines, 96.7% |
 | netlist-smoke | pass | netlist_smoke: PASS |
 | four-state | pass | four_state: 2 passed, 0 failed |
 | block-ram | pass | block_ram: PASS |
@@ -64,14 +64,21 @@ committed seed.
   record check (2,073 comparisons) and failed on the known limit: first
   sample 0.206 ms after lock, first chunk aligned 66.199 ms after lock
   against 10 ms. `make full-load` therefore exits with status 1.
-* coverage: not finished. Its scenarios that had ended all passed
+* coverage: the release run's coverage build had not finished when this
+  record was written. Its scenarios that had ended all passed
   (`bank_held`, `ci`, `ci_core`, `ci_ethernet`, `ci_link`, `ci_memory`,
   `core_reset`, `core_reset_load`, `crc_errors`, `link_stop`,
-  `memory_reset_load` and `mixed`). The other 18 scenarios passed in a
-  plain run of the same commit beside it (`PARALLEL=6
-  tests/tb_top/run.sh <the 18 and link_stop>`, 19 passed, 0 failed), so
-  every scenario passes at W = 70, but the line coverage figure of
-  release 2.0 was not taken.
+  `memory_reset_load` and `mixed`), and the other 18 passed in a plain
+  run of the same commit beside it (`PARALLEL=6 tests/tb_top/run.sh <the
+  18 and link_stop>`, 19 passed, 0 failed). The coverage run was then
+  made alone from a clean clone of e3e3a92 with an empty HOME
+  (`env -i PATH=$PATH HOME=<empty> TERM=dumb PARALLEL=12 JOBS=12 make
+  coverage`, 114 minutes wall, beside a simulation on three cores and,
+  for its last 40 minutes, four place and route runs). It ended `coverage:
+  PASS`: `tb_top: 30 passed, 0 failed`, and 3,110 of 3,215 RTL lines hit,
+  96.7% against the 90% target (read filter 97.6%, shell 98.3%, Ethernet
+  93.4%, wrappers 100%). The full-load runs have no coverage build and are
+  not in the figure. `runs/verification.md` lists the uncovered lines.
 * netlist-smoke: 13 of 13 model records and 2 ejects from the
   synthesized netlist at W = 70, 35 comparisons and 7 testbench checks
   passed, 4,506 s of simulation.

@@ -150,6 +150,35 @@ in step (it takes `DP16KD.v` for the `ram_2rw` wrapper).
 
 ## Line coverage
 
+### Release 2.0, W = 70
+
+Command: `env -i PATH=$PATH HOME=<empty> TERM=dumb PARALLEL=12 JOBS=12 make
+coverage` in a clean clone of e3e3a92. It runs `tests/tb_top/run.sh all`
+with `COVERAGE=1` and merges the 29 data files (every scenario but
+`models`). All 30 scenarios passed (`tb_top: 30 passed, 0 failed`) and the
+script ended `coverage: PASS` after 114 minutes.
+
+| Folder | Lines with a point | Hit | Line coverage |
+|---|---|---|---|
+| `rtl/read_filter/` | 2,152 | 2,100 | 97.6% |
+| `rtl/shell/` | 303 | 298 | 98.3% |
+| `rtl/shell/eth/` | 726 | 678 | 93.4% |
+| `rtl/wrappers/ecp5/` | 34 | 34 | 100.0% |
+| all RTL | 3,215 | 3,110 | 96.7%, target 90% met |
+
+The 105 uncovered lines fall into these groups.
+
+| File and lines | Lines | Reason |
+|---|---|---|
+| `eth_mdio.sv` 46 to 75, `eth_command.sv` 489 to 493 | 28 | No scenario starts an MDIO access |
+| `event_queue.sv` 159 to 164, `read_table.sv` 333 to 337, 844 to 853 | 19 | No overrun in the scenario set; the overload run makes overruns but has no coverage build |
+| `eth_command.sv` 261, 461 to 478, 545, `eth_reg_bridge.sv` 107 to 110, 193 to 194, `register_block.sv` 290 to 291 | 20 | Host-port replies that no scenario provokes: a malformed count, a register outside the map, a refused status held over, an access cut by a core reset, a reply after a transmit reset |
+| `default` branches of state machines in `align_lane.sv`, `event_segmenter.sv`, `memory_bridge.sv`, `sdram_controller.sv`, `register_block.sv`, `eth_rx_mac.sv`, `read_table.sv` | 14 | Unreachable encodings |
+| `chunk_scheduler.sv` 136 to 143, `align_array.sv` 45 to 48 | 12 | Functions evaluated at elaboration |
+| `chunk_scheduler.sv` 355, 730, 822, `read_table.sv` 745 to 746, 836, `link_receiver.sv` 142 to 144, `link_monitor.sv` 68, `event_normalizer.sv` 100, `eth_rx_mac.sv` 73 | 12 | Single conditions that the scenarios do not reach: a memory response discarded at a memory reset, a state store with no fill active, a dropped job freed at once, a stop resolved when a bank has no live target, a result restarted with the next chunk raised, a row dropped by a full bridge, lock lost in one link state, a level below 0 after rounding, a bad preamble byte |
+
+### Working copy before 133d226, W = 64
+
 Command: `make coverage` (copy A, `PARALLEL=2`), which runs
 `tests/tb_top/run.sh all` with `COVERAGE=1` and merges the 24 data files
 (every scenario but `models`, which builds the stimulus models alone). The
