@@ -41,15 +41,19 @@
 
   rgmii_host host (.rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd);
 
-  // the read window is checked against the clock of the SDRAM pad registers
+  // The read window is checked against the clock of the SDRAM pad
+  // registers. A testbench can put a refresh command on the part's command
+  // lines with refresh_override, which costs less than a force on the pins.
+  logic refresh_override = 1'b0;
+
   sdram_model sdram (
     .fpga_clk (dut.clk_mem),
     .clk      (sdram_clk),
     .cke      (sdram_cke),
-    .cs_n     (sdram_cs_n),
-    .ras_n    (sdram_ras_n),
-    .cas_n    (sdram_cas_n),
-    .we_n     (sdram_we_n),
+    .cs_n     (sdram_cs_n & !refresh_override),
+    .ras_n    (sdram_ras_n & !refresh_override),
+    .cas_n    (sdram_cas_n & !refresh_override),
+    .we_n     (sdram_we_n | refresh_override),
     .ba       (sdram_ba),
     .a        (sdram_a),
     .dqm      (sdram_dqm),

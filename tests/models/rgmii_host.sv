@@ -73,14 +73,21 @@ module rgmii_host (
     rgmii_rxd = 4'h0;
     forever begin
       int value;
-      quarter = 2.0 * (1.0 + ppm * 1.0e-6);
+      // quarter period on the 1 ps step of the delays, so that two quarters make one delay
+      quarter = $rtoi(2000.0 * (1.0 + ppm * 1.0e-6) + 0.5) / 1000.0;
       value = (!hold_wire && wire_bytes.size() > 0) ? wire_bytes.pop_front() : -1;
       rgmii_rx_ctl = value >= 0;
       rgmii_rxd = (value >= 0) ? 4'(value & 15) : 4'h0;
       #(quarter) rgmii_rxc = 1'b1;
-      #(quarter);
-      rgmii_rxd = (value >= 0) ? 4'((value >> 4) & 15) : 4'h0;
-      #(quarter) rgmii_rxc = 1'b0;
+
+      // skip the second nibble of an idle cycle, which stays zero
+      if (value >= 0) begin
+        #(quarter);
+        rgmii_rxd = 4'((value >> 4) & 15);
+        #(quarter) rgmii_rxc = 1'b0;
+      end else begin
+        #(2 * quarter) rgmii_rxc = 1'b0;
+      end
       #(quarter);
     end
   end

@@ -96,11 +96,14 @@ module sdram_model #(
              out_delay, back_delay, late);
   end
 
-  // The clock edges come closer than the delay, so each edge has its own
-  // process. The period must stay above the delay.
+  // Only the rising edge of the part's clock is used, so the clock falls
+  // again at the next rising edge of the pin, which adds no time step of its
+  // own. The period must stay above the delay.
   logic part_clk = 1'b0;
-  always @(posedge clk) part_clk <= #(T_CO + FLIGHT) 1'b1;
-  always @(negedge clk) part_clk <= #(T_CO + FLIGHT) 1'b0;
+  always @(posedge clk) begin
+    part_clk <= 1'b0;
+    #(T_CO + FLIGHT) part_clk <= 1'b1;
+  end
 
   logic        part_cke;
   logic [3:0]  part_command;
@@ -159,6 +162,8 @@ module sdram_model #(
   bit          word_due = 1'b0;
   logic [31:0] word_value;
   logic [3:0]  word_enable;
+  event        drive_edge;
+  bit          drive_idle = 1'b0;
 
   // write burst in progress
   int          write_left = 0;
@@ -216,6 +221,7 @@ module sdram_model #(
     word_due = read_valid[0];
     word_value = read_word[0];
     word_enable = ~dqm_history[2];
+    if (word_due || !drive_idle) -> drive_edge;
 
     // write data of a burst
     if (write_left > 0 && !(part_cke && !part_command[3] && (!part_command[2] || !part_command[1]))) begin
@@ -351,15 +357,18 @@ module sdram_model #(
 
   // Drive each read word from tAC after its edge to tOH after the next one,
   // and unknown data in between, so that a word taken outside its window is
-  // wrong. Both steps come after the edge's own update of word_due.
-  always @(posedge part_clk) begin
+  // wrong. The edge process starts both steps after its update of word_due,
+  // and only while a word is due or still driven, because an idle step
+  // changes nothing and would cost two time steps a cycle.
+  always @(drive_edge) begin
     #(T_OH);
     drive_valid = 1'b0;
     drive_value = 'x;
     drive_enable = word_due ? word_enable : 4'b0000;
+    drive_idle = !word_due;
   end
 
-  always @(posedge part_clk) begin
+  always @(drive_edge) begin
     #(T_AC);
     if (word_due) begin
       drive_value = word_value;

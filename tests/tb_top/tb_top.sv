@@ -12,15 +12,9 @@ module tb_top;
   initial if ($test$plusargs("bad_sdram_timing")) begin
     #500000;
     @(negedge sdram_clk);
-    force sdram_cs_n = 1'b0;
-    force sdram_ras_n = 1'b0;
-    force sdram_cas_n = 1'b0;
-    force sdram_we_n = 1'b1;
+    refresh_override = 1'b1;
     repeat (2) @(negedge sdram_clk);
-    release sdram_cs_n;
-    release sdram_ras_n;
-    release sdram_cas_n;
-    release sdram_we_n;
+    refresh_override = 1'b0;
   end
 
   // ------------------------------------------------------------------
@@ -115,8 +109,10 @@ module tb_top;
   // because on the rising edge it races the flops that sample the request.
   int stall_percent = 0;
   always @(negedge dut.clk_mem)
-    if (stall_percent > 0 && int'($urandom_range(99)) < stall_percent) force dut.sdram.request_valid = 1'b0;
-    else release dut.sdram.request_valid;
+    if (stall_percent > 0) begin
+      if (int'($urandom_range(99)) < stall_percent) force dut.sdram.request_valid = 1'b0;
+      else release dut.sdram.request_valid;
+    end
 
   // ------------------------------------------------------------------
   // stimulus
