@@ -108,10 +108,20 @@ module EHXPLLL (
     end
   end
 
-  // keep oscillating without a reference, and drop the lock
+  // Keep oscillating without a reference, and drop the lock. The check is
+  // made every quarter window, and the checks that cannot yet find the
+  // reference late are passed over in one wait, so that a running reference
+  // costs one wake-up a window. The step is rounded to the 1 ps step of the
+  // delays, and the wait ends early rather than late.
+  realtime check_step;
+  integer  check_count;
+
   always begin
     if (window_length > 0.0) begin
-      #(window_length / 4.0);
+      check_step = $rtoi(1000.0 * (window_length / 4.0) + 0.5) / 1000.0;
+      check_count = $rtoi($floor((window_start + 1.5 * window_length - $realtime) / check_step - 0.001)) + 1;
+      if (check_count < 1) check_count = 1;
+      #(check_count * check_step);
       if ($realtime - window_start > 1.5 * window_length) begin
         window_start = window_start + window_length;
         free_running = 1'b1;
