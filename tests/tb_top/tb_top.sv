@@ -7,8 +7,8 @@ module tb_top;
 
   `include "board_harness.svh"
 
-  // With +bad_sdram_timing, put two refresh commands on the pins back to
-  // back, to see the SDRAM model catch the short refresh cycle.
+  // With +bad_sdram_timing, put two refresh commands on the SDRAM model's
+  // command lines back to back, to see it catch the short refresh cycle.
   initial if ($test$plusargs("bad_sdram_timing")) begin
     #500000;
     @(negedge sdram_clk);
