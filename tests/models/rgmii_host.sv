@@ -66,29 +66,36 @@ module rgmii_host (
   int wire_bytes[$];
   bit hold_wire = 1'b0;
 
+  // Wait for quarter periods from their ideal time, not from the last
+  // rounded step, so that an offset of a few ppm drifts on the 1 ps step.
+  realtime next_step = 0.0;
+  task automatic quarter_steps(input int count);
+    next_step += count * 2.0 * (1.0 + ppm * 1.0e-6);
+    #(next_step - $realtime);
+  endtask
+
   initial begin
-    realtime quarter;
     rgmii_rxc = 1'b0;
     rgmii_rx_ctl = 1'b0;
     rgmii_rxd = 4'h0;
     forever begin
       int value;
-      // quarter period on the 1 ps step of the delays, so that two quarters make one delay
-      quarter = $rtoi(2000.0 * (1.0 + ppm * 1.0e-6) + 0.5) / 1000.0;
       value = (!hold_wire && wire_bytes.size() > 0) ? wire_bytes.pop_front() : -1;
       rgmii_rx_ctl = value >= 0;
       rgmii_rxd = (value >= 0) ? 4'(value & 15) : 4'h0;
-      #(quarter) rgmii_rxc = 1'b1;
+      quarter_steps(1);
+      rgmii_rxc = 1'b1;
 
       // skip the second nibble of an idle cycle, which stays zero
       if (value >= 0) begin
-        #(quarter);
+        quarter_steps(1);
         rgmii_rxd = 4'((value >> 4) & 15);
-        #(quarter) rgmii_rxc = 1'b0;
+        quarter_steps(1);
       end else begin
-        #(2 * quarter) rgmii_rxc = 1'b0;
+        quarter_steps(2);
       end
-      #(quarter);
+      rgmii_rxc = 1'b0;
+      quarter_steps(1);
     end
   end
 

@@ -9,8 +9,9 @@ module sensor_model (
   localparam int CHANNELS = 2048;
 
   // clock offset in ppm, and a hold that stops the clock low
-  real ppm = 0.0;
-  bit  hold_clock = 1'b0;
+  real     ppm = 0.0;
+  bit      hold_clock = 1'b0;
+  realtime next_step = 0.0;
 
   // row handed over by the testbench
   logic [15:0] row_words[CHANNELS];
@@ -35,22 +36,31 @@ module sensor_model (
     return value;
   endfunction
 
+  // Wait for the next quarter period from its ideal time, not from the
+  // last rounded step. An offset of 80 ppm moves a 2.5 ns quarter by 0.2 ps,
+  // which a delay on the 1 ps step would round away.
+  task automatic quarter_step();
+    next_step += 2.5 * (1.0 + ppm * 1.0e-6);
+    #(next_step - $realtime);
+  endtask
+
   // Launch each bit a quarter period before the clock edge that captures it,
   // so that the edge sits in the middle of the bit.
   task automatic send_word(input logic [15:0] word, input bit first);
     logic [7:0] frame_bits;
-    realtime    quarter;
     frame_bits = first ? 8'b1111_1100 : 8'b1111_0000;
     for (int cycle = 0; cycle < 4; cycle++) begin
       for (int half = 0; half < 2; half++) begin
         int bit_index;
-        while (hold_clock) #1;
-        quarter = 2.5 * (1.0 + ppm * 1.0e-6);
+        if (hold_clock) begin
+          while (hold_clock) #1;
+          next_step = $realtime;
+        end
         bit_index = 7 - (2 * cycle + half);
-        #(quarter);
+        quarter_step();
         link_data  = {word[bit_index], word[8 + bit_index]};
         link_frame = frame_bits[bit_index];
-        #(quarter);
+        quarter_step();
         link_clk = (half == 0);
       end
     end

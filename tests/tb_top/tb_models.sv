@@ -58,6 +58,17 @@ module tb_models;
   always @(posedge link_clk) take_bit();
   always @(negedge link_clk) take_bit();
 
+  // time the link clock over the two rows
+  bit      timing = 1'b0;
+  int      rising_edges = 0;
+  realtime first_edge;
+  realtime last_edge;
+  always @(posedge link_clk) if (timing) begin
+    if (rising_edges == 0) first_edge = $realtime;
+    last_edge = $realtime;
+    rising_edges++;
+  end
+
   // Manchester frame onto the eject line, 40 ns per half-bit
   task automatic send_eject(input logic [10:0] channel, input logic [15:0] read, input bit bad_crc);
     logic [39:0] frame;
@@ -76,6 +87,7 @@ module tb_models;
   initial begin
     sensor.ppm = 150.0;
     #1000;
+    timing = 1'b1;
 
     // a good row and a row with a bad CRC
     for (int c = 0; c < 2048; c++) sensor.row_words[c] = 16'(c * 7 + 3);
@@ -90,6 +102,16 @@ module tb_models;
     wait (!sensor.row_pending);
     #200;
     check("row_crc", good_rows == 1 && bad_rows == 1, $sformatf("%0d good rows, %0d bad rows", good_rows, bad_rows));
+
+    // The offset must show in the mean period. Each edge sits within half
+    // a picosecond of its ideal time, so the mean is good to 0.01 ps.
+    begin
+      realtime period;
+      timing = 1'b0;
+      period = (last_edge - first_edge) / (rising_edges - 1);
+      check("link_ppm", rising_edges > 10000 && period > 10.0015 - 1.0e-5 && period < 10.0015 + 1.0e-5,
+            $sformatf("%0d rising edges, mean period %0.6f ns against 10.001500 ns at 150 ppm", rising_edges, period));
+    end
 
     // an eject frame with its CRC and one without
     send_eject(11'd1500, 16'd4, 1'b0);
