@@ -93,7 +93,7 @@ Each figure names the commit and command of the run that made it.
 | ASIC wrappers, four states, netlist, block RAM model, coverage | ASIC-wrapper build: `ci` at W = 70 with 37 records and 8 ejects on the divided clock, 101 checks passed; no unknown control output in 334,734 samples after reset, planted unknown caught; synthesized netlist: 13 of 13 model records and 2 ejects, 35 comparisons and 7 testbench checks passed; block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; line coverage 96.7% (3,110 of 3,215 RTL lines, target 90%) with all 30 scenarios passing | `make release` at e3e3a92 and `make coverage` from a clean clone of e3e3a92, `runs/release.md`, `runs/verification.md` |
 | Synthesis of the whole design | 35,143 LUT4, 5,480 CCU2C, 28,251 FF, 137 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 50,902 of 83,640 logic cells (60%) after packing | `make release` at e3e3a92 |
 | Full-size place and route, W = 70 | committed seed 1: `clk_core` 51.06, `clk_mem` 181.52, `clk_eth_tx` 132.08, `rgmii_rxc` 171.09, `clk_link` 165.48 MHz, all met; seed 2: 56.41, 160.33, 135.01, 162.89, 144.51 MHz, all met; both with no hold violation, 71 of 71 budgeted I/O registers in I/O cells and 62 of 62 crossings within bound; seeds 3 and 4 not routed in 80 minutes; bitstream of seed 1, 2,245,291 bytes | `make release` at e3e3a92, `runs/release.md`, `runs/full-size-pnr.md` |
-| Full-size place and route, W = 64 | on the RTL with the flag copies (39a0b14): seed 2 meets every clock (`clk_core` 58.86, `clk_mem` 138.66, `clk_eth_tx` 145.67, `rgmii_rxc` 151.58, `clk_link` 174.67 MHz, no hold violation), seeds 1, 3 and 4 did not route; the release RTL was not placed at W = 64 | `make -C syn/top pnr SEED=N BAND_WIDTH=64` at 39a0b14, `runs/full-size-pnr.md` |
+| Full-size place and route, W = 64 | release RTL: seed 1 (`clk_core` 57.51, `clk_mem` 169.32, `clk_eth_tx` 153.75, `rgmii_rxc` 172.98, `clk_link` 151.65 MHz) and seed 4 (56.53, 172.89, 141.80, 161.24, 165.81 MHz) meet every clock with no hold violation, 71 of 71 I/O registers and 61 of 61 crossings; seeds 2 and 3 not routed in 80 minutes | `make -C syn/top pnr SEED=N THREADS=1 BAND_WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/full-size-pnr.md` |
 
 ## Known issues
 
@@ -113,8 +113,9 @@ found by probes or by reading the design:
    (92c7446) and also fewer seeds at W = 64, a heap placement at 70%
    density did not finish placing, and splitting each group's enable by
    register class, with the copies out, cut the overuse at iteration 10 to
-   a third and routed two seeds (e3e3a92). The release RTL was not placed
-   at W = 64.
+   a third and routed two seeds (e3e3a92). At W = 64 the release RTL
+   routes seeds 1 and 4, both meeting every clock, and seeds 2 and 3
+   diverge (fifteenth run).
 2. **The relock limit cannot be met as the first chunk aligned.** After
    the forwarded clock stops and restarts at full load, the first sample
    reaches the segmenter 0.206 ms after PLL_LL locks, within 10 ms, but the

@@ -672,3 +672,34 @@ seeds 3 and 4 to the flow's 80-minute limit, where neither routed:
 `full-size-pnr-e3e3a92-seed1.png` shows the committed seed 1, lane 0 on
 the left and lane 1 on the right, and
 `full-size-pnr-e3e3a92-seed1-congestion.png` its overuse at iteration 10.
+
+## Fifteenth run, release 2.0 RTL at W = 64
+
+The RTL of release 2.0 was built at W = 64 on 35d00ae (RTL unchanged from
+e3e3a92), seeds 1 to 4 one core each, beside the release's coverage run
+and a simulation at a machine load of 9 to 13:
+
+```sh
+make -C syn/top synth pins BAND_WIDTH=64 BUILD_DIR=/var/cache/levanter-build/w64rel
+make -C syn/top pnr SEED=N THREADS=1 BAND_WIDTH=64 BUILD_DIR=/var/cache/levanter-build/w64rel
+```
+
+Synthesis gives 33,212 LUT4, 5,144 CCU2C, 26,879 FF and 137 DP16KD, and
+the design packs into 48,075 of 83,640 logic cells (57%).
+
+| Seed, e3e3a92, W = 64 | Iterations 10, 20, 30 | Result | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 |
+|---|---|---|---|---|---|---|---|
+| 1 | 2,447, 266, 86 | routed in 59 iterations, 25 minutes in all | 57.51 | 169.32 | 153.75 | 172.98 | 151.65 |
+| 2 | 3,889, 1,128, 1,245 | not routed: least 1,019 at iteration 22, 5,981 at iteration 45, stopped by the 80-minute limit | | | | | |
+| 3 | 3,868, 538, 152 | not routed: least 29 at iteration 53, 5,525 at iteration 161, stopped by the 80-minute limit | | | | | |
+| 4 | 2,461, 203, 53 | routed in 54 iterations, 23 minutes in all | 56.53 | 172.89 | 141.80 | 161.24 | 165.81 |
+
+Seeds 1 and 4 meet every clock with no hold violation, 71 of 71 budgeted
+I/O registers in their I/O cells and 61 of 61 crossings within bound.
+Seed 1's worst `clk_core` path is in the chunk scheduler (17.39 ns),
+seed 4's from lane 1's `level_head_index` to a target store block RAM
+address (17.69 ns), the path that limits seed 1 at W = 70. Both routed
+seeds hold every clock with at least 13% in hand. At W = 64 the release
+RTL routes two seeds of four, as it does at W = 70, where the RTL with
+the flag copies routed one (thirteenth run).
+`full-size-pnr-e3e3a92-w64-seed1.png` shows seed 1.
