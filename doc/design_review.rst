@@ -81,7 +81,9 @@ e0c31a3 (``runs/murphi.md``).
      - medium
      - The eject line runs at 12.5 Mb/s, one half-bit per divided cycle.
      - The eject decoder of every scenario, with the link clock at +80,
-       −60 and +40 ppm in ``ci``, ``ci_link`` and ``ci_ethernet``.
+       −60 and +40 ppm in ``ci``, ``ci_link`` and ``ci_ethernet`` (the
+       offsets take effect from c29c31f on, and CI at 1425206 passed with
+       them; before it they rounded away in the sensor model).
        ``make asic-build`` runs ``ci`` with the ASIC wrappers, so the line
        runs on the divided clock: 41 of 41 records and 11 of 11 ejects
        matched, no eject error (``runs/verification.md``, on a working copy

@@ -53,14 +53,17 @@ and Python 3.
 `.ci/run` installs what is missing and calls `make test`, which runs the
 simulation checks, the top-level scenarios, the synthesis with packing and
 the planted faults side by side and ends with a passed and failed count.
-A run from a clean clone of e3e3a92 with an empty HOME passed: `8 passed,
+The seven top-level scenarios run side by side, and the record checks run
+their planted faults on the same testbench build. A run from a clean clone
+of 1425206 with an empty HOME, alone on the machine, passed: `8 passed,
 0 failed` (lint, model check, lane testbench, host testbench, record
 checks with planted faults, the seven top-level scenarios, synthesis and
-packing, and three planted faults, each caught). It took 55.6 minutes
-wall beside the release run and other builds at a machine load of 15 to
-29, with the record checks 23 minutes and the planted faults 32 minutes of
-it. At 902d361, on a less loaded machine, the same set took about 18
-minutes. CI's own run on an idle machine was not timed here.
+packing, and three planted faults, each caught). It took 22.2 minutes
+wall (1,329 s): the record checks 11.1 minutes, the top-level scenarios
+21.4 minutes, of which `mixed` simulated 106 ms in 1,127 s, and the three
+planted faults in copies of the design 22.2 minutes, most of it the `ci`
+scenario that catches the memory bridge fault. At 35d00ae, with three
+scenarios at a time and a build for each set, CI took 36 minutes.
 
 ## Status
 
@@ -86,7 +89,7 @@ Each figure names the commit and command of the run that made it.
 | Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls; worst job switch 6 cycles, limit 10 | `tests/tb_lane/run.sh`, in the CI run of e3e3a92 |
 | Lane out of context, 67 MHz target | W = 70: 16,960 logic cells, 81.66, 78.76, 81.94, 80.09 MHz on seeds 1 to 4; W = 64: 15,682 logic cells, 77.30, 81.67, 81.12, 76.02 MHz | `make -C syn/lane WIDTH=70` at e3e3a92, `make -C syn/lane WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/lane-ooc.md` |
 | Other units out of context | every read_filter unit meets 67 MHz on seeds 1 and 2 (slowest the event segmenter, 75.0 MHz, and the per-read table, 79.7 MHz); the memory clock 201.78 to 205.80 MHz against 178; the host port `clk_eth_tx` 188.96 to 202.27 MHz and `rgmii_rxc` 179.34 to 188.64 MHz against 167 | `make -C syn/units`, `memory.mk` and `eth.mk` at 39a0b14, `runs/unit-timing.md`, `runs/memory-ooc.md`, `runs/host-port-ooc.md` |
-| Top-level testbench in CI | seven scenarios at W = 70 on 40 channels pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM: reads decided on both lanes with all three outcomes, memory stalls, drifting link clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `tests/tb_top/run.sh ci_set`, in the CI run of e3e3a92 |
+| Top-level testbench in CI | seven scenarios at W = 70 on 40 channels pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM: reads decided on both lanes with all three outcomes, memory stalls, drifting link clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `tests/tb_top/run.sh ci_set`, in the CI run of 1425206 (link clocks at +80, −60 and +40 ppm, host clock at −30 ppm) |
 | All top-level scenarios | all 30 pass at W = 70 in one coverage run, and in the release's runs, among them `disable_burst` (79 checks, every refused disable refused and every disabled read reported once), `trace_ready` (28), `single_target` (28), `start_in_flight` (67), `start_in_flight_disable` (48) and `flood` (170) | `PARALLEL=12 make coverage` from a clean clone of e3e3a92; the coverage run of `make release` and `PARALLEL=6 tests/tb_top/run.sh <18 scenarios>` at e3e3a92 |
 | Full load at W = 70 | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,095 checks, 13,216 of 13,216 trace entries); 10.24 M samples/s, 2.046 M events/s, 498,253 jobs/s, 49.73 M band steps/s served and 90.49 M with both lanes busy (at least 57.3 M), lanes 55.0% busy, 99.8 steps and 110.3 cycles per job, 213.2 MB/s of memory traffic (242 budgeted, 373 usable), SDRAM 45.1% busy (56% budgeted), worst decision latency 0.321 ms and 99.9th percentile 0.307 ms, no overrun, no row dropped; preloaded job switches after other jobs all 2 cycles (limit 10), after a first chunk up to 62 cycles (memory-bound, R21) | `make full-load` in `make release` at e3e3a92, `runs/full-load.md` |
 | Overload wave, flood and relock at W = 70 | overload: `ROWS_DROPPED` 0, least bridge margin 153.6 µs, 1,018 overruns by the rules, the other 1,030 records equal to the model, record latency worst 21.78 ms (20 ms bound, known miss R22), the second burst cleared in 21.57 ms; flood of 10-event reads on 2,048 channels: 35,330 records and 95,104 job loads equal to the model, 255,572 jobs/s, 113.2 MB/s, SDRAM 25.0% busy, worst latency 0.305 ms, no row dropped; relock: record check passed, first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss) | the same run |
@@ -220,3 +223,12 @@ found by probes or by reading the design:
 18. The run times and results table of the top-level testbench guide
     (`tests/tb_top/README.rst`) was taken at W = 64 and not taken again at
     W = 70; the W = 70 results are those of `runs/release.md`.
+19. **The clock offsets of the board models took effect only from
+    c29c31f.** Before it, the sensor model's +80, −60 and +40 ppm and the
+    host model's −30 ppm moved each delay by less than half the 1 ps time
+    step and rounded away, so the link and host clocks ran at their
+    nominal rates. The release 2.0 runs (all scenarios, coverage, full
+    load, overload, flood, relock, netlist and ASIC-wrapper runs) were
+    made that way. The CI set passes with the offsets in effect (CI run of
+    1425206). The other scenarios and the full-load runs were not run
+    again with them.
