@@ -223,12 +223,13 @@ found by probes or by reading the design:
 18. The run times and results table of the top-level testbench guide
     (`tests/tb_top/README.rst`) was taken at W = 64 and not taken again at
     W = 70; the W = 70 results are those of `runs/release.md`.
-19. **The clock offsets of the board models took effect only from
-    c29c31f.** Before it, the sensor model's +80, −60 and +40 ppm and the
+19. The clock offsets of the board models took effect only from
+    c29c31f. Before it, the sensor model's +80, −60 and +40 ppm and the
     host model's −30 ppm moved each delay by less than half the 1 ps time
     step and rounded away, so the link and host clocks ran at their
-    nominal rates. The release 2.0 runs (all scenarios, coverage, full
-    load, overload, flood, relock, netlist and ASIC-wrapper runs) were
-    made that way. The CI set passes with the offsets in effect (CI run of
-    1425206). The other scenarios and the full-load runs were not run
-    again with them.
+    nominal rates in every earlier run, release 2.0's among them. With the
+    offsets in effect, all 30 scenarios, the four-state, netlist smoke and
+    ASIC-wrapper runs pass and the full-load, overload, flood and relock
+    runs give the release's figures (058f1ea, `runs/release.md`); the
+    coverage figure was not taken again. Only the sensor clock's offset
+    has a check of its own (`models`, mean period at 150 ppm).

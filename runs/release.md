@@ -93,6 +93,38 @@ committed seed.
   8 passed, 0 failed, 55.6 minutes beside the release run.
 
 
+### Runs with the board models' clock offsets in effect
+
+In every run above, the sensor model's link clock offsets (+80, −60 and
++40 ppm) and the host model's −30 ppm rounded away at the 1 ps time step,
+so both clocks ran at their nominal rates (README, known issue 19). From
+c29c31f on, the models wait for each quarter period from its ideal time
+and the offsets take effect. The testbench runs were repeated from a
+clean clone of 058f1ea, whose RTL is that of e3e3a92, with an empty HOME,
+side by side:
+
+```sh
+env -i PATH=$PATH HOME=<empty> TERM=dumb PARALLEL=11 JOBS=8 tests/tb_top/run.sh all
+env -i PATH=$PATH HOME=<empty> TERM=dumb make four-state     # and netlist-smoke, asic-build, full-load
+```
+
+| Run | Result |
+|---|---|
+| all top-level scenarios | 30 passed, 0 failed, 45 minutes |
+| four-state | pass, no unknown control output in 334,734 samples, planted unknown caught |
+| ASIC-wrapper build | pass, `ci` with 101 checks passed, 8 ejects on the divided clock |
+| netlist smoke | pass, 13 of 13 model records and 2 ejects, 35 comparisons |
+| overload | 1,045 checks passed, `ROWS_DROPPED` 0, 1,018 overruns, bridge margin 153.6 µs, worst latency 21.781 ms, second burst cleared in 21.567 ms |
+| flood | 35,354 checks passed, 255,572 jobs/s, 113.2 MB/s, SDRAM 25.0% busy |
+| relock | 2,073 checks passed, first sample 0.206 ms after lock, first chunk aligned 66.199 ms after lock (limit 10 ms, known miss) |
+| full load | 2,095 checks passed, 13,216 trace entries equal to the model, 10.24 M samples/s, 2.046 M events/s, 49.73 M band steps/s served, 90.49 M at full lanes, lanes 55.0% busy, job switch worst 2 cycles, 213.2 MB/s, SDRAM 45.1% busy, latency worst 0.321 ms, 99.9th percentile 0.307 ms, no overrun |
+
+The full-load, overload, flood and relock figures in this table are
+those of the release run, and `make full-load` again exits with status 1
+on the relock limit alone. The CI set passed with the offsets in effect
+at 1425206 (README, Running). The coverage run and the full-size seeds do
+not depend on the board models and were not repeated.
+
 ## Release 2.0 candidate, a3405a0
 
 The first release run at W = 70 was made on a3405a0 (the lane with the
