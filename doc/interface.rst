@@ -444,6 +444,8 @@ domain.
      - 1
      - the lane holds a job
 
+The state beats carry the band state in the format of the specification,
+section Band state format, with both costs of each position side by side.
 Unless ``job_first`` is set, exactly 14 state beats (13 at W = 64) follow a
 taken job, one in each cycle in which ``state_load_valid`` is high, from the
 cycle in which the job is taken on. They cannot be stalled. A paused job

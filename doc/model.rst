@@ -68,6 +68,14 @@ chunk end, or the run fails. The self-check prints one line per case and the
 line ``N passed, M failed``, and it fails when it finds no case or a case
 with no read.
 
+Before the runs of each band width, the self-check packs a band state with
+a distinct cost in every cell and checks where each cost and the header
+landed: position k's costs at bits ``24k`` and ``24k + 12``, the header at
+bit ``24W``, 14 beats at W = 70 and 13 at W = 64, and band ``s − 1`` cell 69
+split between the top byte of beat 12 and the low four bits of beat 13 at
+W = 70. A model built with the earlier layout, both bands one after the
+other, fails every case on this check.
+
 ``make -C model check`` runs it over ``tests/cases/`` at both band widths.
 ``make -C model broken-check`` builds the model with ``LV_BREAK_TIES``, which
 gives finite ties to the reference side at job size 7, and passes only if the

@@ -545,12 +545,22 @@ waiting requests.
 Band state format
 -----------------
 
-A band state is ``2·W`` costs of 12 bits and a 64-bit header, packed little
-end first into 128-bit beats: band ``s − 1`` cells 0 to W − 1, then band
-``s − 2`` cells 0 to W − 1, then the header. At W = 70 that is 1,744 bits
-(218 bytes, 14 beats). At W = 64 it is 12 beats of costs and a half beat of
-header (1,600 bits, 200 bytes, 13 beats). The slot is 256 bytes for both, so
-the memory map does not depend on W.
+A band state holds the W cells of bands ``s − 1`` and ``s − 2`` as 12-bit
+costs, followed by a 64-bit header. The costs are kept in position order,
+with both costs of position k side by side. Band ``s − 1`` cell k is in bits
+``24k + 11:24k`` and band ``s − 2`` cell k in bits ``24k + 23:24k + 12``,
+for k = 0 to W − 1, and the header starts at bit ``24W``. The state is
+moved little end first in 128-bit beats, beat 0 first. At W = 70 that is
+1,744 bits (218 bytes, 14 beats), and at W = 64 it is 1,600 bits (200
+bytes, 13 beats). The slot is 256 bytes for both, so the memory map does
+not depend on W.
+
+Each beat carries both bands of about five neighbouring positions, so the
+lane's load and store chains run along the array in position order. Note
+that a cost can cross a beat boundary. At W = 70 band ``s − 1`` cell 69 is
+in bits 1,667:1,656, whose low 8 bits end beat 12 and whose high 4 bits
+start beat 13. No stored state outlives a reset of the memory domain, so a
+change of this format needs no migration.
 
 .. list-table::
    :header-rows: 1

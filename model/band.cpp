@@ -70,9 +70,10 @@ int sign_extend(uint64_t value, int width) {
 
 std::vector<Beat> BandState::pack(int band_width) const {
   std::vector<Beat> beats(state_beats(band_width), Beat{0, 0});
+  // both costs of position k side by side, band s - 1 low
   for (int k = 0; k < band_width; ++k) {
-    put_bits(beats, 12 * k, 12, last[k]);
-    put_bits(beats, 12 * (band_width + k), 12, before[k]);
+    put_bits(beats, 24 * k, 12, last[k]);
+    put_bits(beats, 24 * k + 12, 12, before[k]);
   }
 
   int header = 24 * band_width;
@@ -92,8 +93,8 @@ BandState BandState::unpack(const std::vector<Beat>& beats, int band_width) {
   band.last.resize(band_width);
   band.before.resize(band_width);
   for (int k = 0; k < band_width; ++k) {
-    band.last[k] = static_cast<uint16_t>(get_bits(beats, 12 * k, 12));
-    band.before[k] = static_cast<uint16_t>(get_bits(beats, 12 * (band_width + k), 12));
+    band.last[k] = static_cast<uint16_t>(get_bits(beats, 24 * k, 12));
+    band.before[k] = static_cast<uint16_t>(get_bits(beats, 24 * k + 12, 12));
   }
 
   int header = 24 * band_width;

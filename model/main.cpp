@@ -96,6 +96,40 @@ std::string compare(const lv::RunResult& reference, const lv::RunResult& other) 
   return "";
 }
 
+// Check the packed layout against the slot format: position k's two costs
+// at bit 24k, the header at bit 24W, band s - 1 cell 69 across beats 12 and
+// 13 at W = 70.
+void check_state_format(int width) {
+  lv::BandState band;
+  band.start(width);
+  for (int k = 0; k < width; ++k) {
+    band.last[k] = static_cast<uint16_t>(0x100 + k);
+    band.before[k] = static_cast<uint16_t>(0x800 + k);
+  }
+  band.a = 300;
+  band.b = -5;
+  std::vector<lv::Beat> beats = band.pack(width);
+
+  auto field = [&](int position, int bits) {
+    uint64_t value = 0;
+    for (int bit = bits - 1; bit >= 0; --bit) {
+      int at = position + bit;
+      value = value << 1 | ((beats[at / 128][at % 128 / 64] >> (at % 64)) & 1);
+    }
+    return value;
+  };
+  std::string where = "state format at W=" + std::to_string(width) + ": ";
+  if (static_cast<int>(beats.size()) != (width == 70 ? 14 : 13))
+    throw lv::ModelError(where + std::to_string(beats.size()) + " beats");
+  for (int k = 0; k < width; ++k)
+    if (field(24 * k, 12) != band.last[k] || field(24 * k + 12, 12) != band.before[k])
+      throw lv::ModelError(where + "position " + std::to_string(k) + " misplaced");
+  if (field(24 * width, 10) != 300 || field(24 * width + 10, 10) != 0x3fb)
+    throw lv::ModelError(where + "header misplaced");
+  if (width == 70 && ((beats[12][1] >> 56) != ((0x100 + 69) & 0xff) || (beats[13][0] & 0xf) != (0x100 + 69) >> 8))
+    throw lv::ModelError(where + "cell 69 not split across beats 12 and 13");
+}
+
 int selfcheck(const Arguments& arguments) {
   std::vector<int> widths = arguments.widths.empty() ? std::vector<int>{64, 70} : arguments.widths;
   if (arguments.cases.empty()) throw lv::ModelError("selfcheck found no case");
@@ -116,6 +150,7 @@ int selfcheck(const Arguments& arguments) {
       lv::Case input = lv::read_case(path);
       name = input.name;
       for (int width : widths) {
+        check_state_format(width);
         lv::Options options = arguments.options;
         options.band_width = width;
         options.job_size = 64;

@@ -122,7 +122,7 @@ module align_lane
   function automatic logic [BEATS*128-1:0] start_state();
     logic [BEATS*128-1:0] flat;
     flat = '1;
-    flat[(W + W/2)*CB +: CB] = '0;
+    flat[(2*(W/2) + 1)*CB +: CB] = '0;
     flat[2*W*CB +: 64] = '0;
     flat[2*W*CB +: 10]      = 10'(W/2);
     flat[2*W*CB + 10 +: 10] = 10'(-W/2 - 1);
@@ -152,24 +152,35 @@ module align_lane
 
   // Catch the two end cells of the band as they enter the chain, so that
   // the first move compares two registers beside the port instead of the
-  // two ends of the band.
-  localparam int FIRST_BEAT  = 0;
-  localparam int LAST_BEAT   = (W - 1) * CB / 128;
-  localparam int LAST_OFFSET = (W - 1) * CB % 128;
-  if (LAST_OFFSET + CB > 128) begin : last_cell_split
-    $error("align_lane: the last band cell must lie in one state beat");
-  end
+  // two ends of the band. At W = 70 cell W - 1 starts 8 bits below the end
+  // of beat 12, so its top bits are caught from the next beat.
+  localparam int LAST_BIT    = 2 * (W - 1) * CB;
+  localparam int LAST_BEAT   = LAST_BIT / 128;
+  localparam int LAST_OFFSET = LAST_BIT % 128;
+  localparam int LAST_LOW    = (128 - LAST_OFFSET < CB) ? 128 - LAST_OFFSET : CB;
+  localparam int LAST_HIGH   = CB - LAST_LOW;
 
-  cost_t shadow_first_cell, shadow_last_cell;
+  cost_t                shadow_first_cell, shadow_last_cell;
+  logic [LAST_LOW-1:0]  shadow_last_low;
 
   always_ff @(posedge clk)
     if (start_load) begin
       shadow_first_cell <= INF_COST;
-      shadow_last_cell  <= INF_COST;
+      shadow_last_low   <= '1;
     end else if (beat_fire) begin
-      if (beat_index == 5'(FIRST_BEAT)) shadow_first_cell <= state_load_data[0 +: CB];
-      if (beat_index == 5'(LAST_BEAT))  shadow_last_cell  <= state_load_data[LAST_OFFSET +: CB];
+      if (beat_index == 5'd0)         shadow_first_cell <= state_load_data[0 +: CB];
+      if (beat_index == 5'(LAST_BEAT)) shadow_last_low  <= state_load_data[LAST_OFFSET +: LAST_LOW];
     end
+
+  if (LAST_HIGH > 0) begin : last_cell_split
+    logic [LAST_HIGH-1:0] high;
+    always_ff @(posedge clk)
+      if (start_load) high <= '1;
+      else if (beat_fire && beat_index == 5'(LAST_BEAT + 1)) high <= state_load_data[0 +: LAST_HIGH];
+    assign shadow_last_cell = {high, shadow_last_low};
+  end else begin : last_cell_whole
+    assign shadow_last_cell = shadow_last_low;
+  end
 
   // collect descriptor
   always_ff @(posedge clk)
@@ -414,6 +425,13 @@ module align_lane
   logic [8:0]  event_head;
   logic [10:0] reference_head;
 
+  // bands of the loaded state, position k's costs side by side in the slot
+  logic [W*CB-1:0] load_band, load_previous;
+  for (genvar k = 0; k < W; k++) begin : load_positions
+    assign load_band[k*CB +: CB]     = load_chain[2*k*CB +: CB];
+    assign load_previous[k*CB +: CB] = load_chain[(2*k + 1)*CB +: CB];
+  end
+
   clock_gate array_gate (
     .clk_in      (clk),
     .enable      (gate_enable),
@@ -431,8 +449,8 @@ module align_lane
     .horizon_reference (horizon_reference),
     .end_event         (end_event),
     .end_reference     (end_reference),
-    .load_band         (load_chain[0 +: W*CB]),
-    .load_previous     (load_chain[W*CB +: W*CB]),
+    .load_band         (load_band),
+    .load_previous     (load_previous),
     .load_last_move    (shadow_last_move),
     .load_move         (shadow_move),
     .load_pause        (shadow_pause),
@@ -805,8 +823,10 @@ module align_lane
 
   always_comb begin
     store_image = '0;
-    store_image[0 +: W*CB]        = band;
-    store_image[W*CB +: W*CB]     = previous;
+    for (int k = 0; k < W; k++) begin
+      store_image[2*k*CB +: CB]       = band[k*CB +: CB];
+      store_image[(2*k + 1)*CB +: CB] = previous[k*CB +: CB];
+    end
     store_image[2*W*CB +: 10]     = a[9:0];
     store_image[2*W*CB + 10 +: 10] = b[9:0];
     store_image[2*W*CB + 20]      = last_move;

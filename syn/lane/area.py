@@ -14,7 +14,7 @@ BLOCKS = [
     ("edge-cost units", r"array\.costs"),
     ("event window", r"array\.events"),
     ("reference window", r"array\.levels"),
-    ("load chain", r"(load_chain|shadow_(first_cell|last_cell|horizon_reached|band_end|ends_ordered|move|pause)|array\.load_band|array\.load_previous)"),
+    ("load chain", r"(load_chain|shadow_(first_cell|last_cell|last_low|horizon_reached|band_end|ends_ordered|move|pause)|last_cell_split\.high|(array\.)?load_(band|previous))"),
     ("shadow windows", r"(shadow_events|shadow_levels|load_events|load_references)"),
     ("rings", r"(shadow_event_ring|shadow_level_ring|event_ring|level_ring|event_column|level_column|ring_half|ring_columns\[\d+\]\.(event|level)_entries[.\d]*)"),
     ("store chain", r"(store_chain|store_beats\[\d+\]\.shifted|store_header|store_image|state_store_data)"),
