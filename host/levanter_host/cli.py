@@ -14,6 +14,7 @@ from .registers import (BY_NAME, CHANNELS, COUNTERS, LEVELS_PER_TARGET, TARGETS,
 
 TRACE_PART = 2048
 ACTIONS = ("keep", "eject")
+CASE_KEYWORDS = ("event_threshold", "read_timeout", "settings", "control", "levels", "thresholds", "mask", "commit")
 
 
 class Incomplete(Exception):
@@ -135,6 +136,10 @@ def command_counters(board, options):
 
 # Case file load
 
+def case_number(text):
+    return int(text, 16) if text.lower().startswith("0x") else int(text, 10)
+
+
 def read_case(path, bank):
     levels = [[0] * LEVELS_PER_TARGET for _ in range(TARGETS)]
     thresholds = [0] * THRESHOLDS_PER_BANK
@@ -146,35 +151,42 @@ def read_case(path, bank):
     with open(path) as case:
         for number, line in enumerate(case, 1):
             words = line.split("#", 1)[0].split()
-            if not words:
+            if not words or words[0] in ("row", "drop"):
+                rows_started = rows_started or bool(words)
                 continue
-            keyword, arguments = words[0], words[1:]
+            keyword = words[0]
             try:
-                values = [int(value, 0) for value in arguments] if keyword != "levels" else None
+                if keyword == "levels":
+                    pairs = [pair.split(":") for pair in words[3:]]
+                    values = [case_number(words[1]), case_number(words[2])]
+                    values += [case_number(level) | case_number(weight) << 8 for level, weight in pairs]
+                else:
+                    values = [case_number(word) for word in words[1:]]
             except ValueError:
-                values = None
-            if keyword in ("row", "drop"):
-                rows_started = True
-            elif keyword == "commit" and values == [bank]:
-                bank_committed = True
+                if keyword in CASE_KEYWORDS:
+                    raise Incomplete("%s line %d: cannot read %s" % (path, number, line.strip()[:60])) from None
+                continue
 
             # host settings before the first row
-            elif keyword in ("event_threshold", "read_timeout") and not rows_started:
-                host_settings.append((register_address(keyword.upper()), [values[0]]))
-            elif keyword == "settings" and not rows_started:
+            if rows_started:
+                pass
+            elif keyword in ("event_threshold", "read_timeout"):
+                host_settings.append((register_address(keyword.upper()), values[:1]))
+            elif keyword == "settings":
                 channel_settings.append((channel_address("OPEN_LEVEL", values[0]), values[1:4]))
-            elif keyword == "control" and not rows_started:
-                controls.append((values[0], values[1], values[2]))
+            elif keyword == "control":
+                controls.append(tuple(values[:3]))
 
             # tables of the bank up to its first commit
-            elif bank_committed or not arguments or arguments[0] != str(bank):
+            if bank_committed or not values or values[0] != bank:
                 continue
+            if keyword == "commit":
+                bank_committed = True
             elif keyword == "levels":
-                target = int(arguments[1], 0)
-                pairs = [pair.split(":") for pair in arguments[2:]]
-                if len(pairs) != LEVELS_PER_TARGET:
-                    raise Incomplete("%s line %d: %d levels for target %d" % (path, number, len(pairs), target))
-                levels[target] = [int(level, 0) | int(weight, 0) << 8 for level, weight in pairs]
+                if len(values) != 2 + LEVELS_PER_TARGET:
+                    raise Incomplete("%s line %d: %d levels for target %d" % (path, number, len(values) - 2,
+                                                                              values[1]))
+                levels[values[1]] = values[2:]
             elif keyword == "thresholds":
                 first, last, passed, bound = values[1:5]
                 for n in range(first, last + 1):
@@ -252,7 +264,7 @@ class RecordLog:
         if record.decision == EPOCH:
             self.out.write("epoch %d\n" % number)
             self.epochs += 1
-            self.expected = number + 1
+            self.expected = (number + 1) & 0xFFFFFFFF
             return
         if self.expected is not None and number != self.expected:
             if number < self.expected:
@@ -267,7 +279,7 @@ class RecordLog:
             record.candidate_valid, record.cost, record.event_count, record.bank, record.eject_sent,
             record.timestamp))
         self.records += 1
-        self.expected = number + 1
+        self.expected = (number + 1) & 0xFFFFFFFF
 
     def summary(self):
         return "%d records, %d epoch markers, %d gaps of %d records" % (self.records, self.epochs, self.gaps,
