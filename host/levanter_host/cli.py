@@ -167,7 +167,7 @@ def read_case(path, bank):
                     raise Incomplete("%s line %d: cannot read %s" % (path, number, line.strip()[:60])) from None
                 continue
 
-            # host settings before the first row
+            # take host settings before the first row
             if rows_started:
                 pass
             elif keyword in ("event_threshold", "read_timeout"):
@@ -177,7 +177,7 @@ def read_case(path, bank):
             elif keyword == "control":
                 controls.append(tuple(values[:3]))
 
-            # tables of the bank up to its first commit
+            # take the bank's tables up to its first commit
             if bank_committed or not values or values[0] != bank:
                 continue
             if keyword == "commit":
@@ -215,6 +215,7 @@ def command_load(board, options):
     levels, thresholds, mask, host_settings, channel_settings, controls = read_case(options.case, bank)
     wait_for_bank(board, bank)
 
+    # write the tables, then the settings
     blocks = [(level_address(bank, target, 0), levels[target]) for target in range(TARGETS)]
     blocks.append((threshold_address(bank, 1), thresholds))
     blocks.append((register_address("TARGET_MASK_%d" % bank), [mask]))
@@ -325,6 +326,8 @@ def trace_state(board):
 
 
 def command_trace_read(board, options):
+
+    # wait for the done flag
     started = time.monotonic()
     while True:
         state = trace_state(board)
@@ -336,18 +339,20 @@ def command_trace_read(board, options):
         time.sleep(min(0.05, max(options.wait / 20, 0.001)))
     progress("trace of channel %d done, generation %d", state["CHANNEL"], state["GENERATION"])
 
+    # read every entry
     entries = []
     for first in range(0, TRACE_ENTRIES, TRACE_PART):
         words = board.read_retrying(trace_address(first), 2 * TRACE_PART)
         entries += [trace_entry_value(words[index], words[index + 1]) for index in range(0, len(words), 2)]
         progress("read trace entries %d to %d", first, first + TRACE_PART - 1)
 
-    # an arm while reading would clear the entries under the reads
+    # check that no arm cleared the entries under the reads
     after = trace_state(board)
     if after["GENERATION"] != state["GENERATION"] or not after["DONE"]:
         raise Incomplete("the trace was armed again while it was read (generation %d, now %d)"
                          % (state["GENERATION"], after["GENERATION"]))
 
+    # keep the nonzero entries
     written = 0
     with open(options.out, "w") as out:
         for address, entry in enumerate(entries):

@@ -123,7 +123,8 @@ class Board:
             log.debug("ignored a stale reply, sequence %d", reply.sequence)
 
     def _follow(self, request, source):
-        if source[0] != self.address and ADDRESS_REGISTERS & set(range(request.address, request.address + 4 * request.count, 4)):
+        written = set(range(request.address, request.address + 4 * request.count, 4))
+        if request.opcode == OP_WRITE and written & ADDRESS_REGISTERS and source[0] != self.address:
             log.info("the board answers from %s now", source[0])
             self.address = source[0]
 
@@ -131,37 +132,40 @@ class Board:
         waiting = collections.deque(items)
         outstanding = {}
         while waiting or outstanding:
+
+            # fill the window
             now = time.monotonic()
             while waiting and len(outstanding) < self.window and waiting[0][1].not_before <= now:
                 context, request = waiting.popleft()
                 self._send(request)
                 outstanding[request.sequence] = context, request
 
+            # wait for a reply or the next deadline
             deadlines = [request.sent + self.timeout for _, request in outstanding.values()]
             if waiting and len(outstanding) < self.window:
                 deadlines.append(waiting[0][1].not_before)
             reply, source = self._receive(min(deadlines))
 
-            # resend commands whose reply is overdue
-            if reply is None:
-                now = time.monotonic()
-                for _, request in list(outstanding.values()):
-                    if now < request.sent + self.timeout:
-                        continue
-                    if request.attempts > self.retries:
-                        raise NoReply("no reply to the %s after %d attempts" % (request.describe(), request.attempts))
-                    log.info("no reply to the %s, resending sequence %d", request.describe(), request.sequence)
-                    self.resent += 1
-                    self._send(request, new_sequence=False)
-                continue
+            # hand the reply to its command
+            if reply is not None:
+                context, request = outstanding.get(reply.sequence, (None, None))
+                if request is not None and self._matches(request, reply):
+                    del outstanding[reply.sequence]
+                    self._follow(request, source)
+                    waiting.extendleft(reversed(handle(context, request, reply)))
+                else:
+                    log.debug("ignored a stale reply, sequence %d", reply.sequence)
 
-            context, request = outstanding.get(reply.sequence, (None, None))
-            if request is None or not self._matches(request, reply):
-                log.debug("ignored a stale reply, sequence %d", reply.sequence)
-                continue
-            del outstanding[reply.sequence]
-            self._follow(request, source)
-            waiting.extendleft(reversed(handle(context, request, reply)))
+            # resend commands whose reply is overdue
+            now = time.monotonic()
+            for _, request in list(outstanding.values()):
+                if now < request.sent + self.timeout:
+                    continue
+                if request.attempts > self.retries:
+                    raise NoReply("no reply to the %s after %d attempts" % (request.describe(), request.attempts))
+                log.info("no reply to the %s, resending sequence %d", request.describe(), request.sequence)
+                self.resent += 1
+                self._send(request, new_sequence=False)
 
     def _command(self, opcode, address, count, words=()):
         replies = []
@@ -174,20 +178,19 @@ class Board:
 
     # Register access
 
+    def _done(self, reply, what):
+        if reply.status != STATUS_DONE:
+            raise CommandFailed("%s: %s after %d words" % (what, status_name(reply.status), reply.count), reply)
+        return reply
+
     def read(self, address, count=1):
         reply = self._command(OP_READ, address, count)
-        if reply.status != STATUS_DONE:
-            raise CommandFailed("read of %d at %s: %s after %d words" % (count, describe(address),
-                                                                         status_name(reply.status), reply.count), reply)
-        return reply.words
+        return self._done(reply, "read of %d at %s" % (count, describe(address))).words
 
     def write(self, address, words):
         words = tuple(words)
         reply = self._command(OP_WRITE, address, len(words), words)
-        if reply.status != STATUS_DONE:
-            raise CommandFailed("write of %d at %s: %s after %d words" % (len(words), describe(address),
-                                                                          status_name(reply.status), reply.count), reply)
-        return reply
+        return self._done(reply, "write of %d at %s" % (len(words), describe(address)))
 
     def _refusal_retrying(self, opcode, blocks):
         results = {}
@@ -296,6 +299,8 @@ class Board:
         self._send(request)
         while True:
             reply, _ = self._await(request)
+
+            # check the state before a resend
             if reply is None:
                 lost += 1
                 if took_effect():
@@ -308,6 +313,7 @@ class Board:
                 self.resent += 1
                 self._send(request, new_sequence=False)
                 continue
+            # send a refused write again
             if reply.status == STATUS_DONE:
                 return
             now = time.monotonic()
