@@ -63,7 +63,7 @@ CORE = (
               Field("CLEARING", 18, 18), Field("GENERATION", 31, 24))),
     Register("BANK_COMMIT", 0x000020, "WO", 0, (Field("BANK", 0, 0),)),
     Register("TEST_CONTROL", 0x000024, "RW", 0, (Field("LANE_1_FIRST", 0, 0), Field("HOLD_CHUNKS", 1, 1))),
-    Register("DISPATCH_LIMIT", 0x000028, "RW", None, (Field("MICROSECONDS", 23, 0),)),
+    Register("DISPATCH_LIMIT", 0x000028, "RW", 19275, (Field("MICROSECONDS", 23, 0),)),
 )
 
 COUNTERS = tuple(counter(name, 0x000040 + 4 * index) for index, name in enumerate((

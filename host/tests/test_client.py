@@ -43,7 +43,6 @@ class FakeBoard:
         self.registers = {entry.address: entry.reset for entry in REGISTERS
                           if not entry.dimensions and entry.reset is not None}
         self.registers[register_address("CONFIG")] = 70 | 16 << 8 | 2 << 16
-        self.registers[register_address("DISPATCH_LIMIT")] = 19700
         self.registers[IP_ADDRESS] = 0x7F000001
         self.tables = {}
         self.active_bank = 0
