@@ -47,7 +47,10 @@ def parse_channels(texts):
     channels = []
     for text in texts:
         first, _, last = text.partition("-")
-        channels += range(int(first, 0), int(last or first, 0) + 1)
+        try:
+            channels += range(int(first, 10), int(last or first, 10) + 1)
+        except ValueError:
+            raise Incomplete("channel %r is neither a number nor a range" % text) from None
     for channel in channels:
         if not 0 <= channel < CHANNELS:
             raise Incomplete("channel %d is outside 0 to %d" % (channel, CHANNELS - 1))
@@ -434,7 +437,7 @@ def main(arguments=None):
             options.handler(board, options)
             if board.resent or board.refused:
                 progress("%d commands resent, %d refusals answered", board.resent, board.refused)
-    except (BoardError, Incomplete, KeyError, OSError) as error:
+    except (BoardError, Incomplete, KeyError, OSError, ValueError) as error:
         log.error("%s: %s", options.command, error.args[0] if isinstance(error, KeyError) else error)
         return 1
     return 0

@@ -46,8 +46,11 @@ class Request:
     attempts: int = 0
 
     def describe(self):
-        return "%s of %d at %s" % (OPCODE_NAMES.get(self.opcode, "opcode %d" % self.opcode), self.count,
-                                   describe(self.address))
+        if self.opcode == OP_COMMIT:
+            return "commit of bank %d" % (self.address & 1)
+        if self.opcode == OP_SUBSCRIBE:
+            return "subscribe"
+        return "%s of %d at %s" % (OPCODE_NAMES[self.opcode], self.count, describe(self.address))
 
 
 class Board:
@@ -271,9 +274,7 @@ class Board:
             raise
 
     def subscribe(self):
-        reply = self._command(OP_SUBSCRIBE, 0, 1)
-        if reply.status != STATUS_DONE:
-            raise CommandFailed("subscribe: %s" % status_name(reply.status), reply)
+        self._done(self._command(OP_SUBSCRIBE, 0, 1), "subscribe")
 
     def commit(self, bank):
         started = time.monotonic()
@@ -313,9 +314,10 @@ class Board:
                 self.resent += 1
                 self._send(request, new_sequence=False)
                 continue
-            # send a refused write again
             if reply.status == STATUS_DONE:
                 return
+
+            # send a refused write again
             now = time.monotonic()
             refused_since = refused_since if refused_since is not None else now
             if reply.status != STATUS_REFUSED or now - refused_since >= self.refusal_time:
