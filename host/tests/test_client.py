@@ -231,12 +231,22 @@ def epoch():
     return Record(0, 0, 0, protocol.EPOCH, 0, 0, 0, 0, 0, 0, 0, 0)
 
 
-def run_cli(arguments):
+def run_cli(arguments, seconds=15):
     out, err = io.StringIO(), io.StringIO()
-    with contextlib.redirect_stdout(out), contextlib.redirect_stderr(err):
-        code = cli.main(arguments)
+    result = []
+
+    # run in a thread so that a command that never ends fails the test
+    def run():
+        with contextlib.redirect_stdout(out), contextlib.redirect_stderr(err):
+            result.append(cli.main(arguments))
+
+    worker = threading.Thread(target=run, daemon=True)
+    worker.start()
+    worker.join(seconds)
     sys.stderr.write(err.getvalue())
-    return code, out.getvalue()
+    if not result:
+        raise AssertionError("%s did not end within %d s" % (" ".join(arguments[8:]), seconds))
+    return result[0], out.getvalue()
 
 
 class ClientTest(unittest.TestCase):
@@ -390,7 +400,7 @@ class ClientTest(unittest.TestCase):
     def test_subscribe_writes_gaps_and_epochs(self):
         out = self.path("records.txt")
         worker = threading.Thread(target=lambda: setattr(self, "result", run_cli(
-            self.fake.arguments("subscribe", "--out", out, "--records", "6", "--seconds", "5"))))
+            self.fake.arguments("subscribe", "--out", out, "--records", "6", "--seconds", "5"))), daemon=True)
         worker.start()
         while self.fake.subscriber is None:
             time.sleep(0.01)
