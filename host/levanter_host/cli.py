@@ -171,27 +171,28 @@ def read_case(path, bank):
                 continue
 
             # take host settings before the first row
-            if rows_started:
-                pass
-            elif keyword in ("event_threshold", "read_timeout"):
-                host_settings.append((register_address(keyword.upper()), values[:1]))
-            elif keyword == "settings":
-                channel_settings.append((channel_address("OPEN_LEVEL", values[0]), values[1:4]))
-            elif keyword == "control":
-                controls.append(tuple(values[:3]))
+            if not rows_started:
+                if keyword in ("event_threshold", "read_timeout"):
+                    host_settings.append((register_address(keyword.upper()), values[:1]))
+                elif keyword == "settings":
+                    channel_settings.append((channel_address("OPEN_LEVEL", values[0]), values[1:4]))
+                elif keyword == "control":
+                    controls.append(tuple(values[:3]))
 
             # take the bank's tables up to its first commit
             if bank_committed or not values or values[0] != bank:
                 continue
+            where = "%s line %d" % (path, number)
             if keyword == "commit":
                 bank_committed = True
             elif keyword == "levels":
-                if len(values) != 2 + LEVELS_PER_TARGET:
-                    raise Incomplete("%s line %d: %d levels for target %d" % (path, number, len(values) - 2,
-                                                                              values[1]))
+                if len(values) != 2 + LEVELS_PER_TARGET or not 0 <= values[1] < TARGETS:
+                    raise Incomplete("%s: %d levels for target %d" % (where, len(values) - 2, values[1]))
                 levels[values[1]] = values[2:]
             elif keyword == "thresholds":
                 first, last, passed, bound = values[1:5]
+                if not 1 <= first <= last <= THRESHOLDS_PER_BANK:
+                    raise Incomplete("%s: thresholds %d to %d" % (where, first, last))
                 for n in range(first, last + 1):
                     thresholds[n - 1] = passed | bound << 16
             elif keyword == "mask":
@@ -227,9 +228,9 @@ def command_load(board, options):
 
     progress("writing %d host and %d channel settings", len(host_settings), len(channel_settings))
     report_failed(board.write_blocks(host_settings + channel_settings))
-    if controls:
-        progress("the case enables %s", " ".join("%d:%s" % (channel, ACTIONS[action])
-                                                 for channel, enable, action in controls if enable))
+    enabled = ["%d:%s" % (channel, ACTIONS[action & 1]) for channel, enable, action in controls if enable]
+    if enabled:
+        progress("the case enables %s", " ".join(enabled))
 
 
 def command_commit(board, options):
