@@ -327,17 +327,21 @@ class Board:
             refusals += 1
             self._send(request)
 
+    # Only an accepted arm moves the generation, sets a new channel or raises
+    # the armed or clear bits of a trace that was not armed. The last two
+    # also show an arm on a design whose generation reads 0.
     def arm_trace(self, channel):
-        control = BY_NAME["TRACE_CONTROL"]
-        channel_field, generation_field = control.fields[0], control.fields[4]
-        before = generation_field.extract(self.read(TRACE_CONTROL)[0])
+        fields = dict(BY_NAME["TRACE_CONTROL"].decode(self.read(TRACE_CONTROL)[0]))
 
         def took_effect():
-            value = self.read(TRACE_CONTROL)[0]
-            return generation_field.extract(value) != before and channel_field.extract(value) == channel
+            now = dict(BY_NAME["TRACE_CONTROL"].decode(self.read(TRACE_CONTROL)[0]))
+            if now["CHANNEL"] != channel:
+                return False
+            armed = not fields["ARMED"] and (now["ARMED"] or now["CLEARING"])
+            return now["GENERATION"] != fields["GENERATION"] or fields["CHANNEL"] != channel or armed
 
         self._checked_write(TRACE_CONTROL, TRACE_ARM | channel, took_effect)
-        return (before + 1) & 0xFF
+        return (fields["GENERATION"] + 1) & 0xFF
 
     def enable(self, channel, action):
         if isinstance(action, str):

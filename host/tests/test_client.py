@@ -50,6 +50,7 @@ class FakeBoard:
         self.trace = {"channel": 0, "armed": 0, "done": 0, "clearing": 0, "generation": 0}
         self.trace_entries = {}
         self.clearing_reads = 0
+        self.generation_shown = True
 
         # faults
         self.refuse = {}
@@ -169,8 +170,9 @@ class FakeBoard:
                 self.clearing_reads -= 1
                 if not self.clearing_reads:
                     trace.update(clearing=0, armed=0, done=1)
+            generation = trace["generation"] if self.generation_shown else 0
             return STATUS_DONE, (trace["channel"] | trace["armed"] << 16 | trace["done"] << 17
-                                 | trace["clearing"] << 18 | trace["generation"] << 24)
+                                 | trace["clearing"] << 18 | generation << 24)
         if entry.name in ("TRACE_LOW", "TRACE_HIGH"):
             if self.trace["clearing"] or self.take_fault(self.refuse, address):
                 return STATUS_REFUSED, 0
@@ -319,6 +321,18 @@ class ClientTest(unittest.TestCase):
         self.assertEqual(len(self.fake.writes_to(TRACE_CONTROL)), 1)
         self.assertEqual(self.fake.trace["generation"], 1)
         self.assertEqual(self.fake.trace["channel"], 700)
+
+    def test_arm_checked_without_generation(self):
+        self.fake.generation_shown = False
+        self.fake.trace.update(channel=700, done=1)
+        self.fake.drop_reply["arm"] = 1
+        self.board.arm_trace(700)
+        self.assertEqual(len(self.fake.writes_to(TRACE_CONTROL)), 1)
+        self.fake.drop_command["arm"] = 1
+        self.fake.trace.update(armed=0, clearing=0, done=1)
+        self.board.arm_trace(700)
+        self.assertEqual(len(self.fake.writes_to(TRACE_CONTROL)), 2)
+        self.assertEqual(self.board.resent, 1)
 
     def test_arm_lost_on_the_way_is_resent(self):
         self.fake.drop_command["arm"] = 1
