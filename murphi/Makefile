@@ -10,7 +10,8 @@ TWO_CHANNELS = s/CHANNELS: 1;/CHANNELS: 2;/; s/READS: 2;/READS: 1;/; s/TARGETS: 
 IDLE_LANE = s/TARGETS: 2;/TARGETS: 1;/; s/READS: 2;/READS: 1;/; s/READY_DEPTH: 2;/READY_DEPTH: 3;/; s/RESETS: 1;/RESETS: 0;/; s/EVERY_READ_DECIDED: false;/EVERY_READ_DECIDED: true;/
 COMMIT_ONLY = s/DISABLES: 1;/DISABLES: 0;/
 DISABLE_ONLY = s/COMMITS: 1;/COMMITS: 0;/
-MEMORY_RESET = s/MEMORY_RESETS: 0;/MEMORY_RESETS: 1;/; s/COMMITS: 1;/COMMITS: 0;/
+MEMORY_RESET = s/MEMORY_RESETS: 0;/MEMORY_RESETS: 1;/; s/COMMITS: 1;/COMMITS: 0;/; s/LATE_REQUESTS: 1;/LATE_REQUESTS: 0;/
+LATE_MEMORY_RESET = s/MEMORY_RESETS: 0;/MEMORY_RESETS: 1;/; s/COMMITS: 1;/COMMITS: 0;/; s/DISABLES: 1;/DISABLES: 0;/
 LINK_LOSS = s/LINK_LOSSES: 0;/LINK_LOSSES: 1;/; s/COMMITS: 1;/COMMITS: 0;/; s/DISABLES: 1;/DISABLES: 0;/
 NO_EVENTS = s/COMMITS: 1;/COMMITS: 0;/; s/DISABLES: 1;/DISABLES: 0;/
 
@@ -26,6 +27,7 @@ check:
 	$(RUN) read_table.m read_table pass '$(COMMIT_ONLY)'
 	$(RUN) read_table.m read_table_disable pass '$(DISABLE_ONLY)'
 	$(RUN) read_table.m read_table_memory_reset pass '$(MEMORY_RESET)'
+	$(RUN) read_table.m read_table_late_memory_reset pass '$(LATE_MEMORY_RESET)'
 	$(RUN) read_table.m read_table_link_loss pass '$(LINK_LOSS)'
 
 # drop one rule at a time, every run must find an error
@@ -48,6 +50,7 @@ broken:
 	$(BROKEN) read_table.m release_at_decision fail 's/RELEASE_AT_FREE: true/RELEASE_AT_FREE: false/'
 	$(BROKEN) read_table.m bind_at_read fail 's/BIND_AT_WRITE: true/BIND_AT_WRITE: false/'
 	$(BROKEN) read_table.m events_before_start fail 's/START_BEFORE_EVENTS: true/START_BEFORE_EVENTS: false/'
+	$(BROKEN) read_table.m age_before_lookup fail 's/AGE_AFTER_LOOKUP: true/AGE_AFTER_LOOKUP: false/'
 
 clean:
 	rm -rf $(BUILD)

@@ -13,6 +13,7 @@ const
   DISABLES: 1;
   LINK_LOSSES: 0;
   MEMORY_RESETS: 0;
+  LATE_REQUESTS: 1;
 
   -- rules under check, each one turned off alone to show what it prevents
   FORWARD: true;
@@ -24,6 +25,7 @@ const
   RELEASE_AT_FREE: true;
   BIND_AT_WRITE: true;
   START_BEFORE_EVENTS: true;
+  AGE_AFTER_LOOKUP: true;
 
 type
   entry_t: 0..ENTRIES-1;
@@ -76,6 +78,7 @@ type
     horizon: chunk_count_t;
     target: target_t;
     finished: boolean;
+    late: boolean;
     sweep: sweep_kind_t;
     bank: bank_t;
     entry: entry_t;
@@ -140,6 +143,7 @@ var
   disables: 0..DISABLES;
   link_losses: 0..LINK_LOSSES;
   memory_resets: 0..MEMORY_RESETS;
+  late_requests: 0..LATE_REQUESTS;
 
   -- ghosts
   records: array[read_t] of 0..1;
@@ -395,8 +399,17 @@ begin
     end;
 
   case REQUEST:
-    -- a chunk taken while the swap engine is in reset is dropped
-    if in_work(x.state) & !swap_reset then
+    if !AGE_AFTER_LOOKUP & op.late then
+      x.queued := x.queued - 1;
+      if in_work(x.state) then aborted(x); else add_record(x.read); end;
+
+    -- a late chunk is not served and aborts a read that would get go
+    elsif in_work(x.state) & !swap_reset & op.late & any_live(x) then
+      x.queued := x.queued - 1;
+      aborted(x);
+
+    -- answered go
+    elsif in_work(x.state) & !swap_reset then
       assert x.done = op.chunk "chunk served out of order";
       assert !issue_valid "chunk taken while jobs of another wait";
       x.busy := true;
@@ -413,6 +426,8 @@ begin
         issue_valid := true;
         issue_read := op.read;
       end;
+
+    -- dropped, as is every chunk taken while the swap engine is in reset
     else
       x.queued := x.queued - 1;
     end;
@@ -477,7 +492,7 @@ begin
   end;
 end;
 
-function take(s: source_t): op_r;
+function take(s: source_t; late: boolean): op_r;
 var op: op_r;
 begin
   switch s
@@ -503,6 +518,7 @@ begin
   case SCHEDULER:
     op := ready[0];
     op.kind := REQUEST;
+    op.late := late;
     for i: ready_index_t do
       if i + 1 < ready_count then ready[i] := ready[i + 1]; end;
     end;
@@ -550,7 +566,7 @@ begin
 end;
 
 -- one clock edge of the table pipeline
-procedure advance(s: source_t; grant: boolean);
+procedure advance(s: source_t; grant: boolean; late: boolean);
 var before: row_t; channel_before: channel_r; view: channel_r; stall: boolean;
     op: op_r; entry: entry_t; has_entry: boolean; snapshot: row_t; now: channel_r; valid: boolean;
 begin
@@ -637,7 +653,7 @@ begin
 
   if grant then
     c_valid := true;
-    c_op := take(s);
+    c_op := take(s, late);
   end;
 
   for e: entry_t do wrote_entry[e] := false; end;
@@ -774,6 +790,7 @@ begin
   disables := 0;
   link_losses := 0;
   memory_resets := 0;
+  late_requests := 0;
   for r: read_t do
     records[r] := 0;
     closed[r] := false;
@@ -790,9 +807,23 @@ ruleset s: source_t do
   begin
     events_before := events();
     work_before := work();
-    advance(s, true);
+    advance(s, true, false);
     made_progress(events_before, work_before);
   end;
+end;
+
+-- The scheduler finds its chunk older than the dispatch limit. The limit is
+-- left out, so any chunk request can be the late one.
+rule "cycle with late chunk request"
+  late_requests < LATE_REQUESTS & grantable(SCHEDULER) & pipe_free()
+==>
+var events_before: events_t; work_before: work_t;
+begin
+  events_before := events();
+  work_before := work();
+  late_requests := late_requests + 1;
+  advance(SCHEDULER, true, true);
+  made_progress(events_before, work_before);
 end;
 
 -- A waiting request other than the scheduler's is granted as soon as C can
@@ -806,7 +837,7 @@ var events_before: events_t; work_before: work_t;
 begin
   events_before := events();
   work_before := work();
-  advance(SEGMENTER, false);
+  advance(SEGMENTER, false, false);
   made_progress(events_before, work_before);
 end;
 
