@@ -919,13 +919,15 @@ ahead of every other request and a disable ahead of the rest, one request
 per entry, as in the design. Among the other requests the grant is free,
 except that lane 0 goes before lane 1. A cycle passes without a grant only
 while C is stalled or no request but the scheduler's is waiting. The model
-checks that every read that started gets exactly one record, that no eject
-is sent after the read's end has been written into the table, that no entry
-is freed while a chunk or outcome of its read is outstanding, that no start
-is written over a held entry and no end is applied to another read, that no
-bank is writable while an entry is bound to it or a start is about to bind
-to it, and that the bank bound counts and the channel's held entries match
-the entries.
+keeps no chunk ages. Any chunk request can carry the late flag instead,
+once in a run, and stage E tests it in the order of section Pipeline. The
+model checks that every read that started gets exactly one record, that no
+eject is sent after the read's end has been written into the table, that no
+entry is freed while a chunk or outcome of its read is outstanding, that no
+start is written over a held entry and no end is applied to another read,
+that no bank is writable while an entry is bound to it or a start is about
+to bind to it, and that the bank bound counts and the channel's held
+entries match the entries.
 
 Both models check that no state is stuck, and that every rule either
 counts one of its bounded events (in the table model read start, commit,
@@ -939,8 +941,10 @@ table model, and 133 of 173 s for the state swap model once it had event
 writes and chunk reads.
 
 The times are for Rumur with its C compiled by gcc 12 at ``-O2 -mcx16``, on
-3 threads of the shared 15-core machine at a load of 30 to 40, from
-``make -C murphi THREADS=3`` at e0c31a3. Every run ended with no error.
+3 threads of the shared 15-core machine at a load of 9 to 14, from
+``make model THREADS=3`` at 32e8d86. Every run ended with no error. At a
+load of 30 to 40 the same runs took about twice as long, and the longest,
+``read_table_memory_reset``, took 279 s (e0c31a3).
 
 .. list-table::
    :header-rows: 1
@@ -952,31 +956,35 @@ The times are for Rumur with its C compiled by gcc 12 at ``-O2 -mcx16``, on
    * - ``state_swap``
      - 1 channel, 2 reads, 3 full chunks per read, 2 targets
      - 6,489,298
-     - 168 s
+     - 78 s
    * - ``state_swap_two_channels``
      - 2 channels, 1 read each, 3 full chunks per read, 1 target
      - 3,894,649
-     - 106 s
+     - 53 s
    * - ``state_swap_idle_lane``
      - 1 channel, 1 read, 3 full chunks, 1 target, no memory reset
      - 1,534
      - 0 s
    * - ``read_table``
-     - 1 channel, 3 reads, 2 full chunks per read, a commit
-     - 6,525,944
-     - 148 s
+     - 1 channel, 3 reads, 2 full chunks per read, a commit, a late request
+     - 10,394,250
+     - 119 s
    * - ``read_table_disable``
      - as ``read_table``, with a disable in place of the commit
-     - 5,688,146
-     - 130 s
+     - 9,215,416
+     - 100 s
    * - ``read_table_memory_reset``
-     - as ``read_table``, with a disable and a memory reset
+     - as ``read_table_disable``, with a memory reset and no late request
      - 11,741,258
-     - 279 s
+     - 130 s
+   * - ``read_table_late_memory_reset``
+     - as ``read_table``, with a memory reset in place of the commit
+     - 5,499,110
+     - 66 s
    * - ``read_table_link_loss``
-     - as ``read_table``, with a link loss only
-     - 5,688,146
-     - 121 s
+     - as ``read_table``, with a link loss in place of the commit
+     - 9,215,416
+     - 94 s
 
 Every run has 2 lanes, 2 entries per channel and a ready-chunk FIFO of 2
 (3 in the idle-lane run), and the last full chunk of a read is its limit.
@@ -994,7 +1002,11 @@ share a run. No table run therefore has a commit together with a
 disable, a memory reset or a link loss, or a disable together with a link
 loss. The table model also leaves out idle cycles while a request other
 than the scheduler's waits (record FIFO back-pressure), since its source
-can as well raise the request in a later cycle.
+can as well raise the request in a later cycle. A late request raised the
+run with a disable and a memory reset from 11.7 to 19.1 million states and
+238 s at 32e8d86 (run record *Murphi model runs*), so that run has none,
+and ``read_table_late_memory_reset`` pairs the late request with the memory
+reset alone.
 
 Each rule that a model needs was dropped once, and the model then found a
 counterexample, which is kept as a test case in ``tests/cases/protocol``.
@@ -1044,6 +1056,9 @@ counterexample, which is kept as a test case in ``tests/cases/protocol``.
    * - a start is written before the read's first event is queued
      - Per-read table
      - ``table_chunk_before_start``
+   * - a late chunk aborts its read only after the read is looked up
+     - Per-read table
+     - ``table_late_after_disable``
    * - nothing is granted between the beats of a state store
      - Scheduling and state swap
      - none yet (variant ``event_write_inside_store``)
@@ -1065,16 +1080,22 @@ that abort. A read overrun for lack of an entry gets its record at its start.
 A chunk of a read that is no longer open or ended takes no jobs, and jobs
 issued before the abort run and are counted down. In the state swap model a
 pass and a stop are one outcome that stores nothing, and a paused job always
-stores.
+stores. A late abort with no chunk queued and no job in flight frees its
+entry at once, while the channel word still names that entry as open. The
+read's end clears the open entry, and the next read cannot start before
+that end.
 
-The design differs from the models in three points, which no model checks.
+The design differs from the models in four points, which no model checks.
 The models clear the lanes at a memory reset, whereas the design leaves
 them running and has the scheduler discard the dropped jobs' outcomes and
 stores and give owed state beats as a filler. The table model's end notice
 carries the read's event count, whereas the design counts chunks in the
 table as their last events pass. The models hold one chunk in the
 scheduler, whereas the design holds up to four and still issues jobs one
-chunk at a time, oldest first.
+chunk at a time, oldest first. The table model keeps the ready chunks and
+the chunk counts through a memory reset and counts down every chunk request
+taken while the swap engine is in reset. The design empties the ready-chunk
+FIFO and clears the counts instead, and writes nothing for such a request.
 
 The models leave out band content, costs, candidates and the decision kind
 (a decision is only the moment the entry leaves ``open`` or ``ended``), the
@@ -1087,7 +1108,10 @@ model has one channel, so the sweep across channels is not checked, and it
 leaves the slot rule to the state swap model. No run has a commit with a
 memory reset or a link loss, or a disable with a link loss, and no run has
 more than one memory reset or more than two full chunks per read in the
-table model.
+table model. No table run has more than one late request. Since the table
+model frees no entry while a chunk of its read is queued, a late request
+always finds its own read, and the read-number test of stage E is not
+checked.
 
 Sizes and margins
 -----------------

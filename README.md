@@ -85,7 +85,7 @@ Each figure names the commit and command of the run that made it.
 |---|---|---|
 | Specification, interface, review table | written at W = 70, with the 64-cell figures where a user of the parameter needs them; the review table names R1 to R22 and the test or run of each | `doc/` |
 | Bit-exact model and self-check | 13 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70; the broken-tie build fails as it must | `make -C model check`, in the CI run of e3e3a92 |
-| Murphi models | state swap on the two-class port 6,489,298 states, two channels 3,894,649, idle lane 1,534; per-read table 6,525,944 (commit), 5,688,146 (disable) and 11,741,258 (disable and memory reset) states, no error; every broken variant caught | `make model` at e0c31a3, `runs/murphi.md` |
+| Murphi models | state swap on the two-class port 6,489,298 states, two channels 3,894,649, idle lane 1,534; per-read table with a late chunk request 10,394,250 (commit), 9,215,416 (disable), 5,499,110 (memory reset) and 9,215,416 (link loss) states, and 11,741,258 with a disable and a memory reset and no late request, no error, every run within 130 s on 3 threads; every broken variant caught, among them the late abort tested before the read lookup | `make model THREADS=3` at 32e8d86, `runs/murphi.md` |
 | Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls; worst job switch 6 cycles, limit 10 | `tests/tb_lane/run.sh`, in the CI run of e3e3a92 |
 | Lane out of context, 67 MHz target | W = 70: 16,960 logic cells, 81.66, 78.76, 81.94, 80.09 MHz on seeds 1 to 4; W = 64: 15,682 logic cells, 77.30, 81.67, 81.12, 76.02 MHz | `make -C syn/lane WIDTH=70` at e3e3a92, `make -C syn/lane WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/lane-ooc.md` |
 | Other units out of context | every read_filter unit meets 67 MHz on seeds 1 and 2 (slowest the event segmenter, 75.0 MHz, and the per-read table, 79.7 MHz); the memory clock 201.78 to 205.80 MHz against 178; the host port `clk_eth_tx` 188.96 to 202.27 MHz and `rgmii_rxc` 179.34 to 188.64 MHz against 167 | `make -C syn/units`, `memory.mk` and `eth.mk` at 39a0b14, `runs/unit-timing.md`, `runs/memory-ooc.md`, `runs/host-port-ooc.md` |

@@ -374,3 +374,115 @@ and covers only the events of its own chunk, one event write stands for a
 chunk, the scheduler holds one chunk, and the port's tag list holds two
 reads. The four new counterexamples are not yet written up as test cases in
 `tests/cases/protocol`.
+
+## Late chunk requests
+
+The per-read table model was given the late rule of release 2.1
+(specification, sections Per-read table and Pipeline). A chunk request can
+carry the late flag. The model keeps no ages, so the flag is chosen when the
+request is granted, and any request can be the late one, once in a run
+(`LATE_REQUESTS: 1`). Stage E drops a request with no record, and counts it
+down, when the swap engine is in reset or the entry is already decided or
+aborted. Otherwise a late request is not served. It aborts its read and
+counts its chunk down, and an on-time request is answered go. The switch
+`AGE_AFTER_LOOKUP` off tests the age ahead of the lookup, which is the
+fault of finding R23 of the design review.
+
+With the late request, the run with a disable and a memory reset grew from
+11,741,258 to 19,121,022 states and took 237.7 s on 3 threads at a machine
+load of 14 to 16, too close to the limit. That run therefore keeps no late
+request, and the new run `read_table_late_memory_reset` pairs the late
+request with a memory reset alone. Every other table run has one late
+request. The figure is from this run at 32e8d86:
+
+```
+BUILD=<build folder> THREADS=3 TIMEOUT=900 ./run_model.sh read_table.m read_table_memory_reset_with_late pass 's/MEMORY_RESETS: 0;/MEMORY_RESETS: 1;/; s/COMMITS: 1;/COMMITS: 0;/'
+read_table_memory_reset_with_late: pass, 19121022 states, 60193168 rules fired in 238s. (237.7 s wall)
+```
+
+Each run of `make model` at 32e8d86, on 3 threads for the model runs and 1
+for the broken variants, at a machine load of 9 to 14 (its own 3 threads
+included):
+
+```
+make model THREADS=3 BUILD=<build folder>
+```
+
+| Run | Events | States | Rules fired | Time | Before (e0c31a3, load 30 to 40) |
+|---|---|---|---|---|---|
+| `state_swap` (model unchanged) | 1 memory reset | 6,489,298 | 27,255,172 | 78.1 s | 167.6 s |
+| `state_swap_two_channels` (model unchanged) | 1 memory reset | 3,894,649 | 17,638,430 | 52.7 s | 106.0 s |
+| `state_swap_idle_lane` (model unchanged) | none | 1,534 | 3,709 | 0.0 s | 0.0 s |
+| `read_table` | commit, late request | 10,394,250 | 30,969,435 | 118.9 s | 6,525,944 states, 148.1 s |
+| `read_table_disable` | disable, late request | 9,215,416 | 24,942,852 | 99.7 s | 5,688,146 states, 130.0 s |
+| `read_table_memory_reset` | disable, memory reset | 11,741,258 | 37,314,458 | 129.6 s | 11,741,258 states, 278.6 s |
+| `read_table_late_memory_reset` | memory reset, late request | 5,499,110 | 17,353,800 | 65.8 s | (new run) |
+| `read_table_link_loss` | link loss, late request | 9,215,416 | 24,942,852 | 94.4 s | 5,688,146 states (dfe7c3d) |
+
+Every run ended with `No error found`, all 19 broken variants were caught,
+and the whole target took 20 min 50 s of wall time. The longest run is
+still `read_table_memory_reset`, which is unchanged and took 278.6 s at a
+load of 30 to 40 at e0c31a3. The late runs have not been timed at such a
+load. The disable and the link loss runs again have the same state count.
+
+The broken variants of the table model, from the same run. The state swap
+variants gave the counts of e0c31a3. Six table variants now search more
+states before their error, because the late request adds branches at each
+chunk request:
+
+| Variant | States | Before (e0c31a3) | Error |
+|---|---|---|---|
+| `no_forward` | 140 | 140 | invariant "bound counts match the table" failed |
+| `no_bypass` | 88 | 88 | invariant "bound counts match the table" failed |
+| `stall_e_only` | 123,206 | 103,363 | deadlock |
+| `table_no_decide_at_end` | 1,000,045 | 735,742 | deadlock |
+| `no_chunk_after_end` | 478,344 | 427,954 | deadlock |
+| `no_count_dropped` | 2,631,605 | 2,107,516 | deadlock |
+| `release_at_decision` | 790 | 728 | invariant "no bank writable while a read bound to it has work" failed |
+| `bind_at_read` | 10 | 10 | invariant "no bank writable while a read bound to it has work" failed |
+| `events_before_start` | 9,666 | 7,660 | chunk served out of order |
+| `age_before_lookup` | 1,742 | (new variant) | second decision record for one read |
+
+```
+age_before_lookup: caught as expected, 1742 states, 2842 rules fired in 0s. (0.0 s wall)
+    Assertion failed: .../age_before_lookup.m:175.3-64: second decision record for one read
+```
+
+In `age_before_lookup` read 0 started, its chunk 0 passed E and was
+queued, and the host disabled the channel. The scheduler's request for
+chunk 0 was granted late two cycles behind the disable of entry 0, so the
+disable aborted the read in E and the request, which then tested its age
+first, aborted it again. The test case is `table_late_after_disable` in
+`tests/cases/protocol`.
+
+## Checks of the late path
+
+The late path adds no property of its own. It is checked by the existing
+ones (one record per read, entries freed, no stuck state, progress). The
+following runs of `run_model.sh` at 32e8d86 on an edited copy of the
+model, one thread each and each expected to pass, show that every branch of
+the path is reached and that the checks see a fault in it. All ran with the
+disable unless the table says otherwise.
+
+| Edit | Result |
+|---|---|
+| the late abort does not count its chunk down | deadlock |
+| an error in the late abort | `late abort reached` |
+| the late abort asserts that the read is `open` | `late abort of an ended read` |
+| the dropped branch asserts that the request is not late | `late request dropped` |
+| the same with a memory reset and no disable, asserting that the swap engine is not in reset | `late request dropped in a memory reset` |
+| the same as the fourth row with a link loss and no disable | `late request dropped` |
+
+So a late request reaches E for an `open` and an `ended` read, for a read
+that already has its record, and during a memory reset, and a late abort
+that leaves its chunk counted is caught as a deadlock.
+
+## Not checked
+
+Chunk ages and `DISPATCH_LIMIT` are not in the model, at most one request
+per run is late, and the run with a disable and a memory reset has none. A
+late request whose entry holds another read cannot occur in the model,
+because no entry is freed while a chunk of its read is queued, so the
+read-number test of stage E is not checked. The counterexample
+`table_late_after_disable` is written up as a test case but has not been
+run in the top-level testbench.
