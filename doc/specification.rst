@@ -1002,11 +1002,11 @@ share a run. No table run therefore has a commit together with a
 disable, a memory reset or a link loss, or a disable together with a link
 loss. The table model also leaves out idle cycles while a request other
 than the scheduler's waits (record FIFO back-pressure), since its source
-can as well raise the request in a later cycle. A late request raised the
-run with a disable and a memory reset from 11.7 to 19.1 million states and
-238 s at 32e8d86 (run record *Murphi model runs*), so that run has none,
-and ``read_table_late_memory_reset`` pairs the late request with the memory
-reset alone.
+can as well raise the request in a later cycle. With a late request, the
+run with a disable and a memory reset passed with 19.1 million states in
+238 s at 32e8d86 (run record *Murphi model runs*), too close to the limit,
+so in ``make model`` that run has none, and ``read_table_late_memory_reset``
+pairs the late request with the memory reset alone.
 
 Each rule that a model needs was dropped once, and the model then found a
 counterexample, which is kept as a test case in ``tests/cases/protocol``.

@@ -479,10 +479,11 @@ that leaves its chunk counted is caught as a deadlock.
 
 ## Not checked
 
-Chunk ages and `DISPATCH_LIMIT` are not in the model, at most one request
-per run is late, and the run with a disable and a memory reset has none. A
-late request whose entry holds another read cannot occur in the model,
-because no entry is freed while a chunk of its read is queued, so the
-read-number test of stage E is not checked. The counterexample
+Chunk ages and `DISPATCH_LIMIT` are not in the model, and at most one
+request per run is late. A late request together with a disable and a
+memory reset passed once, in the run above, but is not part of
+`make model`. A late request whose entry holds another read cannot occur
+in the model, because no entry is freed while a chunk of its read is
+queued, so the read-number test of stage E is not checked. The counterexample
 `table_late_after_disable` is written up as a test case but has not been
 run in the top-level testbench.
