@@ -3,7 +3,7 @@
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test lint model-check lane-test host-test top-test synth-pack mutants model full-load pnr pnr-seeds release clean
+.PHONY: test lint host-program-test model-check lane-test host-test top-test synth-pack mutants model full-load pnr pnr-seeds release clean
 .PHONY: asic-build four-state netlist-smoke coverage block-ram
 
 # everything that CI runs, in parallel groups
@@ -12,6 +12,10 @@ test:
 
 lint:
 	scripts/lint.sh
+
+host-program-test:
+	python3 -m unittest discover -s host/tests -v; tests=$$?; \
+	python3 host/tests/plant_faults.py && exit $$tests
 
 model-check:
 	$(MAKE) -C model check

@@ -26,6 +26,7 @@ step() {
 # timing run on that build.
 (
   step lint scripts/lint.sh
+  step host-program make host-program-test
   step model-check make -C model check
   step lane-test tests/tb_lane/run.sh
   step host-test tests/tb_host/run.sh
@@ -38,7 +39,7 @@ wait
 
 passed=0
 failed=0
-for name in lint model-check lane-test host-test record-checks top-test synth-pack mutants; do
+for name in lint host-program model-check lane-test host-test record-checks top-test synth-pack mutants; do
   status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
   echo "tests: ---- $name: $status, last lines of $logs/$name.log"
   tail -n 12 "$logs/$name.log" 2>/dev/null | sed 's/^/  /'

@@ -356,7 +356,7 @@ class DecisionDecoding(unittest.TestCase):
 
 # Entry fields one at a time, as TRACE_LOW, TRACE_HIGH and the fields they give
 TRACE_FIELDS = (
-    ('a 511', 0x000001FF, 0x0, dict(a=511)),
+    ('a 1023', 0x000003FF, 0x0, dict(a=1023)),
     ('a 1', 0x00000001, 0x0, dict(a=1)),
     ('b 1', 0x00000400, 0x0, dict(b=1)),
     ('b -1', 0x000FFC00, 0x0, dict(b=-1)),

@@ -41,7 +41,8 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, record checks with planted faults, seven top-level scenarios at W = 70, synthesis and packing, and three planted faults in copies of the design |
+| `make test` | the CI set: lint, the host program's encoding tests with planted faults, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, record checks with planted faults, seven top-level scenarios at W = 70, synthesis and packing, and three planted faults in copies of the design |
+| `make host-program-test` | the host program's unit tests, then 50 one-line faults planted in copies of its encoding and register map, each of which a test must catch |
 | `make model` | both Murphi models (needs Debian's `rumur`), outside CI |
 | `make full-load` | full-load, overload, flood and relock runs of the whole design in Verilator, outside CI (`BAND_WIDTH=64` for the 64-cell band) |
 | `make asic-build`, `make four-state`, `make netlist-smoke`, `make coverage`, `make block-ram` | the release verification runs, outside CI |
