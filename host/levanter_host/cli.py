@@ -14,6 +14,7 @@ from .registers import (BY_NAME, CHANNELS, COUNTERS, LEVELS_PER_TARGET, TARGETS,
 
 TRACE_PART = 2048
 ACTIONS = ("keep", "eject")
+CASE_KEYWORDS = ("event_threshold", "read_timeout", "settings", "control", "levels", "thresholds", "mask", "commit")
 
 
 class Incomplete(Exception):
@@ -46,7 +47,10 @@ def parse_channels(texts):
     channels = []
     for text in texts:
         first, _, last = text.partition("-")
-        channels += range(int(first, 0), int(last or first, 0) + 1)
+        try:
+            channels += range(int(first, 10), int(last or first, 10) + 1)
+        except ValueError:
+            raise Incomplete("channel %r is neither a number nor a range" % text) from None
     for channel in channels:
         if not 0 <= channel < CHANNELS:
             raise Incomplete("channel %d is outside 0 to %d" % (channel, CHANNELS - 1))
@@ -135,6 +139,10 @@ def command_counters(board, options):
 
 # Case file load
 
+def case_number(text):
+    return int(text, 16) if text.lower().startswith("0x") else int(text, 10)
+
+
 def read_case(path, bank):
     levels = [[0] * LEVELS_PER_TARGET for _ in range(TARGETS)]
     thresholds = [0] * THRESHOLDS_PER_BANK
@@ -146,35 +154,42 @@ def read_case(path, bank):
     with open(path) as case:
         for number, line in enumerate(case, 1):
             words = line.split("#", 1)[0].split()
-            if not words:
+            if not words or words[0] in ("row", "drop"):
+                rows_started = rows_started or bool(words)
                 continue
-            keyword, arguments = words[0], words[1:]
+            keyword = words[0]
             try:
-                values = [int(value, 0) for value in arguments] if keyword != "levels" else None
+                if keyword == "levels":
+                    pairs = [pair.split(":") for pair in words[3:]]
+                    values = [case_number(words[1]), case_number(words[2])]
+                    values += [case_number(level) | case_number(weight) << 8 for level, weight in pairs]
+                else:
+                    values = [case_number(word) for word in words[1:]]
             except ValueError:
-                values = None
-            if keyword in ("row", "drop"):
-                rows_started = True
-            elif keyword == "commit" and values == [bank]:
-                bank_committed = True
-
-            # host settings before the first row
-            elif keyword in ("event_threshold", "read_timeout") and not rows_started:
-                host_settings.append((register_address(keyword.upper()), [values[0]]))
-            elif keyword == "settings" and not rows_started:
-                channel_settings.append((channel_address("OPEN_LEVEL", values[0]), values[1:4]))
-            elif keyword == "control" and not rows_started:
-                controls.append((values[0], values[1], values[2]))
-
-            # tables of the bank up to its first commit
-            elif bank_committed or not arguments or arguments[0] != str(bank):
+                if keyword in CASE_KEYWORDS:
+                    raise Incomplete("%s line %d: cannot read %s" % (path, number, line.strip()[:60])) from None
                 continue
+
+            # take host settings before the first row
+            if rows_started:
+                pass
+            elif keyword in ("event_threshold", "read_timeout"):
+                host_settings.append((register_address(keyword.upper()), values[:1]))
+            elif keyword == "settings":
+                channel_settings.append((channel_address("OPEN_LEVEL", values[0]), values[1:4]))
+            elif keyword == "control":
+                controls.append(tuple(values[:3]))
+
+            # take the bank's tables up to its first commit
+            if bank_committed or not values or values[0] != bank:
+                continue
+            if keyword == "commit":
+                bank_committed = True
             elif keyword == "levels":
-                target = int(arguments[1], 0)
-                pairs = [pair.split(":") for pair in arguments[2:]]
-                if len(pairs) != LEVELS_PER_TARGET:
-                    raise Incomplete("%s line %d: %d levels for target %d" % (path, number, len(pairs), target))
-                levels[target] = [int(level, 0) | int(weight, 0) << 8 for level, weight in pairs]
+                if len(values) != 2 + LEVELS_PER_TARGET:
+                    raise Incomplete("%s line %d: %d levels for target %d" % (path, number, len(values) - 2,
+                                                                              values[1]))
+                levels[values[1]] = values[2:]
             elif keyword == "thresholds":
                 first, last, passed, bound = values[1:5]
                 for n in range(first, last + 1):
@@ -203,6 +218,7 @@ def command_load(board, options):
     levels, thresholds, mask, host_settings, channel_settings, controls = read_case(options.case, bank)
     wait_for_bank(board, bank)
 
+    # write the tables, then the settings
     blocks = [(level_address(bank, target, 0), levels[target]) for target in range(TARGETS)]
     blocks.append((threshold_address(bank, 1), thresholds))
     blocks.append((register_address("TARGET_MASK_%d" % bank), [mask]))
@@ -252,7 +268,7 @@ class RecordLog:
         if record.decision == EPOCH:
             self.out.write("epoch %d\n" % number)
             self.epochs += 1
-            self.expected = number + 1
+            self.expected = (number + 1) & 0xFFFFFFFF
             return
         if self.expected is not None and number != self.expected:
             if number < self.expected:
@@ -267,7 +283,7 @@ class RecordLog:
             record.candidate_valid, record.cost, record.event_count, record.bank, record.eject_sent,
             record.timestamp))
         self.records += 1
-        self.expected = number + 1
+        self.expected = (number + 1) & 0xFFFFFFFF
 
     def summary(self):
         return "%d records, %d epoch markers, %d gaps of %d records" % (self.records, self.epochs, self.gaps,
@@ -313,6 +329,8 @@ def trace_state(board):
 
 
 def command_trace_read(board, options):
+
+    # wait for the done flag
     started = time.monotonic()
     while True:
         state = trace_state(board)
@@ -324,18 +342,20 @@ def command_trace_read(board, options):
         time.sleep(min(0.05, max(options.wait / 20, 0.001)))
     progress("trace of channel %d done, generation %d", state["CHANNEL"], state["GENERATION"])
 
+    # read every entry
     entries = []
     for first in range(0, TRACE_ENTRIES, TRACE_PART):
         words = board.read_retrying(trace_address(first), 2 * TRACE_PART)
         entries += [trace_entry_value(words[index], words[index + 1]) for index in range(0, len(words), 2)]
         progress("read trace entries %d to %d", first, first + TRACE_PART - 1)
 
-    # an arm while reading would clear the entries under the reads
+    # check that no arm cleared the entries under the reads
     after = trace_state(board)
     if after["GENERATION"] != state["GENERATION"] or not after["DONE"]:
         raise Incomplete("the trace was armed again while it was read (generation %d, now %d)"
                          % (state["GENERATION"], after["GENERATION"]))
 
+    # keep the nonzero entries
     written = 0
     with open(options.out, "w") as out:
         for address, entry in enumerate(entries):
@@ -417,7 +437,7 @@ def main(arguments=None):
             options.handler(board, options)
             if board.resent or board.refused:
                 progress("%d commands resent, %d refusals answered", board.resent, board.refused)
-    except (BoardError, Incomplete, KeyError, OSError) as error:
+    except (BoardError, Incomplete, KeyError, OSError, ValueError) as error:
         log.error("%s: %s", options.command, error.args[0] if isinstance(error, KeyError) else error)
         return 1
     return 0
