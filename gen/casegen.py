@@ -537,6 +537,50 @@ def preset_flood_full(rng, writer, rows, ramp):
         del stream.samples[rows:]
 
 
+# Host program
+
+HOST_TRACE_START = 12
+HOST_SWITCH_ROW = 300
+
+
+def preset_host_program(rng, writer):
+    pore = PoreModel(rng)
+    targets = make_targets(rng, pore)
+    first = Bank(targets, early_thresholds(pass_slope=10), 0xFFFF)
+    second = Bank(targets[::-1], early_thresholds(first=20, pass_slope=3), 0x0FF0, index=0)
+    common_setup(writer, first)
+
+    # one aligned read and one short read per channel, every event 5 samples long
+    channels = sorted(rng.sample(range(CHANNELS), 5))
+    traced = rng.choice(channels)
+    setups = {}
+    for number in channels:
+        setup, stream = add_channel(writer, rng, number, action=rng.randrange(2))
+        setups[number] = setup
+        stream.open(HOST_TRACE_START if number == traced else rng.randint(3, 20))
+        length = rng.randint(66, 76)
+        if number == traced or rng.random() < 0.6:
+            levels = first.targets[rng.randrange(TARGETS)].levels[:length]
+        else:
+            levels = distinct_levels(rng, length)
+        stream.events(levels, dwell=lambda: 5)
+        stream.open(rng.randint(2, 8))
+        stream.events(distinct_levels(rng, rng.randint(8, 12)), dwell=lambda: 5)
+        stream.open(10)
+
+    # The arm comes one row before the traced read starts. The bank switch
+    # comes while every first read is still open, so bank 1 stays bound and
+    # the mask write after the commit is refused.
+    writer.before_row(HOST_TRACE_START - 1, 'trace %d' % traced)
+    writer.load_bank(0, second, HOST_SWITCH_ROW)
+    writer.before_row(HOST_SWITCH_ROW, 'commit 0')
+    writer.before_row(HOST_SWITCH_ROW, 'mask 1 0x7fff')
+    starts = {number: len(segment(stream.samples[:HOST_SWITCH_ROW], setups[number], EVENT_THRESHOLD, 0))
+              for number, stream in writer.streams.items()}
+    add_expects(writer, setups, lambda number, read: second if read > starts[number] else first, 0)
+    return traced
+
+
 def build(preset, seed, width, command, path, rows=None, events=None):
     rng = random.Random(seed)
     writer = CaseWriter(command)
@@ -766,6 +810,15 @@ def build(preset, seed, width, command, path, rows=None, events=None):
         comment.append('the first read of channel 100 is traced and passes in its first chunk, and channel 1900'
                        ' starts its third read in row %d' % third)
 
+    elif preset == 'host_program':
+        traced = preset_host_program(rng, writer)
+        comment.append('5 channels, each with a read of 66 to 76 events and one of 8 to 12 events, every event'
+                       ' 5 samples long')
+        comment.append('channel %d is armed before row %d and its first read starts in row %d'
+                       % (traced, HOST_TRACE_START - 1, HOST_TRACE_START))
+        comment.append('bank 0 is loaded and committed before row %d, and the mask write of bank 1 that follows is'
+                       ' refused while its first reads are open' % HOST_SWITCH_ROW)
+
     elif preset == 'full_load':
         rows = rows or 3200
         trace = preset_full_load(rng, writer, rows, ramp=500, trace_start=250)
@@ -800,7 +853,7 @@ def build(preset, seed, width, command, path, rows=None, events=None):
 
 
 PRESETS = ('ci', 'mixed', 'flood', 'equal_levels', 'band_end', 'saturation', 'pass_bound', 'timeout',
-           'requeue', 'overrun', 'single_target', 'trace_ready', 'full_load', 'wave', 'flood_full')
+           'requeue', 'overrun', 'single_target', 'trace_ready', 'host_program', 'full_load', 'wave', 'flood_full')
 
 
 def main():

@@ -11,7 +11,6 @@ module rgmii_host (
 
   localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_10;
   localparam logic [31:0] HOST_IP   = 32'hC0A80A01;
-  localparam logic [31:0] DEVICE_IP = 32'hC0A80A02;
   localparam logic [15:0] HOST_PORT = 16'd40000;
   localparam int          MAX_WORDS = 256;
 
@@ -32,6 +31,7 @@ module rgmii_host (
   bit     quiet = 1'b0;
 
   logic [47:0] device_mac = '0;
+  logic [31:0] device_ip = 32'hC0A80A02;
   bit          device_mac_known = 1'b0;
 
   // command buffers shared with the testbench
@@ -150,8 +150,36 @@ module rgmii_host (
     for (int i = 0; i < 6; i++) frame[22 + i] = HOST_MAC[47 - 8*i -: 8];
     put32(frame, 28, HOST_IP);
     for (int i = 0; i < 6; i++) frame[32 + i] = 8'h00;
-    put32(frame, 38, DEVICE_IP);
+    put32(frame, 38, device_ip);
     send_frame(frame, 42);
+  endtask
+
+  // Ethernet, IPv4 and UDP headers of a frame to the device, bytes 0 to 41
+  task automatic put_headers(inout logic [7:0] frame[], input int udp_length, input logic [15:0] source_port,
+                             input logic [15:0] identification, input string flaw = "");
+    for (int i = 0; i < 6; i++) frame[i] = device_mac[47 - 8*i -: 8];
+    if (flaw == "other_station") frame[5] = frame[5] ^ 8'h40;
+    for (int i = 0; i < 6; i++) frame[6 + i] = HOST_MAC[47 - 8*i -: 8];
+    put16(frame, 12, 16'h0800);
+
+    // IPv4 header
+    frame[14] = (flaw == "ip_options") ? 8'h46 : 8'h45;
+    frame[15] = 8'h00;
+    put16(frame, 16, 16'(20 + udp_length));
+    put16(frame, 18, identification);
+    put16(frame, 20, (flaw == "fragment") ? 16'h2000 : 16'h4000);
+    frame[22] = 8'd64;
+    frame[23] = 8'd17;
+    put16(frame, 24, 16'h0000);
+    put32(frame, 26, HOST_IP);
+    put32(frame, 30, device_ip);
+    put16(frame, 24, ip_checksum(frame, 14) ^ ((flaw == "ip_checksum") ? 16'h0001 : 16'h0000));
+
+    // UDP header
+    put16(frame, 34, source_port);
+    put16(frame, 36, 16'd5000);
+    put16(frame, 38, 16'(udp_length));
+    put16(frame, 40, 16'h0000);
   endtask
 
   // A flaw other than "" gives a frame that the port must drop or ignore
@@ -169,29 +197,7 @@ module rgmii_host (
     if (flaw == "runt") udp_length = 8 + 16 - 12;
     length = 14 + 20 + udp_length;
     frame = new[length < 58 + 4 * data_words ? 58 + 4 * data_words : length];
-    for (int i = 0; i < 6; i++) frame[i] = device_mac[47 - 8*i -: 8];
-    if (flaw == "other_station") frame[5] = frame[5] ^ 8'h40;
-    for (int i = 0; i < 6; i++) frame[6 + i] = HOST_MAC[47 - 8*i -: 8];
-    put16(frame, 12, 16'h0800);
-
-    // IPv4 header
-    frame[14] = (flaw == "ip_options") ? 8'h46 : 8'h45;
-    frame[15] = 8'h00;
-    put16(frame, 16, 16'(20 + udp_length));
-    put16(frame, 18, 16'(sequence_number));
-    put16(frame, 20, (flaw == "fragment") ? 16'h2000 : 16'h4000);
-    frame[22] = 8'd64;
-    frame[23] = 8'd17;
-    put16(frame, 24, 16'h0000);
-    put32(frame, 26, HOST_IP);
-    put32(frame, 30, DEVICE_IP);
-    put16(frame, 24, ip_checksum(frame, 14) ^ ((flaw == "ip_checksum") ? 16'h0001 : 16'h0000));
-
-    // UDP header and command
-    put16(frame, 34, HOST_PORT);
-    put16(frame, 36, 16'd5000);
-    put16(frame, 38, 16'(udp_length));
-    put16(frame, 40, 16'h0000);
+    put_headers(frame, udp_length, HOST_PORT, 16'(sequence_number), flaw);
     put16(frame, 42, (flaw == "magic") ? 16'h4C45 : 16'h4C43);
     frame[44] = opcode;
     frame[45] = 8'h00;
@@ -323,7 +329,7 @@ module rgmii_host (
 
     // ARP reply
     if (get16(12) == 16'h0806) begin
-      if (get16(20) == 16'h0002 && get32(28) == DEVICE_IP) begin
+      if (get16(20) == 16'h0002 && get32(28) == device_ip) begin
         device_mac = {rx_frame[22], rx_frame[23], rx_frame[24], rx_frame[25], rx_frame[26], rx_frame[27]};
         device_mac_known = 1'b1;
         if (device_mac != 48'h02_4C_56_4E_54_01)
@@ -341,14 +347,24 @@ module rgmii_host (
     header = new[20];
     for (int i = 0; i < 20; i++) header[i] = rx_frame[14 + i];
     if (ip_checksum(header, 0) != 16'h0000) report("bad IPv4 header checksum");
-    if (get32(26) != DEVICE_IP || get32(30) != HOST_IP) report("IPv4 addresses");
+
+    // the program may change the device's addresses, so follow them
+    if (bridge_on) begin
+      device_mac = {rx_frame[6], rx_frame[7], rx_frame[8], rx_frame[9], rx_frame[10], rx_frame[11]};
+      device_ip = get32(26);
+    end
+    if (get32(26) != device_ip || get32(30) != HOST_IP) report("IPv4 addresses");
     if (34 + int'(get16(38)) > length) begin
       report("UDP length beyond the frame");
       return;
     end
 
-    if (get16(34) == 16'd5000 && get16(36) == HOST_PORT) handle_reply();
-    else if (get16(34) == 16'd5001) handle_decisions(int'(get16(38)) - 8);
+    if (bridge_on && get16(34) == 16'd5000) bridge_reply();
+    else if (get16(34) == 16'd5000 && get16(36) == HOST_PORT) handle_reply();
+    else if (get16(34) == 16'd5001) begin
+      handle_decisions(int'(get16(38)) - 8);
+      if (bridge_on) bridge_decisions();
+    end
     else report($sformatf("UDP from port %0d to %0d", get16(34), get16(36)));
   endtask
 
@@ -423,6 +439,231 @@ module rgmii_host (
       end
       next_record = longint'(number) + 1;
     end
+  endtask
+
+  // ---------------------------------------------------------------
+  // UDP bridge to a host program on 127.0.0.1
+  // ---------------------------------------------------------------
+
+`ifdef HOST_BRIDGE
+  import "DPI-C" function int bridge_open(input int port, output int data_port, output int control_port);
+  import "DPI-C" function void bridge_close();
+  import "DPI-C" function int bridge_receive(output int source_port);
+  import "DPI-C" function int bridge_byte(input int index);
+  import "DPI-C" function void bridge_put(input int index, input int value);
+  import "DPI-C" function int bridge_send(input int port, input int length);
+  import "DPI-C" function int bridge_control();
+  import "DPI-C" function void bridge_control_answer(input int rows);
+`endif
+
+  localparam realtime BRIDGE_POLL = 1000.0;
+
+  bit          bridge_wanted = 1'b0;
+  int          bridge_port = 0;
+  int          bridge_data_port = 0;
+  int          bridge_control_port = 0;
+  bit          bridge_on = 1'b0;
+  bit          bridge_ended = 1'b0;
+  bit          bridge_rows_done = 1'b0;
+  int          bridge_rows = 0;
+  int          bridge_requests = 0;
+  int          bridge_commands = 0;
+  int          bridge_replies = 0;
+  int          bridge_datagrams = 0;
+  int          bridge_send_errors = 0;
+  logic [15:0] bridge_identification = 16'd1;
+  int          rows_sent = 0;
+
+  // Echo drops, for the arm and the enable each: 0 waiting for the first
+  // write, 1 its reply due, 2 reply dropped, 3 next command seen.
+  bit          drop_arm = 1'b0;
+  bit          drop_enable = 1'b0;
+  int          arm_drop_state = 0;
+  int          enable_drop_state = 0;
+  logic [31:0] arm_drop_sequence;
+  logic [31:0] enable_drop_sequence;
+  int          arm_drop_port;
+  int          enable_drop_port;
+  int          drop_decisions = 0;
+
+  initial begin
+    string echoes;
+    bridge_wanted = $value$plusargs("host_bridge=%d", bridge_port);
+    if ($value$plusargs("drop_echo=%s", echoes)) begin
+      for (int i = 0; i + 2 < echoes.len(); i++) begin
+        if (echoes.substr(i, i + 2) == "arm") drop_arm = 1'b1;
+        if (i + 5 < echoes.len() && echoes.substr(i, i + 5) == "enable") drop_enable = 1'b1;
+      end
+      if (!drop_arm && !drop_enable) report({"+drop_echo names neither arm nor enable: ", echoes});
+    end
+    if (!$value$plusargs("drop_decisions=%d", drop_decisions)) drop_decisions = 0;
+  end
+
+  // Open the ports and start polling them. The poll runs once a
+  // microsecond, since a command frame takes about that long on the wire.
+  task automatic bridge_start(output bit ok);
+    ok = 1'b0;
+`ifdef HOST_BRIDGE
+    if (bridge_open(bridge_port, bridge_data_port, bridge_control_port) == 0) ok = 1'b1;
+`endif
+    if (!ok) begin
+      report($sformatf("the UDP bridge cannot open port %0d", bridge_port));
+      return;
+    end
+    if (log_file != 0) $fdisplay(log_file, "bridge ports %0d %0d", bridge_data_port, bridge_control_port);
+    bridge_on = 1'b1;
+    fork
+      forever begin
+        #(BRIDGE_POLL);
+        bridge_poll();
+      end
+    join_none
+  endtask
+
+  task automatic bridge_stop();
+    bridge_on = 1'b0;
+`ifdef HOST_BRIDGE
+    bridge_close();
+`endif
+  endtask
+
+  // answer the program's row request with the rows sent so far
+  task automatic bridge_answer(input int rows);
+`ifdef HOST_BRIDGE
+    bridge_control_answer(rows);
+`endif
+  endtask
+
+  task automatic bridge_poll();
+`ifdef HOST_BRIDGE
+    int length;
+    int source_port;
+    int request;
+    if (!bridge_on) return;
+    length = bridge_receive(source_port);
+    while (length >= 0) begin
+      bridge_command(length, source_port);
+      length = bridge_receive(source_port);
+    end
+    request = bridge_control();
+    while (request != -1) begin
+      if (request == -2) begin
+        bridge_ended = 1'b1;
+        if (log_file != 0) $fdisplay(log_file, "bridge_end %0d", rows_sent);
+      end else if (request < 0) begin
+        report("unknown request on the bridge's control port");
+      end else begin
+        bridge_rows = request;
+        bridge_requests++;
+        if (bridge_rows_done) bridge_answer(rows_sent);
+      end
+      request = bridge_control();
+    end
+`endif
+  endtask
+
+  function automatic logic [31:0] datagram_word(input int offset);
+    logic [31:0] value;
+    value = '0;
+`ifdef HOST_BRIDGE
+    for (int i = 0; i < 4; i++) value = {value[23:0], 8'(bridge_byte(offset + i))};
+`endif
+    return value;
+  endfunction
+
+  // Wrap a datagram of the program into a frame to port 5000, and note the
+  // first write that arms the trace or enables a channel.
+  task automatic bridge_command(input int length, input int source_port);
+    logic [7:0]  frame[];
+    logic [31:0] sequence_value;
+    logic [31:0] address;
+    logic [31:0] count;
+    logic [31:0] word;
+    frame = new[42 + length];
+    put_headers(frame, 8 + length, 16'(source_port), bridge_identification);
+    bridge_identification++;
+`ifdef HOST_BRIDGE
+    for (int i = 0; i < length; i++) frame[42 + i] = 8'(bridge_byte(i));
+`endif
+    bridge_commands++;
+
+    // the first command that follows a dropped echo
+    if (arm_drop_state == 2 && source_port == arm_drop_port) begin
+      arm_drop_state = 3;
+      if (log_file != 0) $fdisplay(log_file, "command_after_drop arm %0d", rows_sent);
+    end
+    if (enable_drop_state == 2 && source_port == enable_drop_port) begin
+      enable_drop_state = 3;
+      if (log_file != 0) $fdisplay(log_file, "command_after_drop enable %0d", rows_sent);
+    end
+
+    if (length >= 16 && datagram_word(0) == 32'h4C430200) begin
+      sequence_value = datagram_word(4);
+      address = datagram_word(8);
+      count = datagram_word(12);
+      for (int i = 0; i < int'(count) && 16 + 4 * i + 4 <= length; i++) begin
+        logic [31:0] word_address;
+        word_address = address + 32'(4 * i);
+        word = datagram_word(16 + 4 * i);
+        if (drop_arm && arm_drop_state == 0 && word_address == 32'h00001C && word[16]) begin
+          arm_drop_state = 1;
+          arm_drop_sequence = sequence_value;
+          arm_drop_port = source_port;
+        end
+        if (drop_enable && enable_drop_state == 0 && word_address >= 32'h010000 && word_address < 32'h018000
+            && word_address[3:0] == 4'h0 && word[0]) begin
+          enable_drop_state = 1;
+          enable_drop_sequence = sequence_value;
+          enable_drop_port = source_port;
+        end
+      end
+    end
+    send_frame(frame, 42 + length);
+  endtask
+
+  // hand a UDP payload from the device to the program's port
+  task automatic bridge_forward();
+    int payload;
+    payload = int'(get16(38)) - 8;
+`ifdef HOST_BRIDGE
+    for (int i = 0; i < payload; i++) bridge_put(i, int'(rx_frame[42 + i]));
+    if (bridge_send(int'(get16(36)), payload) != 0) begin
+      bridge_send_errors++;
+      report($sformatf("the UDP bridge cannot send to port %0d", get16(36)));
+    end
+`endif
+  endtask
+
+  task automatic bridge_reply();
+    logic [31:0] sequence_value;
+    int          port;
+    bridge_replies++;
+    sequence_value = get32(46);
+    port = int'(get16(36));
+    if (arm_drop_state == 1 && sequence_value == arm_drop_sequence && port == arm_drop_port) begin
+      arm_drop_state = 2;
+      $display("rgmii_host: reply to the arm dropped at %0.3f ms, %0d rows sent", $realtime / 1.0e6, rows_sent);
+      if (log_file != 0) $fdisplay(log_file, "echo_dropped arm %0d %0d", sequence_value, rows_sent);
+      return;
+    end
+    if (enable_drop_state == 1 && sequence_value == enable_drop_sequence && port == enable_drop_port) begin
+      enable_drop_state = 2;
+      $display("rgmii_host: reply to the enable dropped at %0.3f ms, %0d rows sent", $realtime / 1.0e6,
+               rows_sent);
+      if (log_file != 0) $fdisplay(log_file, "echo_dropped enable %0d %0d", sequence_value, rows_sent);
+      return;
+    end
+    bridge_forward();
+  endtask
+
+  task automatic bridge_decisions();
+    bridge_datagrams++;
+    if (bridge_datagrams == drop_decisions) begin
+      $display("rgmii_host: decision datagram %0d dropped, first record %0d", bridge_datagrams, get32(46));
+      if (log_file != 0) $fdisplay(log_file, "decisions_dropped %0d %0d %0d", bridge_datagrams, get32(46), get16(44));
+      return;
+    end
+    bridge_forward();
   endtask
 
 endmodule

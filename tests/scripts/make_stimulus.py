@@ -390,6 +390,33 @@ def write_command(out, address, values, status):
                                                 ' '.join('0x%x' % v for v in part)))
 
 
+def program_stimulus(lines, counters):
+    """Rows only, for a run in which a host program makes every host access through the bridge."""
+    out = ['bridge_open']
+    active = []
+    idle = 0
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith('#'):
+            continue
+        if words[0] == 'active':
+            active = [number(w) for w in words[1:]]
+        elif words[0] == 'idle':
+            idle = number(words[1])
+        elif is_row(words):
+            if len(words) - 1 != len(active):
+                fail('%d samples for %d active channels' % (len(words) - 1, len(active)))
+            pairs = ' '.join('%d %d' % (c, number(v)) for c, v in zip(active, words[1:]))
+            out.append('row %d %d %d %s' % (words[0] == 'drop', idle, len(active), pairs))
+        else:
+            out.append('# the host program: ' + ' '.join(words[:3]))
+    out.append('bridge_close')
+    if counters:
+        out.append('counters')
+    out.append('end')
+    return out
+
+
 def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=False):
     out = ['subscribe']
     early_done = set()
@@ -566,6 +593,8 @@ def main():
     stim_parser.add_argument('--counters', action='store_true', help='read the counters at the end')
     stim_parser.add_argument('--retry-disables', action='store_true',
                              help='repeat every disable that the design refuses until it is taken')
+    stim_parser.add_argument('--host-program', action='store_true',
+                             help='rows only, with the host accesses left to a program on the UDP bridge')
     stim_parser.add_argument('--out', required=True)
     options = parser.parse_args()
 
@@ -657,8 +686,13 @@ def main():
                   ' channel %d' % (argument, entry, first[0][1], first[0][0]))
             argument += CHANNELS * entry
         actions.setdefault(int(row), []).append('%s %d' % (ACTIONS[name], argument))
-    out = stimulus(read_case(options.case), refused, trace_entries, actions, options.counters,
-                   options.retry_disables)
+    if options.host_program:
+        if actions:
+            fail('a host program run takes no scenario action')
+        out = program_stimulus(read_case(options.case), options.counters)
+    else:
+        out = stimulus(read_case(options.case), refused, trace_entries, actions, options.counters,
+                       options.retry_disables)
     with open(options.out, 'w') as handle:
         handle.write('\n'.join(out) + '\n')
     print('make_stimulus: %s: %d lines, %d model records, %d refused directives, %d trace entries'

@@ -57,6 +57,7 @@ lvmodel=$build_root/model/lvmodel
 rf_files="rtl/read_filter/rf_pkg.sv $(ls rtl/read_filter/*.sv | grep -v rf_pkg.sv)"
 shell_files="rtl/shell/reset_sync.sv rtl/shell/eth/eth_pkg.sv $(ls rtl/shell/*.sv rtl/shell/eth/*.sv | grep -v -e reset_sync.sv -e eth_pkg.sv)"
 tb_files="tests/tb_top/ecp5_cells.sv tests/models/*.sv tests/tb_top/tb_top.sv"
+bridge_files=tests/models/udp_bridge.c
 
 # WRAPPERS=asic builds with the behavioural ASIC wrappers in place of the prototype ones
 wrappers=rtl/wrappers/${WRAPPERS:-ecp5}
@@ -74,7 +75,7 @@ build_testbench() {
     # compile the simulation with -O2 in place of the default -Os
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j ${JOBS:-8} \
       -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2" ${COVERAGE:+--coverage-line} \
-      --top-module tb_top -Mdir "$build/obj" -o tb_top $includes ${TB_DEFINES:-} \
+      --top-module tb_top -Mdir "$build/obj" -o tb_top $includes ${TB_DEFINES:-} -DHOST_BRIDGE $bridge_files \
       $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v \
       tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v \
       tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1 \
@@ -94,7 +95,7 @@ simulate() {
 # simulator's version stay the same, so that scenario sets run one after
 # the other, or side by side under the lock, share one build.
 stamp=$({ echo "$simulator ${COVERAGE:-} ${TB_DEFINES:-} $wrappers"; "${simulator/icarus/iverilog}" -V 2>&1 | head -1
-          cat $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/*.v $tb_files tests/models/*.svh \
+          cat $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/*.v $tb_files $bridge_files tests/models/*.svh \
             /usr/local/share/yosys/ecp5/*.vh; } | sha256sum | cut -d' ' -f1)
 if [ -f "$build/build.stamp" ] && [ "$(cat "$build/build.stamp")" = "$stamp" ]; then
   note "the testbench build of these sources is kept"
@@ -177,6 +178,86 @@ counted() {
   echo compare:--counts="$build/$1/counts.txt" compare:--model-log="$build/$1/model.log"
 }
 
+# The host program drives the design through the UDP bridge while the
+# testbench sends the case's rows, as far as the program lets it.
+run_host_program() {
+  local name=$1 case_file=$2
+  shift 2
+  local dir=$build/$name
+  local program=host/levanter drop_echo=arm,enable fault_check="" option
+  local tb_options=()
+  for option in "$@"; do
+    case $option in
+      program:*) program=${option#program:} ;;
+      drop_echo:*) drop_echo=${option#drop_echo:} ;;
+      check:*) fault_check=${option#check:} ;;
+      tb:*) tb_options+=("${option#tb:}") ;;
+    esac
+  done
+  rm -rf "$dir"; mkdir -p "$dir/program"
+  if [ "$simulator" != verilator ]; then
+    note "scenario $name: the UDP bridge needs the Verilator build"; return 1
+  fi
+  python3 tests/scripts/make_stimulus.py case "$case_file" --timeline "$dir/timeline.txt" --counts "$dir/counts.txt" \
+    --out "$dir/case.lvc" || return 1
+  "$lvmodel" run "$dir/case.lvc" --out "$dir/model.txt" 2>"$dir/model.log" || { cat "$dir/model.log"; return 1; }
+  python3 tests/scripts/make_stimulus.py stim "$dir/case.lvc" "$dir/model.txt" --host-program --counters \
+    --out "$dir/stim.txt" || return 1
+  local records
+  records=$(grep -c '^read' "$dir/model.txt")
+
+  # the bridge takes free ports and logs them
+  note "scenario $name: simulating, $records model records, the program beside it"
+  local start=$SECONDS
+  "$build/obj/tb_top" +stim="$dir/stim.txt" +log="$dir/top.log" +scenario="$name" +records="$records" \
+    +host_bridge=0 ${drop_echo:++drop_echo=$drop_echo} +max_ms=400 \
+    ${COVERAGE:+"+verilator+coverage+file+$dir/coverage.dat"} "${tb_options[@]}" ${TB_ARGS:-} \
+    >"$dir/sim.log" 2>&1 &
+  local simulation=$!
+  tail -n +1 -f --pid=$simulation "$dir/sim.log" | grep --line-buffered -E '^(tb_top|rgmii_host)|error' &
+  local ports=""
+  while [ -z "$ports" ] && kill -0 $simulation 2>/dev/null && [ $((SECONDS - start)) -lt 600 ]; do
+    sleep 1
+    ports=$(sed -n 's/^tb_top: bridge ports //p' "$dir/sim.log" 2>/dev/null)
+  done
+  if [ -z "$ports" ]; then
+    note "scenario $name: the bridge did not open"; kill $simulation 2>/dev/null; wait $simulation; return 1
+  fi
+  set -- $ports
+  timeout 1800 python3 tests/tb_top/host_program.py --case "$dir/case.lvc" --model "$dir/model.txt" \
+    --data-port "$1" --control-port "$2" --out "$dir/program" --program "$program" 2>&1 | tee "$dir/program.log"
+
+  # the program sends its end, but a program that died has not
+  python3 -c 'import socket, sys; socket.socket(socket.AF_INET, socket.SOCK_DGRAM).sendto(b"end", ("127.0.0.1", int(sys.argv[1])))' "$2"
+  local waited=0
+  while kill -0 $simulation 2>/dev/null && [ $waited -lt 300 ]; do sleep 1; waited=$((waited + 1)); done
+  if kill -0 $simulation 2>/dev/null; then
+    note "scenario $name: the simulation did not end 300 s after the program, stopped"; kill $simulation
+  fi
+  wait $simulation
+  note "scenario $name: simulation took $((SECONDS - start)) s"
+
+  note "scenario $name: comparing with the model"
+  python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" --timeline "$dir/timeline.txt" --no-trace \
+    $(counted "$name" | sed 's/compare://g') >"$dir/compare.log" 2>&1
+  local compared=$?
+  cat "$dir/compare.log"
+  python3 tests/tb_top/check_program.py --case "$dir/case.lvc" --model "$dir/model.txt" \
+    --timeline "$dir/timeline.txt" --program "$dir/program" --log "$dir/top.log" --drop-echo "$drop_echo" \
+    >"$dir/check.log" 2>&1
+  local checked=$?
+  cat "$dir/check.log"
+
+  # a planted fault passes when the check that it breaks fails
+  if [ -n "$fault_check" ]; then
+    if grep -q "^check_program: FAILED $fault_check " "$dir/check.log"; then
+      note "scenario $name: check $fault_check fails as it must"; return 0
+    fi
+    note "scenario $name: check $fault_check did not fail"; return 1
+  fi
+  [ $compared -eq 0 ] && [ $checked -eq 0 ]
+}
+
 # shell and models alone, with no stimulus
 run_shell() {
   local name=$1
@@ -249,6 +330,14 @@ run_one() {
       # jobs come in rows 341 to 345, so by row 360 twelve chunks have been read from the SDRAM.
       run_scenario fault_sdram_late tests/cases/wide_fast.lvc 360 compare:--check=sdram tb:+sdram_late=0.40 \
         tb:+max_ms=100 ;;
+    host_program)
+      run_host_program host_program tests/cases/host_program.lvc ;;
+    fault_host_blind_arm)
+      # the arm is sent again without a read-back, in a capture
+      run_host_program $scenario tests/cases/host_program.lvc "program:python3 tests/tb_top/planted_program.py blind_arm" \
+        check:trace ;;
+    fault_host_record_drop)
+      run_host_program $scenario tests/cases/host_program.lvc tb:+drop_decisions=2 check:records ;;
     resets|fault_*)
       # every domain reset alone on a short run, which the planted faults break one at a time
       local fault_options=()

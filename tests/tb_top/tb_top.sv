@@ -187,6 +187,7 @@ module tb_top;
   task automatic send_row(input bit bad, input int idle, input int active);
     int channel;
     int value;
+    if (host.bridge_on) bridge_gate();
     wait (!sensor.row_pending && !hold_rows);
     for (int c = 0; c < sensor.CHANNELS; c++) sensor.row_words[c] = 16'(idle);
     for (int i = 0; i < active; i++) begin
@@ -197,9 +198,60 @@ module tb_top;
     sensor.row_pending = 1'b1;
     rows_since_command = 1'b1;
     rows_total++;
+    host.rows_sent = rows_total;
     if (rows_total % 50 == 0)
       progress($sformatf("%0d rows sent, %0d records received, %0d ejects, %0.3f ms", rows_total,
                          host.records, ejects.frames, $realtime / 1.0e6));
+  endtask
+
+  // ------------------------------------------------------------------
+  // host program through the UDP bridge
+  // ------------------------------------------------------------------
+
+  // Hand the host port to the program. The power-up epoch marker has been
+  // dropped already, so the program's first record is record 1.
+  task automatic bridge_open();
+    bit ok;
+    if (!host.bridge_wanted) stop_run("the stimulus needs +host_bridge=PORT");
+    check_power_up_marker();
+    host.bridge_start(ok);
+    check("bridge_open", ok, $sformatf("data port %0d, control port %0d", host.bridge_data_port,
+                                       host.bridge_control_port));
+    if (!ok) stop_run("no UDP bridge");
+    progress($sformatf("bridge ports %0d %0d", host.bridge_data_port, host.bridge_control_port));
+  endtask
+
+  // Hold the rows while the program works, until it asks for more. Each
+  // request is answered once the rows before it have reached the segmenter.
+  task automatic bridge_gate();
+    int requests;
+    while (rows_total >= host.bridge_rows) begin
+      requests = host.bridge_requests;
+      settle_rows();
+      host.bridge_answer(rows_total);
+      progress($sformatf("rows held after row %0d for the host program at %0.3f ms", rows_total,
+                         $realtime / 1.0e6));
+      wait (host.bridge_requests != requests || host.bridge_ended);
+      if (host.bridge_ended && rows_total >= host.bridge_rows)
+        stop_run($sformatf("the host program ended with %0d rows sent", rows_total));
+    end
+  endtask
+
+  // After the last row, answer every request at once and wait for the
+  // program's end, then take the host port back.
+  task automatic bridge_close();
+    settle_rows();
+    host.bridge_rows_done = 1'b1;
+    host.bridge_answer(rows_total);
+    progress($sformatf("all %0d rows sent, waiting for the host program at %0.3f ms", rows_total,
+                       $realtime / 1.0e6));
+    wait (host.bridge_ended);
+    host.bridge_stop();
+    $fdisplay(log_file, "bridge_device %012h %08h", host.device_mac, host.device_ip);
+    check("host_bridge", host.bridge_send_errors == 0,
+          $sformatf("%0d commands, %0d replies and %0d decision datagrams passed, %0d send errors",
+                    host.bridge_commands, host.bridge_replies, host.bridge_datagrams, host.bridge_send_errors));
+    progress($sformatf("host program ended at %0.3f ms", $realtime / 1.0e6));
   endtask
 
   // wait for the records that the model gives, or until the host port is quiet
@@ -1287,6 +1339,10 @@ module tb_top;
         action(words, value);
       end else if (keyword == "drain") begin
         drain();
+      end else if (keyword == "bridge_open") begin
+        bridge_open();
+      end else if (keyword == "bridge_close") begin
+        bridge_close();
       end else if (keyword == "counters") begin
         read_counters();
       end else if (keyword == "trace_read") begin
