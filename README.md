@@ -17,6 +17,7 @@ shell `levanter_top` on an LFE5U-85F-8 in the CABGA381 package.
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/pins.rst` | pin and bank plan, clock and reset plan, clock crossings, interface timing budgets |
 | `doc/floorplan.rst` | the placement regions of the full-size build and why some are not applied |
+| `doc/bench.rst` | the bench: connections of the sensor link, PHY and host, PHY delays, loading the bitstream, bringing the link up, a first session with the host program, and what the counters show when something is wrong |
 | `doc/model.rst` | the bit-exact model, the case generator and their file formats |
 | `runs/` | records of the runs that decided something |
 
