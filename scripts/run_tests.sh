@@ -20,10 +20,10 @@ step() {
 }
 
 # Simulation checks, top-level scenarios, synthesis and planted faults side
-# by side. The seven top-level scenarios run at once, since the longest sets
-# the time of the whole run. The record checks wait for the top-level
-# testbench build under its lock and run their planted faults and the SDRAM
-# timing run on that build.
+# by side. Seven of the eight top-level scenarios run at once, since the
+# longest sets the time of the whole run. The record checks wait for the
+# top-level testbench build under its lock and run their planted faults and
+# the SDRAM timing run on that build.
 (
   step lint scripts/lint.sh
   step model-check make -C model check

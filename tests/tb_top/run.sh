@@ -25,17 +25,19 @@ scenarios=("$@")
 [ ${#scenarios[@]} -eq 0 ] && scenarios=(ci)
 if [ "${scenarios[0]}" = all ]; then
   # longest first, so that the parallel runs end together
-  scenarios=(core_reset_load core_reset memory_reset_load mixed ci_ethernet ci_core ci_memory ci ci_link bank_held
+  scenarios=(core_reset_load core_reset memory_reset_load mixed host_program ci_ethernet ci_core ci_memory ci ci_link bank_held
              crc_errors link_stop link_reset memory_reset_store transmit_reset start_in_flight start_in_flight_disable
              requeue disable_queued memory_reset_held flood bank_timeout ci_short single_target disable_burst trace_ready
              resets models shell core_reset_hold)
 elif [ "${scenarios[0]}" = ci_set ]; then
-  scenarios=(mixed ci_ethernet ci_core ci_memory ci_link ci resets)
+  scenarios=(mixed host_program ci_ethernet ci_core ci_memory ci_link ci resets)
   count_state_loads=1
 elif [ "${scenarios[0]}" = faults ]; then
   scenarios=(fault_sdram_late fault_power_up_marker fault_replay_status fault_transmit_subscription fault_core_first_access
              fault_receive_first_access fault_memory_reset_write fault_memory_first_request fault_link_first_row
              fault_link_monitor_blind)
+elif [ "${scenarios[0]}" = host_faults ]; then
+  scenarios=(fault_host_blind_arm fault_host_record_drop)
 fi
 
 for tool in make g++ python3 flock sha256sum $simulator; do
