@@ -395,8 +395,9 @@ beside the simulated design, with the case ``tests/cases/host_program.lvc``
 datagram into a frame on the RGMII pins and back, holds the rows until the
 program asks for them, and drops the first reply to an arm and to an
 enable. The program runs with a reply timeout of 10 s for the simulator's
-speed. At 8f29c1f (``JOBS=1 tests/tb_top/run.sh host_program``) the run
-gave the following results.
+speed. The testbench guide (*Top-level testbench*, section The
+host_program scenario) describes the bridge. At b926948 (``JOBS=1
+tests/tb_top/run.sh host_program``) the run gave the following results.
 
 .. list-table::
    :header-rows: 1
@@ -410,25 +411,30 @@ gave the following results.
      - all 12 program steps completed
    * - design's addresses after ``set-address``
      - ``02:4C:56:4E:54:2A``, ``192.168.10.42``
+   * - arm and enable with their replies dropped
+     - read back, found to have taken effect, not sent again
    * - records
      - 10 of 10 model records in the file, no gap, none differing from the
        datagrams on the wire
-   * - enable with its reply dropped
-     - not sent again, channel states as the case sets them
+   * - trace
+     - 315 of 315 model entries, none differing
    * - write to the bound bank
-     - refused 58 times until its reads ended, then accepted
+     - refused 66 times until its reads ended, then accepted
    * - ``counters``
      - ``ROWS_RECEIVED`` 456, ``DECISIONS`` 10, ``EJECTS_SENT`` 2,
-       ``REFUSED_WRITES`` 58, ``RECORDS_DROPPED`` 1, every other count 0
-   * - trace
-     - failed, 0 of the model's 315 entries
+       ``REFUSED_WRITES`` 66, ``RECORDS_DROPPED`` 1, every other count 0
 
-The trace failed because the RTL of that commit does not yet return the
-arm generation in bits 31:24 of ``TRACE_CONTROL``. The program saw no new
-generation after the dropped reply, sent the arm again during the capture,
-and the second arm cleared the trace. The program checks therefore
-passed 24 of 25, and the testbench's own comparison of the records,
-ejects and counters with the model passed 37 of 37. The one record dropped
-is the epoch marker of the core reset at start-up, which comes before any
-subscriber after every configuration. ``status``, ``disable`` and the ``MDIO`` register were not
-run, and neither was a bitstream loaded or a sensor connected.
+The program checks passed 25 of 25, and the testbench's own comparison of
+the records, ejects and counters with the model passed 37 of 37. The
+number of refusals depends on the wall time of the run. The one record
+dropped is the epoch marker of the core reset at start-up, which comes
+before any subscriber after every configuration.
+
+Bits 31:24 of ``TRACE_CONTROL`` (the arm generation) read 0 in the RTL of
+that commit, so the program judged the lost arm by its channel field and
+armed bit. With the program of 8f29c1f, which judged it by the generation
+alone, the same scenario resent the arm during the capture, the second arm
+cleared the trace, and 0 of the 315 entries were read back.
+
+``status``, ``disable`` and the ``MDIO`` register were not run, and
+neither was a bitstream loaded or a sensor connected.

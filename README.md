@@ -87,7 +87,7 @@ Each figure names the commit and command of the run that made it.
 |---|---|---|
 | Specification, interface, review table | written at W = 70, with the 64-cell figures where a user of the parameter needs them; the review table names R1 to R22 and the test or run of each | `doc/` |
 | Bit-exact model and self-check | 13 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70; the broken-tie build fails as it must | `make -C model check`, in the CI run of e3e3a92 |
-| Host program encoding | 57 tests of the command, reply, record, decision datagram and trace entry encoding and of the register addresses pass against the program of cbac9af; 50 of 50 one-line faults planted in copies of `protocol.py` and `registers.py` are caught (on the first run a 9-bit trace field `a` went uncaught, and the test now takes `a` at all 10 bits) | `make host-program-test` at 50e19ce |
+| Host program encoding | 57 tests of the command, reply, record, decision datagram and trace entry encoding and of the register addresses pass against the program of f515482; 50 of 50 one-line faults planted in copies of `protocol.py` and `registers.py` are caught (on the first run a 9-bit trace field `a` went uncaught, and the test now takes `a` at all 10 bits) | `make host-program-test` at b926948 |
 | Murphi models | state swap on the two-class port 6,489,298 states, two channels 3,894,649, idle lane 1,534; per-read table 6,525,944 (commit), 5,688,146 (disable) and 11,741,258 (disable and memory reset) states, no error; every broken variant caught | `make model` at e0c31a3, `runs/murphi.md` |
 | Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls; worst job switch 6 cycles, limit 10 | `tests/tb_lane/run.sh`, in the CI run of e3e3a92 |
 | Lane out of context, 67 MHz target | W = 70: 16,960 logic cells, 81.66, 78.76, 81.94, 80.09 MHz on seeds 1 to 4; W = 64: 15,682 logic cells, 77.30, 81.67, 81.12, 76.02 MHz | `make -C syn/lane WIDTH=70` at e3e3a92, `make -C syn/lane WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/lane-ooc.md` |
