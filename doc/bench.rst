@@ -60,9 +60,9 @@ to it. Bank 6 must be supplied with 2.5 V.
      - Manchester eject frames at 12.5 Mb/s
 
 Every pair carries two bits per link cycle at double data rate, and the
-sensor must launch the clock centred in the data bits. The link has 2.0 ns
-of margin in each 5 ns bit only if the board and sensor meet the figures
-below. The eject line idles low and needs the receiver's own budget only.
+sensor must launch the clock centred in the data bits. With the assumed
+figures below, the link's budget leaves 2.0 ns of margin in each 5 ns bit.
+The eject line idles low and needs the receiver's own budget only.
 
 .. list-table::
    :header-rows: 1
