@@ -17,6 +17,7 @@ shell `levanter_top` on an LFE5U-85F-8 in the CABGA381 package.
 | `doc/design_review.rst` | faults found in the plan, their fixes and the tests that cover them |
 | `doc/pins.rst` | pin and bank plan, clock and reset plan, clock crossings, interface timing budgets |
 | `doc/floorplan.rst` | the placement regions of the full-size build and why some are not applied |
+| `doc/bench.rst` | the bench: connections of the sensor link, PHY and host, PHY delays, loading the bitstream, bringing the link up, a first session with the host program, and what the counters show when something is wrong |
 | `doc/model.rst` | the bit-exact model, the case generator and their file formats |
 | `runs/` | records of the runs that decided something |
 
@@ -41,7 +42,8 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, record checks with planted faults, seven top-level scenarios at W = 70, synthesis and packing, and three planted faults in copies of the design |
+| `make test` | the CI set: lint, the host program's encoding tests with planted faults, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, record checks with planted faults, eight top-level scenarios at W = 70 (one of them the host program on the simulated pins), synthesis and packing, and three planted faults in copies of the design |
+| `make host-program-test` | the host program's unit tests, then 50 one-line faults planted in copies of its encoding and register map, each of which a test must catch |
 | `make model` | both Murphi models (needs Debian's `rumur`), outside CI |
 | `make full-load` | full-load, overload, flood and relock runs of the whole design in Verilator, outside CI (`BAND_WIDTH=64` for the 64-cell band) |
 | `make asic-build`, `make four-state`, `make netlist-smoke`, `make coverage`, `make block-ram` | the release verification runs, outside CI |
@@ -53,8 +55,8 @@ and Python 3.
 `.ci/run` installs what is missing and calls `make test`, which runs the
 simulation checks, the top-level scenarios, the synthesis with packing and
 the planted faults side by side and ends with a passed and failed count.
-The seven top-level scenarios run side by side, and the record checks run
-their planted faults on the same testbench build. A run from a clean clone
+Seven of the eight top-level scenarios run side by side, and the record
+checks run their planted faults on the same testbench build. A run from a clean clone
 of 1425206 with an empty HOME, alone on the machine, passed: `8 passed,
 0 failed` (lint, model check, lane testbench, host testbench, record
 checks with planted faults, the seven top-level scenarios, synthesis and
@@ -85,6 +87,7 @@ Each figure names the commit and command of the run that made it.
 |---|---|---|
 | Specification, interface, review table | written at W = 70, with the 64-cell figures where a user of the parameter needs them; the review table names R1 to R22 and the test or run of each | `doc/` |
 | Bit-exact model and self-check | 13 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70; the broken-tie build fails as it must | `make -C model check`, in the CI run of e3e3a92 |
+| Host program encoding | 57 tests of the command, reply, record, decision datagram and trace entry encoding and of the register addresses pass against the program of f515482; 50 of 50 one-line faults planted in copies of `protocol.py` and `registers.py` are caught (on the first run a 9-bit trace field `a` went uncaught, and the test now takes `a` at all 10 bits) | `make host-program-test` at b926948 |
 | Murphi models | state swap on the two-class port 6,489,298 states, two channels 3,894,649, idle lane 1,534; per-read table with a late chunk request 10,394,250 (commit), 9,215,416 (disable), 5,499,110 (memory reset) and 9,215,416 (link loss) states, and 11,741,258 with a disable and a memory reset and no late request, no error, every run within 130 s on 3 threads; every broken variant caught, among them the late abort tested before the read lookup | `make model THREADS=3` at 32e8d86, `runs/murphi.md` |
 | Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls; worst job switch 6 cycles, limit 10 | `tests/tb_lane/run.sh`, in the CI run of e3e3a92 |
 | Lane out of context, 67 MHz target | W = 70: 16,960 logic cells, 81.66, 78.76, 81.94, 80.09 MHz on seeds 1 to 4; W = 64: 15,682 logic cells, 77.30, 81.67, 81.12, 76.02 MHz | `make -C syn/lane WIDTH=70` at e3e3a92, `make -C syn/lane WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/lane-ooc.md` |
