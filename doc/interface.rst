@@ -251,7 +251,9 @@ bits), then the records, each four big-endian 32-bit words:
 Record numbers count up from 0 in the core domain, so a record lost to a
 dropped datagram or an Ethernet reset leaves a gap. After a core reset the
 first record is an epoch marker with record number 0 and all other fields
-zero. Records are not resent.
+zero. A core reset does not clear the host port, so one datagram can hold
+records from before the reset followed by the epoch marker, and the record
+numbers restart there. Records are not resent.
 
 ASIC boundary
 -------------

@@ -158,13 +158,19 @@ def decode_decisions(datagram):
         raise ProtocolError("decision datagram magic 0x%04X" % magic)
     if len(datagram) != DECISION_HEADER.size + RECORD.size * count:
         raise ProtocolError("decision datagram of %d records in %d bytes" % (count, len(datagram)))
+    # A core reset restarts the record numbers at its epoch marker, and the
+    # host port can send that marker behind records from before the reset.
     records = []
+    expected = first
     for index in range(count):
         offset = DECISION_HEADER.size + RECORD.size * index
         record = decode_record(datagram[offset:offset + RECORD.size])
-        if record.record_number != (first + index) & 0xFFFFFFFF:
+        if index > 0 and record.decision == EPOCH and record.record_number == 0:
+            expected = 0
+        if record.record_number != expected:
             raise ProtocolError("record %d at position %d of a datagram that starts at record %d"
                                 % (record.record_number, index, first))
+        expected = (expected + 1) & 0xFFFFFFFF
         records.append(record)
     return Decisions(count, first, tuple(records))
 

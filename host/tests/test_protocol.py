@@ -348,6 +348,18 @@ class DecisionDecoding(unittest.TestCase):
                 with self.assertRaises(ProtocolError):
                     protocol.decode_decisions(datagram(len(records), first, *records))
 
+    def test_epoch_marker_restarts_numbers(self):
+        records = [words(41, 0x00010020, 0x00007FF8, 0), words(0, 0x00000018, 0, 0),
+                   words(1, 0x00010020, 0x00007FF8, 0)]
+        decisions = protocol.decode_decisions(datagram(3, 41, *records))
+        self.assertEqual([record.record_number for record in decisions.records], [41, 0, 1])
+        self.assertEqual(decisions.records[1].decision, protocol.EPOCH)
+
+    def test_record_zero_that_is_no_marker(self):
+        records = [words(41, 0x00010020, 0x00007FF8, 0), words(0, 0x00010020, 0x00007FF8, 0)]
+        with self.assertRaises(ProtocolError):
+            protocol.decode_decisions(datagram(2, 41, *records))
+
     def test_bad_record_in_datagram(self):
         records = [words(20, 0x00010020, 0x00007FF8, 0), words(21, 0x00010020, 0x00007FFA, 0)]
         with self.assertRaises(ProtocolError):
