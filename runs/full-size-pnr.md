@@ -703,3 +703,55 @@ seeds hold every clock with at least 13% in hand. At W = 64 the release
 RTL routes two seeds of four, as it does at W = 70, where the RTL with
 the flag copies routed one (thirteenth run).
 `full-size-pnr-e3e3a92-w64-seed1.png` shows seed 1.
+
+## Sixteenth run, band state in position order
+
+Commit 08d72d5 keeps position k's two costs side by side in the band state
+(band s − 1 cell k in bits 24k + 11:24k, band s − 2 cell k above it), so
+that both state chains run along the lane in position order with no wrap.
+Nothing else changed from release 2.0. Seeds 1 to 4, one core each, at a
+machine load of 12 to 22:
+
+```sh
+make pnr-seeds BUILD_DIR=/var/cache/levanter-build/s16/r16
+```
+
+Synthesis gives 35,139 LUT4, 5,480 CCU2C, 28,251 FF and 137 DP16KD, the
+same as release 2.0 within 4 LUT4.
+
+| Seed | Iterations 10, 20, 30, e3e3a92 | Iterations 10, 20, 30, 08d72d5 | Result | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 1,424, 155, 49 | 1,639, 63, 16 | routed in 31 minutes, `clk_core` missed | **49.88** | 154.92 | 139.51 | 130.36 | 187.90 |
+| 2 | 1,899, 204, 57 | 2,034, 148, 32 | routed in 35 minutes | 57.82 | 151.86 | 129.50 | 129.84 | 172.71 |
+| 3 | 4,116, 2,955, 6,627 (not routed) | 1,125, 61, 13 | routed in 29 minutes | 56.34 | 150.44 | 138.33 | 173.19 | 166.44 |
+| 4 | 5,101, 1,500, 1,489 (not routed) | 1,378, 102, 42 | routed in 33 minutes | 58.07 | 181.55 | 133.39 | 156.52 | 176.90 |
+
+Every seed now routes, in about half an hour, where release 2.0 routed two
+of four in the flow's 80 minutes. Every routed seed has no hold violation,
+71 of 71 budgeted I/O registers in their I/O cells and 62 of 62 crossings
+within bound. Seeds 2 to 4 meet every clock, and seed 1 misses `clk_core`
+by 0.12 MHz:
+
+```
+timing: FAIL clk_core 49.88 MHz, target 50.00 MHz, worst path 20.05 ns from
+  filter.g_lane[0].u_align_lane.store_tag_TRELLIS_FF_Q_2.Q to
+  filter.g_lane[0].u_align_lane.store_chain[0]_TRELLIS_FF_Q_704.DI
+```
+
+That path leaves the lane for the scheduler's store ready and returns as
+the enable of the lane's whole store chain (1,792 registers), with one hop
+of 10.95 ns across the lane. Seeds 2 and 4 are limited by the path of
+release 2.0's seed 1, from lane 1's `level_head_index` to a target store
+block RAM address, and seed 3 by the chunk scheduler. The congestion map
+of seed 1 at iteration 10 gives lane 0 1,547 and lane 1 482 overused
+wires, against 3,935 and 3,135 for a3405a0 and 747 and 989 for release
+2.0's seed 1 (`full-size-pnr-08d72d5-seed1.png`,
+`full-size-pnr-08d72d5-seed1-congestion.png`).
+
+An earlier build of the same change on a branch, whose RTL differed only in
+how the lane catches the last cell, routed all four seeds and met every
+clock (`clk_core` 52.88, 56.96, 55.74 and 53.33 MHz). Its seeds 1 and 3
+were limited by the steering loop, from an end cell of the band to a group
+enable across the lane, and seeds 2 and 4 by the store ready path above.
+The fixes that follow take the store chain's enable from the lane's own
+registers and register the target store reads.
