@@ -221,8 +221,8 @@ bits), then the records, each four big-endian 32-bit words:
      - decision (0 undecided, 1 keep, 2 eject, 3 epoch marker)
    * - 1
      - 2:0
-     - reason (0 pass, 1 stop, 2 limit, 3 end, 4 timeout, 5 overrun, 6
-       disabled, 7 lost)
+     - reason bits 2:0 (0 pass, 1 stop, 2 limit, 3 end, 4 timeout, 5
+       overrun, 6 disabled, 7 lost, 8 late)
    * - 2
      - 31:28
      - candidate target
@@ -242,8 +242,11 @@ bits), then the records, each four big-endian 32-bit words:
      - 14:3
      - cost
    * - 2
-     - 2:0
+     - 2:1
      - zero
+   * - 2
+     - 0
+     - reason bit 3
    * - 3
      - 31:0
      - timestamp in microseconds since the core domain left reset
@@ -528,12 +531,18 @@ answer status 2, and so does any address not in the tables below.
      - 0
      - 0 give the next job to lane 1 first when both lanes are free, 1 hold
        chunk service (ready chunks wait in the FIFO)
-   * - ``0x000040`` to ``0x00006C``
+   * - ``0x000028``
+     - ``DISPATCH_LIMIT``
+     - RW
+     - 19,275 (``0x4B4B``)
+     - 23:0 microseconds. A chunk older than this when the scheduler asks
+       for it is late (the specification, section Full load)
+   * - ``0x000040`` to ``0x000070``
      - counters
      - RO
      - 0
      - see Counters below, 32 bits, wrapping
-   * - ``0x000070`` to ``0x00007C``
+   * - ``0x000074`` to ``0x00007C``
      - spare
      - RO
      - 0
@@ -660,6 +669,9 @@ The counters are cleared by a core reset.
    * - ``0x00006C``
      - ``EJECTS_DROPPED``
      - ejects that found the eject queue full
+   * - ``0x000070``
+     - ``LATE_READS``
+     - reads aborted with reason ``late``
 
 Host-port registers
 ~~~~~~~~~~~~~~~~~~~
@@ -973,6 +985,32 @@ table's order only through the records and counters.
      - a chunk or outcome of a read that was aborted or decided meanwhile
      - It does not change the record and still counts down the entry.
      - One record per read. The entry and its bank are freed afterwards.
+   * - per-read table
+     - a late chunk and a disable, read end, read timeout, link loss or
+       memory reset of its read
+     - Each acts in stage E in the order of its grant and sees the writes
+       of the one before. A sweep goes ahead of every request and a disable
+       ahead of a chunk request, so a disable waiting beside the late
+       chunk's request aborts the read first. A disable or link loss that
+       comes first gives its own reason, and the late chunk is then dropped
+       and counted down with no record. A late chunk that comes first
+       aborts the read with reason ``late``, and the disable or sweep then
+       finds nothing to abort (a disable still clears the channel). A read
+       end or timeout that comes first leaves the read ended, and the late
+       chunk then aborts it with reason ``late``. One that comes after the
+       late abort changes nothing. A memory reset empties the ready-chunk
+       FIFO and the scheduler, and a chunk request still in the table when
+       the memory side goes down is dropped with nothing written, so the
+       sweep gives the read reason ``lost``.
+     - One record per read, with reason ``late`` or the reason of the other
+       request. ``LATE_READS`` counts the ``late`` records alone.
+   * - per-read table and scheduler
+     - a write of ``DISPATCH_LIMIT`` and a chunk request
+     - The scheduler takes the late flag in the cycle in which the chunk
+       qualifies for its request and holds it until the grant. A request
+       that qualified in the cycle of the write or before it uses the old
+       limit.
+     - Whether a chunk close to the limit is reported ``late``.
    * - per-read table
      - a host disable and events of the channel not yet in the table
      - The disable goes ahead of every such event, also when it waits in

@@ -289,7 +289,7 @@ the event count ``A``. Without this, such a read would hold its entry for
 ever.
 
 The records below carry no candidate, cost 4,095 and event count 0, and
-their decision is undecided. An aborted read gives one of the last three.
+their decision is undecided. An aborted read gives one of the last four.
 
 .. list-table::
    :header-rows: 1
@@ -319,6 +319,11 @@ their decision is undecided. An aborted read gives one of the last three.
      - ``lost``
      - the read's bank, or the active bank at a start
      - during the reset sweep, or at the start
+   * - a chunk is late when the scheduler asks for it, and the table would
+       otherwise answer go
+     - ``late``
+     - the read's bank
+     - when the chunk request reaches stage E of the per-read table
 
 Because the candidate is the earliest pass over all counts, and no target
 can pass at a count that another target has not yet reached, the decision is
@@ -349,7 +354,7 @@ and the running outcome (best pass, last stop, best live cost).
      - decision by rule 1 to 4
      - ``decided``
    * - ``open``, ``ended``
-     - overrun, disable, link loss, memory reset
+     - overrun, disable, link loss, memory reset, late chunk
      - ``aborted``
    * - ``decided``, ``aborted``
      - no chunk queued or in flight
@@ -363,10 +368,15 @@ says whether it was queued for the line.
 The scheduler asks the table for every chunk it takes. The table answers
 go, with the read's bank, live mask and trace flag, when the entry is
 ``open`` or ``ended``, holds the chunk's read number and has a live target,
-and the memory side is up. Otherwise the chunk is dropped. Outcomes of a
-chunk answered go come back one per job, and the scheduler marks exactly one
-of them as the chunk's last. At that outcome the table retires the chunk and
-applies the decision rules. Outcomes for targets that are no longer live are
+the memory side is up, and the chunk is not late. Otherwise the chunk is
+dropped. A late chunk that would have been answered go aborts its read with
+reason ``late`` and increments ``LATE_READS``. A late chunk whose entry holds
+another read, or whose read is already decided or aborted, is dropped as any
+other chunk would be, with no record, so the read keeps its one record.
+
+Outcomes of a chunk answered go come back one per job, and the scheduler
+marks exactly one of them as the chunk's last. At that outcome the table
+retires the chunk and applies the decision rules. Outcomes for targets that are no longer live are
 ignored. Chunks and outcomes of a read that is ``aborted`` or ``decided`` do
 not change its record, but each one still counts down the entry's chunks, so
 that the entry becomes ``free``. A memory reset frees every entry at once and
@@ -429,6 +439,49 @@ therefore sees the writes of every request granted before it. Requests on
 one channel can follow each other on every cycle, apart from the stall
 above, which costs a start, event or end up to two cycles.
 
+A chunk request carries the chunk's channel, entry and read number and the
+scheduler's late flag. It is granted at admit, where the channel word is
+read, and never stalls in C, because its entry is the one given. C reads
+the entry word, with the last channel write in place of the channel RAM
+output. R registers the entry word, with the last entry write in place of
+the entry RAM output, and takes in the channel word that E writes as the
+request moves into R. Entering E, it takes in the channel and entry words
+that E writes in that cycle. Stage E alone tests the request, in this order,
+and the first line that applies gives what E writes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry in E
+     - Answer
+     - Written
+   * - any, with ``mem_up`` low
+     - drop
+     - nothing
+   * - ``free``, or holding another read number
+     - drop
+     - nothing
+   * - ``decided`` or ``aborted``
+     - drop
+     - chunk count less one, the entry ``free`` at 0
+   * - ``open`` or ``ended`` with no live target
+     - drop
+     - ``aborted`` with a ``stop`` record, chunk count less one, the entry
+       ``free`` at 0
+   * - ``open`` or ``ended``, late flag clear
+     - go
+     - nothing
+   * - ``open`` or ``ended``, late flag set
+     - drop
+     - ``aborted`` with a ``late`` record, ``LATE_READS`` plus one, chunk
+       count less one, the entry ``free`` at 0
+
+Freeing an entry also clears its bit in the channel's held entries and
+releases its bank. A late abort leaves the channel's open entry and read
+number as they are, so the read's later events and its end find the entry
+aborted and change nothing, as after an overrun. A late abort of the traced
+read ends the capture, as every record of that read does.
+
 Requests are granted in this order:
 
 .. list-table::
@@ -458,7 +511,20 @@ and while it waits at the head of the FIFO every chunk behind it waits too.
 This keeps the two reads of a channel, which share their state slots, in
 order.
 
-For each chunk it takes, the scheduler asks the per-read table. The request is raised from a register one cycle after the chunk qualifies, and it is held until the table grants it. The table ignores it while the memory side is down. On go it
+For each chunk it takes, the scheduler asks the per-read table. The request is raised from a register one cycle after the chunk qualifies, and it is held until the table grants it. The table ignores it while the memory side is down.
+
+Every ready chunk carries a stamp, the low 24 bits of the core domain's
+microsecond counter (the one behind the record timestamp, cleared by a core
+reset) in the cycle in which the event queue appends the chunk to the
+ready-chunk FIFO. In the cycle in which the chunk qualifies, the scheduler
+takes its age, the counter less the stamp modulo 2^24, and registers the
+late flag (age greater than ``DISPATCH_LIMIT``) together with the request.
+The flag is not taken again while the request waits for its grant. A chunk
+that waits 2^24 µs (16.8 s) or longer, which only a hold of chunk service
+allows, is seen that much younger. ``DISPATCH_LIMIT`` is derived in section
+Full load.
+
+On go the scheduler
 reads events ``max(0, 64c − HISTORY)`` to ``64c + 63`` into the chunk buffer
 (events before event 0 are never used, because their cells are ``INF``).
 At W = 70 that is at most 136 events in 17 beats (128 events in 16 beats at
@@ -673,8 +739,10 @@ Overrun
 At the specified load no overrun occurs. Above it, a new read that finds
 both entries of its channel held, or a chunk that finds the ready-chunk
 FIFO full, aborts that read as undecided with reason ``overrun`` and
-increments ``OVERRUNS``. The channel goes on with its other read and with
-later reads, and the design never hangs.
+increments ``OVERRUNS``. A chunk that has waited in the FIFO for longer than
+``DISPATCH_LIMIT`` aborts its read with reason ``late`` instead (section
+Full load). The channel goes on with its other read and with later reads,
+and the design never hangs.
 
 No sample may be lost above the specified load either. In a synchronized
 wave, where every channel starts a read in the same row and gives one event
@@ -714,9 +782,11 @@ the round-robin port of release 1.0 (26ffa71) the same wave dropped 6 rows,
 because the event writes waited behind the state stores and a row was held
 in the bridge for up to 969 µs. In the overload run the reads end in row
 650 with their second chunk full on every channel that kept its read, so
-1,030 chunks become ready in one row, and the worst decision latency is
-22.0 ms, above the 20 ms bound, as section Full load expects of a burst of
-chunks completed in one instant.
+1,030 chunks become ready in one row, and the worst decision latency was
+22.0 ms, above the 20 ms bound. These runs were made before the late rule of
+section Full load. Under it, the second chunks queued beyond the dispatch
+limit abort their reads with reason ``late``, so fewer records equal the
+model. The overload run has not been repeated with the late rule.
 
 Domain resets
 -------------
@@ -866,19 +936,97 @@ synchronize the channels. The sensor does not keep pores from capturing in
 the same row, though, so a synchronized wave of read starts is possible and
 is treated as overload.
 
-In such a wave every channel completes a chunk in the same row, and its 16
-jobs per chunk are served by two lanes. At the budgeted 122 cycles per job
-of the 70-cell band this takes 2,048 × 16 × 122 ÷ 2 ÷ 50 MHz = 40 ms of
-lane time (37 ms at W = 64 and 114 cycles per job), twice the 20 ms
-decision bound. The bound is not eased and the wave is a known miss. The
-ready-chunk FIFO of 1,024 chunks limits the wait, because a chunk that finds
-it full aborts its read with reason ``overrun``, so about half of the
-wave's reads are reported undecided at once. No sample may be lost in the
-wave, so ``ROWS_DROPPED`` must stay 0. In the overload run (8cac616) the
-second chunks of the 1,030 reads left after the first chunks' overruns
-became ready in one row, filled the FIFO and took 21.8 ms to clear, and the
-worst record latency was 22.0 ms. The run record *Full load, overload and
-relock at the pins* gives the distribution.
+In such a wave every channel's first chunk ends in the same row, 64 ms
+after the starts at one event per five samples. A first-chunk job makes
+only 28 steps, but it cannot end before the 14-beat store of the job ahead
+of it has left the lane, and a store takes about 24 core cycles of SDRAM
+time. The 16 jobs of a first chunk therefore take about 16 × 24 cycles =
+7.7 µs, and about 26 first chunks are served in a 200 µs row. The
+ready-chunk FIFO of 1,024 chunks overflows at chunk 0, and about
+2,048 − 1,024 = 1,024 reads, less the few served while the row is read, are
+aborted there with reason ``overrun`` (1,018 in the overload run at
+8cac616).
+
+The second chunks of the reads that are left become ready in one row 64 ms
+later. Every job now loads and stores its state, and the overload run at
+92c7446, made before the late rule, cleared 1,030 such chunks in 21.57 ms,
+or 20.9 µs a chunk. At that rate a chunk at a position beyond
+19,275 µs ÷ 20.9 µs = 922 of the FIFO is late when the scheduler asks for
+it, so about 1,030 − 922 = 108 reads are aborted there with reason
+``late``, and the chunks ahead of them are served and decided as the model
+decides them.
+
+Every record of the wave then leaves within 20 ms of its chunk's last
+event, but the wave itself is not served. About half of its reads are
+aborted at chunk 0 and about a tenth of the rest at chunk 1, and none of
+them gets the model's decision. This is a limit of two lanes at 50 MHz, and
+the synchronized wave stays a known miss of the full stream. Its lane time
+shows why: a chunk on every channel needs 2,048 × 16 × 122 ÷ 2 ÷ 50 MHz =
+40 ms at the budgeted 122 cycles per job of the 70-cell band (37 ms at
+W = 64 and 114 cycles per job), twice the 20 ms bound. The overload run
+reports its overruns and late aborts by chunk index, and no sample may be
+lost in the wave, so ``ROWS_DROPPED`` must stay 0. The run record *Full
+load, overload and relock at the pins* gives the latency distribution of
+the run before the late rule.
+
+Dispatch limit
+~~~~~~~~~~~~~~
+
+A chunk is late when its age, from its stamp in the ready-chunk FIFO to the
+scheduler's request, is greater than ``DISPATCH_LIMIT``. The limit is 20 ms
+less the longest time that a record can take outside that age, from the end
+of the row that holds its chunk's last event at the sensor to the end of its
+datagram at the RGMII pins. This holds while no row is dropped and the host
+port sends its records, that is, with a subscriber and the Ethernet
+transmit side out of reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Bound
+     - Derivation
+   * - row end to the stamp
+     - 320 µs
+     - A row must be read out of the link bridge before the second row start
+       after its end, 318.1 µs later, or that start drops a row, so with
+       ``ROWS_DROPPED`` at 0 the last event of a row reaches the segmenter
+       by then. The segmenter, normalizer, per-read table, event queue and
+       memory port pass it on in under 2 µs, because event writes take the
+       port's first class.
+   * - whole microseconds of the age
+     - 1 µs
+     - A chunk that is not late has waited less than ``DISPATCH_LIMIT`` plus
+       1 µs.
+   * - request to the last job outcome
+     - 284 µs
+     - The request is raised only while a chunk buffer slot is free, so at
+       most three chunks are held ahead of it and at most 64 jobs remain,
+       its own 16 included. A job makes at most 64 event moves and 350
+       reference moves (414 steps) and switches in 10 cycles, and a
+       first-chunk job makes 28 steps and switched in at most 128 cycles in
+       the overload run at e3e3a92, so no job takes more than 424 cycles. Two lanes end
+       64 such jobs within 32 × 424 + 424 = 13,992 cycles (280 µs). The
+       table's answer and the chunk read, which is in the memory port's
+       first class, take under 4 µs.
+   * - last outcome to the end of the datagram
+     - 120 µs
+     - The record reaches the host port within a few cycles, and its
+       datagram leaves at most 100 µs after the oldest record in it. It can
+       wait for one command reply on the wire (at most 1,106 bytes with
+       preamble and gap, 8.8 µs) and takes 8.8 µs itself (1,098 bytes for
+       64 records).
+   * - total
+     - 725 µs
+     -
+
+``DISPATCH_LIMIT`` therefore resets to 20,000 − 725 = 19,275 µs. A record
+that comes from the late rule itself leaves sooner, since its chunk is not
+served. The bound does not cover records that wait behind a burst of more
+records than a datagram holds, such as the ``lost`` records of a reset
+sweep. At full load no chunk comes near the limit: the worst decision
+latency of the full-load run was 0.321 ms (``make full-load`` in ``make
+release`` at e3e3a92).
 
 Protocol models
 ---------------
@@ -1168,8 +1316,10 @@ have not been taken again at W = 70:
 
 At the measured backlog rate, 1,024 queued chunks take 19.9 ms to clear, and
 with the 100 µs flush and 20 µs the latency sum comes to 20.04 ms. The 20 ms
-bound stands. A full FIFO arises only above the specified load, and at full
-load the measured worst chunk latency is 1.17 ms. In the overload wave
-at W = 70 (``tests/full_load/run.sh overload`` at 92c7446), the second
-chunks of the 1,030 reads that survive the first burst took 21.57 ms to
-clear, and the worst record latency was 21.78 ms.
+bound stands, because a chunk that waits longer than the dispatch limit of
+section Full load is not served. A full FIFO arises only above the
+specified load, and at full load the measured worst chunk latency is
+1.17 ms. In the overload wave at W = 70 before the late rule
+(``tests/full_load/run.sh overload`` at 92c7446), the second chunks of the
+1,030 reads that survive the first burst took 21.57 ms to clear, and the
+worst record latency was 21.78 ms.
