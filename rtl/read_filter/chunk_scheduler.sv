@@ -10,6 +10,8 @@ module chunk_scheduler
   input  logic         mem_up,
   input  logic         lane_order,
   input  logic         hold_chunks,
+  input  logic [23:0]  time_now,
+  input  logic [23:0]  dispatch_limit,
 
   // ready chunks from the event queue
   input  logic         queued_valid,
@@ -18,6 +20,7 @@ module chunk_scheduler
   input  logic         queued_entry,
   input  logic [15:0]  queued_read,
   input  logic [2:0]   queued_index,
+  input  logic [23:0]  queued_stamp,
 
   // per-read table
   output logic         chunk_req_valid,
@@ -26,6 +29,7 @@ module chunk_scheduler
   output logic         chunk_req_entry,
   output logic [15:0]  chunk_req_read,
   output logic [2:0]   chunk_req_index,
+  output logic         chunk_req_late,
   input  logic         chunk_rsp_valid,
   input  logic         chunk_rsp_go,
   input  logic         chunk_rsp_bank,
@@ -273,6 +277,8 @@ module chunk_scheduler
   logic        candidate_entry;
   logic [15:0] candidate_read;
   logic [2:0]  candidate_index;
+  logic [23:0] candidate_stamp;
+  logic [23:0] candidate_age;
   logic        response_wait;
   logic        response_discard;
   logic        same_read;
@@ -302,6 +308,9 @@ module chunk_scheduler
   assign chunk_req_read    = candidate_read;
   assign chunk_req_index   = candidate_index;
 
+  // age in whole microseconds, modulo 2^24
+  assign candidate_age = time_now - candidate_stamp;
+
   // A response always comes cycles after its request was taken, so only
   // response_wait qualifies it. A go with no live target is taken as a drop.
   assign live     = chunk_rsp_live;
@@ -312,11 +321,17 @@ module chunk_scheduler
     if (!rst_n) begin
       candidate_valid  <= 1'b0;
       chunk_req_valid  <= 1'b0;
+      chunk_req_late   <= 1'b0;
       response_wait    <= 1'b0;
       response_discard <= 1'b0;
       chunk_rd_valid   <= 1'b0;
     end else begin
       chunk_req_valid <= request_open && mem_up && !(chunk_req_valid && chunk_req_ready);
+
+      // Test the age in the cycle that raises the request, and hold the flag
+      // with the request, so the table sees one value however long it waits.
+      if (!chunk_req_valid)
+        chunk_req_late <= candidate_age > dispatch_limit;
 
       if (queued_valid && queued_ready) begin
         candidate_valid   <= 1'b1;
@@ -324,6 +339,7 @@ module chunk_scheduler
         candidate_entry   <= queued_entry;
         candidate_read    <= queued_read;
         candidate_index   <= queued_index;
+        candidate_stamp   <= queued_stamp;
       end
 
       if (chunk_req_valid && chunk_req_ready)

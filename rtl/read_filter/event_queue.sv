@@ -5,6 +5,7 @@ module event_queue
   input  logic         clk,
   input  logic         rst_n,
   input  logic         mem_up,
+  input  logic [23:0]  time_now,
 
   // events to queue, from the per-read table
   input  logic         store_valid,
@@ -29,6 +30,7 @@ module event_queue
   output logic         queued_entry,
   output logic [15:0]  queued_read,
   output logic [2:0]   queued_index,
+  output logic [23:0]  queued_stamp,
 
   // chunk lost to a full FIFO
   output logic         overrun_valid,
@@ -39,7 +41,7 @@ module event_queue
 );
 
   localparam int FIFO_DEPTH = 1024;
-  localparam int FIFO_BITS  = 31;
+  localparam int FIFO_BITS  = 55;
 
   // record bits 14:8 are zero and are not staged
   /* verilator lint_off UNUSEDSIGNAL */
@@ -166,12 +168,13 @@ module event_queue
     end
   end
 
-  // ready-chunk FIFO, head read ahead into the RAM output register
+  // ready-chunk FIFO with the time each chunk became ready, head read ahead
+  // into the RAM output register
   ram_1r1w #(.WIDTH(FIFO_BITS), .DEPTH(FIFO_DEPTH)) ready_chunks (
     .wr_clk  (clk),
     .wr_en   (fifo_push),
     .wr_addr (fifo_write_pointer),
-    .wr_data ({write_channel, write_entry, write_read, write_index[8:6]}),
+    .wr_data ({write_channel, write_entry, write_read, write_index[8:6], time_now}),
     .rd_clk  (clk),
     .rd_en   (fifo_pop),
     .rd_addr (fifo_read_pointer),
@@ -199,6 +202,6 @@ module event_queue
     end
   end
 
-  assign {queued_channel, queued_entry, queued_read, queued_index} = fifo_head;
+  assign {queued_channel, queued_entry, queued_read, queued_index, queued_stamp} = fifo_head;
 
 endmodule

@@ -141,6 +141,7 @@ module read_filter
   logic [10:0] chunk_req_channel;
   logic [15:0] chunk_req_read;
   logic [2:0]  chunk_req_index;
+  logic        chunk_req_late;
   logic        chunk_rsp_valid, chunk_rsp_go, chunk_rsp_bank, chunk_rsp_trace;
   logic [15:0] chunk_rsp_live;
   logic        outcome_valid, outcome_ready, outcome_entry, outcome_last;
@@ -163,7 +164,8 @@ module read_filter
   logic        eject_valid, eject_ready;
   logic [10:0] eject_channel;
   logic [15:0] eject_read;
-  logic        read_started, decision_made, overrun;
+  logic        read_started, decision_made, overrun, late_read;
+  logic [23:0] time_now;
 
   read_table u_read_table (
     .clk (clk_core), .rst_n (rst_core_n),
@@ -171,7 +173,7 @@ module read_filter
     .store_valid, .store_ready, .store_channel, .store_entry, .store_read,
     .store_index, .store_record,
     .chunk_req_valid, .chunk_req_ready, .chunk_req_channel, .chunk_req_entry,
-    .chunk_req_read, .chunk_req_index,
+    .chunk_req_read, .chunk_req_index, .chunk_req_late,
     .chunk_rsp_valid, .chunk_rsp_go, .chunk_rsp_bank, .chunk_rsp_live, .chunk_rsp_trace,
     .outcome_valid, .outcome_ready, .outcome_channel, .outcome_entry, .outcome_read,
     .outcome_target, .outcome_status, .outcome_count, .outcome_cost, .outcome_last,
@@ -186,7 +188,8 @@ module read_filter
     .match_rd_channel, .match_rd_action,
     .record_valid, .record_ready, .record_data,
     .eject_valid, .eject_ready, .eject_channel, .eject_read,
-    .read_started, .decision_made, .overrun
+    .time_now,
+    .read_started, .decision_made, .overrun, .late_read
   );
 
   // event queue and memory port
@@ -198,14 +201,15 @@ module read_filter
   logic [10:0]  queued_channel;
   logic [15:0]  queued_read;
   logic [2:0]   queued_index;
+  logic [23:0]  queued_stamp;
 
   event_queue u_event_queue (
-    .clk (clk_core), .rst_n (rst_core_n), .mem_up (mem_port_up),
+    .clk (clk_core), .rst_n (rst_core_n), .mem_up (mem_port_up), .time_now,
     .store_valid, .store_ready, .store_channel, .store_entry, .store_read,
     .store_index, .store_record,
     .queue_wr_valid, .queue_wr_ready, .queue_wr_addr, .queue_wr_data, .queue_wr_mask,
     .queued_valid, .queued_ready, .queued_channel, .queued_entry, .queued_read,
-    .queued_index,
+    .queued_index, .queued_stamp,
     .overrun_valid, .overrun_ready, .overrun_channel, .overrun_entry, .overrun_read
   );
 
@@ -239,6 +243,7 @@ module read_filter
 
   // lanes and scheduler
   logic         test_lane_order, test_hold_chunks;
+  logic [23:0]  dispatch_limit;
   logic         chunk_wr_en;
   logic [6:0]   chunk_wr_addr;
   logic [63:0]  chunk_wr_data;
@@ -270,10 +275,11 @@ module read_filter
   chunk_scheduler #(.BAND_WIDTH (BAND_WIDTH)) u_chunk_scheduler (
     .clk (clk_core), .rst_n (rst_core_n), .mem_up (mem_port_up),
     .lane_order (test_lane_order), .hold_chunks (test_hold_chunks),
+    .time_now, .dispatch_limit,
     .queued_valid, .queued_ready, .queued_channel, .queued_entry, .queued_read,
-    .queued_index,
+    .queued_index, .queued_stamp,
     .chunk_req_valid, .chunk_req_ready, .chunk_req_channel, .chunk_req_entry,
-    .chunk_req_read, .chunk_req_index,
+    .chunk_req_read, .chunk_req_index, .chunk_req_late,
     .chunk_rsp_valid, .chunk_rsp_go, .chunk_rsp_bank, .chunk_rsp_live, .chunk_rsp_trace,
     .outcome_valid, .outcome_ready, .outcome_channel, .outcome_entry, .outcome_read,
     .outcome_target, .outcome_status, .outcome_count, .outcome_cost, .outcome_last,
@@ -383,7 +389,7 @@ module read_filter
     .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_status,
     .event_threshold, .read_timeout, .target_mask_0, .target_mask_1,
     .trace_arm_valid, .trace_arm_channel, .commit_valid, .commit_bank,
-    .test_lane_order, .test_hold_chunks,
+    .test_lane_order, .test_hold_chunks, .dispatch_limit,
     .active_bank, .bank_bound, .link_up, .mem_up (mem_port_up),
     .trace_armed, .trace_done, .trace_clearing,
     .settings_ready, .set_valid, .set_channel, .set_field, .set_data,
@@ -393,7 +399,7 @@ module read_filter
     .target_wr_index, .target_wr_data,
     .trace_rd_valid, .trace_rd_addr, .trace_rd_data, .trace_rd_done,
     .row_received, .row_dropped, .count_event, .read_started, .count_chunk,
-    .count_job, .decision_made, .overrun, .link_lost, .eject_sent, .eject_dropped
+    .count_job, .decision_made, .overrun, .link_lost, .eject_sent, .eject_dropped, .late_read
   );
 
 endmodule

@@ -28,6 +28,7 @@ module read_table
   input  logic         chunk_req_entry,
   input  logic [15:0]  chunk_req_read,
   input  logic [2:0]   chunk_req_index,
+  input  logic         chunk_req_late,
   output logic         chunk_rsp_valid,
   output logic         chunk_rsp_go,
   output logic         chunk_rsp_bank,
@@ -84,10 +85,14 @@ module read_table
   output logic [10:0]  eject_channel,
   output logic [15:0]  eject_read,
 
+  // microseconds since the core reset, for the chunk stamps
+  output logic [23:0]  time_now,
+
   // counter pulses
   output logic         read_started,
   output logic         decision_made,
-  output logic         overrun
+  output logic         overrun,
+  output logic         late_read
 );
 
   localparam int ENTRIES      = 2 * CHANNELS;
@@ -350,6 +355,7 @@ module read_table
       admit_op.channel = chunk_req_channel;
       admit_op.entry   = chunk_req_entry;
       admit_op.read    = chunk_req_read;
+      admit_op.flag    = chunk_req_late;
     end
   end
 
@@ -586,7 +592,7 @@ module read_table
   logic        rsp_valid, rsp_go;
   logic        free_entry;
   logic        bind_entry;
-  logic        count_start, count_overrun;
+  logic        count_start, count_overrun, count_late;
   logic        trace_begin, trace_finish;
 
   logic        unresolved;
@@ -621,6 +627,7 @@ module read_table
     bind_entry    = 1'b0;
     count_start   = 1'b0;
     count_overrun = 1'b0;
+    count_late    = 1'b0;
     trace_begin   = 1'b0;
     trace_finish  = 1'b0;
     eject_valid   = 1'b0;
@@ -710,7 +717,7 @@ module read_table
           channel_write           = 1'b1;
           if (e_has_entry && entry_now.state == ST_OPEN) begin
             resolve    = 1'b1;
-            res_reason = reason_t'(e_op.level[2:0]);
+            res_reason = reason_t'({1'b0, e_op.level[2:0]});
             if (entry_now.queued == 0) free_entry = 1'b1;
           end
         end
@@ -732,18 +739,25 @@ module read_table
           end
         end
 
+        // The late flag acts only where the answer would be go, so a chunk of
+        // a read that already has its record never gives a second one.
         OP_CHUNK: begin
           rsp_valid = 1'b1;
           if (mem_up && read_match) begin
-            if (unresolved && entry_now.live != 0) begin
+            if (unresolved && entry_now.live != 0 && !e_op.flag) begin
               rsp_go = 1'b1;
             end else begin
               entry_next.queued = queued_after;
               entry_write       = 1'b1;
-              // a bank without live targets leaves the read undecided here
+              // undecided here for want of a live target, or late
               if (unresolved) begin
-                resolve    = 1'b1;
-                res_reason = REASON_STOP;
+                resolve = 1'b1;
+                if (entry_now.live == 0) begin
+                  res_reason = REASON_STOP;
+                end else begin
+                  res_reason = REASON_LATE;
+                  count_late = 1'b1;
+                end
               end
               if (queued_after == 0) free_entry = 1'b1;
             end
@@ -948,6 +962,7 @@ module read_table
       read_started    <= 1'b0;
       decision_made   <= 1'b0;
       overrun         <= 1'b0;
+      late_read       <= 1'b0;
     end else begin
       chunk_rsp_valid <= rsp_valid;
       chunk_rsp_go    <= rsp_go;
@@ -957,6 +972,7 @@ module read_table
       read_started    <= count_start;
       decision_made   <= record_push;
       overrun         <= count_overrun;
+      late_read       <= count_late;
     end
   end
 
@@ -979,6 +995,8 @@ module read_table
     end
   end
 
+  assign time_now = microseconds[23:0];
+
   // The record number is added when the staged word is written, so it is left out here.
   logic [95:0] record_word;
 
@@ -988,13 +1006,14 @@ module read_table
       record_word[95:80] = record_read;
       record_word[79:69] = e_op.channel;
       record_word[68:67] = res_decision;
-      record_word[66:64] = res_reason;
+      record_word[66:64] = res_reason[2:0];
       record_word[63:60] = res_target;
       record_word[59]    = res_valid;
       record_word[58]    = record_bank;
       record_word[57]    = eject_sent;
       record_word[56:47] = res_count;
       record_word[46:35] = res_cost;
+      record_word[32]    = res_reason[3];
       record_word[31:0]  = microseconds;
     end else begin
       record_word[68:67] = DEC_EPOCH;

@@ -29,6 +29,7 @@ module register_block
   output logic        commit_bank,
   output logic        test_lane_order,
   output logic        test_hold_chunks,
+  output logic [23:0] dispatch_limit,
 
   // status
   input  logic        active_bank,
@@ -77,7 +78,8 @@ module register_block
   input  logic        overrun,
   input  logic        link_lost,
   input  logic        eject_sent,
-  input  logic        eject_dropped
+  input  logic        eject_dropped,
+  input  logic        late_read
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4C564E54;
@@ -86,7 +88,10 @@ module register_block
   localparam logic [1:0] STATUS_REFUSED = 2'd1;
   localparam logic [1:0] STATUS_NONE    = 2'd2;
 
-  localparam int COUNTERS = 12;
+  localparam int COUNTERS = 13;
+
+  // 20 ms less the longest time a record takes outside its chunk's age
+  localparam logic [23:0] DISPATCH_LIMIT_RESET = 24'd19275;
 
   typedef enum logic [2:0] {
     BUS_IDLE,
@@ -153,7 +158,7 @@ module register_block
   logic [COUNTERS-1:0] count_pulse;
   logic [31:0]         counter [COUNTERS];
 
-  assign count_pulse = {eject_dropped, eject_sent, link_lost, refused, overrun, decision_made,
+  assign count_pulse = {late_read, eject_dropped, eject_sent, link_lost, refused, overrun, decision_made,
                         count_job, count_chunk, read_started, count_event, row_dropped, row_received};
 
   always_ff @(posedge clk_core)
@@ -182,6 +187,7 @@ module register_block
       5'h06:   global_data = {16'd0, target_mask_1};
       5'h07:   global_data = {13'd0, trace_clearing, trace_ready, trace_armed, 5'd0, trace_arm_channel};
       5'h09:   global_data = {30'd0, test_hold_chunks, test_lane_order};
+      5'h0A:   global_data = {8'd0, dispatch_limit};
       default:
         if (global_word[4]) global_data = global_word[3:0] < 4'(COUNTERS) ? counter[global_word[3:0]] : 32'd0;
         else                global_readable = 1'b0;
@@ -212,6 +218,7 @@ module register_block
       commit_bank         <= 1'b0;
       test_lane_order     <= 1'b0;
       test_hold_chunks    <= 1'b0;
+      dispatch_limit      <= DISPATCH_LIMIT_RESET;
       set_valid           <= 1'b0;
       set_channel         <= '0;
       set_field           <= '0;
@@ -279,6 +286,7 @@ module register_block
                 test_lane_order  <= wdata[0];
                 test_hold_chunks <= wdata[1];
               end
+              5'h0A: dispatch_limit <= wdata[23:0];
               default: reg_rsp_status <= STATUS_NONE;
             endcase
             refused <= (global_word == 5'h05 && (bank_bound[0] || !active_bank))

@@ -44,15 +44,16 @@ package rf_pkg;
   } decision_t;
 
   // reason field of a record
-  typedef enum logic [2:0] {
-    REASON_PASS    = 3'd0,
-    REASON_STOP    = 3'd1,
-    REASON_LIMIT   = 3'd2,
-    REASON_END     = 3'd3,
-    REASON_TIMEOUT = 3'd4,
-    REASON_OVERRUN = 3'd5,
-    REASON_DISABLED = 3'd6,
-    REASON_LOST    = 3'd7
+  typedef enum logic [3:0] {
+    REASON_PASS     = 4'd0,
+    REASON_STOP     = 4'd1,
+    REASON_LIMIT    = 4'd2,
+    REASON_END      = 4'd3,
+    REASON_TIMEOUT  = 4'd4,
+    REASON_OVERRUN  = 4'd5,
+    REASON_DISABLED = 4'd6,
+    REASON_LOST     = 4'd7,
+    REASON_LATE     = 4'd8
   } reason_t;
 
   // memory map, byte addresses

@@ -7,6 +7,7 @@ module admission_unit
   input  logic         mem_up,
   input  logic         lane_order,
   input  logic         hold_chunks,
+  input  logic [23:0]  dispatch_limit,
 
   // ready chunks
   input  logic         queued_valid,
@@ -15,6 +16,7 @@ module admission_unit
   input  logic         queued_entry,
   input  logic [15:0]  queued_read,
   input  logic [2:0]   queued_index,
+  input  logic [23:0]  queued_stamp,
 
   // memory port
   output logic         chunk_rd_valid,
@@ -141,7 +143,9 @@ module admission_unit
   output logic [15:0]  eject_read,
   output logic         read_started,
   output logic         decision_made,
-  output logic         overrun
+  output logic         overrun,
+  output logic         late_read,
+  output logic [23:0]  time_now
 );
 
   logic        chunk_req_valid;
@@ -150,6 +154,7 @@ module admission_unit
   logic        chunk_req_entry;
   logic [15:0] chunk_req_read;
   logic [2:0]  chunk_req_index;
+  logic        chunk_req_late;
   logic        chunk_rsp_valid;
   logic        chunk_rsp_go;
   logic        chunk_rsp_bank;

@@ -15,7 +15,7 @@ CORE_HZ = 50.0e6
 REASON_OVERRUN = 5
 REASON_LOST = 7
 COUNTERS = ('rows', 'dropped', 'events', 'reads', 'chunks', 'jobs', 'decisions', 'overruns', 'refused_writes',
-            'link_losses', 'ejects_sent', 'ejects_dropped')
+            'link_losses', 'ejects_sent', 'ejects_dropped', 'late_reads')
 RECORD_FIELDS = ('number', 'read', 'channel', 'decision', 'reason', 'candidate', 'valid', 'bank', 'sent', 'count',
                  'cost', 'time')
 
@@ -59,8 +59,8 @@ def read_probes(path):
             key = words[0]
             if key == 'snapshot':
                 values = dict(row=int(words[2]), time=int(words[3]))
-                values.update(zip(COUNTERS, map(int, words[4:16])))
-                values.update(pair_values(words[16:]))
+                values.update(zip(COUNTERS, map(int, words[4:4 + len(COUNTERS)])))
+                values.update(pair_values(words[4 + len(COUNTERS):]))
                 probes['snapshots'][words[1]] = values
             elif key == 'final':
                 values = dict(time=int(words[1]))

@@ -173,18 +173,18 @@ module tb_full_load;
                 host.reply_words[i], host.reply_words[i + 1]);
   endtask
 
-  // read the twelve counters, into the log or into the probe file
+  // read the thirteen counters, into the log or into the probe file
   task automatic read_counters(input string mark);
     int    status;
     int    done;
     string text;
-    host.command(8'd1, 32'h000040, 12, status, done);
-    if (status != 0 || done != 12) begin
+    host.command(8'd1, 32'h000040, 13, status, done);
+    if (status != 0 || done != 13) begin
       check("counters_read", 1'b0, $sformatf("status %0d after %0d words", status, done));
       return;
     end
     text = "";
-    for (int i = 0; i < 12; i++) text = {text, $sformatf(" %0d", host.reply_words[i])};
+    for (int i = 0; i < 13; i++) text = {text, $sformatf(" %0d", host.reply_words[i])};
     if (mark == "") begin
       $fdisplay(log_file, "counters%s", text);
       progress({"counters", text});

@@ -402,7 +402,7 @@ module rgmii_host (
       word1  = get32(offset + 4);
       word2  = get32(offset + 8);
       stamp  = get32(offset + 12);
-      if (word2[2:0] != 3'b000) report("record word 2 bits 2:0 set");
+      if (word2[2:1] != 2'b00) report("record word 2 bits 2:1 set");
       if (word1[4:3] == 2'd3) begin
         epochs++;
         if (number != 0 || word1 != 32'h18 || word2 != 0) report("malformed epoch marker");
@@ -418,7 +418,7 @@ module rgmii_host (
         records++;
         if (log_file != 0)
           $fdisplay(log_file, "record %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", number,
-                    word1[31:16], word1[15:5], word1[4:3], word1[2:0], word2[31:28], word2[27],
+                    word1[31:16], word1[15:5], word1[4:3], {word2[0], word1[2:0]}, word2[31:28], word2[27],
                     word2[26], word2[25], word2[24:15], word2[14:3], stamp);
       end
       next_record = longint'(number) + 1;

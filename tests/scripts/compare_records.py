@@ -10,10 +10,11 @@ REASON_LOST = 7
 REASON_END = 3
 REASON_TIMEOUT = 4
 REASON_STOP = 1
+REASON_LATE = 8
 CHUNK = 64
 TIMELINE = re.compile(r'channel (\d+) read (\d+) rows (\d+) to (\S+) \((\w+)\), (\d+) events, bank (\d+), chunks (.*)')
 COUNTERS = ('rows', 'dropped', 'events', 'reads', 'chunks', 'jobs', 'decisions', 'overruns', 'refused_writes',
-            'link_losses', 'ejects_sent', 'ejects_dropped')
+            'link_losses', 'ejects_sent', 'ejects_dropped', 'late_reads')
 
 
 def read_timeline(path):
@@ -62,6 +63,71 @@ def lost_fields(record, bank):
             wrong.append('%s %d, lost needs %d' % (field, record[field], value))
     if bank is not None and record['bank'] != bank:
         wrong.append('bank %d, the read bound %d' % (record['bank'], bank))
+    return wrong
+
+
+def late_rule(record, read, model, requests):
+    """Why a late record breaks the late rule, or an empty list.
+
+    The record must be the specification's record of an aborted read, its
+    read must have exactly one chunk request with the late flag, and the
+    model must still need that chunk, so the read was open or ended and had
+    no record when the chunk was taken.
+    """
+    wrong = []
+    for field, value in (('decision', 0), ('valid', 0), ('cost', 4095), ('count', 0), ('sent', 0)):
+        if record[field] != value:
+            wrong.append('%s %d, late needs %d' % (field, record[field], value))
+    if read is None:
+        return wrong + ['no read of the case']
+    if record['bank'] != read['bank']:
+        wrong.append('bank %d, the read bound %d' % (record['bank'], read['bank']))
+    late = [request for request in requests if request['late']]
+    if len(late) != 1:
+        return wrong + ['%d late chunk requests' % len(late)]
+    index = late[0]['index']
+    if index not in read['served']:
+        wrong.append('chunk %d is not a full chunk of the read' % index)
+    if model is not None:
+        count, reason = model['count'], model['reason']
+        if reason in (0, 1, 2):
+            needed = (count - 1) // CHUNK
+        elif reason in (REASON_END, 4) and count > 0:
+            needed = count // CHUNK - 1
+        else:
+            needed = -1
+        if index > needed:
+            wrong.append('chunk %d, but the model decides the read with reason %d at count %d' % (index, reason, count))
+    return wrong
+
+
+def late_requests(log, records, limit):
+    """Why the late flags of the chunk requests disagree with the chunks' ages, or an empty list.
+
+    A chunk is late when more than the limit has passed from its entry into
+    the ready-chunk FIFO to its request. The design counts whole
+    microseconds and the log times are taken half a core cycle off the
+    clock edges, so a late chunk must be older than the limit and a chunk
+    that is not late younger than the limit plus 1 µs and a cycle.
+    """
+    wrong = []
+    for request in log['requests']:
+        key = (request['channel'], request['read'], request['index'])
+        ready = [time for time in log['ready'].get(key, []) if time <= request['time']]
+        if not ready:
+            wrong.append('request of chunk %d of %d/%d with no ready chunk' % (key[2], key[0], key[1]))
+            continue
+        age = request['time'] - ready[-1]
+        if request['late'] and age <= 1000 * limit:
+            wrong.append('chunk %d of %d/%d late at %d ns' % (key[2], key[0], key[1], age))
+        if not request['late'] and age >= 1000 * (limit + 1) + 20:
+            wrong.append('chunk %d of %d/%d not late at %d ns' % (key[2], key[0], key[1], age))
+        # a late chunk whose read got another record must come after that record
+        record = records.get((request['channel'], request['read']))
+        if request['late'] and record is not None and record['reason'] != REASON_LATE \
+                and record['time'] > request['microseconds']:
+            wrong.append('late chunk %d of %d/%d, whose open read got reason %d after it'
+                         % (key[2], key[0], key[1], record['reason']))
     return wrong
 
 
@@ -116,7 +182,7 @@ def read_model(path):
 
 def read_log(path):
     log = dict(records=[], ejects=[], checks=[], trace={}, gaps=[], epochs=0, errors=[], summary=None, counters=None,
-               aborts=[], memory_up=[], in_flight=[], core_reset_row=None)
+               aborts=[], memory_up=[], in_flight=[], core_reset_row=None, ready={}, requests=[])
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -156,6 +222,13 @@ def read_log(path):
                 log['in_flight'].append((int(words[1]), int(words[2]), int(words[3])))
             elif key == 'core_reset_row':
                 log['core_reset_row'] = int(words[1])
+            elif key == 'chunk_ready':
+                channel, read, index, time = map(int, words[1:5])
+                log['ready'].setdefault((channel, read, index), []).append(time)
+            elif key == 'chunk_request':
+                values = list(map(int, words[1:7]))
+                log['requests'].append(dict(zip(('channel', 'read', 'index', 'late', 'time', 'microseconds'),
+                                                values)))
             elif key in ('action', 'link_hold_row', 'link_loss', 'row_dropped_after_loss', 'state_loads',
                          'refused_write', 'trace_ready_read', 'trace_ready_status'):
                 pass
@@ -181,6 +254,9 @@ def main():
     parser.add_argument('--counts', help='counter values from make_stimulus.py case --counts')
     parser.add_argument('--model-log', help='standard error of lvmodel run, for the job count')
     parser.add_argument('--overruns', type=int, default=0, help='overruns that the case gives')
+    parser.add_argument('--late', type=int, metavar='LIMIT',
+                        help='DISPATCH_LIMIT of the run in microseconds: late records are checked against the late '
+                             'rule and the chunk requests that the log holds, every other record against the model')
     parser.add_argument('--rows-only', type=int, metavar='UNSEEN',
                         help='compare only the row counters, with this many dropped rows of the case cut by a link '
                              'loss or sent in its hold, which the design does not count')
@@ -259,6 +335,11 @@ def main():
         result(log['epochs'] == 0, 'no epoch marker', '%d seen' % log['epochs'])
     seen = [dict() for _ in range(epochs)]
     kinds = {}
+    late_records = 0
+    late_unmodelled = 0
+    requests = {}
+    for request in log['requests']:
+        requests.setdefault((request['channel'], request['read']), []).append(request)
     for record in log['records']:
         epoch = min(record['epoch'], len(models) - 1)
         key = (record['channel'], record['read'])
@@ -278,6 +359,12 @@ def main():
             continue
         if kind == 'lost':
             result(False, name, 'reason %d, but the read was open at a reset and must be lost' % record['reason'])
+            continue
+        if options.late is not None and record['reason'] == REASON_LATE:
+            late_records += 1
+            late_unmodelled += expected is None
+            wrong = late_rule(record, timeline.get(key), expected, requests.get(key, []))
+            result(not wrong, name, '; '.join(wrong) or 'late by the rule')
             continue
         if expected is None:
             result(False, name, 'record with no model line: %s' % record)
@@ -304,6 +391,18 @@ def main():
         for key in seen[0]:
             counted[kinds.get(key, 'model')] = counted.get(kinds.get(key, 'model'), 0) + 1
         print('compare: records by the reset rule: %s' % ', '.join('%s %d' % item for item in sorted(counted.items())))
+
+    # the late flag of every chunk request against the chunk's age
+    if options.late is not None:
+        if not timeline:
+            raise SystemExit('compare: --late needs the case timeline')
+        flagged = sum(1 for request in log['requests'] if request['late'])
+        wrong = late_requests(log, seen[0], options.late)
+        result(not wrong, 'late flags', '%d chunk requests, %d late, limit %d us%s'
+               % (len(log['requests']), flagged, options.late, ': ' + '; '.join(wrong[:5]) if wrong else ''))
+        result(late_records > 0 and flagged >= late_records and len(log['requests']) > flagged, 'late chunks seen',
+               '%d late records, %d late and %d timely chunk requests' % (late_records, flagged,
+                                                                       len(log['requests']) - flagged))
 
     # every model read must have its record, except records lost in a gap,
     # an epoch, or a reset
@@ -394,10 +493,17 @@ def main():
         if not options.model_log:
             raise SystemExit('compare: --counts needs --model-log')
         expected = read_counts(options.counts, options.model_log)
-        expected['decisions'] = len(models[0][1])
+        # a read that the model leaves open at the end of the case can still be aborted late
+        expected['decisions'] = len(models[0][1]) + late_unmodelled
         expected['overruns'] = options.overruns
+        expected['late_reads'] = late_records
+        # a read aborted late takes no later chunk, so the chunks and jobs are at most the model's
+        at_most = {}
+        if options.late is not None:
+            at_most = dict(chunks=expected.pop('chunks'), jobs=expected.pop('jobs'))
         if options.rows_only is not None:
             expected = dict(rows=expected['rows'], dropped=expected['dropped'] - options.rows_only)
+            at_most = {}
         counters = log['counters']
         if counters is None or len(counters) != len(COUNTERS):
             result(False, 'counters', 'the log holds no complete counters line')
@@ -405,6 +511,9 @@ def main():
             for name in sorted(expected):
                 result(counters[name] == expected[name], 'counter ' + name,
                        '%d, expected %d' % (counters[name], expected[name]))
+            for name in sorted(at_most):
+                result(counters[name] <= at_most[name], 'counter ' + name,
+                       '%d, at most %d' % (counters[name], at_most[name]))
             if options.rows_only is None:
                 result(counters['ejects_sent'] == len(log['ejects']), 'counter ejects_sent',
                        '%d, %d ejects decoded' % (counters['ejects_sent'], len(log['ejects'])))

@@ -18,6 +18,7 @@ READ_TIMEOUT = 0x000010
 TARGET_MASK = 0x000014
 TRACE_CONTROL = 0x00001C
 TEST_CONTROL = 0x000024
+DISPATCH_LIMIT = 0x000028
 CHANNEL_BASE = 0x010000
 LEVEL_BASE = 0x100000
 THRESHOLD_BASE = 0x110000
@@ -123,8 +124,9 @@ def insert_lines(lines, inserts, lanes):
     """Place directives before rows, with holds as model latency and TEST_CONTROL writes.
 
     inserts maps a row index to a list of directives. A directive 'hold 1' or
-    'hold 0' sets the hold bit, 'lanes 1' or 'lanes 0' the lane order bit, and
-    'expect_status S' marks the next directive with the reply status it needs.
+    'hold 0' sets the hold bit, 'lanes 1' or 'lanes 0' the lane order bit,
+    'limit N' writes DISPATCH_LIMIT, and 'expect_status S' marks the next
+    directive with the reply status it needs.
     """
     control = LANE_ONE_FIRST if lanes else 0
     out = []
@@ -142,6 +144,8 @@ def insert_lines(lines, inserts, lanes):
             elif words[0] == 'lanes':
                 control = (control & ~LANE_ONE_FIRST) | (LANE_ONE_FIRST if number(words[1]) else 0)
                 out.append('# test_control %d' % control)
+            elif words[0] == 'limit':
+                out.append('# dispatch_limit %d' % number(words[1]))
             elif words[0] == 'expect_status':
                 out.append('# expect_status %d' % number(words[1]))
             else:
@@ -416,6 +420,9 @@ def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=Fa
         if key == '#' and len(words) == 3 and words[1] == 'test_control':
             write_command(out, TEST_CONTROL, [number(words[2])], 0)
             continue
+        if key == '#' and len(words) == 3 and words[1] == 'dispatch_limit':
+            write_command(out, DISPATCH_LIMIT, [number(words[2])], 0)
+            continue
         if key == '#' and len(words) == 3 and words[1] == 'expect_status':
             wanted_status = number(words[2])
             continue
@@ -543,8 +550,8 @@ def main():
                              help='row that the scenario cuts or sends in a link hold, seen as dropped')
     case_parser.add_argument('--after-row', type=int, help='write the case seen after a core reset at this row')
     case_parser.add_argument('--insert', action='append', default=[], metavar='ROW:DIRECTIVE',
-                             help='place a directive before a row (hold 0/1, lanes 0/1, expect_status S, '
-                                  'or a case directive)')
+                             help='place a directive before a row (hold 0/1, lanes 0/1, limit N, '
+                                  'expect_status S, or a case directive)')
     case_parser.add_argument('--mirror', action='store_true', help='copy the bank 1 tables into bank 0 at row 0')
     case_parser.add_argument('--lanes', type=int, default=0, help='start with lane 1 first')
     case_parser.add_argument('--condition', action='append', default=[],

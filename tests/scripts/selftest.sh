@@ -54,7 +54,7 @@ with open(sys.argv[1]) as model, open(sys.argv[2], 'w') as log:
     counts = dict(zip(counts[0::2], map(int, counts[1::2])))
     model_log = open(sys.argv[4]).read().split()
     jobs = int(model_log[model_log.index('jobs,') - 1])
-    log.write('counters %d %d %d %d %d %d %d 0 0 0 %d 0\n' % (counts['rows'], counts['dropped'], counts['events'],
+    log.write('counters %d %d %d %d %d %d %d 0 0 0 %d 0 0\n' % (counts['rows'], counts['dropped'], counts['events'],
               counts['reads'], counts['chunks'], jobs, number, ejects))
     log.write('summary rows 0\n')
 EOF
@@ -107,6 +107,24 @@ expect fail abort_decided_before rule "$build/abort_decided_before.log.in"
 expect fail abort_decided_after rule "$build/abort_decided_after.log.in"
 expect pass abort_in_flight_lost rule "$build/abort_in_flight.log.in"
 expect fail abort_in_flight_end rule "$build/abort_in_flight_end.log.in"
+
+# Write the log of a read aborted late at its first chunk, with every chunk
+# request and its age, and one variant per broken rule.
+late() { compare "$@" --late 1000 --timeline "$build/late_timeline.txt"; }
+if python3 tests/scripts/late_logs.py "$build/model.txt" "$build/timeline.txt" "$build/good.log" "$build"; then
+  expect pass late_correct late "$build/late.log.in"
+  expect fail late_without_option compare "$build/late.log.in"
+  expect fail late_none late "$build/late_none.log.in"
+  expect fail late_count late "$build/late_count.log.in"
+  expect fail late_twice late "$build/late_twice.log.in"
+  expect fail late_counter late "$build/late_counter.log.in"
+  expect fail late_young late "$build/late_young.log.in"
+  expect fail late_unflagged late "$build/late_unflagged.log.in"
+  expect fail late_needless late "$build/late_needless.log.in"
+  expect fail late_after_record late "$build/late_after_record.log.in"
+else
+  note "late_logs.py wrote no logs"; failed=$((failed + 1))
+fi
 
 # a read named lost must have exactly one lost record
 lost_key=$(sed -n 's/^record [0-9]* \([0-9]*\) \([0-9]*\) 0 7 .*/\2:\1/p' "$build/abort.log.in" | head -1)

@@ -114,13 +114,13 @@ module netlist_tb;
     int    status;
     int    done;
     string text;
-    host.command(8'd1, 32'h000040, 12, status, done);
-    if (status != 0 || done != 12) begin
+    host.command(8'd1, 32'h000040, 13, status, done);
+    if (status != 0 || done != 13) begin
       check("counters_read", 1'b0, $sformatf("status %0d after %0d words", status, done));
       return;
     end
     text = "";
-    for (int i = 0; i < 12; i++) text = {text, $sformatf(" %0d", host.reply_words[i])};
+    for (int i = 0; i < 13; i++) text = {text, $sformatf(" %0d", host.reply_words[i])};
     $fdisplay(log_file, "counters%s", text);
     progress({"counters", text});
   endtask

@@ -57,7 +57,7 @@ module tb_host;
     .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_status,
     .event_threshold, .read_timeout, .target_mask_0, .target_mask_1,
     .trace_arm_valid, .trace_arm_channel, .commit_valid, .commit_bank,
-    .test_lane_order, .test_hold_chunks,
+    .test_lane_order, .test_hold_chunks, .dispatch_limit (),
     .active_bank (1'b0), .bank_bound (2'b00), .link_up (1'b1), .mem_up (1'b1),
     .trace_armed, .trace_done, .trace_clearing,
     .settings_ready, .set_valid, .set_channel, .set_field, .set_data,
@@ -68,7 +68,7 @@ module tb_host;
     .trace_rd_valid, .trace_rd_addr, .trace_rd_data, .trace_rd_done,
     .row_received (1'b0), .row_dropped (1'b0), .count_event (1'b0), .read_started (1'b0),
     .count_chunk (1'b0), .count_job (1'b0), .decision_made (1'b0), .overrun (1'b0),
-    .link_lost, .eject_sent (1'b0), .eject_dropped (1'b0)
+    .link_lost, .eject_sent (1'b0), .eject_dropped (1'b0), .late_read (1'b0)
   );
 
   channel_settings u_channel_settings (

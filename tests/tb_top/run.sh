@@ -28,7 +28,7 @@ if [ "${scenarios[0]}" = all ]; then
   scenarios=(core_reset_load core_reset memory_reset_load mixed ci_ethernet ci_core ci_memory ci ci_link bank_held
              crc_errors link_stop link_reset memory_reset_store transmit_reset start_in_flight start_in_flight_disable
              requeue disable_queued memory_reset_held flood bank_timeout ci_short single_target disable_burst trace_ready
-             resets models shell core_reset_hold)
+             late resets models shell core_reset_hold)
 elif [ "${scenarios[0]}" = ci_set ]; then
   scenarios=(mixed ci_ethernet ci_core ci_memory ci_link ci resets)
   count_state_loads=1
@@ -350,6 +350,14 @@ run_one() {
       run_scenario trace_ready tests/cases/trace_ready.lvc 730 "case:--insert=330:hold 1" \
         "case:--insert=704:trace 1900" "case:--insert=708:hold 0" stim:--at=704:trace_ready:1900 compare:--no-trace \
         tb:+max_ms=170 ;;
+    late)
+      # DISPATCH_LIMIT at 1,000 us and chunk service held from row 340 to row 366, so the chunks ready before
+      # about row 355 are late at the release. 1847/1 and 1830/1 end during the hold, and 1478/1 is disabled
+      # with its chunk held, so its late chunk must give no second record.
+      run_scenario late tests/cases/wide_fast.lvc 420 "case:--insert=0:limit 1000" "case:--insert=340:hold 1" \
+        case:--disable=356:1478 "case:--insert=358:control 1478 1 1" "case:--insert=366:hold 0" \
+        "case:--condition=ended_held 1847 1" "case:--condition=disabled_held 1478 1" $(counted late) \
+        compare:--late=1000 tb:+chunk_log tb:+max_ms=60 ;;
     flood)
       run_scenario flood tests/cases/flood.lvc 600 "case:--condition=no_chunks 100 1" $(counted flood) \
         tb:+max_ms=90 ;;

@@ -432,13 +432,13 @@ module tb_top;
     int    done;
     string text;
     wait (!host_in_use);
-    host.command(8'd1, 32'h000040, 12, status, done);
-    if (status != 0 || done != 12) begin
+    host.command(8'd1, 32'h000040, 13, status, done);
+    if (status != 0 || done != 13) begin
       check("counters_read", 1'b0, $sformatf("status %0d after %0d words", status, done));
       return;
     end
     text = "";
-    for (int i = 0; i < 12; i++) text = {text, $sformatf(" %0d", host.reply_words[i])};
+    for (int i = 0; i < 13; i++) text = {text, $sformatf(" %0d", host.reply_words[i])};
     $fdisplay(log_file, "counters%s", text);
     progress({"counters", text});
   endtask
@@ -1344,6 +1344,27 @@ module tb_top;
     $fclose(log_file);
     $finish;
   endtask
+
+  // With +chunk_log, log every chunk that enters the ready-chunk FIFO and
+  // every chunk request as it is raised, with its late flag, so that the
+  // record check can hold each flag against the chunk's age.
+  bit chunk_log;
+  bit chunk_request_seen = 1'b0;
+
+  initial chunk_log = $test$plusargs("chunk_log");
+
+  always @(negedge dut.clk_core)
+    if (chunk_log && dut.rst_core_n && log_file != 0) begin
+      if (dut.filter.u_event_queue.fifo_push)
+        $fdisplay(log_file, "chunk_ready %0d %0d %0d %0d", dut.filter.u_event_queue.write_channel,
+                  dut.filter.u_event_queue.write_read, dut.filter.u_event_queue.write_index[8:6],
+                  longint'($realtime));
+      if (dut.filter.chunk_req_valid && !chunk_request_seen)
+        $fdisplay(log_file, "chunk_request %0d %0d %0d %0d %0d %0d", dut.filter.chunk_req_channel,
+                  dut.filter.chunk_req_read, dut.filter.chunk_req_index, dut.filter.chunk_req_late,
+                  longint'($realtime), dut.filter.time_now);
+      chunk_request_seen = dut.filter.chunk_req_valid;
+    end
 
   // flush the log and the output every simulated millisecond
   initial forever #1000000 $fflush();
