@@ -14,6 +14,7 @@ TRACE_ENTRIES = 16384
 CORE_HZ = 50.0e6
 REASON_OVERRUN = 5
 REASON_LOST = 7
+REASON_LATE = 8
 COUNTERS = ('rows', 'dropped', 'events', 'reads', 'chunks', 'jobs', 'decisions', 'overruns', 'refused_writes',
             'link_losses', 'ejects_sent', 'ejects_dropped', 'late_reads')
 RECORD_FIELDS = ('number', 'read', 'channel', 'decision', 'reason', 'candidate', 'valid', 'bank', 'sent', 'count',
@@ -193,7 +194,7 @@ def marks(options):
 
 
 # ----------------------------------------------------------------------
-# overload: overrun records apart
+# overload: overrun and late records apart
 # ----------------------------------------------------------------------
 
 def overruns(options):
@@ -203,14 +204,15 @@ def overruns(options):
     if counters is None:
         fail('the log holds no counters line')
     overrun = []
+    late = []
     wrong = []
     for record in records:
-        if record['reason'] != REASON_OVERRUN:
+        if record['reason'] not in (REASON_OVERRUN, REASON_LATE):
             continue
-        overrun.append((record['channel'], record['read']))
+        (overrun if record['reason'] == REASON_OVERRUN else late).append((record['channel'], record['read']))
         if (record['decision'], record['valid'], record['cost'], record['count'], record['sent']) != (0, 0, 4095, 0, 0):
             wrong.append(record)
-    dropped = set(overrun)
+    dropped = set(overrun) | set(late)
     with open(os.path.join(directory, 'top.log')) as source, open(os.path.join(directory, 'top.kept'), 'w') as out:
         for line in source:
             words = line.split()
@@ -232,10 +234,13 @@ def overruns(options):
     with open(os.path.join(directory, 'top.log')) as handle:
         ejects = sum(1 for line in handle if line.startswith('eject '))
     checks = [
-        ('overrun records follow the rules', not wrong, '%d of %d do not' % (len(wrong), len(overrun))),
+        ('overrun and late records follow the rules', not wrong,
+         '%d of %d do not' % (len(wrong), len(overrun) + len(late))),
         ('overruns seen', len(overrun) > 0, '%d overrun records' % len(overrun)),
         ('OVERRUNS counts every overrun record', counters['overruns'] == len(overrun),
          'counter %d, records %d' % (counters['overruns'], len(overrun))),
+        ('LATE_READS counts every late record', counters['late_reads'] == len(late),
+         'counter %d, records %d' % (counters['late_reads'], len(late))),
         ('overrun reads are model reads', dropped <= set(model), '%d not in the model' % len(dropped - set(model))),
         ('ROWS_RECEIVED', counters['rows'] == counts['rows'], '%d, case %d' % (counters['rows'], counts['rows'])),
         ('ROWS_DROPPED', counters['dropped'] == counts['dropped'],
@@ -373,7 +378,7 @@ def latencies(probes, records, timeline):
         read = timeline.get((record['channel'], record['read']))
         row = trigger_row(record, read) if read else None
         if row is None:
-            if record['reason'] not in (REASON_OVERRUN, REASON_LOST, 6):
+            if record['reason'] not in (REASON_OVERRUN, REASON_LOST, 6, REASON_LATE):
                 unmatched += 1
             continue
         if row not in probes['row_end']:
@@ -665,10 +670,10 @@ def report_clear(report, probes, timeline):
 
 
 def report_latency_all(report, probes, records, timeline):
-    """Latency of every record, overrun records included, and its distribution."""
+    """Latency of every record, overrun and late records included, its distribution, and the aborts by chunk."""
     arrivals = probes['arrivals']
-    ends = sorted((time, row) for row, (time, _) in probes['row_end'].items())
-    groups = {'overrun': [], 'other': []}
+    groups = {'overrun': [], 'late': [], 'other': []}
+    by_chunk = {}
     missing = 0
     position = 0
     for index, record in enumerate(records):
@@ -681,32 +686,39 @@ def report_latency_all(report, probes, records, timeline):
         if read is None:
             missing += 1
             continue
-        # the trigger of an overrun is the last chunk or end of its read before the record
+        # the trigger of an overrun or late abort is the last chunk or end of its read before the record
         rows = [row for row in list(read['chunks'].values()) + [read['end']] if row is not None]
         rows = [row for row in rows if row in probes['row_end'] and probes['row_end'][row][0] <= arrival]
-        if record['reason'] == REASON_OVERRUN:
+        if record['reason'] in (REASON_OVERRUN, REASON_LATE):
             if not rows:
                 missing += 1
                 continue
             row = max(rows)
+            chunks = [index for index, ready in read['chunks'].items() if ready in rows]
+            kind = (record['reason'], max(chunks) if chunks else 'start')
+            by_chunk[kind] = by_chunk.get(kind, 0) + 1
         else:
             row = trigger_row(record, read)
             if row is None:
                 missing += 1
                 continue
         latency = (arrival - probes['row_end'][row][0]) / 1.0e6
-        groups['overrun' if record['reason'] == REASON_OVERRUN else 'other'].append(latency)
-    everything = groups['overrun'] + groups['other']
+        groups[{REASON_OVERRUN: 'overrun', REASON_LATE: 'late'}.get(record['reason'], 'other')].append(latency)
+    everything = groups['overrun'] + groups['late'] + groups['other']
     if not everything:
         raise Missing('no record latency measured')
     edges = (1, 2, 5, 10, 20, 40)
     for name, values in (('every record', everything), ('overrun records', groups['overrun']),
-                         ('other records', groups['other'])):
+                         ('late records', groups['late']), ('other records', groups['other'])):
         if values:
             report.line('latency of %s (ms): %s' % (name, spread(values)))
             report.line('  histogram (ms): %s' % histogram(values, edges))
     report.figure('latency of every record, worst', '%.3f' % max(everything), 'ms')
     report.figure('latency of every record, 99.9th percentile', '%.3f' % percentile(everything, 0.999), 'ms')
+    for reason, name in ((REASON_OVERRUN, 'overrun'), (REASON_LATE, 'late')):
+        counts = sorted((str(index), count) for (kind, index), count in by_chunk.items() if kind == reason)
+        report.line('%s records by the last chunk ready before them: %s'
+                    % (name, ' '.join('%s:%d' % item for item in counts) or 'none'))
     if missing:
         report.figure('records without a trigger row', '%d' % missing, '', '0', False)
 
@@ -777,7 +789,7 @@ def report(options):
         reasons = {}
         for record in records:
             reasons[record['reason']] = reasons.get(record['reason'], 0) + 1
-        report.line('records by reason (0 pass, 1 stop, 2 limit, 3 end, 5 overrun, 7 lost): %s'
+        report.line('records by reason (0 pass, 1 stop, 2 limit, 3 end, 5 overrun, 7 lost, 8 late): %s'
                     % ' '.join('%d:%d' % item for item in sorted(reasons.items())))
         report.line('counters at the end: %s' % ' '.join('%s %d' % (name, counters[name]) for name in COUNTERS))
         if options.run == 'full_load':
@@ -793,8 +805,8 @@ def report(options):
             report_rates(report, probes, judge=False)
             report_latency(report, probes, records, timeline, judge=False)
             report_latency_all(report, probes, records, timeline)
-            report.line('the 20 ms decision bound is a known miss in the synchronized wave: 2,048 x 16 x 122 / 2 '
-                        '/ 50 MHz = 40 ms of jobs for two lanes')
+            report.line('the full stream of the synchronized wave is a known miss: 2,048 x 16 x 122 / 2 / 50 MHz = '
+                        '40 ms of jobs for two lanes, so reads are aborted as overruns and late chunks')
             report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '> 0 (overload)',
                           counters['overruns'] > 0)
             report_clear(report, probes, timeline)
