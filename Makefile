@@ -24,7 +24,7 @@ host-test:
 
 top-test:
 	tests/scripts/selftest.sh
-	PARALLEL=7 tests/tb_top/run.sh ci_set
+	PARALLEL=8 tests/tb_top/run.sh ci_set
 
 mutants:
 	tests/mutants/run.sh

@@ -9,7 +9,7 @@ run that was not made as not run.
 
 The top-level scenarios are those of ``tests/tb_top/run.sh``. The CI set
 (``ci_set``) is ``mixed``, ``ci``, ``ci_link``, ``ci_memory``, ``ci_core``,
-``ci_ethernet`` and ``resets``, and ``all`` runs every scenario. Unless a
+``ci_ethernet``, ``late`` and ``resets``, and ``all`` runs every scenario. Unless a
 row says otherwise, a scenario named below passed at W = 70 on the RTL of
 release 2.0 (e3e3a92), in the coverage run of its ``make release`` or in
 a plain ``tests/tb_top/run.sh`` run of the same commit
@@ -296,3 +296,32 @@ e0c31a3 (``runs/murphi.md``).
        round-robin port of release 1.0 the same run dropped 6 rows. Murphi
        ``state_swap`` on the new port order, no error, with variants
        ``load_before_store`` and ``chunk_read_before_write`` caught.
+   * - R23
+     - A late chunk can give its read a second record. A wave fills the
+       ready-chunk FIFO, the host disables a channel whose chunk waits
+       there, and when the chunk is taken beyond the limit the read is
+       reported ``late`` after its ``disabled`` record. A read timeout or a
+       25 ms memory reset with the FIFO full ends the same way.
+     - medium
+     - The late flag acts in stage E of the per-read table only on an open
+       or ended entry that holds the chunk's read number and would be
+       answered go, so a chunk of a read that has its record is dropped
+       with no record (specification, section Per-read table).
+     - Scenario ``late`` at bf9436b: 1478/1 disabled with its chunk held,
+       its late chunk dropped with no second record, 10 late records all
+       by the rule, 67 checks passed, and the planted fault that ignores
+       the entry's state caught (``tests/tb_top/README.rst``, section Late
+       chunks). The overload run with a disable, a timeout and a 25 ms
+       memory reset is not written, and the Murphi table model with the
+       late path is not run.
+   * - R24
+     - The late rule does not serve a synchronized wave. First chunks are
+       bound by their 14-beat stores, so chunk 0 overflows the FIFO and
+       about 1,000 reads are overruns before the late rule can act.
+     - medium
+     - The wave derivation is corrected, ``DISPATCH_LIMIT`` is derived
+       (19,275 µs) so that every record leaves within 20 ms, and the wave's
+       full stream stays a known miss (specification, section Full load).
+     - Overload run reporting overruns and late aborts by chunk index, the
+       worst latency and ``ROWS_DROPPED``: the analysis is written, the run
+       is not run.

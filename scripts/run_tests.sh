@@ -20,7 +20,7 @@ step() {
 }
 
 # Simulation checks, top-level scenarios, synthesis and planted faults side
-# by side. The seven top-level scenarios run at once, since the longest sets
+# by side. The eight top-level scenarios run at once, since the longest sets
 # the time of the whole run. The record checks wait for the top-level
 # testbench build under its lock and run their planted faults and the SDRAM
 # timing run on that build.
@@ -31,7 +31,7 @@ step() {
   step host-test tests/tb_host/run.sh
   step record-checks tests/scripts/selftest.sh
 ) &
-( step top-test env PARALLEL=7 tests/tb_top/run.sh ci_set ) &
+( step top-test env PARALLEL=8 tests/tb_top/run.sh ci_set ) &
 ( step synth-pack make -C syn/top synth pack ) &
 ( step mutants tests/mutants/run.sh ) &
 wait

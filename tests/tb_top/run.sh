@@ -30,7 +30,7 @@ if [ "${scenarios[0]}" = all ]; then
              requeue disable_queued memory_reset_held flood bank_timeout ci_short single_target disable_burst trace_ready
              late resets models shell core_reset_hold)
 elif [ "${scenarios[0]}" = ci_set ]; then
-  scenarios=(mixed ci_ethernet ci_core ci_memory ci_link ci resets)
+  scenarios=(mixed ci_ethernet ci_core ci_memory ci_link ci late resets)
   count_state_loads=1
 elif [ "${scenarios[0]}" = faults ]; then
   scenarios=(fault_sdram_late fault_power_up_marker fault_replay_status fault_transmit_subscription fault_core_first_access

@@ -41,7 +41,7 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, record checks with planted faults, seven top-level scenarios at W = 70, synthesis and packing, and three planted faults in copies of the design |
+| `make test` | the CI set: lint, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, record checks with planted faults, eight top-level scenarios at W = 70, synthesis and packing, and three planted faults in copies of the design |
 | `make model` | both Murphi models (needs Debian's `rumur`), outside CI |
 | `make full-load` | full-load, overload, flood and relock runs of the whole design in Verilator, outside CI (`BAND_WIDTH=64` for the 64-cell band) |
 | `make asic-build`, `make four-state`, `make netlist-smoke`, `make coverage`, `make block-ram` | the release verification runs, outside CI |
@@ -53,7 +53,7 @@ and Python 3.
 `.ci/run` installs what is missing and calls `make test`, which runs the
 simulation checks, the top-level scenarios, the synthesis with packing and
 the planted faults side by side and ends with a passed and failed count.
-The seven top-level scenarios run side by side, and the record checks run
+The eight top-level scenarios run side by side, and the record checks run
 their planted faults on the same testbench build. A run from a clean clone
 of 1425206 with an empty HOME, alone on the machine, passed: `8 passed,
 0 failed` (lint, model check, lane testbench, host testbench, record
