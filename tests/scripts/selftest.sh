@@ -122,6 +122,77 @@ python3 tests/scripts/make_stimulus.py case tests/cases/timeout.lvc --rows 420 -
 expect fail status_not_reached python3 tests/scripts/make_stimulus.py stim "$build/timeout.lvc" "$build/timeout.txt" \
   --out "$build/timeout.stim"
 
+# Write the files that a correct host program run would leave, then break
+# one thing at a time.
+good=$build/program_good
+mkdir -p "$good"
+python3 tests/scripts/make_stimulus.py case tests/cases/host_program.lvc --timeline "$build/program_timeline.txt" \
+  --out "$build/program_case.lvc" >/dev/null
+"$build/model/lvmodel" run "$build/program_case.lvc" --out "$build/program_model.txt" 2>/dev/null
+python3 - "$build/program_case.lvc" "$build/program_model.txt" "$good" <<'PROGRAM'
+import os, sys
+sys.path[:0] = ['tests/tb_top', 'tests/scripts']
+from compare_records import read_model
+from host_program import ADDRESS, STATION, Case
+case = Case(sys.argv[1])
+reads, order, entries, _ = read_model(sys.argv[2])
+folder = sys.argv[3]
+records = open(os.path.join(folder, 'records.txt'), 'w')
+log = open(os.path.join(folder, 'top.log'), 'w')
+for number, (channel, read) in enumerate(order, 1):
+    model = reads[(channel, read)]
+    sent = 1 if model['decision'] == 2 else 0
+    records.write('record %d %d %d %d %d %d %d %d %d %d %d %d\n' % (
+        number, channel, read, model['decision'], model['reason'], model['candidate'], model['valid'], model['cost'],
+        model['count'], model['bank'], sent, number))
+    log.write('record %d %d %d %d %d %d %d %d %d %d %d %d\n' % (
+        number, read, channel, model['decision'], model['reason'], model['candidate'], model['valid'], model['bank'],
+        sent, model['count'], model['cost'], number))
+with open(os.path.join(folder, 'trace.txt'), 'w') as trace:
+    trace.write(''.join('trace %d %09x\n' % item for item in sorted(entries.items()) if item[1]))
+log.write('echo_dropped enable 7 0\ncommand_after_drop enable 0\n')
+log.write('echo_dropped arm 9 %d\ncommand_after_drop arm %d\n' % (case.arm_row, case.arm_row + 9))
+log.write('bridge_device %s %s\n' % (STATION.replace(':', ''), ''.join('%02x' % int(b) for b in ADDRESS.split('.'))))
+with open(os.path.join(folder, 'state.txt'), 'w') as out:
+    for channel, (enable, action) in sorted(case.controls.items()):
+        out.write('channel %d %d\n' % (channel, enable | action << 1))
+    out.write('register TARGET_MASK_%s %d\nregister REFUSED_WRITES 60\n' % (case.refused[0][1],
+                                                                        int(case.refused[0][2], 0)))
+with open(os.path.join(folder, 'steps.txt'), 'w') as out:
+    out.write('step load passed 12.0\nstep trace_arm passed 10.2\n')
+PROGRAM
+program_check() {
+  python3 tests/tb_top/check_program.py --case "$build/program_case.lvc" --model "$build/program_model.txt" \
+    --timeline "$build/program_timeline.txt" --program "$1" --log "$1/top.log" --drop-echo arm,enable
+}
+program_variant() {
+  local name=$1 file=$2 edit=$3
+  rm -rf "$build/program_$name"
+  cp -r "$good" "$build/program_$name"
+  sed -i "$edit" "$build/program_$name/$file"
+  expect fail "program_$name" program_check "$build/program_$name"
+}
+expect pass program_correct program_check "$good"
+program_variant cost records.txt '0,/^record/s/^\(record\( [0-9]*\)\{7\}\) [0-9]*/\1 4000/'
+program_variant missing records.txt '0,/^record/{/^record/d}'
+program_variant gap records.txt '$ a gap 40 2'
+program_variant unparsed records.txt '$ a record 1 2'
+program_variant wire top.log '0,/^record/{/^record/d}'
+program_variant trace trace.txt '0,/^trace/s/^trace \([0-9]*\) .*/trace \1 000000001/'
+program_variant stale_trace trace.txt '$ a trace 16383 000000001'
+program_variant channel state.txt '0,/^channel/s/ [0-9]*$/ 0/'
+program_variant mask state.txt 's/^register TARGET_MASK_1 .*/register TARGET_MASK_1 65535/'
+program_variant refusals state.txt 's/^register REFUSED_WRITES .*/register REFUSED_WRITES 0/'
+program_variant step steps.txt 's/^step load passed/step load failed/'
+program_variant address top.log 's/^bridge_device \(.*\) .*/bridge_device \1 c0a80a02/'
+program_variant arm_late top.log 's/^echo_dropped arm \([0-9]*\) .*/echo_dropped arm \1 12/'
+program_variant readback_early top.log 's/^command_after_drop arm .*/command_after_drop arm 13/'
+program_variant no_enable_drop top.log '/enable/d'
+grep -v '^refused' "$build/program_model.txt" >"$build/program_unrefused.txt"
+expect fail program_not_refused python3 tests/tb_top/check_program.py --case "$build/program_case.lvc" \
+  --model "$build/program_unrefused.txt" --timeline "$build/program_timeline.txt" --program "$good" \
+  --log "$good/top.log" --drop-echo arm,enable
+
 # the SDRAM model must catch two refresh commands one cycle apart
 note "running the shell smoke test with two refresh commands forced onto the pins"
 # The top-level runs share the testbench build of the scenario sets in
