@@ -488,13 +488,19 @@ module rgmii_host (
 
   initial begin
     string echoes;
+    int    first;
     bridge_wanted = $value$plusargs("host_bridge=%d", bridge_port);
     if ($value$plusargs("drop_echo=%s", echoes)) begin
-      for (int i = 0; i + 2 < echoes.len(); i++) begin
-        if (echoes.substr(i, i + 2) == "arm") drop_arm = 1'b1;
-        if (i + 5 < echoes.len() && echoes.substr(i, i + 5) == "enable") drop_enable = 1'b1;
-      end
-      if (!drop_arm && !drop_enable) report({"+drop_echo names neither arm nor enable: ", echoes});
+      first = 0;
+      for (int i = 0; i <= echoes.len(); i++)
+        if (i == echoes.len() || echoes[i] == ",") begin
+          case (echoes.substr(first, i - 1))
+            "arm": drop_arm = 1'b1;
+            "enable": drop_enable = 1'b1;
+            default: report({"+drop_echo takes arm and enable, not ", echoes});
+          endcase
+          first = i + 1;
+        end
     end
     if (!$value$plusargs("drop_decisions=%d", drop_decisions)) drop_decisions = 0;
   end

@@ -20,8 +20,10 @@ ADDRESS = '192.168.10.42'
 ALL_ROWS = 1 << 30
 
 
+# one write per line, since the testbench's output shares the terminal
 def note(text):
-    print('host_program: ' + text, flush=True)
+    sys.stdout.write('host_program: %s\n' % text)
+    sys.stdout.flush()
 
 
 def number(text):

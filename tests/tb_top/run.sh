@@ -25,10 +25,10 @@ scenarios=("$@")
 [ ${#scenarios[@]} -eq 0 ] && scenarios=(ci)
 if [ "${scenarios[0]}" = all ]; then
   # longest first, so that the parallel runs end together
-  scenarios=(core_reset_load core_reset memory_reset_load mixed host_program ci_ethernet ci_core ci_memory ci ci_link bank_held
-             crc_errors link_stop link_reset memory_reset_store transmit_reset start_in_flight start_in_flight_disable
-             requeue disable_queued memory_reset_held flood bank_timeout ci_short single_target disable_burst trace_ready
-             resets models shell core_reset_hold)
+  scenarios=(core_reset_load core_reset memory_reset_load mixed host_program host_program_plain ci_ethernet ci_core
+             ci_memory ci ci_link bank_held crc_errors link_stop link_reset memory_reset_store transmit_reset
+             start_in_flight start_in_flight_disable requeue disable_queued memory_reset_held flood bank_timeout ci_short
+             single_target disable_burst trace_ready resets models shell core_reset_hold)
 elif [ "${scenarios[0]}" = ci_set ]; then
   scenarios=(mixed host_program ci_ethernet ci_core ci_memory ci_link ci resets)
   count_state_loads=1
@@ -334,6 +334,8 @@ run_one() {
         tb:+max_ms=100 ;;
     host_program)
       run_host_program host_program tests/cases/host_program.lvc ;;
+    host_program_plain)
+      run_host_program host_program_plain tests/cases/host_program.lvc drop_echo: ;;
     fault_host_blind_arm)
       # the arm is sent again without a read-back, in a capture
       run_host_program $scenario tests/cases/host_program.lvc "program:python3 tests/tb_top/planted_program.py blind_arm" \
