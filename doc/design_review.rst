@@ -322,6 +322,9 @@ e0c31a3 (``runs/murphi.md``).
      - The wave derivation is corrected, ``DISPATCH_LIMIT`` is derived
        (19,275 µs) so that every record leaves within 20 ms, and the wave's
        full stream stays a known miss (specification, section Full load).
-     - Overload run reporting overruns and late aborts by chunk index, the
-       worst latency and ``ROWS_DROPPED``: the analysis is written, the run
-       is not run.
+     - Overload run at W = 70 with the late rule (``tests/full_load/run.sh
+       overload`` at ea74a00): 1,018 overruns, all at chunk 0, 108 late
+       aborts, all at chunk 1, ``OVERRUNS`` and ``LATE_READS`` equal to
+       them, the other 922 records equal to the model, worst record
+       latency 19.47 ms, ``ROWS_DROPPED`` 0 with a least bridge margin of
+       153.6 µs.

@@ -784,9 +784,11 @@ in the bridge for up to 969 µs. In the overload run the reads end in row
 650 with their second chunk full on every channel that kept its read, so
 1,030 chunks become ready in one row, and the worst decision latency was
 22.0 ms, above the 20 ms bound. These runs were made before the late rule of
-section Full load. Under it, the second chunks queued beyond the dispatch
-limit abort their reads with reason ``late``, so fewer records equal the
-model. The overload run has not been repeated with the late rule.
+section Full load. With it (``tests/full_load/run.sh overload`` at ea74a00)
+the wave gave the same 1,018 overruns, all at chunk 0, and 108 reads aborted
+with reason ``late``, all at chunk 1. ``ROWS_DROPPED`` stayed 0 with at
+least 153.6 µs of the bridge's 318.1 µs in hand, the other 922 records
+equalled the model, and the worst record latency was 19.47 ms.
 
 Domain resets
 -------------
@@ -954,7 +956,8 @@ or 20.9 µs a chunk. At that rate a chunk at a position beyond
 19,275 µs ÷ 20.9 µs = 922 of the FIFO is late when the scheduler asks for
 it, so about 1,030 − 922 = 108 reads are aborted there with reason
 ``late``, and the chunks ahead of them are served and decided as the model
-decides them.
+decides them. The overload run with the late rule gave exactly these
+figures (section Overrun).
 
 Every record of the wave then leaves within 20 ms of its chunk's last
 event, but the wave itself is not served. About half of its reads are
@@ -967,7 +970,8 @@ W = 64 and 114 cycles per job), twice the 20 ms bound. The overload run
 reports its overruns and late aborts by chunk index, and no sample may be
 lost in the wave, so ``ROWS_DROPPED`` must stay 0. The run record *Full
 load, overload and relock at the pins* gives the latency distribution of
-the run before the late rule.
+the run before the late rule. With the late rule, 1,058 of the 2,048
+records left within 1 ms and the latest 19.47 ms after their trigger row.
 
 Dispatch limit
 ~~~~~~~~~~~~~~
