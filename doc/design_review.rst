@@ -123,7 +123,7 @@ e0c31a3 (``runs/murphi.md``).
      - high
      - Levels sit in 8 interleaved columns and both shift registers are
        preloaded from shadows during the previous job.
-     - ``tests/tb_lane/run.sh`` (job switch at most 10 cycles, worst 6)
+     - ``tests/tb_lane/run.sh`` (job switch at most 10 cycles, worst 7)
        and ``runs/lane-ooc.md``. The full-load run at W = 70: lanes 54.8%
        and 55.1% busy against 58% budgeted, preloaded job switch mean 2.00
        and worst 2 cycles after jobs other than first chunks.

@@ -458,7 +458,11 @@ Event ``k`` of chunk ``c`` sits in row ``(k − 64c + HISTORY)/8`` of its
 slot, in data bits ``8(k mod 8) + 7:8(k mod 8)``. Rows of events before
 event 0 are neither written nor used. A slot is not rewritten while a job of
 its chunk is in a lane. Both target store reads return data two cycles after
-the enable.
+the enable. The lane drives ``ref_rd_*`` and ``thr_rd_*`` from registers and
+takes ``ref_rd_data`` and ``thr_rd_data`` into registers of its own, so a
+level row reaches the lane four cycles after the lane decides to read it,
+and a step's threshold five cycles after the step. The outcome fields are
+registered too and hold while ``outcome_valid`` is high.
 
 Registers
 ---------

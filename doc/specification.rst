@@ -490,6 +490,16 @@ limit applies to switches whose next state is loaded and which do not
 follow a first-chunk job, and the full-load run reports the length of every
 switch.
 
+The target store is shared by both lanes and placed apart from them, so a
+lane reads it through registers at both ends of each read port. A step's
+pass or stop is therefore known five cycles after the step, and a job that
+passes or stops makes five more steps before its lane stops it. Those steps
+are neither traced nor reported, and they cost each such job one cycle more
+than a lane with unregistered reads. The lane asks for the first level row
+of a preloaded job in the cycle after its header is in, one cycle ahead of
+the other rows, so the registers lengthen the preload by one cycle and a
+preloaded job still switches within 10 cycles.
+
 The memory port serves its four sources in two classes. Event writes and
 chunk reads come first, because the sensor link cannot be held back, and
 state loads and stores are granted only while neither of the first two

@@ -202,7 +202,8 @@ module align_lane
   logic [2:0]         level_shift;
   logic signed [10:0] level_head_start;
   logic               event_issue_done, level_issue_done;
-  logic [1:0]         event_pending, level_pending;
+  logic [1:0]         event_pending;
+  logic [2:0]         level_pending;
 
   logic               live_event_request, live_level_request;
   logic               shadow_event_request, shadow_level_request;
@@ -213,13 +214,37 @@ module align_lane
   logic [4:0]         chunk_return_relative;
   logic [7:0]         chunk_return_mask;
   logic [63:0]        chunk_row;
-  logic [1:0]         store_return_valid, store_return_live;
-  logic signed [7:0]  store_return_row [2];
-  logic [4:0]         store_return_relative [2];
-  logic [7:0]         store_return_mask [2];
+  localparam int LEVEL_RETURN = 4;   // request to level row in the lane
+
+  logic [LEVEL_RETURN-1:0] store_return_valid, store_return_live;
+  logic [1:0]         store_return_row [LEVEL_RETURN];
+  logic [4:0]         store_return_relative [LEVEL_RETURN];
+  logic [7:0]         store_return_mask [LEVEL_RETURN];
+  logic [79:0]        level_data;
+
+  // request that the level data in the lane belongs to
+  logic               level_return_valid, level_return_live;
+  logic [1:0]         level_return_row;
+  logic [4:0]         level_return_relative;
+  logic [7:0]         level_return_mask;
+
+  assign level_return_valid    = store_return_valid[LEVEL_RETURN-1];
+  assign level_return_live     = store_return_live[LEVEL_RETURN-1];
+  assign level_return_row      = store_return_row[LEVEL_RETURN-1];
+  assign level_return_relative = store_return_relative[LEVEL_RETURN-1];
+  assign level_return_mask     = store_return_mask[LEVEL_RETURN-1];
+
+  // The level read address leaves from a register, so the first shadow row
+  // is asked for in the setup cycle, straight from the loaded origin.
+  logic signed [7:0]  level_issue_row, level_row;
+  logic [4:0]         level_issue_relative;
 
   assign shadow_event_request = shadow_state == SHADOW_FETCH && !event_issue_done && !live_event_request;
-  assign shadow_level_request = shadow_state == SHADOW_FETCH && !level_issue_done && !live_level_request;
+  assign shadow_level_request = (shadow_state == SHADOW_SETUP
+                                 || (shadow_state == SHADOW_FETCH && !level_issue_done))
+                             && !live_level_request;
+  assign level_issue_row      = shadow_state == SHADOW_SETUP ? 8'(shadow_b >>> 3) : level_row_issue;
+  assign level_issue_relative = shadow_state == SHADOW_SETUP ? 5'd0 : 5'(level_row_issue - level_row_first);
 
   // valid slot offsets of the events of a job
   function automatic logic event_valid(input logic signed [11:0] offset,
@@ -237,7 +262,7 @@ module align_lane
   always_comb
     for (int u = 0; u < 8; u++) begin
       event_issue_mask[u] = event_valid(12'({event_row_issue, 3'(u)}), event_base);
-      level_issue_mask[u] = level_valid((12'(level_row_issue) <<< 3) + 12'(u));
+      level_issue_mask[u] = level_valid((12'(level_issue_row) <<< 3) + 12'(u));
     end
 
   // Place a returned row into the aligned shadow window. Rotate it in three
@@ -250,7 +275,7 @@ module align_lane
     logic [87:0] levels_row;
     for (int u = 0; u < 8; u++) begin
       events_row[u*9 +: 9]  = {chunk_return_mask[u], chunk_row[u*8 +: 8]};
-      levels_row[u*11 +: 11] = {store_return_mask[1][u], ref_rd_data[u*10 +: 10]};
+      levels_row[u*11 +: 11] = {level_return_mask[u], level_data[u*10 +: 10]};
     end
     if (event_shift[0]) events_row = {events_row[0 +: 9],  events_row[71:9]};
     if (event_shift[1]) events_row = {events_row[0 +: 18], events_row[71:18]};
@@ -271,10 +296,10 @@ module align_lane
          || (int'(chunk_return_relative) == t / 8 + 1 && (t % 8) >= 8 - int'(event_shift)))
           shadow_events[t] <= event_rotated[t % 8];
     end
-    if (store_return_valid[1] && !store_return_live[1]) begin
+    if (level_return_valid && !level_return_live) begin
       for (int t = 0; t < BLOCKS*8; t++)
-        if ((int'(store_return_relative[1]) == t / 8 && (t % 8) < 8 - int'(level_shift))
-         || (int'(store_return_relative[1]) == t / 8 + 1 && (t % 8) >= 8 - int'(level_shift)))
+        if ((int'(level_return_relative) == t / 8 && (t % 8) < 8 - int'(level_shift))
+         || (int'(level_return_relative) == t / 8 + 1 && (t % 8) >= 8 - int'(level_shift)))
           shadow_levels[t] <= level_rotated[t % 8];
     end
   end
@@ -300,8 +325,7 @@ module align_lane
         SHADOW_SETUP:
           shadow_state <= SHADOW_FETCH;
         SHADOW_FETCH:
-          if (event_issue_done && level_issue_done && event_pending == 0 && level_pending == 0
-              && !chunk_return_valid && store_return_valid == 0)
+          if (event_issue_done && level_issue_done && event_pending == 0 && level_pending == 0)
             shadow_state <= SHADOW_MOVE;
         SHADOW_MOVE:
           shadow_state <= SHADOW_READY;
@@ -328,7 +352,7 @@ module align_lane
       event_row_last   <= 6'(((start + 12'(W + 2)) >>> 3) + 12'sd2);
       level_head = 12'(shadow_b) + 12'(W + 2);
       level_row_first  <= 8'(shadow_b >>> 3);
-      level_row_issue  <= 8'(shadow_b >>> 3);
+      level_row_issue  <= 8'(shadow_b >>> 3) + 8'(shadow_level_request);
       level_shift      <= shadow_b[2:0];
       level_head_start <= 11'(level_head);
       level_row_last   <= 8'((level_head >>> 3) + 12'sd2);
@@ -354,8 +378,8 @@ module align_lane
     end else begin
       event_pending <= event_pending + 2'(shadow_event_request)
                      - 2'(chunk_return_valid && !chunk_return_live);
-      level_pending <= level_pending + 2'(shadow_level_request)
-                     - 2'(store_return_valid[1] && !store_return_live[1]);
+      level_pending <= level_pending + 3'(shadow_level_request)
+                     - 3'(level_return_valid && !level_return_live);
     end
   end
 
@@ -508,8 +532,8 @@ module align_lane
 
   assign event_ring_write = chunk_return_valid && !(chunk_return_live && load_q);
   assign event_ring_half  = chunk_return_live ? ring_half : !ring_half;
-  assign level_ring_write = store_return_valid[1] && !(store_return_live[1] && load_q);
-  assign level_ring_half  = store_return_live[1] ? ring_half : !ring_half;
+  assign level_ring_write = level_return_valid && !(level_return_live && load_q);
+  assign level_ring_half  = level_return_live ? ring_half : !ring_half;
 
   for (genvar u = 0; u < 8; u++) begin : ring_columns
     logic [7:0] event_entries[8];
@@ -521,7 +545,7 @@ module align_lane
 
     always_ff @(posedge clk)
       if (level_ring_write)
-        level_entries[{level_ring_half, store_return_row[1][1:0]}] <= ref_rd_data[u*10 +: 10];
+        level_entries[{level_ring_half, level_return_row}] <= level_data[u*10 +: 10];
 
     assign event_column[u] = event_entries[{ring_half, event_head_offset[4:3]}];
     assign level_column[u] = level_entries[{ring_half, level_head_index[4:3]}];
@@ -585,23 +609,34 @@ module align_lane
       chunk_return_mask     <= event_issue_mask;
       store_return_valid[0] <= live_level_request || shadow_level_request;
       store_return_live[0]  <= live_level_request;
-      store_return_row[0]   <= live_level_request ? level_row_fetch : level_row_issue;
-      store_return_relative[0] <= 5'(level_row_issue - level_row_first);
+      store_return_row[0]   <= level_row[1:0];
+      store_return_relative[0] <= level_issue_relative;
       store_return_mask[0]  <= level_issue_mask;
-      store_return_relative[1] <= store_return_relative[0];
-      store_return_mask[1]  <= store_return_mask[0];
-      store_return_valid[1] <= store_return_valid[0] && !(store_return_live[0] && load_q);
-      store_return_live[1]  <= store_return_live[0];
-      store_return_row[1]   <= store_return_row[0];
+      for (int k = 1; k < LEVEL_RETURN; k++) begin
+        store_return_valid[k]    <= store_return_valid[k-1] && !(store_return_live[k-1] && load_q);
+        store_return_live[k]     <= store_return_live[k-1];
+        store_return_row[k]      <= store_return_row[k-1];
+        store_return_relative[k] <= store_return_relative[k-1];
+        store_return_mask[k]     <= store_return_mask[k-1];
+      end
     end
 
-  // target store reads
-  logic signed [7:0] level_row;
-  assign level_row   = live_level_request ? level_row_fetch : level_row_issue;
-  assign ref_rd_en   = (live_level_request || shadow_level_request)
-                    && level_row >= 0 && level_row < 8'(REF_ROWS);
-  assign ref_rd_addr = live_level_request ? {running.bank, running.target, level_row[5:0]}
-                                          : {shadow_bank, shadow_target, level_row[5:0]};
+  // Drive the target store from registers and take its data into registers
+  // beside the port, because the store is shared by both lanes and placed
+  // apart from them.
+  assign level_row = live_level_request ? level_row_fetch : level_issue_row;
+
+  always_ff @(posedge clk)
+    if (!rst_n) ref_rd_en <= 1'b0;
+    else begin
+      ref_rd_en   <= (live_level_request || shadow_level_request)
+                  && level_row >= 0 && level_row < 8'(REF_ROWS);
+      ref_rd_addr <= live_level_request ? {running.bank, running.target, level_row[5:0]}
+                                        : {shadow_bank, shadow_target, level_row[5:0]};
+    end
+
+  always_ff @(posedge clk)
+    level_data <= ref_rd_data;
 
   // ---------------------------------------------------------------------
   // band minimum, pass and stop
@@ -611,8 +646,21 @@ module align_lane
   assign step_a = a + 11'(!move);
   assign step_b = b + 11'(move);
 
-  assign thr_rd_en   = run;
-  assign thr_rd_addr = {running.bank, step_a[8:0]};
+  // Read the threshold of a step from a register loaded with the step, and
+  // test it a stage after the band minimum is complete.
+  cost_t threshold_pass, threshold_bound;
+
+  always_ff @(posedge clk)
+    if (!rst_n) thr_rd_en <= 1'b0;
+    else begin
+      thr_rd_en   <= run;
+      thr_rd_addr <= {running.bank, step_a[8:0]};
+    end
+
+  always_ff @(posedge clk) begin
+    threshold_pass  <= thr_rd_data[11:0];
+    threshold_bound <= thr_rd_data[23:12];
+  end
 
   // stage 0, step made
   logic               stage0_valid, stage0_id, stage0_move;
@@ -665,11 +713,10 @@ module align_lane
       end
     end
 
-  // stage 2, minima of up to sixteen cells, threshold data in
+  // stage 2, minima of up to sixteen cells
   logic               stage2_valid, stage2_id, stage2_move;
   logic signed [10:0] stage2_a, stage2_b;
   cost_t              part_minimum[4];
-  cost_t              stage2_pass_level, stage2_bound;
 
   always_ff @(posedge clk)
     if (!rst_n) stage2_valid <= 1'b0;
@@ -679,8 +726,6 @@ module align_lane
       stage2_move       <= stage1_move;
       stage2_a          <= stage1_a;
       stage2_b          <= stage1_b;
-      stage2_pass_level <= thr_rd_data[11:0];
-      stage2_bound      <= thr_rd_data[23:12];
       for (int g = 0; g < 4; g++) begin
         cost_t quads[8];
         for (int q = 0; q < 8; q++)
@@ -691,46 +736,57 @@ module align_lane
       end
     end
 
-  // stage 3, band minimum against the threshold table
-  logic               stage3_valid, stage3_id, stage3_move, stage3_pass, stage3_stop;
+  // stage 3, band minimum
+  logic               stage3_valid, stage3_id, stage3_move;
   logic signed [10:0] stage3_a, stage3_b;
   cost_t              stage3_minimum;
 
   always_ff @(posedge clk)
     if (!rst_n) stage3_valid <= 1'b0;
     else begin
-      logic below_pass, above_bound;
-      below_pass  = 1'b0;
-      above_bound = 1'b1;
-      for (int g = 0; g < 4; g++) begin
-        below_pass  = below_pass  | (part_minimum[g] < stage2_pass_level);
-        above_bound = above_bound & (part_minimum[g] > stage2_bound);
-      end
       stage3_valid   <= stage2_valid;
       stage3_id      <= stage2_id;
       stage3_move    <= stage2_move;
       stage3_a       <= stage2_a;
       stage3_b       <= stage2_b;
       stage3_minimum <= min4(part_minimum[0], part_minimum[1], part_minimum[2], part_minimum[3]);
-      stage3_pass    <= below_pass;
-      stage3_stop    <= !below_pass && above_bound;
+    end
+
+  // stage 4, band minimum against the threshold table
+  logic               stage4_valid, stage4_id, stage4_move, stage4_pass, stage4_stop;
+  logic signed [10:0] stage4_a, stage4_b;
+  cost_t              stage4_minimum;
+
+  always_ff @(posedge clk)
+    if (!rst_n) stage4_valid <= 1'b0;
+    else begin
+      logic below_pass;
+      below_pass = stage3_minimum < threshold_pass;
+      stage4_valid   <= stage3_valid;
+      stage4_id      <= stage3_id;
+      stage4_move    <= stage3_move;
+      stage4_a       <= stage3_a;
+      stage4_b       <= stage3_b;
+      stage4_minimum <= stage3_minimum;
+      stage4_pass    <= below_pass;
+      stage4_stop    <= !below_pass && stage3_minimum > threshold_bound;
     end
 
   // step results
   logic     exit_live;
   logic     exit_end;
-  assign exit_context = contexts[stage3_id];
-  assign exit_live    = stage3_valid && !exit_context.resolved;
-  assign exit_end     = exit_live && (stage3_pass || stage3_stop);
-  assign kill         = exit_end && run_valid && run_id == stage3_id && run;
+  assign exit_context = contexts[stage4_id];
+  assign exit_live    = stage4_valid && !exit_context.resolved;
+  assign exit_end     = exit_live && (stage4_pass || stage4_stop);
+  assign kill         = exit_end && run_valid && run_id == stage4_id && run;
 
   always_ff @(posedge clk)
     if (!rst_n) trace_valid <= 1'b0;
     else begin
       trace_valid <= exit_live && exit_context.trace;
-      trace_addr  <= {exit_context.target, 10'(stage3_a + stage3_b)};
-      trace_data  <= {stage3_pass ? 3'd1 : stage3_stop ? 3'd2 : 3'd0,
-                      stage3_minimum, stage3_move, stage3_b[9:0], stage3_a[9:0]};
+      trace_addr  <= {exit_context.target, 10'(stage4_a + stage4_b)};
+      trace_data  <= {stage4_pass ? 3'd1 : stage4_stop ? 3'd2 : 3'd0,
+                      stage4_minimum, stage4_move, stage4_b[9:0], stage4_a[9:0]};
     end
 
   // ---------------------------------------------------------------------
@@ -745,7 +801,8 @@ module align_lane
   assign retire_pending = (stage0_valid && stage0_id == retire_id)
                        || (stage1_valid && stage1_id == retire_id)
                        || (stage2_valid && stage2_id == retire_id)
-                       || (stage3_valid && stage3_id == retire_id);
+                       || (stage3_valid && stage3_id == retire_id)
+                       || (stage4_valid && stage4_id == retire_id);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -789,14 +846,14 @@ module align_lane
         contexts[i].count        <= shadow_horizon;
         contexts[i].cost         <= shadow_cost;
         contexts[i].last_minimum <= shadow_cost;
-      end else if (exit_live && stage3_id == 1'(i)) begin
-        contexts[i].last_minimum <= stage3_minimum;
-        if (stage3_pass || stage3_stop) begin
+      end else if (exit_live && stage4_id == 1'(i)) begin
+        contexts[i].last_minimum <= stage4_minimum;
+        if (stage4_pass || stage4_stop) begin
           contexts[i].resolved <= 1'b1;
-          if (stage3_pass) contexts[i].status <= JOB_PASSED;
+          if (stage4_pass) contexts[i].status <= JOB_PASSED;
           else             contexts[i].status <= JOB_STOPPED;
-          contexts[i].count    <= 10'(stage3_a + 11'sd1);
-          contexts[i].cost     <= stage3_minimum;
+          contexts[i].count    <= 10'(stage4_a + 11'sd1);
+          contexts[i].cost     <= stage4_minimum;
         end
       end
   end
@@ -898,11 +955,17 @@ module align_lane
     else if (outcome_q) outcome_q <= !outcome_ready;
     else outcome_q <= retire_valid && !retire_pending && (retiring.resolved || store_done);
 
-  assign outcome_valid  = outcome_q;
-  assign outcome_tag    = retiring.tag;
-  assign outcome_status = retiring.status;
-  assign outcome_count  = retiring.count;
-  assign outcome_cost   = retiring.resolved ? retiring.cost : retiring.last_minimum;
+  // Register the outcome as it is offered. The retiring context is final
+  // by then, because no step of its job is left in the exit stages.
+  always_ff @(posedge clk)
+    if (!outcome_q) begin
+      outcome_tag    <= retiring.tag;
+      outcome_status <= retiring.status;
+      outcome_count  <= retiring.count;
+      outcome_cost   <= retiring.resolved ? retiring.cost : retiring.last_minimum;
+    end
+
+  assign outcome_valid = outcome_q;
 
   assign busy = shadow_state != SHADOW_FREE || run_valid || retire_valid;
 
