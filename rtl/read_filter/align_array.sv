@@ -4,7 +4,8 @@ module align_array
 #(
   parameter int BAND_WIDTH = 70,
   localparam int W = BAND_WIDTH,
-  localparam int GROUPS = (W + 7) / 8
+  localparam int GROUPS = (W + 7) / 8,
+  localparam int QUARTERS = (W + 3) / 4
 ) (
   input  logic                      clk,
   input  logic                      gated_clk,
@@ -48,6 +49,12 @@ module align_array
     return group >= GROUPS ? GROUPS - 1 : group;
   endfunction
 
+  function automatic int quarter_of(input int index);
+    int quarter;
+    quarter = index < 0 ? 0 : index / 4;
+    return quarter >= QUARTERS ? QUARTERS - 1 : quarter;
+  endfunction
+
   function automatic cost_t lesser_cost(input cost_t x, input cost_t y);
     return (y < x) ? y : x;
   endfunction
@@ -84,14 +91,13 @@ module align_array
     return sum[COST_BITS+1:1];
   endfunction
 
-  // Replicated control. The windows take the load from their own copy of
-  // each group's load register, because one copy fed about 450 selects.
-  // Band s - 2 and the windows also have their own enables, because a
-  // group's band, band s - 2 and window registers are placed apart along
-  // the state chains and one enable spread over most of the lane.
+  // Replicated control. Each register class of a group has its own enable
+  // and load, and the band cells have theirs for every four positions, so
+  // that every copy is placed beside the registers it drives. The copies
+  // lengthen the steering loop's fanout, not its logic.
   (* keep *) logic [GROUPS-1:0] move_group;
-  (* keep *) logic [GROUPS-1:0] enable_group;
-  (* keep *) logic [GROUPS-1:0] load_group;
+  (* keep *) logic [QUARTERS-1:0] enable_group;
+  (* keep *) logic [QUARTERS-1:0] load_group;
   (* keep *) logic [GROUPS-1:0] window_load;
   (* keep *) logic [GROUPS-1:0] enable_previous;
   (* keep *) logic [GROUPS-1:0] load_previous_group;
@@ -198,18 +204,25 @@ module align_array
     if (!rst_n) run_q <= 1'b0;
     else        run_q <= run_next;
 
+  for (genvar q = 0; q < QUARTERS; q++) begin : quarter_control
+    (* keep *) always_ff @(posedge clk)
+      if (!rst_n) begin
+        enable_group[q] <= 1'b0;
+        load_group[q]   <= 1'b0;
+      end else begin
+        enable_group[q] <= enable_next;
+        load_group[q]   <= load_next;
+      end
+  end
+
   for (genvar g = 0; g < GROUPS; g++) begin : group_control
     (* keep *) always_ff @(posedge clk)
       if (!rst_n) begin
-        enable_group[g]        <= 1'b0;
-        load_group[g]          <= 1'b0;
         window_load[g]         <= 1'b0;
         enable_previous[g]     <= 1'b0;
         load_previous_group[g] <= 1'b0;
         enable_window[g]       <= 1'b0;
       end else begin
-        enable_group[g]        <= enable_next;
-        load_group[g]          <= load_next;
         window_load[g]         <= load_next;
         enable_previous[g]     <= enable_next;
         load_previous_group[g] <= load_next;
@@ -217,8 +230,8 @@ module align_array
       end
 
     (* keep *) always_ff @(posedge gated_clk)
-      if (enable_group[g])
-        move_group[g] <= load_group[g] ? load_move : move_next;
+      if (enable_group[2*g])
+        move_group[g] <= load_group[2*g] ? load_move : move_next;
   end
 
   (* keep *) always_ff @(posedge clk)
@@ -243,14 +256,15 @@ module align_array
   // a multiplexer per bit behind every position adder.
   for (genvar k = 0; k < W; k++) begin : cells
     localparam int G = group_of(k);
+    localparam int Q = quarter_of(k);
     logic full;
     assign full = move_group[G] ? position_full[k+1] : position_full[k];
     always_ff @(posedge gated_clk)
-      if (enable_group[G]) begin
-        if (!load_group[G] && full)
+      if (enable_group[Q]) begin
+        if (!load_group[Q] && full)
           cells_q[k] <= INF_COST;
         else
-          cells_q[k] <= load_group[G] ? load_band[k*COST_BITS +: COST_BITS]
+          cells_q[k] <= load_group[Q] ? load_band[k*COST_BITS +: COST_BITS]
                       : move_group[G] ? position[k+1] : position[k];
       end
   end
@@ -269,8 +283,8 @@ module align_array
 
   for (genvar g = 0; g < GROUPS; g++) begin : last_groups
     always_ff @(posedge gated_clk)
-      if (enable_group[g])
-        last_group[g] <= load_group[g] ? load_last_move : move_group[g];
+      if (enable_group[2*g])
+        last_group[g] <= load_group[2*g] ? load_last_move : move_group[g];
   end
 
   for (genvar k = 0; k < W; k++) begin : previous_band
@@ -283,11 +297,12 @@ module align_array
 
   for (genvar p = 0; p <= W; p++) begin : diagonals
     localparam int G = group_of(p);
+    localparam int Q = quarter_of(p);
     if (p <= 1 || p >= W - 1) begin : end_position
       cost_t aligned;
       always_ff @(posedge gated_clk)
-        if (enable_group[G])
-          aligned <= load_group[G]
+        if (enable_group[Q])
+          aligned <= load_group[Q]
                    ? (load_last_move ? load_padded[p+1] : load_padded[p])
                    : (move_group[G] ? band_padded[p+1] : band_padded[p]);
       assign diagonal[p] = aligned;

@@ -899,10 +899,32 @@ module align_lane
     store_header[HEADER + 33 +: 12] = retiring_minimum;
   end
 
+  // Offer the store from registers a cycle after it may start, so that the
+  // chain's enable waits only on the scheduler's ready and not on the
+  // retiring context's select. The retiring job cannot change meanwhile,
+  // because the next switch needs the retirement to end.
+  logic        store_valid, store_valid_next, store_last;
+  logic [15:0] store_tag;
+
+  assign store_valid_next = rst_n && !move_out && !(store_shift && store_last)
+                         && retire_valid && !retire_pending && !retiring.resolved && !store_done;
+
+  always_ff @(posedge clk)
+    store_valid <= store_valid_next;
+
   assign store_shift = store_active && state_store_ready;
+
+  // Give every beat register its own load select and its own copy of the
+  // store's valid, each in a process of its own, because Yosys merges the
+  // bits of one register. The chain loads a cycle after the switch. That
+  // is safe because the array, the origin and the last move hold until the
+  // next job has been loaded, and the store cannot start before the exit
+  // stages have drained.
+  logic [BEATS-1:0] store_load, store_valid_copy;
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : store_beats
     logic [127:0] shifted;
+    logic         shift;
     if (beat == BEATS - 1) begin : hold
       assign shifted = store_chain[beat];
     end else if (beat == BEATS - 2) begin : header
@@ -911,22 +933,17 @@ module align_lane
       assign shifted = store_chain[beat + 1];
     end
 
+    (* keep *) always_ff @(posedge clk) begin
+      store_load[beat]       <= rst_n && move_out;
+      store_valid_copy[beat] <= store_valid_next;
+    end
+
+    assign shift = store_valid_copy[beat] && state_store_ready;
+
     always_ff @(posedge clk)
-      if (move_out)         store_chain[beat] <= store_image[beat*128 +: 128];
-      else if (store_shift) store_chain[beat] <= shifted;
+      if (store_load[beat]) store_chain[beat] <= store_image[beat*128 +: 128];
+      else if (shift)       store_chain[beat] <= shifted;
   end
-
-  // Offer the store from registers a cycle after it may start, so that the
-  // chain's enable waits only on the scheduler's ready and not on the
-  // retiring context's select. The retiring job cannot change meanwhile,
-  // because the next switch needs the retirement to end.
-  logic        store_valid, store_last;
-  logic [15:0] store_tag;
-
-  always_ff @(posedge clk)
-    if (!rst_n || move_out)               store_valid <= 1'b0;
-    else if (store_shift && store_last)   store_valid <= 1'b0;
-    else store_valid <= retire_valid && !retire_pending && !retiring.resolved && !store_done;
 
   always_ff @(posedge clk)
     store_tag <= retiring.tag;

@@ -22,6 +22,7 @@ RTL := $(addprefix $(ROOT)/rtl/, \
 ROUTES := $(foreach seed,$(SEEDS),$(BUILD)/seed$(seed).json)
 
 all: $(ROUTES)
+	python3 copies.py $(BUILD)/lane.json $(WIDTH)
 	python3 report.py $(BUILD) $(SEEDS)
 
 synth: $(BUILD)/lane.json
@@ -32,6 +33,9 @@ $(BUILD)/lane.json: $(RTL) Makefile
 	echo "$(SYNTH_OPTIONS)" > $(BUILD)/synth_options.txt
 	TMPDIR=/tmp yosys -q -l $(BUILD)/yosys.log -p "read_slang -G BAND_WIDTH=$(WIDTH) $(RTL) --top align_lane; \
 	  synth_ecp5 -top align_lane $(SYNTH_OPTIONS) -json $@; tee -o $(BUILD)/utilization.txt stat"
+
+copies: $(BUILD)/lane.json
+	python3 copies.py $< $(WIDTH)
 
 area: $(BUILD)/lane.json
 	python3 area.py $< > $(BUILD)/area.txt; status=$$?; cat $(BUILD)/area.txt; exit $$status
@@ -49,4 +53,4 @@ report:
 clean:
 	rm -rf $(BUILD)
 
-.PHONY: all synth area report clean
+.PHONY: all synth copies area report clean

@@ -17,7 +17,7 @@ BLOCKS = [
     ("load chain", r"(load_chain|shadow_(first_cell|last_cell|last_low|horizon_reached|band_end|ends_ordered|move|pause)|last_cell_split\.high|(array\.)?load_(band|previous))"),
     ("shadow windows", r"(shadow_events|shadow_levels|load_events|load_references)"),
     ("rings", r"(shadow_event_ring|shadow_level_ring|event_ring|level_ring|event_column|level_column|ring_half|ring_columns\[\d+\]\.(event|level)_entries[.\d]*)"),
-    ("store chain", r"(store_chain|store_beats\[\d+\]\.shifted|store_header|store_image|state_store_data)"),
+    ("store chain", r"(store_chain|store_beats\[\d+\]\.(shifted|shift)|store_load|store_valid_copy|store_header|store_image|state_store_data)"),
     ("band minimum", r"(quad_minimum|part_minimum|stage\d_(minimum|pass|stop))"),
     ("contexts and outcome", r"(contexts|outcome_\w+|trace_\w+)"),
 ]

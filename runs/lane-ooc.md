@@ -33,9 +33,18 @@ yosys -q -l build/lane/wW/yosys.log -p "read_slang -G BAND_WIDTH=W \
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context \
   --json build/lane/wW/lane.json --freq 67 --seed N \
   --report build/lane/wW/seedN.json --log build/lane/wW/seedN.log --quiet
+python3 syn/lane/copies.py build/lane/wW/lane.json W
 python3 syn/lane/report.py build/lane/wW 1 2 3 4
 python3 syn/lane/area.py build/lane/wW/lane.json
 ```
+
+The copies script checks that the replicated control registers survive
+synthesis: one `enable_group` and one `load_group` flip-flop for every four
+band positions, and one `store_load` and one `store_valid_copy` flip-flop
+for every state beat, each bit a net of its own. It fails when Yosys has
+merged copies into one net, as it does once the `keep` attributes are
+taken out (seen on a copy of the W = 70 lane), and on a netlist without
+the copies.
 
 No allow-fail option is given, so a seed that misses 67 MHz ends with an
 error and its log still holds the figures. The report script passes only if
