@@ -455,6 +455,103 @@ python3 syn/lane/area.py /var/cache/levanter-build/ooc64/lane/w64/lane.json
 All four seeds meet 67 MHz, with 13% to 22% margin. The worst paths end at
 a cell register's synchronous set through the position adder, as at W = 70.
 
+## Position order, registered reads and control copies
+
+The release 2.1 lane changes release 2.0 (e3e3a92) in three commits. The
+array, the band minimum and the decision rules are unchanged, and the lane
+testbench passes at both widths after each one (`tests/tb_lane/run.sh`, 63
+passed, 0 failed, worst job switch 6 cycles at 70901e9 and 7 cycles at
+a8fdb54 and 86176cd, limit 10).
+
+| Commit | Change |
+|---|---|
+| 70901e9 | The band state is kept in position order, with band s − 1 and band s − 2 of each position side by side. Both chains run along the lane with no wrap, and a beat carries both bands of about five neighbouring positions. |
+| a8fdb54 | The target store addresses leave from registers and the read data is registered at the lane boundary. The threshold is read at the registered step and tested a stage after the band minimum, so a passed or stopped job costs one cycle more. The outcome is registered. |
+| 86176cd | The band cells get an enable and a load register for every four positions. Every store beat gets its own load select and store valid copy, and the store chain loads a cycle after the switch. |
+
+Both widths were built on a copy of the tree whose lane sources are those
+of 86176cd (checked by their hashes), three seeds at a time, because the
+run had four cores beside other simulations (machine load 17 to 21):
+
+```sh
+make -C syn/lane -j3 WIDTH=70 BUILD_DIR=/var/cache/levanter-build/s16/lane/ooc
+make -C syn/lane -j3 WIDTH=64 BUILD_DIR=/var/cache/levanter-build/s16/lane/ooc
+python3 syn/lane/area.py /var/cache/levanter-build/s16/lane/ooc/lane/w70/lane.json
+```
+
+| Width | Run | LUT4 | CCU2C | FF | Logic cells | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 70 | e3e3a92 | 12,306 | 2,327 | 9,223 | 16,960 | 81.66 MHz | 78.76 MHz | 81.94 MHz | 80.09 MHz | 80.61 MHz |
+| 70 | 86176cd | 12,658 | 2,295 | 9,457 | 17,248 | 81.33 MHz | 83.34 MHz | 81.08 MHz | 78.46 MHz | 81.05 MHz |
+| 64 | e3e3a92 | 11,366 | 2,158 | 8,539 | 15,682 | 77.30 MHz | 81.67 MHz | 81.12 MHz | 76.02 MHz | 79.03 MHz |
+| 64 | 86176cd | 11,635 | 2,126 | 8,769 | 15,887 | 84.51 MHz | 79.93 MHz | 79.90 MHz | 79.40 MHz | 80.94 MHz |
+
+All eight seeds meet 67 MHz, the least with 17% in hand. Seeds 1 to 3 at
+W = 70 and seed 2 at W = 64 end at a cell register's synchronous set
+through the position adder, as before. The other four end in the steering
+loop at an enable register, and that loop's last net now also reaches the
+extra enable copies (nine at W = 70, eight at W = 64):
+
+```
+seed 4: PASS, clk 78.46 MHz against 67 MHz, comb 19072, ff 9457, ramw 40, ebr 2
+    clk-to-q   0.40   0.40  array.cells_q[0]_TRELLIS_FF_Q_23.Q
+    routing    2.90  12.74  array.enable_group_TRELLIS_FF_Q_DI
+    41 steps, 19 in logic
+```
+
+The copies script finds every copy at both widths (18 enable, 18 load, 14
+store load and 14 store valid flip-flops at W = 70, and 16, 16, 13 and 13
+at W = 64). By block at W = 70, the registered reads add 189 flip-flops
+and save 96 cells in the band minimum, where one compare of the minimum
+replaces the compares of the four partial minima. The load copies cost
+about 330 LUT4 in the positions (6,434 against 6,106 at a8fdb54), because
+abc9 then merges fewer load and move selects into one LUT. A build with
+the enables for every four positions and the loads for every eight has
+6,119 LUT4 there and 16,927 logic cells, and its seed 1 routes at
+84.38 MHz.
+
+### Spans of the control nets
+
+Seed 1 at W = 70 was routed again with `--write` for e3e3a92 and 86176cd,
+at the same frequencies as in the table. The span of a net is |Δx| + |Δy|
+of the box around its driver and sinks, in tiles:
+
+| Net | e3e3a92: nets, sinks, median, longest | 86176cd: nets, sinks, median, longest |
+|---|---|---|
+| cell enables (`enable_group`) | 9, 99 to 130, 47, 76 | 18, 49 to 75, 39, 53 |
+| cell loads (`load_group`) | 9, 183 to 202, 47, 65 | 18, 71 to 113, 33, 51 |
+| band s − 2 enables (`enable_previous`) | 9, 72 to 96, 69, 77 | 9, 72 to 96, 42, 71 |
+| window loads (`window_load`) | 9, 162 to 230, 43, 90 | 9, 162 to 200, 36, 72 |
+| move selects (`move_group`) | 9, 155 to 221, 68, 92 | 9, 176 to 213, 52, 73 |
+| store chain clock enables | 2, 44 and 1,664, 108 | 14, 37 to 128, 57, 87 |
+| load chain shift enable and start set | 1 each, 1,795 and 1,816, 114 | the same, 116 |
+
+Band s − 2 now lies beside band s − 1 of the same positions, and its
+enables' median span fell from 69 to 42 tiles without any change to them.
+The store chain's enable of 1,664 sinks became a net per beat. The
+load chain's shift enable and start set still reach every beat register
+from one LUT, since they were not changed.
+
+### Paths between the lane and shared blocks
+
+The lane's ports were checked for logic between a register and the port.
+The target store addresses and data are now registered on the lane's side.
+The chunk buffer is a block RAM of each lane, read from the lane's own
+fetch logic, and its write port takes the scheduler's `chunk_wr_*`
+registers with no logic between. The store data, valid, last and tag, the
+outcome, and the trace leave from registers. `state_load_data` enters the
+load chain and end-cell registers directly. Three paths still pass one LUT
+level at the port: `job_ready` and `busy` from the shadow and job state
+registers, and `job_valid` and `state_load_valid`, which form the load
+chain's start set and shift enable above.
+
+### Not checked
+
+The full-size design was not placed and routed with this lane, so its
+effect on router2's congestion is not known. The spans come from one
+out-of-context seed, whose placement spreads the lane more freely than the
+full device does. Hold was not examined.
+
 ## Earlier runs
 
 These runs were made at W = 64 before the full build chose `-nowidelut`, so
