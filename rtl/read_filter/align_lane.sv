@@ -900,11 +900,19 @@ module align_lane
   end
 
   // Offer the store from registers a cycle after it may start, so that the
-  // chain's enable waits only on the scheduler's ready and not on the
-  // retiring context's select. The retiring job cannot change meanwhile,
-  // because the next switch needs the retirement to end.
+  // chain's enable does not wait on the retiring context's select. The
+  // retiring job cannot change meanwhile, because the next switch needs the
+  // retirement to end.
   logic        store_valid, store_valid_next, store_last;
   logic [15:0] store_tag;
+
+  // Pass the beats to the port through a two-entry buffer, so that the
+  // chain shifts on the lane's own registers and the scheduler's ready
+  // reaches only the buffer and its count.
+  logic [1:0]   skid_count, skid_count_next;
+  logic [127:0] skid_data[2];
+  logic         skid_last[2];
+  logic         skid_pop;
 
   assign store_valid_next = rst_n && !move_out && !(store_shift && store_last)
                          && retire_valid && !retire_pending && !retiring.resolved && !store_done;
@@ -912,7 +920,29 @@ module align_lane
   always_ff @(posedge clk)
     store_valid <= store_valid_next;
 
-  assign store_shift = store_active && state_store_ready;
+  assign store_shift     = store_active && skid_count != 2'd2;
+  assign skid_pop        = skid_count != 2'd0 && state_store_ready;
+  assign skid_count_next = skid_count + 2'(store_shift) - 2'(skid_pop);
+
+  always_ff @(posedge clk)
+    if (!rst_n) skid_count <= '0;
+    else        skid_count <= skid_count_next;
+
+  always_ff @(posedge clk) begin
+    if (skid_pop) begin
+      skid_data[0] <= skid_data[1];
+      skid_last[0] <= skid_last[1];
+    end
+    if (store_shift) begin
+      if (skid_count == 2'd0 || (skid_count == 2'd1 && skid_pop)) begin
+        skid_data[0] <= store_chain[0];
+        skid_last[0] <= store_last;
+      end else begin
+        skid_data[1] <= store_chain[0];
+        skid_last[1] <= store_last;
+      end
+    end
+  end
 
   // Give every beat register its own load select and its own copy of the
   // store's valid, each in a process of its own, because Yosys merges the
@@ -920,7 +950,7 @@ module align_lane
   // is safe because the array, the origin and the last move hold until the
   // next job has been loaded, and the store cannot start before the exit
   // stages have drained.
-  logic [BEATS-1:0] store_load, store_valid_copy;
+  logic [BEATS-1:0] store_load, store_valid_copy, store_room_copy;
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : store_beats
     logic [127:0] shifted;
@@ -936,9 +966,10 @@ module align_lane
     (* keep *) always_ff @(posedge clk) begin
       store_load[beat]       <= rst_n && move_out;
       store_valid_copy[beat] <= store_valid_next;
+      store_room_copy[beat]  <= !rst_n || skid_count_next != 2'd2;
     end
 
-    assign shift = store_valid_copy[beat] && state_store_ready;
+    assign shift = store_valid_copy[beat] && store_room_copy[beat];
 
     always_ff @(posedge clk)
       if (store_load[beat]) store_chain[beat] <= store_image[beat*128 +: 128];
@@ -949,9 +980,9 @@ module align_lane
     store_tag <= retiring.tag;
 
   assign store_active      = store_valid;
-  assign state_store_valid = store_valid;
-  assign state_store_data  = store_chain[0];
-  assign state_store_last  = store_last;
+  assign state_store_valid = skid_count != 2'd0;
+  assign state_store_data  = skid_data[0];
+  assign state_store_last  = skid_last[0];
   assign state_store_tag   = store_tag;
 
   always_ff @(posedge clk)
@@ -970,7 +1001,7 @@ module align_lane
   always_ff @(posedge clk)
     if (!rst_n) outcome_q <= 1'b0;
     else if (outcome_q) outcome_q <= !outcome_ready;
-    else outcome_q <= retire_valid && !retire_pending && (retiring.resolved || store_done);
+    else outcome_q <= retire_valid && !retire_pending && (retiring.resolved || (store_done && skid_count == 2'd0));
 
   // Register the outcome as it is offered. The retiring context is final
   // by then, because no step of its job is left in the exit stages.
