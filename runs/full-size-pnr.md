@@ -755,3 +755,52 @@ were limited by the steering loop, from an end cell of the band to a group
 enable across the lane, and seeds 2 and 4 by the store ready path above.
 The fixes that follow take the store chain's enable from the lane's own
 registers and register the target store reads.
+
+## Seventeenth run, registered target store reads and the store buffer
+
+Commit e6b057c adds to the sixteenth run's RTL the late rule (a 55-bit
+ready-chunk FIFO and the table's late abort), the lane's registered target
+store reads, an enable and a load register for every four band positions,
+a load select and a valid copy for every store beat, and a two-entry
+buffer between the store chain and the scheduler. The buffer makes the
+chain shift on the lane's own registers, so that the scheduler's ready,
+which failed seed 1 of the sixteenth run, reaches only the buffer. Seeds 1
+to 4, one core each, at a machine load of 11 to 21:
+
+```sh
+make pnr-seeds BUILD_DIR=/var/cache/levanter-build/s16/int
+```
+
+Synthesis gives 35,683 LUT4, 5,456 CCU2C, 29,372 FF and 139 DP16KD, and
+the design packs into 51,366 of 83,640 logic cells (61%).
+
+| Seed | Iterations 10, 20, 30 | Router iterations | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 |
+|---|---|---|---|---|---|---|---|
+| 1 | 1,673, 168, 40 | 56 | 60.17 | 161.08 | 129.20 | 143.18 | 151.10 |
+| 2 | 1,524, 100, 19 | 72 | 64.70 | 168.12 | 150.67 | 150.49 | 170.50 |
+| 3 | 1,075, 53, 17 | 57 | 57.97 | 171.20 | 125.38 | 161.73 | 141.42 |
+| 4 | 1,382, 58, 6 | 56 | 57.98 | 165.95 | 159.21 | 162.63 | 167.64 |
+
+Every seed routes and meets every clock with no hold violation, 71 of 71
+budgeted I/O registers in their I/O cells and 62 of 62 crossings within
+bound, and every seed holds `clk_core` with more than 10% in hand (the
+committed seed 20%). The worst `clk_core` paths are now inside a lane
+(seed 1 from the chunk buffer's read data into the shadow event window,
+seeds 3 and 4 the steering loop from an end cell or end diagonal to a
+group enable) or in the event normalizer (seed 2). Seed 3 holds
+`clk_eth_tx` with 0.3% in hand, on a path from the transmit reset chain to
+the command decoder. Against release 2.0:
+
+| | Release 2.0 (e3e3a92) | e6b057c |
+|---|---|---|
+| Seeds routed in the flow's 80 minutes | 2 of 4 | 4 of 4 |
+| `clk_core` of the committed seed | 51.06 MHz | 60.17 MHz |
+| Lowest `clk_core` of a routed seed | 51.06 MHz | 57.97 MHz |
+| Overused wires at iteration 10, seed 1 | 1,424 | 1,673 |
+
+The congestion map of seed 1 at iteration 10 gives lane 1 1,748 and lane 0
+583 overused wires (`full-size-pnr-e6b057c-seed1.png`,
+`full-size-pnr-e6b057c-seed1-congestion.png`). The top-level scenario
+`mixed`, which resumes paused bands from the SDRAM through the buffer,
+and the lane testbench (67 of 67, worst preloaded switch 7 cycles) pass on
+this commit.
