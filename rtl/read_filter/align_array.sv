@@ -94,7 +94,7 @@ module align_array
   // Replicated control. Each register class of a group has its own enable
   // and load, and the band cells have theirs for every four positions, so
   // that every copy is placed beside the registers it drives. The copies
-  // lengthen the steering loop's fanout, not its logic.
+  // add loads to the steering loop's last net but no logic.
   (* keep *) logic [GROUPS-1:0] move_group;
   (* keep *) logic [QUARTERS-1:0] enable_group;
   (* keep *) logic [QUARTERS-1:0] load_group;

@@ -214,6 +214,7 @@ module align_lane
   logic [4:0]         chunk_return_relative;
   logic [7:0]         chunk_return_mask;
   logic [63:0]        chunk_row;
+
   localparam int LEVEL_RETURN = 4;   // request to level row in the lane
 
   logic [LEVEL_RETURN-1:0] store_return_valid, store_return_live;
@@ -918,8 +919,8 @@ module align_lane
   // store's valid, each in a process of its own, because Yosys merges the
   // bits of one register. The chain loads a cycle after the switch. That
   // is safe because the array, the origin and the last move hold until the
-  // next job has been loaded, and the store cannot start before the exit
-  // stages have drained.
+  // next job has been loaded, and the switch clears the store's valid, which
+  // rises no earlier than the cycle after the chain has loaded.
   logic [BEATS-1:0] store_load, store_valid_copy;
 
   for (genvar beat = 0; beat < BEATS; beat++) begin : store_beats
