@@ -461,7 +461,7 @@ its chunk is in a lane. Both target store reads return data two cycles after
 the enable. The lane drives ``ref_rd_*`` and ``thr_rd_*`` from registers and
 takes ``ref_rd_data`` and ``thr_rd_data`` into registers of its own, so a
 level row reaches the lane four cycles after the lane decides to read it,
-and a step's threshold five cycles after the step. The outcome fields are
+and a step's threshold four cycles after the step. The outcome fields are
 registered too and hold while ``outcome_valid`` is high.
 
 Registers
