@@ -3,7 +3,7 @@
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test lint model-check lane-test host-test top-test synth-pack mutants model full-load pnr pnr-seeds release clean
+.PHONY: test lint model-check lane-test host-test reset-test top-test synth-pack mutants model full-load pnr pnr-seeds release clean
 .PHONY: asic-build four-state netlist-smoke coverage block-ram
 
 # everything that CI runs, in parallel groups
@@ -21,6 +21,9 @@ lane-test:
 
 host-test:
 	tests/tb_host/run.sh
+
+reset-test:
+	tests/shell/reset_test.sh
 
 top-test:
 	tests/scripts/selftest.sh

@@ -173,6 +173,10 @@ Clocks
      - 100 MHz
      - PLL_LL CLKOP, feedback
      - CLKI_DIV 1, CLKFB_DIV 1, VCO 600 MHz, divider 6
+   * - ``clk_button``
+     - 2.42 MHz
+     - OSCG
+     - DIV 128, nominal 310 MHz divided by 128, inside ``reset_control``
 
 Each PLL is placed on its corner by a ``LOC`` attribute, so that its
 reference arrives on the dedicated GPLL input route. The constraint file
@@ -226,14 +230,21 @@ receive side, which shares the frame FIFO with it.
 Every source asserts its reset asynchronously, because a domain's clock can
 be stopped when the source arrives. The link clock and ``rgmii_rxc`` stop
 with the sensor or the PHY, and a PLL's outputs are not usable while it is
-out of lock. The button pin and the three lock outputs are asynchronous
-inputs. Each passes one inverter (a one-input LUT) on its way to the clear
-pins of its chains and is never combined with another signal before them.
+out of lock. The three lock outputs are asynchronous inputs. Each passes
+one inverter (a one-input LUT) on its way to the clear pins of its chains
+and is never combined with another signal before them. The button is
+debounced first, and its debounced state (``reset_control.button``) is a
+register that clears one chain in every domain. ``DOMAIN_RESET`` comes from
+registers in the transmit domain, and ``link_hold_reset`` from a register in
+the core domain, so no source can glitch.
 
-The button is not debounced. A bouncing press gives several resets in a
-row, which is harmless. ``DOMAIN_RESET`` comes from registers in the
-transmit domain, and ``link_hold_reset`` from a register in the core domain,
-so neither can glitch.
+A domain leaves reset only after every source has released it. After a
+press held while the domain's PLL locked again, it is released by the later
+of the debounced release and the lock. The two Ethernet registers follow
+their synchronizers by one edge.
+
+Every flop of the reset synchronizers starts in reset, as the configuration
+leaves it, so a domain comes out of reset after power-up without a press.
 
 The memory port has one more reset. The memory bridge turns each domain's
 reset into an active-high register of that domain (``core_hold``,
@@ -245,6 +256,56 @@ still in the SDRAM pipeline and empties the FIFOs, while refresh goes on.
 The controller reopens the port only when it is idle with no read in
 flight, and ``mem_port_up`` rises two core cycles later. A memory reset
 also restarts the SDRAM power-up sequence, so the SDRAM contents are lost.
+
+Reset button
+~~~~~~~~~~~~
+
+The button is debounced on ``clk_button``, the device's internal
+oscillator, which runs from configuration on and needs no PLL, so a press
+is seen while every PLL is out of lock. The pin passes a two-flop
+synchronizer (``reset_control.button_sync``), and ``reset_control.button``
+takes the synchronized level only after it has stayed different from
+``button`` for 16,384 cycles of ``clk_button`` in a row. Any change of the
+pin restarts the count. A press therefore asserts every domain reset 16,385
+to 16,387 cycles (6.77 ms at the nominal frequency) after its last bounce,
+and a release lets the domains go after the same time. Shorter presses are
+ignored, and the debounced button starts released.
+
+The 16,384 cycles come from two assumed figures, which the data sheets of
+the fitted button and of the FPGA must replace:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - bounce of the button on a press or a release
+     - 5 ms at most (assumed)
+   * - ``clk_button``, 310 MHz / 128
+     - 2.42 MHz within 20% (assumed)
+   * - debounce at the fastest oscillator, 16,384 / 2.91 MHz
+     - 5.64 ms
+   * - debounce at the slowest oscillator, 16,384 / 1.94 MHz
+     - 8.46 ms
+
+The debounce is longer than the bounce at any frequency in that range, so
+each press gives one reset and each release one release, whatever the gaps
+between bounces.
+
+``tests/shell/reset_test.sh`` simulates ``reset_control`` with the
+oscillator model for 72 ms in Verilator, in about 45 s, and is part of CI.
+It presses the button for 3 ms and with a 4.5 ms bounce, which must reset
+nothing, then presses and releases it with bounces of 4.6 and 4.4 ms, holds
+a press while every PLL loses and regains its lock, and releases a press
+while every PLL is out of lock. It checks the time from the last bounce to
+each debounced change against the cycles above, that every domain reset is
+asserted once per press, and that each is released on the third edge of its
+clock after the later of the debounced release and the lock (the fourth for
+the Ethernet registers). The receive domain has no PLL and leaves reset
+after the debounced release alone. Run with ``RESET_CONTROL`` naming the
+undebounced ``reset_control.sv`` of 242a234, five of its twelve checks fail
+(the short presses, both debounce times, the single assertion and the single
+release).
 
 Clock crossings
 ---------------
@@ -493,6 +554,30 @@ the check.
      - ``DOMAIN_RESET`` bit 2
      - ``reset_control.mem_sync`` chain
      - 7.5 ns
+   * - button
+     - link
+     - reset request
+     - ``reset_control.button``
+     - ``reset_control.link_sync`` chain
+     - 10 ns
+   * - button
+     - core
+     - reset request
+     - ``reset_control.button``
+     - ``reset_control.core_sync`` chain
+     - 20 ns
+   * - button
+     - memory
+     - reset request
+     - ``reset_control.button``
+     - ``reset_control.mem_sync`` chain
+     - 7.5 ns
+   * - button
+     - Ethernet transmit
+     - reset requests
+     - ``reset_control.button``
+     - ``reset_control.eth_tx_sync``, ``eth_rx_sync`` chains
+     - 8 ns
 
 The handshake bundles are written before their toggle and held until the
 acknowledge comes back, so they are stable for at least two destination
@@ -514,8 +599,7 @@ budgets below.
    * - Input
      - Synchronizers
    * - ``reset_button_n``
-     - one chain in each of ``link_sync``, ``core_sync``, ``mem_sync``,
-       ``eth_tx_sync`` and ``eth_rx_sync``, through one inverter
+     - ``reset_control.button_sync`` on ``clk_button``
    * - PLL_LL ``LOCK``
      - ``link_sync`` chain through one inverter, and
        ``link_monitor.lock_sync`` on ``clk_core``

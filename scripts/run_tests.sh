@@ -29,6 +29,7 @@ step() {
   step model-check make -C model check
   step lane-test tests/tb_lane/run.sh
   step host-test tests/tb_host/run.sh
+  step reset-test tests/shell/reset_test.sh
   step record-checks tests/scripts/selftest.sh
 ) &
 ( step top-test env PARALLEL=7 tests/tb_top/run.sh ci_set ) &
@@ -38,7 +39,7 @@ wait
 
 passed=0
 failed=0
-for name in lint model-check lane-test host-test record-checks top-test synth-pack mutants; do
+for name in lint model-check lane-test host-test reset-test record-checks top-test synth-pack mutants; do
   status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
   echo "tests: ---- $name: $status, last lines of $logs/$name.log"
   tail -n 12 "$logs/$name.log" 2>/dev/null | sed 's/^/  /'

@@ -19,14 +19,38 @@ module reset_control (
   output logic       eth_tx_reset_async
 );
 
-  // The button pin and the PLL lock outputs are asynchronous inputs. Each reaches its
-  // synchronizers through one inverter and is never combined with another source before them.
-  logic button;
+  // Debounce the button on the internal oscillator, which runs before and without any PLL lock.
+  // The button state changes only after the pin has held the other level for STABLE_CYCLES.
+  localparam int STABLE_CYCLES = 16384;
+
+  logic                             clk_button;
+  logic [1:0]                       button_sync = 2'b11;
+  logic [$clog2(STABLE_CYCLES)-1:0] stable_count = '0;
+  logic                             button = 1'b0;
+  logic                             pressed;
+
+  OSCG #(.DIV(128)) button_clock (.OSC(clk_button));
+
+  assign pressed = !button_sync[1];
+
+  always_ff @(posedge clk_button) begin
+    button_sync <= {button_sync[0], reset_button_n};
+    if (pressed == button) begin
+      stable_count <= '0;
+    end else if (stable_count == $bits(stable_count)'(STABLE_CYCLES - 1)) begin
+      button       <= pressed;
+      stable_count <= '0;
+    end else begin
+      stable_count <= stable_count + 1'b1;
+    end
+  end
+
+  // The PLL lock outputs are asynchronous inputs. Each reaches its synchronizers through one
+  // inverter and is never combined with another source before them.
   logic unlocked_ur;
   logic unlocked_ul;
   logic unlocked_ll;
 
-  assign button      = ~reset_button_n;
   assign unlocked_ur = ~locked_ur;
   assign unlocked_ul = ~locked_ul;
   assign unlocked_ll = ~locked_ll;

@@ -9,11 +9,13 @@ module reset_sync #(
 );
 
   // Each request clears its own chain with nothing in front of it, so a request from another
-  // clock domain reaches a flop of this domain through routing only.
+  // clock domain reaches a flop of this domain through routing only. Every flop starts in reset,
+  // as the configuration leaves it. A simulation cannot rely on a button press at power-up to
+  // clear them, because the press is debounced.
   logic [SOURCES-1:0] released;
 
   for (genvar source = 0; source < SOURCES; source++) begin : requests
-    logic [STAGES-1:0] chain;
+    logic [STAGES-1:0] chain = '0;
 
     always_ff @(posedge clk or posedge reset_async[source])
       if (reset_async[source]) chain <= '0;
@@ -27,12 +29,15 @@ module reset_sync #(
     assign rst_n = released[0];
   end else begin : combined
     logic hold;
+    logic held_n = 1'b0;
 
     assign hold = ~&released;
 
     always_ff @(posedge clk or posedge hold)
-      if (hold) rst_n <= 1'b0;
-      else      rst_n <= 1'b1;
+      if (hold) held_n <= 1'b0;
+      else      held_n <= 1'b1;
+
+    assign rst_n = held_n;
   end
 
 endmodule

@@ -15,6 +15,7 @@ CLOCKS = [
     (r"clk_eth_tx90", "eth_tx90", 8.0),
     (r"clk_eth_tx(?!90)", "eth_tx", 8.0),
     (r"rgmii_rxc|clk_eth_rx", "eth_rx", 8.0),
+    (r"clk_button", "button", 412.9),
 ]
 
 # flop inputs that may take a crossing, the first synchronizer flop's data or clear

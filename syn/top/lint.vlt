@@ -11,3 +11,6 @@ lint_off -rule MULTIDRIVEN -file "*tests/sim_primitives/DP16KD.v"
 lint_off -rule ZERODLY -file "*tests/sim_primitives/EHXPLLL.v"
 // The prototype clock gate passes the clock through, and the gated registers carry the enable.
 lint_off -rule UNUSEDSIGNAL -file "*rtl/wrappers/ecp5/clock_gate.sv"
+// The reset flops and the button debounce start from the configuration's power-up values.
+lint_off -rule PROCASSINIT -file "*rtl/shell/reset_sync.sv"
+lint_off -rule PROCASSINIT -file "*rtl/shell/reset_control.sv"

@@ -81,7 +81,7 @@ wait "${route_pids[@]}"
 for seed in $SEEDS; do
     pnr=$BUILD_DIR/top/pnr_seed$seed
     if stage "pnr-seed$seed" -C "$ROOT/syn/top" pnr SEED="$seed" THREADS=1; then status=pass; else status=fail; fi
-    clocks=$(grep -E "^timing: (PASS|FAIL) [a-z_]+ [0-9.]+ MHz" "$pnr/timing.txt" \
+    clocks=$(grep -E "^timing: (PASS|FAIL) [a-z_.]+ [0-9.]+ MHz" "$pnr/timing.txt" \
         | awk '{printf "%s%s %s MHz %s", sep, $3, $4, $2; sep=", "}')
     hold=$(grep -E "^timing: (PASS|FAIL) hold" "$pnr/timing.txt" | cut -d' ' -f2-)
     if grep -q "Routing complete" "$pnr/nextpnr.log" 2>/dev/null; then

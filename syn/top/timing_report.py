@@ -15,6 +15,7 @@ CLOCKS = {
     "clk_eth_tx90": (125.0, False),
     "rgmii_rxc": (125.0, True),
     "clk_link": (100.0, True),
+    "resets.clk_button": (2.42, True),
 }
 
 # nextpnr-ecp5 0.11.1 analyses hold in the timing report after routing and

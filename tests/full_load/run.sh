@@ -48,7 +48,8 @@ lvmodel=$build_root/model/lvmodel
 rf_files="rtl/read_filter/rf_pkg.sv $(ls rtl/read_filter/*.sv | grep -v rf_pkg.sv)"
 shell_files="rtl/shell/reset_sync.sv rtl/shell/eth/eth_pkg.sv $(ls rtl/shell/*.sv rtl/shell/eth/*.sv | grep -v -e reset_sync.sv -e eth_pkg.sv)"
 tb_files="tests/tb_top/ecp5_cells.sv tests/models/*.sv tests/full_load/probes.sv tests/full_load/tb_full_load.sv"
-primitives="tests/sim_primitives/IDDRX1F.v tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v"
+primitives="tests/sim_primitives/IDDRX1F.v tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v
+  tests/sim_primitives/OSCG.v"
 [ -f tests/sim_primitives/DP16KD.v ] && primitives="$primitives tests/sim_primitives/DP16KD.v"
 mkdir -p "$build/include"
 : >"$build/include/cells_io.vh"

@@ -9,7 +9,7 @@ command -v iverilog >/dev/null && command -v vvp >/dev/null && command -v yosys-
 
 rf_files="rtl/read_filter/rf_pkg.sv $(ls rtl/read_filter/*.sv | grep -v rf_pkg.sv)"
 shell_files="rtl/shell/reset_sync.sv rtl/shell/eth/eth_pkg.sv $(ls rtl/shell/*.sv rtl/shell/eth/*.sv | grep -v -e reset_sync.sv -e eth_pkg.sv)"
-sources="$rf_files rtl/wrappers/ecp5/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v tests/tb_top/ecp5_cells.sv \
+sources="$rf_files rtl/wrappers/ecp5/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/OSCG.v tests/sim_primitives/DP16KD.v tests/tb_top/ecp5_cells.sv \
   tests/models/sensor_model.sv tests/models/rgmii_host.sv tests/models/sdram_model.sv tests/models/eject_decoder.sv \
   tests/signoff/four_state_tb.sv"
 

@@ -39,7 +39,7 @@ if [ ! -s "$netlist" ] || [ "$json" -nt "$netlist" ]; then
 fi
 
 # every cell type of the netlist needs a model
-known="CCU2C DELAYG DP16KD EHXPLLL IDDRX1F LUT4 MULT18X18D ODDRX1F TRELLIS_DPR16X4 TRELLIS_FF TRELLIS_IO \$_TBUF_"
+known="CCU2C DELAYG DP16KD EHXPLLL IDDRX1F LUT4 MULT18X18D ODDRX1F OSCG TRELLIS_DPR16X4 TRELLIS_FF TRELLIS_IO \$_TBUF_"
 python3 - "$json" $known <<'END' || fail "the netlist holds a cell type with no model"
 import json, sys
 design = json.load(open(sys.argv[1]))
@@ -68,7 +68,8 @@ if [ ! -x "$binary" ] || [ "$netlist" -nt "$binary" ] || [ -n "$(find tests/sign
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -j "$jobs" \
        -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" --top-module netlist_tb -Mdir "$build/obj" -o netlist_tb \
        -DNO_INCLUDES -DDP16KD_READ_OLD -DBOARD_NETLIST -Itests/models "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" tests/signoff/netlist_cells.v tests/sim_primitives/DP16KD.v tests/signoff/MULT18X18D.v \
-       tests/sim_primitives/EHXPLLL.v tests/sim_primitives/IDDRX1F.v tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v "$netlist" \
+       tests/sim_primitives/EHXPLLL.v tests/sim_primitives/OSCG.v tests/sim_primitives/IDDRX1F.v tests/sim_primitives/DELAYG.v \
+       tests/sim_primitives/ODDRX1F.v "$netlist" \
        tests/models/sensor_model.sv tests/models/rgmii_host.sv tests/models/sdram_model.sv tests/models/eject_decoder.sv \
        tests/signoff/netlist_tb.sv >"$build/build.log" 2>&1; then
     grep -E '%Error' "$build/build.log" | head -20

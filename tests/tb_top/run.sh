@@ -77,12 +77,13 @@ build_testbench() {
       --top-module tb_top -Mdir "$build/obj" -o tb_top $includes ${TB_DEFINES:-} \
       $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v \
       tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v \
-      tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1 \
+      tests/sim_primitives/OSCG.v tests/sim_primitives/DP16KD.v $tb_files >"$build/build.log" 2>&1 \
       || { grep -E '%Error' "$build/build.log" | head -20; return 1; }
   else
     iverilog -g2012 -s tb_top -o "$build/tb_top.vvp" $includes ${TB_DEFINES:-} \
       $rf_files $wrappers/*.sv $shell_files tests/sim_primitives/IDDRX1F.v tests/sim_primitives/ODDRX1F.v \
-      tests/sim_primitives/DELAYG.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/DP16KD.v $tb_files \
+      tests/sim_primitives/DELAYG.v tests/sim_primitives/EHXPLLL.v tests/sim_primitives/OSCG.v tests/sim_primitives/DP16KD.v \
+      $tb_files \
       >"$build/build.log" 2>&1 || { grep -v 'sorry: constant selects' "$build/build.log" | head -20; return 1; }
   fi
 }

@@ -41,7 +41,7 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, record checks with planted faults, seven top-level scenarios at W = 70, synthesis and packing, and three planted faults in copies of the design |
+| `make test` | the CI set: lint, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, the reset button testbench, record checks with planted faults, seven top-level scenarios at W = 70, synthesis and packing, and three planted faults in copies of the design |
 | `make model` | both Murphi models (needs Debian's `rumur`), outside CI |
 | `make full-load` | full-load, overload, flood and relock runs of the whole design in Verilator, outside CI (`BAND_WIDTH=64` for the 64-cell band) |
 | `make asic-build`, `make four-state`, `make netlist-smoke`, `make coverage`, `make block-ram` | the release verification runs, outside CI |
@@ -216,7 +216,10 @@ found by probes or by reading the design:
     for each kind of switch.
 15. The top-level and lane testbench scripts build Verilator with `-j 8`
     whatever the machine's load.
-16. The reset button is not debounced.
+16. The reset button is debounced on the FPGA's internal oscillator for
+    16,384 cycles, derived from an assumed 5 ms bounce and an assumed 20%
+    tolerance of the oscillator (`doc/pins.rst`, Reset button). The
+    debounce is simulated with a nominal oscillator model only.
 17. The trace clear runs on all banks together, only in cycles with no
     lane write and no host read; the specification's 20.5 µs wait after an
     arm holds when no lane writes.
