@@ -5,6 +5,7 @@ import argparse
 import bisect
 import math
 import os
+import re
 import sys
 
 CHANNELS = 2048
@@ -26,10 +27,13 @@ STEP_DEMAND = 57.3e6
 LATENCY_LIMIT_MS = 20.0
 SWITCH_LIMIT = 10
 MEMORY_LIMIT_MB = 373.0
-MEMORY_BUDGET_MB = 213.0
-LANE_BUDGET = 0.58
-SDRAM_BUDGET = 0.52
 RELOCK_LIMIT_MS = 10.0
+
+# budgets of the specification's sizes and margins at each band width
+BUDGETS = {
+    70: dict(steps='103.25', cycles='113.25', memory='242', sdram='56%'),
+    64: dict(steps='104', cycles='114', memory='225', sdram='52%'),
+}
 
 
 class Missing(Exception):
@@ -417,8 +421,9 @@ class Report:
         self.line(text)
 
 
-def report_rates(report, probes, judge):
+def report_rates(report, probes, judge, band_width):
     snapshots = probes['snapshots']
+    budgets = BUDGETS[band_width]
 
     def figure(name, value, unit, limit=None, ok=None, budget=None):
         report.figure(name, value, unit, limit if judge else None, ok, budget)
@@ -462,8 +467,8 @@ def report_rates(report, probes, judge):
                       budget='58%')
     figure('lane utilization, both', '%.1f' % (100 * utilization), '%', '< 100%', utilization < 1.0,
                   budget='58%')
-    figure('steps per job, mean', '%.1f' % (steps / jobs), '', budget='104')
-    figure('cycles per job, mean (busy/jobs)', '%.1f' % (busy / jobs), '', budget='114')
+    figure('steps per job, mean', '%.1f' % (steps / jobs), '', budget=budgets['steps'])
+    figure('cycles per job, mean (busy/jobs)', '%.1f' % (busy / jobs), '', budget=budgets['cycles'])
     switches = delta(snapshots, 'lane0_switches') + delta(snapshots, 'lane1_switches')
     switch_sum = delta(snapshots, 'lane0_switch_sum') + delta(snapshots, 'lane1_switch_sum')
     final = probes['final']
@@ -490,14 +495,14 @@ def report_rates(report, probes, judge):
     port_bytes = read_bytes + delta(snapshots, 'memory_write_beats') * 16
     traffic = (read_bytes + write_bytes) / seconds / 1e6
     figure('memory traffic (bytes moved)', '%.1f' % traffic, 'MB/s', '<= 373 usable',
-                  traffic <= MEMORY_LIMIT_MB, budget='213')
+                  traffic <= MEMORY_LIMIT_MB, budget=budgets['memory'])
     figure('memory port traffic (whole beats)', '%.1f' % (port_bytes / seconds / 1e6), 'MB/s')
     figure('state loads/s', '%.0f' % (delta(snapshots, 'state_loads') / seconds), '/s')
     figure('state stores/s', '%.0f' % (delta(snapshots, 'state_stores') / seconds), '/s')
     sdram_cycles = delta(snapshots, 'sdram_cycles')
     sdram_busy = delta(snapshots, 'sdram_busy') / sdram_cycles
     figure('SDRAM busy cycles', '%.1f' % (100 * sdram_busy), '%', '< 100%', sdram_busy < 1.0,
-                  budget='52% of 133.3 M')
+                  budget=budgets['sdram'] + ' of 133.3 M')
     figure('SDRAM data words/s', '%.1f M' % (delta(snapshots, 'sdram_words') / seconds / 1e6), '/s')
     figure('ready-chunk FIFO, most held', '%d' % final['fifo_max'], 'chunks', budget='1,024')
     figure('longest sample wait (segmenter)', '%d' % final['sample_wait_max'], 'cyc')
@@ -759,6 +764,18 @@ def report_trace(report, model, read):
     report.line('trace spans %d targets' % targets)
 
 
+def run_band_width(path):
+    """Band width that the testbench read back from GLOBAL."""
+    if not os.path.exists(path):
+        raise Missing('no simulation log %s' % path)
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r'tb_full_load: check band_width passed .*band width (\d+)', line)
+            if match:
+                return int(match.group(1))
+    raise Missing('no passed band_width check in %s' % path)
+
+
 def report(options):
     directory = options.dir
     report = Report(options.run)
@@ -780,8 +797,12 @@ def report(options):
         report.line('records by reason (0 pass, 1 stop, 2 limit, 3 end, 5 overrun, 7 lost): %s'
                     % ' '.join('%d:%d' % item for item in sorted(reasons.items())))
         report.line('counters at the end: %s' % ' '.join('%s %d' % (name, counters[name]) for name in COUNTERS))
+        band_width = run_band_width(os.path.join(directory, 'sim.log'))
+        if band_width != options.band_width:
+            raise Missing('the run is at band width %d, not %d' % (band_width, options.band_width))
+        report.line('budgets at band width %d' % band_width)
         if options.run == 'full_load':
-            report_rates(report, probes, judge=True)
+            report_rates(report, probes, judge=True, band_width=band_width)
             report_latency(report, probes, records, timeline, judge=True)
             report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '0', counters['overruns'] == 0)
             report_switches(report, probes, judge=True)
@@ -790,7 +811,7 @@ def report(options):
             report_trace(report, trace, trace_read)
         elif options.run == 'overload':
             # the load figures of an overload run are reported, not judged
-            report_rates(report, probes, judge=False)
+            report_rates(report, probes, judge=False, band_width=band_width)
             report_latency(report, probes, records, timeline, judge=False)
             report_latency_all(report, probes, records, timeline)
             report.line('the 20 ms decision bound is a known miss in the synchronized wave: 2,048 x 16 x 122 / 2 '
@@ -802,7 +823,7 @@ def report(options):
             report_bridge(report, probes)
             report.figure('rows dropped (ROWS_DROPPED)', '%d' % counters['dropped'], '', '0', counters['dropped'] == 0)
         elif options.run == 'flood':
-            report_rates(report, probes, judge=False)
+            report_rates(report, probes, judge=False, band_width=band_width)
             snapshots = probes['snapshots']
             seconds = delta(snapshots, 'time') / 1.0e9
             jobs = delta(snapshots, 'jobs') / seconds
@@ -861,6 +882,7 @@ def main():
     report_parser = sub.add_parser('report', help='figures of one run against their limits')
     report_parser.add_argument('run', choices=('full_load', 'overload', 'flood', 'relock'))
     report_parser.add_argument('dir')
+    report_parser.add_argument('--band-width', type=int, choices=sorted(BUDGETS), required=True)
     report_parser.add_argument('--model', default='model.txt', help='model result lines in the run folder')
     report_parser.add_argument('--timeline', default='timeline.txt', help='case timeline in the run folder')
     options = parser.parse_args()

@@ -104,7 +104,7 @@ run_full_load() {
   python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
     --counts "$dir/counts.txt" --model-log "$dir/model.log" | tail -25
   local compared=${PIPESTATUS[0]}
-  python3 "$analysis" report full_load "$dir"
+  python3 "$analysis" report full_load "$dir" --band-width "$band_width"
   local reported=$?
   [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }
@@ -142,7 +142,7 @@ run_overload() {
   python3 tests/scripts/compare_records.py "$dir/model.kept" "$dir/top.kept" --timeline "$dir/after_timeline.txt" \
     | tail -25
   local compared=${PIPESTATUS[0]}
-  python3 "$analysis" report overload "$dir" --model after.txt --timeline after_timeline.txt
+  python3 "$analysis" report overload "$dir" --band-width "$band_width" --model after.txt --timeline after_timeline.txt
   local reported=$?
   [ "$counted" -eq 0 ] && [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }
@@ -161,7 +161,7 @@ run_flood() {
   python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
     --counts "$dir/counts.txt" --model-log "$dir/model.log" | tail -25
   local compared=${PIPESTATUS[0]}
-  python3 "$analysis" report flood "$dir"
+  python3 "$analysis" report flood "$dir" --band-width "$band_width"
   local reported=$?
   [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }
@@ -179,7 +179,7 @@ run_relock() {
   python3 tests/scripts/compare_records.py "$dir/after.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
     --no-trace | tail -25
   local compared=${PIPESTATUS[0]}
-  python3 "$analysis" report relock "$dir" --model after.txt --timeline after_timeline.txt
+  python3 "$analysis" report relock "$dir" --band-width "$band_width" --model after.txt --timeline after_timeline.txt
   local reported=$?
   [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }

@@ -152,8 +152,7 @@ found by probes or by reading the design:
    coverage figure. Job switches after a first-chunk job wait for the
    14-beat store of the job before (finding R21) and are judged apart as
    memory-bound: up to 62 cycles at full load and 128 in the overload
-   wave at W = 70. The full-load report prints the memory and SDRAM
-   budgets of W = 64 beside the W = 70 figures.
+   wave at W = 70.
 7. A read whose start is in flight at a disable or a link loss is closed
    with reason `lost` or `disabled`. Only the top-level scenarios
    `start_in_flight` and `start_in_flight_disable` check it, outside CI;
