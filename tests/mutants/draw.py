@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 TABLE = Path(__file__).with_name("mutants.tsv")
-COLUMNS = ["id", "file", "line", "operator", "original", "mutated"]
+COLUMNS = ["id", "file", "operator", "original", "mutated"]
 
 # design files and constraint or flow files
 DESIGN = ["rtl/read_filter/*.sv", "rtl/shell/*.sv", "rtl/shell/eth/*.sv"]
@@ -71,14 +71,19 @@ DESIGN_OPERATORS = [flip_relation, swap_logic, invert_condition, bump_constant]
 FLOW_OPERATORS = [halve_frequency, move_pin]
 
 
+# A fault is found by its line's text, so only a line whose text is unique in its file can
+# take one.
 def candidates(patterns, operators):
     found = []
     for pattern in patterns:
         for path in sorted(ROOT.glob(pattern)):
             lines = path.read_text().splitlines()
+            counts = {}
+            for text in lines:
+                counts[text.strip()] = counts.get(text.strip(), 0) + 1
             for number, text in enumerate(lines, 1):
                 stripped = text.strip()
-                if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+                if not stripped or stripped.startswith("//") or stripped.startswith("#") or counts[stripped] > 1:
                     continue
                 for operator in operators:
                     mutated = operator(text)
@@ -97,16 +102,16 @@ def main():
     rows = []
     if TABLE.exists():
         rows = [line.split("\t") for line in TABLE.read_text().splitlines()[1:] if line]
-    taken = {(row[1], row[2]) for row in rows}
+    taken = {(row[1], row[3]) for row in rows}
     generator = random.Random(args.seed)
 
     # draw new rows only, the table keeps every earlier one
     for patterns, operators, count in ((DESIGN, DESIGN_OPERATORS, args.design), (FLOW, FLOW_OPERATORS, args.flow)):
-        pool = [entry for entry in candidates(patterns, operators) if (entry[0], str(entry[1])) not in taken]
+        pool = [entry for entry in candidates(patterns, operators) if (entry[0], entry[3].strip()) not in taken]
         if len(pool) < count:
             sys.exit(f"draw: only {len(pool)} candidate lines")
         for entry in generator.sample(pool, count):
-            rows.append([f"M{len(rows) + 1}", entry[0], str(entry[1]), entry[2], entry[3].strip(), entry[4].strip()])
+            rows.append([f"M{len(rows) + 1}", entry[0], entry[2], entry[3].strip(), entry[4].strip()])
             print(f"draw: M{len(rows)} {entry[0]}:{entry[1]} {entry[2]}")
 
     with TABLE.open("w") as table:

@@ -3,7 +3,7 @@
 set -u
 cd "$(dirname "$0")/../.."
 root=$PWD
-table=tests/mutants/mutants.tsv
+table=${MUTANTS_TABLE:-tests/mutants/mutants.tsv}
 work=${BUILD_DIR:-$root/build}/mutants
 caught=0
 missed=0
@@ -20,25 +20,15 @@ checks=(
 
 # run one fault in its own copy of the tree and write its verdict
 run_one() {
-  local id=$1 file=$2 line=$3 operator=$4 original=$5 mutated=$6
+  local id=$1
   local copy=$work/$id
   rm -rf "$copy"
   mkdir -p "$copy"
   git ls-files -z | xargs -0 cp --parents -t "$copy"
 
-  # apply the fault to exactly the recorded line
-  if ! python3 - "$copy/$file" "$line" "$original" "$mutated" <<'PYTHON'
-import sys
-path, number, original, mutated = sys.argv[1], int(sys.argv[2]), sys.argv[3], sys.argv[4]
-lines = open(path).read().split("\n")
-if lines[number - 1].strip() != original:
-    sys.exit(f"mutants: line {number} of {path} no longer reads: {original}")
-indent = lines[number - 1][:len(lines[number - 1]) - len(lines[number - 1].lstrip())]
-lines[number - 1] = indent + mutated
-open(path, "w").write("\n".join(lines))
-PYTHON
-  then
-    echo "could not be applied" > "$work/$id.verdict"
+  # plant the fault on the one line that reads its text
+  if ! python3 tests/mutants/plant.py --table "$table" apply "$id" "$copy" >"$work/$id.plant" 2>&1; then
+    echo "could not be applied: $(tail -n 1 "$work/$id.plant")" > "$work/$id.verdict"
     return
   fi
 
@@ -54,12 +44,21 @@ PYTHON
 }
 
 mkdir -p "$work"
+
+# every fault's text must be found exactly once before any fault runs
+if ! python3 tests/mutants/plant.py --table "$table" check; then
+  echo "mutants: the table does not match the tree"
+  echo "mutants: $caught passed, 1 failed"
+  exit 1
+fi
+
 ids=()
-while IFS=$'\t' read -r id file line operator original mutated; do
+while IFS=$'\t' read -r id file operator original mutated; do
   [ "$id" = id ] && continue
-  echo "mutants: $id $file:$line $operator"
+  while [ "$(jobs -rp | wc -l)" -ge "${PARALLEL:-99}" ]; do wait -n; done
+  echo "mutants: $id $file $operator"
   rm -f "$work/$id.verdict"
-  run_one "$id" "$file" "$line" "$operator" "$original" "$mutated" &
+  run_one "$id" &
   ids+=("$id")
 done < "$table"
 wait

@@ -54,7 +54,11 @@ and Python 3.
 simulation checks, the top-level scenarios, the synthesis with packing and
 the planted faults side by side and ends with a passed and failed count.
 The seven top-level scenarios run side by side, and the record checks run
-their planted faults on the same testbench build. A run from a clean clone
+their planted faults on the same testbench build. The planted faults in
+copies of the design are listed in `tests/mutants/mutants.tsv` by file and
+line text, and `tests/mutants/plant.py check` finds each line, so the table
+need not follow edits. A text found nowhere or on more than one line fails
+the run before any fault is planted. A run from a clean clone
 of 1425206 with an empty HOME, alone on the machine, passed: `8 passed,
 0 failed` (lint, model check, lane testbench, host testbench, record
 checks with planted faults, the seven top-level scenarios, synthesis and
