@@ -190,18 +190,19 @@ run_shell() {
   grep -q '^tb_top: [0-9]* passed, 0 failed' "$dir/sim.log"
 }
 
-# sensor and eject models against their own decoders
+# sensor, eject and host models against their own decoders and clocks
 run_models() {
   local dir=$build/models
   rm -rf "$dir"; mkdir -p "$dir"
   if [ "$simulator" = verilator ]; then
     verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module tb_models \
       -Mdir "$dir/obj" -o tb_models tests/models/sensor_model.sv tests/models/eject_decoder.sv \
-      tests/tb_top/tb_models.sv >"$dir/build.log" 2>&1 || { grep %Error "$dir/build.log"; return 1; }
+      tests/models/rgmii_host.sv tests/tb_top/tb_models.sv >"$dir/build.log" 2>&1 \
+      || { grep %Error "$dir/build.log"; return 1; }
     "$dir/obj/tb_models" | tee "$dir/sim.log" | grep -E '^tb_models|error'
   else
     iverilog -g2012 -s tb_models -o "$dir/tb_models.vvp" tests/models/sensor_model.sv tests/models/eject_decoder.sv \
-      tests/tb_top/tb_models.sv >"$dir/build.log" 2>&1 || { cat "$dir/build.log"; return 1; }
+      tests/models/rgmii_host.sv tests/tb_top/tb_models.sv >"$dir/build.log" 2>&1 || { cat "$dir/build.log"; return 1; }
     vvp -n "$dir/tb_models.vvp" | tee "$dir/sim.log" | grep -E '^tb_models|error'
   fi
   grep -q '^tb_models: [0-9]* passed, 0 failed' "$dir/sim.log"

@@ -1,5 +1,28 @@
-// Sensor and eject model check
+// Sensor, eject and host model check
 `timescale 1ns / 1ps
+
+// rising edges of a clock while enabled
+module clock_timer (
+  input logic clock,
+  input bit   enable
+);
+
+  int      edges = 0;
+  realtime first_edge;
+  realtime last_edge;
+
+  always @(posedge clock) if (enable) begin
+    if (edges == 0) first_edge = $realtime;
+    last_edge = $realtime;
+    edges++;
+  end
+
+  function automatic real mean_period();
+    return (last_edge - first_edge) / (edges - 1);
+  endfunction
+
+endmodule
+
 module tb_models;
 
   wire       link_clk;
@@ -9,6 +32,16 @@ module tb_models;
 
   sensor_model sensor (.link_clk(link_clk), .link_data(link_data), .link_frame(link_frame));
   eject_decoder ejects (.eject(eject));
+
+  // RGMII host model with its receive pins idle
+  wire       rgmii_rxc;
+  wire       rgmii_rx_ctl;
+  wire [3:0] rgmii_rxd;
+
+  rgmii_host host (
+    .rgmii_rxc(rgmii_rxc), .rgmii_rx_ctl(rgmii_rx_ctl), .rgmii_rxd(rgmii_rxd),
+    .rgmii_txc(1'b0), .rgmii_tx_ctl(1'b0), .rgmii_txd(4'h0)
+  );
 
   int passed = 0;
   int failed = 0;
@@ -58,16 +91,11 @@ module tb_models;
   always @(posedge link_clk) take_bit();
   always @(negedge link_clk) take_bit();
 
-  // time the link clock over the two rows
-  bit      timing = 1'b0;
-  int      rising_edges = 0;
-  realtime first_edge;
-  realtime last_edge;
-  always @(posedge link_clk) if (timing) begin
-    if (rising_edges == 0) first_edge = $realtime;
-    last_edge = $realtime;
-    rising_edges++;
-  end
+  // time the link and host clocks over the two rows
+  bit timing = 1'b0;
+
+  clock_timer link_timer (.clock(link_clk), .enable(timing));
+  clock_timer host_timer (.clock(rgmii_rxc), .enable(timing));
 
   // Manchester frame onto the eject line, 40 ns per half-bit
   task automatic send_eject(input logic [10:0] channel, input logic [15:0] read, input bit bad_crc);
@@ -86,6 +114,7 @@ module tb_models;
 
   initial begin
     sensor.ppm = 150.0;
+    host.ppm = -30.0;
     #1000;
     timing = 1'b1;
 
@@ -108,9 +137,14 @@ module tb_models;
     begin
       realtime period;
       timing = 1'b0;
-      period = (last_edge - first_edge) / (rising_edges - 1);
-      check("link_ppm", rising_edges > 10000 && period > 10.0015 - 1.0e-5 && period < 10.0015 + 1.0e-5,
-            $sformatf("%0d rising edges, mean period %0.6f ns against 10.001500 ns at 150 ppm", rising_edges, period));
+      period = link_timer.mean_period();
+      check("link_ppm", link_timer.edges > 10000 && period > 10.0015 - 1.0e-5 && period < 10.0015 + 1.0e-5,
+            $sformatf("%0d rising edges, mean period %0.6f ns against 10.001500 ns at 150 ppm", link_timer.edges,
+                      period));
+      period = host_timer.mean_period();
+      check("host_ppm", host_timer.edges > 10000 && period > 7.99976 - 1.0e-5 && period < 7.99976 + 1.0e-5,
+            $sformatf("%0d rising edges of rgmii_rxc, mean period %0.6f ns against 7.999760 ns at -30 ppm",
+                      host_timer.edges, period));
     end
 
     // an eject frame with its CRC and one without

@@ -237,5 +237,6 @@ found by probes or by reading the design:
     offsets in effect, all 30 scenarios, the four-state, netlist smoke and
     ASIC-wrapper runs pass and the full-load, overload, flood and relock
     runs give the release's figures (058f1ea, `runs/release.md`); the
-    coverage figure was not taken again. Only the sensor clock's offset
-    has a check of its own (`models`, mean period at 150 ppm).
+    coverage figure was not taken again. The `models` scenario checks the
+    mean period of the sensor clock at 150 ppm and of the host clock at
+    −30 ppm.
