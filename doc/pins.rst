@@ -816,20 +816,20 @@ the data sheets of the fitted PHY and of the FPGA.
    * - PHY output valid before and after each ``rgmii_rxc`` edge, receive
        delay on
      - 1.2 ns, 1.2 ns (assumed)
-   * - ``rgmii_rxd`` and ``rgmii_rx_ctl`` pad to the input of the I/O cell's
-       delay, the delay itself not counted
+   * - ``rgmii_rxd`` and ``rgmii_rx_ctl`` pad to the IDDRX1F data input, the
+       delay itself not counted
      - 0.10 ns (routed)
    * - ``rgmii_rxc`` pad to the global buffer (DCCA)
      - 0.25 ns (routed)
-   * - global buffer and global network up to the branch wire of each
-       receive I/O cell
-     - 2.0 ns (assumed)
+   * - global buffer to the branch wire of each receive I/O cell: centre
+       switch, quadrant clock, spine to tap, tap to branch
+     - 0.20 ns (routed)
    * - branch wire to the IDDRX1F clock input
      - 0.10 ns (routed)
    * - input delay of one DELAYG tap
      - 25 ps (assumed)
    * - IDDRX1F setup and hold at the cell
-     - 0.2 ns, 0.2 ns (assumed)
+     - 0.305 ns, 0.197 ns (Trellis timing database, speed grade 8)
 
 In the transmit direction the data changes at each edge of ``clk_eth_tx``,
 and ``rgmii_txc`` changes 2.0 ns later. At the PHY pins the clock can move
@@ -839,23 +839,68 @@ hold, which leaves 0.6 ns and 0.4 ns of margin against its 1.0 ns.
 
 In the receive direction the PHY centres ``rgmii_rxc`` in each bit. After
 the board skew the data is valid 1.2 − 0.1 = 1.1 ns before and after each
-edge at the FPGA pins. Inside the FPGA the clock reaches the IDDRX1F cells
-0.25 + 2.0 + 0.10 = 2.35 ns after its pin and the data reaches the delay
-0.10 ns after its pin, so without a delay the capture edge would fall
-2.25 ns late, with 3.15 ns of setup and −1.35 ns of hold against the cell's
-0.2 ns. Every receive data and control pin is therefore delayed in its own
-I/O cell by a DELAYG of 90 taps (``DELAY_TAPS`` of ``eth_rgmii_rx``),
-90 × 25 ps = 2.25 ns. That puts the capture edge back in the middle of the
-bit and leaves 1.1 − 0.2 = 0.9 ns of setup and of hold margin, which also
-absorbs an error of up to 0.9 ns either way in the assumed insertion delay
-or tap size. If the data sheet gives an insertion delay t for the global
-buffer and network, you set ``DELAY_TAPS`` to (t + 0.25 ns) / 25 ps,
-rounded.
+edge at the FPGA pins. Clock and data pass the same LVCMOS33 input buffer,
+which therefore leaves the window alone. Inside the FPGA the clock reaches
+the IDDRX1F cells 0.25 + 0.20 + 0.10 = 0.55 ns after its pin and the data
+reaches them 0.10 ns after its pin, so without a delay the capture edge
+would fall 0.45 ns late. Every receive data and control pin is therefore
+delayed in its own I/O cell by a DELAYG of 18 taps (``DELAY_TAPS`` of
+``eth_rgmii_rx``), 18 × 25 ps = 0.45 ns. That puts the capture edge in the
+middle of the bit:
 
-The routed figures come from a full-size routed design of 5248a44 (seed 1,
-``make -C syn/top pnr SEED=1``, the pins delayed by 92 taps) and from the
-routed designs of release 1.0 (29df4c5, no delay), read inside nextpnr by
-``syn/top/rx_delays.py``:
+.. list-table::
+   :header-rows: 1
+
+   * - Receive window at the IDDRX1F
+     - Value
+   * - clock late against the delayed data
+     - 0.55 − 0.10 − 0.45 = 0 ns
+   * - setup margin
+     - 1.1 − 0.305 = 0.795 ns
+   * - hold margin
+     - 1.1 − 0.197 = 0.903 ns
+
+An error in the clock's insertion moves the edge by the same amount, so the
+window holds for an insertion up to 0.90 ns longer or 0.79 ns shorter than
+the routed 0.55 ns. An error in the tap size is multiplied by 18, so the
+window holds for any tap up to 69 ps. You set ``DELAY_TAPS`` to the clock's
+insertion less the data's route, divided by the tap size and rounded.
+
+``syn/top/rx_delays.py`` takes these figures from the routed design inside
+nextpnr, and ``make -C syn/top pnr`` runs it on every routed seed and writes
+``rx_window.txt``. It sums the pip delays of each routed net from the pad to
+the I/O cell pin. For the clock it must also cross the global network,
+where nextpnr binds each tile's copy of a line without the pip that drives
+it from the tap, the spine or the quadrant clock. A walk back from an
+IDDRX1F clock input therefore stops at the tile's branch wire, and nextpnr's
+own net delay to these inputs is 0, so its timing report gives the receive
+clock no insertion delay. The script joins each such wire to the bound line
+that drives it: a tile's ``G_HPBX0300`` to the ``R_HPBX0300`` or
+``L_HPBX0300`` of the nearest tap in the same row, the tap column's
+``G_VPTX0300`` to the nearest spine row's, and the spine's ``G_HPRX0300`` to
+the nearest quadrant clock (``G_ULPCLK3``). From the DCCA the route is then
+six pips: the centre switch, the quadrant clock, spine to tap, tap to
+branch, branch to the tile's clock and the tile's clock to the I/O logic.
+
+The insertion delay therefore includes the five pips from the pad to the
+DCCA and these six, each at nextpnr's delay. It does not include the DCCA
+itself or the length of the spine and branch lines, which nextpnr does not
+time. nextpnr gives every pip of the global network the same 50 ps, the
+default for a pip class that the Trellis timing database does not list
+(every one of the device's 1,080,009 pips to or from a centre switch,
+quadrant, spine, tap or branch line has it), so the 0.20 ns after the DCCA
+counts pips more than it measures the network. Three figures stay
+assumed. The PHY's output window and the board skew belong to the fitted
+PHY and the board, outside the design, and the tap size is in neither the
+Trellis timing database nor nextpnr, which does not model the DELAYG.
+
+The script fails if a route is incomplete, if the IDDRX1F setup and hold
+are missing from the database (``TRELLIS_DB``), if a margin is not positive,
+or if the ``DELAY.DEL_VALUE`` built into any of the five I/O cells differs
+from the derived taps, so a change of the routes or of the figures shows up
+on the next full-size run. The figures above come from the routed release
+2.0 design (e3e3a92, seed 1 of ``make release``), read by the script at
+this change:
 
 .. code-block:: sh
 
@@ -864,27 +909,19 @@ routed designs of release 1.0 (29df4c5, no delay), read inside nextpnr by
      --lpf constraints/levanter.lpf --no-place --no-route \
      --run syn/top/rx_delays.py
 
-It sums the pip delays of each routed net from the pad to the I/O cell pin.
-With the delay in place each of the five data and control pins reaches the
-delay input over two pips (0.100 ns). Without it, in the release, each
-reached the IDDRX1F input over one pip (0.050 ns). In both designs the
-``rgmii_rxc`` pad reaches the DCCA input over five pips (0.250 ns) and
-each of the five IDDRX1F clock inputs is two pips (0.100 ns) from its
-branch wire. Seeds 3 and 4 of the release give the same figures as seed 1,
-because every one of these routes is a dedicated wire of the fixed pins.
-The configuration of the 5248a44 run holds ``DELAY.DEL_VALUE`` 92 in the
-five receive I/O cells, which was derived from the release's 0.050 ns
-before the delay's own route was known, and the 90 taps above replace it.
-On a routed design without the RGMII pins the script fails, as it must.
+All five pins give the same figures. That design was built with the 90 taps
+derived from the assumed 2.0 ns, and the script fails on it with ``90 delay
+taps built, 18 derived`` for each pin, as it must, until the design is
+routed again with 18.
 
 The budget relies on the following:
 
-- nextpnr gives the global network no delay (its timing report and its
-  net delay both show 0 ns from the DCCA to the I/O cells, and it keeps
-  the spine and branch wires without their pips) and does not model the
-  DELAYG either. The insertion delay and the tap size are therefore
-  assumed, and the receive margin rests on them until the data sheet or a
-  measurement on the board replaces them.
+- The clock's insertion is nextpnr's pip count at 50 ps a pip. If the real
+  delay of the DCCA and the global network is longer by more than the
+  0.90 ns of hold margin (the 2.0 ns assumed before would be 1.8 ns
+  longer), the capture edge moves out of the bit, so a measurement on the
+  board or the data sheet's figure must confirm it before the margin is
+  relied on.
 - The PHY straps select the receive delay on and the transmit delay off.
   If the fitted PHY adds its own transmit delay, you set ``SHIFTED_CLOCK``
   of ``eth_rgmii_tx`` to 0, so that ``rgmii_txc`` leaves on ``clk_eth_tx``
@@ -938,8 +975,8 @@ seed n to ``build/top/pnr_seedn/``.
    * - ``make -C syn/top pnr SEED=n``
      - ``timing.txt`` (every clock against its target with its worst path,
        and hold), ``placement.png`` (drawn before routing if routing did not
-       finish), ``io_registers.txt`` and ``crossings.txt``, and a pass only
-       if all of them pass
+       finish), ``io_registers.txt``, ``rx_window.txt`` (the RGMII receive
+       window) and ``crossings.txt``, and a pass only if all of them pass
    * - ``make -C syn/top bit SEED=n``
      - ``bit/levanter_top.bit``, packed whether or not timing is met
    * - ``make -C syn/top hold-canary``

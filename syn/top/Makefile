@@ -84,6 +84,8 @@ NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) $(
   --threads $(THREADS) --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 PNR_INPUTS := $(BUILD)/synth/levanter_top.json $(LPF) crossings_dump.py placement_dump.py \
   $(if $(FLOORPLAN),$(FLOORPLAN) units.py)
+# Trellis database of the machine image, for the IDDRX1F setup and hold of the RGMII window
+TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/database)
 
 route: synth pins
 	@mkdir -p $(PNR)
@@ -108,8 +110,9 @@ route: synth pins
 	  echo "route: inputs unchanged, seed $(SEED)"; \
 	fi
 
-# Check one routed seed: timing with hold, picture, I/O registers and
-# crossings. Every check runs, and the target fails afterwards if any failed.
+# Check one routed seed: timing with hold, picture, I/O registers, the RGMII
+# receive window and crossings. Every check runs, and the target fails
+# afterwards if any failed.
 pnr: route
 	@failed=0; \
 	python3 timing_report.py $(PNR)/nextpnr.log $(PNR)/version.txt $(PNR)/exit_code > $(PNR)/timing.txt; \
@@ -118,8 +121,12 @@ pnr: route
 	  python3 place_png.py $(PNR)/levanter_top_routed.json $(PNR)/placement.png $(PNR)/floorplan.json; \
 	  python3 check_io_registers.py $(PNR)/levanter_top_routed.json > $(PNR)/io_registers.txt; \
 	  status=$$?; grep -v " ok " $(PNR)/io_registers.txt; [ $$status = 0 ] || failed=1; \
+	  TRELLIS_DB=$(TRELLIS_DB) nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+	    --json $(PNR)/levanter_top_routed.json --lpf $(LPF) --no-place --no-route --run rx_delays.py \
+	    > $(PNR)/rx_window.txt 2> $(PNR)/rx_window.log; \
+	  status=$$?; grep -E "^rx-delays: (window|FAIL)" $(PNR)/rx_window.txt; [ $$status = 0 ] || failed=1; \
 	else \
-	  echo "pnr: FAIL no routed netlist, so no I/O register check"; failed=1; \
+	  echo "pnr: FAIL no routed netlist, so no I/O register check and no RGMII window"; failed=1; \
 	  [ ! -f $(PNR)/placed.json ] || \
 	    python3 place_png.py $(PNR)/placed.json $(PNR)/placement.png $(PNR)/floorplan.json; \
 	fi; \

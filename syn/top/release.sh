@@ -93,10 +93,12 @@ for seed in $SEEDS; do
     fi
     crossings=$(tail -n 1 "$pnr/crossings.txt" 2>/dev/null | sed 's/^crossings: //')
     registers=$(tail -n 1 "$pnr/io_registers.txt" 2>/dev/null | sed 's/^io-registers: //')
+    window=$(grep -E "^rx-delays: window: " "$pnr/rx_window.txt" 2>/dev/null | sed 's/^rx-delays: window: //')
     overuse=$(grep -o "overused wires at iterations 10, 20, 30: .*" "$pnr/congestion.txt" 2>/dev/null \
         | sed 's/^overused wires at iterations 10, 20, 30: //')
     result "seed $seed" $status "$routed; ${clocks:-no clock figures}; ${hold:-no hold result}; \
 crossings ${crossings:-not checked}; I/O registers ${registers:-not checked}; \
+RGMII window ${window:-not checked}; \
 router2 overused wires at iterations 10, 20, 30: ${overuse:-no report}"
 done
 

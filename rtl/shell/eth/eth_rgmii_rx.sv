@@ -1,6 +1,6 @@
 // RGMII receive pads
 module eth_rgmii_rx #(
-  parameter int DELAY_TAPS = 90
+  parameter int DELAY_TAPS = 18
 ) (
   input  logic       rgmii_rxc,
   input  logic       rgmii_rx_ctl,

@@ -188,14 +188,20 @@ found by probes or by reading the design:
     inverter LUT after an asynchronous input pin or lock, because Yosys puts
     one in front of an inverted asynchronous clear. It reports the 1-bit
     `committed` flag of the host port as a crossing of its own.
-11. **The RGMII receive window rests on assumed figures.** The receive
-    pins are delayed by 90 taps of their DELAYG cells, derived by
-    `syn/top/rx_delays.py` from the routed pin-to-IDDRX1F delays, an
-    assumed 2.0 ns insertion delay of the clock network and an assumed
-    25 ps per tap (`doc/pins.rst`, RGMII receive budget). The simulation
-    model of DELAYG passes the data through undelayed. With the assumed
-    SDRAM figures the read setup margin at the input register is 0.36 ns,
-    and the SDRAM model skews only the read data.
+11. **The RGMII receive window rests on nextpnr's default pip delay.** The
+    receive pins are delayed by 18 taps of their DELAYG cells, derived by
+    `syn/top/rx_delays.py` from the routed release 2.0 design: the clock
+    reaches the IDDRX1F cells 0.55 ns after its pin, the data 0.10 ns, with
+    0.795 ns of setup and 0.903 ns of hold margin (`doc/pins.rst`, Ethernet
+    timing budget). The clock's 0.55 ns counts 11 pips at nextpnr's 50 ps
+    each, because the Trellis timing database has no figures for the global
+    network, and leaves out the DCCA and the spine and branch lines. A real
+    insertion more than 0.90 ns longer breaks the window. The tap size
+    (25 ps) and the PHY's figures are assumed, and the simulation model of
+    DELAYG passes the data through undelayed. No design with 18 taps has
+    been routed yet. With
+    the assumed SDRAM figures the read setup margin at the input register
+    is 0.36 ns, and the SDRAM model skews only the read data.
 12. The block RAM models differ on a read and write of one word in one
     cycle: the RTL wrappers leave it unspecified, the netlist's DP16KD
     model returns the old word, and `ram_1r1w` relies on the old word.
