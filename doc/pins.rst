@@ -293,7 +293,8 @@ each press gives one reset and each release one release, whatever the gaps
 between bounces.
 
 ``tests/shell/reset_test.sh`` simulates ``reset_control`` with the
-oscillator model for 72 ms in Verilator, in about 45 s, and is part of CI.
+oscillator model for 72 ms in Verilator, in about 35 s with its build, and
+is part of CI. The domain clocks run at a quarter of their rates there.
 It presses the button for 3 ms and with a 4.5 ms bounce, which must reset
 nothing, then presses and releases it with bounces of 4.6 and 4.4 ms, holds
 a press while every PLL loses and regains its lock, and releases a press

@@ -40,16 +40,18 @@ module reset_tb;
   localparam int  DOMAINS = 5;
 
   // The domain clocks keep running while their PLL is out of lock, as the PLL
-  // model's do. Odd phases keep their edges off the oscillator's.
+  // model's do. They run at a quarter of their rates to keep the run short,
+  // which the checks allow because they count edges. Odd phases keep their
+  // edges off the oscillator's.
   logic clk_link = 1'b0;
   logic clk_core = 1'b0;
   logic clk_mem = 1'b0;
   logic clk_eth_tx = 1'b0;
 
-  initial begin #0.311; forever #5.0  clk_link = !clk_link; end
-  initial begin #0.173; forever #10.0 clk_core = !clk_core; end
-  initial begin #0.229; forever #3.75 clk_mem = !clk_mem; end
-  initial begin #0.417; forever #4.0  clk_eth_tx = !clk_eth_tx; end
+  initial begin #0.311; forever #20.0 clk_link = !clk_link; end
+  initial begin #0.173; forever #40.0 clk_core = !clk_core; end
+  initial begin #0.229; forever #15.0 clk_mem = !clk_mem; end
+  initial begin #0.417; forever #16.0 clk_eth_tx = !clk_eth_tx; end
 
   logic       reset_button_n = 1'b1;
   logic       locked_ur = 1'b0;
