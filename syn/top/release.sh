@@ -81,7 +81,7 @@ wait "${route_pids[@]}"
 for seed in $SEEDS; do
     pnr=$BUILD_DIR/top/pnr_seed$seed
     if stage "pnr-seed$seed" -C "$ROOT/syn/top" pnr SEED="$seed" THREADS=1; then status=pass; else status=fail; fi
-    clocks=$(grep -E "^timing: (PASS|FAIL) [a-z_]+ [0-9.]+ MHz" "$pnr/timing.txt" \
+    clocks=$(grep -E "^timing: (PASS|FAIL) [a-z_.]+ [0-9.]+ MHz" "$pnr/timing.txt" \
         | awk '{printf "%s%s %s MHz %s", sep, $3, $4, $2; sep=", "}')
     hold=$(grep -E "^timing: (PASS|FAIL) hold" "$pnr/timing.txt" | cut -d' ' -f2-)
     if grep -q "Routing complete" "$pnr/nextpnr.log" 2>/dev/null; then
@@ -93,10 +93,12 @@ for seed in $SEEDS; do
     fi
     crossings=$(tail -n 1 "$pnr/crossings.txt" 2>/dev/null | sed 's/^crossings: //')
     registers=$(tail -n 1 "$pnr/io_registers.txt" 2>/dev/null | sed 's/^io-registers: //')
+    window=$(grep -E "^rx-delays: window: " "$pnr/rx_window.txt" 2>/dev/null | sed 's/^rx-delays: window: //')
     overuse=$(grep -o "overused wires at iterations 10, 20, 30: .*" "$pnr/congestion.txt" 2>/dev/null \
         | sed 's/^overused wires at iterations 10, 20, 30: //')
     result "seed $seed" $status "$routed; ${clocks:-no clock figures}; ${hold:-no hold result}; \
 crossings ${crossings:-not checked}; I/O registers ${registers:-not checked}; \
+RGMII window ${window:-not checked}; \
 router2 overused wires at iterations 10, 20, 30: ${overuse:-no report}"
 done
 

@@ -48,7 +48,8 @@ lvmodel=$build_root/model/lvmodel
 rf_files="rtl/read_filter/rf_pkg.sv $(ls rtl/read_filter/*.sv | grep -v rf_pkg.sv)"
 shell_files="rtl/shell/reset_sync.sv rtl/shell/eth/eth_pkg.sv $(ls rtl/shell/*.sv rtl/shell/eth/*.sv | grep -v -e reset_sync.sv -e eth_pkg.sv)"
 tb_files="tests/tb_top/ecp5_cells.sv tests/models/*.sv tests/full_load/probes.sv tests/full_load/tb_full_load.sv"
-primitives="tests/sim_primitives/IDDRX1F.v tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v"
+primitives="tests/sim_primitives/IDDRX1F.v tests/sim_primitives/DELAYG.v tests/sim_primitives/ODDRX1F.v tests/sim_primitives/EHXPLLL.v
+  tests/sim_primitives/OSCG.v"
 [ -f tests/sim_primitives/DP16KD.v ] && primitives="$primitives tests/sim_primitives/DP16KD.v"
 mkdir -p "$build/include"
 : >"$build/include/cells_io.vh"
@@ -103,7 +104,7 @@ run_full_load() {
   python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
     --counts "$dir/counts.txt" --model-log "$dir/model.log" | tail -25
   local compared=${PIPESTATUS[0]}
-  python3 "$analysis" report full_load "$dir"
+  python3 "$analysis" report full_load "$dir" --band-width "$band_width"
   local reported=$?
   [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }
@@ -141,7 +142,7 @@ run_overload() {
   python3 tests/scripts/compare_records.py "$dir/model.kept" "$dir/top.kept" --timeline "$dir/after_timeline.txt" \
     | tail -25
   local compared=${PIPESTATUS[0]}
-  python3 "$analysis" report overload "$dir" --model after.txt --timeline after_timeline.txt
+  python3 "$analysis" report overload "$dir" --band-width "$band_width" --model after.txt --timeline after_timeline.txt
   local reported=$?
   [ "$counted" -eq 0 ] && [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }
@@ -160,7 +161,7 @@ run_flood() {
   python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
     --counts "$dir/counts.txt" --model-log "$dir/model.log" | tail -25
   local compared=${PIPESTATUS[0]}
-  python3 "$analysis" report flood "$dir"
+  python3 "$analysis" report flood "$dir" --band-width "$band_width"
   local reported=$?
   [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }
@@ -178,7 +179,7 @@ run_relock() {
   python3 tests/scripts/compare_records.py "$dir/after.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
     --no-trace | tail -25
   local compared=${PIPESTATUS[0]}
-  python3 "$analysis" report relock "$dir" --model after.txt --timeline after_timeline.txt
+  python3 "$analysis" report relock "$dir" --band-width "$band_width" --model after.txt --timeline after_timeline.txt
   local reported=$?
   [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }

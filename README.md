@@ -42,7 +42,7 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, the host program's encoding tests with planted faults, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, record checks with planted faults, nine top-level scenarios at W = 70 (among them the host program on the simulated pins and the late rule), synthesis and packing, and three planted faults in copies of the design |
+| `make test` | the CI set: lint, the host program's encoding tests with planted faults, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, the reset button testbench, record checks with planted faults, nine top-level scenarios at W = 70 (among them the host program on the simulated pins and the late rule), synthesis and packing, and three planted faults in copies of the design |
 | `make host-program-test` | the host program's unit tests, then 50 one-line faults planted in copies of its encoding and register map, each of which a test must catch |
 | `make model` | both Murphi models (needs Debian's `rumur`), outside CI |
 | `make full-load` | full-load, overload, flood and relock runs of the whole design in Verilator, outside CI (`BAND_WIDTH=64` for the 64-cell band) |
@@ -55,8 +55,12 @@ and Python 3.
 `.ci/run` installs what is missing and calls `make test`, which runs the
 simulation checks, the top-level scenarios, the synthesis with packing and
 the planted faults side by side and ends with a passed and failed count.
-The nine top-level scenarios run side by side, and the record
-checks run their planted faults on the same testbench build. A run from a clean clone
+The nine top-level scenarios run side by side, and the record checks run
+their planted faults on the same testbench build. The planted faults in
+copies of the design are listed in `tests/mutants/mutants.tsv` by file and
+line text, and `tests/mutants/plant.py check` finds each line, so the table
+need not follow edits. A text found nowhere or on more than one line fails
+the run before any fault is planted. A run from a clean clone
 of 1425206 with an empty HOME, alone on the machine, passed: `8 passed,
 0 failed` (lint, model check, lane testbench, host testbench, record
 checks with planted faults, the seven top-level scenarios, synthesis and
@@ -155,8 +159,7 @@ found by probes or by reading the design:
    coverage figure. Job switches after a first-chunk job wait for the
    14-beat store of the job before (finding R21) and are judged apart as
    memory-bound: up to 62 cycles at full load and 128 in the overload
-   wave at W = 70. The full-load report prints the memory and SDRAM
-   budgets of W = 64 beside the W = 70 figures.
+   wave at W = 70.
 7. A read whose start is in flight at a disable or a link loss is closed
    with reason `lost` or `disabled`. Only the top-level scenarios
    `start_in_flight` and `start_in_flight_disable` check it, outside CI;
@@ -188,14 +191,20 @@ found by probes or by reading the design:
     inverter LUT after an asynchronous input pin or lock, because Yosys puts
     one in front of an inverted asynchronous clear. It reports the 1-bit
     `committed` flag of the host port as a crossing of its own.
-11. **The RGMII receive window rests on assumed figures.** The receive
-    pins are delayed by 90 taps of their DELAYG cells, derived by
-    `syn/top/rx_delays.py` from the routed pin-to-IDDRX1F delays, an
-    assumed 2.0 ns insertion delay of the clock network and an assumed
-    25 ps per tap (`doc/pins.rst`, RGMII receive budget). The simulation
-    model of DELAYG passes the data through undelayed. With the assumed
-    SDRAM figures the read setup margin at the input register is 0.36 ns,
-    and the SDRAM model skews only the read data.
+11. **The RGMII receive window rests on nextpnr's default pip delay.** The
+    receive pins are delayed by 18 taps of their DELAYG cells, derived by
+    `syn/top/rx_delays.py` from the routed release 2.0 design: the clock
+    reaches the IDDRX1F cells 0.55 ns after its pin, the data 0.10 ns, with
+    0.795 ns of setup and 0.903 ns of hold margin (`doc/pins.rst`, Ethernet
+    timing budget). The clock's 0.55 ns counts 11 pips at nextpnr's 50 ps
+    each, because the Trellis timing database has no figures for the global
+    network, and leaves out the DCCA and the spine and branch lines. A real
+    insertion more than 0.90 ns longer breaks the window. The tap size
+    (25 ps) and the PHY's figures are assumed, and the simulation model of
+    DELAYG passes the data through undelayed. No design with 18 taps has
+    been routed yet. With
+    the assumed SDRAM figures the read setup margin at the input register
+    is 0.36 ns, and the SDRAM model skews only the read data.
 12. The block RAM models differ on a read and write of one word in one
     cycle: the RTL wrappers leave it unspecified, the netlist's DP16KD
     model returns the old word, and `ram_1r1w` relies on the old word.
@@ -219,7 +228,10 @@ found by probes or by reading the design:
     for each kind of switch.
 15. The top-level and lane testbench scripts build Verilator with `-j 8`
     whatever the machine's load.
-16. The reset button is not debounced.
+16. The reset button is debounced on the FPGA's internal oscillator for
+    16,384 cycles, derived from an assumed 5 ms bounce and an assumed 20%
+    tolerance of the oscillator (`doc/pins.rst`, Reset button). The
+    debounce is simulated with a nominal oscillator model only.
 17. The trace clear runs on all banks together, only in cycles with no
     lane write and no host read; the specification's 20.5 µs wait after an
     arm holds when no lane writes.
@@ -234,5 +246,6 @@ found by probes or by reading the design:
     offsets in effect, all 30 scenarios, the four-state, netlist smoke and
     ASIC-wrapper runs pass and the full-load, overload, flood and relock
     runs give the release's figures (058f1ea, `runs/release.md`); the
-    coverage figure was not taken again. Only the sensor clock's offset
-    has a check of its own (`models`, mean period at 150 ppm).
+    coverage figure was not taken again. The `models` scenario checks the
+    mean period of the sensor clock at 150 ppm and of the host clock at
+    −30 ppm.
