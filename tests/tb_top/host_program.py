@@ -30,6 +30,16 @@ def number(text):
     return int(text, 0)
 
 
+# A process that has ended stays a zombie until the run script waits for it.
+def running(process):
+    try:
+        with open('/proc/%d/stat' % process) as handle:
+            state = handle.read().rsplit(')', 1)[1].split()[0]
+    except OSError:
+        return False
+    return state != 'Z'
+
+
 class Case:
     """Host directives of the case, grouped by the row that they precede."""
 
@@ -73,9 +83,10 @@ class Case:
 class Control:
     """Rows are sent only as far as the program asks, through the bridge's control port."""
 
-    def __init__(self, port, limit):
+    def __init__(self, port, limit, simulation=None):
         self.port = port
         self.limit = limit
+        self.simulation = simulation
         self.socket = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
         self.socket.bind(('127.0.0.1', 0))
 
@@ -88,7 +99,9 @@ class Control:
             remaining = self.limit - (time.monotonic() - started)
             if remaining <= 0:
                 raise SystemExit('host_program: the testbench did not reach row %d in %d s' % (wanted, self.limit))
-            self.socket.settimeout(remaining)
+            if self.simulation and not running(self.simulation):
+                raise SystemExit('host_program: the simulation ended before row %d' % wanted)
+            self.socket.settimeout(min(remaining, 5.0))
             try:
                 text = self.socket.recv(64).decode()
             except socket.timeout:
@@ -165,13 +178,14 @@ def main():
     parser.add_argument('--limit', type=int, default=1200, help='wall seconds allowed for the rows to be sent')
     parser.add_argument('--settle', type=float, default=3.0,
                         help='wall seconds between starting the arm and letting the rows go on')
+    parser.add_argument('--simulation', type=int, help='process of the simulation, to stop waiting if it ends')
     options = parser.parse_args()
     os.makedirs(options.out, exist_ok=True)
 
     case = Case(options.case)
     with open(options.model) as handle:
         records = sum(1 for line in handle if line.startswith('read '))
-    control = Control(options.control_port, options.limit)
+    control = Control(options.control_port, options.limit, options.simulation)
     program = Program(options.program.split(), options)
     records_path = os.path.join(options.out, 'records.txt')
     trace_path = os.path.join(options.out, 'trace.txt')

@@ -227,7 +227,8 @@ run_host_program() {
   fi
   set -- $ports
   timeout 1800 python3 tests/tb_top/host_program.py --case "$dir/case.lvc" --model "$dir/model.txt" \
-    --data-port "$1" --control-port "$2" --out "$dir/program" --program "$program" 2>&1 | tee "$dir/program.log"
+    --data-port "$1" --control-port "$2" --simulation $simulation --out "$dir/program" --program "$program" 2>&1 \
+    | tee "$dir/program.log"
 
   # the program sends its end, but a program that died has not
   python3 -c 'import socket, sys; socket.socket(socket.AF_INET, socket.SOCK_DGRAM).sendto(b"end", ("127.0.0.1", int(sys.argv[1])))' "$2"
