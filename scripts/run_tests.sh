@@ -20,25 +20,26 @@ step() {
 }
 
 # Simulation checks, top-level scenarios, synthesis and planted faults side
-# by side. Seven of the eight top-level scenarios run at once, since the
-# longest sets the time of the whole run. The record checks wait for the
-# top-level testbench build under its lock and run their planted faults and
-# the SDRAM timing run on that build.
+# by side. The nine top-level scenarios run at once, since the longest sets
+# the time of the whole run. The record checks wait for the top-level
+# testbench build under its lock and run their planted faults and the SDRAM
+# timing run on that build.
 (
   step lint scripts/lint.sh
+  step host-program make host-program-test
   step model-check make -C model check
   step lane-test tests/tb_lane/run.sh
   step host-test tests/tb_host/run.sh
   step record-checks tests/scripts/selftest.sh
 ) &
-( step top-test env PARALLEL=7 tests/tb_top/run.sh ci_set ) &
+( step top-test env PARALLEL=9 tests/tb_top/run.sh ci_set ) &
 ( step synth-pack make -C syn/top synth pack ) &
 ( step mutants tests/mutants/run.sh ) &
 wait
 
 passed=0
 failed=0
-for name in lint model-check lane-test host-test record-checks top-test synth-pack mutants; do
+for name in lint host-program model-check lane-test host-test record-checks top-test synth-pack mutants; do
   status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
   echo "tests: ---- $name: $status, last lines of $logs/$name.log"
   tail -n 12 "$logs/$name.log" 2>/dev/null | sed 's/^/  /'
