@@ -45,6 +45,37 @@ module rgmii_host (
   logic [31:0] reply_address;
   logic [31:0] reply_count;
 
+  // UDP bridge to a host program on 127.0.0.1
+  localparam realtime BRIDGE_POLL = 1000.0;
+
+  bit          bridge_wanted = 1'b0;
+  int          bridge_port = 0;
+  int          bridge_data_port = 0;
+  int          bridge_control_port = 0;
+  bit          bridge_on = 1'b0;
+  bit          bridge_ended = 1'b0;
+  bit          bridge_rows_done = 1'b0;
+  int          bridge_rows = 0;
+  int          bridge_requests = 0;
+  int          bridge_commands = 0;
+  int          bridge_replies = 0;
+  int          bridge_datagrams = 0;
+  int          bridge_send_errors = 0;
+  logic [15:0] bridge_identification = 16'd1;
+  int          rows_sent = 0;
+
+  // Echo drops, for the arm and the enable each: 0 waiting for the first
+  // write, 1 its reply due, 2 reply dropped, 3 next command seen.
+  bit          drop_arm = 1'b0;
+  bit          drop_enable = 1'b0;
+  int          arm_drop_state = 0;
+  int          enable_drop_state = 0;
+  logic [31:0] arm_drop_sequence;
+  logic [31:0] enable_drop_sequence;
+  int          arm_drop_port;
+  int          enable_drop_port;
+  int          drop_decisions = 0;
+
   task automatic report(input string message);
     errors++;
     if (errors <= 40) $display("rgmii_host: error at %0.1f ns: %s", $realtime, message);
@@ -455,36 +486,6 @@ module rgmii_host (
   import "DPI-C" function int bridge_control();
   import "DPI-C" function void bridge_control_answer(input int rows);
 `endif
-
-  localparam realtime BRIDGE_POLL = 1000.0;
-
-  bit          bridge_wanted = 1'b0;
-  int          bridge_port = 0;
-  int          bridge_data_port = 0;
-  int          bridge_control_port = 0;
-  bit          bridge_on = 1'b0;
-  bit          bridge_ended = 1'b0;
-  bit          bridge_rows_done = 1'b0;
-  int          bridge_rows = 0;
-  int          bridge_requests = 0;
-  int          bridge_commands = 0;
-  int          bridge_replies = 0;
-  int          bridge_datagrams = 0;
-  int          bridge_send_errors = 0;
-  logic [15:0] bridge_identification = 16'd1;
-  int          rows_sent = 0;
-
-  // Echo drops, for the arm and the enable each: 0 waiting for the first
-  // write, 1 its reply due, 2 reply dropped, 3 next command seen.
-  bit          drop_arm = 1'b0;
-  bit          drop_enable = 1'b0;
-  int          arm_drop_state = 0;
-  int          enable_drop_state = 0;
-  logic [31:0] arm_drop_sequence;
-  logic [31:0] enable_drop_sequence;
-  int          arm_drop_port;
-  int          enable_drop_port;
-  int          drop_decisions = 0;
 
   initial begin
     string echoes;
