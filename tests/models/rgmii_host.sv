@@ -487,10 +487,12 @@ module rgmii_host (
   import "DPI-C" function void bridge_control_answer(input int rows);
 `endif
 
+  // Icarus Verilog has no string substr at run time, and no bridge either.
   initial begin
     string echoes;
     int    first;
     bridge_wanted = $value$plusargs("host_bridge=%d", bridge_port);
+`ifdef HOST_BRIDGE
     if ($value$plusargs("drop_echo=%s", echoes)) begin
       first = 0;
       for (int i = 0; i <= echoes.len(); i++)
@@ -503,6 +505,7 @@ module rgmii_host (
           first = i + 1;
         end
     end
+`endif
     if (!$value$plusargs("drop_decisions=%d", drop_decisions)) drop_decisions = 0;
   end
 

@@ -251,9 +251,9 @@ run_host_program() {
   local checked=$?
   cat "$dir/check.log"
 
-  # a planted fault passes when the check that it breaks fails
+  # a planted fault passes when the check that it breaks fails and the testbench's own view holds
   if [ -n "$fault_check" ]; then
-    if grep -q "^check_program: FAILED $fault_check " "$dir/check.log"; then
+    if [ $compared -eq 0 ] && grep -q "^check_program: FAILED $fault_check " "$dir/check.log"; then
       note "scenario $name: check $fault_check fails as it must"; return 0
     fi
     note "scenario $name: check $fault_check did not fail"; return 1
