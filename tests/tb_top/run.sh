@@ -228,7 +228,8 @@ run_host_program() {
   fi
   set -- $ports
   timeout 1800 python3 tests/tb_top/host_program.py --case "$dir/case.lvc" --model "$dir/model.txt" \
-    --data-port "$1" --control-port "$2" --out "$dir/program" --program "$program" 2>&1 | tee "$dir/program.log"
+    --data-port "$1" --control-port "$2" --simulation $simulation --out "$dir/program" --program "$program" 2>&1 \
+    | tee "$dir/program.log"
 
   # the program sends its end, but a program that died has not
   python3 -c 'import socket, sys; socket.socket(socket.AF_INET, socket.SOCK_DGRAM).sendto(b"end", ("127.0.0.1", int(sys.argv[1])))' "$2"
@@ -251,9 +252,9 @@ run_host_program() {
   local checked=$?
   cat "$dir/check.log"
 
-  # a planted fault passes when the check that it breaks fails
+  # a planted fault passes when the check that it breaks fails and the testbench's own view holds
   if [ -n "$fault_check" ]; then
-    if grep -q "^check_program: FAILED $fault_check " "$dir/check.log"; then
+    if [ $compared -eq 0 ] && grep -q "^check_program: FAILED $fault_check " "$dir/check.log"; then
       note "scenario $name: check $fault_check fails as it must"; return 0
     fi
     note "scenario $name: check $fault_check did not fail"; return 1
