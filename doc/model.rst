@@ -122,6 +122,11 @@ line for every read that its reading can decide.
    * - ``overrun``
      - as ``requeue`` with a latency of 400 rows, so a third read finds both
        entries held
+   * - ``trace_rearm``
+     - a traced read on 16 live targets whose first chunk is ready a row
+       after an untraced read's, a disable of the traced read while a
+       second channel's arm waits for its capture, and that channel's
+       traced read on a bank with target 0 alone
 
 The committed cases in ``tests/cases/`` each start with the command that
 made them. Every preset writes ``expect`` lines for both band widths

@@ -766,6 +766,46 @@ def build(preset, seed, width, command, path, rows=None, events=None):
         comment.append('the first read of channel 100 is traced and passes in its first chunk, and channel 1900'
                        ' starts its third read in row %d' % third)
 
+    elif preset == 'trace_rearm':
+        pore = PoreModel(rng)
+        targets = make_targets(rng, pore)
+        wide = Bank(targets, open_thresholds(), 0xFFFF)
+        narrow = Bank(targets, early_thresholds(), 0x0001, index=0)
+        common_setup(writer, wide)
+        writer.setup_lines.append('trace 100')
+        setups = {}
+
+        # The traced read's 16 jobs run to the end of its first chunk, which
+        # is ready a row after that of an untraced read on channel 99.
+        for number, lead in ((99, 1), (100, 2)):
+            setup, stream = add_channel(writer, rng, number, noise=0.5)
+            setups[number] = setup
+            stream.open(lead)
+            stream.events(distinct_levels(rng, 70), dwell=lambda: 5)
+            stream.open(20)
+        ready = 2 + CHUNK * 5
+
+        # bank 0 leaves target 0 alone live, so the next trace fills one bank
+        switch = ready + 8
+        writer.load_bank(0, narrow, switch)
+        writer.before_row(switch, 'commit 0')
+
+        # arm channel 1900 during the capture, then end the capture with a disable
+        rearm = ready + 18
+        writer.before_row(rearm, 'trace 1900')
+        writer.before_row(rearm, 'control 100 0 0')
+        setup, stream = add_channel(writer, rng, 1900, noise=0.5)
+        setups[1900] = setup
+        stream.open(rearm + 10)
+        stream.events(targets[0].levels[:70], dwell=lambda: 5)
+        stream.open(20)
+        writer.expects.append(expect_line((100, 1, 0, 6, 0, 0, INF, 0, 1)))
+        add_expects(writer, setups, lambda c, r: narrow if c == 1900 else wide, 0, skip=((100, 1),))
+        comment.append('the first read of channel 100 is traced on 16 live targets, and its first chunk is'
+                       ' ready in row %d, a row after that of channel 99' % ready)
+        comment.append('bank 0 with target 0 alone is committed before row %d, and channel 1900 is armed and'
+                       ' channel 100 disabled before row %d' % (switch, rearm))
+
     elif preset == 'full_load':
         rows = rows or 3200
         trace = preset_full_load(rng, writer, rows, ramp=500, trace_start=250)
@@ -800,7 +840,7 @@ def build(preset, seed, width, command, path, rows=None, events=None):
 
 
 PRESETS = ('ci', 'mixed', 'flood', 'equal_levels', 'band_end', 'saturation', 'pass_bound', 'timeout',
-           'requeue', 'overrun', 'single_target', 'trace_ready', 'full_load', 'wave', 'flood_full')
+           'requeue', 'overrun', 'single_target', 'trace_ready', 'trace_rearm', 'full_load', 'wave', 'flood_full')
 
 
 def main():

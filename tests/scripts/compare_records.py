@@ -105,6 +105,9 @@ def read_model(path):
                                   cost=cost, count=count, bank=bank)
                 order.append(key)
             elif words[0] == 'trace':
+                # an arm clears the memory, so only the last traced read's entries stay
+                if traced != (int(words[1]), int(words[2])):
+                    trace = {}
                 trace[int(words[3])] = int(words[4], 16)
                 traced = (int(words[1]), int(words[2]))
             elif words[0] == 'refused':
@@ -157,7 +160,7 @@ def read_log(path):
             elif key == 'core_reset_row':
                 log['core_reset_row'] = int(words[1])
             elif key in ('action', 'link_hold_row', 'link_loss', 'row_dropped_after_loss', 'state_loads',
-                         'refused_write', 'trace_ready_read', 'trace_ready_status'):
+                         'refused_write', 'trace_ready_read', 'trace_ready_status', 'trace_rearm'):
                 pass
             else:
                 raise SystemExit('compare: %s line %d: cannot parse %r' % (path, number, line.strip()))
@@ -380,6 +383,13 @@ def main():
         wrong = [address for address, entry in model_trace.items() if log['trace'].get(address) != entry]
         result(not wrong, 'trace', '%d entries, %d differ%s' % (len(model_trace), len(wrong),
                                                                ', first at %d' % min(wrong) if wrong else ''))
+
+        # every other entry read back must be 0, so none is left from an earlier trace
+        stale = sorted(address for address, entry in log['trace'].items() if entry and address not in model_trace)
+        result(not stale, 'trace outside the traced read', '%d entries read back, %d of them non-zero outside the'
+               ' model\'s %d%s' % (len(log['trace']), len(stale), len(model_trace),
+                                  ', first %s' % ', '.join('%d (%09x)' % (a, log['trace'][a]) for a in stale[:4])
+                                  if stale else ''))
 
     # reads that must be reported lost, once
     for item in options.expect_lost:

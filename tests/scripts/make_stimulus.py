@@ -52,6 +52,7 @@ ACTIONS = {
     'link_loss_burst': 'link_loss_burst',
     'memory_reset_burst': 'memory_reset_burst',
     'trace_ready': 'trace_ready',
+    'trace_rearm': 'trace_rearm',
 }
 
 # actions that go ahead of the directives placed before their row
@@ -390,7 +391,7 @@ def write_command(out, address, values, status):
                                                 ' '.join('0x%x' % v for v in part)))
 
 
-def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=False):
+def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=False, trace_all=False):
     out = ['subscribe']
     early_done = set()
 
@@ -401,6 +402,12 @@ def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=Fa
         for action in actions.get(row_index, []):
             if action.split()[0] in EARLY:
                 out.append('action ' + action)
+
+    def rearm_channel(row):
+        for action in actions.get(row, []):
+            if action.split()[0] == 'trace_rearm':
+                return number(action.split()[1])
+        return None
 
     active = []
     idle = 0
@@ -439,6 +446,12 @@ def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=Fa
             channel, enable, action = (number(w) for w in words[1:4])
             # the action that disables a channel with a start in flight makes this write itself
             if not enable and ('start_in_flight_disable %d' % (channel | action << 11)) in actions.get(row_index, []):
+                out.append('# written by the action: ' + line)
+                continue
+            # so does the action that ends a capture with jobs of the traced read still to run
+            if not enable and rearm_channel(row_index) == channel:
+                if action:
+                    fail('line %d: the trace_rearm action disables with match action 0 only' % line_number)
                 out.append('# written by the action: ' + line)
                 continue
             # the host repeats a refused disable until it is taken
@@ -497,9 +510,9 @@ def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=Fa
         if status != wanted:
             fail('the model does not give line %d the status that the scenario tests' % line_number)
 
-    # read back the trace entries that the model wrote, one run of addresses at a time
+    # read back the trace entries that the model wrote, or all of them, one run of addresses at a time
     out.append('drain')
-    addresses = sorted(trace_entries)
+    addresses = list(range(16 * 1024)) if trace_all else sorted(trace_entries)
     run = []
     for address in addresses + [None]:
         if run and (address is None or address != run[-1] + 1 or len(run) == MAX_WORDS // 2):
@@ -566,6 +579,8 @@ def main():
     stim_parser.add_argument('--counters', action='store_true', help='read the counters at the end')
     stim_parser.add_argument('--retry-disables', action='store_true',
                              help='repeat every disable that the design refuses until it is taken')
+    stim_parser.add_argument('--trace-all', action='store_true',
+                             help='read back every trace entry, not only those that the model wrote')
     stim_parser.add_argument('--out', required=True)
     options = parser.parse_args()
 
@@ -658,7 +673,7 @@ def main():
             argument += CHANNELS * entry
         actions.setdefault(int(row), []).append('%s %d' % (ACTIONS[name], argument))
     out = stimulus(read_case(options.case), refused, trace_entries, actions, options.counters,
-                   options.retry_disables)
+                   options.retry_disables, options.trace_all)
     with open(options.out, 'w') as handle:
         handle.write('\n'.join(out) + '\n')
     print('make_stimulus: %s: %d lines, %d model records, %d refused directives, %d trace entries'

@@ -28,7 +28,7 @@ if [ "${scenarios[0]}" = all ]; then
   scenarios=(core_reset_load core_reset memory_reset_load mixed ci_ethernet ci_core ci_memory ci ci_link bank_held
              crc_errors link_stop link_reset memory_reset_store transmit_reset start_in_flight start_in_flight_disable
              requeue disable_queued memory_reset_held flood bank_timeout ci_short single_target disable_burst trace_ready
-             resets models shell core_reset_hold)
+             trace_rearm resets models shell core_reset_hold)
 elif [ "${scenarios[0]}" = ci_set ]; then
   scenarios=(mixed ci_ethernet ci_core ci_memory ci_link ci resets)
   count_state_loads=1
@@ -350,6 +350,13 @@ run_one() {
       run_scenario trace_ready tests/cases/trace_ready.lvc 730 "case:--insert=330:hold 1" \
         "case:--insert=704:trace 1900" "case:--insert=708:hold 0" stim:--at=704:trace_ready:1900 compare:--no-trace \
         tb:+max_ms=170 ;;
+    trace_rearm)
+      # The first chunks of 99/1 and of the traced 100/1 are held from row 300 to row 340, where channel 1900 is
+      # armed during the capture. As the table answers the traced chunk, channel 100 is disabled, which the case
+      # does before row 340.
+      run_scenario trace_rearm tests/cases/trace_rearm.lvc 720 "case:--insert=300:hold 1" \
+        "case:--insert=340:hold 0" "case:--condition=disabled_held 100 1" stim:--at=340:trace_rearm:100 \
+        stim:--trace-all tb:+max_ms=170 ;;
     flood)
       run_scenario flood tests/cases/flood.lvc 600 "case:--condition=no_chunks 100 1" $(counted flood) \
         tb:+max_ms=90 ;;

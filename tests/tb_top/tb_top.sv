@@ -339,6 +339,7 @@ module tb_top;
           trace_ready(argument % 2048, argument / 2048);
         join_none
       end
+      "trace_rearm": trace_rearm(argument);
       default: stop_run({"unknown action ", name});
     endcase
   endtask
@@ -1083,6 +1084,76 @@ module tb_top;
           $sformatf("done read %0d times, %0d of them with the clear running, STATUS early %0d", done_seen,
                     done_in_clear, status_done_early));
     pending_checks--;
+  endtask
+
+  // traced chunks answered, and lanes and jobs after the record of a traced read
+  int traced_chunks = 0;
+  int rearm_channel = -1;
+  bit rearm_capture_ended = 1'b0;
+  int rearm_busy_lanes = 0;
+  int rearm_jobs = 0;
+  int rearm_writes = 0;
+
+  always @(negedge dut.clk_core)
+    if (dut.rst_core_n && dut.filter.chunk_rsp_valid && dut.filter.chunk_rsp_go && dut.filter.chunk_rsp_trace)
+      traced_chunks++;
+
+  always @(negedge dut.clk_core) if (rearm_channel >= 0 && dut.rst_core_n) begin
+    if (rearm_capture_ended)
+      for (int lane = 0; lane < 2; lane++) begin
+        if (dut.filter.job_valid[lane] && dut.filter.job_ready[lane]) rearm_jobs++;
+        if (dut.filter.trace_valid[lane]) rearm_writes++;
+      end
+    if (!rearm_capture_ended && dut.record_valid && dut.record_ready
+        && int'(dut.record_data[79:69]) == rearm_channel) begin
+      rearm_capture_ended = 1'b1;
+      rearm_busy_lanes = int'(dut.filter.lane_busy[0]) + int'(dut.filter.lane_busy[1]);
+    end
+  end
+
+  // The case arms the next channel during the capture, where the arm waits,
+  // and holds an untraced chunk ahead of the traced read's chunk. As soon as
+  // the table answers the traced chunk, the traced read's channel is
+  // disabled, so that the capture ends and the clear starts while the lanes
+  // run the other chunk and the traced read's jobs wait in the scheduler.
+  // The disable is the case's own directive before the next row, which the
+  // stimulus leaves out.
+  task automatic trace_rearm(input int channel);
+    int     status;
+    int     done;
+    longint start;
+    bit     answered;
+    wait (!host_in_use);
+    host_in_use = 1'b1;
+    pending_checks++;
+    rearm_channel = channel;
+
+    // wait for the table to answer a traced chunk, which it may have done already
+    start = longint'($realtime);
+    while (traced_chunks == 0 && longint'($realtime) - start < 5000000) @(negedge dut.clk_core);
+    answered = traced_chunks > 0;
+    check("trace_rearm_chunk_answered", answered, $sformatf("%0d traced chunks answered, waited %0.1f us",
+                                                            traced_chunks, ($realtime - start) / 1000.0));
+
+    command_words_one(32'h0);
+    host.command(8'd2, 32'h010000 + 32'(16 * channel), 1, status, done);
+    check("trace_rearm_disable_write", status == 0, $sformatf("CONTROL write status %0d", status));
+    progress($sformatf("channel %0d disabled at %0.3f ms", channel, $realtime / 1.0e6));
+    host_in_use = 1'b0;
+
+    // the scenario needs busy lanes at the record and jobs issued after it
+    fork
+      begin
+        #200000;
+        $fdisplay(log_file, "trace_rearm %0d %0d %0d", rearm_busy_lanes, rearm_jobs, rearm_writes);
+        check("trace_rearm_jobs_after_record", rearm_capture_ended && rearm_busy_lanes > 0 && rearm_jobs >= 16,
+              $sformatf("record of channel %0d %0s, %0d lanes busy at it, %0d jobs taken and %0d trace entries written after it",
+                        channel, rearm_capture_ended ? "seen" : "not seen", rearm_busy_lanes, rearm_jobs,
+                        rearm_writes));
+        rearm_channel = -1;
+        pending_checks--;
+      end
+    join_none
   endtask
 
   // commands already sent, replayed after a core reset
