@@ -516,7 +516,7 @@ answer status 2, and so does any address not in the tables below.
      - 0
      - 10:0 channel, 16 arm (write 1). Reads back 16 armed or capturing,
        17 done (the capture has ended and the clear after the arm has
-       finished), 18 clear after an arm running
+       finished), 18 clear after an arm running, 31:24 arm generation
    * - ``0x000020``
      - ``BANK_COMMIT``
      - WO
@@ -604,6 +604,14 @@ started only changes the channel and starts no clear. While bit 18 is set,
 a read of ``TRACE_LOW`` or ``TRACE_HIGH`` answers status 1 with data 0 and
 is not counted in ``REFUSED_WRITES``, and the done bits stay 0 even if the
 capture has already ended. You should read the trace once bit 17 is set.
+
+Every write of ``TRACE_CONTROL`` with bit 16 set is an arm, answers status 0
+and increments the arm generation in bits 31:24, which wraps from 255 to 0
+and is cleared by a core reset. Writes to bits 31:24 are ignored. If the
+reply to an arm is lost, you can read ``TRACE_CONTROL`` back: the arm took
+effect if the generation has moved on from the value read before it and
+bits 10:0 hold its channel. The capture drops every entry of a job issued
+before the latest arm (the specification, section Trace capture).
 
 Trace entry ``e`` of a step is ``target·1024 + (s − 2)``. At W = 70 a traced
 read writes at most the first 826 of each target's 1,024 entries (832 at

@@ -619,6 +619,8 @@ past the count at which the read was decided.
      - the arm is used up, and the trace is done with every entry 0
    * - record of the traced read
      - capture ends and the trace is done
+   * - entry of a job issued before the latest arm
+     - dropped
 
 An arm clears every entry, one word of all 16 banks per cycle, in 1,024
 cycles plus one for each trace entry that a lane writes meanwhile. The trace
@@ -626,6 +628,22 @@ is done only when its capture has ended and this clear has finished, so a
 read that finds no entry makes the trace done at the end of the clear. Host
 reads of the trace return 0 until the trace is done, and are refused while
 the clear runs, so no entry of an earlier trace can be read after an arm.
+
+A disable or a link loss can end a capture while jobs of the traced read are
+still in a lane or waiting in the scheduler, and an arm can follow at once.
+Their entries must not land after the clear, so every arm answered with
+status 0 increments an 8-bit arm generation, which wraps and is cleared by
+a core reset. The per-read table answers each chunk of the traced read with
+the generation of the arm under which its capture began. The scheduler
+issues every job with the current generation, and issues a job traced only
+if its chunk's generation is still the current one. The lane keeps the
+generation in the job's context and returns it with every entry, and the
+capture writes an entry only if its generation equals the current one. The
+test is an equality because the counter wraps, so it holds while fewer than
+256 arms are answered between a job's issue and its last entry. An arm that
+waits during a capture drops the rest of that capture's entries at once,
+which the host cannot see, since the memory is cleared when the capture
+ends.
 
 Host tables and channel settings
 --------------------------------

@@ -17,6 +17,7 @@ module align_lane
   input  logic [3:0]   job_target,
   input  logic [1:0]   job_slot,       // chunk buffer slot
   input  logic         job_trace,
+  input  logic [7:0]   job_generation, // trace arm generation at issue
   input  logic [15:0]  job_tag,
 
   // state beats of the taken job, exactly BEATS of them unless job_first
@@ -55,6 +56,7 @@ module align_lane
   output logic         trace_valid,
   output logic [13:0]  trace_addr,
   output logic [35:0]  trace_data,
+  output logic [7:0]   trace_generation,
 
   output logic         busy
 );
@@ -77,6 +79,7 @@ module align_lane
     logic [3:0]  target;
     logic [1:0]  slot;
     logic        trace;
+    logic [7:0]  generation;
     logic        resolved;
     job_status_t status;
     logic [9:0]  count;
@@ -99,6 +102,7 @@ module align_lane
   logic [3:0]          shadow_target;
   logic [1:0]          shadow_slot;
   logic                shadow_trace;
+  logic [7:0]          shadow_generation;
   logic [4:0]          shadow_beat;
   logic                shadow_move, shadow_pause;
 
@@ -180,6 +184,7 @@ module align_lane
       shadow_target  <= job_target;
       shadow_slot    <= job_slot;
       shadow_trace   <= job_trace;
+      shadow_generation <= job_generation;
     end
 
   // fetch plan of the shadow windows
@@ -713,6 +718,7 @@ module align_lane
       trace_addr  <= {exit_context.target, 10'(stage3_a + stage3_b)};
       trace_data  <= {stage3_pass ? 3'd1 : stage3_stop ? 3'd2 : 3'd0,
                       stage3_minimum, stage3_move, stage3_b[9:0], stage3_a[9:0]};
+      trace_generation <= exit_context.generation;
     end
 
   // ---------------------------------------------------------------------
@@ -766,6 +772,7 @@ module align_lane
         contexts[i].target       <= shadow_target;
         contexts[i].slot         <= shadow_slot;
         contexts[i].trace        <= shadow_trace;
+        contexts[i].generation   <= shadow_generation;
         contexts[i].resolved     <= 1'b0;
         contexts[i].status       <= JOB_PAUSED;
         contexts[i].count        <= shadow_horizon;

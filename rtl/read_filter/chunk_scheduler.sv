@@ -10,6 +10,7 @@ module chunk_scheduler
   input  logic         mem_up,
   input  logic         lane_order,
   input  logic         hold_chunks,
+  input  logic [7:0]   arm_generation,
 
   // ready chunks from the event queue
   input  logic         queued_valid,
@@ -31,6 +32,7 @@ module chunk_scheduler
   input  logic         chunk_rsp_bank,
   input  logic [15:0]  chunk_rsp_live,
   input  logic         chunk_rsp_trace,
+  input  logic [7:0]   chunk_rsp_generation,
 
   output logic         outcome_valid,
   input  logic         outcome_ready,
@@ -80,6 +82,7 @@ module chunk_scheduler
   output logic [3:0]   job_target_0,
   output logic [1:0]   job_slot_0,
   output logic         job_trace_0,
+  output logic [7:0]   job_generation_0,
   output logic [15:0]  job_tag_0,
   output logic         state_load_valid_0,
   output logic [127:0] state_load_data_0,
@@ -105,6 +108,7 @@ module chunk_scheduler
   output logic [3:0]   job_target_1,
   output logic [1:0]   job_slot_1,
   output logic         job_trace_1,
+  output logic [7:0]   job_generation_1,
   output logic [15:0]  job_tag_1,
   output logic         state_load_valid_1,
   output logic [127:0] state_load_data_1,
@@ -246,6 +250,7 @@ module chunk_scheduler
   logic [2:0]       slot_index     [SLOTS];
   logic             slot_bank      [SLOTS];
   logic             slot_trace     [SLOTS];
+  logic [7:0]       slot_generation [SLOTS];
   logic [15:0]      slot_remaining [SLOTS];
   logic [4:0]       slot_total     [SLOTS];
   logic [4:0]       slot_passed    [SLOTS];
@@ -421,6 +426,12 @@ module chunk_scheduler
   assign job_valid_0   = desc_valid[0];
   assign job_valid_1   = desc_valid[1];
 
+  // A chunk traced under an earlier arm gives untraced jobs, because the
+  // clear after the arm may already have passed their entries.
+  logic issue_trace;
+
+  assign issue_trace = slot_trace[head] && slot_generation[head] == arm_generation;
+
   // descriptor registers
   always_ff @(posedge clk) begin
     if (!rst_n || !mem_up) begin
@@ -442,7 +453,8 @@ module chunk_scheduler
       job_bank_0    <= slot_bank[head];
       job_target_0  <= next_target;
       job_slot_0    <= head;
-      job_trace_0   <= slot_trace[head];
+      job_trace_0   <= issue_trace;
+      job_generation_0 <= arm_generation;
       job_tag_0     <= {13'd0, issue_job};
     end
     if (issue && issue_lane) begin
@@ -451,7 +463,8 @@ module chunk_scheduler
       job_bank_1    <= slot_bank[head];
       job_target_1  <= next_target;
       job_slot_1    <= head;
-      job_trace_1   <= slot_trace[head];
+      job_trace_1   <= issue_trace;
+      job_generation_1 <= arm_generation;
       job_tag_1     <= {13'd0, issue_job};
     end
   end
@@ -492,6 +505,7 @@ module chunk_scheduler
         slot_index[alloc_pointer]     <= candidate_index;
         slot_bank[alloc_pointer]      <= chunk_rsp_bank;
         slot_trace[alloc_pointer]     <= chunk_rsp_trace;
+        slot_generation[alloc_pointer] <= chunk_rsp_generation;
         slot_remaining[alloc_pointer] <= live;
         slot_total[alloc_pointer]     <= 5'($countones(live));
         slot_passed[alloc_pointer]    <= 5'd0;

@@ -156,6 +156,7 @@ module read_filter
   logic        commit_valid, commit_bank;
   logic        trace_arm_valid;
   logic [10:0] trace_arm_channel;
+  logic [7:0]  arm_generation, chunk_rsp_generation;
   logic [15:0] target_mask_0, target_mask_1;
   logic        active_bank;
   logic [1:0]  bank_bound;
@@ -173,13 +174,14 @@ module read_filter
     .chunk_req_valid, .chunk_req_ready, .chunk_req_channel, .chunk_req_entry,
     .chunk_req_read, .chunk_req_index,
     .chunk_rsp_valid, .chunk_rsp_go, .chunk_rsp_bank, .chunk_rsp_live, .chunk_rsp_trace,
+    .chunk_rsp_generation,
     .outcome_valid, .outcome_ready, .outcome_channel, .outcome_entry, .outcome_read,
     .outcome_target, .outcome_status, .outcome_count, .outcome_cost, .outcome_last,
     .overrun_valid, .overrun_ready, .overrun_channel, .overrun_entry, .overrun_read,
     .host_disable_valid (table_disable_valid), .host_disable_ready (table_disable_ready),
     .host_disable_channel (table_disable_channel),
     .commit_valid, .commit_bank,
-    .trace_arm_valid, .trace_arm_channel,
+    .trace_arm_valid, .trace_arm_channel, .trace_arm_generation (arm_generation),
     .target_mask_0, .target_mask_1,
     .link_lost, .mem_up (mem_port_up),
     .active_bank, .bank_bound, .trace_armed, .trace_done,
@@ -243,6 +245,7 @@ module read_filter
   logic [6:0]   chunk_wr_addr;
   logic [63:0]  chunk_wr_data;
   logic [1:0]         job_valid, job_ready, job_first, job_bank, job_trace;
+  logic [1:0][7:0]    job_generation;
   logic [1:0][9:0]    job_horizon;
   logic [1:0][3:0]    job_target;
   logic [1:0][1:0]    job_slot;
@@ -266,15 +269,17 @@ module read_filter
   logic [1:0]         trace_valid;
   logic [1:0][13:0]   trace_addr;
   logic [1:0][35:0]   trace_data;
+  logic [1:0][7:0]    trace_generation;
 
   chunk_scheduler #(.BAND_WIDTH (BAND_WIDTH)) u_chunk_scheduler (
     .clk (clk_core), .rst_n (rst_core_n), .mem_up (mem_port_up),
-    .lane_order (test_lane_order), .hold_chunks (test_hold_chunks),
+    .lane_order (test_lane_order), .hold_chunks (test_hold_chunks), .arm_generation,
     .queued_valid, .queued_ready, .queued_channel, .queued_entry, .queued_read,
     .queued_index,
     .chunk_req_valid, .chunk_req_ready, .chunk_req_channel, .chunk_req_entry,
     .chunk_req_read, .chunk_req_index,
     .chunk_rsp_valid, .chunk_rsp_go, .chunk_rsp_bank, .chunk_rsp_live, .chunk_rsp_trace,
+    .chunk_rsp_generation,
     .outcome_valid, .outcome_ready, .outcome_channel, .outcome_entry, .outcome_read,
     .outcome_target, .outcome_status, .outcome_count, .outcome_cost, .outcome_last,
     .chunk_rd_valid, .chunk_rd_ready, .chunk_rd_addr, .chunk_rd_beats, .chunk_rd_tag,
@@ -285,6 +290,7 @@ module read_filter
     .job_valid_0 (job_valid[0]), .job_ready_0 (job_ready[0]), .job_first_0 (job_first[0]),
     .job_horizon_0 (job_horizon[0]), .job_bank_0 (job_bank[0]), .job_target_0 (job_target[0]),
     .job_slot_0 (job_slot[0]), .job_trace_0 (job_trace[0]), .job_tag_0 (job_tag[0]),
+    .job_generation_0 (job_generation[0]),
     .state_load_valid_0 (state_load_valid[0]), .state_load_data_0 (state_load_data[0]),
     .state_store_valid_0 (state_store_valid[0]), .state_store_ready_0 (state_store_ready[0]),
     .state_store_data_0 (state_store_data[0]), .state_store_last_0 (state_store_last[0]),
@@ -296,6 +302,7 @@ module read_filter
     .job_valid_1 (job_valid[1]), .job_ready_1 (job_ready[1]), .job_first_1 (job_first[1]),
     .job_horizon_1 (job_horizon[1]), .job_bank_1 (job_bank[1]), .job_target_1 (job_target[1]),
     .job_slot_1 (job_slot[1]), .job_trace_1 (job_trace[1]), .job_tag_1 (job_tag[1]),
+    .job_generation_1 (job_generation[1]),
     .state_load_valid_1 (state_load_valid[1]), .state_load_data_1 (state_load_data[1]),
     .state_store_valid_1 (state_store_valid[1]), .state_store_ready_1 (state_store_ready[1]),
     .state_store_data_1 (state_store_data[1]), .state_store_last_1 (state_store_last[1]),
@@ -313,6 +320,7 @@ module read_filter
       .job_first (job_first[lane]), .job_horizon (job_horizon[lane]),
       .job_bank (job_bank[lane]), .job_target (job_target[lane]),
       .job_slot (job_slot[lane]), .job_trace (job_trace[lane]), .job_tag (job_tag[lane]),
+      .job_generation (job_generation[lane]),
       .state_load_valid (state_load_valid[lane]), .state_load_data (state_load_data[lane]),
       .state_store_valid (state_store_valid[lane]), .state_store_ready (state_store_ready[lane]),
       .state_store_data (state_store_data[lane]), .state_store_last (state_store_last[lane]),
@@ -326,7 +334,7 @@ module read_filter
       .thr_rd_en (thr_rd_en[lane]), .thr_rd_addr (thr_rd_addr[lane]),
       .thr_rd_data (thr_rd_data[lane]),
       .trace_valid (trace_valid[lane]), .trace_addr (trace_addr[lane]),
-      .trace_data (trace_data[lane]),
+      .trace_data (trace_data[lane]), .trace_generation (trace_generation[lane]),
       .busy (lane_busy[lane])
     );
   end
@@ -355,9 +363,11 @@ module read_filter
   trace_capture u_trace_capture (
     .clk (clk_core), .rst_n (rst_core_n),
     .trace_valid_0 (trace_valid[0]), .trace_addr_0 (trace_addr[0]), .trace_data_0 (trace_data[0]),
+    .trace_generation_0 (trace_generation[0]),
     .trace_valid_1 (trace_valid[1]), .trace_addr_1 (trace_addr[1]), .trace_data_1 (trace_data[1]),
+    .trace_generation_1 (trace_generation[1]),
     .trace_rd_valid, .trace_rd_addr, .trace_rd_data, .trace_rd_done,
-    .trace_armed, .trace_done, .trace_clearing
+    .trace_armed, .trace_done, .trace_clearing, .arm_generation
   );
 
   // eject line
@@ -382,7 +392,7 @@ module read_filter
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_status,
     .event_threshold, .read_timeout, .target_mask_0, .target_mask_1,
-    .trace_arm_valid, .trace_arm_channel, .commit_valid, .commit_bank,
+    .trace_arm_valid, .trace_arm_channel, .arm_generation, .commit_valid, .commit_bank,
     .test_lane_order, .test_hold_chunks,
     .active_bank, .bank_bound, .link_up, .mem_up (mem_port_up),
     .trace_armed, .trace_done, .trace_clearing,

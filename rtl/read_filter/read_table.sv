@@ -33,6 +33,7 @@ module read_table
   output logic         chunk_rsp_bank,
   output logic [15:0]  chunk_rsp_live,
   output logic         chunk_rsp_trace,
+  output logic [7:0]   chunk_rsp_generation,
 
   // job outcomes
   input  logic         outcome_valid,
@@ -61,6 +62,7 @@ module read_table
   input  logic         commit_bank,
   input  logic         trace_arm_valid,
   input  logic [10:0]  trace_arm_channel,
+  input  logic [7:0]   trace_arm_generation,
   input  logic [15:0]  target_mask_0,
   input  logic [15:0]  target_mask_1,
   input  logic         link_lost,
@@ -565,6 +567,8 @@ module read_table
   logic [11:0]  trace_entry;
   logic         arm_pending;
   logic [10:0]  arm_channel;
+  logic [7:0]   arm_generation;
+  logic [7:0]   trace_generation;
 
   // bank binding counts, one per held entry
   logic [12:0] bound_count [2];
@@ -910,15 +914,18 @@ module read_table
   // An arm waits while a traced read is still being captured.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      trace_state   <= TRACE_IDLE;
-      trace_channel <= '0;
-      trace_entry   <= '0;
-      arm_pending   <= 1'b0;
-      arm_channel   <= '0;
+      trace_state      <= TRACE_IDLE;
+      trace_channel    <= '0;
+      trace_entry      <= '0;
+      arm_pending      <= 1'b0;
+      arm_channel      <= '0;
+      arm_generation   <= '0;
+      trace_generation <= '0;
     end else begin
       if (trace_arm_valid) begin
-        arm_pending <= 1'b1;
-        arm_channel <= trace_arm_channel;
+        arm_pending    <= 1'b1;
+        arm_channel    <= trace_arm_channel;
+        arm_generation <= trace_arm_generation;
       end
       if (trace_begin) begin
         trace_state <= TRACE_CAPTURE;
@@ -926,8 +933,9 @@ module read_table
       end else if (trace_finish) begin
         trace_state <= TRACE_DONE;
       end else if (arm_pending && trace_state != TRACE_CAPTURE) begin
-        trace_state   <= TRACE_ARMED;
-        trace_channel <= arm_channel;
+        trace_state      <= TRACE_ARMED;
+        trace_channel    <= arm_channel;
+        trace_generation <= arm_generation;
         if (!trace_arm_valid) arm_pending <= 1'b0;
       end
     end
@@ -945,6 +953,7 @@ module read_table
       chunk_rsp_bank  <= 1'b0;
       chunk_rsp_live  <= '0;
       chunk_rsp_trace <= 1'b0;
+      chunk_rsp_generation <= '0;
       read_started    <= 1'b0;
       decision_made   <= 1'b0;
       overrun         <= 1'b0;
@@ -954,6 +963,7 @@ module read_table
       chunk_rsp_bank  <= rsp_go && entry_now.bank;
       chunk_rsp_live  <= rsp_go ? entry_now.live : '0;
       chunk_rsp_trace <= rsp_go && trace_state == TRACE_CAPTURE && trace_entry == e_index;
+      chunk_rsp_generation <= trace_generation;
       read_started    <= count_start;
       decision_made   <= record_push;
       overrun         <= count_overrun;

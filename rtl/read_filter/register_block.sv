@@ -25,6 +25,7 @@ module register_block
   output logic [15:0] target_mask_1,
   output logic        trace_arm_valid,
   output logic [10:0] trace_arm_channel,
+  output logic [7:0]  arm_generation,
   output logic        commit_valid,
   output logic        commit_bank,
   output logic        test_lane_order,
@@ -180,7 +181,8 @@ module register_block
       5'h04:   global_data = {8'd0, read_timeout};
       5'h05:   global_data = {16'd0, target_mask_0};
       5'h06:   global_data = {16'd0, target_mask_1};
-      5'h07:   global_data = {13'd0, trace_clearing, trace_ready, trace_armed, 5'd0, trace_arm_channel};
+      5'h07:   global_data = {arm_generation, 5'd0, trace_clearing, trace_ready, trace_armed, 5'd0,
+                                trace_arm_channel};
       5'h09:   global_data = {30'd0, test_hold_chunks, test_lane_order};
       default:
         if (global_word[4]) global_data = global_word[3:0] < 4'(COUNTERS) ? counter[global_word[3:0]] : 32'd0;
@@ -208,6 +210,7 @@ module register_block
       target_mask_1       <= '0;
       trace_arm_valid     <= 1'b0;
       trace_arm_channel   <= '0;
+      arm_generation      <= '0;
       commit_valid        <= 1'b0;
       commit_bank         <= 1'b0;
       test_lane_order     <= 1'b0;
@@ -270,6 +273,7 @@ module register_block
               5'h07: begin
                 trace_arm_channel <= wdata[10:0];
                 trace_arm_valid   <= wdata[16];
+                if (wdata[16]) arm_generation <= arm_generation + 8'd1;
               end
               5'h08: begin
                 commit_bank  <= wdata[0];

@@ -7,9 +7,11 @@ module trace_capture (
   input  logic        trace_valid_0,
   input  logic [13:0] trace_addr_0,
   input  logic [35:0] trace_data_0,
+  input  logic [7:0]  trace_generation_0,
   input  logic        trace_valid_1,
   input  logic [13:0] trace_addr_1,
   input  logic [35:0] trace_data_1,
+  input  logic [7:0]  trace_generation_1,
 
   // host reads
   input  logic        trace_rd_valid,
@@ -20,6 +22,7 @@ module trace_capture (
   // capture state from the per-read table
   input  logic        trace_armed,
   input  logic        trace_done,
+  input  logic [7:0]  arm_generation,
   output logic        trace_clearing
 );
 
@@ -37,8 +40,10 @@ module trace_capture (
   logic [35:0]        a_data, b_data;
   logic               active;
 
-  assign take_0 = trace_valid_0 && trace_armed;
-  assign take_1 = trace_valid_1 && trace_armed;
+  // Take only entries of jobs issued under the latest arm. The counter wraps,
+  // so only equality is tested.
+  assign take_0 = trace_valid_0 && trace_armed && trace_generation_0 == arm_generation;
+  assign take_1 = trace_valid_1 && trace_armed && trace_generation_1 == arm_generation;
 
   // Clear every bank when a capture is armed, so steps that the traced read
   // never makes read back as 0. All banks are cleared together, one word a

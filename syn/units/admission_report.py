@@ -16,7 +16,7 @@ REGISTERED = ["chunk_req_valid", "chunk_req_channel", "chunk_req_entry", "chunk_
 
 # scheduler inputs from the table, listed only
 RETURNED = ["chunk_req_ready", "chunk_rsp_valid", "chunk_rsp_go", "chunk_rsp_bank", "chunk_rsp_live",
-            "chunk_rsp_trace", "outcome_ready"]
+            "chunk_rsp_trace", "chunk_rsp_generation", "outcome_ready"]
 
 FREQUENCY = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((PASS|FAIL) at ([\d.]+) MHz\)")
 STEP = re.compile(r"Info:\s+(clk-to-q|logic|routing|setup)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(Source|Net)\s+(\S+)")

@@ -7,6 +7,7 @@ module admission_unit
   input  logic         mem_up,
   input  logic         lane_order,
   input  logic         hold_chunks,
+  input  logic [7:0]   arm_generation,
 
   // ready chunks
   input  logic         queued_valid,
@@ -53,6 +54,7 @@ module admission_unit
   output logic [3:0]   job_target_0,
   output logic [1:0]   job_slot_0,
   output logic         job_trace_0,
+  output logic [7:0]   job_generation_0,
   output logic [15:0]  job_tag_0,
   output logic         state_load_valid_0,
   output logic [127:0] state_load_data_0,
@@ -78,6 +80,7 @@ module admission_unit
   output logic [3:0]   job_target_1,
   output logic [1:0]   job_slot_1,
   output logic         job_trace_1,
+  output logic [7:0]   job_generation_1,
   output logic [15:0]  job_tag_1,
   output logic         state_load_valid_1,
   output logic [127:0] state_load_data_1,
@@ -155,6 +158,8 @@ module admission_unit
   logic        chunk_rsp_bank;
   logic [15:0] chunk_rsp_live;
   logic        chunk_rsp_trace;
+  logic [7:0]  chunk_rsp_generation;
+  logic [7:0]  trace_arm_generation;
 
   logic        outcome_valid;
   logic        outcome_ready;
@@ -166,6 +171,8 @@ module admission_unit
   logic [9:0]  outcome_count;
   logic [11:0] outcome_cost;
   logic        outcome_last;
+
+  assign trace_arm_generation = arm_generation;
 
   chunk_scheduler u_chunk_scheduler (.*);
 

@@ -22,6 +22,7 @@ faults=(
   "no_handoff_wait#event_segmenter.sv#table_disable_valid && table_disable_ready;#table_disable_valid;"
   "done_in_clear#register_block.sv#trace_done && !trace_clearing;#trace_done;"
   "no_early_clear_bit#trace_capture.sv#clearing || (trace_armed && !armed_q);#clearing;"
+  "no_generation_test#trace_capture.sv#trace_armed && trace_generation_0 == arm_generation;#trace_armed;"
 )
 
 # build and run one variant, and say whether the testbench and the RTL passed

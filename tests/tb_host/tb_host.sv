@@ -23,6 +23,8 @@ module tb_host;
   logic        lane_valid = 1'b0;
   logic [13:0] lane_addr = '0;
   logic [35:0] lane_data = '0;
+  logic [7:0]  lane_generation = '0;
+  logic [7:0]  arm_generation;
 
   logic [15:0] event_threshold, target_mask_0, target_mask_1;
   logic [23:0] read_timeout;
@@ -56,7 +58,7 @@ module tb_host;
     .reg_req_valid, .reg_req_ready, .reg_req_write, .reg_req_addr, .reg_req_wdata,
     .reg_rsp_valid, .reg_rsp_rdata, .reg_rsp_status,
     .event_threshold, .read_timeout, .target_mask_0, .target_mask_1,
-    .trace_arm_valid, .trace_arm_channel, .commit_valid, .commit_bank,
+    .trace_arm_valid, .trace_arm_channel, .arm_generation, .commit_valid, .commit_bank,
     .test_lane_order, .test_hold_chunks,
     .active_bank (1'b0), .bank_bound (2'b00), .link_up (1'b1), .mem_up (1'b1),
     .trace_armed, .trace_done, .trace_clearing,
@@ -93,9 +95,10 @@ module tb_host;
   trace_capture u_trace_capture (
     .clk, .rst_n,
     .trace_valid_0 (lane_valid), .trace_addr_0 (lane_addr), .trace_data_0 (lane_data),
-    .trace_valid_1 (1'b0), .trace_addr_1 ('0), .trace_data_1 ('0),
+    .trace_generation_0 (lane_generation),
+    .trace_valid_1 (1'b0), .trace_addr_1 ('0), .trace_data_1 ('0), .trace_generation_1 ('0),
     .trace_rd_valid, .trace_rd_addr, .trace_rd_data, .trace_rd_done,
-    .trace_armed, .trace_done, .trace_clearing
+    .trace_armed, .trace_done, .trace_clearing, .arm_generation
   );
 
   // ---------------------------------------------------------------- checks
@@ -290,19 +293,39 @@ module tb_host;
     repeat (20) @(negedge clk);
     check("covered_disables_not_handed", handed.size() == 0, $sformatf("%0d handed", handed.size()));
 
+    // arm generation: only writes with bit 16 count, and bits 31:24 are read only
+    $display("tb_host: arm generation");
+    read(24'h00001C, data, status);
+    check("generation_after_reset", status == 2'd0 && data[31:24] == 8'd0, $sformatf("TRACE_CONTROL %h", data));
+    write(24'h00001C, 32'h5A00_0007, status);
+    read(24'h00001C, data, status);
+    check("generation_without_arm", data[31:24] == 8'd0, $sformatf("TRACE_CONTROL %h", data));
+
     // trace: an earlier capture leaves entry 5 non-zero
     $display("tb_host: trace reads around an arm");
     write(24'h00001C, 32'h0001_0007, status);
+    read(24'h00001C, data, status);
+    check("generation_after_arm", data[31:24] == 8'd1 && arm_generation == 8'd1,
+          $sformatf("TRACE_CONTROL %h", data));
     do @(negedge clk); while (!(trace_armed && !trace_clearing));
-    lane_valid = 1'b1;
-    lane_addr  = 14'd5;
-    lane_data  = 36'h0_1234_5678;
+    lane_valid      = 1'b1;
+    lane_addr       = 14'd5;
+    lane_data       = 36'h0_1234_5678;
+    lane_generation = arm_generation;
+    @(negedge clk);
+
+    // an entry of a job issued before the arm is dropped
+    lane_addr       = 14'd6;
+    lane_data       = 36'h0_0BAD_0BAD;
+    lane_generation = arm_generation - 8'd1;
     @(negedge clk);
     lane_valid = 1'b0;
     trace_armed = 1'b0;
     trace_done  = 1'b1;
     read(24'h120028, data, status);
     check("old_trace_readable", status == 2'd0 && data == 32'h1234_5678, $sformatf("status %0d data %h", status, data));
+    read(24'h120030, data, status);
+    check("earlier_generation_dropped", status == 2'd0 && data == 32'd0, $sformatf("status %0d data %h", status, data));
 
     // arm again; the capture ends at once with no entry
     write(24'h00001C, 32'h0001_0007, status);
@@ -329,6 +352,11 @@ module tb_host;
     check("status_done_after_clear", data[6] == 1'b1, $sformatf("STATUS %h", data));
     read(24'h120028, data, status);
     check("entry_cleared", status == 2'd0 && data == 32'd0, $sformatf("status %0d data %h", status, data));
+
+    // two arms so far, so 254 more wrap the counter to 0
+    for (int arm = 0; arm < 254; arm++) write(24'h00001C, 32'h0001_0007, status);
+    read(24'h00001C, data, status);
+    check("generation_wraps", data[31:24] == 8'd0, $sformatf("TRACE_CONTROL %h after 256 arms", data));
 
     $display("tb_host: %0d passed, %0d failed", passed, failed);
     $finish;

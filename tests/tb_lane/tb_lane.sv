@@ -27,6 +27,7 @@ module tb_lane;
   logic [3:0]   job_target = '0;
   logic [1:0]   job_slot = '0;
   logic         job_trace = 1'b0;
+  logic [7:0]   job_generation = '0;
   logic [15:0]  job_tag = '0;
   logic         state_load_valid = 1'b0;
   logic [127:0] state_load_data = '0;
@@ -53,6 +54,7 @@ module tb_lane;
   logic         trace_valid;
   logic [13:0]  trace_addr;
   logic [35:0]  trace_data;
+  logic [7:0]   trace_generation;
   logic         busy;
 
   align_lane #(.BAND_WIDTH(BAND_WIDTH)) lane (.*);
@@ -316,6 +318,9 @@ module tb_lane;
         report(trace_job, $sformatf("step %0d: entry %h at %0d, model %h at %0d",
                                     first_step[trace_job] + index, trace_data, trace_addr,
                                     steps[trace_job][index], address));
+      if (trace_generation !== 8'(trace_job))
+        report(trace_job, $sformatf("step %0d: arm generation %0d, the job's is %0d",
+                                    first_step[trace_job] + index, trace_generation, 8'(trace_job)));
       if (index == 0) step_start[trace_job] = cycle;
       step_end[trace_job] = cycle;
       trace_seen[trace_job]++;
@@ -437,14 +442,15 @@ module tb_lane;
     slot_user[slot] = job;
 
     // descriptor
-    job_valid   = 1'b1;
-    job_first   = job_firsts[job] != 0;
-    job_horizon = 10'(job_horizons[job]);
-    job_bank    = 1'(bank);
-    job_target  = 4'(job_targets[job]);
-    job_slot    = 2'(slot);
-    job_trace   = 1'b1;
-    job_tag     = 16'(job);
+    job_valid      = 1'b1;
+    job_first      = job_firsts[job] != 0;
+    job_horizon    = 10'(job_horizons[job]);
+    job_bank       = 1'(bank);
+    job_target     = 4'(job_targets[job]);
+    job_slot       = 2'(slot);
+    job_trace      = 1'b1;
+    job_generation = 8'(job);
+    job_tag        = 16'(job);
     while (!job_ready) @(negedge clk);
     @(negedge clk);
     job_valid = 1'b0;
