@@ -48,3 +48,52 @@ entries are cleared afterwards. The stale entries come from jobs that start
 after the clear has passed their first words. Two shorter runs of 360 rows
 used while setting the timing are not counted, because the trace of 1900/1
 was not done by their end and every read returned 0.
+
+## Fix
+
+Every write of `TRACE_CONTROL` with bit 16 set now increments an 8-bit arm
+generation (bits 31:24), and the capture writes a lane entry only if the
+entry's generation equals the current one. The generation travels with the
+work:
+
+| Unit | Change |
+|---|---|
+| `register_block` | the counter, read back in `TRACE_CONTROL` 31:24, sent with every arm |
+| `read_table` | keeps the generation of the arm under which the capture began and answers every traced chunk with it |
+| `chunk_scheduler` | keeps that generation in the chunk's slot, issues every job with the current generation, and issues a job traced only while its slot's generation is the current one |
+| `align_lane` | keeps the generation in the job's context and returns it with every trace entry |
+| `trace_capture` | takes an entry only if its generation equals the current one |
+
+A job can be issued after an arm from a chunk that the table answered before
+it, as the jobs of 100/1 are in `trace_rearm`. Such a job carries the
+current generation, so the scheduler's test of the slot's generation is what
+keeps its entries out. The capture's test drops the entries of jobs that
+were already in a lane at the arm.
+
+## Runs of the fix
+
+Run on the files of cf7157d before they were committed (the scheduler's
+descriptor lines were realigned afterwards, whitespace only), with
+`BUILD_DIR=/var/cache/levanter-build/s16/trace`:
+
+| Command | e3e3a92 RTL | cf7157d |
+|---|---|---|
+| `JOBS=3 PARALLEL=3 tests/tb_top/run.sh trace_rearm mixed ci trace_ready`, `trace_rearm` | failed, 432 entries outside the trace | passed, 24 checks, 0 entries outside, no lane entry after the record |
+| the same run, `trace_ready`, `ci`, `mixed` | not run here | passed, 28, 102 and 36 checks |
+| `VERILATOR_JOBS=3 tests/tb_lane/run.sh` | not run here | 67 passed, 0 failed |
+| `tests/tb_host/run.sh` | not run here | 6 passed, 0 failed, `no_generation_test` caught |
+
+```
+tb_top: check trace_rearm_jobs_after_record passed record of channel 100 seen, 2 lanes busy at it, 26 jobs taken and 0 trace entries written after it
+compare: ok trace 16 entries, 0 differ
+compare: ok trace outside the traced read 16384 entries read back, 0 of them non-zero outside the model's 16
+```
+
+The lane testbench now issues every job with its index as the generation
+and checks it on every entry. With the lane returning the generation plus
+one (a copy of the design, `LANE_CASES=tests/cases/ci.lvc`) it fails with
+`step 2: arm generation 1, the job's is 0` and 10 of 13 runs failed. The
+register-bus testbench checks the counter after reset, after a write
+without bit 16, after an arm and after 256 arms, and that an entry of the
+previous generation is dropped; with the capture's test taken out
+(`no_generation_test`) it fails on the dropped entry.
