@@ -171,6 +171,9 @@ def read_model(path):
                                   cost=cost, count=count, bank=bank)
                 order.append(key)
             elif words[0] == 'trace':
+                # an arm clears the memory, so only the last traced read's entries stay
+                if traced != (int(words[1]), int(words[2])):
+                    trace = {}
                 trace[int(words[3])] = int(words[4], 16)
                 traced = (int(words[1]), int(words[2]))
             elif words[0] == 'refused':
@@ -231,7 +234,7 @@ def read_log(path):
                                                 values)))
             elif key in ('action', 'link_hold_row', 'link_loss', 'row_dropped_after_loss', 'state_loads',
                          'refused_write', 'trace_ready_read', 'trace_ready_status', 'bridge', 'bridge_end',
-                         'bridge_device', 'echo_dropped', 'command_after_drop', 'decisions_dropped'):
+                         'bridge_device', 'echo_dropped', 'command_after_drop', 'decisions_dropped', 'trace_rearm'):
                 pass
             else:
                 raise SystemExit('compare: %s line %d: cannot parse %r' % (path, number, line.strip()))
@@ -480,6 +483,13 @@ def main():
         wrong = [address for address, entry in model_trace.items() if log['trace'].get(address) != entry]
         result(not wrong, 'trace', '%d entries, %d differ%s' % (len(model_trace), len(wrong),
                                                                ', first at %d' % min(wrong) if wrong else ''))
+
+        # every other entry read back must be 0, so none is left from an earlier trace
+        stale = sorted(address for address, entry in log['trace'].items() if entry and address not in model_trace)
+        result(not stale, 'trace outside the traced read', '%d entries read back, %d of them non-zero outside the'
+               ' model\'s %d%s' % (len(log['trace']), len(stale), len(model_trace),
+                                  ', first %s' % ', '.join('%d (%09x)' % (a, log['trace'][a]) for a in stale[:4])
+                                  if stale else ''))
 
     # reads that must be reported lost, once
     for item in options.expect_lost:
