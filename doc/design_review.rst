@@ -311,9 +311,12 @@ e0c31a3 (``runs/murphi.md``).
        its late chunk dropped with no second record, 10 late records all
        by the rule, 67 checks passed, and the planted fault that ignores
        the entry's state caught (``tests/tb_top/README.rst``, section Late
-       chunks). The overload run with a disable, a timeout and a 25 ms
-       memory reset is not written, and the Murphi table model with the
-       late path is not run.
+       chunks). Murphi table model with the late path racing a disable, a
+       read end, a timeout, a link loss and a memory reset: no error, and
+       the variant ``age_before_lookup`` caught with a second record after
+       a disable (``make model THREADS=3`` at 32e8d86, ``runs/murphi.md``).
+       The overload run with a disable, a timeout and a 25 ms memory reset
+       is not run yet.
    * - R24
      - The late rule does not serve a synchronized wave. First chunks are
        bound by their 14-beat stores, so chunk 0 overflows the FIFO and
@@ -328,3 +331,33 @@ e0c31a3 (``runs/murphi.md``).
        them, the other 922 records equal to the model, worst record
        latency 19.47 ms, ``ROWS_DROPPED`` 0 with a least bridge margin of
        153.6 µs.
+   * - R25
+     - A resent arm or enable is not idempotent. The echo of an arm is
+       lost, and a resent arm clears the entries that the armed read has
+       already written. An enable whose echo is lost is refused when it is
+       sent again.
+     - low
+     - Before resending an arm or an enable, the host program reads back
+       ``TRACE_CONTROL`` (armed channel, armed flags and arm generation) or
+       ``CHANNEL_CONTROL``, and resends only if the first command did not
+       take effect (``host/README.rst``).
+     - Scenario ``host_program`` in the CI set, with the RGMII host model
+       dropping the reply to the first arm and to the first enable: the
+       program reads both back and resends neither, all 315 trace entries
+       and every record equal the model's, and the channel states match
+       (``tests/tb_top/README.rst``, section The host_program scenario, runs
+       at b6c6dc2). The planted blind resend of the arm (scenario set
+       ``host_faults``) is caught with 0 of 315 trace entries. The
+       program's self-test against a fake board covers both read-backs
+       (``python3 -m unittest discover -s host/tests``).
+   * - R26
+     - The bench guide would describe a board run that cannot be made here.
+       No board is available, so wiring and symptoms would be unchecked.
+     - low
+     - ``doc/bench.rst`` takes its figures from the pin plan and the
+       interface document, marks the board's figures as assumed, and says
+       that its steps were run against the simulated pins and not on a
+       board.
+     - Scenario ``host_program``: the guide's first session (addresses,
+       load and commit, enable, subscribe, counters, trace) run by the host
+       program through the RGMII pins of the simulated design.

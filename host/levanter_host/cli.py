@@ -226,8 +226,13 @@ def command_load(board, options):
     progress("loading 16 targets, 512 thresholds and mask 0x%04X into bank %d", mask, bank)
     report_failed(board.write_blocks(blocks))
 
-    progress("writing %d host and %d channel settings", len(host_settings), len(channel_settings))
-    report_failed(board.write_blocks(host_settings + channel_settings))
+    # Channel settings are refused while a channel is enabled, so a bank
+    # loaded beside running channels leaves them out.
+    if options.tables_only:
+        progress("leaving the host and channel settings as they are")
+    else:
+        progress("writing %d host and %d channel settings", len(host_settings), len(channel_settings))
+        report_failed(board.write_blocks(host_settings + channel_settings))
     enabled = ["%d:%s" % (channel, ACTIONS[action & 1]) for channel, enable, action in controls if enable]
     if enabled:
         progress("the case enables %s", " ".join(enabled))
@@ -400,6 +405,8 @@ def build_parser():
     command = add("load", command_load, "load a bank and the host settings from a case file")
     command.add_argument("case", metavar="CASE_FILE")
     command.add_argument("--bank", type=int, choices=(0, 1), required=True)
+    command.add_argument("--tables-only", action="store_true",
+                         help="load the bank's targets, thresholds and mask alone, for a bank loaded while channels run")
 
     command = add("commit", command_commit, "make a bank active")
     command.add_argument("bank", metavar="BANK", type=int, choices=(0, 1))

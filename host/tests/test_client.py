@@ -377,6 +377,15 @@ class ClientTest(unittest.TestCase):
         self.assertEqual(code, 0)
         self.assertEqual(self.fake.registers[register_address("TARGET_MASK_0")], 0x0FF0)
 
+    def test_load_tables_only_leaves_the_settings(self):
+        self.fake.active_bank = 0
+        code, _ = run_cli(self.fake.arguments("load", CASE, "--bank", "1", "--tables-only"))
+        self.assertEqual(code, 0)
+        self.assertEqual(self.fake.tables[level_address(1, 0, 0)], 86 | 1 << 8)
+        self.assertEqual(self.fake.registers[register_address("TARGET_MASK_1")], 0xFFFF)
+        self.assertNotIn(channel_address("SCALE", 1500), self.fake.tables)
+        self.assertNotEqual(self.fake.registers.get(register_address("EVENT_THRESHOLD")), 5)
+
     def test_load_refuses_the_active_bank(self):
         self.fake.active_bank = 1
         code, _ = run_cli(self.fake.arguments("load", CASE, "--bank", "1"))
