@@ -500,15 +500,71 @@ def preset_full_load(rng, writer, rows, ramp, trace_start):
     return trace
 
 
-def preset_wave(rng, writer, rows, start, length):
+WAVE_KINDS = ('close', 'loose', 'random')
+
+
+def wave_setup(rng, writer):
     base, targets = family_targets(rng)
-    bank = Bank(targets, late_thresholds(), 0xFFFF)
-    common_setup(writer, bank)
-    kinds = ('close', 'loose', 'random')
+    common_setup(writer, Bank(targets, late_thresholds(), 0xFFFF))
+    return base
+
+
+def preset_wave(rng, writer, rows, start, length):
+    base = wave_setup(rng, writer)
     for number in range(CHANNELS):
         _, stream = add_channel(writer, rng, number, action=rng.randrange(2))
         stream.open(start)
-        stream.events(family_read(rng, base, rng.choice(kinds), length), dwell=lambda: 5)
+        stream.events(family_read(rng, base, rng.choice(WAVE_KINDS), length), dwell=lambda: 5)
+        stream.open(max(rows - len(stream.samples), 1))
+        del stream.samples[rows:]
+    return base
+
+
+# Reads of the race wave that go on after their second chunk, to be disabled or timed out while it waits
+RACE_CHANNELS = (400, 401) + tuple(range(1000, 1020))
+RACE_EVENTS = 40
+
+
+def preset_wave_races(rng, writer, rows, start, length):
+    """The wave, with the reads of RACE_CHANNELS held open beyond their last full chunk.
+
+    The extra events carry no noise, so every other channel draws the same
+    numbers as in the plain wave and its read is the same.
+    """
+    base = preset_wave(rng, writer, rows, start, length)
+    end = start + 5 * length
+    for number in RACE_CHANNELS:
+        stream = writer.streams[number]
+        for index in range(RACE_EVENTS):
+            level = base[-1] + (TAIL_STEP if index % 2 == 0 else -TAIL_STEP)
+            first = end + 5 * index
+            stream.samples[first:first + 5] = [stream.current(level, noise=False)] * 5
+        del stream.samples[rows:]
+
+
+# Channels of the reset wave: reads across the reset, reads that start while
+# the memory side is down, and reads that start once it is up again
+RESET_WAVE = 1280
+RESET_DURING = 1536
+RESET_DURING_ROWS = (340, 440)
+RESET_AFTER_ROW = 470
+
+
+def preset_wave_reset(rng, writer, rows, start, length):
+    base = wave_setup(rng, writer)
+    for number in range(CHANNELS):
+        _, stream = add_channel(writer, rng, number, action=rng.randrange(2))
+        kind = rng.choice(WAVE_KINDS)
+        if number < RESET_WAVE:
+            # even channels end with their first chunk, odd ones are still open at the reset
+            stream.open(start)
+            stream.events(family_read(rng, base, kind, length + (number % 2) * CHUNK // 2), dwell=lambda: 5)
+        elif number < RESET_DURING:
+            stream.open(rng.randint(*RESET_DURING_ROWS))
+            stream.events(family_read(rng, base, kind, 20), dwell=lambda: 5)
+        else:
+            stream.open(RESET_AFTER_ROW)
+            stream.events(family_read(rng, base, kind, length), dwell=lambda: 5)
         stream.open(max(rows - len(stream.samples), 1))
         del stream.samples[rows:]
 
@@ -829,12 +885,25 @@ def build(preset, seed, width, command, path, rows=None, events=None):
         comment.append('channel %d is traced, its first read is a loose read from row 250' % trace)
         comment.append('no expect lines, since the reference aligner is too slow for this many reads')
 
-    elif preset == 'wave':
-        rows = rows or 700
-        events = events or 128
-        preset_wave(rng, writer, rows, start=10, length=events)
-        comment.append('every channel starts a read of %d events at one event per 5 samples in row 10, so'
-                       ' 2,048 chunks become ready in one row' % events)
+    elif preset in ('wave', 'wave_races', 'wave_reset'):
+        rows = rows or dict(wave=700, wave_races=760, wave_reset=820)[preset]
+        events = events or (64 if preset == 'wave_reset' else 128)
+        if preset == 'wave':
+            preset_wave(rng, writer, rows, start=10, length=events)
+            comment.append('every channel starts a read of %d events at one event per 5 samples in row 10, so'
+                           ' 2,048 chunks become ready in one row' % events)
+        elif preset == 'wave_races':
+            preset_wave_races(rng, writer, rows, start=10, length=events)
+            comment.append('the wave of %d events from row 10, with the reads of channels %s held open for %d more'
+                           ' events after their last full chunk' % (events, ' '.join(map(str, RACE_CHANNELS)),
+                                                                   RACE_EVENTS))
+        else:
+            preset_wave_reset(rng, writer, rows, start=10, length=events)
+            comment.append('channels 0 to %d start reads of %d or %d events in row 10, so their first chunks become'
+                           ' ready in one row' % (RESET_WAVE - 1, events, events + CHUNK // 2))
+            comment.append('channels %d to %d start reads of 20 events in rows %d to %d, and channels %d to %d reads'
+                           ' of %d events in row %d' % ((RESET_WAVE, RESET_DURING - 1) + RESET_DURING_ROWS
+                                                        + (RESET_DURING, CHANNELS - 1, events, RESET_AFTER_ROW)))
         comment.append('no expect lines, since the reference aligner is too slow for this many reads')
 
     elif preset == 'flood_full':
@@ -853,7 +922,8 @@ def build(preset, seed, width, command, path, rows=None, events=None):
 
 
 PRESETS = ('ci', 'mixed', 'flood', 'equal_levels', 'band_end', 'saturation', 'pass_bound', 'timeout',
-           'requeue', 'overrun', 'single_target', 'trace_ready', 'host_program', 'full_load', 'wave', 'flood_full')
+           'requeue', 'overrun', 'single_target', 'trace_ready', 'host_program', 'full_load', 'wave', 'wave_races',
+           'wave_reset', 'flood_full')
 
 
 def main():
@@ -862,8 +932,8 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--width', type=int, choices=WIDTHS, default=70,
                         help='band width whose costs set the pass_bound table')
-    parser.add_argument('--rows', type=int, help='rows of the full_load, wave and flood_full presets')
-    parser.add_argument('--events', type=int, help='events per read of the wave preset (128)')
+    parser.add_argument('--rows', type=int, help='rows of the full_load, flood_full and wave presets')
+    parser.add_argument('--events', type=int, help='events per read of the wave presets (128, 64 for wave_reset)')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
     command = 'gen/casegen.py --preset %s --seed %d' % (options.preset, options.seed)

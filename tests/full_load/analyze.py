@@ -7,12 +7,17 @@ import math
 import os
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'scripts'))
+import compare_records as compare  # noqa: E402
+
 CHANNELS = 2048
 CHUNK = 64
 TRACE_BASE = 0x120000
 TRACE_ENTRIES = 16384
 CORE_HZ = 50.0e6
+REASON_TIMEOUT = 4
 REASON_OVERRUN = 5
+REASON_DISABLED = 6
 REASON_LOST = 7
 REASON_LATE = 8
 COUNTERS = ('rows', 'dropped', 'events', 'reads', 'chunks', 'jobs', 'decisions', 'overruns', 'refused_writes',
@@ -31,6 +36,9 @@ MEMORY_BUDGET_MB = 213.0
 LANE_BUDGET = 0.58
 SDRAM_BUDGET = 0.52
 RELOCK_LIMIT_MS = 10.0
+DISPATCH_LIMIT_US = 19275
+MEMORY_HOLD_MS = 25.0
+OVERLOAD_RUNS = ('overload', 'overload_races', 'overload_reset')
 
 
 class Missing(Exception):
@@ -261,6 +269,191 @@ def overruns(options):
 
 
 # ----------------------------------------------------------------------
+# races: one record for every read of a wave with disables, timeouts or a memory reset
+# ----------------------------------------------------------------------
+
+def reset_kind(read, model, aborts, ups):
+    """What the memory reset leaves a read: its model record, lost, or either near a boundary."""
+    if not aborts:
+        return 'model'
+    reset, up = aborts[0], ups[0] if ups else None
+    if up is not None and read['start'] > up:
+        return 'model'
+    if up is not None and read['start'] >= up - 1:
+        return 'either'
+    if read['start'] >= reset - 1:
+        return 'lost' if read['start'] > reset else 'either'
+    decided = compare.resolution_row(read, model)
+    if decided is not None and decided < reset - 12:
+        return 'model'
+    if decided is not None and decided <= reset:
+        return 'either'
+    return 'lost'
+
+
+def races(options):
+    directory = options.dir
+    run = os.path.basename(os.path.normpath(directory))
+    log = compare.read_log(os.path.join(directory, 'top.log'))
+    timeline = compare.read_timeline(os.path.join(directory, options.timeline))
+    model, _, _, _ = compare.read_model(os.path.join(directory, options.model))
+    with open(os.path.join(directory, options.counts)) as handle:
+        words = handle.read().split()
+    counts = dict((name, int(value)) for name, value in zip(words[0::2], words[1::2]))
+    counters = log['counters']
+    checks = []
+
+    def check(name, ok, detail):
+        checks.append((name, ok, detail))
+
+    # exactly one record per read
+    records = {}
+    twice = []
+    for record in log['records']:
+        key = (record['channel'], record['read'])
+        if key in records:
+            twice.append(key)
+        records[key] = record
+    missing = sorted(key for key in timeline if key not in records)
+    stray = sorted(key for key in records if key not in timeline)
+    check('no read reported twice', not twice, '%d reads with a second record%s' % (len(twice), first(twice)))
+    check('no read without its record', not missing, '%d of %d reads started in the case have none%s'
+          % (len(missing), len(timeline), first(missing)))
+    check('no record of a read the case does not start', not stray, '%d records%s' % (len(stray), first(stray)))
+    if counters is None:
+        raise SystemExit('analyze: the log holds no counters line')
+    check('READS counts the reads of the case', counters['reads'] == counts['reads'] == len(timeline),
+          'counter %d, case %d, timeline %d' % (counters['reads'], counts['reads'], len(timeline)))
+
+    # memory reset: the FIFO full at the write, the hold, and the row of the port coming up
+    resets = [line.split() for line in open(os.path.join(directory, 'top.log')) if line.startswith('memory_reset_full ')]
+    aborts = sorted(row for kind, row in log['aborts'] if kind == 'memory')
+    ups = [line.split() for line in open(os.path.join(directory, 'top.log')) if line.startswith('memory_up ')]
+    if options.memory_reset:
+        if len(resets) != 1 or len(ups) != 1 or len(aborts) != 1:
+            raise SystemExit('analyze: %d memory resets, %d aborts and %d port-up lines in the log, 1 each expected'
+                             % (len(resets), len(aborts), len(ups)))
+        held = int(resets[0][1])
+        hold_ms = (int(ups[0][2]) - int(resets[0][2])) / 1e6
+        check('ready-chunk FIFO full at the memory reset', held == 1024, '%d chunks held' % held)
+        check('memory side down for the hold', hold_ms >= MEMORY_HOLD_MS,
+              '%.3f ms from the reset write in row %s to the port up in row %s' % (hold_ms, resets[0][3], ups[0][1]))
+    elif resets or aborts:
+        raise SystemExit('analyze: a memory reset in a run that has none')
+    ups = [int(words[1]) for words in ups]
+
+    # each record by its rule, or equal to the model
+    kinds = {}
+    wrong = []
+    requests = {}
+    for request in log['requests']:
+        requests.setdefault((request['channel'], request['read']), []).append(request)
+    for key, record in sorted(records.items()):
+        read = timeline.get(key)
+        if read is None:
+            continue
+        expected = model.get(key)
+        kind = reset_kind(read, expected, aborts, ups)
+        reason = record['reason']
+        if reason == REASON_OVERRUN:
+            problems = [name for name in ('decision', 'valid', 'sent', 'count') if record[name] != 0]
+            problems += ['cost %d' % record['cost']] if record['cost'] != 4095 else []
+            problems += ['started after the reset'] if kind == 'model' and aborts and read['start'] > aborts[0] else []
+            label = 'overrun'
+        elif reason == compare.REASON_LATE:
+            problems = compare.late_rule(record, read, expected, requests.get(key, []))
+            label = 'late'
+        elif reason == REASON_LOST and kind in ('lost', 'either'):
+            problems = compare.lost_fields(record, read['bank'])
+            label = 'lost at the start' if aborts and read['start'] >= aborts[0] else 'lost'
+        elif kind == 'lost':
+            problems = ['reason %d, but the read meets the memory reset' % reason]
+            label = 'lost'
+        elif expected is None:
+            problems = ['no model line']
+            label = 'model'
+        else:
+            problems = ['%s %d, model %d' % (name, record[name], expected[name]) for name in compare.FIELDS
+                        if record[name] != expected[name] and (name != 'candidate' or expected['valid'])]
+            problems += ['eject sent for decision %d' % record['decision']] if record['sent'] and \
+                record['decision'] != 2 else []
+            label = {REASON_DISABLED: 'disabled', REASON_TIMEOUT: 'timeout'}.get(reason, 'model')
+            if aborts and kind == 'model' and read['start'] > aborts[0]:
+                label = 'model, started after the reset'
+        kinds[label] = kinds.get(label, 0) + 1
+        if problems:
+            wrong.append('%d/%d %s: %s' % (key[0], key[1], label, '; '.join(problems)))
+    check('every record by its rule or equal to the model', not wrong, '%d of %d do not (%s)'
+          % (len(wrong), len(records), ', '.join('%s %d' % item for item in sorted(kinds.items()))))
+    for line in wrong[:10]:
+        print('analyze: %s' % line)
+    late_wrong = compare.late_requests(log, records, options.limit)
+    flagged = [request for request in log['requests'] if request['late']]
+    check('late flags against the chunk ages', log['requests'] and not late_wrong,
+          '%d chunk requests, %d late, limit %d us%s' % (len(log['requests']), len(flagged), options.limit,
+                                                      ': ' + '; '.join(late_wrong[:4]) if late_wrong else ''))
+
+    # the races that the run is for
+    late_keys = set((request['channel'], request['read']) for request in flagged)
+    for kind, reason in (('disabled', REASON_DISABLED), ('timeout', REASON_TIMEOUT)):
+        reads = sorted(key for key, read in timeline.items() if read['kind'] == kind)
+        if not reads:
+            continue
+        beyond = [key for key in reads if key in late_keys]
+        given = dict((key, records[key]['reason']) for key in reads if key in records)
+        # a timed-out read is ended, not decided, until its chunks are through
+        wanted = compare.REASON_LATE if kind == 'timeout' else reason
+        odd = [key for key in beyond if given.get(key) != wanted]
+        odd += [key for key in reads if key not in beyond and given.get(key) != reason]
+        check('%s reads with a chunk beyond the limit' % kind, beyond and len(beyond) < len(reads),
+              '%d of %d had their chunk taken late, the others in time' % (len(beyond), len(reads)))
+        check('%s reads each with one record of the right reason' % kind, not odd,
+              'reasons %s' % ' '.join('%d/%d:%s' % (key + (given.get(key),)) for key in reads))
+    if options.memory_reset:
+        after = [key for key, record in records.items() if key in timeline and aborts
+                 and timeline[key]['start'] > ups[0] and record['count'] > 0 and record['reason'] != REASON_LOST]
+        check('reads after the reset aligned as the model aligns them', after,
+              '%d records with a chunk from reads started after the port came up' % len(after))
+
+    # OVERRUNS counts every chunk overrun that the table takes, and one that
+    # meets the memory reset leaves its read to the reset's lost record
+    taken = [line.split() for line in open(os.path.join(directory, 'top.log')) if line.startswith('chunk_overrun ')]
+    overrun_keys = set(key for key, record in records.items() if record['reason'] == REASON_OVERRUN)
+    taken_keys = set((int(words[1]), int(words[2])) for words in taken)
+    unrecorded = [words for words in taken if (int(words[1]), int(words[2])) not in overrun_keys]
+    odd = [words for words in unrecorded if words[3] == '1' and words[4] == '1']
+    check('chunk overruns and overrun records', taken and not odd,
+          '%d taken by the table, %d without an overrun record, all with the memory side down or the read '
+          'gone%s' % (len(taken), len(unrecorded), ': not so for ' + ' '.join('/'.join(w[1:3]) for w in odd[:4])
+                      if odd else ''))
+
+    # counters against the records and the case
+    overruns = len(taken) + len(overrun_keys - taken_keys)
+    late = sum(1 for record in records.values() if record['reason'] == compare.REASON_LATE)
+    ejects = len(log['ejects'])
+    for name, value, wanted, detail in (
+            ('ROWS_RECEIVED', counters['rows'], counts['rows'], 'case'),
+            ('ROWS_DROPPED', counters['dropped'], 0, 'limit'),
+            ('EVENTS', counters['events'], counts['events'], 'case'),
+            ('DECISIONS', counters['decisions'], len(log['records']), 'records'),
+            ('OVERRUNS', counters['overruns'], overruns, 'chunk overruns and start overruns'),
+            ('LATE_READS', counters['late_reads'], late, 'late records'),
+            ('EJECTS_SENT', counters['ejects_sent'], ejects, 'ejects decoded')):
+        check(name, value == wanted, '%d, %s %d' % (value, detail, wanted))
+
+    bad = 0
+    for name, ok, detail in checks:
+        print('report %s check %s: %s (%s)' % (run, name, 'ok' if ok else 'FAILED', detail))
+        bad += not ok
+    print('report %s %d checks, %d failed' % (run, len(checks), bad))
+    sys.exit(1 if bad else 0)
+
+
+def first(keys):
+    return ', first %s' % ' '.join('%d/%d' % key for key in keys[:4]) if keys else ''
+
+
+# ----------------------------------------------------------------------
 # relock: the case as the design saw it
 # ----------------------------------------------------------------------
 
@@ -349,6 +542,9 @@ def percentile(values, fraction):
 def trigger_row(record, read):
     """Row of the event whose chunk, or end, the decision waited for."""
     reason, count = record['reason'], record['count']
+    # a disable is written after the row that the timeline gives as the read's end
+    if reason == REASON_DISABLED:
+        return read['end']
     if reason in (0, 1, 2):
         return read['chunks'].get((count - 1) // CHUNK)
     if reason in (3, 4):
@@ -669,11 +865,16 @@ def report_clear(report, probes, timeline):
         report.figure('  row end to both lanes idle', '%.3f' % ((lanes[0][1] - end) / 1e6), 'ms')
 
 
-def report_latency_all(report, probes, records, timeline):
-    """Latency of every record, overrun and late records included, its distribution, and the aborts by chunk."""
+def report_latency_all(report, probes, records, timeline, late_reads):
+    """Latency of every record, overrun and late records included, its distribution, and the aborts by chunk.
+
+    Lost records are counted apart. A memory reset gives them all at once,
+    more than a datagram holds, so the 20 ms bound does not cover them.
+    """
     arrivals = probes['arrivals']
     groups = {'overrun': [], 'late': [], 'other': []}
     by_chunk = {}
+    lost = 0
     missing = 0
     position = 0
     for index, record in enumerate(records):
@@ -685,6 +886,9 @@ def report_latency_all(report, probes, records, timeline):
         read = timeline.get((record['channel'], record['read']))
         if read is None:
             missing += 1
+            continue
+        if record['reason'] == REASON_LOST:
+            lost += 1
             continue
         # the trigger of an overrun or late abort is the last chunk or end of its read before the record
         rows = [row for row in list(read['chunks'].values()) + [read['end']] if row is not None]
@@ -713,12 +917,17 @@ def report_latency_all(report, probes, records, timeline):
         if values:
             report.line('latency of %s (ms): %s' % (name, spread(values)))
             report.line('  histogram (ms): %s' % histogram(values, edges))
-    report.figure('latency of every record, worst', '%.3f' % max(everything), 'ms')
+    report.figure('latency of every record, worst', '%.3f' % max(everything), 'ms', '<= 20 ms',
+                  max(everything) <= LATENCY_LIMIT_MS)
     report.figure('latency of every record, 99.9th percentile', '%.3f' % percentile(everything, 0.999), 'ms')
+    if lost:
+        report.line('%d lost records apart, outside the 20 ms bound' % lost)
     for reason, name in ((REASON_OVERRUN, 'overrun'), (REASON_LATE, 'late')):
         counts = sorted((str(index), count) for (kind, index), count in by_chunk.items() if kind == reason)
         report.line('%s records by the last chunk ready before them: %s'
                     % (name, ' '.join('%s:%d' % item for item in counts) or 'none'))
+    report.figure('late aborts (LATE_READS)', '%d' % late_reads, '', '= %d late records' % len(groups['late']),
+                  late_reads == len(groups['late']))
     if missing:
         report.figure('records without a trigger row', '%d' % missing, '', '0', False)
 
@@ -800,15 +1009,19 @@ def report(options):
             report_bridge(report, probes)
             report.figure('rows dropped (ROWS_DROPPED)', '%d' % counters['dropped'], '', '0', counters['dropped'] == 0)
             report_trace(report, trace, trace_read)
-        elif options.run == 'overload':
+        elif options.run in OVERLOAD_RUNS:
             # the load figures of an overload run are reported, not judged
             report_rates(report, probes, judge=False)
             report_latency(report, probes, records, timeline, judge=False)
-            report_latency_all(report, probes, records, timeline)
+            report_latency_all(report, probes, records, timeline, counters['late_reads'])
             report.line('the full stream of the synchronized wave is a known miss: 2,048 x 16 x 122 / 2 / 50 MHz = '
                         '40 ms of jobs for two lanes, so reads are aborted as overruns and late chunks')
-            report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '> 0 (overload)',
-                          counters['overruns'] > 0)
+            # the memory reset empties the FIFO that would overflow
+            if options.run == 'overload_reset':
+                report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '')
+            else:
+                report.figure('overruns (OVERRUNS)', '%d' % counters['overruns'], '', '> 0 (overload)',
+                              counters['overruns'] > 0)
             report_clear(report, probes, timeline)
             report_switches(report, probes, judge=False)
             report_bridge(report, probes)
@@ -870,13 +1083,22 @@ def main():
     design_parser.add_argument('dir')
     design_parser.add_argument('--stop-row', type=int, help='clear every channel before this row, as a link loss does')
     design_parser.add_argument('--out', required=True)
+    races_parser = sub.add_parser('races', help='one record for every read of a wave with disables, timeouts or a '
+                                  'memory reset, each by its rule or equal to the model')
+    races_parser.add_argument('dir')
+    races_parser.add_argument('--model', default='model.txt', help='model result lines in the run folder')
+    races_parser.add_argument('--counts', default='counts.txt', help='case counts in the run folder')
+    races_parser.add_argument('--timeline', default='timeline.txt', help='case timeline in the run folder')
+    races_parser.add_argument('--limit', type=int, default=DISPATCH_LIMIT_US, help='DISPATCH_LIMIT in microseconds')
+    races_parser.add_argument('--memory-reset', action='store_true', help='the run holds one memory reset')
     report_parser = sub.add_parser('report', help='figures of one run against their limits')
-    report_parser.add_argument('run', choices=('full_load', 'overload', 'flood', 'relock'))
+    report_parser.add_argument('run', choices=('full_load', 'flood', 'relock') + OVERLOAD_RUNS)
     report_parser.add_argument('dir')
     report_parser.add_argument('--model', default='model.txt', help='model result lines in the run folder')
     report_parser.add_argument('--timeline', default='timeline.txt', help='case timeline in the run folder')
     options = parser.parse_args()
-    {'marks': marks, 'overruns': overruns, 'design-case': design_case, 'report': report}[options.command](options)
+    {'marks': marks, 'overruns': overruns, 'design-case': design_case, 'races': races,
+     'report': report}[options.command](options)
 
 
 if __name__ == '__main__':

@@ -365,6 +365,34 @@ module full_load_probes;
     all_idle = idle;
   end
 
+  // With +chunk_log, every chunk that enters the ready-chunk FIFO, every
+  // chunk request with its late flag and every chunk overrun go to the
+  // testbench log, where the record check holds each flag against the
+  // chunk's age and each overrun against OVERRUNS.
+  bit chunk_log;
+  bit request_seen = 1'b0;
+
+  initial chunk_log = $test$plusargs("chunk_log");
+
+  always @(negedge tb_full_load.dut.clk_core)
+    if (chunk_log && tb_full_load.dut.rst_core_n && tb_full_load.log_file != 0) begin
+      if (tb_full_load.dut.filter.u_event_queue.fifo_push)
+        $fdisplay(tb_full_load.log_file, "chunk_ready %0d %0d %0d %0d", tb_full_load.dut.filter.u_event_queue.write_channel,
+                  tb_full_load.dut.filter.u_event_queue.write_read, tb_full_load.dut.filter.u_event_queue.write_index[8:6],
+                  longint'($realtime));
+      if (tb_full_load.dut.filter.chunk_req_valid && !request_seen)
+        $fdisplay(tb_full_load.log_file, "chunk_request %0d %0d %0d %0d %0d %0d", tb_full_load.dut.filter.chunk_req_channel,
+                  tb_full_load.dut.filter.chunk_req_read, tb_full_load.dut.filter.chunk_req_index,
+                  tb_full_load.dut.filter.chunk_req_late, longint'($realtime), tb_full_load.dut.filter.time_now);
+      request_seen = tb_full_load.dut.filter.chunk_req_valid;
+
+      // chunk overruns as stage E of the per-read table takes them
+      if (tb_full_load.dut.filter.u_read_table.e_valid && tb_full_load.dut.filter.u_read_table.e_op.kind == 4'd9)
+        $fdisplay(tb_full_load.log_file, "chunk_overrun %0d %0d %0d %0d %0d", tb_full_load.dut.filter.u_read_table.e_op.channel,
+                  tb_full_load.dut.filter.u_read_table.e_op.read, tb_full_load.dut.filter.u_read_table.mem_up,
+                  tb_full_load.dut.filter.u_read_table.read_match, longint'($realtime));
+    end
+
   // rows into and out of the link bridge, two rows deep
   always @(posedge tb_full_load.dut.filter.u_link_receiver.clk_link) if (probe_file != 0) begin
     if (tb_full_load.dut.filter.u_link_receiver.rst_link_n && tb_full_load.dut.filter.u_link_receiver.link_open

@@ -11,6 +11,7 @@ rows=${ROWS:-3200}
 jobs=${JOBS:-3}
 band_width=${BAND_WIDTH:-70}
 CASE_OPTIONS=()
+TB_OPTIONS=()
 passed=0
 failed=0
 
@@ -86,7 +87,7 @@ simulate_run() {
   note "run $name: simulating, $records model records"
   local start=$SECONDS
   "$build/obj/tb_full_load" +stim="$dir/stim.txt" +log="$dir/top.log" +probe="$dir/probes.txt" \
-    +scenario="$name" +records="$records" +max_ms="$max_ms" >"$dir/sim.log" 2>&1
+    +scenario="$name" +records="$records" +max_ms="$max_ms" "${TB_OPTIONS[@]}" >"$dir/sim.log" 2>&1
   local status=$?
   grep -E '^tb_full_load: (check|[0-9]+ passed)|error' "$dir/sim.log" | head -40
   echo "simulation $((SECONDS - start)) s" >"$dir/wall.txt"
@@ -146,6 +147,48 @@ run_overload() {
   [ "$counted" -eq 0 ] && [ "$compared" -eq 0 ] && [ "$reported" -eq 0 ]
 }
 
+# The wave again, with a disable and a read timeout racing the late rule.
+# Channels 1000 to 1019 keep their reads open past their second chunk,
+# which waits beyond the dispatch limit in the ready-chunk FIFO. The even
+# ones are disabled in row 670 and the odd ones time out at 700 samples in
+# row 710. Channels 400 and 401 do the same with a chunk that is served in
+# time.
+RACE_DISABLES=400,1000,1002,1004,1006,1008,1010,1012,1014,1016,1018
+RACE_TIMEOUT=700
+
+run_overload_races() {
+  CASE_OPTIONS=("--insert=0:fifo_depth 4096" "--insert=0:read_timeout $RACE_TIMEOUT" --disable "670:$RACE_DISABLES")
+  race_run overload_races wave_races 760 "" ""
+}
+
+# A wave whose first chunks fill the ready-chunk FIFO, at which the memory
+# domain is held in reset for 25 ms through DOMAIN_RESET while the rows go
+# on. Reads start before, during and after the reset.
+run_overload_reset() {
+  CASE_OPTIONS=("--insert=0:fifo_depth 4096")
+  race_run overload_reset wave_reset 820 320:memory_reset_full:25000 --memory-reset
+}
+
+# One record for every read, each by its rule or equal to the model, on the
+# rows that the design took, then the figures of the overload run.
+race_run() {
+  local name=$1 preset=$2 wave_rows=$3 action=$4 check=$5
+  local dir=$build/$name
+  rm -rf "$dir"; mkdir -p "$dir"
+  python3 gen/casegen.py --preset "$preset" --seed "$seed" --rows "$wave_rows" --out "$dir/wave.lvc" || return 1
+  MARKS=(--mark "300:window_start" --mark "$((wave_rows - 1)):window_end")
+  TB_OPTIONS=(+chunk_log)
+  simulate_run "$name" "$dir" "$dir/wave.lvc" "$wave_rows" $((wave_rows / 5 + 260)) "" ${action:+--at "$action"} \
+    || return 1
+  note "run $name: checking every read's record on the rows that the design took"
+  design_view "$dir" || return 1
+  python3 "$analysis" races "$dir" --model after.txt --counts after_counts.txt --timeline after_timeline.txt $check
+  local checked=$?
+  python3 "$analysis" report "$name" "$dir" --model after.txt --timeline after_timeline.txt
+  local reported=$?
+  [ "$checked" -eq 0 ] && [ "$reported" -eq 0 ]
+}
+
 # Blocks of 10-event reads on every channel between reads that load the
 # lanes and the SDRAM. Jobs of partial chunks would show in CHUNKS, JOBS
 # and the lane loads against the model.
@@ -187,7 +230,7 @@ run_relock() {
 declare -A pids=()
 for name in "${runs[@]}"; do
   case $name in
-    full_load|overload|flood|relock) ;;
+    full_load|overload|overload_races|overload_reset|flood|relock) ;;
     *) note "unknown run $name"; failed=$((failed + 1)); continue ;;
   esac
   mkdir -p "$build/$name"

@@ -94,11 +94,18 @@ module tb_full_load;
     end
   endtask
 
+  // A scenario action can send its own commands while the rows go on, and
+  // the host model takes one command at a time.
+  semaphore host_access = new(1);
+
   task automatic run_command(input int opcode, input int address, input int count, input int expected);
     int status;
     int done;
     settle_rows();
+    host_access.get(1);
+    if (opcode == 2) read_write_words(count);
     host.command(8'(opcode), 32'(address), count, status, done);
+    host_access.put(1);
     commands++;
     if (status != expected || (status == 0 && opcode == 2 && done != count)) begin
       command_mismatches++;
@@ -163,7 +170,9 @@ module tb_full_load;
   task automatic trace_read(input int address, input int count);
     int status;
     int done;
+    host_access.get(1);
     host.command(8'd1, 32'(address), count, status, done);
+    host_access.put(1);
     if (status != 0 || done != count) begin
       $fdisplay(log_file, "trace_error 0x%06h %0d %0d", address, status, done);
       return;
@@ -178,7 +187,9 @@ module tb_full_load;
     int    status;
     int    done;
     string text;
+    host_access.get(1);
     host.command(8'd1, 32'h000040, 13, status, done);
+    host_access.put(1);
     if (status != 0 || done != 13) begin
       check("counters_read", 1'b0, $sformatf("status %0d after %0d words", status, done));
       return;
@@ -233,6 +244,38 @@ module tb_full_load;
         probes.link_restarted();
         #20000;
         sensor.row_cut = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Reset the memory domain through DOMAIN_RESET once the ready-chunk FIFO
+  // is full, and release it after the given time while the rows go on.
+  task automatic memory_reset_full(input int hold_us);
+    fork
+      begin
+        int status;
+        int done;
+        wait (dut.filter.u_event_queue.fifo_full === 1'b1);
+        @(negedge dut.clk_core);
+        $fdisplay(log_file, "abort memory %0d", rows_total - 1);
+        $fdisplay(log_file, "memory_reset_full %0d %0d %0d", dut.filter.u_event_queue.fifo_count,
+                  longint'($realtime), rows_total - 1);
+        progress($sformatf("memory reset in row %0d at %0.3f ms with %0d chunks in the ready-chunk FIFO, held %0d us",
+                           rows_total - 1, $realtime / 1.0e6, dut.filter.u_event_queue.fifo_count, hold_us));
+        host_access.get(1);
+        host.command_words[0] = 32'h4;
+        host.command(8'd2, 32'h200000, 1, status, done);
+        host_access.put(1);
+        check("memory_reset_write", status == 0, $sformatf("DOMAIN_RESET write status %0d", status));
+        #(longint'(hold_us) * 1000);
+        host_access.get(1);
+        host.command_words[0] = 32'h0;
+        host.command(8'd2, 32'h200000, 1, status, done);
+        host_access.put(1);
+        check("memory_release_write", status == 0, $sformatf("DOMAIN_RESET write status %0d", status));
+        wait (dut.mem_port_up === 1'b1);
+        $fdisplay(log_file, "memory_up %0d %0d", rows_total - 1, longint'($realtime));
+        progress($sformatf("memory port up again in row %0d at %0.3f ms", rows_total - 1, $realtime / 1.0e6));
       end
     join_none
   endtask
@@ -302,7 +345,6 @@ module tb_full_load;
         check_power_up_marker();
       end else if (keyword == "write") begin
         if ($fscanf(stim_file, "%h %d %d", address, count, expected) != 3) stop_run("unreadable write");
-        read_write_words(count);
         run_command(2, address, count, expected);
       end else if (keyword == "commit") begin
         if ($fscanf(stim_file, "%d", value) != 1) stop_run("unreadable commit");
@@ -314,6 +356,7 @@ module tb_full_load;
         // each action line carries an argument, which link_stop does not use
         if ($fscanf(stim_file, "%s %d", words, value) != 2) stop_run("unreadable action");
         if (words == "link_stop") link_stop();
+        else if (words == "memory_reset_full") memory_reset_full(value);
         else stop_run({"unknown action ", words});
       end else if (keyword == "snapshot") begin
         if ($fscanf(stim_file, "%s", words) != 1) stop_run("unreadable snapshot");

@@ -231,7 +231,8 @@ def read_log(path):
                                                 values)))
             elif key in ('action', 'link_hold_row', 'link_loss', 'row_dropped_after_loss', 'state_loads',
                          'refused_write', 'trace_ready_read', 'trace_ready_status', 'bridge', 'bridge_end',
-                         'bridge_device', 'echo_dropped', 'command_after_drop', 'decisions_dropped'):
+                         'bridge_device', 'echo_dropped', 'command_after_drop', 'decisions_dropped',
+                         'memory_reset_full', 'chunk_overrun'):
                 pass
             else:
                 raise SystemExit('compare: %s line %d: cannot parse %r' % (path, number, line.strip()))

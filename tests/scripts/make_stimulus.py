@@ -53,6 +53,7 @@ ACTIONS = {
     'link_loss_burst': 'link_loss_burst',
     'memory_reset_burst': 'memory_reset_burst',
     'trace_ready': 'trace_ready',
+    'memory_reset_full': 'memory_reset_full',
 }
 
 # actions that go ahead of the directives placed before their row
