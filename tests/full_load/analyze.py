@@ -422,6 +422,9 @@ def races(options):
     taken_keys = set((int(words[1]), int(words[2])) for words in taken)
     unrecorded = [words for words in taken if (int(words[1]), int(words[2])) not in overrun_keys]
     odd = [words for words in unrecorded if words[3] == '1' and words[4] == '1']
+    # an overrun record with no chunk overrun must be a start that found both entries of its channel held
+    odd += [['start'] + ['%d' % number for number in key] for key in sorted(overrun_keys - taken_keys)
+            if sum(1 for other in timeline if other[0] == key[0] and other[1] < key[1]) < 2]
     check('chunk overruns and overrun records', taken and not odd,
           '%d taken by the table, %d without an overrun record, all with the memory side down or the read '
           'gone%s' % (len(taken), len(unrecorded), ': not so for ' + ' '.join('/'.join(w[1:3]) for w in odd[:4])

@@ -63,6 +63,9 @@ doctor overload_races second_record top.log "/^$disabled\$/{p;s/^\(record [0-9]*
   && expect fail second_record 'no read reported twice: FAILED' races second_record
 doctor overload_races dropped_record top.log "/^$disabled\$/d" \
   && expect fail dropped_record 'no read without its record: FAILED' races dropped_record
+overrun=$(awk '$1 == "chunk_overrun" {print; exit}' "$build/overload_races/top.log")
+doctor overload_races unlogged_overrun top.log "/^$overrun\$/d" \
+  && expect fail unlogged_overrun 'chunk overruns and overrun records: FAILED' races unlogged_overrun
 timed_out=$(awk '$1 == "record" && $6 == 8 && $4 % 2 == 1 && $4 >= 1000 && $4 < 1020 {print; exit}' "$build/overload_races/top.log")
 doctor overload_races timeout_reason top.log "s/^\(${timed_out% 0 8 *} 0\) 8 /\1 4 /" \
   && expect fail timeout_reason 'timeout reads each with one record of the right reason: FAILED' races timeout_reason
@@ -75,6 +78,10 @@ during=$(awk '$1 == "record" && $6 == 7 && $4 >= 1280 && $4 < 1536 {print; exit}
 doctor overload_reset decided_while_down top.log "s/^\(${during% 0 7 *} 0\) 7 /\1 3 /" \
   && expect fail decided_while_down 'every record by its rule or equal to the model: FAILED' \
     races decided_while_down --memory-reset
+# a chunk overrun with no overrun record, though the memory side was up and the read was there
+unrecorded=$(awk '$1 == "chunk_overrun" && ($4 == 0 || $5 == 0) {print; exit}' "$build/overload_reset/top.log")
+doctor overload_reset overrun_unrecorded top.log "s/^${unrecorded% * * *} [01] [01] /${unrecorded% * * *} 1 1 /" \
+  && expect fail overrun_unrecorded 'chunk overruns and overrun records: FAILED' races overrun_unrecorded --memory-reset
 doctor overload_reset unmarked_reset top.log '' && expect fail unmarked_reset 'a memory reset in a run that has none' \
   races unmarked_reset
 
