@@ -311,9 +311,19 @@ e0c31a3 (``runs/murphi.md``).
        its late chunk dropped with no second record, 10 late records all
        by the rule, 67 checks passed, and the planted fault that ignores
        the entry's state caught (``tests/tb_top/README.rst``, section Late
-       chunks). The overload run with a disable, a timeout and a 25 ms
-       memory reset is not written, and the Murphi table model with the
-       late path is not run.
+       chunks). Overload runs at W = 70 (``tests/full_load/run.sh
+       overload_races overload_reset`` at c1c3502, ``runs/full-load.md``,
+       section Late rule in the wave): 9 reads disabled with their second
+       chunk beyond the limit kept their ``disabled`` record and no other,
+       and 10 that timed out got ``late`` as their one record, since a
+       timed-out read stays ended until its chunks are through. After a
+       25 ms memory reset with the ready-chunk FIFO full, every one of the
+       2,048 reads had exactly one record (1,518 ``lost``, 17 overruns
+       before the reset, 513 equal to the model), and ``ROWS_DROPPED``
+       stayed 0 in both runs. Murphi table model with the late request
+       racing a disable, a read end, a timeout, a link loss and a memory
+       reset: no error, and the variant ``age_before_lookup`` caught
+       (``make model THREADS=3`` at 32e8d86, ``runs/murphi.md``).
    * - R24
      - The late rule does not serve a synchronized wave. First chunks are
        bound by their 14-beat stores, so chunk 0 overflows the FIFO and
@@ -323,8 +333,9 @@ e0c31a3 (``runs/murphi.md``).
        (19,275 µs) so that every record leaves within 20 ms, and the wave's
        full stream stays a known miss (specification, section Full load).
      - Overload run at W = 70 with the late rule (``tests/full_load/run.sh
-       overload`` at ea74a00): 1,018 overruns, all at chunk 0, 108 late
+       overload`` at ea74a00, and again at c1c3502 with the latency and
+       ``LATE_READS`` judged): 1,018 overruns, all at chunk 0, 108 late
        aborts, all at chunk 1, ``OVERRUNS`` and ``LATE_READS`` equal to
        them, the other 922 records equal to the model, worst record
-       latency 19.47 ms, ``ROWS_DROPPED`` 0 with a least bridge margin of
-       153.6 µs.
+       latency 19.47 ms against 20 ms, ``ROWS_DROPPED`` 0 with a least
+       bridge margin of 153.6 µs.

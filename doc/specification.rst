@@ -739,7 +739,10 @@ when its next sample arrives ends by timeout at that sample (segmenter rule
 it are aligned and their outcome applies, and the read is undecided with
 reason ``timeout`` only if they give no decision. The decision therefore
 does not depend on how long the chunks waited, and the bit-exact model
-gives the same record. The channel then waits for an open-pore sample
+gives the same record, as long as no chunk is late. The entry stays
+``ended`` until its chunks are through, so a timed-out read whose chunk is
+taken beyond ``DISPATCH_LIMIT`` is reported ``late`` instead, as its one
+record (section Full load). The channel then waits for an open-pore sample
 before its next read can start, so a clogged pore cannot hold a bank for
 ever.
 

@@ -132,14 +132,19 @@ found by probes or by reading the design:
    run could not pass for another reason: its record check was called
    with two options that the check had dropped in 133d226, and from
    aeb4ed7 its report left out the relock figures.
-3. **A synchronized wave misses the 20 ms decision bound (finding R22).**
+3. **A synchronized wave is not served in full (findings R22 and R24).**
    When every channel starts a read in one row, 2,048 × 16 × 122 ÷ 2 ÷
    50 MHz = 40 ms of jobs arrive at once. The ready-chunk FIFO of 1,024
-   aborts the newest reads with reason overrun (1,018 in the overload
-   run), and the surviving reads' second chunks take 21.57 ms to clear, so
-   the worst record latency is 21.78 ms (W = 70, `make release` at e3e3a92;
-   21.92 ms at W = 64, 8cac616). No sample is lost: `ROWS_DROPPED` 0 with
-   at least 153.6 µs of the bridge's 318.1 µs in hand.
+   aborts 1,018 reads at their first chunk with reason overrun, and the
+   late rule aborts the 108 reads whose second chunks wait beyond
+   `DISPATCH_LIMIT` with reason late, so 1,126 of the 2,048 reads never
+   get the model's decision. Every record now leaves within 20 ms, the
+   latest after 19.47 ms (W = 70, `tests/full_load/run.sh overload` at
+   c1c3502), where release 2.0 reached 21.78 ms (`make release` at
+   e3e3a92). No sample is lost: `ROWS_DROPPED` 0 with at least 153.6 µs
+   of the bridge's 318.1 µs in hand, and 85.0 µs when a 25 ms memory
+   reset meets the wave's first chunks (`overload_reset`,
+   `runs/full-load.md`).
 4. **The lanes are above the estimate.** One lane is 16,960 logic cells at
    W = 70 against 11,500 LUTs estimated at 64 cells (12,578 scaled to 70):
    mostly the 71 positions, and the store chain's select per bit between

@@ -543,6 +543,148 @@ W = 64 (213 MB/s, 52%) beside the figures; the W = 70 budgets are those
 of the specification, given in the table.
 
 
+## Late rule in the wave (R23, R24)
+
+The late rule (specification, section Full load) aborts the read of a
+chunk that has waited in the ready-chunk FIFO beyond `DISPATCH_LIMIT`
+(19,275 µs) with reason `late`, but only while the read is still open or
+ended. A read that
+already has its record keeps it, and its late chunk is dropped with none.
+These runs check both halves in the wave of the overload run. The overload
+report now fails when the latency of any record other than a `lost` one is
+above 20 ms, or when `LATE_READS` differs from the late records, and the two
+new runs check that every read of the wave gets exactly one record.
+
+```sh
+tests/full_load/run.sh overload overload_races overload_reset
+tests/full_load/check_analysis.sh
+```
+
+The runs were made at c1c3502, seed 1, W = 70, side by side on three cores
+of the shared machine, with the build taking 226 s and the simulations
+1,218 s (`overload`), 1,223 s (`overload_races`) and 1,272 s
+(`overload_reset`). A first round of the same runs, made on the testbench
+before it logged chunk overruns, gave the same records and figures.
+
+### Overload
+
+The wave gives the same figures as the first run with the late rule
+(ea74a00), and the report judges them now:
+
+| Figure | Before the late rule (e3e3a92) | With it (c1c3502) | Limit |
+|---|---|---|---|
+| overrun records and `OVERRUNS`, all at chunk 0 | 1,018 | 1,018 | |
+| late records and `LATE_READS`, all at chunk 1 | none | 108 | equal |
+| other records equal to the model | 1,030 of 1,030 | 922 of 922 | all |
+| row 650 (second chunks) to FIFO empty | 21.57 ms | 19.37 ms | |
+| latency of every record: median, worst | 0.271, 21.781 ms | 0.271, 19.470 ms | 20 ms |
+| `ROWS_DROPPED`, least bridge margin | 0, 153.6 µs | 0, 153.6 µs | 0, above 0 |
+
+```
+report overload latency of late records (ms): n 108, least 19.372, median 19.372, 90% 19.470, 99% 19.470, 99.9% 19.470, most 19.470
+report overload latency of every record, worst             19.470 ms     limit <= 20 ms: met
+report overload late records by the last chunk ready before them: 1:108
+report overload late aborts (LATE_READS)                      108        limit = 108 late records: met
+```
+
+### Disable and read timeout beyond the limit
+
+`overload_races` is the wave of 760 rows with `READ_TIMEOUT` at 700
+samples. The reads of channels 400, 401 and 1000 to 1019 are held open for
+40 more events after their second chunk, whose last event is in row 650.
+Channel 400 and the even channels from 1000 are disabled before row 670,
+and the others time out in row 710. In the plain wave the second chunks of
+channels 922 to 1029 are late, and those of channels 400 and 401 are served
+about 8 ms after row 650, so they make the pair whose chunk is taken in
+time. The held-open read of channel 1008 merged its 128th event with the
+next one, so its second chunk became ready in row 655, at the tail of the
+FIFO, and was taken 18.36 ms later, in time.
+
+Every read got exactly one record. The chunk log shows the late flag on 104
+chunk requests, each of which agrees with its chunk's age:
+
+| Reads | Chunk taken | Records |
+|---|---|---|
+| 11 disabled (400, 1000 to 1018) | 9 late, 2 in time | 11 `disabled`, equal to the model, none `late` |
+| 11 timed out (401, 1001 to 1019) | 10 late, 1 in time | 10 `late`, 1 `timeout` equal to the model |
+| 2,026 others | | 1,018 overruns at chunk 0, 85 late at chunk 1, 923 equal to the model |
+
+A disabled read's late chunk found its entry aborted and was dropped, after
+the `disabled` record, with `LATE_READS` unchanged. A timed-out read is not
+decided at its timeout. Its entry stays ended until its chunks are through
+(specification, sections Read timeout and Per-read table), so the late
+chunk aborts it, and `late` is its one record. The late flag therefore
+acts on it as on any read that ends while its chunk waits, and the read
+never gets a `timeout` record as well.
+
+```
+report overload_races check timeout reads each with one record of the right reason: ok (reasons 401/1:4 1001/1:8 1003/1:8 ...)
+report overload_races check disabled reads with a chunk beyond the limit: ok (9 of 11 had their chunk taken late, the others in time)
+report overload_races latency of every record, worst             19.476 ms     limit <= 20 ms: met
+report overload_races rows dropped (ROWS_DROPPED)                     0        limit 0: met
+```
+
+### Memory reset with the FIFO full
+
+`overload_reset` is a wave of 820 rows. Channels 0 to 1,279 start reads of
+64 or 96 events in row 10, so their first chunks end in row 330, channels
+1,280 to 1,535 start reads of 20 events in rows 340 to 440, and channels
+1,536 to 2,047 start reads of 64 events in row 470. When the ready-chunk
+FIFO held 1,024 chunks, in row 330 at 77.842 ms, the testbench wrote
+`DOMAIN_RESET` bit 2 and cleared it 25 ms later, and the memory port came
+up again in row 456, 25.103 ms after the write.
+
+| Reads | Records |
+|---|---|
+| 1,280 open or ended at the reset | 1,262 `lost`, 17 `overrun` before the reset, 1 equal to the model (its first chunk was aligned before the reset) |
+| 256 started while the memory side was down | 256 `lost` at once, count 0 |
+| 512 started after the port came up | 512 equal to the model, each with its first chunk aligned |
+
+`ROWS_DROPPED` stayed 0, but the reset's sweep held the segmenter back
+for up to 6,929 cycles (139 µs), so a row waited 233.1 µs in the link bridge
+and the least margin fell to 85.0 µs, against 153.6 µs in the plain wave.
+Leaving out the 1,518 `lost` records, which the 20 ms bound does not cover,
+the worst record latency was 3.99 ms.
+
+`OVERRUNS` was 18 against 17 overrun records. The chunk log shows 18 chunk
+overruns taken by the table, one of them with the memory side already down,
+whose read was given `lost` by the reset. The counter counts chunks that
+find the FIFO full (interface document, section Counters), so it is right,
+but it does not equal the overrun records when a reset meets an overrun.
+In the first round the check held `OVERRUNS` against the overrun records
+and failed on this, and the run script did not yet tell the check of the
+memory reset, which made it stop on "a memory reset in a run that has
+none". The check now holds `OVERRUNS` against the chunk overruns that the
+testbench logs, and the script passes `--memory-reset`.
+
+### Checks seen to fail
+
+`tests/full_load/check_analysis.sh` at c1c3502 on the three folders of
+these runs: the untouched copies pass and each of the ten broken copies
+fails on its own check (`tests/full_load/README.rst`, section Models),
+among them the worst latency and `LATE_READS`:
+
+```
+check_analysis: overload_good: passes
+check_analysis: late_datagram: fails on report overload latency of every record, worst 20.470 ms limit <= 20 ms: MISSED
+check_analysis: late_reads_count: fails on report overload late aborts (LATE_READS) 107 limit = 108 late records: MISSED
+check_analysis: second_record: fails on report second_record check no read reported twice: FAILED (1 reads with a second record, first 1000/1)
+check_analysis: overrun_unrecorded: fails on report overrun_unrecorded check chunk overruns and overrun records: FAILED (18 taken by the table, 1 without an overrun record, all with the memory side down or the read gone: not so for 1048/1)
+check_analysis: 13 passed, 0 failed
+```
+
+### Not checked
+
+- Seed 1 and `DISPATCH_LIMIT` at its reset value only, and no run at
+  W = 64.
+- A late chunk racing a link loss or a core reset is not run at full load
+  (the Murphi table model covers the link loss). The read end is raced in
+  every run, since the wave's reads end in the row of their second chunk.
+- A disable of a read that has ended while its late chunk waits, and a
+  memory reset while late chunks wait, are not run.
+- The overrun counted without an overrun record at the memory reset was
+  seen once. No run tells how often it happens.
+
 ## Band width
 
 `BAND_WIDTH` (64 or 70, 70 by default from 902d361) sets the testbench
