@@ -54,6 +54,7 @@ ACTIONS = {
     'memory_reset_burst': 'memory_reset_burst',
     'trace_ready': 'trace_ready',
     'trace_rearm': 'trace_rearm',
+    'memory_reset_full': 'memory_reset_full',
 }
 
 # actions that go ahead of the directives placed before their row
