@@ -505,10 +505,20 @@ at W = 64). By block at W = 70, the registered reads add 189 flip-flops
 and save 96 cells in the band minimum, where one compare of the minimum
 replaces the compares of the four partial minima. The load copies cost
 about 330 LUT4 in the positions (6,434 against 6,106 at a8fdb54), because
-abc9 then merges fewer load and move selects into one LUT. A build with
-the enables for every four positions and the loads for every eight has
-6,119 LUT4 there and 16,927 logic cells, and its seed 1 routes at
-84.38 MHz.
+abc9 then merges fewer load and move selects into one LUT. A variant of
+86176cd whose cells take the load of the first four positions of their
+group of eight, so that the loads act for every eight positions and the
+enables for every four, was synthesized with `make -C syn/lane synth
+WIDTH=70` and routed with the Makefile's nextpnr options on seeds 1 to 4,
+seed 1 with `--write`. Its nine unused load copies stay in the netlist.
+
+| Width | Run | LUT4 | FF | Logic cells | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Mean |
+|---|---|---|---|---|---|---|---|---|---|
+| 70 | 86176cd | 12,658 | 9,457 | 17,248 | 81.33 MHz | 83.34 MHz | 81.08 MHz | 78.46 MHz | 81.05 MHz |
+| 70 | loads for every eight positions | 12,337 | 9,457 | 16,927 | 84.38 MHz | 84.22 MHz | 78.47 MHz | 80.72 MHz | 81.95 MHz |
+
+Out of context the variant is 321 cells smaller and as fast. Which of the
+two routes better at full size is not known.
 
 ### Spans of the control nets
 
