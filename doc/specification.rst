@@ -495,10 +495,10 @@ lane reads it through registers at both ends of each read port. A step's
 pass or stop is therefore known five cycles after the step, and a job that
 passes or stops makes up to five more steps before its lane stops it.
 Those steps are neither traced nor reported, and they cost each such job
-one cycle more than a lane with unregistered reads. The lane asks for the first level row
-of a preloaded job in the cycle after its header is in, one cycle ahead of
-the other rows, so the registers lengthen the preload by one cycle and a
-preloaded job still switches within 10 cycles.
+one cycle more than a lane with unregistered reads. The lane asks for the
+first level row of a preloaded job in the cycle after its header is in, one
+cycle ahead of the other rows, so the registers lengthen the preload by one
+cycle and a preloaded job still switches within 10 cycles.
 
 The memory port serves its four sources in two classes. Event writes and
 chunk reads come first, because the sensor link cannot be held back, and

@@ -126,8 +126,12 @@ void check_state_format(int width) {
       throw lv::ModelError(where + "position " + std::to_string(k) + " misplaced");
   if (field(24 * width, 10) != 300 || field(24 * width + 10, 10) != 0x3fb)
     throw lv::ModelError(where + "header misplaced");
-  if (width == 70 && ((beats[12][1] >> 56) != ((0x100 + 69) & 0xff) || (beats[13][0] & 0xf) != (0x100 + 69) >> 8))
-    throw lv::ModelError(where + "cell 69 not split across beats 12 and 13");
+  if (width == 70) {
+    int cell = 0x100 + 69;
+    bool split = (beats[12][1] >> 56) == static_cast<uint64_t>(cell & 0xff) &&
+                 (beats[13][0] & 0xf) == static_cast<uint64_t>(cell >> 8);
+    if (!split) throw lv::ModelError(where + "cell 69 not split across beats 12 and 13");
+  }
 }
 
 int selfcheck(const Arguments& arguments) {
