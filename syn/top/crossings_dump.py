@@ -141,6 +141,8 @@ def source_of(cell, port):
         return ("async", None)
     if kind == "EHXPLLL":
         return ("async", None) if port == "LOCK" else None
+    if kind == "OSCG":
+        return None
     if kind in ("TRELLIS_RAMW", "DCCA"):
         return None
     return ("unknown", None)

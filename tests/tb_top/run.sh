@@ -412,8 +412,9 @@ run_one() {
         "case:--insert=398:hold 0" "case:--insert=400:expect_status 0" "case:--insert=400:mask 1 0x0003" \
         "case:--insert=400:commit 1" "case:--condition=timeout_boundary 5 1" $(counted bank_timeout) tb:+max_ms=70 ;;
     bank_held)
-      # Only read 1 of channel 2047 binds bank 1, and its chunk waits behind three others.
-      run_scenario bank_held tests/cases/ci.lvc 955 case:--mirror "case:--insert=0:commit 0" \
+      # Only read 1 of channel 2047 binds bank 1, and its chunk waits behind three others. The hold of 85 ms
+      # is beyond the reset DISPATCH_LIMIT, which is raised so that the held chunks are served.
+      run_scenario bank_held tests/cases/ci.lvc 955 case:--mirror "case:--insert=0:limit 200000" "case:--insert=0:commit 0" \
         "case:--insert=35:commit 1" "case:--insert=38:commit 0" "case:--insert=520:hold 1" \
         "case:--insert=945:expect_status 1" "case:--insert=945:mask 1 0xffff" "case:--insert=947:hold 0" \
         "case:--insert=950:expect_status 0" "case:--insert=950:mask 1 0xffff" \
@@ -442,8 +443,9 @@ run_one() {
         compare:--expect-lost=1335:1 compare:--expect-lost=1426:1 compare:--expect-lost=1478:1 \
         compare:--expect-lost=1559:1 compare:--expect-lost=1562:1 tb:+expect_refused tb:+max_ms=150 ;;
     trace_ready)
-      # 1900/1 and 1900/2 hold both entries with their chunks held, so 1900/3 finds none as it starts in row 704
-      run_scenario trace_ready tests/cases/trace_ready.lvc 730 "case:--insert=330:hold 1" \
+      # 1900/1 and 1900/2 hold both entries with their chunks held, so 1900/3 finds none as it starts in row 704.
+      # The hold of 76 ms is beyond the reset DISPATCH_LIMIT, which is raised so that the held chunks are served.
+      run_scenario trace_ready tests/cases/trace_ready.lvc 730 "case:--insert=0:limit 200000" "case:--insert=330:hold 1" \
         "case:--insert=704:trace 1900" "case:--insert=708:hold 0" stim:--at=704:trace_ready:1900 compare:--no-trace \
         tb:+max_ms=170 ;;
     late)
