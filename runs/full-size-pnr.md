@@ -804,3 +804,55 @@ The congestion map of seed 1 at iteration 10 gives lane 1 1,748 and lane 0
 `mixed`, which resumes paused bands from the SDRAM through the buffer,
 and the lane testbench (67 of 67, worst preloaded switch 7 cycles) pass on
 this commit.
+
+## Eighteenth run, the integrated release 2.1 RTL
+
+Commit dbd5237 adds to the seventeenth run's RTL the trace arm generation
+(carried from the per-read table through the scheduler and the lanes to
+the capture), the debounced reset button on the internal oscillator
+(`clk_button`), 18 DELAYG taps on the RGMII receive pins and the flow's
+receive window check. Seeds 1 to 4, one core each, at a machine load of
+8 to 25:
+
+```sh
+make pnr-seeds BUILD_DIR=/var/cache/levanter-build/s16/r18
+```
+
+Synthesis gives 35,661 LUT4, 5,466 CCU2C, 29,501 FF and 139 DP16KD, and
+the design packs into 51,384 of 83,640 logic cells (61%).
+
+| Seed | Iterations 10, 20, 30 | Router iterations | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | `clk_button` 2.42 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 1,283, 84, 24 | 52 | 62.09 | 148.57 | 146.48 | 152.93 | 180.05 | 259.74 |
+| 2 | 1,356, 111, 39 | 67 | 59.55 | 166.03 | 141.14 | 139.86 | 129.33 | 264.27 |
+| 3 | 1,340, 150, 50 | 71 | 63.10 | 151.13 | 140.59 | 159.57 | 174.46 | 261.78 |
+| 4 | 1,300, 104, 24 | 54 | 58.32 | 155.76 | 155.40 | 150.76 | 158.35 | 282.97 |
+
+Every seed routes and meets every clock with no hold violation, 71 of 71
+budgeted I/O registers in their I/O cells and the receive window check
+(18 taps, 0.795 ns setup and 0.903 ns hold margin on nextpnr's figures).
+`clk_core` has 17% to 26% in hand. The worst `clk_core` paths lie in the
+chunk scheduler (seed 1), the steering loop of lane 0 (seed 2), the
+per-read table's stage E (seed 3) and the core reset into the scheduler
+(seed 4).
+
+Every seed failed the flow's crossing check on one arc:
+
+```
+crossings: FAIL cannot classify resets.clk_button into $gbuf$resets.clk_button.CLKI (data reaches a clock pin)
+crossings: 66 passed, 1 failed
+```
+
+The crossing dump took the oscillator (`OSCG`) for an unknown cell, so its
+output started a data path that reached the global buffer of `clk_button`.
+dc25b10 takes the oscillator's output as a clock source, like a PLL
+output. The dump was then run again on each routed netlist of this run
+(`nextpnr-ecp5 ... --json levanter_top_routed.json --run
+syn/top/crossings_dump.py`), and `check_crossings.py` passes 66 of 66 on
+every seed, among them the button's path into the five reset
+synchronizers. The flow itself has not yet run with the fix, because a
+change of the dump script routes every seed again.
+
+The congestion map of seed 1 at iteration 10 gives lane 0 1,147 and lane 1
+603 overused wires (`full-size-pnr-dbd5237-seed1.png`,
+`full-size-pnr-dbd5237-seed1-congestion.png`).
