@@ -33,6 +33,7 @@ shell `levanter_top` on an LFE5U-85F-8 in the CABGA381 package.
 | `murphi/` | protocol models of the state swap and the per-read table |
 | `tests/` | testbenches, simulation models, generated cases (`cases/`), the full-load run (`full_load/`) and the release verification runs (`signoff/`) |
 | `syn/` | synthesis and place-and-route flows of the lane, the units and the whole design |
+| `host/` | the bench host program `host/levanter` and its library `levanter_host` (Python 3, standard library only), with its tests |
 
 ## Running
 
@@ -43,7 +44,8 @@ and Python 3.
 | Command | What it does |
 |---|---|
 | `make test` | the CI set: lint, the host program's encoding tests with planted faults, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, the reset button testbench, record checks with planted faults, nine top-level scenarios at W = 70 (among them the host program on the simulated pins and the late rule), synthesis and packing, and three planted faults in copies of the design |
-| `make host-program-test` | the host program's unit tests, then 50 one-line faults planted in copies of its encoding and register map, each of which a test must catch |
+| `host/levanter --help` | the bench host program: set the port's addresses, read and write registers, load and commit a bank, enable channels, subscribe to decisions, read counters, arm and read the trace (`host/README.rst`, `doc/bench.rst`) |
+| `make host-program-test` | the host program's unit tests, then 52 one-line faults planted in copies of its encoding and register map, each of which a test must catch |
 | `make model` | both Murphi models (needs Debian's `rumur`), outside CI |
 | `make full-load` | full-load, overload, flood and relock runs of the whole design in Verilator, outside CI (`BAND_WIDTH=64` for the 64-cell band) |
 | `make asic-build`, `make four-state`, `make netlist-smoke`, `make coverage`, `make block-ram` | the release verification runs, outside CI |
@@ -75,57 +77,59 @@ scenarios at a time and a build for each set, CI took 36 minutes.
 
 Release 2.0 is commit e3e3a92, the 70-cell band, made with `make release`
 from a clean checkout (`runs/release.md`, beside release 1.0, 29df4c5, at
-W = 64). At
-full size the committed seed (1) and seed 2 meet every clock with no hold
-violation, and seeds 3 and 4 do not route within the flow's 80 minutes.
-Every top-level scenario passes at W = 70, and the full-load runs meet
-every limit except two known misses: the relock's first chunk and the
-20 ms bound in a synchronized wave of read starts. Line coverage over the
-30 scenarios, all passing, is 96.7% of RTL lines, taken in a coverage run
-of its own from a clean clone of e3e3a92. Known issues lists everything
-that is open.
+W = 64). Release 2.1 is not made yet. Its design work has landed: the
+band state in position order, registered target store reads, a buffer at
+each lane's store port, the late rule that bounds every record's latency,
+the trace arm generation, the debounced reset button, the receive window
+from routed figures and the bench host program with its scenario on the
+simulated pins. At full size the integrated RTL (dbd5237) routes all four
+seeds and meets every clock with `clk_core` at 58.32 to 63.10 MHz, where
+release 2.0 routed two seeds with 2% in hand. The release run itself
+(`make release` from a clean checkout, with the full-load, flood and relock
+runs, coverage and the netlist and four-state runs on the release commit)
+has not been made. Known issues lists everything that is open.
 
 Each figure names the commit and command of the run that made it.
 
 | Item | State | Run |
 |---|---|---|
-| Specification, interface, review table | written at W = 70, with the 64-cell figures where a user of the parameter needs them; the review table names R1 to R22 and the test or run of each | `doc/` |
-| Bit-exact model and self-check | 13 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70; the broken-tie build fails as it must | `make -C model check`, in the CI run of e3e3a92 |
-| Host program encoding | 57 tests of the command, reply, record, decision datagram and trace entry encoding and of the register addresses pass against the program of f515482; 50 of 50 one-line faults planted in copies of `protocol.py` and `registers.py` are caught (on the first run a 9-bit trace field `a` went uncaught, and the test now takes `a` at all 10 bits) | `make host-program-test` at b926948 |
+| Specification, interface, review table | written at W = 70, with the 64-cell figures where a user of the parameter needs them; the review table names R1 to R26 and the test or run of each | `doc/` |
+| Bit-exact model and self-check | 17 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70, with the band state packed in position order and its layout pinned by the self-check; the broken-tie build fails as it must | `make -C model check`, in the CI run of dbd5237 |
+| Host program encoding | 59 tests of the command, reply, record, decision datagram and trace entry encoding and of the register addresses pass; 52 of 52 one-line faults planted in copies of `protocol.py` and `registers.py` are caught (on the first run a 9-bit trace field `a` went uncaught, and the test now takes `a` at all 10 bits) | `make host-program-test` at 1a98b3c, and in the CI run of dbd5237 |
+| Host program | `host/levanter`: addresses, registers by name, bank load and commit, enable and disable, decision records with gap and epoch markers, counters, trace arm and read, refused words retried within a bounded time, lost replies resent with their sequence number, an arm or enable read back before any resend; self-test of 23 cases against a fake board in a UDP server thread, each of 17 faults planted by hand in copies of the client caught by it (the planting script was not committed) | `python3 -m unittest discover -s host/tests` in `make host-program-test`, in the CI run of dbd5237; the planted client faults at f515482 |
 | Murphi models | state swap on the two-class port 6,489,298 states, two channels 3,894,649, idle lane 1,534; per-read table with a late chunk request 10,394,250 (commit), 9,215,416 (disable), 5,499,110 (memory reset) and 9,215,416 (link loss) states, and 11,741,258 with a disable and a memory reset and no late request, no error, every run within 130 s on 3 threads; every broken variant caught, among them the late abort tested before the read lookup | `make model THREADS=3` at 32e8d86, `runs/murphi.md` |
-| Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls; worst job switch 6 cycles, limit 10 | `tests/tb_lane/run.sh`, in the CI run of e3e3a92 |
-| Lane out of context, 67 MHz target | W = 70: 16,960 logic cells, 81.66, 78.76, 81.94, 80.09 MHz on seeds 1 to 4; W = 64: 15,682 logic cells, 77.30, 81.67, 81.12, 76.02 MHz | `make -C syn/lane WIDTH=70` at e3e3a92, `make -C syn/lane WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/lane-ooc.md` |
+| Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls, and returns every trace entry with its job's arm generation; worst preloaded job switch 7 cycles, limit 10 | `tests/tb_lane/run.sh`, 71 passed in the CI run of dbd5237 |
+| Lane out of context, 67 MHz target | W = 70: 17,248 logic cells, 81.33, 83.34, 81.08, 78.46 MHz on seeds 1 to 4; W = 64: 15,887 logic cells, 84.51, 79.93, 79.90, 79.40 MHz (release 2.0: 80.61 and 79.03 MHz mean) | `make -C syn/lane WIDTH=70` and `WIDTH=64` on the lane of 86176cd, `runs/lane-ooc.md` |
 | Other units out of context | every read_filter unit meets 67 MHz on seeds 1 and 2 (slowest the event segmenter, 75.0 MHz, and the per-read table, 79.7 MHz); the memory clock 201.78 to 205.80 MHz against 178; the host port `clk_eth_tx` 188.96 to 202.27 MHz and `rgmii_rxc` 179.34 to 188.64 MHz against 167 | `make -C syn/units`, `memory.mk` and `eth.mk` at 39a0b14, `runs/unit-timing.md`, `runs/memory-ooc.md`, `runs/host-port-ooc.md` |
-| Top-level testbench in CI | seven scenarios at W = 70 on 40 channels pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM: reads decided on both lanes with all three outcomes, memory stalls, drifting link clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `tests/tb_top/run.sh ci_set`, in the CI run of 1425206 (link clocks at +80, −60 and +40 ppm, host clock at −30 ppm) |
-| All top-level scenarios | all 30 pass at W = 70 in one coverage run, and in the release's runs, among them `disable_burst` (79 checks, every refused disable refused and every disabled read reported once), `trace_ready` (28), `single_target` (28), `start_in_flight` (67), `start_in_flight_disable` (48) and `flood` (170) | `PARALLEL=12 make coverage` from a clean clone of e3e3a92; the coverage run of `make release` and `PARALLEL=6 tests/tb_top/run.sh <18 scenarios>` at e3e3a92 |
+| Top-level testbench in CI | nine scenarios at W = 70 pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM, `late`, in which chunks held beyond a lowered `DISPATCH_LIMIT` give `late` records checked against the rule, and `host_program`, in which the host program drives the design through its RGMII pins with the replies to one arm and one enable dropped; with memory stalls, drifting link and host clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `PARALLEL=9 tests/tb_top/run.sh ci_set`, 10 passed in the CI run of dbd5237 |
+| All top-level scenarios | all 30 scenarios of release 2.0 passed at W = 70 on its RTL; on the release 2.1 RTL, the nine of the CI set, `trace_rearm` (no entry of the earlier traced read after an arm, which failed with 432 stale entries on e3e3a92), `trace_ready`, `host_program_plain`, `memory_reset_store`, `memory_reset_load`, `core_reset_load`, `start_in_flight`, `requeue` and `single_target` were run and pass; the whole set has not been run on one commit of release 2.1 | `PARALLEL=12 make coverage` from a clean clone of e3e3a92; the runs named in `tests/tb_top/README.rst`, `runs/trace-rearm.md` and the CI run of dbd5237 |
 | Full load at W = 70 | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,095 checks, 13,216 of 13,216 trace entries); 10.24 M samples/s, 2.046 M events/s, 498,253 jobs/s, 49.73 M band steps/s served and 90.49 M with both lanes busy (at least 57.3 M), lanes 55.0% busy, 99.8 steps and 110.3 cycles per job, 213.2 MB/s of memory traffic (242 budgeted, 373 usable), SDRAM 45.1% busy (56% budgeted), worst decision latency 0.321 ms and 99.9th percentile 0.307 ms, no overrun, no row dropped; preloaded job switches after other jobs all 2 cycles (limit 10), after a first chunk up to 62 cycles (memory-bound, R21) | `make full-load` in `make release` at e3e3a92, `runs/full-load.md` |
-| Overload wave, flood and relock at W = 70 | overload: `ROWS_DROPPED` 0, least bridge margin 153.6 µs, 1,018 overruns by the rules, the other 1,030 records equal to the model, record latency worst 21.78 ms (20 ms bound, known miss R22), the second burst cleared in 21.57 ms; flood of 10-event reads on 2,048 channels: 35,330 records and 95,104 job loads equal to the model, 255,572 jobs/s, 113.2 MB/s, SDRAM 25.0% busy, worst latency 0.305 ms, no row dropped; relock: record check passed, first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss) | the same run |
+| Overload wave, flood and relock at W = 70 | release 2.0: overload `ROWS_DROPPED` 0, 1,018 overruns, worst record latency 21.78 ms (known miss R22); flood of 10-event reads on 2,048 channels: 35,330 records and 95,104 job loads equal to the model, 255,572 jobs/s, SDRAM 25.0% busy, worst latency 0.305 ms; relock: first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss). With the late rule: overload 1,018 overruns at chunk 0, 108 late aborts at chunk 1, the other 922 records equal to the model, worst record latency 19.47 ms, `ROWS_DROPPED` 0; `overload_races`: every read one record, 11 disabled reads keep `disabled`, 10 timed-out reads with late chunks get `late`, worst 19.48 ms; `overload_reset`: a 25 ms memory reset with the FIFO full, every one of 2,048 reads one record, `ROWS_DROPPED` 0 with 85.0 µs of the bridge in hand; full load, flood and relock not repeated on the release 2.1 RTL | `make full-load` in `make release` at e3e3a92; `tests/full_load/run.sh overload overload_races overload_reset` at c1c3502 (RTL of c642545: the late rule and the band state in position order, without the registered target store reads, the trace generation and the reset debounce), `runs/full-load.md` |
 | ASIC wrappers, four states, netlist, block RAM model, coverage | ASIC-wrapper build: `ci` at W = 70 with 37 records and 8 ejects on the divided clock, 101 checks passed; no unknown control output in 334,734 samples after reset, planted unknown caught; synthesized netlist: 13 of 13 model records and 2 ejects, 35 comparisons and 7 testbench checks passed; block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; line coverage 96.7% (3,110 of 3,215 RTL lines, target 90%) with all 30 scenarios passing | `make release` at e3e3a92 and `make coverage` from a clean clone of e3e3a92, `runs/release.md`, `runs/verification.md` |
-| Synthesis of the whole design | 35,143 LUT4, 5,480 CCU2C, 28,251 FF, 137 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 50,902 of 83,640 logic cells (60%) after packing | `make release` at e3e3a92 |
-| Full-size place and route, W = 70 | committed seed 1: `clk_core` 51.06, `clk_mem` 181.52, `clk_eth_tx` 132.08, `rgmii_rxc` 171.09, `clk_link` 165.48 MHz, all met; seed 2: 56.41, 160.33, 135.01, 162.89, 144.51 MHz, all met; both with no hold violation, 71 of 71 budgeted I/O registers in I/O cells and 62 of 62 crossings within bound; seeds 3 and 4 not routed in 80 minutes; bitstream of seed 1, 2,245,291 bytes | `make release` at e3e3a92, `runs/release.md`, `runs/full-size-pnr.md` |
-| Full-size place and route, W = 64 | release RTL: seed 1 (`clk_core` 57.51, `clk_mem` 169.32, `clk_eth_tx` 153.75, `rgmii_rxc` 172.98, `clk_link` 151.65 MHz) and seed 4 (56.53, 172.89, 141.80, 161.24, 165.81 MHz) meet every clock with no hold violation, 71 of 71 I/O registers and 61 of 61 crossings; seeds 2 and 3 not routed in 80 minutes | `make -C syn/top pnr SEED=N THREADS=1 BAND_WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/full-size-pnr.md` |
+| Synthesis of the whole design | 35,661 LUT4, 5,466 CCU2C, 29,501 FF, 139 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 51,384 of 83,640 logic cells (61%) after packing | `make pnr-seeds` at dbd5237, `runs/full-size-pnr.md` |
+| Full-size place and route, W = 70 | integrated release 2.1 RTL: all four seeds route in about 25 minutes of router time and meet every clock with no hold violation, 71 of 71 I/O registers and the receive window check; `clk_core` 62.09, 59.55, 63.10, 58.32 MHz on seeds 1 to 4 (committed seed 24% in hand), `clk_eth_tx` at least 140.59 MHz; the crossing check failed on the oscillator's clock net, a fault of the dump fixed in dc25b10, and passes 66 of 66 on every seed with the fixed dump; release 2.0 (e3e3a92) routed two seeds, committed seed `clk_core` 51.06 MHz | `make pnr-seeds` at dbd5237, `runs/full-size-pnr.md`, sixteenth to eighteenth runs |
+| Full-size place and route, W = 64 | release 2.0 RTL: seeds 1 and 4 meet every clock, seeds 2 and 3 not routed in 80 minutes; the release 2.1 RTL has not been placed at W = 64 | `make -C syn/top pnr SEED=N THREADS=1 BAND_WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/full-size-pnr.md` |
 
 ## Known issues
 
 Targets that are not met, tests that fail or were not run, and weaknesses
 found by probes or by reading the design:
 
-1. **Closure at full size holds on two seeds of four, one with little
-   margin.** In the release run (e3e3a92, `runs/release.md`) the committed
-   seed 1 and seed 2 meet every clock with no hold violation, but seed 1's
-   `clk_core` is 51.06 MHz, 2% above 50 MHz, on the path from lane 1's
-   `level_head_index` to a target store block RAM address. Seeds 3 and 4
-   are stopped by the flow's 80-minute limit while router2 diverges
-   (fewest overused wires 2,835 and 1,242). The overuse sits in the middle
-   of each lane. Four attempts led here (`runs/full-size-pnr.md`, twelfth
-   to fourteenth runs): the shift chains alone routed one W = 70 seed of
-   four (902d361), flag copies per beat of the chains routed none
-   (92c7446) and also fewer seeds at W = 64, a heap placement at 70%
-   density did not finish placing, and splitting each group's enable by
-   register class, with the copies out, cut the overuse at iteration 10 to
-   a third and routed two seeds (e3e3a92). At W = 64 the release RTL
-   routes seeds 1 and 4, both meeting every clock, and seeds 2 and 3
-   diverge (fifteenth run).
+1. **Release 2.1 is not made, and its closure rests on runs outside a
+   release.** The integrated RTL (dbd5237) routes all four seeds and meets
+   every clock (eighteenth run of `runs/full-size-pnr.md`), but that run
+   was made with `make pnr-seeds`, not `make release` from a clean
+   checkout, and its crossing check failed on every seed on the
+   oscillator's clock net. The dump script was fixed in dc25b10 and the
+   check passes 66 of 66 on every seed when the fixed dump is run on the
+   routed netlists, but the flow has not run with the fix. The trace
+   capture's bank register and select copies (branch commit 9ff7a0f,
+   `runs/unit-timing.md`) are not merged, because no full-size run of them
+   had finished when this was written. At W = 64 the release 2.1 RTL has
+   not been placed. The lane was cut into position order on the first of
+   three attempts that this release made (sixteenth to eighteenth runs):
+   position order alone routed four seeds and missed `clk_core` on one by
+   0.12 MHz on the store ready path, which the store buffer then removed.
 2. **The relock limit cannot be met as the first chunk aligned.** After
    the forwarded clock stops and restarts at full load, the first sample
    reaches the segmenter 0.206 ms after PLL_LL locks, within 10 ms, but the
@@ -149,13 +153,17 @@ found by probes or by reading the design:
    of the bridge's 318.1 µs in hand, and 85.0 µs when a 25 ms memory
    reset meets the wave's first chunks (`overload_reset`,
    `runs/full-load.md`).
-4. **The lanes are above the estimate.** One lane is 16,960 logic cells at
-   W = 70 against 11,500 LUTs estimated at 64 cells (12,578 scaled to 70):
-   mostly the 71 positions, and the store chain's select per bit between
-   the parallel load and the shift (about 1,680 cells). The window rings
-   are register files in the RTL that Yosys maps to distributed RAM in the
-   prototype; the ASIC build keeps them as flops.
-5. **Block RAM above the estimate.** 137 DP16KD against 122: the per-read
+4. **The lanes are above the estimate.** One lane is 17,248 logic cells at
+   W = 70 (86176cd, `runs/lane-ooc.md`) against 11,500 LUTs estimated at 64
+   cells (12,578 scaled to 70): mostly the 71 positions, and the store
+   chain's select per bit between the parallel load and the shift (about
+   1,680 cells). The enable and load copies per four positions cost about
+   330 LUT4 per lane; loads per eight positions were as fast out of
+   context and 321 cells smaller, and were not tried at full size. The
+   window rings are register files in the RTL that Yosys maps to
+   distributed RAM in the prototype; the ASIC build keeps them as flops.
+5. **Block RAM above the estimate.** 139 DP16KD against 122 (two for the
+   time stamps of the ready-chunk FIFO, now 55 bits wide): the per-read
    table takes 27 against 12 estimated for the whole scheduler row, the
    memory request FIFO uses 18-bit blocks read through their output
    registers, and the host port reads its reply, stamp, frame and record
@@ -179,12 +187,16 @@ found by probes or by reading the design:
    While the host port holds the records back, a disable can be refused
    for as long as the hold lasts, with no fixed bound. A trace entry read
    is refused while the trace memory is cleared after an arm (bit 18 of
-   `TRACE_CONTROL`); entries of an earlier traced read whose jobs are
-   still in a lane can land in the memory after the clear (found by
-   reading the RTL, not provoked by a test). The scenario
-   `disable_burst` forces the host port's record input low to fill the
-   queues, and `trace_ready` reads an internal valid of the capture, so
-   both depend on internal names.
+   `TRACE_CONTROL`). Entries of an earlier traced read can no longer land
+   after an arm: the per-read table stamps each traced chunk with the arm
+   generation of its capture, the scheduler issues a job as traced only
+   while that stamp is current, and the capture drops every write of
+   another generation (`trace_rearm`, which failed on e3e3a92 with 432
+   stale entries, `runs/trace-rearm.md`). The capture's own equality test
+   is reached only in the host testbench, because at top level no traced
+   job is in a lane when a capture ends, and it fails if 256 arms happen
+   within one job's life. The scenarios `disable_burst`, `trace_ready` and
+   `trace_rearm` read internal names of the design.
 9. Line coverage (96.7% at release 2.0) finds no MDIO access, no overrun
    and several host-port error replies in the scenario set
    (`runs/verification.md`). The release run's own coverage build had not
@@ -206,8 +218,9 @@ found by probes or by reading the design:
     network, and leaves out the DCCA and the spine and branch lines. A real
     insertion more than 0.90 ns longer breaks the window. The tap size
     (25 ps) and the PHY's figures are assumed, and the simulation model of
-    DELAYG passes the data through undelayed. No design with 18 taps has
-    been routed yet. With
+    DELAYG passes the data through undelayed. The eighteenth full-size run
+    (dbd5237) routed the 18 taps, and its window check passed on every seed
+    with the same figures. With
     the assumed SDRAM figures the read setup margin at the input register
     is 0.36 ns, and the SDRAM model skews only the read data.
 12. The block RAM models differ on a read and write of one word in one
@@ -254,3 +267,36 @@ found by probes or by reading the design:
     coverage figure was not taken again. The `models` scenario checks the
     mean period of the sensor clock at 150 ppm and of the host clock at
     −30 ppm.
+20. **The host program has been run against the simulated pins only.**
+    No board was available, and `doc/bench.rst` says so. In simulation the
+    decision datagrams reach the program from the UDP bridge's data port,
+    not from port 5001. The check of the dropped arm reply depends on
+    wall-clock pacing (3 s before the rows resume, a 10 s reply timeout),
+    and in `host_program` the arm moves the trace to another channel, so
+    the program's channel test decides and the generation test is never
+    the deciding one. The refusal time counts per word, so a long write to
+    a bound bank can take it for every word, and words refused in one
+    command are resent behind commands already in flight, which can
+    reorder the words of a long block. A resent `DOMAIN_RESET` pulse write
+    is not guarded. `host_program_plain` and the two host program faults
+    run outside CI.
+21. **The late rule's limits.** `DISPATCH_LIMIT` resets to 19,275 µs,
+    derived in the specification (section Full load, Dispatch limit); its
+    job bound uses the 128-cycle switch measured in an overload run, not a
+    proof, and each passed or stopped job now makes up to five steps after
+    its end where release 2.0 made four. The 24-bit age wraps after 16.8 s,
+    so a chunk held that long by `TEST_CONTROL` looks young. The 20 ms
+    bound does not cover records queued behind more records than a
+    datagram holds, such as the `lost` records of a reset sweep. A
+    timed-out read whose chunk is late is reported `late`, not `timeout`,
+    because it is still ended when the chunk is taken. `OVERRUNS` counts a
+    chunk overrun that meets a memory reset although its read is reported
+    `lost`. The `late` scenario reads internal signals. The Murphi table
+    model allows one late request a run, and its run with a late request,
+    a disable and a memory reset (237.7 s) is kept out of `make model`.
+    `bank_held` and `trace_ready` raise `DISPATCH_LIMIT`, because their
+    chunk holds of 85 and 76 ms are beyond it.
+22. CI now takes about 35 minutes on a machine loaded by place and route
+    (10 passed at dbd5237), against 22.2 minutes alone at 1425206, because
+    the CI set grew from seven top-level scenarios to nine. It was not
+    timed alone on the machine.
