@@ -62,16 +62,16 @@ their planted faults on the same testbench build. The planted faults in
 copies of the design are listed in `tests/mutants/mutants.tsv` by file and
 line text, and `tests/mutants/plant.py check` finds each line, so the table
 need not follow edits. A text found nowhere or on more than one line fails
-the run before any fault is planted. A run from a clean clone
-of 1425206 with an empty HOME, alone on the machine, passed: `8 passed,
-0 failed` (lint, model check, lane testbench, host testbench, record
-checks with planted faults, the seven top-level scenarios, synthesis and
-packing, and three planted faults, each caught). It took 22.2 minutes
-wall (1,329 s): the record checks 11.1 minutes, the top-level scenarios
-21.4 minutes, of which `mixed` simulated 106 ms in 1,127 s, and the three
-planted faults in copies of the design 22.2 minutes, most of it the `ci`
-scenario that catches the memory bridge fault. At 35d00ae, with three
-scenarios at a time and a build for each set, CI took 36 minutes.
+the run before any fault is planted. A run from a clean clone of ebfe192
+with an empty HOME passed: `10 passed, 0 failed` (lint, the host program's
+tests and planted faults, model check, lane testbench, host testbench,
+reset button testbench, record checks with planted faults, the nine
+top-level scenarios, synthesis and packing, and three planted faults, each
+caught). It took 21.2 minutes wall (1,274 s) on a machine that was
+running four place-and-route seeds and six other simulations beside it
+(load 9 to 26): the top-level scenarios 21.2 minutes, the record checks
+10.7 minutes and the planted faults in copies of the design 21.2 minutes.
+It was not timed alone on the machine.
 
 ## Status
 
@@ -296,7 +296,7 @@ found by probes or by reading the design:
     a disable and a memory reset (237.7 s) is kept out of `make model`.
     `bank_held` and `trace_ready` raise `DISPATCH_LIMIT`, because their
     chunk holds of 85 and 76 ms are beyond it.
-22. CI now takes about 35 minutes on a machine loaded by place and route
-    (10 passed at dbd5237), against 22.2 minutes alone at 1425206, because
-    the CI set grew from seven top-level scenarios to nine. It was not
-    timed alone on the machine.
+22. CI was last timed at 21.2 minutes from a clean clone of ebfe192 on a
+    loaded machine, with the CI set grown from seven top-level scenarios
+    to nine; it was not timed alone, and an earlier run on a busier machine
+    (dbd5237) took 35 minutes.
