@@ -49,6 +49,7 @@ and Python 3.
 | `make release` | every release result from committed files: synthesis, pins, the hold canary, seeds 1 to 4 with their checks, the bitstream of the committed seed (1), and the verification runs beside the seeds; summary in `build/release/summary.md` (about two hours on 15 cores) |
 | `make -C syn/lane WIDTH=70` | out-of-context timing of one lane on four seeds |
 | `make -C syn/units` | out-of-context timing of every read_filter unit, and the utilization table against the estimates |
+| `make -C syn/units trace-copies` | counts the trace capture's per-bank and per-group register copies in its netlist |
 
 `.ci/run` installs what is missing and calls `make test`, which runs the
 simulation checks, the top-level scenarios, the synthesis with packing and
@@ -168,12 +169,14 @@ found by probes or by reading the design:
    While the host port holds the records back, a disable can be refused
    for as long as the hold lasts, with no fixed bound. A trace entry read
    is refused while the trace memory is cleared after an arm (bit 18 of
-   `TRACE_CONTROL`); entries of an earlier traced read whose jobs are
-   still in a lane can land in the memory after the clear (found by
-   reading the RTL, not provoked by a test). The scenario
+   `TRACE_CONTROL`). Entries of a traced read whose capture ended just
+   before an arm are dropped by the arm generation from cf7157d
+   (`runs/trace-rearm.md`), a test that holds while fewer than 256 arms
+   are answered between a job's issue and its last entry. The scenario
    `disable_burst` forces the host port's record input low to fill the
-   queues, and `trace_ready` reads an internal valid of the capture, so
-   both depend on internal names.
+   queues, `trace_ready` reads an internal valid of the capture, and
+   `trace_rearm` reads the table's chunk answers and the lanes' jobs, so
+   all three depend on internal names.
 9. Line coverage (96.7% at release 2.0) finds no MDIO access, no overrun
    and several host-port error replies in the scenario set
    (`runs/verification.md`). The release run's own coverage build had not

@@ -68,7 +68,15 @@ A job can be issued after an arm from a chunk that the table answered before
 it, as the jobs of 100/1 are in `trace_rearm`. Such a job carries the
 current generation, so the scheduler's test of the slot's generation is what
 keeps its entries out. The capture's test drops the entries of jobs that
-were already in a lane at the arm.
+were already in a lane at the arm. A copy of cf7157d with the slot's test
+taken out (`issue_trace = slot_trace[head]`), run with
+`BUILD_DIR=/var/cache/levanter-build/s16/trace/literal JOBS=3
+tests/tb_top/run.sh trace_rearm`, fails as the release RTL does:
+
+```
+tb_top: check trace_rearm_jobs_after_record passed record of channel 100 seen, 2 lanes busy at it, 26 jobs taken and 448 trace entries written after it
+compare: FAILED trace outside the traced read 16384 entries read back, 432 of them non-zero outside the model's 16, first 16 (0558f7034), 17 (05a4f7035), 18 (05d0f7036), 19 (0634f7037)
+```
 
 ## Runs of the fix
 

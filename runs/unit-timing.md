@@ -388,3 +388,70 @@ the gap of 813699f in that unit is gone.
   in this run.
 - The causes given for the changes in size follow the commits between
   813699f and 39a0b14 and were not isolated one by one.
+
+## Trace capture with copies per bank
+
+At full size the trace capture's bank select (`read_bank[0]`, 289 sinks) and
+its write data (`a_data`, `b_data`, 17 sinks a bit) were among the nets with
+the most overuse (`runs/full-size-pnr.md`, fourteenth run). The capture now
+registers the lane entries once, with the arm generation tested, and then
+gives each of the 16 banks its own address and data registers for both
+ports, loaded only for that bank. Each group of four banks has its own copy
+of the bank select, loaded only for a read of that group. Lane 0's entry
+register holds 0 when it has no entry, so the clear takes its zeros from it
+and no bank needs a select for them. A lane entry reaches its block one cycle
+later than before, and a host read after the capture waits out a cycle in
+which an entry is still written.
+
+Yosys would merge identical copies, so each copy loads on its own bank's or
+group's enable. `make -C syn/units trace-copies` counts them in the unit's
+netlist with `syn/units/copies.py`, which fails when a copy is missing or
+two copies share a flip-flop. On the netlist of e3e3a92 it fails (0 of 64
+bank registers and 0 of 4 selects), and on the new one it passes:
+
+```
+copies: g_target\[\d+\]\.[ab]_(addr|data): 64 copies of 64 needed, 1472 flip-flops, at most 2 sinks a bit: ok
+copies: read_select\[\d\]: 4 copies of 4 needed, 8 flip-flops, at most 72 sinks a bit: ok
+```
+
+The most loaded nets of the unit's netlist other than the clock:
+
+| Net | e3e3a92 | After |
+|---|---|---|
+| bank select | `read_bank[0]` 288 sinks, `read_bank[1]` 144 | `read_select[g]` 72 sinks each, 4 copies |
+| write data | `a_data`, `b_data` 16 sinks a bit, into the blocks | per-bank copies 1 sink a bit; `entry_data_0`, `entry_data_1` 16 sinks a bit, into the copies |
+| group register enable | `read_issued` 145 sinks | one enable per group |
+
+Run with `make -C syn/units UNITS=trace_capture -j2` (seeds 1 and 2):
+
+| Trace capture | LUT4 | CCU2C | FF | EBR | Seed 1 (MHz) | Seed 2 (MHz) |
+|---|---|---|---|---|---|---|
+| e3e3a92 | 650 | 5 | 358 | 32 | 126.5 | 123.0 |
+| cf7157d, with the generation test | 668 | 5 | 358 | 32 | 124.8 | 125.3 |
+| with the copies | 1,004 | 5 | 1,847 | 32 | 129.2 | 133.0 |
+
+The e3e3a92 row was run on the RTL of 242a234, which equals it, and the
+last row on the files of the commit that adds the copies, before it was
+made.
+The worst path is the same on every run, from a block's read data through
+the group select into `group_data` (4.26 ns of it the block's clock to
+output). The copies cost 1,489 flip-flops and 336 LUT4, about 2% of the
+device's flip-flops.
+
+The whole design, with the arm generation and the copies, synthesizes to
+35,484 LUT4, 5,484 CCU2C, 29,820 FF and 137 DP16KD, against 35,143, 5,480,
+28,251 and 137 at e3e3a92, and packs into 51,267 of 83,640 logic cells
+(61%) against 50,902 (`make -C syn/top synth pack`, on the same files).
+In that netlist `copies.py` counts 64 of 64 bank registers in 1,440
+flip-flops, because entry bit 35 is constant there (the status is at most
+2), and 4 of 4 selects.
+
+Every trace check passes with the copies, on the same files:
+`BUILD_DIR=/var/cache/levanter-build/s16/trace JOBS=2 PARALLEL=2
+tests/tb_top/run.sh mixed ci trace_rearm trace_ready` passed 36, 102, 24
+and 28 checks (no entry outside the trace in `trace_rearm`), and
+`tests/tb_host/run.sh` passed 6 of 6 with every planted fault caught.
+
+Not run: the full-size place and route of this netlist, so its effect on
+router2's overuse and on the full design's timing is not known, and no hold
+report. The read that waits out a lane entry is not provoked by any test.
