@@ -452,6 +452,23 @@ tests/tb_top/run.sh mixed ci trace_rearm trace_ready` passed 36, 102, 24
 and 28 checks (no entry outside the trace in `trace_rearm`), and
 `tests/tb_host/run.sh` passed 6 of 6 with every planted fault caught.
 
+The other units that the arm generation touches were run again at 9ff7a0f
+with `make -C syn/units UNITS="chunk_scheduler read_table register_block
+trace_capture" -j3`, and the scheduler and table together with `make -f
+syn/units/admission.mk -j2 SEEDS="1 2"`:
+
+| Unit | LUT4 | FF | Seed 1 (MHz) | Seed 2 (MHz) | At 39a0b14 or fec21ae |
+|---|---|---|---|---|---|
+| chunk_scheduler | 1,924 | 1,247 | 76.7 | 81.3 | 85.8, 89.2 |
+| read_table | 1,821 | 1,095 | 84.6 | 88.0 | 79.7, 87.0 |
+| register_block | 636 | 675 | 188.5 | 203.5 | 183.2, 188.0 |
+| scheduler and table together | | | 76.91 | 82.88 | 81.61, 84.10 |
+
+All meet 67 MHz. The scheduler's worst paths run from `slot_remaining`
+into the job issue enables (`job_channel` clock enable, `slot_remaining`
+reset), as before, and no generation bit lies on them. Why seed 1 lost
+about 9 MHz was not investigated.
+
 Not run: the full-size place and route of this netlist, so its effect on
 router2's overuse and on the full design's timing is not known, and no hold
 report. The read that waits out a lane entry is not provoked by any test.
