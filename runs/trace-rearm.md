@@ -103,5 +103,17 @@ one (a copy of the design, `LANE_CASES=tests/cases/ci.lvc`) it fails with
 `step 2: arm generation 1, the job's is 0` and 10 of 13 runs failed. The
 register-bus testbench checks the counter after reset, after a write
 without bit 16, after an arm and after 256 arms, and that an entry of the
-previous generation is dropped; with the capture's test taken out
+previous generation is dropped. With the capture's test taken out
 (`no_generation_test`) it fails on the dropped entry.
+
+## Not checked
+
+- At the top level no job of the old read is in a lane with its trace flag
+  when the capture ends, so the capture's own test is checked only by the
+  register-bus testbench.
+- A capture ended by a link loss was not run.
+- The test is an equality, so an entry whose job saw 256 arms between its
+  issue and the entry would be taken. No run checks how close the design
+  can come to that.
+- `trace_rearm` finds its moment through the table's chunk answer and the
+  lanes' job signals, which are internal names.

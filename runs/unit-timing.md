@@ -419,7 +419,7 @@ The most loaded nets of the unit's netlist other than the clock:
 | Net | e3e3a92 | After |
 |---|---|---|
 | bank select | `read_bank[0]` 288 sinks, `read_bank[1]` 144 | `read_select[g]` 72 sinks each, 4 copies |
-| write data | `a_data`, `b_data` 16 sinks a bit, into the blocks | per-bank copies 1 sink a bit; `entry_data_0`, `entry_data_1` 16 sinks a bit, into the copies |
+| write data | `a_data`, `b_data` 16 sinks a bit, into the blocks | `entry_data_0`, `entry_data_1` 16 sinks a bit, into the copies, and each copy 1 sink a bit |
 | group register enable | `read_issued` 145 sinks | one enable per group |
 
 Run with `make -C syn/units UNITS=trace_capture -j2` (seeds 1 and 2):
@@ -432,10 +432,9 @@ Run with `make -C syn/units UNITS=trace_capture -j2` (seeds 1 and 2):
 
 The e3e3a92 row was run on the RTL of 242a234, which equals it, and the
 last row on the files of the commit that adds the copies, before it was
-made.
-The worst path is the same on every run, from a block's read data through
-the group select into `group_data` (4.26 ns of it the block's clock to
-output). The copies cost 1,489 flip-flops and 336 LUT4, about 2% of the
+made. The worst path is the same on every run, from a block's read data
+through the group select into `group_data` (4.26 ns of it the block's clock
+to output). The copies cost 1,489 flip-flops and 336 LUT4, about 2% of the
 device's flip-flops.
 
 The whole design, with the arm generation and the copies, synthesizes to
@@ -466,7 +465,7 @@ syn/units/admission.mk -j2 SEEDS="1 2"`:
 
 All meet 67 MHz. The scheduler's worst paths run from `slot_remaining`
 into the job issue enables (`job_channel` clock enable, `slot_remaining`
-reset), as before, and no generation bit lies on them. Why seed 1 lost
+reset), as in the pair's earlier run, and no generation bit lies on them. Why seed 1 lost
 about 9 MHz was not investigated.
 
 Not run: the full-size place and route of this netlist, so its effect on
