@@ -449,7 +449,13 @@ Every trace check passes with the copies, on the same files:
 `BUILD_DIR=/var/cache/levanter-build/s16/trace JOBS=2 PARALLEL=2
 tests/tb_top/run.sh mixed ci trace_rearm trace_ready` passed 36, 102, 24
 and 28 checks (no entry outside the trace in `trace_rearm`), and
-`tests/tb_host/run.sh` passed 6 of 6 with every planted fault caught.
+`tests/tb_host/run.sh` passed 6 of 6 with every planted fault caught. The
+other scenarios of the CI set were run on the RTL of 9ff7a0f with
+`BUILD_DIR=/var/cache/levanter-build/s16/trace JOBS=3 PARALLEL=3
+tests/tb_top/run.sh ci_core ci_memory ci_link ci_ethernet resets`, and all
+five passed (70, 69, 75 and 66 checks, and the testbench checks of
+`resets`). The planted faults and the CI set's state load count were not
+run.
 
 The other units that the arm generation touches were run again at 9ff7a0f
 with `make -C syn/units UNITS="chunk_scheduler read_table register_block
