@@ -921,9 +921,7 @@ Settings and memories
        write one word. The clear after an arm writes one word of every bank
        per cycle, only in cycles in which no lane writes, and host reads
        are refused while it runs, so it never meets a lane write or a read
-       on one word. A host read after the capture waits out a cycle in
-       which a lane entry is still written, so it never meets a write
-       either.
+       on one word.
        Every simulation checks that the two ports of a bank never access
        one word in a cycle with a write.
      - Every trace entry read back equals the model.

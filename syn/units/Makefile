@@ -61,11 +61,6 @@ $(BUILD)/%/seed$(1).log: $(BUILD)/%/synth.json clocks.py
 endef
 $(foreach seed,$(SEEDS),$(eval $(call seed_rule,$(seed))))
 
-# Count the trace capture's register copies in its netlist: address and data
-# of both ports for each of the 16 banks, and a bank select for each group.
-trace-copies: $(BUILD)/trace_capture/synth.json
-	python3 copies.py $< --register 'g_target\[\d+\]\.[ab]_(addr|data)=64' --register 'read_select\[\d\]=4'
-
 # Attribute the cells of the full-size netlist, from `make -C syn/top synth`,
 # to the rows of the estimate table.
 FULL_NETLIST ?= $(BUILD_DIR)/top/synth/levanter_top.json
@@ -98,5 +93,5 @@ hierarchy: $(BUILD)/hierarchy/statistics.json
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(UNITS))
 
-.PHONY: all synth report trace-copies utilization hierarchy clean
+.PHONY: all synth report utilization hierarchy clean
 .SECONDARY:
