@@ -53,7 +53,6 @@ and Python 3.
 | `make release` | every release result from committed files: synthesis, pins, the hold canary, seeds 1 to 4 with their checks, the bitstream of the committed seed (1), and the verification runs beside the seeds; summary in `build/release/summary.md` (about two hours on 15 cores) |
 | `make -C syn/lane WIDTH=70` | out-of-context timing of one lane on four seeds |
 | `make -C syn/units` | out-of-context timing of every read_filter unit, and the utilization table against the estimates |
-| `make -C syn/units trace-copies` | counts the trace capture's per-bank and per-group register copies in its netlist |
 
 `.ci/run` installs what is missing and calls `make test`, which runs the
 simulation checks, the top-level scenarios, the synthesis with packing and

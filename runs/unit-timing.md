@@ -391,6 +391,12 @@ the gap of 813699f in that unit is gone.
 
 ## Trace capture with copies per bank
 
+This section records 9ff7a0f. Its copies were taken out again in 80ad350,
+because at full size they tripled router2's overuse at iteration 10
+(`runs/full-size-pnr.md`, nineteenth run), so the trace capture of main is
+that of cf7157d with the generation test, and `syn/units/copies.py` and
+its `trace-copies` target exist only at 9ff7a0f.
+
 At full size the trace capture's bank select (`read_bank[0]`, 289 sinks) and
 its write data (`a_data`, `b_data`, 17 sinks a bit) were among the nets with
 the most overuse (`runs/full-size-pnr.md`, fourteenth run). The capture now
