@@ -243,7 +243,12 @@ found by probes or by reading the design:
     `syn/units/admission_unit.sv` repeats parts of the scheduler and the
     per-read table; `syn/top/rx_delays.py` repeats a helper of
     `crossings_dump.py`; and the full-load probes repeat one switch report
-    for each kind of switch.
+    for each kind of switch. The release 2.1 work
+    (`duplicates --change --base 242a234` at 54b8ce1) adds 7 pairs, all
+    alike by shape only: rows of the host program's fault table, the record
+    reason codes beside the per-read table's, the clock and PLL set-up of
+    the reset testbench beside the board harness and the PLL testbench, and
+    repeated run blocks in the Murphi table model.
 15. The top-level and lane testbench scripts build Verilator with `-j 8`
     whatever the machine's load.
 16. The reset button is debounced on the FPGA's internal oscillator for
