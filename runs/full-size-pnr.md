@@ -856,3 +856,36 @@ change of the dump script routes every seed again.
 The congestion map of seed 1 at iteration 10 gives lane 0 1,147 and lane 1
 603 overused wires (`full-size-pnr-dbd5237-seed1.png`,
 `full-size-pnr-dbd5237-seed1-congestion.png`).
+
+## Nineteenth run, the trace capture's bank copies
+
+The integration commit ead78b5 adds to the eighteenth run's RTL the trace
+capture of 9ff7a0f, which gives each of the 16 trace banks its own address
+and data registers for both ports and each group of four banks its own
+copy of the bank select (`runs/unit-timing.md`, section Trace capture with
+copies per bank). It was branched before dc25b10, so its crossing check
+still fails on the oscillator's clock net. Seeds 1 to 4, one core each, at
+a machine load of 5 to 26:
+
+```sh
+make pnr-seeds BUILD_DIR=/var/cache/levanter-build/s16/r19
+```
+
+Synthesis gives 36,028 LUT4, 30,958 FF and 139 DP16KD (367 LUT4 and 1,457
+FF more than dbd5237), 51,751 logic cells packed (62%).
+
+| Seed | Iterations 10, 20, 30, dbd5237 | Iterations 10, 20, 30, ead78b5 | Result |
+|---|---|---|---|
+| 1 | 1,283, 84, 24 | 4,448, 840, 299 | not routed: least 14 overused wires, 423 at iteration 180, stopped by the flow's 80-minute limit |
+| 2 | 1,356, 111, 39 | 4,391, 1,338, 640 | not routed: least 329, 5,682 at iteration 81, stopped by the limit |
+| 3 | 1,340, 150, 50 | 3,801, 992, 497 | not routed: least 385, 4,084 at iteration 83, stopped by the limit |
+| 4 | 1,300, 104, 24 | 2,935, 313, 85 | routed in 101 iterations: `clk_core` 62.12, `clk_mem` 160.15, `clk_eth_tx` 132.21, `rgmii_rxc` 140.15, `clk_link` 154.68 MHz, no hold violation |
+
+The copies tripled the overuse at iteration 10, and the congestion map of
+seed 4 at iteration 10 gives the trace capture 1,006 overused wires
+against 176 to 201 in the eighteenth run, with lane 1 at 2,216. The copies
+sit in the trace region's block RAM rows but take their data from both
+lanes, so each bank's 23 data and address bits now cross the device once
+per copy in place of once per lane. They were taken out again in 80ad350,
+and main keeps the trace capture of the eighteenth run
+(`full-size-pnr-ead78b5-seed1.png` shows seed 1 at the limit).
