@@ -883,9 +883,8 @@ FF more than dbd5237), 51,751 logic cells packed (62%).
 
 The copies tripled the overuse at iteration 10, and the congestion map of
 seed 4 at iteration 10 gives the trace capture 1,006 overused wires
-against 176 to 201 in the eighteenth run, with lane 1 at 2,216. The copies
-sit in the trace region's block RAM rows but take their data from both
-lanes, so each bank's 23 data and address bits now cross the device once
-per copy in place of once per lane. They were taken out again in 80ad350,
+against 176 to 201 in the eighteenth run, with lane 1 at 2,216. Which nets
+of the copies carry the overuse was not traced. They were taken out again
+in 80ad350,
 and main keeps the trace capture of the eighteenth run
 (`full-size-pnr-ead78b5-seed1.png` shows seed 1 at the limit).
