@@ -102,7 +102,7 @@ Each figure names the commit and command of the run that made it.
 | Lane out of context, 67 MHz target | W = 70: 17,248 logic cells, 81.33, 83.34, 81.08, 78.46 MHz on seeds 1 to 4; W = 64: 15,887 logic cells, 84.51, 79.93, 79.90, 79.40 MHz (release 2.0: 80.61 and 79.03 MHz mean) | `make -C syn/lane WIDTH=70` and `WIDTH=64` on the lane of 86176cd, `runs/lane-ooc.md` |
 | Other units out of context | every read_filter unit meets 67 MHz on seeds 1 and 2 (slowest the event segmenter, 75.0 MHz, and the per-read table, 79.7 MHz); the memory clock 201.78 to 205.80 MHz against 178; the host port `clk_eth_tx` 188.96 to 202.27 MHz and `rgmii_rxc` 179.34 to 188.64 MHz against 167 | `make -C syn/units`, `memory.mk` and `eth.mk` at 39a0b14, `runs/unit-timing.md`, `runs/memory-ooc.md`, `runs/host-port-ooc.md` |
 | Top-level testbench in CI | nine scenarios at W = 70 pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM, `late`, in which chunks held beyond a lowered `DISPATCH_LIMIT` give `late` records checked against the rule, and `host_program`, in which the host program drives the design through its RGMII pins with the replies to one arm and one enable dropped; with memory stalls, drifting link and host clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `PARALLEL=9 tests/tb_top/run.sh ci_set`, 10 passed in the CI run of dbd5237 |
-| All top-level scenarios | all 30 scenarios of release 2.0 passed at W = 70 on its RTL; on the release 2.1 RTL, the nine of the CI set, `trace_rearm` (no entry of the earlier traced read after an arm, which failed with 432 stale entries on e3e3a92), `trace_ready`, `host_program_plain`, `memory_reset_store`, `memory_reset_load`, `core_reset_load`, `start_in_flight`, `requeue` and `single_target` were run and pass; the whole set has not been run on one commit of release 2.1 | `PARALLEL=12 make coverage` from a clean clone of e3e3a92; the runs named in `tests/tb_top/README.rst`, `runs/trace-rearm.md` and the CI run of dbd5237 |
+| All top-level scenarios | all 34 pass at W = 70 on the RTL of dbd5237, among them `trace_rearm` (no entry of the earlier traced read after an arm; 432 stale entries on e3e3a92), `host_program_plain`, `disable_burst` (79 checks), `flood` (172), `start_in_flight` (68) and `start_in_flight_disable` (49); `bank_held` and `trace_ready` raise `DISPATCH_LIMIT` for their long chunk holds | the CI run from a clean clone of ebfe192 for the nine of `ci_set`, `PARALLEL=6 tests/tb_top/run.sh <23 scenarios>` and `PARALLEL=2 tests/tb_top/run.sh trace_ready bank_held` on the files of dc25b10 (`tests/tb_top/README.rst`, Run times and results) |
 | Full load at W = 70 | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,095 checks, 13,216 of 13,216 trace entries); 10.24 M samples/s, 2.046 M events/s, 498,253 jobs/s, 49.73 M band steps/s served and 90.49 M with both lanes busy (at least 57.3 M), lanes 55.0% busy, 99.8 steps and 110.3 cycles per job, 213.2 MB/s of memory traffic (242 budgeted, 373 usable), SDRAM 45.1% busy (56% budgeted), worst decision latency 0.321 ms and 99.9th percentile 0.307 ms, no overrun, no row dropped; preloaded job switches after other jobs all 2 cycles (limit 10), after a first chunk up to 62 cycles (memory-bound, R21) | `make full-load` in `make release` at e3e3a92, `runs/full-load.md` |
 | Overload wave, flood and relock at W = 70 | release 2.0: overload `ROWS_DROPPED` 0, 1,018 overruns, worst record latency 21.78 ms (known miss R22); flood of 10-event reads on 2,048 channels: 35,330 records and 95,104 job loads equal to the model, 255,572 jobs/s, SDRAM 25.0% busy, worst latency 0.305 ms; relock: first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss). With the late rule: overload 1,018 overruns at chunk 0, 108 late aborts at chunk 1, the other 922 records equal to the model, worst record latency 19.47 ms, `ROWS_DROPPED` 0; `overload_races`: every read one record, 11 disabled reads keep `disabled`, 10 timed-out reads with late chunks get `late`, worst 19.48 ms; `overload_reset`: a 25 ms memory reset with the FIFO full, every one of 2,048 reads one record, `ROWS_DROPPED` 0 with 85.0 µs of the bridge in hand; full load, flood and relock not repeated on the release 2.1 RTL | `make full-load` in `make release` at e3e3a92; `tests/full_load/run.sh overload overload_races overload_reset` at c1c3502 (RTL of c642545: the late rule and the band state in position order, without the registered target store reads, the trace generation and the reset debounce), `runs/full-load.md` |
 | ASIC wrappers, four states, netlist, block RAM model, coverage | ASIC-wrapper build: `ci` at W = 70 with 37 records and 8 ejects on the divided clock, 101 checks passed; no unknown control output in 334,734 samples after reset, planted unknown caught; synthesized netlist: 13 of 13 model records and 2 ejects, 35 comparisons and 7 testbench checks passed; block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; line coverage 96.7% (3,110 of 3,215 RTL lines, target 90%) with all 30 scenarios passing | `make release` at e3e3a92 and `make coverage` from a clean clone of e3e3a92, `runs/release.md`, `runs/verification.md` |
@@ -259,8 +259,10 @@ found by probes or by reading the design:
     lane write and no host read; the specification's 20.5 µs wait after an
     arm holds when no lane writes.
 18. The run times and results table of the top-level testbench guide
-    (`tests/tb_top/README.rst`) was taken at W = 64 and not taken again at
-    W = 70; the W = 70 results are those of `runs/release.md`.
+    (`tests/tb_top/README.rst`) was retaken at W = 70 on the RTL of
+    dbd5237, on a loaded machine, so its times are slower than on an idle
+    one. Line coverage was not taken again on the release 2.1 RTL or with
+    the board models' clock offsets in effect.
 19. The clock offsets of the board models took effect only from
     c29c31f. Before it, the sensor model's +80, −60 and +40 ppm and the
     host model's −30 ppm moved each delay by less than half the 1 ps time
