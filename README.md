@@ -107,7 +107,7 @@ Each figure names the commit and command of the run that made it.
 | Overload wave, flood and relock at W = 70 | release 2.0: overload `ROWS_DROPPED` 0, 1,018 overruns, worst record latency 21.78 ms (known miss R22); flood of 10-event reads on 2,048 channels: 35,330 records and 95,104 job loads equal to the model, 255,572 jobs/s, SDRAM 25.0% busy, worst latency 0.305 ms; relock: first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss). With the late rule: overload 1,018 overruns at chunk 0, 108 late aborts at chunk 1, the other 922 records equal to the model, worst record latency 19.47 ms, `ROWS_DROPPED` 0; `overload_races`: every read one record, 11 disabled reads keep `disabled`, 10 timed-out reads with late chunks get `late`, worst 19.48 ms; `overload_reset`: a 25 ms memory reset with the FIFO full, every one of 2,048 reads one record, `ROWS_DROPPED` 0 with 85.0 µs of the bridge in hand; full load, flood and relock not repeated on the release 2.1 RTL | `make full-load` in `make release` at e3e3a92; `tests/full_load/run.sh overload overload_races overload_reset` at c1c3502 (RTL of c642545: the late rule and the band state in position order, without the registered target store reads, the trace generation and the reset debounce), `runs/full-load.md` |
 | ASIC wrappers, four states, netlist, block RAM model, coverage | ASIC-wrapper build: `ci` at W = 70 with 37 records and 8 ejects on the divided clock, 101 checks passed; no unknown control output in 334,734 samples after reset, planted unknown caught; synthesized netlist: 13 of 13 model records and 2 ejects, 35 comparisons and 7 testbench checks passed; block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; line coverage 96.7% (3,110 of 3,215 RTL lines, target 90%) with all 30 scenarios passing | `make release` at e3e3a92 and `make coverage` from a clean clone of e3e3a92, `runs/release.md`, `runs/verification.md` |
 | Synthesis of the whole design | 35,661 LUT4, 5,466 CCU2C, 29,501 FF, 139 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 51,384 of 83,640 logic cells (61%) after packing | `make pnr-seeds` at dbd5237, `runs/full-size-pnr.md` |
-| Full-size place and route, W = 70 | integrated release 2.1 RTL: all four seeds route in about 25 minutes of router time and meet every clock with no hold violation, 71 of 71 I/O registers and the receive window check; `clk_core` 62.09, 59.55, 63.10, 58.32 MHz on seeds 1 to 4 (committed seed 24% in hand), `clk_eth_tx` at least 140.59 MHz; the crossing check failed on the oscillator's clock net, a fault of the dump fixed in dc25b10, and passes 66 of 66 on every seed with the fixed dump; release 2.0 (e3e3a92) routed two seeds, committed seed `clk_core` 51.06 MHz | `make pnr-seeds` at dbd5237, `runs/full-size-pnr.md`, sixteenth to eighteenth runs |
+| Full-size place and route, W = 70 | integrated release 2.1 RTL: all four seeds route in about 25 minutes of router time and meet every clock with no hold violation, 71 of 71 I/O registers and the receive window check; `clk_core` 62.09, 59.55, 63.10, 58.32 MHz on seeds 1 to 4 (committed seed 24% in hand), `clk_eth_tx` at least 140.59 MHz; the crossing check failed on the oscillator's clock net, a fault of the dump fixed in dc25b10, and passes 66 of 66 on every seed with the fixed dump; release 2.0 (e3e3a92) routed two seeds, committed seed `clk_core` 51.06 MHz | `make pnr-seeds` at dbd5237, `runs/full-size-pnr.md`, sixteenth to nineteenth runs |
 | Full-size place and route, W = 64 | release 2.0 RTL: seeds 1 and 4 meet every clock, seeds 2 and 3 not routed in 80 minutes; the release 2.1 RTL has not been placed at W = 64 | `make -C syn/top pnr SEED=N THREADS=1 BAND_WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/full-size-pnr.md` |
 
 ## Known issues
@@ -123,10 +123,13 @@ found by probes or by reading the design:
    oscillator's clock net. The dump script was fixed in dc25b10 and the
    check passes 66 of 66 on every seed when the fixed dump is run on the
    routed netlists, but the flow has not run with the fix. The trace
-   capture's bank register and select copies (branch commit 9ff7a0f,
-   `runs/unit-timing.md`) are not merged, because no full-size run of them
-   had finished when this was written. At W = 64 the release 2.1 RTL has
-   not been placed. The lane was cut into position order on the first of
+   capture's nets that router2's heat map named are not duplicated: its
+   bank register and select copies (9ff7a0f) tripled the overuse at
+   iteration 10 and routed one seed of four in the flow's 80 minutes
+   (nineteenth run), and were taken out again in 80ad350. At W = 64 the
+   release 2.1 RTL has not been placed. The worst `clk_core` path of seed
+   4 starts at the single flop of the core reset, which drives most of the
+   core domain. The lane was cut into position order on the first of
    three attempts that this release made (sixteenth to eighteenth runs):
    position order alone routed four seeds and missed `clk_core` on one by
    0.12 MHz on the store ready path, which the store buffer then removed.
