@@ -16,7 +16,9 @@ a plain ``tests/tb_top/run.sh`` run of the same commit
 (``runs/release.md``). The full-load, overload, flood and relock figures
 come from ``tests/full_load/run.sh`` in the same release run
 (``runs/full-load.md``), and the Murphi results from ``make model`` at
-e0c31a3 (``runs/murphi.md``).
+e0c31a3 (``runs/murphi.md``). Every scenario also passed on the RTL of
+dbd5237, the integrated work toward release 2.1 (``tests/tb_top/README.rst``,
+section Run times and results), and rows R23 to R26 name their own runs.
 
 .. list-table::
    :header-rows: 1
