@@ -62,16 +62,17 @@ their planted faults on the same testbench build. The planted faults in
 copies of the design are listed in `tests/mutants/mutants.tsv` by file and
 line text, and `tests/mutants/plant.py check` finds each line, so the table
 need not follow edits. A text found nowhere or on more than one line fails
-the run before any fault is planted. A run from a clean clone of ebfe192
-with an empty HOME passed: `10 passed, 0 failed` (lint, the host program's
-tests and planted faults, model check, lane testbench, host testbench,
-reset button testbench, record checks with planted faults, the nine
-top-level scenarios, synthesis and packing, and three planted faults, each
-caught). It took 21.2 minutes wall (1,274 s) on a machine that was
-running four place-and-route seeds and six other simulations beside it
-(load 9 to 26): the top-level scenarios 21.2 minutes, the record checks
-10.7 minutes and the planted faults in copies of the design 21.2 minutes.
-It was not timed alone on the machine.
+the run before any fault is planted. A run from a clean clone of c942070
+with an empty HOME, alone on the machine, passed: `10 passed, 0 failed`
+(lint, the host program's tests and planted faults, model check, lane
+testbench, host testbench, reset button testbench, record checks with
+planted faults, the nine top-level scenarios, synthesis and packing, and
+three planted faults, each caught). It took 23.8 minutes wall (1,428 s):
+the top-level scenarios 22.4 minutes, of which `ci_ethernet` simulated for
+1,212 s and `mixed` for 1,201 s, the record checks 11.7 minutes and the
+planted faults in copies of the design 23.8 minutes, most of it the `ci`
+scenario that catches the memory bridge fault. A run from a clean clone of
+ebfe192 on a machine loaded by place and route took 21.2 minutes.
 
 ## Status
 
@@ -306,7 +307,7 @@ found by probes or by reading the design:
     a disable and a memory reset (237.7 s) is kept out of `make model`.
     `bank_held` and `trace_ready` raise `DISPATCH_LIMIT`, because their
     chunk holds of 85 and 76 ms are beyond it.
-22. CI was last timed at 21.2 minutes from a clean clone of ebfe192 on a
-    loaded machine, with the CI set grown from seven top-level scenarios
-    to nine; it was not timed alone, and an earlier run on a busier machine
-    (dbd5237) took 35 minutes.
+22. CI takes 23.8 minutes alone on the machine (clean clone of c942070),
+    above the aim of about 20 minutes, since the CI set grew from seven
+    top-level scenarios to nine (`host_program` and `late`) and the
+    planted memory bridge fault still needs the whole `ci` scenario.
