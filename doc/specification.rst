@@ -101,7 +101,8 @@ In rules 5 to 7 the read's sample count is incremented. ``x·n`` and
 
 An emitted event has the mean ``M = (S·R[n] + 2^15) >> 16``, where
 ``R[n] = floor((2^17 + n) / (2n))`` is the rounded reciprocal of ``n``
-(``R[5] = 13107``). ``S·R[n]`` is exact in 38 bits and ``M`` fits 16 bits.
+(``R[5] = 13107``). ``S·R[n]`` is exact in 38 bits. ``M`` fits 17 bits and
+is at most 65,648, because ``R[n]`` rounds up for some ``n``.
 
 Event normalizer
 ----------------
@@ -111,7 +112,7 @@ Each channel has an offset ``O`` (unsigned 16 bits) and a scale ``K``
 
 ``L = clamp((((M − O)·K) + 2^11) >>> 12, 0, 255)``
 
-where ``M − O`` is a signed 17-bit difference, the product is exact and
+where ``M − O`` is a signed 18-bit difference, the product is exact and
 ``>>>`` is an arithmetic shift. Levels are unsigned 8-bit values in the same
 units as the target windows' expected levels.
 

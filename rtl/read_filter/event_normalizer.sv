@@ -9,7 +9,7 @@ module event_normalizer
   output logic        seg_ready,
   input  event_kind_t seg_kind,
   input  logic [10:0] seg_channel,
-  input  logic [15:0] seg_mean,
+  input  logic [16:0] seg_mean,
 
   output logic [10:0] norm_rd_channel,
   input  logic [15:0] norm_rd_offset,
@@ -41,7 +41,7 @@ module event_normalizer
 
   event_kind_t s1_kind;
   logic [10:0] s1_channel;
-  logic [15:0] s1_mean;
+  logic [16:0] s1_mean;
 
   always_ff @(posedge clk_core)
     if (!rst_core_n) begin
@@ -59,15 +59,15 @@ module event_normalizer
     end
 
   // scale the offset level, settings arrive this cycle
-  logic signed [16:0] difference;
-  logic signed [33:0] product;
+  logic signed [17:0] difference;
+  logic signed [34:0] product;
 
-  assign difference = $signed({1'b0, s1_mean}) - $signed({1'b0, norm_rd_offset});
-  assign product    = 34'(difference) * $signed({1'b0, norm_rd_scale});
+  assign difference = $signed({1'b0, s1_mean}) - $signed({2'b0, norm_rd_offset});
+  assign product    = 35'(difference) * $signed({1'b0, norm_rd_scale});
 
   event_kind_t        s2_kind;
   logic [10:0]        s2_channel;
-  logic signed [33:0] s2_product;
+  logic signed [34:0] s2_product;
   logic [2:0]         s2_reason;
 
   always_ff @(posedge clk_core)
@@ -88,17 +88,17 @@ module event_normalizer
     end
 
   // round and clamp to a level
-  logic signed [33:0] rounded;
+  logic signed [34:0] rounded;
   logic [7:0]         level;
 
-  assign rounded = (s2_product + 34'sd2048) >>> 12;
+  assign rounded = (s2_product + 35'sd2048) >>> 12;
 
   // Pass the abort reason of an end on in the level field, which the table
   // reads for nothing else at an end.
   always_comb
     if (s2_kind != EV_EVENT)      level = 8'(s2_reason);
     else if (rounded < 0)         level = 8'd0;
-    else if (rounded > 34'sd255)  level = 8'd255;
+    else if (rounded > 35'sd255)  level = 8'd255;
     else                          level = rounded[7:0];
 
   // output queue

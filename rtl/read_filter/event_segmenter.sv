@@ -35,7 +35,7 @@ module event_segmenter
   input  logic        seg_ready,
   output event_kind_t seg_kind,
   output logic [10:0] seg_channel,
-  output logic [15:0] seg_mean
+  output logic [16:0] seg_mean
 );
 
   localparam int QUEUE_DEPTH = 16;
@@ -56,7 +56,7 @@ module event_segmenter
   typedef struct packed {
     event_kind_t kind;
     logic [10:0] channel;
-    logic [15:0] mean;
+    logic [16:0] mean;
   } record_t;
 
   // rounded reciprocal R[n] for n from 5
@@ -416,12 +416,12 @@ module event_segmenter
 
   // ---------------------------------------------------------------- stage 3
 
-  logic [15:0] mean;
+  logic [16:0] mean;
   logic [15:0] fraction_unused;
 
-  // The product is 38 bits, but the mean fits 16 bits, so the sum never
-  // reaches bit 32 and the upper bits are left out.
-  assign {mean, fraction_unused} = 32'(s3_sum) * 32'(s3_recip) + 32'd32768;
+  // The mean reaches 65,648 near full scale, where R[n] rounds up, so the
+  // product keeps 33 bits.
+  assign {mean, fraction_unused} = 33'(s3_sum) * 33'(s3_recip) + 33'd32768;
 
   // write back, or clear a channel
   assign state_wr_en   = check_valid || s3_valid;
@@ -444,9 +444,9 @@ module event_segmenter
   // of a cleared read takes the slot of the first record. An end carries its
   // abort reason in the mean field, and 0 for an ordinary end.
   always_comb begin
-    first_record  = {s3_first_kind, s3_channel, s3_first_kind == EV_EVENT ? mean : 16'd0};
-    if (end_push) first_record = {EV_END, check_channel, 16'(check_disable ? REASON_DISABLED : REASON_LOST)};
-    second_record = {s3_second_kind, s3_channel, 16'd0};
+    first_record  = {s3_first_kind, s3_channel, s3_first_kind == EV_EVENT ? mean : 17'd0};
+    if (end_push) first_record = {EV_END, check_channel, 17'(check_disable ? REASON_DISABLED : REASON_LOST)};
+    second_record = {s3_second_kind, s3_channel, 17'd0};
     first_push    = s3_first_valid || end_push;
     pushed        = 2'(first_push) + 2'(s3_second_valid);
   end

@@ -108,7 +108,7 @@ module read_filter
   logic        seg_valid, seg_ready;
   event_kind_t seg_kind;
   logic [10:0] seg_channel;
-  logic [15:0] seg_mean;
+  logic [16:0] seg_mean;
   logic        ev_valid, ev_ready;
   event_kind_t ev_kind;
   logic [10:0] ev_channel;

@@ -42,7 +42,7 @@ module tb_host;
   logic        seg_valid;
   event_kind_t seg_kind;
   logic [10:0] seg_channel;
-  logic [15:0] seg_mean;
+  logic [16:0] seg_mean;
   logic        target_wr_valid, target_wr_threshold, target_wr_bank;
   logic [12:0] target_wr_index;
   logic [23:0] target_wr_data;
