@@ -847,10 +847,13 @@ FIFO holds both sides empty until both sides are out of reset.
      - What a reset of that domain alone does
    * - link
      - The receiver loses word and row alignment, and a partly received row
-       is discarded. A row that the core is already reading is finished,
-       rows complete in the bridge but not yet started are discarded, and
-       the core reopens the bridge only after the link side has echoed its
-       close. Rows that arrive while the bridge is closed are not counted.
+       is discarded. When the link monitor declares a loss or holds the
+       link, the core closes the bridge at once, which drops the rest of a
+       row that it is reading and every row complete in the bridge. Only a
+       link reset while the monitor waits for its first marker leaves a row
+       that the core is reading to be finished. The core reopens the bridge
+       only after the hold and after the link side has echoed its close.
+       Rows that arrive while the bridge is closed are not counted.
        A reset of 1 µs or more trips the link monitor (section Link loss
        and relock). A shorter one may not.
    * - core
@@ -910,9 +913,11 @@ channel's earlier records. With every channel in a read these are 2,048
 abort ends, which the table takes after its sweep, one per cycle or one in
 two cycles when other requests alternate with them. The segmenter therefore
 refuses samples for 82 µs plus 2,048 to 4,096 cycles (123 to 164 µs) after
-the loss. The first row after relock cannot be complete earlier than 182 µs
-after lock (the 100 µs hold and 82 µs for a row), so no sample of the
-relocked link reaches a channel before it has been cleared. A disable is
+the loss. The bridge is closed at the loss, so the rest of a row that the
+core is reading never reaches a channel after its clearing. The first row
+after relock cannot be complete earlier than 182 µs after lock (the 100 µs
+hold and 82 µs for a row), so no sample of the relocked link reaches a
+channel before it has been cleared. A disable is
 handled in the same way for its channel. Disables that arrive while a
 link-loss clearing is pending or running, and those still queued in the
 segmenter at the loss, are dropped there, because the clearing covers them.

@@ -12,6 +12,8 @@ module link_receiver
 
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        link_lost,
+  input  logic        link_hold_reset,
   output logic        sample_valid,
   input  logic        sample_ready,
   output logic [10:0] sample_channel,
@@ -250,9 +252,12 @@ module link_receiver
 
   // Reopen only after the link side has echoed the close, because only then
   // are its pointers cleared. A row being read when the link resets is
-  // finished first, since its slot is not written again until then.
+  // finished first, since its slot is not written again until then. A loss
+  // closes the bridge at once and keeps it closed while the link is held,
+  // so no sample taken before the outage reaches a channel after its
+  // clearing.
   always_ff @(posedge clk_core) begin
-    if (!rst_core_n) begin
+    if (!rst_core_n || link_lost || link_hold_reset) begin
       bridge_state <= BRIDGE_CLOSED;
       bridge_open  <= 1'b0;
     end else begin

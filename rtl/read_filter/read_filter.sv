@@ -57,7 +57,7 @@ module read_filter
     .clk_link, .rst_link_n,
     .link_data_rise, .link_data_fall, .link_frame_rise, .link_frame_fall,
     .marker_toggle,
-    .clk_core, .rst_core_n,
+    .clk_core, .rst_core_n, .link_lost, .link_hold_reset,
     .sample_valid, .sample_ready, .sample_channel, .sample_data, .sample_row_start,
     .row_received, .row_dropped
   );
