@@ -26,7 +26,8 @@ module link_monitor #(
   logic [1:0] lock_sync;
   logic       marker_seen;
   logic       locked;
-  logic [1:0] reset_sync;
+  logic       reset_caught = 1'b0;
+  logic [1:0] reset_sync = 2'b00;
   logic       reset_seen;
 
   link_state_t             state;
@@ -44,10 +45,15 @@ module link_monitor #(
 
   // Catch a link-domain reset of any length. A host reset shorter than the
   // marker watch lets the receiver realign before the watch runs out, so it
-  // is taken asynchronously here and handled as a loss.
+  // is caught asynchronously and handled as a loss. The catch flop holds
+  // until two plain flops have taken it, so the state machine never sees
+  // the asynchronous edge.
   always_ff @(posedge clk_core or posedge link_in_reset)
-    if (link_in_reset) reset_sync <= 2'b11;
-    else               reset_sync <= {reset_sync[0], 1'b0};
+    if (link_in_reset)     reset_caught <= 1'b1;
+    else if (reset_sync[1]) reset_caught <= 1'b0;
+
+  always_ff @(posedge clk_core)
+    reset_sync <= {reset_sync[0], reset_caught};
 
   assign reset_seen = reset_sync[1];
 
