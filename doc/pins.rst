@@ -186,15 +186,17 @@ outputs from them.
 Resets
 ------
 
-Every domain has its own reset, asserted asynchronously and released in
-its own clock by ``reset_sync``. Each source of a domain gets its own
-two-flop chain, which that source alone clears, so a source from another
-domain reaches a flop of the destination through routing only. When a
-domain has several sources, the released chains are combined in the
+Every domain has its own reset, caught asynchronously and asserted and
+released in its own clock by ``reset_sync``. Each source of a domain gets
+its own two-flop chain, which that source alone clears, so a source from
+another domain reaches a flop of the destination through routing only. When
+a domain has several sources, the released chains are combined in the
 destination domain and drive one more flop, which any source clears at once
-and which is released on the next edge. A reset with one source is
-therefore released on the second clock edge after the source falls, and a
-reset with several sources on the third.
+and which is released on the next edge. Two plain flops follow, and the
+second drives the reset. A reset is therefore asserted on the second clock
+edge after its source rises. A reset with one source is released on the
+fourth edge after the source falls, and a reset with several sources on the
+fifth.
 
 .. list-table::
    :header-rows: 1
@@ -227,10 +229,14 @@ receive domain, the transmit side of the frame FIFO and the core side of
 the record FIFO and register bridge. A transmit reset also resets the
 receive side, which shares the frame FIFO with it.
 
-Every source asserts its reset asynchronously, because a domain's clock can
-be stopped when the source arrives. The link clock and ``rgmii_rxc`` stop
-with the sensor or the PHY, and a PLL's outputs are not usable while it is
-out of lock. The three lock outputs are asynchronous inputs. Each passes
+Every source is caught asynchronously, because a domain's clock can be
+stopped when the source arrives. The link clock and ``rgmii_rxc`` stop with
+the sensor or the PHY, and a PLL's outputs are not usable while it is out of
+lock. The reset itself changes only on a clock edge, because each domain
+uses it as a synchronous reset and as data, and a register that it does not
+reset must never take a reset edge that falls between clock edges. A domain
+whose clock is stopped enters reset two edges after the clock returns, and
+its logic cannot act before then. The three lock outputs are asynchronous inputs. Each passes
 one inverter (a one-input LUT) on its way to the clear pins of its chains
 and is never combined with another signal before them. The button is
 debounced first, and its debounced state (``reset_control.button``) is a
@@ -248,9 +254,11 @@ leaves it, so a domain comes out of reset after power-up without a press.
 
 The memory port has one more reset. The memory bridge turns each domain's
 reset into an active-high register of that domain (``core_hold``,
-``mem_hold``) and synchronizes both in each clock, so both sides of its
-FIFOs are held in reset while the core or the memory domain is in reset and
-each side is released in its own clock. A core reset alone therefore
+``mem_hold``) and synchronizes both in each clock with ``reset_sync``, so
+both sides of its FIFOs are held in reset while the core or the memory
+domain is in reset, and each side is asserted and released in its own
+clock. The SDRAM controller takes the memory side's reset as its cancel
+(``port_cancel``) on a clock edge. A core reset alone therefore
 cancels the SDRAM controller's current and queued requests, drops read data
 still in the SDRAM pipeline and empties the FIFOs, while refresh goes on.
 The controller reopens the port only when it is idle with no read in
@@ -300,13 +308,16 @@ nothing, then presses and releases it with bounces of 4.6 and 4.4 ms, holds
 a press while every PLL loses and regains its lock, and releases a press
 while every PLL is out of lock. It checks the time from the last bounce to
 each debounced change against the cycles above, that every domain reset is
-asserted once per press, and that each is released on the third edge of its
-clock after the later of the debounced release and the lock (the fourth for
-the Ethernet registers). The receive domain has no PLL and leaves reset
-after the debounced release alone. Run with ``RESET_CONTROL`` naming the
+asserted once per press, on the second edge of its clock after the
+debounced press, and that each is released on the fifth edge of its clock
+after the later of the debounced release and the lock (the sixth for the
+Ethernet registers). The receive domain has no PLL and leaves reset after
+the debounced release alone. Run with ``RESET_CONTROL`` naming the
 undebounced ``reset_control.sv`` of 242a234, five of its twelve checks fail
 (the short presses, both debounce times, the single assertion and the single
-release).
+release). Run with the ``reset_sync.sv`` of 09870c2, which asserted its
+reset between edges, six fail (the assertion edge and every release
+edge).
 
 Clock crossings
 ---------------

@@ -57,6 +57,8 @@ module memory_bridge (
     .clk(clk_mem), .reset_async({core_hold, mem_hold}), .rst_n(mem_side_n)
   );
 
+  // The synchronizer asserts the memory side's reset on a clk_mem edge, so the controller can
+  // take the cancel as data.
   assign port_cancel = ~mem_side_n;
 
   // bring the open flag into the core domain

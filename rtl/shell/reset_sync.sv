@@ -13,6 +13,7 @@ module reset_sync #(
   // as the configuration leaves it. A simulation cannot rely on a button press at power-up to
   // clear them, because the press is debounced.
   logic [SOURCES-1:0] released;
+  logic               caught_n;
 
   for (genvar source = 0; source < SOURCES; source++) begin : requests
     logic [STAGES-1:0] chain = '0;
@@ -26,7 +27,7 @@ module reset_sync #(
 
   // combine the released requests in this domain
   if (SOURCES == 1) begin : single
-    assign rst_n = released[0];
+    assign caught_n = released[0];
   end else begin : combined
     logic hold;
     logic held_n = 1'b0;
@@ -37,7 +38,17 @@ module reset_sync #(
       if (hold) held_n <= 1'b0;
       else      held_n <= 1'b1;
 
-    assign rst_n = held_n;
+    assign caught_n = held_n;
   end
+
+  // Assert the reset on a clock edge too. The domain's logic uses it as a synchronous reset
+  // and as data, and the registers that it does not reset must never see it change between
+  // edges. The chains hold a request while the clock is stopped.
+  logic [1:0] assert_sync = '0;
+
+  always_ff @(posedge clk)
+    assert_sync <= {assert_sync[0], caught_n};
+
+  assign rst_n = assert_sync[1];
 
 endmodule

@@ -11,11 +11,13 @@ module reset_watch (
   int      releases = 0;
   realtime asserted_at = 0.0;
   int      edges = 0;
+  int      edges_at_assertion = -1;
   int      edges_at_release = -1;
 
   always @(posedge in_reset) begin
     assertions++;
     asserted_at = $realtime;
+    edges_at_assertion = edges;
   end
 
   always @(negedge in_reset) begin
@@ -27,6 +29,7 @@ module reset_watch (
 
   function automatic void mark();
     edges = 0;
+    edges_at_assertion = -1;
     edges_at_release = -1;
   endfunction
 
@@ -70,9 +73,12 @@ module reset_tb;
   // domains in the order of the reset plan
   string names[DOMAINS] = '{"link", "core", "memory", "eth_tx", "eth_rx"};
 
-  // Edges from the later source's release to the reset's release: three for a
-  // domain of several sources, and one more for the Ethernet registers.
-  int release_edges[DOMAINS] = '{3, 3, 3, 4, 4};
+  // Edges from the later source's release to the reset's release: five for a
+  // domain of several sources, and one more for the Ethernet registers. A
+  // reset is asserted on the second edge after its source, and the Ethernet
+  // registers with their synchronizers.
+  int release_edges[DOMAINS] = '{5, 5, 5, 6, 6};
+  localparam int ASSERTION_EDGES = 2;
 
   reset_watch link_watch   (.clock(clk_link),   .in_reset(!rst_link_n));
   reset_watch core_watch   (.clock(clk_core),   .in_reset(!rst_core_n));
@@ -129,6 +135,16 @@ module reset_tb;
     endcase
   endfunction
 
+  function automatic int edges_at_assertion(input int domain);
+    case (domain)
+      0: return link_watch.edges_at_assertion;
+      1: return core_watch.edges_at_assertion;
+      2: return mem_watch.edges_at_assertion;
+      3: return tx_watch.edges_at_assertion;
+      default: return rx_watch.edges_at_assertion;
+    endcase
+  endfunction
+
   function automatic void mark(input int domain);
     case (domain)
       0: link_watch.mark();
@@ -157,6 +173,7 @@ module reset_tb;
   always @(posedge dut.button) begin
     button_rose_at = $realtime;
     button_changes++;
+    for (int domain = 0; domain < DOMAINS; domain++) mark(domain);
   end
 
   always @(negedge dut.button) begin
@@ -207,11 +224,13 @@ module reset_tb;
     for (int domain = 0; domain < DOMAINS; domain++) begin
       int count;
       count = assertions(domain) - before_assertions[domain];
-      if (count != 1 || asserted_at(domain) - button_rose_at > 1.0 || asserted_at(domain) < button_rose_at) ok = 1'b0;
-      detail = {detail, $sformatf(" %s %0d at %0.3f ms", names[domain], count, asserted_at(domain) / 1.0e6)};
+      if (count != 1 || edges_at_assertion(domain) != ASSERTION_EDGES || asserted_at(domain) < button_rose_at)
+        ok = 1'b0;
+      detail = {detail, $sformatf(" %s %0d on edge %0d at %0.3f ms", names[domain], count,
+                                  edges_at_assertion(domain), asserted_at(domain) / 1.0e6)};
     end
-    check(name, ok, $sformatf("asserted once each with the debounced press at %0.3f ms:%s", button_rose_at / 1.0e6,
-                              detail));
+    check(name, ok, $sformatf("asserted once each on edge %0d after the debounced press at %0.3f ms:%s",
+                              ASSERTION_EDGES, button_rose_at / 1.0e6, detail));
   endtask
 
   task automatic check_released_after(input string name, input string source, input int first, input int last);
