@@ -388,6 +388,12 @@ the check.
      - 10 ns
    * - link
      - core
+     - level, link reset, caught on a set pin
+     - ``read_filter.link_in_reset``
+     - ``link_monitor.reset_caught``, then ``reset_sync[0]``
+     - 10 ns
+   * - link
+     - core
      - memory, row samples
      - ``link_receiver.bridge_ram`` write port
      - read port on ``clk_core``
