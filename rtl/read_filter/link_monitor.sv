@@ -26,7 +26,7 @@ module link_monitor #(
   logic [1:0] lock_sync;
   logic       marker_seen;
   logic       locked;
-  logic       reset_caught = 1'b0;
+  logic       reset_caught = 1'b1;
   logic [1:0] reset_sync = 2'b00;
   logic       reset_seen;
 
