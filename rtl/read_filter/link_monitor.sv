@@ -26,8 +26,10 @@ module link_monitor #(
   logic [1:0] lock_sync;
   logic       marker_seen;
   logic       locked;
+  /* verilator lint_off PROCASSINIT */
   logic       reset_caught = 1'b1;
   logic [1:0] reset_sync = 2'b00;
+  /* verilator lint_on PROCASSINIT */
   logic       reset_seen;
 
   link_state_t             state;

@@ -222,12 +222,11 @@ module eth_command (
   logic        outside;
   logic        host_local;
   logic [4:0]  host_write;
-  logic        host_hit_held;
   logic [31:0] host_rdata_held;
-  logic [2:0]  host_status_held;
-  logic        outside_held;
   logic        host_local_held;
-  logic [4:0]  host_write_held;
+  logic        host_reply_held;
+  logic [2:0]  host_reply_status_held;
+  logic [4:0]  host_store_held;
 
   logic [23:0] register_address;
   logic [2:0]  register_index;
@@ -272,23 +271,22 @@ module eth_command (
 
   assign pulse_go = state == IDLE && framer_idle;
 
-  // Decode the address a cycle early. It changes only when a word completes, and EXEC
-  // always lies between that and the next ACCESS.
+  // Decode the address a cycle early, down to one flag per branch of ACCESS and one per
+  // register store, so that the wide enables of ACCESS start from flops. The address changes
+  // only when a word completes, and EXEC always lies between that and the next ACCESS.
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      host_hit_held    <= 1'b0;
-      host_rdata_held  <= '0;
-      host_status_held <= ST_DONE;
-      outside_held     <= 1'b0;
-      host_local_held  <= 1'b0;
-      host_write_held  <= '0;
+      host_rdata_held        <= '0;
+      host_local_held        <= 1'b0;
+      host_reply_held        <= 1'b0;
+      host_reply_status_held <= ST_DONE;
+      host_store_held        <= '0;
     end else begin
-      host_hit_held    <= host_hit;
-      host_rdata_held  <= host_rdata;
-      host_status_held <= host_status;
-      outside_held     <= outside;
-      host_local_held  <= host_local;
-      host_write_held  <= host_write;
+      host_rdata_held        <= host_rdata;
+      host_local_held        <= host_local;
+      host_reply_held        <= outside || (host_hit && !host_local);
+      host_reply_status_held <= outside ? ST_NO_REG : host_status;
+      host_store_held        <= host_local ? host_write : '0;
     end
 
   // The flush is the reset of the frame FIFO's read side, which holds rx_valid low, so the
@@ -467,39 +465,33 @@ module eth_command (
         end
 
         ACCESS:
-          if (outside_held) begin
-            reply_status <= ST_NO_REG;
+          if (host_reply_held) begin
+            reply_status <= host_reply_status_held;
             reply_count  <= {23'h0, words_done};
             state        <= REPLY;
-          end else if (host_hit_held) begin
-            if (!host_local_held) begin
-              reply_status <= host_status_held;
-              reply_count  <= {23'h0, words_done};
-              state        <= REPLY;
-            end else begin
-              if (host_write_held[REG_DOMAIN[4:2]]) begin
-                held_reset <= write_word[2:0];
-                if (write_word[3]) rx_pulse_pending <= 1'b1;
-                if (write_word[4]) tx_pulse_pending <= 1'b1;
-              end
-              if (host_write_held[REG_MAC_HIGH[4:2]]) mac_address[47:32] <= write_word[15:0];
-              if (host_write_held[REG_MAC_LOW[4:2]])  mac_address[31:0]  <= write_word;
-              if (host_write_held[REG_IP[4:2]])       ip_address         <= write_word;
-              if (host_write_held[REG_MDIO[4:2]]) begin
-                mdio_data     <= write_word[15:0];
-                mdio_register <= write_word[20:16];
-                mdio_phy      <= write_word[25:21];
-                mdio_write    <= write_word[26];
-                mdio_start    <= write_word[27];
-              end
-              data_write     <= reply_opcode == OP_READ;
-              data_index     <= words_done[7:0];
-              data_value     <= host_rdata_held;
-              words_done     <= words_done + 1'b1;
-              words_finished <= words_done == word_last;
-              address        <= address + 32'd4;
-              state          <= EXEC;
+          end else if (host_local_held) begin
+            if (host_store_held[REG_DOMAIN[4:2]]) begin
+              held_reset <= write_word[2:0];
+              if (write_word[3]) rx_pulse_pending <= 1'b1;
+              if (write_word[4]) tx_pulse_pending <= 1'b1;
             end
+            if (host_store_held[REG_MAC_HIGH[4:2]]) mac_address[47:32] <= write_word[15:0];
+            if (host_store_held[REG_MAC_LOW[4:2]])  mac_address[31:0]  <= write_word;
+            if (host_store_held[REG_IP[4:2]])       ip_address         <= write_word;
+            if (host_store_held[REG_MDIO[4:2]]) begin
+              mdio_data     <= write_word[15:0];
+              mdio_register <= write_word[20:16];
+              mdio_phy      <= write_word[25:21];
+              mdio_write    <= write_word[26];
+              mdio_start    <= write_word[27];
+            end
+            data_write     <= reply_opcode == OP_READ;
+            data_index     <= words_done[7:0];
+            data_value     <= host_rdata_held;
+            words_done     <= words_done + 1'b1;
+            words_finished <= words_done == word_last;
+            address        <= address + 32'd4;
+            state          <= EXEC;
           end else begin
             access_start <= 1'b1;
             access_write <= reply_opcode != OP_READ;
