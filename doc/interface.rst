@@ -1100,7 +1100,7 @@ table's order only through the records and counters.
      - A record with reason ``overrun`` and ``OVERRUNS`` up by one, or
        reason ``lost`` if the memory side is down.
    * - ready-chunk FIFO
-     - a chunk that finds the FIFO full (1,024 chunks)
+     - a chunk that finds the FIFO full (1,025 chunks)
      - The chunk's read is aborted with reason ``overrun``. A second chunk
        that finds the FIFO full holds back its last event write until the
        table has taken the first overrun, so none is lost.

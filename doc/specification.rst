@@ -985,8 +985,8 @@ only 28 steps, but it cannot end before the 14-beat store of the job ahead
 of it has left the lane, and a store takes about 24 core cycles of SDRAM
 time. The 16 jobs of a first chunk therefore take about 16 × 24 cycles =
 7.7 µs, and about 26 first chunks are served in a 200 µs row. The
-ready-chunk FIFO of 1,024 chunks overflows at chunk 0, and about
-2,048 − 1,024 = 1,024 reads, less the few served while the row is read, are
+ready-chunk FIFO of 1,025 chunks overflows at chunk 0, and about
+2,048 − 1,025 = 1,023 reads, less the few served while the row is read, are
 aborted there with reason ``overrun`` (1,018 in the overload run at
 8cac616).
 
@@ -1353,7 +1353,7 @@ Sizes and margins
      - 16 × 113.25 cycles ÷ 2 lanes at 50 MHz
      - 18.1 µs
    * - Decision latency, worst at full load
-     - 1,024 chunks queued × 18.1 µs + 100 µs flush + 20 µs
+     - 1,025 chunks queued × 18.1 µs + 100 µs flush + 20 µs
      - 18.7 ms of 20 ms
    * - Table sweep
      - 4,096 entries at 50 MHz
@@ -1363,9 +1363,10 @@ Sizes and margins
      - 208 available
 
 The memory port is 128 bits wide at 50 MHz (800 MB/s), because 32 bits at
-50 MHz would carry only 200 MB/s. The ready-chunk FIFO holds 1,024 chunks,
-which is the most that can wait at the budgeted chunk service without
-breaking the 20 ms bound.
+50 MHz would carry only 200 MB/s. The ready-chunk FIFO holds 1,025 chunks
+(1,024 in its memory and one read ahead at its head), which is the most
+that can wait at the budgeted chunk service without breaking the 20 ms
+bound.
 
 The scheduler was measured with stand-in lanes that take 112 cycles per job,
 13-beat band states (W = 64) and a memory model at 373 MB/s. These figures
@@ -1383,8 +1384,8 @@ have not been taken again at W = 70:
    * - 256 channels at 2.08 M events/s
      - lanes 55.5% busy, chunk latency at most 1.17 ms, no overrun
 
-At the measured backlog rate, 1,024 queued chunks take 19.9 ms to clear, and
-with the 100 µs flush and 20 µs the latency sum comes to 20.04 ms. The 20 ms
+At the measured backlog rate, 1,025 queued chunks take 19.9 ms to clear, and
+with the 100 µs flush and 20 µs the latency sum comes to 20.06 ms. The 20 ms
 bound stands, because a chunk that waits longer than the dispatch limit of
 section Full load is not served. A full FIFO arises only above the
 specified load, and at full load the measured worst chunk latency is

@@ -146,7 +146,7 @@ found by probes or by reading the design:
    aeb4ed7 its report left out the relock figures.
 3. **A synchronized wave is not served in full (findings R22 and R24).**
    When every channel starts a read in one row, 2,048 × 16 × 122 ÷ 2 ÷
-   50 MHz = 40 ms of jobs arrive at once. The ready-chunk FIFO of 1,024
+   50 MHz = 40 ms of jobs arrive at once. The ready-chunk FIFO of 1,025
    aborts 1,018 reads at their first chunk with reason overrun, and the
    late rule aborts the 108 reads whose second chunks wait beyond
    `DISPATCH_LIMIT` with reason late, so 1,126 of the 2,048 reads never
