@@ -850,8 +850,8 @@ FIFO holds both sides empty until both sides are out of reset.
        rows complete in the bridge but not yet started are discarded, and
        the core reopens the bridge only after the link side has echoed its
        close. Rows that arrive while the bridge is closed are not counted.
-       A reset of 1 µs or more trips the link monitor (section Link loss
-       and relock). A shorter one may not.
+       A link reset of any length trips the link monitor (section Link loss
+       and relock).
    * - core
      - All of ``read_filter`` except the link capture is cleared: channel
        phases, the per-read table (a sweep of 82 µs before any request is
