@@ -99,6 +99,9 @@ dropped in ``HOST_COUNTERS``:
   options or a fragment, or a command datagram with a UDP payload of fewer
   than 16 bytes.
 
+Other frames to the port's station address, such as UDP to another port,
+ICMP or another IPv4 address, are ignored without being counted.
+
 The receive FIFO holds 4 KiB, so you should keep at most three full-size
 commands outstanding.
 
@@ -157,7 +160,7 @@ subscribe or commit reply echoes the command's count. A command whose magic
 is wrong, whose opcode is not 1 to 4, or, for a register read or write,
 whose address is not a multiple of 4, whose count is 0 or above 256, or
 whose datagram is too short for its write data, is answered with status 4
-and count 0.
+and count 0. Data beyond count words is ignored.
 
 Addresses ``0x000000`` to ``0x1FFFFF`` reach the core registers and
 ``0x200000`` to ``0xFFFFFF`` the host port's own registers. An address
@@ -249,7 +252,8 @@ bits), then the records, each four big-endian 32-bit words:
      - reason bit 3
    * - 3
      - 31:0
-     - timestamp in microseconds since the core domain left reset
+     - timestamp in microseconds since the core domain left reset, taken
+       when the record is issued
 
 Record numbers count up from 0 in the core domain, so a record lost to a
 dropped datagram or an Ethernet reset leaves a gap. After a core reset the
@@ -326,12 +330,19 @@ domain and accepts nothing while that domain is in reset.
      - out/in/out
      - 1, 1, 128
      - core
-     - decision records, word 0 in bits 127:96
+     - decision records, word 0 in bits 127:96. A record is taken when
+       ``record_valid`` and ``record_ready`` are both high, and
+       ``record_valid`` and ``record_data`` hold until then.
    * - ``eject_clk``, ``eject_phase``, ``eject_data``
      - out
      - 1
      - divided
-     - eject line data, its clock and active phase
+     - eject line data, its clock and active phase. ``eject_data`` changes
+       on the rising edges of ``eject_clk`` at which ``eject_phase`` is 1,
+       and falls from the first cycle of a core reset. The ASIC divider
+       gives ``clk_core`` divided by two with ``eject_phase`` at 1, and the
+       prototype gives ``clk_core`` with ``eject_phase`` at 1 on every
+       second edge.
 
 Memory port
 ~~~~~~~~~~~
@@ -349,7 +360,9 @@ memory only when all of its beats are in, so a write is never split by a
 reset. Requests are carried out in order. Read beats come back on
 ``mem_rsp_valid`` in request order, at most one per cycle, and cannot be
 stalled. ``mem_port_up`` low means that the memory side is in reset, will
-drop any request, and returns no data.
+drop any request, and returns no data. When ``mem_port_up`` falls,
+``mem_req_valid`` falls at once, inside a write too, and the write is
+dropped.
 
 Register bus
 ~~~~~~~~~~~~
@@ -472,9 +485,10 @@ registered too and hold while ``outcome_valid`` is high.
 Registers
 ---------
 
-Addresses are byte addresses of 32-bit registers. A write to an RO
-register, a read of a WO register and a ``LEVEL`` index ``j`` of 384 or more
-answer status 2, and so does any address not in the tables below.
+Addresses are byte addresses of 32-bit registers. Bits outside the listed
+fields read 0 and are ignored when written. A write to an RO register, a
+read of a WO register and a ``LEVEL`` index ``j`` of 384 or more answer
+status 2, and so does any address not in the tables below.
 
 .. list-table::
    :header-rows: 1
@@ -678,7 +692,9 @@ The counters are cleared by a core reset.
        included (refused trace reads are not counted)
    * - ``0x000064``
      - ``LINK_LOSSES``
-     - times the link monitor declares the link down
+     - times the link monitor declares the link down. The wait for the
+       first lock after a core reset is not a loss, and a loss during the
+       table's sweep after a core reset is counted.
    * - ``0x000068``
      - ``EJECTS_SENT``
      - eject frames whose last half-bit has been sent
@@ -854,7 +870,10 @@ Settings and memories
        behave alike. The prototype builds the rule in fabric around its
        DP16KD blocks, which give no defined result for these cases.
      - The read data of each port. ``ram_1r1w`` also returns the old word
-       on a read of the word written in the same cycle.
+       on a read of the word written in the same cycle. ``ram_1rw`` writes
+       ``wr_data`` when ``en`` and ``wr_en`` are high, returns the addressed
+       word on ``rd_data`` after the edge when ``en`` alone is high, and
+       otherwise holds ``rd_data``.
    * - channel settings
      - a host write and a segmenter or normalizer read of the same channel
        in one cycle

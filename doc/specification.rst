@@ -85,8 +85,8 @@ by the first rule that applies:
 3. Phase ``read`` and ``x >= P``: the read ends. If ``n >= 5`` the open
    event is emitted first. The phase becomes ``open``.
 4. Phase ``read`` and the read timeout ``TO`` is not zero and the read
-   already holds ``TO`` samples: the read ends by timeout before ``x``. If
-   ``n >= 5`` the open event is emitted first. The phase becomes
+   already holds ``TO`` samples or more: the read ends by timeout before
+   ``x``. If ``n >= 5`` the open event is emitted first. The phase becomes
    ``unknown``, and ``x`` is used up, so the next sample is handled by
    rule 1 even if ``x >= P``.
 5. Phase ``read``, ``n >= 5`` and ``|x·n − S| > T·n``: the open event is
@@ -123,11 +123,12 @@ which also selects one half of the channel's event ring in SDRAM. Event
 ``k`` of a read (``k`` from 0) is stored at byte
 ``EVENT_BASE + channel·2048 + entry·1024 + 2k`` as a 16-bit event record,
 which holds the level in bits 7:0 and a 1 in bit 15 for event 0 of the read,
-all other bits being 0. Events are staged per channel in groups of four and
-written as one 8-byte masked write when the fourth event of the group
-arrives. Only events with ``k < 512`` of a read that is still open are
-queued. Events that arrive while the memory side is down are accepted and
-discarded.
+all other bits being 0. ``EVENT_BASE`` is ``0x800000``, and bits 7:0 of an
+event record are at the lower address. Events are staged per channel in
+groups of four and written as one 8-byte masked write when the fourth event
+of the group arrives. Only events with ``k < 512`` of a read that is still
+open are queued. Events that arrive while the memory side is down are
+accepted and discarded.
 
 The per-read table counts chunk ``c`` of a read when it passes event
 ``k = 64c + 63`` to the event queue, so it always knows how many of the
@@ -288,8 +289,9 @@ rule 4 is applied at the read end, with the candidate of the last chunk and
 the event count ``A``. Without this, such a read would hold its entry for
 ever.
 
-The records below carry no candidate, cost 4,095 and event count 0, and
-their decision is undecided. An aborted read gives one of the last four.
+The records below carry no candidate (candidate target 0), cost 4,095 and
+event count 0, and their decision is undecided. An aborted read gives one
+of the last four.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +631,8 @@ for k = 0 to W − 1, and the header starts at bit ``24W``. The state is
 moved little end first in 128-bit beats, beat 0 first. At W = 70 that is
 1,744 bits (218 bytes, 14 beats), and at W = 64 it is 1,600 bits (200
 bytes, 13 beats). The slot is 256 bytes for both, so the memory map does
-not depend on W.
+not depend on W. The slot of channel ``c`` and target ``t`` starts at byte
+``(16c + t)·256``.
 
 Each beat carries both bands of about five neighbouring positions, so the
 lane's load and store chains run along the array in position order. Note
@@ -687,7 +690,8 @@ entries over its 16 targets (13,312 at W = 64).
 
 Steps after a target's own pass or stop are not written. Because every job
 of a chunk runs to its chunk end, the trace holds steps of other targets
-past the count at which the read was decided.
+past the count at which the read was decided. No entry that a lane gives
+after the capture has ended is written.
 
 .. list-table::
    :header-rows: 1
@@ -865,7 +869,8 @@ FIFO holds both sides empty until both sides are out of reset.
        10 core cycles after it. The link monitor comes out of reset waiting
        for a marker, so the link domain keeps running. The host port keeps
        answering, with status 3 for core registers. The first record after
-       the reset is an epoch marker.
+       the reset is an epoch marker. Every channel's read number is set to
+       0, so the first read after a core reset is read 1.
    * - memory
      - The SDRAM contents are lost and the controller reinitializes the
        part. The event queue, its staging and the ready-chunk FIFO are
@@ -875,8 +880,10 @@ FIFO holds both sides empty until both sides are out of reset.
        each lane the state beats it is still owed as a filler state (every
        cell ``INF``, status stopped). The per-read table aborts every open
        and ended read with reason ``lost``, frees every entry and clears its
-       chunk count. A read that starts while ``mem_port_up`` is low is
-       undecided at once with reason ``lost``. A read that starts after the
+       chunk count. The segmenter is not cleared, so a read open at the reset
+       stays in phase ``read``, and its later events and its end find no
+       entry. A read that starts while ``mem_port_up`` is low is undecided
+       at once with reason ``lost``. A read that starts after the
        port is up again is handled normally.
    * - Ethernet receive
      - Frames in reception are lost. Commands not yet received are lost and
