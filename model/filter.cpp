@@ -411,6 +411,9 @@ void Filter::emit(int number) {
   int k = entry.events++;
   if (k >= kMaxEvents) return;
   entry.ring[k] = static_cast<uint8_t>(level);
+  char line[64];
+  std::snprintf(line, sizeof line, "event %d %d %d %d %d", number, entry.read, channel.entry, k, level);
+  result_.events.push_back(line);
   if (k % kChunk != kChunk - 1) return;
 
   // raise a ready chunk

@@ -159,6 +159,7 @@ using JobObserver = std::function<void(const JobVector&)>;
 
 struct RunResult {
   std::vector<std::string> lines;
+  std::vector<std::string> events;  // every event queued to a read, as "event CHANNEL READ ENTRY K LEVEL"
   int reads = 0;
   int jobs = 0;
   int chunks = 0;

@@ -11,6 +11,7 @@ namespace {
 
 const char kUsage[] =
     "usage: lvmodel run CASE [--band-width W] [--job-size N] [--reverse] [--latency ROWS] [--out FILE]\n"
+    "                  [--events FILE]\n"
     "       lvmodel selfcheck [--band-width W]... CASE...\n"
     "       lvmodel vectors CASE --out DIR [--band-width W]\n";
 
@@ -20,6 +21,7 @@ struct Arguments {
   std::vector<int> widths;
   lv::Options options;
   std::string out;
+  std::string events;
 };
 
 int number(const std::string& text) {
@@ -49,6 +51,8 @@ Arguments parse(int argc, char** argv) {
       arguments.options.reverse = true;
     else if (word == "--out")
       arguments.out = value();
+    else if (word == "--events")
+      arguments.events = value();
     else if (word.rfind("--", 0) == 0)
       throw lv::ModelError("unknown option " + word);
     else
@@ -80,6 +84,13 @@ int run(const Arguments& arguments) {
   }
   std::ostream& out = arguments.out.empty() ? std::cout : file;
   for (const std::string& line : result.lines) out << line << '\n';
+
+  // levels of the queued events, for the event ring in the SDRAM
+  if (!arguments.events.empty()) {
+    std::ofstream events(arguments.events);
+    if (!events) throw lv::ModelError("cannot write " + arguments.events);
+    for (const std::string& line : result.events) events << line << '\n';
+  }
   std::cerr << input.name << ": " << result.reads << " reads, " << result.jobs << " jobs, " << result.chunks
             << " chunks, " << result.trace_entries << " trace entries\n";
   return 0;
