@@ -49,6 +49,10 @@ placed in ``build/model/``.
    * - ``--out``
      - standard output
      - result file for ``run``, directory for ``vectors``
+   * - ``--events FILE``
+     - none
+     - ``run`` also writes every event that it queues to a read as ``event
+       CHANNEL READ ENTRY K LEVEL``
 
 ``run`` prints the result lines and a summary on standard error. It exits
 with 1 on any error, including a failed ``expect`` line of the case.
