@@ -183,9 +183,23 @@ def read_model(path):
     return reads, order, trace, traced
 
 
+def read_events(path):
+    """Levels of every event that the model queues, by channel and read."""
+    levels = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if len(words) != 6 or words[0] != 'event':
+                raise SystemExit('compare: %s line %d: cannot parse %r' % (path, number, line.strip()))
+            channel, read, _, k, level = map(int, words[1:])
+            levels.setdefault((channel, read), {})[k] = level
+    return levels
+
+
 def read_log(path):
     log = dict(records=[], ejects=[], checks=[], trace={}, gaps=[], epochs=0, errors=[], summary=None, counters=None,
-               aborts=[], memory_up=[], in_flight=[], core_reset_row=None, ready={}, requests=[])
+               aborts=[], memory_up=[], in_flight=[], core_reset_row=None, ready={}, requests=[], ring={},
+               reads_at=[], read_counts=0, lock_losses=[])
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -232,6 +246,15 @@ def read_log(path):
                 values = list(map(int, words[1:7]))
                 log['requests'].append(dict(zip(('channel', 'read', 'index', 'late', 'time', 'microseconds'),
                                                 values)))
+            elif key == 'ring_entry':
+                channel, read, k, value, written = map(int, words[1:6])
+                log['ring'].setdefault((channel, read), {})[k] = (value, written)
+            elif key == 'reads_at':
+                log['reads_at'].append((int(words[1]), int(words[2])))
+            elif key == 'lock_loss':
+                log['lock_losses'].append(tuple(map(int, words[1:5])))
+            elif key == 'action' and words[1] == 'read_count':
+                log['read_counts'] += 1
             elif key in ('action', 'link_hold_row', 'link_loss', 'row_dropped_after_loss', 'state_loads',
                          'refused_write', 'trace_ready_read', 'trace_ready_status', 'bridge', 'bridge_end',
                          'bridge_device', 'echo_dropped', 'command_after_drop', 'decisions_dropped', 'trace_rearm',
@@ -262,6 +285,11 @@ def main():
     parser.add_argument('--late', type=int, metavar='LIMIT',
                         help='DISPATCH_LIMIT of the run in microseconds: late records are checked against the late '
                              'rule and the chunk requests that the log holds, every other record against the model')
+    parser.add_argument('--model-events', help='events that lvmodel run --events wrote, for the event rings')
+    parser.add_argument('--levels', action='append', default=[], metavar='CHANNEL:READ:LEVEL,...',
+                        help='levels that the specification gives for the first events of a read, which the model '
+                             'and the event ring read back from the SDRAM must both hold')
+    parser.add_argument('--link-losses', type=int, help='link losses that the scenario makes')
     parser.add_argument('--rows-only', type=int, metavar='UNSEEN',
                         help='compare only the row counters, with this many dropped rows of the case cut by a link '
                              'loss or sent in its hold, which the design does not count')
@@ -277,18 +305,19 @@ def main():
     margin = options.decision_rows
     passed = 0
     failed = 0
-    shown = 0
+    # the first 80 failures are shown even after many passes
+    shown = {True: 0, False: 0}
 
     def result(ok, name, detail=''):
-        nonlocal passed, failed, shown
+        nonlocal passed, failed
         if ok:
             passed += 1
         else:
             failed += 1
         if not ok or detail:
-            if shown < 80:
+            if shown[ok] < 80:
                 print('compare: %s %s %s' % ('ok' if ok else 'FAILED', name, detail))
-            shown += 1
+            shown[ok] += 1
 
     # checks reported by the testbench itself
     if not log['checks']:
@@ -299,6 +328,55 @@ def main():
         print('compare: log: ' + line)
     if log['summary'] is None:
         result(False, 'testbench', 'the run did not reach its end')
+
+    # event rings read back from the SDRAM against the model, the first event flagged in bit 15
+    model_events = read_events(options.model_events) if options.model_events else None
+    if (log['ring'] or options.levels) and model_events is None:
+        raise SystemExit('compare: event rings need --model-events')
+    for (channel, read), ring in sorted(log['ring'].items()):
+        model_levels = model_events.get((channel, read), {})
+        wrong = ['event %d %s' % (k, 'unwritten' if not written else '%04x, model %04x'
+                                  % (value, model_levels.get(k, -1) | (k == 0) << 15))
+                 for k, (value, written) in sorted(ring.items())
+                 if not written or value != model_levels.get(k, -1) | (k == 0) << 15]
+        result(not wrong, 'event ring of read %d of channel %d' % (read, channel),
+               'levels %s, model %s%s' % (' '.join(str(value & 0xFF) for _, (value, _) in sorted(ring.items())),
+                                          ' '.join(str(model_levels.get(k, -1)) for k in sorted(ring)),
+                                          ': ' + '; '.join(wrong[:4]) if wrong else ''))
+    for item in options.levels:
+        channel, read, text = item.split(':')
+        key = (int(channel), int(read))
+        stated = [int(w) for w in text.split(',')]
+        model_levels = model_events.get(key, {})
+        modelled = [model_levels.get(k) for k in range(len(stated))]
+        result(modelled == stated, 'model levels of read %d of channel %d' % (key[1], key[0]),
+               '%s, stated %s' % (modelled, stated))
+        ring = log['ring'].get(key, {})
+        seen_levels = [ring[k][0] & 0xFF if k in ring and ring[k][1] else None for k in range(len(stated))]
+        result(seen_levels == stated, 'levels of read %d of channel %d' % (key[1], key[0]),
+               'event ring %s, stated %s' % (seen_levels, stated))
+
+    # READS before chosen rows against the read starts of the case timeline
+    if log['read_counts'] and not timeline:
+        raise SystemExit('compare: READS checks need the case timeline')
+    if log['read_counts'] or log['reads_at']:
+        result(len(log['reads_at']) == log['read_counts'], 'read counts',
+               '%d READS values logged for %d read_count actions' % (len(log['reads_at']), log['read_counts']))
+    # each value after the first is judged by its rise, so that one fault is not counted again later
+    previous = None
+    for row, value in log['reads_at']:
+        started = sum(1 for read in timeline.values() if read['start'] < row)
+        if previous is None:
+            result(value == started, 'READS before row %d' % row, '%d, the case starts %d reads before it'
+                   % (value, started))
+        else:
+            rise, starts = value - previous[1], started - previous[2]
+            result(rise == starts, 'READS before row %d' % row, '%d, up %d from row %d, the case starts %d reads '
+                   'in rows %d to %d' % (value, rise, previous[0], starts, previous[0], row - 1))
+        previous = (row, value, started)
+    for row, reached, delay, cycles in log['lock_losses']:
+        print('compare: link lost at channel %d of row %d, %d cycles after its last word, lock lost for %d cycles'
+              % (reached, row, delay, cycles))
 
     # A link loss or memory reset aborts every read that the model has not
     # decided by then. A read decided more than the margin before the reset
@@ -509,6 +587,8 @@ def main():
         expected['decisions'] = len(models[0][1]) + late_unmodelled
         expected['overruns'] = options.overruns
         expected['late_reads'] = late_records
+        if options.link_losses is not None:
+            expected['link_losses'] = options.link_losses
         # a read aborted late takes no later chunk, so the chunks and jobs are at most the model's
         at_most = {}
         if options.late is not None:

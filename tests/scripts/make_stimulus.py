@@ -55,6 +55,8 @@ ACTIONS = {
     'trace_ready': 'trace_ready',
     'trace_rearm': 'trace_rearm',
     'memory_reset_full': 'memory_reset_full',
+    'lock_loss': 'lock_loss',
+    'read_count': 'read_count',
 }
 
 # actions that go ahead of the directives placed before their row
@@ -120,6 +122,40 @@ def mirror_tables(lines):
     if not copies:
         fail('the case has no bank 1 tables to copy')
     return copies
+
+
+def enabled_before(lines, row):
+    """Channels enabled before a row, with their match actions."""
+    enabled = {}
+    seen = 0
+    for line in lines:
+        words = line.split()
+        if is_row(words):
+            if seen == row:
+                break
+            seen += 1
+        elif words and words[0] == 'control':
+            channel, enable, action = (number(w) for w in words[1:4])
+            if enable:
+                enabled[channel] = action
+            else:
+                enabled.pop(channel, None)
+    return enabled
+
+
+def loss_lines(lines, row):
+    """Put every enabled channel in phase unknown before a row, as a link loss does, for the model only.
+
+    The model has no link, so it sees the loss as a disable and an enable of
+    every channel. The stimulus leaves these lines out.
+    """
+    enabled = enabled_before(lines, row)
+    if not enabled:
+        fail('no channel is enabled before the link loss at row %d' % row)
+    out = ['# link_loss']
+    for channel, action in sorted(enabled.items()):
+        out += ['control %d 0 %d' % (channel, action), 'control %d 1 %d' % (channel, action)]
+    return out + ['# link_loss_end']
 
 
 def insert_lines(lines, inserts, lanes):
@@ -331,6 +367,14 @@ def held_at_end(read):
     return None
 
 
+def check_no_reads(condition, offending):
+    """Fail the scenario unless no read breaks the condition."""
+    print('make_stimulus: condition %s: %s' % (condition, 'does NOT hold' if offending else 'holds'))
+    if offending:
+        print('\n'.join('make_stimulus:   ' + line for line in describe(offending)))
+        fail('the scenario does not reach the state it tests')
+
+
 def check_conditions(reads, disables, conditions):
     """Confirm that the scenario puts the design in the state it is meant to test."""
     for condition in conditions:
@@ -339,12 +383,15 @@ def check_conditions(reads, disables, conditions):
         if kind == 'no_start':
             # no read starts in these rows, which a link loss leaves unseen
             first, last = number(words[1]), number(words[2])
-            starting = [r for r in reads if first <= r['start'] <= last]
-            ok = not starting
-            print('make_stimulus: condition %s: %s' % (condition, 'holds' if ok else 'does NOT hold'))
-            if not ok:
-                print('\n'.join('make_stimulus:   ' + line for line in describe(starting)))
-                fail('the scenario does not reach the state it tests')
+            check_no_reads(condition, [r for r in reads if first <= r['start'] <= last])
+            continue
+        if kind == 'idle_at_loss':
+            # The model sees a loss as a disable, which aborts with another reason than the design's,
+            # so no read may be open or wait for a chunk at it.
+            row = number(words[1])
+            check_no_reads(condition, [r for r in reads if r['start'] < row and (
+                r['end'] is None or r['end'] >= row - 1
+                or any(c['served'] is None or c['served'] >= row - 1 for c in r['chunks']))])
             continue
         if kind == 'open_across':
             # a read of the channel is open from before the row to after it
@@ -423,8 +470,9 @@ def program_stimulus(lines, counters):
     return out
 
 
-def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=False, trace_all=False):
+def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=False, trace_all=False, rings=()):
     out = ['subscribe']
+    model_only = False
     early_done = set()
 
     def early_actions():
@@ -461,7 +509,13 @@ def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=Fa
         if key == '#' and len(words) == 3 and words[1] == 'expect_status':
             wanted_status = number(words[2])
             continue
+        if key == '#' and len(words) == 2 and words[1] in ('link_loss', 'link_loss_end'):
+            model_only = words[1] == 'link_loss'
+            continue
         if key.startswith('#'):
+            continue
+        if model_only:
+            out.append('# model only: ' + line)
             continue
         if not is_row(words):
             early_actions()
@@ -555,10 +609,40 @@ def stimulus(lines, refused, trace_entries, actions, counters, retry_disables=Fa
             run = []
         if address is not None:
             run.append(address)
+    out += ['ring_read %d %d %d %d' % ring for ring in rings]
     if counters:
         out.append('counters')
     out.append('end')
     return out
+
+
+def ring_reads(path, items):
+    """Channel, read, entry and event count of each read whose event ring is read back from the SDRAM.
+
+    Events are written in groups of four, so only the complete groups are
+    read. A later read on the same entry would overwrite them.
+    """
+    events = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 6 or words[0] != 'event':
+                fail('%s: unknown events line %r' % (path, line.strip()))
+            channel, read, entry, k, _ = (int(w) for w in words[1:])
+            events.setdefault((channel, read), [entry, 0])[1] = k + 1
+    rings = []
+    for item in items:
+        channel, read = (int(w) for w in item.split(':'))
+        if (channel, read) not in events:
+            fail('the model queues no event of read %d of channel %d' % (read, channel))
+        entry, count = events[(channel, read)]
+        later = [r for (c, r), (e, _) in events.items() if c == channel and r > read and e == entry]
+        if later:
+            fail('read %d of channel %d overwrites the ring of read %d' % (later[0], channel, read))
+        if count < 4:
+            fail('read %d of channel %d writes no group of four events' % (read, channel))
+        rings.append((channel, read, entry, count // 4 * 4))
+    return rings
 
 
 def match_actions(lines):
@@ -601,6 +685,8 @@ def main():
                              help='disable channels before a row, each of which must have a read open across it')
     case_parser.add_argument('--disable-idle', action='append', default=[], metavar='ROW:CHANNEL,...',
                              help='disable channels before a row, whether or not a read is open')
+    case_parser.add_argument('--link-loss', type=int, action='append', default=[], metavar='ROW',
+                             help='the link is lost before this row, which puts every channel in phase unknown')
     case_parser.add_argument('--timeline', help='write every read and chunk row to this file')
     case_parser.add_argument('--counts', help='write the rows, drops, events, reads and chunks to this file')
     case_parser.add_argument('--out', required=True)
@@ -618,6 +704,9 @@ def main():
                              help='rows only, with the host accesses left to a program on the UDP bridge')
     stim_parser.add_argument('--trace-all', action='store_true',
                              help='read back every trace entry, not only those that the model wrote')
+    stim_parser.add_argument('--events', help='events that lvmodel run --events wrote')
+    stim_parser.add_argument('--ring', action='append', default=[], metavar='CHANNEL:READ',
+                             help='read back the event ring of this read from the SDRAM at the end')
     stim_parser.add_argument('--out', required=True)
     options = parser.parse_args()
 
@@ -642,6 +731,9 @@ def main():
                     options.condition.append('open_across %s %s' % (row, channel))
         if options.mirror:
             inserts[0] = mirror_tables(lines) + inserts.get(0, [])
+        for row in options.link_loss:
+            inserts[row] = loss_lines(lines, row) + inserts.get(row, [])
+            options.condition.append('idle_at_loss %d' % row)
         lines = insert_lines(lines, inserts, options.lanes)
         # after a core reset the setup is loaded again and the rows go on
         if options.after_row is not None:
@@ -714,8 +806,11 @@ def main():
             fail('a host program run takes no scenario action')
         out = program_stimulus(read_case(options.case), options.counters)
     else:
+        if options.ring and not options.events:
+            fail('--ring needs the model\'s --events file')
+        rings = ring_reads(options.events, options.ring) if options.ring else []
         out = stimulus(read_case(options.case), refused, trace_entries, actions, options.counters,
-                       options.retry_disables, options.trace_all)
+                       options.retry_disables, options.trace_all, rings)
     with open(options.out, 'w') as handle:
         handle.write('\n'.join(out) + '\n')
     print('make_stimulus: %s: %d lines, %d model records, %d refused directives, %d trace entries'

@@ -140,6 +140,33 @@ python3 tests/scripts/make_stimulus.py case tests/cases/timeout.lvc --rows 420 -
 expect fail status_not_reached python3 tests/scripts/make_stimulus.py stim "$build/timeout.lvc" "$build/timeout.txt" \
   --out "$build/timeout.stim"
 
+# Add to the correct log the event ring of a read with four events or more,
+# two READS values with their actions, and a link loss. Each variant breaks
+# one of them.
+"$build/model/lvmodel" run "$build/case.lvc" --out /dev/null --events "$build/events.txt" 2>/dev/null
+ring_read=$(awk '$1 == "event" && $5 == 3 {print $2 ":" $3; exit}' "$build/events.txt")
+ring_levels=$(awk -v key="$ring_read" '$1 == "event" && $2 ":" $3 == key && $5 < 4 {printf "%s%s", sep, $6; sep = ","}' \
+  "$build/events.txt")
+cp "$build/good.log" "$build/ring.log.in"
+awk -v key="$ring_read" '$1 == "event" && $2 ":" $3 == key && $5 < 4 {
+  print "ring_entry", $2, $3, $5, $6 + ($5 == 0 ? 32768 : 0), 1 }' "$build/events.txt" >>"$build/ring.log.in"
+reads_before() { awk -v row="$1" '$6 + 0 < row {n++} END {print n + 0}' "$build/timeline.txt"; }
+printf 'action read_count 300 0\nreads_at 300 %d\naction read_count 600 0\nreads_at 600 %d\n' \
+  "$(reads_before 300)" "$(reads_before 600)" >>"$build/ring.log.in"
+echo 'lock_loss 299 1300 1305 20' >>"$build/ring.log.in"
+levels() { compare "$@" --model-events "$build/events.txt" --levels "$ring_read:$ring_levels"; }
+ring_variant() { sed "$2" "$build/ring.log.in" >"$build/$1.log.in"; expect fail "$1" levels "$build/$1.log.in"; }
+expect pass ring_correct levels "$build/ring.log.in"
+ring_variant ring_level 's/^\(ring_entry [0-9]* [0-9]* 1\) [0-9]*/\1 300/'
+ring_variant ring_unwritten '0,/^ring_entry/s/ 1$/ 0/'
+ring_variant ring_missing '/^ring_entry/d'
+ring_variant reads_changed '0,/^reads_at/s/^\(reads_at 300\) [0-9]*/\1 9999/'
+ring_variant reads_rise '$ a action read_count 601 0\nreads_at 601 9999'
+ring_variant reads_missing '0,/^reads_at/{/^reads_at/d}'
+expect fail levels_stated compare "$build/ring.log.in" --model-events "$build/events.txt" --levels "$ring_read:1,2,3,4"
+expect fail loss_with_open_read python3 tests/scripts/make_stimulus.py case tests/cases/wide.lvc --rows 900 \
+  --link-loss 450 --out "$build/loss.lvc"
+
 # Write the files that a correct host program run would leave, then break
 # one thing at a time.
 good=$build/program_good

@@ -28,9 +28,10 @@ if [ "${scenarios[0]}" = all ]; then
   scenarios=(core_reset_load core_reset memory_reset_load mixed host_program host_program_plain ci_ethernet ci_core
              ci_memory ci ci_link bank_held crc_errors link_stop link_reset memory_reset_store transmit_reset
              start_in_flight start_in_flight_disable requeue disable_queued memory_reset_held flood bank_timeout ci_short
-             single_target disable_burst trace_ready trace_rearm late resets models shell core_reset_hold)
+             single_target disable_burst trace_ready trace_rearm late resets mean_wrap relock_in_row models shell
+             core_reset_hold)
 elif [ "${scenarios[0]}" = ci_set ]; then
-  scenarios=(mixed host_program ci_ethernet ci_core ci_memory ci_link ci late resets)
+  scenarios=(mixed host_program ci_ethernet ci_core ci_memory ci_link ci late resets mean_wrap relock_in_row)
   count_state_loads=1
 elif [ "${scenarios[0]}" = faults ]; then
   scenarios=(fault_sdram_late fault_power_up_marker fault_replay_status fault_transmit_subscription fault_core_first_access
@@ -129,9 +130,10 @@ run_scenario() {
 
   python3 tests/scripts/make_stimulus.py case "$case_file" --rows "$rows" "${case_options[@]}" \
     --timeline "$dir/timeline.txt" --counts "$dir/counts.txt" --out "$dir/case.lvc" || return 1
-  "$lvmodel" run "$dir/case.lvc" --out "$dir/model.txt" 2>"$dir/model.log" || { cat "$dir/model.log"; return 1; }
+  "$lvmodel" run "$dir/case.lvc" --out "$dir/model.txt" --events "$dir/events.txt" 2>"$dir/model.log" \
+    || { cat "$dir/model.log"; return 1; }
   python3 tests/scripts/make_stimulus.py stim "$dir/case.lvc" "$dir/model.txt" "${stim_options[@]}" --counters \
-    --out "$dir/stim.txt" || return 1
+    --events "$dir/events.txt" --out "$dir/stim.txt" || return 1
   local records
   records=$(grep -c '^read' "$dir/model.txt")
 
@@ -172,7 +174,7 @@ run_scenario() {
   fi
   note "scenario $name: comparing with the model"
   python3 tests/scripts/compare_records.py "$dir/model.txt" "$dir/top.log" --timeline "$dir/timeline.txt" \
-    "${compare_options[@]}"
+    --model-events "$dir/events.txt" "${compare_options[@]}"
 }
 
 # Every scenario reads the counters at the end, and one with no reset
@@ -463,6 +465,19 @@ run_one() {
       run_scenario trace_rearm tests/cases/trace_rearm.lvc 720 "case:--insert=300:hold 1" \
         "case:--insert=340:hold 0" "case:--condition=disabled_held 100 1" stim:--at=340:trace_rearm:100 \
         stim:--trace-all tb:+max_ms=170 ;;
+    mean_wrap)
+      # Event means of 65,536 and above, whose levels are read back from the event ring in the SDRAM. Each read
+      # holds four events, which are written as one group as the fourth closes.
+      run_scenario mean_wrap tests/cases/mean_wrap.lvc 120 stim:--ring=100:1 stim:--ring=1900:1 \
+        compare:--levels=100:1:255,128,255,128 compare:--levels=1900:1:49,0,1,0 $(counted mean_wrap) tb:+max_ms=40 ;;
+    relock_in_row)
+      # The link PLL loses lock as the core reads channel 400, 1,300 or 1,900 of a row in which every channel is
+      # open, for 20, 60 or 120 cycles. READS must not move in the four blocked rows after each relock.
+      run_scenario relock_in_row tests/cases/relock_in_row.lvc 41 case:--link-loss=3 case:--link-loss=16 \
+        case:--link-loss=29 stim:--at=3:lock_loss:$((1300 + 2048 * 20)) stim:--at=16:lock_loss:$((400 + 2048 * 60)) \
+        stim:--at=29:lock_loss:$((1900 + 2048 * 120)) stim:--at=3:read_count stim:--at=7:read_count \
+        stim:--at=16:read_count stim:--at=20:read_count stim:--at=29:read_count stim:--at=33:read_count \
+        compare:--link-losses=3 $(counted relock_in_row) tb:+max_ms=30 ;;
     flood)
       run_scenario flood tests/cases/flood.lvc 600 "case:--condition=no_chunks 100 1" $(counted flood) \
         tb:+max_ms=90 ;;

@@ -287,6 +287,26 @@ module tb_top;
                 host.reply_words[i], host.reply_words[i + 1]);
   endtask
 
+  // Read back the event ring of a read from the SDRAM model. Event k is the
+  // 16-bit word at byte EVENT_BASE + channel * 2048 + entry * 1024 + 2k, and
+  // the controller places word address w in bank w[7:6], row w[21:10] and
+  // column {w[9:8], w[5:0]}.
+  task automatic ring_read(input int channel, input int read, input int entry, input int count);
+    int          address;
+    int          word;
+    int          index;
+    logic [31:0] data;
+    for (int k = 0; k < count; k++) begin
+      address = 32'h800000 + channel * 2048 + entry * 1024 + 2 * k;
+      word = address >> 2;
+      index = ((word >> 6 & 3) * 4096 + (word >> 10)) * 256 + ((word >> 8 & 3) << 6 | (word & 63));
+      data = sdram.memory[index];
+      $fdisplay(log_file, "ring_entry %0d %0d %0d %0d %0d", channel, read, k,
+                address[1] ? data[31:16] : data[15:0], sdram.written[index]);
+    end
+    progress($sformatf("event ring of read %0d of channel %0d read back, %0d events", read, channel, count));
+  endtask
+
   // scenario actions, each placed before the row that it hits
   task automatic action(input string name, input int argument);
     int status;
@@ -392,6 +412,14 @@ module tb_top;
         join_none
       end
       "trace_rearm": trace_rearm(argument);
+      "lock_loss": lock_loss(argument % 2048, argument / 2048);
+      "read_count": begin
+        settle_rows();
+        wait (!host_in_use);
+        host.command(8'd1, 32'h00004C, 1, status, done);
+        $fdisplay(log_file, "reads_at %0d %0d", rows_total, status == 0 ? int'(host.reply_words[0]) : -1);
+        progress($sformatf("READS %0d before row %0d, status %0d", host.reply_words[0], rows_total, status));
+      end
       default: stop_run({"unknown action ", name});
     endcase
   endtask
@@ -823,6 +851,55 @@ module tb_top;
     hold_rows = 1'b0;
     progress($sformatf("link up again at %0.3f ms", $realtime / 1.0e6));
     pending_checks--;
+  endtask
+
+  // Take the link PLL out of lock for a number of core cycles as the core
+  // reaches a channel of the row just sent, so that the rest of that row is
+  // still in the bridge at the loss. The next row waits until the link is up.
+  task automatic lock_loss(input int channel, input int cycles);
+    int row;
+    pending_checks++;
+    hold_rows = 1'b1;
+    row = rows_total - 1;
+    fork
+      begin
+        longint row_end;
+        longint forced;
+        int     reached;
+        bit     streaming;
+        bit     lost;
+        wait (!sensor.row_pending);
+        row_end = core_cycle;
+        do @(negedge dut.clk_core);
+        while (!(dut.filter.sample_valid && dut.filter.sample_ready && int'(dut.filter.sample_channel) >= channel)
+               && core_cycle - row_end < 10000);
+        force dut.locked_ll = 1'b0;
+        forced = core_cycle;
+
+        // the point that the core has reached in the row as the loss reaches the segmenter
+        fork
+          begin
+            repeat (cycles) @(negedge dut.clk_core);
+            release dut.locked_ll;
+          end
+          begin
+            while (!dut.filter.link_lost && core_cycle - forced < 200) @(negedge dut.clk_core);
+            lost = dut.filter.link_lost;
+            reached = int'(dut.filter.sample_channel);
+            streaming = dut.filter.u_link_receiver.streaming;
+          end
+        join
+        $fdisplay(log_file, "lock_loss %0d %0d %0d %0d", row, reached, forced - row_end, cycles);
+        check("lock_loss_in_row", lost && streaming && reached > 0,
+              $sformatf("link lost %0d cycles after the lock, at channel %0d of row %0d, %0d cycles after its last word at the pins, lock lost for %0d cycles",
+                        core_cycle - forced, reached, row, forced - row_end, cycles));
+        wait (dut.rst_link_n === 1'b0);
+        wait (dut.rst_link_n === 1'b1);
+        hold_rows = 1'b0;
+        progress($sformatf("link up again at %0.3f ms", $realtime / 1.0e6));
+        pending_checks--;
+      end
+    join_none
   endtask
 
   // Stall the table's event input as a read start enters the segmenter's
@@ -1416,6 +1493,9 @@ module tb_top;
         bridge_close();
       end else if (keyword == "counters") begin
         read_counters();
+      end else if (keyword == "ring_read") begin
+        if ($fscanf(stim_file, "%d %d %d %d", address, value, count, expected) != 4) stop_run("unreadable ring_read");
+        ring_read(address, value, count, expected);
       end else if (keyword == "trace_read") begin
         if ($fscanf(stim_file, "%h %d", address, count) != 2) stop_run("unreadable trace_read");
         trace_read(address, count);
