@@ -82,7 +82,7 @@ PNR_TIMEOUT ?= 80m
 PNR := $(BUILD)/pnr_seed$(SEED)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --placer $(PLACER) $(PLACER_OPTIONS) --router $(ROUTER) \
   --threads $(THREADS) --seed $(SEED) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
-PNR_INPUTS := $(BUILD)/synth/levanter_top.json $(LPF) crossings_dump.py placement_dump.py \
+PNR_INPUTS := $(BUILD)/synth/levanter_top.json $(LPF) crossings_dump.py pybind_maps.py placement_dump.py \
   $(if $(FLOORPLAN),$(FLOORPLAN) units.py)
 # Trellis database of the machine image, for the IDDRX1F setup and hold of the RGMII window
 TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/database)

@@ -2,27 +2,11 @@
 import json
 import os
 import re
+import sys
 
-
-def entries(container):
-    # The pybind11 map iterators of nextpnr 0.11 work only with next().
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(next(iterator))
-        except StopIteration:
-            return result
-
-
-def pairs(container):
-    result = []
-    for entry in entries(container):
-        if hasattr(entry, "first"):
-            result.append((entry.first, entry.second))
-        else:
-            result.append((entry[0], entry[1]))
-    return result
+# nextpnr runs this file without its folder on the path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pybind_maps import entries, pairs  # noqa: E402
 
 
 # gather cells, ports and parameters

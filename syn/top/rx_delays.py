@@ -4,6 +4,10 @@ import os
 import re
 import sys
 
+# nextpnr runs this file without its folder on the path
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pybind_maps import entries, pairs  # noqa: E402
+
 DATA = ["rgmii_rx_ctl"] + [f"rgmii_rxd[{bit}]" for bit in range(4)]
 CLOCK = "rgmii_rxc"
 
@@ -20,22 +24,6 @@ DRIVERS = {
     "VPTX": lambda index: re.compile(rf"^G_VPTX{index}00$"),
     "HPRX": lambda index: re.compile(rf"^G_[UL][LR]PCLK{int(index)}$"),
 }
-
-
-# The pybind11 map iterators of nextpnr 0.11 work only with next().
-def entries(container):
-    iterator = iter(container)
-    result = []
-    while True:
-        try:
-            result.append(next(iterator))
-        except StopIteration:
-            return result
-
-
-def pairs(container):
-    return [(entry.first, entry.second) if hasattr(entry, "first") else (entry[0], entry[1])
-            for entry in entries(container)]
 
 
 def delay_ps(pip):
