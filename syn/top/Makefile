@@ -28,7 +28,7 @@ SYNTH_SCRIPT   := read_verilog -lib $(CELLS)/cells_sim.v; \
   synth_ecp5 -top levanter_top $(SYNTH_OPTIONS) -json $(BUILD)/synth/levanter_top.json; \
   tee -o $(BUILD)/synth/utilisation.txt stat
 
-.PHONY: all lint pins synth pack route pnr bit hold-canary memory-test clean
+.PHONY: all lint pins synth pack resets route pnr bit hold-canary memory-test clean
 
 all: bit
 
@@ -67,6 +67,17 @@ pack: synth pins
 	  --json $(BUILD)/synth/levanter_top.json --lpf $(LPF) -l $(BUILD)/pack/nextpnr.log -q
 	@grep -A8 "Device utilisation" $(BUILD)/pack/nextpnr.log | head -n 9
 	@echo "pack: 1 passed, 0 failed"
+
+# Check reset-derived data on the packed netlist. nextpnr packs the
+# synthesized netlist inside reset_dump.py, since --run replaces its flow.
+resets: synth
+	@mkdir -p $(BUILD)/resets
+	@RESETS_OUT=$(BUILD)/resets/netlist.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+	  --json $(BUILD)/synth/levanter_top.json --lpf $(LPF) --no-place --no-route --run reset_dump.py \
+	  -l $(BUILD)/resets/nextpnr.log -q > $(BUILD)/resets/dump.txt 2>&1 \
+	  || { tail -n 5 $(BUILD)/resets/dump.txt; echo "resets: FAIL no netlist dump"; exit 1; }
+	@python3 check_resets.py $(BUILD)/resets/netlist.json > $(BUILD)/resets/resets.txt; \
+	  status=$$?; cat $(BUILD)/resets/resets.txt; exit $$status
 
 # Place and route one seed. Timing may not fail and every I/O must be
 # constrained, so neither --timing-allow-fail nor --lpf-allow-unconstrained
@@ -111,8 +122,8 @@ route: synth pins
 	fi
 
 # Check one routed seed: timing with hold, picture, I/O registers, the RGMII
-# receive window and crossings. Every check runs, and the target fails
-# afterwards if any failed.
+# receive window, reset-derived data and crossings. Every check runs, and the
+# target fails afterwards if any failed.
 pnr: route
 	@failed=0; \
 	python3 timing_report.py $(PNR)/nextpnr.log $(PNR)/version.txt $(PNR)/exit_code > $(PNR)/timing.txt; \
@@ -125,8 +136,15 @@ pnr: route
 	    --json $(PNR)/levanter_top_routed.json --lpf $(LPF) --no-place --no-route --run rx_delays.py \
 	    > $(PNR)/rx_window.txt 2> $(PNR)/rx_window.log; \
 	  status=$$?; grep -E "^rx-delays: (window|FAIL)" $(PNR)/rx_window.txt; [ $$status = 0 ] || failed=1; \
+	  rm -f $(PNR)/resets.txt $(PNR)/reset_netlist.json; \
+	  RESETS_OUT=$(PNR)/reset_netlist.json nextpnr-ecp5 --85k --package CABGA381 --speed 8 \
+	    --json $(PNR)/levanter_top_routed.json --lpf $(LPF) --no-place --no-route --run reset_dump.py \
+	    > $(PNR)/reset_dump.txt 2>&1 \
+	    && python3 check_resets.py $(PNR)/reset_netlist.json > $(PNR)/resets.txt \
+	    || { echo "resets: FAIL see $(PNR)/resets.txt and reset_dump.txt"; failed=1; }; \
+	  grep -E "^resets: (FAIL [^ ]|[0-9]+ passed)" $(PNR)/resets.txt 2>/dev/null; \
 	else \
-	  echo "pnr: FAIL no routed netlist, so no I/O register check and no RGMII window"; failed=1; \
+	  echo "pnr: FAIL no routed netlist, so no I/O register check, no RGMII window and no reset check"; failed=1; \
 	  [ ! -f $(PNR)/placed.json ] || \
 	    python3 place_png.py $(PNR)/placed.json $(PNR)/placement.png $(PNR)/floorplan.json; \
 	fi; \
