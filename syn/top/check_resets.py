@@ -181,8 +181,8 @@ class Netlist:
                 name = f"output of {self.label(driver[0])}"
             else:
                 name = f"{KINDS.get(self.cells[driver[0]]['type'], self.cells[driver[0]]['type'])} output"
-            named = list(dict.fromkeys(self.label(flop.name) for flop in members))
-            named = [label for label in named if not label.startswith("unnamed")]
+            labels = list(dict.fromkeys(self.label(flop.name) for flop in members))
+            named = [label for label in labels if not label.startswith("unnamed")] or labels
             if named:
                 more = f" and {len(named) - 2} more" if len(named) > 2 else ""
                 name += f", resetting {', '.join(named[:2])}{more}"
