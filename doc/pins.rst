@@ -635,6 +635,106 @@ inputs and the two-clock block RAMs. No routed full-size run of the present
 RTL has been checked yet, so the routed delays of the crossings above are
 still open.
 
+Reset-derived data
+~~~~~~~~~~~~~~~~~~
+
+A flop that a reset sets or clears asynchronously changes at an arbitrary
+point of its clock period when the reset is asserted. Its output may
+therefore reach only logic that the same reset holds, logic that the flop
+holds in reset itself, or a two-flop synchronizer. The crossing check above
+takes an asynchronous set or clear pin as the first flop of a synchronizer,
+so it does not see the logic behind that flop.
+
+``check_resets.py`` takes every flop whose set or clear is asynchronous and
+driven by a signal, not a constant. It follows the flop output through
+LUTs, carry cells, LUT RAM reads and multipliers without registers, and
+accepts a clocked input that it reaches only in these cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Accepted when
+   * - Asynchronous reset
+     - The input is the asynchronous set or clear of a flop, of a block RAM
+       output register or of an I/O register.
+   * - Same reset
+     - The set or clear of the receiving flop or I/O register comes from the
+       same reset with the same polarity, through any buffers and
+       inverters, or comes from the source output and is active while the
+       source is at its reset value. Registers that one reset clears and
+       that load the same constant on the same clock (the reset copies of
+       the host port) count as one reset.
+   * - Forced next state
+     - The receiving flop is on the source clock, and while the source
+       output is at its reset value the synchronous set or clear of the
+       flop is forced active, or its enable is forced on (or absent) and its
+       data is forced to a constant.
+   * - Two plain flops
+     - The receiving flop has no set or clear and takes the source output
+       on its data input through routing only, and its own output goes
+       through routing only to the data inputs of flops without set or
+       clear on its clock.
+
+The forced next state is found by three-valued propagation through the
+LUTs, with the source output at its reset value and every other signal
+unknown. Carry, LUT RAM and multiplier outputs are taken as unknown. An
+enable that is forced off only holds the flop, so it is refused. Every
+other input is refused too: a flop of another domain, a flop of the same
+domain that the source does not reset, a block RAM port other than an
+asynchronous reset, a LUT RAM write port, an I/O register on another reset,
+a registered multiplier and a clock pin. Note that a synchronizer flop with
+a reset of its own is not plain, so a gray pointer whose source register
+and destination synchronizer have separate resets is refused.
+
+You run the check on the packed netlist with ``make -C syn/top resets``.
+``reset_dump.py`` packs the synthesized netlist inside nextpnr and writes
+it with every net name and the RTL line of each cell, and
+``check_resets.py`` writes ``resets/resets.txt``. The report has one group
+per reset, named by its RTL net or by the register that drives it, with the
+refused inputs counted by reason and the largest source and sink registers
+as examples. ``check_resets.py --all`` lists every refused input. After
+synthesis the check took 68 to 76 s, most of it in nextpnr (``make -C
+syn/top resets`` at 3352315 on the RTL of 09870c2, with the machine shared).
+``make -C syn/top pnr`` runs the same check on the routed netlist of each
+seed and fails when it fails. It has been run on a small routed case only,
+not yet on a full-size seed. I/O registers with an asynchronous reset are
+not taken as sources.
+
+``tests/scripts/reset_rule.sh`` runs the cases below through Yosys, the
+nextpnr packer and the check in about 8 s, and fails when a verdict or its
+reason differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case in ``tests/cases/reset_rule``
+     - Verdict
+   * - ``catch_two_flops``, a set flop caught by two plain flops
+     - pass
+   * - ``sync_reset_lut``, a synchronized reset used as a synchronous reset,
+       in the flop and in a LUT, and taken by two plain flops of another clock
+     - pass
+   * - ``async_set_state``, an asynchronously set chain feeding a state machine
+     - not reset by the source
+   * - ``cancel_as_data``, a combined reset used as a cancel
+     - not reset by the source
+   * - ``reset_as_enable``, a reset used as the enable of a pointer that
+       another reset clears
+     - next state held
+   * - ``reset_other_domain``, a reset used as data in another domain
+     - another domain
+   * - ``synchronizer_tap``, the first synchronizer flop used before the second
+     - another domain
+   * - ``synchronizer_reset``, synchronizer flops with a reset of their own
+     - another domain
+
+On the RTL of 09870c2 the check fails on 15 of the 37 resets (the same
+run). Among the refused inputs are the link monitor's ``reset_sync`` into
+its state machine, ``port_cancel`` of the memory bridge into the SDRAM
+controller, and ``record_ready`` of the host port into the write side of
+the record FIFO.
+
 SDRAM timing budget
 -------------------
 
@@ -969,6 +1069,9 @@ seed n to ``build/top/pnr_seedn/``.
      - ``synth/levanter_top.json``, ``synth/utilisation.txt``
    * - ``make -C syn/top pack``
      - ``pack/nextpnr.log``, the netlist packed for the device
+   * - ``make -C syn/top resets``
+     - ``resets/resets.txt``, the reset-derived data check on the packed
+       netlist
    * - ``make -C syn/top route SEED=n``
      - ``nextpnr.log``, ``report.json``, ``floorplan.json`` (the
        regions), ``placed.json`` (the placement before routing), the routed
@@ -977,7 +1080,8 @@ seed n to ``build/top/pnr_seedn/``.
      - ``timing.txt`` (every clock against its target with its worst path,
        and hold), ``placement.png`` (drawn before routing if routing did not
        finish), ``io_registers.txt``, ``rx_window.txt`` (the RGMII receive
-       window) and ``crossings.txt``, and a pass only if all of them pass
+       window), ``resets.txt`` and ``crossings.txt``, and a pass only if
+       all of them pass
    * - ``make -C syn/top bit SEED=n``
      - ``bit/levanter_top.bit``, packed whether or not timing is met
    * - ``make -C syn/top hold-canary``
