@@ -3,7 +3,7 @@
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test lint host-program-test model-check lane-test host-test reset-test top-test synth-pack mutants model full-load pnr pnr-seeds release clean
+.PHONY: test lint host-program-test model-check lane-test host-test reset-test top-test reset-rule synth-pack mutants model full-load pnr pnr-seeds release clean
 .PHONY: asic-build four-state netlist-smoke coverage block-ram
 
 # everything that CI runs, in parallel groups
@@ -35,6 +35,9 @@ top-test:
 
 mutants:
 	tests/mutants/run.sh
+
+reset-rule:
+	tests/scripts/reset_rule.sh
 
 synth-pack:
 	$(MAKE) -C syn/top synth pack

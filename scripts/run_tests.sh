@@ -34,13 +34,17 @@ step() {
   step record-checks tests/scripts/selftest.sh
 ) &
 ( step top-test env PARALLEL=9 tests/tb_top/run.sh ci_set ) &
-( step synth-pack make -C syn/top synth pack ) &
+(
+  step reset-rule tests/scripts/reset_rule.sh
+  step synth-pack make -C syn/top synth pack
+) &
 ( step mutants tests/mutants/run.sh ) &
 wait
 
 passed=0
 failed=0
-for name in lint host-program model-check lane-test host-test reset-test record-checks top-test synth-pack mutants; do
+for name in lint host-program model-check lane-test host-test reset-test record-checks top-test reset-rule synth-pack \
+    mutants; do
   status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
   echo "tests: ---- $name: $status, last lines of $logs/$name.log"
   tail -n 12 "$logs/$name.log" 2>/dev/null | sed 's/^/  /'
