@@ -40,7 +40,7 @@ reset-rule:
 	tests/scripts/reset_rule.sh
 
 synth-pack:
-	$(MAKE) -C syn/top synth pack
+	$(MAKE) -C syn/top synth pack resets
 
 # Murphi models, outside CI
 model:

@@ -37,6 +37,7 @@ step() {
 (
   step reset-rule tests/scripts/reset_rule.sh
   step synth-pack make -C syn/top synth pack
+  step resets make -C syn/top resets
 ) &
 ( step mutants tests/mutants/run.sh ) &
 wait
@@ -44,7 +45,7 @@ wait
 passed=0
 failed=0
 for name in lint host-program model-check lane-test host-test reset-test record-checks top-test reset-rule synth-pack \
-    mutants; do
+    resets mutants; do
   status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
   echo "tests: ---- $name: $status, last lines of $logs/$name.log"
   tail -n 12 "$logs/$name.log" 2>/dev/null | sed 's/^/  /'
