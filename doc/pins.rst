@@ -697,9 +697,11 @@ as examples. ``check_resets.py --all`` lists every refused input. After
 synthesis the check took 68 to 76 s, most of it in nextpnr (``make -C
 syn/top resets`` at 3352315 on the RTL of 09870c2, with the machine shared).
 ``make -C syn/top pnr`` runs the same check on the routed netlist of each
-seed and fails when it fails. It has been run on a small routed case only,
-not yet on a full-size seed. I/O registers with an asynchronous reset are
-not taken as sources.
+seed and fails when it fails. On seed 1 of the same RTL (``make -C syn/top
+pnr THREADS=3`` at d18fbf9) it refused the same inputs as on the packed
+netlist and took about 2.5 minutes, so that seed fails while timing, the
+I/O registers, the receive window and the 66 crossings pass. I/O
+registers with an asynchronous reset are not taken as sources.
 
 ``tests/scripts/reset_rule.sh`` runs the cases below through Yosys, the
 nextpnr packer and the check in about 8 s, and fails when a verdict or its

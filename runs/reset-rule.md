@@ -48,9 +48,21 @@ synchronizer flops have the destination reset and so are not plain flops.
 No refusal has been waived. The full list, 3,323 lines, comes from
 `check_resets.py --all` on the same dump.
 
-Not checked: no full-size routed seed has been run through the check, only
-a small routed case. I/O registers with an asynchronous reset are not taken
-as sources. The three-valued propagation treats carry, LUT RAM and
+`make -C syn/top pnr THREADS=3` at d18fbf9 (same RTL, seed 1, 23.8
+minutes in all) routed and met every clock, hold too, and passed the I/O
+registers, the receive window and 66 of 66 crossings. The reset check on
+the routed netlist took about 2.5 minutes and refused exactly the inputs
+of the packed run, with the same counts in every group, so the seed fails:
+
+```
+resets: 3363 asynchronously set or cleared flops on 37 resets of the placed netlist
+resets: 22 passed, 15 failed
+crossings: 66 passed, 0 failed
+pnr: seed 1 FAIL, see .../top/pnr_seed1
+```
+
+Not checked: seeds 2 to 4 were not routed. I/O registers with an
+asynchronous reset are not taken as sources. The three-valued propagation treats carry, LUT RAM and
 multiplier outputs as unknown, and a LUT that Yosys shares between a reset
 flop and a datapath flop makes the datapath flop count as reached even
 where the function does not depend on the reset.
