@@ -316,6 +316,35 @@ class Checker:
         self.netlist = netlist
         self.accepted = defaultdict(int)
         self.classes = {}
+        self.clocked = {}
+
+    def clocked_reset(self, flop, visiting=frozenset()):
+        """True when the flop's reset pin changes only on edges of its own clock."""
+        if flop.name in self.clocked:
+            return self.clocked[flop.name]
+        if flop.name in visiting:
+            return False
+        visiting = visiting | {flop.name}
+        result = True
+        pending = [flop.lsr]
+        seen = set()
+        while pending and result:
+            net = pending.pop()
+            if net in seen or net in CONSTANTS:
+                continue
+            seen.add(net)
+            driver = self.netlist.driver.get(net)
+            if driver is None:
+                result = False
+            elif self.netlist.is_lut(driver[0]):
+                pending.extend(net for _, net in self.netlist.live_inputs(driver[0]))
+            else:
+                source = self.netlist.flops.get(driver[0])
+                result = source is not None and driver[1] == "Q" and source.clock == flop.clock \
+                    and not source.unreadable \
+                    and (not (source.asynchronous and source.has_reset()) or self.clocked_reset(source, visiting))
+        self.clocked[flop.name] = result
+        return result
 
     def reset_of(self, flop):
         return self.root_reset(flop.lsr, flop.lsr_invert)
@@ -479,10 +508,15 @@ def main():
     netlist = Netlist(dump["cells"], dump.get("aliases", {}))
     checker = Checker(netlist)
 
-    # asynchronously reset flops, grouped by the reset behind their buffers and inverters
-    sources = [flop for flop in netlist.flops.values() if flop.asynchronous and flop.has_reset()]
+    # Asynchronously reset flops, grouped by the reset behind their buffers and inverters. A reset
+    # pin driven only by registers of the flop's own clock changes on that clock's edges, so the
+    # flop acts as one with a synchronous reset and is not a source.
+    cleared = [flop for flop in netlist.flops.values() if flop.asynchronous and flop.has_reset()]
+    sources = [flop for flop in cleared if not checker.clocked_reset(flop)]
     if not sources:
         stop("resets: FAIL no asynchronously set or cleared flop in the netlist")
+    print(f"resets: {len(cleared) - len(sources)} flops with an asynchronous reset pin driven on their own clock's "
+          "edges, taken as synchronously reset")
     groups = defaultdict(list)
     for flop in sources:
         groups[checker.reset_class(flop.lsr, flop.lsr_invert)].append(flop)

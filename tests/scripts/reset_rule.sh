@@ -13,6 +13,7 @@ mkdir -p "$build"
 expected=(
   "catch_two_flops pass"
   "sync_reset_lut pass"
+  "clocked_clear pass"
   "async_set_state not reset by the source"
   "cancel_as_data not reset by the source"
   "reset_as_enable next state held"
