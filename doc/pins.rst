@@ -663,7 +663,14 @@ takes an asynchronous set or clear pin as the first flop of a synchronizer,
 so it does not see the logic behind that flop.
 
 ``check_resets.py`` takes every flop whose set or clear is asynchronous and
-driven by a signal, not a constant. It follows the flop output through
+driven by a signal that can change between edges of the flop's clock. A
+set or clear driven through LUTs only by registers of the flop's own clock,
+each of them plain or itself cleared in this way, changes on that clock's
+edges, so such a flop acts as one with a synchronous reset and is not a
+source. Every domain reset of ``reset_sync`` is of this kind, and the
+sources are the chains and combining flops of the synchronizers, the link
+monitor's catch flop and the reset registers of the memory bridge and of
+``reset_control`` where another domain sets them. It follows the flop output through
 LUTs, carry cells, LUT RAM reads and multipliers without registers, and
 accepts a clocked input that it reaches only in these cases:
 
@@ -734,6 +741,9 @@ reason differs.
    * - ``sync_reset_lut``, a synchronized reset used as a synchronous reset,
        in the flop and in a LUT, and taken by two plain flops of another clock
      - pass
+   * - ``clocked_clear``, an asynchronous clear driven by a plain flop of the
+       same clock, feeding a register that it does not clear
+     - pass
    * - ``async_set_state``, an asynchronously set chain feeding a state machine
      - not reset by the source
    * - ``cancel_as_data``, a combined reset used as a cancel
@@ -748,11 +758,14 @@ reason differs.
    * - ``synchronizer_reset``, synchronizer flops with a reset of their own
      - another domain
 
-On the RTL of 09870c2 the check fails on 15 of the 37 resets (the same
-run). Among the refused inputs are the link monitor's ``reset_sync`` into
-its state machine, ``port_cancel`` of the memory bridge into the SDRAM
-controller, and ``record_ready`` of the host port into the write side of
-the record FIFO.
+On the RTL of 09870c2 the check fails on 14 of the 34 resets that are
+sources there. Among the refused inputs are the link monitor's
+``reset_sync`` into its state machine, ``port_cancel`` of the memory bridge
+into the SDRAM controller, and ``record_ready`` of the host port into the
+write side of the record FIFO. On the present RTL every domain reset is
+asserted on a clock edge, and the check passes on all 21 resets with 43
+source flops (``check_resets.py`` of 69b8be2 on the netlists that ``make -C
+syn/top resets`` dumped from both).
 
 SDRAM timing budget
 -------------------

@@ -66,3 +66,37 @@ asynchronous reset are not taken as sources. The three-valued propagation treats
 multiplier outputs as unknown, and a LUT that Yosys shares between a reset
 flop and a datapath flop makes the datapath flop count as reached even
 where the function does not depend on the reset.
+
+## The mended RTL
+
+The mends assert every domain reset on a clock edge: `reset_sync` catches
+each source asynchronously in its chains as before, and two plain flops
+follow, whose second drives the reset. The asynchronous clears of the host
+port, the FIFOs, the memory bridge and the SDRAM controller are then driven
+by registers of their own clock. The check of 69b8be2 takes such a flop as
+synchronously reset, and its sources are only the flops that a signal of
+another clock, or of no clock, can change between edges.
+
+`check_resets.py` of 69b8be2 on the packed netlist of the RTL of 3f89cf1
+(dumped by `make -C syn/top resets`, 9.0 minutes with its synthesis on a
+shared machine), and on the dump of 09870c2 above:
+
+```
+3f89cf1:
+resets: 3318 flops with an asynchronous reset pin driven on their own clock's edges, taken as synchronously reset
+resets: 43 asynchronously set or cleared flops on 21 resets of the packed netlist
+resets: 21 passed, 0 failed
+09870c2:
+resets: 5 flops with an asynchronous reset pin driven on their own clock's edges, taken as synchronously reset
+resets: 3358 asynchronously set or cleared flops on 34 resets of the packed netlist
+resets: 20 passed, 14 failed
+```
+
+| RTL | Source resets | Source flops | Failed | Refused inputs |
+| --- | --- | --- | --- | --- |
+| 09870c2 | 34 | 3,358 | 14 | 21,528 |
+| 3f89cf1 | 21 | 43 | 0 | 0 |
+
+On 09870c2 the three paths above are still refused. The new case
+`clocked_clear` passes, and the check of 467758a refused it as not reset by
+the source.
