@@ -285,7 +285,7 @@ section Run times and results), and rows R23 to R26 name their own runs.
        loads and stores (state traffic cannot starve, since the link bounds
        the others to under 6% of the SDRAM's time), keeping a load behind
        the store of its slot and a chunk read behind its event writes. The
-       ready-chunk FIFO of 1,024 bounds the wait by aborting the newest
+       ready-chunk FIFO of 1,025 bounds the wait by aborting the newest
        reads with reason overrun. The 20 ms bound stays, and the wave is a
        known miss: 2,048 × 16 × 122 ÷ 2 ÷ 50 MHz = 40 ms of jobs.
      - Overload run at W = 70 (release run of e3e3a92, the same figures

@@ -290,8 +290,8 @@ class Board:
             refusals += 1
 
     # An arm or enable is sent again only after a read-back shows that the
-    # first one did not take effect: a second arm clears the trace again,
-    # and an enable of an enabled channel is refused.
+    # first one did not take effect, because a second arm clears the trace
+    # again.
     def _checked_write(self, address, value, took_effect):
         request = Request(OP_WRITE, address, 1, (value,))
         refused_since = None
