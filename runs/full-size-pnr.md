@@ -888,3 +888,47 @@ of the copies carry the overuse was not traced. They were taken out again
 in 80ad350,
 and main keeps the trace capture of the eighteenth run
 (`full-size-pnr-ead78b5-seed1.png` shows seed 1 at the limit).
+
+## Twentieth run, the reset mends
+
+The RTL of afc39d1 adds to the eighteenth run's the event mean in 17 bits,
+the row bridge closed at a link loss, the link monitor's catch with two
+plain flops, and every domain reset asserted on a clock edge (two plain
+flops behind each `reset_sync`). Seeds 1 to 4, one core each, on a machine
+shared with simulations:
+
+```sh
+make pnr-seeds BUILD_DIR=/var/cache/levanter-build/s20/build-pnr-a
+```
+
+Synthesis gives 35,837 LUT4, 5,468 CCU2C, 29,542 FF and 139 DP16KD (176
+LUT4 and 41 FF more than dbd5237).
+
+| Seed | Iterations 10, 20, 30 | Router iterations | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | `clk_button` 2.42 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 1,638, 113, 19 | 52 | 61.00 | 183.52 | 86.09 (missed) | 139.31 | 153.68 | 242.19 |
+| 2 | 1,590, 75, 7 | 37 | 52.76 | 175.84 | 130.74 | 142.84 | 119.72 | 272.85 |
+| 3 | 2,063, 232, 40 | 54 | 59.30 | 140.67 | 121.49 (missed) | 155.06 | 153.56 | 222.02 |
+| 4 | 1,104, 36, 8 | 41 | 54.68 | 188.89 | 143.16 | 154.20 | 147.65 | 249.69 |
+
+Every seed routes with no hold violation, 71 of 71 I/O registers, the
+receive window check (18 taps) and 65 of 65 crossings. Seeds 2 and 4 meet
+every clock. Seeds 1 and 3 miss `clk_eth_tx` in the host port's command
+block, on enables of its ACCESS state:
+
+```
+timing: FAIL clk_eth_tx 86.09 MHz, target 125.00 MHz, worst path 11.62 ns from host.command.outside_TRELLIS_FF_DI.Q to host.drop_sync.out_..._TRELLIS_FF_Q_1.CE
+Info:    routing  5.75  7.70 Net host.command.host_status_TRELLIS_FF_DI_Q_LUT4_A_D_LUT4_D_Z[2] (68,12) -> (68,12)
+```
+
+The path of seed 1 runs from the held address flag `outside` through five
+LUTs to a clock enable, and one net inside a single tile took 5.75 ns
+around congestion. ACCESS combined four held address flags with its state
+before the enables of the host-port registers. 3f89cf1 registers one flag
+per branch of ACCESS and one per register store, which leaves one LUT
+between the flops and those enables. `clk_core` is worst on seeds 2 and 3
+on the core reset's net from its flop, which sits beside its LED pin, to
+set and clear pins across the device (18.95 and 16.86 ns).
+`full-size-pnr-afc39d1-seed1.png` shows seed 1. The crossing check of
+this run is the one of the eighteenth run with the oscillator fix, and the
+reset-derived data check did not exist in it.
