@@ -8,8 +8,9 @@ its result. A test that does not exist yet is marked as not written, and a
 run that was not made as not run.
 
 The top-level scenarios are those of ``tests/tb_top/run.sh``. The CI set
-(``ci_set``) is ``mixed``, ``ci``, ``ci_link``, ``ci_memory``, ``ci_core``,
-``ci_ethernet``, ``late`` and ``resets``, and ``all`` runs every scenario. Unless a
+(``ci_set``) is ``mixed``, ``host_program``, ``ci``, ``ci_link``,
+``ci_memory``, ``ci_core``, ``ci_ethernet``, ``late``, ``resets``,
+``mean_wrap`` and ``relock_in_row``, and ``all`` runs every scenario. Unless a
 row says otherwise, a scenario named below passed at W = 70 on the RTL of
 release 2.0 (e3e3a92), in the coverage run of its ``make release`` or in
 a plain ``tests/tb_top/run.sh`` run of the same commit
