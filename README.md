@@ -43,7 +43,7 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, the host program's encoding tests with planted faults, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, the reset button testbench, record checks with planted faults, nine top-level scenarios at W = 70 (among them the host program on the simulated pins and the late rule), synthesis and packing, and three planted faults in copies of the design |
+| `make test` | the CI set: lint, the host program's encoding tests with planted faults, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, the reset button testbench, record checks with planted faults, eleven top-level scenarios at W = 70 (among them the host program on the simulated pins, the late rule, event means above 65,535 and a link loss in mid-row), synthesis and packing with the reset-derived data check and its own cases, and three planted faults in copies of the design |
 | `host/levanter --help` | the bench host program: set the port's addresses, read and write registers, load and commit a bank, enable channels, subscribe to decisions, read counters, arm and read the trace (`host/README.rst`, `doc/bench.rst`) |
 | `make host-program-test` | the host program's unit tests, then 52 one-line faults planted in copies of its encoding and register map, each of which a test must catch |
 | `make model` | both Murphi models (needs Debian's `rumur`), outside CI |
@@ -57,7 +57,7 @@ and Python 3.
 `.ci/run` installs what is missing and calls `make test`, which runs the
 simulation checks, the top-level scenarios, the synthesis with packing and
 the planted faults side by side and ends with a passed and failed count.
-The nine top-level scenarios run side by side, and the record checks run
+The eleven top-level scenarios run side by side, and the record checks run
 their planted faults on the same testbench build. The planted faults in
 copies of the design are listed in `tests/mutants/mutants.tsv` by file and
 line text, and `tests/mutants/plant.py check` finds each line, so the table
@@ -307,7 +307,39 @@ found by probes or by reading the design:
     a disable and a memory reset (237.7 s) is kept out of `make model`.
     `bank_held` and `trace_ready` raise `DISPATCH_LIMIT`, because their
     chunk holds of 85 and 76 ms are beyond it.
-22. CI takes 23.8 minutes alone on the machine (clean clone of c942070),
+22. **The reset-derived data check reads structure, not function.**
+    `syn/top/check_resets.py` follows LUTs structurally, so where Yosys or
+    ABC shares a LUT a reset can seem to reach a datapath enable, and it
+    takes carry, LUT RAM and multiplier outputs as unknown; both err towards
+    refusing. A LUT RAM write port is refused even when its enable is forced
+    off, I/O registers with an asynchronous reset are not taken as sources,
+    and a synchronizer flop with a reset of its own is not a plain flop. A
+    flop whose clear is driven on its own clock's edges is taken as
+    synchronously reset, and the recovery time of that clear is left to
+    nextpnr's timing of the clear pin.
+23. Every domain reset is asserted on the second edge of its own clock
+    after its source, so a domain whose clock is stopped enters reset only
+    when the clock returns (`doc/pins.rst`, Resets). Its registers, the
+    eject line and the SDRAM and RGMII outputs among them, keep their
+    values until then. The reset testbench keeps every clock running while
+    its PLL is out of lock, as the PLL model does, so no run stops a
+    domain's clock during a reset.
+24. The scenario `relock_in_row` sees the fault that it was written for
+    only in `READS` and the counters, because the reads that the stale row
+    starts get records equal to the model's first reads on those channels.
+    The model has no link, so the case puts each channel in phase unknown
+    by a disable and an enable that only the model sees, and the case
+    generation refuses a loss while a read is open. `mean_wrap` reads the
+    event rings back with the SDRAM controller's address mapping copied
+    into `tb_top.sv`, and only complete groups of four events.
+25. The model's ready-chunk FIFO is 1,024 deep by default, one chunk less
+    than the design's 1,025 (1,024 in its memory and one read ahead), so a
+    case that fills the FIFO to exactly 1,025 chunks gives an overrun in
+    the model and none in the design. No scenario does.
+26. A link reset while the link monitor waits for its first marker, after
+    a core reset or after its hold, is not a loss, and a row that the core
+    is then reading is finished (specification, Domain resets).
+27. CI takes 23.8 minutes alone on the machine (clean clone of c942070),
     above the aim of about 20 minutes, since the CI set grew from seven
     top-level scenarios to nine (`host_program` and `late`) and the
     planted memory bridge fault still needs the whole `ci` scenario.
