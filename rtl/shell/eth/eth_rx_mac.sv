@@ -28,16 +28,12 @@ module eth_rx_mac #(
   logic [7:0]  held;
   logic        held_valid;
   logic [10:0] length;
-  logic        long_enough;
-  logic        too_long;
   logic [31:0] crc;
   logic        error;
   logic        space;
   logic        frame_good;
 
-  // Keep the length limits as flags set on the way, so that no carry chain feeds the end of
-  // frame decision.
-  assign frame_good = !error && crc == CRC_RESIDUE && long_enough;
+  assign frame_good = !error && crc == CRC_RESIDUE && length >= 11'(MIN_FRAME);
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -45,8 +41,6 @@ module eth_rx_mac #(
       held         <= '0;
       held_valid   <= 1'b0;
       length       <= '0;
-      long_enough  <= 1'b0;
-      too_long     <= 1'b0;
       crc          <= '1;
       error        <= 1'b0;
       fifo_write   <= 1'b0;
@@ -69,11 +63,9 @@ module eth_rx_mac #(
       case (state)
         // wait for the start frame delimiter
         IDLE: begin
-          held_valid  <= 1'b0;
-          length      <= '0;
-          long_enough <= 1'b0;
-          too_long    <= 1'b0;
-          crc         <= '1;
+          held_valid <= 1'b0;
+          length     <= '0;
+          crc        <= '1;
           error      <= 1'b0;
           if (rx_dv && rx_data == 8'hD5)
             state <= DATA;
@@ -88,9 +80,7 @@ module eth_rx_mac #(
             held_valid <= 1'b1;
             crc        <= crc32_byte(crc, rx_data);
             if (length != 11'h7FF) length <= length + 1'b1;
-            if (length == 11'(MIN_FRAME - 1)) long_enough <= 1'b1;
-            if (length == 11'(MAX_FRAME - 1)) too_long <= 1'b1;
-            if (rx_er || too_long || !space) error <= 1'b1;
+            if (rx_er || length >= 11'(MAX_FRAME) || !space) error <= 1'b1;
             if (held_valid && !error && space) begin
               fifo_write <= 1'b1;
               fifo_data  <= {1'b0, held};
