@@ -932,3 +932,65 @@ set and clear pins across the device (18.95 and 16.86 ns).
 `full-size-pnr-afc39d1-seed1.png` shows seed 1. The crossing check of
 this run is the one of the eighteenth run with the oscillator fix, and the
 reset-derived data check did not exist in it.
+
+## Twenty-first run, release 2.1
+
+The release run of b09f65c (the twentieth run's RTL with the host command's
+ACCESS decode of 3f89cf1) routed seeds 1 to 4, one core each, beside the
+release's simulations, from a clean clone:
+
+```sh
+make release BUILD_DIR=/var/cache/levanter-build/s20/build-release
+```
+
+Synthesis gives 35,750 LUT4, 5,468 CCU2C, 29,541 FF and 139 DP16KD.
+
+| Seed | Iterations 10, 20, 30 | Router iterations | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | `clk_button` 2.42 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 1,674, 111, 34 | 48 | 58.49 | 161.21 | 131.39 | 156.69 | 156.79 | 276.78 |
+| 2 | 1,336, 65, 13 | 56 | 57.56 | 157.33 | 149.05 | 165.56 | 175.19 | 242.13 |
+| 3 | 1,238, 65, 22 | 59 | 63.52 | 162.05 | 137.55 | 157.33 | 169.49 | 250.19 |
+| 4 | 1,570, 96, 24 | 59 | 59.61 | 180.41 | 141.70 | 121.62 (missed) | 153.14 | 232.88 |
+
+Every seed routes with no hold violation, 71 of 71 I/O registers, the
+receive window check (18 taps, 0.795 ns setup and 0.903 ns hold margin),
+65 of 65 crossings and 21 of 21 resets in the reset-derived data check on
+the routed netlist. The committed seed 1 and seeds 2 and 3 meet every
+clock. The ACCESS decode cured `clk_eth_tx` (131.39 to 149.05 MHz against
+86.09 to 143.16). Seed 4 misses `rgmii_rxc` in the receive MAC:
+
+```
+timing: FAIL rgmii_rxc 121.62 MHz, target 125.00 MHz
+Info: 2.03 ns logic, 6.19 ns routing  (length counter, carry chain of its comparison, four LUTs, clock enable of fifo_data)
+```
+
+The worst `clk_core` path of seed 1 is the core reset's net from its flop
+beside its LED pin to the eject output register's clear (58.49 MHz), and
+that of seed 4 the normalizer's 18 by 17 bit product from the offset RAM
+(59.61 MHz). `full-size-pnr-b09f65c-seed1.png` shows seed 1.
+
+## Twenty-second run, the receive MAC's length flags
+
+93d8650 keeps the receive MAC's two length limits as flags set as the
+count passes them, so no carry chain feeds the end-of-frame decision.
+Seeds 1 to 4, one core each, beside the release's simulations:
+
+```sh
+make pnr-seeds BUILD_DIR=/var/cache/levanter-build/s20/build-pnr-c
+```
+
+| Seed | Iterations 10, 20, 30 | Router iterations | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | `clk_button` 2.42 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 1,785, 61, 8 | 45 | 53.12 | 158.18 | 122.68 (missed) | 163.37 | 149.23 | 254.58 |
+| 2 | 1,109, 53, 6 | 50 | 57.99 | 166.47 | 150.58 | 159.21 | 161.26 | 234.14 |
+| 3 | 1,413, 93, 8 | 39 | 59.32 | 170.15 | 140.21 | 171.20 | 186.99 | 222.17 |
+| 4 | 1,439, 88, 36 | 64 | 60.92 | 176.68 | 143.91 | 146.89 | 177.43 | 233.48 |
+
+`rgmii_rxc` rose to 146.89 to 171.20 MHz on every seed, and seeds 2 to 4
+meet every clock, but seed 1 misses `clk_eth_tx` on the net of one of the
+six transmit reset copies to a clear pin of the command block (8.15 ns).
+Hold, I/O registers, the receive window, crossings and resets pass on
+every seed. This is the third layout in a row in which one seed of four
+misses one Ethernet clock by 2% to 3% on a different path of the host
+port, so the flags were taken out again in 8f50395 and the release 2.1
+RTL stays that of b09f65c (`full-size-pnr-93d8650-seed1.png`).
