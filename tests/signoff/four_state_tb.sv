@@ -47,7 +47,9 @@ module four_state_tb;
   always @(dut.clk_eth_tx) if (transmit_live) begin
     samples++;
     transmit_samples++;
-    if ($isunknown({rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc}))
+    // Icarus has reported a concatenation of these pins unknown while no pin of it ever was,
+    // so each pin is tested alone
+    if ($isunknown(rgmii_txc) || $isunknown(rgmii_tx_ctl) || $isunknown(rgmii_txd) || $isunknown(mdc))
       unknown("RGMII transmit and MDC", $sformatf("%b %b %b %b", rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc));
     if ($isunknown(mdio)) unknown("mdio", $sformatf("%b", mdio));
   end
