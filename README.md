@@ -62,53 +62,55 @@ their planted faults on the same testbench build. The planted faults in
 copies of the design are listed in `tests/mutants/mutants.tsv` by file and
 line text, and `tests/mutants/plant.py check` finds each line, so the table
 need not follow edits. A text found nowhere or on more than one line fails
-the run before any fault is planted. A run from a clean clone of c942070
-with an empty HOME, alone on the machine, passed: `10 passed, 0 failed`
-(lint, the host program's tests and planted faults, model check, lane
-testbench, host testbench, reset button testbench, record checks with
-planted faults, the nine top-level scenarios, synthesis and packing, and
-three planted faults, each caught). It took 23.8 minutes wall (1,428 s):
-the top-level scenarios 22.4 minutes, of which `ci_ethernet` simulated for
-1,212 s and `mixed` for 1,201 s, the record checks 11.7 minutes and the
-planted faults in copies of the design 23.8 minutes, most of it the `ci`
-scenario that catches the memory bridge fault. A run from a clean clone of
-ebfe192 on a machine loaded by place and route took 21.2 minutes.
+the run before any fault is planted. A run from a clean clone of a8aa3e8
+with an empty HOME, beside the release run, passed: `12 passed, 0 failed`
+(the reset rule's cases, lint, the host program's tests and planted
+faults, model check, lane testbench, host testbench, reset button
+testbench, synthesis and packing, the reset-derived data check, record
+checks with planted faults, the eleven top-level scenarios and three
+planted faults, each caught). It took 33.9 minutes wall at a machine load
+of about 17: the top-level scenarios 29.2 minutes and the planted faults
+in copies of the design 33.9 minutes, most of it the `ci` scenario that
+catches the memory bridge fault. A run from a clean clone of c942070,
+alone on the machine, took 23.8 minutes.
 
 ## Status
 
-Release 2.0 is commit e3e3a92, the 70-cell band, made with `make release`
-from a clean checkout (`runs/release.md`, beside release 1.0, 29df4c5, at
-W = 64). Release 2.1 is not made yet. Its design work has landed: the
-band state in position order, registered target store reads, a buffer at
-each lane's store port, the late rule that bounds every record's latency,
-the trace arm generation, the debounced reset button, the receive window
-from routed figures and the bench host program with its scenario on the
-simulated pins. At full size the integrated RTL (dbd5237) routes all four
-seeds and meets every clock with `clk_core` at 58.32 to 63.10 MHz, where
-release 2.0 routed two seeds with 2% in hand. The release run itself
-(`make release` from a clean checkout, with the full-load, flood and relock
-runs, coverage and the netlist and four-state runs on the release commit)
-has not been made. Known issues lists everything that is open.
+Release 2.1 is commit b09f65c, the 70-cell band, made with `make release`
+from a clean checkout (`runs/release.md`, beside release 2.0, e3e3a92, and
+release 1.0, 29df4c5, at W = 64). It adds to release 2.0 the band state in
+position order, registered target store reads, a buffer at each lane's
+store port, the late rule that bounds every record's latency, the trace
+arm generation, the debounced reset button, the receive window from routed
+figures and the bench host program, and mends four faults: every domain
+reset is asserted on a clock edge, the link monitor catches a link reset
+through two plain flops, the event mean is carried in 17 bits, and the
+row bridge is closed at a link loss. At full size the committed seed and
+two others meet every clock, and seed 4 misses `rgmii_rxc` by 2.7%. The
+release's four-state run failed on one sample, from Icarus's test of a
+pin concatenation, and passes with each pin tested alone. Known issues
+lists everything that is open.
 
 Each figure names the commit and command of the run that made it.
 
 | Item | State | Run |
 |---|---|---|
 | Specification, interface, review table | written at W = 70, with the 64-cell figures where a user of the parameter needs them; the review table names R1 to R26 and the test or run of each | `doc/` |
-| Bit-exact model and self-check | 17 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70, with the band state packed in position order and its layout pinned by the self-check; the broken-tie build fails as it must | `make -C model check`, in the CI run of dbd5237 |
+| Bit-exact model and self-check | 19 cases pass at job sizes 64, 1, 7 and 100 and band widths 64 and 70, with the band state packed in position order and its layout pinned by the self-check; the broken-tie build fails as it must | `make -C model check`, in the CI run of a8aa3e8 |
 | Host program encoding | 59 tests of the command, reply, record, decision datagram and trace entry encoding and of the register addresses pass; 52 of 52 one-line faults planted in copies of `protocol.py` and `registers.py` are caught (on the first run a 9-bit trace field `a` went uncaught, and the test now takes `a` at all 10 bits) | `make host-program-test` at 1a98b3c, and in the CI run of dbd5237 |
 | Host program | `host/levanter`: addresses, registers by name, bank load and commit, enable and disable, decision records with gap and epoch markers, counters, trace arm and read, refused words retried within a bounded time, lost replies resent with their sequence number, an arm or enable read back before any resend; self-test of 23 cases against a fake board in a UDP server thread, each of 17 faults planted by hand in copies of the client caught by it (the planting script was not committed) | `python3 -m unittest discover -s host/tests` in `make host-program-test`, in the CI run of dbd5237; the planted client faults at f515482 |
 | Murphi models | state swap on the two-class port 6,489,298 states, two channels 3,894,649, idle lane 1,534; per-read table with a late chunk request 10,394,250 (commit), 9,215,416 (disable), 5,499,110 (memory reset) and 9,215,416 (link loss) states, and 11,741,258 with a disable and a memory reset and no late request, no error, every run within 130 s on 3 threads; every broken variant caught, among them the late abort tested before the read lookup | `make model THREADS=3` at 32e8d86, `runs/murphi.md` |
 | Alignment lane | matches the model's lane vectors step by step at W = 64 and 70, with and without stalls, and returns every trace entry with its job's arm generation; worst preloaded job switch 7 cycles, limit 10 | `tests/tb_lane/run.sh`, 71 passed in the CI run of dbd5237 |
 | Lane out of context, 67 MHz target | W = 70: 17,248 logic cells, 81.33, 83.34, 81.08, 78.46 MHz on seeds 1 to 4; W = 64: 15,887 logic cells, 84.51, 79.93, 79.90, 79.40 MHz (release 2.0: 80.61 and 79.03 MHz mean) | `make -C syn/lane WIDTH=70` and `WIDTH=64` on the lane of 86176cd, `runs/lane-ooc.md` |
 | Other units out of context | every read_filter unit meets 67 MHz on seeds 1 and 2 (slowest the event segmenter, 75.0 MHz, and the per-read table, 79.7 MHz); the memory clock 201.78 to 205.80 MHz against 178; the host port `clk_eth_tx` 188.96 to 202.27 MHz and `rgmii_rxc` 179.34 to 188.64 MHz against 167 | `make -C syn/units`, `memory.mk` and `eth.mk` at 39a0b14, `runs/unit-timing.md`, `runs/memory-ooc.md`, `runs/host-port-ooc.md` |
-| Top-level testbench in CI | nine scenarios at W = 70 pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM, `late`, in which chunks held beyond a lowered `DISPATCH_LIMIT` give `late` records checked against the rule, and `host_program`, in which the host program drives the design through its RGMII pins with the replies to one arm and one enable dropped; with memory stalls, drifting link and host clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it | `PARALLEL=9 tests/tb_top/run.sh ci_set`, 10 passed in the CI run of dbd5237 |
+| Top-level testbench in CI | eleven scenarios at W = 70 pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM, `late`, in which chunks held beyond a lowered `DISPATCH_LIMIT` give `late` records checked against the rule, and `host_program`, in which the host program drives the design through its RGMII pins with the replies to one arm and one enable dropped; with memory stalls, drifting link and host clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it; `mean_wrap` reads the event rings back and finds levels 255, 128, 255, 128 and 49, 0, 1, 0 for means of 65,536 and above (levels 0 on 09870c2), and in `relock_in_row` `READS` does not move in the blocked rows after three losses in mid-row (up by 23, 51 and 5 on 09870c2) | `PARALLEL=9 tests/tb_top/run.sh ci_set`, 12 passed in the CI run of a8aa3e8 |
 | All top-level scenarios | all 34 pass at W = 70 on the RTL of dbd5237, among them `trace_rearm` (no entry of the earlier traced read after an arm; 432 stale entries on e3e3a92), `host_program_plain`, `disable_burst` (79 checks), `flood` (172), `start_in_flight` (68) and `start_in_flight_disable` (49); `bank_held` and `trace_ready` raise `DISPATCH_LIMIT` for their long chunk holds | the CI run from a clean clone of ebfe192 for the nine of `ci_set`, `PARALLEL=6 tests/tb_top/run.sh <23 scenarios>` and `PARALLEL=2 tests/tb_top/run.sh trace_ready bank_held` on the files of dc25b10 (`tests/tb_top/README.rst`, Run times and results) |
-| Full load at W = 70 | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,095 checks, 13,216 of 13,216 trace entries); 10.24 M samples/s, 2.046 M events/s, 498,253 jobs/s, 49.73 M band steps/s served and 90.49 M with both lanes busy (at least 57.3 M), lanes 55.0% busy, 99.8 steps and 110.3 cycles per job, 213.2 MB/s of memory traffic (242 budgeted, 373 usable), SDRAM 45.1% busy (56% budgeted), worst decision latency 0.321 ms and 99.9th percentile 0.307 ms, no overrun, no row dropped; preloaded job switches after other jobs all 2 cycles (limit 10), after a first chunk up to 62 cycles (memory-bound, R21) | `make full-load` in `make release` at e3e3a92, `runs/full-load.md` |
-| Overload wave, flood and relock at W = 70 | release 2.0: overload `ROWS_DROPPED` 0, 1,018 overruns, worst record latency 21.78 ms (known miss R22); flood of 10-event reads on 2,048 channels: 35,330 records and 95,104 job loads equal to the model, 255,572 jobs/s, SDRAM 25.0% busy, worst latency 0.305 ms; relock: first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss). With the late rule: overload 1,018 overruns at chunk 0, 108 late aborts at chunk 1, the other 922 records equal to the model, worst record latency 19.47 ms, `ROWS_DROPPED` 0; `overload_races`: every read one record, 11 disabled reads keep `disabled`, 10 timed-out reads with late chunks get `late`, worst 19.48 ms; `overload_reset`: a 25 ms memory reset with the FIFO full, every one of 2,048 reads one record, `ROWS_DROPPED` 0 with 85.0 µs of the bridge in hand; full load, flood and relock not repeated on the release 2.1 RTL | `make full-load` in `make release` at e3e3a92; `tests/full_load/run.sh overload overload_races overload_reset` at c1c3502 (RTL of c642545: the late rule and the band state in position order, without the registered target store reads, the trace generation and the reset debounce), `runs/full-load.md` |
-| ASIC wrappers, four states, netlist, block RAM model, coverage | ASIC-wrapper build: `ci` at W = 70 with 37 records and 8 ejects on the divided clock, 101 checks passed; no unknown control output in 334,734 samples after reset, planted unknown caught; synthesized netlist: 13 of 13 model records and 2 ejects, 35 comparisons and 7 testbench checks passed; block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; line coverage 96.7% (3,110 of 3,215 RTL lines, target 90%) with all 30 scenarios passing | `make release` at e3e3a92 and `make coverage` from a clean clone of e3e3a92, `runs/release.md`, `runs/verification.md` |
-| Synthesis of the whole design | 35,661 LUT4, 5,466 CCU2C, 29,501 FF, 139 DP16KD, 5 MULT18X18D, 3 EHXPLLL; 51,384 of 83,640 logic cells (61%) after packing | `make pnr-seeds` at dbd5237, `runs/full-size-pnr.md` |
-| Full-size place and route, W = 70 | integrated release 2.1 RTL: all four seeds route in about 25 minutes of router time and meet every clock with no hold violation, 71 of 71 I/O registers and the receive window check; `clk_core` 62.09, 59.55, 63.10, 58.32 MHz on seeds 1 to 4 (committed seed 24% in hand), `clk_eth_tx` at least 140.59 MHz; the crossing check failed on the oscillator's clock net, a fault of the dump fixed in dc25b10, and passes 66 of 66 on every seed with the fixed dump; release 2.0 (e3e3a92) routed two seeds, committed seed `clk_core` 51.06 MHz | `make pnr-seeds` at dbd5237, `runs/full-size-pnr.md`, sixteenth to nineteenth runs |
+| Full load at W = 70 | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,097 checks); 10.24 M samples/s, 2.046 M events/s, 498,253 jobs/s, 49.76 M band steps/s served and 90.41 M with both lanes busy (at least 57.3 M), 99.9 steps and 110.5 cycles per job, 213.2 MB/s of memory traffic (242 budgeted, 373 usable), SDRAM 45.1% busy (56% budgeted), worst decision latency 0.321 ms and 99.9th percentile 0.308 ms, no overrun, no row dropped; preloaded job switches after other jobs all 2 cycles (limit 10), after a first chunk up to 49 cycles (memory-bound, R21) | `make full-load` in `make release` at b09f65c, `runs/release.md` |
+| Overload wave, flood and relock at W = 70 | release 2.1: overload 1,018 overruns at chunk 0, 108 late aborts at chunk 1, the other 922 records equal to the model, worst record latency 19.47 ms, `ROWS_DROPPED` 0 (938 checks); flood of 10-event reads on 2,048 channels: 35,330 records equal to the model, 255,569 jobs/s, SDRAM 25.0% busy, worst latency 0.305 ms; relock with the bridge closed at the loss: 2,058 records equal to the model, first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss); `overload_races` and `overload_reset` (every read one record, `ROWS_DROPPED` 0) not repeated on the release 2.1 RTL | `make full-load` in `make release` at b09f65c, `runs/release.md`; `tests/full_load/run.sh overload_races overload_reset` at c1c3502, `runs/full-load.md` |
+| ASIC wrappers, four states, netlist, block RAM model, coverage | release 2.1: ASIC-wrapper build `ci` at W = 70 with 8 ejects on the divided clock, passed; no unknown control output in 335,692 samples after reset with each transmit pin tested alone, planted unknown caught (the release's own run, which tested the pins as one concatenation, reported one unknown sample that no pin had); block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; the netlist smoke and coverage runs had not finished when this was written. Release 2.0: synthesized netlist 13 of 13 model records and 2 ejects; line coverage 96.7% (3,110 of 3,215 RTL lines, target 90%) with all 30 scenarios passing | `make release` at b09f65c, `make four-state` at 2eb6db4, `runs/release.md`; release 2.0 at e3e3a92, `runs/verification.md` |
+| Synthesis of the whole design | 35,750 LUT4, 5,468 CCU2C, 29,541 FF, 139 DP16KD, 5 MULT18X18D, 3 EHXPLLL | `make release` at b09f65c, `runs/release.md` |
+| Full-size place and route, W = 70 | release 2.1: all four seeds route with no hold violation, 71 of 71 I/O registers, the receive window check, 65 of 65 crossings and 21 of 21 resets in the reset-derived data check; the committed seed 1 and seeds 2 and 3 meet every clock (`clk_core` 58.49, 57.56, 63.52 MHz, `clk_eth_tx` 131.39 to 149.05 MHz), seed 4 misses `rgmii_rxc` at 121.62 MHz; before the host command's ACCESS decode two seeds missed `clk_eth_tx`, and with the receive MAC's length flags (93d8650, taken out again) every seed met `rgmii_rxc` and seed 1 missed `clk_eth_tx` at 122.68 MHz | `make release` at b09f65c, `make pnr-seeds` at afc39d1 and 93d8650, `runs/full-size-pnr.md`, twentieth to twenty-second runs |
+| Reset-derived data check | every flop whose asynchronous set or clear can change between edges of its clock feeds only logic that its reset resets, logic whose next state it forces, or two plain flops: 21 of 21 source resets pass on the packed netlist and on every routed seed; on 09870c2 14 of 34 fail, among them the link monitor's catch into its state machine, `port_cancel` into the SDRAM controller and `rst_core_n` into the record FIFO's write side; its 9 cases pass and an empty dump is refused | `make -C syn/top resets` in the CI run of a8aa3e8, `make release` at b09f65c, `tests/scripts/reset_rule.sh`, `runs/reset-rule.md` |
 | Full-size place and route, W = 64 | release 2.0 RTL: seeds 1 and 4 meet every clock, seeds 2 and 3 not routed in 80 minutes; the release 2.1 RTL has not been placed at W = 64 | `make -C syn/top pnr SEED=N THREADS=1 BAND_WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/full-size-pnr.md` |
 
 ## Known issues
@@ -116,24 +118,24 @@ Each figure names the commit and command of the run that made it.
 Targets that are not met, tests that fail or were not run, and weaknesses
 found by probes or by reading the design:
 
-1. **Release 2.1 is not made, and its closure rests on runs outside a
-   release.** The integrated RTL (dbd5237) routes all four seeds and meets
-   every clock (eighteenth run of `runs/full-size-pnr.md`), but that run
-   was made with `make pnr-seeds`, not `make release` from a clean
-   checkout, and its crossing check failed on every seed on the
-   oscillator's clock net. The dump script was fixed in dc25b10 and the
-   check passes 66 of 66 on every seed when the fixed dump is run on the
-   routed netlists, but the flow has not run with the fix. The trace
-   capture's nets that router2's heat map named are not duplicated: its
-   bank register and select copies (9ff7a0f) tripled the overuse at
-   iteration 10 and routed one seed of four in the flow's 80 minutes
-   (nineteenth run), and were taken out again in 80ad350. At W = 64 the
-   release 2.1 RTL has not been placed. The worst `clk_core` path of seed
-   4 starts at the single flop of the core reset, which drives most of the
-   core domain. The lane was cut into position order on the first of
-   three attempts that this release made (sixteenth to eighteenth runs):
-   position order alone routed four seeds and missed `clk_core` on one by
-   0.12 MHz on the store ready path, which the store buffer then removed.
+1. **One seed of four misses an Ethernet clock at full size.** In the
+   release 2.1 run (b09f65c) the committed seed and seeds 2 and 3 meet
+   every clock, which is the target, but seed 4 misses `rgmii_rxc` at
+   121.62 MHz, on the carry chain of the receive MAC's frame length
+   comparison and four LUTs to a clock enable. Three layouts in a row
+   missed one host-port clock on one seed by 2% to 3%, each time on another
+   path (twentieth to twenty-second runs of `runs/full-size-pnr.md`): the
+   command block's ACCESS enables (two seeds, mended in 3f89cf1), this
+   receive path, and, with that path mended by length flags in 93d8650,
+   the net of a transmit reset copy on seed 1 (122.68 MHz). The flags were
+   taken out again (8f50395) so that the RTL is that of the release run;
+   `git revert 8f50395` brings them back. The trace capture's nets that
+   router2's heat map named are not duplicated: its bank register and
+   select copies (9ff7a0f) tripled the overuse at iteration 10 (nineteenth
+   run) and were taken out again in 80ad350. At W = 64 the release 2.1 RTL
+   has not been placed. The worst `clk_core` path of the committed seed
+   starts at the single flop of the core reset, which drives most of the
+   core domain.
 2. **The relock limit cannot be met as the first chunk aligned.** After
    the forwarded clock stops and restarts at full load, the first sample
    reaches the segmenter 0.206 ms after PLL_LL locks, within 10 ms, but the
@@ -203,9 +205,10 @@ found by probes or by reading the design:
    `trace_rearm` read internal names of the design.
 9. Line coverage (96.7% at release 2.0) finds no MDIO access, no overrun
    and several host-port error replies in the scenario set
-   (`runs/verification.md`). The release run's own coverage build had not
-   finished when its record was written, so the figure comes from a
-   coverage run of the same commit made afterwards.
+   (`runs/verification.md`). The coverage and netlist smoke runs of the
+   release 2.1 run had not finished when its record was written (15 of 34
+   scenarios had passed with coverage, none had failed), so release 2.1
+   has no coverage figure and no netlist smoke result of its own.
 10. The crossing check counts no clock skew, does not verify the second
     synchronizer flop or that a handshake bundle is held until its
     acknowledge, accepts a LUT RAM read in another domain, and allows one
@@ -265,8 +268,8 @@ found by probes or by reading the design:
 18. The run times and results table of the top-level testbench guide
     (`tests/tb_top/README.rst`) was retaken at W = 70 on the RTL of
     dbd5237, on a loaded machine, so its times are slower than on an idle
-    one. Line coverage was not taken again on the release 2.1 RTL or with
-    the board models' clock offsets in effect.
+    one, and it has no rows for `mean_wrap` and `relock_in_row` beyond
+    their own section.
 19. The clock offsets of the board models took effect only from
     c29c31f. Before it, the sensor model's +80, −60 and +40 ppm and the
     host model's −30 ppm moved each delay by less than half the 1 ps time
@@ -339,7 +342,9 @@ found by probes or by reading the design:
 26. A link reset while the link monitor waits for its first marker, after
     a core reset or after its hold, is not a loss, and a row that the core
     is then reading is finished (specification, Domain resets).
-27. CI takes 23.8 minutes alone on the machine (clean clone of c942070),
-    above the aim of about 20 minutes, since the CI set grew from seven
-    top-level scenarios to nine (`host_program` and `late`) and the
+27. CI took 33.9 minutes from a clean clone of a8aa3e8 beside the
+    release run (machine load about 17), and 23.8 minutes alone on the
+    machine at c942070, above the aim of about 20 minutes: the CI set grew
+    to eleven top-level scenarios (`mean_wrap` and `relock_in_row` added),
+    synthesis is followed by the reset-derived data check (61 s), and the
     planted memory bridge fault still needs the whole `ci` scenario.

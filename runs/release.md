@@ -5,8 +5,77 @@ synthesis, the pin check, the hold canary, place and route of seeds 1 to 4
 with the timing report (setup and hold), the I/O register, crossing and
 congestion checks, the bitstream of the committed seed, and, beside the
 seeds, the full-load, coverage, netlist smoke, four-state, block RAM model
-and ASIC-wrapper runs. Release 2.0 is commit e3e3a92 at W = 70. Release
-1.0 is commit 29df4c5 at W = 64.
+and ASIC-wrapper runs. Release 2.1 is commit b09f65c and release 2.0 is
+commit e3e3a92, both at W = 70. Release 1.0 is commit 29df4c5 at W = 64.
+
+## Release 2.1, b09f65c
+
+```sh
+git clone /work/main rel && cd rel       # clean checkout of b09f65c
+make release BUILD_DIR=<empty folder>
+```
+
+It ran on the 15 cores of the build machine beside other simulations and
+a second place and route run, at a machine load of 12 to 19. The rows
+below are the ones that `release.sh` printed, with the long seed rows
+shortened, and for the flows that it had not yet collected when this
+record was written, the result from their own logs.
+
+| Result | Status | Figures |
+|---|---|---|
+| synthesis | pass | 5468 CCU2C, 139 DP16KD, 35750 LUT4, 29541 TRELLIS_FF |
+| pins | pass | 83 ports checked |
+| hold canary | pass | 66 violations reported, worst slack -3.21 ns |
+| seed 1 | pass | clk_core 58.49, clk_mem 161.21, clk_eth_tx 131.39, rgmii_rxc 156.69, clk_link 156.79 MHz; no hold violation; crossings 65 of 65; resets 21 of 21; I/O registers 71 of 71; receive window 0.795 ns setup and 0.903 ns hold margin |
+| seed 2 | pass | clk_core 57.56, clk_mem 157.33, clk_eth_tx 149.05, rgmii_rxc 165.56, clk_link 175.19 MHz; the same checks pass |
+| seed 3 | pass | clk_core 63.52, clk_mem 162.05, clk_eth_tx 137.55, rgmii_rxc 157.33, clk_link 169.49 MHz; the same checks pass |
+| seed 4 | fail | rgmii_rxc 121.62 MHz against 125; clk_core 59.61, clk_mem 180.41, clk_eth_tx 141.70, clk_link 153.14 MHz; the other checks pass |
+| bitstream | pass | seed 1, 2249927 bytes |
+| floorplan | pass | seed 1, regions in floorplan.rst |
+| full-load | fail | from its log: full-load (2,097 checks), overload (938) and flood (35,356) passed; relock passed its 2,073 checks and missed the first chunk within 10 ms of lock (66.199 ms) |
+| coverage | not finished | 15 of 34 scenarios passed, none failed, when this record was written |
+| netlist-smoke | not finished | 525 rows sent, 10 records and 1 eject received, no mismatch reported, when this record was written |
+| four-state | fail | one unknown sample in 335,692 on the RGMII transmit pins and MDC at 100,813 ns, the planted unknown caught |
+| block-ram | pass | 40,000 cycles equal, planted fault caught |
+| asic-build | pass | `ci` with the ASIC wrappers, 8 ejects on the divided clock |
+
+### Timing at full size
+
+The committed seed 1 and seeds 2 and 3 meet every clock, setup and hold,
+with no `--timing-allow-fail` and every I/O constrained. Every budgeted
+I/O register sits in its I/O cell, every crossing is within its bound and
+the reset-derived data check passes on each routed netlist. That meets the
+target of the committed seed and at least one of three others. Seed 4
+misses `rgmii_rxc` by 2.7% in the receive MAC, on the carry chain of the
+frame length comparison and four LUTs to the clock enable of the FIFO
+data. `clk_core` has 15% to 27% in hand. The worst `clk_core` path of the
+committed seed is the core reset's net to the eject output register's
+clear. `runs/full-size-pnr.md` (twenty-first run) has the congestion
+figures, and `full-size-pnr-b09f65c-seed1.png` shows the committed seed.
+
+### The other flows
+
+The full-load runs give the figures of release 2.0 and of the overload
+runs at c1c3502: full load 10.24 M samples/s, 2.046 M events/s, 498,253
+jobs/s, 213.2 MB/s of memory traffic, SDRAM 45.1% busy, worst decision
+latency 0.321 ms and no overrun; overload 1,018 overruns at chunk 0 and
+108 late aborts at chunk 1, the other 922 records equal to the model,
+worst record latency 19.470 ms, `ROWS_DROPPED` 0; flood 35,330 records
+equal to the model, worst latency 0.305 ms. The relock run closes the row
+bridge at the loss, and its 2,058 records equal the model's. It reaches
+the first sample 0.206 ms after lock and aligns the first chunk 66.199 ms
+after lock, the known miss of the relock limit.
+
+The four-state run failed on one sample. The same run on the RTL of
+09870c2 fails in the same way on this machine (one sample at 100,797 ns).
+A copy of the testbench with a process that watched the concatenated
+transmit pins, `tx_en` and `tx_data` on every change never saw an unknown,
+and each pin tested alone at the failing sample was known, so the unknown
+came from Icarus's test of the concatenation and not from a pin.
+2eb6db4 tests each pin alone, as the SDRAM group already did, and the run then
+passes on the RTL of b09f65c (`make four-state` at 2eb6db4): 335,692 samples
+with no unknown control output, and 26 unknown samples with the planted
+unknown on `sdram_cs_n`, which is caught.
 
 ## Release 2.0, e3e3a92
 
