@@ -648,9 +648,8 @@ run's own timing report and fails the run on any of the following:
 - a missing or empty dump, or a timing report without a flop clock-to-Q.
 
 It prints the worst delay and the skew of every bus, the asynchronous
-inputs and the two-clock block RAMs. No routed full-size run of the present
-RTL has been checked yet, so the routed delays of the crossings above are
-still open.
+inputs and the two-clock block RAMs. Every seed of the release 2.1 run
+passes 65 of 65 crossings (``make release`` at b09f65c, ``runs/release.md``).
 
 Reset-derived data
 ~~~~~~~~~~~~~~~~~~
