@@ -34,7 +34,7 @@ record was written, the result from their own logs.
 | floorplan | pass | seed 1, regions in floorplan.rst |
 | full-load | fail | from its log: full-load (2,097 checks), overload (938) and flood (35,356) passed; relock passed its 2,073 checks and missed the first chunk within 10 ms of lock (66.199 ms) |
 | coverage | not finished | 15 of 34 scenarios passed, none failed, when this record was written |
-| netlist-smoke | not finished | 525 rows sent, 10 records and 1 eject received, no mismatch reported, when this record was written |
+| netlist-smoke | pass | 13 records and 2 ejects equal to the model, 37 comparisons passed (from its log, collected after this record was first written) |
 | four-state | fail | one unknown sample in 335,692 on the RGMII transmit pins and MDC at 100,813 ns, the planted unknown caught |
 | block-ram | pass | 40,000 cycles equal, planted fault caught |
 | asic-build | pass | `ci` with the ASIC wrappers, 8 ejects on the divided clock |
