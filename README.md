@@ -62,8 +62,10 @@ their planted faults on the same testbench build. The planted faults in
 copies of the design are listed in `tests/mutants/mutants.tsv` by file and
 line text, and `tests/mutants/plant.py check` finds each line, so the table
 need not follow edits. A text found nowhere or on more than one line fails
-the run before any fault is planted. A run from a clean clone of a8aa3e8
-with an empty HOME, beside the release run, passed: `12 passed, 0 failed`
+the run before any fault is planted. A run from a clean clone of a15c737
+with an empty HOME, beside the release's coverage run, passed: `12 passed,
+0 failed` in 25.5 minutes. A run from a clean clone of a8aa3e8 beside the
+whole release run passed too: `12 passed, 0 failed`
 (the reset rule's cases, lint, the host program's tests and planted
 faults, model check, lane testbench, host testbench, reset button
 testbench, synthesis and packing, the reset-derived data check, record
@@ -342,8 +344,9 @@ found by probes or by reading the design:
 26. A link reset while the link monitor waits for its first marker, after
     a core reset or after its hold, is not a loss, and a row that the core
     is then reading is finished (specification, Domain resets).
-27. CI took 33.9 minutes from a clean clone of a8aa3e8 beside the
-    release run (machine load about 17), and 23.8 minutes alone on the
+27. CI took 25.5 minutes from a clean clone of a15c737 beside the
+    release's coverage run, 33.9 minutes from a clean clone of a8aa3e8
+    beside the whole release run, and 23.8 minutes alone on the
     machine at c942070, above the aim of about 20 minutes: the CI set grew
     to eleven top-level scenarios (`mean_wrap` and `relock_in_row` added),
     synthesis is followed by the reset-derived data check (61 s), and the
