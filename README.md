@@ -109,7 +109,7 @@ Each figure names the commit and command of the run that made it.
 | All top-level scenarios | all 34 pass at W = 70 on the RTL of dbd5237, among them `trace_rearm` (no entry of the earlier traced read after an arm; 432 stale entries on e3e3a92), `host_program_plain`, `disable_burst` (79 checks), `flood` (172), `start_in_flight` (68) and `start_in_flight_disable` (49); `bank_held` and `trace_ready` raise `DISPATCH_LIMIT` for their long chunk holds | the CI run from a clean clone of ebfe192 for the nine of `ci_set`, `PARALLEL=6 tests/tb_top/run.sh <23 scenarios>` and `PARALLEL=2 tests/tb_top/run.sh trace_ready bank_held` on the files of dc25b10 (`tests/tb_top/README.rst`, Run times and results) |
 | Full load at W = 70 | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,097 checks); 10.24 M samples/s, 2.046 M events/s, 498,253 jobs/s, 49.76 M band steps/s served and 90.41 M with both lanes busy (at least 57.3 M), 99.9 steps and 110.5 cycles per job, 213.2 MB/s of memory traffic (242 budgeted, 373 usable), SDRAM 45.1% busy (56% budgeted), worst decision latency 0.321 ms and 99.9th percentile 0.308 ms, no overrun, no row dropped; preloaded job switches after other jobs all 2 cycles (limit 10), after a first chunk up to 49 cycles (memory-bound, R21) | `make full-load` in `make release` at b09f65c, `runs/release.md` |
 | Overload wave, flood and relock at W = 70 | release 2.1: overload 1,018 overruns at chunk 0, 108 late aborts at chunk 1, the other 922 records equal to the model, worst record latency 19.47 ms, `ROWS_DROPPED` 0 (938 checks); flood of 10-event reads on 2,048 channels: 35,330 records equal to the model, 255,569 jobs/s, SDRAM 25.0% busy, worst latency 0.305 ms; relock with the bridge closed at the loss: 2,058 records equal to the model, first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss); `overload_races` and `overload_reset` (every read one record, `ROWS_DROPPED` 0) not repeated on the release 2.1 RTL | `make full-load` in `make release` at b09f65c, `runs/release.md`; `tests/full_load/run.sh overload_races overload_reset` at c1c3502, `runs/full-load.md` |
-| ASIC wrappers, four states, netlist, block RAM model, coverage | release 2.1: ASIC-wrapper build `ci` at W = 70 with 8 ejects on the divided clock, passed; no unknown control output in 335,692 samples after reset with each transmit pin tested alone, planted unknown caught (the release's own run, which tested the pins as one concatenation, reported one unknown sample that no pin had); block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; synthesized netlist: 13 of 13 model records and 2 ejects, 37 comparisons passed; the coverage run had not finished when this was written. Release 2.0: line coverage 96.7% (3,110 of 3,215 RTL lines, target 90%) with all 30 scenarios passing | `make release` at b09f65c, `make four-state` at 2eb6db4, `runs/release.md`; release 2.0 at e3e3a92, `runs/verification.md` |
+| ASIC wrappers, four states, netlist, block RAM model, coverage | release 2.1: ASIC-wrapper build `ci` at W = 70 with 8 ejects on the divided clock, passed; no unknown control output in 335,692 samples after reset with each transmit pin tested alone, planted unknown caught (the release's own run, which tested the pins as one concatenation, reported one unknown sample that no pin had); block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; synthesized netlist: 13 of 13 model records and 2 ejects, 37 comparisons passed; line coverage 96.8% (3,208 of 3,314 RTL lines, target 90%), with 35 of 36 scenario runs passed and `host_program` counted as failed although its checks passed (known issue 9) | `make release` at b09f65c, `make four-state` at 2eb6db4, `runs/release.md` |
 | Synthesis of the whole design | 35,750 LUT4, 5,468 CCU2C, 29,541 FF, 139 DP16KD, 5 MULT18X18D, 3 EHXPLLL | `make release` at b09f65c, `runs/release.md` |
 | Full-size place and route, W = 70 | release 2.1: all four seeds route with no hold violation, 71 of 71 I/O registers, the receive window check, 65 of 65 crossings and 21 of 21 resets in the reset-derived data check; the committed seed 1 and seeds 2 and 3 meet every clock (`clk_core` 58.49, 57.56, 63.52 MHz, `clk_eth_tx` 131.39 to 149.05 MHz), seed 4 misses `rgmii_rxc` at 121.62 MHz; before the host command's ACCESS decode two seeds missed `clk_eth_tx`, and with the receive MAC's length flags (93d8650, taken out again) every seed met `rgmii_rxc` and seed 1 missed `clk_eth_tx` at 122.68 MHz | `make release` at b09f65c, `make pnr-seeds` at afc39d1 and 93d8650, `runs/full-size-pnr.md`, twentieth to twenty-second runs |
 | Reset-derived data check | every flop whose asynchronous set or clear can change between edges of its clock feeds only logic that its reset resets, logic whose next state it forces, or two plain flops: 21 of 21 source resets pass on the packed netlist and on every routed seed; on 09870c2 14 of 34 fail, among them the link monitor's catch into its state machine, `port_cancel` into the SDRAM controller and `rst_core_n` into the record FIFO's write side; its 9 cases pass and an empty dump is refused | `make -C syn/top resets` in the CI run of a8aa3e8, `make release` at b09f65c, `tests/scripts/reset_rule.sh`, `runs/reset-rule.md` |
@@ -207,10 +207,12 @@ found by probes or by reading the design:
    `trace_rearm` read internal names of the design.
 9. Line coverage (96.7% at release 2.0) finds no MDIO access, no overrun
    and several host-port error replies in the scenario set
-   (`runs/verification.md`). The coverage run of the release 2.1 run had
-   not finished when its record was written (15 of 34 scenarios had passed
-   with coverage, none had failed), so release 2.1 has no coverage figure
-   of its own.
+   (`runs/verification.md`). In the coverage run of release 2.1 (96.8%)
+   `tests/tb_top/run.sh` counted `host_program` as failed although its
+   record comparison and program check both passed and give status 0 when
+   run again on its outputs; the cause was not found, so the coverage
+   target fails in `make release` on a scenario status that no check
+   explains.
 10. The crossing check counts no clock skew, does not verify the second
     synchronizer flop or that a handshake bundle is held until its
     acknowledge, accepts a LUT RAM read in another domain, and allows one

@@ -33,7 +33,7 @@ record was written, the result from their own logs.
 | bitstream | pass | seed 1, 2249927 bytes |
 | floorplan | pass | seed 1, regions in floorplan.rst |
 | full-load | fail | from its log: full-load (2,097 checks), overload (938) and flood (35,356) passed; relock passed its 2,073 checks and missed the first chunk within 10 ms of lock (66.199 ms) |
-| coverage | not finished | 15 of 34 scenarios passed, none failed, when this record was written |
+| coverage | fail | 3,208 of 3,314 RTL lines, 96.8% (target 90%); 35 of 36 scenario runs passed, and `host_program` was reported FAILED although its record comparison (38 passed, 0 failed) and its program check (25 passed, 0 failed) both passed; no merged figure with the full-load run, which has no coverage data (collected after this record was first written) |
 | netlist-smoke | pass | 13 records and 2 ejects equal to the model, 37 comparisons passed (from its log, collected after this record was first written) |
 | four-state | fail | one unknown sample in 335,692 on the RGMII transmit pins and MDC at 100,813 ns, the planted unknown caught |
 | block-ram | pass | 40,000 cycles equal, planted fault caught |
@@ -65,6 +65,13 @@ equal to the model, worst latency 0.305 ms. The relock run closes the row
 bridge at the loss, and its 2,058 records equal the model's. It reaches
 the first sample 0.206 ms after lock and aligns the first chunk 66.199 ms
 after lock, the known miss of the relock limit.
+
+The coverage run's `host_program` printed 13 testbench checks, 38
+record comparisons and 25 program checks, all passed, and 12 program steps
+without a failure, yet `tests/tb_top/run.sh` counted the scenario as
+failed. Both checks give status 0 when run again on its outputs. Its
+simulation took 1,519 s under coverage, and the cause of the status was
+not found.
 
 The four-state run failed on one sample. The same run on the RTL of
 09870c2 fails in the same way on this machine (one sample at 100,797 ns).
