@@ -191,15 +191,23 @@ module link_receiver
     end
   end
 
-  // toggle on every eighth word
+  // Toggle on every eighth word. The toggle takes no reset, so a link reset
+  // never changes it and the monitor sees a change only for a marker found
+  // after the reset. It starts at 0 from the configuration; in the ASIC it
+  // starts at either value, and the monitor's synchronizer settles while
+  // the core is in reset.
+  /* verilator lint_off PROCASSINIT */
+  logic marker_flag = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge clk_link)
-    if (!rst_link_n) begin
-      marker_count  <= '0;
-      marker_toggle <= 1'b0;
-    end else if (word_valid) begin
-      marker_count <= marker_count + 3'd1;
-      if (marker_count == 3'd7) marker_toggle <= !marker_toggle;
-    end
+    if (!rst_link_n)     marker_count <= '0;
+    else if (word_valid) marker_count <= marker_count + 3'd1;
+
+  always_ff @(posedge clk_link)
+    if (rst_link_n && word_valid && marker_count == 3'd7) marker_flag <= !marker_flag;
+
+  assign marker_toggle = marker_flag;
 
   // ---------------------------------------------------------------- bridge
 

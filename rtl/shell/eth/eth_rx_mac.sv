@@ -47,7 +47,6 @@ module eth_rx_mac #(
       fifo_data    <= '0;
       fifo_commit  <= 1'b0;
       fifo_discard <= 1'b0;
-      drop_toggle  <= 1'b0;
       space        <= 1'b0;
     end else begin
       // Register the room check, less the byte written this cycle. It then only lags the
@@ -94,7 +93,6 @@ module eth_rx_mac #(
                 fifo_commit <= 1'b1;
               end else begin
                 fifo_discard <= 1'b1;
-                drop_toggle  <= ~drop_toggle;
               end
             end
           end
@@ -104,5 +102,17 @@ module eth_rx_mac #(
         default: if (!rx_dv) state <= IDLE;
       endcase
     end
+
+  // Each discarded frame toggles the drop flag a cycle later. The flag takes
+  // no reset, so a receive reset never changes it and the transmit side
+  // counts only discarded frames, whichever side is reset first.
+  /* verilator lint_off PROCASSINIT */
+  logic drop_flag = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk)
+    if (fifo_discard) drop_flag <= !drop_flag;
+
+  assign drop_toggle = drop_flag;
 
 endmodule

@@ -66,7 +66,7 @@ module host_port (
   // the whole port missed the 8 ns recovery time at full size. The keep
   // stops synthesis merging the copies back into one.
   localparam int TX_COPIES     = 6;
-  localparam int FRAMES_COPIES = 3;
+  localparam int FRAMES_COPIES = 2;
 
   logic [TX_COPIES-1:0]     tx_copy_n;
   logic [FRAMES_COPIES-1:0] frames_copy_n;
@@ -154,21 +154,17 @@ module host_port (
     .rd_written(frames_written)
   );
 
-  // receive drops cross as a toggle
-  logic drop_seen;
-  logic drop_last;
-  logic rx_dropped;
+  // Receive drops cross as a toggle. The synchronizer and the edge flop
+  // take no reset, like the toggle, so no reset of either side is counted
+  // as a drop.
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] drop_sync = '0;
+  /* verilator lint_on PROCASSINIT */
+  logic       rx_dropped;
 
-  logic drop_rst_n;
-  assign drop_rst_n = frames_copy_n[1];
+  always_ff @(posedge clk_eth_tx) drop_sync <= {drop_sync[1:0], rx_drop_toggle};
 
-  eth_sync drop_sync (.clk(clk_eth_tx), .rst_n(drop_rst_n), .in(rx_drop_toggle), .out(drop_seen));
-
-  always_ff @(posedge clk_eth_tx or negedge drop_rst_n)
-    if (!drop_rst_n) drop_last <= 1'b0;
-    else                  drop_last <= drop_seen;
-
-  assign rx_dropped = drop_seen != drop_last;
+  assign rx_dropped = drop_sync[2] ^ drop_sync[1];
 
   // decision records cross from the core
   logic                 record_write;
@@ -233,7 +229,7 @@ module host_port (
   eth_command command (
     .clk(clk_eth_tx), .rst_n(tx_copy_n[1]),
     .rx_valid(frame_valid_rx), .rx_data(frame_data_rx), .rx_pop(frame_pop),
-    .rx_flush(!frames_copy_n[2]), .rx_dropped,
+    .rx_flush(!frames_copy_n[1]), .rx_dropped,
     .reply_valid, .reply_arp, .reply_mac, .reply_ip, .reply_port, .reply_opcode,
     .reply_status, .reply_sequence, .reply_address, .reply_count, .reply_words,
     .reply_taken, .reply_done, .framer_idle,
