@@ -852,8 +852,9 @@ FIFO holds both sides empty until both sides are out of reset.
    * - link
      - The receiver loses word and row alignment, and a partly received row
        is discarded. A link reset of any length trips the link monitor
-       (section Link loss and relock). When the monitor declares a loss or
-       holds the link, the core closes the bridge at once, which drops the
+       while the link is up (section Link loss and relock). When the
+       monitor declares a loss or holds the link, the core closes the
+       bridge at once, which drops the
        rest of a row that it is reading and every row complete in the
        bridge. Only a link reset while the monitor waits for its first
        marker leaves a row that the core is reading to be finished. The
@@ -905,12 +906,13 @@ Link loss and relock
 The link monitor runs in the core domain and watches a toggle that the
 receiver flips on every eighth word marker. It declares the link down after
 50 core cycles (1 µs) without a toggle, when the link PLL loses lock, or
-when the link domain is reset, however short that reset is. It then holds
-the link domain in reset until the link PLL has been locked for 5,000 core
-cycles (100 µs), which is longer than the 10 µs that the link reset needs,
-and re-arms its 1 µs watch at the first marker after release. The monitor
-releases on lock alone, so a host reset of the link cannot keep the link
-down for good.
+when the link domain is reset while the link is up, however short that
+reset is. A link reset while the monitor waits for its first marker is not
+a loss. After a loss the monitor holds the link domain in reset until the
+link PLL has been locked for 5,000 core cycles (100 µs), which is longer
+than the 10 µs that the link reset needs, and re-arms its 1 µs watch at the
+first marker after release. The monitor releases on lock alone, so a host
+reset of the link cannot keep the link down for good.
 
 At a loss the per-read table aborts every open and ended read with reason
 ``lost`` in a sweep of 4,096 entries (82 µs), and the segmenter puts every

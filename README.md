@@ -343,10 +343,7 @@ found by probes or by reading the design:
     than the design's 1,025 (1,024 in its memory and one read ahead), so a
     case that fills the FIFO to exactly 1,025 chunks gives an overrun in
     the model and none in the design. No scenario does.
-26. A link reset while the link monitor waits for its first marker, after
-    a core reset or after its hold, is not a loss, and a row that the core
-    is then reading is finished (specification, Domain resets).
-27. CI took 25.5 minutes from a clean clone of a15c737 beside the
+26. CI took 25.5 minutes from a clean clone of a15c737 beside the
     release's coverage run, 33.9 minutes from a clean clone of a8aa3e8
     beside the whole release run, and 23.8 minutes alone on the
     machine at c942070, above the aim of about 20 minutes: the CI set grew
