@@ -229,6 +229,14 @@ receive domain, the transmit side of the frame FIFO and the core side of
 the record FIFO and register bridge. A transmit reset also resets the
 receive side, which shares the frame FIFO with it.
 
+The transmit side of the frame FIFO takes its reset from the receive
+domain's synchronizer (``host.rx_reset.pending``), a flag that either
+request sets at once and that clears one ``rgmii_rxc`` edge after the
+receive domain has left its reset. While ``rgmii_rxc`` is stopped the
+transmit side therefore stays in reset, and it is released only after the
+receive side has cleared its pointers, so it never takes the receive side's
+old pointers for frames.
+
 Every source is caught asynchronously, because a domain's clock can be
 stopped when the source arrives. The link clock and ``rgmii_rxc`` stop with
 the sensor or the PHY, and a PLL's outputs are not usable while it is out of
@@ -236,7 +244,11 @@ lock. The reset itself changes only on a clock edge, because each domain
 uses it as a synchronous reset and as data, and a register that it does not
 reset must never take a reset edge that falls between clock edges. A domain
 whose clock is stopped enters reset two edges after the clock returns, and
-its logic cannot act before then. The three lock outputs are asynchronous inputs. Each passes
+its logic cannot act before then. The link marker toggle and the receive
+drop toggle take no reset, nor do their synchronizers, so a reset that
+comes late to either side is never taken for a marker or a dropped frame.
+
+The three lock outputs are asynchronous inputs. Each passes
 one inverter (a one-input LUT) on its way to the clear pins of its chains
 and is never combined with another signal before them. The button is
 debounced first, and its debounced state (``reset_control.button``) is a
@@ -383,7 +395,7 @@ the check.
    * - link
      - core
      - toggle
-     - ``link_receiver.marker_toggle``
+     - ``link_receiver.marker_flag``
      - ``link_monitor.marker_sync[0]``
      - 10 ns
    * - link
@@ -485,8 +497,8 @@ the check.
    * - Ethernet receive
      - Ethernet transmit
      - toggle
-     - ``host.rx_mac.drop_toggle``
-     - ``host.drop_sync.meta``
+     - ``host.rx_mac.drop_flag``
+     - ``host.drop_sync[0]``
      - 8 ns
    * - Ethernet transmit
      - Ethernet receive

@@ -51,10 +51,10 @@ module memory_bridge (
     else            mem_hold <= 1'b0;
 
   reset_sync #(.SOURCES(2)) core_side_sync (
-    .clk(clk_core), .reset_async({core_hold, mem_hold}), .rst_n(core_side_n)
+    .clk(clk_core), .reset_async({core_hold, mem_hold}), .rst_n(core_side_n), .pending()
   );
   reset_sync #(.SOURCES(2)) mem_side_sync (
-    .clk(clk_mem), .reset_async({core_hold, mem_hold}), .rst_n(mem_side_n)
+    .clk(clk_mem), .reset_async({core_hold, mem_hold}), .rst_n(mem_side_n), .pending()
   );
 
   // The synchronizer asserts the memory side's reset on a clk_mem edge, so the controller can

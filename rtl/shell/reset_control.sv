@@ -57,13 +57,13 @@ module reset_control (
 
   // release each reset in its own domain, one synchronizer per source
   reset_sync #(.SOURCES(4)) link_sync (
-    .clk(clk_link), .reset_async({button, unlocked_ll, link_hold_reset, domain_reset[0]}), .rst_n(rst_link_n)
+    .clk(clk_link), .reset_async({button, unlocked_ll, link_hold_reset, domain_reset[0]}), .rst_n(rst_link_n), .pending()
   );
   reset_sync #(.SOURCES(3)) core_sync (
-    .clk(clk_core), .reset_async({button, unlocked_ur, domain_reset[1]}), .rst_n(rst_core_n)
+    .clk(clk_core), .reset_async({button, unlocked_ur, domain_reset[1]}), .rst_n(rst_core_n), .pending()
   );
   reset_sync #(.SOURCES(3)) mem_sync (
-    .clk(clk_mem), .reset_async({button, unlocked_ur, domain_reset[2]}), .rst_n(rst_mem_n)
+    .clk(clk_mem), .reset_async({button, unlocked_ur, domain_reset[2]}), .rst_n(rst_mem_n), .pending()
   );
 
   // Hand the Ethernet resets to the host port as registers of the transmit domain, so that its
@@ -72,10 +72,10 @@ module reset_control (
   logic eth_rx_n;
 
   reset_sync #(.SOURCES(3)) eth_tx_sync (
-    .clk(clk_eth_tx), .reset_async({button, unlocked_ul, domain_reset[4]}), .rst_n(eth_tx_n)
+    .clk(clk_eth_tx), .reset_async({button, unlocked_ul, domain_reset[4]}), .rst_n(eth_tx_n), .pending()
   );
   reset_sync #(.SOURCES(2)) eth_rx_sync (
-    .clk(clk_eth_tx), .reset_async({button, domain_reset[3]}), .rst_n(eth_rx_n)
+    .clk(clk_eth_tx), .reset_async({button, domain_reset[3]}), .rst_n(eth_rx_n), .pending()
   );
 
   always_ff @(posedge clk_eth_tx or negedge eth_tx_n)

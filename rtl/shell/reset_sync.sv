@@ -5,7 +5,8 @@ module reset_sync #(
 ) (
   input  logic               clk,
   input  logic [SOURCES-1:0] reset_async,
-  output logic               rst_n
+  output logic               rst_n,
+  output logic               pending
 );
 
   // Each request clears its own chain with nothing in front of it, so a request from another
@@ -26,13 +27,14 @@ module reset_sync #(
   end
 
   // combine the released requests in this domain
+  logic hold;
+
+  assign hold = ~&released;
+
   if (SOURCES == 1) begin : single
     assign caught_n = released[0];
   end else begin : combined
-    logic hold;
     logic held_n = 1'b0;
-
-    assign hold = ~&released;
 
     always_ff @(posedge clk or posedge hold)
       if (hold) held_n <= 1'b0;
@@ -50,5 +52,16 @@ module reset_sync #(
     assert_sync <= {assert_sync[0], caught_n};
 
   assign rst_n = assert_sync[1];
+
+  // Flag a request from its arrival until this domain has left the reset it causes. The flag
+  // is set at once, so it holds while the clock is stopped, and the other side of a FIFO
+  // takes it as a reset request so that it never leaves reset before this side has been reset.
+  logic pending_flag = 1'b1;
+
+  always_ff @(posedge clk or posedge hold)
+    if (hold) pending_flag <= 1'b1;
+    else      pending_flag <= !(caught_n && assert_sync[1]);
+
+  assign pending = pending_flag;
 
 endmodule

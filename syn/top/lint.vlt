@@ -3,8 +3,9 @@
 lint_off -file "*tests/sim_primitives/*"
 // The read filter is linted on its own by its unit flow.
 lint_off -file "*rtl/read_filter/*"
-// Unused PLL outputs are left open on purpose.
+// Unused PLL outputs and reset request flags are left open on purpose.
 lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/clocks.sv"
+lint_off -rule PINCONNECTEMPTY -file "*rtl/shell/*" -match "*'pending'*"
 // The block RAM model writes each port from its own clock once the two clocks differ.
 lint_off -rule MULTIDRIVEN -file "*tests/sim_primitives/DP16KD.v"
 // The PLL model waits for computed edge times.

@@ -49,8 +49,8 @@ module memory_tb #(
   logic rst_core_n;
   logic rst_mem_n;
 
-  reset_sync core_sync (.clk(clk_core), .reset_async(rst_core_async), .rst_n(rst_core_n));
-  reset_sync mem_sync  (.clk(clk_mem),  .reset_async(rst_mem_async),  .rst_n(rst_mem_n));
+  reset_sync core_sync (.clk(clk_core), .reset_async(rst_core_async), .rst_n(rst_core_n), .pending());
+  reset_sync mem_sync  (.clk(clk_mem),  .reset_async(rst_mem_async),  .rst_n(rst_mem_n), .pending());
 
   // design
   logic         mem_port_up;

@@ -50,15 +50,22 @@ module host_port (
 
   // A transmit reset also clears the receive side, which shares the frame FIFO with it. Both
   // requests are transmit-domain registers and each gets its own synchronizer.
-  reset_sync tx_reset (.clk(clk_eth_tx), .reset_async(eth_tx_reset_async), .rst_n(rst_tx_n));
+  logic rx_pending;
+
+  reset_sync tx_reset (.clk(clk_eth_tx), .reset_async(eth_tx_reset_async), .rst_n(rst_tx_n), .pending());
   reset_sync #(.SOURCES(2)) rx_reset (
-    .clk(rgmii_rxc), .reset_async({eth_rx_reset_async, eth_tx_reset_async}), .rst_n(rst_rx_n)
+    .clk(rgmii_rxc), .reset_async({eth_rx_reset_async, eth_tx_reset_async}), .rst_n(rst_rx_n),
+    .pending(rx_pending)
   );
-  reset_sync #(.SOURCES(2)) frames_reset (
-    .clk(clk_eth_tx), .reset_async({eth_rx_reset_async, eth_tx_reset_async}), .rst_n(rst_frames_tx_n)
+
+  // Hold the frame FIFO's transmit side in reset from either request until the receive side has
+  // been through its reset. rgmii_rxc stops with the PHY, and a transmit side released first
+  // would take the receive side's old pointers for frames.
+  reset_sync frames_reset (
+    .clk(clk_eth_tx), .reset_async(rx_pending), .rst_n(rst_frames_tx_n), .pending()
   );
   reset_sync core_side_reset (
-    .clk(clk_core), .reset_async(eth_tx_reset_async), .rst_n(rst_tx_core_n)
+    .clk(clk_core), .reset_async(eth_tx_reset_async), .rst_n(rst_tx_core_n), .pending()
   );
 
   // Give each transmit-side block its own copy of its reset, one cycle
