@@ -61,39 +61,54 @@ module tb_eth_reset;
   // results
   int    passed = 0;
   int    failed = 0;
-  int    weakness_failed = 0;
   string planted = "";
 
   initial void'($value$plusargs("plant=%s", planted));
 
   task automatic finish();
-    $display("tb_eth_reset: %0d known weakness checks failed", weakness_failed);
     $display("tb_eth_reset: %0d passed, %0d failed", passed, failed);
     $finish;
   endtask
 
-  // A planted check expects one more than the right value, so that the run must fail there.
-  // The run ends after it.
-  task automatic compare(input string label, input string name, input int actual, input int expected,
-                         input string what);
-    if (name == planted) expected++;
-    if (actual == expected) begin
+  // A planted check is given an expectation that the right value cannot meet, so that the run
+  // must fail there. The run ends after it.
+  task automatic result(input string name, input bit good, input string detail);
+    if (good) begin
       passed++;
-      $display("tb_eth_reset: %s %s passed, %s %0d", label, name, what, actual);
+      $display("tb_eth_reset: check %s passed, %s", name, detail);
     end else begin
       failed++;
-      if (label != "check") weakness_failed++;
-      $display("tb_eth_reset: %s %s FAILED, %s %0d, expected %0d", label, name, what, actual, expected);
+      $display("tb_eth_reset: check %s FAILED, %s", name, detail);
     end
     if (name == planted) finish();
   endtask
 
   task automatic check(input string name, input int actual, input int expected, input string what);
-    compare("check", name, actual, expected, what);
+    string detail;
+    if (name == planted) expected++;
+    detail = $sformatf("%s %0d", what, actual);
+    if (actual != expected) detail = {detail, $sformatf(", expected %0d", expected)};
+    result(name, actual == expected, detail);
   endtask
 
-  task automatic weakness(input string name, input int actual, input int expected, input string what);
-    compare("known weakness", name, actual, expected, what);
+  task automatic check_range(input string name, input int actual, input int low, input int high,
+                             input string what);
+    int width;
+    width = high - low + 1;
+    if (name == planted) begin
+      low += width;
+      high += width;
+    end
+    result(name, actual >= low && actual <= high,
+           $sformatf("%s %0d, expected %0d to %0d", what, actual, low, high));
+  endtask
+
+  task automatic check_order(input string name, input string actual, input string expected);
+    string detail;
+    if (name == planted) expected = {expected, " read_reset"};
+    detail = {"resets in order: ", actual};
+    if (actual != expected) detail = {detail, ", expected ", expected};
+    result(name, actual == expected, detail);
   endtask
 
   task automatic note(input string message);
@@ -105,14 +120,42 @@ module tb_eth_reset;
     return int'(dut.command.frames_dropped);
   endfunction
 
-  int receive_resets = 0;
-  int frames_resets = 0;
-  int bytes_read = 0;
-  int unknown_bytes = 0;
-  int frame_ends = 0;
+  int    receive_resets = 0;
+  int    frames_resets = 0;
+  int    bytes_read = 0;
+  int    unknown_bytes = 0;
+  int    frame_ends = 0;
+  string reset_order = "";
+  time   request_time;
+  time   read_reset_time;
+  time   read_release_time;
+  time   receive_release_time;
 
-  always @(negedge dut.rst_rx_n) receive_resets++;
-  always @(negedge dut.frame_fifo.rd_rst_n) frames_resets++;
+  function automatic void log_reset(input string event_name);
+    if (reset_order == "") reset_order = event_name;
+    else                   reset_order = {reset_order, " ", event_name};
+  endfunction
+
+  always @(negedge dut.rst_rx_n) begin
+    receive_resets++;
+    log_reset("receive_reset");
+  end
+
+  always @(posedge dut.rst_rx_n) begin
+    receive_release_time = $time;
+    log_reset("receive_release");
+  end
+
+  always @(negedge dut.frame_fifo.rd_rst_n) begin
+    frames_resets++;
+    read_reset_time = $time;
+    log_reset("read_reset");
+  end
+
+  always @(posedge dut.frame_fifo.rd_rst_n) begin
+    read_release_time = $time;
+    log_reset("read_release");
+  end
 
   always @(posedge clk_eth_tx)
     if (dut.frame_pop) begin
@@ -154,21 +197,12 @@ module tb_eth_reset;
 
   task automatic pulse(input bit transmit);
     @(posedge clk_eth_tx);
+    request_time = $time;
     if (transmit) eth_tx_reset_async <= 1'b1;
     else          eth_rx_reset_async <= 1'b1;
     cycles(pulse_cycles);
     eth_tx_reset_async <= 1'b0;
     eth_rx_reset_async <= 1'b0;
-  endtask
-
-  // Wait for the frame FIFO's read side to be reset and released. A reset still held counts -1.
-  task automatic frames_reset_passed(input string name, input int earlier);
-    int count;
-    for (int i = 0; i < pulse_cycles + 50 && frames_resets == earlier; i++) cycles(1);
-    for (int i = 0; i < pulse_cycles + 50 && !dut.frame_fifo.rd_rst_n; i++) cycles(1);
-    count = dut.frame_fifo.rd_rst_n ? frames_resets - earlier : -1;
-    check(name, count, 1, "frame FIFO read resets passed");
-    cycles(20);
   endtask
 
   // wait for the receive domain to be reset and released
@@ -194,6 +228,73 @@ module tb_eth_reset;
     check({name, "_frames_dropped"}, int'(host.reply_words[0][15:0]), expected, "frames dropped read by the host");
   endtask
 
+  // The read side is asserted on the second clk_eth_tx edge after the request. A read side reset
+  // taken from the requests themselves is released on the sixth edge after the request ends, so
+  // holding for 250 cycles shows that it waits for the receive side.
+  localparam int ASSERT_NS   = 16;
+  localparam int HOLD_CYCLES = 250;
+
+  // reset with rgmii_rxc stopped
+  task automatic reset_while_stopped(input string name, input bit transmit);
+    int earlier;
+    int asserted_ns;
+    stop_receive_clock();
+    earlier = frames_resets;
+    reset_order = "";
+    pulse(transmit);
+    cycles(HOLD_CYCLES);
+    asserted_ns = frames_resets > earlier ? int'(read_reset_time) - int'(request_time) : -1;
+    check({name, "_frames_asserted"}, asserted_ns, ASSERT_NS, "ns from the request to the read side's reset");
+    check({name, "_frames_held"}, int'(!dut.frame_fifo.rd_rst_n && dut.command.rx_flush), 1,
+          "read side and parser flush held in reset");
+    check({name, "_receive_waits"}, int'(dut.rst_rx_n), 1, "receive reset while rgmii_rxc is stopped");
+  endtask
+
+  // The receive domain's pending flag clears one rgmii_rxc edge after its release. The read side
+  // follows on the fifth clk_eth_tx edge after that (two chain flops, two assertion flops and the
+  // reset copy), so more than 40 ns and at most 48 ns after the receive release.
+  localparam int RELEASE_MIN_NS = 41;
+  localparam int RELEASE_MAX_NS = 48;
+
+  // restart rgmii_rxc and follow both resets
+  task automatic clock_returns(input string name);
+    int earlier;
+    int release_ns;
+    earlier = receive_resets;
+    start_receive_clock();
+    receive_reset_passed({name, "_receive_reset"}, earlier);
+    for (int i = 0; i < pulse_cycles + 50 && !dut.frame_fifo.rd_rst_n; i++) cycles(1);
+    release_ns = dut.frame_fifo.rd_rst_n ? int'(read_release_time) - int'(receive_release_time) : -1;
+    check_order({name, "_reset_order"}, reset_order, "read_reset receive_reset receive_release read_release");
+    check_range({name, "_frames_release"}, release_ns, RELEASE_MIN_NS, RELEASE_MAX_NS,
+                "ns from the receive domain's release to the read side's");
+  endtask
+
+  // A good frame has passed, so the write side's published pointer is not 0. The FIFO must
+  // deliver nothing until a new frame is sent. The wait of 100 us after the clock returns
+  // covers a read side that runs once through its whole pointer range.
+  task automatic no_stale_entries(input string name, input bit transmit);
+    int frames_before;
+    int bytes_before;
+    int unknown_before;
+    int replies_before;
+    frames_before = frame_ends;
+    bytes_before = bytes_read;
+    unknown_before = unknown_bytes;
+    replies_before = host.replies;
+
+    reset_while_stopped(name, transmit);
+    note($sformatf("while rgmii_rxc was stopped the FIFO delivered %0d bytes, %0d frame ends, %0d unknown bytes",
+                   bytes_read - bytes_before, frame_ends - frames_before, unknown_bytes - unknown_before));
+
+    clock_returns(name);
+    cycles(12_500);
+    note($sformatf("in all the FIFO delivered %0d bytes, %0d frame ends, %0d unknown bytes, %0d replies",
+                   bytes_read - bytes_before, frame_ends - frames_before, unknown_bytes - unknown_before,
+                   host.replies - replies_before));
+    check({name, "_entries"}, bytes_read - bytes_before, 0, "bytes read from the FIFO with no frame sent");
+  endtask
+
   int drops;
 
   // send a bad frame and check that it counts one drop
@@ -212,10 +313,6 @@ module tb_eth_reset;
   endtask
 
   int resets_before;
-  int frames_before;
-  int bytes_before;
-  int unknown_before;
-  int replies_before;
   int errors_before;
 
   // main sequence
@@ -240,19 +337,11 @@ module tb_eth_reset;
     check("nothing_committed", int'(dut.frame_fifo.committed), 0, "committed write pointer");
 
     // reset with the receive clock stopped
-    stop_receive_clock();
-    resets_before = frames_resets;
-    fork
-      pulse(1'b0);
-      frames_reset_passed("stopped_frames_reset", resets_before);
-    join
-    check("stopped_receive_waits", int'(dut.rst_rx_n), 1, "receive reset while rgmii_rxc is stopped");
+    reset_while_stopped("stopped", 1'b0);
     check("stopped_no_early_drop", dropped(), drops, "frames dropped before rgmii_rxc returns");
 
     // clock back, receive domain through its reset
-    resets_before = receive_resets;
-    start_receive_clock();
-    receive_reset_passed("stopped_receive_reset", resets_before);
+    clock_returns("stopped");
     check("stopped_no_drop", dropped(), drops, "frames dropped after the receive reset");
 
     // port still counts and passes frames
@@ -279,44 +368,20 @@ module tb_eth_reset;
     errors_before = host.errors;
     check("host_model_errors", errors_before, 0, "errors reported by the RGMII host model");
 
-    // A good frame has passed, so the write side's published pointer is not 0. With rgmii_rxc
-    // stopped, the read side is reset alone and then sees that pointer again.
-    note("known weakness: receive reset with rgmii_rxc stopped after a good frame");
+    // stale entries after a receive reset
+    note("receive reset with rgmii_rxc stopped after a good frame");
     drops = dropped();
-    frames_before = frame_ends;
-    bytes_before = bytes_read;
-    unknown_before = unknown_bytes;
-    replies_before = host.replies;
-    stop_receive_clock();
-    resets_before = frames_resets;
-    fork
-      pulse(1'b0);
-      frames_reset_passed("stale_frames_reset", resets_before);
-    join
-    cycles(250);
-    note($sformatf("while rgmii_rxc was stopped the FIFO delivered %0d bytes, %0d frame ends, %0d unknown bytes",
-                   bytes_read - bytes_before, frame_ends - frames_before, unknown_bytes - unknown_before));
-    resets_before = receive_resets;
-    start_receive_clock();
-    receive_reset_passed("stale_receive_reset", resets_before);
-    cycles(12_500);
-    note($sformatf("in all the FIFO delivered %0d bytes, %0d frame ends, %0d unknown bytes, %0d replies",
-                   bytes_read - bytes_before, frame_ends - frames_before, unknown_bytes - unknown_before,
-                   host.replies - replies_before));
-    note($sformatf("frames dropped went from %0d to %0d, the host model reported %0d errors",
-                   drops, dropped(), host.errors - errors_before));
-    weakness("stale_entries", bytes_read - bytes_before, 0, "bytes read from the FIFO with no frame sent");
+    no_stale_entries("stale", 1'b0);
+    check("stale_no_drop", dropped(), drops, "frames dropped after the receive reset");
+    read_counters("stale_command", drops);
 
-    // see whether the next commands are answered
-    for (int attempt = 1; attempt <= 2; attempt++) begin
-      int status;
-      int done;
-      host.quiet = 1'b1;
-      host.command(OP_READ, {8'h00, REG_COUNTERS}, 1, status, done, 100, 1);
-      host.quiet = 1'b0;
-      if (status < 0) note($sformatf("command %0d after the stale entries: no reply", attempt));
-      else            note($sformatf("command %0d after the stale entries: status %0d", attempt, status));
-    end
+    // stale entries after a transmit reset, which clears the counter
+    note("transmit reset with rgmii_rxc stopped after a good frame");
+    no_stale_entries("stale_transmit", 1'b1);
+    check("stale_transmit_no_drop", dropped(), 0, "frames dropped after the transmit reset");
+    send_counted_bad_frame("stale_transmit_later_drop");
+    read_counters("stale_transmit_command", 1);
+    check("stale_host_model_errors", host.errors - errors_before, 0, "errors reported by the RGMII host model");
 
     finish();
   end
