@@ -26,7 +26,7 @@ lane-test:
 host-test:
 	tests/tb_host/run.sh
 
-# host port resets, outside CI
+# host port resets
 eth-reset-test:
 	tests/tb_eth_reset/run.sh
 

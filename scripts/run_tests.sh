@@ -30,6 +30,7 @@ step() {
   step model-check make -C model check
   step lane-test tests/tb_lane/run.sh
   step host-test tests/tb_host/run.sh
+  step eth-reset-test tests/tb_eth_reset/run.sh
   step reset-test tests/shell/reset_test.sh
   step record-checks tests/scripts/selftest.sh
 ) &
@@ -44,8 +45,8 @@ wait
 
 passed=0
 failed=0
-for name in lint host-program model-check lane-test host-test reset-test record-checks top-test reset-rule synth-pack \
-    resets mutants; do
+for name in lint host-program model-check lane-test host-test eth-reset-test reset-test record-checks top-test \
+    reset-rule synth-pack resets mutants; do
   status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
   echo "tests: ---- $name: $status, last lines of $logs/$name.log"
   tail -n 12 "$logs/$name.log" 2>/dev/null | sed 's/^/  /'
