@@ -3,7 +3,7 @@
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test lint host-program-test model-check lane-test host-test reset-test top-test reset-rule synth-pack mutants model full-load pnr pnr-seeds release clean
+.PHONY: test lint host-program-test model-check lane-test host-test link-test reset-test top-test reset-rule synth-pack mutants model full-load pnr pnr-seeds release clean
 .PHONY: asic-build four-state netlist-smoke coverage block-ram
 
 # everything that CI runs, in parallel groups
@@ -25,6 +25,9 @@ lane-test:
 
 host-test:
 	tests/tb_host/run.sh
+
+link-test:
+	tests/tb_link/run.sh
 
 reset-test:
 	tests/shell/reset_test.sh

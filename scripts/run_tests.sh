@@ -30,6 +30,7 @@ step() {
   step model-check make -C model check
   step lane-test tests/tb_lane/run.sh
   step host-test tests/tb_host/run.sh
+  step link-test tests/tb_link/run.sh
   step reset-test tests/shell/reset_test.sh
   step record-checks tests/scripts/selftest.sh
 ) &
@@ -44,7 +45,7 @@ wait
 
 passed=0
 failed=0
-for name in lint host-program model-check lane-test host-test reset-test record-checks top-test reset-rule synth-pack \
+for name in lint host-program model-check lane-test host-test link-test reset-test record-checks top-test reset-rule synth-pack \
     resets mutants; do
   status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
   echo "tests: ---- $name: $status, last lines of $logs/$name.log"

@@ -43,7 +43,7 @@ and Python 3.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: lint, the host program's encoding tests with planted faults, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, the reset button testbench, record checks with planted faults, eleven top-level scenarios at W = 70 (among them the host program on the simulated pins, the late rule, event means above 65,535 and a link loss in mid-row), synthesis and packing with the reset-derived data check and its own cases, and three planted faults in copies of the design |
+| `make test` | the CI set: lint, the host program's encoding tests with planted faults, model self-check, lane testbench at W = 64 and 70, the host disable and trace read testbench, the link loss testbench at the read_filter boundary, the reset button testbench, record checks with planted faults, eleven top-level scenarios at W = 70 (among them the host program on the simulated pins, the late rule, event means above 65,535 and a link loss in mid-row), synthesis and packing with the reset-derived data check and its own cases, and three planted faults in copies of the design |
 | `host/levanter --help` | the bench host program: set the port's addresses, read and write registers, load and commit a bank, enable channels, subscribe to decisions, read counters, arm and read the trace (`host/README.rst`, `doc/bench.rst`) |
 | `make host-program-test` | the host program's unit tests, then 52 one-line faults planted in copies of its encoding and register map, each of which a test must catch |
 | `make model` | both Murphi models (needs Debian's `rumur`), outside CI |
