@@ -38,11 +38,14 @@ section Run times and results), and rows R23 to R26 name their own runs.
      - high
      - The monitor watches received word markers, holds the link reset at
        least 10 µs and releases on lock alone. A link-domain reset of any
-       length trips it.
+       length while the link is up trips it.
      - Scenarios ``link_stop`` (clock stopped for 5 µs mid-row, PLL model
        running on) and ``link_reset`` (2 µs host link reset in
        mid-traffic), with the decisions after relock against the model.
        ``ci_link`` (a link reset of one core cycle) and ``resets`` in CI.
+       The link loss testbench (``tests/tb_link/run.sh``, in CI) stops the
+       clock through the whole hold and resets the link while the monitor
+       waits, and counts each loss once (73 checks passed on 8782805).
        The relock run sends samples to the segmenter 0.205 ms after lock,
        but aligns the first chunk 66.2 ms after it, against 10 ms, because
        a new read needs 64 ms of events (specification, section Link loss

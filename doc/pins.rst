@@ -500,6 +500,12 @@ the check.
      - ``host.rx_mac.drop_flag``
      - ``host.drop_sync[0]``
      - 8 ns
+   * - Ethernet receive
+     - Ethernet transmit
+     - reset request
+     - ``host.rx_reset.pending_flag``
+     - ``host.frames_reset`` chain
+     - 8 ns
    * - Ethernet transmit
      - Ethernet receive
      - gray pointer, 13 bits
@@ -661,7 +667,12 @@ run's own timing report and fails the run on any of the following:
 
 It prints the worst delay and the skew of every bus, the asynchronous
 inputs and the two-clock block RAMs. Every seed of the release 2.1 run
-passes 65 of 65 crossings (``make release`` at b09f65c, ``runs/release.md``).
+passes 65 of 65 crossings (``make release`` at b09f65c, ``runs/release.md``),
+and every seed of the layout of 2e916de 68 of 68 (``make pnr-seeds``,
+``runs/full-size-pnr.md``, twenty-third run). The three more are the frames
+reset request, which reaches both flops of its chain, and one bit of the
+register bridge's response copy, which synthesis names after another net
+and the check counts as a bus of its own.
 
 Reset-derived data
 ~~~~~~~~~~~~~~~~~~

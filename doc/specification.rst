@@ -892,7 +892,9 @@ FIFO holds both sides empty until both sides are out of reset.
        port is up again is handled normally.
    * - Ethernet receive
      - Frames in reception are lost. Commands not yet received are lost and
-       the host repeats them (commands are idempotent).
+       the host repeats them (commands are idempotent). With ``rgmii_rxc``
+       stopped the receive side is reset when the clock returns, and the
+       port reads no frame before then.
    * - Ethernet transmit
      - Replies and records waiting in the host port are lost. Records keep
        their numbers, so the host sees the loss as a gap in the record

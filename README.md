@@ -93,6 +93,14 @@ release's four-state run failed on one sample, from Icarus's test of a
 pin concatenation, and passes with each pin tested alone. Known issues
 lists everything that is open.
 
+Since release 2.1 the link marker toggle and the receive drop toggle take
+no reset, so a reset that reaches one side late is never counted as a
+marker or a dropped frame, and the frame FIFO's transmit side stays in
+reset until the receive side has been reset, also while `rgmii_rxc` is
+stopped (2e916de). Its layout meets every clock on all four seeds. The CI
+set passed on it, and the release's other verification runs were not
+repeated on it.
+
 Each figure names the commit and command of the run that made it.
 
 | Item | State | Run |
@@ -106,13 +114,14 @@ Each figure names the commit and command of the run that made it.
 | Lane out of context, 67 MHz target | W = 70: 17,248 logic cells, 81.33, 83.34, 81.08, 78.46 MHz on seeds 1 to 4; W = 64: 15,887 logic cells, 84.51, 79.93, 79.90, 79.40 MHz (release 2.0: 80.61 and 79.03 MHz mean) | `make -C syn/lane WIDTH=70` and `WIDTH=64` on the lane of 86176cd, `runs/lane-ooc.md` |
 | Other units out of context | every read_filter unit meets 67 MHz on seeds 1 and 2 (slowest the event segmenter, 75.0 MHz, and the per-read table, 79.7 MHz); the memory clock 201.78 to 205.80 MHz against 178; the host port `clk_eth_tx` 188.96 to 202.27 MHz and `rgmii_rxc` 179.34 to 188.64 MHz against 167 | `make -C syn/units`, `memory.mk` and `eth.mk` at 39a0b14, `runs/unit-timing.md`, `runs/memory-ooc.md`, `runs/host-port-ooc.md` |
 | Top-level testbench in CI | eleven scenarios at W = 70 pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM, `late`, in which chunks held beyond a lowered `DISPATCH_LIMIT` give `late` records checked against the rule, and `host_program`, in which the host program drives the design through its RGMII pins with the replies to one arm and one enable dropped; with memory stalls, drifting link and host clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it; `mean_wrap` reads the event rings back and finds levels 255, 128, 255, 128 and 49, 0, 1, 0 for means of 65,536 and above (levels 0 on 09870c2), and in `relock_in_row` `READS` does not move in the blocked rows after three losses in mid-row (up by 23, 51 and 5 on 09870c2) | `PARALLEL=9 tests/tb_top/run.sh ci_set`, 12 passed in the CI run of a8aa3e8 |
+| Link loss and host port reset testbenches | `tests/tb_link`: at the `read_filter` boundary, `clk_link` stopped through the whole hold, a pause, a short link reset while up and link resets while the monitor waits, 73 checks passed (7 fail on ec2268c, where the link reset's clear of the marker toggle counts a second loss), 12 of 12 RTL faults planted in copies caught; `tests/tb_eth_reset`: receive and transmit resets with `rgmii_rxc` stopped and running, 54 checks and 54 planted expectations passed (on 8782805 the frame FIFO delivered 8,192 stale bytes and 3 stale replies after each stopped-clock reset, and on ec2268c the drop count also rose) | `make link-test` at 8782805, `tests/tb_link/run.sh faults`, `make eth-reset-test` at 2e916de, both in CI |
 | All top-level scenarios | all 34 pass at W = 70 on the RTL of dbd5237, among them `trace_rearm` (no entry of the earlier traced read after an arm; 432 stale entries on e3e3a92), `host_program_plain`, `disable_burst` (79 checks), `flood` (172), `start_in_flight` (68) and `start_in_flight_disable` (49); `bank_held` and `trace_ready` raise `DISPATCH_LIMIT` for their long chunk holds | the CI run from a clean clone of ebfe192 for the nine of `ci_set`, `PARALLEL=6 tests/tb_top/run.sh <23 scenarios>` and `PARALLEL=2 tests/tb_top/run.sh trace_ready bank_held` on the files of dc25b10 (`tests/tb_top/README.rst`, Run times and results) |
 | Full load at W = 70 | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,097 checks); 10.24 M samples/s, 2.046 M events/s, 498,253 jobs/s, 49.76 M band steps/s served and 90.41 M with both lanes busy (at least 57.3 M), 99.9 steps and 110.5 cycles per job, 213.2 MB/s of memory traffic (242 budgeted, 373 usable), SDRAM 45.1% busy (56% budgeted), worst decision latency 0.321 ms and 99.9th percentile 0.308 ms, no overrun, no row dropped; preloaded job switches after other jobs all 2 cycles (limit 10), after a first chunk up to 49 cycles (memory-bound, R21) | `make full-load` in `make release` at b09f65c, `runs/release.md` |
 | Overload wave, flood and relock at W = 70 | release 2.1: overload 1,018 overruns at chunk 0, 108 late aborts at chunk 1, the other 922 records equal to the model, worst record latency 19.47 ms, `ROWS_DROPPED` 0 (938 checks); flood of 10-event reads on 2,048 channels: 35,330 records equal to the model, 255,569 jobs/s, SDRAM 25.0% busy, worst latency 0.305 ms; relock with the bridge closed at the loss: 2,058 records equal to the model, first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss); `overload_races` and `overload_reset` (every read one record, `ROWS_DROPPED` 0) not repeated on the release 2.1 RTL | `make full-load` in `make release` at b09f65c, `runs/release.md`; `tests/full_load/run.sh overload_races overload_reset` at c1c3502, `runs/full-load.md` |
 | ASIC wrappers, four states, netlist, block RAM model, coverage | release 2.1: ASIC-wrapper build `ci` at W = 70 with 8 ejects on the divided clock, passed; no unknown control output in 335,692 samples after reset with each transmit pin tested alone, planted unknown caught (the release's own run, which tested the pins as one concatenation, reported one unknown sample that no pin had); block RAM model equal to the behavioural wrappers over 40,000 cycles, planted fault caught; synthesized netlist: 13 of 13 model records and 2 ejects, 37 comparisons passed; line coverage 96.8% (3,208 of 3,314 RTL lines, target 90%), with 35 of 36 scenario runs passed and `host_program` counted as failed although its checks passed (known issue 9) | `make release` at b09f65c, `make four-state` at 2eb6db4, `runs/release.md` |
 | Synthesis of the whole design | 35,750 LUT4, 5,468 CCU2C, 29,541 FF, 139 DP16KD, 5 MULT18X18D, 3 EHXPLLL | `make release` at b09f65c, `runs/release.md` |
-| Full-size place and route, W = 70 | release 2.1: all four seeds route with no hold violation, 71 of 71 I/O registers, the receive window check, 65 of 65 crossings and 21 of 21 resets in the reset-derived data check; the committed seed 1 and seeds 2 and 3 meet every clock (`clk_core` 58.49, 57.56, 63.52 MHz, `clk_eth_tx` 131.39 to 149.05 MHz), seed 4 misses `rgmii_rxc` at 121.62 MHz; before the host command's ACCESS decode two seeds missed `clk_eth_tx`, and with the receive MAC's length flags (93d8650, taken out again) every seed met `rgmii_rxc` and seed 1 missed `clk_eth_tx` at 122.68 MHz | `make release` at b09f65c, `make pnr-seeds` at afc39d1 and 93d8650, `runs/full-size-pnr.md`, twentieth to twenty-second runs |
-| Reset-derived data check | every flop whose asynchronous set or clear can change between edges of its clock feeds only logic that its reset resets, logic whose next state it forces, or two plain flops: 21 of 21 source resets pass on the packed netlist and on every routed seed; on 09870c2 14 of 34 fail, among them the link monitor's catch into its state machine, `port_cancel` into the SDRAM controller and `rst_core_n` into the record FIFO's write side; its 9 cases pass and an empty dump is refused | `make -C syn/top resets` in the CI run of a8aa3e8, `make release` at b09f65c, `tests/scripts/reset_rule.sh`, `runs/reset-rule.md` |
+| Full-size place and route, W = 70 | 2e916de: all four seeds meet every clock with no hold violation, 71 of 71 I/O registers, the receive window check, 68 of 68 crossings and 22 of 22 resets (`clk_core` 52.04, 50.32, 58.93, 52.63 MHz, `clk_eth_tx` 125.99 to 145.16 MHz); release 2.1: all four seeds route with the same checks passing (65 crossings, 21 resets), the committed seed 1 and seeds 2 and 3 meet every clock (`clk_core` 58.49, 57.56, 63.52 MHz), seed 4 misses `rgmii_rxc` at 121.62 MHz | `make pnr-seeds` at 2e916de, `make release` at b09f65c, `runs/full-size-pnr.md`, twentieth to twenty-third runs |
+| Reset-derived data check | every flop whose asynchronous set or clear can change between edges of its clock feeds only logic that its reset resets, logic whose next state it forces, or two plain flops: 21 of 21 source resets pass on the packed netlist and on every routed seed of release 2.1, and 22 of 22 on those of 2e916de, whose receive reset synchronizer's pending flag is the new source; on 09870c2 14 of 34 fail, among them the link monitor's catch into its state machine, `port_cancel` into the SDRAM controller and `rst_core_n` into the record FIFO's write side; its 9 cases pass and an empty dump is refused | `make -C syn/top resets` in the CI run of a8aa3e8, `make release` at b09f65c, `make pnr-seeds` at 2e916de, `tests/scripts/reset_rule.sh`, `runs/reset-rule.md` |
 | Full-size place and route, W = 64 | release 2.0 RTL: seeds 1 and 4 meet every clock, seeds 2 and 3 not routed in 80 minutes; the release 2.1 RTL has not been placed at W = 64 | `make -C syn/top pnr SEED=N THREADS=1 BAND_WIDTH=64` at 35d00ae (RTL of e3e3a92), `runs/full-size-pnr.md` |
 
 ## Known issues
@@ -120,24 +129,25 @@ Each figure names the commit and command of the run that made it.
 Targets that are not met, tests that fail or were not run, and weaknesses
 found by probes or by reading the design:
 
-1. **One seed of four misses an Ethernet clock at full size.** In the
-   release 2.1 run (b09f65c) the committed seed and seeds 2 and 3 meet
-   every clock, which is the target, but seed 4 misses `rgmii_rxc` at
-   121.62 MHz, on the carry chain of the receive MAC's frame length
-   comparison and four LUTs to a clock enable. Three layouts in a row
-   missed one host-port clock on one seed by 2% to 3%, each time on another
-   path (twentieth to twenty-second runs of `runs/full-size-pnr.md`): the
-   command block's ACCESS enables (two seeds, mended in 3f89cf1), this
-   receive path, and, with that path mended by length flags in 93d8650,
-   the net of a transmit reset copy on seed 1 (122.68 MHz). The flags were
-   taken out again (8f50395) so that the RTL is that of the release run;
-   `git revert 8f50395` brings them back. The trace capture's nets that
-   router2's heat map named are not duplicated: its bank register and
-   select copies (9ff7a0f) tripled the overuse at iteration 10 (nineteenth
-   run) and were taken out again in 80ad350. At W = 64 the release 2.1 RTL
-   has not been placed. The worst `clk_core` path of the committed seed
-   starts at the single flop of the core reset, which drives most of the
-   core domain.
+1. **Full-size timing margins are thin and move from seed to seed.** The
+   layout of 2e916de meets every clock on all four seeds, but seed 2 keeps
+   only 0.6% on `clk_core` and 0.8% on `clk_eth_tx`, and the committed
+   seed 4.1% on `clk_core`, all on paths that are mostly routing
+   (twenty-third run of `runs/full-size-pnr.md`). In the release 2.1 run
+   (b09f65c) seed 4 missed `rgmii_rxc` at 121.62 MHz, on the carry chain of
+   the receive MAC's frame length comparison. Three layouts in a row before
+   it missed one host-port clock on one seed by 2% to 3%, each time on
+   another path (twentieth to twenty-second runs): the command block's
+   ACCESS enables (two seeds, mended in 3f89cf1), that receive path, and,
+   with that path mended by length flags in 93d8650, the net of a transmit
+   reset copy on seed 1 (122.68 MHz). The flags were taken out again
+   (8f50395); `git revert 8f50395` brings them back. The trace capture's
+   nets that router2's heat map named are not duplicated: its bank
+   register and select copies (9ff7a0f) tripled the overuse at iteration 10
+   (nineteenth run) and were taken out again in 80ad350. At W = 64 the
+   release 2.1 RTL has not been placed. The worst `clk_core` path of the
+   committed seed starts at the single flop of the core reset, which
+   drives most of the core domain.
 2. **The relock limit cannot be met as the first chunk aligned.** After
    the forwarded clock stops and restarts at full load, the first sample
    reaches the segmenter 0.206 ms after PLL_LL locks, within 10 ms, but the
@@ -328,9 +338,14 @@ found by probes or by reading the design:
     after its source, so a domain whose clock is stopped enters reset only
     when the clock returns (`doc/pins.rst`, Resets). Its registers, the
     eject line and the SDRAM and RGMII outputs among them, keep their
-    values until then. The reset testbench keeps every clock running while
-    its PLL is out of lock, as the PLL model does, so no run stops a
-    domain's clock during a reset.
+    values until then. The crossings out of the two domains whose clocks
+    stop with the outside world are built for it and tested with the clock
+    stopped: the link's row bridge and marker toggle (`tests/tb_link`) and
+    the receive side's drop toggle and frame FIFO (`tests/tb_eth_reset`).
+    The memory bridge, the record FIFO and the register bridge join PLL
+    clocks and rely on both clocks running through a reset, as the PLL
+    model's do while it is out of lock. No run stops a PLL clock during a
+    reset.
 24. The scenario `relock_in_row` sees the fault that it was written for
     only in `READS` and the counters, because the reads that the stale row
     starts get records equal to the model's first reads on those channels.
@@ -350,3 +365,15 @@ found by probes or by reading the design:
     to eleven top-level scenarios (`mean_wrap` and `relock_in_row` added),
     synthesis is followed by the reset-derived data check (61 s), and the
     planted memory bridge fault still needs the whole `ci` scenario.
+27. **The link loss and host port reset testbenches cover one setting
+    each.**
+    `tests/tb_link` makes the link reset itself in the way of the shell's
+    reset control rather than using it, keeps the link PLL locked and every
+    channel disabled, so a loss by lock, the segmenter's clearing and the
+    records after a loss are left to the top-level scenarios. It finds its
+    stop points by reading the marker toggle inside the design.
+    `tests/tb_eth_reset` runs one phase relation of `rgmii_rxc` and
+    `clk_eth_tx` with no frequency offset, does not stop the clock in
+    mid-frame or within the receive reset sequence, and reads internal
+    names. In the ASIC the marker toggle starts at either value, and no run
+    starts it at 1.

@@ -994,3 +994,56 @@ every seed. This is the third layout in a row in which one seed of four
 misses one Ethernet clock by 2% to 3% on a different path of the host
 port, so the flags were taken out again in 8f50395 and the release 2.1
 RTL stays that of b09f65c (`full-size-pnr-93d8650-seed1.png`).
+
+## Twenty-third run, toggles without reset and the frames reset request
+
+2e916de takes the reset off the link marker toggle and the receive drop
+toggle and their synchronizers (8782805), and resets the frame FIFO's
+transmit side from a flag of the receive reset synchronizer, so that it
+stays in reset while `rgmii_rxc` is stopped. Seeds 1 to 4, one core each,
+beside the CI set, from a worktree at 2e916de:
+
+```sh
+make pnr-seeds BUILD_DIR=/var/cache/levanter-build/s21/build-pnr
+```
+
+Synthesis gives 35,751 LUT4, 5,468 CCU2C, 29,540 FF and 139 DP16KD, one
+LUT4 more and one flop fewer than release 2.1.
+
+| Seed | Iterations 10, 20, 30 | Router iterations | `clk_core` 50 | `clk_mem` 133.33 | `clk_eth_tx` 125 | `rgmii_rxc` 125 | `clk_link` 100 | `clk_button` 2.42 |
+|---|---|---|---|---|---|---|---|---|
+| 1 | 1,200, 50, 7 | 45 | 52.04 | 183.52 | 145.16 | 148.17 | 185.05 | 275.41 |
+| 2 | 1,854, 233, 59 | 74 | 50.32 | 165.21 | 125.99 | 148.77 | 136.63 | 243.07 |
+| 3 | 1,133, 69, 16 | 56 | 58.93 | 167.20 | 134.23 | 141.92 | 164.12 | 234.41 |
+| 4 | 1,485, 69, 19 | 53 | 52.63 | 172.21 | 137.97 | 151.75 | 163.03 | 235.90 |
+
+Every seed meets every clock, with no hold violation, 71 of 71 I/O
+registers, the receive window (18 taps, 0.795 ns setup and 0.903 ns hold
+margin), 68 of 68 crossings and 22 of 22 resets in the reset-derived data
+check; the pin check passed (83 ports, banks 0, 1, 2, 3 and 6). Each seed
+placed in about 15 minutes and routed in 10 to 16.
+
+```
+pnr: seed 1 PASS
+timing: PASS clk_core 52.04 MHz, target 50.00 MHz, worst path 19.22 ns from bridge.rst_core_n_TRELLIS_FF_Q.Q to eject$tr_io$IOL.LSR
+timing: PASS clk_core 50.32 MHz, target 50.00 MHz, worst path 19.87 ns from filter.u_chunk_scheduler.next_target... to filter.u_chunk_scheduler.job_channel[4]_TRELLIS_FF_Q.CE   (seed 2)
+timing: PASS clk_eth_tx 125.99 MHz, target 125.00 MHz, worst path 7.94 ns from host.command.header_TRELLIS_FF_Q_142.Q to host.command.arp_fields_TRELLIS_FF_Q.DI   (seed 2)
+resets: 22 passed, 0 failed
+crossings: 68 passed, 0 failed
+```
+
+The margins are thinner than in release 2.1. `clk_core` on the committed
+seed is 4.1% above its target (58.49 MHz in release 2.1), again on the core
+reset's net to the eject output register's clear (0.68 ns logic, 18.54 ns
+routing). Seed 2, whose router needed 74 iterations, keeps 0.6% on
+`clk_core` (scheduler target select to a clock enable, 16.42 ns of
+routing) and 0.8% on `clk_eth_tx` (7.00 ns of routing in the command
+block). The RTL change touches neither path, so the spread is placement
+noise. The reset-derived data check now counts 22 source resets, the new
+one being the receive synchronizer's pending flag, which feeds only the
+two flops of the frames reset chain. The crossing check counts three more
+than in release 2.1: the frames reset request reaches both flops of its
+chain, and one bit of the register bridge's response copy is named by
+synthesis after another net and counted as a bus of its own.
+`full-size-pnr-2e916de-seed1.png` shows seed 1. No bitstream was packed
+in this run.
