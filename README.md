@@ -97,9 +97,10 @@ Since release 2.1 the link marker toggle and the receive drop toggle take
 no reset, so a reset that reaches one side late is never counted as a
 marker or a dropped frame, and the frame FIFO's transmit side stays in
 reset until the receive side has been reset, also while `rgmii_rxc` is
-stopped (2e916de). Its layout meets every clock on all four seeds. The CI
-set passed on it, and the release's other verification runs were not
-repeated on it.
+stopped (2e916de). Its layout meets every clock on all four seeds. On its
+RTL the CI set, all 36 top-level scenarios, the relock run (with release
+2.1's figures) and the four-state run pass; the other release verification
+runs were not repeated (`runs/release.md`).
 
 Each figure names the commit and command of the run that made it.
 

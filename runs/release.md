@@ -8,6 +8,23 @@ seeds, the full-load, coverage, netlist smoke, four-state, block RAM model
 and ASIC-wrapper runs. Release 2.1 is commit b09f65c and release 2.0 is
 commit e3e3a92, both at W = 70. Release 1.0 is commit 29df4c5 at W = 64.
 
+## Runs on 2e916de, after release 2.1
+
+2e916de takes the reset off the link marker and receive drop toggles and
+holds the frame FIFO's transmit side in reset until the receive side has
+been reset. Its layout is the twenty-third run of `runs/full-size-pnr.md`.
+These release runs were repeated side by side at 7490b1e, whose `rtl/` is
+that of 2e916de:
+
+| Run | Command | Result |
+|---|---|---|
+| top-level scenarios | `PARALLEL=8 tests/tb_top/run.sh all` at 7490b1e | 36 of 36 passed, in 44 minutes |
+| relock | `tests/full_load/run.sh relock` at 7490b1e | 2,073 checks passed, 2,058 records equal to the model, `LINK_LOSSES` 1, first sample 0.206 ms and first chunk 66.199 ms after lock; the run reports FAILED on the known 10 ms miss, as in release 2.1 |
+| four-state | `make four-state` at 7490b1e | no unknown control output in 335,692 samples, planted unknown caught |
+
+The full-load, overload and flood runs, netlist smoke, coverage, block RAM
+model, ASIC-wrapper build and bitstream were not repeated.
+
 ## Release 2.1, b09f65c
 
 ```sh
