@@ -62,19 +62,18 @@ their planted faults on the same testbench build. The planted faults in
 copies of the design are listed in `tests/mutants/mutants.tsv` by file and
 line text, and `tests/mutants/plant.py check` finds each line, so the table
 need not follow edits. A text found nowhere or on more than one line fails
-the run before any fault is planted. A run from a clean clone of a15c737
-with an empty HOME, beside the release's coverage run, passed: `12 passed,
-0 failed` in 25.5 minutes. A run from a clean clone of a8aa3e8 beside the
-whole release run passed too: `12 passed, 0 failed`
-(the reset rule's cases, lint, the host program's tests and planted
-faults, model check, lane testbench, host testbench, reset button
-testbench, synthesis and packing, the reset-derived data check, record
-checks with planted faults, the eleven top-level scenarios and three
-planted faults, each caught). It took 33.9 minutes wall at a machine load
-of about 17: the top-level scenarios 29.2 minutes and the planted faults
-in copies of the design 33.9 minutes, most of it the `ci` scenario that
-catches the memory bridge fault. A run from a clean clone of c942070,
-alone on the machine, took 23.8 minutes.
+the run before any fault is planted.
+
+A run of `.ci/run` from a clean clone of 964837c with an empty HOME, alone
+on the machine, passed: `14 passed, 0 failed` in 16.0 minutes (the reset
+rule's cases, lint, the host program's tests and planted faults, model
+check, lane testbench, host testbench, link loss testbench, host port
+reset testbench, reset button testbench, record checks with planted
+faults, the eleven top-level scenarios, synthesis and packing, the
+reset-derived data check and three planted faults, each caught). The
+top-level scenarios took 14.7 minutes and the planted faults in copies of
+the design 16.0 minutes. Beside the release's runs CI takes longer (known
+issue 26).
 
 ## Status
 
@@ -359,13 +358,11 @@ found by probes or by reading the design:
     than the design's 1,025 (1,024 in its memory and one read ahead), so a
     case that fills the FIFO to exactly 1,025 chunks gives an overrun in
     the model and none in the design. No scenario does.
-26. CI took 25.5 minutes from a clean clone of a15c737 beside the
-    release's coverage run, 33.9 minutes from a clean clone of a8aa3e8
-    beside the whole release run, and 23.8 minutes alone on the
-    machine at c942070, above the aim of about 20 minutes: the CI set grew
-    to eleven top-level scenarios (`mean_wrap` and `relock_in_row` added),
-    synthesis is followed by the reset-derived data check (61 s), and the
-    planted memory bridge fault still needs the whole `ci` scenario.
+26. CI takes 16.0 minutes alone on the machine (clean clone of 964837c),
+    within the aim of about 20 minutes, but 25.5 minutes beside the
+    release's coverage run (a15c737) and 33.9 minutes beside the whole
+    release run (a8aa3e8): the top-level scenarios and the planted memory
+    bridge fault, which needs the whole `ci` scenario, set the time.
 27. **The link loss and host port reset testbenches cover one setting
     each.**
     `tests/tb_link` makes the link reset itself in the way of the shell's
