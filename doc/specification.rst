@@ -906,15 +906,17 @@ Link loss and relock
 --------------------
 
 The link monitor runs in the core domain and watches a toggle that the
-receiver flips on every eighth word marker. It declares the link down after
-50 core cycles (1 µs) without a toggle, when the link PLL loses lock, or
-when the link domain is reset while the link is up, however short that
-reset is. A link reset while the monitor waits for its first marker is not
-a loss. After a loss the monitor holds the link domain in reset until the
-link PLL has been locked for 5,000 core cycles (100 µs), which is longer
-than the 10 µs that the link reset needs, and re-arms its 1 µs watch at the
-first marker after release. The monitor releases on lock alone, so a host
-reset of the link cannot keep the link down for good.
+receiver flips on every eighth word marker. The link is up from the first
+marker that the monitor sees after a core reset or after its hold. While
+the link is up, the monitor declares it down after 50 core cycles (1 µs)
+without a toggle, when the link PLL loses lock, or when the link domain is
+reset, however short that reset is. Before that first marker neither a link
+reset nor a lock loss is a loss, though a lock loss holds the link as a
+loss does. After a loss the monitor holds the link domain in reset until
+the link PLL has been locked for 5,000 core cycles (100 µs), which is
+longer than the 10 µs that the link reset needs, and re-arms its 1 µs watch
+at the first marker after release. The monitor releases on lock alone, so a
+host reset of the link cannot keep the link down for good.
 
 At a loss the per-read table aborts every open and ended read with reason
 ``lost`` in a sweep of 4,096 entries (82 µs), and the segmenter puts every
