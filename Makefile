@@ -3,7 +3,7 @@
 BUILD_DIR ?= $(CURDIR)/build
 export BUILD_DIR
 
-.PHONY: test lint host-program-test model-check lane-test host-test link-test eth-reset-test reset-test top-test reset-rule synth-pack mutants model full-load pnr pnr-seeds release clean
+.PHONY: test lint host-program-test model-check lane-test host-test link-test eth-reset-test eject-test reset-test top-test reset-rule synth-pack mutants model full-load pnr pnr-seeds release clean
 .PHONY: asic-build four-state netlist-smoke coverage block-ram
 
 # everything that CI runs, in parallel groups
@@ -32,6 +32,10 @@ link-test:
 # host port resets
 eth-reset-test:
 	tests/tb_eth_reset/run.sh
+
+# eject line, both wrapper sets and planted faults
+eject-test:
+	tests/tb_eject/run.sh
 
 reset-test:
 	tests/shell/reset_test.sh

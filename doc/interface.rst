@@ -67,12 +67,19 @@ first:
    * - 7:0
      - CRC-8, polynomial ``0x07``, initial value 0, over bits 35 to 8
 
-Ejects are sent in decision order from a queue of 64 frames. The record's
-eject-sent flag is 1 when the frame has entered the queue, and
-``EJECTS_SENT`` counts a frame once its last half-bit has been sent. An
-eject that finds the queue full is not sent, its record's eject-sent flag is
-0 and ``EJECTS_DROPPED`` counts it. The line is low from the first cycle of
-a core reset, and frames still in the queue are lost.
+Ejects are sent in decision order. A frame waits in a queue of 64 frames
+and then in the line's next-frame register. The line frees that register
+when it takes the frame in it, one half-bit (40 ns) before the frame's first
+half-bit, and the register takes the oldest frame of the queue one core
+cycle after it is freed, or one core cycle after an eject enters an empty
+queue while the register is free. In the divided domain's hold after a core
+reset the register takes no frame. While the line is busy, up to 65 frames
+can therefore wait behind the frame being sent. The record's eject-sent
+flag is 1 when the frame has entered the queue, and ``EJECTS_SENT`` counts
+a frame once its last half-bit has been sent. An eject that finds 64 frames
+in the queue is not sent, its record's eject-sent flag is 0 and
+``EJECTS_DROPPED`` counts it. The line is low from the first cycle of a core
+reset, and frames still in the queue or the register are lost.
 
 Host port
 ---------
@@ -342,7 +349,8 @@ domain and accepts nothing while that domain is in reset.
        and falls from the first cycle of a core reset. The ASIC divider
        gives ``clk_core`` divided by two with ``eject_phase`` at 1, and the
        prototype gives ``clk_core`` with ``eject_phase`` at 1 on every
-       second edge.
+       second edge. For the same inputs the ASIC build's line runs one
+       core cycle ahead of the prototype's.
 
 Memory port
 ~~~~~~~~~~~
@@ -1151,9 +1159,9 @@ Outputs and host port
    * - eject transmitter
      - several ejects close together
      - The table gives at most one eject per cycle. Ejects are queued in
-       decision order, 64 deep, and sent one frame every 3.52 µs (80
-       half-bits and 8 of idle). An eject that finds 64 frames waiting is
-       not sent.
+       decision order, 64 deep behind the line's next-frame register, and
+       sent one frame every 3.52 µs (80 half-bits and 8 of idle). An eject
+       that finds 64 frames in the queue is not sent.
      - Frames in record order. A dropped eject has eject-sent 0 in its
        record and raises ``EJECTS_DROPPED``.
    * - host port transmit side

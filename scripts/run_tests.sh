@@ -32,6 +32,7 @@ step() {
   step host-test tests/tb_host/run.sh
   step link-test tests/tb_link/run.sh
   step eth-reset-test tests/tb_eth_reset/run.sh
+  step eject-test tests/tb_eject/run.sh
   step reset-test tests/shell/reset_test.sh
   step record-checks tests/scripts/selftest.sh
 ) &
@@ -46,7 +47,7 @@ wait
 
 passed=0
 failed=0
-for name in lint host-program model-check lane-test host-test link-test eth-reset-test reset-test record-checks \
+for name in lint host-program model-check lane-test host-test link-test eth-reset-test eject-test reset-test record-checks \
     top-test reset-rule synth-pack resets mutants; do
   status=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
   echo "tests: ---- $name: $status, last lines of $logs/$name.log"
