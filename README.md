@@ -115,6 +115,7 @@ Each figure names the commit and command of the run that made it.
 | Other units out of context | every read_filter unit meets 67 MHz on seeds 1 and 2 (slowest the event segmenter, 75.0 MHz, and the per-read table, 79.7 MHz); the memory clock 201.78 to 205.80 MHz against 178; the host port `clk_eth_tx` 188.96 to 202.27 MHz and `rgmii_rxc` 179.34 to 188.64 MHz against 167 | `make -C syn/units`, `memory.mk` and `eth.mk` at 39a0b14, `runs/unit-timing.md`, `runs/memory-ooc.md`, `runs/host-port-ooc.md` |
 | Top-level testbench in CI | eleven scenarios at W = 70 pass bit-exact, among them `mixed`, which resumes paused bands from the SDRAM, `late`, in which chunks held beyond a lowered `DISPATCH_LIMIT` give `late` records checked against the rule, and `host_program`, in which the host program drives the design through its RGMII pins with the replies to one arm and one enable dropped; with memory stalls, drifting link and host clocks, row CRC errors, dropped Ethernet frames and malformed commands, and a reset of each domain alone with the first access after it; `mean_wrap` reads the event rings back and finds levels 255, 128, 255, 128 and 49, 0, 1, 0 for means of 65,536 and above (levels 0 on 09870c2), and in `relock_in_row` `READS` does not move in the blocked rows after three losses in mid-row (up by 23, 51 and 5 on 09870c2) | `PARALLEL=9 tests/tb_top/run.sh ci_set`, 12 passed in the CI run of a8aa3e8 |
 | Link loss and host port reset testbenches | `tests/tb_link`: at the `read_filter` boundary, `clk_link` stopped through the whole hold, a pause, a short link reset while up and link resets while the monitor waits, 73 checks passed (7 fail on ec2268c, where the link reset's clear of the marker toggle counts a second loss), 12 of 12 RTL faults planted in copies caught; `tests/tb_eth_reset`: receive and transmit resets with `rgmii_rxc` stopped and running, 54 checks and 54 planted expectations passed (on 8782805 the frame FIFO delivered 8,192 stale bytes and 3 stale replies after each stopped-clock reset, and on ec2268c the drop count also rose) | `make link-test` at 8782805, `tests/tb_link/run.sh faults`, `make eth-reset-test` at 2e916de, both in CI |
+| Eject line testbench | `tests/tb_eject`: `eject_transmitter` alone with the prototype and the ASIC wrappers, and the ASIC line against the prototype's on the same inputs: frame coding, 320 ns of idle at least, one frame every 3.52 µs with frames queued, an eject refused exactly when 64 frames are in the queue (66 of a burst of 80 taken on an idle line), the sent and dropped pulses, nine core resets, and the ASIC line exactly one core cycle ahead; 85 checks passed and 26 of 26 faults planted in copies caught, among them `IDLE_HALF_BITS = 9`, which no other CI check catches | `make eject-test` at b1a027a, in CI |
 | All top-level scenarios | all 34 pass at W = 70 on the RTL of dbd5237, among them `trace_rearm` (no entry of the earlier traced read after an arm; 432 stale entries on e3e3a92), `host_program_plain`, `disable_burst` (79 checks), `flood` (172), `start_in_flight` (68) and `start_in_flight_disable` (49); `bank_held` and `trace_ready` raise `DISPATCH_LIMIT` for their long chunk holds | the CI run from a clean clone of ebfe192 for the nine of `ci_set`, `PARALLEL=6 tests/tb_top/run.sh <23 scenarios>` and `PARALLEL=2 tests/tb_top/run.sh trace_ready bank_held` on the files of dc25b10 (`tests/tb_top/README.rst`, Run times and results) |
 | Full load at W = 70 | all 2,048 channels at the row rate for 640 ms: every record, counter, eject and trace entry matches the model (2,097 checks); 10.24 M samples/s, 2.046 M events/s, 498,253 jobs/s, 49.76 M band steps/s served and 90.41 M with both lanes busy (at least 57.3 M), 99.9 steps and 110.5 cycles per job, 213.2 MB/s of memory traffic (242 budgeted, 373 usable), SDRAM 45.1% busy (56% budgeted), worst decision latency 0.321 ms and 99.9th percentile 0.308 ms, no overrun, no row dropped; preloaded job switches after other jobs all 2 cycles (limit 10), after a first chunk up to 49 cycles (memory-bound, R21) | `make full-load` in `make release` at b09f65c, `runs/release.md` |
 | Overload wave, flood and relock at W = 70 | release 2.1: overload 1,018 overruns at chunk 0, 108 late aborts at chunk 1, the other 922 records equal to the model, worst record latency 19.47 ms, `ROWS_DROPPED` 0 (938 checks); flood of 10-event reads on 2,048 channels: 35,330 records equal to the model, 255,569 jobs/s, SDRAM 25.0% busy, worst latency 0.305 ms; relock with the bridge closed at the loss: 2,058 records equal to the model, first sample 0.206 ms after lock, first chunk aligned 66.2 ms after lock against 10 ms (known miss); `overload_races` and `overload_reset` (every read one record, `ROWS_DROPPED` 0) not repeated on the release 2.1 RTL | `make full-load` in `make release` at b09f65c, `runs/release.md`; `tests/full_load/run.sh overload_races overload_reset` at c1c3502, `runs/full-load.md` |
@@ -375,3 +376,13 @@ found by probes or by reading the design:
     mid-frame or within the receive reset sequence, and reads internal
     names. In the ASIC the marker toggle starts at either value, and no run
     starts it at 1.
+28. **The eject line's queued timing is checked only at the transmitter.**
+    No top-level scenario queues two ejects at once (the closest pair in
+    a run of the CI set on 31e6e44 is 4.2 µs apart, in `late`), so the top-level eject
+    decoder never sees frames back to back. `tests/tb_eject` checks the
+    queue, the idle gap and the frame period on `eject_transmitter` alone,
+    and does not pass through `read_filter` or the shell's pad register. A
+    hold of 3 to 9 core cycles in place of 10 after a core reset gives the
+    same line, so no port shows the hold's length. The delays of
+    `eject_sent` after a frame (0 ns in the run, bounded at 320 ns) and of
+    `eject_dropped` are not specified.
