@@ -377,12 +377,12 @@ found by probes or by reading the design:
     names. In the ASIC the marker toggle starts at either value, and no run
     starts it at 1.
 28. **The eject line's queued timing is checked only at the transmitter.**
-    No top-level scenario queues two ejects at once (the closest pair in
-    a run of the CI set on 31e6e44 is 4.2 µs apart, in `late`), so the top-level eject
-    decoder never sees frames back to back. `tests/tb_eject` checks the
-    queue, the idle gap and the frame period on `eject_transmitter` alone,
-    and does not pass through `read_filter` or the shell's pad register. A
-    hold of 3 to 9 core cycles in place of 10 after a core reset gives the
-    same line, so no port shows the hold's length. The delays of
-    `eject_sent` after a frame (0 ns in the run, bounded at 320 ns) and of
-    `eject_dropped` are not specified.
+    No top-level scenario queues two ejects at once (the closest pair in a
+    run of the CI set on 31e6e44 is 4.2 µs apart, in `late`), so the
+    top-level eject decoder never sees frames back to back. `tests/tb_eject`
+    checks the queue, the idle gap and the frame period on
+    `eject_transmitter` alone, and does not pass through `read_filter` or
+    the shell's pad register. A hold of 3 to 9 core cycles in place of 10
+    after a core reset gives the same line, so no port shows the hold's
+    length. The delays of `eject_sent` after a frame (0 ns in the run,
+    bounded at 320 ns) and of `eject_dropped` are not specified.
