@@ -382,7 +382,7 @@ found by probes or by reading the design:
     top-level eject decoder never sees frames back to back. `tests/tb_eject`
     checks the queue, the idle gap and the frame period on
     `eject_transmitter` alone, and does not pass through `read_filter` or
-    the shell's pad register. A hold of 3 to 9 core cycles in place of 10
+    the shell's pad register. A hold of 9 or of 3 core cycles in place of 10
     after a core reset gives the same line, so no port shows the hold's
     length. The delays of `eject_sent` after a frame (0 ns in the run,
     bounded at 320 ns) and of `eject_dropped` are not specified.
