@@ -64,16 +64,17 @@ line text, and `tests/mutants/plant.py check` finds each line, so the table
 need not follow edits. A text found nowhere or on more than one line fails
 the run before any fault is planted.
 
-A run of `.ci/run` from a clean clone of 964837c with an empty HOME, alone
-on the machine, passed: `14 passed, 0 failed` in 16.0 minutes (the reset
+A run of `.ci/run` from a clean clone of 428578c with an empty HOME, alone
+on the machine, passed: `15 passed, 0 failed` in 23.5 minutes (the reset
 rule's cases, lint, the host program's tests and planted faults, model
 check, lane testbench, host testbench, link loss testbench, host port
-reset testbench, reset button testbench, record checks with planted
-faults, the eleven top-level scenarios, synthesis and packing, the
-reset-derived data check and three planted faults, each caught). The
-top-level scenarios took 14.7 minutes and the planted faults in copies of
-the design 16.0 minutes. Beside the release's runs CI takes longer (known
-issue 26).
+reset testbench, eject line testbench with planted faults, reset button
+testbench, record checks with planted faults, the eleven top-level
+scenarios, synthesis and packing, the reset-derived data check and three
+planted faults, each caught). The top-level scenarios took 22.6 minutes
+and the planted faults in copies of the design 23.5 minutes, and the eject
+line testbench 1.5 minutes beside them. CI takes longer than its aim of 20
+minutes (known issue 26).
 
 ## Status
 
@@ -359,11 +360,15 @@ found by probes or by reading the design:
     than the design's 1,025 (1,024 in its memory and one read ahead), so a
     case that fills the FIFO to exactly 1,025 chunks gives an overrun in
     the model and none in the design. No scenario does.
-26. CI takes 16.0 minutes alone on the machine (clean clone of 964837c),
-    within the aim of about 20 minutes, but 25.5 minutes beside the
-    release's coverage run (a15c737) and 33.9 minutes beside the whole
-    release run (a8aa3e8): the top-level scenarios and the planted memory
-    bridge fault, which needs the whole `ci` scenario, set the time.
+26. CI takes 23.5 minutes alone on the machine (clean clone of 428578c),
+    more than the aim of about 20 minutes. The same command took 16.0
+    minutes from a clean clone of 964837c and 21.1 minutes from one of
+    31e6e44, whose test set lacked only the eject line testbench, and 25.5
+    minutes beside the release's coverage run (a15c737) and 33.9 minutes
+    beside the whole release run (a8aa3e8). The top-level scenarios and the
+    planted memory bridge fault, which needs the whole `ci` scenario, set
+    the time. Why the runs since 31e6e44 are slower than that of 964837c was
+    not looked into.
 27. **The link loss and host port reset testbenches cover one setting
     each.**
     `tests/tb_link` makes the link reset itself in the way of the shell's
